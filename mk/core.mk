@@ -1,7 +1,7 @@
 # Core: merger, event builder, core registers and core top
 
 CORE_BUILD  := $(BUILD)/core
-MERGER_RTL  := rtl/core/merger_queue.sv rtl/core/event_packer.sv rtl/core/merger.sv
+MERGER_RTL  := rtl/core/merger_queue.sv rtl/core/event_packer.sv rtl/core/merger_side.sv rtl/core/merger.sv
 MERGER_TB   := tb/core/merger_tb.cpp
 CORE_TOP_RTL := rtl/pkg/frame_pkg.sv $(sort $(wildcard rtl/core/*.sv)) rtl/lane/lane_handover.sv \
                 rtl/decoder/lane_decoder.sv rtl/decoder/cmd_encoder.sv
@@ -31,25 +31,27 @@ core-merger-tb:
 # directed scenario: the hit count read from the frozen header register, gap
 # records taken in without the lowest-head guard, a close allowed on gap
 # flags scanned for an earlier candidate, and a gap record taken in while its
-# lane's header register still holds the previous header
+# lane's header register still holds the previous header. The first plant
+# is in the side stage, the others in the central merger.
 MERGER_PLANT_DIR := $(CORE_BUILD)/plant
 MERGER_PLANTS    := stale_count stale_gap gaps_and_down gap_behind_wide
 
 .PHONY: core-merger-plants
 core-merger-plants:
 	mkdir -p $(MERGER_PLANT_DIR)
-	sed 's/seen_hits\[i\] *<= in_hits\[i\];/seen_hits[i] <= in_word[i][24:17] != 0;/' rtl/core/merger.sv \
-		> $(MERGER_PLANT_DIR)/merger_stale_count.sv
-	sed "s/ && lower == '0 &&$$/ \&\&/" rtl/core/merger.sv > $(MERGER_PLANT_DIR)/merger_stale_gap.sv
+	sed 's/seen_hits\[i\] *<= in_hits\[i\];/seen_hits[i] <= in_word[i][24:17] != 0;/' rtl/core/merger_side.sv \
+		> $(MERGER_PLANT_DIR)/merger_side_stale_count.sv
+	sed "s/ && lower_any == '0 &&$$/ \&\&/" rtl/core/merger.sv > $(MERGER_PLANT_DIR)/merger_stale_gap.sv
 	sed 's/ && scan_candidate == seen_candidate);/);/' rtl/core/merger.sv \
 		> $(MERGER_PLANT_DIR)/merger_gaps_and_down.sv
 	sed "s/ && (gap_blocked & word_held) == '0//" rtl/core/merger.sv \
 		> $(MERGER_PLANT_DIR)/merger_gap_behind_wide.sv
-	set -e; for plant in $(MERGER_PLANTS); do \
+	! cmp -s rtl/core/merger_side.sv $(MERGER_PLANT_DIR)/merger_side_stale_count.sv
+	set -e; for plant in stale_gap gaps_and_down gap_behind_wide; do \
 		! cmp -s rtl/core/merger.sv $(MERGER_PLANT_DIR)/merger_$$plant.sv; \
 	done
-	$(call core_verilate,merger_tb_stale_count,$(filter-out rtl/core/merger.sv,$(MERGER_RTL)) \
-		$(MERGER_PLANT_DIR)/merger_stale_count.sv $(MERGER_TB),merger)
+	$(call core_verilate,merger_tb_stale_count,$(filter-out rtl/core/merger_side.sv,$(MERGER_RTL)) \
+		$(MERGER_PLANT_DIR)/merger_side_stale_count.sv $(MERGER_TB),merger)
 	$(call core_verilate,merger_tb_stale_gap,$(filter-out rtl/core/merger.sv,$(MERGER_RTL)) \
 		$(MERGER_PLANT_DIR)/merger_stale_gap.sv $(MERGER_TB),merger)
 	$(call core_verilate,merger_tb_gaps_and_down,$(filter-out rtl/core/merger.sv,$(MERGER_RTL)) \

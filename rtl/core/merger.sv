@@ -6,7 +6,9 @@
 // all lanes holding a fragment at C are popped at once, and an issue stage
 // reads their header words one a cycle to build the event header. The hits
 // are fetched lane by lane in event order and the record goes to the packer
-// as 6-byte units.
+// as 6-byte units. Everything per lane and wide sits in two merger_side
+// stages, one for each die side, so only lane flags and a few registered
+// buses reach this level.
 module merger #(
   parameter int FREE_BITS = 15
 ) (
@@ -70,11 +72,6 @@ module merger #(
     return precedes(a[31:0], b[31:0]) ? a : b;
   endfunction
 
-  function automatic logic [32:0] lowest_of_four(input logic [32:0] a, input logic [32:0] b,
-                                                 input logic [32:0] c, input logic [32:0] d);
-    return lower_of(lower_of(a, b), lower_of(c, d));
-  endfunction
-
   function automatic logic [27:0] lowest(input logic [27:0] mask);
     return mask & (~mask + 28'd1);
   endfunction
@@ -96,44 +93,25 @@ module merger #(
     return (step && value != '1) ? value + 32'd1 : value;
   endfunction
 
-  // Input registers
-  //
-  // The header word register is frozen from the pop until the issue stage
-  // has read it, so it serves as the capture of a popped header. It keeps
-  // only the hit count, flags and hybrid status. The kind, tag and lane
-  // fields of a matched header are the word kind, C[15:0] and the lane
-  // number, and are put back when the record is written. The decision
-  // takes its has-hits flag from in_hits, which follows the head with the
-  // tag, because the frozen word can still show the previous header for two
-  // cycles after the issue stage frees it.
-  logic [27:0] in_valid;
-  logic [27:0] in_gap;
-  logic [27:0] in_up;
-  logic [27:0] in_drained;
-  logic [LANES-1:0][31:0] in_tag;
-  logic [LANES-1:0][31:0] in_watermark;
-  logic [27:0] watermark_moved;
-  logic [LANES-1:0][24:0] in_word;
-  logic [27:0] in_hits;
-  logic [27:0] word_held;
-
-  always_ff @(posedge clk) begin
-    in_valid   <= head_valid;
-    in_gap     <= head_is_gap;
-    in_up      <= lane_up;
-    in_drained <= drained;
-    for (int i = 0; i < LANES; i++) begin
-      in_tag[i]          <= head_tag[32*i +: 32];
-      in_watermark[i]    <= watermark[32*i +: 32];
-      watermark_moved[i] <= watermark[32*i +: 16] != in_watermark[i][15:0];
-      in_hits[i]         <= head_word[48*i+22 +: 8] != 8'd0;
-      if (!word_held[i])
-        in_word[i] <= {head_word[48*i+22 +: 8], head_word[48*i +: 17]};
-    end
-  end
+  // Side stage outputs
+  logic [1:0][32:0] side_q;
+  logic [27:0]      in_up;
+  logic [27:0]      watermark_moved;
+  logic [27:0]      match;
+  logic [1:0]       lower_any;
+  logic [27:0]      gap_blocked;
+  logic [27:0]      watermark_reached;
+  logic [27:0]      past_last;
+  logic [27:0]      seen_hits;
+  logic [27:0]      seen_known;
+  logic [1:0][6:0]  side_gap_end;
+  logic [1:0][24:0] stage1_word;
+  logic [1:0]       side_valid;
+  logic [1:0][45:0] side_word;
 
   // Lane state
   logic [27:0] refresh;
+  logic [27:0] word_held;
   logic [27:0] pending;
   logic [27:0] gap_valid;
   logic [31:0] closed_next;
@@ -142,103 +120,80 @@ module merger #(
   logic        do_gap;
   logic [27:0] gap_lane;
   logic        closed_any;
+  logic [27:0] stage0_pick;
 
   // Candidate tree
   //
-  // Two levels of pairwise compares a cycle take 14 heads to 4 and 4 to 1 on
-  // each side, and one more takes the two sides, so the candidate is three
-  // cycles behind the input registers. A lane is left out while a pop is
-  // still on its way through them.
-  logic [LANES-1:0][32:0] leaf;
-  logic [1:0][3:0][32:0]  group_q;
-  logic [1:0][32:0]       side_q;
-  logic [32:0]            candidate_q;
-  // One copy for each side, kept apart, to halve the fan-out into the lane
-  // comparisons
-  (* keep *) logic [1:0][31:0] candidate_copy;
-  logic [1:0][31:0]       watermark_operand;
-  logic [32:0]            lowest_head;
-  logic                   forcing;
-  logic [27:0]            taking;
-  logic                   rejoin_check;
-  logic                   rejoin_check_next;
+  // Two levels of pairwise compares a cycle take 14 heads to 4 and 4 to 1 in
+  // each side stage, and one more here takes the two sides, so the candidate
+  // is three cycles behind the input registers. A lane is left out while a
+  // pop is still on its way through them.
+  logic [32:0] candidate_q;
+  logic [32:0] lowest_head;
+  logic        forcing;
+  logic [27:0] taking;
+  logic        rejoin_check;
+  logic        rejoin_check_next;
 
   assign lowest_head = lower_of(side_q[0], side_q[1]);
 
-  // While a gap record is taken in, only its lane is let into the tree for
-  // one cycle, so that the tree delivers A three cycles later
-  always_comb
-    for (int i = 0; i < LANES; i++)
-      leaf[i] = {forcing ? taking[i] : in_valid[i] && !in_gap[i] && !refresh[i], in_tag[i]};
-
   always_ff @(posedge clk) begin
-    for (int s = 0; s < 2; s++) begin
-      for (int k = 0; k < 3; k++)
-        group_q[s][k] <= lowest_of_four(leaf[SIDE*s + 4*k],     leaf[SIDE*s + 4*k + 1],
-                                        leaf[SIDE*s + 4*k + 2], leaf[SIDE*s + 4*k + 3]);
-      group_q[s][3] <= lower_of(leaf[SIDE*s + 12], leaf[SIDE*s + 13]);
-      side_q[s] <= lowest_of_four(group_q[s][0], group_q[s][1], group_q[s][2], group_q[s][3]);
-    end
-    candidate_q       <= lowest_head;
-    candidate_copy[0] <= lowest_head[31:0];
-    candidate_copy[1] <= lowest_head[31:0];
-    rejoin_check      <= rejoin_check_next;
+    candidate_q  <= lowest_head;
+    rejoin_check <= rejoin_check_next;
   end
 
-  always_comb
-    for (int s = 0; s < 2; s++)
-      watermark_operand[s] = rejoin_check ? closed_next : candidate_copy[s];
+  // Side stages
+  for (genvar s = 0; s < 2; s++) begin : g_side
+    logic [SIDE*25-1:0] header_fields;
+    logic [SIDE*7-1:0]  gap_end_bits;
+    logic [SIDE*46-1:0] hit_fields;
 
-  // Lane comparisons against the candidate
+    // Only the bits in use cross into the stage. Every streamed word is a
+    // hit, so its kind bits are put back at the end.
+    always_comb
+      for (int i = 0; i < SIDE; i++) begin
+        header_fields[25*i +: 25] = {head_word[48*(SIDE*s + i) + 22 +: 8], head_word[48*(SIDE*s + i) +: 17]};
+        gap_end_bits[7*i +: 7]    = {head_gap_end[32*(SIDE*s + i) + 30 +: 2],
+                                     head_gap_end[32*(SIDE*s + i) + 17 +: 5]};
+        hit_fields[46*i +: 46]    = hit_word[48*(SIDE*s + i) +: 46];
+      end
+
+    merger_side lanes (
+      .clk, .rst,
+      .head_valid(head_valid[SIDE*s +: SIDE]), .head_is_gap(head_is_gap[SIDE*s +: SIDE]),
+      .head_tag(head_tag[32*SIDE*s +: 32*SIDE]), .gap_end_bits, .header_fields,
+      .watermark(watermark[32*SIDE*s +: 32*SIDE]), .lane_up(lane_up[SIDE*s +: SIDE]),
+      .drained(drained[SIDE*s +: SIDE]), .hit_valid(hit_valid[SIDE*s +: SIDE]),
+      .hit_word(hit_fields), .hit_ready(hit_ready[SIDE*s +: SIDE]),
+      .refresh(refresh[SIDE*s +: SIDE]), .word_held(word_held[SIDE*s +: SIDE]), .forcing,
+      .taking(taking[SIDE*s +: SIDE]), .candidate(lowest_head[31:0]), .rejoin_check, .closed_next,
+      .closed_any, .do_close, .gap_lane(gap_lane[SIDE*s +: SIDE]),
+      .stage0_pick(stage0_pick[SIDE*s +: SIDE]),
+      .side_q(side_q[s]), .in_up(in_up[SIDE*s +: SIDE]),
+      .watermark_moved(watermark_moved[SIDE*s +: SIDE]), .match(match[SIDE*s +: SIDE]),
+      .lower_any(lower_any[s]), .gap_blocked(gap_blocked[SIDE*s +: SIDE]),
+      .watermark_reached(watermark_reached[SIDE*s +: SIDE]), .past_last(past_last[SIDE*s +: SIDE]),
+      .seen_hits(seen_hits[SIDE*s +: SIDE]), .seen_known(seen_known[SIDE*s +: SIDE]),
+      .gap_end_pick(side_gap_end[s]), .stage1_word(stage1_word[s]),
+      .side_valid(side_valid[s]), .side_word(side_word[s])
+    );
+  end
+
+  // Candidate checks
   //
   // A candidate may be a few cycles old. It is only acted on when no lane
-  // shows a fragment below it, which makes it the true lowest head.
-  logic [27:0] match;
-  logic [27:0] lower;
-  logic [27:0] gap_blocked;
-  logic [27:0] watermark_reached;
+  // shows a fragment below it, which makes it the true lowest head. While a
+  // lane is timed out, every fourth cycle borrows the side stages' watermark
+  // compare for the rejoin check, and watermark_reached keeps a value that
+  // belongs to the previous candidate, so a decision is held back for a
+  // cycle when the candidate has just changed.
   logic        watermark_stale;
-  logic [27:0] past_last;
-  logic [27:0] seen_known;
-  logic [27:0] seen_hits;
   logic [31:0] seen_candidate;
   logic        seen_candidate_valid;
   logic        seen_late;
 
-  // One subtraction gives both the sign and the zero flag
-  logic [LANES-1:0][31:0] tag_offset;
-  logic [27:0]            watermark_above;
-  logic [27:0]            fragment_head;
-  logic [27:0]            gap_head;
-
-  always_comb
-    for (int i = 0; i < LANES; i++) begin
-      tag_offset[i]      = in_tag[i] - candidate_copy[i / SIDE];
-      watermark_above[i] = !precedes(in_watermark[i], watermark_operand[i / SIDE]);
-      fragment_head[i]   = in_valid[i] && !in_gap[i] && !refresh[i];
-      gap_head[i]        = in_valid[i] && in_gap[i] && !refresh[i];
-    end
-
-  // The watermark compare doubles as the rejoin check. While a lane is
-  // timed out, every fourth cycle compares with the last closed tag plus
-  // one instead of the candidate, and watermark_reached keeps its value.
-  // That value belongs to the previous candidate, so a decision is held
-  // back for a cycle when the candidate has just changed.
   always_ff @(posedge clk) begin
-    for (int i = 0; i < LANES; i++) begin
-      match[i]       <= fragment_head[i] && tag_offset[i] == '0;
-      lower[i]       <= fragment_head[i] && tag_offset[i][31];
-      gap_blocked[i] <= gap_head[i] && tag_offset[i][31];
-      if (!rejoin_check)
-        watermark_reached[i] <= watermark_above[i];
-      if (rst || do_close)
-        past_last[i] <= 1'b0;
-      else if (rejoin_check)
-        past_last[i] <= closed_any && watermark_above[i];
-      seen_hits[i] <= in_hits[i];
-    end
     watermark_stale      <= rejoin_check && candidate_q != {seen_candidate_valid, seen_candidate};
-    seen_known           <= (in_valid | in_drained) & ~refresh;
     seen_candidate       <= candidate_q[31:0];
     seen_candidate_valid <= candidate_q[32];
     seen_late            <= closed_any && precedes(candidate_q[31:0], closed_next);
@@ -275,12 +230,7 @@ module merger #(
   // Of B, bits [29:22] and [16:0] are in the lane's header word register and
   // are read through the issue stage. The other seven are taken from the
   // port in the cycle of the decision, while the record is still at head.
-  always_comb begin
-    gap_end_pick = '0;
-    for (int i = 0; i < LANES; i++)
-      gap_end_pick = gap_end_pick | ({head_gap_end[32*i + 30 +: 2], head_gap_end[32*i + 17 +: 5]} &
-                                     {7{gap_lane[i]}});
-  end
+  assign gap_end_pick = side_gap_end[0] | side_gap_end[1];
 
   always_ff @(posedge clk)
     if (do_gap)
@@ -377,8 +327,8 @@ module merger #(
   // because B is read from that register.
   always_ff @(posedge clk) begin
     close_ready  <= seen_candidate_valid && !seen_late && &lane_ready && gap_blocked == '0 &&
-                    lower == '0 && match != '0 && gaps_ready && !watermark_stale;
-    gap_ready    <= seen_candidate_valid && !seen_late && &lane_ready && lower == '0 &&
+                    lower_any == '0 && match != '0 && gaps_ready && !watermark_stale;
+    gap_ready    <= seen_candidate_valid && !seen_late && &lane_ready && lower_any == '0 &&
                     gap_blocked != '0 && (gap_blocked & word_held) == '0 && !watermark_stale;
     drop_waiting <= seen_candidate_valid && seen_late && drop_ready != '0;
     drop_lane    <= {lowest_side(drop_ready[LANES-1:SIDE]) & {SIDE{drop_ready[SIDE-1:0] == '0}},
@@ -584,13 +534,10 @@ module merger #(
   logic        stage0_last;
   logic        stage0_right;
   logic        stage0_discard;
-  logic [27:0] stage0_pick;
-  logic [1:0][24:0] stage0_choice;
   logic        stage1_valid;
   logic        stage1_last;
   logic        stage1_right;
   logic        stage1_discard;
-  logic [1:0][24:0] stage1_word;
   logic [4:0]  stage1_lane;
   logic        stage2_valid;
   logic        stage2_last;
@@ -610,15 +557,6 @@ module merger #(
   assign issue_go     = (issue_mask != '0 || action_waiting) && !forcing;
   assign issue_pick   = issue_go ? lowest(issue_source) : '0;
   assign issue_read   = issue_pick;
-
-  // The header words are selected by an AND-OR on the registered one-hot
-  // pick, which synthesis maps far smaller than a 14-to-1 on an index
-  always_comb
-    for (int s = 0; s < 2; s++) begin
-      stage0_choice[s] = '0;
-      for (int i = 0; i < SIDE; i++)
-        stage0_choice[s] = stage0_choice[s] | (in_word[SIDE*s + i] & {25{stage0_pick[SIDE*s + i]}});
-    end
 
   // The hit count goes to the requester as soon as it is through the side
   // multiplexer
@@ -650,7 +588,6 @@ module merger #(
     stage1_last    <= stage0_last;
     stage1_right   <= stage0_right;
     stage1_discard <= stage0_discard;
-    stage1_word    <= stage0_choice;
     stage2_last    <= stage1_last;
     stage2_discard <= stage1_discard;
     stage2_word    <= stage1_word[stage1_right];
@@ -759,9 +696,6 @@ module merger #(
   logic [7:0]  count;
   logic        asking;
   logic        asked_before;
-  logic [1:0]  side_valid;
-  logic [1:0][45:0] side_word;
-  logic [1:0][45:0] side_pick;
   logic        took;
   logic        fetched_valid;
   logic [45:0] fetched_word;
@@ -778,12 +712,6 @@ module merger #(
   logic [27:0] serve_next;
   logic [27:0] serve_first;
   logic        serve_load;
-  logic [LANES-1:0][45:0] hit_words;
-
-  // Every streamed word is a hit, so its kind bits are put back at the end
-  always_comb
-    for (int i = 0; i < LANES; i++)
-      hit_words[i] = hit_word[48*i +: 46];
 
   assign serve_in    = popped & chosen_hits & ~({28{do_gap}} & gap_lane);
   assign serve_push  = serve_in != '0;
@@ -820,7 +748,6 @@ module merger #(
       asking        <= 1'b0;
       asked_before  <= 1'b0;
       hit_ready     <= '0;
-      side_valid    <= '0;
     end else begin
       if (serve_pop)
         serve_discard <= serve_front[28];
@@ -842,21 +769,9 @@ module merger #(
       asking        <= ask_next || (serve_load && credit);
       asked_before  <= asking;
       hit_ready     <= serve_load ? serve_first & {28{credit}} : serve_pick & {28{ask_next}};
-      side_valid[0] <= |(hit_valid[SIDE-1:0] & hit_ready[SIDE-1:0]);
-      side_valid[1] <= |(hit_valid[LANES-1:SIDE] & hit_ready[LANES-1:SIDE]);
       side_discard  <= serve_discard;
     end
-    side_word <= side_pick;
   end
-
-  // The one-hot hit_ready selects the word, so that no select line drives
-  // more than one lane's 46 inputs
-  always_comb
-    for (int s = 0; s < 2; s++) begin
-      side_pick[s] = '0;
-      for (int i = 0; i < SIDE; i++)
-        side_pick[s] = side_pick[s] | (hit_words[SIDE*s + i] & {46{hit_ready[SIDE*s + i]}});
-    end
 
   merger_queue #(.WIDTH(46), .DEPTH(HIT_DEPTH)) hit_queue (
     .clk, .rst, .push(fetched_valid), .push_data(fetched_word), .pop(hit_pop),
