@@ -83,9 +83,11 @@ module merger_side #(
   //
   // The header word register is frozen from the pop until the issue stage
   // has read it, so it serves as the capture of a popped header. It keeps
-  // only the hit count, flags and hybrid status. The decision takes its
-  // has-hits flag from in_hits, which follows the head with the tag,
-  // because the frozen word can still show the previous header for two
+  // only the hit count, flags and hybrid status. The kind, tag and lane
+  // fields of a matched header are the word kind, C[15:0] and the lane
+  // number, and are put back when the record is written. The decision
+  // takes its has-hits flag from in_hits, which follows the head with the
+  // tag, because the frozen word can still show the previous header for two
   // cycles after the issue stage frees it.
   logic [LANES-1:0]       in_valid;
   logic [LANES-1:0]       in_gap;
