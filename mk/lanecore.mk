@@ -88,7 +88,7 @@ check-lanecore-decoder: lanecore-decoder-tb
 # Splitter, buffer and counter bank against the testbench's reference of the
 # lane rules, on four seeds, and a 14-lane engine with every lane busy
 # against per-lane splitters, on four seeds. A corrupted expected header, a
-# buffer that keeps a word read from a row while it is written, a bank whose
+# buffer that keeps a read made while its read port writes, a bank whose
 # uncorrectable pre-counters are too narrow, a bank that reads a lane's old
 # counts after a clear, engine pulses from two lanes of a side in one cycle,
 # a corrupted word of the per-lane side, a corrupted expected arrival
@@ -104,7 +104,7 @@ lanecore-core-tb:
 	$(call lanecore_mutate,rtl/core/lane_splitter.sv,status_load | status_owners,status_load | status_winners,$(LANECORE_BUILD)/mutant-early/lane_splitter.sv)
 	$(call lanecore_verilate,tb_side_early,tb_side_core,$(LANECORE_PKG) $(LANECORE_BUILD)/mutant-early/lane_splitter.sv rtl/core/frag_buffer.sv \
 		tb/lanecore/ref_lane_splitter.sv tb/lanecore/tb_side_core.sv)
-	$(call lanecore_mutate,rtl/core/frag_buffer.sv,&& !collision;,;,$(LANECORE_BUILD)/mutant/frag_buffer.sv)
+	$(call lanecore_mutate,rtl/core/frag_buffer.sv, && !append;$$,;,$(LANECORE_BUILD)/mutant/frag_buffer.sv)
 	$(call lanecore_verilate,tb_core_mutant,tb_lane_core,$(LANECORE_PKG) rtl/core/lane_splitter.sv $(LANECORE_BUILD)/mutant/frag_buffer.sv rtl/core/counter_bank.sv tb/lanecore/tb_lane_core.sv)
 	$(call lanecore_mutate,rtl/core/counter_bank.sv,kind < 2 ? WIDE,kind < 1 ? WIDE,$(LANECORE_BUILD)/mutant/counter_bank.sv)
 	$(call lanecore_verilate,tb_bank_mutant,tb_lane_core,$(LANECORE_PKG) rtl/core/lane_splitter.sv rtl/core/frag_buffer.sv $(LANECORE_BUILD)/mutant/counter_bank.sv tb/lanecore/tb_lane_core.sv)
@@ -141,7 +141,7 @@ check-lanecore-core: lanecore-core-tb
 	grep -q 'FAIL lane_core' $(LANECORE_BUILD)/core-plant.log
 	if $(LANECORE_BUILD)/tb_core_mutant/tb_core_mutant > $(LANECORE_BUILD)/core-mutant.log 2>&1; then \
 		echo "write during read not caught"; exit 1; fi
-	grep -q 'write and read of one entry' $(LANECORE_BUILD)/core-mutant.log
+	grep -q 'read kept while port B writes' $(LANECORE_BUILD)/core-mutant.log
 	if $(LANECORE_BUILD)/tb_bank_mutant/tb_bank_mutant > $(LANECORE_BUILD)/bank-mutant.log 2>&1; then \
 		echo "narrow pre-counter not caught"; exit 1; fi
 	grep -q 'lane 2 bank counts' $(LANECORE_BUILD)/bank-mutant.log
@@ -164,9 +164,10 @@ check-lanecore-core: lanecore-core-tb
 	grep -q 'pulses of kind 2' $(LANECORE_BUILD)/side-marked.log
 	@echo "corrupted header, corrupted per-lane word, corrupted arrival crossing, early watermark, write during read, narrow pre-counter, old counts after a clear, engine pulses of two lanes at once, values above bx_count, unsigned compares and marked frames left out after a loss caught"
 
-# Synthesis maps the buffer to four block RAMs of 512 x 36, one an entry,
-# the syndrome table to one with the table's contents, the counter bank to
-# four, a lone decoder to one (its own table) and an image decoder to none.
+# Synthesis maps the buffer to four true dual-port block RAMs of 2048 x 9,
+# one a write group, the syndrome table to one with the table's contents,
+# the counter bank to four, a lone decoder to one (its own table) and an
+# image decoder to none.
 # The decoder's report checked as the buffer's, and the table checked
 # against a corrupted entry, must fail.
 LANECORE_SYNTH = TMPDIR=/tmp yosys -q -l $(2) -p "read_slang $(1) --top $(3); synth_ecp5 -top $(3) -abc9 $(4); tee -q -o $(2).stat stat"
@@ -180,9 +181,9 @@ check-lanecore-bram:
 	$(call LANECORE_SYNTH,-G SHARED_TABLE=1 $(LANECORE_PKG) $(LANECORE_DECODER),$(LANECORE_BRAM)/shared.log,lane_decoder)
 	$(call LANECORE_SYNTH,$(LANECORE_PKG) $(LANECORE_DECODER),$(LANECORE_BRAM)/table.log,syndrome_table,-json $(LANECORE_BRAM)/table.json)
 	$(call LANECORE_SYNTH,rtl/core/counter_bank.sv,$(LANECORE_BRAM)/bank.log,counter_bank)
-	set -e; for e in 0 1 2 3; do \
-		grep -q "mapping memory frag_buffer.column\[$$e\].memory via \$$__PDPW16KD_" $(LANECORE_BRAM)/buffer.log || \
-			{ echo "entry column $$e not in a 512 x 36 block RAM"; exit 1; }; \
+	set -e; for g in 0 1 2 3; do \
+		grep -q "mapping memory frag_buffer.group\[$$g\].memory via \$$__DP16KD_" $(LANECORE_BRAM)/buffer.log || \
+			{ echo "write group $$g not in a 2048 x 9 block RAM"; exit 1; }; \
 	done
 	$(PYTHON) tb/lanecore/check_bram.py $(LANECORE_BRAM)/buffer.log.stat 4 $(LANECORE_BRAM)/decoder.log.stat 1 \
 		$(LANECORE_BRAM)/shared.log.stat 0 $(LANECORE_BRAM)/table.log.stat 1 $(LANECORE_BRAM)/bank.log.stat 4

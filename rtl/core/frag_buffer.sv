@@ -1,11 +1,11 @@
 // Fragment buffer
 //
-// The lane's word stream is kept in four 512 x 36 block RAMs, three 48-bit
-// words a row, with bits [35:0] of word p in column p and bits [47:36] in
-// column 3. The splitter appends words, rewrites the open header at close and
-// publishes, and published words are fetched one a cycle into a short word
-// FIFO. The head and the hit stream are both read from the FIFO's front, and a
-// popped fragment streams hits until a word of another kind reaches the front.
+// The lane's word stream is kept in four 2048 x 9 block RAMs, one for each
+// 9-bit write group, which together form 512 rows of four 36-bit entries.
+// A row holds three 48-bit words, bits [35:0] of word p in entry p and bits
+// [47:36] of all three in entry 3. The splitter appends words, rewrites the
+// open header at close and publishes, and published words are fetched into
+// a short word FIFO, from whose front the head and the hit stream are read.
 module frag_buffer
   import frame_pkg::*;
 (
@@ -42,7 +42,6 @@ module frag_buffer
   logic       append;
   logic       rewrite;
   logic       publish;
-  logic       memory_write;
   logic [8:0] write_row;
   logic [1:0] write_position;
   logic [8:0] header_row;
@@ -53,7 +52,6 @@ module frag_buffer
   assign append        = request_valid && (request_op == BUFFER_APPEND || request_op == BUFFER_APPEND_HEADER);
   assign rewrite       = request_valid && request_op == BUFFER_REWRITE;
   assign publish       = request_valid && request_op == BUFFER_PUBLISH;
-  assign memory_write  = append || rewrite;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -77,57 +75,59 @@ module frag_buffer
       previous_high <= request_word[47:42];
   end
 
-  // Write groups and data
+  // Entry writes on port A
   //
-  // Columns 0 to 2 take bits [35:0] of their own word, all four groups for an
-  // append and groups 1 to 3 (bits [35:9]) for a rewrite. Column 3 shares a
-  // group with the word before at positions 1 and 2, so that group is written
-  // with the previous word's bits kept in previous_high. An append at
-  // position 0 or 1 also writes a group of the next position. That old word
-  // has been read by then, because the splitter appends only with at most
-  // 1,534 words held.
-  logic [8:0]   entry_address;
-  logic [1:0]   entry_position;
-  logic [15:0]  entry_groups;
-  logic [143:0] entry_data;
+  // An append writes all four groups of its word's entry, the close rewrite
+  // groups 1 to 3 (bits [35:9]) of the header's entry.
+  logic [10:0] entry_address;
+  logic [3:0]  entry_groups;
 
-  assign entry_address  = rewrite ? header_row : write_row;
-  assign entry_position = rewrite ? header_position : write_position;
+  assign entry_address = rewrite ? {header_row, header_position} : {write_row, write_position};
+  assign entry_groups  = append ? 4'b1111 : rewrite ? 4'b1110 : 4'b0000;
 
-  always_comb begin
-    entry_groups = '0;
-    for (int c = 0; c < 3; c++)
-      if (memory_write && entry_position == 2'(c))
-        entry_groups[4*c +: 4] = append ? 4'b1111 : 4'b1110;
-    case (entry_position)
-      2'd0:    entry_groups[15:12] = {2'b00, append, append};
-      2'd1:    entry_groups[15:12] = {1'b0, append, append, 1'b0};
-      default: entry_groups[15:12] = {append, append, 2'b00};
-    endcase
-  end
+  // Top bits on port B
+  //
+  // An append also writes its bits [47:36] into entry 3 of its row, at
+  // [12p+11:12p] for position p. Entry 3 shares group 1 between positions 0
+  // and 1 and group 2 between positions 1 and 2, so the older word's bits in
+  // that group are written again from previous_high. An append at position 0
+  // or 1 also writes part of the next position's old word, which has been
+  // read by then, because the splitter appends only with at most 1,534 words
+  // held.
+  logic [35:0] high_data;
+  logic [3:0]  high_groups;
 
-  assign entry_data[107:0]   = {3{request_word[35:0]}};
-  assign entry_data[143:132] = request_word[47:36];
-  assign entry_data[131:126] = entry_position == 2'd2 ? previous_high : request_word[47:42];
-  assign entry_data[125:117] = {request_word[41:36], entry_position == 2'd1 ? previous_high[5:3] : request_word[47:45]};
-  assign entry_data[116:108] = request_word[44:36];
+  assign high_data[35:24] = request_word[47:36];
+  assign high_data[23:12] = {write_position == 2'd2 ? previous_high : request_word[47:42], request_word[41:36]};
+  assign high_data[11:0]  = {write_position == 2'd1 ? previous_high[5:3] : request_word[47:45], request_word[44:36]};
+
+  assign high_groups = append ? 4'b0011 << write_position : 4'b0000;
 
   // Publish and fetch pointers
   //
-  // A read of the row being written in the same cycle returns undefined
-  // data on the device. The read is still made, because its enable then
-  // stays off the request path, but its word is thrown away and the fetch
-  // is repeated in the next cycle.
-  logic [8:0] published_row;
-  logic [1:0] published_position;
-  logic [8:0] fetch_row;
-  logic [1:0] fetch_position;
-  logic       unfetched;
-  logic       fetch_room;
-  logic       collision;
-  logic       read_attempt;
-  logic       read_enable;
-  logic [8:0] read_address;
+  // A word needs its own entry and entry 3 of its row. Entry 3 is kept in
+  // high once read, with the number of the row's positions published at that
+  // time, and is read again only for a later position, because the top bits
+  // of a published word never change. It is read without waiting for FIFO
+  // room, so behind the writer the extra read a row mostly falls in a cycle
+  // that would wait anyway.
+  //
+  // Port A writes only the entry at the write pointer or the open header,
+  // and neither has been published, since the splitter publishes only after
+  // a close or a gap record. Port B reads only published entries or entry 3,
+  // which port A never writes, and makes no read while it writes, so no read
+  // meets a write of its entry.
+  logic [8:0]  published_row;
+  logic [1:0]  published_position;
+  logic [8:0]  fetch_row;
+  logic [1:0]  fetch_position;
+  logic [1:0]  high_count;
+  logic [1:0]  published_count;
+  logic        unfetched;
+  logic        need_high;
+  logic        fetch_room;
+  logic        read_enable;
+  logic [10:0] read_address;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -139,69 +139,75 @@ module frag_buffer
     end
   end
 
-  assign unfetched    = {fetch_row, fetch_position} != {published_row, published_position};
-  assign collision    = append && write_row == fetch_row || rewrite && header_row == fetch_row;
-  assign read_attempt = unfetched && fetch_room;
-  assign read_enable  = read_attempt && !collision;
-  assign read_address = fetch_row;
+  assign unfetched       = {fetch_row, fetch_position} != {published_row, published_position};
+  assign need_high       = fetch_position >= high_count;
+  assign published_count = published_row == fetch_row ? published_position : 2'd3;
+  assign read_enable     = unfetched && (need_high || fetch_room) && !append;
+  assign read_address    = {fetch_row, need_high ? 2'd3 : fetch_position};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       fetch_row      <= '0;
       fetch_position <= '0;
+      high_count     <= '0;
     end else if (read_enable) begin
-      if (fetch_position == 2'd2) begin
+      if (need_high) begin
+        high_count <= published_count;
+      end else if (fetch_position == 2'd2) begin
         fetch_row      <= fetch_row + 9'd1;
         fetch_position <= 2'd0;
+        high_count     <= '0;
       end else begin
         fetch_position <= fetch_position + 2'd1;
       end
     end
   end
 
-  // Block RAM, one column per RAM with 9-bit write groups. Columns 0 to 2
-  // clear their output when they do not hold the word being read, so the
-  // word's low bits are the OR of the three.
-  logic [3:0][35:0] read_data;
+  // Block RAMs, 2048 x 9 each, one for every write group
+  //
+  // Port B reads every cycle. Only the data of a cycle with read_enable is
+  // used, so its clock enable stays off the request path.
+  logic [10:0]     port_address;
+  logic [3:0][8:0] read_data;
 
-  for (genvar e = 0; e < 4; e++) begin : column
+  assign port_address = append ? {write_row, 2'd3} : read_address;
+
+  for (genvar g = 0; g < 4; g++) begin : group
     (* no_rw_check *)
-    logic [35:0] memory [512];
+    logic [8:0] memory [2048];
 
     always_ff @(posedge clk)
-      for (int g = 0; g < 4; g++)
-        if (entry_groups[4*e + g])
-          memory[entry_address][9*g +: 9] <= entry_data[36*e + 9*g +: 9];
+      if (entry_groups[g])
+        memory[entry_address] <= request_word[9*g +: 9];
 
-    if (e < 3) begin : low
-      always_ff @(posedge clk)
-        if (read_attempt && fetch_position != 2'(e))
-          read_data[e] <= '0;
-        else if (read_attempt)
-          read_data[e] <= memory[read_address];
-    end else begin : high
-      always_ff @(posedge clk)
-        if (read_attempt)
-          read_data[e] <= memory[read_address];
+    always_ff @(posedge clk) begin
+      if (high_groups[g])
+        memory[port_address] <= high_data[9*g +: 9];
+      read_data[g] <= memory[port_address];
     end
   end
 
   // Word assembly
   logic        stage_valid;
+  logic        high_load;
   logic [1:0]  stage_position;
+  logic [35:0] high;
   logic [11:0] stage_high;
   logic [47:0] assembled;
 
   always_ff @(posedge clk) begin
-    stage_valid    <= read_enable && !rst;
+    stage_valid    <= read_enable && !need_high && !rst;
+    high_load      <= read_enable && need_high;
     stage_position <= fetch_position;
+    if (high_load)
+      high <= read_data;
   end
 
-  assign stage_high = stage_position == 2'd0 ? read_data[3][11:0]  :
-                      stage_position == 2'd1 ? read_data[3][23:12] :
-                                               read_data[3][35:24];
+  assign stage_high = stage_position == 2'd0 ? high[11:0]  :
+                      stage_position == 2'd1 ? high[23:12] :
+                                               high[35:24];
 
-  assign assembled = {stage_high, read_data[0] | read_data[1] | read_data[2]};
+  assign assembled = {stage_high, read_data};
 
   // Word FIFO in distributed RAM
   //

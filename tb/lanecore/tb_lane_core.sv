@@ -391,10 +391,12 @@ module tb_lane_core;
   // Invariants
   always_ff @(posedge clk) begin
     if (!rst) begin
-      // a read of a row being written is undefined on the device, so its
-      // word must be thrown away
-      if (buffer.memory_write && buffer.read_enable && buffer.read_address == buffer.entry_address)
+      // a read of an entry being written is undefined on the device, and
+      // port B's read address gives way to its write
+      if (buffer.entry_groups != '0 && buffer.read_enable && buffer.read_address == buffer.entry_address)
         fail("write and read of one entry in one cycle");
+      if (buffer.high_groups != '0 && buffer.read_enable)
+        fail("read kept while port B writes");
 
       // the watermark never passes a fragment that the merger cannot see
       if (compare && popped < expected.size() && !expected[popped].is_gap && popped != hidden_reported &&
