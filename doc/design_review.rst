@@ -98,8 +98,10 @@ Plan review
      - Writing the header at fragment close rewrote 9-bit write groups
        shared with the previous fragment, which the merger may be reading.
      - Write the header on arrival and rewrite only ``[29:12]`` at close,
-       which lie in groups of the header word alone. A word read from a row
-       in the cycle the row is written is thrown away and read again.
+       which lie in groups of the header word alone. No read meets a write
+       of the same entry, because the close and the appends write only
+       unpublished entries and entry 3, and entry 3 is not read in a cycle
+       in which it is written.
      - ``check-unit-frag-buffer`` (closes and reads on one entry in every
        packing position), ``check-lanecore-core``
    * - R10

@@ -490,23 +490,37 @@ The splitter is shared: ``core_top`` has one ``side_splitter`` engine
 the engine holds a small ``lane_splitter`` for each of its lanes.
 
 The buffer stores 48-bit words, three in each row of four 36-bit entries.
-Each entry position is its own 512 x 36 block RAM (a column), so a row is
-one address across the four RAMs. Word ``p`` of a row keeps its bits
-``[35:0]`` in column ``p`` and its bits ``[47:36]`` in column 3 at
-``[12p+11:12p]``. A word is written in one cycle and read in one. On the
-write side columns 0 to 2 all get the request word's ``[35:0]`` and the
-group enables pick the column, so the only data multiplexers are nine bits
-of column 3. On the read side columns 0 to 2 clear their output register
-unless they hold the word being read, so the word's low 36 bits are the OR
-of three columns and only its 12 high bits need a 3-to-1 choice. Yosys maps
-the clear to the block RAM's synchronous output reset (``RESETMODE``
-``SYNC`` on ``RSTB``). This is checked in RTL simulation only, because the
-library's DP16KD simulation model has no behaviour.
+Word ``p`` of a row keeps its bits ``[35:0]`` in entry ``p`` and its bits
+``[47:36]`` in entry 3 at ``[12p+11:12p]``. An entry's address is
+``{row[8:0], p[1:0]}``. The memory is built from four 2048 x 9 block RAMs in
+true dual-port mode, one for each 9-bit write group, so RAM ``g`` holds
+group ``g`` of every entry and each port carries 9 data bits in and 9 out.
+The four RAMs share each port's address, and the group enables pick what is
+written.
+
+======  ===========================================  =========================
+Port    Write                                        Read
+======  ===========================================  =========================
+A       the word's own entry ``{row, p}``, all four  none
+        groups for an append, groups 1 to 3 (bits
+        ``[35:9]``) for the close rewrite
+B       bits ``[47:36]`` of an append into entry     one entry a cycle, in
+        ``{row, 3}``, groups ``p`` and ``p + 1``     cycles without a write
+======  ===========================================  =========================
+
+An append is written in the cycle it is offered, on both ports at once.
+Entry 3 shares a 9-bit group between words 0 and 1 (group 1) and between
+words 1 and 2 (group 2), so nine bits of port B's write data are the only
+write multiplexers. A word's low 36 bits are read from its own entry, so
+no RAM outputs are ORed together, and the block RAM's output register and
+output reset are not used. Synthesis gives four DP16KD with both data
+widths 9, ``REGMODE`` ``NOREG`` and the reset inputs tied low.
+``check-lanecore-bram`` fails unless every write group's memory is mapped
+to a DP16KD and the buffer has exactly four.
 
 Bits ``[35:9]`` of every word, and with them ``[29:12]``, lie in write groups
-1 to 3 of the word's own column and belong to that word alone. Column 3
-shares a 9-bit group between words 0 and 1 (group 1) and between words 1
-and 2 (group 2). The stored word kinds are:
+1 to 3 of the word's own entry and belong to that word alone. The stored
+word kinds are:
 
 =============  =================  ============================================
 ``[47:46]``    Kind               Content
@@ -633,7 +647,7 @@ its ``watermark`` and ``lane_up`` are loaded from the RAM in the next cycle,
 so the watermark still moves at least one cycle after the close publish is
 taken.
 
-The close rewrite writes groups 1 to 3 of the header's column (bits
+The close rewrite writes groups 1 to 3 of the header's entry (bits
 ``[35:9]``), so it carries the open header's bits ``[35:30]`` and ``[11:9]``
 unchanged. The engine's tag state therefore keeps the open header's bits
 ``[11:6]``, and bits ``[35:30]`` are the low bits of its tag.
@@ -683,15 +697,19 @@ watermark at the end of the script, at least one cycle after the publish is
 taken, so ``drained`` has already fallen when the merger sees the new
 watermark.
 
-A read of a row in the cycle it is written returns undefined data on the
-device, while the write itself takes effect. The reader therefore makes its
-read whenever a published word is waiting and the FIFO has room, and throws
-the word away when the same row is written in that cycle. The fetch is
-repeated in the next cycle. Keeping the row compare out of the block RAM's
-read enable keeps it off the request path, and the lane test fails if a
-word read from a row being written is ever kept.
+No read meets a write of the same entry, so the buffer does not depend on
+how the block RAM handles one. Port A writes only the entry at the write
+pointer or the open header, and neither has been published, because the
+splitter publishes only after a close or a gap record. Port B reads only
+published entries and entry 3, which port A never writes, and the reader
+makes no read in a cycle in which port B writes. Port B's clock enable is
+tied high, so the RAM reads every cycle and the reader keeps only the data
+of a cycle in which it made a read. The request then reaches port B only
+through its write enable and address. The lane-core testbench fails if an
+entry is read in the cycle port A writes it, or if a read is kept in a cycle
+in which port B writes.
 
-An append at position 0 or 1 also writes a column 3 group that holds part of
+An append at position 0 or 1 also writes an entry 3 group that holds part of
 the next position's word, and a word at position 1 or 2 is written together
 with the top bits of the word before it (``[47:45]`` or ``[47:42]``), which
 the buffer keeps for that purpose. The old word at the next position must
@@ -734,11 +752,30 @@ which needs the lane receiver to send two frames that close while locked.
 Fragment buffer reader
 ^^^^^^^^^^^^^^^^^^^^^^
 
-The reader fetches published words in order, one a cycle, into a four-entry
-FIFO in distributed RAM. A fetch is made when the fetch position differs
-from the position saved at the last publish and the FIFO, counted with the
-word in the read stage, has room. A word reaches the front two cycles after
-its fetch.
+The reader fetches published words in order into a four-entry FIFO in
+distributed RAM. A word at position ``p`` needs entry ``{row, p}`` and its
+12 bits of entry ``{row, 3}``. The reader keeps entry 3 of the row it is
+fetching from in a 36-bit register, together with the number of the row's
+positions that were published when it was read. The top bits of a published
+word never change, so entry 3 is read again only for a position at or above
+that number, and always at the start of a row. A word's own entry is read
+when the fetch position differs from the position saved at the last publish
+and the FIFO, counted with the word in the read stage, has room. Entry 3 is
+read without waiting for room, so the extra read mostly falls in a cycle
+that would have waited anyway.
+
+Behind the writer this makes four reads for three words, 0.75 words a cycle
+less the few cycles taken by appends. That is above the 2/3 of a word a
+cycle that the packer lets the merger take. When the reader has caught up
+and the splitter publishes single words, a word can cost two reads, but the
+lane then brings at most one word a frame. A word reaches the front two
+cycles after its entry is read, and one cycle later when entry 3 had to be
+read first.
+
+For example, with a whole row published the reader reads entry 3 and then
+entries 0, 1 and 2. If only position 0 was published when entry 3 was read,
+the register covers one position, and entry 3 is read again before the word
+at position 1.
 
 The head is read straight from the front of the FIFO. A fragment header, or
 the end word of a gap record, stays at the front while it is the head, and
@@ -770,13 +807,16 @@ Bits ``[47:42]`` of the previous word               6                no
 Published row and position                          11               yes
 Fetch row and position                              11               yes
 Read stage valid and position                       3                valid only
+Entry 3 of the fetch row                            36               no
+Positions covered by it                             2                yes
+Entry 3 read in the last cycle                      1                no
 FIFO write and read pointers                        6                yes
 ``words_held``                                      11               yes
 ``head_valid``, hit stream flag                     2                yes
 Upper tag half                                      16               yes
 Gap start                                           32               no
 Word FIFO, 4 x 48                                   distributed RAM  none
-Memory, four 512 x 36                               block RAM        none
+Memory, four 2048 x 9                               block RAM        none
 ==================================================  ===============  ==========
 
 Counter bank (``rtl/core``, core clock)
@@ -856,6 +896,8 @@ Merger and event builder (``rtl/core``, core clock)
 
 ``merger`` reads the 28 lane ports, closes tags in order, and writes event
 records into the event FIFO as a byte stream packed four bytes to an entry.
+Its per-lane work is done in two side stages, one for each half of the die,
+and the decisions are made in the centre.
 
 Rules, for a candidate tag ``C``:
 
@@ -1022,13 +1064,96 @@ previous pop, and it does not use ``head_hits``, since the count is in
 ``head_word[29:22]``.
 
 The packer writes at most one entry a cycle, so a lane drains at most 2/3 of
-a 6-byte word a cycle (0.66 measured with fragments of 255 hits). The one
-word a cycle that the buffer can deliver would need 6 bytes an entry.
+a 6-byte word a cycle (0.66 measured with fragments of 255 hits). The
+buffer's reader delivers more than that behind its writer, so the packer
+sets the limit.
 
 The 128-entry fragment queue between the issue stage and the assembly is a
 DP16KD whose output register is the front of the queue, so an entry shows
 two cycles after its push. The other queues stay in distributed RAM. A hit
 is counted in the hit FIFO two cycles after its transfer from the lane.
+
+Side stages
+^^^^^^^^^^^
+
+``merger_side`` holds every part of the merger that is per lane and wide,
+and ``merger`` instantiates it once for each side of the die, as
+``g_side[0].lanes`` for lanes 0 to 13 and ``g_side[1].lanes`` for lanes 14
+to 27. A side stage contains the input registers of its 14 lanes (head tag,
+watermark, header word register and flags), the first two levels of the
+candidate tree, its own copy of the candidate, the tag and watermark
+compares of every lane, and the 14-to-1 selects of the header word and the
+hit word. Both selects are AND-OR trees on one-hot picks. What leaves the
+stage is one bit a lane for each flag and a few buses, 225 wires a side,
+where the lane ports bring about 150 wires a lane. In the netlist the cells
+of a stage carry the prefix ``core.merge.g_side[s].lanes.``, so a floorplan
+can place each stage beside its side's fragment buffers by name.
+
+Every output is a register except two. ``lower_any`` is the OR of the 14
+lanes' registered flags, because the decision only asks whether any lane is
+below the candidate. ``gap_end_pick`` is taken from the lane port in the
+cycle of the decision. The registers, their contents and the pipeline
+depths are those of the merger built as one block, and the two behave the
+same cycle for cycle. A sequential equivalence run in Yosys showed this,
+though its scripts are not in the repository, and the merger testbench
+gives the same logs for both.
+
+===============================  ===  =======  ==============================================
+Port                             Dir  Width    Meaning
+===============================  ===  =======  ==============================================
+``head_valid``, ``head_is_gap``  in   14       lane port flags
+``lane_up``, ``drained``         in   14
+``head_tag``, ``watermark``      in   14 x 32  lane port values
+``header_fields``                in   14 x 25  ``head_word`` bits ``[29:22]`` and ``[16:0]``,
+                                               the hit count, flags and hybrid status
+``gap_end_bits``                 in   14 x 7   ``head_gap_end`` bits ``[31:30]`` and
+                                               ``[21:17]``
+``hit_valid``                    in   14       hit stream
+``hit_word``                     in   14 x 46  hit word without its kind bits
+``hit_ready``                    in   14       the merger's registered hit request, also
+                                               the hit word select
+``refresh``, ``word_held``       in   14       lane state from the centre
+``taking``                       in   14       lane of the gap record being taken in
+``gap_lane``                     in   14       one-hot select of ``gap_end_pick``
+``stage0_pick``                  in   14       one-hot select of ``stage1_word``
+``forcing``                      in   1        only the lanes in ``taking`` enter the tree
+``rejoin_check``                 in   1        the watermark compare takes ``closed_next``
+``closed_next``                  in   32       last closed tag plus one
+``closed_any``                   in   1        a tag has been closed
+``do_close``                     in   1        close decision, clears ``past_last``
+``candidate``                    in   32       lower of the two ``side_q``, loaded into the
+                                               side's copy of the candidate
+``side_q``                       out  33       lowest fragment head of the side, valid bit
+                                               on top
+``match``                        out  14       head fragment at the candidate
+``lower_any``                    out  1        some head fragment below the candidate
+``gap_blocked``                  out  14       gap record at head with ``A`` below the
+                                               candidate
+``watermark_reached``            out  14       watermark at or above the candidate
+``past_last``                    out  14       watermark above the last closed tag, from
+                                               the rejoin check
+``seen_hits``                    out  14       the head's header has a hit count above zero
+``seen_known``                   out  14       ``head_valid`` or ``drained``, with no pop
+                                               still passing the input registers
+``in_up``                        out  14       ``lane_up``, registered
+``watermark_moved``              out  14       the watermark's low 16 bits changed
+``gap_end_pick``                 out  7        ``gap_end_bits`` of the lane in ``gap_lane``
+``stage1_word``                  out  25       header word register of the lane in
+                                               ``stage0_pick``
+``side_valid``, ``side_word``    out  1, 46    hit taken from the lane in ``hit_ready``
+===============================  ===  =======  ==============================================
+
+The third level of the candidate tree (``candidate_q``), the candidate
+checks, the gap RAMs and their scan, the decision, the lane state
+(``refresh``, ``word_held``, ``pending``), the stall timers, the issue
+stage's pick and its final 2-to-1, the hit requester, the queues, the record
+assembly and the packer stay in ``merger``. Each of them compares the two
+sides, reduces over all 28 lanes in one cycle (``&lane_ready``, the
+lowest-lane picks, the time-out pick) or follows a decision that covers
+every lane, so a copy on each side would need the other side's flags in the
+same cycle. Note that each side's copy of the candidate is loaded from the
+lower of the two ``side_q``, so the path from one side's ``side_q`` to the
+other side's copy crosses the die in one cycle.
 
 Command frames
 ~~~~~~~~~~~~~~
