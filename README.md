@@ -129,11 +129,9 @@ Misses, failing checks, parts not built and weaknesses, in one list.
    assignment must be compared with it before the image is used.
 8. Device assumptions not confirmed by a vendor document: IDDRX2F output
    Q0 is the earliest bit, DELAYF accepts a MOVE pulse every other cycle,
-   the PHYs add the RGMII receive clock delay, the PLL phase settings, and
-   that a block RAM's synchronous output reset and a write and read of the
-   same address behave as the fragment buffer expects. Pin timing is a
-   hand-worked budget in `doc/clocks_resets.rst`; nextpnr does not time
-   the pins or report hold.
+   the PHYs add the RGMII receive clock delay, and the PLL phase settings.
+   Pin timing is a hand-worked budget in `doc/clocks_resets.rst`; nextpnr
+   does not time the pins or report hold.
 9. The forwarded clocks are checked in the netlist only (`check-fwd-clock`):
    both come from the reference PLL's 40 MHz feedback output through
    ODDRX1F with no reset or divider. The skew between the two sides after
