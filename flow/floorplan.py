@@ -5,50 +5,73 @@ import re
 # X 2 to 124 with 52 RAMs each.
 WIDTH = 127
 HEIGHT = 96
+MIDDLE = 63
+RAM_ROWS = (22, 46, 70, 82)
 
 # Each group of seven lanes has its pads in rows 14 to 32 or 53 to 71 of its
 # edge, with one command output beside them (rows 35 and 74). The group's
 # receivers and its command serializer are kept in a box 30 columns deep
 # beside those rows, so the lane clock paths from the I/O cells stay short.
 DEPTH = 30
-GROUPS = {
+REGIONS = {
     "left_low": (1, 4, DEPTH, 44),
     "left_high": (1, 45, DEPTH, 84),
     "right_low": (WIDTH - 1 - DEPTH, 4, WIDTH - 2, 44),
     "right_high": (WIDTH - 1 - DEPTH, 45, WIDTH - 2, 84),
+    "half_left": (1, 1, MIDDLE - 1, HEIGHT - 2),
+    "half_right": (MIDDLE + 1, 1, WIDTH - 2, HEIGHT - 2),
+    "events": (DEPTH + 1, 14, WIDTH - 2 - DEPTH, 50),
 }
 
-for name, (x0, y0, x1, y1) in GROUPS.items():
+# Each lane's fragment buffer lives in a band of 11 rows around one block
+# RAM row of its half, three or four lanes a band, so the buffers use all
+# four rows instead of crowding the two nearest the merger.
+BAND_OF_LANE = [22] * 3 + [46] * 4 + [70] * 4 + [82] * 3
+for row in RAM_ROWS:
+    REGIONS["band_left_%d" % row] = (1, row - 5, MIDDLE - 1, row + 5)
+    REGIONS["band_right_%d" % row] = (MIDDLE + 1, row - 5, WIDTH - 2, row + 5)
+
+for name, (x0, y0, x1, y1) in REGIONS.items():
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
 
 
+def side(lane):
+    return "left" if lane < 14 else "right"
+
+
 def lane_group(lane):
-    side = "left" if lane < 14 else "right"
-    return side + ("_low" if lane % 14 < 7 else "_high")
+    return side(lane) + ("_low" if lane % 14 < 7 else "_high")
 
 
 def command_group(output):
-    side = "left" if output < 2 else "right"
-    return side + ("_low" if output % 2 == 0 else "_high")
+    return ("left" if output < 2 else "right") + ("_low" if output % 2 == 0 else "_high")
 
 
-# Cells by hierarchical name. The core-side lane units, the merger, the
-# registers and the system side are left to the placer. Keeping the
-# splitters and buffers in die halves lowered the congestion, but the core
-# clock's placement estimate fell to 57 MHz from 68 to 77 MHz.
+def buffer_band(lane):
+    return "band_%s_%d" % (side(lane), BAND_OF_LANE[lane % 14])
+
+
+# Cells by hierarchical name. The event FIFO is kept in one box under the
+# system side, because its 32 block RAMs spread over the whole die set the
+# system clock. The merger's two side stages are kept in their halves. The
+# splitters, hand-overs, decoders, central merger and registers are left to
+# the placer.
 RULES = [
     (re.compile(r"^g_lane\[(\d+)\]\.receiver\."), lane_group),
     (re.compile(r"^g_cmd\[(\d+)\]\."), command_group),
+    (re.compile(r"^core\.g_lane\[(\d+)\]\.buffer\."), buffer_band),
+    (re.compile(r"^core\.merge\.g_side\[(\d+)\]\."), lambda s: "half_" + side(14 * s)),
+    (re.compile(r"^system\.events\.()"), lambda _: "events"),
 ]
 
-placed = {name: 0 for name in GROUPS}
+placed = {name: 0 for name in REGIONS}
 for cell_name, cell in ctx.cells:
     for pattern, region in RULES:
         match = pattern.match(cell_name)
         if match:
-            name = region(int(match.group(1)))
+            name = region(int(match.group(1) or 0))
             ctx.constrainCellToRegion(cell_name, name)
             placed[name] += 1
             break
 
-print("floorplan: " + ", ".join("%s %d cells" % item for item in sorted(placed.items())))
+print("floorplan: " + ", ".join("%s %d cells" % item for item in sorted(placed.items()) if item[1]))
