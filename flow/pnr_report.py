@@ -86,6 +86,34 @@ def main():
         out += ["No timing report was written.", ""]
         failed = True
 
+    # Worst path of every clock pair, with its largest routing hops
+    if report_path.exists():
+        paths = json.loads(report_path.read_text()).get("critical_paths", [])
+        if paths:
+            out += ["| From | To | Delay (ns) | Logic (ns) | Routing (ns) | Start | End |",
+                    "| --- | --- | --- | --- | --- | --- | --- |"]
+        hops = []
+        for path in paths:
+            steps = path.get("path", [])
+            if not steps:
+                continue
+            source, _ = clock_name(path.get("from", "?").split()[-1])
+            destination, _ = clock_name(path.get("to", "?").split()[-1])
+            routing = sum(step.get("delay", 0.0) for step in steps if step.get("type") == "routing")
+            total = sum(step.get("delay", 0.0) for step in steps)
+            start = steps[0].get("from", {}).get("cell", "?")
+            end = steps[-1].get("to", {}).get("cell", "?")
+            out.append(f"| {source} | {destination} | {total:.2f} | {total - routing:.2f} | {routing:.2f} "
+                       f"| `{start}` | `{end}` |")
+            for step in steps:
+                if step.get("type") == "routing":
+                    hops.append((step.get("delay", 0.0), source, step.get("net", "?")))
+        if paths:
+            out += ["", "Largest routing hops on those paths:", ""]
+            for delay, source, net in sorted(hops, reverse=True)[:8]:
+                out.append(f"- {delay:.2f} ns on `{net}` ({source})")
+            out.append("")
+
     # Cross-clock delays, last report in the log (after routing when it ran)
     pairs = {}
     for line in log.splitlines():
