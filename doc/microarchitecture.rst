@@ -1089,52 +1089,6 @@ where the lane ports bring about 150 wires a lane. In the netlist the cells
 of a stage carry the prefix ``core.merge.g_side[s].lanes.``, so a floorplan
 can place each stage beside its side's fragment buffers by name.
 
-Inside a stage every tree group of lanes has a generate block of its own,
-``g_group[k]``. The groups are those of the first tree level, that is lanes
-0 to 3, 4 to 7, 8 to 11, and 12 and 13 on the left side, and lanes 14 to 17
-and so on on the right. A group block contains the input registers and tree
-leaves of its lanes, its ``group_q`` register, the lane compares against the
-side's copy of the candidate and the watermark operand together with the
-flag registers they load, and the group's share of every AND-OR select
-(header word, hit word, gap end bits and ``lower_any``). The top of the
-stage keeps the candidate copy, the watermark operand, the second tree level
-(``side_q``), the four-way ORs of the group shares and the output registers.
-
-==============  ==========  ===========  ==================================================
-Block           Left lanes  Right lanes  Contents
-==============  ==========  ===========  ==================================================
-``g_group[0]``  0 to 3      14 to 17     input registers, leaves, ``group_q``, lane
-                                         compares and flag registers, partial selects
-``g_group[1]``  4 to 7      18 to 21     as ``g_group[0]``
-``g_group[2]``  8 to 11     22 to 25     as ``g_group[0]``
-``g_group[3]``  12 and 13   26 and 27    as ``g_group[0]``, with a two-input ``group_q``
-stage top       all 14      all 14       ``candidate_copy``, ``watermark_operand``,
-                                         ``side_q``, four-way ORs, ``stage1_word``,
-                                         ``side_word``, ``side_valid``
-==============  ==========  ===========  ==================================================
-
-A group's registers have the names of the port bits they drive, so their
-cells sit under ``core.merge.g_side[s].lanes.g_group[k].`` in the netlist
-(``core.merge.g_side[1].lanes.g_group[2].match_TRELLIS_FF_Q`` is one of
-them). A floorplan can therefore place each group by name near the fragment
-buffers of its lanes. In the synthesized full design most cells of a
-stage carry a group prefix:
-
-====  ===========  ==============  ==============  ==============  ==============  ==============
-Side  Stage cells  ``g_group[0]``  ``g_group[1]``  ``g_group[2]``  ``g_group[3]``  Outside groups
-====  ===========  ==============  ==============  ==============  ==============  ==============
-0     4,021        862             859             863             642             795
-1     3,885        861             864             867             503             790
-====  ===========  ==============  ==============  ==============  ==============  ==============
-
-The cells outside the groups are the second tree level, the output
-registers and the header and hit word selects. ABC merges the four group
-shares of each select bit and their OR into one tree, so those LUTs take the
-side-wide net names (``stage0_choice``, ``side_pick``) and cannot be placed by
-group name. Marking the group shares with ``keep`` would hold them in their
-groups, but it cost 602 LUT4 and 741 PFUMX more in an out-of-context
-synthesis of the merger, so the stage does not do it.
-
 Every output is a register except two. ``lower_any`` is the OR of the 14
 lanes' registered flags, because the decision only asks whether any lane is
 below the candidate. ``gap_end_pick`` is taken from the lane port in the
@@ -1142,9 +1096,7 @@ cycle of the decision. The registers, their contents and the pipeline
 depths are those of the merger built as one block, and the two behave the
 same cycle for cycle. A sequential equivalence run in Yosys showed this,
 though its scripts are not in the repository, and the merger testbench
-gives the same logs for both. Putting the groups in blocks of their own
-changed no port, register or pipeline depth, and a second sequential
-equivalence run against the stage without groups passed as well.
+gives the same logs for both.
 
 ===============================  ===  =======  ==============================================
 Port                             Dir  Width    Meaning

@@ -3,7 +3,7 @@
 FLOW_DIR    := $(BUILD)/flow
 ECP5_CELLS  := $(shell yosys-config --datdir 2>/dev/null)/ecp5/cells_bb.v
 LPF         := constraints/daq_top.lpf
-FLOW_SEED   := 1
+FLOW_SEED   := 4
 NEXTPNR     := nextpnr-ecp5 --85k --package CABGA756 --speed 8
 
 # Packages first, then every unit. The device wrappers are replaced by the
