@@ -23,10 +23,12 @@ REGIONS = {
     "events": (DEPTH + 1, 14, WIDTH - 2 - DEPTH, 50),
 }
 
-# Each lane's fragment buffer lives in a band of 11 rows around one block
-# RAM row of its half, three or four lanes a band, so the buffers use all
-# four rows instead of crowding the two nearest the merger.
-BAND_OF_LANE = [22] * 3 + [46] * 4 + [70] * 4 + [82] * 3
+# Each group of four lanes of a side (lanes 12 and 13 make the last) lives
+# in a band of 11 rows around one block RAM row of its half: the lanes'
+# fragment buffers and their group of the merger's side stage. The buffers
+# then use all four rows instead of crowding the two nearest the merger, and
+# each lane's head tag and front word end in its own band.
+BAND_OF_GROUP = (46, 70, 82, 22)
 for row in RAM_ROWS:
     REGIONS["band_left_%d" % row] = (1, row - 5, MIDDLE - 1, row + 5)
     REGIONS["band_right_%d" % row] = (MIDDLE + 1, row - 5, WIDTH - 2, row + 5)
@@ -47,19 +49,24 @@ def command_group(output):
     return ("left" if output < 2 else "right") + ("_low" if output % 2 == 0 else "_high")
 
 
-def buffer_band(lane):
-    return "band_%s_%d" % (side(lane), BAND_OF_LANE[lane % 14])
+def lane_band(lane):
+    return "band_%s_%d" % (side(lane), BAND_OF_GROUP[lane % 14 // 4])
+
+
+def group_band(side_index, group):
+    return lane_band(14 * side_index + 4 * group)
 
 
 # Cells by hierarchical name. The event FIFO is kept in one box under the
-# system side, because its 32 block RAMs spread over the whole die set the
-# system clock. The merger's two side stages are kept in their halves. The
-# splitters, hand-overs, decoders, central merger and registers are left to
-# the placer.
+# system side, because its 32 block RAMs otherwise spread over the whole
+# die. Each tree group of the merger's side stages goes to its lanes' band,
+# and the rest of a stage stays in its half. The splitters, hand-overs,
+# decoders, central merger and registers are left to the placer.
 RULES = [
     (re.compile(r"^g_lane\[(\d+)\]\.receiver\."), lane_group),
     (re.compile(r"^g_cmd\[(\d+)\]\."), command_group),
-    (re.compile(r"^core\.g_lane\[(\d+)\]\.buffer\."), buffer_band),
+    (re.compile(r"^core\.g_lane\[(\d+)\]\.buffer\."), lane_band),
+    (re.compile(r"^core\.merge\.g_side\[(\d+)\]\.lanes\.g_group\[(\d+)\]\."), group_band),
     (re.compile(r"^core\.merge\.g_side\[(\d+)\]\."), lambda s: "half_" + side(14 * s)),
     (re.compile(r"^system\.events\.()"), lambda _: "events"),
 ]
@@ -69,7 +76,7 @@ for cell_name, cell in ctx.cells:
     for pattern, region in RULES:
         match = pattern.match(cell_name)
         if match:
-            name = region(int(match.group(1) or 0))
+            name = region(*(int(group or 0) for group in match.groups()))
             ctx.constrainCellToRegion(cell_name, name)
             placed[name] += 1
             break

@@ -25,11 +25,7 @@ SEED      ?= $(FLOW_SEED)
 # full design, so the full design is routed with router2
 # A run that misses a clock is still written out and packed, so that every
 # routed seed leaves a bitstream and a report; the report fails the target.
-# With router2's default weights the present-congestion cost grows every
-# iteration, and on this design the overuse fell to about 2,000 wires and
-# then rose again on every run. The alternate weights hold that cost fixed
-# and lean on the congestion history instead.
-PNR_OPTIONS := --placer static --router router2 --router2-alt-weights --timing-allow-fail
+PNR_OPTIONS := --placer static --router router2 --timing-allow-fail
 PNR_KEY   := $(shell { cat $(LPF) flow/floorplan.py; echo $(PNR_OPTIONS); nextpnr-ecp5 --version; } 2>/dev/null | sha1sum | cut -c1-12)
 PNR_DIR   := $(FLOW_DIR)/pnr-$(SYNTH_KEY)-$(PNR_KEY)-seed$(SEED)
 

@@ -4,10 +4,13 @@
 // can be placed beside its 14 fragment buffers: the input registers, the
 // first two levels of the candidate tree, the lane comparisons against the
 // side's copy of the candidate, and the one-hot selects of the header words
-// and the hit words. Only registered lane flags and a few registered buses
-// go on to the central merger. The gap end bits are the one exception and
-// leave unregistered, as they are taken from the port in the cycle of the
-// decision.
+// and the hit words. Each tree group of lanes (0-3, 4-7, 8-11, 12-13) has
+// its own block g_group[k], so that its part can be placed by name next to
+// that group's block RAM rows, and only the side-wide ORs and the tree's last
+// level stay at the top. Only registered lane flags and a few registered
+// buses go on to the central merger. The gap end bits are the one exception
+// and leave unregistered, as they are taken from the port in the cycle of
+// the decision.
 module merger_side #(
   localparam int LANES = 14
 ) (
@@ -79,7 +82,11 @@ module merger_side #(
     return lower_of(lower_of(a, b), lower_of(c, d));
   endfunction
 
-  // Input registers
+  // Per-group lane stage
+  //
+  // The group's registers take the names of the ports they drive, so that
+  // every one of them sits under g_group[k] after synthesis. The ports are
+  // gathered from the groups below.
   //
   // The header word register is frozen from the pop until the issue stage
   // has read it, so it serves as the capture of a popped header. It keeps
@@ -89,124 +96,170 @@ module merger_side #(
   // takes its has-hits flag from in_hits, which follows the head with the
   // tag, because the frozen word can still show the previous header for two
   // cycles after the issue stage frees it.
-  logic [LANES-1:0]       in_valid;
-  logic [LANES-1:0]       in_gap;
-  logic [LANES-1:0]       in_drained;
-  logic [LANES-1:0][31:0] in_tag;
-  logic [LANES-1:0][31:0] in_watermark;
-  logic [LANES-1:0][24:0] in_word;
-  logic [LANES-1:0]       in_hits;
-
-  always_ff @(posedge clk) begin
-    in_valid   <= head_valid;
-    in_gap     <= head_is_gap;
-    in_up      <= lane_up;
-    in_drained <= drained;
-    for (int i = 0; i < LANES; i++) begin
-      in_tag[i]          <= head_tag[32*i +: 32];
-      in_watermark[i]    <= watermark[32*i +: 32];
-      watermark_moved[i] <= watermark[32*i +: 16] != in_watermark[i][15:0];
-      in_hits[i]         <= header_fields[25*i+17 +: 8] != 8'd0;
-      if (!word_held[i])
-        in_word[i] <= header_fields[25*i +: 25];
-    end
-  end
-
-  // Candidate tree, first two levels
-  logic [LANES-1:0][32:0] leaf;
-  logic [3:0][32:0]       group_q;
-
-  // While a gap record is taken in, only its lane is let into the tree for
-  // one cycle, so that the tree delivers A three cycles later
-  always_comb
-    for (int i = 0; i < LANES; i++)
-      leaf[i] = {forcing ? taking[i] : in_valid[i] && !in_gap[i] && !refresh[i], in_tag[i]};
-
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 3; k++)
-      group_q[k] <= lowest_of_four(leaf[4*k], leaf[4*k + 1], leaf[4*k + 2], leaf[4*k + 3]);
-    group_q[3] <= lower_of(leaf[12], leaf[13]);
-    side_q     <= lowest_of_four(group_q[0], group_q[1], group_q[2], group_q[3]);
-  end
-
-  // Lane comparisons
   //
-  // Each side keeps its own copy of the candidate, to halve the fan-out into
-  // the comparisons, and one subtraction a lane gives both the sign and the
-  // zero flag. While a lane is timed out the watermark compare is borrowed
-  // for the rejoin check and watermark_reached keeps its value.
+  // While a lane is timed out the watermark compare is borrowed for the
+  // rejoin check and watermark_reached keeps its value.
   (* keep *) logic [31:0] candidate_copy;
   logic [31:0]            watermark_operand;
-  logic [LANES-1:0][31:0] tag_offset;
-  logic [LANES-1:0]       watermark_above;
-  logic [LANES-1:0]       fragment_head;
-  logic [LANES-1:0]       gap_head;
-  logic [LANES-1:0]       lower;
 
   always_ff @(posedge clk)
     candidate_copy <= candidate;
 
   assign watermark_operand = rejoin_check ? closed_next : candidate_copy;
 
-  always_comb
-    for (int i = 0; i < LANES; i++) begin
-      tag_offset[i]      = in_tag[i] - candidate_copy;
-      watermark_above[i] = !precedes(in_watermark[i], watermark_operand);
-      fragment_head[i]   = in_valid[i] && !in_gap[i] && !refresh[i];
-      gap_head[i]        = in_valid[i] && in_gap[i] && !refresh[i];
+  for (genvar k = 0; k < 4; k++) begin : g_group
+    localparam int FIRST = 4*k;
+    localparam int LAST  = k < 3 ? 4*k + 3 : LANES - 1;
+
+    // Input registers
+    logic [LAST:FIRST]       in_valid;
+    logic [LAST:FIRST]       in_gap;
+    logic [LAST:FIRST]       in_drained;
+    logic [LAST:FIRST][31:0] in_tag;
+    logic [LAST:FIRST][31:0] in_watermark;
+    logic [LAST:FIRST][24:0] in_word;
+    logic [LAST:FIRST]       in_hits;
+    /* verilator lint_off VARHIDDEN */
+    logic [LAST:FIRST]       in_up;
+    logic [LAST:FIRST]       watermark_moved;
+    /* verilator lint_on VARHIDDEN */
+
+    always_ff @(posedge clk) begin
+      in_valid   <= head_valid[LAST:FIRST];
+      in_gap     <= head_is_gap[LAST:FIRST];
+      in_up      <= lane_up[LAST:FIRST];
+      in_drained <= drained[LAST:FIRST];
+      for (int i = FIRST; i <= LAST; i++) begin
+        in_tag[i]          <= head_tag[32*i +: 32];
+        in_watermark[i]    <= watermark[32*i +: 32];
+        watermark_moved[i] <= watermark[32*i +: 16] != in_watermark[i][15:0];
+        in_hits[i]         <= header_fields[25*i+17 +: 8] != 8'd0;
+        if (!word_held[i])
+          in_word[i] <= header_fields[25*i +: 25];
+      end
     end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < LANES; i++) begin
-      match[i]       <= fragment_head[i] && tag_offset[i] == '0;
-      lower[i]       <= fragment_head[i] && tag_offset[i][31];
-      gap_blocked[i] <= gap_head[i] && tag_offset[i][31];
-      if (!rejoin_check)
-        watermark_reached[i] <= watermark_above[i];
-      if (rst || do_close)
-        past_last[i] <= 1'b0;
-      else if (rejoin_check)
-        past_last[i] <= closed_any && watermark_above[i];
-      seen_hits[i] <= in_hits[i];
+    // Candidate tree, first level
+    //
+    // While a gap record is taken in, only its lane is let into the tree for
+    // one cycle, so that the tree delivers A three cycles later.
+    logic [LAST:FIRST][32:0] leaf;
+    logic [32:0]             group_q;
+
+    always_comb
+      for (int i = FIRST; i <= LAST; i++)
+        leaf[i] = {forcing ? taking[i] : in_valid[i] && !in_gap[i] && !refresh[i], in_tag[i]};
+
+    if (LAST - FIRST == 3) begin : g_four
+      always_ff @(posedge clk)
+        group_q <= lowest_of_four(leaf[FIRST], leaf[FIRST + 1], leaf[FIRST + 2], leaf[FIRST + 3]);
+    end else begin : g_two
+      always_ff @(posedge clk)
+        group_q <= lower_of(leaf[FIRST], leaf[FIRST + 1]);
     end
-    seen_known <= (in_valid | in_drained) & ~refresh;
+
+    // Lane comparisons
+    //
+    // One subtraction a lane gives both the sign and the zero flag.
+    logic [LAST:FIRST][31:0] tag_offset;
+    logic [LAST:FIRST]       watermark_above;
+    logic [LAST:FIRST]       fragment_head;
+    logic [LAST:FIRST]       gap_head;
+    logic [LAST:FIRST]       lower;
+    /* verilator lint_off VARHIDDEN */
+    logic [LAST:FIRST]       match;
+    logic [LAST:FIRST]       gap_blocked;
+    logic [LAST:FIRST]       watermark_reached;
+    logic [LAST:FIRST]       past_last;
+    logic [LAST:FIRST]       seen_hits;
+    logic [LAST:FIRST]       seen_known;
+    /* verilator lint_on VARHIDDEN */
+
+    always_comb
+      for (int i = FIRST; i <= LAST; i++) begin
+        tag_offset[i]      = in_tag[i] - candidate_copy;
+        watermark_above[i] = !precedes(in_watermark[i], watermark_operand);
+        fragment_head[i]   = in_valid[i] && !in_gap[i] && !refresh[i];
+        gap_head[i]        = in_valid[i] && in_gap[i] && !refresh[i];
+      end
+
+    always_ff @(posedge clk) begin
+      for (int i = FIRST; i <= LAST; i++) begin
+        match[i]       <= fragment_head[i] && tag_offset[i] == '0;
+        lower[i]       <= fragment_head[i] && tag_offset[i][31];
+        gap_blocked[i] <= gap_head[i] && tag_offset[i][31];
+        if (!rejoin_check)
+          watermark_reached[i] <= watermark_above[i];
+        if (rst || do_close)
+          past_last[i] <= 1'b0;
+        else if (rejoin_check)
+          past_last[i] <= closed_any && watermark_above[i];
+        seen_hits[i] <= in_hits[i];
+      end
+      seen_known <= (in_valid | in_drained) & ~refresh[LAST:FIRST];
+    end
+
+    // Partial selects
+    //
+    // AND-ORs on the one-hot picks, which synthesis maps far smaller than a
+    // 14-to-1 on an index. The hit word is selected by hit_ready, so that no
+    // select line drives more than one lane's 46 inputs.
+    logic        lower_part;
+    logic [6:0]  gap_end_part;
+    (* keep *) logic [24:0] header_part;
+    (* keep *) logic [45:0] hit_part;
+
+    always_comb begin
+      lower_part   = lower != '0;
+      gap_end_part = '0;
+      header_part  = '0;
+      hit_part     = '0;
+      for (int i = FIRST; i <= LAST; i++) begin
+        gap_end_part = gap_end_part | (gap_end_bits[7*i +: 7] & {7{gap_lane[i]}});
+        header_part  = header_part | (in_word[i] & {25{stage0_pick[i]}});
+        hit_part     = hit_part | (hit_word[46*i +: 46] & {46{hit_ready[i]}});
+      end
+    end
   end
 
-  assign lower_any = lower != '0;
+  // Candidate tree, second level
+  always_ff @(posedge clk)
+    side_q <= lowest_of_four(g_group[0].group_q, g_group[1].group_q, g_group[2].group_q,
+                             g_group[3].group_q);
 
-  // Gap end bits of the lane taking a gap record in
-  always_comb begin
-    gap_end_pick = '0;
-    for (int i = 0; i < LANES; i++)
-      gap_end_pick = gap_end_pick | (gap_end_bits[7*i +: 7] & {7{gap_lane[i]}});
-  end
+  // Lane flags out
+  assign in_up             = {g_group[3].in_up, g_group[2].in_up, g_group[1].in_up,
+                              g_group[0].in_up};
+  assign watermark_moved   = {g_group[3].watermark_moved, g_group[2].watermark_moved,
+                              g_group[1].watermark_moved, g_group[0].watermark_moved};
+  assign match             = {g_group[3].match, g_group[2].match, g_group[1].match,
+                              g_group[0].match};
+  assign gap_blocked       = {g_group[3].gap_blocked, g_group[2].gap_blocked,
+                              g_group[1].gap_blocked, g_group[0].gap_blocked};
+  assign watermark_reached = {g_group[3].watermark_reached, g_group[2].watermark_reached,
+                              g_group[1].watermark_reached, g_group[0].watermark_reached};
+  assign past_last         = {g_group[3].past_last, g_group[2].past_last,
+                              g_group[1].past_last, g_group[0].past_last};
+  assign seen_hits         = {g_group[3].seen_hits, g_group[2].seen_hits,
+                              g_group[1].seen_hits, g_group[0].seen_hits};
+  assign seen_known        = {g_group[3].seen_known, g_group[2].seen_known,
+                              g_group[1].seen_known, g_group[0].seen_known};
 
-  // Header word select
-  //
-  // An AND-OR on the registered one-hot pick, which synthesis maps far
-  // smaller than a 14-to-1 on an index.
+  // Side-wide selects
   logic [24:0] stage0_choice;
+  logic [45:0] side_pick;
 
-  always_comb begin
-    stage0_choice = '0;
-    for (int i = 0; i < LANES; i++)
-      stage0_choice = stage0_choice | (in_word[i] & {25{stage0_pick[i]}});
-  end
+  assign lower_any     = g_group[0].lower_part || g_group[1].lower_part ||
+                         g_group[2].lower_part || g_group[3].lower_part;
+  assign gap_end_pick  = g_group[0].gap_end_part | g_group[1].gap_end_part |
+                         g_group[2].gap_end_part | g_group[3].gap_end_part;
+  assign stage0_choice = g_group[0].header_part | g_group[1].header_part |
+                         g_group[2].header_part | g_group[3].header_part;
+  assign side_pick     = g_group[0].hit_part | g_group[1].hit_part |
+                         g_group[2].hit_part | g_group[3].hit_part;
 
   always_ff @(posedge clk)
     stage1_word <= stage0_choice;
-
-  // Hit word select
-  //
-  // The one-hot hit_ready selects the word, so that no select line drives
-  // more than one lane's 46 inputs.
-  logic [45:0] side_pick;
-
-  always_comb begin
-    side_pick = '0;
-    for (int i = 0; i < LANES; i++)
-      side_pick = side_pick | (hit_word[46*i +: 46] & {46{hit_ready[i]}});
-  end
 
   always_ff @(posedge clk) begin
     if (rst)
