@@ -1089,6 +1089,53 @@ where the lane ports bring about 150 wires a lane. In the netlist the cells
 of a stage carry the prefix ``core.merge.g_side[s].lanes.``, so a floorplan
 can place each stage beside its side's fragment buffers by name.
 
+Inside a stage every tree group of lanes has a generate block of its own,
+``g_group[k]``. The groups are those of the first tree level, that is lanes
+0 to 3, 4 to 7, 8 to 11, and 12 and 13 on the left side, and lanes 14 to 17
+and so on on the right. A group block contains the input registers and tree
+leaves of its lanes, its ``group_q`` register, the lane compares against the
+side's copy of the candidate and the watermark operand together with the
+flag registers they load, and the group's share of every AND-OR select
+(header word, hit word, gap end bits and ``lower_any``). The top of the
+stage keeps the candidate copy, the watermark operand, the second tree level
+(``side_q``), the four-way ORs of the group shares and the output registers.
+
+==============  ==========  ===========  ==================================================
+Block           Left lanes  Right lanes  Contents
+==============  ==========  ===========  ==================================================
+``g_group[0]``  0 to 3      14 to 17     input registers, leaves, ``group_q``, lane
+                                         compares and flag registers, partial selects
+``g_group[1]``  4 to 7      18 to 21     as ``g_group[0]``
+``g_group[2]``  8 to 11     22 to 25     as ``g_group[0]``
+``g_group[3]``  12 and 13   26 and 27    as ``g_group[0]``, with a two-input ``group_q``
+stage top       all 14      all 14       ``candidate_copy``, ``watermark_operand``,
+                                         ``side_q``, four-way ORs, ``stage1_word``,
+                                         ``side_word``, ``side_valid``
+==============  ==========  ===========  ==================================================
+
+A group's registers have the names of the port bits they drive, so their
+cells sit under ``core.merge.g_side[s].lanes.g_group[k].`` in the netlist
+(``core.merge.g_side[1].lanes.g_group[2].match_TRELLIS_FF_Q`` is one of
+them). A floorplan can therefore place each group by name near the fragment
+buffers of its lanes. In the synthesized full design most cells of a
+stage carry a group prefix:
+
+====  ===========  ==============  ==============  ==============  ==============  ==============
+Side  Stage cells  ``g_group[0]``  ``g_group[1]``  ``g_group[2]``  ``g_group[3]``  Outside groups
+====  ===========  ==============  ==============  ==============  ==============  ==============
+0     4,383        1,130           1,128           1,128           666             331
+1     4,267        1,130           1,133           1,141           537             326
+====  ===========  ==============  ==============  ==============  ==============  ==============
+
+The cells outside the groups are the second tree level, the four-way ORs
+and the output registers. The group shares of the header and hit word
+selects (``header_part``, ``hit_part``) are marked ``keep``. Without it ABC
+merges the four shares of each select bit and their OR into one tree, whose
+LUTs take the side-wide names (``stage0_choice``, ``side_pick``) and gather
+every lane's front word in one place. With the shares kept, 795 cells a side
+were left outside the groups before and 331 after, and the whole design
+still packs into 62,070 logic cells.
+
 Every output is a register except two. ``lower_any`` is the OR of the 14
 lanes' registered flags, because the decision only asks whether any lane is
 below the candidate. ``gap_end_pick`` is taken from the lane port in the
@@ -1096,7 +1143,9 @@ cycle of the decision. The registers, their contents and the pipeline
 depths are those of the merger built as one block, and the two behave the
 same cycle for cycle. A sequential equivalence run in Yosys showed this,
 though its scripts are not in the repository, and the merger testbench
-gives the same logs for both.
+gives the same logs for both. Putting the groups in blocks of their own
+changed no port, register or pipeline depth, and a second sequential
+equivalence run against the stage without groups passed as well.
 
 ===============================  ===  =======  ==============================================
 Port                             Dir  Width    Meaning
