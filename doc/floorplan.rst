@@ -21,28 +21,38 @@ Region                      Columns       Rows      Contents
 ``left_high``               1 to 30       45 to 84  receivers of lanes 7 to 13, command output 1
 ``right_low``               96 to 125     4 to 44   receivers of lanes 14 to 20, command output 2
 ``right_high``              96 to 125     45 to 84  receivers of lanes 21 to 27, command output 3
-``band_left_R``             1 to 62       R-5, R+5  fragment buffers of the left lanes of row R
-``band_right_R``            64 to 125     R-5, R+5  fragment buffers of the right lanes of row R
-``half_left``               1 to 62       1 to 94   the merger's side stage of lanes 0 to 13
-``half_right``              64 to 125     1 to 94   the merger's side stage of lanes 14 to 27
+``band_left_R``             1 to 62       R-5, R+5  buffers and merger group of the left lanes of row R
+``band_right_R``            64 to 125     R-5, R+5  buffers and merger group of the right lanes of row R
+``half_left``               1 to 62       1 to 94   rest of the merger's side stage of lanes 0 to 13
+``half_right``              64 to 125     1 to 94   rest of the merger's side stage of lanes 14 to 27
 ``events``                  31 to 95      14 to 50  event FIFO, both clock sides
 ==========================  ============  ========  ============================================
 
-Each side's lanes take the RAM rows in order: lanes 0 to 2 row 22, 3 to 6
-row 46, 7 to 10 row 70 and 11 to 13 row 82, and the same for lanes 14 to 27
-on the right. A band holds the buffer's RAMs and logic of three or four
-lanes.
+The lanes of a side go to the bands by the merger's tree groups: lanes 0 to
+3 to row 46, 4 to 7 to row 70, 8 to 11 to row 82 and 12 and 13 to row 22,
+and the same for lanes 14 to 27 on the right. A band holds the buffers of
+two or four lanes with their group of the merger's side stage (``g_group[k]``),
+so each lane's head tag, watermark and front word end in its own band and
+only the group's results travel on. Row 22 takes the smallest group because
+the event FIFO also needs RAMs in rows 22 and 46.
 
 Boxing the receivers beside their pads raised the lane clock estimates from
 56 to 91 MHz to 98 to 135 MHz (``runs/pnr-05-floorplan.md``). Without the
 bands, the buffers crowded the two RAM rows nearest the merger, at the
-bottom of the die, and most of router2's overuse sat there. The event FIFO's
+bottom of the die, and most of router2's overuse sat there. With the bands
+and the side stages in their halves, router2 still turned back up at 1,807
+overused wires, with the side stages' input registers and word selects at
+the top of the congestion report. Moving each tree group into its band
+routed the design (``runs/pnr-06-routed.md``). The event FIFO's
 32 RAMs otherwise spread over the width of the die (columns 4 to 118), with
 the system clock's placement estimate at 76 MHz. With the box the estimate
-was 84 to 97 MHz in four trials, still short of 125 MHz. The
+was 79 to 97 MHz in the trials, and the routed system clock reaches 79.7
+MHz, limited by the responder's register writes and not by the FIFO. The
 merger's side stages are kept in their halves so that each side's wide
 lane buses end in its own half and only lane flags and a few registered
-buses reach the central merger.
+buses reach the central merger. The cost is the core clock: the candidate
+and the rejoin operand now reach all four bands of both halves in one
+cycle, and that path limits the core clock after routing.
 
 The splitter engines, hand-overs, decoder pairs, central merger, counters
 and registers are left to the placer. With the splitter engines,
