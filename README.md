@@ -45,7 +45,7 @@ to a folder elsewhere; every stage is keyed on the content of its inputs.
 | `make model` | builds the C++ reference model and runs the Murphi models of the event FIFO crossing and the register bridge (`apt-get install rumur`) |
 | `make sim-top-full` | the release scenarios of the top-level testbench: sustained rate, bursts at 2.8, 4 and 14 words an event, overload, stall, relock, and 14 seeds of the short scenario |
 | `make coverage` | line coverage of `rtl/` over those runs |
-| `make pnr SEED=n` | place and route and `ecppack` of the full design on one seed |
+| `make pnr` | synthesis, place and route and `ecppack` of the full design on the committed seed (4); `SEED=n` for another |
 | `make release` | every full-size result above, with place and route on seeds 1 to 4 |
 
 ## Status
@@ -53,10 +53,16 @@ to a folder elsewhere; every stage is keyed on the content of its inputs.
 Figures below come from commit `a724288` or later, as each run record
 says: `.ci/run` on `8c5e774`, the release simulations on `f8eba30`
 (`runs/sim-06-release.md`), the out-of-context lane core on
-`a724288` (`runs/ooc-lanecore.md`) and place and route on `a724288` and
-`f8eba30` (`runs/pnr-04-full-design.md`, `runs/pnr-05-floorplan.md`). After `a724288` the RTL changed in the
-splitter's count of marked frames and in the lane register read, which now
-takes a first stage beside each side.
+`a724288` (`runs/ooc-lanecore.md`), and size and place and route on
+`24afe4d` (`runs/pnr-06-routed.md`). After `f8eba30` the RTL changed in the
+fragment buffer, which now runs its block RAMs as 2048 x 9 true dual-port
+RAMs, and in the merger, whose per-lane work moved into a stage for each
+die side without changing its behaviour. `make check` passes on `24afe4d`
+(49 passed). The release simulations were not repeated on it. The three
+burst runs were repeated on the buffer change alone (`2370c0f`) with the
+same levels, and the merger's split was shown equivalent to the single
+block by a Yosys sequential equivalence run whose scripts are not in the
+repository.
 
 | Requirement | State | Figure and run |
 | --- | --- | --- |
@@ -74,41 +80,41 @@ takes a first stage beside each side.
 | Forwarded clocks at a fixed phase to the reference on both sides | met by structure | `check-fwd-clock` on the synthesized netlist; routed skew not checked |
 | Every unit timed alone at a third above its clock | met | `runs/ooc-*.md`: lane 160 MHz, core 107 MHz, system 167 MHz; lane core 114.5 to 125.6 MHz on `a724288` |
 | Testbench covers 90% of the RTL's lines | met | 94.3% on `f8eba30` |
-| Size | above the estimate | 63,373 of 83,640 logic cells (75%), 37,493 flip-flops (44%), 165 of 208 block RAMs in `check-pack` on `8c5e774`, against the requirements' estimate of 50,600 LUTs |
-| Full design placed and routed, every clock met on four seeds | not met | every seed places; none routes, router2 turns back up at 14,000 to 34,000 overused wires (`runs/pnr-04-full-design.md`, `runs/pnr-05-floorplan.md`) |
+| Size | above the estimate | 62,070 of 83,640 logic cells (74%), 38,585 flip-flops (46%), 165 of 208 block RAMs in `check-pack` on `24afe4d`, against the requirements' estimate of 50,600 LUTs |
+| Full design placed, routed and packed | met on seed 4 | `make pnr` on `24afe4d` routes and writes a bitstream (`runs/pnr-06-routed.md`) |
+| Every clock met with real I/O, on four seeds | not met | seed 4: lane clocks 115.4 / 118.0 MHz against 120, core 71.0 against 80, system 79.7 against 125; RGMII receive 165.9 / 172.6 against 125 (`runs/pnr-06-routed.md`) |
 | Gate-level smoke test, four-state run of the whole design | not built | see known issues |
 
 ## Known issues
 
 Misses, failing checks, parts not built and weaknesses, in one list.
 
-1. The full design does not route, so no clock is shown met with real
-   I/O, no bitstream exists and hold is unchecked. Every seed of `make
-   pnr-seeds` places in 7 to 8 minutes, but router2's overuse falls to
-   about 20,000 wires and then rises, and router1 is far too slow
-   (`runs/pnr-04-full-design.md`). The congestion sits where the widest
-   buses meet: the fragment buffers' block RAM read side, and the buffer
-   heads, watermarks and status of all 28 lanes that enter the merger and
-   the register block. Five floorplans, two placers and routing without
-   timing weights were tried, and the lane register read now takes a first
-   stage beside each side, which removed the register block and the status
-   buses from the congestion; the best run still turned back up at 14,009
-   overused wires (`runs/pnr-05-floorplan.md`). The next steps are a
-   per-side first stage for the merger's candidate search and fewer logic
-   cells, with the buffers spread over all four block RAM rows.
-2. The placement estimates miss every fabric clock on some seed. With the
-   receivers and command serializers now boxed beside their pads, the lane
-   clocks are estimated at 98 to 135 MHz against 120, the core at 68 to 77
-   MHz against 80 and the system clock at 75 to 77 MHz against 125
-   (`runs/pnr-05-floorplan.md`). Without a routed design there is no path
-   report to show what limits the core and system clocks.
+1. Four fabric clocks miss their targets after routing on seed 4
+   (`runs/pnr-06-routed.md`). The system clock reaches 79.7 MHz against
+   125: the responder's register write crosses 27 columns to the clock
+   enables of the destination IP register, 11 of its 12.6 ns in routing,
+   and the system side has no region. The core clock reaches 71.0 MHz
+   against 80: the central `rejoin_check` register picks the watermark
+   operand that the merger's groups share, and the operand crosses between
+   the RAM-row bands in the same cycle (12 of 14.1 ns in routing). The lane
+   clocks reach 115.4 and 118.0 MHz against 120, inside a receiver's pad
+   box, on the synchronous reset of `sweep_rivals`. Nothing was changed
+   for these paths yet.
+2. The design routes on seed 4 only. Seeds 1 to 3 were started with the
+   committed floorplan but their outcome is not in the record. The route
+   depends on the floorplan's bands and on the merger groups' word shares
+   being kept as cells of their own: without them router2's overuse turned
+   back up at 1,807 wires or more on every run. Hold, the pins' timing and
+   the routed skew of the forwarded clocks are not reported by nextpnr and
+   were not checked, and the bitstream was not loaded into a device.
 3. The image is above the requirements' size estimate of 50,600 LUTs, at
-   63,373 logic cells on `8c5e774`, 75% of the device against the static placer's 70%
-   target (`runs/synth-04-size-reduction.md`). Out of context a lane takes
-   about 1,460 logic cells: its receiver 550, hand-over 44, half a decoder
-   pair 188 and a fourteenth of its side's splitter engine and buffers 675
-   (`runs/ooc-lanecore.md`). The merger with its packer is about 10,000
-   cells.
+   62,070 logic cells on `24afe4d`, 74% of the device against the static
+   placer's 70% target (`runs/synth-04-size-reduction.md`). Out of context
+   a lane takes about 1,460 logic cells: its receiver 550, hand-over 44,
+   half a decoder pair 188 and a fourteenth of its side's splitter engine
+   and buffers 675 (`runs/ooc-lanecore.md`, before the buffer's change to
+   2048 x 9 RAMs, which took 62 LUTs off each buffer). The merger with its
+   packer is about 10,000 cells.
 4. The burst margin at 2.8 words an event is thin: 24 words measured under
    the busy level. The event FIFO's write port takes one 4-byte entry a core
    cycle (320 MB/s), so the FIFO fills only 83 MB/s faster than the ports
@@ -136,14 +142,15 @@ Misses, failing checks, parts not built and weaknesses, in one list.
    both come from the reference PLL's 40 MHz feedback output through
    ODDRX1F with no reset or divider. The skew between the two sides after
    routing and the PLL's own phase to its input are not checked.
-10. Not built for the release: a smoke test of the synthesized netlist, a
-    four-state Icarus run of the whole design (four-state runs exist for
-    the transmit path, the command path and the decoder's reset only), and
-    timing of the routed crossings against the bounds of the clock and
-    reset plan, which needs a routed design. The bounds of the lane frame
-    store (100 ns) and of the command frame (58 ns) are therefore
-    unchecked after routing, and the frame store's latest core-side read
-    is argued in `doc/clocks_resets.rst` but not simulated at its limit.
+10. Not built for the release: a smoke test of the synthesized netlist and
+    a four-state Icarus run of the whole design (four-state runs exist for
+    the transmit path, the command path and the decoder's reset only). The
+    routed crossings are checked only through nextpnr's largest delay of
+    each clock pair, which is within every bound of the clock and reset
+    plan on seed 4 (`runs/pnr-06-routed.md`). The lane frame store (100 ns)
+    and the command frame (58 ns) are not checked path by path, and the
+    frame store's latest core-side read is argued in
+    `doc/clocks_resets.rst` but not simulated at its limit.
 11. CI runs seed 1 of the short scenario; `make sim-top-full` runs 14 seeds.
 12. The merger takes gap records in lowest lane first. A lane with two gap
     records can take both in before a fragment of another lane that falls
@@ -171,6 +178,10 @@ Misses, failing checks, parts not built and weaknesses, in one list.
     the synchronizer depth and the time-out's length.
 18. The adjacent-crossing mode (the requirements' later change) is not
     built.
+19. Yosys merges the two `candidate_copy` registers of the merger's side
+    stages into the central `candidate_q` flip-flops, although they are
+    declared with `keep`, so the compares of both sides are fed from one
+    register. The copies were meant to halve that fan-out.
 
 ## Layout
 
