@@ -72,3 +72,17 @@ one core cycle later. Every run passes again: the sustained run with
 events), stall with 5,683,466 (time-out after 1,007.0 us) and the short
 seeds with 224,632 to 237,155. Line coverage is 94.3% of 3,034 lines (2,860
 hit).
+
+## Repeat on 4f2a108
+
+`make sim-top-full` was run once more on `4f2a108`, whose RTL is that of
+`24afe4d`: the fragment buffer on 2048 x 9 true dual-port RAMs and the
+merger's per-lane work in a stage for each side, in blocks by tree group.
+Every run passes: the sustained run with 2,044,534 checks, the bursts with
+6,937,465, 5,640,010 and 3,666,245 (highest lane 1,456, 1,375 and 1,172
+words, no busy in the burst), the overload with 9,867,224 (busy at 5,716
+us, oldest header 1,190 us, 132,874 events), relock with 6,910,947 (lane 9
+missing from 1,237 events), stall with 5,683,466 (time-out after 1,007.0
+us) and the short seeds with 224,632 to 237,744. The figures are those of
+`f8eba30`, as expected: the buffer's slower read (three words in four reads
+behind the writer) stays above what the event FIFO's write port takes.
