@@ -51,17 +51,17 @@ to a folder elsewhere; every stage is keyed on the content of its inputs.
 ## Status
 
 Figures below come from commit `a724288` or later, as each run record
-says: `.ci/run` on `8c5e774`, the release simulations on `f8eba30`
-(`runs/sim-06-release.md`), the out-of-context lane core on
+says: `.ci/run` on `4f2a108`, the release simulations on `4f2a108` and
+`f8eba30` (`runs/sim-06-release.md`), the out-of-context lane core on
 `a724288` (`runs/ooc-lanecore.md`), and size and place and route on
-`24afe4d` (`runs/pnr-06-routed.md`). After `f8eba30` the RTL changed in the
+`24afe4d` (`runs/pnr-06-routed.md`). The RTL of `4f2a108` is that of
+`24afe4d`. After `f8eba30` the RTL changed in the
 fragment buffer, which now runs its block RAMs as 2048 x 9 true dual-port
 RAMs, and in the merger, whose per-lane work moved into a stage for each
 die side without changing its behaviour. `make check` passes on `24afe4d`
-(49 passed). The release simulations were not repeated on it. The three
-burst runs were repeated on the buffer change alone (`2370c0f`) with the
-same levels, and the merger's split was shown equivalent to the single
-block by a Yosys sequential equivalence run whose scripts are not in the
+(49 passed), and all 21 release runs pass on `4f2a108` with the figures of
+`f8eba30`. The merger's split was also shown equivalent to the single block
+by a Yosys sequential equivalence run whose scripts are not in the
 repository.
 
 | Requirement | State | Figure and run |
@@ -70,7 +70,7 @@ repository.
 | Bit-exact model, every error pattern of weight up to two exhaustively | met | `check-model-code` (650,753 checks) |
 | RTL decoder matches the model bit for bit, weight three included | met | `check-unit-decoder` (every message with every pattern of weight up to 3), `check-lanecore-decoder` (the image's shared decoder pair against it) |
 | Self-checking top-level testbench against the model, in CI | met | `check-top-short`: 28 lanes, errors, drift, lane drop, core reset, reference loss (`runs/sim-01-top-testbench.md`) |
-| CI lints, synthesizes the whole design and packs it | met | `.ci/run` on a clean export of `8c5e774` with an empty HOME: 49 passed, 0 failed in 13 minutes |
+| CI lints, synthesizes the whole design and packs it | met | `.ci/run` on a clean export of `4f2a108` with an empty HOME: 49 passed, 0 failed in 7 minutes |
 | Planted faults caught by CI, one in the constraints | met | `check-faults`, four rows of `tests/faults.csv` |
 | Burst of 500 us at full occupancy absorbed without busy | met, thin margin | highest lane 1,456 / 1,375 / 1,172 words at 2.8 / 4 / 14 words an event against busy at 1,480 (`runs/sim-06-release.md`) |
 | Busy before any overflow | met | overload run: busy at 5,716 us, no overflow word, headers up to 1,190 us old with every event matching |
