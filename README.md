@@ -79,7 +79,7 @@ repository.
 | Relock within 100 us | met | lane relock in 13.6 to 15.6 us (`runs/ooc-lane.md`, `check-lane-relocks`) |
 | Forwarded clocks at a fixed phase to the reference on both sides | met by structure | `check-fwd-clock` on the synthesized netlist; routed skew not checked |
 | Every unit timed alone at a third above its clock | met | `runs/ooc-*.md`: lane 160 MHz, core 107 MHz, system 167 MHz; lane core 114.5 to 125.6 MHz on `a724288` |
-| Testbench covers 90% of the RTL's lines | met | 94.3% on `f8eba30` |
+| Testbench covers 90% of the RTL's lines | met | 94.2% (2,863 of 3,039 lines) on `38f65b6`, whose RTL is that of `24afe4d` |
 | Size | above the estimate | 62,070 of 83,640 logic cells (74%), 38,585 flip-flops (46%), 165 of 208 block RAMs in `check-pack` on `24afe4d`, against the requirements' estimate of 50,600 LUTs |
 | Full design placed, routed and packed | met on seed 4 | `make pnr` on `24afe4d` routes and writes a bitstream (`runs/pnr-06-routed.md`) |
 | Every clock met with real I/O, on four seeds | not met | seed 4: lane clocks 115.4 / 118.0 MHz against 120, core 71.0 against 80, system 79.7 against 125; RGMII receive 165.9 / 172.6 against 125 (`runs/pnr-06-routed.md`) |

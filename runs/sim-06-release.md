@@ -86,3 +86,5 @@ missing from 1,237 events), stall with 5,683,466 (time-out after 1,007.0
 us) and the short seeds with 224,632 to 237,744. The figures are those of
 `f8eba30`, as expected: the buffer's slower read (three words in four reads
 behind the writer) stays above what the event FIFO's write port takes.
+`make coverage` on `38f65b6`, with the same RTL, gives 94.2% of 3,039 lines
+(2,863 hit).
