@@ -81,7 +81,7 @@ repository.
 | Every unit timed alone at a third above its clock | met | `runs/ooc-*.md`: lane 160 MHz, core 107 MHz, system 167 MHz; lane core 114.5 to 125.6 MHz on `a724288` |
 | Testbench covers 90% of the RTL's lines | met | 94.2% (2,863 of 3,039 lines) on `38f65b6`, whose RTL is that of `24afe4d` |
 | Size | above the estimate | 62,070 of 83,640 logic cells (74%), 38,585 flip-flops (46%), 165 of 208 block RAMs in `check-pack` on `24afe4d`, against the requirements' estimate of 50,600 LUTs |
-| Full design placed, routed and packed | met on seed 4 | `make pnr` on `24afe4d` routes and writes a bitstream (`runs/pnr-06-routed.md`) |
+| Full design placed, routed and packed | met on seeds 3 and 4 | `make pnr` on `24afe4d` routes and writes a bitstream on the committed seed 4 and on seed 3; seeds 1 and 2 do not finish (`runs/pnr-06-routed.md`) |
 | Every clock met with real I/O, on four seeds | not met | seed 4: lane clocks 115.4 / 118.0 MHz against 120, core 71.0 against 80, system 79.7 against 125; RGMII receive 165.9 / 172.6 against 125 (`runs/pnr-06-routed.md`) |
 | Gate-level smoke test, four-state run of the whole design | not built | see known issues |
 
@@ -100,8 +100,9 @@ Misses, failing checks, parts not built and weaknesses, in one list.
    clocks reach 115.4 and 118.0 MHz against 120, inside a receiver's pad
    box, on the synchronous reset of `sweep_rivals`. Nothing was changed
    for these paths yet.
-2. The design routes on seed 4 only. Seeds 1 to 3 were started with the
-   committed floorplan but their outcome is not in the record. The route
+2. The design routes on seeds 3 and 4 of four. On seed 1 router2 fell to 4
+   overused wires and then rose again, and on seed 2 the placer's
+   refinement stalled (`runs/pnr-06-routed.md`). The route
    depends on the floorplan's bands and on the merger groups' word shares
    being kept as cells of their own: without them router2's overuse turned
    back up at 1,807 wires or more on every run. Hold, the pins' timing and

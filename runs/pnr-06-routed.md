@@ -141,10 +141,24 @@ engines, hand-overs and decoder pairs also in halves, and the side stages in
 halves on seed 1). They stalled in the static placer's refinement or its
 strict legaliser.
 
+## Other seeds
+
+`make pnr SEED=n` for seeds 1 to 3 ran on the same commit, three at a time.
+
+| Seed | Outcome | Lane L / R, core, system (MHz) |
+| --- | --- | --- |
+| 1 | router2 fell to 4 overused wires at iteration 195, then rose to 6,616 by iteration 287 and was stopped | placement estimate 106.7 / 99.5, 63.6, 90.9 |
+| 2 | the placer's refinement stalled at its fifth iteration for 40 minutes and was stopped | none |
+| 3 | routed in 110 iterations, bitstream packed | 115.2 / 114.7, 67.6, 83.9 routed |
+
+Seed 3's worst core path runs inside one lane's splitter script register
+(`core.g_side[0].splitter.g_lane[13].lane.step`, 14.80 ns with 13.49 ns of
+routing), and its worst system path from `monitor.sys_rst` to the event
+FIFO's read side (11.92 ns). So the design routes on two of four seeds, and
+the worst paths move with the placement.
+
 ## Not done
 
-- Seeds 1 to 3 were not routed with this floorplan at the time of this
-  record, so the route is shown on seed 4 only.
 - No clock meets its target except the RGMII receive clocks and the
   reference. The causes above are not fixed.
 - The routed skew of the two forwarded clocks, hold times and the pins'
