@@ -146,12 +146,12 @@ Misses, failing checks, parts not built and weaknesses, in one list.
 10. Not built for the release: a smoke test of the synthesized netlist and
     a four-state Icarus run of the whole design (four-state runs exist for
     the transmit path, the command path and the decoder's reset only). The
-    routed crossings are checked only through nextpnr's largest delay of
-    each clock pair, which is within every bound of the clock and reset
-    plan on seed 4 (`runs/pnr-06-routed.md`). The lane frame store (100 ns)
-    and the command frame (58 ns) are not checked path by path, and the
-    frame store's latest core-side read is argued in
-    `doc/clocks_resets.rst` but not simulated at its limit.
+    routed crossings are checked through nextpnr's largest delay of each
+    clock pair, which on seed 4 is below the smallest bound of the pair's
+    crossings and so bounds all of them, the lane frame store (100 ns) and
+    the command frame (58 ns) included (`runs/pnr-06-routed.md`). The frame
+    store's latest core-side read is argued in `doc/clocks_resets.rst` but
+    not simulated at its limit.
 11. CI runs seed 1 of the short scenario; `make sim-top-full` runs 14 seeds.
 12. The merger takes gap records in lowest lane first. A lane with two gap
     records can take both in before a fragment of another lane that falls

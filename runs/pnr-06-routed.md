@@ -81,10 +81,11 @@ lane misses by 0.33 ns.
 
 ## Crossings
 
-nextpnr reports the largest routed delay of each clock pair. Every pair
-with a bound in the clock and reset plan is within it. The per-path check of
-the lane frame store (100 ns) and the command frame (58 ns) is not made
-here; these figures only bound them from above.
+nextpnr reports the largest routed delay of each clock pair, which
+`flow/pnr_report.py` sets against the smallest bound of the pair's crossings
+in the clock and reset plan. Every pair is below it, so every crossing it
+carries is bounded, the lane frame store (100 ns) and the command frame
+(58 ns) included. The table lists the pairs with a bound.
 
 | From | To | Largest delay (ns) | Bound (ns) |
 | --- | --- | --- | --- |
