@@ -98,8 +98,12 @@ Misses, failing checks, parts not built and weaknesses, in one list.
    operand that the merger's groups share, and the operand crosses between
    the RAM-row bands in the same cycle (12 of 14.1 ns in routing). The lane
    clocks reach 115.4 and 118.0 MHz against 120, inside a receiver's pad
-   box, on the synchronous reset of `sweep_rivals`. Nothing was changed
-   for these paths yet.
+   box, on the synchronous reset of `sweep_rivals`. Two fixes were tried
+   and left out: decoding the system register write a cycle early raised
+   the system clock to 82.1 MHz but the new placement cost the core clock
+   6 MHz, and a second watermark compare a lane that takes `rejoin_check`
+   out of the data path added 1,278 logic cells and the design no longer
+   routed (`runs/pnr-06-routed.md`).
 2. The design routes on seeds 3 and 4 of four. On seed 1 router2 fell to 4
    overused wires and then rose again, and on seed 2 the placer's
    refinement stalled (`runs/pnr-06-routed.md`). The route

@@ -158,6 +158,27 @@ routing), and its worst system path from `monitor.sys_rst` to the event
 FIFO's read side (11.92 ns). So the design routes on two of four seeds, and
 the worst paths move with the placement.
 
+## Attempts on the failing paths, not merged
+
+Two changes aimed at the worst paths were built on top of `38f65b6`,
+tested and routed on seed 4, and are not in the repository.
+
+| Change | Cells | Seed 4 | Lane L / R, core, system (MHz) |
+| --- | --- | --- | --- |
+| the system register write decoded a cycle early, so each register's enable comes from a flip-flop | 62,225 logic cells | routed | 112.4 / 114.0, 65.0, 82.1 |
+| each lane's watermark compared with both the candidate and the last closed tag plus one, so `rejoin_check` only enables the flag registers | 63,348 logic cells | not routed: overuse 175 at iteration 60, 3,284 at 90 | estimate 99.6 / 103.0, 60.8, 84.3 |
+| both | 63,253 logic cells | not routed: overuse 390 at iteration 28, 3,609 at 63 | estimate 93.7 / 102.0, 64.1, 77.1 |
+
+The register write change took that path out of the system clock's worst
+paths and raised it to 82.1 MHz, where `monitor.sys_rst` into the event
+FIFO's read pointer (12.19 ns, 9.73 of it routing) now limits it, but the
+placement moved and the core clock fell to 65.0 MHz. The compare change
+adds a 32-bit carry chain a lane, 1,278 logic cells, and the design no
+longer routed on seed 4. Both passed `make check` and a comparison with the
+old behaviour (a Yosys sequential equivalence run for the merger, a
+cycle-by-cycle comparison over 800,000 cycles for the register block),
+whose scripts are not in the repository.
+
 ## Not done
 
 - No clock meets its target except the RGMII receive clocks and the
