@@ -103,13 +103,13 @@ Misses, failing checks, parts not built and weaknesses, in one list.
    the system clock to 82.1 MHz but the new placement cost the core clock
    6 MHz, and a second watermark compare a lane that takes `rejoin_check`
    out of the data path added 1,278 logic cells and the design no longer
-   routed (`runs/pnr-06-routed.md`).
+   routed on seed 4 (`runs/pnr-06-routed.md`).
 2. The design routes on seeds 3 and 4 of four. On seed 1 router2 fell to 4
    overused wires and then rose again, and on seed 2 the placer's
-   refinement stalled (`runs/pnr-06-routed.md`). The route
-   depends on the floorplan's bands and on the merger groups' word shares
-   being kept as cells of their own: without them router2's overuse turned
-   back up at 1,807 wires or more on every run. Hold, the pins' timing and
+   refinement stalled (`runs/pnr-06-routed.md`). The route depends on the
+   floorplan's bands and on the merger groups' word shares being kept as
+   cells of their own: without them router2's overuse turned back up at
+   1,807 wires or more on every run. Hold, the pins' timing and
    the routed skew of the forwarded clocks are not reported by nextpnr and
    were not checked, and the bitstream was not loaded into a device.
 3. The image is above the requirements' size estimate of 50,600 LUTs, at
