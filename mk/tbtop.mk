@@ -77,6 +77,33 @@ check-top-short: $(TBTOP_BIN)
 	grep -q 'planted fault caught' $(TBTOP_DIR)/plant-event.log && grep -q '^FAIL$$' $(TBTOP_DIR)/plant-event.log \
 	  && ! grep -q '^exit 0$$' $(TBTOP_DIR)/plant-event.log && echo "planted event fault caught"
 
+# Each reset alone in design traffic, with ARP and echo on both ports: a lane
+# side, a receive port and the system domain forced alone, and both lane
+# sides through CONTROL bit 2 in a check of its own. The planted run must
+# catch a wrong expectation or a bad input in every one of those checks.
+TBTOP_COMMA  := ,
+TBTOP_SPACE  := $(subst ,, )
+TBTOP_PLANTS := lane-reset receive-reset system-reset system-reset-access fifo-reload arp echo
+
+CHECKS += top-resets top-lane-reset
+
+check-top-resets: $(TBTOP_BIN)
+	$(call tbtop_run,+scenario=resets +seed=1 +resets=left$(TBTOP_COMMA)right$(TBTOP_COMMA)receive$(TBTOP_COMMA)system,900,resets)
+	tail -5 $(TBTOP_DIR)/resets.log
+	grep -q '^PASS$$' $(TBTOP_DIR)/resets.log && grep -q '^exit 0$$' $(TBTOP_DIR)/resets.log
+	$(call tbtop_run,+scenario=resets +seed=1 +resets=left$(TBTOP_COMMA)right$(TBTOP_COMMA)receive$(TBTOP_COMMA)system \
+	  +plant=$(subst $(TBTOP_SPACE),$(TBTOP_COMMA),$(TBTOP_PLANTS)),900,plant-resets)
+	grep -q '^FAIL$$' $(TBTOP_DIR)/plant-resets.log && ! grep -q '^exit 0$$' $(TBTOP_DIR)/plant-resets.log
+	for plant in $(TBTOP_PLANTS); do \
+	  grep -q "planted fault caught: $$plant$$" $(TBTOP_DIR)/plant-resets.log || { echo "planted $$plant fault missed"; exit 1; }; \
+	  echo "planted $$plant fault caught"; \
+	done
+
+check-top-lane-reset: $(TBTOP_BIN)
+	$(call tbtop_run,+scenario=resets +seed=1 +resets=both,900,lane-reset)
+	tail -5 $(TBTOP_DIR)/lane-reset.log
+	grep -q '^PASS$$' $(TBTOP_DIR)/lane-reset.log && grep -q '^exit 0$$' $(TBTOP_DIR)/lane-reset.log
+
 # Release runs, outside CI: the full-length scenarios and the short one on
 # fourteen seeds, each with its figures
 .PHONY: coverage

@@ -36,20 +36,21 @@ module rgmii_phy (
   assign tx_ctl_pad = sys_clk ? tx_ctl_high : tx_ctl_low;
   assign txc_pad = sys_clk_90;
 
-  // Receive, both nibbles presented on the rising edge after the falling one
+  // Receive, both nibbles presented on the rising edge after the falling one.
+  // The capture flops clear while rx_rst is asserted, as IDDRX1F's do.
   logic [3:0] rx_low,  rx_high;
   logic       rx_ctl_rise, rx_ctl_fall;
 
   assign rx_clk = rxc_pad;
 
   always @(negedge rxc_pad) begin
-    rx_high     <= rxd_pad;
-    rx_ctl_fall <= rx_ctl_pad;
+    rx_high     <= rx_rst ? 4'd0 : rxd_pad;
+    rx_ctl_fall <= rx_rst ? 1'b0 : rx_ctl_pad;
   end
 
   always @(posedge rxc_pad) begin
-    rx_low      <= rxd_pad;
-    rx_ctl_rise <= rx_ctl_pad;
+    rx_low      <= rx_rst ? 4'd0 : rxd_pad;
+    rx_ctl_rise <= rx_rst ? 1'b0 : rx_ctl_pad;
     rx_data     <= {rx_high, rx_low};
     rx_dv       <= rx_rst ? 1'b0 : rx_ctl_rise;
     rx_err      <= rx_rst ? 1'b0 : rx_ctl_rise ^ rx_ctl_fall;

@@ -53,6 +53,7 @@ bool lane_stalled(int lane);
 int lane_syncs(int lane);
 unsigned lane_sync_target(int lane);
 uint64_t side_crossings(int side);
+uint64_t data_words_sent();
 uint32_t core_crossing(uint64_t at);
 bool pair_busy(int pair);
 uint64_t busy_frames_seen();
@@ -82,6 +83,43 @@ int  registers_outstanding();
 uint64_t datagrams_received();
 void host_finish();
 
+// Domain resets forced alone by the testbench, bits of tb_reset_request
+constexpr int FORCE_LANES_LEFT = 1;
+constexpr int FORCE_LANES_RIGHT = 2;
+constexpr int FORCE_SYSTEM = 4;
+constexpr int FORCE_RECEIVE_0 = 8;
+constexpr int FORCE_RECEIVE_1 = 16;
+void force_resets(int mask);
+
+// The next frame sent on a port waits for the end of a reset and starts in
+// the first receive cycle after it, or at once inside the reset when early
+enum class ResetWatch { Port, System };
+void arm_next_frame(int port, ResetWatch watch, bool early);
+bool armed_frame_sent(int port);
+
+// ARP and ICMP echo, answered and checked on the port they went to
+uint32_t port_ip(int port);
+void arp_send(int port, uint32_t target_ip);
+uint64_t arp_answers(int port);
+void echo_send(int port, uint16_t identifier, uint16_t sequence, size_t data_bytes);
+uint64_t echo_answers(int port);
+
+// System reset on the host side: frames cut on the wire are counted, and the
+// first datagram after the reset must restart the sequence numbers
+void system_reset_begin();
+void system_reset_end();
+
+// Event datagram traffic seen at one port's pins
+struct PortTraffic {
+    uint64_t wire_bytes = 0;
+    uint64_t record_bytes = 0;
+    uint64_t datagrams = 0;
+};
+PortTraffic port_traffic(int port);
+
+// Planted faults named in +plant, a comma-separated list
+bool planted(const std::string &name);
+
 // Reference and event check
 
 void reference_setup();
@@ -106,5 +144,12 @@ struct CounterBounds {
 };
 
 CounterBounds counter_bounds(int lane, uint64_t from, uint64_t to);
+
+// Records as they are parsed, for the reset checks; the reference lets the
+// events closed before a system reset go unshipped up to the next record
+struct Record;
+void record_seen(const Record &record);
+void reference_system_reset();
+uint64_t events_lost_at_system_reset();
 
 } // namespace bench

@@ -49,6 +49,7 @@ std::vector<int> command_handles;   // handle -> pair
 uint64_t run_seed = 1;
 unsigned design_events = 0, design_share = 0, design_hits = 0;
 uint64_t busy_frames = 0;
+uint64_t data_words = 0;
 int plant_frames = 0;
 bool free_hybrids = false;
 
@@ -114,6 +115,8 @@ LineFrame make_frame(Lane &lane, int64_t index)
     } else {
         mda_hybrid_set_slow_control(lane.hybrid, slow_control);
         lane.last_kind = mda_hybrid_frame(lane.hybrid, unsigned(crossing), pair.busy ? 1 : 0, &frame.hi, &frame.lo);
+        if (lane.last_kind == MDA_WORD_HEADER || lane.last_kind == MDA_WORD_HIT)
+            data_words++;
     }
     lane.frames_sent++;
     if (pair.busy)
@@ -385,6 +388,7 @@ int lane_syncs(int index) { return lanes[index].syncs; }
 unsigned lane_sync_target(int index) { return lanes[index].sync_tag; }
 
 uint64_t side_crossings(int side) { return sides[side].crossings; }
+uint64_t data_words_sent() { return data_words; }
 
 // Core bx_count at a time, from the last report at a slot start
 uint32_t core_crossing(uint64_t at)

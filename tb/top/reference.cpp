@@ -82,6 +82,8 @@ uint64_t lost_at_reset = 0;
 uint64_t dut_events_epoch = 0;
 unsigned last_dut_tag = 0;
 bool have_last_tag = false;
+bool system_reset_skip = false;
+uint64_t lost_at_system_reset = 0;
 
 // Events each lane is missing from, with the first and last such tag
 struct MissingSpan {
@@ -347,6 +349,7 @@ uint64_t missing_events(int lane) { return missing_spans[lane].events; }
 
 void reference_record(const Record &r)
 {
+    record_seen(r);
     if (r.flags & MDA_EVENT_ABORT) {
         aborts++;
         check(r.flags == ((r.flags & 0xF0) | MDA_EVENT_ABORT | MDA_EVENT_INCOMPLETE) && r.length == 0 &&
@@ -402,10 +405,15 @@ void reference_record(const Record &r)
     mda_builder_close(builder, r.tag);
     while (builder_has_event()) {
         Expectation e = pop_builder_event();
+        if (e.tag < r.tag && system_reset_skip) {
+            lost_at_system_reset++;
+            continue;
+        }
         if (e.tag < r.tag) {
             check(false, "reference event %u (flags %02x, %u words) was shipped", e.tag, e.flags, e.length);
             continue;
         }
+        system_reset_skip = false;
         if (!epoch_known) {
             epoch_known = true;
             epoch_offset = int(e.flags >> 4) - epoch;
@@ -417,6 +425,9 @@ void reference_record(const Record &r)
     check(false, "event %u (flags %02x, %u words, datagram %u) has a reference event", r.tag, r.flags, r.length,
           r.sequence);
 }
+
+void reference_system_reset() { system_reset_skip = true; }
+uint64_t events_lost_at_system_reset() { return lost_at_system_reset; }
 
 void reference_abandoned(uint32_t sequence)
 {
@@ -451,8 +462,9 @@ void reference_finish(bool drained)
     for (const LaneCheck &c : checks)
         reset_words += c.reset_words_unmarked;
     note("first decoder words after a core reset left unmarked and skipped: %llu", (unsigned long long)reset_words);
-    note("events compared %llu, lost at core resets %llu, aborts %d, core resets %d",
-         (unsigned long long)compared, (unsigned long long)lost_at_reset, aborts, resets);
+    note("events compared %llu, lost at core resets %llu, lost at system resets %llu, aborts %d, core resets %d",
+         (unsigned long long)compared, (unsigned long long)lost_at_reset, (unsigned long long)lost_at_system_reset,
+         aborts, resets);
 }
 
 // Counter read-back at the end, against what the testbench saw

@@ -3,9 +3,12 @@
 binary=$1
 logs=$2
 coverage=$3
-runs="sustained burst-28 burst-40 burst-140 overload relock stall"
+runs="sustained burst-28 burst-40 burst-140 overload relock stall plant-rates"
 for seed in 1 2 3 4 5 6 7 8 9 10 11 12 13 14; do
   runs="$runs short-$seed"
+done
+for seed in 1 2 3 4; do
+  runs="$runs resets-$seed"
 done
 
 mkdir -p "$logs"
@@ -13,6 +16,8 @@ for run in $runs; do
   case $run in
     burst-*) args="+scenario=burst +words_tenths=${run#burst-}" ;;
     short-*) args="+scenario=short +seed=${run#short-}" ;;
+    resets-*) args="+scenario=resets +long_resets +seed=${run#resets-}" ;;
+    plant-rates) args="+scenario=sustained +plant=rates" ;;
     *) args="+scenario=$run" ;;
   esac
   if [ -n "$coverage" ]; then
@@ -23,14 +28,22 @@ for run in $runs; do
 done
 wait
 
-# A run passes only with exit code 0 and PASS
+# A run passes only with exit code 0 and PASS, a planted run only when it
+# fails and reports its planted fault
 status=0
 for run in $runs; do
   log=$logs/$run.log
   printf '%-10s %s, %s\n' "$run" "$(tail -1 "$log")" "$(grep -E '^[0-9]+ passed' "$log")"
   grep -h 'figures ' "$log" | sed 's/^\[ *[0-9.]* us\] /    /'
-  if [ "$(tail -1 "$log")" != "exit 0" ] || ! grep -q '^PASS$' "$log"; then
-    status=1
-  fi
+  case $run in
+    plant-*)
+      if [ "$(tail -1 "$log")" = "exit 0" ] || ! grep -q "planted fault caught: ${run#plant-}\$" "$log"; then
+        status=1
+      fi ;;
+    *)
+      if [ "$(tail -1 "$log")" != "exit 0" ] || ! grep -q '^PASS$' "$log"; then
+        status=1
+      fi ;;
+  esac
 done
 exit $status

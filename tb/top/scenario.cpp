@@ -1,6 +1,7 @@
 // Scenarios, plusargs and the closing line
 #include "bench.h"
 #include "lanes.h"
+#include "records.h"
 
 #include <cmath>
 #include <cstdarg>
@@ -192,9 +193,9 @@ SyncCounts count_syncs(const std::string &when)
     return before;
 }
 
-void wait_synchronized(const std::string &when, SyncCounts before)
+void wait_synchronized(const std::string &when, SyncCounts before, double limit_us = 80)
 {
-    add("hybrids synchronized " + when, us(80), [before] {
+    add("hybrids synchronized " + when, us(limit_us), [before] {
         for (int lane = 0; lane < LANES; lane++)
             if (lane_syncs(lane) == (*before)[size_t(lane)])
                 return false;
@@ -202,7 +203,9 @@ void wait_synchronized(const std::string &when, SyncCounts before)
     });
 }
 
-void bx_sync(const std::string &when)
+// In design traffic a register request can wait behind event datagrams for
+// several microseconds, so the target then lies further ahead
+void bx_sync(const std::string &when, uint32_t ahead = 400, double limit_us = 80)
 {
     SyncCounts before = count_syncs(when);
     request("read BX count " + when, 0, [] { return ops({{1, REG_BX_COUNT, 0}}); },
@@ -213,15 +216,15 @@ void bx_sync(const std::string &when)
                 return true;
             });
     request("schedule BX sync " + when, 0,
-            [] {
+            [ahead] {
                 std::vector<RegisterOp> list;
-                uint32_t target = (bx_read + 400) & 0xFFFF;
+                uint32_t target = (bx_read + ahead) & 0xFFFF;
                 for (int pair = 0; pair < PAIRS; pair++)
                     list.push_back({2, fast_command_address(pair), (1u << 16) | target});
                 return list;
             },
             [](const std::vector<RegisterResult> &r) { return check(all_done(r), "BX sync scheduled"); });
-    wait_synchronized(when, before);
+    wait_synchronized(when, before, limit_us);
 }
 
 // The core schedules BX sync for crossing 2,048 by itself at the start of
@@ -401,6 +404,8 @@ void short_scenario()
     readback();
 }
 
+constexpr int BUSY_LEVEL_WORDS = 1480;
+
 // Release figures, read over the register protocol at the end of a run
 void figures(const std::string &name)
 {
@@ -428,10 +433,10 @@ void figures(const std::string &name)
                     }
                 }
                 note("figures %s: events %u, stall time-outs %u, busy assertions %u, event FIFO free %u, "
-                     "overflow words %llu, highest buffer level %u words (lane %d), oldest header %u crossings, "
-                     "datagrams %llu, hybrid frames under busy %llu",
+                     "overflow words %llu, highest buffer level %u words (lane %d) against busy at %d, oldest header "
+                     "%u crossings, datagrams %llu, hybrid frames under busy %llu",
                      name.c_str(), r[0].data, r[1].data, r[2].data, r[3].data, (unsigned long long)overflow, highest,
-                     highest_lane, oldest_header(), (unsigned long long)datagrams_received(),
+                     highest_lane, BUSY_LEVEL_WORDS, oldest_header(), (unsigned long long)datagrams_received(),
                      (unsigned long long)busy_frames_seen());
                 check(overflow == 0, "no overflow words (%llu)", (unsigned long long)overflow);
                 return true;
@@ -732,6 +737,573 @@ void stall_scenario()
     drained("stall", [] { return timeout_ps; }, drain_us, drain_us + 1000);
 }
 
+// Sustained rates. Over the window the hybrids' words give the inflow, and
+// the event datagrams at the pins give each port's outflow, on the wire
+// (preamble, Ethernet, IPv4, UDP and datagram headers, FCS and gap) and as
+// record bytes. The design traffic's inflow is the specification's 1.344
+// Gb/s. Its records come to 191.4 MB/s, which full datagrams of 1,460 bytes
+// carry as 201.7 MB/s or 1.613 Gb/s on the wire. The band is three standard
+// deviations of the design traffic over the window. The wire figure may
+// also rise by one datagram's 78 bytes of framing for each datagram that
+// leaves part full, which is at most one a flush time (20 us).
+constexpr double WIRE_BYTES_PER_RECORD_BYTE = 1538.0 / 1460;
+constexpr double DATAGRAM_FRAMING_BYTES = 78;
+constexpr double FLUSH_US = 20;
+constexpr double LINE_BYTES_PER_US = 125;
+constexpr double SPEC_INFLOW_GBPS = 1.344;
+constexpr double RATE_WARMUP_US = 200;
+constexpr uint32_t FIFO_ENTRIES = 16384;
+
+struct RateMark {
+    uint64_t at = 0;
+    uint64_t words = 0;
+    PortTraffic ports[PORTS];
+};
+
+RateMark rate_mark()
+{
+    RateMark mark;
+    mark.at = now_ps();
+    mark.words = data_words_sent();
+    for (int port = 0; port < PORTS; port++)
+        mark.ports[port] = port_traffic(port);
+    return mark;
+}
+
+double gbps(double bytes, double microseconds) { return bytes * 8 / microseconds / 1000; }
+
+void rate_report(const RateMark &start, const RateMark &end)
+{
+    double window_us = double(end.at - start.at) / PS_PER_US;
+    double crossings = window_us * CROSSINGS_PER_US;
+    double deviation = std::sqrt(crossings * design_bytes_variance());
+    double expected_records = design_bytes_per_us() * window_us;
+    double words = double(end.words - start.words);
+    double words_expected = LANES * CROSSINGS_PER_US * DESIGN_EVENT_SHARE * DESIGN_LANE_SHARE *
+                            DESIGN_FRAGMENT_WORDS * window_us;
+    double words_deviation = deviation / WORD_BYTES;
+
+    double wire[PORTS + 1] = {}, records[PORTS + 1] = {};
+    uint64_t datagrams = 0;
+    for (int port = 0; port < PORTS; port++) {
+        wire[port] = double(end.ports[port].wire_bytes - start.ports[port].wire_bytes);
+        records[port] = double(end.ports[port].record_bytes - start.ports[port].record_bytes);
+        datagrams += end.ports[port].datagrams - start.ports[port].datagrams;
+        wire[PORTS] += wire[port];
+        records[PORTS] += records[port];
+    }
+
+    // The planted fault takes the window a tenth short, so every measured rate is high
+    double measured_us = planted("rates") ? window_us * 0.9 : window_us;
+    double inflow = gbps(words * WORD_BYTES, measured_us);
+    double inflow_low = gbps((words_expected - 3 * words_deviation) * WORD_BYTES, window_us);
+    double inflow_high = gbps((words_expected + 3 * words_deviation) * WORD_BYTES, window_us);
+    double records_low = expected_records - 3 * deviation;
+    double records_high = expected_records + 3 * deviation;
+    double wire_low = gbps(records_low * WIRE_BYTES_PER_RECORD_BYTE, window_us);
+    double wire_high = gbps(records_high * WIRE_BYTES_PER_RECORD_BYTE +
+                                DATAGRAM_FRAMING_BYTES * window_us / FLUSH_US, window_us);
+    double line = gbps(LINE_BYTES_PER_US * window_us, window_us);
+
+    note("figures sustained: window %.0f us from %.0f us, %.0f hit words, %llu event datagrams", window_us,
+         double(start.at) / PS_PER_US, words, (unsigned long long)datagrams);
+    note("figures sustained: inflow of hit data %.3f Gb/s against the specification's %.3f (%.3f to %.3f)", inflow,
+         SPEC_INFLOW_GBPS, inflow_low, inflow_high);
+    for (int port = 0; port <= PORTS; port++)
+        note("figures sustained: %s outflow %.3f Gb/s on the wire, records %.1f MB/s",
+             port == 0 ? "port 0" : port == 1 ? "port 1" : "both ports", gbps(wire[port], measured_us),
+             records[port] / measured_us);
+    note("figures sustained: both ports against %.3f to %.3f Gb/s, records %.1f to %.1f MB/s, each port at most "
+         "%.3f and at least the rest",
+         wire_low, wire_high, records_low / window_us, records_high / window_us, line);
+
+    double both = gbps(wire[PORTS], measured_us);
+    int missed = 0;
+    missed += !check(inflow >= inflow_low && inflow <= inflow_high, "inflow %.3f Gb/s lies in %.3f .. %.3f", inflow,
+                     inflow_low, inflow_high);
+    missed += !check(both >= wire_low && both <= wire_high, "outflow of both ports %.3f Gb/s lies in %.3f .. %.3f",
+                     both, wire_low, wire_high);
+    missed += !check(records[PORTS] / measured_us >= records_low / window_us &&
+                         records[PORTS] / measured_us <= records_high / window_us,
+                     "records shipped %.1f MB/s lie in %.1f .. %.1f", records[PORTS] / measured_us,
+                     records_low / window_us, records_high / window_us);
+    if (missed == 3 && planted("rates"))
+        note("planted fault caught: rates");
+    for (int port = 0; port < PORTS; port++) {
+        double rate = gbps(wire[port], measured_us);
+        check(rate <= line && rate >= both - line,
+              "port %d outflow %.3f Gb/s lies between the rest of both ports' and the line rate", port, rate);
+    }
+}
+
+// Buffer levels at both ends of the window: the words the lanes hold and
+// the event FIFO's used entries. A steady FIFO holds at most a flush time
+// of records (957 entries at 191.4 MB/s) and a full datagram for each port.
+constexpr double STEADY_FIFO_ENTRIES = FLUSH_US * 191.4 / 4 + 2 * 365;
+
+void buffer_levels(const std::string &when)
+{
+    request("buffer levels " + when, 0,
+            [] {
+                std::vector<RegisterOp> list{{1, REG_FIFO_FREE, 0}};
+                for (int lane = 0; lane < LANES; lane++)
+                    list.push_back({1, lane_address(lane, 11), 0});
+                return list;
+            },
+            [when](const std::vector<RegisterResult> &r) {
+                if (!check(r.size() == 1 + LANES && all_done(r), "buffer levels read"))
+                    return true;
+                uint32_t held = 0, most = 0;
+                for (int lane = 0; lane < LANES; lane++) {
+                    held += r[size_t(1 + lane)].data;
+                    most = std::max(most, r[size_t(1 + lane)].data);
+                }
+                uint32_t used = FIFO_ENTRIES - r[0].data;
+                note("figures sustained: %s the lanes hold %u words (at most %u in a lane), the event FIFO %u entries",
+                     when.c_str(), held, most, used);
+                check(used <= STEADY_FIFO_ENTRIES, "event FIFO holds %u entries %s, at most %.0f", used, when.c_str(),
+                      STEADY_FIFO_ENTRIES);
+                return true;
+            });
+}
+
+void sustained_rates(double run_us)
+{
+    auto start = std::make_shared<RateMark>();
+    auto busy_start = std::make_shared<uint64_t>(0);
+    wait_for(RATE_WARMUP_US);
+    act("rate window opens", [start, busy_start] {
+        *start = rate_mark();
+        *busy_start = busy_frames_seen();
+    });
+    buffer_levels("as the window opens");
+    wait_until("end of the rate window", [start, run_us] { return start->at + us(run_us - RATE_WARMUP_US); },
+               run_us);
+    act("rate window closes", [start, busy_start] {
+        RateMark end = rate_mark();
+        rate_report(*start, end);
+        uint64_t busy = busy_frames_seen() - *busy_start;
+        check(busy == 0, "no hybrid saw busy in the rate window (%llu frames)", (unsigned long long)busy);
+    });
+    buffer_levels("as the window closes");
+}
+
+// Every reset alone in design traffic. A lane side, a receive port and the
+// system domain are reset by tb_top's forces; both lane sides together by
+// CONTROL bit 2, as a host would.
+constexpr uint16_t REG_SEQUENCE = 0x000D;
+constexpr uint16_t REG_SCRATCH = 0x0002;
+constexpr uint32_t CONTROL_LANE_RESET = 4;
+constexpr uint32_t LEFT_LANES = 0x00003FFF;
+constexpr uint32_t RIGHT_LANES = 0x0FFFC000;
+constexpr double RELOCK_LIMIT_US = 100;
+
+// Missing marks are checked from a frame after the reset starts to two
+// frames before the last poll that found the lane down
+constexpr uint32_t OUTAGE_MARGIN = 40;
+constexpr uint32_t RETURN_CROSSINGS = 800;
+
+int forced = 0;
+
+struct SeenRecord {
+    unsigned tag;
+    unsigned missing;
+    unsigned fragments;
+};
+
+std::vector<SeenRecord> seen_records;
+
+struct LaneOutage {
+    std::string name;
+    uint32_t lanes = 0;
+    uint32_t expected = 0;
+    uint32_t start_bx = 0;
+    uint64_t asserted_ps = 0;
+    uint64_t released_ps = 0;
+    uint64_t down_until_ps[LANES] = {};
+    uint64_t up_ps[LANES] = {};
+    uint32_t slots[LANES] = {};
+};
+
+void read_slots(std::shared_ptr<LaneOutage> outage, bool after)
+{
+    request(std::string("slot status ") + (after ? "after " : "before ") + outage->name, 0,
+            [] {
+                std::vector<RegisterOp> list;
+                for (int lane = 0; lane < LANES; lane++)
+                    list.push_back({1, lane_address(lane, 14), 0});
+                return list;
+            },
+            [outage, after](const std::vector<RegisterResult> &r) {
+                if (!check(r.size() == LANES && all_done(r), "slot status read"))
+                    return true;
+                for (int lane = 0; lane < LANES; lane++) {
+                    if (!after) {
+                        outage->slots[lane] = r[size_t(lane)].data;
+                        continue;
+                    }
+                    // Decided bit, release and decided phases; the arrival phase may move
+                    uint32_t kept = 0xFFE0;
+                    check((r[size_t(lane)].data & kept) == (outage->slots[lane] & kept),
+                          "%s: lane %d keeps its slot (%04x, before %04x)", outage->name.c_str(), lane,
+                          r[size_t(lane)].data, outage->slots[lane]);
+                }
+                return true;
+            });
+}
+
+// LANE_UP in the middle of the reset: exactly the reset lanes are down
+void lanes_down_check(std::shared_ptr<LaneOutage> outage)
+{
+    request("lanes down in " + outage->name, 0, [] { return ops({{1, REG_LANE_UP, 0}}); },
+            [outage](const std::vector<RegisterResult> &r) {
+                if (!check(r.size() == 1 && all_done(r), "LANE_UP read in %s", outage->name.c_str()))
+                    return true;
+                uint32_t up = r[0].data & ALL_LANES;
+                check(up == (ALL_LANES & ~outage->lanes), "%s: LANE_UP %07x in the reset, the other lanes up (%07x)",
+                      outage->name.c_str(), up, ALL_LANES & ~outage->lanes);
+                return true;
+            });
+}
+
+// Lock of every reset lane, from the receivers, then LANE_UP once all are
+// locked again
+uint32_t locked_lanes = 0;
+uint64_t lock_lost_ps[LANES] = {};
+uint64_t lock_gained_ps[LANES] = {};
+
+void relock_wait(std::shared_ptr<LaneOutage> outage)
+{
+    add("relock after " + outage->name, us(RELOCK_LIMIT_US), [outage] {
+        if ((locked_lanes & outage->lanes) != outage->lanes)
+            return false;
+        double latest = 0;
+        for (int lane = 0; lane < LANES; lane++) {
+            if (!(outage->lanes >> lane & 1))
+                continue;
+            check(lock_lost_ps[lane] >= outage->asserted_ps && lock_gained_ps[lane] > outage->released_ps,
+                  "%s: lane %d lost lock in the reset and locked again after it", outage->name.c_str(), lane);
+            outage->down_until_ps[lane] = lock_gained_ps[lane];
+            latest = std::max(latest, double(lock_gained_ps[lane] - outage->released_ps) / PS_PER_US);
+        }
+        note("figures %s: every lane locked again within %.1f us of the release", outage->name.c_str(), latest);
+        return true;
+    });
+    wait_for(5);
+    request("lanes up after " + outage->name, 0, [] { return ops({{1, REG_LANE_UP, 0}}); },
+            [outage](const std::vector<RegisterResult> &r) {
+                if (!check(r.size() == 1 && all_done(r), "LANE_UP read after %s", outage->name.c_str()))
+                    return true;
+                for (int lane = 0; lane < LANES; lane++)
+                    outage->up_ps[lane] = now_ps();
+                check((r[0].data & ALL_LANES) == ALL_LANES, "%s: every lane up again (%07x)", outage->name.c_str(),
+                      r[0].data & ALL_LANES);
+                return true;
+            });
+}
+
+// Events in the outage lack the reset lanes and mark them missing, and each
+// lane is back in an event within 800 crossings of its relock
+void outage_marks(std::shared_ptr<LaneOutage> outage)
+{
+    act("missing marks of " + outage->name, [outage] {
+        uint32_t lanes = outage->expected;
+        unsigned inside = 0, wrong = 0;
+        uint64_t down_until = UINT64_MAX;
+        for (int lane = 0; lane < LANES; lane++)
+            if (outage->lanes >> lane & 1)
+                down_until = std::min(down_until, outage->down_until_ps[lane]);
+        uint32_t from = outage->start_bx + OUTAGE_MARGIN;
+        uint32_t to = core_crossing(down_until) - 2 * OUTAGE_MARGIN;
+        note("figures %s: outage checked over tags %u to %u", outage->name.c_str(), from, to);
+        for (int lane = 0; lane < LANES; lane++) {
+            if (!(lanes >> lane & 1))
+                continue;
+            uint32_t up = core_crossing(outage->up_ps[lane]);
+            bool back = false;
+            for (const SeenRecord &r : seen_records) {
+                if (r.tag >= from && r.tag <= to) {
+                    inside++;
+                    if (!(r.missing >> lane & 1) || (r.fragments >> lane & 1)) {
+                        if (wrong++ < 5)
+                            check(false, "%s: event %u inside the outage marks lane %d missing (mask %07x)",
+                                  outage->name.c_str(), r.tag, lane, r.missing);
+                    }
+                }
+                if (r.tag > up && r.tag <= up + RETURN_CROSSINGS && !(r.missing >> lane & 1))
+                    back = true;
+            }
+            check(back || (outage->lanes >> lane & 1) == 0, "%s: lane %d is back in an event within %u crossings of its relock",
+                  outage->name.c_str(), lane, RETURN_CROSSINGS);
+        }
+        note("figures %s: %u lane-event pairs inside the outage, %u without the missing mark", outage->name.c_str(),
+             inside, wrong);
+        check(wrong == 0, "%s: every reset lane is marked missing from the events of its outage", outage->name.c_str());
+        if (wrong > 0 && lanes != outage->lanes)
+            note("planted fault caught: lane-reset");
+    });
+}
+
+// One lane reset alone: by CONTROL bit 2 when both sides go, else forced
+void lane_reset(const std::string &name, uint32_t lanes, int force, double hold_us)
+{
+    auto outage = std::make_shared<LaneOutage>();
+    outage->name = name;
+    outage->lanes = lanes;
+    outage->expected = lanes;
+    if (force == FORCE_LANES_LEFT && planted("lane-reset"))
+        outage->expected |= 1u << 14;
+    read_slots(outage, false);
+    if (force == 0) {
+        request(name + " asserted", 1, [] { return ops({{2, REG_CONTROL, CONTROL_ENABLE | CONTROL_LANE_RESET}}); },
+                [outage](const std::vector<RegisterResult> &r) {
+                    outage->start_bx = core_crossing(now_ps());
+                    outage->asserted_ps = 0;
+                    return check(all_done(r), "lane reset written");
+                });
+    } else {
+        act(name + " asserted", [outage, force] {
+            outage->start_bx = core_crossing(now_ps());
+            outage->asserted_ps = now_ps();
+            force_resets(forced | force);
+        });
+    }
+    wait_for(hold_us / 2);
+    lanes_down_check(outage);
+    wait_for(hold_us / 2);
+
+    // The release carries a core access behind it in the same request
+    if (force == 0) {
+        request(name + " released", 1,
+                [outage] {
+                    outage->released_ps = now_ps();
+                    return ops({{2, REG_CONTROL, CONTROL_ENABLE}, {1, REG_LANE_UP, 0}, {1, REG_BX_COUNT, 0}});
+                },
+                [](const std::vector<RegisterResult> &r) {
+                    return check(all_done(r), "lane reset released, core read behind it");
+                });
+    } else {
+        act(name + " released", [outage, force] {
+            outage->released_ps = now_ps();
+            force_resets(forced & ~force);
+        });
+    }
+    relock_wait(outage);
+    read_slots(outage, true);
+    bx_sync("after " + name, 2400, 150);
+    wait_for(30);
+    outage_marks(outage);
+    progress("after " + name);
+}
+
+// Receive reset of one port: the frame in progress is lost, a frame on the
+// other port is answered, and a frame that starts in the first receive
+// cycle after the reset is answered
+void receive_reset(int port)
+{
+    std::string name = "receive reset " + std::to_string(port);
+    int force = port == 0 ? FORCE_RECEIVE_0 : FORCE_RECEIVE_1;
+    struct Requests {
+        uint16_t cut = 0, first = 0, other = 0;
+        bool cut_answered = false, first_answered = false, other_answered = false;
+    };
+    auto state = std::make_shared<Requests>();
+    bool early = planted("receive-reset");
+
+    act(name + ": request in progress", [state, port] {
+        state->cut = register_request(port, ops({{1, REG_ID, 0}}),
+                                      [state](const std::vector<RegisterResult> &) { state->cut_answered = true; });
+    });
+    wait_for(0.3);
+    act(name + " asserted", [state, port, force, early] {
+        force_resets(forced | force);
+        arm_next_frame(port, ResetWatch::Port, early);
+        state->first = register_request(port, ops({{1, REG_ID, 0}, {2, REG_SCRATCH, 0x5A5A0000u + unsigned(port)},
+                                                   {1, REG_SCRATCH, 0}}),
+                                        [state, port](const std::vector<RegisterResult> &r) {
+                                            state->first_answered = true;
+                                            check(r.size() == 3 && all_done(r) && r[0].data == 0x4D444151 &&
+                                                      r[2].data == 0x5A5A0000u + unsigned(port),
+                                                  "port %d: request after the receive reset done", port);
+                                        });
+        state->other = register_request(1 - port, ops({{1, REG_ID, 0}}),
+                                        [state](const std::vector<RegisterResult> &) { state->other_answered = true; });
+    });
+    wait_for(1);
+    act(name + " released", [force] { force_resets(forced & ~force); });
+    wait_for(60);
+    act(name + " outcome", [state, port, early, name] {
+        check(armed_frame_sent(port), "port %d: the frame after the reset went out", port);
+        check(!state->cut_answered, "%s: the frame in progress is lost", name.c_str());
+        check(state->other_answered, "%s: the other port answers during it", name.c_str());
+        bool first = check(state->first_answered, "%s: a frame from the first receive cycle after it is answered",
+                           name.c_str());
+        if (!first && early)
+            note("planted fault caught: receive-reset");
+        register_forget(state->cut);
+        register_forget(state->first);
+        register_forget(state->other);
+    });
+}
+
+// System reset alone: the registers, packetizer and MACs restart while the
+// core goes on. A request in the reset is lost, one from the first receive
+// cycle after it finds the registers at their defaults and the core's kept,
+// the datagram sequence restarts at zero once readout is enabled again, and
+// the event FIFO's write side ends with every entry free.
+void system_reset()
+{
+    struct Requests {
+        uint16_t lost = 0, first = 0;
+        bool lost_answered = false, first_answered = false;
+    };
+    auto state = std::make_shared<Requests>();
+    bool early = planted("system-reset-access");
+
+    act("system reset asserted", [] {
+        system_reset_begin();
+        force_resets(forced | FORCE_SYSTEM);
+    });
+    wait_for(0.5);
+    act("request in the system reset", [state] {
+        state->lost = register_request(0, ops({{1, REG_ID, 0}}),
+                                       [state](const std::vector<RegisterResult> &) { state->lost_answered = true; });
+    });
+    act("request armed for the first cycle after it", [state, early] {
+        arm_next_frame(0, ResetWatch::System, early);
+        state->first = register_request(
+            0,
+            ops({{1, REG_ID, 0}, {1, REG_SEQUENCE, 0}, {1, REG_DEST_IP, 0}, {1, REG_CONTROL, 0}, {1, REG_STALL_LIMIT, 0}}),
+            [state](const std::vector<RegisterResult> &r) {
+                state->first_answered = true;
+                if (!check(r.size() == 5 && all_done(r), "request after the system reset done"))
+                    return;
+                check(r[0].data == 0x4D444151, "ID after the system reset (%08x)", r[0].data);
+                check(r[1].data == 0, "SEQUENCE reads 0 after the system reset (%u)", r[1].data);
+                check(r[2].data == 0xFFFFFFFF, "DEST_IP is back to broadcast (%08x)", r[2].data);
+                check(r[3].data == 0, "CONTROL is back to 0, readout off (%08x)", r[3].data);
+                check(r[4].data == STALL_LIMIT_DEFAULT, "the core kept STALL_LIMIT (%u)", r[4].data);
+            });
+    });
+    wait_for(2);
+    act("system reset released", [] {
+        force_resets(forced & ~FORCE_SYSTEM);
+        system_reset_end();
+    });
+    wait_for(60);
+    act("system reset outcome", [state, early] {
+        check(!state->lost_answered, "a request inside the system reset is lost");
+        bool first = check(state->first_answered, "a request from the first receive cycle after the system reset is answered");
+        if (!first && early)
+            note("planted fault caught: system-reset-access");
+        register_forget(state->lost);
+        register_forget(state->first);
+    });
+    request("destination after the system reset", 1,
+            [] {
+                return ops({{2, REG_DEST_MAC_HI, 0x0200}, {2, REG_DEST_MAC_LO, 0x00000100}, {2, REG_DEST_IP, 0x0A000001},
+                            {2, REG_DEST_PORT, 50000}, {2, REG_CONTROL, CONTROL_ENABLE}});
+            },
+            [](const std::vector<RegisterResult> &r) { return check(all_done(r), "destination written again"); });
+    wait_for(40);
+    progress("after the system reset");
+}
+
+// Event FIFO write side after the system reset: once drained, every entry
+// is free again
+void fifo_reload_check()
+{
+    request("event FIFO free", 0, [] { return ops({{1, REG_FIFO_FREE, 0}, {1, REG_SEQUENCE, 0}}); },
+            [](const std::vector<RegisterResult> &r) {
+                if (!check(r.size() == 2 && all_done(r), "FIFO_FREE read"))
+                    return true;
+                uint32_t expected = planted("fifo-reload") ? FIFO_ENTRIES - 1 : FIFO_ENTRIES;
+                bool free = check(r[0].data == expected, "event FIFO has %u entries free after the drain (%u)",
+                                  expected, r[0].data);
+                if (!free && expected != FIFO_ENTRIES)
+                    note("planted fault caught: fifo-reload");
+                note("figures resets: lost at the system reset %llu events, SEQUENCE %u at the end",
+                     (unsigned long long)events_lost_at_system_reset(), r[1].data);
+                return true;
+            });
+}
+
+// ARP and ICMP echo on both ports, and an ARP for another address ignored
+void arp_and_echo()
+{
+    auto before = std::make_shared<std::vector<uint64_t>>();
+    act("ARP and echo requests", [before] {
+        before->clear();
+        for (int port = 0; port < PORTS; port++) {
+            before->push_back(arp_answers(port));
+            before->push_back(echo_answers(port));
+            arp_send(port, port_ip(port));
+            arp_send(port, port_ip(1 - port));
+            echo_send(port, uint16_t(0x4D00 + port), 1, 56);
+            echo_send(port, uint16_t(0x4D00 + port), 2, size_t(option_number("echo_big", 1472)));
+        }
+    });
+    wait_for(150);
+    act("ARP and echo answers", [before] {
+        for (int port = 0; port < PORTS; port++) {
+            uint64_t arp = arp_answers(port) - (*before)[size_t(2 * port)];
+            uint64_t echo = echo_answers(port) - (*before)[size_t(2 * port + 1)];
+            check(arp == 1, "port %d: one ARP reply, for its own address only (%llu)", port, (unsigned long long)arp);
+            check(echo == 2, "port %d: both echo requests answered, 1,500 IP bytes included (%llu)", port,
+                  (unsigned long long)echo);
+        }
+    });
+}
+
+void resets_scenario()
+{
+    bool long_form = flag("long_resets");
+    double between_us = long_form ? 200 : 30;
+
+    configure();
+    core_setup("at start");
+    wait_lanes_up("at start", 400);
+    merger_on("at start");
+    bx_sync("at start");
+    act("design traffic", [long_form] {
+        if (long_form)
+            design_with_errors_and_drift();
+        else
+            lanes_design(50, 125, 3);
+    });
+    wait_for(between_us);
+    arp_and_echo();
+
+    // +resets picks and orders the resets, all by default
+    std::string list = option("resets", "left,right,both,receive,system");
+    size_t at = 0;
+    while (at <= list.size()) {
+        size_t end = list.find(',', at);
+        std::string reset = list.substr(at, end == std::string::npos ? std::string::npos : end - at);
+        at = end == std::string::npos ? list.size() + 1 : end + 1;
+        if (reset == "left")
+            lane_reset("left lane reset", LEFT_LANES, FORCE_LANES_LEFT, 6);
+        else if (reset == "right")
+            lane_reset("right lane reset", RIGHT_LANES, FORCE_LANES_RIGHT, 6);
+        else if (reset == "both")
+            lane_reset("lane reset of both sides", ALL_LANES, 0, 6);
+        else if (reset == "receive") {
+            receive_reset(0);
+            receive_reset(1);
+        } else if (reset == "system")
+            system_reset();
+        else
+            check(false, "unknown reset %s", reset.c_str());
+        wait_for(between_us);
+    }
+    arp_and_echo();
+
+    traffic_stops();
+    drained("resets", [] { return traffic_stop_ps; }, 0, 1000);
+    fifo_reload_check();
+    figures("resets");
+}
+
 void full_scenario(const std::string &name)
 {
     configure();
@@ -741,7 +1313,7 @@ void full_scenario(const std::string &name)
     bx_sync("at start");
     if (name == "sustained") {
         act("design traffic", [] { lanes_design(50, 125, 3); });
-        wait_for(double(option_number("run_us", 3000)));
+        sustained_rates(double(option_number("run_us", 3000)));
         progress("at the end of the design traffic");
         traffic_stops();
         drained(name, [] { return traffic_stop_ps; }, 0, 1000);
@@ -842,6 +1414,29 @@ uint64_t option_number(const std::string &name, uint64_t fallback)
     return value.empty() ? fallback : std::strtoull(value.c_str(), nullptr, 0);
 }
 
+bool planted(const std::string &name)
+{
+    static const std::string list = "," + option("plant", "") + ",";
+    return list.find("," + name + ",") != std::string::npos;
+}
+
+void force_resets(int mask)
+{
+    note("forced resets %02x", unsigned(mask));
+    forced = mask;
+}
+
+void record_seen(const Record &record)
+{
+    if (record.flags & MDA_EVENT_ABORT)
+        return;
+    unsigned fragments = 0;
+    for (uint64_t word : record.words)
+        if ((word >> 46) == MDA_WORD_HEADER)
+            fragments |= 1u << ((word >> 17) & 31);
+    seen_records.push_back(SeenRecord{record.tag, record.missing, fragments});
+}
+
 } // namespace bench
 
 using namespace bench;
@@ -857,6 +1452,8 @@ extern "C" void tb_start()
     lane_path_only = scenario == "lanes";
     if (scenario == "short")
         short_scenario();
+    else if (scenario == "resets")
+        resets_scenario();
     else if (lane_path_only)
         lanes_scenario();
     else
@@ -872,6 +1469,21 @@ extern "C" void tb_bridge_first_request(long long at, int cycles)
 }
 
 extern "C" int tb_ref_running() { return reference_running ? 1 : 0; }
+
+extern "C" int tb_reset_request() { return forced; }
+
+extern "C" void tb_lane_locked(long long at, int locked)
+{
+    set_now(uint64_t(at));
+    uint32_t now_locked = uint32_t(locked) & ALL_LANES;
+    for (int lane = 0; lane < LANES; lane++) {
+        if ((locked_lanes >> lane & 1) && !(now_locked >> lane & 1))
+            lock_lost_ps[lane] = uint64_t(at);
+        if (!(locked_lanes >> lane & 1) && (now_locked >> lane & 1))
+            lock_gained_ps[lane] = uint64_t(at);
+    }
+    locked_lanes = now_locked;
+}
 
 // Returns 1 when the run is over
 extern "C" int tb_tick(long long at)

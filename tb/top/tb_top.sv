@@ -10,7 +10,8 @@ module tb_top;
   import "DPI-C" function void tb_fwd_watch(input longint at);
   import "DPI-C" function void tb_cmd_bind(input int pad, input int handle);
   import "DPI-C" function void tb_eth_tx(input int port, input int data, input int enable, input int error);
-  import "DPI-C" function int  tb_eth_rx(input int port);
+  import "DPI-C" function int  tb_eth_rx(input int port, input int port_reset, input int system_reset);
+  import "DPI-C" function int  tb_reset_request();
 
   logic [27:0] lane_pad;
   wire  [3:0]  cmd_pad;
@@ -129,6 +130,13 @@ module tb_top;
     end
   end
 
+`ifndef TB_LANE_PATH
+  // Lane lock as the receivers give it, for the reset checks
+  import "DPI-C" function void tb_lane_locked(input longint at, input int locked);
+
+  always @(dut.lane_locked) tb_lane_locked(longint'($time), int'(dut.lane_locked));
+`endif
+
   // Forwarded clocks drive the hybrids
   always @(posedge fwd_clk_pad[0]) tb_fwd_edge(0, longint'($time));
   always @(posedge fwd_clk_pad[1]) tb_fwd_edge(1, longint'($time));
@@ -147,6 +155,44 @@ module tb_top;
       $dumpvars(1, tb_top.dut.system);
       $dumpvars(1, tb_top.dut.core);
       $dumpvars(1, tb_top.dut.core.merge);
+    end
+  end
+`endif
+
+`ifndef TB_LANE_PATH
+  // Domain resets asserted alone. The daq_top controls reach only both lane
+  // sides at once, and the sequencer follows the system reset with every
+  // other one, so the testbench forces the synchronizer request of a lane
+  // side or receive port, or the system domain's reset inputs. Requests are
+  // taken on the system clock and the system reset is released just after
+  // an edge, as its synchronizer would.
+  int reset_forced;
+
+  initial reset_forced = 0;
+
+  always @(posedge dut.sys_clk) begin
+    int request;
+    request = tb_reset_request();
+    if (request != reset_forced) begin
+      #1;
+      if (request[0]) force dut.sequencer.left_sync.request = 1'b1;
+      else            release dut.sequencer.left_sync.request;
+      if (request[1]) force dut.sequencer.right_sync.request = 1'b1;
+      else            release dut.sequencer.right_sync.request;
+      if (request[2]) begin
+        force dut.system.sys_rst = 1'b1;
+        force dut.port0.tx_rst = 1'b1;
+        force dut.port1.tx_rst = 1'b1;
+      end else begin
+        release dut.system.sys_rst;
+        release dut.port0.tx_rst;
+        release dut.port1.tx_rst;
+      end
+      if (request[3]) force dut.sequencer.rx0_sync.request = 1'b1;
+      else            release dut.sequencer.rx0_sync.request;
+      if (request[4]) force dut.sequencer.rx1_sync.request = 1'b1;
+      else            release dut.sequencer.rx1_sync.request;
+      reset_forced = request;
     end
   end
 `endif
@@ -190,7 +236,11 @@ module tb_top;
     int quarter;
     quarter = period / 4;
     forever begin
-      value = tb_eth_rx(port);
+`ifdef TB_LANE_PATH
+      value = tb_eth_rx(port, 0, 0);
+`else
+      value = tb_eth_rx(port, int'(port == 0 ? dut.rx_rst0 : dut.rx_rst1), int'(dut.system.sys_rst));
+`endif
       if (port == 0) begin
         rgmii0_rxd    = 4'(value);
         rgmii0_rx_ctl = value[8];
