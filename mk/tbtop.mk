@@ -15,14 +15,17 @@ TBTOP_BIN := $(TBTOP_DIR)/tb_top
 TBTOP_VERILATOR_FLAGS := --binary --timing --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
                          --top-module tb_top -Irtl/pkg --build-jobs 8 -O3 --x-assign unique --x-initial unique
 
-# Verilate and build one testbench binary from flags and sources
+# Verilate and build one testbench binary from flags and sources. Several
+# checks run from one binary side by side, so the first build holds a lock
+# and the others wait for it and find the binary made.
 define tbtop_verilate
 	mkdir -p $(@D)
-	verilator $(1) --Mdir $(@D)/obj-$(notdir $@) -o $(abspath $@).tmp \
-	  -CFLAGS "-std=c++17 -O1 -I$(abspath model/include) -I$(abspath tb/top)" \
-	  -LDFLAGS "$(abspath $(MODEL_LIB))" \
-	  $(2) $(abspath $(TBTOP_CPP)) > $@.log 2>&1 || { tail -40 $@.log; exit 1; }
-	mv $@.tmp $@
+	exec 9> $@.lock; flock 9; test -e $@ || { \
+	  verilator $(1) --Mdir $(@D)/obj-$(notdir $@) -o $(abspath $@).tmp \
+	    -CFLAGS "-std=c++17 -O1 -I$(abspath model/include) -I$(abspath tb/top)" \
+	    -LDFLAGS "$(abspath $(MODEL_LIB))" \
+	    $(2) $(abspath $(TBTOP_CPP)) > $@.log 2>&1 || { tail -40 $@.log; exit 1; }; \
+	  mv $@.tmp $@; }
 endef
 
 $(TBTOP_BIN): $(MODEL_LIB) $(TBTOP_RTL) $(TBTOP_PHY) $(TBTOP_SV) $(TBTOP_CPP) $(TBTOP_HEADERS)
@@ -79,25 +82,35 @@ check-top-short: $(TBTOP_BIN)
 
 # Each reset alone in design traffic, with ARP and echo on both ports: a lane
 # side, a receive port and the system domain forced alone, and both lane
-# sides through CONTROL bit 2 in a check of its own. The planted run must
-# catch a wrong expectation or a bad input in every one of those checks.
-TBTOP_COMMA  := ,
-TBTOP_SPACE  := $(subst ,, )
-TBTOP_PLANTS := lane-reset receive-reset system-reset system-reset-access fifo-reload arp echo
+# sides through CONTROL bit 2 in a check of its own. The planted runs must
+# catch a wrong expectation or a bad input in every one of those checks. The
+# early request after the system reset is planted alone, because the
+# register checks of the system reset run on its reply.
+TBTOP_COMMA   := ,
+TBTOP_SPACE   := $(subst ,, )
+TBTOP_RESETS  := +scenario=resets +seed=1 +resets=left$(TBTOP_COMMA)right$(TBTOP_COMMA)receive$(TBTOP_COMMA)system
+TBTOP_PLANTS  := lane-reset lane-status receive-reset receive-straddle receive-cut receive-other system-reset \
+                 system-registers system-lost fifo-reload arp echo
+TBTOP_PLANTS2 := system-reset-access
+
+# Planted run of the resets scenario: plants, log name
+define tbtop_resets_plant
+	$(call tbtop_run,$(TBTOP_RESETS) +plant=$(subst $(TBTOP_SPACE),$(TBTOP_COMMA),$(1)),900,$(2))
+	grep -q '^FAIL$$' $(TBTOP_DIR)/$(2).log && ! grep -q '^exit 0$$' $(TBTOP_DIR)/$(2).log
+	for plant in $(1); do \
+	  grep -q "planted fault caught: $$plant$$" $(TBTOP_DIR)/$(2).log || { echo "planted $$plant fault missed"; exit 1; }; \
+	  echo "planted $$plant fault caught"; \
+	done
+endef
 
 CHECKS += top-resets top-lane-reset
 
 check-top-resets: $(TBTOP_BIN)
-	$(call tbtop_run,+scenario=resets +seed=1 +resets=left$(TBTOP_COMMA)right$(TBTOP_COMMA)receive$(TBTOP_COMMA)system,900,resets)
+	$(call tbtop_run,$(TBTOP_RESETS),900,resets)
 	tail -5 $(TBTOP_DIR)/resets.log
 	grep -q '^PASS$$' $(TBTOP_DIR)/resets.log && grep -q '^exit 0$$' $(TBTOP_DIR)/resets.log
-	$(call tbtop_run,+scenario=resets +seed=1 +resets=left$(TBTOP_COMMA)right$(TBTOP_COMMA)receive$(TBTOP_COMMA)system \
-	  +plant=$(subst $(TBTOP_SPACE),$(TBTOP_COMMA),$(TBTOP_PLANTS)),900,plant-resets)
-	grep -q '^FAIL$$' $(TBTOP_DIR)/plant-resets.log && ! grep -q '^exit 0$$' $(TBTOP_DIR)/plant-resets.log
-	for plant in $(TBTOP_PLANTS); do \
-	  grep -q "planted fault caught: $$plant$$" $(TBTOP_DIR)/plant-resets.log || { echo "planted $$plant fault missed"; exit 1; }; \
-	  echo "planted $$plant fault caught"; \
-	done
+	$(call tbtop_resets_plant,$(TBTOP_PLANTS),plant-resets)
+	$(call tbtop_resets_plant,$(TBTOP_PLANTS2),plant-resets-access)
 
 check-top-lane-reset: $(TBTOP_BIN)
 	$(call tbtop_run,+scenario=resets +seed=1 +resets=both,900,lane-reset)

@@ -117,8 +117,10 @@ struct PortTraffic {
 };
 PortTraffic port_traffic(int port);
 
-// Planted faults named in +plant, a comma-separated list
+// Planted faults named in +plant, a comma-separated list, and the note of
+// one caught by a failing check
 bool planted(const std::string &name);
+void caught(bool passed, const std::string &name);
 
 // Reference and event check
 

@@ -4,6 +4,7 @@ binary=$1
 logs=$2
 coverage=$3
 runs="sustained burst-28 burst-40 burst-140 overload relock stall plant-rates"
+rate_plants="rates rates-level"
 for seed in 1 2 3 4 5 6 7 8 9 10 11 12 13 14; do
   runs="$runs short-$seed"
 done
@@ -17,7 +18,7 @@ for run in $runs; do
     burst-*) args="+scenario=burst +words_tenths=${run#burst-}" ;;
     short-*) args="+scenario=short +seed=${run#short-}" ;;
     resets-*) args="+scenario=resets +long_resets +seed=${run#resets-}" ;;
-    plant-rates) args="+scenario=sustained +plant=rates" ;;
+    plant-rates) args="+scenario=sustained +plant=$(echo $rate_plants | tr ' ' ',')" ;;
     *) args="+scenario=$run" ;;
   esac
   if [ -n "$coverage" ]; then
@@ -37,9 +38,10 @@ for run in $runs; do
   grep -h 'figures ' "$log" | sed 's/^\[ *[0-9.]* us\] /    /'
   case $run in
     plant-*)
-      if [ "$(tail -1 "$log")" = "exit 0" ] || ! grep -q "planted fault caught: ${run#plant-}\$" "$log"; then
-        status=1
-      fi ;;
+      for plant in $rate_plants; do
+        grep -q "planted fault caught: $plant\$" "$log" || status=1
+      done
+      [ "$(tail -1 "$log")" != "exit 0" ] || status=1 ;;
     *)
       if [ "$(tail -1 "$log")" != "exit 0" ] || ! grep -q '^PASS$' "$log"; then
         status=1

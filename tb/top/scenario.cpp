@@ -861,8 +861,9 @@ void buffer_levels(const std::string &when)
                 uint32_t used = FIFO_ENTRIES - r[0].data;
                 note("figures sustained: %s the lanes hold %u words (at most %u in a lane), the event FIFO %u entries",
                      when.c_str(), held, most, used);
-                check(used <= STEADY_FIFO_ENTRIES, "event FIFO holds %u entries %s, at most %.0f", used, when.c_str(),
-                      STEADY_FIFO_ENTRIES);
+                double bound = planted("rates-level") ? 0 : STEADY_FIFO_ENTRIES;
+                caught(check(used <= bound, "event FIFO holds %u entries %s, at most %.0f", used, when.c_str(), bound),
+                       "rates-level");
                 return true;
             });
 }
@@ -944,9 +945,11 @@ void read_slots(std::shared_ptr<LaneOutage> outage, bool after)
                     }
                     // Decided bit, release and decided phases; the arrival phase may move
                     uint32_t kept = 0xFFE0;
-                    check((r[size_t(lane)].data & kept) == (outage->slots[lane] & kept),
-                          "%s: lane %d keeps its slot (%04x, before %04x)", outage->name.c_str(), lane,
-                          r[size_t(lane)].data, outage->slots[lane]);
+                    uint32_t before = outage->slots[lane] ^ (planted("lane-status") && lane == 0 ? 0x20 : 0);
+                    caught(check((r[size_t(lane)].data & kept) == (before & kept),
+                                 "%s: lane %d keeps its slot (%04x, before %04x)", outage->name.c_str(), lane,
+                                 r[size_t(lane)].data, before),
+                           "lane-status");
                 }
                 return true;
             });
@@ -960,8 +963,10 @@ void lanes_down_check(std::shared_ptr<LaneOutage> outage)
                 if (!check(r.size() == 1 && all_done(r), "LANE_UP read in %s", outage->name.c_str()))
                     return true;
                 uint32_t up = r[0].data & ALL_LANES;
-                check(up == (ALL_LANES & ~outage->lanes), "%s: LANE_UP %07x in the reset, the other lanes up (%07x)",
-                      outage->name.c_str(), up, ALL_LANES & ~outage->lanes);
+                uint32_t expected = ALL_LANES & ~outage->lanes & ~(planted("lane-status") ? 1u << 27 : 0);
+                caught(check(up == expected, "%s: LANE_UP %07x in the reset, the other lanes up (%07x)",
+                             outage->name.c_str(), up, expected),
+                       "lane-status");
                 return true;
             });
 }
@@ -981,8 +986,10 @@ void relock_wait(std::shared_ptr<LaneOutage> outage)
         for (int lane = 0; lane < LANES; lane++) {
             if (!(outage->lanes >> lane & 1))
                 continue;
-            check(lock_lost_ps[lane] >= outage->asserted_ps && lock_gained_ps[lane] > outage->released_ps,
-                  "%s: lane %d lost lock in the reset and locked again after it", outage->name.c_str(), lane);
+            uint64_t after = outage->released_ps + (planted("lane-status") ? us(RELOCK_LIMIT_US) : 0);
+            caught(check(lock_lost_ps[lane] >= outage->asserted_ps && lock_gained_ps[lane] > after,
+                         "%s: lane %d lost lock in the reset and locked again after it", outage->name.c_str(), lane),
+                   "lane-status");
             outage->down_until_ps[lane] = lock_gained_ps[lane];
             latest = std::max(latest, double(lock_gained_ps[lane] - outage->released_ps) / PS_PER_US);
         }
@@ -1110,11 +1117,13 @@ void receive_reset(int port)
     auto state = std::make_shared<Requests>();
     bool early = planted("receive-reset");
 
+    // The planted faults assert the reset after that frame has ended, and send
+    // the other port's request to the port in reset
     act(name + ": request in progress", [state, port] {
         state->cut = register_request(port, ops({{1, REG_ID, 0}}),
                                       [state](const std::vector<RegisterResult> &) { state->cut_answered = true; });
     });
-    wait_for(0.3);
+    wait_for(planted("receive-cut") ? 1.0 : 0.3);
     act(name + " asserted", [state, port, force, early] {
         force_resets(forced | force);
         arm_next_frame(port, ResetWatch::Port, early);
@@ -1126,7 +1135,7 @@ void receive_reset(int port)
                                                       r[2].data == 0x5A5A0000u + unsigned(port),
                                                   "port %d: request after the receive reset done", port);
                                         });
-        state->other = register_request(1 - port, ops({{1, REG_ID, 0}}),
+        state->other = register_request(planted("receive-other") ? port : 1 - port, ops({{1, REG_ID, 0}}),
                                         [state](const std::vector<RegisterResult> &) { state->other_answered = true; });
     });
     wait_for(1);
@@ -1134,8 +1143,8 @@ void receive_reset(int port)
     wait_for(60);
     act(name + " outcome", [state, port, early, name] {
         check(armed_frame_sent(port), "port %d: the frame after the reset went out", port);
-        check(!state->cut_answered, "%s: the frame in progress is lost", name.c_str());
-        check(state->other_answered, "%s: the other port answers during it", name.c_str());
+        caught(check(!state->cut_answered, "%s: the frame in progress is lost", name.c_str()), "receive-cut");
+        caught(check(state->other_answered, "%s: the other port answers during it", name.c_str()), "receive-other");
         bool first = check(state->first_answered, "%s: a frame from the first receive cycle after it is answered",
                            name.c_str());
         if (!first && early)
@@ -1143,6 +1152,30 @@ void receive_reset(int port)
         register_forget(state->cut);
         register_forget(state->first);
         register_forget(state->other);
+    });
+
+    // A frame that starts inside the reset and ends after it is lost too. The
+    // planted fault sends it after the release instead.
+    auto straddle = std::make_shared<std::pair<uint16_t, bool>>(0, false);
+    bool late = planted("receive-straddle");
+    act(name + " asserted again", [force] { force_resets(forced | force); });
+    wait_for(0.7);
+    if (late) {
+        act(name + " released early", [force] { force_resets(forced & ~force); });
+        wait_for(1);
+    }
+    act(name + ": request across the release", [straddle, port] {
+        straddle->first = register_request(port, ops({{1, REG_ID, 0}}),
+                                           [straddle](const std::vector<RegisterResult> &) { straddle->second = true; });
+    });
+    wait_for(0.3);
+    act(name + " released again", [force] { force_resets(forced & ~force); });
+    wait_for(60);
+    act(name + " frame across the release", [straddle, name, late] {
+        if (!check(!straddle->second, "%s: a frame that starts inside it and ends after it is lost", name.c_str()) &&
+            late)
+            note("planted fault caught: receive-straddle");
+        register_forget(straddle->first);
     });
 }
 
@@ -1165,10 +1198,14 @@ void system_reset()
         force_resets(forced | FORCE_SYSTEM);
     });
     wait_for(0.5);
-    act("request in the system reset", [state] {
-        state->lost = register_request(0, ops({{1, REG_ID, 0}}),
+    // The planted fault sends this request after the release instead
+    bool lost_late = planted("system-lost");
+    auto send_lost = [state](int port) {
+        state->lost = register_request(port, ops({{1, REG_ID, 0}}),
                                        [state](const std::vector<RegisterResult> &) { state->lost_answered = true; });
-    });
+    };
+    if (!lost_late)
+        act("request in the system reset", [send_lost] { send_lost(0); });
     act("request armed for the first cycle after it", [state, early] {
         arm_next_frame(0, ResetWatch::System, early);
         state->first = register_request(
@@ -1179,7 +1216,9 @@ void system_reset()
                 if (!check(r.size() == 5 && all_done(r), "request after the system reset done"))
                     return;
                 check(r[0].data == 0x4D444151, "ID after the system reset (%08x)", r[0].data);
-                check(r[1].data == 0, "SEQUENCE reads 0 after the system reset (%u)", r[1].data);
+                uint32_t sequence = planted("system-registers") ? 1 : 0;
+                caught(check(r[1].data == sequence, "SEQUENCE reads %u after the system reset (%u)", sequence, r[1].data),
+                       "system-registers");
                 check(r[2].data == 0xFFFFFFFF, "DEST_IP is back to broadcast (%08x)", r[2].data);
                 check(r[3].data == 0, "CONTROL is back to 0, readout off (%08x)", r[3].data);
                 check(r[4].data == STALL_LIMIT_DEFAULT, "the core kept STALL_LIMIT (%u)", r[4].data);
@@ -1190,9 +1229,13 @@ void system_reset()
         force_resets(forced & ~FORCE_SYSTEM);
         system_reset_end();
     });
+    if (lost_late) {
+        wait_for(2);
+        act("request after the system reset", [send_lost] { send_lost(1); });
+    }
     wait_for(60);
     act("system reset outcome", [state, early] {
-        check(!state->lost_answered, "a request inside the system reset is lost");
+        caught(check(!state->lost_answered, "a request inside the system reset is lost"), "system-lost");
         bool first = check(state->first_answered, "a request from the first receive cycle after the system reset is answered");
         if (!first && early)
             note("planted fault caught: system-reset-access");
@@ -1275,7 +1318,7 @@ void resets_scenario()
     arp_and_echo();
 
     // +resets picks and orders the resets, all by default
-    std::string list = option("resets", "left,right,both,receive,system");
+    std::string list = option("resets", "left,right,receive,system,both");
     size_t at = 0;
     while (at <= list.size()) {
         size_t end = list.find(',', at);
@@ -1412,6 +1455,12 @@ uint64_t option_number(const std::string &name, uint64_t fallback)
 {
     std::string value = option(name, "");
     return value.empty() ? fallback : std::strtoull(value.c_str(), nullptr, 0);
+}
+
+void caught(bool passed, const std::string &name)
+{
+    if (!passed && planted(name))
+        note("planted fault caught: %s", name.c_str());
 }
 
 bool planted(const std::string &name)
