@@ -207,10 +207,9 @@ void sequence_restart(int port, uint32_t sequence, int flags)
 {
     restart_expected = false;
     uint32_t expected = planted("system-reset") ? 1 : 0;
-    bool restarted = check(sequence == expected, "port %d: first datagram after the system reset has sequence %u (%u)",
-                           port, expected, sequence);
-    if (!restarted && expected != 0)
-        note("planted fault caught: system-reset");
+    caught(check(sequence == expected, "port %d: first datagram after the system reset has sequence %u (%u)", port,
+                 expected, sequence),
+           "system-reset");
     check(flags & 1, "port %d: first datagram after the system reset carries the restart flag", port);
     note("datagram sequence restarts at %u on port %d, %zu datagrams held from before the reset dropped", sequence,
          port, reorder.size());
@@ -284,11 +283,9 @@ void arp_reply(int port, uint64_t destination, const uint8_t *a, size_t length)
     check(get16(a) == 1 && get16(a + 2) == 0x0800 && a[4] == 6 && a[5] == 4,
           "port %d: ARP reply hardware and protocol fields", port);
     check(get16(a + 6) == 2, "port %d: ARP operation %u is a reply", port, get16(a + 6));
-    bool sender_right = check(sender == expected_sender && get32(a + 14) == PORT_IP[port],
-                              "port %d: ARP reply names the port, %012llx at %08x", port, (unsigned long long)sender,
-                              get32(a + 14));
-    if (!sender_right && expected_sender != PORT_MAC[port])
-        note("planted fault caught: arp");
+    caught(check(sender == expected_sender && get32(a + 14) == PORT_IP[port],
+                 "port %d: ARP reply names the port, %012llx at %08x", port, (unsigned long long)sender, get32(a + 14)),
+           "arp");
     check(target == HOST_MAC && get32(a + 24) == HOST_IP, "port %d: ARP reply target is the requester", port);
     arp_count[port]++;
 }
@@ -307,15 +304,13 @@ void echo_reply(int port, const uint8_t *ip, const uint8_t *icmp, size_t length)
         ++it;
     if (!check(it != waiting.end(), "port %d: echo reply %u/%u answers a request", port, identifier, sequence))
         return;
-    bool planted_echo = planted("echo");
     std::vector<uint8_t> expected = it->data;
-    if (planted_echo && !expected.empty())
+    if (planted("echo") && !expected.empty())
         expected[0] ^= 1;
-    bool same = check(length - 8 == expected.size() && std::equal(expected.begin(), expected.end(), icmp + 8),
-                      "port %d: echo reply %u/%u returns the %zu data bytes (%zu)", port, identifier, sequence,
-                      expected.size(), length - 8);
-    if (!same && planted_echo)
-        note("planted fault caught: echo");
+    caught(check(length - 8 == expected.size() && std::equal(expected.begin(), expected.end(), icmp + 8),
+                 "port %d: echo reply %u/%u returns the %zu data bytes (%zu)", port, identifier, sequence,
+                 expected.size(), length - 8),
+           "echo");
     note("port %d: echo reply %u/%u, %zu data bytes", port, identifier, sequence, length - 8);
     waiting.erase(it);
     echo_count[port]++;

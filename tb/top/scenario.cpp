@@ -922,7 +922,7 @@ struct LaneOutage {
     uint64_t asserted_ps = 0;
     uint64_t released_ps = 0;
     uint64_t down_until_ps[LANES] = {};
-    uint64_t up_ps[LANES] = {};
+    uint64_t up_ps = 0;
     uint32_t slots[LANES] = {};
 };
 
@@ -1001,8 +1001,7 @@ void relock_wait(std::shared_ptr<LaneOutage> outage)
             [outage](const std::vector<RegisterResult> &r) {
                 if (!check(r.size() == 1 && all_done(r), "LANE_UP read after %s", outage->name.c_str()))
                     return true;
-                for (int lane = 0; lane < LANES; lane++)
-                    outage->up_ps[lane] = now_ps();
+                outage->up_ps = now_ps();
                 check((r[0].data & ALL_LANES) == ALL_LANES, "%s: every lane up again (%07x)", outage->name.c_str(),
                       r[0].data & ALL_LANES);
                 return true;
@@ -1010,7 +1009,7 @@ void relock_wait(std::shared_ptr<LaneOutage> outage)
 }
 
 // Events in the outage lack the reset lanes and mark them missing, and each
-// lane is back in an event within 800 crossings of its relock
+// lane is back in an event within 800 crossings of LANE_UP showing it up
 void outage_marks(std::shared_ptr<LaneOutage> outage)
 {
     act("missing marks of " + outage->name, [outage] {
@@ -1023,31 +1022,30 @@ void outage_marks(std::shared_ptr<LaneOutage> outage)
         uint32_t from = outage->start_bx + OUTAGE_MARGIN;
         uint32_t to = core_crossing(down_until) - 2 * OUTAGE_MARGIN;
         note("figures %s: outage checked over tags %u to %u", outage->name.c_str(), from, to);
+        uint32_t up = core_crossing(outage->up_ps);
         for (int lane = 0; lane < LANES; lane++) {
             if (!(lanes >> lane & 1))
                 continue;
-            uint32_t up = core_crossing(outage->up_ps[lane]);
             bool back = false;
             for (const SeenRecord &r : seen_records) {
                 if (r.tag >= from && r.tag <= to) {
                     inside++;
-                    if (!(r.missing >> lane & 1) || (r.fragments >> lane & 1)) {
-                        if (wrong++ < 5)
-                            check(false, "%s: event %u inside the outage marks lane %d missing (mask %07x)",
-                                  outage->name.c_str(), r.tag, lane, r.missing);
-                    }
+                    if ((!(r.missing >> lane & 1) || (r.fragments >> lane & 1)) && wrong++ < 5)
+                        check(false, "%s: event %u inside the outage has lane %d unmarked (mask %07x)",
+                              outage->name.c_str(), r.tag, lane, r.missing);
                 }
                 if (r.tag > up && r.tag <= up + RETURN_CROSSINGS && !(r.missing >> lane & 1))
                     back = true;
             }
-            check(back || (outage->lanes >> lane & 1) == 0, "%s: lane %d is back in an event within %u crossings of its relock",
-                  outage->name.c_str(), lane, RETURN_CROSSINGS);
+            if (outage->lanes >> lane & 1)
+                check(back, "%s: lane %d is back in an event within %u crossings of LANE_UP", outage->name.c_str(),
+                      lane, RETURN_CROSSINGS);
         }
         note("figures %s: %u lane-event pairs inside the outage, %u without the missing mark", outage->name.c_str(),
              inside, wrong);
-        check(wrong == 0, "%s: every reset lane is marked missing from the events of its outage", outage->name.c_str());
-        if (wrong > 0 && lanes != outage->lanes)
-            note("planted fault caught: lane-reset");
+        caught(check(wrong == 0, "%s: every reset lane is marked missing from the events of its outage",
+                     outage->name.c_str()),
+               "lane-reset");
     });
 }
 
@@ -1065,7 +1063,6 @@ void lane_reset(const std::string &name, uint32_t lanes, int force, double hold_
         request(name + " asserted", 1, [] { return ops({{2, REG_CONTROL, CONTROL_ENABLE | CONTROL_LANE_RESET}}); },
                 [outage](const std::vector<RegisterResult> &r) {
                     outage->start_bx = core_crossing(now_ps());
-                    outage->asserted_ps = 0;
                     return check(all_done(r), "lane reset written");
                 });
     } else {
@@ -1141,14 +1138,13 @@ void receive_reset(int port)
     wait_for(1);
     act(name + " released", [force] { force_resets(forced & ~force); });
     wait_for(60);
-    act(name + " outcome", [state, port, early, name] {
+    act(name + " outcome", [state, port, name] {
         check(armed_frame_sent(port), "port %d: the frame after the reset went out", port);
         caught(check(!state->cut_answered, "%s: the frame in progress is lost", name.c_str()), "receive-cut");
         caught(check(state->other_answered, "%s: the other port answers during it", name.c_str()), "receive-other");
-        bool first = check(state->first_answered, "%s: a frame from the first receive cycle after it is answered",
-                           name.c_str());
-        if (!first && early)
-            note("planted fault caught: receive-reset");
+        caught(check(state->first_answered, "%s: a frame from the first receive cycle after it is answered",
+                     name.c_str()),
+               "receive-reset");
         register_forget(state->cut);
         register_forget(state->first);
         register_forget(state->other);
@@ -1171,10 +1167,9 @@ void receive_reset(int port)
     wait_for(0.3);
     act(name + " released again", [force] { force_resets(forced & ~force); });
     wait_for(60);
-    act(name + " frame across the release", [straddle, name, late] {
-        if (!check(!straddle->second, "%s: a frame that starts inside it and ends after it is lost", name.c_str()) &&
-            late)
-            note("planted fault caught: receive-straddle");
+    act(name + " frame across the release", [straddle, name] {
+        caught(check(!straddle->second, "%s: a frame that starts inside it and ends after it is lost", name.c_str()),
+               "receive-straddle");
         register_forget(straddle->first);
     });
 }
@@ -1234,11 +1229,10 @@ void system_reset()
         act("request after the system reset", [send_lost] { send_lost(1); });
     }
     wait_for(60);
-    act("system reset outcome", [state, early] {
+    act("system reset outcome", [state] {
         caught(check(!state->lost_answered, "a request inside the system reset is lost"), "system-lost");
-        bool first = check(state->first_answered, "a request from the first receive cycle after the system reset is answered");
-        if (!first && early)
-            note("planted fault caught: system-reset-access");
+        caught(check(state->first_answered, "a request from the first receive cycle after the system reset is answered"),
+               "system-reset-access");
         register_forget(state->lost);
         register_forget(state->first);
     });
@@ -1261,10 +1255,9 @@ void fifo_reload_check()
                 if (!check(r.size() == 2 && all_done(r), "FIFO_FREE read"))
                     return true;
                 uint32_t expected = planted("fifo-reload") ? FIFO_ENTRIES - 1 : FIFO_ENTRIES;
-                bool free = check(r[0].data == expected, "event FIFO has %u entries free after the drain (%u)",
-                                  expected, r[0].data);
-                if (!free && expected != FIFO_ENTRIES)
-                    note("planted fault caught: fifo-reload");
+                caught(check(r[0].data == expected, "event FIFO has %u entries free after the drain (%u)", expected,
+                             r[0].data),
+                       "fifo-reload");
                 note("figures resets: lost at the system reset %llu events, SEQUENCE %u at the end",
                      (unsigned long long)events_lost_at_system_reset(), r[1].data);
                 return true;
