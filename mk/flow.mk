@@ -23,14 +23,13 @@ SYNTH_DIR := $(FLOW_DIR)/synth-$(SYNTH_KEY)
 SEED      ?= $(FLOW_SEED)
 # router1 took over 20 minutes for the first 50,000 of 285,000 arcs of the
 # full design, so the full design is routed with router2
-# A run that misses a clock is still written out and packed, so that every
-# routed seed leaves a bitstream and a report; the report fails the target.
-PNR_OPTIONS := --placer static --router router2 --timing-allow-fail
-PNR_KEY   := $(shell { cat $(LPF) flow/floorplan.py; echo $(PNR_OPTIONS); nextpnr-ecp5 --version; } 2>/dev/null | sha1sum | cut -c1-12)
+PNR_OPTIONS := --placer static --router router2
+PNR_SCRIPTS := flow/floorplan.py flow/pnr_clock_delays.py
+PNR_KEY   := $(shell { cat $(LPF) $(PNR_SCRIPTS); echo $(PNR_OPTIONS); nextpnr-ecp5 --version; } 2>/dev/null | sha1sum | cut -c1-12)
 PNR_DIR   := $(FLOW_DIR)/pnr-$(SYNTH_KEY)-$(PNR_KEY)-seed$(SEED)
 
-.PHONY: synth pnr
-CHECKS += lint synth fwd-clock pack
+.PHONY: synth pnr pnr-hold-cases
+CHECKS += lint synth fwd-clock pack pnr-hold
 
 # Lint
 LINT_FLAGS := --lint-only -Wall flow/lint.vlt
@@ -89,19 +88,56 @@ check-pack: synth
 		--log $(SYNTH_DIR)/pack.log > /dev/null 2>&1 || { tail -20 $(SYNTH_DIR)/pack.log; exit 1; }
 	$(PYTHON) flow/check_pack.py $(SYNTH_DIR)/pack.log
 
+# Hold report
+# A register launched on a clock delayed through LUTs and captured on the
+# clock itself gives nextpnr real hold violations to report. The same design
+# without the delay must show none.
+PNR_HOLD_DIR   := $(FLOW_DIR)/pnr-hold
+PNR_HOLD_CASES := tests/cases/pnr_hold
+
+$(PNR_HOLD_DIR)/hold-%.log: $(PNR_HOLD_CASES)/hold_top.v $(PNR_HOLD_CASES)/hold_top.lpf
+	mkdir -p $(PNR_HOLD_DIR)
+	yosys -q -p "read_verilog $<; chparam -set STAGES $* hold_top; synth_ecp5 -top hold_top -json $(PNR_HOLD_DIR)/hold-$*.json"
+	$(NEXTPNR) --json $(PNR_HOLD_DIR)/hold-$*.json --lpf $(PNR_HOLD_CASES)/hold_top.lpf $(PNR_OPTIONS) --seed 1 \
+		--log $@.part > /dev/null 2>&1; echo $$? > $(PNR_HOLD_DIR)/hold-$*.status
+	mv $@.part $@
+
+check-pnr-hold: $(PNR_HOLD_DIR)/hold-8.log $(PNR_HOLD_DIR)/hold-0.log
+	$(PYTHON) flow/pnr_report.py --self-test $(PNR_HOLD_CASES)
+	test "$$(cat $(PNR_HOLD_DIR)/hold-8.status)" != 0
+	if $(PYTHON) flow/pnr_report.py --hold $(PNR_HOLD_DIR)/hold-8.log > $(PNR_HOLD_DIR)/hold-8.result; then \
+		cat $(PNR_HOLD_DIR)/hold-8.result; echo "planted hold violation was not caught"; exit 1; fi
+	cat $(PNR_HOLD_DIR)/hold-8.result
+	grep -q "^hold violated: 4 violations" $(PNR_HOLD_DIR)/hold-8.result
+	test "$$(cat $(PNR_HOLD_DIR)/hold-0.status)" = 0
+	$(PYTHON) flow/pnr_report.py --hold $(PNR_HOLD_DIR)/hold-0.log
+
+# The committed excerpts start at the end of routing, where the report does
+pnr-hold-cases: $(PNR_HOLD_DIR)/hold-8.log $(PNR_HOLD_DIR)/hold-0.log
+	for case in violation:8 met:0; do \
+		{ echo "Excerpt of nextpnr's log for hold_top.v with STAGES=$${case#*:}, made by make pnr-hold-cases"; \
+		  sed -n '/^Info: Routing complete\.$$/,$$p' $(PNR_HOLD_DIR)/hold-$${case#*:}.log; \
+		} > $(PNR_HOLD_CASES)/hold_$${case%:*}.log; \
+	done
+
 # Place and route on the committed seed, however slow, outside CI
+# A run that misses timing fails nextpnr but still writes its log, timing
+# report, routed clock delays and configuration, so the report is made from
+# them and fails the target. Only a run that meets timing is packed.
+PNR_COMMAND = $(NEXTPNR) --json $(SYNTH_DIR)/daq_top.json --lpf $(LPF) $(PNR_OPTIONS) --seed $(SEED) \
+	--pre-place flow/floorplan.py --post-route flow/pnr_clock_delays.py \
+	--report $(PNR_DIR)/report.json --placed-svg $(PNR_DIR)/placed.svg \
+	--textcfg $(PNR_DIR)/daq_top.config.part --log $(PNR_DIR)/pnr.log
+
 $(PNR_DIR)/daq_top.config: $(SYNTH_DIR)/daq_top.json
 	mkdir -p $(PNR_DIR)
-	$(NEXTPNR) --json $< --lpf $(LPF) $(PNR_OPTIONS) --seed $(SEED) \
-		--pre-place flow/floorplan.py \
-		--report $(PNR_DIR)/report.json --placed-svg $(PNR_DIR)/placed.svg \
-		--textcfg $(PNR_DIR)/daq_top.config.part --log $(PNR_DIR)/pnr.log \
-		> /dev/null 2>&1; echo $$? > $(PNR_DIR)/pnr.status
+	echo '$(PNR_COMMAND)' > $(PNR_DIR)/pnr.command
+	PNR_CLOCK_DELAYS=$(PNR_DIR)/clock_delays.json $(PNR_COMMAND) > /dev/null 2>&1; echo $$? > $(PNR_DIR)/pnr.status
 	test -f $(PNR_DIR)/daq_top.config.part && mv $(PNR_DIR)/daq_top.config.part $@ || touch $(PNR_DIR)/failed
 
 pnr: synth $(PNR_DIR)/daq_top.config
-	$(PYTHON) flow/svg_to_png.py $(PNR_DIR)/placed.svg $(PNR_DIR)/placed.png
+	test ! -f $(PNR_DIR)/placed.svg || $(PYTHON) flow/svg_to_png.py $(PNR_DIR)/placed.svg $(PNR_DIR)/placed.png
 	if [ "$$(cat $(PNR_DIR)/pnr.status)" = 0 ]; then \
 		ecppack --compress $(PNR_DIR)/daq_top.config $(PNR_DIR)/daq_top.bit; fi
-	$(PYTHON) flow/pnr_report.py $(PNR_DIR) $(SYNTH_DIR) --seed $(SEED) > $(PNR_DIR)/run-draft.md; \
+	$(PYTHON) flow/pnr_report.py $(PNR_DIR) > $(PNR_DIR)/run-draft.md; \
 		status=$$?; cat $(PNR_DIR)/run-draft.md; exit $$status
