@@ -37,9 +37,10 @@ to the reference after every lock.
 ``fwd_clk_pad`` outputs come from ODDRX1F cells with D0 at 1, D1 at 0 and RST
 at 0 on one clock net, and that net is the CLKOS2 output of a PLL with
 FEEDBK_PATH CLKOS2, CLKFB on the same net and CLKI from ``ref_clk_pad``. No
-divider or reset can then give a side its own start phase. The check does not
-cover the routed skew between the left and right pads, nor the phase that the
-PLL itself puts between CLKI and CLKOS2.
+divider or reset can then give a side its own start phase. The routed delay
+from the PLL to each pad and the skew between the two sides are checked after
+routing (see Forwarded clocks below). The phase that the PLL itself puts
+between CLKI and CLKOS2 is not checked.
 
 The system PLL multiplies 25 MHz by 5 in its feedback from CLKOP (divider 4),
 so its VCO runs at 500 MHz. CLKOS uses the same divider and starts one VCO
@@ -212,52 +213,209 @@ nextpnr does not time these paths against the bounds, because its
 does print the largest routed delay between every pair of clocks, and
 ``flow/pnr_report.py`` sets each pair against the smallest bound of its
 crossings. That figure also covers the two-flop synchronizer paths of the
-pair, so a pair above its bound has to be examined path by path, while a pair
-below it is bounded for every crossing it carries.
+pair, so a pair above its bound fails the run and has to be examined path by
+path, while a pair below it is bounded for every crossing it carries.
 
 ``sys_clk_90`` clocks only the RGMII transmit clock cells, which have no
 reset, so no path runs from ``sys_clk`` into it except through the PLL.
 
+Timing analysis
+---------------
+
+nextpnr 0.11 checks setup and hold on every register-to-register path after
+routing, and the release runs give it no option that lets timing fail, so a
+seed that misses either fails ``make pnr``. It still writes its log, timing
+report and configuration, and ``flow/pnr_report.py`` makes the run record
+from them. Hold is reported in a section headed ``Hold/min time violations``
+that appears only when there is a violation. The report script parses that
+section, or confirms its absence in the timing report printed after routing,
+and fails on a violation, on a line it cannot parse and on a log without that
+report. ``check-pnr-hold`` routes a small design with four real hold
+violations and the same design without them to show both outcomes.
+
+The hold analysis includes the delay of clocks routed through fabric, but
+nextpnr's ECP5 model gives the PLL outputs, the primary clock tree and the
+edge clock tree zero delay, so the skew of a global clock between two
+registers is not in the figures. It times every I/O register port on the
+register's CLK pin with a fixed 0.5 ns clock-to-output and 0.1 ns setup,
+instead of the cell figures of the Trellis database. No register is clocked
+by ECLK in that model, so the 240 MHz edge clocks have a derived 240 MHz
+constraint but no timed path. The IDDRX2F and ODDRX2F fabric ports are timed
+on the lane clocks, inside each lane clock's own Fmax. The transfer inside the
+gearbox, from the edge clock to the lane clock, has a fixed phase set by the
+start-up sequence, and the pad side of each lane is trained (see Lane inputs
+below).
+
+Because clock pins are not timing endpoints and an I/O register's output into
+its pad is not timed at all, the timing report and its detailed net timings
+contain no figure for the clock paths to the pads. ``flow/pnr_clock_delays.py``
+runs inside nextpnr after routing and traces each I/O register's clock net by
+net back to its PLL output or pad, with the routed sink delay that the timing
+analyser uses. The report takes the forwarded and RGMII clock figures from it.
+
+Forwarded clocks
+----------------
+
+Each hybrid tags its hits with the crossing counted on its forwarded clock, so
+a hit seen on both sides in one crossing must get one tag on both. The skew
+between the two forwarded clocks shifts every left hybrid's sampling point
+against every right one. We allow the two sides 2.5 ns at the hybrids' clock
+inputs, 10% of the 25 ns crossing (*assumed*, to be confirmed against the
+hybrid's front-end timing).
+
+================================================  =======  ==========================
+Share of the left-right skew                      Bound    Source
+================================================  =======  ==========================
+Cables and board traces to the two sides          1.0 ns   *assumed*, length matched
+Clock input delay spread of the hybrids           0.5 ns   *assumed*
+Primary clock tree, left edge against right       0.4 ns   *assumed*, zero in
+                                                           nextpnr's model
+ODDRX1F and LVDS output cell, left against right  0.1 ns   *assumed*, the database's
+                                                           spread is 4 ps and 2 ps
+Routed skew in nextpnr's figures                  0.5 ns   checked on every run
+Total                                             2.5 ns
+================================================  =======  ==========================
+
+``flow/pnr_report.py`` fails a run whose forwarded clocks do not both come
+from the reference PLL's CLKOS2 or whose routed skew is above 0.5 ns. It lists
+the routed delay from the PLL to each ODDRX1F and from the cell to its pad.
+The cells add 0.74 ns (ODDRX1F clock to output) and 0.96 ns (LVDS output) on
+each side (Trellis database, grade 8). The skew is fixed for the life of a
+placement, so a site that measures it can also trim it out in the hybrids.
+
 External interface budgets
 --------------------------
 
-nextpnr does not model the I/O cells' setup, hold and clock-to-out times, so
-the budgets at the pins are worked by hand. Figures marked *assumed* are not
-yet backed by a data sheet or a board measurement and must be confirmed
-before release.
+Figures marked *assumed* are not backed by a data sheet of the part at the
+other end or by a board measurement and must be confirmed before the image is
+used. Cell figures come from the Trellis timing database for speed grade 8,
+which nextpnr does not apply to the I/O cells.
 
-Lane inputs (480 Mb/s, LVDS) are captured by IDDRX2F on the 240 MHz edge
-clock. The unit interval is 2.08 ns. Each lane trains its own DELAYF tap, so
-no static budget applies, but the delay line must span more than one unit
-interval. With 128 taps of about 25 ps (*assumed*) it spans 3.2 ns, which is
-1.5 unit intervals.
+Lane inputs
+~~~~~~~~~~~
 
-Command outputs leave through ODDRX2F at 480 Mb/s with the forwarded 40 MHz
-clock from an ODDRX1F on the same side. Both start from one PLL, so the
-hybrid sees a fixed phase between them, but how the hybrid samples the
-command stream is not known (*assumed*: it recovers the bit phase itself, as
-the concentrator does).
+Each lane brings 480 Mb/s on LVDS, a unit interval of 2.08 ns, and is captured
+by an IDDRX2F on the 240 MHz edge clock of its side. Each lane trains its own
+DELAYF tap to the middle of the eye it measures, so the board skew, the edge
+clock insertion delay and the pad delay drop out, and the budget is one of eye
+width.
 
-=======================  ==============================================  ===========
-RGMII                    Figure                                          Source
-=======================  ==============================================  ===========
-Clock period             8.0 ns, one nibble every 4.0 ns
-Transmit clock offset    2.0 ns after the data (``sys_clk_90``)          PLL setting
-Transmit skew at pins    within 0.5 ns between TXC and TXD/TX_CTL        *assumed*
-Transmit margin at PHY   2.0 - 0.5 = 1.5 ns setup and hold, against      *assumed*
-                         1.0 ns needed by a PHY without transmit delay
-Receive data valid       1.0 ns before and after each RXC edge, PHY      *assumed*
-                         with internal receive delay (RGMII-ID)
-Receive capture          IDDRX1F setup 0.31 ns and hold 0.20 ns at the   Trellis
-                         cell                                            timing
-                                                                         database,
-                                                                         grade 8
-Receive margin           2.0 - 0.5 = 1.5 ns for the difference between   *assumed*
-                         the RXC global insertion delay and the data
-                         path through DELAYG (SCLK_CENTERED)
-=======================  ==============================================  ===========
+=================================  ========  ====================================
+Item                               Value     Source
+=================================  ========  ====================================
+Unit interval                      2.08 ns
+Hybrid output jitter and line ISI  0.62 ns   *assumed*, 0.3 unit interval peak to
+                                             peak
+IDDRX2F setup and hold to ECLK     0.38 ns   Trellis database (0.284 and 0.098)
+DELAYF tap, twice for rounding     0.05 ns   *assumed* 25 ps a tap
+Eye left for drift between probes  1.03 ns
+=================================  ========  ====================================
 
-The receive side is the tighter one. The SCLK_CENTERED delay is the device's
-own setting for a centred input on a primary clock, but its value and the
-global clock insertion delay are not in the timing database, so the 1.5 ns
-margin is not yet shown to hold.
+The delay line has 128 taps, so it spans 3.2 ns (*assumed* tap), which is 1.5
+unit intervals and lets every lane find a whole eye.
+
+Command and forwarded clock outputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each command pair leaves through an ODDRX2F at 480 Mb/s on the edge clock of
+its side, and each forwarded clock through an ODDRX1F from the reference PLL's
+40 MHz output. The 240 MHz and 40 MHz outputs come from one VCO, so the
+command bit boundaries have a fixed phase to the forwarded clock after each
+start, but the frame boundary takes one of the phases of the lane clock. The
+hybrid is *assumed* to recover the bit phase and the frame itself, as the
+concentrator does on its lanes, so no static setup or hold applies at the
+hybrid. The concentrator's share of the command eye is its output jitter, the
+PLL's output jitter (*assumed* under 0.2 ns peak to peak), which leaves more
+than 1.8 ns of the 2.08 ns unit interval. The skew between the two forwarded
+clocks is budgeted above.
+
+RGMII transmit, both ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Data and control leave through ODDRX1F cells on ``sys_clk``, and TXC through
+an ODDRX1F on ``sys_clk_90``, which the system PLL starts 2.0 ns later. TXC
+therefore reaches the pins in the middle of each 4 ns nibble, which makes this
+side the transmitter with the internal delay of RGMII v2.0. The PHY must not
+add a transmit delay of its own (*assumed*, set by its strap pins or over
+MDIO).
+
+====================================  ========  ================================
+Item                                  Value     Source
+====================================  ========  ================================
+TXC edge after the data change        2.0 ns    PLL setting
+PLL output to output phase error      0.1 ns    *assumed*
+Routed clock delay, TXC cell against  0.2 ns    bound, checked on every run
+any data cell
+Cell delay spread, TXC against TXD    0.03 ns   Trellis database (ODDRX1F
+                                                0.739 to 0.743 ns, LVCMOS25
+                                                output 1.736 to 1.766 ns)
+Primary clock tree between the cells  0.3 ns    *assumed*, zero in nextpnr's
+                                                model
+Setup and hold at our pins            1.37 ns   2.0 - 0.1 - 0.2 - 0.03 - 0.3
+Needed at the transmitter             1.2 ns    RGMII v2.0, TsetupT and TholdT
+Margin                                0.17 ns
+====================================  ========  ================================
+
+RGMII receive, both ports
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The PHY is *assumed* to delay its receive clock by 2 ns (RGMII-ID), so at our
+pins the data is valid at least 1.0 ns before and after each RXC edge (RGMII
+v2.0, TsetupR and TholdR, board skew included). RXC enters on a PCLK pin and
+reaches the IDDRX1F cells through the primary clock tree. Each data pin passes
+a DELAYG in SCLK_CENTERED mode, the device's own setting for a centred input
+on a primary clock, meant to cancel the tree's insertion delay.
+
+====================================  ========  ================================
+Item                                  Value     Source
+====================================  ========  ================================
+Data valid window at the pins         2.0 ns    RGMII v2.0 with the PHY's delay,
+                                                *assumed* PHY setting
+IDDRX1F setup and hold                0.50 ns   Trellis database (0.305 and
+                                                0.197)
+Routed RXC delay, spread over the     0.2 ns    bound, checked on every run
+port's five capture registers
+Spare for the clock insertion delay   1.30 ns   *assumed*, neither value is in
+against the DELAYG delay                        the database
+====================================  ========  ================================
+
+The receive side is the tighter one. Its margin rests on the SCLK_CENTERED
+delay matching the clock insertion delay within 0.65 ns either way, which
+neither nextpnr nor the database shows. The routed figures list the RXC delay
+to every capture register, of which nextpnr's model holds only the hop from
+the pad to the clock buffer.
+
+PHY management
+~~~~~~~~~~~~~~
+
+One Clause 22 master drives ``phy_mdc`` at ``sys_clk`` / 64, a 512 ns period
+with 256 ns high and low, against the 400 ns period and 160 ns high and low
+that IEEE 802.3 Clause 22 allows at the least. Our MDIO bit changes on the
+same register edge that takes MDC low, so the PHY sees the data 256 ns before
+and after each rising edge, against 10 ns of setup and hold. On a read the PHY
+drives each bit 0 to 300 ns after the rising MDC edge at its pin. We sample
+MDIO through two flops, so the value taken is the pin 488 ns after our rising
+edge and 24 ns before the next one. That leaves 188 ns of setup, less the
+round trip through the pins and the board (*assumed* under 20 ns), and at
+least 24 ns of hold, to which the round trip adds. ``phy_reset_n``,
+``phy_int_n`` and the LEDs are static and synchronized where they are read.
+
+Reference and oscillator
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 40 MHz reference enters on LVDS at the dedicated input of the upper-left
+PLL, whose phase detector runs at 40 MHz. The PLL passes the reference's
+jitter below its loop bandwidth on to the lane, core and forwarded clocks.
+The lanes track slow phase and the hybrids take their clock from the same
+reference, so only jitter above the tracking rate costs eye. That jitter must
+stay within the 0.2 ns peak to peak given to the PLL outputs above
+(*assumed*). The heartbeat divider runs on the raw reference and is timed by
+nextpnr as ``ref_clk`` at 40 MHz. ``REF_FREQ`` counts 5,000 heartbeat edges
+in each 1 ms window, so it reads the reference to one part in 5,000.
+
+The 25 MHz oscillator enters on LVCMOS25 at the dedicated input of the
+upper-right PLL, which multiplies it to 125 MHz. Ethernet allows each end
+100 ppm of frequency error, so the oscillator must be within 100 ppm over
+temperature and life (*assumed* to be a 50 ppm part). Its jitter reaches TXC
+and the transmit data alike and so cancels in the transmit budget, except for
+the PLL's own output jitter, which the 0.1 ns phase error above covers.

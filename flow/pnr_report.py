@@ -48,7 +48,12 @@ FORWARDED_PADS = ["fwd_clk_pad[0]", "fwd_clk_pad[1]"]
 FORWARDED_SOURCE = "CLKOS2 (EHXPLLL)"
 FORWARDED_SKEW_BOUND = 0.5
 
+# RGMII routed clock bounds (the clock and reset plan's RGMII budgets): TXC's
+# clock against every transmit data cell's, and the spread of RXC over the
+# five capture cells of a port
 RGMII_PORTS = [0, 1]
+RGMII_TRANSMIT_BOUND = 0.2
+RGMII_RECEIVE_SPREAD = 0.2
 
 RESOURCES = ["TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "EHXPLLL", "TRELLIS_IO",
              "IOLOGIC", "SIOLOGIC", "DCCA", "ECLKSYNCB", "CLKDIVF", "ECLKBRIDGECS", "MULT18X18D"]
@@ -193,6 +198,7 @@ def parse_log(text):
         if match:
             log["empty"].append(match.group(1))
     log["errors"] = [line for line in lines if line.startswith("ERROR:")]
+    log["tail"] = [line for line in lines if line.strip()][-6:]
     return log
 
 
@@ -336,6 +342,16 @@ def analyse(pnr_dir):
         for problem in run["forwarded"]["problems"]:
             fail(problem)
     run["rgmii"] = rgmii_clocks(delays)
+    if log["routed"] and delays is not None and "error" not in delays:
+        for port, receive, transmit_data, transmit_clock in run["rgmii"]:
+            if len(receive) != 5 or len(transmit_data) != 5 or transmit_clock is None:
+                fail(f"RGMII port {port} has not every I/O register in the routed clock delays")
+                continue
+            if max(receive) - min(receive) > RGMII_RECEIVE_SPREAD:
+                fail(f"RGMII port {port} receive clock spread {max(receive) - min(receive):.3f} ns")
+            worst = max(abs(transmit_clock - delay) for delay in transmit_data)
+            if worst > RGMII_TRANSMIT_BOUND:
+                fail(f"RGMII port {port} transmit clock against data {worst:.3f} ns")
 
     # Edge clocks, which nextpnr constrains but times on no path
     run["edge_clocks"] = sorted((net, frequency) for net, frequency in log["derived"].items() if "eclk" in net)
@@ -436,6 +452,8 @@ def describe(run):
 
     if log["errors"]:
         out += ["```"] + log["errors"][:20] + ["```", ""]
+    if not log["routed"] and log["tail"]:
+        out += ["The log ends with:", "", "```"] + log["tail"] + ["```", ""]
     if run["bitstream"] is not None:
         out.append(f"Bitstream `daq_top.bit` packed, {run['bitstream']} bytes.")
     else:
@@ -445,7 +463,17 @@ def describe(run):
     return out
 
 
-def record(runs, synth_dir):
+def release_rule(runs, committed):
+    """The committed seed and at least one other must meet every check."""
+    met = [seed_of(run["dir"]) for run in runs if not run["failures"]]
+    others = [seed for seed in met if seed != committed]
+    passed = committed in met and bool(others)
+    text = (f"Seeds that meet every check: {', '.join(met) if met else 'none'}. The release needs the committed "
+            f"seed {committed} and at least one other, so this set {'passes' if passed else 'FAILS'}.")
+    return passed, text
+
+
+def record(runs, synth_dir, committed):
     """One draft for every seed, failures included."""
     out = ["# Place and route on seeds " + ", ".join(seed_of(run["dir"]) for run in runs), ""]
     if synth_dir is not None:
@@ -467,6 +495,8 @@ def record(runs, synth_dir):
                    + f" | {hold_text} | {skew_text} | {'met' if not run['failures'] else 'FAILED'} |")
     targets = ", ".join(f"{name} {target:.0f}" for _, name, target in TARGETS if name in names)
     out += ["", f"Targets in MHz: {targets}.", ""]
+    if committed is not None:
+        out += [release_rule(runs, committed)[1], ""]
     for run in runs:
         out += describe(run) + [""]
     return out
@@ -503,6 +533,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("pnr_dirs", type=pathlib.Path, nargs="*")
     parser.add_argument("--synth", type=pathlib.Path)
+    parser.add_argument("--committed", help="committed seed, for the release rule over several seeds")
     parser.add_argument("--hold", type=pathlib.Path, help="report the hold result of one log")
     parser.add_argument("--self-test", type=pathlib.Path, metavar="CASES")
     args = parser.parse_args()
@@ -520,11 +551,12 @@ def main():
         parser.error("no place-and-route folder given")
 
     runs = [analyse(pnr_dir) for pnr_dir in args.pnr_dirs]
-    if len(runs) == 1:
-        lines = [f"# Place and route, seed {seed_of(runs[0]['dir'])}", ""] + describe(runs[0])[2:]
-    else:
-        lines = record(runs, args.synth)
-    print("\n".join(lines))
+    if len(runs) == 1 and args.committed is None:
+        print("\n".join([f"# Place and route, seed {seed_of(runs[0]['dir'])}", ""] + describe(runs[0])[2:]))
+        return 1 if runs[0]["failures"] else 0
+    print("\n".join(record(runs, args.synth, args.committed)))
+    if args.committed is not None:
+        return 0 if release_rule(runs, args.committed)[0] else 1
     return 1 if any(run["failures"] for run in runs) else 0
 
 
