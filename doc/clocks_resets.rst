@@ -234,9 +234,9 @@ report. ``check-pnr-hold`` routes a small design with four real hold
 violations and the same design without them to show both outcomes.
 
 The hold analysis includes the delay of clocks routed through fabric, but
-nextpnr's ECP5 model gives the PLL outputs, the primary clock tree and the
-edge clock tree zero delay, so the skew of a global clock between two
-registers is not in the figures. It times every I/O register port on the
+nextpnr's ECP5 model gives the primary and edge clock trees zero delay, and
+only the hop from a PLL output or a pad to its clock buffer has one. The skew
+of a global clock between two registers is therefore not in the figures. It times every I/O register port on the
 register's CLK pin with a fixed 0.5 ns clock-to-output and 0.1 ns setup,
 instead of the cell figures of the Trellis database. No register is clocked
 by ECLK in that model, so the 240 MHz edge clocks have a derived 240 MHz

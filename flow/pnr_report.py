@@ -526,6 +526,24 @@ def self_test(cases):
         print(f"{'ok' if good else 'WRONG'}: {name}: {result['state']} {result['count']} "
               + "; ".join(result["problems"]))
         failures += not good
+
+    # Forwarded clocks, one good placement and planted faults
+    def forwarded(right_hop, source="ref_pll.CLKOS2 (EHXPLLL)"):
+        registers = {}
+        for pad, hop in zip(FORWARDED_PADS, [0.0, right_hop]):
+            hops = [{"net": "$glbnet$bx_clk", "sink": f"{pad}$tr_io$IOL.CLK", "delay": hop},
+                    {"net": "bx_clk", "sink": "$gbuf$bx_clk.CLKI", "delay": 0.15}]
+            registers[pad] = {"CLK": {"source": source, "hops": hops, "delay": hop + 0.15}, "to_pad": 0.1}
+        return {"registers": registers}
+
+    for name, delays, good in [("forwarded clocks", forwarded(0.0), True),
+                               ("forwarded skew above its bound", forwarded(FORWARDED_SKEW_BOUND + 0.01), False),
+                               ("forwarded clock from CLKOP", forwarded(0.0, "ref_pll.CLKOP (EHXPLLL)"), False),
+                               ("no routed clock delays", None, False)]:
+        result = forwarded_clocks(delays)
+        right = (not result["problems"]) == good
+        print(f"{'ok' if right else 'WRONG'}: {name}: " + ("; ".join(result["problems"]) or "within bounds"))
+        failures += not right
     return 1 if failures else 0
 
 

@@ -40,7 +40,7 @@ release:
 		| sed -n 's/^\([a-z][a-z0-9_-]*\):.*/\1/p' | sort -u); \
 	{ echo "# Release run of $$(git rev-parse --short HEAD)"; echo; \
 	  echo "Commit \`$$(git rev-parse HEAD)\`, \`make release BUILD=$(BUILD)\`, started $$(date -u '+%Y-%m-%d %H:%M') UTC."; \
-	  echo "$$(yosys -V | cut -d' ' -f1-2), $$(nextpnr-ecp5 --version 2>&1 | grep -o 'nextpnr-[0-9.]*'),"; \
+	  echo "$$(yosys -V | cut -d' ' -f1-2), $$(nextpnr-ecp5 --version 2>&1 | grep -o 'nextpnr-[0-9][0-9.]*'),"; \
 	  echo "$$(verilator --version | cut -d' ' -f1-2), $$(iverilog -V 2>/dev/null | head -1 | cut -d' ' -f1-4)."; \
 	  echo; echo "| Step | Result | Minutes | Log |"; echo "| --- | --- | --- | --- |"; } > $$summary; \
 	if [ -n "$$(git status --porcelain --untracked-files=normal)" ]; then \
