@@ -112,7 +112,7 @@ check-pnr-hold: $(PNR_HOLD_DIR)/hold-8.log $(PNR_HOLD_DIR)/hold-0.log
 	test "$$(cat $(PNR_HOLD_DIR)/hold-0.status)" = 0
 	$(PYTHON) flow/pnr_report.py --hold $(PNR_HOLD_DIR)/hold-0.log
 
-# The committed excerpts start at the end of routing, where the report does
+# Committed excerpts, cut where the report after routing begins
 pnr-hold-cases: $(PNR_HOLD_DIR)/hold-8.log $(PNR_HOLD_DIR)/hold-0.log
 	for case in violation:8 met:0; do \
 		{ echo "Excerpt of nextpnr's log for hold_top.v with STAGES=$${case#*:}, made by make pnr-hold-cases"; \
@@ -131,6 +131,7 @@ PNR_COMMAND = $(NEXTPNR) --json $(SYNTH_DIR)/daq_top.json --lpf $(LPF) $(PNR_OPT
 
 $(PNR_DIR)/daq_top.config: $(SYNTH_DIR)/daq_top.json
 	mkdir -p $(PNR_DIR)
+	rm -f $(PNR_DIR)/report.json $(PNR_DIR)/clock_delays.json $(PNR_DIR)/daq_top.bit $(PNR_DIR)/failed
 	echo '$(PNR_COMMAND)' > $(PNR_DIR)/pnr.command
 	PNR_CLOCK_DELAYS=$(PNR_DIR)/clock_delays.json $(PNR_COMMAND) > /dev/null 2>&1; echo $$? > $(PNR_DIR)/pnr.status
 	test -f $(PNR_DIR)/daq_top.config.part && mv $(PNR_DIR)/daq_top.config.part $@ || touch $(PNR_DIR)/failed
