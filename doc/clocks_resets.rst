@@ -307,8 +307,9 @@ Unit interval                      2.08 ns
 Hybrid output jitter and line ISI  0.62 ns   *assumed*, 0.3 unit interval peak to
                                              peak
 IDDRX2F setup and hold to ECLK     0.38 ns   Trellis database (0.284 and 0.098)
+Edge clock jitter from the PLL     0.20 ns   *assumed* peak to peak
 DELAYF tap, twice for rounding     0.05 ns   *assumed* 25 ps a tap
-Eye left for drift between probes  1.03 ns
+Eye left for drift between probes  0.83 ns
 =================================  ========  ====================================
 
 The delay line has 128 taps, so it spans 3.2 ns (*assumed* tap), which is 1.5
@@ -408,8 +409,8 @@ PLL, whose phase detector runs at 40 MHz. The PLL passes the reference's
 jitter below its loop bandwidth on to the lane, core and forwarded clocks.
 The lanes track slow phase and the hybrids take their clock from the same
 reference, so only jitter above the tracking rate costs eye. That jitter must
-stay within the 0.2 ns peak to peak given to the PLL outputs above
-(*assumed*). The heartbeat divider runs on the raw reference and is timed by
+stay within the 0.2 ns peak to peak given to the PLL outputs in the lane and
+command budgets (*assumed*). The heartbeat divider runs on the raw reference and is timed by
 nextpnr as ``ref_clk`` at 40 MHz. ``REF_FREQ`` counts 5,000 heartbeat edges
 in each 1 ms window, so it reads the reference to one part in 5,000.
 
