@@ -22,9 +22,6 @@ TARGETS = [
 ]
 TIMED_CLOCKS = ["lane_clk_left", "lane_clk_right", "core_clk", "sys_clk", "rx_clk0", "rx_clk1", "ref_clk"]
 
-# Clocks that only clock I/O registers, which nextpnr times on no path
-UNTIMED_CLOCKS = ["bx_clk", "sys_clk_90"]
-
 # Routed-delay bounds of the holding-register crossings, per clock pair, in
 # ns (the clock and reset plan's crossing table). nextpnr reports only the
 # largest delay of each pair, which also covers the two-flop synchronizer
