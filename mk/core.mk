@@ -80,6 +80,21 @@ check-core_merger: core-merger-tb core-merger-plants
 		echo "planted $$plant fault caught"; \
 	done
 
+# Gap records of one lane against fragments of other lanes hidden behind
+# their own lane's gap record. A run with every missing mask cleared must
+# fail on the gap checker, at an event that the merger marks correctly.
+MERGER_GAP_CASE := tests/cases/merger_gap_order.txt
+
+CHECKS += core_merger_gap_order
+check-core_merger_gap_order: core-merger-tb
+	$(CORE_BUILD)/merger_tb/merger_tb case $(MERGER_GAP_CASE) clear-missing > $(CORE_BUILD)/gap_order_cleared.log 2>&1; \
+		test $$? -eq 1 || { tail -20 $(CORE_BUILD)/gap_order_cleared.log; exit 1; }
+	grep -q '^ERROR gap record (300, 310\] of lane 25 not marked in event tag 305' $(CORE_BUILD)/gap_order_cleared.log
+	@echo "cleared missing mask caught"
+	$(CORE_BUILD)/merger_tb/merger_tb case $(MERGER_GAP_CASE) > $(CORE_BUILD)/gap_order.log 2>&1 || \
+		{ tail -20 $(CORE_BUILD)/gap_order.log; exit 1; }
+	tail -2 $(CORE_BUILD)/gap_order.log
+
 # Decoder marking across a core reset, and a copy with the reset value of
 # the previous-frame flag put back to zero, which must fail
 DECODER_RESET_DIR := $(CORE_BUILD)/decoder_reset

@@ -8,9 +8,11 @@
 #include <cstdio>
 #include <cstdlib>
 #include <deque>
+#include <fstream>
 #include <functional>
 #include <map>
 #include <random>
+#include <sstream>
 #include <string>
 #include <vector>
 
@@ -40,6 +42,7 @@ struct Lane {
   bool up = true;
   std::map<uint64_t, uint32_t> watermark_at;
   std::map<uint64_t, bool> up_at;
+  std::vector<std::pair<uint32_t, uint32_t>> gaps;
 };
 
 uint64_t header_word(uint32_t tag, int hits, int lane, int flags, int status) {
@@ -88,6 +91,7 @@ class Bench {
   bool drain_stopped = false;
   double drain_credit = 0.0;
   uint32_t stall_limit = 80000;
+  bool clear_missing = false;
   std::vector<std::string> errors;
 
   void error(const std::string& text) {
@@ -183,6 +187,8 @@ class Bench {
         lane.head = lane.items.front();
         lane.items.pop_front();
         lane.head_valid = true;
+        if (lane.head.gap)
+          lane.gaps.emplace_back(lane.head.tag, lane.head.gap_end);
       }
     }
     if (!drain_stopped) {
@@ -342,7 +348,27 @@ bool same(const Event& a, const Event& b) {
   return a.flags == b.flags && a.tag == b.tag && a.mask == b.mask && a.words == b.words;
 }
 
-void compare(Bench& bench, const std::vector<Parsed>& got, const std::vector<Event>& expected) {
+// Every event with a tag in (A, B] of any gap record that a lane has shown
+// must mark the lane missing, whatever order the records were taken in
+void check_gap_marks(Bench& bench, const std::vector<Parsed>& got) {
+  for (auto& record : got) {
+    const Event& e = record.event;
+    for (int i = 0; i < kLanes; i++) {
+      for (auto& gap : bench.lanes[i].gaps) {
+        bool inside = int32_t(gap.first - e.tag) < 0 && int32_t(e.tag - gap.second) <= 0;
+        if (inside && !((e.mask >> i) & 1))
+          bench.error("gap record (" + std::to_string(gap.first) + ", " + std::to_string(gap.second) +
+                      "] of lane " + std::to_string(i) + " not marked in event " + describe(e));
+      }
+    }
+  }
+}
+
+void compare(Bench& bench, std::vector<Parsed> got, const std::vector<Event>& expected) {
+  if (bench.clear_missing)
+    for (auto& record : got)
+      record.event.mask = 0;
+  check_gap_marks(bench, got);
   size_t n = std::max(got.size(), expected.size());
   for (size_t i = 0; i < n; i++) {
     if (i >= got.size()) {
@@ -860,6 +886,94 @@ void burst(Bench& bench, int corrupt) {
     bench.error("burst-shaped events below 3.74 bytes a cycle");
 }
 
+// Lanes and items read from a case file, one statement a line:
+//   up LANE|all WATERMARK        down LANE WATERMARK      refresh LANE CYCLES
+//   fragment LANE TAG HITS [at CYCLE]    gap LANE A B [at CYCLE]
+//   watermark LANE VALUE at CYCLE        stall_limit CYCLES
+// The expected events come from the whole plan, so a case must not depend
+// on when an item becomes visible.
+bool read_case(Bench& bench, const std::string& path, Plan& plan) {
+  std::ifstream file(path);
+  if (!file) {
+    fprintf(stderr, "cannot read case %s\n", path.c_str());
+    return false;
+  }
+  std::string text;
+  int number = 0;
+  auto bad = [&](const std::string& why) {
+    fprintf(stderr, "%s:%d: %s: %s\n", path.c_str(), number, why.c_str(), text.c_str());
+    return false;
+  };
+  auto lane_ok = [](long lane) { return lane >= 0 && lane < kLanes; };
+  while (std::getline(file, text)) {
+    number++;
+    std::istringstream line(text.substr(0, text.find('#')));
+    std::vector<std::string> field;
+    for (std::string word; line >> word;)
+      field.push_back(word);
+    if (field.empty())
+      continue;
+    std::vector<long long> value;
+    for (size_t k = 1; k < field.size(); k++) {
+      if (field[k] == "at" || (k == 1 && field[k] == "all")) {
+        value.push_back(-1);
+        continue;
+      }
+      char* end = nullptr;
+      value.push_back(strtoll(field[k].c_str(), &end, 0));
+      if (*end != 0)
+        return bad("not a number: " + field[k]);
+    }
+    const std::string& verb = field[0];
+    size_t n = value.size();
+    uint64_t at = 0;
+    bool timed = n >= 2 && field[n - 1] == "at";
+    if (timed) {
+      at = uint64_t(value[n - 1]);
+      n -= 2;
+    }
+    if (verb == "stall_limit" && n == 1) {
+      bench.stall_limit = uint32_t(value[0]);
+    } else if ((verb == "up" || verb == "down") && n == 2 && !timed) {
+      for (int i = 0; i < kLanes; i++) {
+        if (field[1] != "all" && i != value[0])
+          continue;
+        plan.up[i] = verb == "up";
+        plan.watermark[i] = uint32_t(value[1]);
+      }
+      if (field[1] != "all" && !lane_ok(value[0]))
+        return bad("no such lane");
+    } else if (verb == "refresh" && n == 2 && !timed && lane_ok(value[0])) {
+      bench.lanes[value[0]].refresh_latency = int(value[1]);
+    } else if (verb == "fragment" && n == 3 && lane_ok(value[0]) && value[2] >= 0 && value[2] < 256) {
+      Item item = fragment(bench.rng, int(value[0]), uint32_t(value[1]), int(value[2]));
+      item.visible_at = at;
+      plan.items[value[0]].push_back(item);
+    } else if (verb == "gap" && n == 3 && lane_ok(value[0])) {
+      Item item = gap_record(uint32_t(value[1]), uint32_t(value[2]));
+      item.visible_at = at;
+      plan.items[value[0]].push_back(item);
+    } else if (verb == "watermark" && n == 2 && timed && lane_ok(value[0])) {
+      bench.lanes[value[0]].watermark_at[at] = uint32_t(value[1]);
+    } else {
+      return bad("not understood");
+    }
+  }
+  return true;
+}
+
+bool run_case(Bench& bench, const std::string& path, int corrupt) {
+  Plan plan;
+  if (!read_case(bench, path, plan))
+    return false;
+  load(bench, plan);
+  bench.run_to_end(400000);
+  auto got = parse(bench, corrupt);
+  compare(bench, got, reference(plan, 3));
+  printf("%s: %zu events\n", path.c_str(), got.size());
+  return true;
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
@@ -872,15 +986,25 @@ int main(int argc, char** argv) {
       {"gap_behind_wide", gap_behind_wide},
       {"burst", burst}};
   std::string name = argc > 1 ? argv[1] : "";
-  int corrupt = argc > 2 ? atoi(argv[2]) : -1;
-  auto found = scenarios.find(name);
-  if (found == scenarios.end()) {
-    fprintf(stderr, "usage: %s scenario [corrupt-entry]\n", argv[0]);
-    return 2;
-  }
   Bench bench;
-  bench.reset();
-  found->second(bench, corrupt);
+  if (name == "case" && argc > 2) {
+    std::string path = argv[2];
+    name = path.substr(path.find_last_of('/') + 1);
+    name = name.substr(0, name.find('.'));
+    bench.clear_missing = argc > 3 && std::string(argv[3]) == "clear-missing";
+    bench.reset();
+    if (!run_case(bench, path, -1))
+      return 2;
+  } else {
+    int corrupt = argc > 2 ? atoi(argv[2]) : -1;
+    auto found = scenarios.find(name);
+    if (found == scenarios.end()) {
+      fprintf(stderr, "usage: %s scenario [corrupt-entry] | %s case FILE [clear-missing]\n", argv[0], argv[0]);
+      return 2;
+    }
+    bench.reset();
+    found->second(bench, corrupt);
+  }
   if (!bench.errors.empty()) {
     printf("FAIL %s: %zu errors\n", name.c_str(), bench.errors.size());
     return 1;
