@@ -16,8 +16,8 @@ MODEL_LIB := $(BUILD)/model/libmdamodel.a
 MODEL_SO  := $(BUILD)/model/libmdamodel.so
 
 # Planted faults, each compiled in with -DMDA_FAULT_<name>
-MODEL_FAULTS := GENERATOR WEIGHT2 HEADER HEADER_NEXT SCRAMBLER BLOCK GAP_END GAP_TAKE UNWRAP FORWARD_UNWRAP \
-                IDLE_CLOSE LATE STORED_COUNT BUSY_DELAY FUTURE UNSIGNED
+MODEL_FAULTS := GENERATOR WEIGHT2 HEADER HEADER_NEXT SCRAMBLER BLOCK GAP_END GAP_TAKE GAP_LAST GAP_FIRST UNWRAP \
+                FORWARD_UNWRAP IDLE_CLOSE LATE STORED_COUNT BUSY_DELAY FUTURE UNSIGNED
 
 # Library and test programs of one variant: good, or fault-<name>
 # Several checks can build the same variant at once, so every output is
@@ -86,12 +86,15 @@ check-model-frame: $(MODEL_DIR)/good/test_frame $(foreach fault,HEADER HEADER_NE
 	$(call model_expect_fail,$(MODEL_DIR)/fault-SCRAMBLER/test_frame)
 	$(call model_expect_fail,$(MODEL_DIR)/fault-BLOCK/test_frame)
 
-MODEL_BUILDER_FAULTS := GAP_END GAP_TAKE UNWRAP FORWARD_UNWRAP IDLE_CLOSE LATE STORED_COUNT FUTURE UNSIGNED
+MODEL_BUILDER_FAULTS := GAP_END GAP_TAKE GAP_LAST GAP_FIRST UNWRAP FORWARD_UNWRAP IDLE_CLOSE LATE STORED_COUNT FUTURE \
+                        UNSIGNED
 
 check-model-builder: $(MODEL_DIR)/good/test_builder $(foreach fault,$(MODEL_BUILDER_FAULTS),$(MODEL_DIR)/fault-$(fault)/test_builder)
 	$(MODEL_DIR)/good/test_builder
 	$(call model_expect_fail,$(MODEL_DIR)/fault-GAP_END/test_builder)
 	$(call model_expect_fail,$(MODEL_DIR)/fault-GAP_TAKE/test_builder)
+	$(call model_expect_fail,$(MODEL_DIR)/fault-GAP_LAST/test_builder)
+	$(call model_expect_fail,$(MODEL_DIR)/fault-GAP_FIRST/test_builder)
 	$(call model_expect_fail,$(MODEL_DIR)/fault-UNWRAP/test_builder)
 	$(call model_expect_fail,$(MODEL_DIR)/fault-FORWARD_UNWRAP/test_builder)
 	$(call model_expect_fail,$(MODEL_DIR)/fault-IDLE_CLOSE/test_builder)

@@ -76,6 +76,9 @@ check-top-short: $(TBTOP_BIN)
 	$(call tbtop_run,+scenario=short +seed=1 +plant=event,900,plant-event)
 	grep -q 'planted fault caught' $(TBTOP_DIR)/plant-event.log && grep -q '^FAIL$$' $(TBTOP_DIR)/plant-event.log \
 	  && ! grep -q '^exit 0$$' $(TBTOP_DIR)/plant-event.log && echo "planted event fault caught"
+	$(call tbtop_run,+scenario=short +seed=1 +plant=gap,900,plant-gap)
+	grep -q 'planted fault caught' $(TBTOP_DIR)/plant-gap.log && grep -q '^FAIL$$' $(TBTOP_DIR)/plant-gap.log \
+	  && ! grep -q '^exit 0$$' $(TBTOP_DIR)/plant-gap.log && echo "planted gap mark fault caught"
 
 # Release runs, outside CI: the full-length scenarios and the short one on
 # fourteen seeds, each with its figures

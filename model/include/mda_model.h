@@ -348,6 +348,11 @@ int  mda_builder_head(int builder, int lane, int *is_gap, unsigned int *tag,
 int  mda_builder_head_hit(int builder, int lane, unsigned int index, unsigned long long *word);
 void mda_builder_head_pop(int builder, int lane);
 
+/* Newest gap record (A, B] the lane's splitter has written since the last
+   core reset: returns 1 and fills start and end, or 0 when there is none.
+   MDA_COUNT_GAP_RECORDS tells when a new one has been written. */
+int mda_builder_last_gap(int builder, int lane, unsigned int *start, unsigned int *end);
+
 unsigned int mda_builder_counter(int builder, int lane, int counter);
 unsigned int mda_builder_watermark(int builder, int lane);
 /* Zero before the first event after a reset */

@@ -3,7 +3,9 @@
 #include "frame.hpp"
 #include "handles.hpp"
 
+#include <algorithm>
 #include <deque>
+#include <utility>
 #include <vector>
 
 namespace mda {
@@ -48,11 +50,19 @@ struct Lane {
     unsigned held = 0;
     unsigned counters[COUNTERS] = {};
 
+    // Every gap record written since the last core reset whose B is not
+    // yet closed, as (A, B]
+    std::vector<std::pair<uint32_t, uint32_t>> gaps;
+    bool gap_written = false;
+    std::pair<uint32_t, uint32_t> last_gap;
+
     // merger
-    bool gap_valid = false;
-    uint32_t gap_start = 0;
-    uint32_t gap_end = 0;
     bool timed_out = false;
+#if defined(MDA_FAULT_GAP_TAKE) || defined(MDA_FAULT_GAP_LAST)
+    bool taken = false;
+    uint32_t taken_start = 0;
+    uint32_t taken_end = 0;
+#endif
 };
 
 struct Event {
@@ -169,6 +179,9 @@ void good_watermark(Lane &lane, uint32_t value)
         gap.gap_end = value;
         gap.words = 2;
         lane.buffer.push_back(gap);
+        lane.last_gap = {gap.tag, gap.gap_end};
+        lane.gaps.push_back(lane.last_gap);
+        lane.gap_written = true;
         hold(lane, 2);
         count(lane, MDA_COUNT_GAP_RECORDS);
     }
@@ -333,16 +346,34 @@ bool head_fragment(const Lane &lane)
     return !lane.buffer.empty() && !lane.buffer.front().gap;
 }
 
+bool inside_gap(uint32_t start, uint32_t end, uint32_t candidate)
+{
+#ifdef MDA_FAULT_GAP_END
+    return before(start, candidate) && before(candidate, end);
+#else
+    return before(start, candidate) && !before(end, candidate);
+#endif
+}
+
+// A gap record marks its lane missing from every event in (A, B], whatever
+// the order in which the merger takes the lanes' records in
 bool missing(const Lane &lane, uint32_t candidate)
 {
     if (!lane.up && before(lane.watermark, candidate))
         return true;
     if (lane.timed_out)
         return true;
-#ifdef MDA_FAULT_GAP_END
-    return lane.gap_valid && before(lane.gap_start, candidate) && before(candidate, lane.gap_end);
+#ifdef MDA_FAULT_GAP_LAST
+    return lane.taken && inside_gap(lane.taken_start, lane.taken_end, candidate);
 #else
-    return lane.gap_valid && before(lane.gap_start, candidate) && !before(lane.gap_end, candidate);
+    for (const auto &gap : lane.gaps) {
+        if (inside_gap(gap.first, gap.second, candidate))
+            return true;
+#ifdef MDA_FAULT_GAP_FIRST
+        break;
+#endif
+    }
+    return false;
 #endif
 }
 
@@ -415,6 +446,12 @@ void build_event(Builder &builder, uint32_t candidate)
     builder.resync = false;
     builder.closed = true;
     builder.last_closed = candidate;
+
+    // Records that end at or below the closed tag can mark no later event
+    for (Lane &lane : builder.lanes) {
+        auto spent = [&](const std::pair<uint32_t, uint32_t> &gap) { return !before(candidate, gap.second); };
+        lane.gaps.erase(std::remove_if(lane.gaps.begin(), lane.gaps.end(), spent), lane.gaps.end());
+    }
     builder.events_built++;
     emit(builder, event);
 }
@@ -445,12 +482,12 @@ int close_events(Builder &builder, bool limited, uint32_t limit)
             }
         }
 
-        // Gap records into the gap registers, as the merger takes them: one
-        // record at a time, the lowest lane first, with A below the lowest
-        // head fragment and every lane's watermark at that fragment. Then
-        // A is at or above the lane's previous B, so the candidate is past
-        // the old register. Waiting for a closed tag alone would deadlock
-        // when no event falls between two gaps of one lane.
+        // Gap records leave the heads one at a time, with A below the lowest
+        // head fragment and every lane's watermark at that fragment. The
+        // missing masks come from the records written, so the order taken
+        // here only decides when tags can close. Waiting for a closed tag
+        // alone would deadlock when no event falls between two gaps of one
+        // lane.
         bool all_ready = found;
         for (const Lane &lane : builder.lanes)
             all_ready = all_ready && watermark_ready(lane, candidate);
@@ -458,12 +495,14 @@ int close_events(Builder &builder, bool limited, uint32_t limit)
             if (!all_ready || !gap_blocks(lane, candidate))
                 continue;
 #ifdef MDA_FAULT_GAP_TAKE
-            if (lane.gap_valid && !(builder.closed && !before(builder.last_closed, lane.gap_end)))
+            if (lane.taken && !(builder.closed && !before(builder.last_closed, lane.taken_end)))
                 continue;
 #endif
-            lane.gap_valid = true;
-            lane.gap_start = lane.buffer.front().tag;
-            lane.gap_end = lane.buffer.front().gap_end;
+#if defined(MDA_FAULT_GAP_TAKE) || defined(MDA_FAULT_GAP_LAST)
+            lane.taken = true;
+            lane.taken_start = lane.buffer.front().tag;
+            lane.taken_end = lane.buffer.front().gap_end;
+#endif
             pop_head(lane);
             changed = true;
             break;
@@ -687,6 +726,16 @@ void mda_builder_head_pop(int builder, int lane)
     Lane *state = lane_of(builders.get(builder), lane);
     if (state && !state->buffer.empty())
         pop_head(*state);
+}
+
+int mda_builder_last_gap(int builder, int lane, unsigned int *start, unsigned int *end)
+{
+    Lane *state = lane_of(builders.get(builder), lane);
+    if (!state || !state->gap_written)
+        return 0;
+    *start = state->last_gap.first;
+    *end = state->last_gap.second;
+    return 1;
 }
 
 unsigned int mda_builder_watermark(int builder, int lane)

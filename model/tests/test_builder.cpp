@@ -367,6 +367,34 @@ void hidden_fragment()
     }
 }
 
+// The same with the two gaps on the lower lane. The merger can take both of
+// its records in before the hidden fragment shows, and the event must still
+// mark the lane missing.
+void hidden_fragment_lower()
+{
+    Run run(3000);
+    run.idle_all(3000);
+    run.word(3, 0, 1);
+    run.idle(3, 3010);
+    run.word(3, 0, 1);
+    run.idle(3, 3020);
+    run.word(27, 0, 1);
+    run.idle(27, 3002);
+    run.fragment(27, 3006, 0, 0);
+    run.fragment(0, 3030, 0, 0);
+    run.idle_all(3040);
+    std::vector<Event> events = run.events();
+    check::expect(events.size() == 2, "hidden lower: two events");
+    if (events.size() == 2) {
+        check::expect(events[0].tag == 3006 && events[0].missing == (1u << 3), "hidden lower: 3006 without lane 3");
+        check::expect(events[1].tag == 3030 && events[1].missing == 0, "hidden lower: 3030 complete");
+    }
+    unsigned start = 0, end = 0;
+    check::expect(mda_builder_last_gap(run.builder, 3, &start, &end) == 1 && start == 3010 && end == 3020,
+                  "hidden lower: newest gap record of lane 3");
+    check::expect(mda_builder_last_gap(run.builder, 5, &start, &end) == 0, "hidden lower: no gap record on lane 5");
+}
+
 void core_reset_and_abort()
 {
     Run run(8000);
@@ -406,6 +434,7 @@ int main()
     future_value();
     epoch_start();
     hidden_fragment();
+    hidden_fragment_lower();
     core_reset_and_abort();
     return check::finish();
 }

@@ -91,6 +91,13 @@ struct MissingSpan {
 };
 MissingSpan missing_spans[LANES];
 
+// Gap records the splitters have written in this epoch, as (A, B]. Records
+// of an older epoch that arrive after a core reset are not checked here.
+std::vector<std::pair<unsigned, unsigned>> written_gaps[LANES];
+unsigned gaps_seen[LANES];
+bool gap_check_armed = true;
+uint64_t gap_marks_checked = 0;
+
 Expectation pop_builder_event()
 {
     Expectation e;
@@ -270,6 +277,44 @@ void probe_input(int handle, const Input &in)
     }
 }
 
+void take_gap(int lane)
+{
+    unsigned written = mda_builder_counter(builder, lane, MDA_COUNT_GAP_RECORDS);
+    if (written == gaps_seen[lane])
+        return;
+    gaps_seen[lane] = written;
+    unsigned start = 0, end = 0;
+    if (mda_builder_last_gap(builder, lane, &start, &end) == 1)
+        written_gaps[lane].emplace_back(start, end);
+}
+
+// A lane is missing from every event with a tag inside (A, B] of any of its
+// gap records, whatever order the merger took them in
+void check_gap_marks(const Record &r)
+{
+    static bool plant = option("plant", "") == "gap";
+    for (int lane = 0; lane < LANES; lane++) {
+        auto &gaps = written_gaps[lane];
+        for (const auto &gap : gaps) {
+            if (!(int32_t(gap.first - r.tag) < 0 && int32_t(r.tag - gap.second) <= 0))
+                continue;
+            unsigned missing = r.missing;
+            bool planted = plant;
+            if (planted) {
+                plant = false;
+                missing &= ~(1u << lane);
+                note("planted: lane %d's missing bit cleared in event %u", lane, r.tag);
+            }
+            gap_marks_checked++;
+            if (!check((missing >> lane) & 1, "event %u marks lane %d missing inside its gap record (%u, %u]", r.tag,
+                       lane, gap.first, gap.second) && planted)
+                note("planted fault caught: gap record (%u, %u] of lane %d", gap.first, gap.second, lane);
+        }
+        auto spent = [&](const std::pair<unsigned, unsigned> &gap) { return int32_t(r.tag - gap.second) >= 0; };
+        gaps.erase(std::remove_if(gaps.begin(), gaps.end(), spent), gaps.end());
+    }
+}
+
 void compare(Expectation e, const Record &r)
 {
     static bool plant = option("plant", "") == "event";
@@ -364,6 +409,7 @@ void reference_record(const Record &r)
         before_reset.clear();
         have_last_tag = false;
         dut_events_epoch = 0;
+        gap_check_armed = true;
     }
     dut_epoch = epoch;
     dut_events_epoch++;
@@ -381,6 +427,9 @@ void reference_record(const Record &r)
             span.first = r.tag;
         span.last = r.tag;
     }
+
+    if (gap_check_armed)
+        check_gap_marks(r);
 
     // Events closed before the last core reset come from the saved list
     if (!before_reset.empty()) {
@@ -453,6 +502,7 @@ void reference_finish(bool drained)
     note("first decoder words after a core reset left unmarked and skipped: %llu", (unsigned long long)reset_words);
     note("events compared %llu, lost at core resets %llu, aborts %d, core resets %d",
          (unsigned long long)compared, (unsigned long long)lost_at_reset, aborts, resets);
+    note("missing marks required by gap records and checked: %llu", (unsigned long long)gap_marks_checked);
 }
 
 // Counter read-back at the end, against what the testbench saw
@@ -530,6 +580,9 @@ extern "C" void tb_splitter_reset(int lane, long long at, int asserted)
             before_reset.push_back(e);
         }
         mda_builder_core_reset(builder);
+        for (int lane = 0; lane < LANES; lane++)
+            written_gaps[lane].clear();
+        gap_check_armed = false;
         note("core reset at %.3f us, %zu reference events closed before it", double(at) / PS_PER_US,
              before_reset.size());
     } else if (!asserted && splitters_in_reset) {
@@ -575,6 +628,7 @@ extern "C" void tb_splitter_lock(int lane, long long at, unsigned bx, int locked
     if (lane == int(option_number("trace_lane", 99)))
         note("lane %d splitter lock %d at bx %u", lane, locked, bx);
     mda_builder_lock(builder, lane, locked);
+    take_gap(lane);
 }
 
 // The marked frame counter counts what the splitter takes
@@ -592,6 +646,7 @@ extern "C" void tb_splitter_word(int lane, long long at, unsigned bx, unsigned l
     if (!marked && (word >> 46) == MDA_WORD_HEADER)
         oldest_header_crossings = std::max(oldest_header_crossings, (bx - unsigned(word >> 30)) & 0xFFFF);
     mda_builder_word(builder, lane, bx, word, marked);
+    take_gap(lane);
     if (marked)
         count(checks[lane], uint64_t(at), 0, 0, 1);
 }
