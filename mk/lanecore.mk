@@ -85,6 +85,33 @@ check-lanecore-decoder: lanecore-decoder-tb
 	grep -q 'FAIL decoder_pair' $(LANECORE_BUILD)/pair-mutant.log
 	@echo "corrupted words, mutant decoder and mutant pair caught"
 
+# Two lane hand-overs on a decoder pair at the first slot decision and after
+# a core reset, at every arrival phase of the lane and of its partner,
+# against two single-lane decoders. A lane's frames must never reach the
+# pair closer than 17 cycles. A corrupted expected word, and a hand-over
+# that releases at the new phase without the spacing guard, must fail.
+LANECORE_HANDOVER_SRC := $(LANECORE_PKG) $(LANECORE_DECODER) tb/lanecore/ref_lane_decoder.sv tb/lanecore/tb_handover_pair.sv
+
+.PHONY: lanecore-handover-tb
+lanecore-handover-tb:
+	$(call lanecore_verilate,tb_handover,tb_handover_pair,rtl/lane/lane_handover.sv $(LANECORE_HANDOVER_SRC))
+	$(call lanecore_mutate,rtl/lane/lane_handover.sv,if (since_release == 5.(RELEASE_SPACING)) begin,if (1'"'"'b1) begin,$(LANECORE_BUILD)/mutant-spacing/lane_handover.sv)
+	$(call lanecore_verilate,tb_handover_mutant,tb_handover_pair,$(LANECORE_BUILD)/mutant-spacing/lane_handover.sv $(LANECORE_HANDOVER_SRC))
+
+CHECKS += lanecore-handover
+check-lanecore-handover: lanecore-handover-tb
+	timeout 300 $(LANECORE_BUILD)/tb_handover/tb_handover > $(LANECORE_BUILD)/handover.log 2>&1
+	grep -v '^- ' $(LANECORE_BUILD)/handover.log | tail -4
+	grep -q '^PASS handover_pair' $(LANECORE_BUILD)/handover.log
+	if timeout 300 $(LANECORE_BUILD)/tb_handover/tb_handover +plant=500 > $(LANECORE_BUILD)/handover-plant.log 2>&1; then \
+		echo "corrupted expected word not caught"; exit 1; fi
+	grep -q 'FAIL handover_pair' $(LANECORE_BUILD)/handover-plant.log
+	if timeout 300 $(LANECORE_BUILD)/tb_handover_mutant/tb_handover_mutant > $(LANECORE_BUILD)/handover-mutant.log 2>&1; then \
+		echo "hand-over without the spacing guard not caught"; exit 1; fi
+	grep -q 'frames 1[1-6] cycles apart' $(LANECORE_BUILD)/handover-mutant.log
+	grep -v '^- ' $(LANECORE_BUILD)/handover-mutant.log | grep 'first decision:\|after core reset:'
+	@echo "corrupted word and hand-over without the spacing guard caught"
+
 # Splitter, buffer and counter bank against the testbench's reference of the
 # lane rules, on four seeds, and a 14-lane engine with every lane busy
 # against per-lane splitters, on four seeds. A corrupted expected header, a

@@ -65,9 +65,10 @@ module lane_handover (
   output logic [15:0]  slot_status
 );
 
-  localparam int SLOT_CYCLES = 20;
-  localparam int HALF_SLOT   = SLOT_CYCLES / 2;
-  localparam int SLOT_WINDOW = 5;
+  localparam int SLOT_CYCLES     = 20;
+  localparam int HALF_SLOT       = SLOT_CYCLES / 2;
+  localparam int SLOT_WINDOW     = 5;
+  localparam int RELEASE_SPACING = 17;
 
   // Frame toggle
   logic toggle_meta;
@@ -141,19 +142,38 @@ module lane_handover (
   end
 
   // Release
-  logic pending;
+  //
+  // The decoder pair needs a lane's frames at least RELEASE_SPACING cycles
+  // apart. A new decision can move the release phase up to nine cycles
+  // earlier, right after a flagged frame left at the old phase (at the
+  // first decision, or after a core reset). A frame that reaches its phase
+  // too soon after the last release waits, by up to six cycles, and the
+  // next ones close up on the new phase three cycles a frame.
+  logic       pending;
+  logic       due;
+  logic [4:0] since_release;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      pending     <= 1'b0;
-      frame_valid <= 1'b0;
+      pending       <= 1'b0;
+      due           <= 1'b0;
+      frame_valid   <= 1'b0;
+      since_release <= 5'(RELEASE_SPACING);
     end else begin
       frame_valid <= 1'b0;
+      if (since_release != 5'(RELEASE_SPACING))
+        since_release <= since_release + 5'd1;
       if (arrival) begin
         pending <= 1'b1;
-      end else if (pending && slot_phase == release_phase) begin
-        pending     <= 1'b0;
-        frame_valid <= 1'b1;
+        due     <= 1'b0;
+      end else if (pending && (due || slot_phase == release_phase)) begin
+        due <= 1'b1;
+        if (since_release == 5'(RELEASE_SPACING)) begin
+          pending       <= 1'b0;
+          due           <= 1'b0;
+          frame_valid   <= 1'b1;
+          since_release <= 5'd1;
+        end
       end
     end
   end
