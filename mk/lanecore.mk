@@ -88,15 +88,18 @@ check-lanecore-decoder: lanecore-decoder-tb
 # Two lane hand-overs on a decoder pair at the first slot decision and after
 # a core reset, at every arrival phase of the lane and of its partner,
 # against two single-lane decoders. A lane's frames must never reach the
-# pair closer than 17 cycles. A corrupted expected word, and a hand-over
-# that releases at the new phase without the spacing guard, must fail.
+# pair closer than 17 cycles, and none may be left out. A corrupted expected
+# word, a hand-over that releases at the new phase without the spacing
+# guard, and one whose arriving frame holds back the waiting one, must fail.
 LANECORE_HANDOVER_SRC := $(LANECORE_PKG) $(LANECORE_DECODER) tb/lanecore/ref_lane_decoder.sv tb/lanecore/tb_handover_pair.sv
 
 .PHONY: lanecore-handover-tb
 lanecore-handover-tb:
 	$(call lanecore_verilate,tb_handover,tb_handover_pair,rtl/lane/lane_handover.sv $(LANECORE_HANDOVER_SRC))
-	$(call lanecore_mutate,rtl/lane/lane_handover.sv,if (since_release == 5.(RELEASE_SPACING)) begin,if (1'"'"'b1) begin,$(LANECORE_BUILD)/mutant-spacing/lane_handover.sv)
-	$(call lanecore_verilate,tb_handover_mutant,tb_handover_pair,$(LANECORE_BUILD)/mutant-spacing/lane_handover.sv $(LANECORE_HANDOVER_SRC))
+	$(call lanecore_mutate,rtl/lane/lane_handover.sv, \&\& since_release == 5.(RELEASE_SPACING);,;,$(LANECORE_BUILD)/mutant-spacing/lane_handover.sv)
+	$(call lanecore_verilate,tb_handover_spacing,tb_handover_pair,$(LANECORE_BUILD)/mutant-spacing/lane_handover.sv $(LANECORE_HANDOVER_SRC))
+	$(call lanecore_mutate,rtl/lane/lane_handover.sv,^  assign release_now = pending,  assign release_now = !arrival \&\& pending,$(LANECORE_BUILD)/mutant-arrival/lane_handover.sv)
+	$(call lanecore_verilate,tb_handover_arrival,tb_handover_pair,$(LANECORE_BUILD)/mutant-arrival/lane_handover.sv $(LANECORE_HANDOVER_SRC))
 
 CHECKS += lanecore-handover
 check-lanecore-handover: lanecore-handover-tb
@@ -106,11 +109,15 @@ check-lanecore-handover: lanecore-handover-tb
 	if timeout 300 $(LANECORE_BUILD)/tb_handover/tb_handover +plant=500 > $(LANECORE_BUILD)/handover-plant.log 2>&1; then \
 		echo "corrupted expected word not caught"; exit 1; fi
 	grep -q 'FAIL handover_pair' $(LANECORE_BUILD)/handover-plant.log
-	if timeout 300 $(LANECORE_BUILD)/tb_handover_mutant/tb_handover_mutant > $(LANECORE_BUILD)/handover-mutant.log 2>&1; then \
+	if timeout 300 $(LANECORE_BUILD)/tb_handover_spacing/tb_handover_spacing > $(LANECORE_BUILD)/handover-spacing.log 2>&1; then \
 		echo "hand-over without the spacing guard not caught"; exit 1; fi
-	grep -q 'frames 1[1-6] cycles apart' $(LANECORE_BUILD)/handover-mutant.log
-	grep -v '^- ' $(LANECORE_BUILD)/handover-mutant.log | grep 'first decision:\|after core reset:'
-	@echo "corrupted word and hand-over without the spacing guard caught"
+	grep -q 'frames 1[1-6] cycles apart' $(LANECORE_BUILD)/handover-spacing.log
+	grep -v '^- ' $(LANECORE_BUILD)/handover-spacing.log | grep 'first decision:\|after core reset:'
+	if timeout 300 $(LANECORE_BUILD)/tb_handover_arrival/tb_handover_arrival > $(LANECORE_BUILD)/handover-arrival.log 2>&1; then \
+		echo "frame held back by an arrival not caught"; exit 1; fi
+	grep -q 'first frame after the reset of bank' $(LANECORE_BUILD)/handover-arrival.log
+	grep -v '^- ' $(LANECORE_BUILD)/handover-arrival.log | grep 'first decision:\|after core reset:'
+	@echo "corrupted word, hand-over without the spacing guard and frame held back by an arrival caught"
 
 # Splitter, buffer and counter bank against the testbench's reference of the
 # lane rules, on four seeds, and a 14-lane engine with every lane busy

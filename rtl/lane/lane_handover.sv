@@ -97,10 +97,6 @@ module lane_handover (
     end
   end
 
-  assign frame_bank    = hold_bank;
-  assign frame_first   = hold_first;
-  assign frame_damaged = hold_damaged;
-
   // Slot decision
   //
   // Arrivals move by a cycle with the synchronizer, and by a cycle or two
@@ -149,9 +145,17 @@ module lane_handover (
   // first decision, or after a core reset). A frame that reaches its phase
   // too soon after the last release waits, by up to six cycles, and the
   // next ones close up on the new phase three cycles a frame.
+  //
+  // Before a new decision a frame can also arrive exactly at the release
+  // phase. The waiting frame then leaves in that cycle, with its bank and
+  // flags taken from the hold registers before the new frame overwrites
+  // them, so the decoder still sees every frame.
   logic       pending;
   logic       due;
+  logic       release_now;
   logic [4:0] since_release;
+
+  assign release_now = pending && (due || slot_phase == release_phase) && since_release == 5'(RELEASE_SPACING);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -160,23 +164,30 @@ module lane_handover (
       frame_valid   <= 1'b0;
       since_release <= 5'(RELEASE_SPACING);
     end else begin
-      frame_valid <= 1'b0;
-      if (since_release != 5'(RELEASE_SPACING))
+      frame_valid <= release_now;
+      if (release_now)
+        since_release <= 5'd1;
+      else if (since_release != 5'(RELEASE_SPACING))
         since_release <= since_release + 5'd1;
+
       if (arrival) begin
         pending <= 1'b1;
         due     <= 1'b0;
-      end else if (pending && (due || slot_phase == release_phase)) begin
+      end else if (release_now) begin
+        pending <= 1'b0;
+        due     <= 1'b0;
+      end else if (pending && slot_phase == release_phase) begin
         due <= 1'b1;
-        if (since_release == 5'(RELEASE_SPACING)) begin
-          pending       <= 1'b0;
-          due           <= 1'b0;
-          frame_valid   <= 1'b1;
-          since_release <= 5'd1;
-        end
       end
     end
   end
+
+  always_ff @(posedge clk)
+    if (release_now) begin
+      frame_bank    <= hold_bank;
+      frame_first   <= hold_first;
+      frame_damaged <= hold_damaged;
+    end
 
   // Decoder feedback, toggle one cycle after the data
   logic fb_due;

@@ -157,10 +157,49 @@ module tb_handover_pair;
     /* verilator lint_on PINCONNECTEMPTY */
   end
 
-  // A lane's frames must reach the pair at least 17 cycles apart
-  int last_valid [2];
-  int closest = 100;
-  int too_close = 0;
+  // Findings of the current case kind: 0 first decision, 1 after a core reset
+  int kind = 0;
+  int wrong_marked [2];
+  int lost [2];
+  int silent [2];
+  int missing [2];
+  int close_frames [2];
+  int skipped [2];
+
+  initial
+    for (int k = 0; k < 2; k++) begin
+      wrong_marked[k] = 0;
+      lost[k]         = 0;
+      silent[k]       = 0;
+      missing[k]      = 0;
+      close_frames[k] = 0;
+      skipped[k]      = 0;
+    end
+
+  // A lane's frames must reach the pair at least 17 cycles apart, and every
+  // frame announced after a reset must reach it, in bank order
+  int   last_valid [2];
+  int   closest = 100;
+  int   too_close = 0;
+  bit   bank_known [2];
+  logic [1:0] last_bank [2];
+  int   released_at = 0;
+  bit   first_sent [2];
+  logic [1:0] first_bank [2];
+
+  // The first frame sent well clear of a reset's release must be released,
+  // or the one before it
+  always @(posedge clk) begin
+    if (rst)
+      released_at = cycle + 1;
+    for (int n = 0; n < 2; n++)
+      if (rst)
+        first_sent[n] = 1'b0;
+      else if (sending && cycle == next_at[n] && cycle >= released_at + 3 && !first_sent[n]) begin
+        first_sent[n] = 1'b1;
+        first_bank[n] = lane_bank[n] + 2'd1;
+      end
+  end
 
   initial
     for (int n = 0; n < 2; n++)
@@ -170,7 +209,23 @@ module tb_handover_pair;
     for (int n = 0; n < 2; n++)
       if (rst) begin
         last_valid[n] = -100;
+        bank_known[n] = 1'b0;
       end else if (frame_valid[n]) begin
+        if (!bank_known[n] && first_sent[n] && frame_bank[2*n +: 2] != first_bank[n] &&
+            frame_bank[2*n +: 2] != first_bank[n] - 2'd1) begin
+          skipped[kind]++;
+          if (skipped[kind] <= 3)
+            $display("lane %0d: first frame after the reset of bank %0d, bank %0d was sent at cycle %0d", n,
+                     frame_bank[2*n +: 2], first_bank[n], cycle);
+        end
+        if (bank_known[n] && frame_bank[2*n +: 2] != last_bank[n] + 2'd1) begin
+          skipped[kind]++;
+          if (skipped[kind] <= 3)
+            $display("lane %0d: frame of bank %0d released after bank %0d at cycle %0d", n, frame_bank[2*n +: 2],
+                     last_bank[n], cycle);
+        end
+        bank_known[n] = 1'b1;
+        last_bank[n]  = frame_bank[2*n +: 2];
         if (cycle - last_valid[n] < closest)
           closest = cycle - last_valid[n];
         if (cycle - last_valid[n] < 17) begin
@@ -193,22 +248,10 @@ module tb_handover_pair;
 
   result_t expected [2][$];
   int      compared [2];
-  int      kind = 0;
-  int      wrong_marked [2];
-  int      lost [2];
-  int      silent [2];
-  int      missing [2];
-  int      close_frames [2];
 
   initial
-    for (int n = 0; n < 2; n++) begin
-      compared[n]     = 0;
-      wrong_marked[n] = 0;
-      lost[n]         = 0;
-      silent[n]       = 0;
-      missing[n]      = 0;
-      close_frames[n] = 0;
-    end
+    for (int n = 0; n < 2; n++)
+      compared[n] = 0;
 
   always @(posedge clk)
     for (int n = 0; n < 2; n++) begin
@@ -321,9 +364,9 @@ module tb_handover_pair;
     for (int k = 0; k < 2; k++) begin
       string name;
       name = k == 0 ? "first decision" : "after core reset";
-      errors += close_frames[k] + lost[k] + silent[k] + missing[k];
-      $display("%s: frames closer than 17 cycles %0d, marked words with other data %0d, good words lost %0d, unmarked wrong words %0d, missing words %0d",
-               name, close_frames[k], wrong_marked[k], lost[k],
+      errors += close_frames[k] + skipped[k] + lost[k] + silent[k] + missing[k];
+      $display("%s: frames closer than 17 cycles %0d, frames skipped %0d, marked words with other data %0d, good words lost %0d, unmarked wrong words %0d, missing words %0d",
+               name, close_frames[k], skipped[k], wrong_marked[k], lost[k],
                silent[k], missing[k]);
     end
     if (compared[0] < 8000 || compared[1] < 8000) begin
