@@ -32,8 +32,11 @@
 //                      the toggle. The bank is not written again until 808 ns
 //                      after the toggle. Bound: every write must reach the
 //                      decoder's codeword register within 100 ns of its lane
-//                      clock edge. A flagged frame can be released sooner,
-//                      but its word is marked whatever the decoder reads.
+//                      clock edge. A good frame held back for the release
+//                      spacing still leaves within 16 cycles of its
+//                      arrival. A flagged frame can be released sooner or
+//                      later, but its word is marked whatever the decoder
+//                      reads.
 //   lane_fb_toggle     core to lane, two-flop synchronizer in lane_rx.
 //   lane_fb_bits, lane_fb_bad
 //                      core to lane, holding register loaded a core cycle
