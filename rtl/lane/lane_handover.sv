@@ -32,8 +32,11 @@
 //                      the toggle. The bank is not written again until 808 ns
 //                      after the toggle. Bound: every write must reach the
 //                      decoder's codeword register within 100 ns of its lane
-//                      clock edge. A flagged frame can be released sooner,
-//                      but its word is marked whatever the decoder reads.
+//                      clock edge. A good frame held back for the release
+//                      spacing still leaves within 16 cycles of its
+//                      arrival. A flagged frame can be released sooner or
+//                      later, but its word is marked whatever the decoder
+//                      reads.
 //   lane_fb_toggle     core to lane, two-flop synchronizer in lane_rx.
 //   lane_fb_bits, lane_fb_bad
 //                      core to lane, holding register loaded a core cycle
@@ -65,9 +68,10 @@ module lane_handover (
   output logic [15:0]  slot_status
 );
 
-  localparam int SLOT_CYCLES = 20;
-  localparam int HALF_SLOT   = SLOT_CYCLES / 2;
-  localparam int SLOT_WINDOW = 5;
+  localparam int SLOT_CYCLES     = 20;
+  localparam int HALF_SLOT       = SLOT_CYCLES / 2;
+  localparam int SLOT_WINDOW     = 5;
+  localparam int RELEASE_SPACING = 17;
 
   // Frame toggle
   logic toggle_meta;
@@ -95,10 +99,6 @@ module lane_handover (
       hold_damaged <= lane_frame_damaged;
     end
   end
-
-  assign frame_bank    = hold_bank;
-  assign frame_first   = hold_first;
-  assign frame_damaged = hold_damaged;
 
   // Slot decision
   //
@@ -141,22 +141,56 @@ module lane_handover (
   end
 
   // Release
-  logic pending;
+  //
+  // The decoder pair needs a lane's frames at least RELEASE_SPACING cycles
+  // apart. A new decision can move the release phase up to nine cycles
+  // earlier, right after a flagged frame left at the old phase (at the
+  // first decision, or after a core reset). A frame that reaches its phase
+  // too soon after the last release waits, by up to six cycles, and the
+  // next ones close up on the new phase three cycles a frame.
+  //
+  // Before a new decision a frame can also arrive exactly at the release
+  // phase. The waiting frame then leaves in that cycle, with its bank and
+  // flags taken from the hold registers before the new frame overwrites
+  // them, so the decoder still sees every frame.
+  logic       pending;
+  logic       due;
+  logic       release_now;
+  logic [4:0] since_release;
+
+  assign release_now = pending && (due || slot_phase == release_phase) && since_release == 5'(RELEASE_SPACING);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      pending     <= 1'b0;
-      frame_valid <= 1'b0;
+      pending       <= 1'b0;
+      due           <= 1'b0;
+      frame_valid   <= 1'b0;
+      since_release <= 5'(RELEASE_SPACING);
     end else begin
-      frame_valid <= 1'b0;
+      frame_valid <= release_now;
+      if (release_now)
+        since_release <= 5'd1;
+      else if (since_release != 5'(RELEASE_SPACING))
+        since_release <= since_release + 5'd1;
+
       if (arrival) begin
         pending <= 1'b1;
+        due     <= 1'b0;
+      end else if (release_now) begin
+        pending <= 1'b0;
+        due     <= 1'b0;
       end else if (pending && slot_phase == release_phase) begin
-        pending     <= 1'b0;
-        frame_valid <= 1'b1;
+        due <= 1'b1;
       end
     end
   end
+
+  always_ff @(posedge clk)
+    if (release_now) begin
+      frame_bank    <= hold_bank;
+      frame_first   <= hold_first;
+      frame_damaged <= hold_damaged;
+    end
 
   // Decoder feedback, toggle one cycle after the data
   logic fb_due;
