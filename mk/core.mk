@@ -29,7 +29,8 @@ core-merger-tb:
 
 # Copies of the merger with one fix taken out again, each caught by its own
 # directed scenario: the hit count read from the frozen header register, gap
-# records taken in without the lowest-head guard, a close allowed on gap
+# records taken in without the lowest-head guard and each replacing the
+# record its lane holds, a close allowed on gap
 # flags scanned for an earlier candidate, and a gap record taken in while its
 # lane's header register still holds the previous header. The first plant
 # is in the side stage, the others in the central merger.
@@ -41,7 +42,9 @@ core-merger-plants:
 	mkdir -p $(MERGER_PLANT_DIR)
 	sed 's/seen_hits\[i\] *<= in_hits\[i\];/seen_hits[i] <= in_word[i][24:17] != 0;/' rtl/core/merger_side.sv \
 		> $(MERGER_PLANT_DIR)/merger_side_stale_count.sv
-	sed "s/ && lower_any == '0 &&$$/ \&\&/" rtl/core/merger.sv > $(MERGER_PLANT_DIR)/merger_stale_gap.sv
+	sed -e "s/ && lower_any == '0 &&$$/ \&\&/" -e "s/if (gap_write && (gap_valid & taking) == '0)/if (gap_write)/" \
+		rtl/core/merger.sv > $(MERGER_PLANT_DIR)/merger_stale_gap.sv
+	! grep -q "lower_any == '0 &&$$\|gap_valid & taking" $(MERGER_PLANT_DIR)/merger_stale_gap.sv
 	sed 's/ && scan_candidate == seen_candidate);/);/' rtl/core/merger.sv \
 		> $(MERGER_PLANT_DIR)/merger_gaps_and_down.sv
 	sed "s/ && (gap_blocked & word_held) == '0//" rtl/core/merger.sv \

@@ -1,8 +1,10 @@
 // Tag-ordered merger and event builder
 //
-// A pipelined tree finds the lowest head tag C of the 28 lanes, and every
-// lane then compares its head and watermark with C, while the gap registers
-// are checked one lane a cycle. When every lane is ready the tag is closed,
+// A pipelined tree finds the lowest head C of the 28 lanes, a gap record
+// counting as just above its start A, and every lane then compares its head
+// and watermark with C, while the gap registers are checked one lane a
+// cycle. A gap record at C is taken in once every lane is ready for A. When
+// every lane is ready for a fragment's tag the tag is closed,
 // all lanes holding a fragment at C are popped at once, and an issue stage
 // reads their header words one a cycle to build the event header. The hits
 // are fetched lane by lane in event order and the record goes to the packer
@@ -62,14 +64,22 @@ module merger #(
     difference = a - b;
     return difference[31];
   endfunction
+
+  // A key is {tag, gap record}, so the flag orders a gap record at A after
+  // a fragment at A and before one at A + 1
+  function automatic logic key_precedes(input logic [32:0] a, input logic [32:0] b);
+    logic [32:0] difference;
+    difference = a - b;
+    return difference[32];
+  endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
-  function automatic logic [32:0] lower_of(input logic [32:0] a, input logic [32:0] b);
-    if (!a[32])
+  function automatic logic [33:0] lower_of(input logic [33:0] a, input logic [33:0] b);
+    if (!a[33])
       return b;
-    if (!b[32])
+    if (!b[33])
       return a;
-    return precedes(a[31:0], b[31:0]) ? a : b;
+    return key_precedes(a[32:0], b[32:0]) ? a : b;
   endfunction
 
   function automatic logic [27:0] lowest(input logic [27:0] mask);
@@ -94,7 +104,7 @@ module merger #(
   endfunction
 
   // Side stage outputs
-  logic [1:0][32:0] side_q;
+  logic [1:0][33:0] side_q;
   logic [27:0]      in_up;
   logic [27:0]      watermark_moved;
   logic [27:0]      match;
@@ -128,8 +138,8 @@ module merger #(
   // each side stage, and one more here takes the two sides, so the candidate
   // is three cycles behind the input registers. A lane is left out while a
   // pop is still on its way through them.
-  logic [32:0] candidate_q;
-  logic [32:0] lowest_head;
+  logic [33:0] candidate_q;
+  logic [33:0] lowest_head;
   logic        forcing;
   logic [27:0] taking;
   logic        rejoin_check;
@@ -166,7 +176,7 @@ module merger #(
       .drained(drained[SIDE*s +: SIDE]), .hit_valid(hit_valid[SIDE*s +: SIDE]),
       .hit_word(hit_fields), .hit_ready(hit_ready[SIDE*s +: SIDE]),
       .refresh(refresh[SIDE*s +: SIDE]), .word_held(word_held[SIDE*s +: SIDE]), .forcing,
-      .taking(taking[SIDE*s +: SIDE]), .candidate(lowest_head[31:0]), .rejoin_check, .closed_next,
+      .taking(taking[SIDE*s +: SIDE]), .candidate(lowest_head[32:0]), .rejoin_check, .closed_next,
       .closed_any, .do_close, .gap_lane(gap_lane[SIDE*s +: SIDE]),
       .stage0_pick(stage0_pick[SIDE*s +: SIDE]),
       .side_q(side_q[s]), .in_up(in_up[SIDE*s +: SIDE]),
@@ -182,7 +192,7 @@ module merger #(
   // Candidate checks
   //
   // A candidate may be a few cycles old. It is only acted on when no lane
-  // shows a fragment below it, which makes it the true lowest head. While a
+  // shows a head below it, which makes it the true lowest head. While a
   // lane is timed out, every fourth cycle borrows the side stages' watermark
   // compare for the rejoin check, and watermark_reached keeps a value that
   // belongs to the previous candidate, so a decision is held back for a
@@ -193,10 +203,10 @@ module merger #(
   logic        seen_late;
 
   always_ff @(posedge clk) begin
-    watermark_stale      <= rejoin_check && candidate_q != {seen_candidate_valid, seen_candidate};
-    seen_candidate       <= candidate_q[31:0];
-    seen_candidate_valid <= candidate_q[32];
-    seen_late            <= closed_any && precedes(candidate_q[31:0], closed_next);
+    watermark_stale      <= rejoin_check && candidate_q[33:1] != {seen_candidate_valid, seen_candidate};
+    seen_candidate       <= candidate_q[32:1];
+    seen_candidate_valid <= candidate_q[33];
+    seen_late            <= closed_any && !candidate_q[0] && precedes(candidate_q[32:1], closed_next);
   end
 
   // Gap registers
@@ -253,9 +263,12 @@ module merger #(
   // The forced leaf reaches candidate_q three cycles after forcing
   assign gap_write = take_stage[2];
 
+  // A record taken in while the lane still holds one that no close has
+  // passed keeps the held start, so the register covers both. Only a lane
+  // that is down or timed out can later bring a tag between the two.
   always_ff @(posedge clk)
-    if (gap_write)
-      gap_start_ram[index_of(taking)] <= candidate_q[31:0];
+    if (gap_write && (gap_valid & taking) == '0)
+      gap_start_ram[index_of(taking)] <= candidate_q[32:1];
 
   // A lane is picked in one cycle and its row read and compared in the next
   assign scan_pick = lowest(scan_left);

@@ -35,7 +35,7 @@ module merger_side #(
   input  logic [LANES-1:0]      word_held,
   input  logic                  forcing,
   input  logic [LANES-1:0]      taking,
-  input  logic [31:0]           candidate,
+  input  logic [32:0]           candidate,
   input  logic                  rejoin_check,
   input  logic [31:0]           closed_next,
   input  logic                  closed_any,
@@ -44,7 +44,7 @@ module merger_side #(
   input  logic [LANES-1:0]      stage0_pick,
 
   // To the central merger
-  output logic [32:0]           side_q,
+  output logic [33:0]           side_q,
   output logic [LANES-1:0]      in_up,
   output logic [LANES-1:0]      watermark_moved,
   output logic [LANES-1:0]      match,
@@ -67,18 +67,24 @@ module merger_side #(
     difference = a - b;
     return difference[31];
   endfunction
+
+  function automatic logic key_precedes(input logic [32:0] a, input logic [32:0] b);
+    logic [32:0] difference;
+    difference = a - b;
+    return difference[32];
+  endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
-  function automatic logic [32:0] lower_of(input logic [32:0] a, input logic [32:0] b);
-    if (!a[32])
+  function automatic logic [33:0] lower_of(input logic [33:0] a, input logic [33:0] b);
+    if (!a[33])
       return b;
-    if (!b[32])
+    if (!b[33])
       return a;
-    return precedes(a[31:0], b[31:0]) ? a : b;
+    return key_precedes(a[32:0], b[32:0]) ? a : b;
   endfunction
 
-  function automatic logic [32:0] lowest_of_four(input logic [32:0] a, input logic [32:0] b,
-                                                 input logic [32:0] c, input logic [32:0] d);
+  function automatic logic [33:0] lowest_of_four(input logic [33:0] a, input logic [33:0] b,
+                                                 input logic [33:0] c, input logic [33:0] d);
     return lower_of(lower_of(a, b), lower_of(c, d));
   endfunction
 
@@ -99,13 +105,13 @@ module merger_side #(
   //
   // While a lane is timed out the watermark compare is borrowed for the
   // rejoin check and watermark_reached keeps its value.
-  (* keep *) logic [31:0] candidate_copy;
+  (* keep *) logic [32:0] candidate_copy;
   logic [31:0]            watermark_operand;
 
   always_ff @(posedge clk)
     candidate_copy <= candidate;
 
-  assign watermark_operand = rejoin_check ? closed_next : candidate_copy;
+  assign watermark_operand = rejoin_check ? closed_next : candidate_copy[32:1];
 
   for (genvar k = 0; k < 4; k++) begin : g_group
     localparam int FIRST = 4*k;
@@ -141,14 +147,16 @@ module merger_side #(
 
     // Candidate tree, first level
     //
-    // While a gap record is taken in, only its lane is let into the tree for
-    // one cycle, so that the tree delivers A three cycles later.
-    logic [LAST:FIRST][32:0] leaf;
-    logic [32:0]             group_q;
+    // Gap records enter the tree as well, with the key {A, 1}, so that a
+    // record is taken in after every fragment at A and before every one
+    // above it. While a record is taken in, only its lane is let into the
+    // tree for one cycle, so that the tree delivers A three cycles later.
+    logic [LAST:FIRST][33:0] leaf;
+    logic [33:0]             group_q;
 
     always_comb
       for (int i = FIRST; i <= LAST; i++)
-        leaf[i] = {forcing ? taking[i] : in_valid[i] && !in_gap[i] && !refresh[i], in_tag[i]};
+        leaf[i] = {forcing ? taking[i] : in_valid[i] && !refresh[i], in_tag[i], in_gap[i]};
 
     if (LAST - FIRST == 3) begin : g_four
       always_ff @(posedge clk)
@@ -160,8 +168,10 @@ module merger_side #(
 
     // Lane comparisons
     //
-    // One subtraction a lane gives both the sign and the zero flag.
-    logic [LAST:FIRST][31:0] tag_offset;
+    // One subtraction a lane on the keys gives both the sign and the zero
+    // flag. A head below the candidate, fragment or gap record, means the
+    // candidate is stale. A gap record equal to it is the one to take in.
+    logic [LAST:FIRST][32:0] key_offset;
     logic [LAST:FIRST]       watermark_above;
     logic [LAST:FIRST]       fragment_head;
     logic [LAST:FIRST]       gap_head;
@@ -177,7 +187,7 @@ module merger_side #(
 
     always_comb
       for (int i = FIRST; i <= LAST; i++) begin
-        tag_offset[i]      = in_tag[i] - candidate_copy;
+        key_offset[i]      = {in_tag[i], in_gap[i]} - candidate_copy;
         watermark_above[i] = !precedes(in_watermark[i], watermark_operand);
         fragment_head[i]   = in_valid[i] && !in_gap[i] && !refresh[i];
         gap_head[i]        = in_valid[i] && in_gap[i] && !refresh[i];
@@ -185,9 +195,9 @@ module merger_side #(
 
     always_ff @(posedge clk) begin
       for (int i = FIRST; i <= LAST; i++) begin
-        match[i]       <= fragment_head[i] && tag_offset[i] == '0;
-        lower[i]       <= fragment_head[i] && tag_offset[i][31];
-        gap_blocked[i] <= gap_head[i] && tag_offset[i][31];
+        match[i]       <= fragment_head[i] && key_offset[i] == '0;
+        lower[i]       <= (fragment_head[i] || gap_head[i]) && key_offset[i][32];
+        gap_blocked[i] <= gap_head[i] && key_offset[i] == '0;
         if (!rejoin_check)
           watermark_reached[i] <= watermark_above[i];
         if (rst || do_close)
