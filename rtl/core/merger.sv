@@ -136,8 +136,10 @@ module merger #(
   //
   // Two levels of pairwise compares a cycle take 14 heads to 4 and 4 to 1 in
   // each side stage, and one more here takes the two sides, so the candidate
-  // is three cycles behind the input registers. A lane is left out while a
-  // pop is still on its way through them.
+  // is three cycles behind the input registers. Each group of the side
+  // stages registers its own copy of it a cycle later, and the lanes are
+  // compared with that copy. A lane is left out while a pop is still on its
+  // way through them.
   logic [33:0] candidate_q;
   logic [33:0] lowest_head;
   logic        forcing;
@@ -176,7 +178,7 @@ module merger #(
       .drained(drained[SIDE*s +: SIDE]), .hit_valid(hit_valid[SIDE*s +: SIDE]),
       .hit_word(hit_fields), .hit_ready(hit_ready[SIDE*s +: SIDE]),
       .refresh(refresh[SIDE*s +: SIDE]), .word_held(word_held[SIDE*s +: SIDE]), .forcing,
-      .taking(taking[SIDE*s +: SIDE]), .candidate(lowest_head[32:0]), .rejoin_check, .closed_next,
+      .taking(taking[SIDE*s +: SIDE]), .candidate(candidate_q[32:0]), .rejoin_check, .closed_next,
       .closed_any, .do_close, .gap_lane(gap_lane[SIDE*s +: SIDE]),
       .stage0_pick(stage0_pick[SIDE*s +: SIDE]),
       .side_q(side_q[s]), .in_up(in_up[SIDE*s +: SIDE]),
@@ -196,17 +198,28 @@ module merger #(
   // lane is timed out, every fourth cycle borrows the side stages' watermark
   // compare for the rejoin check, and watermark_reached keeps a value that
   // belongs to the previous candidate, so a decision is held back for a
-  // cycle when the candidate has just changed.
+  // cycle when the candidate has just changed. candidate_compared and
+  // hold_compared match the groups' copies.
+  logic [33:0] candidate_compared;
+  logic        hold_compared;
   logic        watermark_stale;
   logic [31:0] seen_candidate;
   logic        seen_candidate_valid;
   logic        seen_late;
 
+  (* keep *)
   always_ff @(posedge clk) begin
-    watermark_stale      <= rejoin_check && candidate_q[33:1] != {seen_candidate_valid, seen_candidate};
-    seen_candidate       <= candidate_q[32:1];
-    seen_candidate_valid <= candidate_q[33];
-    seen_late            <= closed_any && !candidate_q[0] && precedes(candidate_q[32:1], closed_next);
+    candidate_compared <= candidate_q;
+    hold_compared      <= rejoin_check;
+  end
+
+  always_ff @(posedge clk) begin
+    watermark_stale      <= hold_compared &&
+                            candidate_compared[33:1] != {seen_candidate_valid, seen_candidate};
+    seen_candidate       <= candidate_compared[32:1];
+    seen_candidate_valid <= candidate_compared[33];
+    seen_late            <= closed_any && !candidate_compared[0] &&
+                            precedes(candidate_compared[32:1], closed_next);
   end
 
   // Gap registers
@@ -254,7 +267,7 @@ module merger #(
     end else begin
       forcing    <= do_gap;
       take_stage <= {take_stage[1:0], forcing};
-      gap_hold   <= do_gap ? 4'd5 : gap_hold - 4'(gap_hold != '0);
+      gap_hold   <= do_gap ? 4'd6 : gap_hold - 4'(gap_hold != '0);
     end
     if (do_gap)
       taking <= gap_lane;
@@ -458,13 +471,18 @@ module merger #(
   // stuck between the last closed tag and C would rejoin at once and time
   // out again forever.
   logic [1:0] rejoin_phase;
+  logic       closed_last;
 
+  // The groups clear past_last a cycle after a close, so it may still
+  // belong to the previous closed_next in the cycle after one
   assign expire_take       = lowest(expired);
-  assign rejoin            = timed_out & past_last & moved_since;
+  assign rejoin            = timed_out & past_last & moved_since & {28{!closed_last}};
   assign rejoin_check_next = timed_out != '0 && rejoin_phase == '0;
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
     rejoin_phase <= rst ? 2'd0 : rejoin_phase + 2'd1;
+    closed_last  <= !rst && do_close;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin

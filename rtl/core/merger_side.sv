@@ -3,14 +3,15 @@
 // This holds everything of the merger that is per lane and wide, so that it
 // can be placed beside its 14 fragment buffers: the input registers, the
 // first two levels of the candidate tree, the lane comparisons against the
-// side's copy of the candidate, and the one-hot selects of the header words
-// and the hit words. Each tree group of lanes (0-3, 4-7, 8-11, 12-13) has
-// its own block g_group[k], so that its part can be placed by name next to
-// that group's block RAM rows, and only the side-wide ORs and the tree's last
-// level stay at the top. Only registered lane flags and a few registered
-// buses go on to the central merger. The gap end bits are the one exception
-// and leave unregistered, as they are taken from the port in the cycle of
-// the decision.
+// candidate, and the one-hot selects of the header words and the hit words.
+// Each tree group of lanes (0-3, 4-7, 8-11, 12-13) has its own block
+// g_group[k], so that its part can be placed by name next to that group's
+// block RAM row, and it compares against its own registered copies of the
+// candidate, the watermark operand and the rejoin state. Only the side-wide
+// ORs and the tree's last level stay at the top. Only registered lane flags
+// and a few registered buses go on to the central merger. The gap end bits
+// are the one exception and leave unregistered, as they are taken from the
+// port in the cycle of the decision.
 module merger_side #(
   localparam int LANES = 14
 ) (
@@ -105,14 +106,6 @@ module merger_side #(
   //
   // While a lane is timed out the watermark compare is borrowed for the
   // rejoin check and watermark_reached keeps its value.
-  (* keep *) logic [32:0] candidate_copy;
-  logic [31:0]            watermark_operand;
-
-  always_ff @(posedge clk)
-    candidate_copy <= candidate;
-
-  assign watermark_operand = rejoin_check ? closed_next : candidate_copy[32:1];
-
   for (genvar k = 0; k < 4; k++) begin : g_group
     localparam int FIRST = 4*k;
     localparam int LAST  = k < 3 ? 4*k + 3 : LANES - 1;
@@ -166,6 +159,36 @@ module merger_side #(
         group_q <= lower_of(leaf[FIRST], leaf[FIRST + 1]);
     end
 
+    // Operand copies
+    //
+    // Every group registers its own copy of the shared operands, so that no
+    // compare input crosses between the bands in the cycle of the compare.
+    // The copies carry keep on the flip-flops, because Yosys merges equal
+    // flip-flops unless the cell itself is kept. The rejoin check is dropped
+    // when a close came in the cycle before, as the operand then holds the
+    // previous closed_next.
+    logic [32:0] candidate_copy;
+    logic [31:0] operand_copy;
+    logic        hold_copy;
+    logic        close_copy;
+    logic        check;
+
+    (* keep *)
+    always_ff @(posedge clk)
+      candidate_copy <= candidate;
+
+    (* keep *)
+    always_ff @(posedge clk)
+      operand_copy <= rejoin_check ? closed_next : candidate[32:1];
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      hold_copy  <= rejoin_check;
+      close_copy <= do_close;
+    end
+
+    assign check = hold_copy && !close_copy;
+
     // Lane comparisons
     //
     // One subtraction a lane on the keys gives both the sign and the zero
@@ -188,7 +211,7 @@ module merger_side #(
     always_comb
       for (int i = FIRST; i <= LAST; i++) begin
         key_offset[i]      = {in_tag[i], in_gap[i]} - candidate_copy;
-        watermark_above[i] = !precedes(in_watermark[i], watermark_operand);
+        watermark_above[i] = !precedes(in_watermark[i], operand_copy);
         fragment_head[i]   = in_valid[i] && !in_gap[i] && !refresh[i];
         gap_head[i]        = in_valid[i] && in_gap[i] && !refresh[i];
       end
@@ -198,11 +221,11 @@ module merger_side #(
         match[i]       <= fragment_head[i] && key_offset[i] == '0;
         lower[i]       <= (fragment_head[i] || gap_head[i]) && key_offset[i][32];
         gap_blocked[i] <= gap_head[i] && key_offset[i] == '0;
-        if (!rejoin_check)
+        if (!hold_copy)
           watermark_reached[i] <= watermark_above[i];
-        if (rst || do_close)
+        if (rst || close_copy)
           past_last[i] <= 1'b0;
-        else if (rejoin_check)
+        else if (check)
           past_last[i] <= closed_any && watermark_above[i];
         seen_hits[i] <= in_hits[i];
       end
