@@ -98,6 +98,30 @@ check-core_merger_gap_order: core-merger-tb
 		{ tail -20 $(CORE_BUILD)/gap_order.log; exit 1; }
 	tail -2 $(CORE_BUILD)/gap_order.log
 
+# The groups' operand copies must survive synthesis as flip-flops of their
+# own, eight of each, besides the central copy. A copy of the side stage
+# without keep on the copies' flip-flops must fail, because Yosys then merges
+# the copies.
+MERGER_COPIES_DIR := $(CORE_BUILD)/copies
+MERGER_COPY_COUNT  = $(foreach pair,candidate_copy:264 operand_copy:256 hold_copy:8 close_copy:8 \
+                       candidate_compared:34 hold_compared:1,select -assert-count $(lastword $(subst :, ,$(pair))) \
+                       w:*$(firstword $(subst :, ,$(pair)))* %ci1:+TRELLIS_FF[Q] t:TRELLIS_FF %i;)
+
+CHECKS += core_merger_copies
+check-core_merger_copies:
+	mkdir -p $(MERGER_COPIES_DIR)
+	sed '/^    (\* keep \*)$$/d' rtl/core/merger_side.sv > $(MERGER_COPIES_DIR)/merger_side.sv
+	! cmp -s rtl/core/merger_side.sv $(MERGER_COPIES_DIR)/merger_side.sv
+	if TMPDIR=/tmp yosys -q -l $(MERGER_COPIES_DIR)/planted.log -p "read_slang \
+		$(filter-out rtl/core/merger_side.sv,$(MERGER_RTL)) $(MERGER_COPIES_DIR)/merger_side.sv --top merger; \
+		synth_ecp5 -top merger -abc9; $(MERGER_COPY_COUNT)" > /dev/null 2>&1; then \
+		echo "copies without keep were not merged"; exit 1; fi
+	grep -q 'Assertion failed: selection contains' $(MERGER_COPIES_DIR)/planted.log
+	@echo "merged copies caught"
+	TMPDIR=/tmp yosys -q -l $(MERGER_COPIES_DIR)/merger.log -p "read_slang $(MERGER_RTL) --top merger; \
+		synth_ecp5 -top merger -abc9; $(MERGER_COPY_COUNT)" > /dev/null
+	@echo "every operand copy kept"
+
 # Decoder marking across a core reset, and a copy with the reset value of
 # the previous-frame flag put back to zero, which must fail
 DECODER_RESET_DIR := $(CORE_BUILD)/decoder_reset
@@ -190,19 +214,21 @@ check-core_lint:
 	TMPDIR=/tmp yosys -q -p "read_slang $(CORE_TOP_RTL) --top core_top; hierarchy -check -top core_top"
 
 # Merger and packer, and the register block, alone out of context at a third
-# above the core clock, four seeds side by side. Outside CI.
-OOC_CORE := $(CORE_BUILD)/ooc
+# above the core clock, four seeds side by side unless OOC_SEEDS names
+# fewer. Outside CI.
+OOC_CORE  := $(CORE_BUILD)/ooc
+OOC_SEEDS ?= 1 2 3 4
 
 define core_ooc
 	mkdir -p $(OOC_CORE)
 	TMPDIR=/tmp yosys -q -l $(OOC_CORE)/$(1).log -p "read_slang $(2) --top $(1); \
 		synth_ecp5 -top $(1) -abc9 -json $(OOC_CORE)/$(1).json"
-	for seed in 1 2 3 4; do \
+	for seed in $(OOC_SEEDS); do \
 		nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static \
 			--json $(OOC_CORE)/$(1).json --freq 107 --seed $$seed \
 			--report $(OOC_CORE)/$(1)-seed$$seed.json --log $(OOC_CORE)/$(1)-seed$$seed.log > /dev/null 2>&1 & \
 	done; wait
-	$(PYTHON) flow/ooc_summary.py 107 $(OOC_CORE)/$(1)-seed*.json
+	$(PYTHON) flow/ooc_summary.py 107 $(foreach seed,$(OOC_SEEDS),$(OOC_CORE)/$(1)-seed$(seed).json)
 endef
 
 .PHONY: ooc-merger ooc-core-regs
