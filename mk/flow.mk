@@ -105,3 +105,19 @@ pnr: synth $(PNR_DIR)/daq_top.config
 		ecppack --compress $(PNR_DIR)/daq_top.config $(PNR_DIR)/daq_top.bit; fi
 	$(PYTHON) flow/pnr_report.py $(PNR_DIR) $(SYNTH_DIR) --seed $(SEED) > $(PNR_DIR)/run-draft.md; \
 		status=$$?; cat $(PNR_DIR)/run-draft.md; exit $$status
+
+# Size of every unit from a synthesis that keeps the hierarchy, outside CI
+SIZE_DIR := $(FLOW_DIR)/size-$(SYNTH_KEY)
+
+.PHONY: size-table
+$(SIZE_DIR)/stat.json:
+	mkdir -p $(SIZE_DIR)
+	printf '%s\n' \
+		"read_slang --best-effort-hierarchy --empty-blackboxes $(ECP5_CELLS) $(RTL_SOURCES) --top daq_top" \
+		"synth_ecp5 -top daq_top $(SYNTH_OPTIONS) -noflatten" \
+		"tee -q -o $@.part stat -json" > $(SIZE_DIR)/synth.ys
+	TMPDIR=/tmp yosys -q -l $(SIZE_DIR)/synth.log -s $(SIZE_DIR)/synth.ys
+	mv $@.part $@
+
+size-table: $(SIZE_DIR)/stat.json
+	$(PYTHON) flow/size_table.py $< > $(SIZE_DIR)/size.md; status=$$?; cat $(SIZE_DIR)/size.md; exit $$status
