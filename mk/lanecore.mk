@@ -166,8 +166,10 @@ check-lanecore-core: lanecore-core-tb
 
 # Synthesis maps the buffer to four true dual-port block RAMs of 2048 x 9,
 # one a write group, the syndrome table to one with the table's contents,
-# the counter bank to four, a lone decoder to one (its own table) and an
-# image decoder to none.
+# the counter bank to four, a lone decoder to one (its own table), an
+# image decoder to none, and one side's splitter engine to fourteen: the
+# script words, fields and status of both ports and the lanes' fragment
+# fields.
 # The decoder's report checked as the buffer's, and the table checked
 # against a corrupted entry, must fail.
 LANECORE_SYNTH = TMPDIR=/tmp yosys -q -l $(2) -p "read_slang $(1) --top $(3); synth_ecp5 -top $(3) -abc9 $(4); tee -q -o $(2).stat stat"
@@ -181,12 +183,19 @@ check-lanecore-bram:
 	$(call LANECORE_SYNTH,-G SHARED_TABLE=1 $(LANECORE_PKG) $(LANECORE_DECODER),$(LANECORE_BRAM)/shared.log,lane_decoder)
 	$(call LANECORE_SYNTH,$(LANECORE_PKG) $(LANECORE_DECODER),$(LANECORE_BRAM)/table.log,syndrome_table,-json $(LANECORE_BRAM)/table.json)
 	$(call LANECORE_SYNTH,rtl/core/counter_bank.sv,$(LANECORE_BRAM)/bank.log,counter_bank)
+	$(call LANECORE_SYNTH,$(LANECORE_PKG) rtl/core/lane_splitter.sv,$(LANECORE_BRAM)/splitter.log,side_splitter)
 	set -e; for g in 0 1 2 3; do \
 		grep -q "mapping memory frag_buffer.group\[$$g\].memory via \$$__DP16KD_" $(LANECORE_BRAM)/buffer.log || \
 			{ echo "write group $$g not in a 2048 x 9 block RAM"; exit 1; }; \
 	done
+	set -e; for memory in g_port[0].word_ram g_port[0].field_ram g_port[0].status_ram \
+			g_port[1].word_ram g_port[1].field_ram g_port[1].status_ram fragment_ram; do \
+		grep -qF "mapping memory side_splitter.$$memory via \$$__PDPW16KD_" $(LANECORE_BRAM)/splitter.log || \
+			{ echo "splitter $$memory not in block RAM"; exit 1; }; \
+	done
 	$(PYTHON) tb/lanecore/check_bram.py $(LANECORE_BRAM)/buffer.log.stat 4 $(LANECORE_BRAM)/decoder.log.stat 1 \
-		$(LANECORE_BRAM)/shared.log.stat 0 $(LANECORE_BRAM)/table.log.stat 1 $(LANECORE_BRAM)/bank.log.stat 4
+		$(LANECORE_BRAM)/shared.log.stat 0 $(LANECORE_BRAM)/table.log.stat 1 $(LANECORE_BRAM)/bank.log.stat 4 \
+		$(LANECORE_BRAM)/splitter.log.stat 14
 	$(PYTHON) tb/lanecore/check_rom.py $(LANECORE_BRAM)/table.json
 	if $(PYTHON) tb/lanecore/check_bram.py $(LANECORE_BRAM)/decoder.log.stat 4; then \
 		echo "report without block RAM not caught"; exit 1; fi

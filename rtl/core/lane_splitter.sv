@@ -375,8 +375,11 @@ module side_splitter
   logic [FLAG_BITS-1:0] flags_ram     [LANES];
   logic [31:0]          watermark_ram [LANES];
   logic [31:0]          tag_ram       [LANES];
-  logic [15:0]          upper_ram     [LANES];
-  logic [34:0]          fragment_ram  [LANES];
+
+  // The tag base and the open fragment's fields are read only by the
+  // later stages, so they sit in block RAM whose read register is stage 1
+  (* ram_style = "block", no_rw_check *)
+  logic [50:0]          fragment_ram  [LANES];
 
   logic                 write_state;
   logic [LANE_BITS-1:0] write_lane;
@@ -391,8 +394,7 @@ module side_splitter
       flags_ram[write_lane]     <= write_flags;
       watermark_ram[write_lane] <= write_watermark;
       tag_ram[write_lane]       <= write_tag;
-      upper_ram[write_lane]     <= write_upper;
-      fragment_ram[write_lane]  <= write_fragment;
+      fragment_ram[write_lane]  <= {write_upper, write_fragment};
     end
 
   // Stage 1: event and state
@@ -410,6 +412,11 @@ module side_splitter
 
   logic                   s1_valid;
   logic [BUNDLE_BITS-1:0] s1_bundle;
+  logic [LANE_BITS-1:0]   s1_lane;
+  logic [1:0]             s1_event;
+  logic [47:0]            s1_word;
+  logic [STATUS_AT-1:TAG_AT]   s1_state;
+  logic [TAG_AT-1:0]           s1_fragment;
   logic [15:0]            s1_header_tag;
   logic [15:0]            s1_idle_value;
   logic [10:0]            s1_held;
@@ -433,17 +440,24 @@ module side_splitter
   assign arrival         = {pick_crossing > bx_count[CROSSING_BITS-1:0] ? crossing_before : bx_count[31:CROSSING_BITS],
                             pick_crossing};
 
+  // The whole word is registered here once, for the decision and for the
+  // port's word RAM, so the lane choice of the caught words is made once.
   always_ff @(posedge clk) begin
-    s1_valid  <= take && !rst;
-    s1_held   <= words_held[11*pick +: 11];
-    s1_bx     <= arrival;
-    s1_header_tag <= caught_word[48*pick + 30 +: 16];
-    s1_idle_value <= caught_word[48*pick +: 16];
-    s1_bundle <= {pick, take_event, caught_word[48*pick + 46 +: 2], caught_word[48*pick + 22 +: 8],
-                  caught_word[48*pick + 6 +: 6], state_valid[pick] ? flags_ram[pick] : FLAG_BITS'(0),
-                  state_valid[pick] ? watermark_ram[pick] : 32'd0,
-                  tag_ram[pick], upper_ram[pick], fragment_ram[pick]};
+    s1_valid <= take && !rst;
+    s1_held  <= words_held[11*pick +: 11];
+    s1_bx    <= arrival;
+    s1_lane  <= pick;
+    s1_event <= take_event;
+    s1_word  <= caught_word[48*pick +: 48];
+    s1_state <= {state_valid[pick] ? flags_ram[pick] : FLAG_BITS'(0),
+                 state_valid[pick] ? watermark_ram[pick] : 32'd0,
+                 tag_ram[pick]};
+    s1_fragment <= fragment_ram[pick];
   end
+
+  assign s1_header_tag = s1_word[45:30];
+  assign s1_idle_value = s1_word[15:0];
+  assign s1_bundle     = {s1_lane, s1_event, s1_word[47:46], s1_word[29:22], s1_word[11:6], s1_state, s1_fragment};
 
   assign s1_flags     = s1_bundle[FLAGS_AT +: FLAG_BITS];
   assign s1_watermark = s1_bundle[WATERMARK_AT +: 32];
@@ -953,7 +967,8 @@ module side_splitter
     logic [LANES-1:0]     status_winner;
     logic [LANE_BITS-1:0] status_winner_lane;
     logic [LANES-1:0]     status_owner;
-    logic [LANE_BITS-1:0] status_lane;
+    logic [32:0]          status_data;
+    (* ram_style = "block", no_rw_check *)
     logic [32:0]          status_ram [LANES];
 
     assign status_waiting = status_step & MEMBERS;
@@ -971,26 +986,41 @@ module side_splitter
         status_owner <= '0;
       else
         status_owner <= status_winner;
-      status_lane <= status_winner_lane;
       if (s5_valid && MEMBERS[s5_lane])
         status_ram[s5_lane] <= {s5_up, s5_watermark};
+      status_data <= status_ram[status_winner_lane];
     end
 
-    assign status_word[33*p +: 33]         = status_ram[status_lane];
+    assign status_word[33*p +: 33]         = status_data;
     assign status_winners[LANES*p +: LANES] = status_winner;
     assign status_owners[LANES*p +: LANES]  = status_owner;
 
-    // Script words
+    // Script words in block RAM
+    //
+    // The next owner's row is read as it is picked, so the RAM's own read
+    // register stands where the owner register stood. A row is written at
+    // stage 1 or 4 of its lane, while no script of that lane runs and the
+    // lane cannot be picked, so a read never needs a row in the cycle it is
+    // written. A read of lane 0 with no owner picked is never used.
     localparam int FIELD_BITS = 32 + 32 + 16 + 6 + 13 + 6;
 
+    (* ram_style = "block", no_rw_check *)
     logic [47:0]           word_ram  [LANES];
+    (* ram_style = "block", no_rw_check *)
     logic [FIELD_BITS-1:0] field_ram [LANES];
+    logic [LANE_BITS-1:0]  read_lane;
+    logic [47:0]           entry_word;
+    logic [FIELD_BITS-1:0] fields;
+
+    assign read_lane = keep ? owner_lane : winner_lane;
 
     always_ff @(posedge clk) begin
-      if (take && !take_lock && MEMBERS[pick])
-        word_ram[pick] <= caught_word[48*pick +: 48];
+      if (s1_valid && !s1_event[1] && MEMBERS[s1_lane])
+        word_ram[s1_lane] <= s1_word;
       if (s4_valid && MEMBERS[s4_lane])
         field_ram[s4_lane] <= {s4_watermark, s4_candidate, s4_value[31:16], s4_tag[5:0], close_fields, status};
+      entry_word <= word_ram[read_lane];
+      fields     <= field_ram[read_lane];
     end
 
     // Word for the owner's step
@@ -998,7 +1028,6 @@ module side_splitter
     // A close rewrite writes only the groups that hold header bits [35:6],
     // and the last close of a header taken in the same script closes that
     // header with no hits and no flags.
-    logic [47:0]           entry_word;
     logic [31:0]           gap_start;
     logic [31:0]           gap_end;
     logic [15:0]           tag_upper;
@@ -1022,8 +1051,7 @@ module side_splitter
         selects = selects | port_steps[6*i +: 6] & {6{owner[i]}};
     end
 
-    assign entry_word = word_ram[owner_lane];
-    assign {gap_start, gap_end, tag_upper, rewrite_tag, rewrite_fields, rewrite_status} = field_ram[owner_lane];
+    assign {gap_start, gap_end, tag_upper, rewrite_tag, rewrite_fields, rewrite_status} = fields;
 
     assign entry_header     = entry_word[47:46] == KIND_HEADER;
     assign select_rewrite   = selects[0] || selects[5];
