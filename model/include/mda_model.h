@@ -283,12 +283,15 @@ int  mda_builder_new(void);
 void mda_builder_free(int builder);
 
 /* Lock as seen by the lane's splitter. Losing lock closes an open fragment
-   with lock_lost and truncated, and the lane stops being up. After lock the
-   first good value is unwrapped against bx_count. */
+   with lock_lost and truncated, and the lane stops being up. After the first
+   lock of an epoch the first good value is unwrapped against bx_count, after
+   a relock against bx_count plus the watermark's offset from the crossing at
+   the lane's last word before the loss. */
 void mda_builder_lock(int builder, int lane, int locked);
 
-/* A decoded word as it reaches the splitter. bx is bx_count at that time
-   (used only for the first good value after lock). marked is the decoder's
+/* A decoded word as it reaches the splitter. bx is bx_count at that time,
+   used for the first good value after lock, the lane's age and the check
+   for values from the future. marked is the decoder's
    word_marked. While locked, tags and watermarks unwrap to the value nearest
    the lane's watermark, which never moves down. An idle word below the tag
    of the open (or dropped) fragment is a pause and leaves it open. */

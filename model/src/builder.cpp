@@ -30,6 +30,7 @@ struct Lane {
     bool outage = false;
     uint32_t outage_start = 0;
     uint32_t watermark = 0;
+    uint32_t age = 0;        // watermark less the crossing, at the last word while referenced
     bool full = false;
 
     bool open = false;
@@ -116,6 +117,12 @@ uint32_t unwrap(const Lane &lane, unsigned value, uint32_t bx)
     (void)bx;
     return value;
 #else
+    // After a relock the first value keeps the age of the lane's data at
+    // its last word before the loss
+    if (!lane.reference && lane.was_up) {
+        uint32_t base = bx + lane.age;
+        return base + uint32_t(int32_t(int16_t(uint16_t(value - base))));
+    }
     if (!lane.reference)
         return bx - ((bx - value) & 0xFFFF);
 #ifdef MDA_FAULT_FORWARD_UNWRAP
@@ -230,6 +237,8 @@ void take_word(Lane &lane, int lane_number, uint32_t bx, uint64_t word, int mark
 {
     if (!lane.locked)
         return;
+    if (lane.reference)
+        lane.age = lane.watermark - bx;
 
     if (marked) {
         count(lane, MDA_COUNT_MARKED);

@@ -434,6 +434,8 @@ module side_splitter
   logic [CROSSING_BITS-1:0] pick_crossing;
   logic [31:CROSSING_BITS]  crossing_before;
   logic [31:0]              arrival;
+  logic [31:0]              s1_reference;
+  logic [31:0]              age_ram [LANES];
 
   assign pick_crossing   = caught_crossing[CROSSING_BITS*pick +: CROSSING_BITS];
   assign crossing_before = bx_count[31:CROSSING_BITS] - 1'b1;
@@ -446,6 +448,7 @@ module side_splitter
     s1_valid <= take && !rst;
     s1_held  <= words_held[11*pick +: 11];
     s1_bx    <= arrival;
+    s1_reference <= state_valid[pick] && flags_ram[pick][EVER_UP_F] ? arrival + age_ram[pick] : arrival;
     s1_lane  <= pick;
     s1_event <= take_event;
     s1_word  <= caught_word[48*pick +: 48];
@@ -467,12 +470,17 @@ module side_splitter
 
   // Unwrapping
   //
-  // The first value after lock is placed at or below bx_count, every later
-  // one within -32,768 to +32,767 of the watermark. Both add a sign-extended
-  // 16-bit offset to the base, and since the low half of the sum is the line
-  // value itself, only the upper half is added, with the borrow of the
-  // offset and its sign.
+  // While locked, a value is placed within -32,768 to +32,767 of the
+  // watermark. After a relock the first value is placed the same way around
+  // the watermark that the lane had at its last word before the loss, moved
+  // on by the crossings since, so it keeps the age the lane's data had then
+  // however old that was. Only the first value after the first lock of an
+  // epoch is placed at or below bx_count. Each adds a sign-extended 16-bit
+  // offset to the base, and since the low half of the sum is the line value
+  // itself, only the upper half is added, with the borrow of the offset and
+  // its sign.
   logic        s1_header;
+  logic        s1_nearest;
   logic [15:0] line_value;
   logic [31:0] unwrap_base;
   logic [16:0] unwrap_difference;
@@ -480,13 +488,20 @@ module side_splitter
   logic [31:0] unwrapped;
 
   assign s1_header         = s1_bundle[KIND_AT +: 2] == KIND_HEADER;
+  assign s1_nearest        = s1_flags[SYNCED_F] || s1_flags[EVER_UP_F];
   assign line_value        = s1_header ? s1_header_tag : s1_idle_value;
-  assign unwrap_base       = s1_flags[SYNCED_F] ? s1_watermark : s1_bx;
+  assign unwrap_base       = s1_flags[SYNCED_F] ? s1_watermark : s1_reference;
   assign unwrap_difference = {1'b0, line_value} - {1'b0, unwrap_base[15:0]};
-  assign negative          = s1_flags[SYNCED_F] ? unwrap_difference[15] : unwrap_difference[15:0] != 16'd0;
+  assign negative          = s1_nearest ? unwrap_difference[15] : unwrap_difference[15:0] != 16'd0;
   assign unwrapped         = {unwrap_base[31:16] + {{15{negative && !unwrap_difference[16]}},
                                                     negative != unwrap_difference[16]},
                               line_value};
+
+  // Age of the watermark at each word while locked, as its offset from the
+  // word's arrival
+  always_ff @(posedge clk)
+    if (s1_valid && !s1_event[1] && s1_flags[SYNCED_F])
+      age_ram[s1_lane] <= s1_watermark - s1_bx;
 
   // Stage 2: value and room, with the room checks as {over a word, gap
   // fits, header fits with and without a tag base, the same after a gap}

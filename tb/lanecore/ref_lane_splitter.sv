@@ -129,6 +129,7 @@ module ref_lane_splitter
 
   // Lane tag state
   logic        synced;
+  logic [31:0] age;
   logic [31:0] value;
   logic        ever_up;
   logic        gap_pending;
@@ -170,9 +171,9 @@ module ref_lane_splitter
   logic [31:0] unwrapped;
 
   assign line_value        = is_header ? current[45:30] : current[15:0];
-  assign unwrap_base       = synced ? watermark : current_bx;
+  assign unwrap_base       = synced ? watermark : ever_up ? current_bx + age : current_bx;
   assign unwrap_difference = {1'b0, line_value} - {1'b0, unwrap_base[15:0]};
-  assign negative          = synced ? unwrap_difference[15] : unwrap_difference[15:0] != 16'd0;
+  assign negative          = synced || ever_up ? unwrap_difference[15] : unwrap_difference[15:0] != 16'd0;
   assign unwrapped         = {unwrap_base[31:16] + {{15{negative && !unwrap_difference[16]}},
                                                     negative != unwrap_difference[16]},
                               line_value};
@@ -300,6 +301,8 @@ module ref_lane_splitter
           after_close  <= IDLE;
           state        <= IDLE;
           count_marked <= event_kind == EVENT_MARKED;
+          if (!event_kind[1] && synced)
+            age <= watermark - current_bx;
           if (event_kind == EVENT_LOCKED) begin
             lane_locked <= 1'b1;
           end else if (event_kind == EVENT_LOST || lane_locked) begin

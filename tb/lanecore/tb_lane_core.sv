@@ -107,12 +107,15 @@ module tb_lane_core;
   logic [31:0] bx_start = 32'd2400;
   logic        bx_phase = 1'b0;
   logic        bx_jump = 1'b0;
+  logic        bx_skip = 1'b0;
   always_ff @(posedge clk) begin
     if (rst) begin
       bx_count <= bx_start;
       bx_phase <= 1'b0;
     end else if (bx_jump) begin
       bx_count <= 32'h0001_F000;
+    end else if (bx_skip) begin
+      bx_count <= bx_count + 32'd70000;
     end else begin
       bx_phase <= !bx_phase;
       if (bx_phase)
@@ -137,6 +140,7 @@ module tb_lane_core;
   logic [31:0] r_watermark = '0;
   logic        r_synced = 1'b0;
   logic [31:0] r_reference = '0;
+  logic [31:0] r_age = '0;
   logic        r_up = 1'b0;
   logic        r_ever_up = 1'b0;
   logic        r_gap_pending = 1'b0;
@@ -156,9 +160,13 @@ module tb_lane_core;
   endfunction
 
   function automatic logic [31:0] r_unwrap(input logic [15:0] line, input logic [31:0] bx);
+    logic [31:0] base;
     if (r_synced)
       return r_watermark + 32'($signed(16'(line - r_watermark[15:0])));
-    return bx - 32'(16'(bx[15:0] - line));
+    if (!r_ever_up)
+      return bx - 32'(16'(bx[15:0] - line));
+    base = bx + r_age;
+    return base + 32'($signed(16'(line - base[15:0])));
   endfunction
 
   task automatic r_good_watermark(input logic [31:0] candidate);
@@ -217,6 +225,7 @@ module tb_lane_core;
     logic        header;
     if (marked) r_marked++;
     if (!r_locked) return;
+    if (r_synced) r_age = r_watermark - bx;
     if (marked) begin
       r_outage(1'b0);
       return;
@@ -592,6 +601,39 @@ module tb_lane_core;
     check_counters("random traffic");
     $display("random traffic: %0d packets, %0d items, %0d fragments, %0d late, %0d format, %0d truncated, %0d marked",
              packets_sent, expected.size(), r_fragments, r_late, r_format, r_truncated, r_marked);
+
+    // Data held back for more than a lap of tags: bx_count moves on 70,000
+    // crossings while the lane stays locked, the lane relocks, and its first
+    // value must keep the age that its data had. Placed at or below
+    // bx_count it would be 65,536 too high. The data then catches up in
+    // steps of under half a lap.
+    begin
+      logic [15:0] held;
+      wait_drained();
+      held = bx_count[15:0] - 16'd12;
+      send_word(idle_word(held), 1'b0);
+      bx_skip <= 1'b1;
+      @(posedge clk);
+      bx_skip <= 1'b0;
+      send_word(header_word(held + 16'd5, 2), 1'b0);
+      send_word(hit_word_random(), 1'b0);
+      send_word(hit_word_random(), 1'b0);
+      send_word(idle_word(held + 16'd6), 1'b0);
+      set_lock(1'b0);
+      set_lock(1'b1);
+      send_word(header_word(held + 16'd10, 1), 1'b0);
+      send_word(hit_word_random(), 1'b0);
+      send_word(idle_word(held + 16'd11), 1'b0);
+      wait_drained();
+      if (watermark[15:0] != held + 16'd11 || !precedes(watermark + 32'd65536, bx_count))
+        fail($sformatf("relock with old data: watermark %h at crossing %h", watermark, bx_count));
+      check_counters("relock with old data");
+      send_word(idle_word(held + 16'd30000), 1'b0);
+      send_word(idle_word(held + 16'd60000), 1'b0);
+      send_word(idle_word(bx_count[15:0] - 16'd12), 1'b0);
+      wait_drained();
+      check_counters("old data caught up");
+    end
 
     // Hit stream rate with the merger always ready
     ready_percent = 100;
