@@ -285,8 +285,9 @@ void mda_builder_free(int builder);
 /* Lock as seen by the lane's splitter. Losing lock closes an open fragment
    with lock_lost and truncated, and the lane stops being up. After the first
    lock of an epoch the first good value is unwrapped against bx_count, after
-   a relock against bx_count plus the watermark's offset from the crossing at
-   the lane's last word before the loss. */
+   a relock to the value nearest bx_count (its low six bits taken as zero)
+   plus the watermark's offset from the crossing at the lane's last word
+   before the loss. */
 void mda_builder_lock(int builder, int lane, int locked);
 
 /* A decoded word as it reaches the splitter. bx is bx_count at that time,

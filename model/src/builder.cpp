@@ -118,9 +118,9 @@ uint32_t unwrap(const Lane &lane, unsigned value, uint32_t bx)
     return value;
 #else
     // After a relock the first value keeps the age of the lane's data at
-    // its last word before the loss
+    // its last word before the loss, counted from the crossing in steps of 64
     if (!lane.reference && lane.was_up) {
-        uint32_t base = bx + lane.age;
+        uint32_t base = (bx & ~63u) + lane.age;
         return base + uint32_t(int32_t(int16_t(uint16_t(value - base))));
     }
     if (!lane.reference)

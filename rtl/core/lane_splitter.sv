@@ -433,14 +433,25 @@ module side_splitter
   // picked lane's path.
   logic [CROSSING_BITS-1:0] pick_crossing;
   logic [31:CROSSING_BITS]  crossing_before;
+  logic                     crossing_wrapped;
   logic [31:0]              arrival;
-  logic [31:0]              s1_reference;
+
+  // Relock reference: the lane's watermark age added to the arrival
+  // crossing with its low six bits taken as zero, so the adder needs only
+  // the upper bits and both choices can be formed ahead of the compare
   logic [31:0]              age_ram [LANES];
+  logic [31:0]              pick_age;
+  logic [31:0]              reference_now;
+  logic [31:0]              reference_before;
+  logic [31:0]              s1_reference;
 
   assign pick_crossing   = caught_crossing[CROSSING_BITS*pick +: CROSSING_BITS];
   assign crossing_before = bx_count[31:CROSSING_BITS] - 1'b1;
-  assign arrival         = {pick_crossing > bx_count[CROSSING_BITS-1:0] ? crossing_before : bx_count[31:CROSSING_BITS],
-                            pick_crossing};
+  assign crossing_wrapped = pick_crossing > bx_count[CROSSING_BITS-1:0];
+  assign arrival          = {crossing_wrapped ? crossing_before : bx_count[31:CROSSING_BITS], pick_crossing};
+  assign pick_age         = age_ram[pick];
+  assign reference_now    = {bx_count[31:CROSSING_BITS] + pick_age[31:CROSSING_BITS], pick_age[CROSSING_BITS-1:0]};
+  assign reference_before = {crossing_before + pick_age[31:CROSSING_BITS], pick_age[CROSSING_BITS-1:0]};
 
   // The whole word is registered here once, for the decision and for the
   // port's word RAM, so the lane choice of the caught words is made once.
@@ -448,7 +459,8 @@ module side_splitter
     s1_valid <= take && !rst;
     s1_held  <= words_held[11*pick +: 11];
     s1_bx    <= arrival;
-    s1_reference <= state_valid[pick] && flags_ram[pick][EVER_UP_F] ? arrival + age_ram[pick] : arrival;
+    s1_reference <= !state_valid[pick] || !flags_ram[pick][EVER_UP_F] ? arrival :
+                    crossing_wrapped ? reference_before : reference_now;
     s1_lane  <= pick;
     s1_event <= take_event;
     s1_word  <= caught_word[48*pick +: 48];
@@ -473,8 +485,8 @@ module side_splitter
   // While locked, a value is placed within -32,768 to +32,767 of the
   // watermark. After a relock the first value is placed the same way around
   // the watermark that the lane had at its last word before the loss, moved
-  // on by the crossings since, so it keeps the age the lane's data had then
-  // however old that was. Only the first value after the first lock of an
+  // on by the crossings since (counted in steps of 64), so it keeps the age
+  // the lane's data had then however old that was. Only the first value after the first lock of an
   // epoch is placed at or below bx_count. Each adds a sign-extended 16-bit
   // offset to the base, and since the low half of the sum is the line value
   // itself, only the upper half is added, with the borrow of the offset and
@@ -975,13 +987,15 @@ module side_splitter
 
     // Status
     //
-    // The lowest lane at its status step leaves it, and in the next cycle
-    // its watermark and lane_up are loaded from the port's RAM, written
-    // when its script was loaded.
+    // The lowest lane at its status step leaves it, its row of the port's
+    // block RAM, written when its script was loaded, is read in the next
+    // cycle, and its watermark and lane_up are loaded in the cycle after.
     logic [LANES-1:0]     status_waiting;
     logic [LANES-1:0]     status_winner;
     logic [LANE_BITS-1:0] status_winner_lane;
+    logic [LANES-1:0]     status_reading;
     logic [LANES-1:0]     status_owner;
+    logic [LANE_BITS-1:0] status_lane;
     logic [32:0]          status_data;
     (* ram_style = "block", no_rw_check *)
     logic [32:0]          status_ram [LANES];
@@ -997,13 +1011,17 @@ module side_splitter
     end
 
     always_ff @(posedge clk) begin
-      if (rst)
-        status_owner <= '0;
-      else
-        status_owner <= status_winner;
+      if (rst) begin
+        status_reading <= '0;
+        status_owner   <= '0;
+      end else begin
+        status_reading <= status_winner;
+        status_owner   <= status_reading;
+      end
+      status_lane <= status_winner_lane;
       if (s5_valid && MEMBERS[s5_lane])
         status_ram[s5_lane] <= {s5_up, s5_watermark};
-      status_data <= status_ram[status_winner_lane];
+      status_data <= status_ram[status_lane];
     end
 
     assign status_word[33*p +: 33]         = status_data;
@@ -1012,30 +1030,26 @@ module side_splitter
 
     // Script words in block RAM
     //
-    // The next owner's row is read as it is picked, so the RAM's own read
-    // register stands where the owner register stood. A row is written at
-    // stage 1 or 4 of its lane, while no script of that lane runs and the
-    // lane cannot be picked, so a read never needs a row in the cycle it is
-    // written. A read of lane 0 with no owner picked is never used.
+    // The owner's row is read in each cycle of its word step, and the word
+    // is built in the next from the row and the step's registered selects.
+    // A row is written at stage 1 or 4 of its lane, while no script of that
+    // lane runs, so a read never needs a row in the cycle it is written.
     localparam int FIELD_BITS = 32 + 32 + 16 + 6 + 13 + 6;
 
     (* ram_style = "block", no_rw_check *)
     logic [47:0]           word_ram  [LANES];
     (* ram_style = "block", no_rw_check *)
     logic [FIELD_BITS-1:0] field_ram [LANES];
-    logic [LANE_BITS-1:0]  read_lane;
     logic [47:0]           entry_word;
     logic [FIELD_BITS-1:0] fields;
-
-    assign read_lane = keep ? owner_lane : winner_lane;
 
     always_ff @(posedge clk) begin
       if (s1_valid && !s1_event[1] && MEMBERS[s1_lane])
         word_ram[s1_lane] <= s1_word;
       if (s4_valid && MEMBERS[s4_lane])
         field_ram[s4_lane] <= {s4_watermark, s4_candidate, s4_value[31:16], s4_tag[5:0], close_fields, status};
-      entry_word <= word_ram[read_lane];
-      fields     <= field_ram[read_lane];
+      entry_word <= word_ram[owner_lane];
+      fields     <= field_ram[owner_lane];
     end
 
     // Word for the owner's step
@@ -1050,6 +1064,8 @@ module side_splitter
     logic [12:0]           rewrite_fields;
     logic [5:0]            rewrite_status;
     logic [5:0]            selects;
+    logic [5:0]            step_selects;
+    logic [LANE_BITS-1:0]  step_lane;
     logic                  entry_header;
     logic                  select_rewrite;
     logic                  select_gap_start;
@@ -1066,16 +1082,21 @@ module side_splitter
         selects = selects | port_steps[6*i +: 6] & {6{owner[i]}};
     end
 
+    always_ff @(posedge clk) begin
+      step_selects <= selects;
+      step_lane    <= owner_lane;
+    end
+
     assign {gap_start, gap_end, tag_upper, rewrite_tag, rewrite_fields, rewrite_status} = fields;
 
     assign entry_header     = entry_word[47:46] == KIND_HEADER;
-    assign select_rewrite   = selects[0] || selects[5];
-    assign select_gap_start = selects[1];
-    assign select_gap_end   = selects[2];
-    assign select_tag_base  = selects[3];
-    assign select_append    = selects[4];
-    assign from_entry       = selects[5] && entry_header;
-    assign lane_number      = FIRST_LANE + 5'(owner_lane);
+    assign select_rewrite   = step_selects[0] || step_selects[5];
+    assign select_gap_start = step_selects[1];
+    assign select_gap_end   = step_selects[2];
+    assign select_tag_base  = step_selects[3];
+    assign select_append    = step_selects[4];
+    assign from_entry       = step_selects[5] && entry_header;
+    assign lane_number      = FIRST_LANE + 5'(step_lane);
 
     assign rewrite_word = {12'd0, from_entry ? entry_word[35:30] : rewrite_tag,
                            rewrite_fields[12:5] & {8{!from_entry}}, lane_number,
@@ -1099,23 +1120,30 @@ module side_splitter
     assign port_word[48*p +: 48] = stage_word;
   end
 
-  // Request stage
+  // Request stages
   //
-  // Requests reach the buffers one cycle after the script issues them, in
+  // Requests reach the buffers two cycles after the script issues them, in
   // step with the port's registered word. The buffer takes every request
-  // outside reset, so the stage never holds one back. A lane's watermark
-  // and lane_up are loaded at least two cycles after its last request is
-  // issued (its status step, then the status port's register), so they
-  // still change only after that request has reached the buffer.
+  // outside reset, so the stages never hold one back. A lane's watermark
+  // and lane_up are loaded at least three cycles after its last request is
+  // issued (its status step, the status port's read and its RAM's read
+  // register), so they still change only after that request has reached
+  // the buffer.
   logic [LANES-1:0]   issue_valid;
   logic [2*LANES-1:0] issue_op;
+  logic [LANES-1:0]   staged_valid;
+  logic [2*LANES-1:0] staged_op;
 
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst) begin
+      staged_valid  <= '0;
       request_valid <= '0;
-    else
-      request_valid <= issue_valid & request_ready;
-    request_op <= issue_op;
+    end else begin
+      staged_valid  <= issue_valid & request_ready;
+      request_valid <= staged_valid;
+    end
+    staged_op  <= issue_op;
+    request_op <= staged_op;
   end
 
   // Lanes

@@ -171,7 +171,7 @@ module ref_lane_splitter
   logic [31:0] unwrapped;
 
   assign line_value        = is_header ? current[45:30] : current[15:0];
-  assign unwrap_base       = synced ? watermark : ever_up ? current_bx + age : current_bx;
+  assign unwrap_base       = synced ? watermark : ever_up ? {current_bx[31:6], 6'd0} + age : current_bx;
   assign unwrap_difference = {1'b0, line_value} - {1'b0, unwrap_base[15:0]};
   assign negative          = synced || ever_up ? unwrap_difference[15] : unwrap_difference[15:0] != 16'd0;
   assign unwrapped         = {unwrap_base[31:16] + {{15{negative && !unwrap_difference[16]}},

@@ -165,7 +165,7 @@ module tb_lane_core;
       return r_watermark + 32'($signed(16'(line - r_watermark[15:0])));
     if (!r_ever_up)
       return bx - 32'(16'(bx[15:0] - line));
-    base = bx + r_age;
+    base = {bx[31:6], 6'd0} + r_age;
     return base + 32'($signed(16'(line - base[15:0])));
   endfunction
 

@@ -167,9 +167,9 @@ module tb_side_core;
       if (!rst) begin
         if (engine.g_lane[i].lane.new_word && engine.word_full[i] && !engine.g_lane[i].lane.take_word)
           fail($sformatf("lane %0d: word caught over a word not yet taken", i));
-        // requests reach the buffer a cycle late, and the watermark must
-        // still move only after the lane's last request has reached it
-        if (engine.status_load[i] && request_valid[0][i])
+        // requests reach the buffer two cycles late, and the watermark
+        // must still move only after the lane's last request has reached it
+        if (engine.status_load[i] && (request_valid[0][i] || engine.staged_valid[i]))
           fail($sformatf("lane %0d: watermark loaded with a request still in the request stage", i));
         if (engine.take && engine.pick == 4'(i)) begin
           if (last_take[i] != 0 && cycle - last_take[i] < 6)
