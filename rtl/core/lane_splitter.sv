@@ -415,8 +415,8 @@ module side_splitter
   logic [LANE_BITS-1:0]   s1_lane;
   logic [1:0]             s1_event;
   logic [47:0]            s1_word;
-  logic [STATUS_AT-1:TAG_AT]   s1_state;
-  logic [TAG_AT-1:0]           s1_fragment;
+  logic [STATUS_AT-1:TAG_AT] s1_state;
+  logic [TAG_AT-1:0]      s1_fragment;
   logic [15:0]            s1_header_tag;
   logic [15:0]            s1_idle_value;
   logic [10:0]            s1_held;
@@ -445,29 +445,29 @@ module side_splitter
   logic [31:0]              reference_before;
   logic [31:0]              s1_reference;
 
-  assign pick_crossing   = caught_crossing[CROSSING_BITS*pick +: CROSSING_BITS];
-  assign crossing_before = bx_count[31:CROSSING_BITS] - 1'b1;
+  assign pick_crossing    = caught_crossing[CROSSING_BITS*pick +: CROSSING_BITS];
+  assign crossing_before  = bx_count[31:CROSSING_BITS] - 1'b1;
   assign crossing_wrapped = pick_crossing > bx_count[CROSSING_BITS-1:0];
   assign arrival          = {crossing_wrapped ? crossing_before : bx_count[31:CROSSING_BITS], pick_crossing};
   assign pick_age         = age_ram[pick];
   assign reference_now    = {bx_count[31:CROSSING_BITS] + pick_age[31:CROSSING_BITS], pick_age[CROSSING_BITS-1:0]};
   assign reference_before = {crossing_before + pick_age[31:CROSSING_BITS], pick_age[CROSSING_BITS-1:0]};
 
-  // The whole word is registered here once, for the decision and for the
-  // port's word RAM, so the lane choice of the caught words is made once.
+  // The whole caught word is registered once, for the decision and for the
+  // port's word RAM
   always_ff @(posedge clk) begin
-    s1_valid <= take && !rst;
-    s1_held  <= words_held[11*pick +: 11];
-    s1_bx    <= arrival;
+    s1_valid     <= take && !rst;
+    s1_held      <= words_held[11*pick +: 11];
+    s1_bx        <= arrival;
     s1_reference <= !state_valid[pick] || !flags_ram[pick][EVER_UP_F] ? arrival :
                     crossing_wrapped ? reference_before : reference_now;
-    s1_lane  <= pick;
-    s1_event <= take_event;
-    s1_word  <= caught_word[48*pick +: 48];
-    s1_state <= {state_valid[pick] ? flags_ram[pick] : FLAG_BITS'(0),
-                 state_valid[pick] ? watermark_ram[pick] : 32'd0,
-                 tag_ram[pick]};
-    s1_fragment <= fragment_ram[pick];
+    s1_lane      <= pick;
+    s1_event     <= take_event;
+    s1_word      <= caught_word[48*pick +: 48];
+    s1_state     <= {state_valid[pick] ? flags_ram[pick] : FLAG_BITS'(0),
+                     state_valid[pick] ? watermark_ram[pick] : 32'd0,
+                     tag_ram[pick]};
+    s1_fragment  <= fragment_ram[pick];
   end
 
   assign s1_header_tag = s1_word[45:30];
@@ -486,11 +486,11 @@ module side_splitter
   // watermark. After a relock the first value is placed the same way around
   // the watermark that the lane had at its last word before the loss, moved
   // on by the crossings since (counted in steps of 64), so it keeps the age
-  // the lane's data had then however old that was. Only the first value after the first lock of an
-  // epoch is placed at or below bx_count. Each adds a sign-extended 16-bit
-  // offset to the base, and since the low half of the sum is the line value
-  // itself, only the upper half is added, with the borrow of the offset and
-  // its sign.
+  // the lane's data had then, however old that was. Only the first value
+  // after the first lock of an epoch is placed at or below bx_count. Each
+  // adds a sign-extended 16-bit offset to the base, and since the low half
+  // of the sum is the line value itself, only the upper half is added, with
+  // the borrow of the offset and its sign.
   logic        s1_header;
   logic        s1_nearest;
   logic [15:0] line_value;
