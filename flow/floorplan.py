@@ -23,6 +23,13 @@ REGIONS = {
     "events": (DEPTH + 1, 14, WIDTH - 2 - DEPTH, 50),
 }
 
+# The system side's pins sit in the top banks (0 and 1), columns 45 to 94 of
+# row 0. Its logic is kept in the columns between the lane boxes from the top
+# edge down to block RAM row 22, which holds its eight RAMs. The box overlaps
+# the top of the event FIFO's box, so the FIFO's read side meets the
+# packetizer at the boundary.
+REGIONS["system"] = (DEPTH + 1, 1, WIDTH - 2 - DEPTH, RAM_ROWS[0])
+
 # Each group of four lanes of a side (lanes 12 and 13 make the last) lives
 # in a band of 11 rows around one block RAM row of its half: the lanes'
 # fragment buffers and their group of the merger's side stage. The buffers
@@ -59,17 +66,27 @@ def group_band(side_index, group):
 
 # Cells by hierarchical name. The event FIFO is kept in one box under the
 # system side, because its 32 block RAMs otherwise spread over the whole
-# die. Each tree group of the merger's side stages goes to its lanes' band,
-# and the rest of a stage stays in its half. The splitters, hand-overs,
-# decoders, central merger and registers are left to the placer.
+# die, and its reset copy goes with it. Each tree group of the merger's side
+# stages goes to its lanes' band, and the rest of a stage stays in its half.
+# The rest of the system side, the clock monitor, the system reset and the
+# fabric part of both RGMII ports go to the system box. The splitters,
+# hand-overs, decoders, central merger and core registers are left to the
+# placer.
 RULES = [
     (re.compile(r"^g_lane\[(\d+)\]\.receiver\."), lane_group),
     (re.compile(r"^g_cmd\[(\d+)\]\."), command_group),
     (re.compile(r"^core\.g_lane\[(\d+)\]\.buffer\."), lane_band),
     (re.compile(r"^core\.merge\.g_side\[(\d+)\]\.lanes\.g_group\[(\d+)\]\."), group_band),
     (re.compile(r"^core\.merge\.g_side\[(\d+)\]\."), lambda s: "half_" + side(14 * s)),
-    (re.compile(r"^system\.events\.()"), lambda _: "events"),
+    (re.compile(r"^system\.events(?:\.|_rst)()"), lambda _: "events"),
+    (re.compile(r"^system\.()"), lambda _: "system"),
+    (re.compile(r"^(?:monitor\.|monitor_rst|sequencer\.sys_sync\.)()"), lambda _: "system"),
+    (re.compile(r"^port[01](?:\.|_tx_rst)()"), lambda _: "system"),
 ]
+
+# The RGMII ports' DDR cells are bound to their pins while packing, so only
+# their fabric cells take the system box.
+FABRIC = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD")
 
 placed = {name: 0 for name in REGIONS}
 for cell_name, cell in ctx.cells:
@@ -77,6 +94,8 @@ for cell_name, cell in ctx.cells:
         match = pattern.match(cell_name)
         if match:
             name = region(*(int(group or 0) for group in match.groups()))
+            if name == "system" and str(cell.type) not in FABRIC:
+                break
             ctx.constrainCellToRegion(cell_name, name)
             placed[name] += 1
             break

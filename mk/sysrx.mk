@@ -121,13 +121,16 @@ check-sysrx_top:
 	grep -q '^FAIL FCS' $(SYSRX_BUILD)/top_plant.log
 	@echo "system top passes, corrupted reply caught"
 
-# Out-of-context timing of each unit, outside CI: make ooc-sysrx. Clocks are
-# constrained a third above their rate (system and receive 167 MHz, core
-# 107 MHz). Seeds run side by side.
+# Out-of-context timing of each unit and of the whole system side, outside
+# CI: make ooc-sysrx. Clocks are constrained a third above their rate
+# (system and receive 167 MHz, core 107 MHz). OOC_JOBS runs of nextpnr go
+# side by side.
 SYSRX_OOC   := $(SYSRX_BUILD)/ooc
 SYSRX_PNR   := nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static
 SYSRX_SEEDS := 1 2 3
-SYSRX_OOC_UNITS := mac_rx rx_fifo net_responder sys_regs reg_bridge
+SYSRX_OOC_UNITS := mac_rx rx_fifo net_responder sys_regs reg_bridge sys_top
+SYSRX_OOC_SOURCES := rtl/pkg/eth_pkg.sv $(sort $(wildcard rtl/sys/*.sv))
+OOC_JOBS    ?= 2
 
 .PHONY: ooc-sysrx
 
@@ -140,20 +143,21 @@ ooc-sysrx:
 		> $(SYSRX_OOC)/rx_fifo.sdc
 	printf 'create_clock -period 5.988 -name sys_clk [get_ports sys_clk]\ncreate_clock -period 9.346 -name core_clk [get_ports core_clk]\n' \
 		> $(SYSRX_OOC)/reg_bridge.sdc
+	cp $(SYSRX_OOC)/reg_bridge.sdc $(SYSRX_OOC)/sys_top.sdc
+	printf 'create_clock -period 5.988 -name rx_clk0 [get_ports rx_clk0]\ncreate_clock -period 5.988 -name rx_clk1 [get_ports rx_clk1]\n' \
+		>> $(SYSRX_OOC)/sys_top.sdc
 	for unit in $(SYSRX_OOC_UNITS); do \
-		TMPDIR=/tmp yosys -q -l $(SYSRX_OOC)/$$unit.synth.log -p "read_slang rtl/pkg/eth_pkg.sv \
-			$(SYSRX_UNITS) --top $$unit; synth_ecp5 -top $$unit -json $(SYSRX_OOC)/$$unit.json" || exit 1; \
+		TMPDIR=/tmp yosys -q -l $(SYSRX_OOC)/$$unit.synth.log -p "read_slang $(SYSRX_OOC_SOURCES) \
+			--top $$unit; synth_ecp5 -top $$unit -json $(SYSRX_OOC)/$$unit.json" || exit 1; \
 	done
 	for unit in $(SYSRX_OOC_UNITS); do \
-		for seed in $(SYSRX_SEEDS); do \
-			$(SYSRX_PNR) --json $(SYSRX_OOC)/$$unit.json --sdc $(SYSRX_OOC)/$$unit.sdc --seed $$seed \
-				--report $(SYSRX_OOC)/$$unit.seed$$seed.json \
-				-l $(SYSRX_OOC)/$$unit.seed$$seed.log > /dev/null 2>&1 & \
-		done; \
-	done; wait
+		for seed in $(SYSRX_SEEDS); do echo $$unit $$seed; done; \
+	done | xargs -P $(OOC_JOBS) -n 2 sh -c '$(SYSRX_PNR) --json $(SYSRX_OOC)/$$0.json \
+		--sdc $(SYSRX_OOC)/$$0.sdc --seed $$1 --report $(SYSRX_OOC)/$$0.seed$$1.json \
+		-l $(SYSRX_OOC)/$$0.seed$$1.log > /dev/null 2>&1; true'
 	for unit in $(SYSRX_OOC_UNITS); do \
 		for seed in $(SYSRX_SEEDS); do \
 			echo "$$unit seed $$seed"; \
-			grep -E "Max frequency|TRELLIS_COMB:|DP16KD:|TRELLIS_FF:" $(SYSRX_OOC)/$$unit.seed$$seed.log | tail -6; \
+			grep -E "Max frequency|TRELLIS_COMB:|DP16KD:|TRELLIS_FF:" $(SYSRX_OOC)/$$unit.seed$$seed.log | tail -7; \
 		done; \
 	done

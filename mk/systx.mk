@@ -113,9 +113,11 @@ check-systx-xcheck:
 
 # Out-of-context timing of each unit, outside CI: make ooc-systx. Clocks are
 # constrained a third above their rate (system 167 MHz, core 107 MHz).
+# OOC_JOBS runs of nextpnr go side by side.
 SYSTX_OOC   := $(SYSTX_BUILD)/ooc
 SYSTX_PNR   := nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static
 SYSTX_SEEDS := 1 2 3
+OOC_JOBS    ?= 2
 
 .PHONY: ooc-systx
 
@@ -130,11 +132,9 @@ ooc-systx:
 			rtl/sys/$$unit.sv; synth_ecp5 -top $$unit -json $(SYSTX_OOC)/$$unit.json" || exit 1; \
 	done
 	for unit in event_fifo packetizer mac_tx; do \
-		for seed in $(SYSTX_SEEDS); do \
-			$(SYSTX_PNR) --json $(SYSTX_OOC)/$$unit.json --sdc $(SYSTX_OOC)/$$unit.sdc --seed $$seed \
-				-l $(SYSTX_OOC)/$$unit.seed$$seed.log > /dev/null 2>&1 & \
-		done; \
-	done; wait
+		for seed in $(SYSTX_SEEDS); do echo $$unit $$seed; done; \
+	done | xargs -P $(OOC_JOBS) -n 2 sh -c '$(SYSTX_PNR) --json $(SYSTX_OOC)/$$0.json \
+		--sdc $(SYSTX_OOC)/$$0.sdc --seed $$1 -l $(SYSTX_OOC)/$$0.seed$$1.log > /dev/null 2>&1; true'
 	for unit in event_fifo packetizer mac_tx; do \
 		for seed in $(SYSTX_SEEDS); do \
 			echo "$$unit seed $$seed"; \

@@ -190,15 +190,25 @@ module sys_regs #(
     // register access
     logic        local_active, is_core, read_only, known;
     logic [31:0] read_value;
-    logic        port;
-    logic [7:0]  offset;
     logic [2:0]  control;
     logic [31:0] scratch;
     logic [1:0]  phy_reset;
 
     assign is_core = access_address[15:12] != 4'h0;
-    assign port    = access_address[9];
-    assign offset  = access_address[7:0];
+
+    // Access taken for a local register
+    // The address, data and write decode are registered as the access is
+    // taken, and the register is read or written a cycle later from those
+    // flops. Each register's clock enable then comes straight from its own
+    // strobe flop, and the answer leaves in the same cycle as before.
+    logic        local_write, local_bad, local_system, local_port;
+    logic [3:0]  local_word;
+    logic [31:0] write_data;
+
+    logic        write_scratch, write_control, write_dest_mac_high, write_dest_mac_low,
+                 write_dest_ip, write_dest_port, write_flush, write_mdio;
+    logic [1:0]  write_src_mac_high, write_src_mac_low, write_src_ip, write_reg_port,
+                 write_phy_reset;
 
     // PHY interrupt pins
     logic [1:0] interrupt_meta, interrupt_sync;
@@ -216,7 +226,6 @@ module sys_regs #(
 
     logic [31:0] system_view [16];
     logic [31:0] port_view [2][16];
-    logic        is_system, is_port, in_page;
 
     always_comb begin
         for (int i = 0; i < 16; i++)
@@ -252,21 +261,49 @@ module sys_regs #(
         end
     end
 
-    assign is_system  = access_address[15:8] == 8'h00;
-    assign is_port    = access_address[15:8] == 8'h01 || access_address[15:8] == 8'h02;
-    assign in_page    = offset[7:4] == 4'h0;
-    assign counter_read = counter_memory[{port, 3'(offset[3:0] - 4'd6)}];
-    assign read_value   = is_system ? system_view[offset[3:0]]
-                        : offset[3:0] >= 4'd6 && offset[3:0] <= 4'd11 ? counter_read
-                        : port_view[port][offset[3:0]];
-    assign known      = in_page && (is_system ? SYSTEM_KNOWN[offset[3:0]]
-                                              : is_port && PORT_KNOWN[offset[3:0]]);
-    assign read_only  = is_system ? SYSTEM_READ_ONLY[offset[3:0]] : PORT_READ_ONLY[offset[3:0]];
+    // decode of the offered access
+    logic       is_system, is_port, in_page, writable;
+    logic       access_port;
+    logic [1:0] port_hot;
+    logic [3:0] access_word;
+
+    assign access_port = access_address[9];
+    assign port_hot    = access_port ? 2'b10 : 2'b01;
+    assign access_word = access_address[3:0];
+    assign is_system   = access_address[15:8] == 8'h00;
+    assign is_port     = access_address[15:8] == 8'h01 || access_address[15:8] == 8'h02;
+    assign in_page     = access_address[7:4] == 4'h0;
+    assign known       = in_page && (is_system ? SYSTEM_KNOWN[access_word]
+                                               : is_port && PORT_KNOWN[access_word]);
+    assign read_only   = is_system ? SYSTEM_READ_ONLY[access_word] : PORT_READ_ONLY[access_word];
+    assign writable    = access_write && known && !read_only;
+
+    // read of the taken access
+    assign counter_read = counter_memory[{local_port, 3'(local_word - 4'd6)}];
+    assign read_value   = local_system ? system_view[local_word]
+                        : local_word >= 4'd6 && local_word <= 4'd11 ? counter_read
+                        : port_view[local_port][local_word];
 
     always_ff @(posedge clk) begin
         access_done    <= 1'b0;
         counters_clear <= 1'b0;
         mdio_start     <= 1'b0;
+
+        // Strobes last one cycle. They are not set in a reset cycle, so
+        // they need no reset of their own.
+        write_scratch       <= 1'b0;
+        write_control       <= 1'b0;
+        write_dest_mac_high <= 1'b0;
+        write_dest_mac_low  <= 1'b0;
+        write_dest_ip       <= 1'b0;
+        write_dest_port     <= 1'b0;
+        write_flush         <= 1'b0;
+        write_mdio          <= 1'b0;
+        write_src_mac_high  <= 2'b00;
+        write_src_mac_low   <= 2'b00;
+        write_src_ip        <= 2'b00;
+        write_reg_port      <= 2'b00;
+        write_phy_reset     <= 2'b00;
 
         if (access_valid && !access_done && !local_active && !bridge_valid) begin
             if (is_core) begin
@@ -275,51 +312,77 @@ module sys_regs #(
                 bridge_address <= access_address;
                 bridge_wdata   <= access_wdata;
             end else begin
-                local_active <= 1'b1;
+                local_active  <= 1'b1;
+                local_write   <= access_write;
+                local_bad     <= !known || (access_write && read_only);
+                local_system  <= is_system;
+                local_port    <= access_port;
+                local_word    <= access_word;
+                write_data    <= access_wdata;
+
+                if (writable && is_system && !rst) begin
+                    write_scratch       <= access_word == 4'h2;
+                    write_control       <= access_word == 4'h3;
+                    write_dest_mac_high <= access_word == 4'h8;
+                    write_dest_mac_low  <= access_word == 4'h9;
+                    write_dest_ip       <= access_word == 4'hA;
+                    write_dest_port     <= access_word == 4'hB;
+                    write_flush         <= access_word == 4'hC;
+                end
+                if (writable && !is_system && !rst) begin
+                    write_src_mac_high <= port_hot & {2{access_word == 4'd0}};
+                    write_src_mac_low  <= port_hot & {2{access_word == 4'd1}};
+                    write_src_ip       <= port_hot & {2{access_word == 4'd2}};
+                    write_reg_port     <= port_hot & {2{access_word == 4'd3}};
+                    write_mdio         <= access_word == 4'd12;
+                    write_phy_reset    <= port_hot & {2{access_word == 4'd14}};
+                end
             end
         end
 
-        // local access, one cycle after the decode settles
+        // local access, one cycle after it is taken
         if (local_active) begin
             local_active  <= 1'b0;
             access_done   <= 1'b1;
-            access_rdata  <= access_write ? access_wdata : read_value;
-            access_status <= (!known || (access_write && read_only)) ? STATUS_BAD_ADDRESS
-                                                                    : STATUS_DONE;
-            if (access_write && known && !read_only) begin
-                if (access_address[15:8] == 8'h00) begin
-                    case (access_address[7:0])
-                        8'h02: scratch <= access_wdata;
-                        8'h03: begin
-                            control        <= access_wdata[2:0];
-                            counters_clear <= access_wdata[3];
-                        end
-                        8'h08: dest_mac[47:32] <= access_wdata[15:0];
-                        8'h09: dest_mac[31:0]  <= access_wdata;
-                        8'h0A: dest_ip         <= access_wdata;
-                        8'h0B: dest_port       <= access_wdata[15:0];
-                        8'h0C: flush_us        <= access_wdata[15:0];
-                        default: ;
-                    endcase
-                end else begin
-                    case (offset)
-                        8'd0:  src_mac[48*port + 32 +: 16] <= access_wdata[15:0];
-                        8'd1:  src_mac[48*port +: 32]      <= access_wdata;
-                        8'd2:  src_ip[32*port +: 32]       <= access_wdata;
-                        8'd3:  reg_port[16*port +: 16]     <= access_wdata[15:0];
-                        8'd12: begin
-                            // A command written while the master is busy is
-                            // dropped, and the host polls bit 31 first.
-                            if (!mdio_busy) begin
-                                mdio_command <= access_wdata[26:0];
-                                mdio_start   <= 1'b1;
-                            end
-                        end
-                        8'd14: phy_reset[port] <= access_wdata[0];
-                        default: ;
-                    endcase
-                end
-            end
+            access_rdata  <= local_write ? write_data : read_value;
+            access_status <= local_bad ? STATUS_BAD_ADDRESS : STATUS_DONE;
+        end
+
+        if (write_scratch)
+            scratch <= write_data;
+        if (write_control) begin
+            control        <= write_data[2:0];
+            counters_clear <= write_data[3];
+        end
+        if (write_dest_mac_high)
+            dest_mac[47:32] <= write_data[15:0];
+        if (write_dest_mac_low)
+            dest_mac[31:0] <= write_data;
+        if (write_dest_ip)
+            dest_ip <= write_data;
+        if (write_dest_port)
+            dest_port <= write_data[15:0];
+        if (write_flush)
+            flush_us <= write_data[15:0];
+
+        for (int p = 0; p < 2; p++) begin
+            if (write_src_mac_high[p])
+                src_mac[48*p + 32 +: 16] <= write_data[15:0];
+            if (write_src_mac_low[p])
+                src_mac[48*p +: 32] <= write_data;
+            if (write_src_ip[p])
+                src_ip[32*p +: 32] <= write_data;
+            if (write_reg_port[p])
+                reg_port[16*p +: 16] <= write_data[15:0];
+            if (write_phy_reset[p])
+                phy_reset[p] <= write_data[0];
+        end
+
+        // A command written while the master is busy is dropped, and the
+        // host polls bit 31 first.
+        if (write_mdio && !mdio_busy) begin
+            mdio_command <= write_data[26:0];
+            mdio_start   <= 1'b1;
         end
 
         // bridge access
@@ -333,23 +396,23 @@ module sys_regs #(
         phy_reset_n <= ~phy_reset;
 
         if (rst) begin
-            access_done    <= 1'b0;
-            local_active   <= 1'b0;
-            bridge_valid   <= 1'b0;
-            counters_clear <= 1'b0;
-            mdio_start     <= 1'b0;
-            mdio_command   <= '0;
-            scratch        <= '0;
-            control        <= '0;
-            dest_mac       <= 48'hFFFF_FFFF_FFFF;
-            dest_ip        <= 32'hFFFF_FFFF;
-            dest_port      <= 16'd50000;
-            flush_us       <= 16'd20;
-            src_mac        <= {48'h02_00_00_00_00_01, 48'h02_00_00_00_00_00};
-            src_ip         <= {32'h0A_00_00_11, 32'h0A_00_00_10};
-            reg_port       <= {16'd50001, 16'd50001};
-            phy_reset      <= 2'b00;
-            phy_reset_n    <= 2'b00;
+            access_done         <= 1'b0;
+            local_active        <= 1'b0;
+            bridge_valid        <= 1'b0;
+            counters_clear      <= 1'b0;
+            mdio_start          <= 1'b0;
+            mdio_command        <= '0;
+            scratch             <= '0;
+            control             <= '0;
+            dest_mac            <= 48'hFFFF_FFFF_FFFF;
+            dest_ip             <= 32'hFFFF_FFFF;
+            dest_port           <= 16'd50000;
+            flush_us            <= 16'd20;
+            src_mac             <= {48'h02_00_00_00_00_01, 48'h02_00_00_00_00_00};
+            src_ip              <= {32'h0A_00_00_11, 32'h0A_00_00_10};
+            reg_port            <= {16'd50001, 16'd50001};
+            phy_reset           <= 2'b00;
+            phy_reset_n         <= 2'b00;
         end
     end
 

@@ -67,6 +67,24 @@ module sys_top (
     output logic        link_activity
 );
 
+    // Reset copies
+    // Every unit takes the system reset from a flop of its own near its
+    // loads, so the reset leaves the sequencer with a few loads and a whole
+    // cycle. The blocks carry keep because Yosys merges flops of the same
+    // input otherwise. Each copy starts asserted from configuration, like the
+    // synchronizer that feeds it.
+    /* verilator lint_off PROCASSINIT */
+    logic registers_rst = 1'b1, bridge_rst = 1'b1, events_rst = 1'b1;
+    logic datagrams_rst = 1'b1, responder_rst = 1'b1, activity_rst = 1'b1;
+    /* verilator lint_on PROCASSINIT */
+
+    (* keep *) always_ff @(posedge sys_clk) registers_rst <= sys_rst;
+    (* keep *) always_ff @(posedge sys_clk) bridge_rst    <= sys_rst;
+    (* keep *) always_ff @(posedge sys_clk) events_rst    <= sys_rst;
+    (* keep *) always_ff @(posedge sys_clk) datagrams_rst <= sys_rst;
+    (* keep *) always_ff @(posedge sys_clk) responder_rst <= sys_rst;
+    (* keep *) always_ff @(posedge sys_clk) activity_rst  <= sys_rst;
+
     // status synchronizers, quasi-static levels
     logic [1:0] ref_locked_sync, sys_locked_sync, busy_sync;
 
@@ -99,7 +117,7 @@ module sys_top (
     logic [2:0]  bridge_status;
 
     sys_regs registers (
-        .clk(sys_clk), .rst(sys_rst),
+        .clk(sys_clk), .rst(registers_rst),
         .access_valid, .access_write, .access_address, .access_wdata,
         .access_done, .access_status, .access_rdata,
         .bridge_valid, .bridge_write, .bridge_address, .bridge_wdata,
@@ -117,7 +135,7 @@ module sys_top (
     );
 
     reg_bridge bridge (
-        .sys_clk, .sys_rst, .core_held(core_in_reset),
+        .sys_clk, .sys_rst(bridge_rst), .core_held(core_in_reset),
         .access_valid(bridge_valid), .access_write(bridge_write),
         .access_address(bridge_address), .access_wdata(bridge_wdata),
         .access_done(bridge_done), .access_status(bridge_status), .access_rdata(bridge_rdata),
@@ -141,12 +159,12 @@ module sys_top (
         .wr_clk(core_clk), .wr_rst(core_rst),
         .wr_en(fifo_wr_en), .wr_data(fifo_wr_data), .wr_commit(fifo_wr_commit),
         .wr_free(fifo_wr_free),
-        .rd_clk(sys_clk), .rd_rst(sys_rst),
+        .rd_clk(sys_clk), .rd_rst(events_rst),
         .rd_avail, .rd_en, .rd_data, .rd_writer_reset
     );
 
     packetizer datagrams (
-        .clk(sys_clk), .rst(sys_rst),
+        .clk(sys_clk), .rst(datagrams_rst),
         .rd_avail, .rd_en, .rd_data, .rd_writer_reset,
         .readout_enable, .flush_us,
         .port_room, .payload_we, .payload_addr, .payload_data,
@@ -164,6 +182,11 @@ module sys_top (
         logic [7:0] rx_data;
         logic       mac_valid, mac_last, mac_good;
         logic [7:0] mac_data;
+        /* verilator lint_off PROCASSINIT */
+        logic       read_rst = 1'b1;
+        /* verilator lint_on PROCASSINIT */
+
+        (* keep *) always_ff @(posedge sys_clk) read_rst <= sys_rst;
 
         assign rx_clk  = p == 0 ? rx_clk0 : rx_clk1;
         assign rx_rst  = p == 0 ? rx_rst0 : rx_rst1;
@@ -184,7 +207,7 @@ module sys_top (
             .wr_clk(rx_clk), .wr_rst(rx_rst),
             .wr_data(mac_data), .wr_valid(mac_valid), .wr_last(mac_last), .wr_good(mac_good),
             .wr_drop_toggle(rx_fifo_drop_toggle[p]),
-            .rd_clk(sys_clk), .rd_rst(sys_rst),
+            .rd_clk(sys_clk), .rd_rst(read_rst),
             .rd_data(fifo_data[8*p +: 8]), .rd_valid(fifo_valid[p]), .rd_last(fifo_last[p]),
             .rd_ready(fifo_ready[p])
         );
@@ -196,7 +219,7 @@ module sys_top (
     logic       reply_last;
 
     net_responder responder (
-        .clk(sys_clk), .rst(sys_rst),
+        .clk(sys_clk), .rst(responder_rst),
         .rx_data(fifo_data), .rx_valid(fifo_valid), .rx_last(fifo_last), .rx_ready(fifo_ready),
         .reply_valid, .reply_data, .reply_last, .reply_ready,
         .src_mac, .src_ip, .reg_port,
@@ -210,8 +233,14 @@ module sys_top (
     logic [1:0] tx_en;
 
     for (genvar p = 0; p < 2; p++) begin : g_transmit
+        /* verilator lint_off PROCASSINIT */
+        logic rst = 1'b1;
+        /* verilator lint_on PROCASSINIT */
+
+        (* keep *) always_ff @(posedge sys_clk) rst <= sys_rst;
+
         mac_tx #(.PORT(4'(p))) mac (
-            .clk(sys_clk), .rst(sys_rst),
+            .clk(sys_clk), .rst,
             .src_mac(src_mac[48*p +: 48]), .src_ip(src_ip[32*p +: 32]),
             .dst_mac(dest_mac), .dst_ip(dest_ip), .dst_port(dest_port),
             .payload_we(payload_we[p]), .payload_addr, .payload_data,
@@ -241,7 +270,7 @@ module sys_top (
             activity_timer <= '1;
         else if (activity_timer != '0)
             activity_timer <= activity_timer - 1'b1;
-        if (sys_rst)
+        if (activity_rst)
             activity_timer <= '0;
     end
 

@@ -60,8 +60,18 @@ module daq_top
     logic soft_core_reset, soft_lane_reset;
     logic core_in_reset, lanes_in_reset;
 
+    // System reset copies for the monitor and the transmit DDR cells, each
+    // kept as a flop of its own as in sys_top
+    /* verilator lint_off PROCASSINIT */
+    logic monitor_rst = 1'b1, port0_tx_rst = 1'b1, port1_tx_rst = 1'b1;
+    /* verilator lint_on PROCASSINIT */
+
+    (* keep *) always_ff @(posedge sys_clk) monitor_rst  <= sys_rst;
+    (* keep *) always_ff @(posedge sys_clk) port0_tx_rst <= sys_rst;
+    (* keep *) always_ff @(posedge sys_clk) port1_tx_rst <= sys_rst;
+
     clock_monitor monitor (
-        .sys_clk, .sys_rst, .ref_heartbeat,
+        .sys_clk, .sys_rst(monitor_rst), .ref_heartbeat,
         .ref_present, .ref_freq, .ref_losses
     );
 
@@ -205,7 +215,7 @@ module daq_top
     assign phy_mdio = mdio_oe ? mdio_out : 1'bz;
 
     rgmii_phy port0 (
-        .sys_clk, .sys_clk_90, .tx_rst(sys_rst),
+        .sys_clk, .sys_clk_90, .tx_rst(port0_tx_rst),
         .tx_data(tx_data0), .tx_en(tx_en0), .tx_err(tx_err0),
         .txc_pad(rgmii0_txc), .txd_pad(rgmii0_txd), .tx_ctl_pad(rgmii0_tx_ctl),
         .rxc_pad(rgmii0_rxc), .rxd_pad(rgmii0_rxd), .rx_ctl_pad(rgmii0_rx_ctl),
@@ -214,7 +224,7 @@ module daq_top
     );
 
     rgmii_phy port1 (
-        .sys_clk, .sys_clk_90, .tx_rst(sys_rst),
+        .sys_clk, .sys_clk_90, .tx_rst(port1_tx_rst),
         .tx_data(tx_data1), .tx_en(tx_en1), .tx_err(tx_err1),
         .txc_pad(rgmii1_txc), .txd_pad(rgmii1_txd), .tx_ctl_pad(rgmii1_tx_ctl),
         .rxc_pad(rgmii1_rxc), .rxd_pad(rgmii1_rxd), .rx_ctl_pad(rgmii1_rx_ctl),
