@@ -77,8 +77,7 @@ module packetizer
   logic        word_in;
   logic        start_here;
   logic        start_second;
-  logic [8:0]  count_now;
-  logic        open_now;
+  logic        below_limit, below_limit_next;
   logic        any_room;
   logic        choose_port;
   logic        expired;
@@ -91,8 +90,10 @@ module packetizer
   assign start_here   = rd_data[32];
   assign start_second = rd_data[33];
   assign word_in      = arriving && !(hunting && !(start_here && !start_second));
-  assign count_now    = count + {8'd0, word_in};
-  assign open_now     = open || word_in;
+  // The entry limit is compared on count alone for both values of word_in,
+  // so the entry just read only drives the last multiplexer before rd_en.
+  assign below_limit      = count < 9'(MAX_PAYLOAD_ENTRIES);
+  assign below_limit_next = count < 9'(MAX_PAYLOAD_ENTRIES - 1);
   // Room is stale in the cycle a hand-over is on its way to a port
   assign any_room     = port_room != 2'b00 && datagram_valid == 2'b00;
   assign choose_port  = port_room == 2'b11 ? !last_port : port_room[1];
@@ -108,7 +109,7 @@ module packetizer
 
   assign rd_en = !rst && rd_avail != '0 && readout_enable && !rd_writer_reset &&
                  !abort_pending && !abort_write && !close &&
-                 (open_now ? count_now < 9'(MAX_PAYLOAD_ENTRIES) : any_room);
+                 (word_in ? below_limit_next : open ? below_limit : any_room);
 
   always_comb
     case (abort_step)

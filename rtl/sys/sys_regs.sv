@@ -101,19 +101,24 @@ module sys_regs #(
 
     // Port counters live in a small memory, index 8p + (register offset - 6).
     // Events wait as 2-bit pending counts. Each cycle the lowest slot with a
-    // pending count is picked, and a cycle later its count is added in, so
-    // one adder serves all counters. Events of one counter come at least 64
-    // cycles apart, so a pending count never saturates.
+    // pending count is picked, a cycle later its counter is read, and a
+    // cycle after that its count is added in, so one adder serves all
+    // counters. Events of one counter come at least 64 cycles apart, so a
+    // pending count never saturates.
+    //
+    // The slot being read is left out of the pick. Its sum is written at the
+    // end of the next cycle, so a second pick of the same slot must not read
+    // the memory before then.
     logic [31:0] counter_memory [16];
     logic [1:0]  counter_step [16];
     logic [1:0]  pending [16];
     logic [3:0]  serve_slot, clear_slot;
     logic        serve_any, clearing;
-    logic        add_valid;
-    logic [3:0]  add_slot;
-    logic [1:0]  add_amount;
-    logic [31:0] serve_value, counter_read;
-    logic [32:0] serve_sum;
+    logic        read_valid, add_valid;
+    logic [3:0]  read_slot, add_slot;
+    logic [1:0]  read_amount, add_amount;
+    logic [31:0] add_value, counter_read;
+    logic [32:0] add_sum;
 
     always_comb begin
         for (int i = 0; i < 16; i++)
@@ -130,20 +135,20 @@ module sys_regs #(
         serve_any  = 1'b0;
         serve_slot = 4'd0;
         for (int i = 15; i >= 0; i--)
-            if (pending[i] != 2'd0) begin
+            if (pending[i] != 2'd0 && !(read_valid && read_slot == 4'(i))) begin
                 serve_any  = 1'b1;
                 serve_slot = 4'(i);
             end
     end
 
-    assign serve_value = counter_memory[add_slot];
-    assign serve_sum   = {1'b0, serve_value} + {31'd0, add_amount};
+    assign add_sum = {1'b0, add_value} + {31'd0, add_amount};
 
     always_ff @(posedge clk) begin
+        add_value <= counter_memory[read_slot];
         if (clearing)
             counter_memory[clear_slot] <= '0;
         else if (add_valid)
-            counter_memory[add_slot] <= serve_sum[32] ? '1 : serve_sum[31:0];
+            counter_memory[add_slot] <= add_sum[32] ? '1 : add_sum[31:0];
     end
 
     always_ff @(posedge clk) begin
@@ -156,9 +161,12 @@ module sys_regs #(
                 pending[i] <= pending[i] + counter_step[i];
         end
 
-        add_valid  <= serve_any && !clearing;
-        add_slot   <= serve_slot;
-        add_amount <= pending[serve_slot];
+        read_valid  <= serve_any && !clearing;
+        read_slot   <= serve_slot;
+        read_amount <= pending[serve_slot];
+        add_valid   <= read_valid && !clearing;
+        add_slot    <= read_slot;
+        add_amount  <= read_amount;
 
         // clear sweep over every slot
         if (clearing)
@@ -168,6 +176,7 @@ module sys_regs #(
         if (rst || counters_clear) begin
             clearing   <= 1'b1;
             clear_slot <= 4'd0;
+            read_valid <= 1'b0;
             add_valid  <= 1'b0;
             for (int i = 0; i < 16; i++)
                 pending[i] <= 2'd0;
