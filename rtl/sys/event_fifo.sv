@@ -178,7 +178,7 @@ module event_fifo #(
 
   // ----------------------------------------------------------------- read side
 
-  logic [AW:0]            read_ptr;
+  logic [AW:0]            read_ptr, read_step;
   logic [AW:0]            fetch_step;
   logic                   fetch_more;
   logic                   readable;
@@ -200,8 +200,9 @@ module event_fifo #(
 
   // The queue holds at most QUEUE entries with those in the pipeline, which
   // is one more than the pipeline depth, so back-to-back reads never starve.
-  // Fetch ignores rd_en and rd_avail is built from candidates for either
-  // value of rd_en, which keeps the consumer's rd_en off long paths.
+  // Fetch ignores rd_en, and rd_avail and the read pointer are built from
+  // candidates for either value of rd_en, which keeps the consumer's rd_en
+  // off long paths.
   assign rd_avail         = rd_rst ? '0 : avail_count;
   assign pop              = rd_en && readable && !rd_rst;
   assign fetch            = !rd_rst && fetch_more && !occupancy[2];
@@ -239,6 +240,7 @@ module event_fifo #(
   always_ff @(posedge rd_clk) begin
     if (rd_rst) begin
       read_ptr     <= avail_next;
+      read_step    <= avail_next + 1'b1;
       fetch_ptr    <= avail_next;
       fetch_step   <= avail_next + 1'b1;
       fetch_more   <= 1'b0;
@@ -251,7 +253,10 @@ module event_fifo #(
       occupancy    <= '0;
       avail_count  <= '0;
     end else begin
-      read_ptr     <= read_ptr + {{AW{1'b0}}, pop};
+      if (pop) begin
+        read_ptr  <= read_step;
+        read_step <= read_step + 1'b1;
+      end
       if (fetch) begin
         fetch_ptr  <= fetch_step;
         fetch_step <= fetch_step + 1'b1;

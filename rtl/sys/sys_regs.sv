@@ -210,8 +210,8 @@ module sys_regs #(
     // taken, and the register is read or written a cycle later from those
     // flops. Each register's clock enable then comes straight from its own
     // strobe flop, and the answer leaves in the same cycle as before.
-    logic        local_write, local_bad, local_system, local_port;
-    logic [3:0]  local_word;
+    logic        local_write, local_bad, local_system, local_port, local_counter;
+    logic [3:0]  local_word, counter_address;
     logic [31:0] write_data;
 
     logic        write_scratch, write_control, write_dest_mac_high, write_dest_mac_low,
@@ -288,9 +288,9 @@ module sys_regs #(
     assign writable    = access_write && known && !read_only;
 
     // read of the taken access
-    assign counter_read = counter_memory[{local_port, 3'(local_word - 4'd6)}];
-    assign read_value   = local_system ? system_view[local_word]
-                        : local_word >= 4'd6 && local_word <= 4'd11 ? counter_read
+    assign counter_read = counter_memory[counter_address];
+    assign read_value   = local_counter ? counter_read
+                        : local_system ? system_view[local_word]
                         : port_view[local_port][local_word];
 
     always_ff @(posedge clk) begin
@@ -321,13 +321,15 @@ module sys_regs #(
                 bridge_address <= access_address;
                 bridge_wdata   <= access_wdata;
             end else begin
-                local_active  <= 1'b1;
-                local_write   <= access_write;
-                local_bad     <= !known || (access_write && read_only);
-                local_system  <= is_system;
-                local_port    <= access_port;
-                local_word    <= access_word;
-                write_data    <= access_wdata;
+                local_active    <= 1'b1;
+                local_write     <= access_write;
+                local_bad       <= !known || (access_write && read_only);
+                local_system    <= is_system;
+                local_port      <= access_port;
+                local_word      <= access_word;
+                local_counter   <= !is_system && access_word >= 4'd6 && access_word <= 4'd11;
+                counter_address <= {access_port, 3'(access_word - 4'd6)};
+                write_data      <= access_wdata;
 
                 if (writable && is_system && !rst) begin
                     write_scratch       <= access_word == 4'h2;
