@@ -25,10 +25,9 @@ REGIONS = {
 
 # The system side's pins sit in the top banks (0 and 1), columns 45 to 94 of
 # row 0. Its logic is kept in the columns between the lane boxes from the top
-# edge down to block RAM row 22, which holds its eight RAMs. The box overlaps
-# the top of the event FIFO's box, so the FIFO's read side meets the
-# packetizer at the boundary.
-REGIONS["system"] = (DEPTH + 1, 1, WIDTH - 2 - DEPTH, RAM_ROWS[0])
+# edge down to the first block RAM row. The box overlaps the top of the event
+# FIFO's box, so the FIFO's read side meets the packetizer at the boundary.
+REGIONS["system"] = (DEPTH + 1, 1, WIDTH - 2 - DEPTH, RAM_ROWS[0] - 1)
 
 # Each group of four lanes of a side (lanes 12 and 13 make the last) lives
 # in a band of 11 rows around one block RAM row of its half: the lanes'
@@ -85,8 +84,11 @@ RULES = [
 ]
 
 # The RGMII ports' DDR cells are bound to their pins while packing, so only
-# their fabric cells take the system box.
-FABRIC = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD")
+# the logic cells of the system side take its box. Its eight block RAMs are
+# left to the placer. With them held in the box's part of row 22, where the
+# event FIFO and that row's lane buffers also take RAMs, the static placer's
+# strict legaliser had not finished after 20 minutes on seed 4.
+SYSTEM_CELLS = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
 
 placed = {name: 0 for name in REGIONS}
 for cell_name, cell in ctx.cells:
@@ -94,7 +96,7 @@ for cell_name, cell in ctx.cells:
         match = pattern.match(cell_name)
         if match:
             name = region(*(int(group or 0) for group in match.groups()))
-            if name == "system" and str(cell.type) not in FABRIC:
+            if name == "system" and str(cell.type) not in SYSTEM_CELLS:
                 break
             ctx.constrainCellToRegion(cell_name, name)
             placed[name] += 1
