@@ -1,7 +1,7 @@
 // System registers (0x0000-0x0FFF) and the route to the core bridge
 //
 // An access is held on access_valid until access_done. Addresses from 0x1000
-// up are passed to the bridge unchanged. Local registers answer in two cycles,
+// up are passed to the bridge unchanged. Local registers answer in three cycles,
 // and a write to a read-only or missing register answers status 1. Counters
 // are 32 bits and saturate. Receive events arrive as toggles from the
 // receive clocks.
@@ -207,9 +207,10 @@ module sys_regs #(
 
     // Access taken for a local register
     // The address, data and write decode are registered as the access is
-    // taken, and the register is read or written a cycle later from those
-    // flops. Each register's clock enable then comes straight from its own
-    // strobe flop, and the answer leaves in the same cycle as before.
+    // taken, and the register is written or read a cycle later from those
+    // flops, so each register's clock enable comes straight from its own
+    // strobe flop. The read picks its word over two cycles, so the answer
+    // leaves in the third cycle.
     logic        local_write, local_bad, local_system, local_port, local_counter;
     logic [3:0]  local_word, counter_address;
     logic [31:0] write_data;
@@ -287,11 +288,23 @@ module sys_regs #(
     assign read_only   = is_system ? SYSTEM_READ_ONLY[access_word] : PORT_READ_ONLY[access_word];
     assign writable    = access_write && known && !read_only;
 
-    // read of the taken access
+    // Read of the taken access, over two cycles: each page's half picked by
+    // the low word bits, then the half, page or counter
+    logic [31:0] system_half [2], port_half [2], counter_value;
+    logic        local_finish;
+
     assign counter_read = counter_memory[counter_address];
-    assign read_value   = local_counter ? counter_read
-                        : local_system ? system_view[local_word]
-                        : port_view[local_port][local_word];
+    assign read_value   = local_counter ? counter_value
+                        : local_system ? system_half[local_word[3]]
+                        : port_half[local_word[3]];
+
+    always_ff @(posedge clk) begin
+        for (int h = 0; h < 2; h++) begin
+            system_half[h] <= system_view[{1'(h), local_word[2:0]}];
+            port_half[h]   <= port_view[local_port][{1'(h), local_word[2:0]}];
+        end
+        counter_value <= counter_read;
+    end
 
     always_ff @(posedge clk) begin
         access_done    <= 1'b0;
@@ -314,7 +327,7 @@ module sys_regs #(
         write_reg_port      <= 2'b00;
         write_phy_reset     <= 2'b00;
 
-        if (access_valid && !access_done && !local_active && !bridge_valid) begin
+        if (access_valid && !access_done && !local_active && !local_finish && !bridge_valid) begin
             if (is_core) begin
                 bridge_valid   <= 1'b1;
                 bridge_write   <= access_write;
@@ -351,9 +364,11 @@ module sys_regs #(
             end
         end
 
-        // local access, one cycle after it is taken
-        if (local_active) begin
-            local_active  <= 1'b0;
+        // local access answer
+        local_finish <= local_active;
+        if (local_active)
+            local_active <= 1'b0;
+        if (local_finish) begin
             access_done   <= 1'b1;
             access_rdata  <= local_write ? write_data : read_value;
             access_status <= local_bad ? STATUS_BAD_ADDRESS : STATUS_DONE;
@@ -409,6 +424,7 @@ module sys_regs #(
         if (rst) begin
             access_done         <= 1'b0;
             local_active        <= 1'b0;
+            local_finish        <= 1'b0;
             bridge_valid        <= 1'b0;
             counters_clear      <= 1'b0;
             mdio_start          <= 1'b0;
