@@ -158,6 +158,8 @@ ooc-sysrx:
 	for unit in $(SYSRX_OOC_UNITS); do \
 		for seed in $(SYSRX_SEEDS); do \
 			echo "$$unit seed $$seed"; \
-			grep -E "Max frequency|TRELLIS_COMB:|DP16KD:|TRELLIS_FF:" $(SYSRX_OOC)/$$unit.seed$$seed.log | tail -7; \
+			grep -E "TRELLIS_COMB:|DP16KD:|TRELLIS_FF:" $(SYSRX_OOC)/$$unit.seed$$seed.log | head -3; \
+			sed -n '/Routing complete/,$$p' $(SYSRX_OOC)/$$unit.seed$$seed.log | grep "Max frequency" \
+				|| echo "not routed"; \
 		done; \
 	done

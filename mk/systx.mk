@@ -138,6 +138,8 @@ ooc-systx:
 	for unit in event_fifo packetizer mac_tx; do \
 		for seed in $(SYSTX_SEEDS); do \
 			echo "$$unit seed $$seed"; \
-			grep -E "Max frequency|TRELLIS_COMB:|DP16KD:|TRELLIS_FF:" $(SYSTX_OOC)/$$unit.seed$$seed.log | tail -5; \
+			grep -E "TRELLIS_COMB:|DP16KD:|TRELLIS_FF:" $(SYSTX_OOC)/$$unit.seed$$seed.log | head -3; \
+			sed -n '/Routing complete/,$$p' $(SYSTX_OOC)/$$unit.seed$$seed.log | grep "Max frequency" \
+				|| echo "not routed"; \
 		done; \
 	done

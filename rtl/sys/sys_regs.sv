@@ -112,8 +112,10 @@ module sys_regs #(
     logic [31:0] counter_memory [16];
     logic [1:0]  counter_step [16];
     logic [1:0]  pending [16];
+    logic [15:0] eligible, serve_hot, read_hot;
     logic [3:0]  serve_slot, clear_slot;
-    logic        serve_any, clearing;
+    logic [1:0]  serve_amount;
+    logic        clearing;
     logic        read_valid, add_valid;
     logic [3:0]  read_slot, add_slot;
     logic [1:0]  read_amount, add_amount;
@@ -132,13 +134,16 @@ module sys_regs #(
             counter_step[8*p + 5] = {1'b0, register_request[p]};
         end
 
-        serve_any  = 1'b0;
-        serve_slot = 4'd0;
-        for (int i = 15; i >= 0; i--)
-            if (pending[i] != 2'd0 && !(read_valid && read_slot == 4'(i))) begin
-                serve_any  = 1'b1;
-                serve_slot = 4'(i);
-            end
+        // lowest eligible slot as a one-hot, then its number and count
+        for (int i = 0; i < 16; i++)
+            eligible[i] = pending[i] != 2'd0 && !read_hot[i];
+        serve_hot    = eligible & (~eligible + 16'd1);
+        serve_slot   = 4'd0;
+        serve_amount = 2'd0;
+        for (int i = 0; i < 16; i++) begin
+            serve_slot   = serve_slot | (4'(i) & {4{serve_hot[i]}});
+            serve_amount = serve_amount | (pending[i] & {2{serve_hot[i]}});
+        end
     end
 
     assign add_sum = {1'b0, add_value} + {31'd0, add_amount};
@@ -153,7 +158,7 @@ module sys_regs #(
 
     always_ff @(posedge clk) begin
         for (int i = 0; i < 16; i++) begin
-            if (serve_any && !clearing && serve_slot == 4'(i))
+            if (serve_hot[i] && !clearing)
                 pending[i] <= counter_step[i];
             else if ({1'b0, pending[i]} + {1'b0, counter_step[i]} > 3'd3)
                 pending[i] <= 2'd3;
@@ -161,9 +166,10 @@ module sys_regs #(
                 pending[i] <= pending[i] + counter_step[i];
         end
 
-        read_valid  <= serve_any && !clearing;
+        read_hot    <= clearing ? '0 : serve_hot;
+        read_valid  <= eligible != '0 && !clearing;
         read_slot   <= serve_slot;
-        read_amount <= pending[serve_slot];
+        read_amount <= serve_amount;
         add_valid   <= read_valid && !clearing;
         add_slot    <= read_slot;
         add_amount  <= read_amount;
@@ -176,6 +182,7 @@ module sys_regs #(
         if (rst || counters_clear) begin
             clearing   <= 1'b1;
             clear_slot <= 4'd0;
+            read_hot   <= '0;
             read_valid <= 1'b0;
             add_valid  <= 1'b0;
             for (int i = 0; i < 16; i++)
