@@ -1,7 +1,7 @@
 // System registers (0x0000-0x0FFF) and the route to the core bridge
 //
 // An access is held on access_valid until access_done. Addresses from 0x1000
-// up are passed to the bridge unchanged. Local registers answer in two cycles,
+// up are passed to the bridge unchanged. Local registers answer in three cycles,
 // and a write to a read-only or missing register answers status 1. Counters
 // are 32 bits and saturate. Receive events arrive as toggles from the
 // receive clocks.
@@ -101,19 +101,26 @@ module sys_regs #(
 
     // Port counters live in a small memory, index 8p + (register offset - 6).
     // Events wait as 2-bit pending counts. Each cycle the lowest slot with a
-    // pending count is picked, and a cycle later its count is added in, so
-    // one adder serves all counters. Events of one counter come at least 64
-    // cycles apart, so a pending count never saturates.
+    // pending count is picked, a cycle later its counter is read, and a
+    // cycle after that its count is added in, so one adder serves all
+    // counters. Events of one counter come at least 64 cycles apart, so a
+    // pending count never saturates.
+    //
+    // The slot being read is left out of the pick. Its sum is written at the
+    // end of the next cycle, so a second pick of the same slot must not read
+    // the memory before then.
     logic [31:0] counter_memory [16];
     logic [1:0]  counter_step [16];
     logic [1:0]  pending [16];
+    logic [15:0] eligible, serve_hot, read_hot;
     logic [3:0]  serve_slot, clear_slot;
-    logic        serve_any, clearing;
-    logic        add_valid;
-    logic [3:0]  add_slot;
-    logic [1:0]  add_amount;
-    logic [31:0] serve_value, counter_read;
-    logic [32:0] serve_sum;
+    logic [1:0]  serve_amount;
+    logic        clearing;
+    logic        read_valid, add_valid;
+    logic [3:0]  read_slot, add_slot;
+    logic [1:0]  read_amount, add_amount;
+    logic [31:0] add_value, counter_read;
+    logic [32:0] add_sum;
 
     always_comb begin
         for (int i = 0; i < 16; i++)
@@ -127,28 +134,31 @@ module sys_regs #(
             counter_step[8*p + 5] = {1'b0, register_request[p]};
         end
 
-        serve_any  = 1'b0;
-        serve_slot = 4'd0;
-        for (int i = 15; i >= 0; i--)
-            if (pending[i] != 2'd0) begin
-                serve_any  = 1'b1;
-                serve_slot = 4'(i);
-            end
+        // lowest eligible slot as a one-hot, then its number and count
+        for (int i = 0; i < 16; i++)
+            eligible[i] = pending[i] != 2'd0 && !read_hot[i];
+        serve_hot    = eligible & (~eligible + 16'd1);
+        serve_slot   = 4'd0;
+        serve_amount = 2'd0;
+        for (int i = 0; i < 16; i++) begin
+            serve_slot   = serve_slot | (4'(i) & {4{serve_hot[i]}});
+            serve_amount = serve_amount | (pending[i] & {2{serve_hot[i]}});
+        end
     end
 
-    assign serve_value = counter_memory[add_slot];
-    assign serve_sum   = {1'b0, serve_value} + {31'd0, add_amount};
+    assign add_sum = {1'b0, add_value} + {31'd0, add_amount};
 
     always_ff @(posedge clk) begin
+        add_value <= counter_memory[read_slot];
         if (clearing)
             counter_memory[clear_slot] <= '0;
         else if (add_valid)
-            counter_memory[add_slot] <= serve_sum[32] ? '1 : serve_sum[31:0];
+            counter_memory[add_slot] <= add_sum[32] ? '1 : add_sum[31:0];
     end
 
     always_ff @(posedge clk) begin
         for (int i = 0; i < 16; i++) begin
-            if (serve_any && !clearing && serve_slot == 4'(i))
+            if (serve_hot[i] && !clearing)
                 pending[i] <= counter_step[i];
             else if ({1'b0, pending[i]} + {1'b0, counter_step[i]} > 3'd3)
                 pending[i] <= 2'd3;
@@ -156,9 +166,13 @@ module sys_regs #(
                 pending[i] <= pending[i] + counter_step[i];
         end
 
-        add_valid  <= serve_any && !clearing;
-        add_slot   <= serve_slot;
-        add_amount <= pending[serve_slot];
+        read_hot    <= clearing ? '0 : serve_hot;
+        read_valid  <= eligible != '0 && !clearing;
+        read_slot   <= serve_slot;
+        read_amount <= serve_amount;
+        add_valid   <= read_valid && !clearing;
+        add_slot    <= read_slot;
+        add_amount  <= read_amount;
 
         // clear sweep over every slot
         if (clearing)
@@ -168,6 +182,8 @@ module sys_regs #(
         if (rst || counters_clear) begin
             clearing   <= 1'b1;
             clear_slot <= 4'd0;
+            read_hot   <= '0;
+            read_valid <= 1'b0;
             add_valid  <= 1'b0;
             for (int i = 0; i < 16; i++)
                 pending[i] <= 2'd0;
@@ -190,15 +206,26 @@ module sys_regs #(
     // register access
     logic        local_active, is_core, read_only, known;
     logic [31:0] read_value;
-    logic        port;
-    logic [7:0]  offset;
     logic [2:0]  control;
     logic [31:0] scratch;
     logic [1:0]  phy_reset;
 
     assign is_core = access_address[15:12] != 4'h0;
-    assign port    = access_address[9];
-    assign offset  = access_address[7:0];
+
+    // Access taken for a local register
+    // The address, data and write decode are registered as the access is
+    // taken, and the register is written or read a cycle later from those
+    // flops, so each register's clock enable comes straight from its own
+    // strobe flop. The read picks its word over two cycles, so the answer
+    // leaves in the third cycle.
+    logic        local_write, local_bad, local_system, local_port, local_counter;
+    logic [3:0]  local_word, counter_address;
+    logic [31:0] write_data;
+
+    logic        write_scratch, write_control, write_dest_mac_high, write_dest_mac_low,
+                 write_dest_ip, write_dest_port, write_flush, write_mdio;
+    logic [1:0]  write_src_mac_high, write_src_mac_low, write_src_ip, write_reg_port,
+                 write_phy_reset;
 
     // PHY interrupt pins
     logic [1:0] interrupt_meta, interrupt_sync;
@@ -216,7 +243,6 @@ module sys_regs #(
 
     logic [31:0] system_view [16];
     logic [31:0] port_view [2][16];
-    logic        is_system, is_port, in_page;
 
     always_comb begin
         for (int i = 0; i < 16; i++)
@@ -252,74 +278,144 @@ module sys_regs #(
         end
     end
 
-    assign is_system  = access_address[15:8] == 8'h00;
-    assign is_port    = access_address[15:8] == 8'h01 || access_address[15:8] == 8'h02;
-    assign in_page    = offset[7:4] == 4'h0;
-    assign counter_read = counter_memory[{port, 3'(offset[3:0] - 4'd6)}];
-    assign read_value   = is_system ? system_view[offset[3:0]]
-                        : offset[3:0] >= 4'd6 && offset[3:0] <= 4'd11 ? counter_read
-                        : port_view[port][offset[3:0]];
-    assign known      = in_page && (is_system ? SYSTEM_KNOWN[offset[3:0]]
-                                              : is_port && PORT_KNOWN[offset[3:0]]);
-    assign read_only  = is_system ? SYSTEM_READ_ONLY[offset[3:0]] : PORT_READ_ONLY[offset[3:0]];
+    // decode of the offered access
+    logic       is_system, is_port, in_page, writable;
+    logic       access_port;
+    logic [1:0] port_hot;
+    logic [3:0] access_word;
+
+    assign access_port = access_address[9];
+    assign port_hot    = access_port ? 2'b10 : 2'b01;
+    assign access_word = access_address[3:0];
+    assign is_system   = access_address[15:8] == 8'h00;
+    assign is_port     = access_address[15:8] == 8'h01 || access_address[15:8] == 8'h02;
+    assign in_page     = access_address[7:4] == 4'h0;
+    assign known       = in_page && (is_system ? SYSTEM_KNOWN[access_word]
+                                               : is_port && PORT_KNOWN[access_word]);
+    assign read_only   = is_system ? SYSTEM_READ_ONLY[access_word] : PORT_READ_ONLY[access_word];
+    assign writable    = access_write && known && !read_only;
+
+    // Read of the taken access, over two cycles: each page's half picked by
+    // the low word bits, then the half, page or counter
+    logic [31:0] system_half [2], port_half [2], counter_value;
+    logic        local_finish;
+
+    assign counter_read = counter_memory[counter_address];
+    assign read_value   = local_counter ? counter_value
+                        : local_system ? system_half[local_word[3]]
+                        : port_half[local_word[3]];
+
+    always_ff @(posedge clk) begin
+        for (int h = 0; h < 2; h++) begin
+            system_half[h] <= system_view[{1'(h), local_word[2:0]}];
+            port_half[h]   <= port_view[local_port][{1'(h), local_word[2:0]}];
+        end
+        counter_value <= counter_read;
+    end
 
     always_ff @(posedge clk) begin
         access_done    <= 1'b0;
         counters_clear <= 1'b0;
         mdio_start     <= 1'b0;
 
-        if (access_valid && !access_done && !local_active && !bridge_valid) begin
+        // Strobes last one cycle. They are not set in a reset cycle, so
+        // they need no reset of their own.
+        write_scratch       <= 1'b0;
+        write_control       <= 1'b0;
+        write_dest_mac_high <= 1'b0;
+        write_dest_mac_low  <= 1'b0;
+        write_dest_ip       <= 1'b0;
+        write_dest_port     <= 1'b0;
+        write_flush         <= 1'b0;
+        write_mdio          <= 1'b0;
+        write_src_mac_high  <= 2'b00;
+        write_src_mac_low   <= 2'b00;
+        write_src_ip        <= 2'b00;
+        write_reg_port      <= 2'b00;
+        write_phy_reset     <= 2'b00;
+
+        if (access_valid && !access_done && !local_active && !local_finish && !bridge_valid) begin
             if (is_core) begin
                 bridge_valid   <= 1'b1;
                 bridge_write   <= access_write;
                 bridge_address <= access_address;
                 bridge_wdata   <= access_wdata;
             end else begin
-                local_active <= 1'b1;
+                local_active    <= 1'b1;
+                local_write     <= access_write;
+                local_bad       <= !known || (access_write && read_only);
+                local_system    <= is_system;
+                local_port      <= access_port;
+                local_word      <= access_word;
+                local_counter   <= !is_system && access_word >= 4'd6 && access_word <= 4'd11;
+                counter_address <= {access_port, 3'(access_word - 4'd6)};
+                write_data      <= access_wdata;
+
+                if (writable && is_system && !rst) begin
+                    write_scratch       <= access_word == 4'h2;
+                    write_control       <= access_word == 4'h3;
+                    write_dest_mac_high <= access_word == 4'h8;
+                    write_dest_mac_low  <= access_word == 4'h9;
+                    write_dest_ip       <= access_word == 4'hA;
+                    write_dest_port     <= access_word == 4'hB;
+                    write_flush         <= access_word == 4'hC;
+                end
+                if (writable && !is_system && !rst) begin
+                    write_src_mac_high <= port_hot & {2{access_word == 4'd0}};
+                    write_src_mac_low  <= port_hot & {2{access_word == 4'd1}};
+                    write_src_ip       <= port_hot & {2{access_word == 4'd2}};
+                    write_reg_port     <= port_hot & {2{access_word == 4'd3}};
+                    write_mdio         <= access_word == 4'd12;
+                    write_phy_reset    <= port_hot & {2{access_word == 4'd14}};
+                end
             end
         end
 
-        // local access, one cycle after the decode settles
-        if (local_active) begin
-            local_active  <= 1'b0;
+        // local access answer
+        local_finish <= local_active;
+        if (local_active)
+            local_active <= 1'b0;
+        if (local_finish) begin
             access_done   <= 1'b1;
-            access_rdata  <= access_write ? access_wdata : read_value;
-            access_status <= (!known || (access_write && read_only)) ? STATUS_BAD_ADDRESS
-                                                                    : STATUS_DONE;
-            if (access_write && known && !read_only) begin
-                if (access_address[15:8] == 8'h00) begin
-                    case (access_address[7:0])
-                        8'h02: scratch <= access_wdata;
-                        8'h03: begin
-                            control        <= access_wdata[2:0];
-                            counters_clear <= access_wdata[3];
-                        end
-                        8'h08: dest_mac[47:32] <= access_wdata[15:0];
-                        8'h09: dest_mac[31:0]  <= access_wdata;
-                        8'h0A: dest_ip         <= access_wdata;
-                        8'h0B: dest_port       <= access_wdata[15:0];
-                        8'h0C: flush_us        <= access_wdata[15:0];
-                        default: ;
-                    endcase
-                end else begin
-                    case (offset)
-                        8'd0:  src_mac[48*port + 32 +: 16] <= access_wdata[15:0];
-                        8'd1:  src_mac[48*port +: 32]      <= access_wdata;
-                        8'd2:  src_ip[32*port +: 32]       <= access_wdata;
-                        8'd3:  reg_port[16*port +: 16]     <= access_wdata[15:0];
-                        8'd12: begin
-                            // A command written while the master is busy is
-                            // dropped, and the host polls bit 31 first.
-                            if (!mdio_busy) begin
-                                mdio_command <= access_wdata[26:0];
-                                mdio_start   <= 1'b1;
-                            end
-                        end
-                        8'd14: phy_reset[port] <= access_wdata[0];
-                        default: ;
-                    endcase
-                end
-            end
+            access_rdata  <= local_write ? write_data : read_value;
+            access_status <= local_bad ? STATUS_BAD_ADDRESS : STATUS_DONE;
+        end
+
+        if (write_scratch)
+            scratch <= write_data;
+        if (write_control) begin
+            control        <= write_data[2:0];
+            counters_clear <= write_data[3];
+        end
+        if (write_dest_mac_high)
+            dest_mac[47:32] <= write_data[15:0];
+        if (write_dest_mac_low)
+            dest_mac[31:0] <= write_data;
+        if (write_dest_ip)
+            dest_ip <= write_data;
+        if (write_dest_port)
+            dest_port <= write_data[15:0];
+        if (write_flush)
+            flush_us <= write_data[15:0];
+
+        for (int p = 0; p < 2; p++) begin
+            if (write_src_mac_high[p])
+                src_mac[48*p + 32 +: 16] <= write_data[15:0];
+            if (write_src_mac_low[p])
+                src_mac[48*p +: 32] <= write_data;
+            if (write_src_ip[p])
+                src_ip[32*p +: 32] <= write_data;
+            if (write_reg_port[p])
+                reg_port[16*p +: 16] <= write_data[15:0];
+            if (write_phy_reset[p])
+                phy_reset[p] <= write_data[0];
+        end
+
+        // A command written while the master is busy is dropped, and the
+        // host polls bit 31 first.
+        if (write_mdio && !mdio_busy) begin
+            mdio_command <= write_data[26:0];
+            mdio_start   <= 1'b1;
         end
 
         // bridge access
@@ -333,23 +429,24 @@ module sys_regs #(
         phy_reset_n <= ~phy_reset;
 
         if (rst) begin
-            access_done    <= 1'b0;
-            local_active   <= 1'b0;
-            bridge_valid   <= 1'b0;
-            counters_clear <= 1'b0;
-            mdio_start     <= 1'b0;
-            mdio_command   <= '0;
-            scratch        <= '0;
-            control        <= '0;
-            dest_mac       <= 48'hFFFF_FFFF_FFFF;
-            dest_ip        <= 32'hFFFF_FFFF;
-            dest_port      <= 16'd50000;
-            flush_us       <= 16'd20;
-            src_mac        <= {48'h02_00_00_00_00_01, 48'h02_00_00_00_00_00};
-            src_ip         <= {32'h0A_00_00_11, 32'h0A_00_00_10};
-            reg_port       <= {16'd50001, 16'd50001};
-            phy_reset      <= 2'b00;
-            phy_reset_n    <= 2'b00;
+            access_done         <= 1'b0;
+            local_active        <= 1'b0;
+            local_finish        <= 1'b0;
+            bridge_valid        <= 1'b0;
+            counters_clear      <= 1'b0;
+            mdio_start          <= 1'b0;
+            mdio_command        <= '0;
+            scratch             <= '0;
+            control             <= '0;
+            dest_mac            <= 48'hFFFF_FFFF_FFFF;
+            dest_ip             <= 32'hFFFF_FFFF;
+            dest_port           <= 16'd50000;
+            flush_us            <= 16'd20;
+            src_mac             <= {48'h02_00_00_00_00_01, 48'h02_00_00_00_00_00};
+            src_ip              <= {32'h0A_00_00_11, 32'h0A_00_00_10};
+            reg_port            <= {16'd50001, 16'd50001};
+            phy_reset           <= 2'b00;
+            phy_reset_n         <= 2'b00;
         end
     end
 
