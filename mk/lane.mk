@@ -117,16 +117,20 @@ check-lane-size:
 
 # Out-of-context place and route at a third above the lane and core clocks,
 # outside CI. Seeds run side by side, reports go to $(LANE_BUILD)/ooc.
+# LANE_OOC_UNITS=lane_rx times the receiver alone.
 LANE_SEEDS := 1 2 3 4
+LANE_OOC_UNITS := lane_rx lane_handover
+LANE_OOC_FREQ_lane_rx := 160
+LANE_OOC_FREQ_lane_handover := 107
 
 lane-ooc:
 	@mkdir -p $(LANE_BUILD)/ooc
 	cd $(LANE_BUILD)/ooc && TMPDIR=/tmp yosys -q -l lane_rx_synth.log -p "read_slang $(CURDIR)/rtl/pkg/frame_pkg.sv $(CURDIR)/rtl/lane/lane_rx.sv --top lane_rx; synth_ecp5 -top lane_rx -json lane_rx.json; stat" > /dev/null
 	cd $(LANE_BUILD)/ooc && TMPDIR=/tmp yosys -q -l lane_handover_synth.log -p "read_slang $(CURDIR)/rtl/lane/lane_handover.sv --top lane_handover; synth_ecp5 -top lane_handover -json lane_handover.json; stat" > /dev/null
 	cd $(LANE_BUILD)/ooc && for seed in $(LANE_SEEDS); do \
-	  nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --seed $$seed \
-	    --json lane_rx.json --freq 160 --report lane_rx_$$seed.json > lane_rx_$$seed.log 2>&1 & \
-	  nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --seed $$seed \
-	    --json lane_handover.json --freq 107 --report lane_handover_$$seed.json > lane_handover_$$seed.log 2>&1 & \
+	  $(foreach unit,$(LANE_OOC_UNITS),nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --seed $$seed \
+	    --json $(unit).json --freq $(LANE_OOC_FREQ_$(unit)) --report $(unit)_$$seed.json > $(unit)_$$seed.log 2>&1 &) \
 	done; wait
-	cd $(LANE_BUILD)/ooc && grep -H "Max frequency" lane_rx_*.log lane_handover_*.log
+	cd $(LANE_BUILD)/ooc && for unit in $(LANE_OOC_UNITS); do for seed in $(LANE_SEEDS); do \
+	  grep -H "Max frequency" $${unit}_$$seed.log | tail -1 || { echo "FAIL  no timing in $${unit}_$$seed.log"; exit 1; }; \
+	done; done

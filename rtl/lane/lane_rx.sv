@@ -157,40 +157,64 @@ module lane_rx
   // offset has a run of 8. Lock needs one qualifying offset and no other
   // rival, because offsets that qualify a frame later would otherwise fall
   // into the next sweep and go unseen. The totals are registered and the
-  // decision is taken on the first beat of the next sweep.
+  // decision is taken on the second beat of the next sweep.
+  //
+  // The four offsets of a beat are reduced to one and several and registered
+  // before they are added to the totals, so the header compare and the run
+  // read never reach the totals' flops in the same cycle. Without that stage
+  // Yosys put the whole tally onto the synchronous reset of `sweep_rivals`,
+  // which missed the lane clock inside the receivers' pad boxes.
+  logic       beat_first;
+  logic       beat_qualified_any;
+  logic       beat_qualified_several;
+  logic       beat_rival_any;
+  logic       beat_rival_several;
+  logic       beat_candidate;
+  logic [6:0] beat_offset;
+  logic       beat_last_valid;
+
+  function automatic logic several(input logic [3:0] seen);
+    return (seen[0] && seen[1]) || (seen[0] && seen[2]) || (seen[0] && seen[3])
+        || (seen[1] && seen[2]) || (seen[1] && seen[3]) || (seen[2] && seen[3]);
+  endfunction
+
+  always_ff @(posedge clk) begin
+    beat_first             <= beat == 5'd0;
+    beat_qualified_any     <= |qualify;
+    beat_qualified_several <= several(qualify);
+    beat_rival_any         <= |rival;
+    beat_rival_several     <= several(rival);
+    beat_candidate         <= |candidate;
+    if (qualify[0])
+      beat_offset <= {beat, 2'd0};
+    else if (qualify[1])
+      beat_offset <= {beat, 2'd1};
+    else if (qualify[2])
+      beat_offset <= {beat, 2'd2};
+    else
+      beat_offset <= {beat, 2'd3};
+    beat_last_valid <= runs_valid && beat == 5'(LAST_BEAT);
+  end
+
   logic [1:0] sweep_qualified;
   logic [1:0] sweep_rivals;
   logic [6:0] sweep_offset;
   logic       sweep_candidate;
   logic       sweep_done;
-  logic       sweep_start;
 
-  function automatic logic [1:0] tally(input logic [1:0] earlier, input logic [3:0] seen);
-    logic several;
-    several = (seen[0] && seen[1]) || (seen[0] && seen[2]) || (seen[0] && seen[3])
-           || (seen[1] && seen[2]) || (seen[1] && seen[3]) || (seen[2] && seen[3]);
-    if (earlier == 2'd2 || several || (earlier == 2'd1 && (|seen)))
+  function automatic logic [1:0] tally(input logic [1:0] earlier, input logic any, input logic many);
+    if (earlier == 2'd2 || many || (earlier == 2'd1 && any))
       return 2'd2;
-    return (earlier == 2'd1 || (|seen)) ? 2'd1 : 2'd0;
+    return (earlier == 2'd1 || any) ? 2'd1 : 2'd0;
   endfunction
 
-  assign sweep_start = beat == 5'd0;
-
   always_ff @(posedge clk) begin
-    sweep_qualified <= tally(sweep_start ? 2'd0 : sweep_qualified, qualify);
-    sweep_rivals    <= tally(sweep_start ? 2'd0 : sweep_rivals, rival);
-    sweep_candidate <= (!sweep_start && sweep_candidate) || (|candidate);
-    if (sweep_start || sweep_qualified == 2'd0) begin
-      if (qualify[0])
-        sweep_offset <= {beat, 2'd0};
-      else if (qualify[1])
-        sweep_offset <= {beat, 2'd1};
-      else if (qualify[2])
-        sweep_offset <= {beat, 2'd2};
-      else
-        sweep_offset <= {beat, 2'd3};
-    end
-    sweep_done <= runs_valid && beat == 5'(LAST_BEAT);
+    sweep_qualified <= tally(beat_first ? 2'd0 : sweep_qualified, beat_qualified_any, beat_qualified_several);
+    sweep_rivals    <= tally(beat_first ? 2'd0 : sweep_rivals, beat_rival_any, beat_rival_several);
+    sweep_candidate <= (!beat_first && sweep_candidate) || beat_candidate;
+    if (beat_first || sweep_qualified == 2'd0)
+      sweep_offset <= beat_offset;
+    sweep_done <= beat_last_valid;
   end
 
   // Gearbox at the locked offset
