@@ -103,7 +103,7 @@ check-core_decoder_reset:
 # Register map read back over every lane of both sides; a changed source
 # must fail, and so must a copy whose side stage takes the mirrored lane, one
 # whose final stage reads side 0 twice and one that answers a lane read at
-# the time of the other reads
+# the time of the other reads, and one whose probe interval is a frame too long
 CORE_REGS_RTL   := rtl/core/core_regs.sv rtl/core/side_read.sv
 CORE_REGS_PLANT := $(CORE_BUILD)/core_regs_plant
 
@@ -131,7 +131,12 @@ check-core_regs:
 	! cmp -s rtl/core/core_regs.sv $(CORE_REGS_PLANT)/core_regs_early.sv
 	iverilog -g2012 -o $(CORE_REGS_PLANT)/early $(CORE_REGS_PLANT)/core_regs_early.sv rtl/core/side_read.sv \
 		tb/core/core_regs_tb.sv
-	set -e; for plant in mirror side early; do \
+	sed "s/17'(probe_frames) + 17'd1 >= 17'(probe_interval)/17'(probe_frames) >= 17'(probe_interval)/" \
+		rtl/core/core_regs.sv > $(CORE_REGS_PLANT)/core_regs_probe.sv
+	! cmp -s rtl/core/core_regs.sv $(CORE_REGS_PLANT)/core_regs_probe.sv
+	iverilog -g2012 -o $(CORE_REGS_PLANT)/probe $(CORE_REGS_PLANT)/core_regs_probe.sv rtl/core/side_read.sv \
+		tb/core/core_regs_tb.sv
+	set -e; for plant in mirror side early probe; do \
 		vvp -n $(CORE_REGS_PLANT)/$$plant > $(CORE_REGS_PLANT)/$$plant.log 2>&1; \
 		grep -q '^FAIL core_regs' $(CORE_REGS_PLANT)/$$plant.log; \
 		echo "planted $$plant fault caught"; \

@@ -8,9 +8,9 @@ LANE_TB_TWO_BANKS := $(LANE_BUILD)/two-banks/lane_tb
 LANE_LINT  := verilator --lint-only -Wall tb/lane/lint.vlt
 LANE_CELLS  = $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
-CHECKS += lane-lint lane-rotations lane-restarts lane-relocks lane-drift lane-invert lane-probes lane-store lane-path lane-size
+CHECKS += lane-lint lane-rotations lane-restarts lane-relocks lane-drift lane-invert lane-probes lane-tracking lane-store lane-path lane-size
 
-.PHONY: lane-bench lane-ooc $(addprefix check-,lane-lint lane-rotations lane-restarts lane-relocks lane-drift lane-invert lane-probes lane-store lane-path lane-size)
+.PHONY: lane-bench lane-ooc $(addprefix check-,lane-lint lane-rotations lane-restarts lane-relocks lane-drift lane-invert lane-probes lane-tracking lane-store lane-path lane-size)
 
 # A planted fault must make the command exit with 1, the testbench's code
 # for a failed check
@@ -68,6 +68,16 @@ check-lane-invert: lane-bench
 check-lane-probes: lane-bench
 	$(LANE_TB) probes
 	$(call lane_planted,$(LANE_TB_UNCHECKED) probes,probes)
+
+# Frames lost to tracking at the default probe interval over 400,000 frames:
+# at most 1 in 100,000 with no drift and 1,000 errors per million codewords,
+# and at most 2 in 10,000 at the specification's largest drift of 0.05 ps/us,
+# jumps included. The planted case probes on every frame, as the receiver did
+# before the interval was a register.
+check-lane-tracking: lane-bench
+	$(LANE_TB) tracking --frames=400000 --errors=1000 --max-loss=1e-5
+	$(LANE_TB) tracking --frames=400000 --rate=0.05 --max-loss=2e-4
+	$(call lane_planted,$(LANE_TB) tracking --frames=400000 --errors=1000 --max-loss=1e-5 --interval=1,tracking)
 
 # Every scenario checks that no bank of the frame store is written within
 # 54 lane cycles (450 ns) of its toggle, the longest a decoder may take to

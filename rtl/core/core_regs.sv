@@ -12,6 +12,7 @@ module core_regs #(
 ) (
   input  logic              clk,
   input  logic              rst,
+  input  logic              config_rst,
 
   // Core bus
   input  logic              req,
@@ -47,6 +48,7 @@ module core_regs #(
 
   // Lanes
   output logic [27:0]       lane_enable,
+  output logic              probe_toggle,
   output logic [27:0]       lane_hot,
   input  logic [2*FIELD_BITS-1:0] side_chosen,
 
@@ -58,6 +60,7 @@ module core_regs #(
   localparam int LANES = 28;
 
   localparam logic [31:0] STALL_DEFAULT = 32'd80000;
+  localparam logic [15:0] PROBE_DEFAULT = 16'd8000;
 
   // Request
   //
@@ -66,7 +69,7 @@ module core_regs #(
   // here into flops, which synthesis maps at about half the size of a
   // multiplexer on the binary address.
   logic        access;
-  logic [13:0] core_hot;
+  logic [14:0] core_hot;
   logic [3:0]  pair_hot;
   logic [6:0]  field_hot;
   logic        lane_read;
@@ -76,7 +79,7 @@ module core_regs #(
     if (req) begin
       for (int i = 0; i < LANES; i++)
         lane_hot[i] <= addr[9:5] == 5'(i);
-      for (int r = 0; r < 14; r++)
+      for (int r = 0; r < 15; r++)
         core_hot[r] <= addr[15:4] == 12'h100 && addr[3:0] == 4'(r);
       for (int c = 0; c < 4; c++)
         pair_hot[c] <= addr[15:6] == 10'b0001_0001_00 && addr[5:4] == 2'(c);
@@ -95,7 +98,7 @@ module core_regs #(
   logic [3:0] offset;
   logic       known;
 
-  assign in_core    = addr[15:4] == 12'h100 && addr[3:0] <= 4'hD;
+  assign in_core    = addr[15:4] == 12'h100 && addr[3:0] <= 4'hE;
   assign in_command = addr[15:6] == 10'b0001_0001_00 && addr[3:2] == 2'b00;
   assign in_lanes   = addr[15:10] == 6'b001000 && addr[9:5] < 5'(LANES) && addr[4:0] < 5'd15;
   assign pair       = addr[5:4];
@@ -130,13 +133,14 @@ module core_regs #(
   // Writable registers
   logic [31:0] busy_count;
   logic        busy_before;
+  logic [15:0] probe_interval;
 
   always_ff @(posedge clk) begin
     counters_clear <= 1'b0;
     if (rst) begin
       merger_enable <= 1'b1;
-      stall_limit   <= STALL_DEFAULT;
-      lane_enable   <= '1;
+      stall_limit    <= STALL_DEFAULT;
+      lane_enable    <= '1;
     end else if (access && we) begin
       if (in_core && offset == 4'h1) begin
         merger_enable  <= wdata[0];
@@ -146,6 +150,40 @@ module core_regs #(
         stall_limit <= wdata;
       if (in_lanes && offset == 4'h0)
         lane_enable[lane] <= wdata[0];
+    end
+  end
+
+  // The lanes track their eyes through a core reset, so the probe interval
+  // and its timer are cleared only after configuration.
+  always_ff @(posedge clk) begin
+    if (config_rst)
+      probe_interval <= PROBE_DEFAULT;
+    else if (access && we && in_core && offset == 4'hE)
+      probe_interval <= wdata[15:0];
+  end
+
+  // Probe interval timer, in frames of 20 core cycles
+  //
+  // The compare is an inequality so that a shorter interval written
+  // mid-count acts at the next frame, and 0 acts as 1.
+  logic [4:0]  probe_cycle;
+  logic [15:0] probe_frames;
+
+  always_ff @(posedge clk) begin
+    if (config_rst) begin
+      probe_cycle  <= '0;
+      probe_frames <= '0;
+      probe_toggle <= 1'b0;
+    end else begin
+      probe_cycle <= (probe_cycle == 5'd19) ? 5'd0 : probe_cycle + 5'd1;
+      if (probe_cycle == 5'd19) begin
+        if (17'(probe_frames) + 17'd1 >= 17'(probe_interval)) begin
+          probe_frames <= '0;
+          probe_toggle <= !probe_toggle;
+        end else begin
+          probe_frames <= probe_frames + 16'd1;
+        end
+      end
     end
   end
 
@@ -170,18 +208,18 @@ module core_regs #(
   end
 
   // Core block and command pair read
-  logic [13:0][31:0] core_source;
+  logic [14:0][31:0] core_source;
   logic [31:0]       block_choice;
   logic [31:0]       block_read;
 
-  assign core_source = {busy_count, {28'd0, epoch}, {17'd0, fifo_free}, stall_limit,
+  assign core_source = {{16'd0, probe_interval}, busy_count, {28'd0, epoch}, {17'd0, fifo_free}, stall_limit,
                         stall_timeouts, late_drops, events, last_tag,
                         {4'd0, lane_timed_out}, {4'd0, lane_up}, {4'd0, lane_busy},
                         {30'd0, fifo_short, busy}, {31'd0, merger_enable}, bx_count};
 
   always_comb begin
     block_choice = '0;
-    for (int r = 0; r < 14; r++)
+    for (int r = 0; r < 15; r++)
       block_choice = block_choice | (core_source[r] & {32{core_hot[r]}});
     for (int c = 0; c < 4; c++)
       block_choice = block_choice | (cmd_rdata[32*c +: 32] & {32{pair_hot[c]}});

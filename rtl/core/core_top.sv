@@ -13,6 +13,8 @@
 //                 the lock-loss field is Gray coded in lane_rx
 //   lane_enable   register to the lane clocks, quasi-static, synchronized in
 //                 lane_rx
+//   probe_toggle  flips once a probe interval (at least 250 ns), two-flop
+//                 synchronizer in lane_rx
 module core_top (
   input  logic              core_clk,
   input  logic              core_rst,
@@ -27,6 +29,7 @@ module core_top (
   input  logic [27:0]       lane_locked,
   input  logic [28*32-1:0]  lane_status,
   output logic [27:0]       lane_enable,
+  output logic              probe_toggle,
   output logic [27:0]       lane_fb_toggle,
   output logic [28*5-1:0]   lane_fb_bits,
   output logic [27:0]       lane_fb_bad,
@@ -339,14 +342,14 @@ module core_top (
 
   // Registers
   core_regs registers (
-    .clk(core_clk), .rst(core_rst),
+    .clk(core_clk), .rst(core_rst), .config_rst(slot_rst),
     .req, .we, .addr, .wdata, .ack, .err, .rdata,
     .bx_count, .epoch, .busy, .fifo_short, .fifo_free(fifo_wr_free),
     .lane_busy, .lane_up, .lane_timed_out(timed_out),
     .last_tag, .events, .late_drops, .stall_timeouts,
     .merger_enable, .counters_clear, .stall_limit,
     .cmd_write, .cmd_addr, .cmd_wdata, .cmd_rdata,
-    .lane_enable, .lane_hot, .side_chosen,
+    .lane_enable, .probe_toggle, .lane_hot, .side_chosen,
     .counter_address, .counter_data
   );
 

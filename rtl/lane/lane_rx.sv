@@ -7,9 +7,10 @@
 // locked, frames are gathered in a shift register, written a codeword a
 // cycle into a four-frame store in distributed RAM that the decoder reads in
 // the core clock, and announced with a toggle. The sampling point is kept in
-// the eye by probing either side of it. Every half frame sampled during a
-// probe is checked codeword by codeword here. A bad codeword fails the probe
-// and sends its frame to the decoder flagged as damaged.
+// the eye by probing either side of it, once a probe interval that the core
+// sets, and back to back after a failed probe. Every half frame sampled
+// during a probe is checked codeword by codeword here. A bad codeword fails
+// the probe and sends its frame to the decoder flagged as damaged.
 module lane_rx
   import frame_pkg::HEADER, frame_pkg::GENERATOR;
 #(
@@ -53,6 +54,7 @@ module lane_rx
   /* verilator lint_on UNUSEDSIGNAL */
 
   input  logic         enable,
+  input  logic         probe_toggle,
   output logic [31:0]  status
 );
 
@@ -70,6 +72,15 @@ module lane_rx
 
   logic idle;
   assign idle = rst || !enable_sync;
+
+  // Probe interval
+  //
+  // The core flips probe_toggle once every probe interval, in its own clock.
+  // Each change seen after the synchronizer leaves one probe due.
+  logic [2:0] probe_toggle_sync;
+
+  always_ff @(posedge clk)
+    probe_toggle_sync <= {probe_toggle_sync[1:0], probe_toggle};
 
   // Input window, oldest bit in window[7]
   logic [3:0] bits_now;
@@ -319,6 +330,9 @@ module lane_rx
   logic         probe_fail;
   logic         probe_result;
   logic [1:0]   gap_count;
+  logic         probe_due;
+  logic [1:0]   probe_passes;
+  logic         settled;
   logic         jump_up;
   logic         near_bottom;
   logic         near_top;
@@ -326,6 +340,7 @@ module lane_rx
   logic         header_counted;
 
   assign header_counted = capture && !skip && !damage_hold && !damage_tail;
+  assign settled        = probe_passes[1];
   assign probe_result   = probe_fail;
 
   // Codeword check of each half frame
@@ -420,7 +435,8 @@ module lane_rx
     hunt_now    = search_tick && !sweep_candidate && search_count == 5'(SEARCH_FRAMES - 1);
     gap_tick    = state == TRACK && probe_state == PROBE_GAP && sweep_done && move_idle;
     jump_now    = gap_tick && gap_count == 2'(GAP_FRAMES - 1) && (near_bottom || near_top);
-    probe_now   = gap_tick && gap_count == 2'(GAP_FRAMES - 1) && !(near_bottom || near_top);
+    probe_now   = gap_tick && gap_count == 2'(GAP_FRAMES - 1) && !(near_bottom || near_top)
+                  && (probe_due || !settled);
     back_now    = state == TRACK && probe_state == PROBE_OUT && move_idle;
     wait_now    = state == TRACK && probe_state == PROBE_BACK && move_idle;
     verdict_now = state == TRACK && probe_state == PROBE_WAIT && !half_away;
@@ -498,8 +514,19 @@ module lane_rx
 
     if (idle || lock_now || slip_now || verdict_now)
       gap_count <= '0;
-    else if (gap_tick && !jump_now && !probe_now)
+    else if (gap_tick && gap_count != 2'(GAP_FRAMES - 1))
       gap_count <= gap_count + 2'd1;
+
+    // Probes follow each other without a pause until both sides have
+    // passed since the last lock, slip or nudge, and then once a probe
+    // interval. A drifting eye is found by the slow probes, and the fast
+    // ones centre it again.
+    probe_due <= !idle && (probe_toggle_sync[2] != probe_toggle_sync[1] || (probe_due && !probe_now));
+
+    if (idle || lock_now || slip_now || nudge_now)
+      probe_passes <= '0;
+    else if (verdict_now && !settled)
+      probe_passes <= probe_passes + 2'd1;
 
     if (probe_now)
       probe_fail <= 1'b0;

@@ -85,6 +85,7 @@ module daq_top
     logic [28*30-1:0]  lane_read_codewords;
     logic [27:0]       lane_frame_toggle, lane_frame_first, lane_frame_damaged;
     logic [27:0]       lane_locked, lane_enable;
+    logic              probe_toggle;
     logic [28*32-1:0]  lane_status;
     logic [27:0]       lane_fb_toggle, lane_fb_bad;
     logic [28*5-1:0]   lane_fb_bits;
@@ -121,6 +122,7 @@ module daq_top
             .fb_bits(lane_fb_bits[5*i +: 5]),
             .fb_bad(lane_fb_bad[i]),
             .enable(lane_enable[i]),
+            .probe_toggle,
             .status(lane_status[32*i +: 32])
         );
     end
@@ -166,7 +168,7 @@ module daq_top
         .core_clk, .core_rst,
         .lane_frame_bank, .lane_frame_toggle, .lane_frame_first, .lane_frame_damaged,
         .lane_read_address, .lane_read_codewords,
-        .lane_locked, .lane_status, .lane_enable,
+        .lane_locked, .lane_status, .lane_enable, .probe_toggle,
         .lane_fb_toggle, .lane_fb_bits, .lane_fb_bad,
         .cmd_frame, .cmd_toggle,
         .busy,

@@ -5,6 +5,7 @@ module core_regs_tb;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
+  logic config_rst = 1'b1;
   always #5 clk = !clk;
 
   logic              req = 1'b0, we = 1'b0;
@@ -21,6 +22,7 @@ module core_regs_tb;
   logic [31:0]       cmd_wdata;
   logic [4*32-1:0]   cmd_rdata;
   logic [27:0]       lane_enable;
+  logic              probe_toggle;
   logic [28*32-1:0]  lane_status, watermark;
   logic [28*11-1:0]  words_held, most_words_held;
   logic [28*16-1:0]  slot_status;
@@ -31,13 +33,13 @@ module core_regs_tb;
   logic [31:0]       counter_next;
 
   core_regs dut (
-    .clk, .rst, .req, .we, .addr, .wdata, .ack, .err, .rdata,
+    .clk, .rst, .config_rst, .req, .we, .addr, .wdata, .ack, .err, .rdata,
     .bx_count(32'h0BAD_F00D), .epoch(4'd9), .busy(1'b1), .fifo_short(1'b0),
     .fifo_free(15'd12345), .lane_busy, .lane_up, .lane_timed_out,
     .last_tag(32'd77), .events(32'd1000), .late_drops(32'd3), .stall_timeouts(32'd2),
     .merger_enable, .counters_clear, .stall_limit,
     .cmd_write, .cmd_addr, .cmd_wdata, .cmd_rdata,
-    .lane_enable, .lane_hot, .side_chosen,
+    .lane_enable, .probe_toggle, .lane_hot, .side_chosen,
     .counter_address, .counter_data
   );
 
@@ -136,6 +138,26 @@ module core_regs_tb;
     end
   endtask
 
+  // Core cycles between the second and third flips of the probe toggle
+  task automatic expect_probe_period(input int frames);
+    int cycles;
+    logic start;
+    cycles = 0;
+    for (int flip = 0; flip < 3; flip++) begin
+      start = probe_toggle;
+      cycles = 0;
+      while (probe_toggle == start && cycles < 20 * 70000) begin
+        @(posedge clk);
+        #1;
+        cycles++;
+      end
+    end
+    if (cycles != 20 * frames) begin
+      $display("ERROR probe toggle period %0d cycles, expected %0d", cycles, 20 * frames);
+      errors++;
+    end
+  endtask
+
   initial begin
     logic a, e;
     logic [31:0] value;
@@ -153,6 +175,7 @@ module core_regs_tb;
 
     repeat (4) @(posedge clk);
     rst = 1'b0;
+    config_rst = 1'b0;
 
     if ($test$plusargs("corrupt"))
       corrupt_counter = 1'b1;
@@ -172,6 +195,7 @@ module core_regs_tb;
     expect_read(16'h100B, 32'd12345);
     expect_read(16'h100C, 32'd9);
     expect_read(16'h100D, 32'd0);
+    expect_read(16'h100E, 32'd8000);
 
     // Writes
     access(1'b1, 16'h100A, 32'd40000, a, e, value);
@@ -187,6 +211,21 @@ module core_regs_tb;
       errors++;
     end
     access(1'b1, 16'h1121, 32'hDEAD_BEEF, a, e, value);
+
+    // Probe interval, kept through a core reset
+    access(1'b1, 16'h100E, 32'hFFFF_0003, a, e, value);
+    expect_read(16'h100E, 32'd3);
+    expect_probe_period(3);
+    @(negedge clk);
+    rst = 1'b1;
+    repeat (4) @(negedge clk);
+    rst = 1'b0;
+    expect_read(16'h100E, 32'd3);
+    expect_probe_period(3);
+    access(1'b1, 16'h100E, 32'd0, a, e, value);
+    expect_probe_period(1);
+    access(1'b1, 16'h100A, 32'd40000, a, e, value);
+    access(1'b1, 16'h2000 + 16'(32 * 21), 32'h0, a, e, value);
 
     // Every lane register
     for (int i = 0; i < 28; i++) begin
@@ -210,7 +249,7 @@ module core_regs_tb;
         expect_read(16'h1100 + 16'(16 * c + r), {16'hC0DE, 8'(c), 6'd0, 2'(r)});
 
     // No register here
-    expect_error(1'b0, 16'h100E);
+    expect_error(1'b0, 16'h100F);
     expect_error(1'b1, 16'h100F);
     expect_error(1'b0, 16'h1104);
     expect_error(1'b0, 16'h1140);

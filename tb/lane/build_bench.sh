@@ -1,12 +1,12 @@
 #!/bin/sh
 # Verilate the lane testbench into DIR unless its sources are unchanged.
-# LANE_RX names another lane_rx source, for a build with a planted fault.
+# LANE_RX and CORE_REGS name other sources, for a build with a planted fault.
 set -eu
 out=$1
 shift
 
 top=$(pwd)
-sources="rtl/pkg/frame_pkg.sv ${LANE_RX:-rtl/lane/lane_rx.sv} rtl/lane/lane_handover.sv tb/lane/lane_tb.sv tb/lane/lane_tb.cpp"
+sources="rtl/pkg/frame_pkg.sv ${LANE_RX:-rtl/lane/lane_rx.sv} rtl/lane/lane_handover.sv ${CORE_REGS:-rtl/core/core_regs.sv} tb/lane/lane_tb.sv tb/lane/lane_tb.cpp"
 model=$(ls model/src/*.cpp)
 hash=$( (cat $sources $model model/src/*.hpp model/include/mda_model.h tb/lane/build_bench.sh; echo "$*") | sha256sum | cut -d' ' -f1)
 

@@ -28,6 +28,17 @@ constexpr int    HOME_TAP      = 42;
 constexpr int    STATE_JUMP    = 3;
 constexpr int    LOSS_FRAMES   = 4;
 constexpr unsigned long long NO_FRAME = ~0ull;
+constexpr double CYCLES_PER_US = 120.0;
+
+// Default of PROBE_INTERVAL, in frames
+constexpr unsigned PROBE_DEFAULT = 8000;
+
+// Probe interval for a drift rate in ps/us: two intervals, one probe of each
+// side, may drift 200 ps, a third of the probe reach
+unsigned interval_for(double ps_per_us)
+{
+    return unsigned(std::max(1.0, std::floor(400.0 / ps_per_us)));
+}
 
 int failures = 0;
 bool verbose = false;
@@ -269,6 +280,7 @@ public:
     bool slot_decided() const { return (top_->slot_status >> 15) & 1; }
 
     long long good = 0, unchecked = 0, lane_marked = 0, decoder_marked = 0, unflagged_bad = 0, corrected_frames = 0;
+    unsigned probe_interval = PROBE_DEFAULT;
 
     // Core reset of at least this many cycles, ending so that slot_phase
     // restarts shifted by this many cycles from before. Frames held in the
@@ -371,6 +383,7 @@ private:
         top_->core_rst = core_cycle_ < RESET_CYCLES || core_cycle_ < core_reset_until_;
         top_->slot_rst = core_cycle_ < RESET_CYCLES;
         top_->fb_valid = 0;
+        write_interval();
         if (!feedback_.empty() && feedback_.front().due <= core_cycle_) {
             top_->fb_valid = 1;
             top_->fb_bits = feedback_.front().bits;
@@ -382,8 +395,28 @@ private:
 
     void after_core_edge()
     {
+        if (top_->reg_ack) {
+            interval_pending_ = false;
+            interval_written_ = top_->probe_interval;
+        }
         if (top_->frame_valid)
             check_frame();
+    }
+
+    // PROBE_INTERVAL is written over the core bus whenever the scenario
+    // changes it. A write that a core reset cuts short is repeated.
+    void write_interval()
+    {
+        top_->reg_req = 0;
+        if (top_->core_rst) {
+            interval_pending_ = false;
+            return;
+        }
+        if (interval_pending_ || interval_written_ == probe_interval)
+            return;
+        top_->probe_interval = probe_interval;
+        top_->reg_req = 1;
+        interval_pending_ = true;
     }
 
     // A frame the decoder would accept must be the next frame sent. Frames
@@ -449,6 +482,8 @@ private:
     long long unit_ = 0, lane_cycle_ = 0, core_cycle_ = 0;
     long long core_reset_until_ = 0, lane_reset_until_ = 0, lane_release_ = 0;
     std::vector<Feedback> feedback_;
+    unsigned interval_written_ = PROBE_DEFAULT;
+    bool interval_pending_ = false;
     bool synced_ = false;
     size_t next_sent_ = 0;
     bool was_locked_ = false;
@@ -464,6 +499,11 @@ struct Options {
     bool invert = false;
     bool bad = false;
     unsigned long long seed = 1;
+    double rate = 0.0;
+    long long frames = 400000;
+    unsigned errors = 0;
+    long interval = -1;
+    double max_loss = -1.0;
 };
 
 // Lock from reset at every rotation of the frame against the capture
@@ -620,6 +660,7 @@ void drift(const Options &options)
     InputModel input(line, options.invert, options.seed + 4000);
     input.centre_at(HOME_TAP - 12);
     Bench bench(line, input);
+    bench.probe_interval = interval_for(2.5);
     if (!bench.wait_lock(60.0)) {
         fail("no first lock");
         return;
@@ -628,7 +669,7 @@ void drift(const Options &options)
 
     // Picoseconds per lane cycle, 2.5 ps/us or 300 ps/us, which no
     // tracking at one nudge a probe can follow
-    double rate = (options.bad ? 300.0 : 2.5) * 8.3333e-3;
+    double rate = (options.bad ? 300.0 : 2.5) / CYCLES_PER_US;
     input.drift_ps_per_cycle = rate;
     bench.run_until([&] { return bench.jumps_up() > 0; }, 400.0);
     bench.run_us(30.0);
@@ -659,6 +700,7 @@ void probes(const Options &options)
     InputModel input(line, options.invert, options.seed + 5000);
     input.centre_at(HOME_TAP);
     Bench bench(line, input);
+    bench.probe_interval = interval_for(30.0);
     if (!bench.wait_lock(60.0)) {
         fail("no first lock");
         return;
@@ -666,7 +708,7 @@ void probes(const Options &options)
     bench.run_us(20.0);
     line.set_errors(1000, 2);
 
-    const double rate = 30.0 * 8.3333e-3;
+    const double rate = 30.0 / CYCLES_PER_US;
     long long before = bench.good;
     double start_us = bench.now_us();
     input.drift_ps_per_cycle = rate;
@@ -689,6 +731,48 @@ void probes(const Options &options)
         fail("%lld good frames of %lld, fewer than 80%%", bench.good - before, frames);
 }
 
+// Frames lost to tracking over a long run at one drift rate, after the
+// centre has settled. A frame is lost when the lane flags it. Every frame
+// counts, those of the jumps at the ends of the delay line included.
+void tracking(const Options &options)
+{
+    Line line(13, options.seed);
+    InputModel input(line, options.invert, options.seed + 6000);
+    input.centre_at(HOME_TAP);
+    Bench bench(line, input);
+    bench.probe_interval = options.interval >= 0 ? unsigned(options.interval) : PROBE_DEFAULT;
+    if (!bench.wait_lock(60.0)) {
+        fail("no first lock");
+        return;
+    }
+    bench.run_us(200.0);
+    if (options.errors > 0)
+        line.set_errors(options.errors, 2);
+
+    long long good = bench.good, flagged = bench.lane_marked, rejected = bench.decoder_marked;
+    int jumps = bench.jumps_up() + bench.jumps_down();
+    input.drift_ps_per_cycle = options.rate / CYCLES_PER_US;
+    bench.run_us(double(options.frames) / 4.0);
+    good = bench.good - good;
+    flagged = bench.lane_marked - flagged;
+    rejected = bench.decoder_marked - rejected;
+    jumps = bench.jumps_up() + bench.jumps_down() - jumps;
+
+    double loss = double(flagged) / double(options.frames);
+    std::printf("tracking: %.3f ps/us, interval %u frames, %u errors per million codewords: %lld frames, "
+                "%lld good, %lld flagged (%.2e), %lld rejected, %d jumps, %d losses\n",
+                options.rate, bench.probe_interval, options.errors, options.frames, good, flagged, loss, rejected,
+                jumps, bench.losses());
+    if (bench.losses() > 0 || bench.unflagged_bad > 0)
+        fail("%d lock losses and %lld frames rejected without a flag", bench.losses(), bench.unflagged_bad);
+    // A drift of a whole frame's bits delivers one frame fewer or more
+    long long drifted = jumps / FRAME_BITS + 1;
+    if (good + flagged + rejected + 2 + drifted < options.frames)
+        fail("%lld frames missing from the count", options.frames - good - flagged - rejected);
+    if (options.max_loss >= 0.0 && loss > options.max_loss)
+        fail("%.2e of the frames lost to tracking, more than %.2e", loss, options.max_loss);
+}
+
 int main(int argc, char **argv)
 {
     Verilated::commandArgs(argc, argv);
@@ -702,6 +786,16 @@ int main(int argc, char **argv)
             options.invert = true;
         else if (!std::strncmp(argv[i], "--seed=", 7))
             options.seed = std::strtoull(argv[i] + 7, nullptr, 0);
+        else if (!std::strncmp(argv[i], "--rate=", 7))
+            options.rate = std::strtod(argv[i] + 7, nullptr);
+        else if (!std::strncmp(argv[i], "--frames=", 9))
+            options.frames = std::strtoll(argv[i] + 9, nullptr, 0);
+        else if (!std::strncmp(argv[i], "--errors=", 9))
+            options.errors = unsigned(std::strtoul(argv[i] + 9, nullptr, 0));
+        else if (!std::strncmp(argv[i], "--interval=", 11))
+            options.interval = std::strtol(argv[i] + 11, nullptr, 0);
+        else if (!std::strncmp(argv[i], "--max-loss=", 11))
+            options.max_loss = std::strtod(argv[i] + 11, nullptr);
         else if (argv[i][0] != '+')
             options.scenario = argv[i];
     }
@@ -716,8 +810,11 @@ int main(int argc, char **argv)
         drift(options);
     else if (options.scenario == "probes")
         probes(options);
+    else if (options.scenario == "tracking")
+        tracking(options);
     else {
-        std::fprintf(stderr, "usage: lane_tb rotations|restarts|relocks|drift|probes [--invert] [--bad] [--seed=N]\n");
+        std::fprintf(stderr, "usage: lane_tb rotations|restarts|relocks|drift|probes|tracking [--invert] [--bad] [--seed=N]\n"
+                     "       tracking: [--rate=PS_PER_US] [--frames=N] [--errors=PPM] [--interval=FRAMES] [--max-loss=X]\n");
         return 2;
     }
 

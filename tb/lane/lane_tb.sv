@@ -8,6 +8,9 @@ module lane_tb #(
   input  logic         core_rst,
   input  logic         slot_rst,
   input  logic         enable,
+  input  logic         reg_req,
+  input  logic [15:0]  probe_interval,
+  output logic         reg_ack,
 
   input  logic [3:0]   rx_bits,
   output logic         delay_load,
@@ -61,8 +64,26 @@ module lane_tb #(
     .fb_bits       (lane_fb_bits),
     .fb_bad        (lane_fb_bad),
     .enable        (enable),
+    .probe_toggle  (probe_toggle),
     .status        (status)
   );
+
+  // Probe interval register and timer of the core, written over its bus
+  logic probe_toggle;
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  core_regs registers (
+    .clk(core_clk), .rst(core_rst), .config_rst(slot_rst),
+    .req(reg_req), .we(1'b1), .addr(16'h100E), .wdata({16'd0, probe_interval}),
+    .ack(reg_ack), .err(), .rdata(),
+    .bx_count('0), .epoch('0), .busy(1'b0), .fifo_short(1'b0), .fifo_free('0),
+    .lane_busy('0), .lane_up('0), .lane_timed_out('0), .last_tag('0), .events('0),
+    .late_drops('0), .stall_timeouts('0), .merger_enable(), .counters_clear(), .stall_limit(),
+    .cmd_write(), .cmd_addr(), .cmd_wdata(), .cmd_rdata('0),
+    .lane_enable(), .probe_toggle, .lane_hot(), .side_chosen('0),
+    .counter_address(), .counter_data('0)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // Frame slots as the core counts them
   always_ff @(posedge core_clk) begin

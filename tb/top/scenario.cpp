@@ -36,6 +36,8 @@ constexpr uint16_t REG_STALL_TIMEOUTS = 0x1009;
 constexpr uint16_t REG_STALL_LIMIT = 0x100A;
 constexpr uint16_t REG_FIFO_FREE = 0x100B;
 constexpr uint16_t REG_BUSY_COUNT = 0x100D;
+constexpr uint16_t REG_PROBE_INTERVAL = 0x100E;
+constexpr uint32_t PROBE_INTERVAL_DEFAULT = 8000;
 constexpr uint32_t STALL_LIMIT_DEFAULT = 80000;
 constexpr uint32_t CONTROL_ENABLE = 1;
 constexpr uint32_t CONTROL_CORE_RESET = 2;
@@ -153,10 +155,21 @@ void configure()
             [](const std::vector<RegisterResult> &r) { return check(all_done(r), "destination written"); });
 }
 
+// The probe interval suits the fastest drift of the run: two intervals, one
+// probe of each side, may drift 200 ps
+uint32_t probe_interval()
+{
+    double drift = double(option_number("drift_max", 30));
+    return drift > 0 ? uint32_t(std::max(1.0, std::floor(400.0 / drift))) : PROBE_INTERVAL_DEFAULT;
+}
+
 void core_setup(const std::string &when)
 {
     request("core setup " + when, 0,
-            [] { return ops({{2, REG_CORE_CONTROL, 0}, {2, REG_STALL_LIMIT, STALL_LIMIT_DEFAULT}}); },
+            [] {
+                return ops({{2, REG_CORE_CONTROL, 0}, {2, REG_STALL_LIMIT, STALL_LIMIT_DEFAULT},
+                            {2, REG_PROBE_INTERVAL, probe_interval()}});
+            },
             [](const std::vector<RegisterResult> &r) { return all_done(r); });
 }
 

@@ -42,6 +42,11 @@ module tb_lane_path (
 
   bx_counter counter (.clk(core_clk), .rst(core_rst), .bx_count, .slot_phase, .epoch);
 
+  // Probes on every frame, the most the receivers make
+  logic probe_toggle = 1'b0;
+
+  always @(posedge core_clk) if (slot_phase == 5'd0) probe_toggle <= !probe_toggle;
+
   logic [28*2-1:0]  frame_bank;
   logic [27:0]      frame_valid, frame_first, frame_damaged;
   logic [27:0]      fb_valid, fb_bad;
@@ -79,7 +84,7 @@ module tb_lane_path (
       .frame_bank(lane_frame_bank), .frame_toggle(lane_frame_toggle), .frame_first(lane_frame_first),
       .frame_damaged(lane_frame_damaged), .locked,
       .fb_toggle(lane_fb_toggle), .fb_bits(lane_fb_bits), .fb_bad(lane_fb_bad),
-      .enable(1'b1), .status
+      .enable(1'b1), .probe_toggle, .status
     );
 
     lane_handover handover (
