@@ -446,22 +446,26 @@ module lane_rx
   end
 
   // Delay requests
+  //
+  // Each state makes only one kind of request, so its size and direction are
+  // decoded from the state alone, and only step_request waits for the event.
+  // They are read only while step_request is set.
   always_ff @(posedge clk) begin
     step_request <= !idle && (homing || hunt_now || jump_now || probe_now || back_now || nudge_now);
     if (homing) begin
       step_count      <= 7'(TAP_HOME - TAP_START);
       step_request_up <= 1'b1;
-    end else if (hunt_now) begin
+    end else if (state == SEARCH) begin
       step_count      <= 7'(HUNT_TAPS);
       step_request_up <= !tap[6];
-    end else if (jump_now) begin
+    end else if (probe_state == PROBE_GAP && (near_bottom || near_top)) begin
       step_count      <= 7'(BIT_TAPS);
       step_request_up <= near_bottom;
-    end else if (probe_now) begin
+    end else if (probe_state == PROBE_GAP) begin
       step_count      <= 7'(probe_span);
       step_request_up <= probe_up;
     end else begin
-      step_count      <= back_now ? 7'(probe_steps) : nudge_far ? 7'(NUDGE_TAPS) : 7'd1;
+      step_count      <= probe_state == PROBE_OUT ? 7'(probe_steps) : nudge_far ? 7'(NUDGE_TAPS) : 7'd1;
       step_request_up <= !probe_up;
     end
     if (probe_now)
