@@ -8,9 +8,9 @@ LANE_TB_TWO_BANKS := $(LANE_BUILD)/two-banks/lane_tb
 LANE_LINT  := verilator --lint-only -Wall tb/lane/lint.vlt
 LANE_CELLS  = $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
-CHECKS += lane-lint lane-rotations lane-restarts lane-relocks lane-drift lane-invert lane-probes lane-store lane-path lane-size
+CHECKS += lane-lint lane-rotations lane-restarts lane-relocks lane-drift lane-invert lane-probes lane-tracking lane-store lane-path lane-size
 
-.PHONY: lane-bench lane-ooc $(addprefix check-,lane-lint lane-rotations lane-restarts lane-relocks lane-drift lane-invert lane-probes lane-store lane-path lane-size)
+.PHONY: lane-bench lane-ooc $(addprefix check-,lane-lint lane-rotations lane-restarts lane-relocks lane-drift lane-invert lane-probes lane-tracking lane-store lane-path lane-size)
 
 # A planted fault must make the command exit with 1, the testbench's code
 # for a failed check
@@ -69,6 +69,16 @@ check-lane-probes: lane-bench
 	$(LANE_TB) probes
 	$(call lane_planted,$(LANE_TB_UNCHECKED) probes,probes)
 
+# Frames lost to tracking at the default probe interval over 400,000 frames:
+# at most 1 in 100,000 with no drift and 1,000 errors per million codewords,
+# and at most 2 in 10,000 at the specification's largest drift of 0.05 ps/us,
+# jumps included. The planted case probes on every frame, as the receiver did
+# before the interval was a register.
+check-lane-tracking: lane-bench
+	$(LANE_TB) tracking --frames=400000 --errors=1000 --max-loss=1e-5
+	$(LANE_TB) tracking --frames=400000 --rate=0.05 --max-loss=2e-4
+	$(call lane_planted,$(LANE_TB) tracking --frames=400000 --errors=1000 --max-loss=1e-5 --interval=1,tracking)
+
 # Every scenario checks that no bank of the frame store is written within
 # 54 lane cycles (450 ns) of its toggle, the longest a decoder may take to
 # read it. The two-bank receiver rewrites a bank 41 lane cycles after its
@@ -117,16 +127,20 @@ check-lane-size:
 
 # Out-of-context place and route at a third above the lane and core clocks,
 # outside CI. Seeds run side by side, reports go to $(LANE_BUILD)/ooc.
+# LANE_OOC_UNITS=lane_rx times the receiver alone.
 LANE_SEEDS := 1 2 3 4
+LANE_OOC_UNITS := lane_rx lane_handover
+LANE_OOC_FREQ_lane_rx := 160
+LANE_OOC_FREQ_lane_handover := 107
 
 lane-ooc:
 	@mkdir -p $(LANE_BUILD)/ooc
 	cd $(LANE_BUILD)/ooc && TMPDIR=/tmp yosys -q -l lane_rx_synth.log -p "read_slang $(CURDIR)/rtl/pkg/frame_pkg.sv $(CURDIR)/rtl/lane/lane_rx.sv --top lane_rx; synth_ecp5 -top lane_rx -json lane_rx.json; stat" > /dev/null
 	cd $(LANE_BUILD)/ooc && TMPDIR=/tmp yosys -q -l lane_handover_synth.log -p "read_slang $(CURDIR)/rtl/lane/lane_handover.sv --top lane_handover; synth_ecp5 -top lane_handover -json lane_handover.json; stat" > /dev/null
 	cd $(LANE_BUILD)/ooc && for seed in $(LANE_SEEDS); do \
-	  nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --seed $$seed \
-	    --json lane_rx.json --freq 160 --report lane_rx_$$seed.json > lane_rx_$$seed.log 2>&1 & \
-	  nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --seed $$seed \
-	    --json lane_handover.json --freq 107 --report lane_handover_$$seed.json > lane_handover_$$seed.log 2>&1 & \
+	  $(foreach unit,$(LANE_OOC_UNITS),nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --seed $$seed \
+	    --json $(unit).json --freq $(LANE_OOC_FREQ_$(unit)) --report $(unit)_$$seed.json > $(unit)_$$seed.log 2>&1 &) \
 	done; wait
-	cd $(LANE_BUILD)/ooc && grep -H "Max frequency" lane_rx_*.log lane_handover_*.log
+	cd $(LANE_BUILD)/ooc && for unit in $(LANE_OOC_UNITS); do for seed in $(LANE_SEEDS); do \
+	  grep -H "Max frequency" $${unit}_$$seed.log | tail -1 || { echo "FAIL  no timing in $${unit}_$$seed.log"; exit 1; }; \
+	done; done

@@ -7,9 +7,10 @@
 // locked, frames are gathered in a shift register, written a codeword a
 // cycle into a four-frame store in distributed RAM that the decoder reads in
 // the core clock, and announced with a toggle. The sampling point is kept in
-// the eye by probing either side of it. Every half frame sampled during a
-// probe is checked codeword by codeword here. A bad codeword fails the probe
-// and sends its frame to the decoder flagged as damaged.
+// the eye by probing either side of it, once a probe interval that the core
+// sets, and back to back after a failed probe. Every half frame sampled
+// during a probe is checked codeword by codeword here. A bad codeword fails
+// the probe and sends its frame to the decoder flagged as damaged.
 module lane_rx
   import frame_pkg::HEADER, frame_pkg::GENERATOR;
 #(
@@ -53,6 +54,7 @@ module lane_rx
   /* verilator lint_on UNUSEDSIGNAL */
 
   input  logic         enable,
+  input  logic         probe_toggle,
   output logic [31:0]  status
 );
 
@@ -70,6 +72,15 @@ module lane_rx
 
   logic idle;
   assign idle = rst || !enable_sync;
+
+  // Probe interval
+  //
+  // The core flips probe_toggle once every probe interval, in its own clock.
+  // Each change seen after the synchronizer leaves one probe due.
+  logic [2:0] probe_toggle_sync;
+
+  always_ff @(posedge clk)
+    probe_toggle_sync <= {probe_toggle_sync[1:0], probe_toggle};
 
   // Input window, oldest bit in window[7]
   logic [3:0] bits_now;
@@ -157,40 +168,64 @@ module lane_rx
   // offset has a run of 8. Lock needs one qualifying offset and no other
   // rival, because offsets that qualify a frame later would otherwise fall
   // into the next sweep and go unseen. The totals are registered and the
-  // decision is taken on the first beat of the next sweep.
+  // decision is taken on the second beat of the next sweep.
+  //
+  // The four offsets of a beat are reduced to one and several and registered
+  // before they are added to the totals, so the header compare and the run
+  // read never reach the totals' flops in the same cycle. Without that stage
+  // Yosys put the whole tally onto the synchronous reset of `sweep_rivals`,
+  // which missed the lane clock inside the receivers' pad boxes.
+  logic       beat_first;
+  logic       beat_qualified_any;
+  logic       beat_qualified_several;
+  logic       beat_rival_any;
+  logic       beat_rival_several;
+  logic       beat_candidate;
+  logic [6:0] beat_offset;
+  logic       beat_last_valid;
+
+  function automatic logic several(input logic [3:0] seen);
+    return (seen[0] && seen[1]) || (seen[0] && seen[2]) || (seen[0] && seen[3])
+        || (seen[1] && seen[2]) || (seen[1] && seen[3]) || (seen[2] && seen[3]);
+  endfunction
+
+  always_ff @(posedge clk) begin
+    beat_first             <= beat == 5'd0;
+    beat_qualified_any     <= |qualify;
+    beat_qualified_several <= several(qualify);
+    beat_rival_any         <= |rival;
+    beat_rival_several     <= several(rival);
+    beat_candidate         <= |candidate;
+    if (qualify[0])
+      beat_offset <= {beat, 2'd0};
+    else if (qualify[1])
+      beat_offset <= {beat, 2'd1};
+    else if (qualify[2])
+      beat_offset <= {beat, 2'd2};
+    else
+      beat_offset <= {beat, 2'd3};
+    beat_last_valid <= runs_valid && beat == 5'(LAST_BEAT);
+  end
+
   logic [1:0] sweep_qualified;
   logic [1:0] sweep_rivals;
   logic [6:0] sweep_offset;
   logic       sweep_candidate;
   logic       sweep_done;
-  logic       sweep_start;
 
-  function automatic logic [1:0] tally(input logic [1:0] earlier, input logic [3:0] seen);
-    logic several;
-    several = (seen[0] && seen[1]) || (seen[0] && seen[2]) || (seen[0] && seen[3])
-           || (seen[1] && seen[2]) || (seen[1] && seen[3]) || (seen[2] && seen[3]);
-    if (earlier == 2'd2 || several || (earlier == 2'd1 && (|seen)))
+  function automatic logic [1:0] tally(input logic [1:0] earlier, input logic any, input logic many);
+    if (earlier == 2'd2 || many || (earlier == 2'd1 && any))
       return 2'd2;
-    return (earlier == 2'd1 || (|seen)) ? 2'd1 : 2'd0;
+    return (earlier == 2'd1 || any) ? 2'd1 : 2'd0;
   endfunction
 
-  assign sweep_start = beat == 5'd0;
-
   always_ff @(posedge clk) begin
-    sweep_qualified <= tally(sweep_start ? 2'd0 : sweep_qualified, qualify);
-    sweep_rivals    <= tally(sweep_start ? 2'd0 : sweep_rivals, rival);
-    sweep_candidate <= (!sweep_start && sweep_candidate) || (|candidate);
-    if (sweep_start || sweep_qualified == 2'd0) begin
-      if (qualify[0])
-        sweep_offset <= {beat, 2'd0};
-      else if (qualify[1])
-        sweep_offset <= {beat, 2'd1};
-      else if (qualify[2])
-        sweep_offset <= {beat, 2'd2};
-      else
-        sweep_offset <= {beat, 2'd3};
-    end
-    sweep_done <= runs_valid && beat == 5'(LAST_BEAT);
+    sweep_qualified <= tally(beat_first ? 2'd0 : sweep_qualified, beat_qualified_any, beat_qualified_several);
+    sweep_rivals    <= tally(beat_first ? 2'd0 : sweep_rivals, beat_rival_any, beat_rival_several);
+    sweep_candidate <= (!beat_first && sweep_candidate) || beat_candidate;
+    if (beat_first || sweep_qualified == 2'd0)
+      sweep_offset <= beat_offset;
+    sweep_done <= beat_last_valid;
   end
 
   // Gearbox at the locked offset
@@ -295,6 +330,9 @@ module lane_rx
   logic         probe_fail;
   logic         probe_result;
   logic [1:0]   gap_count;
+  logic         probe_due;
+  logic [1:0]   probe_passes;
+  logic         settled;
   logic         jump_up;
   logic         near_bottom;
   logic         near_top;
@@ -302,6 +340,7 @@ module lane_rx
   logic         header_counted;
 
   assign header_counted = capture && !skip && !damage_hold && !damage_tail;
+  assign settled        = probe_passes[1];
   assign probe_result   = probe_fail;
 
   // Codeword check of each half frame
@@ -396,7 +435,8 @@ module lane_rx
     hunt_now    = search_tick && !sweep_candidate && search_count == 5'(SEARCH_FRAMES - 1);
     gap_tick    = state == TRACK && probe_state == PROBE_GAP && sweep_done && move_idle;
     jump_now    = gap_tick && gap_count == 2'(GAP_FRAMES - 1) && (near_bottom || near_top);
-    probe_now   = gap_tick && gap_count == 2'(GAP_FRAMES - 1) && !(near_bottom || near_top);
+    probe_now   = gap_tick && gap_count == 2'(GAP_FRAMES - 1) && !(near_bottom || near_top)
+                  && (probe_due || !settled);
     back_now    = state == TRACK && probe_state == PROBE_OUT && move_idle;
     wait_now    = state == TRACK && probe_state == PROBE_BACK && move_idle;
     verdict_now = state == TRACK && probe_state == PROBE_WAIT && !half_away;
@@ -406,22 +446,26 @@ module lane_rx
   end
 
   // Delay requests
+  //
+  // Each state makes only one kind of request, so its size and direction are
+  // decoded from the state alone, and only step_request waits for the event.
+  // They are read only while step_request is set.
   always_ff @(posedge clk) begin
     step_request <= !idle && (homing || hunt_now || jump_now || probe_now || back_now || nudge_now);
     if (homing) begin
       step_count      <= 7'(TAP_HOME - TAP_START);
       step_request_up <= 1'b1;
-    end else if (hunt_now) begin
+    end else if (state == SEARCH) begin
       step_count      <= 7'(HUNT_TAPS);
       step_request_up <= !tap[6];
-    end else if (jump_now) begin
+    end else if (probe_state == PROBE_GAP && (near_bottom || near_top)) begin
       step_count      <= 7'(BIT_TAPS);
       step_request_up <= near_bottom;
-    end else if (probe_now) begin
+    end else if (probe_state == PROBE_GAP) begin
       step_count      <= 7'(probe_span);
       step_request_up <= probe_up;
     end else begin
-      step_count      <= back_now ? 7'(probe_steps) : nudge_far ? 7'(NUDGE_TAPS) : 7'd1;
+      step_count      <= probe_state == PROBE_OUT ? 7'(probe_steps) : nudge_far ? 7'(NUDGE_TAPS) : 7'd1;
       step_request_up <= !probe_up;
     end
     if (probe_now)
@@ -474,8 +518,19 @@ module lane_rx
 
     if (idle || lock_now || slip_now || verdict_now)
       gap_count <= '0;
-    else if (gap_tick && !jump_now && !probe_now)
+    else if (gap_tick && gap_count != 2'(GAP_FRAMES - 1))
       gap_count <= gap_count + 2'd1;
+
+    // Probes follow each other without a pause until both sides have
+    // passed since the last lock, slip or nudge, and then once a probe
+    // interval. A drifting eye is found by the slow probes, and the fast
+    // ones centre it again.
+    probe_due <= !idle && (probe_toggle_sync[2] != probe_toggle_sync[1] || (probe_due && !probe_now));
+
+    if (idle || lock_now || slip_now || nudge_now)
+      probe_passes <= '0;
+    else if (verdict_now && !settled)
+      probe_passes <= probe_passes + 2'd1;
 
     if (probe_now)
       probe_fail <= 1'b0;
