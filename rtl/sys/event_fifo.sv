@@ -178,7 +178,12 @@ module event_fifo #(
 
   // ----------------------------------------------------------------- read side
 
-  logic [AW:0]            read_ptr;
+  // The read pointer is published to the crossing registers from the
+  // first clock edge on, before the reset has reached it, so it starts
+  // from its configuration value.
+  /* verilator lint_off PROCASSINIT */
+  logic [AW:0]            read_ptr = '0;
+  /* verilator lint_on PROCASSINIT */
   logic [AW:0]            fetch_step;
   logic                   fetch_more;
   logic                   readable;

@@ -33,6 +33,11 @@ module mac_rx
     // as an event on the far side.
     /* verilator lint_off PROCASSINIT */
     logic frame_event = 1'b0, fcs_error_event = 1'b0, drop_event = 1'b0;
+
+    // The receive FIFO's crossing registers take out_valid from the first
+    // clock edge on, before the reset has reached it, so it starts from its
+    // configuration value too.
+    initial out_valid = 1'b0;
     /* verilator lint_on PROCASSINIT */
     assign frame_toggle     = frame_event;
     assign fcs_error_toggle = fcs_error_event;

@@ -196,6 +196,13 @@ module sys_regs #(
     logic [31:0] scratch;
     logic [1:0]  phy_reset;
 
+    // The bridge's crossing registers take bridge_valid from the first
+    // clock edge on, before the reset has reached it, so it starts from its
+    // configuration value.
+    /* verilator lint_off PROCASSINIT */
+    initial bridge_valid = 1'b0;
+    /* verilator lint_on PROCASSINIT */
+
     assign is_core = access_address[15:12] != 4'h0;
     assign port    = access_address[9];
     assign offset  = access_address[7:0];
