@@ -68,28 +68,35 @@ $(GATE_BIN): $(GATE_NETLIST) $(GATE_SIM_DIR)/gate_probes.sv $(GATE_MODEL_LIB)
 	$(call tbtop_verilate,$(GATE_VERILATOR_FLAGS),$(GATE_NETLIST) $(GATE_CELLS) tb/gate/dp16kd.sv \
 	  $(GATE_PHY) $(GATE_PROBES) tb/top/tb_top.sv $(GATE_SIM_DIR)/gate_probes.sv tb/gate/gate_top.sv)
 
-# Scenario: configuration over both ports, every lane up, design traffic
-# for GATE_RUN_US, the drain and the counter read-back, against the model
+# Scenarios: the sustained one, with configuration over both ports, every
+# lane up, design traffic for GATE_RUN_US, the drain and the counter
+# read-back, and the short one of CI, with errors, drift, a lane drop, a
+# core reset and a reference loss. Both are checked against the model.
 GATE_RUN_US ?= 100
-GATE_ARGS   := +scenario=sustained +run_us=$(GATE_RUN_US) +seed=1 +limit_us=3000
+GATE_SUSTAINED := +scenario=sustained +run_us=$(GATE_RUN_US) +seed=1 +limit_us=3000
+GATE_SHORT     := +scenario=short +seed=1
 
-# The planted run swaps two data bits between port 0's MAC and its
-# transmit cells in the netlist, so every frame on that port is damaged.
-GATE_PLANTED := $(GATE_SYNTH_DIR)/daq_top_planted.v
+# A run passes only with exit code 0, PASS and event datagrams on both ports
+define gate_run_check
+	grep -h 'figures \|events compared\|^[0-9]* passed\|event datagrams at the pins' $(GATE_SIM_DIR)/$(1).log
+	tail -1 $(GATE_SIM_DIR)/$(1).log
+	grep -q '^PASS$$' $(GATE_SIM_DIR)/$(1).log && grep -q '^exit 0$$' $(GATE_SIM_DIR)/$(1).log
+	grep -q 'event datagrams at the pins: port 0 [1-9][0-9]*, port 1 [1-9]' $(GATE_SIM_DIR)/$(1).log
+endef
 
 gate-smoke: $(GATE_BIN)
-	timeout 14400 $(GATE_BIN) $(GATE_ARGS) > $(GATE_SIM_DIR)/smoke.log 2>&1; echo "exit $$?" >> $(GATE_SIM_DIR)/smoke.log
-	grep -h 'figures \|events compared\|^[0-9]* passed' $(GATE_SIM_DIR)/smoke.log
-	tail -3 $(GATE_SIM_DIR)/smoke.log
-	grep 'event datagrams at the pins' $(GATE_SIM_DIR)/smoke.log
-	grep -q '^PASS$$' $(GATE_SIM_DIR)/smoke.log && grep -q '^exit 0$$' $(GATE_SIM_DIR)/smoke.log
-	grep -q 'event datagrams at the pins: port 0 [1-9][0-9]*, port 1 [1-9]' $(GATE_SIM_DIR)/smoke.log
+	cd $(GATE_SIM_DIR) && { \
+		{ timeout 14400 ./gate_top $(GATE_SUSTAINED) > sustained.log 2>&1; echo "exit $$?" >> sustained.log; } & \
+		{ timeout 14400 ./gate_top $(GATE_SHORT) > short.log 2>&1; echo "exit $$?" >> short.log; } & \
+		wait; }
+	$(call gate_run_check,sustained)
+	$(call gate_run_check,short)
 	@echo "netlist smoke test passed"
 
-# Planted netlist fault: a transmit data bit of port 0 stuck at zero, forced
-# from gate_top, which must fail the run
+# Planted netlist fault: bit 0 of port 0's transmit data stuck at zero,
+# forced from gate_top, which must fail the run
 gate-smoke-planted: $(GATE_BIN)
-	timeout 14400 $(GATE_BIN) $(GATE_ARGS) +plant_stuck +stop_after_fail > $(GATE_SIM_DIR)/planted.log 2>&1; \
+	timeout 14400 $(GATE_BIN) $(GATE_SUSTAINED) +plant_stuck +stop_after_fail > $(GATE_SIM_DIR)/planted.log 2>&1; \
 		echo "exit $$?" >> $(GATE_SIM_DIR)/planted.log
 	tail -3 $(GATE_SIM_DIR)/planted.log
 	grep -q '^FAIL$$' $(GATE_SIM_DIR)/planted.log && ! grep -q '^exit 0$$' $(GATE_SIM_DIR)/planted.log
