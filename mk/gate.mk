@@ -159,3 +159,9 @@ xprop-top: tools-gate
 	@echo "planted MDIO busy flag without reset caught"
 	grep -v '^ERROR [0-9]' $(XPROP_DIR)/design/run.log | grep -v '\$$finish'
 	grep -q '^PASS$$' $(XPROP_DIR)/design/run.log
+
+# CI: the four-state run over 50 us after the last reset, with its planted case
+CHECKS += xprop-top-short
+
+check-xprop-top-short:
+	$(MAKE) --no-print-directory xprop-top XPROP_RUN_US=50
