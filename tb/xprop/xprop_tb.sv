@@ -91,7 +91,7 @@ module xprop_tb;
 
   // Register requests
   //
-  // One read of the ID register on each port, 20 us after the system reset
+  // One read of the ID register on each port, 20 us after the last reset
   // ends, so that a reply frame crosses the transmit pins of both ports.
   localparam logic [47:0] HOST_MAC = 48'h0200_0000_0100;
   localparam logic [31:0] HOST_IP  = 32'h0A00_0001;
@@ -120,7 +120,7 @@ module xprop_tb;
     end
     {f[12], f[13]} = 16'h0800;
 
-    // IPv4 header, 20 bytes of UDP header and payload behind it
+    // IPv4 header, with 22 bytes of UDP header and payload behind it
     {f[14], f[15], f[16], f[17]} = {8'h45, 8'h00, 16'd42};
     {f[18], f[19], f[20], f[21]} = {16'h0000, 16'h4000};
     {f[22], f[23]} = {8'd64, 8'd17};
