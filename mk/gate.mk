@@ -26,11 +26,13 @@ tools-gate:
 		test -f $$model || { echo "FAIL  cell model $$model not found"; exit 1; }; done
 
 # Netlist
-# The device wrappers are kept as blackboxes and the probed nets are kept,
-# so that the testbench's behavioural wrappers and probes attach to the
-# netlist. Everything else is synth_ecp5 with the flow's options.
+# The device wrappers are kept as blackboxes, and the nets that the probes
+# and the testbench reach are kept, so that the testbench's behavioural
+# wrappers and probes attach to the netlist. Everything else is synth_ecp5
+# with the flow's options.
+GATE_KEEP_REFS := $(PYTHON) tb/gate/netlist_refs.py keep tb/top/tb_top.sv rtl/top/daq_top.sv
 GATE_SYNTH_KEY := $(shell { cat $(GATE_RTL) $(GATE_WRAPPERS) tb/gate/wrapper_stubs.py tb/gate/gate_probes.py; \
-                    echo $(SYNTH_OPTIONS); yosys -V; } 2>/dev/null | sha1sum | cut -c1-12)
+                    $(GATE_KEEP_REFS); echo $(SYNTH_OPTIONS); yosys -V; } 2>/dev/null | sha1sum | cut -c1-12)
 GATE_SYNTH_DIR := $(GATE_DIR)/synth-$(GATE_SYNTH_KEY)
 GATE_NETLIST   := $(GATE_SYNTH_DIR)/daq_top_gate.v
 
@@ -39,6 +41,7 @@ $(GATE_NETLIST): | tools-gate
 	$(PYTHON) tb/gate/wrapper_stubs.py $(GATE_WRAPPERS) > $(GATE_SYNTH_DIR)/wrappers.sv
 	{ echo "read_slang --empty-blackboxes $(ECP5_CELLS) $(GATE_RTL) $(GATE_SYNTH_DIR)/wrappers.sv --top daq_top"; \
 	  $(PYTHON) tb/gate/gate_probes.py keep; \
+	  $(GATE_KEEP_REFS); \
 	  echo "synth_ecp5 -top daq_top $(SYNTH_OPTIONS)"; \
 	  echo "tee -q -o $(GATE_SYNTH_DIR)/stat.txt stat"; \
 	  echo "write_verilog -noattr $@.part"; } > $(GATE_SYNTH_DIR)/synth.ys
@@ -49,12 +52,13 @@ gate-netlist: $(GATE_NETLIST)
 	grep -A20 'Number of cells\|cells$$' $(GATE_SYNTH_DIR)/stat.txt
 
 # Testbench on the netlist
-# The top-level testbench and its probes are used unchanged. Their binds
-# find no RTL module in the netlist, so gate_probes.sv attaches the same
-# probes to the kept nets instead.
+# The top-level testbench and its probes are used unchanged, except that
+# the testbench's references into daq_top are renamed to the flattened
+# nets. The probes' binds find no RTL module in the netlist, so
+# gate_probes.sv attaches the same probes to the kept nets instead.
 GATE_VERILATOR_FLAGS := --binary --timing --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style --top-module gate_top \
                         -Irtl/pkg --build-jobs 8 -O3 --x-assign unique --x-initial unique -DNO_INCLUDES
-GATE_SIM_KEY := $(shell { cat $(GATE_CELLS) tb/gate/dp16kd.sv tb/gate/gate_top.sv $(GATE_PHY) $(GATE_PROBES) tb/top/tb_top.sv \
+GATE_SIM_KEY := $(shell { cat $(GATE_CELLS) tb/gate/dp16kd.sv tb/gate/gate_top.sv tb/gate/netlist_refs.py $(GATE_PHY) $(GATE_PROBES) tb/top/tb_top.sv \
                   $(GATE_TB_CPP) $(GATE_TB_HEADERS) $(GATE_MODEL); echo $(GATE_VERILATOR_FLAGS); verilator --version; } \
                   2>/dev/null | sha1sum | cut -c1-12)
 GATE_SIM_DIR := $(GATE_SYNTH_DIR)/sim-$(GATE_SIM_KEY)
@@ -64,9 +68,13 @@ $(GATE_SIM_DIR)/gate_probes.sv: tb/gate/gate_probes.py | tools-gate
 	mkdir -p $(@D)
 	$(PYTHON) tb/gate/gate_probes.py probes > $@
 
-$(GATE_BIN): $(GATE_NETLIST) $(GATE_SIM_DIR)/gate_probes.sv $(GATE_MODEL_LIB)
+$(GATE_SIM_DIR)/tb_top.sv: tb/top/tb_top.sv tb/gate/netlist_refs.py rtl/top/daq_top.sv | tools-gate
+	mkdir -p $(@D)
+	$(PYTHON) tb/gate/netlist_refs.py sv tb/top/tb_top.sv rtl/top/daq_top.sv > $@
+
+$(GATE_BIN): $(GATE_NETLIST) $(GATE_SIM_DIR)/gate_probes.sv $(GATE_SIM_DIR)/tb_top.sv $(GATE_MODEL_LIB)
 	$(call tbtop_verilate,$(GATE_VERILATOR_FLAGS),$(GATE_NETLIST) $(GATE_CELLS) tb/gate/dp16kd.sv \
-	  $(GATE_PHY) $(GATE_PROBES) tb/top/tb_top.sv $(GATE_SIM_DIR)/gate_probes.sv tb/gate/gate_top.sv)
+	  $(GATE_PHY) $(GATE_PROBES) $(GATE_SIM_DIR)/tb_top.sv $(GATE_SIM_DIR)/gate_probes.sv tb/gate/gate_top.sv)
 
 # Scenarios: the sustained one, with configuration over both ports, every
 # lane up, design traffic for GATE_RUN_US, the drain and the counter
