@@ -92,23 +92,22 @@ define gate_run_check
 	grep -q 'event datagrams at the pins: port 0 [1-9][0-9]*, port 1 [1-9]' $(GATE_SIM_DIR)/$(1).log
 endef
 
+# The planted run forces bit 0 of port 0's transmit data to zero from
+# gate_top, a stuck-at fault on a netlist net, and must fail.
 gate-smoke: $(GATE_BIN)
 	cd $(GATE_SIM_DIR) && { \
 		{ timeout 14400 ./gate_top $(GATE_SUSTAINED) > sustained.log 2>&1; echo "exit $$?" >> sustained.log; } & \
 		{ timeout 14400 ./gate_top $(GATE_SHORT) > short.log 2>&1; echo "exit $$?" >> short.log; } & \
+		{ timeout 14400 ./gate_top $(GATE_SUSTAINED) +plant_stuck +stop_after_fail > planted.log 2>&1; \
+		  echo "exit $$?" >> planted.log; } & \
 		wait; }
+	tail -3 $(GATE_SIM_DIR)/planted.log
+	grep -q '^FAIL$$' $(GATE_SIM_DIR)/planted.log && ! grep -q '^exit 0$$' $(GATE_SIM_DIR)/planted.log \
+		|| { echo "FAIL  planted stuck-at fault was not caught"; exit 1; }
+	@echo "planted stuck-at fault caught"
 	$(call gate_run_check,sustained)
 	$(call gate_run_check,short)
 	@echo "netlist smoke test passed"
-
-# Planted netlist fault: bit 0 of port 0's transmit data stuck at zero,
-# forced from gate_top, which must fail the run
-gate-smoke-planted: $(GATE_BIN)
-	timeout 14400 $(GATE_BIN) $(GATE_SUSTAINED) +plant_stuck +stop_after_fail > $(GATE_SIM_DIR)/planted.log 2>&1; \
-		echo "exit $$?" >> $(GATE_SIM_DIR)/planted.log
-	tail -3 $(GATE_SIM_DIR)/planted.log
-	grep -q '^FAIL$$' $(GATE_SIM_DIR)/planted.log && ! grep -q '^exit 0$$' $(GATE_SIM_DIR)/planted.log
-	@echo "planted stuck-at fault caught"
 
 # Four-state run
 # Icarus cannot read all of the RTL's SystemVerilog, so Yosys elaborates it
