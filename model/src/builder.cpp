@@ -482,42 +482,52 @@ int close_events(Builder &builder, bool limited, uint32_t limit)
             }
         }
 
+        // Lowest head, a gap record counting as just above its start A, so
+        // that it is taken in after every fragment at A and before any above
         bool found = false;
+        bool gap_lowest = false;
         uint32_t candidate = 0;
         for (const Lane &lane : builder.lanes) {
-            if (head_fragment(lane) && (!found || before(lane.buffer.front().tag, candidate))) {
-                candidate = lane.buffer.front().tag;
+            if (lane.buffer.empty())
+                continue;
+            const Item &head = lane.buffer.front();
+            if (!found || before(head.tag, candidate) || (head.tag == candidate && gap_lowest && !head.gap)) {
+                candidate = head.tag;
+                gap_lowest = head.gap;
                 found = true;
             }
         }
 
-        // Gap records leave the heads one at a time, with A below the lowest
-        // head fragment and every lane's watermark at that fragment. The
-        // missing masks come from the records written, so the order taken
-        // here only decides when tags can close. Waiting for a closed tag
-        // alone would deadlock when no event falls between two gaps of one
-        // lane.
-        bool all_ready = found;
-        for (const Lane &lane : builder.lanes)
-            all_ready = all_ready && watermark_ready(lane, candidate);
-        for (Lane &lane : builder.lanes) {
-            if (!all_ready || !gap_blocks(lane, candidate))
-                continue;
+        // A gap record leaves the head once every lane's watermark is at its
+        // A, one record at a time. The missing masks come from the records
+        // written, so the order taken here only decides when tags can close.
+        // The candidate must count gap records too, or lanes that all hold
+        // one at once, as after a lane reset of both sides, never close again.
+        if (found && gap_lowest) {
+            for (const Lane &lane : builder.lanes) {
+                if (!watermark_ready(lane, candidate))
+                    return closed;
+            }
+            for (Lane &lane : builder.lanes) {
+                if (lane.buffer.empty() || !lane.buffer.front().gap || lane.buffer.front().tag != candidate)
+                    continue;
 #ifdef MDA_FAULT_GAP_TAKE
-            if (lane.taken && !(builder.closed && !before(builder.last_closed, lane.taken_end)))
-                continue;
+                if (lane.taken && !(builder.closed && !before(builder.last_closed, lane.taken_end)))
+                    continue;
 #endif
 #if defined(MDA_FAULT_GAP_TAKE) || defined(MDA_FAULT_GAP_LAST)
-            lane.taken = true;
-            lane.taken_start = lane.buffer.front().tag;
-            lane.taken_end = lane.buffer.front().gap_end;
+                lane.taken = true;
+                lane.taken_start = lane.buffer.front().tag;
+                lane.taken_end = lane.buffer.front().gap_end;
 #endif
-            pop_head(lane);
-            changed = true;
-            break;
-        }
-        if (changed)
+                pop_head(lane);
+                changed = true;
+                break;
+            }
+            if (!changed)
+                return closed;
             continue;
+        }
 
         if (!found || (limited && before(limit, candidate)))
             break;

@@ -395,6 +395,63 @@ void hidden_fragment_lower()
     check::expect(mda_builder_last_gap(run.builder, 5, &start, &end) == 0, "hidden lower: no gap record on lane 5");
 }
 
+// A lane that is down lets lane 3 take both of its gap records in before
+// the down lane comes back with a fragment inside the first one. Taken in
+// key order, the records could hide a fragment only this way.
+void hidden_fragment_down()
+{
+    Run run(3000);
+    run.idle_all(3000);
+    mda_builder_lock(run.builder, 9, 0);
+    run.word(3, 0, 1);
+    run.idle(3, 3010);
+    run.word(3, 0, 1);
+    run.idle(3, 3020);
+    run.fragment(0, 3030, 0, 0);
+    run.idle_all(3040, 9);
+    mda_builder_close(run.builder, 3005);
+
+    mda_builder_lock(run.builder, 9, 1);
+    run.fragment(9, 3006, 0, 0);
+    run.idle_all(3040);
+    std::vector<Event> events = run.events();
+    check::expect(events.size() == 2, "hidden down: two events");
+    if (events.size() == 2) {
+        check::expect(events[0].tag == 3006 && events[0].missing == (1u << 3), "hidden down: 3006 without lane 3");
+        check::expect(events[1].tag == 3030 && events[1].missing == 0, "hidden down: 3030 complete");
+    }
+}
+
+// A lane reset of both sides leaves a gap record at the head of every lane,
+// with no fragment at any head until the records are taken in. Lane 2 comes
+// back last, so the fragment of lane 7 lies inside its gap.
+void every_lane_gap()
+{
+    Run run(9000);
+    run.idle_all(9000);
+    run.fragment(5, 9002, 0, 0);
+    run.idle_all(9004);
+    for (int lane = 0; lane < MDA_LANES; lane++)
+        mda_builder_lock(run.builder, lane, 0);
+
+    run.bx = 9245;
+    for (int lane = 0; lane < MDA_LANES; lane++) {
+        mda_builder_lock(run.builder, lane, 1);
+        run.idle(lane, lane == 2 ? 9025 : 9010 + unsigned(lane % 3));
+    }
+    run.fragment(7, 9020, 0, 0);
+    run.idle_all(9030);
+
+    std::vector<Event> events = run.events();
+    check::expect(events.size() == 2, "every lane gap: both events close");
+    if (events.size() == 2) {
+        check::expect(events[0].tag == 9002 && events[0].missing == 0, "every lane gap: 9002 complete");
+        check::expect(events[1].tag == 9020 && events[1].missing == (1u << 2), "every lane gap: 9020 without lane 2");
+    }
+    check::expect(mda_builder_counter(run.builder, -1, MDA_COUNT_GAP_RECORDS) == MDA_LANES,
+                  "every lane gap: one gap record a lane");
+}
+
 void core_reset_and_abort()
 {
     Run run(8000);
@@ -435,6 +492,8 @@ int main()
     epoch_start();
     hidden_fragment();
     hidden_fragment_lower();
+    hidden_fragment_down();
+    every_lane_gap();
     core_reset_and_abort();
     return check::finish();
 }
