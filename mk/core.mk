@@ -98,6 +98,34 @@ check-core_merger_gap_order: core-merger-tb
 		{ tail -20 $(CORE_BUILD)/gap_order.log; exit 1; }
 	tail -2 $(CORE_BUILD)/gap_order.log
 
+# Every lane holds a gap record at its head at once, as after a lane reset
+# of both sides, so the candidate can only come from the gap records. A copy
+# of the side stage that keeps gap records out of the candidate tree must
+# stall on it, and a run with every missing mask cleared must fail on the gap
+# checker.
+MERGER_EVERY_GAP_CASE := tests/cases/merger_every_lane_gap.txt
+
+CHECKS += core_merger_every_lane_gap
+check-core_merger_every_lane_gap: core-merger-tb
+	mkdir -p $(MERGER_PLANT_DIR)
+	sed 's/in_valid\[i\] && !refresh\[i\], in_tag/in_valid[i] \&\& !in_gap[i] \&\& !refresh[i], in_tag/' \
+		rtl/core/merger_side.sv > $(MERGER_PLANT_DIR)/merger_side_gap_outside.sv
+	! cmp -s rtl/core/merger_side.sv $(MERGER_PLANT_DIR)/merger_side_gap_outside.sv
+	$(call core_verilate,merger_tb_gap_outside,$(filter-out rtl/core/merger_side.sv,$(MERGER_RTL)) \
+		$(MERGER_PLANT_DIR)/merger_side_gap_outside.sv $(MERGER_TB),merger)
+	$(CORE_BUILD)/merger_tb_gap_outside/merger_tb_gap_outside case $(MERGER_EVERY_GAP_CASE) \
+		> $(MERGER_PLANT_DIR)/every_lane_gap_outside.log 2>&1; \
+		test $$? -eq 1 || { tail -20 $(MERGER_PLANT_DIR)/every_lane_gap_outside.log; exit 1; }
+	grep -q '^ERROR run did not finish' $(MERGER_PLANT_DIR)/every_lane_gap_outside.log
+	@echo "gap records outside the candidate tree caught"
+	$(CORE_BUILD)/merger_tb/merger_tb case $(MERGER_EVERY_GAP_CASE) clear-missing > $(CORE_BUILD)/every_lane_gap_cleared.log 2>&1; \
+		test $$? -eq 1 || { tail -20 $(CORE_BUILD)/every_lane_gap_cleared.log; exit 1; }
+	grep -q '^ERROR gap record (111, 125\] of lane 1 not marked in event tag 125' $(CORE_BUILD)/every_lane_gap_cleared.log
+	@echo "cleared missing mask caught"
+	$(CORE_BUILD)/merger_tb/merger_tb case $(MERGER_EVERY_GAP_CASE) > $(CORE_BUILD)/every_lane_gap.log 2>&1 || \
+		{ tail -20 $(CORE_BUILD)/every_lane_gap.log; exit 1; }
+	tail -2 $(CORE_BUILD)/every_lane_gap.log
+
 # The groups' operand copies must survive synthesis as flip-flops of their
 # own, eight of each, besides the central copy. A copy of the side stage
 # without keep on the copies' flip-flops must fail, because Yosys then merges
