@@ -139,8 +139,8 @@ module core_regs #(
     counters_clear <= 1'b0;
     if (rst) begin
       merger_enable <= 1'b1;
-      stall_limit    <= STALL_DEFAULT;
-      lane_enable    <= '1;
+      stall_limit   <= STALL_DEFAULT;
+      lane_enable   <= '1;
     end else if (access && we) begin
       if (in_core && offset == 4'h1) begin
         merger_enable  <= wdata[0];
@@ -212,8 +212,8 @@ module core_regs #(
   logic [31:0]       block_choice;
   logic [31:0]       block_read;
 
-  assign core_source = {{16'd0, probe_interval}, busy_count, {28'd0, epoch}, {17'd0, fifo_free}, stall_limit,
-                        stall_timeouts, late_drops, events, last_tag,
+  assign core_source = {{16'd0, probe_interval}, busy_count, {28'd0, epoch}, {17'd0, fifo_free},
+                        stall_limit, stall_timeouts, late_drops, events, last_tag,
                         {4'd0, lane_timed_out}, {4'd0, lane_up}, {4'd0, lane_busy},
                         {30'd0, fifo_short, busy}, {31'd0, merger_enable}, bx_count};
 
