@@ -76,29 +76,42 @@ $(GATE_BIN): $(GATE_NETLIST) $(GATE_SIM_DIR)/gate_probes.sv $(GATE_SIM_DIR)/tb_t
 	$(call tbtop_verilate,$(GATE_VERILATOR_FLAGS),$(GATE_NETLIST) $(GATE_CELLS) tb/gate/dp16kd.sv \
 	  $(GATE_PHY) $(GATE_PROBES) $(GATE_SIM_DIR)/tb_top.sv $(GATE_SIM_DIR)/gate_probes.sv tb/gate/gate_top.sv)
 
-# Scenarios: the sustained one, with configuration over both ports, every
-# lane up, design traffic for GATE_RUN_US, the drain and the counter
-# read-back, and the short one of CI, with errors, drift, a lane drop, a
-# core reset and a reference loss. Both are checked against the model.
-GATE_RUN_US ?= 100
-GATE_SUSTAINED := +scenario=sustained +run_us=$(GATE_RUN_US) +seed=1 +limit_us=3000
+# Scenarios: the release's sustained one, with configuration over both
+# ports, every lane up, 3 ms of design traffic with the rate window, the
+# drain and the counter read-back, and the short one of CI, with errors,
+# drift, a lane drop, a core reset and a reference loss. Each is checked
+# against the model, and every line the testbench prints must equal that of
+# the RTL run with the same arguments.
+GATE_SUSTAINED := +scenario=sustained +seed=1
 GATE_SHORT     := +scenario=short +seed=1
 
-# A run passes only with exit code 0, PASS and event datagrams on both ports
+define gate_run
+	{ timeout 14400 ./gate_top $(2) > $(1).log 2>&1; echo "exit $$?" >> $(1).log; \
+	  timeout 3600 $(abspath $(TBTOP_BIN)) $(2) > rtl-$(1).log 2>&1; echo "exit $$?" >> rtl-$(1).log; }
+endef
+
+# A run passes with exit code 0, PASS, event datagrams on both ports and a
+# transcript equal to the RTL run's
 define gate_run_check
 	grep -h 'figures \|events compared\|^[0-9]* passed\|event datagrams at the pins' $(GATE_SIM_DIR)/$(1).log
 	tail -1 $(GATE_SIM_DIR)/$(1).log
 	grep -q '^PASS$$' $(GATE_SIM_DIR)/$(1).log && grep -q '^exit 0$$' $(GATE_SIM_DIR)/$(1).log
 	grep -q 'event datagrams at the pins: port 0 [1-9][0-9]*, port 1 [1-9]' $(GATE_SIM_DIR)/$(1).log
+	grep '^\[ *[0-9.]* us\]' $(GATE_SIM_DIR)/$(1).log > $(GATE_SIM_DIR)/$(1).lines
+	grep '^\[ *[0-9.]* us\]' $(GATE_SIM_DIR)/rtl-$(1).log > $(GATE_SIM_DIR)/rtl-$(1).lines
+	diff $(GATE_SIM_DIR)/rtl-$(1).lines $(GATE_SIM_DIR)/$(1).lines > $(GATE_SIM_DIR)/$(1).diff \
+		|| { echo "FAIL  $(1): netlist and RTL runs differ"; head -20 $(GATE_SIM_DIR)/$(1).diff; exit 1; }
+	@echo "$(1): $$(wc -l < $(GATE_SIM_DIR)/$(1).lines) lines equal to the RTL run's"
 endef
 
 # The planted run forces bit 0 of port 0's transmit data to zero from
 # gate_top, a stuck-at fault on a netlist net, and must fail.
 gate-smoke: $(GATE_BIN)
+	$(MAKE) --no-print-directory tbtop-build
 	cd $(GATE_SIM_DIR) && { \
-		{ timeout 14400 ./gate_top $(GATE_SUSTAINED) > sustained.log 2>&1; echo "exit $$?" >> sustained.log; } & \
-		{ timeout 14400 ./gate_top $(GATE_SHORT) > short.log 2>&1; echo "exit $$?" >> short.log; } & \
-		{ timeout 14400 ./gate_top $(GATE_SUSTAINED) +plant_stuck +stop_after_fail > planted.log 2>&1; \
+		$(call gate_run,sustained,$(GATE_SUSTAINED)) & \
+		$(call gate_run,short,$(GATE_SHORT)) & \
+		{ timeout 14400 ./gate_top $(GATE_SHORT) +plant_stuck +stop_after_fail > planted.log 2>&1; \
 		  echo "exit $$?" >> planted.log; } & \
 		wait; }
 	tail -3 $(GATE_SIM_DIR)/planted.log
