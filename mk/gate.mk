@@ -1,4 +1,4 @@
-# Netlist smoke test and four-state run of the whole design, outside CI
+# Netlist smoke test and four-state run of the whole design
 
 GATE_DIR      := $(BUILD)/gate
 YOSYS_DATDIR  := $(shell yosys-config --datdir 2>/dev/null)
