@@ -4,7 +4,7 @@ module xprop_tb;
 
   localparam int  LANES      = 28;
   localparam time BIT        = 2083;
-  localparam int  REQUEST_US = 20;
+  localparam int  REQUEST_US = 10;
 
   logic [LANES-1:0] lane_pad;
   wire  [3:0]  cmd_pad;
@@ -91,8 +91,10 @@ module xprop_tb;
 
   // Register requests
   //
-  // One read of the ID register on each port, 20 us after the last reset
-  // ends, so that a reply frame crosses the transmit pins of both ports.
+  // 10 us after the last reset ends, a read of the ID register on port 0
+  // and an MDIO read of PHY 1 register 2 through port 1's window, so that
+  // a reply frame crosses the transmit pins of both ports, MDC runs and
+  // MDIO turns around.
   localparam logic [47:0] HOST_MAC = 48'h0200_0000_0100;
   localparam logic [31:0] HOST_IP  = 32'h0A00_0001;
 
@@ -106,7 +108,8 @@ module xprop_tb;
     return crc;
   endfunction
 
-  task automatic build_request(input int port);
+  task automatic build_request(input int port, input logic [7:0] operation, input logic [15:0] address,
+                               input logic [31:0] data);
     logic [7:0]  f [0:127];
     int          n;
     logic [31:0] sum;
@@ -133,12 +136,13 @@ module xprop_tb;
     sum = (sum & 32'hFFFF) + (sum >> 16);
     {f[24], f[25]} = ~sum[15:0];
 
-    // UDP to the register port: magic, sequence, one read of the ID register
+    // UDP to the register port: magic, sequence and one operation
     {f[34], f[35], f[36], f[37]} = {16'd40000, 16'd50001};
     {f[38], f[39], f[40], f[41]} = {16'd22, 16'h0000};
-    {f[42], f[43], f[44], f[45]} = {16'h4D52, 16'd1 + 16'(port)};
+    {f[42], f[43], f[44], f[45]} = {16'h4D52, 16'(address) ^ 16'(port)};
     {f[46], f[47]} = {8'd1, 8'd0};
-    {f[48], f[49], f[50], f[51]} = {8'd1, 8'd0, 16'h0000};
+    {f[48], f[49], f[50], f[51]} = {operation, 8'd0, address};
+    {f[52], f[53], f[54], f[55]} = data;
     n = 60;
 
     crc = 32'hFFFF_FFFF;
@@ -338,8 +342,8 @@ module xprop_tb;
   initial begin
     wait (released == 4'b1111);
     #(REQUEST_US * 1_000_000);
-    build_request(0);
-    build_request(1);
+    build_request(0, 8'd1, 16'h0000, 32'd0);
+    build_request(1, 8'd2, 16'h020C, 32'h0422_0000);
     $display("register requests sent at %0t ps", $time);
   end
 
@@ -359,7 +363,11 @@ module xprop_tb;
         $display("ERROR %s unknown %0d times, first %0d ns after its reset ended, last at %0t ps", pin_name(i),
                  unknown_count[i], (first_unknown[i] - armed_at[i]) / 1000, last_unknown[i]);
     if (tx_frames[0] == 0 || tx_frames[1] == 0) begin
-      $display("ERROR no reply frame on port 0 or 1");
+      $display("ERROR a reply frame is missing");
+      errors++;
+    end
+    if (mdc_edges < 64) begin
+      $display("ERROR the MDIO read did not run");
       errors++;
     end
     if (fwd_edges == 0 || cmd_edges == 0) begin
