@@ -207,7 +207,7 @@ Status  Meaning                     Given when
 
 Every address that the tables of the register map do not list answers
 status 1. That includes the gaps at ``0x0007`` and ``0x000F``, offsets 15 up
-of the port blocks, ``0x100E`` up, offsets 4 to 15 of the command pair
+of the port blocks, ``0x100F`` up, offsets 4 to 15 of the command pair
 blocks, offsets 15 to 31 of a lane block and lanes 28 to 31.
 
 A system register answers two system cycles (16 ns) after its access
