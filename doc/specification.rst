@@ -213,14 +213,22 @@ A bit lasts 2,083 ps and a delay tap is 25 ps, so the 128-tap delay line
 spans about one and a half bit periods. While searching, the receiver moves
 the delay by half a bit whenever no offset has looked promising for 24
 frames. After lock it tracks the eye by probing. It moves the sampling point
-a few taps to one side, holds it there for two cycles and returns, and checks
-every codeword of the half frames sampled meanwhile against the code. A bad
-codeword fails the probe, moves the centre away from that side, and flags
-its frame to the decoder as damaged, so the decoder marks it. Any pattern of
-up to four wrong bits in a codeword is caught, because the code's minimum
-distance is 5. The decoder's corrected-bit feedback is not used for
-tracking, because frames sampled at the centre cannot be told apart from
-probed ones by the time it arrives.
+up to 24 taps (600 ps) to one side, holds it there for two cycles and
+returns, and checks every codeword of the half frames sampled meanwhile
+against the code. A bad codeword fails the probe, moves the centre away from
+that side, and flags its frame to the decoder as damaged, so the decoder
+marks it. Any pattern of up to four wrong bits in a codeword is caught,
+because the code's minimum distance is 5. The decoder's corrected-bit
+feedback is not used for tracking, because frames sampled at the centre
+cannot be told apart from probed ones by the time it arrives.
+
+Probes alternate between the two sides. After lock, after a slip and after a
+failed probe they follow each other without a pause until a probe on each
+side has passed. From then on the receiver probes once every probe interval
+(``PROBE_INTERVAL``, in frames, 8,000 frames or 2 ms by default). A probe
+that passes costs nothing, so the interval sets how often a line error met
+during a probe is taken for the eye's edge, and how soon a drifting edge is
+found.
 
 When the sampling point comes within 12 taps of either end of the delay line
 the receiver moves the delay by one bit period (83 taps) and slips its frame
@@ -230,6 +238,66 @@ decoder, which marks them.
 A lane that loses its signal relocks within 100 us of the signal returning.
 Lock itself takes 33 frames (8.25 us). The remainder of the budget is for
 delay training.
+
+Eye drift and probe interval
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hybrids run on the forwarded 40 MHz clock, so they and the receivers
+share one frequency and the eye does not walk through the bit. Its phase
+moves only when a delay around the loop changes: the forwarded clock's way
+out of the FPGA, the cable, the hybrid from clock input to data output, the
+cable back, and the FPGA's data input against its own sampling clock. CMOS
+delays rise with temperature and fall with supply voltage. We take 0.3%/K
+for every CMOS delay and 100 ppm/K for the cable's dielectric, all assumed.
+
+=========================================  ==============  ===========  ========
+Part of the loop                           Delay           Coefficient  Drift
+=========================================  ==============  ===========  ========
+FPGA, PLL output to forwarded clock pad    4 ns            0.3%/K       12 ps/K
+(clock tree, ODDRX1F, LVDS driver)
+Hybrid, clock input to data output         4 ns            0.3%/K       12 ps/K
+(receiver, PLL, serializer, driver)
+FPGA, data pad to IDDRX2F (receiver,       5 ns            0.3%/K       15 ps/K
+DELAYF up to 3.2 ns) against the edge
+clock's insertion
+Cable and boards, 2 m each way at 5 ns/m   20 ns           100 ppm/K    2 ps/K
+Loop                                                                    41 ps/K,
+                                                                        taken as
+                                                                        50 ps/K
+=========================================  ==============  ===========  ========
+
+No compensation between the FPGA's output and input paths is counted,
+although both sit on the same die. The fastest temperature change we expect
+is 5 K/s (assumed), when a hybrid switches its front end on or the FPGA warms
+after configuration, with every part of the loop changing in the same sense.
+That gives 250 ps/s, or 2.5 x 10^-4 ps/us. Slow supply drift follows the
+regulators' temperature. At 100 ppm/K of output and a delay change of 1% per
+1% of supply (both assumed) it adds about 1.3 ps/K on the 13 ns of CMOS
+delay, inside the rounding above. A load step on a supply is a step, not a
+drift. At 2% (assumed) it moves the eye by about 260 ps at once, which the
+margin below absorbs.
+
+Because every figure of this estimate is assumed, the receiver must follow a
+sustained drift of 0.05 ps/us (50 ps/ms), 200 times the estimate. This is
+the specification's largest drift rate.
+
+A probe that passes at full reach shows the edge on that side at least
+600 ps away, and the same side is probed again two intervals later. We allow
+the eye to drift 200 ps in those two intervals, a third of the reach, and
+keep the other 400 ps for supply steps. The interval for a drift rate ``r``
+is then 200 ps / 2r, or ``400 / r`` frames with ``r`` in ps/us. At
+0.05 ps/us that is 8,000 frames (2 ms), the default of ``PROBE_INTERVAL``.
+With the default the edge reaches the centre between two probes of a side
+only at 0.15 ps/us, three times the specification's rate. A run at a faster
+drift must set a shorter interval, for example 53 frames at 7.5 ps/us and
+13 frames at 30 ps/us.
+
+At the default interval and with no drift, at most 1 frame in 100,000 may be
+lost to tracking. At the specification's largest drift about 1 frame in
+10,000 is lost, the frames of the one-bit jumps included. The lane testbench
+(``check-lane-tracking`` on 279ada0, 400,000 frames) loses 5 x 10^-6 at no
+drift with 1,000 errors per million codewords, and 1.05 x 10^-4 at
+0.05 ps/us.
 
 Frame slot
 ~~~~~~~~~~
@@ -241,6 +309,16 @@ the phase at which its frames arrive in the core and hands them to the
 decoder at a fixed latency after the slot strobe. The slot is chosen at the
 lane's first lock and kept across relocks and core resets unless the arrival
 phase moves by more than a quarter frame (five core cycles).
+
+A lane's frames must reach its decoder at least 17 core cycles apart. Two
+lanes share one decoder engine, which takes eight cycles a frame, so a frame
+may wait eight cycles for the other lane's and is then read for eight more.
+A new slot decision can bring the release up to nine cycles earlier in the
+slot than the frame before it, which happens when flagged frames leave at the
+old phase at a lane's first decision or after a core reset. Such a frame
+waits until 17 cycles after the lane's previous one, at most six cycles past
+its slot, and the following frames close up on the new slot three cycles a
+frame.
 
 Fragment buffering
 ------------------
@@ -269,10 +347,26 @@ to the lane's watermark, using the signed 16-bit difference. Consecutive
 values on one lane differ by little, since an idle word goes out whenever no
 packet does, so this holds however old the words are when they arrive, even
 after busy has held the hybrid's packets back for many milliseconds. A stale
-or corrupted tag lands below the watermark and is dropped. Only the first
-value after lock is unwrapped against ``bx_count``, as the nearest value at
-or below ``bx_count``. That value may therefore be at most 65,535 crossings
-old when it arrives.
+or corrupted tag lands below the watermark and is dropped.
+
+At every word while the lane is locked and synchronized, the splitter also
+notes the age of the lane's data as the offset of its watermark from the
+word's arrival crossing, ``W - bx``. The first value after a relock is
+unwrapped to the value nearest to that offset plus the present crossing with
+its low six bits taken as zero, that is, nearest to where the watermark would
+be had the data kept the age it had before the loss. The rounding moves the
+base by less than 64 crossings (1.6 us). The value is right for any age,
+provided its own age is within about 32,700 crossings (817 us) of the age at
+the last word before the loss. For example, a lane whose data arrives 70,000
+crossings old loses lock for 50 us. Its first value after the relock is again
+about 70,000 crossings old and is placed there, where the nearest value at or
+below ``bx_count`` would be 65,536 too high.
+
+Only the first value after the lane's first lock in an epoch is unwrapped
+against ``bx_count``, as the nearest value at or below it, because the lane
+has no earlier age then. That value must be less than 65,536 crossings old,
+which holds unless busy holds the hybrid back for more than 1.64 ms before
+its lane first locks.
 
 A hybrid synchronized to ``bx_count`` cannot send a tag from the future, so a
 tag or watermark that unwraps above ``bx_count`` is a miscorrected word. It
@@ -308,6 +402,10 @@ from every event with a tag in ``(A, B]``. A gap record is written
 Tag ``B`` itself is included because the hybrid may have sent part of it
 before the outage.
 
+A lane may write several gap records in a row. Every event with a tag inside
+``(A, B]`` of any of them carries the lane's missing bit, whatever order the
+merger takes the records in.
+
 Busy and overflow
 ~~~~~~~~~~~~~~~~~
 
@@ -320,13 +418,21 @@ Merger
 ------
 
 The merger closes tags in increasing order. Its candidate ``C`` is the
-lowest tag among the fragments at the heads of the 28 buffers. A lane is
-ready for ``C`` when its head is known (a fragment or gap record is at head,
-or nothing closed is waiting), a gap record at its head with ``A < C`` has
-been taken in, and either its watermark has reached ``C``, or the lane is
-down (not locked or not yet past its first watermark after lock), or it is
-timed out. When every lane is ready ``C`` is closed and an event is built
-from every lane whose head fragment has tag ``C``, in lane order.
+lowest head of the 28 buffers, where a gap record counts as just above its
+``A``. A gap record at ``A`` therefore comes after every fragment at ``A``
+and before every fragment above it. A lane is ready for ``C`` when its head
+is known (a fragment or gap record is at head, or nothing closed is waiting)
+and either its watermark has reached ``C``, or the lane is down (not locked
+or not yet past its first watermark after lock), or it is timed out. When
+the candidate is a gap record and every lane is ready for its ``A``, the
+record is taken in. When the candidate is a fragment and every lane is ready,
+``C`` is closed and an event is built from every lane whose head fragment has
+tag ``C``, in lane order.
+
+Gap records must count as candidates. After a lane reset of both sides every
+buffer can hold a gap record at its head while no buffer holds a fragment
+there, and a candidate taken from fragments alone would then not exist, so
+no tag would close again.
 
 A lane is missing from the event for tag ``C``, and its bit is set in the
 missing-lane mask, when
@@ -334,15 +440,15 @@ missing-lane mask, when
 * it is down and ``C`` is above its watermark (the watermark it had when it
   went down);
 * it is timed out;
-* ``C`` lies in the gap ``(A, B]`` it last took in.
+* ``C`` lies inside ``(A, B]`` of any gap record the lane has written.
 
 Events are built only for tags that have at least one fragment. A fragment
 whose tag is at or below the last closed tag has arrived too late; it is
 dropped and counted.
 
 The stall limit is 1 ms. A lane's stall timer runs while the lane is up, not
-timed out, below ``C`` and the event FIFO has room for a datagram, whatever
-the busy level. It restarts whenever the lane's watermark moves. When it
+timed out, its watermark below the tag of ``C`` and the event FIFO has room
+for a datagram, whatever the busy level. It restarts whenever the lane's watermark moves. When it
 expires the lane is timed out, and it rejoins as soon as its watermark passes
 the last closed tag. A timer that paused during busy would deadlock: with one
 hybrid stuck and the others at full occupancy, busy rises after 370 us, no
@@ -548,23 +654,49 @@ Resets
 Every reset is synchronous to its own clock and is released by the reset
 sequencer in the system clock.
 
-=============  ===============================================================
-Reset alone    Effect
-=============  ===============================================================
-lane (a side)  The lane receivers restart their search and training. Their
-               lanes go down in the core, which marks them missing and writes
-               gap records at relock. The slot choice is kept.
-core           Decoders, splitters, buffers, merger and command encoders
-               restart empty. The event FIFO's system side drops anything
-               uncommitted, sends what was committed, and closes an open
-               record with an abort record. Register requests to the core
-               are refused while it lasts. The epoch advances.
-system         Packetizer, MACs and registers restart. The event FIFO's
-               write side sees the reader reset, reloads its view of the
-               read pointer and drops the uncommitted record. The datagram
-               sequence number restarts at zero.
-receive        The port's receive front end drops the frame in progress.
-=============  ===============================================================
+=============  ===================  ==========================================
+Reset          Requested by         Effect
+=============  ===================  ==========================================
+lane (a side)  ``CONTROL`` bit 2    The lane receivers restart their search
+               (both sides), the    and training. Their lanes go down in the
+               sequencer            core, which marks them missing and writes
+                                    gap records at relock. The slot choice is
+                                    kept.
+core           ``CONTROL`` bit 1,   Decoders, splitters, buffers, merger and
+               the sequencer        command encoders restart empty. The event
+                                    FIFO's system side drops anything
+                                    uncommitted, sends what was committed,
+                                    and closes an open record with an abort
+                                    record. Register requests to the core are
+                                    refused while it lasts. The epoch
+                                    advances. ``PROBE_INTERVAL`` and its
+                                    timer are kept, so the lanes keep
+                                    tracking.
+system         power-on, system     The sequencer returns to ``HOLD``, so the
+               PLL loss             reference PLL, the core and both lane
+                                    sides are reset as well and restart as at
+                                    power-on. Packetizer, MACs and registers
+                                    restart, with readout disabled. The event
+                                    FIFO's read side drops every committed
+                                    entry it has not read. The datagram
+                                    sequence number restarts at zero.
+receive        the same request as  The port's receive front end drops the
+               the system reset     frame in progress.
+=============  ===================  ==========================================
+
+Only the core reset and the lane reset of both sides can be requested
+alone. The board has no way to reset one lane side, the system side or one
+receive port by itself, since the oscillator's loss is its only route to a
+system reset.
+
+Inside the event FIFO each side's reset acts on its own side. A reset of the
+read side moves its read pointer to the last published commit, so every
+committed entry not yet read is lost (33 events in ``check-top-resets`` on
+dd0db93). The write side has no view of that reset. It keeps its open record
+and takes the new read pointer through the read pointer's toggle, so its
+free count is right again once the toggle has crossed. In a system reset the
+write side is then reset by the core reset that follows and drops its
+uncommitted record.
 
 No port accepts a transfer while the logic behind it is in reset.
 
@@ -609,7 +741,8 @@ and busy holds the hybrids to 70.6% of what they produce. Their packets then
 arrive older and older, by 0.29 us every microsecond, and pass 819 us (half
 the 16-bit tag range) after 2.8 ms. Forward unwrapping keeps those tags
 right, where unwrapping against ``bx_count`` would place them 65,536 too
-high, because each value is taken relative to the lane's own watermark.
+high, because each value is taken relative to the lane's own watermark. They pass 65,536 crossings (1.64 ms) after 5.6 ms, and a lane that relocks
+after that keeps its tags right through the relock rule of Tag unwrapping.
 
 Burst
 ~~~~~
