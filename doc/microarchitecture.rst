@@ -119,6 +119,14 @@ crossings. Because 2^32 is not a multiple of 10, this alignment holds until
 that no frame slot is ever cut short, and phase 0 falls 6 crossings later
 in the count after every wrap.
 
+``core_regs`` also counts frames of 20 core cycles up to ``PROBE_INTERVAL``
+and flips ``probe_toggle`` at the end of each count. The toggle goes to all
+28 receivers, so one value serves every lane. A shorter interval written in
+mid-count acts at the next frame, because the compare is an inequality, and
+0 acts as 1. Register and timer are reset by the configuration reset only
+(``slot_rst`` of ``core_top``), so the lanes keep their probe cadence
+through a core reset.
+
 Unit interfaces
 ---------------
 
@@ -296,6 +304,8 @@ Port                 Dir  Width   Meaning
 ``fb_bits``          in   5       bits corrected in that frame (0 to 16)
 ``fb_bad``           in   1       the frame held an uncorrectable codeword
 ``enable``           in   1       quasi-static lane enable
+``probe_toggle``     in   1       flips once a probe interval, in the
+                                  core clock
 ``status``           out  32      see below
 ===================  ===  ======  ===========================================
 
@@ -345,6 +355,26 @@ returned, but ``lane_rx`` judges its probes by this check alone, because the
 feedback of the probed frames cannot be told apart from that of the frames
 sampled at the centre.
 
+Probes come back to back until two verdicts in a row have passed since the
+last lock, slip or nudge, which a two-bit count of passed verdicts shows.
+Since the sides alternate, that is one pass on each side. From then on a
+probe starts only when one is due. A probe falls due at each change of
+``probe_toggle`` after its two-flop synchronizer and a third flop for the
+edge, and stays due until a probe starts. A jump is still decided at the
+first gap after the tap comes within 12 taps of an end, whether a probe is
+due or not.
+
+The sweep takes one more cycle than the header test. The four offsets of a
+beat are reduced to "any" and "several" for the qualify and the rival flags
+and registered, with the first qualifying offset and the candidate flag,
+before they are added to the sweep totals (``sweep_qualified``,
+``sweep_rivals``), and ``sweep_done`` follows a cycle later. Without that
+stage Yosys mapped the whole tally onto the synchronous reset of
+``sweep_rivals``, six LUT levels from the line inputs, which was the worst
+lane path after routing. The delay request's size and direction are decoded
+from the state, because each state makes only one kind of request, and only
+``step_request`` waits for the event.
+
 ``status`` is quasi-static. Offset, tap and state must be read twice and
 compared by the reader. The lock-loss count is Gray coded, so a two-flop
 synchronizer is enough for it.
@@ -380,7 +410,7 @@ Port                      Dir  Width   Meaning
 ``lane_fb_bad``           out  1       held feedback for ``lane_rx``
 ``frame_valid``           out  1       one cycle per frame
 ``frame_bank``            out  2       valid with ``frame_valid``, held until
-                                       the next arrival
+                                       the next release
 ``frame_first``           out  1       valid with ``frame_valid``
 ``frame_damaged``         out  1       valid with ``frame_valid``
 ``fb_valid``              in   1       decoder feedback strobe
@@ -394,6 +424,25 @@ The first unflagged frame sets the arrival phase ``A`` and the release phase
 ``A + 10`` (mod 20). Frames arriving within five cycles of ``A`` are released
 at that phase, so their latency is 5 to 15 core cycles. An unflagged frame
 arriving further away takes a new decision.
+
+A release also waits until ``since_release`` shows ``RELEASE_SPACING`` (17)
+cycles since the lane's last one, which the decoder pair needs (see the
+specification's Frame slot). A new decision can move the release phase up to
+nine cycles earlier right after a flagged frame left at the old phase. The
+frame then waits with ``due`` set, up to six cycles past its phase, and the
+next frames close up on the new phase three cycles a frame. A good frame
+held this way still leaves within 16 cycles of its arrival. ``frame_bank``,
+``frame_first`` and ``frame_damaged`` are registered at the release from the
+hold registers, so a waiting frame released in the cycle a new frame arrives
+at the release phase keeps its own bank and flags, and the decoder still
+sees every frame.
+
+``check-lanecore-handover`` runs two hand-overs on one decoder pair at every
+lane and partner arrival phase, at the first decision and after a core
+reset, and requires every frame announced after the reset at the pair, no
+two frames of a lane closer than 17 cycles and no word that differs from a
+lone decoder's. Its planted copies without the spacing guard, and with the
+arrival holding the release back, must fail.
 
 Decoder (``rtl/decoder``, core clock)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -570,10 +619,17 @@ value nearest to the lane's watermark ``W``, that is
 ``W + signed16(value - W[15:0])``. Consecutive values on a lane are close, so
 this holds however old the words are when they arrive. An idle word with
 ``T - 1`` sent by a hybrid paused inside fragment ``T`` lands at ``T - 1``,
-and a stale tag lands below ``W`` and is dropped, never 65,536 too high. Only
-the first value after lock is unwrapped against ``bx_count``, as the 16-bit
-value nearest to ``bx_count[15:0]`` from below, so a word may be at most
-65,535 crossings old at that point. The watermark never moves down.
+and a stale tag lands below ``W`` and is dropped, never 65,536 too high.
+
+Only the first value after the lane's first lock in an epoch is unwrapped
+against ``bx_count``, as the 16-bit value nearest to ``bx_count[15:0]`` from
+below. At every word taken while the lane is synchronized, the engine writes
+the watermark's offset from the word's arrival crossing, ``W - bx``, into a
+32-bit distributed RAM (the watermark age). After a relock the first value
+is unwrapped nearest to that offset plus the arrival crossing with its low
+six bits taken as zero. The engine forms this base at the take, for both
+choices of the arrival's upper bits, so only a 26-bit adder sits beside the
+arrival compare. The watermark never moves down.
 
 Every compare of two 32-bit tags or watermarks in the splitter uses the sign
 of their 32-bit difference, as the merger does, because each epoch starts
@@ -626,13 +682,13 @@ append, and the last close and publish, in that order and one a cycle, and
 then moves ``watermark`` and ``lane_up``. The lane itself holds only the
 script's steps and one bit that says whether its word is a header.
 Everything else the script needs sits in the engine's two ports on each
-side, one for the even and one for the odd lanes. Each port has distributed
-RAM with an entry for each of its lanes. The entry takes the caught word
-when the lane is taken, the gap values, the upper half of the tag base and
-the close fields when the event is decided, and the new watermark and
-``lane_up`` when the script is loaded. The catch register is therefore free
-for the next word as soon as the engine has taken the last one, and nothing
-is copied inside the lane.
+side, one for the even and one for the odd lanes. Each port keeps a row for
+each of its lanes in block RAM: the caught word, written at stage 1 when the
+lane is taken, and the script fields (gap values, upper half of the tag
+base, close fields), written at stage 4. A third block RAM in each port
+holds the new watermark and ``lane_up``, written when the script is loaded.
+The catch register is therefore free for the next word as soon as the engine
+has taken the last one, and nothing is copied inside the lane.
 
 A port builds one request word at a time. A lane at a word step waits until
 it owns its port and keeps it across word steps that follow each other (gap
@@ -641,27 +697,58 @@ needs no port and goes out at once. When the owner lets go, the next owner
 is picked round robin among the lanes waiting at a word step, or else the
 lane being loaded, so a lane loaded onto a free port writes in its first
 script cycle. All buffers of a port see the port's word, and each takes it
-only with its own lane's ``request_valid``. The status step has a read port
-of its own. The lowest lane of the port at its status step leaves it, and
-its ``watermark`` and ``lane_up`` are loaded from the RAM in the next cycle,
-so the watermark still moves at least one cycle after the close publish is
-taken.
+only with its own lane's ``request_valid``.
+
+The owner's rows are read in every cycle of its word steps, addressed by the
+registered owner, and the word is built in the next cycle from the RAM's
+read register and the step's selects, registered alongside. The built word
+goes into the port's word register, so a request reaches its buffer two
+cycles after the script issues it, and the request's valid and operation
+pass two registers to stay in step. No pick or round-robin logic drives a
+RAM address. A lane's rows are written only while the lane is in the
+engine's pipeline, when no script of that lane runs, so a read never needs a
+row in the cycle it is written, and the RAMs carry ``no_rw_check``.
+
+The status step has a read port of its own. The lowest lane of the port at
+its status step leaves it, its row is read from a registered lane number,
+and its ``watermark`` and ``lane_up`` are loaded in the cycle after the
+read. They are therefore loaded at least three cycles after the lane's last
+request was issued and one cycle after that request reached the buffer, so
+the watermark still moves after the close publish is taken. The side
+testbench fails if a watermark is loaded while a request of its lane is in
+either request register.
 
 The close rewrite writes groups 1 to 3 of the header's entry (bits
 ``[35:9]``), so it carries the open header's bits ``[35:30]`` and ``[11:9]``
 unchanged. The engine's tag state therefore keeps the open header's bits
 ``[11:6]``, and bits ``[35:30]`` are the low bits of its tag.
 
-==========================  ========  ======  ===========================  ===========================
-Storage                     Place     Bits    Written                      Read
-==========================  ========  ======  ===========================  ===========================
-Catch register              lane      59      word arrival, lock change    take
-Script steps, header bit    lane      20      script load                  every script cycle
-Word entry                  port RAM  48      take                         append, tag base, close
-Script fields               port RAM  105     decision (stage 4)           close, gap, tag base
-New watermark, ``lane_up``  port RAM  33      script load (stage 5)        status step
-Tag state                   side RAM  124     write-back (stage 5)         take
-==========================  ========  ======  ===========================  ===========================
+The lane's tag state is split by the stage that needs it. Flags, watermark
+and open tag feed stage 1's unwrap and compares, and a block RAM's 4.3 ns
+clock-to-output in front of them would not meet the core clock, so they
+stay in distributed RAM. The tag base and the open fragment's fields pass
+stage 1 unchanged, so they sit in block RAM read at the take, whose read
+register is the stage 1 register. The whole caught word is registered once
+at stage 1, for the decision and for the port's word RAM.
+
+==========================  ==============  ======  ============================  =====================
+Storage                     Place           Bits    Written                       Read
+==========================  ==============  ======  ============================  =====================
+Catch register              lane            59      word arrival, lock change     take
+Script steps, header bit    lane            20      script load                   every script cycle
+Word entry                  port block RAM  48      stage 1                       owner's word steps
+Script fields               port block RAM  105     decision (stage 4)            owner's word steps
+New watermark, ``lane_up``  port block RAM  33      script load (stage 5)         status step
+Flags, watermark, open tag  side LUT RAM    73      write-back (stage 5)          take
+Tag base, fragment fields   side block RAM  51      write-back (stage 5)          take
+Watermark age               side LUT RAM    32      stage 1 of each synchronized  take
+                                                    word
+==========================  ==============  ======  ============================  =====================
+
+A side's engine takes 14 DP16KD: two, three and one for the word, field and
+status RAMs of each port, and two for the fragment fields.
+``check-lanecore-bram`` fails unless each of these memories maps to block
+RAM and a side counts 14.
 
 A lane brings a word every 20 cycles. A script takes at most ten cycles,
 since the buffer never holds a request back, plus one for each cycle it
@@ -745,9 +832,8 @@ epoch's BX sync. Lock changes are followed all the same.
 A lone decoder needs at least 12 core cycles between two ``frame_valid``
 pulses of its lane and a decoder pair at least 17, because a lane's frame
 copy, or in a pair its bank and flags, must last until its frame has waited
-and been issued. The 20-cycle frame slot gives both. Only a new slot
-decision right after a release could bring two releases 11 cycles apart,
-which needs the lane receiver to send two frames that close while locked.
+and been issued. The 20-cycle frame slot gives both, and the hand-over's
+release spacing keeps 17 cycles across a new slot decision.
 
 Fragment buffer reader
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -899,26 +985,29 @@ records into the event FIFO as a byte stream packed four bytes to an entry.
 Its per-lane work is done in two side stages, one for each half of the die,
 and the decisions are made in the centre.
 
-Rules, for a candidate tag ``C``:
+Rules, for a candidate ``C``:
 
-1. ``C`` is the lowest ``head_tag`` among lanes whose head is a fragment.
-2. A gap record at head is popped into the lane's gap register ``(A, B]``
-   once the previous gap register has been passed, that is when the last
-   closed tag is at or above its ``B`` or ``C`` is above its ``B``. Waiting for
-   the closed tag alone deadlocks when two gaps of one lane follow each
-   other with no event between them. Fragments behind the record all have
-   tags above ``B``.
-3. Lane ``i`` is ready for ``C`` when ``head_valid`` or ``drained`` is high,
-   its head is not a gap record with ``A < C``, and it is either not up, timed
-   out, or has ``watermark >= C``.
-4. When every lane is ready, ``C`` is closed. The event holds, in lane order,
-   every lane whose head fragment has tag ``C``. Lane ``i`` is missing from the
-   event when it is not up and ``C > watermark``, when it is timed out, or when
-   ``A < C <= B`` for its gap register.
+1. Every head has a key, ``{head_tag, 0}`` for a fragment and
+   ``{A, 1}`` for a gap record, where ``A`` is the record's ``head_tag``.
+   ``C`` is the lowest key among the heads, so a gap record at ``A`` sits
+   between the fragments at ``A`` and those above.
+2. A gap record whose key is ``C`` is popped into the lane's gap register
+   once every lane meets rule 3 for ``A``. If the lane's register still holds
+   a record that no close has passed, the register keeps that record's ``A``
+   and takes the new ``B``. Fragments behind the record all have tags above
+   ``B``.
+3. Lane ``i`` is ready for the tag ``t`` of ``C`` when ``head_valid`` or
+   ``drained`` is high and it is either not up, timed out, or has
+   ``watermark >= t``.
+4. When ``C`` is a fragment and every lane is ready, ``C`` is closed. The
+   event holds, in lane order, every lane whose head fragment has tag ``C``.
+   Lane ``i`` is missing from the event when it is not up and
+   ``C > watermark``, when it is timed out, or when ``A < C <= B`` for its
+   gap register.
 5. A head fragment with a tag at or below the last closed tag is popped,
    dropped and counted.
 6. The stall timer of lane ``i`` runs while the lane is up, not timed out,
-   ``watermark < C`` and the event FIFO has room for one datagram, whatever
+   ``watermark < t`` and the event FIFO has room for one datagram, whatever
    the busy level. It restarts whenever the watermark moves. At the stall
    limit (1 ms, 80,000 core cycles, a register) the lane is timed out. A
    timed-out lane rejoins as soon as its watermark passes the last closed tag.
@@ -952,14 +1041,17 @@ half entry with ``0x0000`` and commits.
 How the merger applies the rules
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The candidate comes from a tree of pairwise compares, two levels a cycle:
-14 heads to 4 and 4 to 1 on each side, then one compare across, so it may
-be a few cycles old when it is used. Every lane compares its head tag and
-its watermark with it, and the gap registers are checked one lane a cycle
-(see below). A tag is closed only when rule 3 holds on every lane, no lane
-shows a fragment below the candidate and at least one shows a fragment at
-it, which makes the candidate the true lowest head at that moment however
-old it is. The lane flags are reduced to one flag for each kind of action
+The candidate comes from a tree of pairwise compares on the 33-bit keys
+``{tag, gap}``, two levels a cycle: 14 heads to 4 and 4 to 1 on each side,
+then one compare across, so it may be a few cycles old when it is used.
+Every lane compares its head key and its watermark with it, one 33-bit
+subtraction a lane whose zero flag gives a match (a fragment) or the record
+to take in (a gap record) and whose sign gives a head below the candidate.
+The gap registers are checked one lane a cycle (see below). An action is
+taken only when rule 3 holds on every lane and no lane shows a head below
+the candidate, which makes the candidate the true lowest head at that moment
+however old it is. A close also needs a lane with a fragment at the
+candidate. The lane flags are reduced to one flag for each kind of action
 in one cycle, and the action is chosen in the next. Nothing is decided for
 two cycles after an action or a lane's rejoin, because the flags in flight
 still show the lanes before it.
@@ -983,18 +1075,28 @@ those cycles would pop the lane with the old header's count and never fetch
 its hits. A separate flag (the head has hits) is registered next to the head
 tag and is used instead.
 
-A gap record with ``A < C`` is taken in when every lane meets rule 3
-without its gap term and no lane shows a fragment below ``C``, one record an
-action, the lowest lane first. The second condition matters because the
-candidate may be old: a record taken in against a candidate above a
-fragment that has just reached the head of another lane replaces a gap
-register that this fragment's event still needs. With both conditions ``C``
-is above the previous ``B`` of that lane, so this is the moment rule 2
-allows at the latest, and a record taken in later than rule 2 allows gives
-the same missing masks. Both ``A`` and ``B`` are compared with every
-candidate that is closed. A timed-out lane can still deliver a fragment
-below ``A`` after the record is taken in, and the lane with the gap is not
-missing from that event.
+A gap record is taken in by the same decision as a close, one record an
+action, the lowest lane first when several records share the key. Taking
+records in by key rather than by lane keeps rule 4 exact. For example,
+lane 3 holds ``(100, 110]`` and ``(110, 120]`` and lane 27 holds
+``(100, 102]`` followed by a fragment at 105. Lane 3's first record is taken
+in at key ``{100, 1}``, lane 27's at the same key, then 105 closes with
+lane 3 missing, and only then does lane 3's second record come up at
+``{110, 1}``. When records were taken in lowest lane first, lane 3 took both
+before 105 reached lane 27's head, and 105 closed without lane 3 missing
+(``tests/cases/merger_gap_order.txt``).
+
+Because every gap head is a candidate, the merger goes on when every buffer
+holds a gap record at its head and none a fragment, as after a lane reset of
+both sides. When a record is taken in, every lane is ready for its ``A`` and
+no head has a lower key, so no fragment at or below ``A`` can still reach
+the head of a lane that is up and not timed out, and the lane's previous
+record ends at or below ``A``. One gap register a lane is therefore enough.
+A lane that is down or timed out can still deliver such a fragment later,
+which is why a record taken in over one that no close has passed keeps the
+held ``A``. The lane with the records is then also marked missing from
+events between the two records that such a late fragment opens, where its
+data was complete.
 
 The gap registers are two 32 x 32 distributed RAMs, one for ``A`` and one
 for ``B``, with a row for each lane. They are read for one lane a cycle: a
@@ -1015,19 +1117,11 @@ cycles later. ``B`` is in the lane's header word register, except bits
 ``[31:30]`` and ``[21:17]``, so the issue stage skips one cycle and reads
 that register for the record's lane instead, and the seven missing bits are
 taken from ``head_gap_end`` in the cycle of the decision. No action is taken
-for six cycles after a take-in, while the tree still shows ``A``. A record
-is not taken in while its lane's header word register still holds the
-previous fragment's header for the issue stage, because ``B`` would then be
-read from that header.
-
-A fragment behind another lane's gap record is not seen by the tree. When
-lane ``j`` has a gap record at its head with a fragment ``F`` behind it,
-lane ``i < j`` has two gap records ``(A1, B1]`` and ``(A2, B2]`` at its head
-with ``A1 < F <= B1 < A2``, and every watermark has reached ``C > A2``, lane
-``i`` takes both records in before lane ``j`` shows ``F``, and ``F`` closes
-without lane ``i`` missing. Taking the records in by lowest ``A`` rather
-than lowest lane would avoid it. The reference builder follows the merger
-here, so the top-level comparison does not see it.
+for seven cycles after a take-in, while the tree and the groups' copies still
+show the forced key. The gap start RAM is not written for a lane whose
+register is still in force. A record is not taken in while its lane's header
+word register still holds the previous fragment's header for the issue
+stage, because ``B`` would then be read from that header.
 
 A late fragment is popped when the candidate is at or below the last closed
 tag, one lane a cycle, and its hits are fetched and thrown away.
@@ -1137,7 +1231,7 @@ were left outside the groups before and 331 after, and the whole design
 still packs into 62,070 logic cells.
 
 Every output is a register except two. ``lower_any`` is the OR of the 14
-lanes' registered flags, because the decision only asks whether any lane is
+lanes' registered flags, because the decision only asks whether any head is
 below the candidate. ``gap_end_pick`` is taken from the lane port in the
 cycle of the decision. The registers, their contents and the pipeline
 depths are those of the merger built as one block, and the two behave the
@@ -1170,13 +1264,13 @@ Port                             Dir  Width    Meaning
 ``closed_next``                  in   32       last closed tag plus one
 ``closed_any``                   in   1        a tag has been closed
 ``do_close``                     in   1        close decision, clears ``past_last``
-``candidate``                    in   32       lower of the two ``side_q``, loaded into the
-                                               side's copy of the candidate
-``side_q``                       out  33       lowest fragment head of the side, valid bit
-                                               on top
+``candidate``                    in   33       key ``{tag, gap}`` of the lower of the two
+                                               ``side_q``, loaded into the side's copies
+``side_q``                       out  34       lowest head key of the side, valid bit on
+                                               top
 ``match``                        out  14       head fragment at the candidate
-``lower_any``                    out  1        some head fragment below the candidate
-``gap_blocked``                  out  14       gap record at head with ``A`` below the
+``lower_any``                    out  1        some head below the candidate
+``gap_blocked``                  out  14       gap record at head whose key is the
                                                candidate
 ``watermark_reached``            out  14       watermark at or above the candidate
 ``past_last``                    out  14       watermark above the last closed tag, from
