@@ -3,9 +3,11 @@ Design review
 
 The plan was reviewed against the requirements before design work started,
 by working concrete cases through it and recomputing its budgets. A second
-pass over the plan added S1 to S6. Each row gives the case that broke the
-plan, its severity, the fix now in the design, and the test or run that
-shows the fix, or open where none exists yet.
+pass over the plan added S1 to S6. The faults found later in the design and
+its testbenches, by cases that fail on the earlier RTL, are I1 to I8. Each
+row gives the case that broke the plan or the design, its severity, the fix
+now in the design, and the test or run that shows the fix, or open where
+none exists yet.
 
 Plan review
 -----------
@@ -175,3 +177,136 @@ Second pass
        whole outage, however far behind the merger is.
      - ``sim-top-full`` relock in the 2.8-word burst,
        ``check-model-builder`` (two gaps)
+
+Data integrity
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - I1
+     - High
+     - Lane 3 holds gap records ``(100, 110]`` and ``(110, 120]``, lane 27
+       holds ``(100, 102]`` and a fragment at 105. The merger took records
+       in lowest lane first, so lane 3 took both in before 105 reached
+       lane 27's head, and event 105 shipped without lane 3 marked missing.
+       The reference builder took records in the same way, so the
+       top-level comparison could not see it.
+     - The reference builder and both testbenches mark a lane missing from
+       every event inside ``(A, B]`` of any gap record it has written. The
+       merger takes gap records in by key ``{A, 1}``, and a record taken in
+       over one that no close has passed keeps the held ``A``.
+     - ``check-core_merger_gap_order`` (``tests/cases/merger_gap_order.txt``
+       fails on the merger of 991110c at events 105, 206, 215, 405 and 510,
+       passes from 337abd3); the gap-mark check in every
+       ``check-core_merger`` scenario and in ``check-top-short`` (375 marks
+       on short seed 1, e2235a4, with a planted cleared mark);
+       ``check-model-builder`` (``hidden_fragment_lower``, faults
+       ``GAP_LAST`` and ``GAP_FIRST``)
+   * - I2
+     - High
+     - A lane reset of both sides in design traffic leaves a gap record at
+       the head of every buffer and a fragment at none. The merger formed
+       its candidate from fragments alone and took a record in only against
+       a valid candidate, so it closed nothing again, and no stall timer
+       ran to break the wait. ``LAST_TAG`` stayed at 10,720 and the buffers
+       filled towards busy. Once the merger was fixed, the reference
+       builder stopped in the same way.
+     - Gap records enter the candidate tree with the key ``{A, 1}``, so a
+       record at every head is still a candidate and is taken in. The
+       reference builder takes records in by the same key.
+     - ``check-top-lane-reset`` (fails on dd0db93; 973 events and no failed
+       check on ba36f52), ``check-core_merger_every_lane_gap``
+       (``tests/cases/merger_every_lane_gap.txt``, 28 overlapping records;
+       the merger before 337abd3 stops after 3 events),
+       ``check-model-builder`` (``every_lane_gap``,
+       ``hidden_fragment_down``)
+   * - I3
+     - Low
+     - A flagged frame leaves at the old release phase, and the next good
+       frame makes a new slot decision and leaves up to nine cycles earlier
+       in the slot. The decoder pair then sees the lane's frames 11 to 16
+       cycles apart against the 17 it needs, and when the partner lane holds
+       the engine it reads part of the flagged frame from the next frame's
+       bank and marks the next good word. This happens at a first decision
+       with flagged first frames and after a core reset with a flagged first
+       frame, while the lane is still down or inside the splitter's epoch
+       gate, so no event lost data.
+     - The hand-over releases a frame no sooner than 17 cycles after the
+       lane's previous one, at most six cycles past its phase.
+     - ``check-lanecore-handover`` (every lane and partner phase, at the
+       first decision and after a core reset: closest 17 cycles and no word
+       differs on f4b11bd; the hand-over of 991110c gives 200 of 800 cases
+       at 11 to 16 cycles and 40 good words marked; a planted copy without
+       the guard fails)
+   * - I4
+     - Low
+     - Before a new decision a frame can arrive exactly at the release
+       phase while a flagged frame waits there. The arrival overwrote the
+       hold registers, so the waiting frame never reached the decoder.
+     - A waiting frame leaves in the cycle a new frame arrives at the
+       release phase, and the bank and flags are registered at the release.
+     - ``check-lanecore-handover`` (every frame announced after a reset
+       reaches the pair; 33 frames left out in the 800 cases on 991110c,
+       none on f4b11bd; a planted copy with the arrival holding the release
+       fails)
+   * - I5
+     - Medium
+     - Under sustained overload busy holds the hybrids to 70.6% of their
+       output, so their data ages by 0.29 us every microsecond and passes
+       65,536 crossings after 5.6 ms. A lane that relocked then unwrapped
+       its first value against ``bx_count`` 65,536 too high, and its
+       fragments shipped under tags a lap high.
+     - While locked the splitter notes the watermark's offset from each
+       word's arrival, and the first value after a relock is unwrapped
+       nearest to the present crossing (low six bits as zero) plus that
+       offset.
+     - ``check-lanecore-core`` (a lane relocks with data 70,000 crossings
+       old; the splitter of 991110c gives tag ``000355a1`` for
+       ``000255a1``, 9e4977f passes)
+   * - I6
+     - Medium
+     - The receivers probed the eye on every frame, and every probe that met
+       the eye's edge or a line error flagged its frame. With no drift
+       3.5 to 3.8 x 10^-3 of the frames were lost at 300 errors per million
+       codewords and 1.3 x 10^-2 at 1,000.
+     - The specification derives the largest drift (0.05 ps/us). A centred
+       lane probes once every ``PROBE_INTERVAL`` frames (default 8,000),
+       back to back only after a lock, slip or failed probe.
+     - ``check-lane-tracking`` (279ada0, 400,000 frames: 5 x 10^-6 lost at
+       no drift and 1,000 errors per million codewords, 1.05 x 10^-4 at
+       0.05 ps/us; the planted interval of 1 frame loses 1.28 x 10^-2)
+   * - I7
+     - Low
+     - ``mac_rx.out_valid``, ``sys_regs.bridge_valid`` and
+       ``event_fifo.read_ptr`` are reset only, but each enables a crossing
+       register that is never reset. In a four-state run they are unknown
+       at the first clock edge and the crossing registers keep that value,
+       so the RGMII, MDIO and PHY reset pins went unknown 56 to 88 ns after
+       the system reset ended and the command pads and LEDs after the core
+       and lane resets. The device starts every flip-flop at zero, so only
+       the RTL relied on it.
+     - The three registers carry an initial value, as their crossing
+       registers do.
+     - ``make xprop-top`` (fails on the RTL of 991110c; on 9c43e55 no pin
+       unknown over 150 us after the last reset), ``check-xprop-top-short``
+       in CI
+   * - I8
+     - Low
+     - The specification described the system reset as a reset of the
+       system side alone, with the event FIFO's write side seeing the reader
+       reset. In the RTL the system reset sends the sequencer to ``HOLD``,
+       which resets the reference PLL, the core and both lane sides, and
+       the write side never sees a reader reset. The reader drops every
+       committed entry it has not read.
+     - The specification's Resets section states the real scope and the
+       event FIFO's behaviour.
+     - ``check-top-resets`` (dd0db93: the first datagram after a system
+       reset has sequence 0, 33 events lost, ``FIFO_FREE`` 16,384 after the
+       drain)
