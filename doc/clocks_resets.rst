@@ -72,7 +72,8 @@ phase, which the IDDRX2F and ODDRX2F cells need.
 State                Outputs                                Leaves after
 ===================  =====================================  ===============
 ``HOLD``             PLL reset while the reference is       one cycle
-                     missing, divider reset
+                     missing or ``sys_rst`` is asserted,
+                     divider reset
 ``WAIT_LOCK``        divider reset                          1,024 cycles of
                                                             unbroken lock
 ``STOP``             edge clock stopped, divider reset      16 cycles
@@ -86,7 +87,7 @@ reset about 21 us after the reference appears, plus the PLL's own lock time:
 12.8 us to declare the reference present, 8.2 us of unbroken lock and
 0.4 us for the three steps. Loss of the reference or of
 PLL lock in any later state returns it to ``HOLD``, which asserts the lane and
-core resets at once.
+core resets at once. A system reset returns it to ``HOLD`` from any state.
 
 Reference monitor
 ~~~~~~~~~~~~~~~~~
@@ -121,8 +122,24 @@ Reset               Clock            Requested by
 ``rx_rst0/1``       ``rx_clk0/1``    the same request as ``sys_rst``
 ==================  ===============  ===========================================
 
-What a reset of one domain alone does is given in the specification's
-Resets section and in the header of the reset sequencer.
+A system reset is never confined to the system clock. ``sys_rst`` sends the
+sequencer to ``HOLD``, and ``ref_pll_reset`` follows ``sys_rst``, so every
+system reset also resets the reference PLL, the core and both lane sides,
+which then restart as at power-on, about 21 us after the reset plus the
+PLL's lock time. ``rx_rst0/1`` come from the same request. Only the core
+reset and the lane reset of both sides can be requested alone, through
+``CONTROL``. What each reset does is given in the specification's Resets
+section.
+
+The event FIFO's two sides see only their own resets. A reset of the read
+side moves its read pointer to the last published commit, dropping every
+committed entry not yet read, and returns the new pointer through the read
+pointer's holding register and toggle. The write side keeps its open record
+until the core reset reaches it.
+
+The probe interval register and its timer in ``core_regs`` are reset by the
+configuration reset only (``slot_rst`` of ``core_top``), like the lanes'
+slot decisions, so a core reset leaves the lanes' probe cadence running.
 
 Crossings
 ---------
@@ -156,6 +173,9 @@ lane locked, lane status   lane, core       two flops, quasi-      none
                                             static, lock losses
                                             Gray coded
 lane enable                core, lane       two flops              none
+probe toggle               core, lane       two flops and an edge  none
+                                            flop, flips at most
+                                            once a frame
 command frame toggle       core, lane       two flops              none
 command frame              core, lane       frame register,        58 ns
                                             sampled at the frame
@@ -193,6 +213,13 @@ sample. The command path testbench releases the core at 60 lane phases and
 measures at least 62 ns between a change of the frame and its sample, and
 46 ns from the sample to the next change.
 
+The probe toggle flips at the end of each probe interval, so it holds for
+at least one frame (250 ns, 30 lane cycles). Each receiver takes it through
+a two-flop synchronizer and a third flop for the edge, and every change
+leaves one probe due. No multi-bit value crosses, so no routed delay bound
+is needed, and a change seen a lane cycle late moves one probe by a lane
+cycle.
+
 The lane frame store bound is the shortest time from the last write of a
 frame to the decoder's first read of it. The toggle flips on the edge of
 that write, and the decoder reads the first codeword at least eight core
@@ -200,7 +227,10 @@ cycles (100 ns) after the first synchronizer flop has sampled the toggle,
 which covers the synchronizer, a release latency of at least five cycles and
 the engine's issue. The bank is written again no earlier than 97 lane cycles
 (808 ns) after the toggle, while the decoder reads the last codeword at most
-450 ns after it. The holding register bound is the 33.3 ns that
+450 ns after it. A good frame held back by the hand-over's release spacing
+still leaves within 16 core cycles of its arrival, so that figure holds. A
+flagged frame can leave up to 20 cycles after its arrival, and its word is
+marked whatever the decoder reads. The holding register bound is the 33.3 ns that
 ``frame_bank``, ``frame_first`` and ``frame_damaged`` lead the toggle, plus
 one 12.5 ns core cycle.
 
