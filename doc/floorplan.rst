@@ -26,6 +26,9 @@ Region                      Columns       Rows      Contents
 ``half_left``               1 to 62       1 to 94   rest of the merger's side stage of lanes 0 to 13
 ``half_right``              64 to 125     1 to 94   rest of the merger's side stage of lanes 14 to 27
 ``events``                  31 to 95      14 to 50  event FIFO, both clock sides
+``system``                  31 to 95      1 to 21   logic cells of the system side but the
+                                                    event FIFO, with the clock monitor, the
+                                                    system reset and both RGMII ports
 ==========================  ============  ========  ============================================
 
 The lanes of a side go to the bands by the merger's tree groups: lanes 0 to
@@ -35,6 +38,17 @@ two or four lanes with their group of the merger's side stage (``g_group[k]``),
 so each lane's head tag, watermark and front word end in its own band and
 only the group's results travel on. Row 22 takes the smallest group because
 the event FIFO also needs RAMs in rows 22 and 46.
+
+The system side's pins sit in the top banks 0 and 1, in row 0 between
+columns 45 and 94. The ``system`` box takes the columns between the lane
+boxes from the top edge down to row 21, just above block RAM row 22, and
+overlaps the top of the event FIFO's box, so the FIFO's read side meets the
+packetizer at the boundary. Only logic cells, flip-flops and LUT RAM write
+ports are placed in it. The RGMII DDR cells are bound to their pins while
+packing, and the system side's eight block RAMs are left to the placer.
+With those RAMs also held in the box's part of row 22, where the event FIFO
+and that row's lane buffers take RAMs too, the static placer's strict
+legaliser had not finished after 20 minutes on seed 4.
 
 Boxing the receivers beside their pads raised the lane clock estimates from
 56 to 91 MHz to 98 to 135 MHz (``runs/pnr-05-floorplan.md``). Without the
