@@ -137,6 +137,15 @@ committed entry not yet read, and returns the new pointer through the read
 pointer's holding register and toggle. The write side keeps its open record
 until the core reset reaches it.
 
+Registers on the sending side of a crossing that has no reset of its own
+start from their configuration value as well as being reset. The crossing
+registers of the receive FIFO, the register bridge and the event FIFO's read
+pointer take ``mac_rx.out_valid``, ``sys_regs.bridge_valid`` and
+``event_fifo.read_ptr`` from the first clock edge, before the synchronous
+reset has reached them. On the device every flip-flop starts at zero, but a
+four-state simulation without the initial values carries an unknown through
+those crossings to the RGMII, MDIO and command pins (``make xprop-top``).
+
 The probe interval register and its timer in ``core_regs`` are reset by the
 configuration reset only (``slot_rst`` of ``core_top``), like the lanes'
 slot decisions, so a core reset leaves the lanes' probe cadence running.
