@@ -442,6 +442,12 @@ missing-lane mask, when
 * it is timed out;
 * ``C`` lies inside ``(A, B]`` of any gap record the lane has written.
 
+The merger keeps one gap register a lane. When a lane takes a record in while
+an earlier one has not yet been passed by a close, the register covers both
+and the tags between them. A lane that is down or timed out can later bring a
+fragment between the two, and the lane with the records is then marked
+missing from that event as well, although its data there was complete.
+
 Events are built only for tags that have at least one fragment. A fragment
 whose tag is at or below the last closed tag has arrived too late; it is
 dropped and counted.
