@@ -67,10 +67,11 @@ def group_band(side_index, group):
 # system side, because its 32 block RAMs otherwise spread over the whole
 # die, and its reset copy goes with it. Each tree group of the merger's side
 # stages goes to its lanes' band, and the rest of a stage stays in its half.
-# The rest of the system side, the clock monitor, the system reset and the
-# fabric part of both RGMII ports go to the system box. The splitters,
+# The rest of the system side goes to the system box. The splitters,
 # hand-overs, decoders, central merger and core registers are left to the
-# placer.
+# placer, and so are the clock monitor, the reset sequencer and the RGMII
+# ports' fabric flops: with those in the system box as well, the static
+# placer's refinement made no progress for 25 minutes on seed 4.
 RULES = [
     (re.compile(r"^g_lane\[(\d+)\]\.receiver\."), lane_group),
     (re.compile(r"^g_cmd\[(\d+)\]\."), command_group),
@@ -79,15 +80,12 @@ RULES = [
     (re.compile(r"^core\.merge\.g_side\[(\d+)\]\."), lambda s: "half_" + side(14 * s)),
     (re.compile(r"^system\.events(?:\.|_rst)()"), lambda _: "events"),
     (re.compile(r"^system\.()"), lambda _: "system"),
-    (re.compile(r"^(?:monitor\.|monitor_rst|sequencer\.sys_sync\.)()"), lambda _: "system"),
-    (re.compile(r"^port[01](?:\.|_tx_rst)()"), lambda _: "system"),
 ]
 
-# The RGMII ports' DDR cells are bound to their pins while packing, so only
-# the logic cells of the system side take its box. Its eight block RAMs are
-# left to the placer. With them held in the box's part of row 22, where the
-# event FIFO and that row's lane buffers also take RAMs, the static placer's
-# strict legaliser had not finished after 20 minutes on seed 4.
+# Only the logic cells of the system side take its box. Its eight block RAMs
+# are left to the placer: with them held in the box's part of row 22, where
+# the event FIFO and that row's lane buffers also take RAMs, the static
+# placer's strict legaliser had not finished after 20 minutes on seed 4.
 SYSTEM_CELLS = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
 
 placed = {name: 0 for name in REGIONS}
