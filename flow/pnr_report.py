@@ -260,6 +260,8 @@ def analyse(pnr_dir):
     run["command"] = command_path.read_text().strip() if command_path.exists() else None
     if run["status"] is None:
         fail("nextpnr's exit status was not recorded")
+    elif run["status"] == "124":
+        fail("nextpnr was stopped at the time limit")
     elif run["status"] != "0":
         fail(f"nextpnr exited with status {run['status']}")
     if run["command"] is None:

@@ -129,11 +129,17 @@ PNR_COMMAND = $(NEXTPNR) --json $(SYNTH_DIR)/daq_top.json --lpf $(LPF) $(PNR_OPT
 	--report $(PNR_DIR)/report.json --placed-svg $(PNR_DIR)/placed.svg \
 	--textcfg $(PNR_DIR)/daq_top.config.part --log $(PNR_DIR)/pnr.log
 
+# The static placer's legaliser and router2 can both run on without end on a
+# congested placement, so a run is stopped after this long and counts as
+# failed
+PNR_TIME_LIMIT ?= 80m
+
 $(PNR_DIR)/daq_top.config: $(SYNTH_DIR)/daq_top.json
 	mkdir -p $(PNR_DIR)
 	rm -f $(PNR_DIR)/report.json $(PNR_DIR)/clock_delays.json $(PNR_DIR)/daq_top.bit $(PNR_DIR)/failed
 	echo '$(PNR_COMMAND)' > $(PNR_DIR)/pnr.command
-	PNR_CLOCK_DELAYS=$(PNR_DIR)/clock_delays.json $(PNR_COMMAND) > /dev/null 2>&1; echo $$? > $(PNR_DIR)/pnr.status
+	PNR_CLOCK_DELAYS=$(PNR_DIR)/clock_delays.json timeout $(PNR_TIME_LIMIT) $(PNR_COMMAND) > /dev/null 2>&1; \
+		echo $$? > $(PNR_DIR)/pnr.status
 	test -f $(PNR_DIR)/daq_top.config.part && mv $(PNR_DIR)/daq_top.config.part $@ || touch $(PNR_DIR)/failed
 
 pnr: synth $(PNR_DIR)/daq_top.config

@@ -31,6 +31,8 @@ release-bitstream:
 	sha256sum $(RELEASE_DIR)/daq_top.bit
 
 # Every step runs even after a failure, so that the summary lists them all.
+# The place and route seeds run on one core each, so they start first and
+# run beside the simulations; their step waits for them in its turn.
 # A target missing from this checkout is a failed step, not a skipped one.
 release:
 	@start_empty=yes; test -z "$$(ls -A $(BUILD) 2>/dev/null)" || start_empty=no; \
@@ -49,10 +51,15 @@ release:
 	if [ $$start_empty = no ]; then \
 		echo "| empty build folder | FAILED, $(BUILD) held files at the start | 0 | |" >> $$summary; status=1; \
 	else echo "| empty build folder | passed | 0 | |" >> $$summary; fi; \
+	release_start=$$(date +%s); \
+	$(MAKE) --no-print-directory pnr-seeds > $(RELEASE_DIR)/pnr-seeds.log 2>&1 & seeds_job=$$!; \
 	for step in $(RELEASE_STEPS); do \
 		log=$(RELEASE_DIR)/$$step.log; begin=$$(date +%s); \
 		echo "== $$step"; \
-		if ! printf '%s\n' $$targets | grep -qx "$$step"; then \
+		if [ $$step = pnr-seeds ]; then \
+			begin=$$release_start; \
+			if wait $$seeds_job; then result=passed; else result="FAILED, exit status $$?"; fi; \
+		elif ! printf '%s\n' $$targets | grep -qx "$$step"; then \
 			echo "target $$step is not defined in this checkout" > $$log; result="FAILED, no such target"; \
 		elif $(MAKE) --no-print-directory $$step > $$log 2>&1; then result=passed; \
 		else result="FAILED, exit status $$?"; fi; \
