@@ -132,3 +132,73 @@ the two sides were not part of them. Hold time was not reported separately.
 The routed-delay bounds of the crossings in `lane_handover`, the frame
 store's included, are stated in its header and must be checked in the full
 design.
+
+## Sweep stage and probe interval (`3ca2d42` to `279ada0`)
+
+The routed full design of `24afe4d` (`pnr-06-routed.md`) had both lane
+clocks limited inside one receiver, on the synchronous reset of
+`sweep_rivals`. `sweep_qualified` and `sweep_rivals` were written as
+`tally(sweep_start ? 0 : total, flags)`, and Yosys turned bit 1 of each
+into a flop with DI tied high and the whole tally on LSR. That net was six
+LUT levels from `bits_last` and the run-count RAM read, and an LSR input
+reaches only a few routing muxes, which is where the 7 ns of routing in the
+pad box went. In `3ca2d42` each beat's qualify and rival flags are reduced
+to "any" and "several" and registered, with `beat_first`, the candidate
+flag and the first qualifying offset, before they are added to the sweep
+totals, and `sweep_done` follows a cycle later.
+
+LUT levels in front of each flop's pins, counted on the synthesized netlist
+of `lane_rx` alone with a script that is not in the repository:
+
+| Flop pin | `991110c` | `3ca2d42` |
+| --- | --- | --- |
+| `sweep_rivals[0]` LSR | 6 | 2 |
+| `sweep_rivals[1]` LSR | 5 | 1 |
+| `sweep_qualified[0]` LSR | 6 | 3 |
+| `beat_rival_any` / `beat_qualified_any` D | (new) | 4 / 5 |
+
+`fe6752d` then adds the probe cadence (a probe falls due at each change of
+the core's `probe_toggle`) and `279ada0` decodes the delay request's size
+and direction from the state. `make lane-ooc LANE_SEEDS="1 2"
+LANE_OOC_UNITS=lane_rx` at 160 MHz on each commit:
+
+| Commit | Seed 1 (MHz) | Seed 2 (MHz) | Critical path | LUT4 | CCU2C | FF | LUT eq. (`check-lane-size`) |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| `991110c` | 177.3 | 180.0 | run-count RAM read | 366 | 35 | 344 | 436 |
+| `3ca2d42` | 198.0 | 196.4 | `steps_left` to `gap_count` LSR, 5.06 ns | 358 | 35 | 358 | 428 |
+| `fe6752d` | 188.3 | 187.6 | `steps_left` to `step_count` LSR, 5.31 ns | 371 | 35 | 364 | 441 |
+| `279ada0` | 189.6 | 191.2 | `at_lock_beat` to `state` / `miss_count`, 5.27 ns | 374 | 35 | 364 | 444 |
+
+    lane_rx_1.log:Info: Max frequency for clock 'clk': 177.34 MHz (PASS at 160.00 MHz)   (991110c)
+    lane_rx_1.log:Info: Max frequency for clock 'clk': 197.98 MHz (PASS at 160.00 MHz)   (3ca2d42)
+    lane_rx_2.log:Info: Max frequency for clock 'clk': 191.17 MHz (PASS at 160.00 MHz)   (279ada0)
+
+Out of context the sweep path was never the worst one, so these runs show
+that the receiver kept its margin, not that the pad box path is gone. A
+boxed trial, `lane_rx` alone held in a 12 x 10 tile region with
+`--pre-place` and the same options, did not reproduce the sweep path either
+and spread more between seeds than between commits (`991110c` 161.2 /
+198.1 MHz, `3ca2d42` 185.4 / 185.8, `fe6752d` 186.7 / 193.1, `279ada0`
+178.0 / 165.3, seeds 1 and 2). The full-design run on `279ada0` stalled in
+the placer (`pnr-07-closure-attempts.md`), so the routed lane clocks after
+this change are not measured.
+
+`lane_rx` is at 444 of its 450 LUT equivalents. Seeds 3 and 4 were not run.
+
+## Hand-over release spacing (`5ee0bef`)
+
+The hand-over now holds a release until 17 core cycles after the lane's
+previous one and registers the bank and flags at release (`761b6ec`,
+`f4b11bd`). `lane_handover` synthesized alone (`synth_ecp5 -top
+lane_handover`) and placed and routed with the options of `make lane-ooc`
+at 107 MHz, typed by hand, seeds 1 and 2:
+
+| Hand-over | LUT4 | CCU2C | FF | TRELLIS_COMB | Seed 1 (MHz) | Seed 2 (MHz) |
+| --- | --- | --- | --- | --- | --- | --- |
+| `991110c` | 27 | 9 | 32 | 65 | 147.9 | 154.3 |
+| `5ee0bef` | 35 | 9 | 42 | 83 | 165.2 | 164.6 |
+
+Over 28 lanes that is 224 LUT4 and 280 flip-flops more. The registered
+outputs took the hold registers' fan-out off the decoder's paths, which is
+why the unit alone got faster. Seeds 3 and 4 and the full design's timing
+were not run for this change.
