@@ -94,3 +94,78 @@ receive FIFO and bridge crossings need a routed delay below one capturing
 period (8 ns into `sys_clk` and `rx_clk`, 12.5 ns into `core_clk`). Out of
 context both clocks of a unit are unrelated, so these paths were not timed,
 and the bound can only be checked in the routed full design.
+
+## Registered write decode and the whole system side (`36e64a2`)
+
+The routed full design of `24afe4d` (`pnr-06-routed.md`) was limited in the
+system clock by the responder's register write, whose strobe and address
+decode reached the clock enables of the destination register through five
+hops. `sys_regs` now registers the address, data and write decode in the
+cycle the access is taken, as one strobe flop per register, and writes the
+register from those flops a cycle later. A local access answers in three
+cycles instead of two. `make ooc-sysrx` also times the whole system side
+(`sys_top`) now, and `OOC_JOBS` (default 2) limits how many nextpnr runs it
+starts at once.
+
+`make ooc-sysrx BUILD=<build> OOC_JOBS=1` on `36e64a2`, seeds 1 to 3, system
+and receive clocks at 167 MHz and the core clock at 107 MHz. Logic cells are
+nextpnr's `TRELLIS_COMB`, so they do not compare with the LUT4 and carry
+column of the first table.
+
+| Unit | Clock | Fmax, seeds 1 to 3 (MHz) | Logic cells | FFs | EBRs |
+| --- | --- | --- | --- | --- | --- |
+| `mac_rx` | `clk` | 229.4, 222.1, 238.8 | 197 | 110 | 0 |
+| `rx_fifo` | `wr_clk` | 274.8, 252.8, 262.2 | 226 | 113 | 1 |
+| | `rd_clk` | 198.9, 197.1, 198.8 | | | |
+| `net_responder` | `clk` | 176.9, 173.1, 170.6 | 1,868 | 906 | 2 |
+| `sys_regs` with `mdio_master` | `clk` | 182.3, 173.7, 174.9 | 1,141 | 893 | 0 |
+| `reg_bridge` | `sys_clk` | 195.6, 212.9, 221.9 | 429 | 219 | 0 |
+| | `core_clk` | 279.3, 239.4, 222.5 | | | |
+| `sys_top` | `sys_clk` | 132.1, 110.6, 126.2 (missed) | 6,476 | 4,490 | 40 |
+| | `rx_clk0` | 194.3, 180.3, 193.4 | | | |
+| | `rx_clk1` | 164.9, 159.5, 169.0 (two missed) | | | |
+| | `core_clk` | 135.5, 132.0, 140.5 | | | |
+
+Every unit meets its target on every seed. The registered decode moved the
+paths that used to start at the block's input ports onto its own flops,
+where they are timed out of context, so `sys_regs` took three more steps
+before it met 167 MHz again:
+
+| `sys_regs` version | Fmax, seeds 1 to 3 (MHz) | Limiting path |
+| --- | --- | --- |
+| `991110c` (table above) | 169.9, 174.6, 176.4 | counter add |
+| write decode in flops (`6d67799`) | 168.0, 166.8, 168.6 | counter memory read, 32-bit add, saturation into the memory |
+| counter read a cycle before the add (`754a0d6`) | 150.3, 151.1, 154.3 | read address from the word flops, counter memory and 40-way read multiplexer |
+| read choices registered (`930cd17`) | 150.1, 160.0, 150.0 | the same multiplexer |
+| read over two cycles (`1ca3936`) | 152.1, 154.6, not run | counter pick, a priority encoder and a 16-way select of the count |
+| one-hot pick (`36e64a2`) | 182.3, 173.7, 174.9 | met |
+
+The port counters now lag their events by three cycles (pick, read, add),
+and the slot being read is left out of the pick.
+
+```
+sys_top.seed2.log: ERROR: Max frequency for clock  'sys_clk': 110.57 MHz (FAIL at 167.00 MHz)
+sys_top.seed2.log: ERROR: Max frequency for clock  'rx_clk1': 159.54 MHz (FAIL at 167.00 MHz)
+sys_regs.seed1.log: Info: Max frequency for clock 'clk': 182.25 MHz (PASS at 167.00 MHz)
+```
+
+The whole system side misses 167 MHz. Its worst paths run from the event
+FIFO's `avail_count` or the packetizer's parser through the packetizer's
+`close` and `rd_en` into the FIFO's `pop` and back (9.0 ns on seed 2, 2.1 ns
+of it logic). On `6d67799` it was 114.9 MHz on seed 1, with the FIFO's entry
+limit adder and read pointer carry chain in the same path. The event FIFO's
+read pointer now steps from a precomputed successor and the packetizer
+compares its entry limit on `count` alone, which took both out. What is left
+is the packetizer deciding `rd_en` from `rd_avail != 0`, `close` and its
+parser in the cycle the FIFO uses it. A registered ready flag from the FIFO
+would take the 15-bit compare off that path, and was not tried. Port 1's
+receive clock misses on two seeds on `mac_rx`'s own-address match enables
+spread over the system side, against a design target of 125 MHz.
+
+A Verilator testbench kept outside the repository ran the `sys_regs` of
+`991110c` and of `36e64a2` side by side on one random access stream for
+2,000,000 cycles on two seeds and found no difference in any register
+output or answer. Its planted faults (a strobe on the wrong word, the pick
+without the held-back slot, a page read from the wrong half) were caught.
+Seed 3 of `1ca3936` and seed 4 of every step were not run, and hold is not
+in the report.

@@ -49,3 +49,31 @@ from and to the unit's ports, which out of context have no constraint; and
 the routed delays of the FIFO's crossings (8 ns for the published write
 pointer into `sys_clk`, 12.5 ns for the read pointer into `core_clk`), which
 can only be bounded in the full design.
+
+## Event FIFO read pointer and packetizer entry limit (`930cd17`)
+
+The event FIFO's read pointer now steps from a precomputed successor, and
+the packetizer compares its entry limit on `count` alone for both values of
+the entry just read. Both came out of the whole system side's worst path
+(`ooc-sysrx.md`). `make ooc-systx BUILD=<build> OOC_JOBS=1` on `930cd17`,
+seeds 1 to 3, 167 MHz system and 107 MHz core clocks. These three units are
+the same on `36e64a2`. Logic cells are nextpnr's `TRELLIS_COMB`.
+
+| Unit | Target (MHz) | Fmax, seeds 1 to 3 (MHz) | Logic cells | FFs | EBRs |
+| --- | --- | --- | --- | --- | --- |
+| `event_fifo` write side | 107 | 126.0, 150.2, 136.1 | 789 | 751 | 32 |
+| `event_fifo` read side | 167 | 180.8, 182.2, 181.8 | (same) | (same) | (same) |
+| `packetizer` | 167 | 188.6, 173.5, 204.0 | 557 | 275 | 0 |
+| `mac_tx` (one port) | 167 | 179.2, 185.5, 184.3 | 818 | 475 | 2 |
+
+```
+event_fifo.seed1.log: 'wr_clk': 126.02 MHz (PASS at 107.00 MHz)  'rd_clk': 180.83 MHz (PASS at 167.00 MHz)
+packetizer.seed3.log: 'clk': 204.04 MHz (PASS at 167.00 MHz)
+```
+
+Every unit meets its target on every seed. The FIFO's read side gained
+about 11 MHz on seed 1 over the first table (169.5 to 180.8 MHz). Its write
+side lost 6 MHz on seed 1 (131.9 to 126.0 MHz), still 19 MHz above the
+target. Together with the receive units these pass alone, but the whole
+system side does not (`ooc-sysrx.md`), on the packetizer's read strobe into
+the FIFO. Seed 4 and hold were not run.
