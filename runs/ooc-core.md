@@ -248,3 +248,57 @@ Runs 13 and 14 and the new `core_regs` were placed only out of context, not
 in the full design. The one-hot AND-OR selections rely on the issue pick and
 the lane decode having at most one bit set, which holds by construction
 (`lowest()` and an equality decode) and is not asserted.
+
+## Group copies of the candidate and operands (`582177e`, `eebcc7b`)
+
+The routed full design of `24afe4d` (`pnr-06-routed.md`) was limited in the
+core clock by the central `rejoin_check` and the operand it picks, which
+crossed between the groups' bands in one cycle. In `582177e` every group of
+the side stages registers its own copy of the candidate, the watermark
+operand source, the rejoin hold and the close strobe a cycle after
+`candidate_q`, and its lanes compare against those copies. Each copy is
+written in its own `(* keep *) always_ff`, because `opt_merge` merges
+identical flops unless the cell is kept. The closing loop goes from six to
+seven cycles, which is the budget of the merger rate. In `eebcc7b` the
+groups take their operands from one 33-bit bus formed in the centre
+(candidate key, or `closed_next` in the rejoin cycle) instead of 65 wires
+and a multiplexer each, and `watermark_stale` goes.
+
+`make ooc-merger OOC_SEEDS="1 2"` on `4acf618` (RTL of `582177e`) and on
+`eebcc7b`. The `991110c` row is the same synthesis and nextpnr commands
+typed by hand on the merger sources of that commit. LUT4 to logic cells are
+from synthesis, and nextpnr packs the three into 10,459, 10,943 and 10,625
+`TRELLIS_COMB`.
+
+| Commit | LUT4 | CCU2C | DPR16X4 | FF | Logic cells | Seed 1 (MHz) | Seed 2 (MHz) | Limiting path |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| `991110c` | 5,927 | 1,641 | 128 | 4,901 | 9,977 | 108.8 | 112.6 | `group_q` into `side_q` (seed 1, 4.09 ns logic, 5.10 ns routing), `refresh` into `group_q` (seed 2) |
+| `582177e` | 6,301 | 1,696 | 128 | 5,484 | 10,461 | 115.6 | 113.2 | `group_q` into `side_q` (seed 1, 3.99 / 4.66 ns), `in_gap` into `group_q` (seed 2, 3.99 / 4.84 ns) |
+| `eebcc7b` | 5,983 | 1,696 | 128 | 5,482 | 10,143 | 103.0 (missed) | 107.4 | `in_tag` into `group_q` (seed 1, 4.16 / 5.55 ns; seed 2, 4.17 / 5.14 ns) |
+
+```
+merger-seed1: clk 115.6 MHz against 107 MHz, met; DP16KD 1, TRELLIS_COMB 10943, TRELLIS_FF 5484, TRELLIS_RAMW 128
+merger-seed2: clk 113.2 MHz against 107 MHz, met; DP16KD 1, TRELLIS_COMB 10943, TRELLIS_FF 5484, TRELLIS_RAMW 128
+merger-seed1: clk 103.0 MHz against 107 MHz, MISSED; DP16KD 1, TRELLIS_COMB 10625, TRELLIS_FF 5482, TRELLIS_RAMW 128
+merger-seed2: clk 107.4 MHz against 107 MHz, met; DP16KD 1, TRELLIS_COMB 10625, TRELLIS_FF 5482, TRELLIS_RAMW 128
+```
+
+The copies cost 583 flip-flops (8 groups of 33 + 32 + 2, and 35 central)
+and about 480 logic cells on `582177e`, most of it the operand multiplexer
+in each of the eight groups and the extra key bit in the tree and the
+compares. `check-core_merger_copies` counts every copy after synthesis
+(264 candidate copy flops, for example), and its planted copy of
+`merger_side.sv` without the `(* keep *)` lines fails with "selection
+contains 0 elements instead of the asserted 264".
+
+`eebcc7b` misses on seed 1 by 4 MHz on the first level of the candidate
+tree, an input register's tag through two 33-bit compares and their
+selects into `group_q`. The bus change does not touch that path. It limited
+run 16 and `991110c` on seed 2 as well, and its routing share moves by 1 to
+2 ns between placements. Splitting the level would add a cycle to the
+closing loop, which the merger rate does not allow.
+
+Out of context there are no bands, so these runs cannot show the cross-band
+path they were made for. The full-design runs are in
+`pnr-07-closure-attempts.md`. Seeds 3 and 4 were not run, and `eebcc7b` is
+not merged.
