@@ -483,3 +483,57 @@ the clock is ideal), placement near the lane's I/O, the area after packing in th
 bank's halves placed next to their lanes, and the buffer's netlist against
 its RTL in simulation. The syndrome table's netlist is checked by its
 contents only.
+
+## Splitter engine in block RAM (`d661766` to `05b0c8e`)
+
+The engine's two ports a side kept their word, field and status rows and
+the lanes' fragment fields in 128 DPR16X4 a side. In `d661766` these rows
+moved into 14 DP16KD a side, and the caught word is registered once at
+stage 1. `9e4977f` fixed the relock unwrap, and `05b0c8e` takes every block
+RAM address from a register and issues requests two cycles behind the
+script (`synth-05-unit-sizes.md` has the whole design's figures).
+
+One side's engine with its 14 lanes, synthesized alone (`synth_ecp5 -abc9
+-noflatten`, typed by hand):
+
+| Version | LUT4 | CCU2C | DPR16X4 | FF | DP16KD | Logic cells |
+| --- | --- | --- | --- | --- | --- | --- |
+| `991110c` | 3,115 | 487 | 128 | 3,049 | 0 | 4,857 |
+| `d661766` | 3,109 | 487 | 19 | 2,999 | 14 | 4,197 |
+| `9e4977f` | 3,124 | 523 | 27 | 3,031 | 14 | 4,332 |
+| `05b0c8e` | 3,144 | 528 | 27 | 3,112 | 14 | 4,362 |
+
+`lane_core` out of context, with the synthesis and nextpnr commands of
+`make ooc-lanecore` typed by hand for the lane core only (`--placer static
+--freq 107`):
+
+| Version | Fmax, seeds 1 to 4 (MHz) | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW | DP16KD |
+| --- | --- | --- | --- | --- | --- |
+| `991110c` | 115.8, 121.9, 125.1, 121.7 | 8,860 | 5,303 | 296 | 56 |
+| `9e4977f` | 94.9 (seed 1 only) | 8,357 | 5,285 | 195 | 70 |
+| `9e4977f`, RAM addresses registered (not committed) | 103.7, 112.0 (seeds 1 and 2) | not recorded | | | |
+| `05b0c8e` | 113.1, 116.4, 123.0, 113.4 | 8,440 | 5,366 | 195 | 70 |
+
+```
+9e4977f lane_core-seed1.log: ERROR: Max frequency for clock 'clk': 94.92 MHz (FAIL at 107.00 MHz)
+9e4977f lane_core-seed1.log:   routing  2.00  10.36 Net splitter.g_port[1].read_lane[0] -> word_ram.0.1.ADB5
+05b0c8e lane_core-seed4.log: Info: Max frequency for clock 'clk': 113.35 MHz (PASS at 107.00 MHz)
+05b0c8e lane_core-seed4.log:   clk-to-q  4.26  4.26 Source splitter.g_port[1].field_ram.0.2.DOB14
+05b0c8e lane_core-seed4.log:   setup  0.00  8.82 Source splitter.g_port[1].stage_word_TRELLIS_FF_Q_30.DI
+```
+
+The first block RAM version read a port's rows at the owner's pick with the
+round-robin winner as the address. With the relock change it missed
+107 MHz on seed 1 at 94.9 MHz, through the winner's carry chain and
+one-hot-to-binary encoding into the RAM address and 2 ns of routing to it.
+With the addresses registered, the relock reference, which added the age to
+the rebuilt arrival crossing at the pick, limited seed 1 to 103.7 MHz.
+`05b0c8e` takes both out of the pick's cycle, and its worst path is now a
+block RAM's 4.26 ns clock-to-output into the port's word register.
+
+The lane core lost 420 `TRELLIS_COMB` and 101 `TRELLIS_RAMW` and gained 14
+block RAMs and 63 flip-flops, and it meets 107 MHz on every seed, though
+with 2.4 to 6.1 MHz less than `991110c` on three of them. The decoder pair
+and counter bank did not change and were not rerun. The block RAMs rely on
+a lane never being read in the cycle it is written, which the side and lane
+testbenches exercise in RTL simulation only.
