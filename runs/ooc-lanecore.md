@@ -532,8 +532,8 @@ the rebuilt arrival crossing at the pick, limited seed 1 to 103.7 MHz.
 block RAM's 4.26 ns clock-to-output into the port's word register.
 
 The lane core lost 420 `TRELLIS_COMB` and 101 `TRELLIS_RAMW` and gained 14
-block RAMs and 63 flip-flops, and it meets 107 MHz on every seed, though
-with 2.4 to 6.1 MHz less than `991110c` on three of them. The decoder pair
+block RAMs and 63 flip-flops. It meets 107 MHz on every seed, with 2.1 to
+8.3 MHz less than `991110c` on each. The decoder pair
 and counter bank did not change and were not rerun. The block RAMs rely on
 a lane never being read in the cycle it is written, which the side and lane
 testbenches exercise in RTL simulation only.
