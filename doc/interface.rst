@@ -191,8 +191,8 @@ for a write the data written.
 Status  Meaning                     Given when
 ======  ==========================  ============================================
 0       done                        the access ran, including a write to a
-                                    read-only core register or ``MDIO_DATA``,
-                                    which changes nothing
+                                    read-only core register, which changes
+                                    nothing
 1       bad address                 no register at the address, or a write to
                                     a read-only system or port register; the
                                     access changes nothing and its data is not

@@ -27,9 +27,8 @@ BLOCKS = {
     "Lanes": [0x2000 + 32 * lane for lane in range(28)],
 }
 
-# A write to MDIO_DATA answers status 0, as the status table of the
-# interface states, unlike every other read-only system register.
-WRITE_DONE_READ_ONLY = {"MDIO_DATA"}
+# Read-only registers whose writes answer status 0 instead of 1
+WRITE_DONE_READ_ONLY = set()
 
 # Counters that run by themselves from the reset on, so a read through the
 # bus never sees their reset value

@@ -246,7 +246,7 @@ module sys_regs #(
     localparam logic [15:0] SYSTEM_KNOWN     = 16'h7F7F;
     localparam logic [15:0] SYSTEM_READ_ONLY = 16'h6073;
     localparam logic [15:0] PORT_KNOWN       = 16'h7FFF;
-    localparam logic [15:0] PORT_READ_ONLY   = 16'h0FF0;
+    localparam logic [15:0] PORT_READ_ONLY   = 16'h2FF0;
 
     logic [31:0] system_view [16];
     logic [31:0] port_view [2][16];
