@@ -310,3 +310,59 @@ Data integrity
      - ``check-top-resets`` (dd0db93: the first datagram after a system
        reset has sequence 0, 33 events lost, ``FIFO_FREE`` 16,384 after the
        drain)
+
+Merger closing rule
+-------------------
+
+The closing rule of 337abd3 and 582177e (gap records in the candidate tree
+with the key ``{A, 1}``, the held start of a register that no close has
+passed, and the groups' own copies of the candidate and operands, which make
+the closing loop seven cycles) was worked through case by case. No fault was
+found in the order or the marks. Two lanes with records at the same ``A``
+are taken in one after the other, because ``gap_hold`` keeps eight cycles
+between take-ins, and a fragment inside only the longer record marks only
+its lane. A fragment at ``A`` closes before another lane's record at ``A``,
+and that event does not mark the record's lane. A down lane's record at head
+is taken in at its key, and the lane is marked both for its gap and above
+its watermark. Records at the same ``A`` on both sides, one of them of zero
+length, are taken in without a stall. These cases are
+``tests/cases/merger_gap_key_order.txt``, which passes on d87c36e and fails
+at event 107 on the merger of 24afe4d, and a record at every head at once is
+``check-core_merger_every_lane_gap``. The copies load ``candidate_q`` in the
+same edge as ``candidate_compared`` and without an enable, so the lane flags
+and ``seen_candidate`` always belong to the same candidate. A rejoin check is
+lost only when a close falls in its cycle or the next, and actions are at
+least three cycles apart, so the check four cycles later is taken. A rejoin
+during a take-in waits for the end of ``gap_hold``, and ``hush`` keeps two
+cycles free of actions after it, so the rejoined lane is next judged on
+flags compared after the rejoin. The event rate is short for events with
+hits (M1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - M1
+     - High
+     - The burst at 2.8 words an event made of single-hit fragments, one or
+       two lanes an event (3,000 events, no lane down). To keep every lane
+       under 1,480 words the merger must take 520 of each lane's 2,000
+       words in the 500 us, one event every 7.69 cycles at this size. It
+       takes 10.10 cycles (2.86 bytes a cycle), which leaves about 1,600
+       words a lane, so busy rises inside the burst. The header-only events of the burst run, three lanes or
+       two, take 7.21 cycles, so the cost lies in serving the lanes their
+       hits one after the other. The seven-cycle loop is not the main
+       cause, since the merger of 337abd3 (six cycles) takes 10.07 cycles on
+       the same events. The top-level burst sends header-only fragments too,
+       so it cannot show this.
+     - None in the design yet. The hit service of the lanes of an event
+       must overlap, for example with the next lane's count request made
+       during the current lane's transfer.
+     - ``check-core_merger_burst_single_hit`` (scenario
+       ``burst_single_hit``, fails on d87c36e, listed in
+       ``tests/known_failures.txt``)

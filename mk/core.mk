@@ -98,6 +98,31 @@ check-core_merger_gap_order: core-merger-tb
 		{ tail -20 $(CORE_BUILD)/gap_order.log; exit 1; }
 	tail -2 $(CORE_BUILD)/gap_order.log
 
+# Gap records at the same A on two lanes and on both sides, a record and a
+# fragment at the same tag, and a down lane with its record at head. A run
+# with every missing mask cleared must fail on the gap checker.
+MERGER_KEY_CASE := tests/cases/merger_gap_key_order.txt
+
+CHECKS += core_merger_gap_key_order
+check-core_merger_gap_key_order: core-merger-tb
+	$(CORE_BUILD)/merger_tb/merger_tb case $(MERGER_KEY_CASE) clear-missing > $(CORE_BUILD)/gap_key_order_cleared.log 2>&1; \
+		test $$? -eq 1 || { tail -20 $(CORE_BUILD)/gap_key_order_cleared.log; exit 1; }
+	grep -q '^ERROR gap record (100, 110\] of lane 3 not marked in event tag 107' $(CORE_BUILD)/gap_key_order_cleared.log
+	@echo "cleared missing mask caught"
+	$(CORE_BUILD)/merger_tb/merger_tb case $(MERGER_KEY_CASE) > $(CORE_BUILD)/gap_key_order.log 2>&1 || \
+		{ tail -20 $(CORE_BUILD)/gap_key_order.log; exit 1; }
+	tail -2 $(CORE_BUILD)/gap_key_order.log
+
+# The 2.8 words an event of the burst as single-hit fragments, one or two
+# lanes an event. The merger must write 3.74 bytes a cycle, as for the
+# header-only events of the burst run, or the lanes reach the busy level
+# within the 500 us.
+CHECKS += core_merger_burst_single_hit
+check-core_merger_burst_single_hit: core-merger-tb
+	$(CORE_BUILD)/merger_tb/merger_tb burst_single_hit > $(CORE_BUILD)/merger_burst_single_hit.log 2>&1 || \
+		{ tail -20 $(CORE_BUILD)/merger_burst_single_hit.log; exit 1; }
+	tail -2 $(CORE_BUILD)/merger_burst_single_hit.log
+
 # Every lane holds a gap record at its head at once, as after a lane reset
 # of both sides, so the candidate can only come from the gap records. A copy
 # of the side stage that keeps gap records out of the candidate tree must

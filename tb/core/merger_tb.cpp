@@ -851,27 +851,9 @@ void gap_behind_wide(Bench& bench, int corrupt) {
   printf("gap_behind_wide: %zu events\n", got.size());
 }
 
-// Back-to-back events in the shape of the 2.8-word burst: every tag has 2.8
-// header-only fragments on average, each lane in every tenth tag. Prints
-// the record bytes written a cycle.
-void burst(Bench& bench, int corrupt) {
-  std::mt19937_64& rng = bench.rng;
-  Plan plan;
-  for (int i = 0; i < kLanes; i++) {
-    plan.up[i] = true;
-    plan.watermark[i] = 100000;
-  }
-  for (uint32_t t = 1; t <= 3000; t++) {
-    int lanes = (rng() % 5 < 4) ? 3 : 2;
-    uint32_t taken = 0;
-    while (__builtin_popcount(taken) < lanes) {
-      int lane = int(rng() % kLanes);
-      if (taken & (1u << lane))
-        continue;
-      taken |= 1u << lane;
-      plan.items[lane].push_back(fragment(rng, lane, t, 0));
-    }
-  }
+// The 500 us burst at 2.8 words an event stays under busy only if the
+// merger writes at least 3.74 bytes a cycle
+void burst_rate(Bench& bench, const Plan& plan, int corrupt) {
   load(bench, plan);
   bench.run_to_end(400000);
   auto got = parse(bench, corrupt);
@@ -880,10 +862,42 @@ void burst(Bench& bench, int corrupt) {
   double cycles = double(got.back().last_cycle - got[0].last_cycle);
   printf("burst: %zu events, %.2f cycles an event, %.2f bytes a cycle\n", got.size(),
          cycles / double(got.size() - 1), bytes / cycles);
-  // The 500 us burst at 2.8 words an event stays under busy only if the
-  // merger writes at least 3.74 bytes a cycle
   if (bytes / cycles < 3.74)
     bench.error("burst-shaped events below 3.74 bytes a cycle");
+}
+
+// Events at 3,000 tags, each on `wide` lanes in `wide_in_five` of five and
+// on `narrow` lanes otherwise
+Plan burst_plan(std::mt19937_64& rng, int wide, int narrow, int wide_in_five, int hits) {
+  Plan plan;
+  for (int i = 0; i < kLanes; i++) {
+    plan.up[i] = true;
+    plan.watermark[i] = 100000;
+  }
+  for (uint32_t t = 1; t <= 3000; t++) {
+    int lanes = (int(rng() % 5) < wide_in_five) ? wide : narrow;
+    uint32_t taken = 0;
+    while (__builtin_popcount(taken) < lanes) {
+      int lane = int(rng() % kLanes);
+      if (taken & (1u << lane))
+        continue;
+      taken |= 1u << lane;
+      plan.items[lane].push_back(fragment(rng, lane, t, hits));
+    }
+  }
+  return plan;
+}
+
+// Back-to-back events in the shape of the 2.8-word burst: every tag has 2.8
+// header-only fragments on average, each lane in every tenth tag. Prints
+// the record bytes written a cycle.
+void burst(Bench& bench, int corrupt) {
+  burst_rate(bench, burst_plan(bench.rng, 3, 2, 4, 0), corrupt);
+}
+
+// The same 2.8 words an event as single-hit fragments
+void burst_single_hit(Bench& bench, int corrupt) {
+  burst_rate(bench, burst_plan(bench.rng, 2, 1, 2, 1), corrupt);
 }
 
 // Lanes and items read from a case file, one statement a line:
@@ -984,7 +998,7 @@ int main(int argc, char** argv) {
       {"filler", filler}, {"gap_corner", gap_corner},
       {"stale_count", stale_count}, {"stale_gap", stale_gap},
       {"gap_behind_wide", gap_behind_wide},
-      {"burst", burst}};
+      {"burst", burst}, {"burst_single_hit", burst_single_hit}};
   std::string name = argc > 1 ? argv[1] : "";
   Bench bench;
   if (name == "case" && argc > 2) {
