@@ -331,8 +331,9 @@ at event 107 on the merger of 24afe4d, and a record at every head at once is
 ``check-core_merger_every_lane_gap``. The copies load ``candidate_q`` in the
 same edge as ``candidate_compared`` and without an enable, so the lane flags
 and ``seen_candidate`` always belong to the same candidate. A rejoin check is
-lost only when a close falls in its cycle or the next, and actions are at
-least three cycles apart, so the check four cycles later is taken. A rejoin
+lost only when a close falls in its cycle or the next, and two closes are at
+least the seven cycles of the loop apart, so the check four cycles later is
+taken. A rejoin
 during a take-in waits for the end of ``gap_hold``, and ``hush`` keeps two
 cycles free of actions after it, so the rejoined lane is next judged on
 flags compared after the rejoin. The event rate is short for events with
