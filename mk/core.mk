@@ -9,16 +9,19 @@ MERGER_RUNS := order gaps_and_down stall late long_record rate filler gap_corner
                gap_behind_wide burst
 
 # The testbench is rebuilt whenever the sources' content changes, in a folder
-# named by their hash, so file dates never matter.
+# named by their hash, so file dates never matter. Two checks can ask for the
+# same testbench at once, so the build holds a lock.
 define core_verilate
 	set -e; \
 	hash=$$(cat $(2) | sha1sum | cut -c1-16); \
 	dir=$(CORE_BUILD)/$(1)-$$hash; \
+	mkdir -p $(CORE_BUILD); \
+	( flock 9; \
 	if [ ! -x $$dir/$(1) ]; then \
 		rm -rf $$dir; \
 		verilator --cc --exe --build -O2 -j 4 --top-module $(3) -Mdir $$dir $(2) -o $(1) > $$dir.log 2>&1 || \
 			{ tail -30 $$dir.log; exit 1; }; \
-	fi; \
+	fi ) 9> $$dir.lock; \
 	ln -sfn $$(basename $$dir) $(CORE_BUILD)/$(1)
 endef
 
