@@ -31,9 +31,12 @@ release-bitstream:
 	sha256sum $(RELEASE_DIR)/daq_top.bit
 
 # Every step runs even after a failure, so that the summary lists them all.
-# The place and route seeds run on one core each, so they start first and
-# run beside the simulations; their step waits for them in its turn.
 # A target missing from this checkout is a failed step, not a skipped one.
+# The steps run in four queues side by side, because the seeds take one
+# core each and the simulations most of the others.
+RELEASE_QUEUES := "model check xprop-top ooc-lanecore ooc-merger ooc-core-regs ooc-systx ooc-sysrx ooc-cmd lane-ooc" \
+	"sim-top-full coverage" "gate-smoke" "pnr-seeds release-bitstream"
+
 release:
 	@start_empty=yes; test -z "$$(ls -A $(BUILD) 2>/dev/null)" || start_empty=no; \
 	mkdir -p $(RELEASE_DIR); \
@@ -51,21 +54,24 @@ release:
 	if [ $$start_empty = no ]; then \
 		echo "| empty build folder | FAILED, $(BUILD) held files at the start | 0 | |" >> $$summary; status=1; \
 	else echo "| empty build folder | passed | 0 | |" >> $$summary; fi; \
-	release_start=$$(date +%s); \
-	$(MAKE) --no-print-directory pnr-seeds > $(RELEASE_DIR)/pnr-seeds.log 2>&1 & seeds_job=$$!; \
+	$(MAKE) --no-print-directory synth > $(RELEASE_DIR)/synth.log 2>&1; \
+	for queue in $(RELEASE_QUEUES); do \
+		( for step in $$queue; do \
+			log=$(RELEASE_DIR)/$$step.log; begin=$$(date +%s); \
+			if ! printf '%s\n' $$targets | grep -qx "$$step"; then \
+				echo "target $$step is not defined in this checkout" > $$log; result="FAILED, no such target"; \
+			elif $(MAKE) --no-print-directory $$step > $$log 2>&1; then result=passed; \
+			else result="FAILED, exit status $$?"; fi; \
+			echo "$$step: $$result"; \
+			echo "$$result|$$(( ($$(date +%s) - begin + 30) / 60 ))" > $(RELEASE_DIR)/$$step.result; \
+		done ) & \
+	done; \
+	wait; \
 	for step in $(RELEASE_STEPS); do \
-		log=$(RELEASE_DIR)/$$step.log; begin=$$(date +%s); \
-		echo "== $$step"; \
-		if [ $$step = pnr-seeds ]; then \
-			begin=$$release_start; \
-			if wait $$seeds_job; then result=passed; else result="FAILED, exit status $$?"; fi; \
-		elif ! printf '%s\n' $$targets | grep -qx "$$step"; then \
-			echo "target $$step is not defined in this checkout" > $$log; result="FAILED, no such target"; \
-		elif $(MAKE) --no-print-directory $$step > $$log 2>&1; then result=passed; \
-		else result="FAILED, exit status $$?"; fi; \
-		case "$$result" in FAILED*) status=1; tail -5 $$log;; esac; \
-		echo "$$step: $$result"; \
-		echo "| $$step | $$result | $$(( ($$(date +%s) - begin + 30) / 60 )) | \`$$log\` |" >> $$summary; \
+		result=$$(cut -d'|' -f1 $(RELEASE_DIR)/$$step.result 2>/dev/null || echo "FAILED, no result"); \
+		minutes=$$(cut -d'|' -f2 $(RELEASE_DIR)/$$step.result 2>/dev/null); \
+		case "$$result" in passed) ;; *) status=1;; esac; \
+		echo "| $$step | $$result | $$minutes | \`$(RELEASE_DIR)/$$step.log\` |" >> $$summary; \
 	done; \
 	{ echo; echo "Result: $$([ $$status = 0 ] && echo 'every step passed' || echo 'FAILED')."; echo; \
 	  test -f $(SEEDS_RECORD) && sed 's/^#/##/' $(SEEDS_RECORD); } >> $$summary; \
