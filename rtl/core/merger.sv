@@ -113,6 +113,7 @@ module merger #(
   logic [27:0]      watermark_reached;
   logic [27:0]      past_last;
   logic [27:0]      seen_hits;
+  logic [27:0]      seen_single;
   logic [27:0]      seen_known;
   logic [1:0][6:0]  side_gap_end;
   logic [1:0][24:0] stage1_word;
@@ -185,7 +186,8 @@ module merger #(
       .watermark_moved(watermark_moved[SIDE*s +: SIDE]), .match(match[SIDE*s +: SIDE]),
       .lower_any(lower_any[s]), .gap_blocked(gap_blocked[SIDE*s +: SIDE]),
       .watermark_reached(watermark_reached[SIDE*s +: SIDE]), .past_last(past_last[SIDE*s +: SIDE]),
-      .seen_hits(seen_hits[SIDE*s +: SIDE]), .seen_known(seen_known[SIDE*s +: SIDE]),
+      .seen_hits(seen_hits[SIDE*s +: SIDE]), .seen_single(seen_single[SIDE*s +: SIDE]),
+      .seen_known(seen_known[SIDE*s +: SIDE]),
       .gap_end_pick(side_gap_end[s]), .stage1_word(stage1_word[s]),
       .side_valid(side_valid[s]), .side_word(side_word[s])
     );
@@ -332,12 +334,14 @@ module merger #(
   logic [27:0] chosen_match;
   logic [27:0] chosen_missing;
   logic [27:0] chosen_hits;
+  logic [27:0] chosen_single;
   logic [27:0] drop_lane;
   logic        close_ready;
   logic        gap_ready;
   logic        drop_waiting;
   logic [31:0] chosen_candidate;
   logic        allowed;
+  logic        allowed_next;
 
   always_comb
     for (int i = 0; i < LANES; i++) begin
@@ -351,23 +355,36 @@ module merger #(
   // only adds the permission to act. A gap record waits while its lane's
   // header word register still holds the previous fragment's header,
   // because B is read from that register.
+  logic        close_next;
+  logic        drop_next;
+  logic [27:0] drop_lane_next;
+
+  always_comb begin
+    close_next     = seen_candidate_valid && !seen_late && &lane_ready && gap_blocked == '0 &&
+                     lower_any == '0 && match != '0 && gaps_ready && !watermark_stale;
+    drop_next      = seen_candidate_valid && seen_late && drop_ready != '0;
+    drop_lane_next = {lowest_side(drop_ready[LANES-1:SIDE]) & {SIDE{drop_ready[SIDE-1:0] == '0}},
+                      lowest_side(drop_ready[SIDE-1:0])};
+  end
+
   always_ff @(posedge clk) begin
-    close_ready  <= seen_candidate_valid && !seen_late && &lane_ready && gap_blocked == '0 &&
-                    lower_any == '0 && match != '0 && gaps_ready && !watermark_stale;
+    close_ready  <= close_next;
     gap_ready    <= seen_candidate_valid && !seen_late && &lane_ready && lower_any == '0 &&
                     gap_blocked != '0 && (gap_blocked & word_held) == '0 && !watermark_stale;
-    drop_waiting <= seen_candidate_valid && seen_late && drop_ready != '0;
-    drop_lane    <= {lowest_side(drop_ready[LANES-1:SIDE]) & {SIDE{drop_ready[SIDE-1:0] == '0}},
-                     lowest_side(drop_ready[SIDE-1:0])};
+    drop_waiting <= drop_next;
+    drop_lane    <= drop_lane_next;
     gap_lane     <= {lowest_side(gap_blocked[LANES-1:SIDE]) & {SIDE{gap_blocked[SIDE-1:0] == '0}},
                      lowest_side(gap_blocked[SIDE-1:0])};
     chosen_match      <= match;
     chosen_missing    <= ~in_up & ~watermark_reached | gap_valid & inside_gap;
     chosen_gap_passed <= gap_valid & gap_passed;
     chosen_hits       <= seen_hits;
+    chosen_single     <= seen_single;
     chosen_candidate  <= seen_candidate;
-    allowed           <= enable && queues_ready && quiet_next;
+    allowed           <= allowed_next;
   end
+
+  assign allowed_next = enable && queues_ready && quiet_next;
 
   assign do_close = allowed && close_ready;
   assign do_gap   = allowed && gap_ready;
@@ -407,7 +424,9 @@ module merger #(
       hush         <= 1'b1;
       first_event  <= 1'b1;
     end else begin
-      head_pop     <= popped;
+      head_pop     <= ({28{allowed_next && close_next}} & match) |
+                      ({28{allowed_next && drop_next}} & drop_lane_next) |
+                      ({28{do_gap}} & gap_lane);
       refresh      <= popped | head_pop;
       word_held    <= (word_held & ~issue_read) | (popped & ~({28{do_gap}} & gap_lane));
       pending      <= (pending & ~request_done) |
@@ -679,7 +698,8 @@ module merger #(
   assign event_flags  = {header_epoch, 1'b0, header_resync, event_damaged, header_missing != '0};
   assign event_push   = header_pop && !header_discard;
   assign event_in     = {header_tag, header_missing, event_length, event_flags, event_count};
-  assign request_push = stage1_valid && issue_hits != 8'd0;
+  // A lane with one hit needs no count
+  assign request_push = stage1_valid && issue_hits > 8'd1;
   // At most three actions are in the issue stage and its queue, 84 lanes
   assign queues_ready = action_level <= 3'd1 && header_level <= 3'd1 && event_level <= 4'd4 &&
                         serve_level <= 3'd2 && frag_level <= 8'(FRAG_DEPTH - 88) &&
@@ -712,100 +732,185 @@ module merger #(
   // taken. A lane is finished once its count is known and matches the
   // transfers seen at the side registers. A hit is counted in the hit FIFO
   // two cycles after the transfer, which the credit check covers.
+  //
+  // A lane with one hit is marked as such by the decision, so while its
+  // request is out the next lane is asked already (ahead), and the two
+  // streams overlap. When the one hit was not there, the lane is asked
+  // again and a word from the lane ahead is parked until the hit arrives,
+  // to keep the hits in event order.
   logic        serve_push;
-  logic [27:0] serve_in;
+  logic [56:0] serve_in;
+  logic [27:0] serve_lanes;
   logic        serve_pop;
-  logic [28:0] serve_front;
-  logic        serve_discard;
-  logic        side_discard;
+  logic [56:0] serve_front;
   logic        serve_waiting;
   logic [27:0] serve_mask;
-  logic [27:0] serve_pick;
+  logic [27:0] mask_single;
+  logic        mask_discard;
+  logic        next_available;
+  logic [27:0] next_source;
+  logic [27:0] next_lane;
+  logic        next_single;
+  logic        next_discard;
+  logic        next_take;
+  logic        bypass;
+  logic        moving;
+
   logic        serving;
+  logic [27:0] serve_pick;
+  logic        serve_single;
+  logic        serve_discard;
   logic [7:0]  taken;
   logic        count_known;
   logic [7:0]  count;
+  logic        lane_done;
+
+  logic        ahead;
+  logic [27:0] ahead_pick;
+  logic        ahead_single;
+  logic        ahead_discard;
+  logic        ahead_taken;
+  logic        go_ahead;
+
+  logic [27:0] asked;
+  logic [27:0] ask;
+  logic        took;
+  logic        took_current;
+  logic        took_ahead;
+  logic        parked_valid;
+  logic [45:0] parked_word;
+  logic        unpark;
+  logic        hit_push;
+  logic [45:0] hit_in;
   logic        asking;
   logic        asked_before;
-  logic        took;
-  logic        fetched_valid;
-  logic [45:0] fetched_word;
-
-  assign fetched_valid = side_valid != '0 && !side_discard;
-  assign fetched_word  = side_valid[1] ? side_word[1] : side_word[0];
-  logic        lane_done;
   logic        credit;
-  logic        ask_next;
   logic        hit_pop;
   logic [45:0] hit_front;
   logic        hit_waiting;
   logic [3:0]  hit_level;
-  logic [27:0] serve_next;
-  logic [27:0] serve_first;
-  logic        serve_load;
 
-  assign serve_in    = popped & chosen_hits & ~({28{do_gap}} & gap_lane);
-  assign serve_push  = serve_in != '0;
-  assign serve_pop   = serve_waiting && serve_mask == '0 && !serving;
-  assign serve_next  = serve_mask != '0 ? serve_mask : serve_front[27:0];
-  assign serve_first = lowest(serve_next);
-  assign serve_load  = !serving && (serve_mask != '0 || serve_waiting);
+  assign serve_lanes = popped & chosen_hits & ~({28{do_gap}} & gap_lane);
+  assign serve_in    = {do_drop, serve_lanes & chosen_single, serve_lanes};
+  assign serve_push  = serve_lanes != '0 && !(next_take && bypass);
 
-  assign took        = side_valid[0] || side_valid[1];
-  assign request_pop = serving && !count_known && request_waiting;
-  assign lane_done   = serving && count_known && taken == count;
-  assign credit      = 5'(hit_level) + 5'(asking) + 5'(asked_before) <=
+  // The hits of a late fragment are taken and thrown away here
+  merger_queue #(.WIDTH(57), .DEPTH(4)) serve_queue (
+    .clk, .rst, .push(serve_push), .push_data(serve_in), .pop(serve_pop),
+    .front(serve_front), .front_valid(serve_waiting), .count(serve_level)
+  );
+
+  // Next lane to serve. An action that finds nothing queued before it
+  // goes straight to the requester, so that its first lane is asked in the
+  // cycle after the pop.
+  assign bypass         = serve_mask == '0 && !serve_waiting;
+  assign next_available = serve_mask != '0 || serve_waiting || serve_lanes != '0;
+  assign next_source    = serve_mask != '0 ? serve_mask :
+                          serve_waiting ? serve_front[27:0] : serve_lanes;
+  assign next_lane      = lowest(next_source);
+  assign next_single    = (next_lane & (serve_mask != '0 ? mask_single :
+                                        serve_waiting ? serve_front[55:28] :
+                                        chosen_single)) != '0;
+  assign next_discard   = serve_mask != '0 ? mask_discard :
+                          serve_waiting ? serve_front[56] : do_drop;
+
+  // Transfers, told apart by the lane asked in the cycle before
+  assign took         = side_valid[0] || side_valid[1];
+  assign took_current = took && (asked & serve_pick) != '0;
+  assign took_ahead   = took && ahead && (asked & ahead_pick) != '0;
+
+  assign lane_done   = serving && (serve_single ? taken != '0 || took_current :
+                                                  count_known && taken == count);
+  assign moving      = lane_done || !serving;
+  assign request_pop = serving && !serve_single && !count_known && request_waiting;
+  assign credit      = 5'(hit_level) + 5'(asking) + 5'(asked_before) + 5'(parked_valid) <=
                        5'(HIT_DEPTH - 2);
-  assign ask_next    = serving && !lane_done && credit;
+  assign go_ahead    = serving && serve_single && !lane_done && !ahead &&
+                       (hit_ready & serve_pick) != '0 && next_available && credit;
+  assign next_take   = go_ahead || (moving && !ahead && next_available);
+  assign serve_pop   = next_take && serve_mask == '0 && serve_waiting;
+
+  always_comb begin
+    if (moving)
+      ask = ahead ? ahead_pick : next_lane & {28{next_available}};
+    else if (go_ahead)
+      ask = next_lane;
+    else
+      ask = serve_pick;
+    ask = ask & {28{credit}};
+  end
 
   always_comb
     for (int i = 0; i < LANES; i++)
       request_done[i] = lane_done && serve_pick[i];
 
-  // The hits of a late fragment are taken and thrown away here
-  merger_queue #(.WIDTH(29), .DEPTH(4)) serve_queue (
-    .clk, .rst, .push(serve_push), .push_data({do_drop, serve_in}), .pop(serve_pop),
-    .front(serve_front), .front_valid(serve_waiting), .count(serve_level)
-  );
-
   always_ff @(posedge clk) begin
     if (rst) begin
-      serve_mask    <= '0;
-      serve_pick    <= '0;
-      serve_discard <= 1'b0;
-      side_discard  <= 1'b0;
-      serving       <= 1'b0;
-      count_known   <= 1'b0;
-      asking        <= 1'b0;
-      asked_before  <= 1'b0;
-      hit_ready     <= '0;
+      serve_mask   <= '0;
+      serving      <= 1'b0;
+      ahead        <= 1'b0;
+      asking       <= 1'b0;
+      asked_before <= 1'b0;
+      asked        <= '0;
+      hit_ready    <= '0;
     end else begin
-      if (serve_pop)
-        serve_discard <= serve_front[28];
-      if (serve_load) begin
-        serving     <= 1'b1;
-        serve_pick  <= serve_first;
-        serve_mask  <= serve_next & ~serve_first;
-        taken       <= '0;
+      if (next_take) begin
+        serve_mask <= next_source & ~next_lane;
+        if (serve_mask == '0) begin
+          mask_single  <= serve_waiting ? serve_front[55:28] : chosen_single;
+          mask_discard <= serve_waiting ? serve_front[56] : do_drop;
+        end
+      end
+
+      if (moving) begin
+        serving     <= ahead || next_available;
+        serve_pick  <= ahead ? ahead_pick : next_lane;
+        serve_single <= ahead ? ahead_single : next_single;
+        serve_discard <= ahead ? ahead_discard : next_discard;
+        taken       <= 8'(ahead && (ahead_taken || took_ahead));
         count_known <= 1'b0;
+        ahead       <= 1'b0;
       end else begin
-        if (lane_done)
-          serving <= 1'b0;
-        taken <= taken + 8'(took);
+        taken <= taken + 8'(took_current);
         if (request_pop) begin
           count       <= request_front[7:0];
           count_known <= 1'b1;
         end
+        if (go_ahead) begin
+          ahead         <= 1'b1;
+          ahead_pick    <= next_lane;
+          ahead_single  <= next_single;
+          ahead_discard <= next_discard;
+          ahead_taken   <= 1'b0;
+        end else if (took_ahead) begin
+          ahead_taken <= 1'b1;
+        end
       end
-      asking        <= ask_next || (serve_load && credit);
-      asked_before  <= asking;
-      hit_ready     <= serve_load ? serve_first & {28{credit}} : serve_pick & {28{ask_next}};
-      side_discard  <= serve_discard;
+
+      asking       <= ask != '0;
+      asked_before <= asking;
+      asked        <= hit_ready;
+      hit_ready    <= ask;
     end
   end
 
+  // Parked word of the lane ahead
+  assign unpark   = parked_valid && !ahead;
+  assign hit_push = unpark || took && !(took_ahead ? ahead_discard : serve_discard) &&
+                    !(took_ahead && !moving);
+  assign hit_in   = unpark ? parked_word : (side_valid[1] ? side_word[1] : side_word[0]);
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      parked_valid <= 1'b0;
+    else
+      parked_valid <= (parked_valid && !unpark) || (took_ahead && !moving && !ahead_discard);
+    if (took_ahead && !moving)
+      parked_word <= side_valid[1] ? side_word[1] : side_word[0];
+  end
+
   merger_queue #(.WIDTH(46), .DEPTH(HIT_DEPTH)) hit_queue (
-    .clk, .rst, .push(fetched_valid), .push_data(fetched_word), .pop(hit_pop),
+    .clk, .rst, .push(hit_push), .push_data(hit_in), .pop(hit_pop),
     .front(hit_front), .front_valid(hit_waiting), .count(hit_level)
   );
 

@@ -54,6 +54,7 @@ module merger_side #(
   output logic [LANES-1:0]      watermark_reached,
   output logic [LANES-1:0]      past_last,
   output logic [LANES-1:0]      seen_hits,
+  output logic [LANES-1:0]      seen_single,
   output logic [LANES-1:0]      seen_known,
   output logic [6:0]            gap_end_pick,
   output logic [24:0]           stage1_word,
@@ -100,8 +101,8 @@ module merger_side #(
   // only the hit count, flags and hybrid status. The kind, tag and lane
   // fields of a matched header are the word kind, C[15:0] and the lane
   // number, and are put back when the record is written. The decision
-  // takes its has-hits flag from in_hits, which follows the head with the
-  // tag, because the frozen word can still show the previous header for two
+  // takes its has-hits and one-hit flags from in_hits and in_single, which
+  // follow the head with the tag, because the frozen word can still show the previous header for two
   // cycles after the issue stage frees it.
   //
   // While a lane is timed out the watermark compare is borrowed for the
@@ -118,6 +119,7 @@ module merger_side #(
     logic [LAST:FIRST][31:0] in_watermark;
     logic [LAST:FIRST][24:0] in_word;
     logic [LAST:FIRST]       in_hits;
+    logic [LAST:FIRST]       in_single;
     /* verilator lint_off VARHIDDEN */
     logic [LAST:FIRST]       in_up;
     logic [LAST:FIRST]       watermark_moved;
@@ -133,6 +135,7 @@ module merger_side #(
         in_watermark[i]    <= watermark[32*i +: 32];
         watermark_moved[i] <= watermark[32*i +: 16] != in_watermark[i][15:0];
         in_hits[i]         <= header_fields[25*i+17 +: 8] != 8'd0;
+        in_single[i]       <= header_fields[25*i+17 +: 8] == 8'd1;
         if (!word_held[i])
           in_word[i] <= header_fields[25*i +: 25];
       end
@@ -205,6 +208,7 @@ module merger_side #(
     logic [LAST:FIRST]       watermark_reached;
     logic [LAST:FIRST]       past_last;
     logic [LAST:FIRST]       seen_hits;
+    logic [LAST:FIRST]       seen_single;
     logic [LAST:FIRST]       seen_known;
     /* verilator lint_on VARHIDDEN */
 
@@ -227,7 +231,8 @@ module merger_side #(
           past_last[i] <= 1'b0;
         else if (check)
           past_last[i] <= closed_any && watermark_above[i];
-        seen_hits[i] <= in_hits[i];
+        seen_hits[i]   <= in_hits[i];
+        seen_single[i] <= in_single[i];
       end
       seen_known <= (in_valid | in_drained) & ~refresh[LAST:FIRST];
     end
@@ -275,6 +280,8 @@ module merger_side #(
                               g_group[1].past_last, g_group[0].past_last};
   assign seen_hits         = {g_group[3].seen_hits, g_group[2].seen_hits,
                               g_group[1].seen_hits, g_group[0].seen_hits};
+  assign seen_single       = {g_group[3].seen_single, g_group[2].seen_single,
+                              g_group[1].seen_single, g_group[0].seen_single};
   assign seen_known        = {g_group[3].seen_known, g_group[2].seen_known,
                               g_group[1].seen_known, g_group[0].seen_known};
 
