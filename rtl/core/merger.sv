@@ -334,6 +334,11 @@ module merger #(
   logic [27:0] chosen_match;
   logic [27:0] chosen_missing;
   logic [27:0] chosen_hits;
+  logic [27:0] chosen_first;
+  logic        close_hits;
+  logic        first_single;
+  logic        drop_single;
+  logic        drop_hits;
   logic [27:0] chosen_single;
   logic [27:0] drop_lane;
   logic        close_ready;
@@ -341,7 +346,6 @@ module merger #(
   logic        drop_waiting;
   logic [31:0] chosen_candidate;
   logic        allowed;
-  logic        allowed_next;
 
   always_comb
     for (int i = 0; i < LANES; i++) begin
@@ -355,36 +359,35 @@ module merger #(
   // only adds the permission to act. A gap record waits while its lane's
   // header word register still holds the previous fragment's header,
   // because B is read from that register.
-  logic        close_next;
-  logic        drop_next;
   logic [27:0] drop_lane_next;
+  logic [27:0] drop_pick;
 
-  always_comb begin
-    close_next     = seen_candidate_valid && !seen_late && &lane_ready && gap_blocked == '0 &&
-                     lower_any == '0 && match != '0 && gaps_ready && !watermark_stale;
-    drop_next      = seen_candidate_valid && seen_late && drop_ready != '0;
-    drop_lane_next = {lowest_side(drop_ready[LANES-1:SIDE]) & {SIDE{drop_ready[SIDE-1:0] == '0}},
-                      lowest_side(drop_ready[SIDE-1:0])};
-  end
+  assign drop_lane_next = {lowest_side(drop_ready[LANES-1:SIDE]) & {SIDE{drop_ready[SIDE-1:0] == '0}},
+                           lowest_side(drop_ready[SIDE-1:0])};
 
   always_ff @(posedge clk) begin
-    close_ready  <= close_next;
+    close_ready  <= seen_candidate_valid && !seen_late && &lane_ready && gap_blocked == '0 &&
+                    lower_any == '0 && match != '0 && gaps_ready && !watermark_stale;
     gap_ready    <= seen_candidate_valid && !seen_late && &lane_ready && lower_any == '0 &&
                     gap_blocked != '0 && (gap_blocked & word_held) == '0 && !watermark_stale;
-    drop_waiting <= drop_next;
+    drop_waiting <= seen_candidate_valid && seen_late && drop_ready != '0;
     drop_lane    <= drop_lane_next;
+    drop_pick    <= {28{seen_candidate_valid && seen_late}} & drop_lane_next;
     gap_lane     <= {lowest_side(gap_blocked[LANES-1:SIDE]) & {SIDE{gap_blocked[SIDE-1:0] == '0}},
                      lowest_side(gap_blocked[SIDE-1:0])};
     chosen_match      <= match;
     chosen_missing    <= ~in_up & ~watermark_reached | gap_valid & inside_gap;
     chosen_gap_passed <= gap_valid & gap_passed;
     chosen_hits       <= seen_hits;
+    chosen_first      <= lowest(match & seen_hits);
+    first_single      <= (lowest(match & seen_hits) & seen_single) != '0;
+    drop_single       <= (drop_lane_next & seen_single) != '0;
+    close_hits        <= (match & seen_hits) != '0;
+    drop_hits         <= (drop_lane_next & seen_hits) != '0;
     chosen_single     <= seen_single;
     chosen_candidate  <= seen_candidate;
-    allowed           <= allowed_next;
+    allowed           <= enable && queues_ready && quiet_next;
   end
-
-  assign allowed_next = enable && queues_ready && quiet_next;
 
   assign do_close = allowed && close_ready;
   assign do_gap   = allowed && gap_ready;
@@ -394,8 +397,17 @@ module merger #(
 
   // Actions
   logic [27:0] popped;
+  logic [27:0] gap_pop;
+
   assign popped = ({28{do_close}} & chosen_match) | ({28{do_drop}} & drop_lane) |
                   ({28{do_gap}} & gap_lane);
+
+  // A close or a drop pops its lanes in the cycle of the decision, one LUT
+  // after the decision registers, so that the hits come a cycle sooner. A
+  // gap record is popped a cycle later, because its lane's header word
+  // register is not frozen and must still hold B when the issue stage reads
+  // it.
+  assign head_pop = ({28{allowed}} & (({28{close_ready}} & chosen_match) | drop_pick)) | gap_pop;
 
   logic [27:0] issue_read;
   logic [27:0] request_done;
@@ -415,7 +427,7 @@ module merger #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      head_pop     <= '0;
+      gap_pop      <= '0;
       refresh      <= '0;
       word_held    <= '0;
       pending      <= '0;
@@ -424,9 +436,7 @@ module merger #(
       hush         <= 1'b1;
       first_event  <= 1'b1;
     end else begin
-      head_pop     <= ({28{allowed_next && close_next}} & match) |
-                      ({28{allowed_next && drop_next}} & drop_lane_next) |
-                      ({28{do_gap}} & gap_lane);
+      gap_pop      <= {28{do_gap}} & gap_lane;
       refresh      <= popped | head_pop;
       word_held    <= (word_held & ~issue_read) | (popped & ~({28{do_gap}} & gap_lane));
       pending      <= (pending & ~request_done) |
@@ -754,6 +764,11 @@ module merger #(
   logic        next_discard;
   logic        next_take;
   logic        bypass;
+  logic        serve_any;
+  logic [27:0] bypass_first;
+  logic [27:0] queued_source;
+  logic [27:0] queued_lane;
+  logic [55:0] queued_pick;
   logic        moving;
 
   logic        serving;
@@ -772,8 +787,11 @@ module merger #(
   logic        ahead_taken;
   logic        go_ahead;
 
-  logic [27:0] asked;
   logic [27:0] ask;
+  logic        hit_current;
+  logic        hit_ahead;
+  logic        asked_current;
+  logic        asked_ahead;
   logic        took;
   logic        took_current;
   logic        took_ahead;
@@ -792,7 +810,8 @@ module merger #(
 
   assign serve_lanes = popped & chosen_hits & ~({28{do_gap}} & gap_lane);
   assign serve_in    = {do_drop, serve_lanes & chosen_single, serve_lanes};
-  assign serve_push  = serve_lanes != '0 && !(next_take && bypass);
+  assign serve_any   = do_close && close_hits || do_drop && drop_hits;
+  assign serve_push  = serve_any && !(next_take && bypass);
 
   // The hits of a late fragment are taken and thrown away here
   merger_queue #(.WIDTH(57), .DEPTH(4)) serve_queue (
@@ -804,20 +823,23 @@ module merger #(
   // goes straight to the requester, so that its first lane is asked in the
   // cycle after the pop.
   assign bypass         = serve_mask == '0 && !serve_waiting;
-  assign next_available = serve_mask != '0 || serve_waiting || serve_lanes != '0;
-  assign next_source    = serve_mask != '0 ? serve_mask :
-                          serve_waiting ? serve_front[27:0] : serve_lanes;
-  assign next_lane      = lowest(next_source);
-  assign next_single    = (next_lane & (serve_mask != '0 ? mask_single :
-                                        serve_waiting ? serve_front[55:28] :
-                                        chosen_single)) != '0;
-  assign next_discard   = serve_mask != '0 ? mask_discard :
-                          serve_waiting ? serve_front[56] : do_drop;
+  assign next_available = serve_mask != '0 || serve_waiting || serve_any;
+  // The mask's lanes come before the queue front's, so one search over
+  // both finds the next queued lane without waiting for serve_mask != 0
+  assign queued_pick    = {serve_front[27:0], serve_mask} & (~{serve_front[27:0], serve_mask} + 56'd1);
+  assign queued_lane    = queued_pick[27:0] | queued_pick[55:28];
+  assign queued_source  = serve_mask != '0 ? serve_mask : serve_front[27:0];
+  assign bypass_first   = serve_lanes & (chosen_first | {28{do_drop}});
+  assign next_source    = bypass ? serve_lanes : queued_source;
+  assign next_lane      = bypass ? bypass_first : queued_lane;
+  assign next_single    = bypass ? (do_close ? first_single : drop_single) :
+                          (queued_pick & {serve_front[55:28], mask_single}) != '0;
+  assign next_discard   = bypass ? do_drop : serve_mask != '0 ? mask_discard : serve_front[56];
 
   // Transfers, told apart by the lane asked in the cycle before
   assign took         = side_valid[0] || side_valid[1];
-  assign took_current = took && (asked & serve_pick) != '0;
-  assign took_ahead   = took && ahead && (asked & ahead_pick) != '0;
+  assign took_current = took && asked_current;
+  assign took_ahead   = took && ahead && asked_ahead;
 
   assign lane_done   = serving && (serve_single ? taken != '0 || took_current :
                                                   count_known && taken == count);
@@ -826,7 +848,7 @@ module merger #(
   assign credit      = 5'(hit_level) + 5'(asking) + 5'(asked_before) + 5'(parked_valid) <=
                        5'(HIT_DEPTH - 2);
   assign go_ahead    = serving && serve_single && !lane_done && !ahead &&
-                       (hit_ready & serve_pick) != '0 && next_available && credit;
+                       hit_current && next_available && credit;
   assign next_take   = go_ahead || (moving && !ahead && next_available);
   assign serve_pop   = next_take && serve_mask == '0 && serve_waiting;
 
@@ -851,25 +873,30 @@ module merger #(
       ahead        <= 1'b0;
       asking       <= 1'b0;
       asked_before <= 1'b0;
-      asked        <= '0;
+      hit_current   <= 1'b0;
+      hit_ahead     <= 1'b0;
+      asked_current <= 1'b0;
+      asked_ahead   <= 1'b0;
       hit_ready    <= '0;
     end else begin
-      if (next_take) begin
+      if (next_take)
         serve_mask <= next_source & ~next_lane;
-        if (serve_mask == '0) begin
-          mask_single  <= serve_waiting ? serve_front[55:28] : chosen_single;
-          mask_discard <= serve_waiting ? serve_front[56] : do_drop;
-        end
+
+      // Loaded while the mask is empty, so only the values of the action
+      // that fills it are ever used
+      if (serve_mask == '0) begin
+        mask_single  <= serve_waiting ? serve_front[55:28] : chosen_single;
+        mask_discard <= serve_waiting ? serve_front[56] : do_drop;
       end
 
       if (moving) begin
-        serving     <= ahead || next_available;
-        serve_pick  <= ahead ? ahead_pick : next_lane;
-        serve_single <= ahead ? ahead_single : next_single;
+        serving       <= ahead || next_available;
+        serve_pick    <= ahead ? ahead_pick : next_lane;
+        serve_single  <= ahead ? ahead_single : next_single;
         serve_discard <= ahead ? ahead_discard : next_discard;
-        taken       <= 8'(ahead && (ahead_taken || took_ahead));
-        count_known <= 1'b0;
-        ahead       <= 1'b0;
+        taken         <= 8'(ahead && ahead_taken);
+        count_known   <= 1'b0;
+        ahead         <= 1'b0;
       end else begin
         taken <= taken + 8'(took_current);
         if (request_pop) begin
@@ -887,25 +914,32 @@ module merger #(
         end
       end
 
-      asking       <= ask != '0;
+      // Which of the two lanes each request and each transfer belongs to
+      hit_current   <= credit && (moving ? ahead || next_available : !go_ahead);
+      hit_ahead     <= credit && !moving && go_ahead;
+      asked_current <= moving ? ahead && hit_ahead : hit_current;
+      asked_ahead   <= !moving && hit_ahead;
+
+      asking       <= credit && (!moving || ahead || next_available);
       asked_before <= asking;
-      asked        <= hit_ready;
       hit_ready    <= ask;
     end
   end
 
-  // Parked word of the lane ahead
+  // Parked word of the lane ahead. A word of the lane ahead never comes
+  // in the cycle the current lane finishes, because the one-hit lane's
+  // request before it was to the current lane, so every such word is
+  // parked.
   assign unpark   = parked_valid && !ahead;
-  assign hit_push = unpark || took && !(took_ahead ? ahead_discard : serve_discard) &&
-                    !(took_ahead && !moving);
+  assign hit_push = unpark || took_current && !serve_discard;
   assign hit_in   = unpark ? parked_word : (side_valid[1] ? side_word[1] : side_word[0]);
 
   always_ff @(posedge clk) begin
     if (rst)
       parked_valid <= 1'b0;
     else
-      parked_valid <= (parked_valid && !unpark) || (took_ahead && !moving && !ahead_discard);
-    if (took_ahead && !moving)
+      parked_valid <= (parked_valid && !unpark) || (took_ahead && !ahead_discard);
+    if (took_ahead)
       parked_word <= side_valid[1] ? side_word[1] : side_word[0];
   end
 
