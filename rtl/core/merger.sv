@@ -406,7 +406,8 @@ module merger #(
   // after the decision registers, so that the hits come a cycle sooner. A
   // gap record is popped a cycle later, because its lane's header word
   // register is not frozen and must still hold B when the issue stage reads
-  // it.
+  // it. The path runs on into every lane buffer, so only the full design
+  // times it, not the merger out of context.
   assign head_pop = ({28{allowed}} & (({28{close_ready}} & chosen_match) | drop_pick)) | gap_pop;
 
   logic [27:0] issue_read;
