@@ -336,8 +336,8 @@ least the seven cycles of the loop apart, so the check four cycles later is
 taken. A rejoin
 during a take-in waits for the end of ``gap_hold``, and ``hush`` keeps two
 cycles free of actions after it, so the rejoined lane is next judged on
-flags compared after the rejoin. The event rate is short for events with
-hits (M1).
+flags compared after the rejoin. The event rate for events with hits was
+short (M1) and is now above the burst's need.
 
 .. list-table::
    :header-rows: 1
@@ -361,9 +361,34 @@ hits (M1).
        cause, since the merger of 337abd3 (six cycles) takes 10.07 cycles on
        the same events. The top-level burst sends header-only fragments too,
        so it cannot show this.
-     - None in the design yet. The hit service of the lanes of an event
-       must overlap, for example with the next lane's count request made
-       during the current lane's transfer.
-     - ``check-core_merger_burst_single_hit`` (scenario
-       ``burst_single_hit``, fails on d87c36e, listed in
-       ``tests/known_failures.txt``)
+     - A close or drop pops its lanes in the decision cycle, with
+       ``head_pop`` one LUT after the decision registers. The decision
+       registers a one-hit flag (``seen_single``), and only counts above
+       one go through the request queue. An action that finds nothing
+       queued goes straight to the requester, and while the request to a
+       one-hit lane is out the next lane is asked already, with its word
+       parked until the one hit has arrived (2c324ae, 6d6ffa1). The
+       overlap alone was not enough, because events of one one-hit lane
+       took 8.15 cycles at the testbench's buffer latency of 2 (d87c36e,
+       measured with a testbench variant that sets the event shape and is
+       not in the repository), so the pop moved a cycle as well.
+     - ``check-core_merger_burst_single_hit`` passes on 6d6ffa1 and
+       1ad8a53 at 7.52 cycles an event and 3.84 bytes a cycle, and fails
+       on d87c36e (10.10). It is no longer a known failure.
+
+The fix leaves three weaknesses. ``head_pop`` is now combinational, one LUT
+after registers, and drives all 28 fragment buffers across the die, where
+it reaches the word release, the head and stream flags and the word count
+adder. The merger out of context does not time a path to an output port,
+so only the full-design place and route times this path, and it has not
+been routed since the change. Asking the lane ahead relies on a word of
+that lane never arriving in the cycle the current lane finishes. The
+property is argued in the RTL but not asserted, and no directed case parks
+a word across an event boundary or for a late-drop lane. The rate holds
+only up to a buffer latency of 2 cycles after the last hit. At 3 the
+single-hit burst takes 8.51 cycles again (6d6ffa1, the same testbench
+variant with the latency set to 3). From its RTL the
+fragment buffer shows its next header one cycle sooner than the testbench's
+default, but that was not measured, and the top-level burst sends
+header-only fragments, so no check measures the rate with the real buffer
+and hits.

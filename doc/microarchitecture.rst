@@ -1043,10 +1043,13 @@ How the merger applies the rules
 
 The candidate comes from a tree of pairwise compares on the 33-bit keys
 ``{tag, gap}``, two levels a cycle: 14 heads to 4 and 4 to 1 on each side,
-then one compare across, so it may be a few cycles old when it is used.
-Every lane compares its head key and its watermark with it, one 33-bit
-subtraction a lane whose zero flag gives a match (a fragment) or the record
-to take in (a gap record) and whose sign gives a head below the candidate.
+then one compare across into ``candidate_q``. Each of the eight tree groups
+of the side stages registers its own copy of ``candidate_q`` a cycle later,
+so the candidate may be a few cycles old when it is used. Every lane
+compares its head key with its group's copy, one 33-bit subtraction a lane
+whose zero flag gives a match (a fragment) or the record to take in (a gap
+record) and whose sign gives a head below the candidate, and its watermark
+with the group's copy of the candidate's tag.
 The gap registers are checked one lane a cycle (see below). An action is
 taken only when rule 3 holds on every lane and no lane shows a head below
 the candidate, which makes the candidate the true lowest head at that moment
@@ -1056,24 +1059,29 @@ in one cycle, and the action is chosen in the next. Nothing is decided for
 two cycles after an action or a lane's rejoin, because the flags in flight
 still show the lanes before it.
 
-All lanes of an event are popped in the cycle the tag closes. Each header
-word stays in the lane's input register until an issue stage has read it,
-one lane a cycle, through a registered 14-to-1 multiplexer on each side and
-a final 2-to-1. Closed tags queue for the issue stage, so the next tag can
-close while the last one is still being read, but a lane whose header word
-is still waiting is not popped again. Only the hit count, flags and hybrid status travel; the
-kind, tag and lane fields of a matched header are ``01``, ``C[15:0]`` and the
-lane number, and are written back into the record. The issue stage adds up
-the length and the damaged flag before the event header is written. Hits
-are then fetched in event order from one lane at a time, through the same
-kind of multiplexer.
+All lanes of an event are popped in the cycle the tag closes. ``head_pop``
+of a close or a drop is one LUT after the decision registers (``allowed``,
+``close_ready``, ``chosen_match`` and the registered one-hot ``drop_pick``),
+so a lane sees the pop in the decision cycle and streams its hits from the
+next. A gap record is popped a cycle later, from a register, because its
+lane's header word register is not frozen and must still hold ``B`` when
+the issue stage reads it. Each header word stays in the lane's input
+register until an issue stage has read it, one lane a cycle, through a
+registered 14-to-1 multiplexer on each side and a final 2-to-1. Closed tags
+queue for the issue stage, so the next tag can close while the last one is
+still being read, but a lane whose header word is still waiting is not
+popped again. Only the hit count, flags and hybrid status travel. The kind,
+tag and lane fields of a matched header are ``01``, ``C[15:0]`` and the lane
+number, and are written back into the record. The issue stage adds up the
+length and the damaged flag before the event header is written.
 
 The decision does not read the hit count from the frozen header register.
 That register takes the next header two cycles after the issue stage frees
 it, while the lane's tag compare already shows the new head, so a close in
 those cycles would pop the lane with the old header's count and never fetch
 its hits. A separate flag (the head has hits) is registered next to the head
-tag and is used instead.
+tag and is used instead, and so is a second flag (the head has exactly
+one hit) for the hit requester.
 
 A gap record is taken in by the same decision as a close, one record an
 action, the lowest lane first when several records share the key. Taking
@@ -1107,8 +1115,7 @@ register is written or cleared, and a tag closes only once the scan has
 covered every lane with a gap for the candidate being closed. With ``g``
 lanes in a gap a close therefore waits up to ``g + 2`` cycles beyond the
 usual pipeline. No gap is in force in normal running, so the event rate is
-unchanged. The merger testbench measures 7.87 cycles an event of one hit and
-4.00 bytes a cycle in the burst shape.
+unchanged.
 
 Taking a record in needs its ``A`` and ``B`` in the RAMs, and neither has a
 register of its own for each lane. For one cycle after the decision only the
@@ -1137,15 +1144,23 @@ watermark sits between the last closed tag and ``C`` would rejoin at once
 and time out again for ever.
 
 The rejoin check has no comparator of its own. While any lane is timed out,
-every fourth cycle the lanes' watermark compare takes the last closed tag
-plus one instead of the candidate, and the watermark flags keep the values
-they had. Those values belong to the previous candidate, so when the
-candidate has changed in that cycle the next decision is held back by one
-cycle. A rejoin therefore follows the watermark move within a few cycles.
+every fourth cycle (``rejoin_check``) the groups load ``closed_next``, the
+last closed tag plus one, into their watermark operand instead of the
+candidate's tag, and the watermark flags keep the values they had. Those
+values belong to the previous candidate, so when the candidate has changed
+in that cycle the next decision is held back by one cycle
+(``watermark_stale``). The operand copy holds ``closed_next`` of the cycle
+before, which is out of date in the cycle after a close. The groups
+therefore clear ``past_last`` instead of checking when a close came in the
+cycle before, and ``rejoin`` is masked in the cycle after a close. A rejoin
+follows the watermark move within a few cycles, and a skipped check waits
+four cycles for the next.
 
 The merger relies on these properties of the lane port:
 
 * ``head_*`` show the effect of ``head_pop`` from the next cycle on;
+* ``head_pop`` comes combinationally from merger registers, so the buffer
+  may use it only in logic that ends in its own registers;
 * ``drained`` falls no later than ``watermark`` reaches the tag of a closed
   fragment that is not yet at the head;
 * a lane's hit stream holds only the hits of the fragment popped last;
@@ -1167,6 +1182,110 @@ DP16KD whose output register is the front of the queue, so an entry shows
 two cycles after its push. The other queues stay in distributed RAM. A hit
 is counted in the hit FIFO two cycles after its transfer from the lane.
 
+Closing loop
+^^^^^^^^^^^^
+
+Every stage of the loop is one register level. Cycles count from the cycle
+in which the lane input registers hold a head.
+
+=====  ===============================================  ======================================
+Stage  Registers                                        Contents
+=====  ===============================================  ======================================
+S0     ``in_valid``, ``in_gap``, ``in_tag``,             lane ports
+       ``in_watermark``, ``in_hits``, ``in_single``,
+       ``in_word`` (each lane)
+S1     ``group_q`` (each group)                         lowest key of the group's leaves
+S2     ``side_q`` (each side)                           lowest key of the four groups
+S3     ``candidate_q``, ``rejoin_check`` (central)      lowest key of the two sides
+S4     ``candidate_copy``, ``operand_copy``,            copies of ``candidate_q``, of its tag
+       ``hold_copy``, ``close_copy`` (each group);      or ``closed_next``, of
+       ``candidate_compared``, ``hold_compared``        ``rejoin_check`` and of ``do_close``
+       (central)
+S5     ``match``, ``lower``, ``gap_blocked``,           S0's current heads compared with S4's
+       ``watermark_reached``, ``past_last``,            copies, and their hit flags
+       ``seen_hits``, ``seen_single``,
+       ``seen_known`` (each lane); ``seen_candidate``,
+       ``seen_late``, ``watermark_stale`` (central)
+S6     ``close_ready``, ``gap_ready``,                  reduced flags and lane picks.
+       ``drop_waiting``, ``drop_pick``, ``gap_lane``,   ``do_close``, ``do_gap`` and
+       ``chosen_*``, ``allowed``                        ``do_drop`` are ``allowed`` and the
+                                                        ready flag, ``head_pop`` one LUT on
+S7     ``refresh``, ``gap_pop``, ``word_held``,         the action's effects
+       ``pending``, ``closed_next``, ``hush``,
+       ``closed_last``, ``gap_hold``
+=====  ===============================================  ======================================
+
+With a close in cycle ``d`` the popped lanes leave the tree leaves at
+``d + 1`` (``refresh``), the next candidate reaches ``candidate_q`` at
+``d + 4`` and the groups' copies at ``d + 5``, the lane flags follow at
+``d + 6`` and the next close can come at ``d + 7``. The loop is therefore
+seven cycles when the next event shares no lane with this one, which is
+the budget of the specification's merger rate. A lane shared with the
+previous event adds the time its buffer takes to show the next head.
+
+The candidate in S4 was formed from heads four cycles older than the lane
+side of each compare. A head that has appeared since shows as ``lower`` and
+blocks every action, and a lane whose head is being replaced is masked by
+``refresh`` and shows ``seen_known`` low. ``hush`` and the registered
+``allowed`` keep two cycles free of actions after each action and rejoin,
+so the flags of the next decision were compared after ``refresh`` masked
+the popped lanes. The closed tag stays the candidate for a few cycles more,
+and ``seen_late`` keeps it from being closed again. After a take-in,
+``gap_hold`` keeps actions off until the flags come from a candidate formed
+after ``forcing``.
+
+The copies keep every compare input inside its group's band in the cycle
+of the compare. Each group loads ``candidate_q`` (33 bits) and, through its
+own multiplexer under ``rejoin_check``, the candidate's tag or
+``closed_next`` (32 bits), at a cost of one cycle in the loop, which was six
+before. The copies are identical flip-flops of one input, which Yosys's
+``opt_merge`` merges unless the cell itself is kept, since it honours
+``keep`` on a cell and ignores it on a wire. Each copy is therefore written
+in an ``always_ff`` of its own under ``(* keep *)``, which ``read_slang``
+puts on the flip-flop cell. ``check-core_merger_copies`` synthesizes the
+merger and counts the flip-flops of every copy (264 in ``candidate_copy``,
+256 in ``operand_copy``, 8 each in ``hold_copy`` and ``close_copy``, and 34
+and 1 in the central ``candidate_compared`` and ``hold_compared``). Its
+planted side stage without the ``keep`` lines must fail the count.
+
+Hit requests
+^^^^^^^^^^^^
+
+The hits are fetched in event order through the hit word select of the side
+stages, one lane asked a cycle with ``hit_ready``. A transfer shows at the
+side stage's output register a cycle after the request, and the requester
+keeps a flag for each request that says which lane it went to. The lanes of
+an action with hits wait in the serve queue. When that queue and the
+requester's mask are empty, the action goes straight to the requester, so
+its first lane is asked in the cycle after the pop, the first cycle in
+which its hit can be there.
+
+A lane is finished when its transfers match its hit count. Counts above one
+come from the issue stage through the request queue. A lane with exactly
+one hit needs no count, because the decision registers a one-hit flag next
+to the has-hits flag (``seen_single`` from the side stages, taken from the
+head like ``seen_hits``), and only counts above one enter the request
+queue. While the request to a one-hit lane is out, the next lane is already
+asked (the lane ahead), so two one-hit lanes are served in consecutive
+cycles. If the one hit was not there, the lane is asked again, and a word
+from the lane ahead is parked in a register until the current lane's hit
+has arrived, which keeps the hits in event order. Extra requests to a lane
+whose hits are all taken are harmless, because a lane's stream holds only
+the hits of its last pop. The parked word counts against the hit FIFO
+credit.
+
+For example, event 200 has lanes 6 and 7 with one hit each and closes in
+cycle ``D``. Both lanes are popped in ``D``, lane 6 is asked in ``D + 1``
+and lane 7 in ``D + 2``, before lane 6's hit has arrived.
+
+The merger testbench's lane model shows the next head two cycles
+(``refresh_latency``) after its last hit is taken. With it the merger takes
+7.01 cycles an event of one hit on one lane (``merger_tb rate``), 7.21
+cycles and 4.00 bytes a cycle with header-only events of the burst shape
+(``merger_tb burst``), and 7.52 cycles and 3.84 bytes a cycle with the same
+burst made of one-hit fragments (``check-core_merger_burst_single_hit``),
+all on 1ad8a53.
+
 Side stages
 ^^^^^^^^^^^
 
@@ -1175,10 +1294,10 @@ and ``merger`` instantiates it once for each side of the die, as
 ``g_side[0].lanes`` for lanes 0 to 13 and ``g_side[1].lanes`` for lanes 14
 to 27. A side stage contains the input registers of its 14 lanes (head tag,
 watermark, header word register and flags), the first two levels of the
-candidate tree, its own copy of the candidate, the tag and watermark
+candidate tree, the groups' copies of the candidate, the tag and watermark
 compares of every lane, and the 14-to-1 selects of the header word and the
 hit word. Both selects are AND-OR trees on one-hot picks. What leaves the
-stage is one bit a lane for each flag and a few buses, 225 wires a side,
+stage is one bit a lane for each flag and a few buses, 240 wires a side,
 where the lane ports bring about 150 wires a lane. In the netlist the cells
 of a stage carry the prefix ``core.merge.g_side[s].lanes.``, so a floorplan
 can place each stage beside its side's fragment buffers by name.
@@ -1187,23 +1306,23 @@ Inside a stage every tree group of lanes has a generate block of its own,
 ``g_group[k]``. The groups are those of the first tree level, that is lanes
 0 to 3, 4 to 7, 8 to 11, and 12 and 13 on the left side, and lanes 14 to 17
 and so on on the right. A group block contains the input registers and tree
-leaves of its lanes, its ``group_q`` register, the lane compares against the
-side's copy of the candidate and the watermark operand together with the
-flag registers they load, and the group's share of every AND-OR select
-(header word, hit word, gap end bits and ``lower_any``). The top of the
-stage keeps the candidate copy, the watermark operand, the second tree level
+leaves of its lanes, its ``group_q`` register, its own copies of the
+candidate, the watermark operand and the rejoin state, the lane compares
+against those copies together with the flag registers they load, and the
+group's share of every AND-OR select (header word, hit word, gap end bits
+and ``lower_any``). The top of the stage keeps the second tree level
 (``side_q``), the four-way ORs of the group shares and the output registers.
 
 ==============  ==========  ===========  ==================================================
 Block           Left lanes  Right lanes  Contents
 ==============  ==========  ===========  ==================================================
-``g_group[0]``  0 to 3      14 to 17     input registers, leaves, ``group_q``, lane
-                                         compares and flag registers, partial selects
+``g_group[0]``  0 to 3      14 to 17     input registers, leaves, ``group_q``, operand
+                                         copies, lane compares and flag registers,
+                                         partial selects
 ``g_group[1]``  4 to 7      18 to 21     as ``g_group[0]``
 ``g_group[2]``  8 to 11     22 to 25     as ``g_group[0]``
 ``g_group[3]``  12 and 13   26 and 27    as ``g_group[0]``, with a two-input ``group_q``
-stage top       all 14      all 14       ``candidate_copy``, ``watermark_operand``,
-                                         ``side_q``, four-way ORs, ``stage1_word``,
+stage top       all 14      all 14       ``side_q``, four-way ORs, ``stage1_word``,
                                          ``side_word``, ``side_valid``
 ==============  ==========  ===========  ==================================================
 
@@ -1211,8 +1330,9 @@ A group's registers have the names of the port bits they drive, so their
 cells sit under ``core.merge.g_side[s].lanes.g_group[k].`` in the netlist
 (``core.merge.g_side[1].lanes.g_group[2].match_TRELLIS_FF_Q`` is one of
 them). A floorplan can therefore place each group by name near the fragment
-buffers of its lanes. In the synthesized full design most cells of a
-stage carry a group prefix:
+buffers of its lanes. In the synthesized full design of 45ff504, before
+the groups had their own operand copies, most cells of a stage carry a
+group prefix:
 
 ====  ===========  ==============  ==============  ==============  ==============  ==============
 Side  Stage cells  ``g_group[0]``  ``g_group[1]``  ``g_group[2]``  ``g_group[3]``  Outside groups
@@ -1260,12 +1380,14 @@ Port                             Dir  Width    Meaning
 ``gap_lane``                     in   14       one-hot select of ``gap_end_pick``
 ``stage0_pick``                  in   14       one-hot select of ``stage1_word``
 ``forcing``                      in   1        only the lanes in ``taking`` enter the tree
-``rejoin_check``                 in   1        the watermark compare takes ``closed_next``
+``rejoin_check``                 in   1        the groups' watermark operand takes
+                                               ``closed_next``
 ``closed_next``                  in   32       last closed tag plus one
 ``closed_any``                   in   1        a tag has been closed
 ``do_close``                     in   1        close decision, clears ``past_last``
-``candidate``                    in   33       key ``{tag, gap}`` of the lower of the two
-                                               ``side_q``, loaded into the side's copies
+``candidate``                    in   33       ``candidate_q``, the key ``{tag, gap}`` of
+                                               the lower of the two ``side_q``, loaded
+                                               into every group's copies
 ``side_q``                       out  34       lowest head key of the side, valid bit on
                                                top
 ``match``                        out  14       head fragment at the candidate
@@ -1276,6 +1398,8 @@ Port                             Dir  Width    Meaning
 ``past_last``                    out  14       watermark above the last closed tag, from
                                                the rejoin check
 ``seen_hits``                    out  14       the head's header has a hit count above zero
+``seen_single``                  out  14       the head's header has a hit count of exactly
+                                               one
 ``seen_known``                   out  14       ``head_valid`` or ``drained``, with no pop
                                                still passing the input registers
 ``in_up``                        out  14       ``lane_up``, registered
@@ -1294,13 +1418,9 @@ assembly and the packer stay in ``merger``. Each of them compares the two
 sides, reduces over all 28 lanes in one cycle (``&lane_ready``, the
 lowest-lane picks, the time-out pick) or follows a decision that covers
 every lane, so a copy on each side would need the other side's flags in the
-same cycle. Note that each side's copy of the candidate is loaded from the
-lower of the two ``side_q``, so the path from one side's ``side_q`` to the
-other side's copy crosses the die in one cycle. In the synthesized netlist,
-however, Yosys merges both ``candidate_copy`` registers into the central
-``candidate_q`` flip-flops even though they are declared with ``(* keep *)``,
-so the lane compares of both sides are fed from one register, which is a
-known weakness of the present netlist.
+same cycle. The groups' copies are loaded from ``candidate_q``, so no
+compare input crosses between the centre and a band in the cycle of the
+compare.
 
 Command frames
 ~~~~~~~~~~~~~~

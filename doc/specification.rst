@@ -783,6 +783,38 @@ here. The FIFO is 16,384 entries deep so that it never fills in the burst
 and the write port, not the depth, sets the figures above. A wider write
 port would return margin to the ``w`` = 2.8 case.
 
+Merger rate
+~~~~~~~~~~~
+
+The merger must move closed fragments into the event FIFO fast enough that
+no lane reaches the busy level in the burst. A lane receives 2,000 words in
+the 500 us and must stay at or below 1,480, so the merger must take at least
+520 words from every lane, 29.12 M words/s over the 28 lanes. With ``w`` words
+an event that is ``29.12 / w`` M events/s, and ``12 + 6w`` record bytes an
+event. The write port caps the merger at ``320 / (12 + 6w)`` M events/s,
+and nothing is gained by closing faster than that.
+
+========================  =========  ==================  ======================
+``w``                     Events     Write port limit    Needed against busy
+                          arriving   (M/s, cycles an     (M/s, cycles an event,
+                          (M/s)      event)              bytes a cycle)
+========================  =========  ==================  ======================
+2.8                       40         11.1, 7.2           10.4, 7.69, 3.74
+4                         28         8.9, 9.0            7.28, 11.0, 3.28
+14                        8          3.3, 24.0           2.08, 38.5, 2.50
+14, design traffic        2          3.3, 24.0           2.0, 40.0, 2.40
+========================  =========  ==================  ======================
+
+Events arrive at 112 M words/s divided by ``w`` in the burst. The 2.8-word
+burst sets the budget. The merger must close an event every 7.69 core
+cycles on average, or 3.74 record bytes a cycle, whatever the fragments
+carry. Its loop from one close to the next, when the two events share no
+lane, is therefore allowed 7 cycles, and at 8 it would raise busy in this
+burst. Each cycle above the write port's 7.2 costs the lanes buffer space.
+For example, at 7.52 cycles an event a lane peaks at about 1,468 words
+instead of the 1,444 of the table above. The design traffic needs one event
+every 40 cycles.
+
 Busy loop
 ~~~~~~~~~
 
