@@ -68,6 +68,16 @@ buses reach the central merger. The cost is the core clock: the candidate
 and the rejoin operand now reach all four bands of both halves in one
 cycle, and that path limits the core clock after routing.
 
+The floorplan no longer places the current design. Since the merger's gap
+records entered its candidate tree and the splitter engine's tables moved
+into block RAM, the static placer's strict legaliser has not finished with
+this floorplan on any seed tried, for 40 minutes and more. It finished with
+the pad boxes alone, with the pad boxes and the merger groups, and with the
+pad boxes, system box and event FIFO box, but none of those placements
+routed (``runs/pnr-07-closure-attempts.md``). The floorplan is kept as
+the one of the last routed run, on ``24afe4d``, with the system box added,
+until a placement that routes is found.
+
 The splitter engines, hand-overs, decoder pairs, central merger, counters
 and registers are left to the placer. With the splitter engines,
 hand-overs and decoder pairs also kept in their halves, the static placer's

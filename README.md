@@ -43,10 +43,13 @@ to a folder elsewhere; every stage is keyed on the content of its inputs.
 | Target | What it does (outside CI) |
 | --- | --- |
 | `make model` | builds the C++ reference model and runs the Murphi models of the event FIFO crossing and the register bridge (`apt-get install rumur`) |
-| `make sim-top-full` | the release scenarios of the top-level testbench: sustained rate, bursts at 2.8, 4 and 14 words an event, overload, stall, relock, and 14 seeds of the short scenario |
+| `make sim-top-full` | the release scenarios of the top-level testbench: sustained rate, bursts at 2.8, 4 and 14 words an event, overload, stall, relock, every reset alone, 14 seeds of the short scenario and a planted rate fault |
 | `make coverage` | line coverage of `rtl/` over those runs |
-| `make pnr` | synthesis, place and route and `ecppack` of the full design on the committed seed (4); `SEED=n` for another |
-| `make release` | every full-size result above, with place and route on seeds 1 to 4 |
+| `make gate-smoke` | the synthesized netlist with the device cell models under the sustained and short scenarios |
+| `make xprop-top` | a four-state Icarus run of the whole design, checking that no control pin is unknown after reset |
+| `make size-table` | logic cells and flip-flops of every unit from a synthesis that keeps the hierarchy, beside the requirements' estimates |
+| `make pnr` | synthesis, place and route and `ecppack` of the full design on the committed seed (4); `SEED=n` for another. A run is stopped after 80 minutes (`PNR_TIME_LIMIT`) |
+| `make release` | from a clean checkout into an empty build folder: every result above, the out-of-context unit runs and place and route on seeds 1 to 4, with a summary in `build/release/summary.md` |
 
 ## Status
 

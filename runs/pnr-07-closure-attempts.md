@@ -174,20 +174,47 @@ pnr-2115a943f9c7-7550c50c0f6e-seed4/pnr.log: Info: Strict legalising 63341 cells
 ```
 
 Trials of the same netlist on seed 4 with `run_trial.sh` and a reduced
-floorplan:
+floorplan, and trials of the netlist of `bd4ec45` (the merged RTL with the
+register map's probe interval row; synthesis `b706835f61a1`), each started
+side by side with others. The pad boxes hold the receivers and command
+serializers; "groups" are the merger's tree groups in their bands,
+"buffers" the fragment buffers in theirs, "halves" the rest of the side
+stages.
 
-| Floorplan | Strict legaliser |
-| --- | --- |
-| pad boxes only | finished in about 4 minutes |
-| none | finished in about 4 minutes |
-| pad boxes, bands, halves and the event FIFO box, no system box | still running after 10 minutes |
+| Netlist | Floorplan | Strict legaliser | Router2 |
+| --- | --- | --- | --- |
+| `5bc97a1` | pad boxes only | finished in about 4 minutes | 14,489 overused wires at iteration 10, 17,490 at 15, stopped |
+| `5bc97a1` | none | finished in about 4 minutes | 9,804 at iteration 11, 10,551 at 16, stopped |
+| `5bc97a1` | everything but the receivers' pad boxes | not finished after 10 minutes | |
+| `5bc97a1` | everything but the system box | not finished after 18 minutes | |
+| `5bc97a1` | pad boxes, buffers, system box | not finished after 8 minutes | |
+| `5bc97a1` | pad boxes, system box, halves, event FIFO box | not finished after 8 minutes | |
+| `5bc97a1` | the whole floorplan, HeAP placer | no output from its analytical placer after 16 minutes | |
+| `bd4ec45` | the whole floorplan, seeds 1 and 4 | not finished after 40 minutes | |
+| `bd4ec45` | pad boxes, buffers, groups | not finished after 7 minutes | |
+| `bd4ec45` | pad boxes, buffers | not finished after 6 minutes | |
+| `bd4ec45` | pad boxes, groups | finished | 3,189 at iteration 35, 9,643 at 43, stopped |
+| `bd4ec45` | pad boxes, system box, event FIFO box | finished | 8,634 at iteration 13, 10,729 at 19, stopped |
+| `bd4ec45` | the whole floorplan with only the buffers' block RAMs in the bands | not finished after 7 minutes | |
+| `bd4ec45` | the whole floorplan without the buffers | not finished after 6 minutes | |
+| `bd4ec45` | pad boxes, groups, system box, event FIFO box | not finished after 7 minutes | |
 
-The trials with pad boxes only and with no floorplan went on through the
-refinement into router2. So far the legaliser has finished on the merged
-netlist only in the trials without the bands, halves and event FIFO box.
-It also stalled on `279ada0` above and in the `6d67799` system box trial,
-and some of the stalled trial placements of `pnr-06-routed.md` stopped in
-it.
+The legaliser finished with the pad boxes alone, with the groups or with
+the system and event FIFO boxes added to them, and with no floorplan, and
+stalled with the groups and both boxes together and with every floorplan
+that held the buffers or the halves. No region is
+over its capacity for any cell type (a pre-place census on `bd4ec45`: the
+fullest is the system box at 5,305 of 9,880 logic cells), so the stall is
+not a plain lack of room. The legaliser searches for a site in a square
+around the analytical placer's position that grows by one tile every ten
+tries, so a cell whose solver position lies far outside its region costs
+thousands of tries, which fits a run that slows down rather than one that
+fails. That was not shown. The placements that did legalise routed worse
+than the floorplan of `24afe4d`, so none of them was committed.
+
+The release run on `0a7e345` (stopped once the merger's hit service
+changed) and the release run on `00363db` used the whole floorplan.
+@@RELEASEPNR@@
 
 ## Not done
 
