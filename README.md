@@ -53,143 +53,183 @@ to a folder elsewhere; every stage is keyed on the content of its inputs.
 
 ## Status
 
-Figures below come from commit `a724288` or later, as each run record
-says: `.ci/run` on `4f2a108`, the release simulations on `4f2a108` and
-`f8eba30` (`runs/sim-06-release.md`), the out-of-context lane core on
-`a724288` (`runs/ooc-lanecore.md`), and size and place and route on
-`24afe4d` (`runs/pnr-06-routed.md`). The RTL of `4f2a108` is that of
-`24afe4d`. After `f8eba30` the RTL changed in the
-fragment buffer, which now runs its block RAMs as 2048 x 9 true dual-port
-RAMs, and in the merger, whose per-lane work moved into a stage for each
-die side without changing its behaviour. `make check` passes on `24afe4d`
-(49 passed), and all 21 release runs pass on `4f2a108` with the figures of
-`f8eba30`. The merger's split was also shown equivalent to the single block
-by a Yosys sequential equivalence run whose scripts are not in the
-repository.
+The figures below come from the release run `make release` on `00363db`
+from a clean checkout into an empty build folder (`runs/release-01.md`),
+unless a row names another run. `.ci/run` was run on a clean export of
+`c5bbbb3` with an empty HOME (61 passed, 0 failed, in 15 minutes while
+the release's place and route ran; the commits after it change only
+`README.md` and `runs/`). The full design was last
+routed on `24afe4d` (`runs/pnr-06-routed.md`); no run since has finished
+placement and routing (`runs/pnr-07-closure-attempts.md`).
 
 | Requirement | State | Figure and run |
 | --- | --- | --- |
 | Full size: 28 lanes, both ports, every pin | met | 105 user pins in `constraints/pins.csv`, checked against the device database by `check-pins` |
 | Bit-exact model, every error pattern of weight up to two exhaustively | met | `check-model-code` (650,753 checks) |
 | RTL decoder matches the model bit for bit, weight three included | met | `check-unit-decoder` (every message with every pattern of weight up to 3), `check-lanecore-decoder` (the image's shared decoder pair against it) |
-| Self-checking top-level testbench against the model, in CI | met | `check-top-short`: 28 lanes, errors, drift, lane drop, core reset, reference loss (`runs/sim-01-top-testbench.md`) |
-| CI lints, synthesizes the whole design and packs it | met | `.ci/run` on a clean export of `4f2a108` with an empty HOME: 49 passed, 0 failed in 7 minutes |
+| Self-checking top-level testbench against the model, in CI | met | `check-top-short`: 28 lanes, errors, drift, lane drop, core reset, reference loss; `check-top-resets`: a lane side, a receive port and the system reset alone, ARP and echo on both ports |
+| CI lints, synthesizes the whole design and packs it | met | `make check` in the release run: 61 passed, 0 failed, no known failure; `.ci/run` as above |
 | Planted faults caught by CI, one in the constraints | met | `check-faults`, four rows of `tests/faults.csv` |
-| Burst of 500 us at full occupancy absorbed without busy | met, thin margin | highest lane 1,456 / 1,375 / 1,172 words at 2.8 / 4 / 14 words an event against busy at 1,480 (`runs/sim-06-release.md`) |
-| Busy before any overflow | met | overload run: busy at 5,716 us, no overflow word, headers up to 1,190 us old with every event matching |
-| Stall time-out while busy is asserted | met | stall run: lane 9 timed out 1,007 us after its stall, busy on |
-| Lost data marked: relock, uncorrectable headers | met | relock run: lane 9 missing from 1,237 events; gap records in `check-unit-frag-buffer` and `check-model-builder` |
-| Relock within 100 us | met | lane relock in 13.6 to 15.6 us (`runs/ooc-lane.md`, `check-lane-relocks`) |
-| Forwarded clocks at a fixed phase to the reference on both sides | met by structure | `check-fwd-clock` on the synthesized netlist; routed skew not checked |
-| Every unit timed alone at a third above its clock | met | `runs/ooc-*.md`: lane 160 MHz, core 107 MHz, system 167 MHz; lane core 114.5 to 125.6 MHz on `a724288` |
-| Testbench covers 90% of the RTL's lines | met | 94.2% (2,863 of 3,039 lines) on `38f65b6`, whose RTL is that of `24afe4d` |
-| Size | above the estimate | 62,070 of 83,640 logic cells (74%), 38,585 flip-flops (46%), 165 of 208 block RAMs in `check-pack` on `24afe4d`, against the requirements' estimate of 50,600 LUTs |
-| Full design placed, routed and packed | met on seeds 3 and 4 | `make pnr` on `24afe4d` routes and writes a bitstream on the committed seed 4 and on seed 3; seeds 1 and 2 do not finish (`runs/pnr-06-routed.md`) |
-| Every clock met with real I/O, on four seeds | not met | seed 4: lane clocks 115.4 / 118.0 MHz against 120, core 71.0 against 80, system 79.7 against 125; RGMII receive 165.9 / 172.6 against 125 (`runs/pnr-06-routed.md`) |
-| Gate-level smoke test, four-state run of the whole design | not built | see known issues |
+| Sustained rate: 1.34 Gb/s in, about 1.7 Gb/s out | met | sustained run: 1.338 Gb/s of hit data in (band 1.277 to 1.411), 0.804 and 0.800 Gb/s out on ports 0 and 1 and 1.604 Gb/s together on the wire, with event headers and UDP framing (band 1.542 to 1.715), no busy |
+| Burst of 500 us at full occupancy absorbed without busy | met, thin margin | highest lane at the end of the burst 1,458 / 1,377 / 1,175 words at 2.8 / 4 / 14 words an event against busy at 1,480; single-hit 2.8-word events at 7.52 core cycles against the 7.69 needed (`check-core_merger_burst_single_hit`) |
+| Busy before any overflow | met | overload run: busy 5,716 us after the first fragment (5,702 expected), no overflow word, headers up to 1,190 us old, all 132,874 events matching |
+| Stall time-out while busy is asserted | met | stall run: lane 9 timed out 1,007.7 us after its stall, with busy asserted |
+| Lost data marked: relock, uncorrectable headers, gap records in any order | met | relock run: lane 9 missing from 1,409 events; gap records against the specification's rule in `check-core_merger_gap_order`, `check-core_merger_gap_key_order` and `check-top-short` |
+| Relock within 100 us | met | every lane locked again 14.5 to 26.5 us after a lane reset in the four long reset runs; 13.6 to 15.6 us in `check-lane-relocks` |
+| Each reset alone in mid-traffic, with an access in the first cycle after it | met in simulation | `check-top-resets` and four long reset runs in `sim-top-full`: each lane side, both sides, each receive port and the system reset in design traffic, each followed by an access in its first cycle; every lane-event pair of an outage marked missing, the datagram sequence restarting at 0 after a system reset, only the frame in progress lost at a receive reset; only the core reset and the lane reset of both sides can be asserted alone on the board (known issue 15) |
+| Forwarded clocks at a fixed phase to the reference on both sides | met by structure | `check-fwd-clock` on the synthesized netlist; routed delay 0.250 ns on each side and no skew between them on seeds 3 and 4 of `24afe4d`, with nextpnr's clock trees at zero delay (known issue 9) |
+| Every unit timed alone at a third above its clock | not met for the merger | lane receiver 176.6 to 193.9 MHz against 160; hand-over, lane core and decoder pair 113.1 to 198.5, core registers 201.7 to 207.7 and command encoder 146.5 to 159.6 against 107; system units 170.2 to 238.8 against 167. The merger misses 107 MHz on seed 3 (105.1; 107.1 to 113.7 on the others), and the system side timed whole misses 167 MHz (112.4 to 119.4) (`runs/release-01.md`) |
+| Testbench covers 90% of the RTL's lines | met | 95.4% (3,093 of 3,242 lines) |
+| Smoke test of the synthesized netlist | met | `gate-smoke`: sustained scenario on the netlist, 5,882 events and 2,058,341 checks, 199 and 198 datagrams at the pins of the two ports; short scenario 404 events; every timestamped line equal to the RTL run; a planted stuck-at bit caught |
+| Four-state run: no unknown control output after reset | met | `xprop-top`: 150 us after the last reset, 21,610 system clock cycles and 85,127 pin changes with no unknown value; a planted control register without reset is caught |
+| Size | above the estimate | 63,121 of 83,640 logic cells (75.5%), 40,649 flip-flops (48.6%), 193 of 208 block RAMs in `check-pack`, against the requirements' estimate of 50,600 LUTs (`runs/synth-05-unit-sizes.md` for each unit) |
+| Every clock met with real I/O, hold too, on the committed seed and one other | not met | no seed of `00363db` finished in 80 minutes: seeds 1 to 3 stopped in the static placer's strict legaliser and seed 4's router2 fell to 5,935 overused wires and rose again; seed 4's placement estimates are lane clocks 108.7 / 95.2 MHz against 120, core 53.8 against 80, system 114.8 against 125 (`runs/release-01.md`). Last routed figures on `24afe4d`: 115.4 / 118.0, 71.0 and 79.7 MHz, no hold violation |
+| Bitstream | not made | `release-bitstream` packs only a seed that meets timing; the last bitstream was packed on `24afe4d` |
+| Release 1.0 | not tagged | it waits for timing closure |
 
 ## Known issues
 
 Misses, failing checks, parts not built and weaknesses, in one list.
 
-1. Four fabric clocks miss their targets after routing on seed 4
-   (`runs/pnr-06-routed.md`). The system clock reaches 79.7 MHz against
-   125: the responder's register write crosses 27 columns to the clock
-   enables of the destination IP register, 11 of its 12.6 ns in routing,
-   and the system side has no region. The core clock reaches 71.0 MHz
-   against 80: the central `rejoin_check` register picks the watermark
-   operand that the merger's groups share, and the operand crosses between
-   the RAM-row bands in the same cycle (12 of 14.1 ns in routing). The lane
-   clocks reach 115.4 and 118.0 MHz against 120, inside a receiver's pad
-   box, on the synchronous reset of `sweep_rivals`. Two fixes were tried
-   and left out: decoding the system register write a cycle early raised
-   the system clock to 82.1 MHz but the new placement cost the core clock
-   6 MHz, and a second watermark compare a lane that takes `rejoin_check`
-   out of the data path added 1,278 logic cells and the design no longer
-   routed on seed 4 (`runs/pnr-06-routed.md`).
-2. The design routes on seeds 3 and 4 of four. On seed 1 router2 fell to 4
-   overused wires and then rose again, and on seed 2 the placer's
-   refinement stalled (`runs/pnr-06-routed.md`). The route depends on the
-   floorplan's bands and on the merger groups' word shares being kept as
-   cells of their own: without them router2's overuse turned back up at
-   1,807 wires or more on every run. Hold, the pins' timing and
-   the routed skew of the forwarded clocks are not reported by nextpnr and
-   were not checked, and the bitstream was not loaded into a device.
-3. The image is above the requirements' size estimate of 50,600 LUTs, at
-   62,070 logic cells on `24afe4d`, 74% of the device against the static
-   placer's 70% target (`runs/synth-04-size-reduction.md`). Out of context
-   a lane takes about 1,460 logic cells: its receiver 550, hand-over 44,
-   half a decoder pair 188 and a fourteenth of its side's splitter engine
-   and buffers 675 (`runs/ooc-lanecore.md`, before the buffer's change to
-   2048 x 9 RAMs, which took 62 LUTs off each buffer). The merger with its
-   packer is about 10,000 cells.
-4. The burst margin at 2.8 words an event is thin: 24 words measured under
-   the busy level. The event FIFO's write port takes one 4-byte entry a core
-   cycle (320 MB/s), so the FIFO fills only 83 MB/s faster than the ports
-   drain it. A wider write port would return margin. Design traffic that
-   follows a 2.8-word burst raises busy while the backlog drains.
-5. Eye tracking costs data. Each probe that finds the eye edge damages its
-   frame, which the decoder marks and the splitter turns into a gap record:
-   about 0.3 to 1% of frames with no drift and 4 to 5.5% at 7.5 to 30 ps/us
-   (`runs/ooc-lane.md`, `runs/sim-01-top-testbench.md`). The probe rate is
-   fixed for the testbench's drift rates and is not a register.
+1. No fabric clock meets its target, and the full design of `00363db`
+   has no routed result. Its last routed figures, on `24afe4d` seed 4,
+   are lane clocks 115.4 and 118.0 MHz against 120, core 71.0 against 80
+   and system 79.7 against 125 (`runs/pnr-06-routed.md`). The fixes made
+   since are recorded with their causes in
+   `runs/pnr-07-closure-attempts.md`, and none has a routed figure:
+   the merger groups' own copies of the candidate and operands (the
+   design stopped routing, core estimate 61.7 then 65.0 MHz), the system
+   side's registered write decode, reset copies and box (estimate 121.2 MHz,
+   router2 down to 1 overused wire and then up again), and the lane
+   receiver's sweep path (189.6 and 191.2 MHz out of context). Earlier
+   attempts, a second watermark compare and an early write decode, are in
+   `runs/pnr-06-routed.md`. Out of context the system side timed whole
+   misses 167 MHz on the packetizer's read strobe into the event FIFO
+   (112.4 to 119.4 MHz on three seeds), and the merger misses 107 MHz on
+   one seed of four (105.1 MHz) since its hit requester changed
+   (`runs/release-01.md`). The merger's `head_pop` is now one LUT after
+   its decision registers into all 28 buffers, which only a full-design
+   route can time.
+2. Place and route does not finish on the final netlist.
+   In the release run on `00363db` no seed finished in 80 minutes:
+   seeds 1 to 3 stopped in the static placer's strict legaliser, and seed
+   4 placed and its router2 fell to 5,935 overused wires and then rose to
+   26,060 (`runs/release-01.md`). In trials the static placer's strict legaliser did not
+   finish whenever the fragment buffers were held in their bands, the side
+   stages in their halves, or the merger groups together with the system
+   and event FIFO boxes, and finished in about 4 minutes with fewer
+   regions on the netlist of `bd4ec45` (on the final netlist it stalled
+   with the pad boxes and groups too), but none of those placements routed (router2 turned back up
+   from about 3,200 overused wires at best). No region is over its
+   capacity, and the cause inside the legaliser is not known
+   (`runs/pnr-07-closure-attempts.md`). Even the gap-order fix alone lost
+   the route of `24afe4d` on seed 4. The image fills 75.5% of the logic
+   cells, above the static placer's 70% target.
+3. The image is above the requirements' size estimate of 50,600 LUTs
+   (63,121 logic cells on `00363db`, 75.5% of the device). By unit (`runs/synth-05-unit-sizes.md`): the lane
+   receivers take 16,672 logic cells against 12,600, the splitters and
+   buffers 16,548 against 7,000 (591 a lane against 250), the merger
+   11,330 against 4,000, the register bus with counters, clocks and resets
+   4,948 against 1,800, and the decoders 5,587 against 19,600. Moving the
+   splitter engine's tables into 28 block RAMs saved 542 logic cells; 15
+   block RAMs are left.
+4. The burst margin at 2.8 words an event is thin: at the end of the header-only burst the highest lane holds 1,458 words against busy at 1,480. The
+   event FIFO's write port takes one 4-byte entry a core cycle, and the
+   merger needs 7.52 core cycles an event of single-hit fragments against
+   the 7.69 that keeps the burst under busy (`check-core_merger_burst_single_hit`),
+   with the testbench's buffer latency of 2 cycles; at 3 cycles it would
+   take 8.51. Design traffic that follows a 2.8-word burst raises busy
+   while the backlog drains.
+5. Eye tracking follows drift up to about three times the specification's
+   largest rate (0.05 ps/us) at the default probe interval of 8,000 frames.
+   At that rate about 1 frame in 10,000 is lost (0.98 to 1.12 x 10^-4 in
+   the lane bench on `279ada0`), and at 0.2 ps/us wrong frames pass
+   unflagged. With no drift no frame was lost in 400,000 on five seeds at
+   up to 300 errors per million codewords, and up to 5 x 10^-6 at 1,000 per
+   million. Every figure of the drift estimate is assumed. A faster drift
+   needs a shorter `PROBE_INTERVAL`, which, unlike the other core
+   registers, keeps its value through a core reset.
 6. Residual errors of the code: a pattern of three or more errors that is
    miscorrected passes unmarked with a wrong word, and so does the next
    frame through the descrambler. A hybrid that restarts while its lane
    stays locked gives one wrong word the same way. The splitter drops
-   values above `bx_count`, which bounds the damage to a watermark.
+   values above `bx_count`, which bounds the damage to a watermark. One
+   skipped capture after a relock could be taken at a stale beat and let a
+   mixed frame through unflagged; no test covers it.
 7. The pin table was made from the architecture's pin plan against the
    device database. The board's own netlist was not available, so the
    assignment must be compared with it before the image is used.
 8. Device assumptions not confirmed by a vendor document: IDDRX2F output
    Q0 is the earliest bit, DELAYF accepts a MOVE pulse every other cycle,
    the PHYs add the RGMII receive clock delay, and the PLL phase settings.
-   Pin timing is a hand-worked budget in `doc/clocks_resets.rst`; nextpnr
-   does not time the pins or report hold.
-9. The forwarded clocks are checked in the netlist only (`check-fwd-clock`):
-   both come from the reference PLL's 40 MHz feedback output through
-   ODDRX1F with no reset or divider. The skew between the two sides after
-   routing and the PLL's own phase to its input are not checked.
-10. Not built for the release: a smoke test of the synthesized netlist and
-    a four-state Icarus run of the whole design (four-state runs exist for
-    the transmit path, the command path and the decoder's reset only). The
-    routed crossings are checked through nextpnr's largest delay of each
-    clock pair, which on seed 4 is below the smallest bound of the pair's
-    crossings and so bounds all of them, the lane frame store (100 ns) and
-    the command frame (58 ns) included (`runs/pnr-06-routed.md`). The frame
-    store's latest core-side read is argued in `doc/clocks_resets.rst` but
-    not simulated at its limit.
+   Pin timing is a hand-worked budget in `doc/clocks_resets.rst` with its
+   assumed figures marked. nextpnr does analyse hold (`check-pnr-hold`),
+   and the routed logs of `24afe4d` have no hold violation, but it models
+   the global and edge clock trees at zero delay and times no path on the
+   240 MHz edge clocks, so hold from clock skew and the gearboxes' edge
+   clock side are covered only by the budget. The bitstream was never
+   loaded into a device.
+9. The forwarded clocks are checked in the netlist (`check-fwd-clock`) and
+   by their routed delays, 0.250 ns on each side with no skew on seeds 3
+   and 4 of `24afe4d`, against a bound of 0.5 ns derived in
+   `doc/clocks_resets.rst`. Because the clock trees count as zero delay,
+   the real skew rests on the budget's assumed figures.
+10. The netlist smoke test simulates everything but the five device
+    wrappers, which are replaced by the testbench's models, without delays
+    and in two states. Its netlist keeps the nets the testbench probes (171
+    LUT4 and 168 flip-flops more), so it is not bit for bit the netlist that
+    is placed. The reset scenarios are not run on it, and its DP16KD model
+    is the project's own. In the four-state run the lanes never lock, so the
+    event path is checked idle only. Three registers that feed crossings
+    without a reset have initial values, which the four-state run needs.
 11. CI runs seed 1 of the short scenario; `make sim-top-full` runs 14 seeds.
-12. The merger takes gap records in lowest lane first. A lane with two gap
-    records can take both in before a fragment of another lane that falls
-    inside the first shows at the head, and that event is then built
-    without the lane marked missing. The reference builder follows the RTL,
-    so the testbench cannot see it (`runs/sim-02-merger-faults.md`).
+12. A lane whose gap record is taken in while its previous one has not been
+    passed by a close keeps the earlier start, so a lane that is down or
+    timed out and later brings a fragment between the two records has the
+    other lane marked missing where its data was complete. No case covers
+    it. The merger's hit requester asks the next lane ahead on a property
+    argued in the RTL but not asserted.
 13. While lanes have a gap in force, the merger closes a tag only after
     its gap scan has covered each of them, up to g + 2 more cycles for g
     such lanes. The event rate in that state was not measured.
-14. A lane that relocks while its data is more than 65,535 crossings old
-    unwraps its first value a lap too high, because only that value is
-    unwrapped against `bx_count`.
-15. Lane counter reads lag the true count by up to one scan round (1.4 us),
+14. A relocking lane's first value is unwrapped from the lag of its
+    watermark before the loss, which is exact only if the age of its data
+    changes by less than about 817 us across the outage. The first lock of
+    an epoch still needs data younger than 1.64 ms, and unwrapping while
+    locked assumes consecutive values less than 32,767 crossings apart.
+15. Only the core reset (`CONTROL` bit 1) and the lane reset of both sides
+    (bit 2) can be asserted alone. A system reset comes only with power-up
+    or a loss of the system PLL and restarts the sequencer, so the core, the
+    lanes and the reference PLL are reset with it; a receive port's reset
+    and one side's lane reset have no control of their own. The top-level
+    testbench forces them. A system reset drops the event FIFO's committed
+    entries not yet read (26 to 46 events in the reset runs). Whether the
+    system PLL's output stops or runs on when it loses lock was not
+    simulated.
+16. `phy_reset_n` is low for about 2 us after power-up, where PHYs commonly
+    ask for 10 ms; the host can hold a PHY in reset with `PHY_CONTROL`. On a
+    reference loss the PLL is reset one cycle before the core reset request,
+    so busy may keep its last value (read from the RTL, not simulated).
+17. Register replies took 2 to 22 us under design traffic and a 1,500-byte
+    echo up to 84 us. The testbench's "backlog drained" step compares
+    against the reference, which follows the merger's closes, so it cannot
+    see a merger that stops closing.
+18. Lane counter reads lag the true count by up to one scan round (1.4 us),
     and read as unknown in four-state simulation until the first round
     after configuration. The counter bank's RAM kinds rely on the splitter
     engine pulsing at most one lane of a side in a cycle; simulation checks
     this, no proof does.
-16. The shared splitter engine has no derived bound on how long a word
+19. The shared splitter engine has no derived bound on how long a word
     waits to be taken; the 14-lane test saw 16 of the 20 cycles between a
-    lane's words, with no word lost. The decoder pair needs a lane's frames
-    at least 17 core cycles apart; a new slot decision could bring two to 11
-    cycles, which is not tested.
-17. The Murphi models are abstract: a 4-entry FIFO with pointers modulo 8,
+    lane's words, with no word lost. The hand-over holds a frame up to 6
+    cycles to keep the decoder pair's 17-cycle spacing, and the frame
+    store's read window with that hold is argued, not simulated at its
+    limit.
+20. The Murphi models are abstract: a 4-entry FIFO with pointers modulo 8,
     and a bridge with four request identities. They leave out data widths,
     the synchronizer depth and the time-out's length.
-18. The adjacent-crossing mode (the requirements' later change) is not
+21. The adjacent-crossing mode (the requirements' later change) is not
     built.
-19. Yosys merges the two `candidate_copy` registers of the merger's side
-    stages into the central `candidate_q` flip-flops, although they are
-    declared with `keep`, so the compares of both sides are fed from one
-    register. The copies were meant to halve that fan-out.
 
 ## Layout
 
@@ -197,7 +237,7 @@ Misses, failing checks, parts not built and weaknesses, in one list.
 | --- | --- |
 | `rtl/` | SystemVerilog: `lane`, `decoder`, `core`, `sys`, `top`, `pkg`, and `phy/ecp5` device wrappers |
 | `model/` | bit-exact C++ model with a C interface, its tests, and the Murphi models |
-| `tb/` | unit and top-level testbenches, behavioural models of the device wrappers |
+| `tb/` | unit, top-level, netlist and four-state testbenches, behavioural models of the device wrappers |
 | `constraints/` | pin table and the generated LPF |
 | `flow/` | synthesis, packing, floorplan and report scripts |
 | `mk/` | one make fragment per area |

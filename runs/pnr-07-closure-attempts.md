@@ -198,11 +198,15 @@ stages.
 | `bd4ec45` | the whole floorplan with only the buffers' block RAMs in the bands | not finished after 7 minutes | |
 | `bd4ec45` | the whole floorplan without the buffers | not finished after 6 minutes | |
 | `bd4ec45` | pad boxes, groups, system box, event FIFO box | not finished after 7 minutes | |
+| `00363db` | pad boxes, groups | not finished after 31 minutes | |
+| `00363db` | pad boxes, groups, HeAP placer | no output from its analytical placer after 12 minutes | |
 
-The legaliser finished with the pad boxes alone, with the groups or with
-the system and event FIFO boxes added to them, and with no floorplan, and
-stalled with the groups and both boxes together and with every floorplan
-that held the buffers or the halves. No region is
+On `bd4ec45` the legaliser finished with the pad boxes alone, with the
+groups or with the system and event FIFO boxes added to them, and with no
+floorplan, and stalled with the groups and both boxes together and with
+every floorplan that held the buffers or the halves. On the final netlist
+of `00363db` it stalled with the pad boxes and groups as well, so no
+reduced floorplan is known to place the final design. No region is
 over its capacity for any cell type (a pre-place census on `bd4ec45`: the
 fullest is the system box at 5,305 of 9,880 logic cells), so the stall is
 not a plain lack of room. The legaliser searches for a site in a square
@@ -214,7 +218,11 @@ than the floorplan of `24afe4d`, so none of them was committed.
 
 The release run on `0a7e345` (stopped once the merger's hit service
 changed) and the release run on `00363db` used the whole floorplan.
-@@RELEASEPNR@@
+On `0a7e345` all four seeds were still in the strict legaliser when
+the run was stopped, about 40 minutes after they started. On `00363db` every seed
+was stopped at the 80-minute limit: seeds 1 to 3 in the strict legaliser,
+and seed 4, which placed, in router2 after its overuse fell to 5,935 wires
+at iteration 14 and rose to 26,060 by iteration 34 (`release-01.md`).
 
 ## Not done
 
