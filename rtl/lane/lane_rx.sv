@@ -141,14 +141,20 @@ module lane_rx
     return (&count) ? count : count ^ carry;
   endfunction
 
+  // The read register is cleared in the same cycle that clears runs_valid, so
+  // it already holds zeros while the runs are invalid
+  logic runs_valid_next;
+
+  assign runs_valid_next = !idle && (runs_valid || beat == 5'(LAST_BEAT));
+
   always_ff @(posedge clk) begin
-    run_read <= run_memory[beat_next];
+    run_read <= runs_valid_next ? run_memory[beat_next] : '0;
     run_memory[beat] <= run_write;
   end
 
   always_comb begin
     for (int q = 0; q < 4; q++) begin
-      run[5*q +: 5]       = runs_valid ? run_read[5*q +: 5] : 5'd0;
+      run[5*q +: 5]       = run_read[5*q +: 5];
       qualify[q]          = hit[q] && (&run[5*q +: 5]);
       rival[q]            = hit[q] && (run[5*q + 4] || (&run[5*q +: 4]));
       candidate[q]        = |run[5*q + 3 +: 2];
@@ -156,12 +162,8 @@ module lane_rx
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (idle)
-      runs_valid <= 1'b0;
-    else if (beat == 5'(LAST_BEAT))
-      runs_valid <= 1'b1;
-  end
+  always_ff @(posedge clk)
+    runs_valid <= runs_valid_next;
 
   // Sweep over one frame. We count the offsets that qualify (32 headers in a
   // row) and the rivals (16 or more), saturating at 2, and note whether any
