@@ -94,17 +94,19 @@ module lane_rx
 
   assign window = {bits_last, bits_now};
 
-  // Beat within the frame
+  // Beat within the frame, counted a cycle ahead so that the compares with
+  // it start from flops
   logic [4:0] beat;
   logic [4:0] beat_next;
 
-  assign beat_next = (beat == 5'(LAST_BEAT)) ? 5'd0 : beat + 5'd1;
-
   always_ff @(posedge clk) begin
-    if (rst)
-      beat <= '0;
-    else
-      beat <= beat_next;
+    if (rst) begin
+      beat      <= '0;
+      beat_next <= 5'd1;
+    end else begin
+      beat      <= beat_next;
+      beat_next <= (beat_next == 5'(LAST_BEAT)) ? 5'd0 : beat_next + 5'd1;
+    end
   end
 
   // Header at the four offsets that start in this window
@@ -273,8 +275,11 @@ module lane_rx
   logic       pulse;
   logic       pulse_up;
 
+  logic [6:0] steps_now;
+
+  assign steps_now = step_request ? step_count : steps_left;
   assign move_idle = !step_request && steps_left == 7'd0;
-  assign pulse     = !delay_move && (step_request ? step_count != 7'd0 : steps_left != 7'd0);
+  assign pulse     = !delay_move && steps_now != 7'd0;
   assign pulse_up  = step_request ? step_request_up : step_up;
 
   always_ff @(posedge clk) begin
@@ -287,12 +292,8 @@ module lane_rx
       delay_dir  <= 1'b0;
     end else begin
       delay_move <= pulse;
-      if (step_request) begin
-        steps_left <= step_count - 7'(pulse);
-        step_up    <= step_request_up;
-      end else if (pulse) begin
-        steps_left <= steps_left - 7'd1;
-      end
+      steps_left <= steps_now - 7'(pulse);
+      step_up    <= pulse_up;
       if (pulse) begin
         delay_dir <= !pulse_up;
         tap       <= tap + {{6{!pulse_up}}, 1'b1};
@@ -510,12 +511,14 @@ module lane_rx
 
   // Search and probe counters
   //
+  // A qualifying offset is also a candidate, so the sweep that locks clears
+  // search_count, which then stays at zero until the lane searches again.
   // A passing side is verified as far as it reached. A failing side pushes
   // the centre towards the other side, whose verified reach is then spent.
   always_ff @(posedge clk) begin
-    if (idle || loss_now || sweep_candidate && search_tick || hunt_now)
+    if (idle || search_tick && (sweep_candidate || search_count == 5'(SEARCH_FRAMES - 1)))
       search_count <= '0;
-    else if (search_tick && !lock_now)
+    else if (search_tick)
       search_count <= search_count + 5'd1;
 
     if (idle || lock_now || slip_now || verdict_now)
@@ -646,22 +649,37 @@ module lane_rx
       store_high[i] = '0;
     end
 
+  // Write data
+  //
+  // A four-way multiplexer maps to three LUTs a bit, so the choice is split
+  // over two cycles at one LUT each. write_pick is loaded a cycle ahead with
+  // the tap of column 0 or 1, one beat back, or with the low column bit for
+  // columns 2 and 3, which then picks one of their two taps. column_ahead
+  // runs a cycle before write_column for that.
+  logic [1:0]  column_ahead;
+  logic        half_start_next;
+  logic [14:0] write_pick;
+
+  assign half_start_next = beat_next == lock_beat || beat_next == slip_beat;
+
+  always_ff @(posedge clk) begin
+    column_ahead <= half_start_next ? 2'd0 : column_ahead + 2'd1;
+    for (int j = 0; j < 15; j++)
+      write_pick[j] <= column_ahead[1] ? column_ahead[0]
+                     : column_ahead[0] ? gather[4*j + 5] : gather[4*j];
+  end
+
   always_comb begin
-    write_codeword = '0;
-    for (int c = 0; c < 4; c++)
-      if (write_column == 2'(c))
-        for (int j = 0; j < 15; j++)
-          write_codeword[j] = gather[4*j + 5*c + 4];
+    for (int j = 0; j < 15; j++)
+      write_codeword[j] = !write_column[1] ? write_pick[j]
+                        : write_pick[j] ? gather[4*j + 19] : gather[4*j + 14];
   end
 
   always_ff @(posedge clk) begin
-    write_on <= !rst && (half_start || (write_on && write_column != 2'd3));
-    if (half_start) begin
-      write_upper  <= at_slip_beat;
-      write_column <= '0;
-    end else begin
-      write_column <= write_column + 2'd1;
-    end
+    write_on     <= !rst && (half_start || (write_on && write_column != 2'd3));
+    write_column <= column_ahead;
+    if (half_start)
+      write_upper <= at_slip_beat;
   end
 
   always_ff @(posedge clk)
@@ -699,7 +717,8 @@ module lane_rx
   end
 
   // Status: [6:0] offset, [7] locked, [14:8] tap, [15] delay at an end,
-  // [18:16] state, [31:24] lock losses (Gray)
+  // [18:16] state, [31:24] lock losses (Gray). A verified reach never
+  // exceeds REACH_MAX, and the compare for at least REACH_MAX is the smaller.
   logic [2:0] state_code;
 
   always_comb begin
@@ -707,7 +726,7 @@ module lane_rx
       state_code = 3'd4;
     else if (state == JUMP)
       state_code = 3'd3;
-    else if (state == TRACK && verified_up == 5'(REACH_MAX) && verified_down == 5'(REACH_MAX))
+    else if (state == TRACK && verified_up >= 5'(REACH_MAX) && verified_down >= 5'(REACH_MAX))
       state_code = 3'd2;
     else if (state == TRACK)
       state_code = 3'd1;
