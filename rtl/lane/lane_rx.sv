@@ -301,6 +301,21 @@ module lane_rx
     end
   end
 
+  // search_count steps through a shift register sequence instead of
+  // counting, because it is only compared with its last value
+  function automatic logic [4:0] search_step(input logic [4:0] value);
+    return {value[3:0], !(value[4] ^ value[2])};
+  endfunction
+
+  function automatic logic [4:0] search_state(input int steps);
+    logic [4:0] value = '0;
+    for (int i = 0; i < steps; i++)
+      value = search_step(value);
+    return value;
+  endfunction
+
+  localparam logic [4:0] SEARCH_LAST = search_state(SEARCH_FRAMES - 1);
+
   // Lock, tracking and jump control
   typedef enum logic [1:0] {
     SEARCH,
@@ -333,6 +348,7 @@ module lane_rx
   logic         probe_fail;
   logic         probe_result;
   logic [1:0]   gap_count;
+  logic         gap_over;
   logic         probe_due;
   logic [1:0]   probe_passes;
   logic         settled;
@@ -342,6 +358,9 @@ module lane_rx
   logic [4:0]   slip_beat;
   logic         header_counted;
 
+  // With a gap of one frame gap_count stays at zero, and gap_over is made
+  // constant so that synthesis can drop the count
+  assign gap_over       = GAP_FRAMES == 1 || gap_count == 2'(GAP_FRAMES - 1);
   assign header_counted = capture && !skip && !damage_hold && !damage_tail;
   assign settled        = probe_passes[1];
   assign probe_result   = probe_fail;
@@ -406,14 +425,20 @@ module lane_rx
   logic [6:0] room;
   logic [4:0] verified_other;
 
+  // Yosys maps a compare wider than four bits onto a carry chain, which
+  // costs three slices here where two LUTs do
+  function automatic logic at_least(input logic [6:0] value, input logic [6:0] bound);
+    return value[6:4] > bound[6:4] || (value[6:4] == bound[6:4] && value[3:0] >= bound[3:0]);
+  endfunction
+
   assign room           = probe_up ? ~tap : tap;   // 127 - tap
   assign verified_other = probe_up ? verified_down : verified_up;
 
   always_ff @(posedge clk) begin
     probe_span  <= (room < 7'(REACH_MAX)) ? 5'(room) : 5'(REACH_MAX);
     nudge_far   <= verified_other >= 5'(NUDGE_TAPS);
-    near_bottom <= tap <= 7'(JUMP_MARGIN);
-    near_top    <= tap >= 7'(TAPS - 1 - JUMP_MARGIN);
+    near_bottom <= !at_least(tap, 7'(JUMP_MARGIN + 1));
+    near_top    <= at_least(tap, 7'(TAPS - 1 - JUMP_MARGIN));
     slip_beat   <= (lock_beat >= 5'd15) ? lock_beat - 5'd15 : lock_beat + 5'd15;
     at_slip_beat <= beat_next == slip_beat;
   end
@@ -435,10 +460,10 @@ module lane_rx
   always_comb begin
     search_tick = state == SEARCH && sweep_done && move_idle && !homing;
     lock_now    = search_tick && sweep_qualified == 2'd1 && sweep_rivals == 2'd1;
-    hunt_now    = search_tick && !sweep_candidate && search_count == 5'(SEARCH_FRAMES - 1);
+    hunt_now    = search_tick && !sweep_candidate && search_count == SEARCH_LAST;
     gap_tick    = state == TRACK && probe_state == PROBE_GAP && sweep_done && move_idle;
-    jump_now    = gap_tick && gap_count == 2'(GAP_FRAMES - 1) && (near_bottom || near_top);
-    probe_now   = gap_tick && gap_count == 2'(GAP_FRAMES - 1) && !(near_bottom || near_top)
+    jump_now    = gap_tick && gap_over && (near_bottom || near_top);
+    probe_now   = gap_tick && gap_over && !(near_bottom || near_top)
                   && (probe_due || !settled);
     back_now    = state == TRACK && probe_state == PROBE_OUT && move_idle;
     wait_now    = state == TRACK && probe_state == PROBE_BACK && move_idle;
@@ -516,14 +541,14 @@ module lane_rx
   // A passing side is verified as far as it reached. A failing side pushes
   // the centre towards the other side, whose verified reach is then spent.
   always_ff @(posedge clk) begin
-    if (idle || search_tick && (sweep_candidate || search_count == 5'(SEARCH_FRAMES - 1)))
+    if (idle || search_tick && (sweep_candidate || search_count == SEARCH_LAST))
       search_count <= '0;
     else if (search_tick)
-      search_count <= search_count + 5'd1;
+      search_count <= search_step(search_count);
 
     if (idle || lock_now || slip_now || verdict_now)
       gap_count <= '0;
-    else if (gap_tick && gap_count != 2'(GAP_FRAMES - 1))
+    else if (gap_tick && !gap_over)
       gap_count <= gap_count + 2'd1;
 
     // Probes follow each other without a pause until both sides have
