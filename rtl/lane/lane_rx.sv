@@ -59,7 +59,23 @@ module lane_rx
 );
 
   localparam int TAPS       = 128;
-  localparam int LAST_BEAT  = 29;
+  localparam int HALF_BEATS = 15;
+
+  // A beat is coded as {half, beat within the half}, so that the beat half a
+  // frame away differs only in the top bit
+  localparam logic [4:0] LAST_BEAT = {1'b1, 4'(HALF_BEATS - 1)};
+
+  function automatic logic [4:0] beat_after(input logic [4:0] value);
+    if (value[3:0] == 4'(HALF_BEATS - 1))
+      return {!value[4], 4'd0};
+    return {value[4], value[3:0] + 4'd1};
+  endfunction
+
+  function automatic logic [4:0] beat_before(input logic [4:0] value);
+    if (value[3:0] == 4'd0)
+      return {!value[4], 4'(HALF_BEATS - 1)};
+    return {value[4], value[3:0] - 4'd1};
+  endfunction
 
   // Enable
   logic enable_meta;
@@ -105,7 +121,7 @@ module lane_rx
       beat_next <= 5'd1;
     end else begin
       beat      <= beat_next;
-      beat_next <= (beat_next == 5'(LAST_BEAT)) ? 5'd0 : beat_next + 5'd1;
+      beat_next <= beat_after(beat_next);
     end
   end
 
@@ -124,7 +140,7 @@ module lane_rx
   // read as zero for the first sweep after idle because the memory has no
   // reset. The counts and thresholds are written as plain logic, because a
   // carry chain for every 5-bit step costs more slices than it saves.
-  logic [19:0]     run_memory [LAST_BEAT + 1];
+  logic [19:0]     run_memory [32];   // rows 15 and 31 unused
   logic [19:0]     run_read;
   logic [19:0]     run_write;
   logic            runs_valid;
@@ -147,7 +163,7 @@ module lane_rx
   // it already holds zeros while the runs are invalid
   logic runs_valid_next;
 
-  assign runs_valid_next = !idle && (runs_valid || beat == 5'(LAST_BEAT));
+  assign runs_valid_next = !idle && (runs_valid || beat == LAST_BEAT);
 
   always_ff @(posedge clk) begin
     run_read <= runs_valid_next ? run_memory[beat_next] : '0;
@@ -208,7 +224,7 @@ module lane_rx
       beat_offset <= {beat, 2'd2};
     else
       beat_offset <= {beat, 2'd3};
-    beat_last_valid <= runs_valid && beat == 5'(LAST_BEAT);
+    beat_last_valid <= runs_valid && beat == LAST_BEAT;
   end
 
   logic [1:0] sweep_qualified;
@@ -355,6 +371,7 @@ module lane_rx
   logic         jump_up;
   logic         near_bottom;
   logic         near_top;
+  logic [4:0]   lock_beat_last;
   logic [4:0]   slip_beat;
   logic         header_counted;
 
@@ -432,6 +449,7 @@ module lane_rx
   endfunction
 
   assign room           = probe_up ? ~tap : tap;   // 127 - tap
+  assign slip_beat      = {!lock_beat_last[4], lock_beat_last[3:0]};
   assign verified_other = probe_up ? verified_down : verified_up;
 
   always_ff @(posedge clk) begin
@@ -439,8 +457,8 @@ module lane_rx
     nudge_far   <= verified_other >= 5'(NUDGE_TAPS);
     near_bottom <= !at_least(tap, 7'(JUMP_MARGIN + 1));
     near_top    <= at_least(tap, 7'(TAPS - 1 - JUMP_MARGIN));
-    slip_beat   <= (lock_beat >= 5'd15) ? lock_beat - 5'd15 : lock_beat + 5'd15;
-    at_slip_beat <= beat_next == slip_beat;
+    lock_beat_last <= lock_beat;
+    at_slip_beat   <= beat_next == slip_beat;
   end
 
   // Control events, each true for one cycle
@@ -602,9 +620,9 @@ module lane_rx
     end else if (slip_now) begin
       lock_shift <= jump_up ? lock_shift + 2'd1 : lock_shift - 2'd1;
       if (jump_up && lock_shift == 2'd3)
-        lock_beat <= (lock_beat == 5'(LAST_BEAT)) ? 5'd0 : lock_beat + 5'd1;
+        lock_beat <= beat_after(lock_beat);
       else if (!jump_up && lock_shift == 2'd0)
-        lock_beat <= (lock_beat == 5'd0) ? 5'(LAST_BEAT) : lock_beat - 5'd1;
+        lock_beat <= beat_before(lock_beat);
     end
   end
 
@@ -745,6 +763,10 @@ module lane_rx
   // [18:16] state, [31:24] lock losses (Gray). A verified reach never
   // exceeds REACH_MAX, and the compare for at least REACH_MAX is the smaller.
   logic [2:0] state_code;
+  logic [4:0] lock_number;
+
+  // {half, beat} less half is 15 x half + beat
+  assign lock_number = lock_beat - 5'(lock_beat[4]);
 
   always_comb begin
     if (!enable_sync)
@@ -761,7 +783,7 @@ module lane_rx
 
   always_ff @(posedge clk) begin
     status <= {loss_count ^ (loss_count >> 1), 5'd0, state_code, delay_cflag, tap, locked,
-               locked ? {lock_beat, lock_shift} : 7'd0};
+               locked ? {lock_number, lock_shift} : 7'd0};
   end
 
 endmodule
