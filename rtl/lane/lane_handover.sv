@@ -111,13 +111,26 @@ module lane_handover (
   logic [4:0] decided_phase;
   logic [4:0] release_phase;
   logic [4:0] arrival_phase;
-  logic [4:0] drift;
+  logic [5:0] drift;
   logic       moved;
 
+  // The drift modulo the slot is outside the window exactly when the plain
+  // difference is, in either direction, so moved is looked up from the
+  // difference without the modulo step
+  function automatic logic [63:0] moved_table();
+    logic [63:0] table_bits = '0;
+    for (int difference = -(SLOT_CYCLES - 1); difference < SLOT_CYCLES; difference++) begin
+      int size = difference < 0 ? -difference : difference;
+      table_bits[(difference + 64) % 64] = size > SLOT_WINDOW && size < SLOT_CYCLES - SLOT_WINDOW;
+    end
+    return table_bits;
+  endfunction
+
+  localparam logic [63:0] MOVED = moved_table();
+
   always_comb begin
-    drift = (slot_phase >= decided_phase) ? slot_phase - decided_phase
-                                          : slot_phase + 5'(SLOT_CYCLES) - decided_phase;
-    moved = drift > 5'(SLOT_WINDOW) && drift < 5'(SLOT_CYCLES - SLOT_WINDOW);
+    drift = {1'b0, slot_phase} - {1'b0, decided_phase};
+    moved = MOVED[drift];
   end
 
   always_ff @(posedge clk) begin
@@ -153,25 +166,43 @@ module lane_handover (
   // phase. The waiting frame then leaves in that cycle, with its bank and
   // flags taken from the hold registers before the new frame overwrites
   // them, so the decoder still sees every frame.
+  //
+  // since_release steps through a shift register sequence instead of
+  // counting, because it is only compared with the state it holds at
+  // RELEASE_SPACING.
   logic       pending;
   logic       due;
   logic       release_now;
   logic [4:0] since_release;
 
-  assign release_now = pending && (due || slot_phase == release_phase) && since_release == 5'(RELEASE_SPACING);
+  function automatic logic [4:0] release_step(input logic [4:0] value);
+    return {value[3:0], !(value[4] ^ value[2])};
+  endfunction
+
+  function automatic logic [4:0] release_state(input int steps);
+    logic [4:0] value = '0;
+    for (int i = 0; i < steps; i++)
+      value = release_step(value);
+    return value;
+  endfunction
+
+  localparam logic [4:0] RELEASE_ONE    = release_state(0);
+  localparam logic [4:0] RELEASE_SPACED = release_state(RELEASE_SPACING - 1);
+
+  assign release_now = pending && (due || slot_phase == release_phase) && since_release == RELEASE_SPACED;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       pending       <= 1'b0;
       due           <= 1'b0;
       frame_valid   <= 1'b0;
-      since_release <= 5'(RELEASE_SPACING);
+      since_release <= RELEASE_SPACED;
     end else begin
       frame_valid <= release_now;
       if (release_now)
-        since_release <= 5'd1;
-      else if (since_release != 5'(RELEASE_SPACING))
-        since_release <= since_release + 5'd1;
+        since_release <= RELEASE_ONE;
+      else if (since_release != RELEASE_SPACED)
+        since_release <= release_step(since_release);
 
       if (arrival) begin
         pending <= 1'b1;
