@@ -168,8 +168,8 @@ module lane_handover (
   // them, so the decoder still sees every frame.
   //
   // since_release steps through a shift register sequence instead of
-  // counting, because it is only compared with the state it holds at
-  // RELEASE_SPACING.
+  // counting, because it is only compared with RELEASE_SPACING. The
+  // sequence starts as many steps before that value as a count would.
   logic       pending;
   logic       due;
   logic       release_now;
@@ -179,29 +179,28 @@ module lane_handover (
     return {value[3:0], !(value[4] ^ value[2])};
   endfunction
 
-  function automatic logic [4:0] release_state(input int steps);
-    logic [4:0] value = '0;
-    for (int i = 0; i < steps; i++)
-      value = release_step(value);
+  function automatic logic [4:0] release_start();
+    logic [4:0] value = 5'(RELEASE_SPACING);
+    for (int i = 1; i < RELEASE_SPACING; i++)
+      value = {!(value[0] ^ value[3]), value[4:1]};
     return value;
   endfunction
 
-  localparam logic [4:0] RELEASE_ONE    = release_state(0);
-  localparam logic [4:0] RELEASE_SPACED = release_state(RELEASE_SPACING - 1);
+  localparam logic [4:0] RELEASE_START = release_start();
 
-  assign release_now = pending && (due || slot_phase == release_phase) && since_release == RELEASE_SPACED;
+  assign release_now = pending && (due || slot_phase == release_phase) && since_release == 5'(RELEASE_SPACING);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       pending       <= 1'b0;
       due           <= 1'b0;
       frame_valid   <= 1'b0;
-      since_release <= RELEASE_SPACED;
+      since_release <= 5'(RELEASE_SPACING);
     end else begin
       frame_valid <= release_now;
       if (release_now)
-        since_release <= RELEASE_ONE;
-      else if (since_release != RELEASE_SPACED)
+        since_release <= RELEASE_START;
+      else if (since_release != 5'(RELEASE_SPACING))
         since_release <= release_step(since_release);
 
       if (arrival) begin
