@@ -154,19 +154,19 @@ check-core_merger_every_lane_gap: core-merger-tb
 		{ tail -20 $(CORE_BUILD)/every_lane_gap.log; exit 1; }
 	tail -2 $(CORE_BUILD)/every_lane_gap.log
 
-# The groups' operand copies must survive synthesis as flip-flops of their
-# own, eight of each, besides the central copy. A copy of the side stage
-# without keep on the copies' flip-flops must fail, because Yosys then merges
-# the copies.
+# The side stages' operand copies must survive synthesis as flip-flops of
+# their own, one of each a side, besides the central copy. A copy of the side
+# stage without keep on the copies' flip-flops must fail, because Yosys then
+# merges the two sides' copies.
 MERGER_COPIES_DIR := $(CORE_BUILD)/copies
-MERGER_COPY_COUNT  = $(foreach pair,candidate_copy:264 operand_copy:256 hold_copy:8 close_copy:8 \
+MERGER_COPY_COUNT  = $(foreach pair,candidate_copy:66 operand_copy:64 hold_copy:2 close_copy:2 \
                        candidate_compared:34 hold_compared:1,select -assert-count $(lastword $(subst :, ,$(pair))) \
                        w:*$(firstword $(subst :, ,$(pair)))* %ci1:+TRELLIS_FF[Q] t:TRELLIS_FF %i;)
 
 CHECKS += core_merger_copies
 check-core_merger_copies:
 	mkdir -p $(MERGER_COPIES_DIR)
-	sed '/^    (\* keep \*)$$/d' rtl/core/merger_side.sv > $(MERGER_COPIES_DIR)/merger_side.sv
+	sed '/^  (\* keep \*)$$/d' rtl/core/merger_side.sv > $(MERGER_COPIES_DIR)/merger_side.sv
 	! cmp -s rtl/core/merger_side.sv $(MERGER_COPIES_DIR)/merger_side.sv
 	if TMPDIR=/tmp yosys -q -l $(MERGER_COPIES_DIR)/planted.log -p "read_slang \
 		$(filter-out rtl/core/merger_side.sv,$(MERGER_RTL)) $(MERGER_COPIES_DIR)/merger_side.sv --top merger; \

@@ -6,12 +6,12 @@
 // candidate, and the one-hot selects of the header words and the hit words.
 // Each tree group of lanes (0-3, 4-7, 8-11, 12-13) has its own block
 // g_group[k], so that its part can be placed by name next to that group's
-// block RAM row, and it compares against its own registered copies of the
-// candidate, the watermark operand and the rejoin state. Only the side-wide
-// ORs and the tree's last level stay at the top. Only registered lane flags
-// and a few registered buses go on to the central merger. The gap end bits
-// are the one exception and leave unregistered, as they are taken from the
-// port in the cycle of the decision.
+// block RAM row. Its lanes compare against the stage's registered copies of
+// the candidate, the watermark operand and the rejoin state, which sit at
+// the top with the side-wide ORs and the tree's last level. Only registered
+// lane flags and a few registered buses go on to the central merger. The
+// gap end bits are the one exception and leave unregistered, as they are
+// taken from the port in the cycle of the decision.
 module merger_side #(
   localparam int LANES = 14
 ) (
@@ -90,6 +90,36 @@ module merger_side #(
     return lower_of(lower_of(a, b), lower_of(c, d));
   endfunction
 
+  // Operand copies
+  //
+  // The stage registers its own copy of the shared operands a cycle after
+  // candidate_q, so that no compare input crosses from the centre in the
+  // cycle of the compare. The copies carry keep on the flip-flops, because
+  // Yosys merges them with the other side's copies unless the cell itself is
+  // kept. The rejoin check is dropped when a close came in the cycle before,
+  // as the operand then holds the previous closed_next.
+  logic [32:0] candidate_copy;
+  logic [31:0] operand_copy;
+  logic        hold_copy;
+  logic        close_copy;
+  logic        check;
+
+  (* keep *)
+  always_ff @(posedge clk)
+    candidate_copy <= candidate;
+
+  (* keep *)
+  always_ff @(posedge clk)
+    operand_copy <= rejoin_check ? closed_next : candidate[32:1];
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    hold_copy  <= rejoin_check;
+    close_copy <= do_close;
+  end
+
+  assign check = hold_copy && !close_copy;
+
   // Per-group lane stage
   //
   // The group's registers take the names of the ports they drive, so that
@@ -161,36 +191,6 @@ module merger_side #(
       always_ff @(posedge clk)
         group_q <= lower_of(leaf[FIRST], leaf[FIRST + 1]);
     end
-
-    // Operand copies
-    //
-    // Every group registers its own copy of the shared operands, so that no
-    // compare input crosses between the bands in the cycle of the compare.
-    // The copies carry keep on the flip-flops, because Yosys merges equal
-    // flip-flops unless the cell itself is kept. The rejoin check is dropped
-    // when a close came in the cycle before, as the operand then holds the
-    // previous closed_next.
-    logic [32:0] candidate_copy;
-    logic [31:0] operand_copy;
-    logic        hold_copy;
-    logic        close_copy;
-    logic        check;
-
-    (* keep *)
-    always_ff @(posedge clk)
-      candidate_copy <= candidate;
-
-    (* keep *)
-    always_ff @(posedge clk)
-      operand_copy <= rejoin_check ? closed_next : candidate[32:1];
-
-    (* keep *)
-    always_ff @(posedge clk) begin
-      hold_copy  <= rejoin_check;
-      close_copy <= do_close;
-    end
-
-    assign check = hold_copy && !close_copy;
 
     // Lane comparisons
     //

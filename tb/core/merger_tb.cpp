@@ -93,6 +93,7 @@ class Bench {
   uint32_t stall_limit = 80000;
   bool clear_missing = false;
   std::vector<std::string> errors;
+  FILE* trace = nullptr;
 
   void error(const std::string& text) {
     if (errors.size() < 20)
@@ -144,6 +145,11 @@ class Bench {
   void sample() {
     uint32_t pop = dut.head_pop;
     uint32_t ready = dut.hit_ready;
+    if (trace)
+      fprintf(trace, "%llu %07x %07x %d %09llx %d %07x %08x %08x %08x %08x %d\n",
+              (unsigned long long)cycle, pop, ready, dut.evf_wr_en, (unsigned long long)dut.evf_wr_data,
+              dut.evf_wr_commit, dut.timed_out, dut.last_tag, dut.events, dut.late_drops,
+              dut.stall_timeouts, dut.fifo_short);
     for (int i = 0; i < kLanes; i++) {
       Lane& lane = lanes[i];
       if (((ready >> i) & 1) && lane.hit_shown)
@@ -1001,6 +1007,9 @@ int main(int argc, char** argv) {
       {"burst", burst}, {"burst_single_hit", burst_single_hit}};
   std::string name = argc > 1 ? argv[1] : "";
   Bench bench;
+  // Every port the merger drives, cycle by cycle, to compare two versions
+  if (const char* path = getenv("MERGER_TRACE"))
+    bench.trace = fopen(path, "w");
   if (name == "case" && argc > 2) {
     std::string path = argv[2];
     name = path.substr(path.find_last_of('/') + 1);
