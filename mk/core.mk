@@ -65,11 +65,23 @@ core-merger-plants:
 	$(call core_verilate,merger_tb_gap_behind_wide,$(filter-out rtl/core/merger.sv,$(MERGER_RTL)) \
 		$(MERGER_PLANT_DIR)/merger_gap_behind_wide.sv $(MERGER_TB),merger)
 
+# The request queue holds at most one count a lane, and a queue pushed while
+# full stops the simulation. A copy with room for two counts must stop on
+# the order scenario.
+.PHONY: core-merger-request-plant
+core-merger-request-plant:
+	mkdir -p $(MERGER_PLANT_DIR)
+	sed 's/\.DEPTH(32)) request_queue/.DEPTH(2)) request_queue/' rtl/core/merger.sv \
+		> $(MERGER_PLANT_DIR)/merger_request_depth.sv
+	! cmp -s rtl/core/merger.sv $(MERGER_PLANT_DIR)/merger_request_depth.sv
+	$(call core_verilate,merger_tb_request_depth,$(filter-out rtl/core/merger.sv,$(MERGER_RTL)) \
+		$(MERGER_PLANT_DIR)/merger_request_depth.sv $(MERGER_TB),merger)
+
 # Every scenario must pass. A run with one output entry corrupted must fail,
 # which shows that the record checker looks at the bytes, and so must each
 # planted copy on its scenario.
 CHECKS += core_merger
-check-core_merger: core-merger-tb core-merger-plants
+check-core_merger: core-merger-tb core-merger-plants core-merger-request-plant
 	set -e; for run in $(MERGER_RUNS); do \
 		$(CORE_BUILD)/merger_tb/merger_tb $$run > $(CORE_BUILD)/merger_$$run.log 2>&1 || \
 			{ tail -20 $(CORE_BUILD)/merger_$$run.log; exit 1; }; \
@@ -85,6 +97,11 @@ check-core_merger: core-merger-tb core-merger-plants
 		grep -q "^FAIL $$plant" $(MERGER_PLANT_DIR)/$$plant.log; \
 		echo "planted $$plant fault caught"; \
 	done
+	if $(CORE_BUILD)/merger_tb_request_depth/merger_tb_request_depth order \
+		> $(MERGER_PLANT_DIR)/request_depth.log 2>&1; then \
+		echo "full request queue was not caught"; exit 1; fi
+	grep -q 'push into a full queue of 2 entries' $(MERGER_PLANT_DIR)/request_depth.log
+	@echo "full request queue caught"
 
 # Gap records of one lane against fragments of other lanes hidden behind
 # their own lane's gap record. A run with every missing mask cleared must

@@ -99,10 +99,6 @@ module merger #(
     return index;
   endfunction
 
-  function automatic logic [31:0] saturated_add(input logic [31:0] value, input logic step);
-    return (step && value != '1) ? value + 32'd1 : value;
-  endfunction
-
   // Side stage outputs
   logic [1:0][33:0] side_q;
   logic [27:0]      in_up;
@@ -340,7 +336,6 @@ module merger #(
   logic        drop_single;
   logic        drop_hits;
   logic [27:0] chosen_single;
-  logic [27:0] drop_lane;
   logic        close_ready;
   logic        gap_ready;
   logic        drop_waiting;
@@ -371,7 +366,6 @@ module merger #(
     gap_ready    <= seen_candidate_valid && !seen_late && &lane_ready && lower_any == '0 &&
                     gap_blocked != '0 && (gap_blocked & word_held) == '0 && !watermark_stale;
     drop_waiting <= seen_candidate_valid && seen_late && drop_ready != '0;
-    drop_lane    <= drop_lane_next;
     drop_pick    <= {28{seen_candidate_valid && seen_late}} & drop_lane_next;
     gap_lane     <= {lowest_side(gap_blocked[LANES-1:SIDE]) & {SIDE{gap_blocked[SIDE-1:0] == '0}},
                      lowest_side(gap_blocked[SIDE-1:0])};
@@ -393,13 +387,11 @@ module merger #(
   assign do_gap   = allowed && gap_ready;
   assign do_drop  = allowed && drop_waiting;
 
-  logic        first_event;
-
   // Actions
   logic [27:0] popped;
   logic [27:0] gap_pop;
 
-  assign popped = ({28{do_close}} & chosen_match) | ({28{do_drop}} & drop_lane) |
+  assign popped = ({28{do_close}} & chosen_match) | ({28{do_drop}} & drop_pick) |
                   ({28{do_gap}} & gap_lane);
 
   // A close or a drop pops its lanes in the cycle of the decision, one LUT
@@ -434,8 +426,8 @@ module merger #(
       pending      <= '0;
       closed_any   <= 1'b0;
       closed_next  <= 32'd1;
+      last_tag     <= '0;
       hush         <= 1'b1;
-      first_event  <= 1'b1;
     end else begin
       gap_pop      <= {28{do_gap}} & gap_lane;
       refresh      <= popped | head_pop;
@@ -446,15 +438,11 @@ module merger #(
 
       if (do_close) begin
         closed_next <= chosen_candidate + 32'd1;
+        last_tag    <= chosen_candidate;
         closed_any  <= 1'b1;
-        first_event <= 1'b0;
       end
     end
   end
-
-  // Only the tag after the last closed one is kept, because that is what
-  // the late and rejoin compares need
-  assign last_tag = closed_next - 32'd1;
 
   // Stall timers
   //
@@ -571,7 +559,7 @@ module merger #(
   assign action_push = do_close || do_drop;
 
   merger_queue #(.WIDTH(ACTION_BITS), .DEPTH(4)) action_queue (
-    .clk, .rst, .push(action_push), .push_data({do_drop, do_close ? chosen_match : drop_lane}),
+    .clk, .rst, .push(action_push), .push_data({do_drop, do_close ? chosen_match : drop_pick}),
     .pop(action_pop), .front(action_front), .front_valid(action_waiting), .count(action_level)
   );
 
@@ -579,7 +567,7 @@ module merger #(
   /* verilator lint_off PINCONNECTEMPTY */
   merger_queue #(.WIDTH(HEADER_BITS), .DEPTH(4)) header_queue (
     .clk, .rst, .push(action_push),
-    .push_data({do_drop, chosen_candidate, chosen_missing | timed_out, first_event, epoch}),
+    .push_data({do_drop, chosen_candidate, chosen_missing | timed_out, !closed_any, epoch}),
     .pop(header_pop), .front(header_front), .front_valid(), .count(header_level)
   );
   /* verilator lint_on PINCONNECTEMPTY */
@@ -702,7 +690,6 @@ module merger #(
   logic                   request_pop;
   logic [REQ_BITS-1:0]    request_front;
   logic                   request_waiting;
-  logic [7:0]             request_level;
   logic [7:0]             event_flags;
 
   assign header_pop   = stage2_valid && stage2_last;
@@ -713,8 +700,7 @@ module merger #(
   assign request_push = stage1_valid && issue_hits > 8'd1;
   // At most three actions are in the issue stage and its queue, 84 lanes
   assign queues_ready = action_level <= 3'd1 && header_level <= 3'd1 && event_level <= 4'd4 &&
-                        serve_level <= 3'd2 && frag_level <= 8'(FRAG_DEPTH - 88) &&
-                        request_level <= 8'(FRAG_DEPTH - 88);
+                        serve_level <= 3'd2 && frag_level <= 8'(FRAG_DEPTH - 88);
 
   merger_queue #(.WIDTH(EVENT_BITS), .DEPTH(8)) event_queue (
     .clk, .rst, .push(event_push), .push_data(event_in), .pop(event_pop),
@@ -728,10 +714,15 @@ module merger #(
     .front(frag_front), .front_valid(frag_ready), .count(frag_level)
   );
 
-  merger_queue #(.WIDTH(REQ_BITS), .DEPTH(FRAG_DEPTH)) request_queue (
+  // A count is queued only for a lane that is pending, and its lane is not
+  // popped again until the count has left and its hits are taken, so the
+  // queue never holds more than 28 counts and needs no room check
+  /* verilator lint_off PINCONNECTEMPTY */
+  merger_queue #(.WIDTH(REQ_BITS), .DEPTH(32)) request_queue (
     .clk, .rst, .push(request_push), .push_data(issue_hits), .pop(request_pop),
-    .front(request_front), .front_valid(request_waiting), .count(request_level)
+    .front(request_front), .front_valid(request_waiting), .count()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // Hit requests
   //
@@ -1088,10 +1079,20 @@ module merger #(
   assign fifo_short = !room;
 
   // Counters
-  logic timeout_seen;
+  //
+  // Each saturates on the carry out of its increment, which takes the place
+  // of a compare with all ones
+  logic        timeout_seen;
+  logic [32:0] events_next;
+  logic [32:0] late_drops_next;
+  logic [32:0] stall_timeouts_next;
 
   always_ff @(posedge clk)
     timeout_seen <= !rst && expire_take != '0;
+
+  assign events_next         = {1'b0, events} + 33'd1;
+  assign late_drops_next     = {1'b0, late_drops} + 33'd1;
+  assign stall_timeouts_next = {1'b0, stall_timeouts} + 33'd1;
 
   always_ff @(posedge clk) begin
     if (rst || counters_clear) begin
@@ -1099,9 +1100,12 @@ module merger #(
       late_drops     <= '0;
       stall_timeouts <= '0;
     end else begin
-      events         <= saturated_add(events, event_push);
-      late_drops     <= saturated_add(late_drops, do_drop);
-      stall_timeouts <= saturated_add(stall_timeouts, timeout_seen);
+      if (event_push && !events_next[32])
+        events <= events_next[31:0];
+      if (do_drop && !late_drops_next[32])
+        late_drops <= late_drops_next[31:0];
+      if (timeout_seen && !stall_timeouts_next[32])
+        stall_timeouts <= stall_timeouts_next[31:0];
     end
   end
 

@@ -30,6 +30,12 @@ module merger_queue #(
     end
   end
 
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!rst && push && !pop && count == (AW+1)'(DEPTH))
+      $error("merger_queue: push into a full queue of %0d entries", DEPTH);
+`endif
+
   if (!BLOCK) begin : distributed
     // Kept in LUTs, because a block RAM's clock-to-output alone takes half
     // a cycle at 107 MHz
