@@ -540,7 +540,7 @@ module merger #(
   // the lanes of the last one are still being read. A lane whose header has
   // not been read yet is not popped again.
   localparam int ACTION_BITS = 1 + 28;
-  localparam int HEADER_BITS = 1 + 32 + 28 + 1 + 4;
+  localparam int TAG_BITS    = 32 + 28 + 1 + 1 + 4;
 
   logic                   action_push;
   logic                   action_pop;
@@ -548,31 +548,38 @@ module merger #(
   logic                   action_waiting;
   logic [2:0]             action_level;
   logic                   header_pop;
-  logic [HEADER_BITS-1:0] header_front;
   logic [2:0]             header_level;
-  logic                   header_discard;
-  logic [31:0]            header_tag;
-  logic [27:0]            header_missing;
-  logic                   header_resync;
-  logic [3:0]             header_epoch;
+  logic [27:0]            close_missing;
+  logic [TAG_BITS-1:0]    tag_front;
+  logic                   event_pop;
 
-  assign action_push = do_close || do_drop;
+  assign action_push   = do_close || do_drop;
+  assign close_missing = chosen_missing | timed_out;
 
   merger_queue #(.WIDTH(ACTION_BITS), .DEPTH(4)) action_queue (
     .clk, .rst, .push(action_push), .push_data({do_drop, do_close ? chosen_match : drop_pick}),
     .pop(action_pop), .front(action_front), .front_valid(action_waiting), .count(action_level)
   );
 
-  // Level and tag are not needed on this queue's side
+  // Actions whose last header word is not through the issue stage yet
+  always_ff @(posedge clk)
+    if (rst)
+      header_level <= '0;
+    else
+      header_level <= header_level + 3'(action_push) - 3'(header_pop);
+
+  // The tag, missing mask and flags of a close wait here until its record
+  // is assembled. The event queue behind the issue stage keeps only what
+  // the issue stage adds, and both queues hold the closes in the same
+  // order. At most four actions are open and eight events queued, so 16
+  // entries are enough.
   /* verilator lint_off PINCONNECTEMPTY */
-  merger_queue #(.WIDTH(HEADER_BITS), .DEPTH(4)) header_queue (
-    .clk, .rst, .push(action_push),
-    .push_data({do_drop, chosen_candidate, chosen_missing | timed_out, !closed_any, epoch}),
-    .pop(header_pop), .front(header_front), .front_valid(), .count(header_level)
+  merger_queue #(.WIDTH(TAG_BITS), .DEPTH(16)) tag_queue (
+    .clk, .rst, .push(do_close),
+    .push_data({chosen_candidate, close_missing, close_missing != '0, !closed_any, epoch}),
+    .pop(event_pop), .front(tag_front), .front_valid(), .count()
   );
   /* verilator lint_on PINCONNECTEMPTY */
-
-  assign {header_discard, header_tag, header_missing, header_resync, header_epoch} = header_front;
 
   logic [27:0] issue_mask;
   logic [27:0] issue_source;
@@ -593,7 +600,7 @@ module merger #(
   logic        stage2_discard;
   logic [24:0] stage2_word;
   logic [4:0]  stage2_lane;
-  logic [15:0] issue_length;
+  logic [12:0] issue_length;
   logic        issue_damaged;
   logic [4:0]  issue_count;
 
@@ -649,14 +656,15 @@ module merger #(
       gap_end_ram[index_of(taking)] <= {gap_end_top[6:5], stage1_word[stage1_right][24:17],
                                         gap_end_top[4:0], stage1_word[stage1_right][16:0]};
 
-  // Event header fields, summed over the header words
+  // Event header fields, summed over the header words. An event holds at
+  // most 28 fragments of 256 words, so its length fits in 13 bits.
   logic [7:0]  stage2_hits;
-  logic [15:0] event_length;
+  logic [12:0] event_length;
   logic        event_damaged;
   logic [4:0]  event_count;
 
   assign stage2_hits   = stage2_word[24:17];
-  assign event_length  = issue_length + 16'd1 + 16'(stage2_hits);
+  assign event_length  = issue_length + 13'd1 + 13'(stage2_hits);
   assign event_damaged = issue_damaged || stage2_word[14:12] != 3'd0;
   assign event_count   = issue_count + 5'd1;
 
@@ -672,13 +680,12 @@ module merger #(
     end
 
   // Queues towards the requester and the assembler
-  localparam int EVENT_BITS = 32 + 28 + 16 + 8 + 5;
+  localparam int EVENT_BITS = 13 + 1 + 5;
   localparam int FRAG_BITS  = 1 + 5 + 25;
   localparam int REQ_BITS   = 8;
 
   logic                   event_push;
   logic [EVENT_BITS-1:0]  event_in;
-  logic                   event_pop;
   logic [EVENT_BITS-1:0]  event_front;
   logic                   event_ready;
   logic [3:0]             event_level;
@@ -690,12 +697,10 @@ module merger #(
   logic                   request_pop;
   logic [REQ_BITS-1:0]    request_front;
   logic                   request_waiting;
-  logic [7:0]             event_flags;
 
   assign header_pop   = stage2_valid && stage2_last;
-  assign event_flags  = {header_epoch, 1'b0, header_resync, event_damaged, header_missing != '0};
-  assign event_push   = header_pop && !header_discard;
-  assign event_in     = {header_tag, header_missing, event_length, event_flags, event_count};
+  assign event_push   = header_pop && !stage2_discard;
+  assign event_in     = {event_length, event_damaged, event_count};
   // A lane with one hit needs no count
   assign request_push = stage1_valid && issue_hits > 8'd1;
   // At most three actions are in the issue stage and its queue, 84 lanes
@@ -957,7 +962,11 @@ module merger #(
 
   logic [31:0] front_tag;
   logic [27:0] front_missing;
-  logic [15:0] front_length;
+  logic        front_missing_any;
+  logic        front_resync;
+  logic [3:0]  front_epoch;
+  logic [12:0] front_length;
+  logic        front_damaged;
   logic [7:0]  front_flags;
   logic [4:0]  front_count;
   logic        frag_empty;
@@ -965,7 +974,9 @@ module merger #(
   logic [24:0] frag_fields;
   logic [47:0] frag_word;
 
-  assign {front_tag, front_missing, front_length, front_flags, front_count} = event_front;
+  assign {front_tag, front_missing, front_missing_any, front_resync, front_epoch} = tag_front;
+  assign {front_length, front_damaged, front_count} = event_front;
+  assign front_flags = {front_epoch, 1'b0, front_resync, front_damaged, front_missing_any};
   // The assembly needs to know at once whether a fragment has hits, so the
   // queue carries that as a bit of its own.
   assign {frag_empty, frag_lane, frag_fields} = frag_front;
@@ -985,7 +996,7 @@ module merger #(
         if (event_ready) begin
           unit_valid = 1'b1;
           unit_start = 1'b1;
-          unit_data  = {8'hE5, front_flags, front_length, front_tag[31:16]};
+          unit_data  = {8'hE5, front_flags, 3'b000, front_length, front_tag[31:16]};
         end
       end
       HEAD_LOW: begin
