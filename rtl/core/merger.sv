@@ -388,16 +388,11 @@ module merger #(
   assign do_drop  = allowed && drop_waiting;
 
   // Actions
-  //
-  // A take-in never comes with a close or a drop, because gap_ready needs
-  // gap_blocked set and seen_late clear, so the fragment lanes need no mask
-  // of the gap lane.
-  logic [27:0] fragment_lanes;
   logic [27:0] popped;
   logic [27:0] gap_pop;
 
-  assign fragment_lanes = ({28{do_close}} & chosen_match) | ({28{do_drop}} & drop_pick);
-  assign popped         = fragment_lanes | ({28{do_gap}} & gap_lane);
+  assign popped = ({28{do_close}} & chosen_match) | ({28{do_drop}} & drop_pick) |
+                  ({28{do_gap}} & gap_lane);
 
   // A close or a drop pops its lanes in the cycle of the decision, one LUT
   // after the decision registers, so that the hits come a cycle sooner. A
@@ -436,9 +431,9 @@ module merger #(
     end else begin
       gap_pop      <= {28{do_gap}} & gap_lane;
       refresh      <= popped | head_pop;
-      word_held    <= (word_held & ~issue_read) | fragment_lanes;
+      word_held    <= (word_held & ~issue_read) | (popped & ~({28{do_gap}} & gap_lane));
       pending      <= (pending & ~request_done) |
-                      (fragment_lanes & chosen_hits);
+                      (popped & chosen_hits & ~({28{do_gap}} & gap_lane));
       hush         <= do_close || do_drop || do_gap || rejoin != '0;
 
       if (do_close) begin
@@ -810,7 +805,7 @@ module merger #(
   logic        hit_waiting;
   logic [3:0]  hit_level;
 
-  assign serve_lanes = fragment_lanes & chosen_hits;
+  assign serve_lanes = popped & chosen_hits & ~({28{do_gap}} & gap_lane);
   assign serve_in    = {do_drop, serve_lanes & chosen_single, serve_lanes};
   assign serve_any   = do_close && close_hits || do_drop && drop_hits;
   assign serve_push  = serve_any && !(next_take && bypass);
