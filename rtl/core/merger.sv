@@ -133,10 +133,9 @@ module merger #(
   //
   // Two levels of pairwise compares a cycle take 14 heads to 4 and 4 to 1 in
   // each side stage, and one more here takes the two sides, so the candidate
-  // is three cycles behind the input registers. Each group of the side
-  // stages registers its own copy of it a cycle later, and the lanes are
-  // compared with that copy. A lane is left out while a pop is still on its
-  // way through them.
+  // is three cycles behind the input registers. Each side stage registers
+  // its own copy of it a cycle later, and the lanes are compared with that
+  // copy. A lane is left out while a pop is still on its way through them.
   logic [33:0] candidate_q;
   logic [33:0] lowest_head;
   logic        forcing;
@@ -197,7 +196,7 @@ module merger #(
   // compare for the rejoin check, and watermark_reached keeps a value that
   // belongs to the previous candidate, so a decision is held back for a
   // cycle when the candidate has just changed. candidate_compared and
-  // hold_compared match the groups' copies.
+  // hold_compared match the side stages' copies.
   logic [33:0] candidate_compared;
   logic        hold_compared;
   logic        watermark_stale;
@@ -491,7 +490,7 @@ module merger #(
   logic [1:0] rejoin_phase;
   logic       closed_last;
 
-  // The groups clear past_last a cycle after a close, so it may still
+  // The side stages clear past_last a cycle after a close, so it may still
   // belong to the previous closed_next in the cycle after one
   assign expire_take       = lowest(expired);
   assign rejoin            = timed_out & past_last & moved_since & {28{!closed_last}};
