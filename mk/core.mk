@@ -65,11 +65,23 @@ core-merger-plants:
 	$(call core_verilate,merger_tb_gap_behind_wide,$(filter-out rtl/core/merger.sv,$(MERGER_RTL)) \
 		$(MERGER_PLANT_DIR)/merger_gap_behind_wide.sv $(MERGER_TB),merger)
 
+# The request queue holds at most one count a lane, and a queue pushed while
+# full stops the simulation. A copy with room for two counts must stop on
+# the order scenario.
+.PHONY: core-merger-request-plant
+core-merger-request-plant:
+	mkdir -p $(MERGER_PLANT_DIR)
+	sed 's/\.DEPTH(32)) request_queue/.DEPTH(2)) request_queue/' rtl/core/merger.sv \
+		> $(MERGER_PLANT_DIR)/merger_request_depth.sv
+	! cmp -s rtl/core/merger.sv $(MERGER_PLANT_DIR)/merger_request_depth.sv
+	$(call core_verilate,merger_tb_request_depth,$(filter-out rtl/core/merger.sv,$(MERGER_RTL)) \
+		$(MERGER_PLANT_DIR)/merger_request_depth.sv $(MERGER_TB),merger)
+
 # Every scenario must pass. A run with one output entry corrupted must fail,
 # which shows that the record checker looks at the bytes, and so must each
 # planted copy on its scenario.
 CHECKS += core_merger
-check-core_merger: core-merger-tb core-merger-plants
+check-core_merger: core-merger-tb core-merger-plants core-merger-request-plant
 	set -e; for run in $(MERGER_RUNS); do \
 		$(CORE_BUILD)/merger_tb/merger_tb $$run > $(CORE_BUILD)/merger_$$run.log 2>&1 || \
 			{ tail -20 $(CORE_BUILD)/merger_$$run.log; exit 1; }; \
@@ -85,6 +97,11 @@ check-core_merger: core-merger-tb core-merger-plants
 		grep -q "^FAIL $$plant" $(MERGER_PLANT_DIR)/$$plant.log; \
 		echo "planted $$plant fault caught"; \
 	done
+	if $(CORE_BUILD)/merger_tb_request_depth/merger_tb_request_depth order \
+		> $(MERGER_PLANT_DIR)/request_depth.log 2>&1; then \
+		echo "full request queue was not caught"; exit 1; fi
+	grep -q 'push into a full queue of 2 entries' $(MERGER_PLANT_DIR)/request_depth.log
+	@echo "full request queue caught"
 
 # Gap records of one lane against fragments of other lanes hidden behind
 # their own lane's gap record. A run with every missing mask cleared must
@@ -154,19 +171,19 @@ check-core_merger_every_lane_gap: core-merger-tb
 		{ tail -20 $(CORE_BUILD)/every_lane_gap.log; exit 1; }
 	tail -2 $(CORE_BUILD)/every_lane_gap.log
 
-# The groups' operand copies must survive synthesis as flip-flops of their
-# own, eight of each, besides the central copy. A copy of the side stage
-# without keep on the copies' flip-flops must fail, because Yosys then merges
-# the copies.
+# The side stages' operand copies must survive synthesis as flip-flops of
+# their own, one of each a side, besides the central copy. A copy of the side
+# stage without keep on the copies' flip-flops must fail, because Yosys then
+# merges the two sides' copies.
 MERGER_COPIES_DIR := $(CORE_BUILD)/copies
-MERGER_COPY_COUNT  = $(foreach pair,candidate_copy:264 operand_copy:256 hold_copy:8 close_copy:8 \
+MERGER_COPY_COUNT  = $(foreach pair,candidate_copy:66 operand_copy:64 hold_copy:2 close_copy:2 \
                        candidate_compared:34 hold_compared:1,select -assert-count $(lastword $(subst :, ,$(pair))) \
                        w:*$(firstword $(subst :, ,$(pair)))* %ci1:+TRELLIS_FF[Q] t:TRELLIS_FF %i;)
 
 CHECKS += core_merger_copies
 check-core_merger_copies:
 	mkdir -p $(MERGER_COPIES_DIR)
-	sed '/^    (\* keep \*)$$/d' rtl/core/merger_side.sv > $(MERGER_COPIES_DIR)/merger_side.sv
+	sed '/^  (\* keep \*)$$/d' rtl/core/merger_side.sv > $(MERGER_COPIES_DIR)/merger_side.sv
 	! cmp -s rtl/core/merger_side.sv $(MERGER_COPIES_DIR)/merger_side.sv
 	if TMPDIR=/tmp yosys -q -l $(MERGER_COPIES_DIR)/planted.log -p "read_slang \
 		$(filter-out rtl/core/merger_side.sv,$(MERGER_RTL)) $(MERGER_COPIES_DIR)/merger_side.sv --top merger; \

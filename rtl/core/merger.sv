@@ -99,10 +99,6 @@ module merger #(
     return index;
   endfunction
 
-  function automatic logic [31:0] saturated_add(input logic [31:0] value, input logic step);
-    return (step && value != '1) ? value + 32'd1 : value;
-  endfunction
-
   // Side stage outputs
   logic [1:0][33:0] side_q;
   logic [27:0]      in_up;
@@ -137,10 +133,9 @@ module merger #(
   //
   // Two levels of pairwise compares a cycle take 14 heads to 4 and 4 to 1 in
   // each side stage, and one more here takes the two sides, so the candidate
-  // is three cycles behind the input registers. Each group of the side
-  // stages registers its own copy of it a cycle later, and the lanes are
-  // compared with that copy. A lane is left out while a pop is still on its
-  // way through them.
+  // is three cycles behind the input registers. Each side stage registers
+  // its own copy of it a cycle later, and the lanes are compared with that
+  // copy. A lane is left out while a pop is still on its way through them.
   logic [33:0] candidate_q;
   logic [33:0] lowest_head;
   logic        forcing;
@@ -201,7 +196,7 @@ module merger #(
   // compare for the rejoin check, and watermark_reached keeps a value that
   // belongs to the previous candidate, so a decision is held back for a
   // cycle when the candidate has just changed. candidate_compared and
-  // hold_compared match the groups' copies.
+  // hold_compared match the side stages' copies.
   logic [33:0] candidate_compared;
   logic        hold_compared;
   logic        watermark_stale;
@@ -340,7 +335,6 @@ module merger #(
   logic        drop_single;
   logic        drop_hits;
   logic [27:0] chosen_single;
-  logic [27:0] drop_lane;
   logic        close_ready;
   logic        gap_ready;
   logic        drop_waiting;
@@ -371,7 +365,6 @@ module merger #(
     gap_ready    <= seen_candidate_valid && !seen_late && &lane_ready && lower_any == '0 &&
                     gap_blocked != '0 && (gap_blocked & word_held) == '0 && !watermark_stale;
     drop_waiting <= seen_candidate_valid && seen_late && drop_ready != '0;
-    drop_lane    <= drop_lane_next;
     drop_pick    <= {28{seen_candidate_valid && seen_late}} & drop_lane_next;
     gap_lane     <= {lowest_side(gap_blocked[LANES-1:SIDE]) & {SIDE{gap_blocked[SIDE-1:0] == '0}},
                      lowest_side(gap_blocked[SIDE-1:0])};
@@ -393,13 +386,11 @@ module merger #(
   assign do_gap   = allowed && gap_ready;
   assign do_drop  = allowed && drop_waiting;
 
-  logic        first_event;
-
   // Actions
   logic [27:0] popped;
   logic [27:0] gap_pop;
 
-  assign popped = ({28{do_close}} & chosen_match) | ({28{do_drop}} & drop_lane) |
+  assign popped = ({28{do_close}} & chosen_match) | ({28{do_drop}} & drop_pick) |
                   ({28{do_gap}} & gap_lane);
 
   // A close or a drop pops its lanes in the cycle of the decision, one LUT
@@ -434,8 +425,8 @@ module merger #(
       pending      <= '0;
       closed_any   <= 1'b0;
       closed_next  <= 32'd1;
+      last_tag     <= '0;
       hush         <= 1'b1;
-      first_event  <= 1'b1;
     end else begin
       gap_pop      <= {28{do_gap}} & gap_lane;
       refresh      <= popped | head_pop;
@@ -446,15 +437,11 @@ module merger #(
 
       if (do_close) begin
         closed_next <= chosen_candidate + 32'd1;
+        last_tag    <= chosen_candidate;
         closed_any  <= 1'b1;
-        first_event <= 1'b0;
       end
     end
   end
-
-  // Only the tag after the last closed one is kept, because that is what
-  // the late and rejoin compares need
-  assign last_tag = closed_next - 32'd1;
 
   // Stall timers
   //
@@ -503,7 +490,7 @@ module merger #(
   logic [1:0] rejoin_phase;
   logic       closed_last;
 
-  // The groups clear past_last a cycle after a close, so it may still
+  // The side stages clear past_last a cycle after a close, so it may still
   // belong to the previous closed_next in the cycle after one
   assign expire_take       = lowest(expired);
   assign rejoin            = timed_out & past_last & moved_since & {28{!closed_last}};
@@ -552,7 +539,7 @@ module merger #(
   // the lanes of the last one are still being read. A lane whose header has
   // not been read yet is not popped again.
   localparam int ACTION_BITS = 1 + 28;
-  localparam int HEADER_BITS = 1 + 32 + 28 + 1 + 4;
+  localparam int TAG_BITS    = 32 + 28 + 1 + 1 + 4;
 
   logic                   action_push;
   logic                   action_pop;
@@ -560,31 +547,38 @@ module merger #(
   logic                   action_waiting;
   logic [2:0]             action_level;
   logic                   header_pop;
-  logic [HEADER_BITS-1:0] header_front;
   logic [2:0]             header_level;
-  logic                   header_discard;
-  logic [31:0]            header_tag;
-  logic [27:0]            header_missing;
-  logic                   header_resync;
-  logic [3:0]             header_epoch;
+  logic [27:0]            close_missing;
+  logic [TAG_BITS-1:0]    tag_front;
+  logic                   event_pop;
 
-  assign action_push = do_close || do_drop;
+  assign action_push   = do_close || do_drop;
+  assign close_missing = chosen_missing | timed_out;
 
   merger_queue #(.WIDTH(ACTION_BITS), .DEPTH(4)) action_queue (
-    .clk, .rst, .push(action_push), .push_data({do_drop, do_close ? chosen_match : drop_lane}),
+    .clk, .rst, .push(action_push), .push_data({do_drop, do_close ? chosen_match : drop_pick}),
     .pop(action_pop), .front(action_front), .front_valid(action_waiting), .count(action_level)
   );
 
-  // Level and tag are not needed on this queue's side
+  // Actions whose last header word is not through the issue stage yet
+  always_ff @(posedge clk)
+    if (rst)
+      header_level <= '0;
+    else
+      header_level <= header_level + 3'(action_push) - 3'(header_pop);
+
+  // The tag, missing mask and flags of a close wait here until its record
+  // is assembled. The event queue behind the issue stage keeps only what
+  // the issue stage adds, and both queues hold the closes in the same
+  // order. At most four actions are open and eight events queued, so 16
+  // entries are enough.
   /* verilator lint_off PINCONNECTEMPTY */
-  merger_queue #(.WIDTH(HEADER_BITS), .DEPTH(4)) header_queue (
-    .clk, .rst, .push(action_push),
-    .push_data({do_drop, chosen_candidate, chosen_missing | timed_out, first_event, epoch}),
-    .pop(header_pop), .front(header_front), .front_valid(), .count(header_level)
+  merger_queue #(.WIDTH(TAG_BITS), .DEPTH(16)) tag_queue (
+    .clk, .rst, .push(do_close),
+    .push_data({chosen_candidate, close_missing, close_missing != '0, !closed_any, epoch}),
+    .pop(event_pop), .front(tag_front), .front_valid(), .count()
   );
   /* verilator lint_on PINCONNECTEMPTY */
-
-  assign {header_discard, header_tag, header_missing, header_resync, header_epoch} = header_front;
 
   logic [27:0] issue_mask;
   logic [27:0] issue_source;
@@ -605,7 +599,7 @@ module merger #(
   logic        stage2_discard;
   logic [24:0] stage2_word;
   logic [4:0]  stage2_lane;
-  logic [15:0] issue_length;
+  logic [12:0] issue_length;
   logic        issue_damaged;
   logic [4:0]  issue_count;
 
@@ -661,14 +655,15 @@ module merger #(
       gap_end_ram[index_of(taking)] <= {gap_end_top[6:5], stage1_word[stage1_right][24:17],
                                         gap_end_top[4:0], stage1_word[stage1_right][16:0]};
 
-  // Event header fields, summed over the header words
+  // Event header fields, summed over the header words. An event holds at
+  // most 28 fragments of 256 words, so its length fits in 13 bits.
   logic [7:0]  stage2_hits;
-  logic [15:0] event_length;
+  logic [12:0] event_length;
   logic        event_damaged;
   logic [4:0]  event_count;
 
   assign stage2_hits   = stage2_word[24:17];
-  assign event_length  = issue_length + 16'd1 + 16'(stage2_hits);
+  assign event_length  = issue_length + 13'd1 + 13'(stage2_hits);
   assign event_damaged = issue_damaged || stage2_word[14:12] != 3'd0;
   assign event_count   = issue_count + 5'd1;
 
@@ -684,13 +679,12 @@ module merger #(
     end
 
   // Queues towards the requester and the assembler
-  localparam int EVENT_BITS = 32 + 28 + 16 + 8 + 5;
+  localparam int EVENT_BITS = 13 + 1 + 5;
   localparam int FRAG_BITS  = 1 + 5 + 25;
   localparam int REQ_BITS   = 8;
 
   logic                   event_push;
   logic [EVENT_BITS-1:0]  event_in;
-  logic                   event_pop;
   logic [EVENT_BITS-1:0]  event_front;
   logic                   event_ready;
   logic [3:0]             event_level;
@@ -702,19 +696,15 @@ module merger #(
   logic                   request_pop;
   logic [REQ_BITS-1:0]    request_front;
   logic                   request_waiting;
-  logic [7:0]             request_level;
-  logic [7:0]             event_flags;
 
   assign header_pop   = stage2_valid && stage2_last;
-  assign event_flags  = {header_epoch, 1'b0, header_resync, event_damaged, header_missing != '0};
-  assign event_push   = header_pop && !header_discard;
-  assign event_in     = {header_tag, header_missing, event_length, event_flags, event_count};
+  assign event_push   = header_pop && !stage2_discard;
+  assign event_in     = {event_length, event_damaged, event_count};
   // A lane with one hit needs no count
   assign request_push = stage1_valid && issue_hits > 8'd1;
   // At most three actions are in the issue stage and its queue, 84 lanes
   assign queues_ready = action_level <= 3'd1 && header_level <= 3'd1 && event_level <= 4'd4 &&
-                        serve_level <= 3'd2 && frag_level <= 8'(FRAG_DEPTH - 88) &&
-                        request_level <= 8'(FRAG_DEPTH - 88);
+                        serve_level <= 3'd2 && frag_level <= 8'(FRAG_DEPTH - 88);
 
   merger_queue #(.WIDTH(EVENT_BITS), .DEPTH(8)) event_queue (
     .clk, .rst, .push(event_push), .push_data(event_in), .pop(event_pop),
@@ -728,10 +718,15 @@ module merger #(
     .front(frag_front), .front_valid(frag_ready), .count(frag_level)
   );
 
-  merger_queue #(.WIDTH(REQ_BITS), .DEPTH(FRAG_DEPTH)) request_queue (
+  // A count is queued only for a lane that is pending, and its lane is not
+  // popped again until the count has left and its hits are taken, so the
+  // queue never holds more than 28 counts and needs no room check
+  /* verilator lint_off PINCONNECTEMPTY */
+  merger_queue #(.WIDTH(REQ_BITS), .DEPTH(32)) request_queue (
     .clk, .rst, .push(request_push), .push_data(issue_hits), .pop(request_pop),
-    .front(request_front), .front_valid(request_waiting), .count(request_level)
+    .front(request_front), .front_valid(request_waiting), .count()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // Hit requests
   //
@@ -966,7 +961,11 @@ module merger #(
 
   logic [31:0] front_tag;
   logic [27:0] front_missing;
-  logic [15:0] front_length;
+  logic        front_missing_any;
+  logic        front_resync;
+  logic [3:0]  front_epoch;
+  logic [12:0] front_length;
+  logic        front_damaged;
   logic [7:0]  front_flags;
   logic [4:0]  front_count;
   logic        frag_empty;
@@ -974,7 +973,9 @@ module merger #(
   logic [24:0] frag_fields;
   logic [47:0] frag_word;
 
-  assign {front_tag, front_missing, front_length, front_flags, front_count} = event_front;
+  assign {front_tag, front_missing, front_missing_any, front_resync, front_epoch} = tag_front;
+  assign {front_length, front_damaged, front_count} = event_front;
+  assign front_flags = {front_epoch, 1'b0, front_resync, front_damaged, front_missing_any};
   // The assembly needs to know at once whether a fragment has hits, so the
   // queue carries that as a bit of its own.
   assign {frag_empty, frag_lane, frag_fields} = frag_front;
@@ -994,7 +995,7 @@ module merger #(
         if (event_ready) begin
           unit_valid = 1'b1;
           unit_start = 1'b1;
-          unit_data  = {8'hE5, front_flags, front_length, front_tag[31:16]};
+          unit_data  = {8'hE5, front_flags, 3'b000, front_length, front_tag[31:16]};
         end
       end
       HEAD_LOW: begin
@@ -1088,10 +1089,20 @@ module merger #(
   assign fifo_short = !room;
 
   // Counters
-  logic timeout_seen;
+  //
+  // Each saturates on the carry out of its increment, which takes the place
+  // of a compare with all ones
+  logic        timeout_seen;
+  logic [32:0] events_next;
+  logic [32:0] late_drops_next;
+  logic [32:0] stall_timeouts_next;
 
   always_ff @(posedge clk)
     timeout_seen <= !rst && expire_take != '0;
+
+  assign events_next         = {1'b0, events} + 33'd1;
+  assign late_drops_next     = {1'b0, late_drops} + 33'd1;
+  assign stall_timeouts_next = {1'b0, stall_timeouts} + 33'd1;
 
   always_ff @(posedge clk) begin
     if (rst || counters_clear) begin
@@ -1099,9 +1110,12 @@ module merger #(
       late_drops     <= '0;
       stall_timeouts <= '0;
     end else begin
-      events         <= saturated_add(events, event_push);
-      late_drops     <= saturated_add(late_drops, do_drop);
-      stall_timeouts <= saturated_add(stall_timeouts, timeout_seen);
+      if (event_push && !events_next[32])
+        events <= events_next[31:0];
+      if (do_drop && !late_drops_next[32])
+        late_drops <= late_drops_next[31:0];
+      if (timeout_seen && !stall_timeouts_next[32])
+        stall_timeouts <= stall_timeouts_next[31:0];
     end
   end
 
