@@ -43,7 +43,7 @@ check-lint:
 	done
 	sed 's/            tx_bits <= pick;/            tx_bits <= pick[2:0];/' \
 		rtl/decoder/cmd_serializer.sv > $(FLOW_DIR)/lint_planted.sv
-	if verilator $(LINT_FLAGS) --top-module cmd_serializer $(FLOW_DIR)/lint_planted.sv \
+	if verilator $(LINT_FLAGS) --top-module cmd_serializer rtl/pkg/frame_pkg.sv $(FLOW_DIR)/lint_planted.sv \
 		> $(FLOW_DIR)/lint_planted.log 2>&1; then \
 		echo "planted width mismatch was not caught"; exit 1; fi
 	grep -q WIDTH $(FLOW_DIR)/lint_planted.log

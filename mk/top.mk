@@ -52,7 +52,7 @@ endef
 
 ooc-cmd:
 	$(call ooc_unit,cmd_encoder,rtl/pkg/frame_pkg.sv rtl/decoder/cmd_encoder.sv,107)
-	$(call ooc_unit,cmd_serializer,rtl/decoder/cmd_serializer.sv,160)
+	$(call ooc_unit,cmd_serializer,rtl/pkg/frame_pkg.sv rtl/decoder/cmd_serializer.sv,160)
 
 # Reset sequencer and clock monitor, clean and with the divider released
 # before the edge clock stops

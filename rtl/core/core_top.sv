@@ -35,7 +35,7 @@ module core_top (
   output logic [27:0]       lane_fb_bad,
 
   // Command pairs
-  output logic [4*120-1:0]  cmd_frame,
+  output logic [4*52-1:0]   cmd_frame,
   output logic [3:0]        cmd_toggle,
   output logic              busy,
 
@@ -335,7 +335,7 @@ module core_top (
       .bx_count(bx_count[15:0]), .slot_phase, .busy,
       .reg_write(cmd_write[c]), .reg_addr(cmd_addr), .reg_wdata(cmd_wdata),
       .reg_rdata(cmd_rdata[32*c +: 32]),
-      .frame(cmd_frame[120*c +: 120]),
+      .scrambled(cmd_frame[52*c +: 52]),
       .frame_toggle(cmd_toggle[c])
     );
   end

@@ -2,9 +2,9 @@
 //
 // At the start of every frame slot the encoder takes busy, the pending fast
 // command and the next slow-control nibble and scrambles the payload. The
-// frame is encoded and interleaved from the scrambler state with frame_pkg,
-// and a toggle one cycle later tells the serializer in the lane clock that a
-// new frame stands. A fast command is repeated in every frame until its
+// scrambler state is the encoder's output, and a toggle one cycle later
+// tells the serializer in the lane clock that a new payload stands. The
+// serializer adds the header and the BCH parity as it sends. A fast command is repeated in every frame until its
 // target crossing is less than CMD_LEAD crossings ahead. The first slot after
 // a core reset schedules a BX sync for crossing SYNC_CROSSING, so the hybrids
 // follow the new epoch's bx_count without the host.
@@ -26,7 +26,7 @@ module cmd_encoder
     input  logic [31:0]  reg_wdata,
     output logic [31:0]  reg_rdata,
 
-    output logic [119:0] frame,
+    output logic [51:0]  scrambled,
     output logic         frame_toggle
 );
 
@@ -46,12 +46,14 @@ module cmd_encoder
     logic [31:0] frames_sent;
 
     // Fast command window
-    // The target is compared as a signed 16-bit distance from bx_count.
+    // The target is compared as a signed 16-bit distance from bx_count. The
+    // compare with CMD_LEAD is split at bit 6, which holds for CMD_LEAD below
+    // 64, so that it maps to LUTs rather than a second carry chain.
     logic [15:0] lead;
     logic        in_window;
 
     assign lead      = fast_target - bx_count;
-    assign in_window = !lead[15] && lead > 16'(CMD_LEAD);
+    assign in_window = !lead[15] && (lead[14:6] != '0 || lead[5:0] > 6'(CMD_LEAD));
 
     // Frame contents
     logic        slot_start;
@@ -107,9 +109,10 @@ module cmd_encoder
         end
     end
 
-    // Scramble, then encode and interleave
-    logic [51:0] scrambled;
-    logic        scrambled_valid;
+    // Scrambler
+    // The state holds still from one cycle before the toggle until the next
+    // slot starts, so the serializer samples it without a copy of its own.
+    logic scrambled_valid;
 
     always_ff @(posedge core_clk) begin
         if (core_rst) begin
@@ -121,11 +124,6 @@ module cmd_encoder
                 scrambled <= scramble_payload({slow_bits, data_field}, scrambled);
         end
     end
-
-    // The frame is decoded straight from the scrambler state, which holds
-    // still from one cycle before the toggle until the next slot starts, so
-    // the serializer can sample it without a copy of its own.
-    assign frame = build_frame(scrambled);
 
     // The frame count saturates on the carry out of its increment
     logic [32:0] frames_next;

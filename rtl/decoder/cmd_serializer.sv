@@ -1,17 +1,21 @@
 // Command frame serializer of one command pair
 //
-// A frame from the encoder is sampled at the frame boundary that follows its
-// toggle and sent from that register four bits a lane cycle. The
-// boundary is placed half a frame after the first toggle following reset and
-// then runs freely, because the core and lane clocks share one PLL. A slot
-// without a new frame is sent as zeros.
+// The encoder's scrambled payload is sampled at the frame boundary that
+// follows its toggle and sent four bits a lane cycle in the interleaved
+// order, one bit of each of four codewords. The message bits come from the
+// sampled payload and the header, and four serial BCH encoders append each
+// codeword's parity. The boundary is placed half a frame after the first
+// toggle following reset and then runs freely, because the core and lane
+// clocks share one PLL. A slot without a new frame is sent as zeros.
 
-module cmd_serializer (
-    input  logic         sclk,
-    input  logic         rst,
-    input  logic [119:0] frame,
-    input  logic         frame_toggle,
-    output logic [3:0]   tx_bits
+module cmd_serializer
+    import frame_pkg::*;
+(
+    input  logic        sclk,
+    input  logic        rst,
+    input  logic [51:0] scrambled,
+    input  logic        frame_toggle,
+    output logic [3:0]  tx_bits
 );
 
     localparam int CYCLES = 30;
@@ -33,13 +37,16 @@ module cmd_serializer (
     //
     // The position in the frame is one-hot, so the nibble to send is picked
     // by an AND-OR, which maps to fewer LUTs than a shift register with a
-    // load. The frame is sampled at the boundary, not on arrival, so the
-    // boundary must stay clear of the next change of frame. A toggle seen less
-    // than EARLY cycles after the boundary, or GUARD cycles before it, places
-    // the boundary afresh, half a frame away. In steady state the toggle
-    // arrives 13 cycles after the boundary, which leaves at least 58 ns
-    // between the toggle and the sample and 37 ns before the encoder's next
-    // slot.
+    // load. Cycles 0 to 14 send bits 14 to 0 of codewords 4 to 7 (tx_bits[i]
+    // carrying codeword 4 + i), cycles 15 to 29 those of codewords 0 to 3.
+    // Bits 14 to 8 are the message and bits 7 to 0 the parity.
+    //
+    // The payload is sampled at the boundary, not on arrival, so the boundary
+    // must stay clear of the next change of payload. A toggle seen less than
+    // EARLY cycles after the boundary, or GUARD cycles before it, places the
+    // boundary afresh, half a frame away. In steady state the toggle arrives
+    // 13 cycles after the boundary, which leaves at least 58 ns between the
+    // toggle and the sample and 37 ns before the encoder's next slot.
     logic [CYCLES-1:0] position;
     logic              aligned;
     logic              off_centre;
@@ -75,14 +82,13 @@ module cmd_serializer (
         end
     end
 
-    // Frame being sent, or zeros when no frame came for this slot
-    logic [119:0] sending;
-    logic         blank;
-    logic [3:0]   pick;
+    // Payload being sent, or zeros when no frame came for this slot
+    logic [51:0] sending;
+    logic        blank;
 
     always_ff @(posedge sclk)
         if (boundary && pending)
-            sending <= frame;
+            sending <= scrambled;
 
     always_ff @(posedge sclk) begin
         if (rst)
@@ -91,10 +97,53 @@ module cmd_serializer (
             blank <= !pending;
     end
 
-    always_comb begin
-        pick = '0;
-        for (int n = 0; n < CYCLES; n++)
-            pick = pick | (sending[119 - 4*n -: 4] & {4{position[n]}});
+    // Parity cycles, 7 to 13 and 22 to 29. Cycle 14 is left out because a
+    // new boundary restarts the position there.
+    logic parity_phase;
+
+    always_ff @(posedge sclk)
+        if (rst || replace)
+            parity_phase <= 1'b0;
+        else
+            parity_phase <= position[6] || position[21] ||
+                            (parity_phase && !position[13] && !position[29]);
+
+    // Serial BCH encoders
+    //
+    // Each divides its codeword's message by the generator as the message
+    // bits go out and then shifts the remainder out, which leaves it at
+    // zero for the next codeword. A new boundary clears it. Parity bit 0 of
+    // codewords 4 to 7 is taken from the payload instead, so that cycle 14
+    // right after a new boundary still sends the frame's own bit.
+    logic [3:0] pick;
+
+    for (genvar i = 0; i < 4; i++) begin : g_codeword
+        logic [7:0] remainder;
+        /* verilator lint_off UNUSEDSIGNAL */
+        logic [7:0] payload_parity;
+        /* verilator lint_on UNUSEDSIGNAL */
+        logic       message_bit;
+        logic       feedback;
+
+        assign payload_parity = bch_remainder({HEADER[i], sending[6*i +: 6], 8'h00});
+
+        always_comb begin
+            message_bit = position[0] && HEADER[i];
+            for (int n = 1; n < 7; n++)
+                message_bit = message_bit || (position[n] && sending[6*i + 6 - n]);
+            for (int n = 15; n < 22; n++)
+                message_bit = message_bit || (position[n] && sending[24 + 7*i + 21 - n]);
+        end
+
+        assign pick[i]  = message_bit || (parity_phase && remainder[7]) ||
+                          (position[14] && payload_parity[0]);
+        assign feedback = (message_bit ^ remainder[7]) && !parity_phase && !position[14];
+
+        always_ff @(posedge sclk)
+            if (rst || replace)
+                remainder <= '0;
+            else
+                remainder <= {remainder[6:0], 1'b0} ^ (feedback ? GENERATOR[7:0] : 8'h00);
     end
 
     // Output, one cycle behind the position

@@ -138,7 +138,7 @@ module daq_top
     end
 
     // Command pairs
-    logic [4*120-1:0] cmd_frame;
+    logic [4*52-1:0]  cmd_frame;
     logic [3:0]       cmd_toggle;
 
     for (genvar c = 0; c < 4; c++) begin : g_cmd
@@ -153,7 +153,7 @@ module daq_top
 
         cmd_serializer serializer (
             .sclk, .rst,
-            .frame(cmd_frame[120*c +: 120]),
+            .scrambled(cmd_frame[52*c +: 52]),
             .frame_toggle(cmd_toggle[c]),
             .tx_bits
         );

@@ -20,17 +20,17 @@ module cmd_path_tb;
     logic [1:0]  reg_addr = '0;
     logic [31:0] reg_wdata = '0;
     logic [31:0] reg_rdata;
-    logic [119:0] frame;
+    logic [51:0]  scrambled;
     logic         frame_toggle;
     logic [3:0]   tx_bits;
 
     cmd_encoder encoder (
         .core_clk, .core_rst, .bx_count(bx_count[15:0]), .slot_phase, .busy,
-        .reg_write, .reg_addr, .reg_wdata, .reg_rdata, .frame, .frame_toggle
+        .reg_write, .reg_addr, .reg_wdata, .reg_rdata, .scrambled, .frame_toggle
     );
 
     cmd_serializer serializer (
-        .sclk, .rst(lane_rst), .frame, .frame_toggle, .tx_bits
+        .sclk, .rst(lane_rst), .scrambled, .frame_toggle, .tx_bits
     );
 
     // Core time base
@@ -164,8 +164,8 @@ module cmd_path_tb;
 
     // Sampling margin of the frame crossing
     //
-    // The serializer samples frame at a boundary with a frame pending. The
-    // frame must have settled well before and must not change soon after.
+    // The serializer samples the payload at a boundary with a frame pending.
+    // It must have settled well before and must not change soon after.
     localparam realtime SETTLED = 40.0;
     localparam realtime HELD    = 20.0;
     realtime frame_changed = 0.0;
@@ -175,12 +175,12 @@ module cmd_path_tb;
     realtime least_before = 1.0e9;
     realtime least_after = 1.0e9;
 
-    always @(frame) begin
+    always @(scrambled) begin
         if (sampled_at >= 0.0) begin
             if ($realtime - sampled_at < least_after)
                 least_after = $realtime - sampled_at;
             if ($realtime - sampled_at < HELD) begin
-                $display("ERROR sample at %0.1f ns, frame changed %0.1f ns later", sampled_at,
+                $display("ERROR sample at %0.1f ns, payload changed %0.1f ns later", sampled_at,
                          $realtime - sampled_at);
                 margin_errors++;
             end
@@ -195,7 +195,7 @@ module cmd_path_tb;
             if ($realtime - frame_changed < least_before)
                 least_before = $realtime - frame_changed;
             if ($realtime - frame_changed < SETTLED) begin
-                $display("ERROR sample at %0.1f ns, %0.1f ns after frame changed", $realtime,
+                $display("ERROR sample at %0.1f ns, %0.1f ns after payload changed", $realtime,
                          $realtime - frame_changed);
                 margin_errors++;
             end
