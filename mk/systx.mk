@@ -25,9 +25,9 @@ check-systx-ethpkg:
 	$(SYSTX_MUTANT) $(SYSTX_BUILD)/ethpkg/polynomial rtl/pkg/eth_pkg.sv \
 		's/32.hEDB8_8320/32'"'"'hEDB8_8321/' eth_pkg_tb -- rtl/pkg/eth_pkg.sv tb/systx/eth_pkg_tb.sv --
 
-# Event FIFO at several clock ratios and once at full size, then two planted
-# faults: the writer restarting at pointer 0, and the reader taking new
-# commits before it has reported the writer reset.
+# Event FIFO at several clock ratios and once at full size, then three planted
+# faults: the writer restarting at pointer 0, the reader taking new commits
+# before it has reported the writer reset, and rd_ready left up in a reset.
 check-systx-fifo:
 	mkdir -p $(SYSTX_BUILD)/fifo
 	$(SYSTX_VERILATOR) --top-module event_fifo_tb -Mdir $(SYSTX_BUILD)/fifo/obj \
@@ -49,6 +49,9 @@ check-systx-fifo:
 		-- $(SYSTX_FIFO_SRC) -- +entries=50000
 	$(SYSTX_MUTANT) $(SYSTX_BUILD)/fifo/early_capture rtl/sys/event_fifo.sv \
 		's/publish_seen \&\& !boundary_pending;/publish_seen;/' event_fifo_tb \
+		-- $(SYSTX_FIFO_SRC) -- +entries=50000
+	$(SYSTX_MUTANT) $(SYSTX_BUILD)/fifo/ready_in_reset rtl/sys/event_fifo.sv \
+		's/= readable \&\& !rd_rst;/= readable;/' event_fifo_tb \
 		-- $(SYSTX_FIFO_SRC) -- +entries=50000
 
 # Packetizer and both MACs behind the event FIFO, every frame parsed back and

@@ -40,6 +40,7 @@ module event_fifo #(
   input  logic                  rd_clk,
   input  logic                  rd_rst,
   output logic [$clog2(DEPTH):0] rd_avail, // zero in reset
+  output logic                  rd_ready, // rd_avail is not zero
   input  logic                  rd_en,
   output logic [35:0]           rd_data,
   output logic                  rd_writer_reset
@@ -210,6 +211,7 @@ module event_fifo #(
   // candidates for either value of rd_en, which keeps the consumer's rd_en
   // off long paths.
   assign rd_avail         = rd_rst ? '0 : avail_count;
+  assign rd_ready         = readable && !rd_rst;
   assign pop              = rd_en && readable && !rd_rst;
   assign fetch            = !rd_rst && fetch_more && !occupancy[2];
   assign boundary_reached = boundary_pending && read_ptr == avail_ptr;

@@ -220,9 +220,6 @@ module net_responder
     logic [3:0]  step;
     logic [7:0]  reply_count;
 
-    logic [2:0]  fetch_byte;
-    assign fetch_byte = 3'(step - 4'd1);
-
     assign frame_read = (state == FETCH && step < 4'd8) || (state == SEND && issue);
     assign store_read = state == SEND && issue;
 
@@ -518,17 +515,6 @@ module net_responder
             // read the eight bytes of one operation
             FETCH: begin
                 step <= step + 1'b1;
-                if (step != 4'd0)
-                    case (fetch_byte)
-                        3'd0: operation                 <= frame_q;
-                        3'd2: operation_address[15:8]   <= frame_q;
-                        3'd3: operation_address[7:0]    <= frame_q;
-                        3'd4: operation_data[31:24]     <= frame_q;
-                        3'd5: operation_data[23:16]     <= frame_q;
-                        3'd6: operation_data[15:8]      <= frame_q;
-                        3'd7: operation_data[7:0]       <= frame_q;
-                        default: ;
-                    endcase
                 if (step == 4'd8)
                     state <= ACCESS;
             end
@@ -537,7 +523,6 @@ module net_responder
                 last_operation <= operation_index + 1'b1 == operation_count[6:0];
                 if (access_done) begin
                     result_status  <= access_status;
-                    operation_data <= access_rdata;
                     step           <= '0;
                     state          <= STORE;
                 end
@@ -636,6 +621,36 @@ module net_responder
             stage_valid  <= 1'b0;
             store_write  <= 1'b0;
         end
+    end
+
+    // Operation fields from the frame buffer, byte k at step k + 1 of FETCH,
+    // byte 1 being reserved. The load strobes are decoded a cycle ahead, so
+    // the block RAM output, which comes late in the cycle, goes straight to
+    // the flops.
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [7:0] fetch_load;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    always_ff @(posedge clk) begin
+        for (int k = 0; k < 8; k++)
+            fetch_load[k] <= !rst && state == FETCH && step == 4'(k);
+
+        if (fetch_load[0])
+            operation <= frame_q;
+        if (fetch_load[2])
+            operation_address[15:8] <= frame_q;
+        if (fetch_load[3])
+            operation_address[7:0] <= frame_q;
+        if (fetch_load[4])
+            operation_data[31:24] <= frame_q;
+        if (fetch_load[5])
+            operation_data[23:16] <= frame_q;
+        if (fetch_load[6])
+            operation_data[15:8] <= frame_q;
+        if (fetch_load[7])
+            operation_data[7:0] <= frame_q;
+        if (state == ACCESS && access_done)
+            operation_data <= access_rdata;
     end
 
     assign access_valid   = state == ACCESS;

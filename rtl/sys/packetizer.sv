@@ -10,13 +10,11 @@
 // record that starts at an entry boundary.
 module packetizer
   import eth_pkg::*;
-#(
-  parameter int COUNT_WIDTH = 15
-) (
+(
   input  logic                   clk,
   input  logic                   rst,
 
-  input  logic [COUNT_WIDTH-1:0] rd_avail,
+  input  logic                   rd_ready,
   output logic                   rd_en,
   // Entry bits 35:34 are zero by format and not looked at
   /* verilator lint_off UNUSEDSIGNAL */
@@ -74,6 +72,8 @@ module packetizer
   logic [15:0] age;
 
   logic        record_open;
+  logic        count_full, count_last;
+  logic [8:0]  count_next;
   logic        word_in;
   logic        start_here;
   logic        start_second;
@@ -86,14 +86,13 @@ module packetizer
   logic        abort_write;
   logic [31:0] abort_word;
 
-  assign record_open  = need_length || remaining != '0;
   assign start_here   = rd_data[32];
   assign start_second = rd_data[33];
   assign word_in      = arriving && !(hunting && !(start_here && !start_second));
-  // The entry limit is compared on count alone for both values of word_in,
-  // so the entry just read only drives the last multiplexer before rd_en.
-  assign below_limit      = count < 9'(MAX_PAYLOAD_ENTRIES);
-  assign below_limit_next = count < 9'(MAX_PAYLOAD_ENTRIES - 1);
+  // The entry limit is kept in flops for both values of word_in, so the
+  // entry just read only drives the last multiplexer before rd_en.
+  assign below_limit      = !count_full;
+  assign below_limit_next = !count_full && !count_last;
   // Room is stale in the cycle a hand-over is on its way to a port
   assign any_room     = port_room != 2'b00 && datagram_valid == 2'b00;
   assign choose_port  = port_room == 2'b11 ? !last_port : port_room[1];
@@ -103,12 +102,14 @@ module packetizer
   assign abort_write  = abort_step != 2'd0;
 
   assign close = open && !arriving && !abort_write &&
-                 (count == 9'(MAX_PAYLOAD_ENTRIES) ||
-                  (expired && (rd_avail == '0 || !readout_enable)) ||
+                 (count_full ||
+                  (expired && (!rd_ready || !readout_enable)) ||
                   (abort_ready && record_open));
 
-  assign rd_en = !rst && rd_avail != '0 && readout_enable && !rd_writer_reset &&
-                 !abort_pending && !abort_write && !close &&
+  // close is left out of rd_en. With an entry ready and no abort under way
+  // it can only rise on a full datagram, which below_limit already stops.
+  assign rd_en = !rst && rd_ready && readout_enable && !rd_writer_reset &&
+                 !abort_pending && !abort_write &&
                  (word_in ? below_limit_next : open ? below_limit : any_room);
 
   always_comb
@@ -118,6 +119,8 @@ module packetizer
       default: abort_word = 32'h0FFF_FFFF;
     endcase
 
+  assign count_next = close ? 9'd0 : count + 9'(word_in || abort_write);
+
   // Entry reads and datagram fill
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -126,6 +129,8 @@ module packetizer
       restart_next   <= 1'b1;
       open           <= 1'b0;
       count          <= '0;
+      count_full     <= 1'b0;
+      count_last     <= 1'b0;
       last_port      <= 1'b1;
       abort_pending  <= 1'b0;
       abort_step     <= '0;
@@ -135,6 +140,9 @@ module packetizer
       arriving       <= rd_en;
       payload_we     <= '0;
       datagram_valid <= '0;
+      count          <= count_next;
+      count_full     <= count_next == 9'(MAX_PAYLOAD_ENTRIES);
+      count_last     <= count_next == 9'(MAX_PAYLOAD_ENTRIES - 1);
 
       if (rd_writer_reset)
         abort_pending <= 1'b1;
@@ -148,7 +156,6 @@ module packetizer
         payload_we[open ? port : choose_port] <= 1'b1;
         open         <= 1'b1;
         restart_next <= 1'b0;
-        count        <= count + 9'd1;
         if (word_in)
           hunting <= 1'b0;
       end
@@ -169,7 +176,6 @@ module packetizer
       if (close) begin
         datagram_valid[port] <= 1'b1;
         open                 <= 1'b0;
-        count                <= '0;
       end
     end
   end
@@ -212,7 +218,8 @@ module packetizer
       aborts <= aborts + 32'd1;
   end
 
-  // Record parser
+  // Record parser. record_open is need_length || remaining != 0, kept in a
+  // flop because it decides close.
   logic [15:0] length_low, length_high;
 
   assign length_low  = rd_data[15:0];
@@ -222,7 +229,9 @@ module packetizer
     if (rst || abort_write) begin
       remaining   <= '0;
       need_length <= 1'b0;
+      record_open <= 1'b0;
     end else if (word_in) begin
+      record_open <= 1'b1;
       if (start_here && start_second) begin
         need_length  <= 1'b1;
         remaining    <= '0;
@@ -242,7 +251,8 @@ module packetizer
           need_length <= 1'b0;
           remaining   <= 18'(length_high) + {1'b0, length_high, 1'b0} + 18'd3;
         end else begin
-          remaining <= remaining > 18'd2 ? remaining - 18'd2 : 18'd0;
+          remaining   <= remaining > 18'd2 ? remaining - 18'd2 : 18'd0;
+          record_open <= remaining > 18'd2;
         end
         if (header_index == 2'd1 && !start_half)
           record_tag <= rd_data[31:0];
@@ -267,7 +277,7 @@ module packetizer
     end else begin
       expired  <= age > flush_us;
       prescale <= prescale == 7'(CYCLES_PER_US - 1) ? 7'd0 : prescale + 7'd1;
-      if (close || (!open && rd_avail == '0))
+      if (close || (!open && !rd_ready))
         age <= '0;
       else if (prescale == '0 && age != '1)
         age <= age + 16'd1;

@@ -145,8 +145,7 @@ module sys_top (
     );
 
     // event path
-    logic [14:0] rd_avail;
-    logic        rd_en, rd_writer_reset;
+    logic        rd_ready, rd_en, rd_writer_reset;
     logic [35:0] rd_data;
     logic [1:0]  port_room, payload_we, datagram_valid;
     logic [8:0]  payload_addr;
@@ -155,17 +154,20 @@ module sys_top (
     logic [15:0] datagram_offset;
     logic        datagram_restart;
 
+    // The packetizer only needs to know that an entry is ready
+    /* verilator lint_off PINCONNECTEMPTY */
     event_fifo events (
         .wr_clk(core_clk), .wr_rst(core_rst),
         .wr_en(fifo_wr_en), .wr_data(fifo_wr_data), .wr_commit(fifo_wr_commit),
         .wr_free(fifo_wr_free),
         .rd_clk(sys_clk), .rd_rst(events_rst),
-        .rd_avail, .rd_en, .rd_data, .rd_writer_reset
+        .rd_avail(), .rd_ready, .rd_en, .rd_data, .rd_writer_reset
     );
+    /* verilator lint_on PINCONNECTEMPTY */
 
     packetizer datagrams (
         .clk(sys_clk), .rst(datagrams_rst),
-        .rd_avail, .rd_en, .rd_data, .rd_writer_reset,
+        .rd_ready, .rd_en, .rd_data, .rd_writer_reset,
         .readout_enable, .flush_us,
         .port_room, .payload_we, .payload_addr, .payload_data,
         .datagram_valid, .datagram_length, .datagram_offset,

@@ -26,6 +26,7 @@ module event_fifo_tb #(
   logic          wr_commit = 1'b0;
   logic [AW:0]   wr_free;
   logic [AW:0]   rd_avail;
+  logic          rd_ready;
   logic          rd_en = 1'b0;
   logic [35:0]   rd_data;
   logic          rd_writer_reset;
@@ -197,6 +198,8 @@ module event_fifo_tb #(
     data_in_reset = rd_data;
     previous_rst  = rd_rst;
 
+    if (rd_ready != (rd_avail != 0))
+      fail("rd_ready differs from rd_avail not zero");
     check_next = rd_en && rd_avail != 0 && !rd_rst;
 
     // Reset of the read side alone, now and then

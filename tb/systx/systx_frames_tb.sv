@@ -36,6 +36,7 @@ module systx_frames_tb;
   logic          wr_commit = 1'b0;
   logic [AW:0]   wr_free;
   logic [AW:0]   rd_avail;
+  logic          rd_ready;
   logic          rd_en;
   logic [35:0]   rd_data;
   logic          rd_writer_reset;
@@ -67,10 +68,10 @@ module systx_frames_tb;
 
   event_fifo #(.DEPTH(DEPTH), .BANK(1024)) fifo (
     .wr_clk(core_clk), .wr_rst(core_rst), .wr_en, .wr_data, .wr_commit, .wr_free,
-    .rd_clk(sys_clk), .rd_rst(sys_rst), .rd_avail, .rd_en, .rd_data, .rd_writer_reset);
+    .rd_clk(sys_clk), .rd_rst(sys_rst), .rd_avail, .rd_ready, .rd_en, .rd_data, .rd_writer_reset);
 
-  packetizer #(.COUNT_WIDTH(AW + 1)) packer (
-    .clk(sys_clk), .rst(sys_rst), .rd_avail, .rd_en, .rd_data, .rd_writer_reset,
+  packetizer packer (
+    .clk(sys_clk), .rst(sys_rst), .rd_ready, .rd_en, .rd_data, .rd_writer_reset,
     .readout_enable, .flush_us, .port_room, .payload_we, .payload_addr, .payload_data,
     .datagram_valid, .datagram_length, .datagram_offset, .datagram_restart,
     .datagram_sequence, .counters_clear(1'b0), .next_sequence, .aborts);

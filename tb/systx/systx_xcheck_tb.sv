@@ -13,6 +13,7 @@ module systx_xcheck_tb;
   always #4    sys_clk  = !sys_clk;
 
   logic [14:0] wr_free, rd_avail;
+  logic        rd_ready;
   logic        rd_en, rd_writer_reset;
   logic [35:0] rd_data;
   logic [1:0]  port_room, payload_we, datagram_valid;
@@ -27,11 +28,11 @@ module systx_xcheck_tb;
 
   event_fifo fifo (
     .wr_clk(core_clk), .wr_rst(core_rst), .wr_en(1'b0), .wr_data(36'd0), .wr_commit(1'b0),
-    .wr_free, .rd_clk(sys_clk), .rd_rst(sys_rst), .rd_avail, .rd_en, .rd_data,
+    .wr_free, .rd_clk(sys_clk), .rd_rst(sys_rst), .rd_avail, .rd_ready, .rd_en, .rd_data,
     .rd_writer_reset);
 
   packetizer packer (
-    .clk(sys_clk), .rst(sys_rst), .rd_avail, .rd_en, .rd_data, .rd_writer_reset,
+    .clk(sys_clk), .rst(sys_rst), .rd_ready, .rd_en, .rd_data, .rd_writer_reset,
     .readout_enable(1'b1), .flush_us(16'd20), .port_room, .payload_we, .payload_addr,
     .payload_data, .datagram_valid, .datagram_length, .datagram_offset, .datagram_restart,
     .datagram_sequence, .counters_clear(1'b0), .next_sequence, .aborts);
@@ -62,7 +63,7 @@ module systx_xcheck_tb;
       @(posedge sys_clk);
       // A reduction XOR is unknown exactly when some bit is; Icarus 13 reports
       // $isunknown of a long concatenation wrongly.
-      if ((^{wr_free, rd_avail, rd_en, rd_writer_reset, port_room, payload_we,
+      if ((^{wr_free, rd_avail, rd_ready, rd_en, rd_writer_reset, port_room, payload_we,
              datagram_valid, reply_ready, tx_en, next_sequence, aborts,
              datagrams_sent0, datagrams_sent1, frames_sent0, frames_sent1}) === 1'bx) begin
         if (errors < 5)

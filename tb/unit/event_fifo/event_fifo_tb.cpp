@@ -196,6 +196,9 @@ struct Bench {
         dut->rd_en = enable;
         dut->eval();
 
+        if (bool(dut->rd_ready) != (dut->rd_avail != 0))
+            fail(time, "rd_ready differs from rd_avail not zero");
+
         uint64_t unread = committed.size() - next_position;
         if (!reset && !after_read_reset && dut->rd_avail > unread)
         {
