@@ -101,7 +101,7 @@ CHECKS += sysrx_rx_path
 check-sysrx_rx_path:
 	$(call sysrx_build,rx_path_tb,rx_path_tb,$(SYSRX_RX_PATH))
 	$(call sysrx_run,rx_path_tb,rx_path,)
-	sed 's/assign fcs_ok     = crc == CRC_RESIDUE && !error_seen;/assign fcs_ok     = !error_seen;/' \
+	sed 's/assign fcs_ok     = crc_good && !error_seen;/assign fcs_ok     = !error_seen;/' \
 		rtl/sys/mac_rx.sv > $(SYSRX_BUILD)/mac_rx_planted.sv
 	! cmp -s rtl/sys/mac_rx.sv $(SYSRX_BUILD)/mac_rx_planted.sv
 	$(call sysrx_build,rx_path_planted_tb,rx_path_tb,$(subst rtl/sys/mac_rx.sv,$(SYSRX_BUILD)/mac_rx_planted.sv,$(SYSRX_RX_PATH)))

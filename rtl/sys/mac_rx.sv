@@ -50,15 +50,19 @@ module mac_rx
     typedef enum logic [1:0] {IDLE, PREAMBLE, FRAME, DISCARD} state_t;
     state_t state;
 
-    logic [31:0] crc;
+    logic [31:0] crc, crc_next;
+    logic        crc_good;
     logic [10:0] count;
     logic        error_seen, own_match, broadcast_match, too_long;
+    logic        address_phase;
+    logic [7:0]  own_byte;
     logic [7:0]  delay_data [5];
     logic [4:0]  delay_valid;
 
     logic frame_end, fcs_ok, address_ok, length_ok;
     assign frame_end  = state == FRAME && !rx_dv;
-    assign fcs_ok     = crc == CRC_RESIDUE && !error_seen;
+    assign fcs_ok     = crc_good && !error_seen;
+    assign crc_next   = crc32_byte(crc, rx_data);
     assign address_ok = own_match || broadcast_match;
     assign length_ok  = count >= 11'(MIN_BYTES) && !too_long;
 
@@ -90,25 +94,43 @@ module mac_rx
         // frame checks
         if (state != FRAME) begin
             crc             <= CRC_INIT;
+            crc_good        <= CRC_INIT == CRC_RESIDUE;
             count           <= '0;
             error_seen      <= 1'b0;
             own_match       <= 1'b1;
             broadcast_match <= 1'b1;
             too_long        <= 1'b0;
+            address_phase   <= 1'b1;
+            own_byte        <= own_mac[47:40];
         end else if (rx_dv) begin
-            crc <= crc32_byte(crc, rx_data);
+            // crc_good stands for crc == CRC_RESIDUE, kept in a flop to
+            // shorten the path into the frame end decisions
+            crc      <= crc_next;
+            crc_good <= crc_next == CRC_RESIDUE;
             if (count == 11'(MAX_BYTES))
                 too_long <= 1'b1;
             else
                 count <= count + 1'b1;
             if (rx_err)
                 error_seen <= 1'b1;
-            if (count < 11'd6) begin
-                if (rx_data != own_mac[47 - 8*count[2:0] -: 8])
+            // The own address byte is picked a byte ahead, and address_phase
+            // stands for count < 6, to keep both out of the match enables.
+            if (address_phase) begin
+                if (rx_data != own_byte)
                     own_match <= 1'b0;
                 if (rx_data != 8'hFF)
                     broadcast_match <= 1'b0;
             end
+            if (count == 11'd5)
+                address_phase <= 1'b0;
+            case (count[2:0])
+                3'd0:    own_byte <= own_mac[39:32];
+                3'd1:    own_byte <= own_mac[31:24];
+                3'd2:    own_byte <= own_mac[23:16];
+                3'd3:    own_byte <= own_mac[15:8];
+                3'd4:    own_byte <= own_mac[7:0];
+                default: ;
+            endcase
         end
 
         // delay line, hides the FCS

@@ -298,17 +298,19 @@ module mac_tx
   // The sum is kept in one's complement as it goes: the carry out of each
   // step is added back in the next, and two steps of the carry alone, at the
   // end of the preamble and at the first header byte, finish it.
+  // The word added at preamble byte n is picked at byte n - 1, which keeps
+  // the selection out of the adder's path.
   logic [15:0] ip_word;
 
-  always_comb
+  always_ff @(posedge clk)
     case (count[2:0])
-      3'd1:    ip_word = sequence_low;
-      3'd2:    ip_word = frame_src_ip[31:16];
-      3'd3:    ip_word = frame_src_ip[15:0];
-      3'd4:    ip_word = frame_dst_ip[31:16];
-      3'd5:    ip_word = frame_dst_ip[15:0];
-      3'd6:    ip_word = IP_CONSTANT_SUM[15:0];
-      default: ip_word = 16'h0000;
+      3'd0:    ip_word <= sequence_low;
+      3'd1:    ip_word <= frame_src_ip[31:16];
+      3'd2:    ip_word <= frame_src_ip[15:0];
+      3'd3:    ip_word <= frame_dst_ip[31:16];
+      3'd4:    ip_word <= frame_dst_ip[15:0];
+      3'd5:    ip_word <= IP_CONSTANT_SUM[15:0];
+      default: ip_word <= 16'h0000;
     endcase
 
   always_ff @(posedge clk)

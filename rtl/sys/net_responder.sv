@@ -95,6 +95,7 @@ module net_responder
 
     // receive
     logic [7:0]  head [HEAD_BYTES];
+    logic [HEAD_BYTES-1:0] head_hot;
     logic [11:0] index;
     logic [7:0]  rx_byte;
     logic        rx_take, rx_end;
@@ -122,10 +123,13 @@ module net_responder
     assign frame_write_data    = rx_byte;
 
     always_ff @(posedge clk) begin
+        // head_hot marks the head byte at index, so a byte is stored without
+        // an index compare behind rx_take
         if (rx_take) begin
-            index <= index + 1'b1;
+            index    <= index + 1'b1;
+            head_hot <= head_hot << 1;
             for (int i = 0; i < HEAD_BYTES; i++)
-                if (index == 12'(i))
+                if (head_hot[i])
                     head[i] <= rx_byte;
 
             // end of the IP packet, from the total length field
@@ -153,6 +157,7 @@ module net_responder
         if (state == IDLE) begin
             ip_end         <= '0;
             index          <= '0;
+            head_hot       <= HEAD_BYTES'(1);
             ip_sum         <= '0;
             icmp_sum       <= '0;
             operations_bad <= 1'b0;
@@ -172,11 +177,22 @@ module net_responder
     logic [7:0]  stored_count;
 
     // Field checks are registered in SUMS and combined in CLASSIFY, so no
-    // compare chain runs into the decision in one cycle.
+    // compare chain runs into the decision in one cycle. The lengths they
+    // compare with are summed in FINISH, and the fixed UDP fields checked
+    // there.
     logic arp_shape, arp_target, ip_shape, ip_target, ip_complete, icmp_shape,
           udp_shape, header_shape, replay_match;
+    logic [15:0] udp_ip_length, request_length;
+    logic        udp_fields;
 
     always_ff @(posedge clk) begin
+        if (state == FINISH) begin
+            udp_ip_length  <= udp_length + 16'd20;
+            request_length <= 16'd14 + {5'd0, operation_count, 3'd0};
+            udp_fields     <= head[23] == IP_PROTOCOL_UDP
+                           && {head[36], head[37]} == own_reg_port
+                           && {head[42], head[43]} == REQUEST_MAGIC;
+        end
         if (state == SUMS) begin
             arp_shape    <= {head[12], head[13]} == ETHERTYPE_ARP
                          && {head[14], head[15], head[16], head[17]} == 32'h0001_0800
@@ -190,13 +206,11 @@ module net_responder
             ip_target    <= {head[30], head[31], head[32], head[33]} == own_ip;
             ip_complete  <= index >= ip_end;
             icmp_shape   <= head[23] == IP_PROTOCOL_ICMP && head[34] == 8'd8 && head[35] == 8'd0;
-            udp_shape    <= head[23] == IP_PROTOCOL_UDP
-                         && {head[36], head[37]} == own_reg_port
-                         && udp_length >= 16'd14 && ip_length == udp_length + 16'd20
-                         && {head[42], head[43]} == REQUEST_MAGIC;
+            udp_shape    <= udp_fields
+                         && udp_length >= 16'd14 && ip_length == udp_ip_length;
             header_shape <= operation_count >= 8'd1 && operation_count <= 8'd64
                          && head[47] == 8'd0
-                         && udp_length == 16'd14 + {5'd0, operation_count, 3'd0};
+                         && udp_length == request_length;
             replay_match <= stored_valid
                          && stored_sequence == {head[44], head[45]}
                          && stored_source_ip == {head[26], head[27], head[28], head[29]}
@@ -232,17 +246,19 @@ module net_responder
     logic [15:0] ip_checksum, icmp_checksum;
     logic [15:0] checksum_word;
 
-    always_comb begin
+    // The word added at PREPARE step n is picked at step n - 1, so that the
+    // selection stays out of the adder's path.
+    always_ff @(posedge clk) begin
         case (step)
-            4'd1: checksum_word = 16'h4500;
-            4'd2: checksum_word = reply_ip_length;
-            4'd3: checksum_word = kind == KIND_ECHO ? {head[18], head[19]} : 16'h0000;
-            4'd4: checksum_word = {IP_TTL, kind == KIND_ECHO ? IP_PROTOCOL_ICMP : IP_PROTOCOL_UDP};
-            4'd5: checksum_word = own_ip[31:16];
-            4'd6: checksum_word = own_ip[15:0];
-            4'd7: checksum_word = {head[26], head[27]};
-            4'd8: checksum_word = {head[28], head[29]};
-            default: checksum_word = 16'h0000;
+            4'd0: checksum_word <= 16'h4500;
+            4'd1: checksum_word <= reply_ip_length;
+            4'd2: checksum_word <= kind == KIND_ECHO ? {head[18], head[19]} : 16'h0000;
+            4'd3: checksum_word <= {IP_TTL, kind == KIND_ECHO ? IP_PROTOCOL_ICMP : IP_PROTOCOL_UDP};
+            4'd4: checksum_word <= own_ip[31:16];
+            4'd5: checksum_word <= own_ip[15:0];
+            4'd6: checksum_word <= {head[26], head[27]};
+            4'd7: checksum_word <= {head[28], head[29]};
+            default: checksum_word <= 16'h0000;
         endcase
     end
 
@@ -399,8 +415,12 @@ module net_responder
     assign stage_out = late_from_store ? late_store_q
                      : late_from_frame ? (late_force_status ? 8'(STATUS_MALFORMED) : late_frame_q)
                      : late_force_status ? 8'(STATUS_MALFORMED) : late_byte;
-    assign fifo_push = late_valid;
-    assign fifo_pop  = fifo_count != 5'd0
+
+    logic [4:0] fifo_level;
+
+    assign fifo_push  = late_valid;
+    assign fifo_level = fifo_count + {4'd0, fifo_push};
+    assign fifo_pop   = fifo_count != 5'd0
                     && reply_ready[fifo[fifo_read_pointer][9]];
 
     always_ff @(posedge clk) begin
@@ -421,8 +441,10 @@ module net_responder
         fifo_count <= fifo_count + {4'd0, fifo_push} - {4'd0, fifo_pop};
 
         // Room is judged a cycle late, which the margin of four entries
-        // covers: two bytes in flight and one more issued.
-        fifo_room  <= fifo_count + {4'd0, fifo_push} - {4'd0, fifo_pop} <= 5'(FIFO_DEPTH - 4);
+        // covers: two bytes in flight and one more issued. It is compared
+        // for both values of fifo_pop, which comes late through the MACs.
+        fifo_room  <= fifo_pop ? fifo_level <= 5'(FIFO_DEPTH - 3)
+                               : fifo_level <= 5'(FIFO_DEPTH - 4);
         if (rst) begin
             fifo_write_pointer <= '0;
             fifo_read_pointer  <= '0;
@@ -626,7 +648,9 @@ module net_responder
     // Operation fields from the frame buffer, byte k at step k + 1 of FETCH,
     // byte 1 being reserved. The load strobes are decoded a cycle ahead, so
     // the block RAM output, which comes late in the cycle, goes straight to
-    // the flops.
+    // the flops. The address bytes are taken a cycle later from late_frame_q
+    // because synthesis folds the address flops into the register block's
+    // decode tables, which would otherwise hang behind the block RAM output.
     /* verilator lint_off UNUSEDSIGNAL */
     logic [7:0] fetch_load;
     /* verilator lint_on UNUSEDSIGNAL */
@@ -637,10 +661,10 @@ module net_responder
 
         if (fetch_load[0])
             operation <= frame_q;
-        if (fetch_load[2])
-            operation_address[15:8] <= frame_q;
         if (fetch_load[3])
-            operation_address[7:0] <= frame_q;
+            operation_address[15:8] <= late_frame_q;
+        if (fetch_load[4])
+            operation_address[7:0] <= late_frame_q;
         if (fetch_load[4])
             operation_data[31:24] <= frame_q;
         if (fetch_load[5])

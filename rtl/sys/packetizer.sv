@@ -72,7 +72,7 @@ module packetizer
   logic [15:0] age;
 
   logic        record_open;
-  logic        count_full, count_last;
+  logic        count_full, count_last, count_step;
   logic [8:0]  count_next;
   logic        word_in;
   logic        start_here;
@@ -119,7 +119,10 @@ module packetizer
       default: abort_word = 32'h0FFF_FFFF;
     endcase
 
-  assign count_next = close ? 9'd0 : count + 9'(word_in || abort_write);
+  // count_full and count_last stand for count_next at the limit and one
+  // below, stepped along with count rather than compared on count_next
+  assign count_step = word_in || abort_write;
+  assign count_next = close ? 9'd0 : count + 9'(count_step);
 
   // Entry reads and datagram fill
   always_ff @(posedge clk) begin
@@ -141,8 +144,8 @@ module packetizer
       payload_we     <= '0;
       datagram_valid <= '0;
       count          <= count_next;
-      count_full     <= count_next == 9'(MAX_PAYLOAD_ENTRIES);
-      count_last     <= count_next == 9'(MAX_PAYLOAD_ENTRIES - 1);
+      count_full     <= !close && (count_step ? count_last : count_full);
+      count_last     <= !close && (count_step ? count == 9'(MAX_PAYLOAD_ENTRIES - 2) : count_last);
 
       if (rd_writer_reset)
         abort_pending <= 1'b1;
