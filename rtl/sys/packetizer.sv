@@ -119,8 +119,8 @@ module packetizer
       default: abort_word = 32'h0FFF_FFFF;
     endcase
 
-  // count_full and count_last stand for count_next at the limit and one
-  // below, stepped along with count rather than compared on count_next
+  // count_full and count_last stand for count at the entry limit and one
+  // below. They step along with count rather than compare count_next.
   assign count_step = word_in || abort_write;
   assign count_next = close ? 9'd0 : count + 9'(count_step);
 
