@@ -71,6 +71,15 @@ module net_responder
     assign own_ip       = src_ip[32*port +: 32];
     assign own_reg_port = reg_port[16*port +: 16];
 
+    // The address compares of SUMS use own_ip a cycle late, which keeps the
+    // port selection off their path. The port is chosen in IDLE, and the
+    // address can only change through an access of this responder, so both
+    // have held still for many cycles by the time SUMS is reached.
+    logic [31:0] own_ip_late;
+
+    always_ff @(posedge clk)
+        own_ip_late <= own_ip;
+
     // frame buffer and reply store
     logic [7:0]  frame_buffer [2048];
     logic [7:0]  reply_store [512];
@@ -198,12 +207,12 @@ module net_responder
                          && {head[14], head[15], head[16], head[17]} == 32'h0001_0800
                          && {head[18], head[19], head[20], head[21]} == 32'h0604_0001
                          && index >= 12'd42;
-            arp_target   <= {head[38], head[39], head[40], head[41]} == own_ip;
+            arp_target   <= {head[38], head[39], head[40], head[41]} == own_ip_late;
             ip_shape     <= {head[12], head[13]} == ETHERTYPE_IPV4
                          && head[14] == 8'h45
                          && ({head[20], head[21]} & 16'h3FFF) == 16'h0000
                          && ip_length >= 16'd28 && ip_length <= 16'd1500;
-            ip_target    <= {head[30], head[31], head[32], head[33]} == own_ip;
+            ip_target    <= {head[30], head[31], head[32], head[33]} == own_ip_late;
             ip_complete  <= index >= ip_end;
             icmp_shape   <= head[23] == IP_PROTOCOL_ICMP && head[34] == 8'd8 && head[35] == 8'd0;
             udp_shape    <= udp_fields
