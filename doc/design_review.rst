@@ -330,7 +330,9 @@ length, are taken in without a stall. These cases are
 at event 107 on the merger of 24afe4d, and a record at every head at once is
 ``check-core_merger_every_lane_gap``. The copies load ``candidate_q`` in the
 same edge as ``candidate_compared`` and without an enable, so the lane flags
-and ``seen_candidate`` always belong to the same candidate. A rejoin check is
+and ``seen_candidate`` always belong to the same candidate. Since d0ceb1c
+the copies are one set in each side stage rather than one in each group,
+loaded in the same way, and the loop is still seven cycles. A rejoin check is
 lost only when a close falls in its cycle or the next, and two closes are at
 least the seven cycles of the loop apart, so the check four cycles later is
 taken. A rejoin

@@ -323,8 +323,11 @@ A frame is gathered in a 120-bit shift register, four line bits a cycle.
 The four codewords of a half are complete when the half is, and they are
 written one a cycle on the next four cycles while the half shifts on.
 Codeword ``c`` of either half then sits at the gather taps ``4j + 5c + 4``
-(``j`` = 0 to 14), so the write data is a four-way multiplexer on fixed
-taps. The upper half is written half a frame before the capture beat and
+(``j`` = 0 to 14), so the write data picks one of four fixed taps. The pick
+is spread over two cycles to keep each step to one LUT a bit. A cycle ahead,
+``write_pick`` is loaded with the tap of column 0 or 1, or with the low
+column bit for columns 2 and 3, which then chooses between their two taps.
+The upper half is written half a frame before the capture beat and
 the lower half right after it. The toggle flips on the edge of the last
 lower write, four lane cycles after ``frame_bank``, ``frame_first`` and
 ``frame_damaged`` were loaded.
@@ -373,7 +376,25 @@ stage Yosys mapped the whole tally onto the synchronous reset of
 ``sweep_rivals``, six LUT levels from the line inputs, which was the worst
 lane path after routing. The delay request's size and direction are decoded
 from the state, because each state makes only one kind of request, and only
-``step_request`` waits for the event.
+``step_request`` waits for the event. One decrement serves both the request
+and the steps still to go. It takes ``step_count`` in the request cycle and
+``steps_left`` otherwise.
+
+A beat is coded as ``{half, beat within the half}``, 0 to 14 and 16 to 30.
+The beat half a frame from the lock beat, where the upper half starts and a
+slip is applied, is then the lock beat with its top bit inverted, so
+``slip_beat`` is registered from ``lock_beat`` without an adder. The status
+turns the lock beat back into a number (15 x half + beat), so the offset
+field still reads 4 x beat + shift. The beat is counted a cycle ahead in
+``beat_next``, which also addresses the run memory, so the lock and slip
+compares start from flip-flops. The run memory has 32 rows, of which 15 and
+31 are never used.
+
+The search count is only cleared and compared with its last value, so it
+steps through a 5-bit XNOR shift register sequence instead of counting. The
+delay line's end tests (``tap <= 12``, ``tap >= 115``) are split into a
+3-bit and a 4-bit compare, because Yosys maps a compare with a constant
+wider than four bits onto a carry chain.
 
 ``status`` is quasi-static. Offset, tap and state must be read twice and
 compared by the reader. The lock-loss count is Gray coded, so a two-flop
@@ -423,19 +444,24 @@ Port                      Dir  Width   Meaning
 The first unflagged frame sets the arrival phase ``A`` and the release phase
 ``A + 10`` (mod 20). Frames arriving within five cycles of ``A`` are released
 at that phase, so their latency is 5 to 15 core cycles. An unflagged frame
-arriving further away takes a new decision.
+arriving further away takes a new decision. The window is tested on the
+plain 6-bit difference of the two phases, because a difference modulo 20
+lies more than five cycles from zero exactly when the plain difference
+does, in either direction.
 
 A release also waits until ``since_release`` shows ``RELEASE_SPACING`` (17)
 cycles since the lane's last one, which the decoder pair needs (see the
-specification's Frame slot). A new decision can move the release phase up to
-nine cycles earlier right after a flagged frame left at the old phase. The
-frame then waits with ``due`` set, up to six cycles past its phase, and the
-next frames close up on the new phase three cycles a frame. A good frame
-held this way still leaves within 16 cycles of its arrival. ``frame_bank``,
-``frame_first`` and ``frame_damaged`` are registered at the release from the
-hold registers, so a waiting frame released in the cycle a new frame arrives
-at the release phase keeps its own bank and flags, and the decoder still
-sees every frame.
+specification's Frame slot). ``since_release`` is a 5-bit XNOR shift
+register sequence that starts 16 steps before the value 17 and stops on it,
+because it is only loaded and compared with that value. A new decision can
+move the release phase up to nine cycles earlier right after a flagged frame
+left at the old phase. The frame then waits with ``due`` set, up to six
+cycles past its phase, and the next frames close up on the new phase three
+cycles a frame. A good frame held this way still leaves within 16 cycles of
+its arrival. ``frame_bank``, ``frame_first`` and ``frame_damaged`` are
+registered at the release from the hold registers, so a waiting frame
+released in the cycle a new frame arrives at the release phase keeps its own
+bank and flags, and the decoder still sees every frame.
 
 ``check-lanecore-handover`` runs two hand-overs on one decoder pair at every
 lane and partner arrival phase, at the first decision and after a core
@@ -1043,13 +1069,13 @@ How the merger applies the rules
 
 The candidate comes from a tree of pairwise compares on the 33-bit keys
 ``{tag, gap}``, two levels a cycle: 14 heads to 4 and 4 to 1 on each side,
-then one compare across into ``candidate_q``. Each of the eight tree groups
-of the side stages registers its own copy of ``candidate_q`` a cycle later,
-so the candidate may be a few cycles old when it is used. Every lane
-compares its head key with its group's copy, one 33-bit subtraction a lane
-whose zero flag gives a match (a fragment) or the record to take in (a gap
-record) and whose sign gives a head below the candidate, and its watermark
-with the group's copy of the candidate's tag.
+then one compare across into ``candidate_q``. Each side stage registers its
+own copy of ``candidate_q`` a cycle later, so the candidate may be a few
+cycles old when it is used. Every lane compares its head key with its side
+stage's copy, one 33-bit subtraction a lane whose zero flag gives a match (a
+fragment) or the record to take in (a gap record) and whose sign gives a
+head below the candidate, and its watermark with the stage's copy of the
+candidate's tag.
 The gap registers are checked one lane a cycle (see below). An action is
 taken only when rule 3 holds on every lane and no lane shows a head below
 the candidate, which makes the candidate the true lowest head at that moment
@@ -1074,6 +1100,15 @@ popped again. Only the hit count, flags and hybrid status travel. The kind,
 tag and lane fields of a matched header are ``01``, ``C[15:0]`` and the lane
 number, and are written back into the record. The issue stage adds up the
 length and the damaged flag before the event header is written.
+
+The tag of a close goes into a tag queue at the decision, with its missing
+mask, the any-missing and resync flags and the epoch, and waits there until
+its record is assembled. The event queue behind the issue stage holds only
+what the issue stage adds: the length, the damaged flag and the fragment
+count. A drop enters neither queue, so both hold the closes in the same
+order and the assembly pops them together. The length is summed in 13 bits,
+because an event has at most 28 fragments of 256 words (7,168), and the
+header's 16-bit field is zero above them.
 
 The decision does not read the hit count from the frozen header register.
 That register takes the next header two cycles after the issue stage frees
@@ -1124,8 +1159,8 @@ cycles later. ``B`` is in the lane's header word register, except bits
 ``[31:30]`` and ``[21:17]``, so the issue stage skips one cycle and reads
 that register for the record's lane instead, and the seven missing bits are
 taken from ``head_gap_end`` in the cycle of the decision. No action is taken
-for seven cycles after a take-in, while the tree and the groups' copies still
-show the forced key. The gap start RAM is not written for a lane whose
+for seven cycles after a take-in, while the tree and the side stages' copies
+still show the forced key. The gap start RAM is not written for a lane whose
 register is still in force. A record is not taken in while its lane's header
 word register still holds the previous fragment's header for the issue
 stage, because ``B`` would then be read from that header.
@@ -1144,13 +1179,13 @@ watermark sits between the last closed tag and ``C`` would rejoin at once
 and time out again for ever.
 
 The rejoin check has no comparator of its own. While any lane is timed out,
-every fourth cycle (``rejoin_check``) the groups load ``closed_next``, the
-last closed tag plus one, into their watermark operand instead of the
+every fourth cycle (``rejoin_check``) the side stages load ``closed_next``,
+the last closed tag plus one, into their watermark operand instead of the
 candidate's tag, and the watermark flags keep the values they had. Those
 values belong to the previous candidate, so when the candidate has changed
 in that cycle the next decision is held back by one cycle
 (``watermark_stale``). The operand copy holds ``closed_next`` of the cycle
-before, which is out of date in the cycle after a close. The groups
+before, which is out of date in the cycle after a close. The side stages
 therefore clear ``past_last`` instead of checking when a close came in the
 cycle before, and ``rejoin`` is masked in the cycle after a close. A rejoin
 follows the watermark move within a few cycles, and a skipped check waits
@@ -1182,6 +1217,34 @@ DP16KD whose output register is the front of the queue, so an entry shows
 two cycles after its push. The other queues stay in distributed RAM. A hit
 is counted in the hit FIFO two cycles after its transfer from the lane.
 
+=================  =======  ================================================
+Queue              Entries  Contents
+=================  =======  ================================================
+``action_queue``   4        lanes of a close or drop and the drop flag, for
+                            the issue stage
+``tag_queue``      16       tag, missing mask, any-missing and resync flags
+                            and epoch of a close
+``event_queue``    8        length, damaged flag and fragment count of an
+                            event
+``frag_queue``     128      header fields, lane and no-hits flag of each
+                            fragment (DP16KD)
+``request_queue``  32       hit counts above one
+``serve_queue``    4        lanes of an action with hits, their one-hit
+                            flags and the drop flag
+``hit_queue``      8        hit words in event order
+``unit_queue``     4        record units for the packer
+=================  =======  ================================================
+
+At most four actions are open between the decision and the event queue,
+which holds eight events, so the tag queue needs 12 of its 16 entries. A
+count enters the request queue only for a lane whose ``pending`` bit is set
+and leaves before that lane is finished, and a pending lane is not popped
+again, so the request queue never holds more than 28 counts and has no room
+check. These bounds are argued here and not proven. Every ``merger_queue``
+stops a simulation with an error on a push into a full queue (under ``ifndef
+SYNTHESIS``), and ``check-core_merger`` builds a copy with room for two
+counts in the request queue, which must stop on the order scenario.
+
 Closing loop
 ^^^^^^^^^^^^
 
@@ -1198,7 +1261,7 @@ S1     ``group_q`` (each group)                         lowest key of the group'
 S2     ``side_q`` (each side)                           lowest key of the four groups
 S3     ``candidate_q``, ``rejoin_check`` (central)      lowest key of the two sides
 S4     ``candidate_copy``, ``operand_copy``,            copies of ``candidate_q``, of its tag
-       ``hold_copy``, ``close_copy`` (each group);      or ``closed_next``, of
+       ``hold_copy``, ``close_copy`` (each side);       or ``closed_next``, of
        ``candidate_compared``, ``hold_compared``        ``rejoin_check`` and of ``do_close``
        (central)
 S5     ``match``, ``lower``, ``gap_blocked``,           S0's current heads compared with S4's
@@ -1217,7 +1280,7 @@ S7     ``refresh``, ``gap_pop``, ``word_held``,         the action's effects
 
 With a close in cycle ``d`` the popped lanes leave the tree leaves at
 ``d + 1`` (``refresh``), the next candidate reaches ``candidate_q`` at
-``d + 4`` and the groups' copies at ``d + 5``, the lane flags follow at
+``d + 4`` and the side stages' copies at ``d + 5``, the lane flags follow at
 ``d + 6`` and the next close can come at ``d + 7``. The loop is therefore
 seven cycles when the next event shares no lane with this one, which is
 the budget of the specification's merger rate. A lane shared with the
@@ -1234,19 +1297,22 @@ and ``seen_late`` keeps it from being closed again. After a take-in,
 ``gap_hold`` keeps actions off until the flags come from a candidate formed
 after ``forcing``.
 
-The copies keep every compare input inside its group's band in the cycle
-of the compare. Each group loads ``candidate_q`` (33 bits) and, through its
-own multiplexer under ``rejoin_check``, the candidate's tag or
-``closed_next`` (32 bits), at a cost of one cycle in the loop, which was six
-before. The copies are identical flip-flops of one input, which Yosys's
+The copies keep every compare input inside its half of the die in the cycle
+of the compare. Each side stage loads ``candidate_q`` (33 bits) and, through
+one multiplexer under ``rejoin_check``, the candidate's tag or
+``closed_next`` (32 bits) into the copies at its top, beside its second tree
+level, at a cost of one cycle in the loop, which was six before. Its four
+groups compare against these copies. Until d0ceb1c each group held a set of
+its own, which kept every compare inside one band but cost 402 flip-flops
+more. The copies are identical flip-flops of one input, which Yosys's
 ``opt_merge`` merges unless the cell itself is kept, since it honours
 ``keep`` on a cell and ignores it on a wire. Each copy is therefore written
 in an ``always_ff`` of its own under ``(* keep *)``, which ``read_slang``
 puts on the flip-flop cell. ``check-core_merger_copies`` synthesizes the
-merger and counts the flip-flops of every copy (264 in ``candidate_copy``,
-256 in ``operand_copy``, 8 each in ``hold_copy`` and ``close_copy``, and 34
-and 1 in the central ``candidate_compared`` and ``hold_compared``). Its
-planted side stage without the ``keep`` lines must fail the count.
+merger and counts the flip-flops of every copy (66 in ``candidate_copy``, 64
+in ``operand_copy``, 2 each in ``hold_copy`` and ``close_copy``, and 34 and
+1 in the central ``candidate_compared`` and ``hold_compared``). Its planted
+side stage without the ``keep`` lines must fail the count.
 
 Hit requests
 ^^^^^^^^^^^^
@@ -1294,35 +1360,36 @@ and ``merger`` instantiates it once for each side of the die, as
 ``g_side[0].lanes`` for lanes 0 to 13 and ``g_side[1].lanes`` for lanes 14
 to 27. A side stage contains the input registers of its 14 lanes (head tag,
 watermark, header word register and flags), the first two levels of the
-candidate tree, the groups' copies of the candidate, the tag and watermark
-compares of every lane, and the 14-to-1 selects of the header word and the
-hit word. Both selects are AND-OR trees on one-hot picks. What leaves the
-stage is one bit a lane for each flag and a few buses, 240 wires a side,
-where the lane ports bring about 150 wires a lane. In the netlist the cells
-of a stage carry the prefix ``core.merge.g_side[s].lanes.``, so a floorplan
-can place each stage beside its side's fragment buffers by name.
+candidate tree, its copies of the candidate and the watermark operand, the
+tag and watermark compares of every lane, and the 14-to-1 selects of the
+header word and the hit word. Both selects are AND-OR trees on one-hot
+picks. What leaves the stage is one bit a lane for each flag and a few
+buses, 240 wires a side, where the lane ports bring about 150 wires a lane.
+In the netlist the cells of a stage carry the prefix
+``core.merge.g_side[s].lanes.``, so a floorplan can place each stage beside
+its side's fragment buffers by name.
 
 Inside a stage every tree group of lanes has a generate block of its own,
 ``g_group[k]``. The groups are those of the first tree level, that is lanes
 0 to 3, 4 to 7, 8 to 11, and 12 and 13 on the left side, and lanes 14 to 17
 and so on on the right. A group block contains the input registers and tree
-leaves of its lanes, its ``group_q`` register, its own copies of the
-candidate, the watermark operand and the rejoin state, the lane compares
-against those copies together with the flag registers they load, and the
+leaves of its lanes, its ``group_q`` register, the lane compares against
+the stage's copies together with the flag registers they load, and the
 group's share of every AND-OR select (header word, hit word, gap end bits
 and ``lower_any``). The top of the stage keeps the second tree level
-(``side_q``), the four-way ORs of the group shares and the output registers.
+(``side_q``), the copies, the four-way ORs of the group shares and the
+output registers.
 
 ==============  ==========  ===========  ==================================================
 Block           Left lanes  Right lanes  Contents
 ==============  ==========  ===========  ==================================================
-``g_group[0]``  0 to 3      14 to 17     input registers, leaves, ``group_q``, operand
-                                         copies, lane compares and flag registers,
-                                         partial selects
+``g_group[0]``  0 to 3      14 to 17     input registers, leaves, ``group_q``, lane
+                                         compares and flag registers, partial selects
 ``g_group[1]``  4 to 7      18 to 21     as ``g_group[0]``
 ``g_group[2]``  8 to 11     22 to 25     as ``g_group[0]``
 ``g_group[3]``  12 and 13   26 and 27    as ``g_group[0]``, with a two-input ``group_q``
-stage top       all 14      all 14       ``side_q``, four-way ORs, ``stage1_word``,
+stage top       all 14      all 14       ``side_q``, candidate and operand copies,
+                                         four-way ORs, ``stage1_word``,
                                          ``side_word``, ``side_valid``
 ==============  ==========  ===========  ==================================================
 
@@ -1380,14 +1447,14 @@ Port                             Dir  Width    Meaning
 ``gap_lane``                     in   14       one-hot select of ``gap_end_pick``
 ``stage0_pick``                  in   14       one-hot select of ``stage1_word``
 ``forcing``                      in   1        only the lanes in ``taking`` enter the tree
-``rejoin_check``                 in   1        the groups' watermark operand takes
+``rejoin_check``                 in   1        the stage's watermark operand copy takes
                                                ``closed_next``
 ``closed_next``                  in   32       last closed tag plus one
 ``closed_any``                   in   1        a tag has been closed
 ``do_close``                     in   1        close decision, clears ``past_last``
 ``candidate``                    in   33       ``candidate_q``, the key ``{tag, gap}`` of
                                                the lower of the two ``side_q``, loaded
-                                               into every group's copies
+                                               into the stage's copies
 ``side_q``                       out  34       lowest head key of the side, valid bit on
                                                top
 ``match``                        out  14       head fragment at the candidate
@@ -1418,9 +1485,8 @@ assembly and the packer stay in ``merger``. Each of them compares the two
 sides, reduces over all 28 lanes in one cycle (``&lane_ready``, the
 lowest-lane picks, the time-out pick) or follows a decision that covers
 every lane, so a copy on each side would need the other side's flags in the
-same cycle. The groups' copies are loaded from ``candidate_q``, so no
-compare input crosses between the centre and a band in the cycle of the
-compare.
+same cycle. The side stages' copies are loaded from ``candidate_q``, so no
+compare input crosses from the centre in the cycle of the compare.
 
 Command frames
 ~~~~~~~~~~~~~~
@@ -1453,9 +1519,9 @@ OR of the 28 lane busy levels and goes to all four pairs.
 ``cmd_encoder`` (core clock, one per command pair) builds a frame when
 ``slot_phase`` is 0, so one frame leaves every 20 core cycles. It is placed in
 ``core_top``, which decodes the pair's registers at ``0x1100 + 0x10c`` onto
-its register port and brings ``frame`` and ``frame_toggle`` of all four pairs
-out to ``daq_top`` (``cmd_frame[480-1:0]``, pair ``c`` in bits
-``[120c+119:120c]``, and ``cmd_toggle[3:0]``).
+its register port and brings ``scrambled`` and ``frame_toggle`` of all four
+pairs out to ``daq_top`` (``cmd_frame[4*52-1:0]``, pair ``c`` in bits
+``[52c+51:52c]``, and ``cmd_toggle[3:0]``).
 
 ==================  ===  ======  ============================================
 Port                Dir  Width   Meaning
@@ -1469,15 +1535,18 @@ Port                Dir  Width   Meaning
 ``reg_addr``        in   2       register offset, 0 to 3
 ``reg_wdata``       in   32
 ``reg_rdata``       out  32      register at ``reg_addr``, without a flop
-``frame``           out  120     line frame, ``frame[119]`` first, stable
+``scrambled``       out  52      scrambled payload ``scr[51:0]``, stable
                                  from a cycle before its toggle to the
                                  next slot
-``frame_toggle``    out  1       flips once per frame, after ``frame``
+``frame_toggle``    out  1       flips once per frame, after
+                                 ``scrambled``
 ==================  ===  ======  ============================================
 
 A fast command stays in the frames while its target crossing is more than
 ``CMD_LEAD`` = 40 crossings (1 us) ahead of ``bx_count[15:0]``, counted as a
-signed 16-bit difference. This lead covers the hand-over, the wait for the
+signed 16-bit difference. The compare with ``CMD_LEAD`` is split at bit 6
+so that it maps to LUTs rather than a second carry chain, which holds for
+any ``CMD_LEAD`` below 64. This lead covers the hand-over, the wait for the
 serializer's frame boundary, one frame on the line and one frame of decoding
 in the hybrid, so no frame reaches a hybrid after its target has passed. A
 command written less than 40 or more than 32,767 crossings ahead is never
@@ -1488,30 +1557,42 @@ the first frame slot after a core reset schedules a BX sync for crossing
 A shorter lead would end before the hybrids' command receivers had relocked
 after the zero frames sent during the reset (32 frames, 8 us).
 
-``cmd_encoder`` decodes ``frame`` from its scrambler state without a flop of
-its own. The state is written at the start of the slot and the toggle flips
-one core cycle later, so ``frame`` stands still from one cycle before its
-toggle to the start of the next slot.
+The encoder's scrambler state is the frame's scrambled payload, and it
+leaves the encoder as ``scrambled`` without a flop of its own. The header
+and the BCH parity are added by the serializer. The state is written at the
+start of the slot and the toggle flips one core cycle later, so
+``scrambled`` stands still from one cycle before its toggle to the start of
+the next slot.
 
 ``cmd_serializer`` (lane clock of its side, one per command pair) samples the
-frame at the frame boundary that follows its toggle and sends it four bits a
-lane cycle, ``tx_bits[3]`` first, 30 cycles a frame. Its frame boundary is
-placed half a frame after the first toggle that follows a lane reset and then
-runs freely, because the core and lane clocks come from one PLL. Because the
-frame is sampled at the boundary rather than on arrival, the boundary has to
-stay clear of the next change of the frame. If a toggle is ever seen less
-than 8 cycles after the boundary or within 4 cycles before it, the boundary
-is placed afresh. In steady state the toggle is seen 13 cycles after the
-boundary. A frame slot with no new frame (core in reset) is sent as zeros,
-which a hybrid sees as a lost command link, as it does when the reference is
-lost.
+payload at the frame boundary that follows its toggle and sends the frame
+four bits a lane cycle, ``tx_bits[3]`` first, 30 cycles a frame. Its frame
+boundary is placed half a frame after the first toggle that follows a lane
+reset and then runs freely, because the core and lane clocks come from one
+PLL. Because the payload is sampled at the boundary rather than on arrival,
+the boundary has to stay clear of the next change of the payload. If a
+toggle is ever seen less than 8 cycles after the boundary or within 4 cycles
+before it, the boundary is placed afresh. In steady state the toggle is seen
+13 cycles after the boundary. A frame slot with no new frame (core in reset)
+is sent as zeros, which a hybrid sees as a lost command link, as it does
+when the reference is lost.
+
+Each lane cycle carries one bit of four codewords, ``tx_bits[i]`` carrying
+codeword ``4 + i`` in cycles 0 to 14 and codeword ``i`` in cycles 15 to 29,
+most significant bit first. Bits 14 to 8 of a codeword are its message,
+taken from the header and the sampled payload. Bits 7 to 0 are the parity,
+which a serial BCH divider on each ``tx_bits`` line forms while the message
+goes out and then shifts out, leaving itself at zero for the next codeword.
+Parity bit 0 of codewords 4 to 7 is computed from the payload instead,
+because a boundary placed afresh restarts the position at cycle 14, after
+the divider has been cleared.
 
 ==================  ===  ======  ============================================
 Port                Dir  Width   Meaning
 ==================  ===  ======  ============================================
 ``sclk``            in   1       lane clock of its side
 ``rst``             in   1       lane reset of its side
-``frame``           in   120     from ``cmd_encoder``
+``scrambled``       in   52      from ``cmd_encoder``
 ``frame_toggle``    in   1
 ``tx_bits``         out  4       to ``cmd_phy``
 ==================  ===  ======  ============================================
@@ -1545,7 +1626,9 @@ Port                   Dir  Width   Meaning
 ``rd_rst``             in   1       ``sys_rst``
 ``rd_avail``           out  15      committed entries not read, zero in reset
                                     and while none has reached the read queue
-``rd_en``              in   1       taken when ``rd_avail`` is not zero
+``rd_ready``           out  1       ``rd_avail`` is not zero, from the
+                                    read queue's flag and the reset only
+``rd_en``              in   1       taken when ``rd_ready`` is high
 ``rd_data``            out  36      valid the cycle after ``rd_en``
 ``rd_writer_reset``    out  1       pulse, the write side was reset
 =====================  ===  ======  ============================================
@@ -1557,6 +1640,13 @@ once every entry committed before the writer reset has been read, and
 ``rd_avail`` is zero in that cycle, so the next entry read is the first one
 written after the reset. Two writer resets with nothing committed between
 them may give a single pulse.
+
+``rd_ready`` equals ``rd_avail != 0`` in every cycle, because every entry in
+the read queue is committed and unread. The packetizer reads on it rather
+than on the 15-bit count, which keeps a wide OR out of the loop from the
+FIFO through the packetizer's ``rd_en`` back into the FIFO's pop. Both FIFO
+testbenches check the equality on every read cycle. ``sys_top`` leaves
+``rd_avail`` open, so synthesis removes its count logic.
 
 Crossing protocols
 ~~~~~~~~~~~~~~~~~~
@@ -1662,12 +1752,21 @@ committed read as zero. After its own reset the packetizer drops entries up
 to the first record that starts at byte 0 of an entry, and its first
 datagram carries the restart flag. The sequence number restarts at 0.
 
-``packetizer`` ports (``COUNT_WIDTH`` = 15):
+The read strobe ``rd_en`` goes from the packetizer into about 70 flip-flop
+enables of the event FIFO, so its inputs are kept in flops. It is formed
+from ``rd_ready``, the port room and the entry limit, which is held in two
+flags (``count_full``, ``count_last``) stepped with the entry count rather
+than compared with it. ``record_open`` is a flop stepped with the record
+parser. ``close`` is left out of ``rd_en``, because with an entry ready, reads
+enabled and no abort under way it can only rise on a full datagram, when
+the entry limit already stops the read.
+
+``packetizer`` ports:
 
 =====================  ===  ======  =========================================
 Port                   Dir  Width   Meaning
 =====================  ===  ======  =========================================
-``rd_avail``           in   15      from ``event_fifo``
+``rd_ready``           in   1       from ``event_fifo``
 ``rd_en``              out  1
 ``rd_data``            in   36
 ``rd_writer_reset``    in   1
@@ -1718,6 +1817,10 @@ A reply frame is started only at a frame boundary and ahead of any staged
 datagram. Once its first byte is taken, ``reply_valid`` must stay high until
 ``reply_last``, because the MAC cannot pause the wire in mid-frame.
 
+``mac_tx`` sums the IPv4 header checksum one 16-bit word at a time during
+the preamble. The word to add next is picked a byte ahead into a register,
+so the selection does not sit in front of the adder.
+
 Receive path and responder (``rtl/sys``, receive and system clocks)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1759,6 +1862,15 @@ Port                   Dir  Width   Meaning
 ``drop_toggle``        out  1       length drops
 =====================  ===  ======  =========================================
 
+Three frame checks are kept in flops to shorten the paths into the frame
+end decisions: ``crc_good`` is updated with the CRC as the CRC residue
+compare of the next value, ``address_phase`` stands for the first six bytes,
+and the expected byte of ``own_mac`` is picked a byte ahead into
+``own_byte``. ``own_mac`` is a system clock register read in the receive
+clock, and each of its bytes is sampled one byte time before it is
+compared. A change of the address during a frame's address field gives an
+undefined match.
+
 ``rx_fifo`` holds 2,048 bytes in one EBR, nine bits a byte with the last
 flag. Its write side takes the ``out_*`` bytes of ``mac_rx`` as ``wr_data``,
 ``wr_valid``, ``wr_last`` and ``wr_good`` and reports refused good frames on
@@ -1788,6 +1900,25 @@ echo reply keeps the request's identification. The UDP checksum is zero.
 The responder feeds each reply through a 16-byte FIFO and generates one byte
 a cycle, which keeps ``reply_valid`` high from the first byte the MAC takes
 to ``reply_last``.
+
+Most of the responder's logic is arranged so that no system clock path
+starts at the frame buffer's block RAM output, with its 4.26 ns clock to
+output, and ends in wide logic. The head bytes are stored on a 48-bit
+one-hot position rather than by decoding a byte index. The operation fields
+are loaded on strobes decoded a cycle ahead, so the frame buffer output goes
+straight to the flops' data inputs, and the operation address bytes are
+taken a cycle later from the registered frame byte. Without that, synthesis
+folded the address flops into ``sys_regs``' constant decode tables as a
+synchronous read and put the table lookup right behind the block RAM. The
+address is used only well after the fetch ends. The IPv4 checksum word is
+picked a step ahead, the UDP length sums and the fixed UDP fields are
+checked in the cycle before they are used, and the reply FIFO's room is
+compared for both values of the pop, which arrives late through the MACs'
+``reply_ready``. The ARP and IPv4 target compares use ``own_ip_late``, a
+register of the selected port's ``SRC_IP``. The port is chosen when the
+frame is taken and the address changes only through the responder's own
+accesses, so the copy is up to date long before the compare. None of these
+registers adds a cycle to the responder's sequence.
 
 =====================  ===  ======  =========================================
 Port                   Dir  Width   Meaning
