@@ -58,9 +58,9 @@ export of `8707fdc` (`git archive 8707fdc`) into the same build folder:
 | Top-level glue | 125 | 125 | 1,905 | 1,905 |
 | Total (50,600) | 63,785 | 60,201 | 41,582 | 41,674 |
 
-The splitter's RTL did not change, and it moved by 285 cells in this table
-(the lane branch's own pair of runs shows the same); the decoder and
-register units moved by 2 and 3. Every unit but the decoder is still above
+The splitter's RTL did not change, and it moved by 285 cells in this table,
+as it did in the lane branch's own pair of runs. The decoder and register
+units moved by 2 and 3. Every unit but the decoder is still above
 its estimate.
 
 ## Lane receiver and hand-over (d379b3f to f59f1cc)
@@ -91,8 +91,8 @@ constant for the one-frame gap. The hand-over tests its drift window on the
 plain phase difference through a 64-entry table and counts its release
 spacing as a shift register sequence.
 
-Out of context, `make lane-ooc LANE_SEEDS="1 2"` on `f59f1cc`; the
-`8707fdc` row is the same yosys and nextpnr commands on its files:
+Out of context, `make lane-ooc LANE_SEEDS="1 2"` on `f59f1cc`, and the
+same yosys and nextpnr commands on the files of `8707fdc`:
 
 | Unit | Target (MHz) | `8707fdc`, seeds 1 and 2 (MHz) | `f59f1cc`, seeds 1 and 2 (MHz) |
 | --- | --- | --- | --- |
@@ -119,7 +119,7 @@ multiplexers had already been merged by `opt_merge`, so that change saves
 no LUT. The request queue never holds more than 28 counts, because a count
 is pushed only for a pending lane, and its room check could never be false.
 The tag, missing mask and flags of a close no longer pass through a header
-queue into an 89-bit event queue; they wait in a 16-entry tag queue, and
+queue into an 89-bit event queue. They wait in a 16-entry tag queue, and
 the event queue keeps 19 bits.
 
 `make ooc-merger OOC_SEEDS="1 2"` (and `"3 4"` for `6eff508`), target 107
@@ -133,8 +133,8 @@ MHz. The `8707fdc` row is the release run.
 | `6eff508` (`7f115a3`, `1a9b1a0`) | 115.0 | 112.2 | 108.7 | 110.5 | 11,334 |
 | `43ef82e`, reverted | **99.8** | **102.2** | 109.4 | 110.6 | 11,321 |
 
-Every miss in the table is on the hit requester, which none of the changes
-touches: the serve queue's read pointer through its distributed RAM and the
+Every miss of the branch's commits is on the hit requester, which none of
+the changes touches: the serve queue's read pointer through its distributed RAM and the
 56-bit search for the next queued lane into `serve_single` (about 3 ns of
 logic and 6 to 7 ns of routing), or once `serve_mask` into the serve queue
 count. The seeds of one netlist spread by 8 to 13 MHz.
@@ -167,7 +167,10 @@ flops. Each path that then led was moved out of the way in turn: the
 responder's operation loads, address bytes, head byte position, checksum
 word, length sums and reply FIFO room, `mac_tx`'s checksum word, `mac_rx`'s
 address byte and CRC residue match, and finally the responder's target
-address compare. The MAC unit lost about 170 logic cells on the way.
+address compare. The MAC unit lost about 170 logic cells on the way. The
+one change seen at a port is that `mac_rx` samples each byte of `own_mac`
+one byte time before it compares it, which matters only if the address
+changes during a frame's address field.
 
 `sys_top` alone with the commands of `make ooc-sysrx`, seeds 1 and 2 (MHz):
 
@@ -221,7 +224,7 @@ wrappers and scripts are not committed.
 - System side: `rd_ready` is checked against `rd_avail` on every read cycle
   in both event FIFO testbenches, each with a planted fault, and these are
   in the repository. The responder's cycle counts were not changed, and the
-  system testbenches pass; no trace comparison was made.
+  system testbenches pass. No trace comparison was made.
 
 ## Tried and dropped
 
@@ -243,14 +246,16 @@ wrappers and scripts are not committed.
 
 ## Checks, and what was not run
 
-On the branches: `make check` passed
-all 61 checks on `f59f1cc`, and all 61 checks in two parts on the merger's
-`7f115a3` and `1a9b1a0`, which differ only in comments. The command and system branch ran the checks of
+`make check BUILD=<build> JOBS=1` on `c141a28`, whose RTL is that of
+`aed2cea`, ends with "61 passed, 0 failed", with no known failure. On the
+branches, `make check` passed all 61 checks on `f59f1cc`, and all
+61 checks in two parts on the merger's `7f115a3` and `1a9b1a0`, which
+differ only in comments. The command and system branch ran the checks of
 its areas and the top-level checks on `e528207` and `edf3690` but not the
 whole `make check`.
 
 Not run: place and route of the whole design on any of these commits, so
 the timing effect of the side stages' copies spanning the four bands of a
-half is not known; `make sim-top-full`, coverage, the netlist smoke test
-and the four-state run; out-of-context seeds 3 and 4 of the lane units, the
-command path and the system side.
+half is not known. `make sim-top-full`, coverage, the netlist smoke test and
+the four-state run were not run either, and neither were out-of-context
+seeds 3 and 4 of the lane units, the command path and the system side.
