@@ -186,7 +186,8 @@ probe toggle               core, lane       two flops and an edge  none
                                             flop, flips at most
                                             once a frame
 command frame toggle       core, lane       two flops              none
-command frame              core, lane       frame register,        58 ns
+command frame              core, lane       the encoder's 52       58 ns
+                                            scrambler flops,
                                             sampled at the frame
                                             boundary
 event FIFO commit          core, system     holding register and   8 ns
@@ -215,8 +216,8 @@ LED sources                lane and core,   two flops              none
 
 The command frame bound is seven lane cycles. The serializer sees the toggle
 two lane cycles after it flips and samples the frame at the next frame
-boundary, which the guard keeps at least five lane cycles later. The frame
-is decoded from scrambler flops that change a core cycle before the toggle,
+boundary, which the guard keeps at least five lane cycles later. The payload
+is taken from scrambler flops that change a core cycle before the toggle,
 which adds 12.5 ns to that. The next frame comes at least 37 ns after the
 sample. The command path testbench releases the core at 60 lane phases and
 measures at least 62 ns between a change of the frame and its sample, and
