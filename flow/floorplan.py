@@ -39,6 +39,14 @@ for row in RAM_ROWS:
     REGIONS["band_left_%d" % row] = (1, row - 5, MIDDLE - 1, row + 5)
     REGIONS["band_right_%d" % row] = (MIDDLE + 1, row - 5, WIDTH - 2, row + 5)
 
+# Each side's splitter engine reads its port, field, status and fragment
+# rows from 14 block RAMs. Left to the placer they scatter over every row,
+# and their wide read buses made the most congested spot of the design, so
+# they are kept in the two lower block RAM rows of their half, next to the
+# engine's logic.
+REGIONS["engine_left"] = (1, RAM_ROWS[2] - 5, MIDDLE - 1, RAM_ROWS[3] + 5)
+REGIONS["engine_right"] = (MIDDLE + 1, RAM_ROWS[2] - 5, WIDTH - 2, RAM_ROWS[3] + 5)
+
 for name, (x0, y0, x1, y1) in REGIONS.items():
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
 
@@ -73,6 +81,8 @@ def group_band(side_index, group):
 # ports' fabric flops: with those in the system box as well, the static
 # placer's refinement made no progress for 25 minutes on seed 4.
 RULES = [
+    (re.compile(r"^core\.g_side\[(\d+)\]\.splitter\.(?:g_port\[\d+\]\.(?:field|status|word)|fragment)_ram\."),
+     lambda s: "engine_" + side(14 * s)),
     (re.compile(r"^g_lane\[(\d+)\]\.receiver\."), lane_group),
     (re.compile(r"^g_cmd\[(\d+)\]\."), command_group),
     (re.compile(r"^core\.g_lane\[(\d+)\]\.buffer\."), lane_band),
