@@ -25,6 +25,8 @@ Region                      Columns       Rows      Contents
 ``band_right_R``            64 to 125     R-5, R+5  buffers and merger group of the right lanes of row R
 ``half_left``               1 to 62       1 to 94   rest of the merger's side stage of lanes 0 to 13
 ``half_right``              64 to 125     1 to 94   rest of the merger's side stage of lanes 14 to 27
+``engine_left``             1 to 62       65 to 87  block RAMs of the left splitter engine
+``engine_right``            64 to 125     65 to 87  block RAMs of the right splitter engine
 ``events``                  31 to 95      14 to 50  event FIFO, both clock sides
 ``system``                  31 to 95      1 to 21   logic cells of the system side but the
                                                     event FIFO, with the clock monitor, the
@@ -68,18 +70,25 @@ buses reach the central merger. The cost is the core clock: the candidate
 and the rejoin operand now reach all four bands of both halves in one
 cycle, and that path limits the core clock after routing.
 
-The floorplan no longer places the current design. Since the merger's gap
-records entered its candidate tree and the splitter engine's tables moved
-into block RAM, the static placer's strict legaliser has not finished with
-this floorplan on any seed tried, for 40 minutes and more. It finished with
-the pad boxes alone, with the pad boxes and the merger groups, and with the
-pad boxes, system box and event FIFO box, but none of those placements
-routed (``runs/pnr-07-closure-attempts.md``). The floorplan is kept as
-the one of the last routed run, on ``24afe4d``, with the system box added,
-until a placement that routes is found.
+Each splitter engine reads its port, field, status and fragment rows from
+14 block RAMs. With 193 of the 208 RAMs in use the placer put them on
+whatever sites were left, all over the die, and their read buses made the
+most congested spot. The ``engine`` regions keep them in rows 70 and 82 of
+their half, where the bands leave 22 sites, and the engine's logic follows
+them. This lowered router2's lowest congestion by about a third in trials
+(``runs/pnr-08-legaliser-and-routability.md``).
 
-The splitter engines, hand-overs, decoder pairs, central merger, counters
-and registers are left to the placer. With the splitter engines,
+The design does not yet route with this floorplan. On ``aed2cea`` the
+static placer finishes with it on most seeds, but router2 turns back up
+from about 1,500 overused wires, now mostly on the decoder pairs' nets
+beside the upper lane boxes. The static placer's strict legaliser never
+gives up on a cell, so a region without room for its cells, or some
+netlists for reasons not found, keep it busy without end. A reduced
+netlist with the splitter's own size changes, and the decoder pairs boxed
+beside their pads, both stalled it this way.
+
+The splitter engines' logic, the hand-overs, decoder pairs, central merger,
+counters and registers are left to the placer. With the splitter engines,
 hand-overs and decoder pairs also kept in their halves, the static placer's
 refinement had not finished after 20 minutes, and narrower boxes for those
 units beside the pads kept its strict legaliser busy for more than 25
