@@ -25,7 +25,7 @@ module bridge_tb;
     logic core_rst;
     always @(posedge core_clk or posedge core_held)
         if (core_held) core_chain <= 3'b111;
-        else core_chain = {core_chain[1:0], 1'b0};
+        else core_chain <= {core_chain[1:0], 1'b0};
     assign core_rst = core_chain[2];
 
     // bridge
