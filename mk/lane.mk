@@ -8,9 +8,9 @@ LANE_TB_TWO_BANKS := $(LANE_BUILD)/two-banks/lane_tb
 LANE_LINT  := verilator --lint-only -Wall tb/lane/lint.vlt
 LANE_CELLS  = $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
-CHECKS += lane-lint lane-rotations lane-restarts lane-relocks lane-drift lane-invert lane-probes lane-tracking lane-store lane-path lane-size
+CHECKS += lane-lint lane-rotations lane-restarts lane-relocks lane-realign lane-drift lane-invert lane-probes lane-tracking lane-store lane-path lane-size
 
-.PHONY: lane-bench lane-ooc $(addprefix check-,lane-lint lane-rotations lane-restarts lane-relocks lane-drift lane-invert lane-probes lane-tracking lane-store lane-path lane-size)
+.PHONY: lane-bench lane-ooc $(addprefix check-,lane-lint lane-rotations lane-restarts lane-relocks lane-realign lane-drift lane-invert lane-probes lane-tracking lane-store lane-path lane-size)
 
 # A planted fault must make the command exit with 1, the testbench's code
 # for a failed check
@@ -54,6 +54,11 @@ LANE_SCENARIOS := rotations restarts relocks drift
 $(addprefix check-lane-,$(LANE_SCENARIOS)): check-lane-%: lane-bench
 	$(LANE_TB) $*
 	$(call lane_planted,$(LANE_TB) $* --bad,$*)
+
+# Relocks from beat 2 at 52 offsets of another shift and beat. No frame
+# after a relock may reach the decoder unflagged with bits gathered before it.
+check-lane-realign: lane-bench
+	$(LANE_TB) realign
 
 # Lanes 5, 18 and 27: the receiver built with INVERT locks on an inverted
 # line and fails on a straight one

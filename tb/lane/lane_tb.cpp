@@ -278,9 +278,18 @@ public:
     bool locked() const { return top_->locked; }
     unsigned release_phase() const { return (top_->slot_status >> 10) & 0x1F; }
     bool slot_decided() const { return (top_->slot_status >> 15) & 1; }
+    int offset() const { return top_->status & 0x7F; }
 
     long long good = 0, unchecked = 0, lane_marked = 0, decoder_marked = 0, unflagged_bad = 0, corrected_frames = 0;
     unsigned probe_interval = PROBE_DEFAULT;
+
+    // On a line without errors every frame after a lock that the lane does
+    // not flag must arrive exactly as sent, and the first one marked first.
+    // The check pauses from expect_loss() until the next lock, because the
+    // lane delivers up to LOSS_FRAMES wrong frames before it drops lock.
+    bool exact_frames = false;
+    long long inexact_frames = 0, accepted_inexact = 0, unmarked_first = 0;
+    void expect_loss() { frames_since_lock_ = -1; }
 
     // Core reset of at least this many cycles, ending so that slot_phase
     // restarts shifted by this many cycles from before. Frames held in the
@@ -351,6 +360,7 @@ private:
             on_lock();
         lock_seen_ = locked && !was_locked_;
         if (lock_seen_) {
+            frames_since_lock_ = 0;
             locks_++;
             lock_time_us_ = now_us();
         }
@@ -439,6 +449,9 @@ private:
             std::printf("%9.2f us  frame bits %u uncorrectable %d damaged %d tap %d\n", now_us(), bits,
                         uncorrectable, int(top_->frame_damaged), input_.tap);
 
+        if (exact_frames && frames_since_lock_ >= 0 && top_->locked)
+            check_exact(bits, uncorrectable, header);
+
         if (top_->frame_first)
             synced_ = false;
         bool flagged = top_->frame_damaged;
@@ -476,6 +489,26 @@ private:
         good++;
     }
 
+    // A frame accepted by the decoder with wrong bits also corrupts the
+    // descrambler state of the next frame, which is then delivered unmarked
+    void check_exact(unsigned bits, int uncorrectable, unsigned header)
+    {
+        bool first = frames_since_lock_++ == 0;
+        if (first && !top_->frame_first) {
+            unmarked_first++;
+            fail("at %.2f us the first frame after the lock at offset %d is not marked first", now_us(), offset());
+        }
+        if (top_->frame_damaged || (bits == 0 && uncorrectable == 0 && header == MDA_HEADER))
+            return;
+        bool accepted = uncorrectable == 0 && header == MDA_HEADER;
+        inexact_frames++;
+        if (accepted)
+            accepted_inexact++;
+        fail("at %.2f us frame %lld after the lock at offset %d arrived unflagged with %u corrected bits, "
+             "%d uncorrectable codewords, header %X%s", now_us(), frames_since_lock_, offset(), bits, uncorrectable,
+             header, accepted ? ", accepted by the decoder" : "");
+    }
+
     Line &line_;
     InputModel &input_;
     std::unique_ptr<Vlane_tb> top_;
@@ -491,6 +524,7 @@ private:
     int last_state_ = 0;
     int jump_from_ = 0;
     int locks_ = 0, losses_ = 0, jumps_up_ = 0, jumps_down_ = 0;
+    long long frames_since_lock_ = -1;
     double lock_time_us_ = 0.0;
 };
 
@@ -653,6 +687,62 @@ void relocks(const Options &options)
                 slowest_us, bench.good, bench.lane_marked, bench.decoder_marked);
 }
 
+// Relock at a new offset after a lock at beat 2 (offsets 8 to 11), whose
+// capture beat falls on the cycle after the new lock. The line is dropped
+// until lock is lost and returns moved by the difference of the offsets. The
+// new offsets have another shift and a beat from 3 to 15, so a first frame
+// gathered partly before the relock would hold bits of the old shift.
+void realign(const Options &options)
+{
+    Line line(9, options.seed);
+    InputModel input(line, options.invert, options.seed + 7000);
+    input.centre_at(HOME_TAP);
+    Bench bench(line, input);
+    bench.exact_frames = true;
+    if (!bench.wait_lock(60.0)) {
+        fail("no first lock");
+        return;
+    }
+    bench.run_us(5.0);
+
+    int relocks = 0;
+    auto move_to = [&](int target) {
+        if (bench.offset() == target)
+            return true;
+        int rotation = modulo(target - bench.offset(), FRAME_BITS);
+        bench.expect_loss();
+        line.drop(true);
+        bool lost = bench.wait_loss(5.0);
+        line.rotate(rotation);
+        line.drop(false);
+        if (!lost || !bench.wait_lock(60.0)) {
+            fail("no relock at offset %d", target);
+            return false;
+        }
+        bench.run_us(1.0);
+        if (bench.offset() != target) {
+            fail("relock at offset %d instead of %d", bench.offset(), target);
+            return false;
+        }
+        relocks++;
+        bench.run_us(5.0);
+        return true;
+    };
+
+    for (int shift = 0; shift < 4; shift++) {
+        for (int beat = 3; beat <= 15; beat++) {
+            if (!move_to(8 + shift) || !move_to(4 * beat + (shift + 1 + beat % 3) % 4))
+                return;
+        }
+    }
+
+    std::printf("realign: %d relocks, %lld good frames, %lld flagged, %lld inexact (%lld accepted by the decoder), "
+                "%lld first frames unmarked\n", relocks, bench.good, bench.lane_marked, bench.inexact_frames,
+                bench.accepted_inexact, bench.unmarked_first);
+    if (bench.unflagged_bad > LOSS_FRAMES * bench.losses())
+        fail("%lld frames rejected unflagged over %d losses", bench.unflagged_bad, bench.losses());
+}
+
 // Phase drifting across the end of the delay line in both directions
 void drift(const Options &options)
 {
@@ -808,12 +898,14 @@ int main(int argc, char **argv)
         relocks(options);
     else if (options.scenario == "drift")
         drift(options);
+    else if (options.scenario == "realign")
+        realign(options);
     else if (options.scenario == "probes")
         probes(options);
     else if (options.scenario == "tracking")
         tracking(options);
     else {
-        std::fprintf(stderr, "usage: lane_tb rotations|restarts|relocks|drift|probes|tracking [--invert] [--bad] [--seed=N]\n"
+        std::fprintf(stderr, "usage: lane_tb rotations|restarts|relocks|drift|realign|probes|tracking [--invert] [--bad] [--seed=N]\n"
                      "       tracking: [--rate=PS_PER_US] [--frames=N] [--errors=PPM] [--interval=FRAMES] [--max-loss=X]\n");
         return 2;
     }
