@@ -5,6 +5,7 @@ LANE_TB    := $(LANE_BUILD)/normal/lane_tb
 LANE_TB_INVERTED := $(LANE_BUILD)/inverted/lane_tb
 LANE_TB_UNCHECKED := $(LANE_BUILD)/unchecked/lane_tb
 LANE_TB_TWO_BANKS := $(LANE_BUILD)/two-banks/lane_tb
+LANE_TB_STALE := $(LANE_BUILD)/stale/lane_tb
 LANE_LINT  := verilator --lint-only -Wall tb/lane/lint.vlt
 LANE_CELLS  = $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
@@ -23,7 +24,8 @@ endef
 # The builds share one lock because checks run in parallel. The unchecked
 # build hands probe-damaged frames over unflagged, as lane_rx did before its
 # half-frame check. The two-bank build reuses its frame store after two
-# frames instead of four.
+# frames instead of four. The stale build keeps its frame offset while
+# unlocked, as lane_rx did before it was cleared there.
 lane-bench:
 	@mkdir -p $(LANE_BUILD)
 	flock $(LANE_BUILD)/bench.lock tb/lane/build_bench.sh $(LANE_BUILD)/normal
@@ -38,6 +40,11 @@ lane-bench:
 	cmp -s rtl/lane/lane_rx.sv $(LANE_BUILD)/lane_rx_two_banks.sv && { echo "FAIL  two-bank build not planted"; exit 1; } || true
 	flock $(LANE_BUILD)/bench.lock env LANE_RX=$(abspath $(LANE_BUILD)/lane_rx_two_banks.sv) \
 	  tb/lane/build_bench.sh $(LANE_BUILD)/two-banks
+	sed 's/if (idle || !locked && !lock_now) begin/if (idle) begin/' \
+	  rtl/lane/lane_rx.sv > $(LANE_BUILD)/lane_rx_stale.sv
+	cmp -s rtl/lane/lane_rx.sv $(LANE_BUILD)/lane_rx_stale.sv && { echo "FAIL  stale build not planted"; exit 1; } || true
+	flock $(LANE_BUILD)/bench.lock env LANE_RX=$(abspath $(LANE_BUILD)/lane_rx_stale.sv) \
+	  tb/lane/build_bench.sh $(LANE_BUILD)/stale
 
 check-lane-lint:
 	@mkdir -p $(LANE_BUILD)
@@ -56,9 +63,12 @@ $(addprefix check-lane-,$(LANE_SCENARIOS)): check-lane-%: lane-bench
 	$(call lane_planted,$(LANE_TB) $* --bad,$*)
 
 # Relocks from beat 2 at 52 offsets of another shift and beat. No frame
-# after a relock may reach the decoder unflagged with bits gathered before it.
+# after a relock may reach the decoder unflagged with bits gathered before it,
+# which the stale build does after every one of them.
 check-lane-realign: lane-bench
 	$(LANE_TB) realign
+	$(call lane_planted,$(LANE_TB_STALE) realign,realign)
+	grep -q 'after the lock at offset' $(LANE_BUILD)/planted-realign.log
 
 # Lanes 5, 18 and 27: the receiver built with INVERT locks on an inverted
 # line and fails on a straight one

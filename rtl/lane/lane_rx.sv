@@ -610,8 +610,14 @@ module lane_rx
   end
 
   // Frame offset, with the slip that follows a jump
+  //
+  // The offset is cleared while the lane is unlocked. lock_now always falls
+  // on beat 1 and at_lock_beat lags lock_beat by a cycle, so an old offset at
+  // beat 2 would count the cycle after a relock as a capture and spend the
+  // skip on it, and the first frame would then be gathered partly under the
+  // old shift.
   always_ff @(posedge clk) begin
-    if (idle) begin
+    if (idle || !locked && !lock_now) begin
       lock_beat  <= '0;
       lock_shift <= '0;
     end else if (lock_now) begin
