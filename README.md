@@ -53,14 +53,15 @@ to a folder elsewhere; every stage is keyed on the content of its inputs.
 
 ## Status
 
-The figures below come from the release run `make release` on `00363db`
-from a clean checkout into an empty build folder (`runs/release-01.md`),
-unless a row names another run. `.ci/run` was run on a clean export of
-`c5bbbb3` with an empty HOME (61 passed, 0 failed, in 15 minutes while
-the release's place and route ran; the commits after it change only
-`README.md` and `runs/`). The full design was last
+The figures below come from the release run `make release` on `aed2cea`
+from a clean checkout into an empty build folder (`runs/release-02.md`),
+unless a row names another run. The commits after `aed2cea` change the
+floorplan (the splitter engines' block RAM regions, `2e1e857`), the
+receiver's frame offset at a relock (`10e6e99`, item 6), the lane
+testbench, the documents and the run records. The full design was last
 routed on `24afe4d` (`runs/pnr-06-routed.md`); no run since has finished
-placement and routing (`runs/pnr-07-closure-attempts.md`).
+routing (`runs/pnr-07-closure-attempts.md`,
+`runs/pnr-08-legaliser-and-routability.md`).
 
 | Requirement | State | Figure and run |
 | --- | --- | --- |
@@ -78,61 +79,62 @@ placement and routing (`runs/pnr-07-closure-attempts.md`).
 | Relock within 100 us | met | every lane locked again 14.5 to 26.5 us after a lane reset in the four long reset runs; 13.6 to 15.6 us in `check-lane-relocks` |
 | Each reset alone in mid-traffic, with an access in the first cycle after it | met in simulation | `check-top-resets` and four long reset runs in `sim-top-full`: each lane side, both sides, each receive port and the system reset in design traffic, each followed by an access in its first cycle; every lane-event pair of an outage marked missing, the datagram sequence restarting at 0 after a system reset, only the frame in progress lost at a receive reset; only the core reset and the lane reset of both sides can be asserted alone on the board (known issue 15) |
 | Forwarded clocks at a fixed phase to the reference on both sides | met by structure | `check-fwd-clock` on the synthesized netlist; routed delay 0.250 ns on each side and no skew between them on seeds 3 and 4 of `24afe4d`, with nextpnr's clock trees at zero delay (known issue 9) |
-| Every unit timed alone at a third above its clock | not met for the merger | lane receiver 176.6 to 193.9 MHz against 160; hand-over, lane core and decoder pair 113.1 to 198.5, core registers 201.7 to 207.7 and command encoder 146.5 to 159.6 against 107; system units 170.2 to 238.8 against 167. The merger misses 107 MHz on seed 3 (105.1; 107.1 to 113.7 on the others), and the system side timed whole misses 167 MHz (112.4 to 119.4) (`runs/release-01.md`) |
-| Testbench covers 90% of the RTL's lines | met | 95.4% (3,093 of 3,242 lines) |
+| Every unit timed alone at a third above its clock | not met for the system side timed whole | lane receiver 207.7 to 217.4 MHz against 160; hand-over 233.8 to 240.7, lane core 113.1 to 123.0, counter bank 122.5 to 125.0, merger 108.7 to 115.0, core registers 201.7 to 207.7 and command encoder 153.3 to 168.3 against 107; command serializer 227.9 to 266.3 against 160; system units 169.0 to 274.8 against 167. The system side timed whole misses 167 MHz on three seeds (147.2 to 149.5 MHz), on `sys_regs`' counter serve path (`runs/release-02.md`, `runs/synth-06-size-reduction.md`) |
+| Testbench covers 90% of the RTL's lines | met | 95.0% (3,089 of 3,250 lines) |
 | Smoke test of the synthesized netlist | met | `gate-smoke`: sustained scenario on the netlist, 5,882 events and 2,058,341 checks, 199 and 198 datagrams at the pins of the two ports; short scenario 404 events; every timestamped line equal to the RTL run; a planted stuck-at bit caught |
 | Four-state run: no unknown control output after reset | met | `xprop-top`: 150 us after the last reset, 21,610 system clock cycles and 85,127 pin changes with no unknown value; a planted control register without reset is caught |
-| Size | above the estimate | 63,121 of 83,640 logic cells (75.5%), 40,649 flip-flops (48.6%), 193 of 208 block RAMs in `check-pack`, against the requirements' estimate of 50,600 LUTs (`runs/synth-05-unit-sizes.md` for each unit) |
-| Every clock met with real I/O, hold too, on the committed seed and one other | not met | no seed of `00363db` finished in 80 minutes: seeds 1 to 3 stopped in the static placer's strict legaliser and seed 4's router2 fell to 5,935 overused wires and rose again; seed 4's placement estimates are lane clocks 108.7 / 95.2 MHz against 120, core 53.8 against 80, system 114.8 against 125 (`runs/release-01.md`). Last routed figures on `24afe4d`: 115.4 / 118.0, 71.0 and 79.7 MHz, no hold violation |
+| Size | above the estimate | 58,626 of 83,640 logic cells (70.1%), 40,739 flip-flops (48.7%), 193 of 208 block RAMs in `check-pack`, against the requirements' estimate of 50,600 LUTs; 63,121 on `00363db` (`runs/synth-06-size-reduction.md` for each unit) |
+| Every clock met with real I/O, hold too, on the committed seed and one other | not met | no seed of `aed2cea` routed in 80 minutes: seeds 1, 2 and 4 placed and router2 fell to 2,226, 2,245 and 2,711 overused wires and rose again, seed 3 stayed in the static placer's strict legaliser; seed 4's placement estimates are lane clocks 109.6 / 109.9 MHz against 120, core 67.6 against 80, system 97.4 against 125 (`runs/release-02.md`). Last routed figures on `24afe4d`: 115.4 / 118.0, 71.0 and 79.7 MHz, no hold violation |
 | Bitstream | not made | `release-bitstream` packs only a seed that meets timing; the last bitstream was packed on `24afe4d` |
-| Release 1.0 | not tagged | it waits for timing closure |
+| Release 1.0 | not tagged | no seed of the final RTL routes, so there is no routed timing and no bitstream |
 
 ## Known issues
 
 Misses, failing checks, parts not built and weaknesses, in one list.
 
-1. No fabric clock meets its target, and the full design of `00363db`
-   has no routed result. Its last routed figures, on `24afe4d` seed 4,
-   are lane clocks 115.4 and 118.0 MHz against 120, core 71.0 against 80
-   and system 79.7 against 125 (`runs/pnr-06-routed.md`). The fixes made
-   since are recorded with their causes in
-   `runs/pnr-07-closure-attempts.md`, and none has a routed figure:
-   the merger groups' own copies of the candidate and operands (the
-   design stopped routing, core estimate 61.7 then 65.0 MHz), the system
-   side's registered write decode, reset copies and box (estimate 121.2 MHz,
-   router2 down to 1 overused wire and then up again), and the lane
-   receiver's sweep path (189.6 and 191.2 MHz out of context). Earlier
-   attempts, a second watermark compare and an early write decode, are in
-   `runs/pnr-06-routed.md`. Out of context the system side timed whole
-   misses 167 MHz on the packetizer's read strobe into the event FIFO
-   (112.4 to 119.4 MHz on three seeds), and the merger misses 107 MHz on
-   one seed of four (105.1 MHz) since its hit requester changed
-   (`runs/release-01.md`). The merger's `head_pop` is now one LUT after
-   its decision registers into all 28 buffers, which only a full-design
-   route can time.
-2. Place and route does not finish on the final netlist.
-   In the release run on `00363db` no seed finished in 80 minutes:
-   seeds 1 to 3 stopped in the static placer's strict legaliser, and seed
-   4 placed and its router2 fell to 5,935 overused wires and then rose to
-   26,060 (`runs/release-01.md`). In trials the static placer's strict legaliser did not
-   finish whenever the fragment buffers were held in their bands, the side
-   stages in their halves, or the merger groups together with the system
-   and event FIFO boxes, and finished in about 4 minutes with fewer
-   regions on the netlist of `bd4ec45` (on the final netlist it stalled
-   with the pad boxes and groups too), but none of those placements routed (router2 turned back up
-   from about 3,200 overused wires at best). No region is over its
-   capacity, and the cause inside the legaliser is not known
-   (`runs/pnr-07-closure-attempts.md`). Even the gap-order fix alone lost
-   the route of `24afe4d` on seed 4. The image fills 75.5% of the logic
-   cells, above the static placer's 70% target.
+1. No fabric clock meets its target, and the final RTL has no routed
+   result. The last routed figures, on `24afe4d` seed 4, are lane clocks
+   115.4 and 118.0 MHz against 120, core 71.0 against 80 and system 79.7
+   against 125 (`runs/pnr-06-routed.md`). Each clock has had three or more
+   attempts on its own cause, recorded in the run records, and none since
+   `24afe4d` has a routed figure because no later netlist routes (item 2):
+
+   | Clock | Attempts | Best figure and limit |
+   | --- | --- | --- |
+   | lane, 120 MHz | receivers boxed beside their pads (`pnr-05-floorplan.md`), the sweep path registered (`pnr-07-closure-attempts.md`), the receiver reduced by 72 logic cells, 207.7 to 217.4 MHz alone (`synth-06-size-reduction.md`) | 115.4 / 118.0 MHz routed on `24afe4d`, on the synchronous reset of `sweep_rivals` inside one receiver, which the second attempt removed |
+   | core, 80 MHz | a second watermark compare (`pnr-06-routed.md`), each merger group's own operand copies and a central operand bus (`pnr-07-closure-attempts.md`), one copy a side stage (`synth-06-size-reduction.md`) | 71.0 MHz routed on `24afe4d`, on the watermark operand crossing the bands in one cycle; the copies cost the routability they were meant to keep |
+   | system, 125 MHz | early write decode (`pnr-06-routed.md`), registered write decode, reset copies and a system box (`pnr-07-closure-attempts.md`), the packetizer's read strobe and the responder's and MACs' paths (`synth-06-size-reduction.md`) | 82.1 MHz routed in the early-decode trial, 79.7 on `24afe4d`; placement estimate 121.3 MHz on `2e1e857`; alone the system side misses 167 MHz at 147.2 to 149.5 MHz on `sys_regs`' counter serve path, and behind it `mac_tx`'s port room through the packetizer's `rd_en` |
+
+   The merger meets 107 MHz alone on four seeds (108.7 to 115.0 MHz), but
+   its hit requester has the least margin (item 22), and its `head_pop`
+   is one LUT after its decision registers into all 28 buffers, which only
+   a full-design route can time.
+2. Place and route does not finish on the final netlist. In the release
+   run on `aed2cea` no seed finished in 80 minutes: seeds 1, 2 and 4
+   placed and router2 fell to 2,226, 2,245 and 2,711 overused wires and
+   rose again, and seed 3 stayed in the static placer's strict legaliser
+   (`runs/release-02.md`). The static placer's legaliser never gives up: a
+   region without room for its cells makes it run without end, and some
+   netlists and floorplans stall it for reasons not found
+   (`runs/pnr-08-legaliser-and-routability.md`). A smaller netlist with the
+   splitter changes of a separate branch (1,378 logic cells fewer in
+   `make size-table`) stalled it with two floorplans, and one with the
+   register changes of another branch (about 370 fewer packed) stalled the
+   refinement on one seed and routed worse on another, so neither is merged.
+   The splitter engines' block RAMs, which scattered over the die, are held
+   in two RAM rows since `2e1e857`, which lowered router2's lowest
+   congestion by about a third in trials; the hot spot is now the decoder
+   pairs beside the upper lane boxes. The image fills 70.1% of the logic
+   cells, at the static placer's 70% target.
 3. The image is above the requirements' size estimate of 50,600 LUTs
-   (63,121 logic cells on `00363db`, 75.5% of the device). By unit (`runs/synth-05-unit-sizes.md`): the lane
-   receivers take 16,672 logic cells against 12,600, the splitters and
-   buffers 16,548 against 7,000 (591 a lane against 250), the merger
-   11,330 against 4,000, the register bus with counters, clocks and resets
-   4,948 against 1,800, and the decoders 5,587 against 19,600. Moving the
-   splitter engine's tables into 28 block RAMs saved 542 logic cells; 15
-   block RAMs are left.
+   (58,626 logic cells on `aed2cea`, 70.1% of the device; 63,121 on
+   `00363db`). By unit (`make size-table` on `aed2cea`,
+   `runs/synth-06-size-reduction.md`): the lane receivers take 14,438
+   logic cells against 12,600, the splitters and buffers 16,334 against
+   7,000 (583 a lane against 250), the merger 11,877 against 4,000, the
+   register bus with counters, clocks and resets 4,817 against 1,800, the
+   command path 1,761 against 800, the MACs and FIFOs 5,233 against 4,800,
+   and the decoders 5,616 against 19,600. 15 block RAMs are left.
 4. The burst margin at 2.8 words an event is thin: at the end of the header-only burst the highest lane holds 1,458 words against busy at 1,480. The
    event FIFO's write port takes one 4-byte entry a core cycle, and the
    merger needs 7.52 core cycles an event of single-hit fragments against
@@ -151,11 +153,18 @@ Misses, failing checks, parts not built and weaknesses, in one list.
    registers, keeps its value through a core reset.
 6. Residual errors of the code: a pattern of three or more errors that is
    miscorrected passes unmarked with a wrong word, and so does the next
-   frame through the descrambler. A hybrid that restarts while its lane
-   stays locked gives one wrong word the same way. The splitter drops
-   values above `bx_count`, which bounds the damage to a watermark. One
-   skipped capture after a relock could be taken at a stale beat and let a
-   mixed frame through unflagged; no test covers it.
+   frame through the descrambler.
+   A hybrid that restarts while its lane stays locked gives one wrong word
+   the same way. The splitter drops values above `bx_count`, which bounds
+   the damage to a watermark. Up to `3168bd5` a relock at a new offset
+   could announce a first frame partly gathered with the previous lock's
+   shift, unflagged, when the previous lock was at beat 2; its corrected
+   blocks then became the descrambler state of the next frame. Since
+   `10e6e99` the receiver clears its frame offset while unlocked, and
+   `check-lane-realign` relocks from beat 2 at 52 offsets of another shift
+   and beat and fails on the receiver without the clear. The full-size
+   simulations and coverage in the status table were run before this
+   change.
 7. The pin table was made from the architecture's pin plan against the
    device database. The board's own netlist was not available, so the
    assignment must be compared with it before the image is used.
@@ -230,6 +239,50 @@ Misses, failing checks, parts not built and weaknesses, in one list.
     the synchronizer depth and the time-out's length.
 21. The adjacent-crossing mode (the requirements' later change) is not
     built.
+
+22. The merger's hit requester has the least margin at 107 MHz out of
+    context: from the serve queue's read pointer through its LUT RAM and
+    the 56-bit search for the next queued lane into `serve_single`, about
+    3 ns of logic and 6 to 7 ns of routing. A 13-LUT change elsewhere
+    (`43ef82e`, reverted) moved seeds 1 and 2 from 115.0 and 112.2 to
+    99.8 and 102.2 MHz. With one candidate copy a side stage, the path
+    from the copies to the compares of a side's four groups crosses the
+    four bands of its half in one cycle.
+23. The merger's request queue (32 entries, at most 28 counts) and tag
+    queue (16 entries, at most 12 closes) have bounds argued from
+    `pending` and the queue levels, not proven. A push into a full merger
+    queue stops a simulation, and a planted two-entry request queue is
+    caught, but the check is left out of synthesis, so the netlist runs do
+    not have it. The saturating counters (`events`, `late_drops`,
+    `stall_timeouts`) hold on their carry, which no test reaches.
+24. A probe can start with the span computed for the other side: when a
+    verdict flips `probe_up` and the next sweep ends in the following
+    cycle, the probe uses the span of the side just finished. The lane
+    runs saw 68 such probes, all at taps 29 to 54, where both spans are 24.
+    With the tap within 24 of an end of the delay line the probe could ask
+    for more taps than the line has, and the tap counter would then differ
+    from the cell until the next load. Found by reading the RTL; the fix
+    changes behaviour and was not made.
+25. The command path is 1,761 logic cells against the estimate's 800.
+    Its crossing now carries the encoder's 52 scrambler flip-flops, whose
+    routed delay is bounded only in a full-design route. The serializer's
+    serial parity was compared with the old parallel parity over 1,241,577
+    cycles in a bench outside the repository; inside it,
+    `check-cmd_path` checks the frames on the line.
+26. `mac_rx` samples each byte of `own_mac` one byte time before it
+    compares it, so a change of the address during a frame's address field
+    gives an undefined match. The responder takes `own_ip` a cycle late
+    for its address compares and assumes it does not change between the
+    frame's start and its sums; no test changes it there.
+27. Yosys maps every compare with a constant wider than four bits onto a
+    carry chain, and some LUT4s are plain inverters feeding synchronous
+    resets, which cost cells in several units. abc9 moves a unit by about
+    10 to 70 cells when only a name changes, so unit-alone sizes are good
+    to that much.
+28. `lane_handover`'s decoder feedback registers (8 flip-flops a lane)
+    have no load; synthesis removes them in the flat design, but
+    `make size-table` counts them. `make lane-ooc` starts every seed of
+    both units at once.
 
 ## Layout
 
