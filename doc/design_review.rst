@@ -4,7 +4,7 @@ Design review
 The plan was reviewed against the requirements before design work started,
 by working concrete cases through it and recomputing its budgets. A second
 pass over the plan added S1 to S6. The faults found later in the design and
-its testbenches, by cases that fail on the earlier RTL, are I1 to I8. Each
+its testbenches, by cases that fail on the earlier RTL, are I1 to I9. Each
 row gives the case that broke the plan or the design, its severity, the fix
 now in the design, and the test or run that shows the fix, or open where
 none exists yet.
@@ -310,6 +310,21 @@ Data integrity
      - ``check-top-resets`` (dd0db93: the first datagram after a system
        reset has sequence 0, 33 events lost, ``FIFO_FREE`` 16,384 after the
        drain)
+   * - I9
+     - Medium
+     - A lane locked at beat 2 loses lock and relocks at another shift.
+       ``lock_beat`` kept its old value while unlocked, and because
+       ``lock_now`` always falls on beat 1, the cycle after it counted as a
+       capture and used up the skip. The first frame after the relock was
+       then gathered partly under the old shift and handed over unflagged;
+       its corrected blocks became the descrambler state of the next frame.
+       Found by reading the RTL.
+     - The receiver clears ``lock_beat`` and ``lock_shift`` while the lane
+       is unlocked (10e6e99).
+     - ``check-lane-realign``: relocks from beat 2 at 52 offsets of another
+       shift and beat, every unflagged frame after a relock must arrive as
+       sent; it fails on the receiver without the clear (the planted build
+       of the check, and 113f442 before the fix)
 
 Merger closing rule
 -------------------
