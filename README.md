@@ -61,7 +61,11 @@ receiver's frame offset at a relock (`10e6e99`, item 6), the lane
 testbench, the documents and the run records. The full design was last
 routed on `24afe4d` (`runs/pnr-06-routed.md`); no run since has finished
 routing (`runs/pnr-07-closure-attempts.md`,
-`runs/pnr-08-legaliser-and-routability.md`).
+`runs/pnr-08-legaliser-and-routability.md`). `.ci/run` on a clean export
+of `91ec98b` with an empty HOME: 62 passed, 0 failed, in 16 minutes; the
+later commits change documents only. The release run was not repeated on
+`10e6e99`, so its simulations, coverage and place and route stand on
+`aed2cea`.
 
 | Requirement | State | Figure and run |
 | --- | --- | --- |
