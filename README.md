@@ -53,19 +53,14 @@ to a folder elsewhere; every stage is keyed on the content of its inputs.
 
 ## Status
 
-The figures below come from the release run `make release` on `aed2cea`
-from a clean checkout into an empty build folder (`runs/release-02.md`),
-unless a row names another run. The commits after `aed2cea` change the
-floorplan (the splitter engines' block RAM regions, `2e1e857`), the
-receiver's frame offset at a relock (`10e6e99`, item 6), the lane
-testbench, the documents and the run records. The full design was last
-routed on `24afe4d` (`runs/pnr-06-routed.md`); no run since has finished
-routing (`runs/pnr-07-closure-attempts.md`,
-`runs/pnr-08-legaliser-and-routability.md`). `.ci/run` on a clean export
-of `91ec98b` with an empty HOME: 62 passed, 0 failed, in 16 minutes; the
-later commits change documents only. The release run was not repeated on
-`10e6e99`, so its simulations, coverage and place and route stand on
-`aed2cea`.
+The figures below come from the release run `make release` on `22aa27f`
+from a clean checkout into an empty build folder (`runs/release-03.md`),
+unless a row names another run. `22aa27f` holds the final RTL and
+floorplan; the commits after it change the documents and the run records.
+The full design was last routed on `24afe4d` (`runs/pnr-06-routed.md`);
+no run since has finished routing (`runs/pnr-07-closure-attempts.md`,
+`runs/pnr-08-legaliser-and-routability.md`,
+`runs/pnr-09-router-and-floorplan.md`).
 
 | Requirement | State | Figure and run |
 | --- | --- | --- |
@@ -73,7 +68,7 @@ later commits change documents only. The release run was not repeated on
 | Bit-exact model, every error pattern of weight up to two exhaustively | met | `check-model-code` (650,753 checks) |
 | RTL decoder matches the model bit for bit, weight three included | met | `check-unit-decoder` (every message with every pattern of weight up to 3), `check-lanecore-decoder` (the image's shared decoder pair against it) |
 | Self-checking top-level testbench against the model, in CI | met | `check-top-short`: 28 lanes, errors, drift, lane drop, core reset, reference loss; `check-top-resets`: a lane side, a receive port and the system reset alone, ARP and echo on both ports |
-| CI lints, synthesizes the whole design and packs it | met | `make check` in the release run: 61 passed, 0 failed, no known failure; `.ci/run` as above |
+| CI lints, synthesizes the whole design and packs it | met | `make check` in the release run: 62 passed, 0 failed, no known failure; `.ci/run` as above |
 | Planted faults caught by CI, one in the constraints | met | `check-faults`, four rows of `tests/faults.csv` |
 | Sustained rate: 1.34 Gb/s in, about 1.7 Gb/s out | met | sustained run: 1.338 Gb/s of hit data in (band 1.277 to 1.411), 0.804 and 0.800 Gb/s out on ports 0 and 1 and 1.604 Gb/s together on the wire, with event headers and UDP framing (band 1.542 to 1.715), no busy |
 | Burst of 500 us at full occupancy absorbed without busy | met, thin margin | highest lane at the end of the burst 1,458 / 1,377 / 1,175 words at 2.8 / 4 / 14 words an event against busy at 1,480; single-hit 2.8-word events at 7.52 core cycles against the 7.69 needed (`check-core_merger_burst_single_hit`) |
@@ -83,12 +78,12 @@ later commits change documents only. The release run was not repeated on
 | Relock within 100 us | met | every lane locked again 14.5 to 26.5 us after a lane reset in the four long reset runs; 13.6 to 15.6 us in `check-lane-relocks` |
 | Each reset alone in mid-traffic, with an access in the first cycle after it | met in simulation | `check-top-resets` and four long reset runs in `sim-top-full`: each lane side, both sides, each receive port and the system reset in design traffic, each followed by an access in its first cycle; every lane-event pair of an outage marked missing, the datagram sequence restarting at 0 after a system reset, only the frame in progress lost at a receive reset; only the core reset and the lane reset of both sides can be asserted alone on the board (known issue 15) |
 | Forwarded clocks at a fixed phase to the reference on both sides | met by structure | `check-fwd-clock` on the synthesized netlist; routed delay 0.250 ns on each side and no skew between them on seeds 3 and 4 of `24afe4d`, with nextpnr's clock trees at zero delay (known issue 9) |
-| Every unit timed alone at a third above its clock | not met for the system side timed whole | lane receiver 207.7 to 217.4 MHz against 160; hand-over 233.8 to 240.7, lane core 113.1 to 123.0, counter bank 122.5 to 125.0, merger 108.7 to 115.0, core registers 201.7 to 207.7 and command encoder 153.3 to 168.3 against 107; command serializer 227.9 to 266.3 against 160; system units 169.0 to 274.8 against 167. The system side timed whole misses 167 MHz on three seeds (147.2 to 149.5 MHz), on `sys_regs`' counter serve path (`runs/release-02.md`, `runs/synth-06-size-reduction.md`) |
+| Every unit timed alone at a third above its clock | not met for the system side timed whole | lane receiver 201.6 to 205.6 MHz against 160; hand-over 233.8 to 240.7, lane core 113.1 to 123.0, counter bank 122.5 to 125.0, merger 108.7 to 115.0, core registers 201.7 to 207.7 and command encoder 153.3 to 168.3 against 107; command serializer 227.9 to 266.3 against 160; system units 169.0 to 226.0 against 167 (`runs/release-03.md`). The system side timed whole misses 167 MHz on three seeds (147.2 to 149.5 MHz), on `sys_regs`' counter serve path (`runs/synth-06-size-reduction.md`) |
 | Testbench covers 90% of the RTL's lines | met | 95.0% (3,089 of 3,250 lines) |
 | Smoke test of the synthesized netlist | met | `gate-smoke`: sustained scenario on the netlist, 5,882 events and 2,058,341 checks, 199 and 198 datagrams at the pins of the two ports; short scenario 404 events; every timestamped line equal to the RTL run; a planted stuck-at bit caught |
 | Four-state run: no unknown control output after reset | met | `xprop-top`: 150 us after the last reset, 21,610 system clock cycles and 85,127 pin changes with no unknown value; a planted control register without reset is caught |
-| Size | above the estimate | 58,626 of 83,640 logic cells (70.1%), 40,739 flip-flops (48.7%), 193 of 208 block RAMs in `check-pack`, against the requirements' estimate of 50,600 LUTs; 63,121 on `00363db` (`runs/synth-06-size-reduction.md` for each unit) |
-| Every clock met with real I/O, hold too, on the committed seed and one other | not met | no seed of `aed2cea` routed in 80 minutes: seeds 1, 2 and 4 placed and router2 fell to 2,226, 2,245 and 2,711 overused wires and rose again, seed 3 stayed in the static placer's strict legaliser; seed 4's placement estimates are lane clocks 109.6 / 109.9 MHz against 120, core 67.6 against 80, system 97.4 against 125 (`runs/release-02.md`). Last routed figures on `24afe4d`: 115.4 / 118.0, 71.0 and 79.7 MHz, no hold violation |
+| Size | above the estimate | 58,754 of 83,640 logic cells (70.2%), 40,739 flip-flops (48.7%), 193 of 208 block RAMs in `check-pack`, against the requirements' estimate of 50,600 LUTs; 63,121 on `00363db` (`runs/synth-06-size-reduction.md` for each unit) |
+| Every clock met with real I/O, hold too, on the committed seed and one other | not met | no seed of `22aa27f` routed in 80 minutes: seeds 1 and 4 placed and router2 fell to 550 and 462 overused wires and rose again, seeds 2 and 3 stayed in the static placer's strict legaliser; seed 4's placement estimates are lane clocks 101.0 / 98.5 MHz against 120, core 63.2 against 80, system 109.2 against 125 (`runs/release-03.md`). Last routed figures on `24afe4d`: 115.4 / 118.0, 71.0 and 79.7 MHz, no hold violation |
 | Bitstream | not made | `release-bitstream` packs only a seed that meets timing; the last bitstream was packed on `24afe4d` |
 | Release 1.0 | not tagged | no seed of the final RTL routes, so there is no routed timing and no bitstream |
 
@@ -114,24 +109,33 @@ Misses, failing checks, parts not built and weaknesses, in one list.
    is one LUT after its decision registers into all 28 buffers, which only
    a full-design route can time.
 2. Place and route does not finish on the final netlist. In the release
-   run on `aed2cea` no seed finished in 80 minutes: seeds 1, 2 and 4
-   placed and router2 fell to 2,226, 2,245 and 2,711 overused wires and
-   rose again, and seed 3 stayed in the static placer's strict legaliser
-   (`runs/release-02.md`). The static placer's legaliser never gives up: a
-   region without room for its cells makes it run without end, and some
-   netlists and floorplans stall it for reasons not found
-   (`runs/pnr-08-legaliser-and-routability.md`). A smaller netlist with the
-   splitter changes of a separate branch (1,378 logic cells fewer in
-   `make size-table`) stalled it with two floorplans, and one with the
-   register changes of another branch (about 370 fewer packed) stalled the
-   refinement on one seed and routed worse on another, so neither is merged.
-   The splitter engines' block RAMs, which scattered over the die, are held
-   in two RAM rows since `2e1e857`, which lowered router2's lowest
-   congestion by about a third in trials; the hot spot is now the decoder
-   pairs beside the upper lane boxes. The image fills 70.1% of the logic
-   cells, at the static placer's 70% target.
+   run on `22aa27f` no seed finished in 80 minutes: seeds 1 and 4 placed
+   and router2 fell to 550 and 462 overused wires and rose again, to
+   32,860 and 24,454 at the limit, and seeds 2 and 3 stayed in the static
+   placer's strict legaliser (`runs/release-03.md`). The static placer's
+   legaliser never gives up: a region without room for its cells makes it
+   run without end, and some netlists, seeds and floorplans stall it for
+   reasons not found (`runs/pnr-08-legaliser-and-routability.md`). Beside
+   that run (`runs/pnr-09-router-and-floorplan.md`), slower growth of
+   router2's present-congestion cost (1.2 to 1.5 per iteration instead of
+   2.0, set through the netlist's settings) lowered the low point to 222
+   to 440 overused wires on the same placements, but every run rose again
+   from iteration 38 to 49; the splitter engines' memories in distributed
+   RAM (165 block RAMs) stalled the legaliser with the engine RAM regions
+   and routed four to six times worse without them; regions for the
+   decoder pairs and bands kept clear of the pad boxes routed three to five
+   times worse. The remaining overuse sits where the receivers of lanes 7
+   to 13, the buffers and merger groups of lanes 4 to 11 and the splitter
+   engine's block RAMs share the rows beside block RAM rows 70 and 82 of
+   each half; the decoder engines and the splitter's port logic carry the
+   most of it. Those rows cannot be relieved by moving block RAMs: 193 of
+   the 208 are in use. Earlier netlists with the splitter changes of a
+   separate branch (1,378 logic cells fewer in `make size-table`) or the
+   register changes of another (about 370 fewer packed) stalled the
+   legaliser or routed worse, so neither is merged. The image fills 70.2%
+   of the logic cells, at the static placer's 70% target.
 3. The image is above the requirements' size estimate of 50,600 LUTs
-   (58,626 logic cells on `aed2cea`, 70.1% of the device; 63,121 on
+   (58,754 logic cells on `22aa27f`, 70.2% of the device; 63,121 on
    `00363db`). By unit (`make size-table` on `aed2cea`,
    `runs/synth-06-size-reduction.md`): the lane receivers take 14,438
    logic cells against 12,600, the splitters and buffers 16,334 against
@@ -167,8 +171,8 @@ Misses, failing checks, parts not built and weaknesses, in one list.
    `10e6e99` the receiver clears its frame offset while unlocked, and
    `check-lane-realign` relocks from beat 2 at 52 offsets of another shift
    and beat and fails on the receiver without the clear. The full-size
-   simulations and coverage in the status table were run before this
-   change.
+   simulations and coverage in the status table were run with this
+   change (`runs/release-03.md`).
 7. The pin table was made from the architecture's pin plan against the
    device database. The board's own netlist was not available, so the
    assignment must be compared with it before the image is used.
