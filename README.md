@@ -60,7 +60,9 @@ floorplan; the commits after it change the documents and the run records.
 The full design was last routed on `24afe4d` (`runs/pnr-06-routed.md`);
 no run since has finished routing (`runs/pnr-07-closure-attempts.md`,
 `runs/pnr-08-legaliser-and-routability.md`,
-`runs/pnr-09-router-and-floorplan.md`).
+`runs/pnr-09-router-and-floorplan.md`). `.ci/run` on a clean export of
+`2d10178` with an empty HOME: 62 passed, 0 failed, exit status 0, in 8
+minutes.
 
 | Requirement | State | Figure and run |
 | --- | --- | --- |
