@@ -27,19 +27,32 @@ Region                      Columns       Rows      Contents
 ``half_right``              64 to 125     1 to 94   rest of the merger's side stage of lanes 14 to 27
 ``engine_left``             1 to 62       65 to 87  block RAMs of the left splitter engine
 ``engine_right``            64 to 125     65 to 87  block RAMs of the right splitter engine
-``events``                  31 to 95      14 to 50  event FIFO, both clock sides
+``events``                  31 to 95      14 to 75  event FIFO, both clock sides
 ``system``                  31 to 95      1 to 21   logic cells of the system side but the
                                                     event FIFO, with the clock monitor, the
                                                     system reset and both RGMII ports
 ==========================  ============  ========  ============================================
 
-The lanes of a side go to the bands by the merger's tree groups: lanes 0 to
-3 to row 46, 4 to 7 to row 70, 8 to 11 to row 82 and 12 and 13 to row 22,
-and the same for lanes 14 to 27 on the right. A band holds the buffers of
-two or four lanes with their group of the merger's side stage (``g_group[k]``),
-so each lane's head tag, watermark and front word end in its own band and
-only the group's results travel on. Row 22 takes the smallest group because
-the event FIFO also needs RAMs in rows 22 and 46.
+The lanes of a side go to the bands by the merger's tree groups, in lane
+order: lanes 0 to 3 to row 22, 4 to 7 to row 46, 8 to 11 to row 70 and 12
+and 13 to row 82, and the same for lanes 14 to 27 on the right. A band
+holds the buffers of two or four lanes with their group of the merger's
+side stage (``g_group[k]``), so each lane's head tag, watermark and front
+word end in its own band and only the group's results travel on. Row 82
+takes the smallest group because the splitter engines' block RAMs share it
+and row 70. The event FIFO's box reaches down to row 75: rows 22 and 46
+keep 40 sites after their bands, exactly the event FIFO's 32 and the system
+side's 8 RAMs, so the FIFO may also use row 70.
+
+Up to ``22aa27f`` the groups went to rows 46, 70, 82 and 22. Three of the
+RAM rows lie beside the upper pad boxes (rows 45 to 84), so those rows then
+held the buffers of twelve lanes a side, the receivers of seven and the
+engine RAMs, while the lower pad box shared its rows with two lanes'
+buffers. router2's overuse settled there and rose again on every seed and
+every router setting tried (``runs/pnr-09-router-and-floorplan.md``). In
+lane order each RAM row beside the upper pad boxes carries one fewer lane
+group, and the design routed on seeds 2 and 3 in the trial
+(``runs/pnr-10-routed.md``).
 
 The system side's pins sit in the top banks 0 and 1, in row 0 between
 columns 45 and 94. The ``system`` box takes the columns between the lane
@@ -74,7 +87,7 @@ Each splitter engine reads its port, field, status and fragment rows from
 14 block RAMs. With 193 of the 208 RAMs in use the placer put them on
 whatever sites were left, all over the die, and their read buses made the
 most congested spot. The ``engine`` regions keep them in rows 70 and 82 of
-their half, where the bands leave 22 sites, and the engine's logic follows
+their half, where the bands leave 28 sites, and the engine's logic follows
 them. This lowered router2's lowest congestion by about a third in trials
 (``runs/pnr-08-legaliser-and-routability.md``).
 

@@ -20,9 +20,12 @@ REGIONS = {
     "right_high": (WIDTH - 1 - DEPTH, 45, WIDTH - 2, 84),
     "half_left": (1, 1, MIDDLE - 1, HEIGHT - 2),
     "half_right": (MIDDLE + 1, 1, WIDTH - 2, HEIGHT - 2),
-    "events": (DEPTH + 1, 14, WIDTH - 2 - DEPTH, 50),
+    "events": (DEPTH + 1, 14, WIDTH - 2 - DEPTH, 75),
 }
 
+# The event FIFO's box reaches down to the third block RAM row, because the
+# bands of the first two rows leave its 32 block RAMs too few sites there.
+#
 # The system side's pins sit in the top banks (0 and 1), columns 45 to 94 of
 # row 0. Its logic is kept in the columns between the lane boxes from the top
 # edge down to the first block RAM row. The box overlaps the top of the event
@@ -33,8 +36,13 @@ REGIONS["system"] = (DEPTH + 1, 1, WIDTH - 2 - DEPTH, RAM_ROWS[0] - 1)
 # in a band of 11 rows around one block RAM row of its half: the lanes'
 # fragment buffers and their group of the merger's side stage. The buffers
 # then use all four rows instead of crowding the two nearest the merger, and
-# each lane's head tag and front word end in its own band.
-BAND_OF_GROUP = (46, 70, 82, 22)
+# each lane's head tag and front word end in its own band. The groups take
+# the rows in lane order, so the two-lane group and the splitter engine's
+# block RAMs share the last row. Three of the four rows lie beside the upper
+# pad boxes; with the four-lane groups in rows 46, 70 and 82 those rows held
+# twelve lanes' buffers, seven receivers and the engine RAMs, and router2
+# turned back up there on every seed (runs/pnr-09-router-and-floorplan.md).
+BAND_OF_GROUP = (22, 46, 70, 82)
 for row in RAM_ROWS:
     REGIONS["band_left_%d" % row] = (1, row - 5, MIDDLE - 1, row + 5)
     REGIONS["band_right_%d" % row] = (MIDDLE + 1, row - 5, WIDTH - 2, row + 5)

@@ -3,7 +3,9 @@
 FLOW_DIR    := $(BUILD)/flow
 ECP5_CELLS  := $(shell yosys-config --datdir 2>/dev/null)/ecp5/cells_bb.v
 LPF         := constraints/daq_top.lpf
-FLOW_SEED   := 4
+# The committed seed: with the bands in lane order, seeds 2 and 3 routed in
+# trials and seeds 1 and 4 stayed in the static placer's strict legaliser
+FLOW_SEED   := 3
 NEXTPNR     := nextpnr-ecp5 --85k --package CABGA756 --speed 8
 
 # Packages first, then every unit. The device wrappers are replaced by the
