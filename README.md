@@ -53,16 +53,14 @@ to a folder elsewhere; every stage is keyed on the content of its inputs.
 
 ## Status
 
-The figures below come from the release run `make release` on `22aa27f`
-from a clean checkout into an empty build folder (`runs/release-03.md`),
-unless a row names another run. `22aa27f` holds the final RTL and
-floorplan; the commits after it change the documents and the run records.
-The full design was last routed on `24afe4d` (`runs/pnr-06-routed.md`);
-no run since has finished routing (`runs/pnr-07-closure-attempts.md`,
-`runs/pnr-08-legaliser-and-routability.md`,
-`runs/pnr-09-router-and-floorplan.md`). `.ci/run` on a clean export of
-`2d10178` with an empty HOME: 62 passed, 0 failed, exit status 0, in 8
-minutes.
+The figures below come from the release run `make release` on `e165236`
+from a clean checkout into an empty build folder (`runs/release-04.md`),
+unless a row names another run. `e165236` holds the final RTL, which is
+that of `22aa27f` (`runs/release-03.md`), and the final floorplan, whose
+bands in lane order let the full design route again
+(`runs/pnr-10-routed.md`); the commits after it change the documents and
+the run records. `.ci/run` on a clean export of `2d10178` with an empty
+HOME: 62 passed, 0 failed, exit status 0, in 8 minutes.
 
 | Requirement | State | Figure and run |
 | --- | --- | --- |
@@ -79,63 +77,54 @@ minutes.
 | Lost data marked: relock, uncorrectable headers, gap records in any order | met | relock run: lane 9 missing from 1,409 events; gap records against the specification's rule in `check-core_merger_gap_order`, `check-core_merger_gap_key_order` and `check-top-short` |
 | Relock within 100 us | met | every lane locked again 14.5 to 26.5 us after a lane reset in the four long reset runs; 13.6 to 15.6 us in `check-lane-relocks` |
 | Each reset alone in mid-traffic, with an access in the first cycle after it | met in simulation | `check-top-resets` and four long reset runs in `sim-top-full`: each lane side, both sides, each receive port and the system reset in design traffic, each followed by an access in its first cycle; every lane-event pair of an outage marked missing, the datagram sequence restarting at 0 after a system reset, only the frame in progress lost at a receive reset; only the core reset and the lane reset of both sides can be asserted alone on the board (known issue 15) |
-| Forwarded clocks at a fixed phase to the reference on both sides | met by structure | `check-fwd-clock` on the synthesized netlist; routed delay 0.250 ns on each side and no skew between them on seeds 3 and 4 of `24afe4d`, with nextpnr's clock trees at zero delay (known issue 9) |
+| Forwarded clocks at a fixed phase to the reference on both sides | met by structure | `check-fwd-clock` on the synthesized netlist; routed delay 0.250 ns on each side and no skew between them on seeds 2 and 3 of `e165236`, with nextpnr's clock trees at zero delay (known issue 9) |
 | Every unit timed alone at a third above its clock | not met for the system side timed whole | lane receiver 201.6 to 205.6 MHz against 160; hand-over 233.8 to 240.7, lane core 113.1 to 123.0, counter bank 122.5 to 125.0, merger 108.7 to 115.0, core registers 201.7 to 207.7 and command encoder 153.3 to 168.3 against 107; command serializer 227.9 to 266.3 against 160; system units 169.0 to 226.0 against 167 (`runs/release-03.md`). The system side timed whole misses 167 MHz on three seeds (147.2 to 149.5 MHz), on `sys_regs`' counter serve path (`runs/synth-06-size-reduction.md`) |
 | Testbench covers 90% of the RTL's lines | met | 95.0% (3,089 of 3,250 lines) |
 | Smoke test of the synthesized netlist | met | `gate-smoke`: sustained scenario on the netlist, 5,882 events and 2,058,341 checks, 199 and 198 datagrams at the pins of the two ports; short scenario 404 events; every timestamped line equal to the RTL run; a planted stuck-at bit caught |
 | Four-state run: no unknown control output after reset | met | `xprop-top`: 150 us after the last reset, 21,610 system clock cycles and 85,127 pin changes with no unknown value; a planted control register without reset is caught |
 | Size | above the estimate | 58,754 of 83,640 logic cells (70.2%), 40,739 flip-flops (48.7%), 193 of 208 block RAMs in `check-pack`, against the requirements' estimate of 50,600 LUTs; 63,121 on `00363db` (`runs/synth-06-size-reduction.md` for each unit) |
-| Every clock met with real I/O, hold too, on the committed seed and one other | not met | no seed of `22aa27f` routed in 80 minutes: seeds 1 and 4 placed and router2 fell to 550 and 462 overused wires and rose again, seeds 2 and 3 stayed in the static placer's strict legaliser; seed 4's placement estimates are lane clocks 101.0 / 98.5 MHz against 120, core 63.2 against 80, system 109.2 against 125 (`runs/release-03.md`). Last routed figures on `24afe4d`: 115.4 / 118.0, 71.0 and 79.7 MHz, no hold violation |
-| Bitstream | not made | `release-bitstream` packs only a seed that meets timing; the last bitstream was packed on `24afe4d` |
-| Release 1.0 | not tagged | no seed of the final RTL routes, so there is no routed timing and no bitstream |
+| Every clock met with real I/O, hold too, on the committed seed and one other | not met | routed on the committed seed 3: lane clocks 123.0 / 125.0 MHz against 120 (met), core 64.9 against 80, system 106.0 against 125, RGMII receive 142.6 / 139.3 against 125, no hold violation; seed 2: 122.7 / 116.4, 67.6, 111.8, no hold violation; seeds 1 and 4 stayed in the static placer's strict legaliser for the 80-minute limit (`runs/release-04.md`) |
+| Bitstream | not made | `release-bitstream` packs only a seed that meets timing, and no seed does; the last bitstream was packed on `24afe4d` |
+| Release 1.0 | not tagged | the final design routes on seeds 2 and 3 but misses the core and system clocks, so there is no bitstream to release |
 
 ## Known issues
 
 Misses, failing checks, parts not built and weaknesses, in one list.
 
-1. No fabric clock meets its target, and the final RTL has no routed
-   result. The last routed figures, on `24afe4d` seed 4, are lane clocks
-   115.4 and 118.0 MHz against 120, core 71.0 against 80 and system 79.7
-   against 125 (`runs/pnr-06-routed.md`). Each clock has had three or more
-   attempts on its own cause, recorded in the run records, and none since
-   `24afe4d` has a routed figure because no later netlist routes (item 2):
+1. The core and system clocks miss their targets. On the committed seed 3
+   of `e165236` (`runs/release-04.md`) the lane clocks meet 120 MHz (123.0
+   and 125.0), the core clock reaches 64.9 MHz against 80 and the system
+   clock 106.0 against 125; seed 2 reaches 67.6 and 111.8 and misses the
+   right lane clock at 116.4. Each clock has had three or more attempts on
+   its own cause, recorded in the run records:
 
    | Clock | Attempts | Best figure and limit |
    | --- | --- | --- |
-   | lane, 120 MHz | receivers boxed beside their pads (`pnr-05-floorplan.md`), the sweep path registered (`pnr-07-closure-attempts.md`), the receiver reduced by 72 logic cells, 207.7 to 217.4 MHz alone (`synth-06-size-reduction.md`) | 115.4 / 118.0 MHz routed on `24afe4d`, on the synchronous reset of `sweep_rivals` inside one receiver, which the second attempt removed |
-   | core, 80 MHz | a second watermark compare (`pnr-06-routed.md`), each merger group's own operand copies and a central operand bus (`pnr-07-closure-attempts.md`), one copy a side stage (`synth-06-size-reduction.md`) | 71.0 MHz routed on `24afe4d`, on the watermark operand crossing the bands in one cycle; the copies cost the routability they were meant to keep |
-   | system, 125 MHz | early write decode (`pnr-06-routed.md`), registered write decode, reset copies and a system box (`pnr-07-closure-attempts.md`), the packetizer's read strobe and the responder's and MACs' paths (`synth-06-size-reduction.md`) | 82.1 MHz routed in the early-decode trial, 79.7 on `24afe4d`; placement estimate 121.3 MHz on `2e1e857`; alone the system side misses 167 MHz at 147.2 to 149.5 MHz on `sys_regs`' counter serve path, and behind it `mac_tx`'s port room through the packetizer's `rd_en` |
+   | lane, 120 MHz | receivers boxed beside their pads (`pnr-05-floorplan.md`), the sweep path registered (`pnr-07-closure-attempts.md`), the receiver reduced by 72 logic cells, 207.7 to 217.4 MHz alone (`synth-06-size-reduction.md`) | met on seed 3 of `e165236` (123.0 / 125.0 MHz); on seed 2 the right side reaches 116.4 MHz inside lane 26's receiver (`steps_left` to `state`), and seed 3's worst left path is the lane reset copy into a receiver (8.13 ns, 4.49 of it on `lane_rst_left`) |
+   | core, 80 MHz | a second watermark compare (`pnr-06-routed.md`), each merger group's own operand copies and a central operand bus (`pnr-07-closure-attempts.md`), one copy a side stage (`synth-06-size-reduction.md`) | 71.0 MHz routed on `24afe4d`; 67.6 and 64.9 MHz on seeds 2 and 3 of `e165236`, on the merger's hit requester: `allowed` through the gap and serve decision and `next_lane` into `ask`, which loads `hit_ready` of a buffer in the band of row 22, 13.6 of 15.4 ns routing (item 22) |
+   | system, 125 MHz | early write decode (`pnr-06-routed.md`), registered write decode, reset copies and a system box (`pnr-07-closure-attempts.md`), the packetizer's read strobe and the responder's and MACs' paths (`synth-06-size-reduction.md`) | 111.8 and 106.0 MHz on seeds 2 and 3 of `e165236`, on port 0's receive FIFO block RAM read and on port 0's transmit slot sequence into `header_byte` inside the system box; alone the system side misses 167 MHz at 147.2 to 149.5 MHz on `sys_regs`' counter serve path, and behind it `mac_tx`'s port room through the packetizer's `rd_en` |
 
    The merger meets 107 MHz alone on four seeds (108.7 to 115.0 MHz), but
    its hit requester has the least margin (item 22), and its `head_pop`
    is one LUT after its decision registers into all 28 buffers, which only
    a full-design route can time.
-2. Place and route does not finish on the final netlist. In the release
-   run on `22aa27f` no seed finished in 80 minutes: seeds 1 and 4 placed
-   and router2 fell to 550 and 462 overused wires and rose again, to
-   32,860 and 24,454 at the limit, and seeds 2 and 3 stayed in the static
-   placer's strict legaliser (`runs/release-03.md`). The static placer's
+2. Place and route finishes on two of the four release seeds. In the
+   release run on `e165236` seeds 2 and 3 route (in 85 and 107 router2
+   iterations) and seeds 1 and 4 stay in the static placer's strict
+   legaliser until the 80-minute limit (`runs/release-04.md`); of seeds 5
+   and 6, tried beside it, 5 stalled in the legaliser and 6 placed and
+   turned back up at 278 overused wires (`runs/pnr-10-routed.md`). The
    legaliser never gives up: a region without room for its cells makes it
    run without end, and some netlists, seeds and floorplans stall it for
-   reasons not found (`runs/pnr-08-legaliser-and-routability.md`). Beside
-   that run (`runs/pnr-09-router-and-floorplan.md`), slower growth of
-   router2's present-congestion cost (1.2 to 1.5 per iteration instead of
-   2.0, set through the netlist's settings) lowered the low point to 222
-   to 440 overused wires on the same placements, but every run rose again
-   from iteration 38 to 49; the splitter engines' memories in distributed
-   RAM (165 block RAMs) stalled the legaliser with the engine RAM regions
-   and routed four to six times worse without them; regions for the
-   decoder pairs and bands kept clear of the pad boxes routed three to five
-   times worse. The remaining overuse sits where the receivers of lanes 7
-   to 13, the buffers and merger groups of lanes 4 to 11 and the splitter
-   engine's block RAMs share the rows beside block RAM rows 70 and 82 of
-   each half; the decoder engines and the splitter's port logic carry the
-   most of it. Those rows cannot be relieved by moving block RAMs: 193 of
-   the 208 are in use. Earlier netlists with the splitter changes of a
-   separate branch (1,378 logic cells fewer in `make size-table`) or the
-   register changes of another (about 370 fewer packed) stalled the
-   legaliser or routed worse, so neither is merged. The image fills 70.2%
-   of the logic cells, at the static placer's 70% target.
+   reasons not found (`runs/pnr-08-legaliser-and-routability.md`). Before
+   the bands took the block RAM rows in lane order, no netlist after
+   `24afe4d` routed: router2 fell to a few hundred overused wires beside the
+   upper pad boxes and rose again, whatever the router's congestion growth,
+   with the splitter engines' memories in distributed RAM, with regions for
+   the decoder pairs or with narrower bands
+   (`runs/pnr-09-router-and-floorplan.md`). The image fills 70.2% of the
+   logic cells, at the static placer's 70% target, and 193 of the 208
+   block RAMs, so the floorplan has little room to move.
 3. The image is above the requirements' size estimate of 50,600 LUTs
    (58,754 logic cells on `22aa27f`, 70.2% of the device; 63,121 on
    `00363db`). By unit (`make size-table` on `aed2cea`,
@@ -183,14 +172,14 @@ Misses, failing checks, parts not built and weaknesses, in one list.
    the PHYs add the RGMII receive clock delay, and the PLL phase settings.
    Pin timing is a hand-worked budget in `doc/clocks_resets.rst` with its
    assumed figures marked. nextpnr does analyse hold (`check-pnr-hold`),
-   and the routed logs of `24afe4d` have no hold violation, but it models
+   and the routed logs of seeds 2 and 3 of `e165236` have no hold violation, but it models
    the global and edge clock trees at zero delay and times no path on the
    240 MHz edge clocks, so hold from clock skew and the gearboxes' edge
    clock side are covered only by the budget. The bitstream was never
    loaded into a device.
 9. The forwarded clocks are checked in the netlist (`check-fwd-clock`) and
-   by their routed delays, 0.250 ns on each side with no skew on seeds 3
-   and 4 of `24afe4d`, against a bound of 0.5 ns derived in
+   by their routed delays, 0.250 ns on each side with no skew on seeds 2
+   and 3 of `e165236`, against a bound of 0.5 ns derived in
    `doc/clocks_resets.rst`. Because the clock trees count as zero delay,
    the real skew rests on the budget's assumed figures.
 10. The netlist smoke test simulates everything but the five device
@@ -257,7 +246,10 @@ Misses, failing checks, parts not built and weaknesses, in one list.
     (`43ef82e`, reverted) moved seeds 1 and 2 from 115.0 and 112.2 to
     99.8 and 102.2 MHz. With one candidate copy a side stage, the path
     from the copies to the compares of a side's four groups crosses the
-    four bands of its half in one cycle.
+    four bands of its half in one cycle. In the routed full design the
+    requester's decision into the buffers' `hit_ready` is the core clock's
+    worst path (item 1): one cycle from `allowed` to a buffer in another
+    band, with 13 to 14 ns of routing (`runs/pnr-10-routed.md`).
 23. The merger's request queue (32 entries, at most 28 counts) and tag
     queue (16 entries, at most 12 closes) have bounds argued from
     `pending` and the queue levels, not proven. A push into a full merger
@@ -274,8 +266,9 @@ Misses, failing checks, parts not built and weaknesses, in one list.
     from the cell until the next load. Found by reading the RTL; the fix
     changes behaviour and was not made.
 25. The command path is 1,761 logic cells against the estimate's 800.
-    Its crossing now carries the encoder's 52 scrambler flip-flops, whose
-    routed delay is bounded only in a full-design route. The serializer's
+    Its crossing now carries the encoder's 52 scrambler flip-flops; in the
+    routed full design the core-to-lane pairs' largest delays are 3.66 and
+    2.80 ns on seed 3 of `e165236`, against 16.7 ns. The serializer's
     serial parity was compared with the old parallel parity over 1,241,577
     cycles in a bench outside the repository; inside it,
     `check-cmd_path` checks the frames on the line.
@@ -293,6 +286,13 @@ Misses, failing checks, parts not built and weaknesses, in one list.
     have no load; synthesis removes them in the flat design, but
     `make size-table` counts them. `make lane-ooc` starts every seed of
     both units at once.
+
+29. nextpnr reports only the largest routed delay of each clock pair. On
+    seed 2 of `e165236` the core-to-system pair's is 8.02 ns, on the LED
+    synchronizer `all_locked_sync`, which the clock and reset plan leaves
+    without a bound, so the pair's holding-register paths (event FIFO
+    commit, register bridge answer) were not read against their 8 ns on
+    that seed (`runs/release-04.md`).
 
 ## Layout
 
