@@ -59,8 +59,8 @@ unless a row names another run. `e165236` holds the final RTL, which is
 that of `22aa27f` (`runs/release-03.md`), and the final floorplan, whose
 bands in lane order let the full design route again
 (`runs/pnr-10-routed.md`); the commits after it change the documents and
-the run records. `.ci/run` on a clean export of `2d10178` with an empty
-HOME: 62 passed, 0 failed, exit status 0, in 8 minutes.
+the run records. `.ci/run` on a clean export of `b7ee0a3` with an empty
+HOME: 62 passed, 0 failed, exit status 0, in 7 minutes.
 
 | Requirement | State | Figure and run |
 | --- | --- | --- |
