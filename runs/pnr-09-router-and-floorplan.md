@@ -116,5 +116,6 @@ device has 15 free sites in all.
 - The cause of the legaliser stalls on seeds 2 and 3 and on the narrower
   bands was not found.
 - The rise after the low point was not traced to its cause in router2.
-- A trial without the system box, as on `24afe4d`, was started and is not
-  in this record.
+- A trial without the system box, as on `24afe4d`, stayed in the logic
+  legaliser on seeds 1 and 4 for 35 minutes and was stopped, so it gives
+  no congestion figure.
