@@ -627,7 +627,7 @@ Port               Dir  Width   Meaning
 ``head_word``      out  48      fragment header word as stored
 ``head_hits``      out  8       stored hit count, zero for a gap record
 ``head_pop``       in   1       consume the head, then stream its hits
-``hit_valid``      out  1       hit word available
+``hit_valid``      out  1       hit word in the output register
 ``hit_word``       out  48
 ``hit_ready``      in   1       merger takes ``hit_word`` when both are high
 ``watermark``      out  32      unwrapped, updated only after the close write
@@ -639,6 +639,12 @@ Port               Dir  Width   Meaning
 
 The words held count every stored word, control words included. Capacity is
 1,536 words.
+
+Each hit of the popped fragment moves from the word FIFO into an output
+register whenever that register is empty or being taken, whatever
+``hit_ready`` was in the cycles before. ``hit_valid`` and ``hit_word`` come
+from that register, so the next head loads, and ``drained`` can rise, once
+the fragment's last hit has entered it.
 
 While the lane stays locked every tag and watermark is unwrapped to the 32-bit
 value nearest to the lane's watermark ``W``, that is
@@ -892,8 +898,8 @@ at position 1.
 The head is read straight from the front of the FIFO. A fragment header, or
 the end word of a gap record, stays at the front while it is the head, and
 ``head_valid`` is a register, set in the cycle after the word reaches the
-front with the previous fragment's hits all streamed. ``head_word``,
-``hit_word`` and ``head_gap_end`` are the front word, ``head_is_gap`` is its
+front with the previous fragment's hits all streamed. ``head_word``
+and ``head_gap_end`` are the front word, ``head_is_gap`` is its
 kind, and ``head_tag`` is the front's tag field under the last tag base, or
 the start of the gap record, which is kept in a register when its control
 word passes the front. These outputs are combinational from the FIFO's read,
@@ -901,7 +907,8 @@ so the merger's input registers take them one distributed RAM read and one
 LUT after the FIFO's read pointer.
 
 A pop removes the head from the FIFO. After a fragment's pop the hits are
-streamed until a word that is not a hit reaches the front. The close rewrite
+streamed through the output register until a word that is not a hit
+reaches the front. The close rewrite
 makes every stored hit count equal to the hits stored behind the header, so
 this ends the stream after exactly ``head_word[29:22]`` hits, and the lane
 test fails on a hit offered after the count. A hit with no fragment to
@@ -909,7 +916,9 @@ stream is never stored and would be dropped.
 
 ``words_held`` counts a header or gap end as taken when it becomes the head,
 not when it is popped, and ``drained`` leaves the head out. Both therefore
-behave as they would with the head held in a register of its own.
+behave as they would with the head held in a register of its own. A hit in
+the output register is no longer counted either, so ``words_held`` and
+busy can be one word low for a few cycles.
 
 ==================================================  ===============  ==========
 Register or memory                                  Bits             Reset
@@ -925,6 +934,7 @@ Entry 3 read in the last cycle                      1                no
 FIFO write and read pointers                        6                yes
 ``words_held``                                      11               yes
 ``head_valid``, hit stream flag                     2                yes
+Hit output register, valid and word                 1 + 48           valid only
 Upper tag half                                      16               yes
 Gap start                                           32               no
 Word FIFO, 4 x 48                                   distributed RAM  none
@@ -1203,8 +1213,10 @@ The merger relies on these properties of the lane port:
   gap-end word), because the merger reads most of ``B`` from its copy of
   ``head_word``.
 
-The merger never pops a lane again before it has taken all hits of the
-previous pop, and it does not use ``head_hits``, since the count is in
+The merger never pops a lane's fragment before it has taken all hits of
+the lane's previous pop. A gap record can be popped while the previous
+fragment's last hit is still in the output register, which is harmless
+because a gap record streams no hits. The merger does not use ``head_hits``, since the count is in
 ``head_word[29:22]``.
 
 The packer writes at most one entry a cycle, so a lane drains at most 2/3 of
@@ -1230,7 +1242,8 @@ Queue              Entries  Contents
                             fragment (DP16KD)
 ``request_queue``  32       hit counts above one
 ``serve_queue``    4        lanes of an action with hits, their one-hit
-                            flags and the drop flag
+                            flags, the drop flag, and the lowest lane
+                            with its one-hit flag
 ``hit_queue``      8        hit words in event order
 ``unit_queue``     4        record units for the packer
 =================  =======  ================================================
@@ -1318,13 +1331,24 @@ Hit requests
 ^^^^^^^^^^^^
 
 The hits are fetched in event order through the hit word select of the side
-stages, one lane asked a cycle with ``hit_ready``. A transfer shows at the
-side stage's output register a cycle after the request, and the requester
-keeps a flag for each request that says which lane it went to. The lanes of
-an action with hits wait in the serve queue. When that queue and the
-requester's mask are empty, the action goes straight to the requester, so
-its first lane is asked in the cycle after the pop, the first cycle in
-which its hit can be there.
+stages, one lane asked a cycle. A request crosses the die in two
+registers, ``hit_ask`` in the central merger and ``hit_ready`` in the side
+stage's group beside the lane's buffer, so neither register's input
+travels further than half the die. A transfer shows at the side stage's
+output register a cycle after ``hit_ready``, three cycles after the
+request was formed, and the requester keeps a flag for each of the three
+requests in flight that says which lane it went to. The lanes of every
+action with hits wait a cycle in the serve queue, which carries the
+action's lowest lane and its one-hit flag as well, so the request never
+depends on the decision of the same cycle and the lane search is out of
+the request's path.
+
+The request latency stays out of the merger's loop because each buffer
+moves its hits into an output register without waiting for the request.
+The next head can therefore load while the request for the last hit is
+still on its way, and a lane of a one-hit fragment shows its next head, or
+``drained``, as early as it did when ``hit_ready`` came straight from the
+decision.
 
 A lane is finished when its transfers match its hit count. Counts above one
 come from the issue stage through the request queue. A lane with exactly
@@ -1341,16 +1365,22 @@ the hits of its last pop. The parked word counts against the hit FIFO
 credit.
 
 For example, event 200 has lanes 6 and 7 with one hit each and closes in
-cycle ``D``. Both lanes are popped in ``D``, lane 6 is asked in ``D + 1``
-and lane 7 in ``D + 2``, before lane 6's hit has arrived.
+cycle ``D``. Both lanes are popped in ``D`` and move their hits into their
+output registers in ``D + 1``. The requester forms lane 6's request in
+``D + 1``, and ``hit_ready`` reaches lane 6 in ``D + 3`` and lane 7 in
+``D + 4``, the cycle in which lane 6's hit arrives at the side register.
 
-The merger testbench's lane model shows the next head two cycles
-(``refresh_latency``) after its last hit is taken. With it the merger takes
-7.01 cycles an event of one hit on one lane (``merger_tb rate``), 7.21
-cycles and 4.00 bytes a cycle with header-only events of the burst shape
-(``merger_tb burst``), and 7.52 cycles and 3.84 bytes a cycle with the same
-burst made of one-hit fragments (``check-core_merger_burst_single_hit``),
-all on 1ad8a53.
+The merger testbench's lane model has the output register and shows the
+next head two cycles (``refresh_latency``) after its last hit has entered
+it. With it the merger takes 7.01 cycles an event of one hit on one lane
+(``merger_tb rate``), 7.21 cycles and 4.00 bytes a cycle with header-only
+events of the burst shape (``merger_tb burst``), and 7.23 cycles and 3.99
+bytes a cycle with the same burst made of one-hit fragments
+(``check-core_merger_burst_single_hit``). With ``hit_ready`` straight from
+the decision and no output register the last figure was 7.52 cycles and
+3.84 bytes a cycle, and with the two request registers but no output
+register it fell to 9.51 cycles and 3.03 bytes a cycle, below the 3.74
+bytes a cycle that the burst needs.
 
 Side stages
 ^^^^^^^^^^^
@@ -1440,8 +1470,9 @@ Port                             Dir  Width    Meaning
                                                ``[21:17]``
 ``hit_valid``                    in   14       hit stream
 ``hit_word``                     in   14 x 46  hit word without its kind bits
-``hit_ready``                    in   14       the merger's registered hit request, also
-                                               the hit word select
+``hit_ask``                      in   14       the merger's registered hit request
+``hit_ready``                    out  14       ``hit_ask`` registered again in the lane's
+                                               group, also the hit word select
 ``refresh``, ``word_held``       in   14       lane state from the centre
 ``taking``                       in   14       lane of the gap record being taken in
 ``gap_lane``                     in   14       one-hot select of ``gap_end_pick``

@@ -6,7 +6,7 @@ MERGER_TB   := tb/core/merger_tb.cpp
 CORE_TOP_RTL := rtl/pkg/frame_pkg.sv $(sort $(wildcard rtl/core/*.sv)) rtl/lane/lane_handover.sv \
                 rtl/decoder/lane_decoder.sv rtl/decoder/cmd_encoder.sv
 MERGER_RUNS := order gaps_and_down stall late long_record rate filler gap_corner stale_count stale_gap \
-               gap_behind_wide burst
+               gap_behind_wide burst one_hit_ahead hit_backlog late_one_hit
 
 # The testbench is rebuilt whenever the sources' content changes, in a folder
 # named by their hash, so file dates never matter. Two checks can ask for the
@@ -77,11 +77,47 @@ core-merger-request-plant:
 	$(call core_verilate,merger_tb_request_depth,$(filter-out rtl/core/merger.sv,$(MERGER_RTL)) \
 		$(MERGER_PLANT_DIR)/merger_request_depth.sv $(MERGER_TB),merger)
 
+# Copies of the hit requester with one fault each, given as plant:scenario.
+# The sent stage is not relabelled when the lane ahead becomes current, the
+# parked word leaves in the cycle the current lane finishes, the request
+# stays on the last lane while nothing waits, and a drop's serve entry takes
+# the lowest lane of the match instead of the dropped lane. The credit plant
+# leaves out the two older requests in flight and must overfill the hit FIFO.
+MERGER_HIT_PLANTS := relabel:one_hit_ahead unpark:one_hit_ahead held:one_hit_ahead \
+                     drop_first:late_one_hit credit:hit_backlog
+
+.PHONY: core-merger-hit-plants
+core-merger-hit-plants:
+	mkdir -p $(MERGER_PLANT_DIR)
+	sed 's/sent_current  <= moving ? ahead && hit_ahead : hit_current;/sent_current  <= hit_current;/' \
+		rtl/core/merger.sv > $(MERGER_PLANT_DIR)/merger_relabel.sv
+	sed 's/assign unpark   = parked_valid && !ahead;/assign unpark   = parked_valid \&\& (!ahead || lane_done);/' \
+		rtl/core/merger.sv > $(MERGER_PLANT_DIR)/merger_unpark.sv
+	sed 's/ask = ahead ? ahead_pick : next_lane & {28{next_available}};/ask = ahead ? ahead_pick : next_available ? next_lane : serve_pick;/' \
+		rtl/core/merger.sv > $(MERGER_PLANT_DIR)/merger_held.sv
+	sed 's/serve_lanes & (chosen_first | {28{do_drop}})/serve_lanes \& chosen_first/' \
+		rtl/core/merger.sv > $(MERGER_PLANT_DIR)/merger_drop_first.sv
+	sed "s/ + 5'(asked_before) + 5'(asked_earlier) +/ +/" rtl/core/merger.sv > $(MERGER_PLANT_DIR)/merger_credit.sv
+	for plant in relabel unpark held drop_first credit; do \
+		if cmp -s rtl/core/merger.sv $(MERGER_PLANT_DIR)/merger_$$plant.sv; then \
+			echo "plant $$plant left the merger unchanged"; exit 1; fi; \
+	done
+	$(call core_verilate,merger_tb_relabel,$(filter-out rtl/core/merger.sv,$(MERGER_RTL)) \
+		$(MERGER_PLANT_DIR)/merger_relabel.sv $(MERGER_TB),merger)
+	$(call core_verilate,merger_tb_unpark,$(filter-out rtl/core/merger.sv,$(MERGER_RTL)) \
+		$(MERGER_PLANT_DIR)/merger_unpark.sv $(MERGER_TB),merger)
+	$(call core_verilate,merger_tb_held,$(filter-out rtl/core/merger.sv,$(MERGER_RTL)) \
+		$(MERGER_PLANT_DIR)/merger_held.sv $(MERGER_TB),merger)
+	$(call core_verilate,merger_tb_drop_first,$(filter-out rtl/core/merger.sv,$(MERGER_RTL)) \
+		$(MERGER_PLANT_DIR)/merger_drop_first.sv $(MERGER_TB),merger)
+	$(call core_verilate,merger_tb_credit,$(filter-out rtl/core/merger.sv,$(MERGER_RTL)) \
+		$(MERGER_PLANT_DIR)/merger_credit.sv $(MERGER_TB),merger)
+
 # Every scenario must pass. A run with one output entry corrupted must fail,
 # which shows that the record checker looks at the bytes, and so must each
 # planted copy on its scenario.
 CHECKS += core_merger
-check-core_merger: core-merger-tb core-merger-plants core-merger-request-plant
+check-core_merger: core-merger-tb core-merger-plants core-merger-request-plant core-merger-hit-plants
 	set -e; for run in $(MERGER_RUNS); do \
 		$(CORE_BUILD)/merger_tb/merger_tb $$run > $(CORE_BUILD)/merger_$$run.log 2>&1 || \
 			{ tail -20 $(CORE_BUILD)/merger_$$run.log; exit 1; }; \
@@ -102,6 +138,14 @@ check-core_merger: core-merger-tb core-merger-plants core-merger-request-plant
 		echo "full request queue was not caught"; exit 1; fi
 	grep -q 'push into a full queue of 2 entries' $(MERGER_PLANT_DIR)/request_depth.log
 	@echo "full request queue caught"
+	set -e; for pair in $(MERGER_HIT_PLANTS); do \
+		plant=$${pair%%:*}; run=$${pair#*:}; \
+		if $(CORE_BUILD)/merger_tb_$$plant/merger_tb_$$plant $$run > $(MERGER_PLANT_DIR)/$$plant.log 2>&1; then \
+			echo "planted $$plant fault was not caught by $$run"; exit 1; fi; \
+		grep -q -e "^FAIL $$run" -e 'push into a full queue of 8 entries' $(MERGER_PLANT_DIR)/$$plant.log; \
+		echo "planted $$plant fault caught by $$run"; \
+	done
+	grep -q 'push into a full queue of 8 entries' $(MERGER_PLANT_DIR)/credit.log
 
 # Gap records of one lane against fragments of other lanes hidden behind
 # their own lane's gap record. A run with every missing mask cleared must

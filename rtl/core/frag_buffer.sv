@@ -245,7 +245,10 @@ module frag_buffer
   // A fragment header or the end of a gap record stays at the front while it
   // is the head, and leaves the FIFO when it is popped. The close rewrite
   // makes a header's hit count equal to the hits stored behind it, so the
-  // stream can end at the first word that is not a hit.
+  // stream can end at the first word that is not a hit. Each hit passes
+  // through an output register, which takes it without waiting for the
+  // merger's request, so the next head can load while the merger's request
+  // for the last hit is still crossing the die.
   logic [15:0] tag_upper;
   logic [31:0] gap_start;
   logic        streaming;
@@ -257,6 +260,8 @@ module frag_buffer
   logic        load_head;
   logic        pop;
   logic        taken;
+  logic        stream_hit;
+  logic        hit_room;
 
   assign front_kind    = front[47:46];
   assign front_control = front[45:44];
@@ -265,8 +270,8 @@ module frag_buffer
   assign head_free     = !head_valid && (!streaming || stream_end);
   assign load_head     = front_valid && head_free && front_head;
   assign pop           = head_valid && head_pop;
-  assign hit_valid     = front_valid && front_kind == KIND_HIT && streaming;
-  assign hit_word      = front;
+  assign stream_hit    = front_valid && front_kind == KIND_HIT && streaming;
+  assign hit_room      = !hit_valid || hit_ready;
   assign head_word     = front;
   assign head_is_gap   = front_kind == KIND_CONTROL;
   assign head_tag      = head_is_gap ? gap_start : {tag_upper, front[45:30]};
@@ -280,7 +285,7 @@ module frag_buffer
     release_word = 1'b0;
     if (front_valid) begin
       case (front_kind)
-        KIND_HIT:     release_word = head_free || hit_valid && hit_ready;
+        KIND_HIT:     release_word = head_free || stream_hit && hit_room;
         KIND_HEADER:  release_word = pop;
         KIND_CONTROL: release_word = front_control != CONTROL_GAP_END || pop;
         default:      release_word = 1'b1;
@@ -314,6 +319,18 @@ module frag_buffer
   always_ff @(posedge clk)
     if (front_valid && front_kind == KIND_CONTROL && front_control == CONTROL_GAP_START)
       gap_start <= front[31:0];
+
+  // Hit output register
+  always_ff @(posedge clk) begin
+    if (rst)
+      hit_valid <= 1'b0;
+    else if (stream_hit && hit_room)
+      hit_valid <= 1'b1;
+    else if (hit_ready)
+      hit_valid <= 1'b0;
+    if (stream_hit && hit_room)
+      hit_word <= front;
+  end
 
   // Word accounting
   //

@@ -128,6 +128,7 @@ module merger #(
   logic [27:0] gap_lane;
   logic        closed_any;
   logic [27:0] stage0_pick;
+  logic [27:0] hit_ask;
 
   // Candidate tree
   //
@@ -172,7 +173,7 @@ module merger #(
       .head_tag(head_tag[32*SIDE*s +: 32*SIDE]), .gap_end_bits, .header_fields,
       .watermark(watermark[32*SIDE*s +: 32*SIDE]), .lane_up(lane_up[SIDE*s +: SIDE]),
       .drained(drained[SIDE*s +: SIDE]), .hit_valid(hit_valid[SIDE*s +: SIDE]),
-      .hit_word(hit_fields), .hit_ready(hit_ready[SIDE*s +: SIDE]),
+      .hit_word(hit_fields), .hit_ask(hit_ask[SIDE*s +: SIDE]), .hit_ready(hit_ready[SIDE*s +: SIDE]),
       .refresh(refresh[SIDE*s +: SIDE]), .word_held(word_held[SIDE*s +: SIDE]), .forcing,
       .taking(taking[SIDE*s +: SIDE]), .candidate(candidate_q[32:0]), .rejoin_check, .closed_next,
       .closed_any, .do_close, .gap_lane(gap_lane[SIDE*s +: SIDE]),
@@ -731,13 +732,17 @@ module merger #(
   // Hit requests
   //
   // The lanes of each action with hits are served in lane order from the
-  // cycle after the pop, before their counts are through the issue stage.
-  // hit_ready stays high on the lane being served, whether hits remain or
-  // not, which is safe because a lane's hit stream holds only the hits of
-  // its last pop and the lane is not popped again before they are all
-  // taken. A lane is finished once its count is known and matches the
-  // transfers seen at the side registers. A hit is counted in the hit FIFO
-  // two cycles after the transfer, which the credit check covers.
+  // serve queue. hit_ready stays high on the lane being served, whether
+  // hits remain or not, which is safe because a lane's hit stream holds only
+  // the hits of its last pop and the lane is not popped again before they
+  // are all taken. A lane is finished once its count is known and matches
+  // the transfers seen at the side registers.
+  //
+  // A request crosses the die in two registers, hit_ask here and hit_ready
+  // in the side stage's group beside the lane's buffer, so a transfer shows
+  // at the side register three cycles after the request. Each stage keeps a
+  // flag of the lane it went to, and a hit is counted in the hit FIFO a
+  // cycle after the transfer shows, which the credit check covers.
   //
   // A lane with one hit is marked as such by the decision, so while its
   // request is out the next lane is asked already (ahead), and the two
@@ -745,26 +750,24 @@ module merger #(
   // again and a word from the lane ahead is parked until the hit arrives,
   // to keep the hits in event order.
   logic        serve_push;
-  logic [56:0] serve_in;
+  logic [85:0] serve_in;
   logic [27:0] serve_lanes;
   logic        serve_pop;
-  logic [56:0] serve_front;
+  logic [85:0] serve_front;
   logic        serve_waiting;
   logic [27:0] serve_mask;
   logic [27:0] mask_single;
   logic        mask_discard;
+  logic [27:0] mask_first;
+  logic        mask_any;
   logic        next_available;
   logic [27:0] next_source;
   logic [27:0] next_lane;
   logic        next_single;
   logic        next_discard;
   logic        next_take;
-  logic        bypass;
-  logic        serve_any;
-  logic [27:0] bypass_first;
-  logic [27:0] queued_source;
-  logic [27:0] queued_lane;
-  logic [55:0] queued_pick;
+  logic [27:0] rest;
+  logic [27:0] rest_first;
   logic        moving;
 
   logic        serving;
@@ -786,6 +789,8 @@ module merger #(
   logic [27:0] ask;
   logic        hit_current;
   logic        hit_ahead;
+  logic        sent_current;
+  logic        sent_ahead;
   logic        asked_current;
   logic        asked_ahead;
   logic        took;
@@ -798,6 +803,7 @@ module merger #(
   logic [45:0] hit_in;
   logic        asking;
   logic        asked_before;
+  logic        asked_earlier;
   logic        credit;
   logic        hit_pop;
   logic [45:0] hit_front;
@@ -805,34 +811,30 @@ module merger #(
   logic [3:0]  hit_level;
 
   assign serve_lanes = popped & chosen_hits & ~({28{do_gap}} & gap_lane);
-  assign serve_in    = {do_drop, serve_lanes & chosen_single, serve_lanes};
-  assign serve_any   = do_close && close_hits || do_drop && drop_hits;
-  assign serve_push  = serve_any && !(next_take && bypass);
+  assign serve_in    = {do_close ? first_single : drop_single, serve_lanes & (chosen_first | {28{do_drop}}),
+                        do_drop, serve_lanes & chosen_single, serve_lanes};
+  assign serve_push  = do_close && close_hits || do_drop && drop_hits;
 
   // The hits of a late fragment are taken and thrown away here
-  merger_queue #(.WIDTH(57), .DEPTH(4)) serve_queue (
+  merger_queue #(.WIDTH(86), .DEPTH(4)) serve_queue (
     .clk, .rst, .push(serve_push), .push_data(serve_in), .pop(serve_pop),
     .front(serve_front), .front_valid(serve_waiting), .count(serve_level)
   );
 
-  // Next lane to serve. An action that finds nothing queued before it
-  // goes straight to the requester, so that its first lane is asked in the
-  // cycle after the pop.
-  assign bypass         = serve_mask == '0 && !serve_waiting;
-  assign next_available = serve_mask != '0 || serve_waiting || serve_any;
-  // The mask's lanes come before the queue front's, so one search over
-  // both finds the next queued lane without waiting for serve_mask != 0
-  assign queued_pick    = {serve_front[27:0], serve_mask} & (~{serve_front[27:0], serve_mask} + 56'd1);
-  assign queued_lane    = queued_pick[27:0] | queued_pick[55:28];
-  assign queued_source  = serve_mask != '0 ? serve_mask : serve_front[27:0];
-  assign bypass_first   = serve_lanes & (chosen_first | {28{do_drop}});
-  assign next_source    = bypass ? serve_lanes : queued_source;
-  assign next_lane      = bypass ? bypass_first : queued_lane;
-  assign next_single    = bypass ? (do_close ? first_single : drop_single) :
-                          (queued_pick & {serve_front[55:28], mask_single}) != '0;
-  assign next_discard   = bypass ? do_drop : serve_mask != '0 ? mask_discard : serve_front[56];
+  // Next lane to serve. Every action waits a cycle in the serve queue, so
+  // the request never depends on the decision of the same cycle. The
+  // lowest lane of the queue front and of the mask are found a cycle ahead,
+  // at the push and at the mask load, to keep the search out of the
+  // request's path. mask_any follows serve_mask != 0.
+  assign next_available = mask_any || serve_waiting;
+  assign next_source    = mask_any ? serve_mask : serve_front[27:0];
+  assign next_lane      = mask_any ? mask_first : serve_front[84:57];
+  assign next_single    = mask_any ? (mask_first & mask_single) != '0 : serve_front[85];
+  assign next_discard   = mask_any ? mask_discard : serve_front[56];
+  assign rest           = next_source & ~next_lane;
+  assign rest_first     = lowest(rest);
 
-  // Transfers, told apart by the lane asked in the cycle before
+  // Transfers, told apart by the lane of their request
   assign took         = side_valid[0] || side_valid[1];
   assign took_current = took && asked_current;
   assign took_ahead   = took && ahead && asked_ahead;
@@ -841,12 +843,12 @@ module merger #(
                                                   count_known && taken == count);
   assign moving      = lane_done || !serving;
   assign request_pop = serving && !serve_single && !count_known && request_waiting;
-  assign credit      = 5'(hit_level) + 5'(asking) + 5'(asked_before) + 5'(parked_valid) <=
-                       5'(HIT_DEPTH - 2);
+  assign credit      = 5'(hit_level) + 5'(asking) + 5'(asked_before) + 5'(asked_earlier) +
+                       5'(parked_valid) <= 5'(HIT_DEPTH - 2);
   assign go_ahead    = serving && serve_single && !lane_done && !ahead &&
                        hit_current && next_available && credit;
   assign next_take   = go_ahead || (moving && !ahead && next_available);
-  assign serve_pop   = next_take && serve_mask == '0 && serve_waiting;
+  assign serve_pop   = next_take && !mask_any && serve_waiting;
 
   always_comb begin
     if (moving)
@@ -864,25 +866,32 @@ module merger #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      serve_mask   <= '0;
-      serving      <= 1'b0;
-      ahead        <= 1'b0;
-      asking       <= 1'b0;
-      asked_before <= 1'b0;
+      serve_mask    <= '0;
+      mask_any      <= 1'b0;
+      serving       <= 1'b0;
+      ahead         <= 1'b0;
+      asking        <= 1'b0;
+      asked_before  <= 1'b0;
+      asked_earlier <= 1'b0;
       hit_current   <= 1'b0;
       hit_ahead     <= 1'b0;
+      sent_current  <= 1'b0;
+      sent_ahead    <= 1'b0;
       asked_current <= 1'b0;
       asked_ahead   <= 1'b0;
-      hit_ready    <= '0;
+      hit_ask       <= '0;
     end else begin
-      if (next_take)
-        serve_mask <= next_source & ~next_lane;
+      if (next_take) begin
+        serve_mask <= rest;
+        mask_first <= rest_first;
+        mask_any   <= rest != '0;
+      end
 
       // Loaded while the mask is empty, so only the values of the action
       // that fills it are ever used
-      if (serve_mask == '0) begin
-        mask_single  <= serve_waiting ? serve_front[55:28] : chosen_single;
-        mask_discard <= serve_waiting ? serve_front[56] : do_drop;
+      if (!mask_any) begin
+        mask_single  <= serve_front[55:28];
+        mask_discard <= serve_front[56];
       end
 
       if (moving) begin
@@ -910,15 +919,20 @@ module merger #(
         end
       end
 
-      // Which of the two lanes each request and each transfer belongs to
+      // Which of the two lanes each request in flight belongs to. When the
+      // lane ahead becomes the current one, its requests count as current,
+      // and those to the finished lane are dropped.
       hit_current   <= credit && (moving ? ahead || next_available : !go_ahead);
       hit_ahead     <= credit && !moving && go_ahead;
-      asked_current <= moving ? ahead && hit_ahead : hit_current;
-      asked_ahead   <= !moving && hit_ahead;
+      sent_current  <= moving ? ahead && hit_ahead : hit_current;
+      sent_ahead    <= !moving && hit_ahead;
+      asked_current <= moving ? ahead && sent_ahead : sent_current;
+      asked_ahead   <= !moving && sent_ahead;
 
-      asking       <= credit && (!moving || ahead || next_available);
-      asked_before <= asking;
-      hit_ready    <= ask;
+      asking        <= credit && (!moving || ahead || next_available);
+      asked_before  <= asking;
+      asked_earlier <= asked_before;
+      hit_ask       <= ask;
     end
   end
 

@@ -3,7 +3,8 @@
 // This holds everything of the merger that is per lane and wide, so that it
 // can be placed beside its 14 fragment buffers: the input registers, the
 // first two levels of the candidate tree, the lane comparisons against the
-// candidate, and the one-hot selects of the header words and the hit words.
+// candidate, the one-hot selects of the header words and the hit words, and
+// the second register of the hit requests.
 // Each tree group of lanes (0-3, 4-7, 8-11, 12-13) has its own block
 // g_group[k], so that its part can be placed by name next to that group's
 // block RAM row. Its lanes compare against the stage's registered copies of
@@ -29,7 +30,7 @@ module merger_side #(
   input  logic [LANES-1:0]      drained,
   input  logic [LANES-1:0]      hit_valid,
   input  logic [LANES*46-1:0]   hit_word,
-  input  logic [LANES-1:0]      hit_ready,
+  output logic [LANES-1:0]      hit_ready,
 
   // From the central merger
   input  logic [LANES-1:0]      refresh,
@@ -43,6 +44,7 @@ module merger_side #(
   input  logic                  do_close,
   input  logic [LANES-1:0]      gap_lane,
   input  logic [LANES-1:0]      stage0_pick,
+  input  logic [LANES-1:0]      hit_ask,
 
   // To the central merger
   output logic [33:0]           side_q,
@@ -237,6 +239,20 @@ module merger_side #(
       seen_known <= (in_valid | in_drained) & ~refresh[LAST:FIRST];
     end
 
+    // Hit requests, second register
+    //
+    // The merger's request is registered again here, beside the group's
+    // buffers, so that its trip across the die has a cycle of its own.
+    /* verilator lint_off VARHIDDEN */
+    logic [LAST:FIRST] hit_ready;
+    /* verilator lint_on VARHIDDEN */
+
+    always_ff @(posedge clk)
+      if (rst)
+        hit_ready <= '0;
+      else
+        hit_ready <= hit_ask[LAST:FIRST];
+
     // Partial selects
     //
     // AND-ORs on the one-hot picks, which synthesis maps far smaller than a
@@ -284,6 +300,8 @@ module merger_side #(
                               g_group[1].seen_single, g_group[0].seen_single};
   assign seen_known        = {g_group[3].seen_known, g_group[2].seen_known,
                               g_group[1].seen_known, g_group[0].seen_known};
+  assign hit_ready         = {g_group[3].hit_ready, g_group[2].hit_ready,
+                              g_group[1].hit_ready, g_group[0].hit_ready};
 
   // Side-wide selects
   logic [24:0] stage0_choice;

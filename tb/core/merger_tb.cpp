@@ -37,7 +37,9 @@ struct Lane {
   int load_wait = 0;
   int refresh_latency = 2;
   double hit_stall = 0.0;
-  bool hit_shown = false;
+  bool stream_shown = false;
+  bool out_valid = false;
+  uint64_t out_word = 0;
   uint32_t watermark = 0;
   bool up = true;
   std::map<uint64_t, uint32_t> watermark_at;
@@ -92,6 +94,9 @@ class Bench {
   double drain_credit = 0.0;
   uint32_t stall_limit = 80000;
   bool clear_missing = false;
+  std::vector<uint64_t> taken_hits;
+  uint64_t last_ready[kLanes] = {};
+  uint64_t closest_repop = UINT64_MAX;
   std::vector<std::string> errors;
   FILE* trace = nullptr;
 
@@ -119,10 +124,12 @@ class Bench {
         set_bits(ends, 32 * i, 32, lane.head.gap_end);
         set_bits(words, 48 * i, 48, lane.head.word);
       }
-      lane.hit_shown = !lane.hits.empty() && uniform(rng) >= lane.hit_stall;
-      if (lane.hit_shown) {
+      // The stream's front hit moves into the output register when that
+      // is empty or taken, and only the register shows to the merger
+      lane.stream_shown = !lane.hits.empty() && uniform(rng) >= lane.hit_stall;
+      if (lane.out_valid) {
         hit_valid |= 1u << i;
-        set_bits(hit_words, 48 * i, 48, lane.hits.front());
+        set_bits(hit_words, 48 * i, 48, lane.out_word);
       }
       set_bits(marks, 32 * i, 32, lane.watermark);
       if (lane.up)
@@ -152,11 +159,30 @@ class Bench {
               dut.stall_timeouts, dut.fifo_short);
     for (int i = 0; i < kLanes; i++) {
       Lane& lane = lanes[i];
-      if (((ready >> i) & 1) && lane.hit_shown)
+      bool ready_bit = (ready >> i) & 1;
+      bool room = !lane.out_valid || ready_bit;
+      if (ready_bit && lane.out_valid)
+        taken_hits.push_back(lane.out_word);
+      if (ready_bit) {
+        lane.out_valid = false;
+        last_ready[i] = cycle;
+      }
+      if (room && lane.stream_shown) {
+        lane.out_word = lane.hits.front();
         lane.hits.pop_front();
+        lane.out_valid = true;
+      }
       if (((pop >> i) & 1)) {
         if (!lane.head_valid)
           error("pop of lane " + std::to_string(i) + " without a head at cycle " + std::to_string(cycle));
+        // A gap record may be taken in while the last hit of the fragment
+        // before it still waits in the output register, so only fragment
+        // pops are checked
+        if (lane.head_valid && !lane.head.gap && (!lane.hits.empty() || lane.out_valid))
+          error("lane " + std::to_string(i) + " popped again at cycle " + std::to_string(cycle) +
+                " with hits of its last pop not taken");
+        if (last_ready[i] != 0)
+          closest_repop = std::min(closest_repop, cycle - last_ready[i]);
         if (lane.head_valid && !lane.head.gap)
           lane.hits.assign(lane.head.hits.begin(), lane.head.hits.end());
         lane.head_valid = false;
@@ -241,7 +267,7 @@ class Bench {
       step();
       bool busy = false;
       for (auto& lane : lanes)
-        busy |= lane.head_valid || !lane.items.empty() || !lane.hits.empty();
+        busy |= lane.head_valid || !lane.items.empty() || !lane.hits.empty() || lane.out_valid;
       if (entries.size() != seen || busy) {
         seen = entries.size();
         quiet = 0;
@@ -906,6 +932,177 @@ void burst_single_hit(Bench& bench, int corrupt) {
   burst_rate(bench, burst_plan(bench.rng, 2, 1, 2, 1), corrupt);
 }
 
+// Hits that a lane gave before a hit that goes ahead of them in the
+// records. The merger must hold each of these back until the earlier hit
+// has arrived.
+int taken_out_of_order(const Bench& bench, const std::vector<Parsed>& got) {
+  std::map<uint64_t, size_t> position;
+  for (auto& record : got)
+    for (uint64_t word : record.event.words)
+      if ((word >> 46) == 2)
+        position.emplace(word, position.size());
+  int count = 0;
+  size_t last = 0;
+  bool first = true;
+  for (uint64_t word : bench.taken_hits) {
+    auto found = position.find(word);
+    if (found == position.end())
+      continue;
+    if (!first && found->second < last)
+      count++;
+    last = found->second;
+    first = false;
+  }
+  return count;
+}
+
+// One-hit fragments on eight lanes of both sides, each event taking two to
+// five of them, so that most lanes are popped again as soon as the merger
+// allows. The lanes show their next head at once. Even lanes often bring
+// their hit late, so the lane behind is asked first and its hit must wait.
+// Every sixth fragment has two hits.
+void one_hit_ahead(Bench& bench, int corrupt) {
+  std::mt19937_64& rng = bench.rng;
+  const int pool[8] = {0, 1, 6, 13, 14, 15, 20, 27};
+  Plan plan;
+  for (int i = 0; i < kLanes; i++) {
+    plan.up[i] = true;
+    plan.watermark[i] = 100000;
+    bench.lanes[i].refresh_latency = 0;
+    bench.lanes[i].hit_stall = i % 2 == 0 ? 0.75 : 0.0;
+  }
+  for (uint32_t t = 1; t <= 2000; t++) {
+    int lanes = 2 + int(rng() % 4);
+    uint32_t taken = 0;
+    while (__builtin_popcount(taken) < lanes) {
+      int side = __builtin_popcount(taken) % 2;
+      int lane = pool[4 * side + int(rng() % 4)];
+      if (taken & (1u << lane))
+        continue;
+      taken |= 1u << lane;
+      plan.items[lane].push_back(fragment(rng, lane, t, rng() % 6 == 0 ? 2 : 1));
+    }
+  }
+  load(bench, plan);
+  bench.run_to_end(400000);
+  auto got = parse(bench, corrupt);
+  compare(bench, got, reference(plan, 3));
+  int held_back = taken_out_of_order(bench, got);
+  printf("one_hit_ahead: %zu events, %zu hits, %d taken before an earlier hit, "
+         "closest pop %llu cycles after a request\n", got.size(), bench.taken_hits.size(), held_back,
+         (unsigned long long)bench.closest_repop);
+  if (held_back < 200)
+    bench.error("only " + std::to_string(held_back) + " hits taken before an earlier one");
+}
+
+// Events of one-hit and longer fragments while the event FIFO drains at a
+// third of the merger's rate, so the hit FIFO stays full and every request
+// waits for its credit
+void hit_backlog(Bench& bench, int corrupt) {
+  std::mt19937_64& rng = bench.rng;
+  Plan plan;
+  for (int i = 0; i < kLanes; i++) {
+    plan.up[i] = true;
+    plan.watermark[i] = 100000;
+    bench.lanes[i].refresh_latency = int(rng() % 2);
+    bench.lanes[i].hit_stall = i % 3 == 0 ? 0.5 : 0.05;
+  }
+  for (uint32_t t = 1; t <= 600; t++) {
+    int lanes = 2 + int(rng() % 6);
+    uint32_t taken = 0;
+    while (__builtin_popcount(taken) < lanes) {
+      int lane = int(rng() % kLanes);
+      if (taken & (1u << lane))
+        continue;
+      taken |= 1u << lane;
+      plan.items[lane].push_back(fragment(rng, lane, t, rng() % 3 == 0 ? 2 + int(rng() % 12) : 1));
+    }
+  }
+  bench.fifo_capacity = 2048;
+  bench.drain_rate = 0.3;
+  load(bench, plan);
+  bench.run_to_end(400000);
+  auto got = parse(bench, corrupt);
+  compare(bench, got, reference(plan, 3));
+  printf("hit_backlog: %zu events, %d hits taken before an earlier hit\n", got.size(),
+         taken_out_of_order(bench, got));
+}
+
+// One-hit events as in one_hit_ahead, while two down lanes, one on each
+// side, keep bringing short fragments at the last closed tag. Each of these
+// must be dropped and counted with its hits thrown away, while the lanes
+// around it are served ahead of it or behind it.
+void late_one_hit(Bench& bench, int corrupt) {
+  std::mt19937_64& rng = bench.rng;
+  const int pool[8] = {0, 1, 6, 13, 15, 20, 21, 27};
+  const int late_lanes[2] = {5, 14};
+  Plan plan;
+  for (int i = 0; i < kLanes; i++) {
+    plan.up[i] = true;
+    plan.watermark[i] = 100000;
+    bench.lanes[i].refresh_latency = 0;
+    bench.lanes[i].hit_stall = i % 2 == 0 ? 0.75 : 0.0;
+  }
+  for (int lane : late_lanes) {
+    plan.up[lane] = false;
+    plan.watermark[lane] = 0;
+  }
+  bench.lanes[5].hit_stall = 0.75;
+  bench.fifo_capacity = 2048;
+  bench.drain_rate = 0.5;
+  const uint32_t last = 1500;
+  for (uint32_t t = 1; t <= last; t++) {
+    int lanes = 1 + int(rng() % 4);
+    uint32_t taken = 0;
+    while (__builtin_popcount(taken) < lanes) {
+      int lane = pool[int(rng() % 8)];
+      if (taken & (1u << lane))
+        continue;
+      taken |= 1u << lane;
+      plan.items[lane].push_back(fragment(rng, lane, t, rng() % 6 == 0 ? 2 : 1));
+    }
+  }
+  load(bench, plan);
+
+  uint32_t late_tag = 0;
+  int late_count = 0;
+  while (bench.cycle < 300000 && bench.dut.last_tag < last) {
+    bench.step();
+    uint32_t closed = bench.dut.last_tag;
+    if (bench.dut.events == 0 || closed < late_tag + 3 || closed + 10 > last)
+      continue;
+    // Every third time lane 5 brings two and lane 14 one at the tag of lane
+    // 5's second a little later, so that lane 14 can be dropped while lane
+    // 5 shows that tag with its first hit not yet taken
+    std::vector<Item> late;
+    if (rng() % 3 == 0) {
+      late.push_back(fragment(rng, 5, closed - 1, 1));
+      late.push_back(fragment(rng, 5, closed, rng() % 4 == 0 ? 2 : 1));
+      late.push_back(fragment(rng, 14, closed, rng() % 4 == 0 ? 2 : 1));
+      late.back().visible_at = bench.cycle + 12;
+    } else {
+      int lane = late_lanes[rng() % 2];
+      late.push_back(fragment(rng, lane, closed, rng() % 4 == 0 ? 2 : 1));
+    }
+    for (Item& item : late) {
+      item.visible_at = std::max(item.visible_at, bench.cycle);
+      bench.lanes[(item.word >> 17) & 0x1F].items.push_back(item);
+      late_count++;
+    }
+    late_tag = closed;
+  }
+  bench.run_to_end(400000);
+  auto got = parse(bench, corrupt);
+  compare(bench, got, reference(plan, 3));
+  if (bench.dut.late_drops != uint32_t(late_count))
+    bench.error("late drops " + std::to_string(bench.dut.late_drops) + ", expected " +
+                std::to_string(late_count));
+  printf("late_one_hit: %zu events, %d late fragments, %d hits taken before an earlier hit\n", got.size(),
+         late_count, taken_out_of_order(bench, got));
+  if (late_count < 200)
+    bench.error("only " + std::to_string(late_count) + " late fragments");
+}
+
 // Lanes and items read from a case file, one statement a line:
 //   up LANE|all WATERMARK        down LANE WATERMARK      refresh LANE CYCLES
 //   fragment LANE TAG HITS [at CYCLE]    gap LANE A B [at CYCLE]
@@ -1004,7 +1201,9 @@ int main(int argc, char** argv) {
       {"filler", filler}, {"gap_corner", gap_corner},
       {"stale_count", stale_count}, {"stale_gap", stale_gap},
       {"gap_behind_wide", gap_behind_wide},
-      {"burst", burst}, {"burst_single_hit", burst_single_hit}};
+      {"burst", burst}, {"burst_single_hit", burst_single_hit},
+      {"one_hit_ahead", one_hit_ahead}, {"hit_backlog", hit_backlog},
+      {"late_one_hit", late_one_hit}};
   std::string name = argc > 1 ? argv[1] : "";
   Bench bench;
   // Every port the merger drives, cycle by cycle, to compare two versions
