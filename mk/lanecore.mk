@@ -90,7 +90,8 @@ check-lanecore-decoder: lanecore-decoder-tb
 # against two single-lane decoders. A lane's frames must never reach the
 # pair closer than 17 cycles, and none may be left out. A corrupted expected
 # word, a hand-over that releases at the new phase without the spacing
-# guard, and one whose arriving frame holds back the waiting one, must fail.
+# guard, one whose arriving frame holds back the waiting one, and one whose
+# local phase counter leaves reset at 1, must fail.
 LANECORE_HANDOVER_SRC := $(LANECORE_PKG) $(LANECORE_DECODER) tb/lanecore/ref_lane_decoder.sv tb/lanecore/tb_handover_pair.sv
 
 .PHONY: lanecore-handover-tb
@@ -100,6 +101,8 @@ lanecore-handover-tb:
 	$(call lanecore_verilate,tb_handover_spacing,tb_handover_pair,$(LANECORE_BUILD)/mutant-spacing/lane_handover.sv $(LANECORE_HANDOVER_SRC))
 	$(call lanecore_mutate,rtl/lane/lane_handover.sv,^  assign release_now = pending,  assign release_now = !arrival \&\& pending,$(LANECORE_BUILD)/mutant-arrival/lane_handover.sv)
 	$(call lanecore_verilate,tb_handover_arrival,tb_handover_pair,$(LANECORE_BUILD)/mutant-arrival/lane_handover.sv $(LANECORE_HANDOVER_SRC))
+	$(call lanecore_mutate,rtl/lane/lane_handover.sv,^      phase <= .0;,      phase <= 5'\''d1;,$(LANECORE_BUILD)/mutant-phase/lane_handover.sv)
+	$(call lanecore_verilate,tb_handover_phase,tb_handover_pair,$(LANECORE_BUILD)/mutant-phase/lane_handover.sv $(LANECORE_HANDOVER_SRC))
 
 CHECKS += lanecore-handover
 check-lanecore-handover: lanecore-handover-tb
@@ -117,7 +120,10 @@ check-lanecore-handover: lanecore-handover-tb
 		echo "frame held back by an arrival not caught"; exit 1; fi
 	grep -q 'first frame after the reset of bank' $(LANECORE_BUILD)/handover-arrival.log
 	grep -v '^- ' $(LANECORE_BUILD)/handover-arrival.log | grep 'first decision:\|after core reset:'
-	@echo "corrupted word, hand-over without the spacing guard and frame held back by an arrival caught"
+	if timeout 300 $(LANECORE_BUILD)/tb_handover_phase/tb_handover_phase > $(LANECORE_BUILD)/handover-phase.log 2>&1; then \
+		echo "local phase counter apart from slot_phase not caught"; exit 1; fi
+	grep -q 'local phase 1 differs from slot_phase 0' $(LANECORE_BUILD)/handover-phase.log
+	@echo "corrupted word, hand-over without the spacing guard, frame held back by an arrival and local phase apart from slot_phase caught"
 
 # Splitter, buffer and counter bank against the testbench's reference of the
 # lane rules, on four seeds, and a 14-lane engine with every lane busy

@@ -100,11 +100,36 @@ module lane_handover (
     end
   end
 
+  // Local phase counter
+  //
+  // Each lane counts its own copy of slot_phase, with the same reset and
+  // wrap. With the shared counter, Yosys merged the identical phase logic
+  // of all 28 lanes, and its paths crossed the die twice in one cycle.
+  logic [4:0] phase;
+
+  always_ff @(posedge clk)
+    if (rst)
+      phase <= '0;
+    else
+      phase <= phase == 5'(SLOT_CYCLES - 1) ? 5'd0 : phase + 5'd1;
+
+`ifndef SYNTHESIS
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always @(posedge clk)
+    if (rst)
+      reset_seen <= 1'b1;
+    else if (reset_seen && phase != slot_phase)
+      $error("lane_handover: local phase %0d differs from slot_phase %0d", phase, slot_phase);
+`endif
+
   // Slot decision
   //
   // Arrivals move by a cycle with the synchronizer, and by a cycle or two
   // with bit slips, so a quarter frame of tolerance never re-decides in
-  // normal operation. A core reset restarts slot_phase at an arbitrary point,
+  // normal operation. A core reset restarts the phase at an arbitrary point,
   // which the window check catches. Flagged frames take no part, because a
   // lane reset flips the toggle once with a flagged frame at any phase.
   logic       decided;
@@ -129,7 +154,7 @@ module lane_handover (
   localparam logic [63:0] MOVED = moved_table();
 
   always_comb begin
-    drift = {1'b0, slot_phase} - {1'b0, decided_phase};
+    drift = {1'b0, phase} - {1'b0, decided_phase};
     moved = MOVED[drift];
   end
 
@@ -140,9 +165,9 @@ module lane_handover (
       release_phase <= '0;
     end else if (arrival && !lane_frame_damaged && (!decided || moved)) begin
       decided       <= 1'b1;
-      decided_phase <= slot_phase;
-      release_phase <= (slot_phase >= 5'(HALF_SLOT)) ? slot_phase - 5'(HALF_SLOT)
-                                                     : slot_phase + 5'(HALF_SLOT);
+      decided_phase <= phase;
+      release_phase <= (phase >= 5'(HALF_SLOT)) ? phase - 5'(HALF_SLOT)
+                                                : phase + 5'(HALF_SLOT);
     end
   end
 
@@ -150,7 +175,7 @@ module lane_handover (
     if (slot_rst)
       arrival_phase <= '0;
     else if (arrival)
-      arrival_phase <= slot_phase;
+      arrival_phase <= phase;
   end
 
   // Release
@@ -188,7 +213,7 @@ module lane_handover (
 
   localparam logic [4:0] RELEASE_START = release_start();
 
-  assign release_now = pending && (due || slot_phase == release_phase) && since_release == 5'(RELEASE_SPACING);
+  assign release_now = pending && (due || phase == release_phase) && since_release == 5'(RELEASE_SPACING);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -209,7 +234,7 @@ module lane_handover (
       end else if (release_now) begin
         pending <= 1'b0;
         due     <= 1'b0;
-      end else if (pending && slot_phase == release_phase) begin
+      end else if (pending && phase == release_phase) begin
         due <= 1'b1;
       end
     end
