@@ -393,19 +393,56 @@ short (M1) and is now above the burst's need.
        1ad8a53 at 7.52 cycles an event and 3.84 bytes a cycle, and fails
        on d87c36e (10.10). It is no longer a known failure.
 
-The fix leaves three weaknesses. ``head_pop`` is now combinational, one LUT
+The fix left three weaknesses. ``head_pop`` is combinational, one LUT
 after registers, and drives all 28 fragment buffers across the die, where
 it reaches the word release, the head and stream flags and the word count
 adder. The merger out of context does not time a path to an output port,
-so only the full-design place and route times this path, and it has not
-been routed since the change. Asking the lane ahead relies on a word of
-that lane never arriving in the cycle the current lane finishes. The
-property is argued in the RTL but not asserted, and no directed case parks
-a word across an event boundary or for a late-drop lane. The rate holds
-only up to a buffer latency of 2 cycles after the last hit. At 3 the
-single-hit burst takes 8.51 cycles again (6d6ffa1, the same testbench
-variant with the latency set to 3). From its RTL the
-fragment buffer shows its next header one cycle sooner than the testbench's
-default, but that was not measured, and the top-level burst sends
-header-only fragments, so no check measures the rate with the real buffer
-and hits.
+so only the full-design place and route times this path. Asking the lane
+ahead relies on a word of that lane never arriving in the cycle the current
+lane finishes, which is argued in the RTL but not asserted. The rate held
+only up to a buffer latency of 2 cycles after the last hit; at 3 the
+single-hit burst took 8.51 cycles (6d6ffa1, the same testbench variant with
+the latency set to 3). The top-level burst sends header-only fragments, so
+no check measures the rate with the real buffer and hits.
+
+Hit request registers
+---------------------
+
+In 836711d the hit request crosses the die in two registers, ``hit_ask`` in
+the merger and ``hit_ready`` in the side stage's group beside the lane's
+buffer, and each fragment buffer moves its hits into an output register
+without waiting for the request. The next head therefore loads while the
+request for the last hit is still on its way, and the request latency is no
+longer part of the merger's loop. With the two registers but without the
+output register (a version that was not committed) the single-hit burst
+fell to 9.51 cycles an event, and with both it takes 7.23. The change was
+worked through cycle by cycle against the lane port's rules and the
+requester it replaced, with a request formed in cycle ``r`` seen by the
+lane in ``r + 2`` and shown at ``side_valid`` in ``r + 3``. No fault was
+found.
+
+* A lane that finishes in cycle ``d`` gets its last request in ``d + 1``.
+  Its next fragment pop comes in ``d + 2`` at the earliest, and that pop's
+  first hit is in the output register in ``d + 4``, so no request in flight
+  takes a hit of the next pop.
+* When the lane ahead becomes current, its request of ``d - 1`` is
+  relabelled at the sent stage and that of ``d - 2`` at the asked stage,
+  and requests to the finished lane are dropped.
+* A parked word and a current transfer never arrive in one cycle, because a
+  word parked before ``d + 1`` comes from an ahead request made by
+  ``d - 3``.
+* Under the credit the 8-entry hit FIFO holds at most 7 hits.
+
+Two findings of low severity changed only the documents. A gap record can
+be popped while the previous fragment's last hit is still in the output
+register, which is harmless because a gap record streams no hits. The word
+count no longer includes the hit in the output register, so busy can rise
+one word late. The merger testbench's lane model now fails a fragment pop
+of a lane whose hits are not all taken. The scenarios ``one_hit_ahead``,
+``hit_backlog`` and ``late_one_hit`` of ``check-core_merger`` drive these
+cases (488 parked words and 2,092 relabelled requests in
+``one_hit_ahead``), and each catches planted faults of its kind: a sent
+stage left unrelabelled, a parked word released in the finishing cycle, a
+request left on the last lane, a drop's serve entry with the wrong first
+lane, and a credit without the two older requests, which overfills the hit
+FIFO.

@@ -1376,11 +1376,12 @@ it. With it the merger takes 7.01 cycles an event of one hit on one lane
 (``merger_tb rate``), 7.21 cycles and 4.00 bytes a cycle with header-only
 events of the burst shape (``merger_tb burst``), and 7.23 cycles and 3.99
 bytes a cycle with the same burst made of one-hit fragments
-(``check-core_merger_burst_single_hit``). With ``hit_ready`` straight from
-the decision and no output register the last figure was 7.52 cycles and
-3.84 bytes a cycle, and with the two request registers but no output
-register it fell to 9.51 cycles and 3.03 bytes a cycle, below the 3.74
-bytes a cycle that the burst needs.
+(``check-core_merger_burst_single_hit``), all on 836711d. With
+``hit_ready`` straight from the decision and no output register the last
+figure was 7.52 cycles and 3.84 bytes a cycle, and with the two request
+registers but no output register (a version that was not committed) it fell
+to 9.51 cycles and 3.03 bytes a cycle, below the 3.74 bytes a cycle that
+the burst needs.
 
 Side stages
 ^^^^^^^^^^^
