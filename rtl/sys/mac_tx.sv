@@ -5,8 +5,8 @@
 // frame boundary, reply frames first: the MAC sends preamble and SFD, then
 // either the Ethernet, IPv4, UDP and datagram headers followed by the staged
 // payload, or the reply frame as it streams in, then padding, FCS and the
-// inter-frame gap. The header is read byte by byte from the addresses taken
-// as the frame starts, the slot's descriptor and constants, and the IPv4
+// inter-frame gap. The header is read byte by byte from constants and from
+// the addresses and slot descriptor taken as the frame starts, and the IPv4
 // checksum is summed one word a cycle during the preamble.
 module mac_tx
   import eth_pkg::*;
@@ -60,6 +60,7 @@ module mac_tx
   (* no_rw_check *)
   logic [31:0] payload_ram [1024];
   logic [31:0] payload_q;
+  logic [31:0] payload_stage;
   logic [31:0] payload_word;
   logic        fill_slot, send_slot;
   logic [1:0]  slot_full;
@@ -97,9 +98,10 @@ module mac_tx
   assign datagram_room = !rst && !slot_full[fill_slot];
   assign reply_ready   = phase == REPLY;
 
-  // Staging RAM. A word is read two cycles before its first byte is needed
-  // and copied into a fabric flop, which keeps the block RAM output delay off
-  // the byte multiplexer.
+  // Staging RAM. A word is read three cycles before its first byte is
+  // needed and passes two fabric flops, so the block RAM's output delay and
+  // the hop from its row, which can be far from the port, each have a cycle
+  // of their own.
   //
   // The packetizer writes only a free slot and the sequencer reads only a
   // full one, so a read never meets a write to the same word, and the two
@@ -111,7 +113,8 @@ module mac_tx
   always_ff @(posedge clk) begin
     if (payload_read)
       payload_q <= payload_ram[{send_slot, word_index}];
-    payload_word <= payload_q;
+    payload_stage <= payload_q;
+    payload_word  <= payload_stage;
   end
 
   // Slot hand-over and release
@@ -168,7 +171,7 @@ module mac_tx
           2'd2:    byte_out = payload_word[15:8];
           default: byte_out = payload_word[7:0];
         endcase
-        payload_read = byte_lane == 2'd2;
+        payload_read = byte_lane == 2'd1;
         slot_release = payload_left == 11'd1;
       end
       REPLY:
@@ -269,18 +272,30 @@ module mac_tx
     end
 
   // Descriptor of the slot being sent
+  //
+  // We copy it into frame registers while idle, as with the addresses, which
+  // keeps the slot arrays behind send_slot off the header byte path. A data
+  // frame leaves IDLE only once its slot is full, and the descriptor is
+  // written at the same edge as the full flag, so the copy is current when
+  // the frame starts.
   logic [10:0] length_next;
-  logic [15:0] offset_next;
-  logic        restart_next;
-  logic [31:0] sequence_next;
+  logic [10:0] frame_length;
+  logic [15:0] frame_offset;
+  logic        frame_restart;
+  logic [31:0] frame_sequence;
   logic [15:0] sequence_low;
   logic [10:0] ip_length, udp_length;
 
-  assign length_next   = slot_length[send_slot];
-  assign offset_next   = slot_offset[send_slot];
-  assign restart_next  = slot_restart[send_slot];
-  assign sequence_next = slot_sequence[send_slot];
-  assign sequence_low  = sequence_next[15:0];
+  assign length_next  = slot_length[send_slot];
+  assign sequence_low = frame_sequence[15:0];
+
+  always_ff @(posedge clk)
+    if (phase == IDLE) begin
+      frame_length   <= length_next;
+      frame_offset   <= slot_offset[send_slot];
+      frame_restart  <= slot_restart[send_slot];
+      frame_sequence <= slot_sequence[send_slot];
+    end
 
   // A payload of at most 1,460 bytes keeps both lengths within 11 bits
   always_ff @(posedge clk) begin
@@ -332,8 +347,8 @@ module mac_tx
                    16'h4500, 5'd0, ip_length, sequence_low, 16'h4000,
                    IP_TTL, IP_PROTOCOL_UDP, ~ip_sum[15:0], frame_src_ip, frame_dst_ip,
                    UDP_PORT_EVENT, frame_dst_port, 5'd0, udp_length, 16'h0000,
-                   DATAGRAM_MAGIC, DATAGRAM_VERSION, PORT, 7'd0, restart_next,
-                   sequence_next, offset_next, 5'd0, length_next};
+                   DATAGRAM_MAGIC, DATAGRAM_VERSION, PORT, 7'd0, frame_restart,
+                   frame_sequence, frame_offset, 5'd0, frame_length};
 
   always_ff @(posedge clk) begin
     if (phase == HEADER)
@@ -361,7 +376,7 @@ module mac_tx
       byte_lane  <= 2'd0;
     end else if (phase == PAYLOAD) begin
       byte_lane <= byte_lane + 2'd1;
-      if (byte_lane == 2'd2)
+      if (byte_lane == 2'd1)
         word_index <= word_index + 9'd1;
     end
   end

@@ -110,17 +110,23 @@ module rx_fifo #(
     /* verilator lint_off PROCASSINIT */
     pointer_t   rd_ptr = '0;
     /* verilator lint_on PROCASSINIT */
-    logic [8:0] ram_q;
-    logic       ram_q_valid, output_valid, rd_take, rd_fetch, rd_pop;
+    logic [8:0] ram_q, stage_q;
+    logic       ram_q_valid, stage_valid, output_valid;
+    logic       rd_take, stage_take, rd_fetch, rd_pop;
 
     // The output is gated with the reset, so nothing is offered even in the
     // first cycle of a read side reset.
     assign rd_valid = output_valid && !rd_rst;
 
-    assign rd_pop   = rd_valid && rd_ready;
-    assign rd_take  = ram_q_valid && (!output_valid || rd_pop);
-    assign rd_fetch = !rd_rst && !rd_peer_rst_sync[1] && rd_ptr != rd_commit_view
-                   && (!ram_q_valid || rd_take);
+    // The RAM output passes a fabric stage before the output register. The
+    // RAM's clock-to-output (4.26 ns) leaves little of the cycle, and the
+    // block can be placed far from the reader, so we give that hop a cycle
+    // of its own.
+    assign rd_pop     = rd_valid && rd_ready;
+    assign rd_take    = stage_valid && (!output_valid || rd_pop);
+    assign stage_take = ram_q_valid && (!stage_valid || rd_take);
+    assign rd_fetch   = !rd_rst && !rd_peer_rst_sync[1] && rd_ptr != rd_commit_view
+                     && (!ram_q_valid || stage_take);
 
     always_ff @(posedge rd_clk) begin
         if (rd_fetch)
@@ -137,12 +143,18 @@ module rx_fifo #(
             rd_ptr <= rd_ptr + 1'b1;
         if (rd_fetch)
             ram_q_valid <= 1'b1;
-        else if (rd_take)
+        else if (stage_take)
             ram_q_valid <= 1'b0;
+        if (stage_take) begin
+            stage_valid <= 1'b1;
+            stage_q     <= ram_q;
+        end else if (rd_take) begin
+            stage_valid <= 1'b0;
+        end
         if (rd_take) begin
             output_valid <= 1'b1;
-            rd_data  <= ram_q[7:0];
-            rd_last  <= ram_q[8];
+            rd_data  <= stage_q[7:0];
+            rd_last  <= stage_q[8];
         end else if (rd_pop) begin
             output_valid <= 1'b0;
         end
@@ -162,6 +174,7 @@ module rx_fifo #(
         if (rd_rst) begin
             rd_ptr      <= rd_commit_view;
             ram_q_valid  <= 1'b0;
+            stage_valid  <= 1'b0;
             output_valid <= 1'b0;
         end
     end
