@@ -215,22 +215,6 @@ check-core_merger_every_lane_gap: core-merger-tb
 		{ tail -20 $(CORE_BUILD)/every_lane_gap.log; exit 1; }
 	tail -2 $(CORE_BUILD)/every_lane_gap.log
 
-# The side stage's four-way key pick, compared pairwise in parallel, must
-# equal two levels of lower_of for heads within half the tag range. A copy
-# whose pick returns nothing when no key is valid must fail the proof.
-MERGER_TREE_DIR := $(CORE_BUILD)/tree
-
-CHECKS += core_merger_tree
-check-core_merger_tree:
-	mkdir -p $(MERGER_TREE_DIR)/planted
-	sed 's/    win_d = !(a\[33\] || b\[33\] || c\[33\]) ||/    win_d =/' rtl/core/merger_side.sv \
-		> $(MERGER_TREE_DIR)/planted/merger_side.sv
-	! cmp -s rtl/core/merger_side.sv $(MERGER_TREE_DIR)/planted/merger_side.sv
-	if $(PYTHON) scripts/tree_check.py $(MERGER_TREE_DIR)/planted/merger_side.sv $(MERGER_TREE_DIR)/planted; then \
-		echo "planted pick without the no-key case was not caught"; exit 1; fi
-	@echo "planted pick without the no-key case caught"
-	$(PYTHON) scripts/tree_check.py rtl/core/merger_side.sv $(MERGER_TREE_DIR)
-
 # The side stages' operand copies must survive synthesis as flip-flops of
 # their own, one of each a side, besides the central copy. A copy of the side
 # stage without keep on the copies' flip-flops must fail, because Yosys then

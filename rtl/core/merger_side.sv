@@ -87,27 +87,9 @@ module merger_side #(
     return key_precedes(a[32:0], b[32:0]) ? a : b;
   endfunction
 
-  // The four keys are compared pairwise in parallel, and the key that is at
-  // or before each of the others wins, a tie going to the earlier input.
-  // This takes one subtraction's depth where two levels of lower_of took
-  // two, and gives the same key as long as the heads lie within half the
-  // tag range of each other. With no valid key, d is returned, as before.
   function automatic logic [33:0] lowest_of_four(input logic [33:0] a, input logic [33:0] b,
                                                  input logic [33:0] c, input logic [33:0] d);
-    logic a_b, a_c, a_d, b_c, b_d, c_d;
-    logic win_a, win_b, win_c, win_d;
-    a_b   = !key_precedes(b[32:0], a[32:0]);
-    a_c   = !key_precedes(c[32:0], a[32:0]);
-    a_d   = !key_precedes(d[32:0], a[32:0]);
-    b_c   = !key_precedes(c[32:0], b[32:0]);
-    b_d   = !key_precedes(d[32:0], b[32:0]);
-    c_d   = !key_precedes(d[32:0], c[32:0]);
-    win_a = a[33] && (!b[33] || a_b) && (!c[33] || a_c) && (!d[33] || a_d);
-    win_b = b[33] && (!a[33] || !a_b) && (!c[33] || b_c) && (!d[33] || b_d);
-    win_c = c[33] && (!a[33] || !a_c) && (!b[33] || !b_c) && (!d[33] || c_d);
-    win_d = !(a[33] || b[33] || c[33]) ||
-            d[33] && (!a[33] || !a_d) && (!b[33] || !b_d) && (!c[33] || !c_d);
-    return ({34{win_a}} & a) | ({34{win_b}} & b) | ({34{win_c}} & c) | ({34{win_d}} & d);
+    return lower_of(lower_of(a, b), lower_of(c, d));
   endfunction
 
   // Operand copies
