@@ -131,14 +131,6 @@ reset and the lane reset of both sides can be requested alone, through
 ``CONTROL``. What each reset does is given in the specification's Resets
 section.
 
-Each lane receiver registers its side's lane reset once more, so a
-receiver enters and leaves reset one lane clock after the side's command
-serializers and I/O gearboxes. Without the copy the one synchronizer flop
-of a side drove 14 receivers along the die edge, and its spread was the
-worst lane clock path on several seeds. The copies carry ``keep``, which
-stops Yosys from merging them, and ``check-synth`` counts all 28 in the
-netlist.
-
 The event FIFO's two sides see only their own resets. A reset of the read
 side moves its read pointer to the last published commit, dropping every
 committed entry not yet read, and returns the new pointer through the read

@@ -4,7 +4,6 @@
 import argparse
 import json
 import pathlib
-import re
 import sys
 
 # nextpnr packs a tristate buffer on a top-level inout (phy_mdio) into its
@@ -36,19 +35,6 @@ def problems(log_text, counts):
     return found
 
 
-# Every lane receiver keeps its own registered copy of the lane reset
-RESET_COPY = re.compile(r"^g_lane\[(\d+)\]\.receiver\.reset_TRELLIS_FF_Q$")
-LANES = 28
-
-
-def reset_copies(cells):
-    lanes = {int(match.group(1)) for name, cell in cells.items()
-             if cell.get("type") == "TRELLIS_FF" and (match := RESET_COPY.match(name))}
-    if len(lanes) != LANES:
-        return [f"{len(lanes)} lane reset copies instead of {LANES}"]
-    return []
-
-
 def utilization(counts):
     lines = []
     luts = counts.get("LUT4", 0) + 2 * counts.get("CCU2C", 0)
@@ -72,12 +58,11 @@ def main():
     try:
         log_text = (args.synth_dir / "synth.log").read_text(errors="replace")
         counts = cell_counts(json.loads((args.synth_dir / "stat.json").read_text()))
-        cells = json.loads((args.synth_dir / "daq_top.json").read_text())["modules"]["daq_top"]["cells"]
     except (OSError, ValueError, KeyError) as error:
         print(f"FAIL cannot read the synthesis result: {error}")
         return 1
 
-    found = problems(log_text, counts) + reset_copies(cells)
+    found = problems(log_text, counts)
     for line in utilization(counts):
         print(line)
     for problem in found:
@@ -87,8 +72,6 @@ def main():
         planted = [
             ("unmapped $mul", problems(log_text, {**counts, "$mul": 1})),
             ("error line", problems(log_text + "\nERROR: planted\n", counts)),
-            ("merged reset copies", reset_copies({name: cell for name, cell in cells.items()
-                                                  if not name.startswith("g_lane[1")})),
         ]
         for title, result in planted:
             if result:

@@ -77,17 +77,6 @@ module lane_rx
     return {value[4], value[3:0] - 4'd1};
   endfunction
 
-  // Reset copy
-  //
-  // Each receiver registers the side's lane reset once more, so the reset's
-  // spread over 14 receivers and two command outputs has a cycle of its
-  // own. keep stops Yosys from merging the 14 copies back into one.
-  logic reset;
-
-  (* keep *)
-  always_ff @(posedge clk)
-    reset <= rst;
-
   // Enable
   logic enable_meta;
   logic enable_sync;
@@ -98,7 +87,7 @@ module lane_rx
   end
 
   logic idle;
-  assign idle = reset || !enable_sync;
+  assign idle = rst || !enable_sync;
 
   // Probe interval
   //
@@ -127,7 +116,7 @@ module lane_rx
   logic [4:0] beat_next;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (rst) begin
       beat      <= '0;
       beat_next <= 5'd1;
     end else begin
@@ -679,7 +668,7 @@ module lane_rx
   assign lock_lost = !idle && loss_now;
 
   always_ff @(posedge clk) begin
-    if (reset)
+    if (rst)
       loss_count <= '0;
     else if (lock_lost)
       loss_count <= loss_count + 8'd1;
@@ -736,7 +725,7 @@ module lane_rx
   end
 
   always_ff @(posedge clk) begin
-    write_on     <= !reset && (half_start || (write_on && write_column != 2'd3));
+    write_on     <= !rst && (half_start || (write_on && write_column != 2'd3));
     write_column <= column_ahead;
     if (half_start)
       write_upper <= at_slip_beat;
