@@ -1851,7 +1851,10 @@ datagram. Once its first byte is taken, ``reply_valid`` must stay high until
 
 ``mac_tx`` sums the IPv4 header checksum one 16-bit word at a time during
 the preamble. The word to add next is picked a byte ahead into a register,
-so the selection does not sit in front of the adder.
+so the selection does not sit in front of the adder. The descriptor of the
+slot being sent is copied into frame registers while the MAC is idle,
+together with the addresses, so the header byte select reads only
+registers.
 
 Receive path and responder (``rtl/sys``, receive and system clocks)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1908,7 +1911,9 @@ flag. Its write side takes the ``out_*`` bytes of ``mac_rx`` as ``wr_data``,
 ``wr_valid``, ``wr_last`` and ``wr_good`` and reports refused good frames on
 ``wr_drop_toggle``. Its read side gives ``rd_data``, ``rd_valid`` and
 ``rd_last`` in the system clock, a byte being taken when ``rd_ready`` is
-also high, and offers nothing while its reset is high. A good frame is committed at its last byte, and a bad or refused frame
+also high, and offers nothing while its reset is high. The RAM output
+passes a fabric stage before the output register, because the RAM can be
+placed in a row far from the reader. A good frame is committed at its last byte, and a bad or refused frame
 is dropped by rewinding to the last commit. Both pointers cross with a
 holding register and a toggle and follow the crossing rules above. A receive
 reset drops only the frame in progress, a system reset drops the frames not

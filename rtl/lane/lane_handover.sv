@@ -114,9 +114,7 @@ module lane_handover (
       phase <= phase == 5'(SLOT_CYCLES - 1) ? 5'd0 : phase + 5'd1;
 
 `ifndef SYNTHESIS
-  /* verilator lint_off PROCASSINIT */
-  logic reset_seen = 1'b0;
-  /* verilator lint_on PROCASSINIT */
+  /* verilator lint_off PROCASSINIT */ logic reset_seen = 1'b0; /* verilator lint_on PROCASSINIT */
 
   always @(posedge clk)
     if (rst)

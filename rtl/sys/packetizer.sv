@@ -269,23 +269,18 @@ module packetizer
     end
   end
 
-  // Flush timer in microseconds, restarted by each hand-over. The restart
-  // and the compare are registered, and a stale expiry for two cycles after
-  // a hand-over is harmless because the next datagram opens three cycles
-  // later at the earliest.
-  logic age_clear;
-
+  // Flush timer in microseconds, restarted by each hand-over. The compare
+  // is registered, and a stale expiry right after a hand-over is harmless
+  // because the next datagram opens three cycles later at the earliest.
   always_ff @(posedge clk) begin
     if (rst) begin
-      prescale  <= '0;
-      age       <= '0;
-      age_clear <= 1'b0;
-      expired   <= 1'b0;
+      prescale <= '0;
+      age      <= '0;
+      expired  <= 1'b0;
     end else begin
-      expired   <= age > flush_us;
-      age_clear <= close || (!open && !rd_ready);
-      prescale  <= prescale == 7'(CYCLES_PER_US - 1) ? 7'd0 : prescale + 7'd1;
-      if (age_clear)
+      expired  <= age > flush_us;
+      prescale <= prescale == 7'(CYCLES_PER_US - 1) ? 7'd0 : prescale + 7'd1;
+      if (close || (!open && !rd_ready))
         age <= '0;
       else if (prescale == '0 && age != '1)
         age <= age + 16'd1;
