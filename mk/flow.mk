@@ -3,9 +3,10 @@
 FLOW_DIR    := $(BUILD)/flow
 ECP5_CELLS  := $(shell yosys-config --datdir 2>/dev/null)/ecp5/cells_bb.v
 LPF         := constraints/daq_top.lpf
-# The committed seed: with the bands in lane order, seeds 2 and 3 routed in
-# trials and seeds 1 and 4 stayed in the static placer's strict legaliser
-FLOW_SEED   := 3
+# The committed seed: on the final netlist seeds 1, 3 and 4 routed in
+# trials and seed 2 stayed in the static placer's strict legaliser, and seed
+# 1 came closest on the system and lane clocks
+FLOW_SEED   := 1
 NEXTPNR     := nextpnr-ecp5 --85k --package CABGA756 --speed 8
 
 # Packages first, then every unit. The device wrappers are replaced by the
