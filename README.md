@@ -48,19 +48,22 @@ to a folder elsewhere; every stage is keyed on the content of its inputs.
 | `make gate-smoke` | the synthesized netlist with the device cell models under the sustained and short scenarios |
 | `make xprop-top` | a four-state Icarus run of the whole design, checking that no control pin is unknown after reset |
 | `make size-table` | logic cells and flip-flops of every unit from a synthesis that keeps the hierarchy, beside the requirements' estimates |
-| `make pnr` | synthesis, place and route and `ecppack` of the full design on the committed seed (3); `SEED=n` for another. A run is stopped after 80 minutes (`PNR_TIME_LIMIT`) |
+| `make pnr` | synthesis, place and route and `ecppack` of the full design on the committed seed (1); `SEED=n` for another. A run is stopped after 80 minutes (`PNR_TIME_LIMIT`) |
 | `make release` | from a clean checkout into an empty build folder: every result above, the out-of-context unit runs and place and route on seeds 1 to 4, with a summary in `build/release/summary.md` |
 
 ## Status
 
-The figures below come from the release run `make release` on `e165236`
-from a clean checkout into an empty build folder (`runs/release-04.md`),
-unless a row names another run. `e165236` holds the final RTL, which is
-that of `22aa27f` (`runs/release-03.md`), and the final floorplan, whose
-bands in lane order let the full design route again
-(`runs/pnr-10-routed.md`); the commits after it change the documents and
-the run records. `.ci/run` on a clean export of `b7ee0a3` with an empty
-HOME: 62 passed, 0 failed, exit status 0, in 7 minutes.
+The figures below come from the release run `make release` on `7331b3b`
+from a clean checkout into an empty build folder (`runs/release-05.md`),
+unless a row names another run. `7331b3b` holds the final RTL, with the
+hit request in two registers and the buffers' hit output registers
+(`836711d`), the hand-overs' own slot phase (`da1100c`), the MAC's
+descriptor copy and the receive FIFO's read stage (`72e815e`), and the
+floorplan of `e165236`; its netlist is that of trial v4 in
+`runs/pnr-11-closure-trials.md`. The commits after it change the
+documents and the run records. `.ci/run` on a clean export of `7331b3b`
+with an empty HOME: 62 passed, 0 failed, exit status 0, in about 15
+minutes beside the release run.
 
 | Requirement | State | Figure and run |
 | --- | --- | --- |
@@ -71,62 +74,61 @@ HOME: 62 passed, 0 failed, exit status 0, in 7 minutes.
 | CI lints, synthesizes the whole design and packs it | met | `make check` in the release run: 62 passed, 0 failed, no known failure; `.ci/run` as above |
 | Planted faults caught by CI, one in the constraints | met | `check-faults`, four rows of `tests/faults.csv` |
 | Sustained rate: 1.34 Gb/s in, about 1.7 Gb/s out | met | sustained run: 1.338 Gb/s of hit data in (band 1.277 to 1.411), 0.804 and 0.800 Gb/s out on ports 0 and 1 and 1.604 Gb/s together on the wire, with event headers and UDP framing (band 1.542 to 1.715), no busy |
-| Burst of 500 us at full occupancy absorbed without busy | met, thin margin | highest lane at the end of the burst 1,458 / 1,377 / 1,175 words at 2.8 / 4 / 14 words an event against busy at 1,480; single-hit 2.8-word events at 7.52 core cycles against the 7.69 needed (`check-core_merger_burst_single_hit`) |
+| Burst of 500 us at full occupancy absorbed without busy | met, thin margin | highest lane at the end of the burst 1,456 / 1,374 / 1,172 words at 2.8 / 4 / 14 words an event against busy at 1,480; single-hit 2.8-word events at 7.23 core cycles against the 7.69 needed (`check-core_merger_burst_single_hit`) |
 | Busy before any overflow | met | overload run: busy 5,716 us after the first fragment (5,702 expected), no overflow word, headers up to 1,190 us old, all 132,874 events matching |
-| Stall time-out while busy is asserted | met | stall run: lane 9 timed out 1,007.7 us after its stall, with busy asserted |
+| Stall time-out while busy is asserted | met | stall run: lane 9 timed out 1,007.2 us after its stall, with busy asserted |
 | Lost data marked: relock, uncorrectable headers, gap records in any order | met | relock run: lane 9 missing from 1,409 events; gap records against the specification's rule in `check-core_merger_gap_order`, `check-core_merger_gap_key_order` and `check-top-short` |
-| Relock within 100 us | met | every lane locked again 14.5 to 26.5 us after a lane reset in the four long reset runs; 13.6 to 15.6 us in `check-lane-relocks` |
+| Relock within 100 us | met | every lane locked again 14.5 to 24.8 us after a lane reset in the four long reset runs; 13.6 to 15.6 us in `check-lane-relocks` |
 | Each reset alone in mid-traffic, with an access in the first cycle after it | met in simulation | `check-top-resets` and four long reset runs in `sim-top-full`: each lane side, both sides, each receive port and the system reset in design traffic, each followed by an access in its first cycle; every lane-event pair of an outage marked missing, the datagram sequence restarting at 0 after a system reset, only the frame in progress lost at a receive reset; only the core reset and the lane reset of both sides can be asserted alone on the board (known issue 15) |
-| Forwarded clocks at a fixed phase to the reference on both sides | met by structure | `check-fwd-clock` on the synthesized netlist; routed delay 0.250 ns on each side and no skew between them on seeds 2 and 3 of `e165236`, with nextpnr's clock trees at zero delay (known issue 9) |
-| Every unit timed alone at a third above its clock | not met for the system side timed whole | lane receiver 201.6 to 205.6 MHz against 160; hand-over 233.8 to 240.7, lane core 113.1 to 123.0, counter bank 122.5 to 125.0, merger 108.7 to 115.0, core registers 201.7 to 207.7 and command encoder 153.3 to 168.3 against 107; command serializer 227.9 to 266.3 against 160; system units 169.0 to 226.0 against 167 (`runs/release-03.md`). The system side timed whole misses 167 MHz on three seeds (147.2 to 149.5 MHz), on `sys_regs`' counter serve path (`runs/synth-06-size-reduction.md`) |
-| Testbench covers 90% of the RTL's lines | met | 95.0% (3,089 of 3,250 lines) |
-| Smoke test of the synthesized netlist | met | `gate-smoke`: sustained scenario on the netlist, 5,882 events and 2,058,341 checks, 199 and 198 datagrams at the pins of the two ports; short scenario 404 events; every timestamped line equal to the RTL run; a planted stuck-at bit caught |
-| Four-state run: no unknown control output after reset | met | `xprop-top`: 150 us after the last reset, 21,610 system clock cycles and 85,127 pin changes with no unknown value; a planted control register without reset is caught |
-| Size | above the estimate | 58,754 of 83,640 logic cells (70.2%), 40,739 flip-flops (48.7%), 193 of 208 block RAMs in `check-pack`, against the requirements' estimate of 50,600 LUTs; 63,121 on `00363db` (`runs/synth-06-size-reduction.md` for each unit) |
-| Every clock met with real I/O, hold too, on the committed seed and one other | not met | routed on the committed seed 3: lane clocks 123.0 / 125.0 MHz against 120 (met), core 64.9 against 80, system 106.0 against 125, RGMII receive 142.6 / 139.3 against 125, no hold violation; seed 2: 122.7 / 116.4, 67.6, 111.8, no hold violation; seeds 1 and 4 stayed in the static placer's strict legaliser for the 80-minute limit (`runs/release-04.md`) |
+| Forwarded clocks at a fixed phase to the reference on both sides | met by structure | `check-fwd-clock` on the synthesized netlist; routed delay 0.250 ns on each side and no skew between them on seeds 1, 3 and 4 of `7331b3b`, with nextpnr's clock trees at zero delay (known issue 9) |
+| Every unit timed alone at a third above its clock | not met for the lane core on one seed of four and for the system side timed whole | lane receiver 201.6 to 205.6 MHz against 160; hand-over 222.5 to 231.2, lane core 106.1 to 125.9 (missed on seed 1, item 32), counter bank 120.2 to 125.0, merger 111.6 to 115.6, core registers 201.7 to 207.7 and command encoder 153.3 to 168.3 against 107; command serializer 227.9 to 266.3 against 160; system units 169.0 to 226.0 against 167. The system side timed whole misses 167 MHz on three seeds (139.0 to 150.8 MHz), on `sys_regs`' counter serve path (`runs/synth-06-size-reduction.md`) |
+| Testbench covers 90% of the RTL's lines | met | 95.1% (3,131 of 3,291 lines) |
+| Smoke test of the synthesized netlist | met | `gate-smoke`: sustained scenario on the netlist, 5,883 events and 2,058,699 checks, 199 and 198 datagrams at the pins of the two ports; short scenario 400 events and 13 / 13 datagrams; every timestamped line equal to the RTL run; a planted stuck-at bit caught |
+| Four-state run: no unknown control output after reset | met | `xprop-top`: 150 us after the last reset, 21,610 system clock cycles and 85,131 pin changes with no unknown value; a planted control register without reset is caught |
+| Size | above the estimate | 58,718 of 83,640 logic cells (70.2%), 42,389 flip-flops (50.7%), 193 of 208 block RAMs in `check-pack`, against the requirements' estimate of 50,600 LUTs; 63,121 on `00363db` (`runs/synth-06-size-reduction.md` for each unit) |
+| Every clock met with real I/O, hold too, on the committed seed and one other | not met | routed on the committed seed 1: lane clocks 123.8 / 107.9 MHz against 120, core 68.9 against 80, system 114.9 against 125, RGMII receive 159.1 / 156.3 against 125, no hold violation; seed 3: 90.8 / 127.7, 63.5, 97.8; seed 4: 106.5 / 108.7, 72.7, 98.7, both with no hold violation; seed 2 stayed in the static placer's strict legaliser for the 80-minute limit (`runs/release-05.md`). Best trial figures on other placements: core 78.7, system 118.3 MHz (`runs/pnr-11-closure-trials.md`) |
 | Bitstream | not made | `release-bitstream` packs only a seed that meets timing, and no seed does; the last bitstream was packed on `24afe4d` |
-| Release 1.0 | not tagged | the final design routes on seeds 2 and 3 but misses the core and system clocks, so there is no bitstream to release |
+| Release 1.0 | not tagged | the final design routes on seeds 1, 3 and 4 but misses the core and system clocks, so there is no bitstream to release |
 
 ## Known issues
 
 Misses, failing checks, parts not built and weaknesses, in one list.
 
-1. The core and system clocks miss their targets. On the committed seed 3
-   of `e165236` (`runs/release-04.md`) the lane clocks meet 120 MHz (123.0
-   and 125.0), the core clock reaches 64.9 MHz against 80 and the system
-   clock 106.0 against 125; seed 2 reaches 67.6 and 111.8 and misses the
-   right lane clock at 116.4. Each clock has had three or more attempts on
-   its own cause, recorded in the run records:
+1. No fabric clock meets its target on every routed seed, and the core and
+   system clocks miss on all. On the committed seed 1 of `7331b3b`
+   (`runs/release-05.md`) the left lane clock meets 120 MHz (123.8), the
+   right reaches 107.9, the core clock 68.9 MHz against 80 and the system
+   clock 114.9 against 125. Seeds 3 and 4 reach 90.8 / 127.7, 63.5 and
+   97.8, and 106.5 / 108.7, 72.7 and 98.7. The best routed figures of the
+   trials, on other floorplans and placements, are 78.7 MHz on the core
+   clock and 118.3 MHz on the system clock
+   (`runs/pnr-11-closure-trials.md`). Each clock has had three or more
+   attempts on its own cause, recorded in the run records:
 
    | Clock | Attempts | Best figure and limit |
    | --- | --- | --- |
-   | lane, 120 MHz | receivers boxed beside their pads (`pnr-05-floorplan.md`), the sweep path registered (`pnr-07-closure-attempts.md`), the receiver reduced by 72 logic cells, 207.7 to 217.4 MHz alone (`synth-06-size-reduction.md`) | met on seed 3 of `e165236` (123.0 / 125.0 MHz); on seed 2 the right side reaches 116.4 MHz inside lane 26's receiver (`steps_left` to `state`), and seed 3's worst left path is the lane reset copy into a receiver (8.13 ns, 4.49 of it on `lane_rst_left`) |
-   | core, 80 MHz | a second watermark compare (`pnr-06-routed.md`), each merger group's own operand copies and a central operand bus (`pnr-07-closure-attempts.md`), one copy a side stage (`synth-06-size-reduction.md`) | 71.0 MHz routed on `24afe4d`; 67.6 and 64.9 MHz on seeds 2 and 3 of `e165236`, on the merger's hit requester: `allowed` through the gap and serve decision and `next_lane` into `ask`, which loads `hit_ready` of a buffer in the band of row 22, 13.6 of 15.4 ns routing (item 22) |
-   | system, 125 MHz | early write decode (`pnr-06-routed.md`), registered write decode, reset copies and a system box (`pnr-07-closure-attempts.md`), the packetizer's read strobe and the responder's and MACs' paths (`synth-06-size-reduction.md`) | 111.8 and 106.0 MHz on seeds 2 and 3 of `e165236`, on port 0's receive FIFO block RAM read and on port 0's transmit slot sequence into `header_byte` inside the system box; alone the system side misses 167 MHz at 147.2 to 149.5 MHz on `sys_regs`' counter serve path, and behind it `mac_tx`'s port room through the packetizer's `rd_en` |
+   | lane, 120 MHz | receivers boxed beside their pads (`pnr-05-floorplan.md`), the sweep path registered (`pnr-07-closure-attempts.md`), the receiver reduced by 72 logic cells, 207.7 to 217.4 MHz alone (`synth-06-size-reduction.md`), a lane reset copy in each receiver (`pnr-11-closure-trials.md`, not routed, not released) | met on seed 3 of `e165236` (123.0 / 125.0 MHz) and on trial v4w seed 1 (128.4 / 122.3); on the release the right side of seed 1 reaches 107.9 MHz inside lane 18's receiver (`steps_left` into `miss_count`'s reset, 9.27 ns), the left of seed 3 90.8 MHz in a command serializer's bit pick into its parity remainder (11.01 ns, 6.53 on one net), and seed 4 on the lane reset's spread (9.20 ns, 4.68 on `lane_rst_right`) |
+   | core, 80 MHz | a second watermark compare (`pnr-06-routed.md`), each merger group's own operand copies and a central operand bus (`pnr-07-closure-attempts.md`), one copy a side stage (`synth-06-size-reduction.md`), the hit request in two registers with the buffers' hit output registers and each hand-over's own slot phase, and a four-way pick from parallel compares (reverted) (`pnr-11-closure-trials.md`) | 78.7 MHz on trial v4w seed 1 (12.71 ns against 12.5); on the release 72.7 MHz on seed 4. The worst paths are now the side stages' candidate tree (`in_tag` through two levels of `lower_of` into `group_q`, 12.71 to 14.51 ns), a buffer's head into its tag register (15.75 ns on seed 3, 9.07 ns on one congested net) and a splitter's pick (13.75 ns on seed 4) |
+   | system, 125 MHz | early write decode (`pnr-06-routed.md`), registered write decode, reset copies and a system box (`pnr-07-closure-attempts.md`), the packetizer's read strobe and the responder's and MACs' paths (`synth-06-size-reduction.md`), the MAC's descriptor copy and the receive FIFO's read stage, the system RAMs kept in rows 22 and 46 (`pnr-11-closure-trials.md`) | 118.3 MHz on trial v4wsr seed 4; on the release 114.9 MHz on seed 1 (the packetizer's close into its flush timer's reset, 8.70 ns), 97.8 and 98.7 on seeds 3 and 4 on the responder's frame buffer in row 70 (10.23 and 10.13 ns, item 30) |
 
-   The merger meets 107 MHz alone on four seeds (108.7 to 115.0 MHz), but
-   its hit requester has the least margin (item 22), and its `head_pop`
-   is one LUT after its decision registers into all 28 buffers, which only
-   a full-design route can time.
-2. Place and route finishes on two of the four release seeds. In the
-   release run on `e165236` seeds 2 and 3 route (in 85 and 107 router2
-   iterations) and seeds 1 and 4 stay in the static placer's strict
-   legaliser until the 80-minute limit (`runs/release-04.md`); of seeds 5
-   and 6, tried beside it, 5 stalled in the legaliser and 6 placed and
-   turned back up at 278 overused wires (`runs/pnr-10-routed.md`). The
-   legaliser never gives up: a region without room for its cells makes it
-   run without end, and some netlists, seeds and floorplans stall it for
-   reasons not found (`runs/pnr-08-legaliser-and-routability.md`). Before
-   the bands took the block RAM rows in lane order, no netlist after
-   `24afe4d` routed: router2 fell to a few hundred overused wires beside the
-   upper pad boxes and rose again, whatever the router's congestion growth,
-   with the splitter engines' memories in distributed RAM, with regions for
-   the decoder pairs or with narrower bands
-   (`runs/pnr-09-router-and-floorplan.md`). The image fills 70.2% of the
-   logic cells, at the static placer's 70% target, and 193 of the 208
+   The merger meets 107 MHz alone on four seeds (111.6 to 115.6 MHz), and
+   its `head_pop` is one LUT after its decision registers into all 28
+   buffers, which only a full-design route can time.
+2. Place and route finishes on three of the four release seeds. In the
+   release run on `7331b3b` seeds 1, 3 and 4 route and seed 2 stays in the
+   static placer's strict legaliser until the 80-minute limit
+   (`runs/release-05.md`). Which seed places and routes changes with every
+   netlist: across the trials of `runs/pnr-11-closure-trials.md` the
+   legaliser stalled on 23 of 42 runs and router2 did not converge on 12
+   of the 19 placements, and on none of seven placements of the netlists
+   with the four-way pick. The legaliser never gives up: a region without
+   room for its cells makes it run without end, and some netlists, seeds
+   and floorplans stall it for reasons not found
+   (`runs/pnr-08-legaliser-and-routability.md`). The image fills 70.2% of
+   the logic cells, at the static placer's 70% target, and 193 of the 208
    block RAMs, so the floorplan has little room to move.
 3. The image is above the requirements' size estimate of 50,600 LUTs
-   (58,754 logic cells on `22aa27f`, 70.2% of the device; 63,121 on
+   (58,718 logic cells on `7331b3b`, 70.2% of the device; 63,121 on
    `00363db`). By unit (`make size-table` on `aed2cea`,
    `runs/synth-06-size-reduction.md`): the lane receivers take 14,438
    logic cells against 12,600, the splitters and buffers 16,334 against
@@ -134,13 +136,15 @@ Misses, failing checks, parts not built and weaknesses, in one list.
    register bus with counters, clocks and resets 4,817 against 1,800, the
    command path 1,761 against 800, the MACs and FIFOs 5,233 against 4,800,
    and the decoders 5,616 against 19,600. 15 block RAMs are left.
-4. The burst margin at 2.8 words an event is thin: at the end of the header-only burst the highest lane holds 1,458 words against busy at 1,480. The
-   event FIFO's write port takes one 4-byte entry a core cycle, and the
-   merger needs 7.52 core cycles an event of single-hit fragments against
-   the 7.69 that keeps the burst under busy (`check-core_merger_burst_single_hit`),
-   with the testbench's buffer latency of 2 cycles; at 3 cycles it would
-   take 8.51. Design traffic that follows a 2.8-word burst raises busy
-   while the backlog drains.
+4. The burst margin at 2.8 words an event is thin: at the end of the
+   header-only burst the highest lane holds 1,456 words against busy at
+   1,480. The event FIFO's write port takes one 4-byte entry a core cycle,
+   and the merger needs 7.23 core cycles an event of single-hit fragments
+   against the 7.69 that keeps the burst under busy
+   (`check-core_merger_burst_single_hit` on `836711d`), with the
+   testbench's buffer model showing the next head two cycles after the
+   last hit has entered the output register. Design traffic that follows
+   a 2.8-word burst raises busy while the backlog drains.
 5. Eye tracking follows drift up to about three times the specification's
    largest rate (0.05 ps/us) at the default probe interval of 8,000 frames.
    At that rate about 1 frame in 10,000 is lost (0.98 to 1.12 x 10^-4 in
@@ -163,7 +167,7 @@ Misses, failing checks, parts not built and weaknesses, in one list.
    `check-lane-realign` relocks from beat 2 at 52 offsets of another shift
    and beat and fails on the receiver without the clear. The full-size
    simulations and coverage in the status table were run with this
-   change (`runs/release-03.md`).
+   change (`runs/release-05.md`).
 7. The pin table was made from the architecture's pin plan against the
    device database. The board's own netlist was not available, so the
    assignment must be compared with it before the image is used.
@@ -172,14 +176,15 @@ Misses, failing checks, parts not built and weaknesses, in one list.
    the PHYs add the RGMII receive clock delay, and the PLL phase settings.
    Pin timing is a hand-worked budget in `doc/clocks_resets.rst` with its
    assumed figures marked. nextpnr does analyse hold (`check-pnr-hold`),
-   and the routed logs of seeds 2 and 3 of `e165236` have no hold violation, but it models
+   and the routed logs of seeds 1, 3 and 4 of `7331b3b` have no hold
+   violation, but it models
    the global and edge clock trees at zero delay and times no path on the
    240 MHz edge clocks, so hold from clock skew and the gearboxes' edge
    clock side are covered only by the budget. The bitstream was never
    loaded into a device.
 9. The forwarded clocks are checked in the netlist (`check-fwd-clock`) and
-   by their routed delays, 0.250 ns on each side with no skew on seeds 2
-   and 3 of `e165236`, against a bound of 0.5 ns derived in
+   by their routed delays, 0.250 ns on each side with no skew on seeds 1,
+   3 and 4 of `7331b3b`, against a bound of 0.5 ns derived in
    `doc/clocks_resets.rst`. Because the clock trees count as zero delay,
    the real skew rests on the budget's assumed figures.
 10. The netlist smoke test simulates everything but the five device
@@ -196,7 +201,9 @@ Misses, failing checks, parts not built and weaknesses, in one list.
     timed out and later brings a fragment between the two records has the
     other lane marked missing where its data was complete. No case covers
     it. The merger's hit requester asks the next lane ahead on a property
-    argued in the RTL but not asserted.
+    argued in the RTL and worked cycle by cycle in the design review, but
+    not asserted; a planted requester that breaks it is caught by
+    `one_hit_ahead`.
 13. While lanes have a gap in force, the merger closes a tag only after
     its gap scan has covered each of them, up to g + 2 more cycles for g
     such lanes. The event rate in that state was not measured.
@@ -239,17 +246,18 @@ Misses, failing checks, parts not built and weaknesses, in one list.
 21. The adjacent-crossing mode (the requirements' later change) is not
     built.
 
-22. The merger's hit requester has the least margin at 107 MHz out of
-    context: from the serve queue's read pointer through its LUT RAM and
-    the 56-bit search for the next queued lane into `serve_single`, about
-    3 ns of logic and 6 to 7 ns of routing. A 13-LUT change elsewhere
-    (`43ef82e`, reverted) moved seeds 1 and 2 from 115.0 and 112.2 to
-    99.8 and 102.2 MHz. With one candidate copy a side stage, the path
-    from the copies to the compares of a side's four groups crosses the
-    four bands of its half in one cycle. In the routed full design the
-    requester's decision into the buffers' `hit_ready` is the core clock's
-    worst path (item 1): one cycle from `allowed` to a buffer in another
-    band, with 13 to 14 ns of routing (`runs/pnr-10-routed.md`).
+22. Since `836711d` the merger's hit request crosses the die in two
+    registers and each buffer moves its hits into an output register on
+    its own, so the requester's decision is no longer a full-design worst
+    path. Out of context the merger's worst path is now the side stages'
+    candidate tree (`in_tag` through two levels of `lower_of` into
+    `group_q`), at 111.6 to 115.6 MHz against 107, and the same path is
+    the core clock's worst on two routed trials. A pick from six parallel
+    compares made it one subtraction deep (115.6 to 124.3 MHz alone) but
+    no placement with it routed (`e90ffad`, reverted,
+    `runs/pnr-11-closure-trials.md`). With one candidate copy a side stage,
+    the path from the copies to the compares of a side's four groups
+    crosses the four bands of its half in one cycle.
 23. The merger's request queue (32 entries, at most 28 counts) and tag
     queue (16 entries, at most 12 closes) have bounds argued from
     `pending` and the queue levels, not proven. A push into a full merger
@@ -267,8 +275,8 @@ Misses, failing checks, parts not built and weaknesses, in one list.
     changes behaviour and was not made.
 25. The command path is 1,761 logic cells against the estimate's 800.
     Its crossing now carries the encoder's 52 scrambler flip-flops; in the
-    routed full design the core-to-lane pairs' largest delays are 3.66 and
-    2.80 ns on seed 3 of `e165236`, against 16.7 ns. The serializer's
+    routed full design the core-to-lane pairs' largest delays are 2.35 to
+    3.24 ns on the routed seeds of `7331b3b`, against 16.7 ns. The serializer's
     serial parity was compared with the old parallel parity over 1,241,577
     cycles in a bench outside the repository; inside it,
     `check-cmd_path` checks the frames on the line.
@@ -288,11 +296,36 @@ Misses, failing checks, parts not built and weaknesses, in one list.
     both units at once.
 
 29. nextpnr reports only the largest routed delay of each clock pair. On
-    seed 2 of `e165236` the core-to-system pair's is 8.02 ns, on the LED
-    synchronizer `all_locked_sync`, which the clock and reset plan leaves
-    without a bound, so the pair's holding-register paths (event FIFO
-    commit, register bridge answer) were not read against their 8 ns on
-    that seed (`runs/release-04.md`).
+    seeds 3 and 4 of `7331b3b` the core-to-system pair's is 7.06 and 7.10
+    ns, on the LED synchronizer `all_locked_sync`, which the clock and
+    reset plan leaves without a bound; the pair's holding-register paths
+    are no longer than that, so within their 8 ns. On seed 2 of `e165236`
+    the same pair reached 8.02 ns, and its holding-register paths were not
+    read against their bound on that seed (`runs/release-04.md`).
+
+30. The system side's fabric stages after its block RAMs cannot sit
+    between the RAM and its reader: the floorplan keeps every system flop,
+    the new stages included, in the system box (rows 1 to 21), while the
+    placer may put the RAMs in rows 70 and 82. A RAM there still has its
+    4.3 ns clock-to-output and a 4.5 ns hop in one cycle, and the RAM's
+    address and clock enable the same hop the other way (the responder's
+    frame buffer, 9.42 to 10.23 ns on trials). Keeping the system RAMs in
+    rows 22 and 46 removed these paths (118.3 MHz on one trial) but
+    routed on fewer seeds (`runs/pnr-11-closure-trials.md`), so the
+    committed floorplan does not do it.
+31. Two fixes that were tried are not in the release: each lane receiver
+    registering its side's lane reset once more (the lane reset's spread
+    was the worst lane path on three trial placements, 4.4 to 4.7 ns on
+    `lane_rst`), and the staging RAM read a cycle earlier through a second
+    flop with a registered timer restart in the packetizer. The netlists
+    with them did not route on seeds 1 to 4, so the release keeps the
+    netlist that did; their effect on a routed placement was not measured.
+32. The lane core alone (a side's splitter engine, fragment buffers,
+    hand-overs and decoders) misses 107 MHz on seed 1 of four at 106.1 MHz
+    (125.9, 115.8 and 111.5 on the others) in the release run on
+    `7331b3b`, on the splitter's arrival pick into `s1_reference` (9.43
+    ns, 7.01 of it routing). The splitter did not change; before the
+    buffers' hit output registers the unit met 113.1 to 123.0 MHz.
 
 ## Layout
 
@@ -307,3 +340,4 @@ Misses, failing checks, parts not built and weaknesses, in one list.
 | `scripts/` | check runner, pin generator, planted-fault runner |
 | `tests/` | generated decode table, planted-fault table, known failures |
 | `runs/` | run records |
+
