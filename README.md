@@ -63,7 +63,8 @@ floorplan of `e165236`; its netlist is that of trial v4 in
 `runs/pnr-11-closure-trials.md`. The commits after it change the
 documents and the run records. `.ci/run` on a clean export of `7331b3b`
 with an empty HOME: 62 passed, 0 failed, exit status 0, in about 15
-minutes beside the release run.
+minutes beside the release run, and on `247a4e8`, which adds the run
+record and this status: the same, in 5 minutes.
 
 | Requirement | State | Figure and run |
 | --- | --- | --- |
