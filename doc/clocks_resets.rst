@@ -110,6 +110,14 @@ its request rises and releases on the third edge of its own clock. Assertion
 does not wait for a clock, so a domain whose clock has stopped is already in
 reset on the first edge after its clock returns.
 
+The lane resets reach 14 receivers and two command outputs spread along a
+die edge. Their synchronizers therefore keep the third flop twice, one copy
+for each box of seven receivers and its command output, and the floorplan
+places each copy in its box. Both copies of a side take the second flop on
+the same edge and assert with the request, so they never differ. Before the
+copies, the one flop of a side was the worst lane clock path on several
+placements, with 4.4 to 4.7 ns on the reset net alone.
+
 ==================  ===============  ===========================================
 Reset               Clock            Requested by
 ==================  ===============  ===========================================

@@ -4,6 +4,7 @@
 import argparse
 import json
 import pathlib
+import re
 import sys
 
 # nextpnr packs a tristate buffer on a top-level inout (phy_mdio) into its
@@ -35,6 +36,20 @@ def problems(log_text, counts):
     return found
 
 
+# The last flop of each side's lane reset synchronizer is kept once for each
+# box of seven receivers, and the floorplan places the copies by these names
+RESET_COPY = re.compile(r"^sequencer\.(left|right)_sync\.g_copy\[(\d)\]\.last_TRELLIS_FF_Q$")
+RESET_COPIES = 4
+
+
+def reset_copies(cells):
+    copies = {match.groups() for name, cell in cells.items()
+              if cell.get("type") == "TRELLIS_FF" and (match := RESET_COPY.match(name))}
+    if len(copies) != RESET_COPIES:
+        return [f"{len(copies)} lane reset copies instead of {RESET_COPIES}"]
+    return []
+
+
 def utilization(counts):
     lines = []
     luts = counts.get("LUT4", 0) + 2 * counts.get("CCU2C", 0)
@@ -58,11 +73,12 @@ def main():
     try:
         log_text = (args.synth_dir / "synth.log").read_text(errors="replace")
         counts = cell_counts(json.loads((args.synth_dir / "stat.json").read_text()))
+        cells = json.loads((args.synth_dir / "daq_top.json").read_text())["modules"]["daq_top"]["cells"]
     except (OSError, ValueError, KeyError) as error:
         print(f"FAIL cannot read the synthesis result: {error}")
         return 1
 
-    found = problems(log_text, counts)
+    found = problems(log_text, counts) + reset_copies(cells)
     for line in utilization(counts):
         print(line)
     for problem in found:
@@ -72,6 +88,8 @@ def main():
         planted = [
             ("unmapped $mul", problems(log_text, {**counts, "$mul": 1})),
             ("error line", problems(log_text + "\nERROR: planted\n", counts)),
+            ("merged reset copies", reset_copies({name: cell for name, cell in cells.items()
+                                                  if "g_copy[1]" not in name})),
         ]
         for title, result in planted:
             if result:

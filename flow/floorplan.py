@@ -79,9 +79,10 @@ def group_band(side_index, group):
     return lane_band(14 * side_index + 4 * group)
 
 
-# Cells by hierarchical name. The event FIFO is kept in one box under the
-# system side, because its 32 block RAMs otherwise spread over the whole
-# die, and its reset copy goes with it. Each tree group of the merger's side
+# Cells by hierarchical name. Each copy of a side's lane reset goes to the
+# box of the seven receivers and the command output that it drives. The
+# event FIFO is kept in one box under the system side, because its 32 block
+# RAMs otherwise spread over the whole die, and its reset copy goes with it. Each tree group of the merger's side
 # stages goes to its lanes' band, and the rest of a stage stays in its half.
 # The rest of the system side goes to the system box. The splitters,
 # hand-overs, decoders, central merger and core registers are left to the
@@ -91,6 +92,8 @@ def group_band(side_index, group):
 RULES = [
     (re.compile(r"^core\.g_side\[(\d+)\]\.splitter\.(?:g_port\[\d+\]\.(?:field|status|word)|fragment)_ram\."),
      lambda s: "engine_" + side(14 * s)),
+    (re.compile(r"^sequencer\.left_sync\.g_copy\[(\d)\]\."), lambda k: command_group(k)),
+    (re.compile(r"^sequencer\.right_sync\.g_copy\[(\d)\]\."), lambda k: command_group(2 + k)),
     (re.compile(r"^g_lane\[(\d+)\]\.receiver\."), lane_group),
     (re.compile(r"^g_cmd\[(\d+)\]\."), command_group),
     (re.compile(r"^core\.g_lane\[(\d+)\]\.buffer\."), lane_band),

@@ -53,7 +53,8 @@ module daq_top
     );
 
     // Resets and clock monitor
-    logic sys_rst, core_rst, lane_rst_left, lane_rst_right;
+    logic sys_rst, core_rst;
+    logic [1:0] lane_rst_left, lane_rst_right;
     logic rx_clk0, rx_clk1, rx_rst0, rx_rst1;
     logic ref_present;
     logic [31:0] ref_freq, ref_losses;
@@ -109,7 +110,7 @@ module daq_top
 
         assign eclk = LEFT ? eclk_left : eclk_right;
         assign sclk = LEFT ? lane_clk_left : lane_clk_right;
-        assign rst  = LEFT ? lane_rst_left : lane_rst_right;
+        assign rst  = LEFT ? lane_rst_left[i / 7 % 2] : lane_rst_right[i / 7 % 2];
 
         lane_phy phy (
             .pad(lane_pad[i]), .eclk, .sclk, .rst,
@@ -149,7 +150,7 @@ module daq_top
 
         assign eclk = LEFT ? eclk_left : eclk_right;
         assign sclk = LEFT ? lane_clk_left : lane_clk_right;
-        assign rst  = LEFT ? lane_rst_left : lane_rst_right;
+        assign rst  = LEFT ? lane_rst_left[c % 2] : lane_rst_right[c % 2];
 
         cmd_serializer serializer (
             .sclk, .rst,

@@ -45,9 +45,9 @@ module reset_sequencer #(
     input  logic core_clk,
     output logic core_rst,
     input  logic lane_clk_left,
-    output logic lane_rst_left,
+    output logic [1:0] lane_rst_left,
     input  logic lane_clk_right,
-    output logic lane_rst_right,
+    output logic [1:0] lane_rst_right,
     input  logic rx_clk0,
     output logic rx_rst0,
     input  logic rx_clk1,
@@ -170,8 +170,8 @@ module reset_sequencer #(
     // The requests are separate flops from the status copies, because they
     // assert the synchronizers asynchronously.
     reset_sync core_sync  (.clk(core_clk),       .request(core_request),   .rst(core_rst));
-    reset_sync left_sync  (.clk(lane_clk_left),  .request(lane_request),   .rst(lane_rst_left));
-    reset_sync right_sync (.clk(lane_clk_right), .request(lane_request),   .rst(lane_rst_right));
+    reset_sync #(.COPIES(2)) left_sync  (.clk(lane_clk_left),  .request(lane_request), .rst(lane_rst_left));
+    reset_sync #(.COPIES(2)) right_sync (.clk(lane_clk_right), .request(lane_request), .rst(lane_rst_right));
     reset_sync rx0_sync   (.clk(rx_clk0),        .request(por_pending),    .rst(rx_rst0));
     reset_sync rx1_sync   (.clk(rx_clk1),        .request(por_pending),    .rst(rx_rst1));
 

@@ -44,7 +44,8 @@ module reset_seq_tb;
     assign lane_clk_right = lane_free & !div_reset_right;
 
     // Devices under test
-    logic sys_rst, core_rst, lane_rst_left, lane_rst_right, rx_rst0, rx_rst1;
+    logic sys_rst, core_rst, rx_rst0, rx_rst1;
+    logic [1:0] lane_rst_left, lane_rst_right;
     logic core_in_reset, lanes_in_reset;
     logic soft_core_reset = 1'b0, soft_lane_reset = 1'b0;
     logic ref_present;
@@ -114,7 +115,7 @@ module reset_seq_tb;
     // Scenario
     initial begin
         #200_000;
-        expect_state("running after power-up", !lanes_in_reset && !core_in_reset && !lane_rst_left && !core_rst);
+        expect_state("running after power-up", !lanes_in_reset && !core_in_reset && lane_rst_left == 2'b00 && !core_rst);
         expect_state("system out of reset", !sys_rst && !rx_rst0);
 
         #1_000_000;
@@ -123,24 +124,24 @@ module reset_seq_tb;
         ref_running = 1'b0;
         #3_000;
         expect_state("reference missing", !ref_present);
-        expect_state("lanes and core held", lanes_in_reset && core_in_reset && lane_rst_left && lane_rst_right && core_rst);
+        expect_state("lanes and core held", lanes_in_reset && core_in_reset && lane_rst_left == 2'b11 && lane_rst_right == 2'b11 && core_rst);
         #20_000;
         ref_running = 1'b1;
         #200_000;
-        expect_state("running after the reference returned", !lanes_in_reset && !core_rst && !lane_rst_right);
+        expect_state("running after the reference returned", !lanes_in_reset && !core_rst && lane_rst_right == 2'b00);
         expect_state($sformatf("one loss counted, %0d", ref_losses), ref_losses == 1);
         expect_state($sformatf("two starts, %0d", starts), starts == 2);
 
         soft_core_reset = 1'b1;
         #1_000;
-        expect_state("soft core reset alone", core_rst && !lane_rst_left && !sys_rst);
+        expect_state("soft core reset alone", core_rst && lane_rst_left == 2'b00 && !sys_rst);
         soft_core_reset = 1'b0;
         soft_lane_reset = 1'b1;
         #1_000;
-        expect_state("soft lane reset alone", lane_rst_left && lane_rst_right && !core_rst);
+        expect_state("soft lane reset alone", lane_rst_left == 2'b11 && lane_rst_right == 2'b11 && !core_rst);
         soft_lane_reset = 1'b0;
         #1_000;
-        expect_state("released again", !lane_rst_left && !core_rst);
+        expect_state("released again", lane_rst_left == 2'b00 && !core_rst);
 
         $display("%0d starts, %0d reference losses, %0d errors", starts, ref_losses, errors);
         if (errors != 0)

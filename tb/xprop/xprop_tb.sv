@@ -288,8 +288,8 @@ module xprop_tb;
   endtask
 
   always @(negedge dut.sys_rst)        reset_ended(0, SYS_PINS, "system reset");
-  always @(negedge dut.lane_rst_left)  reset_ended(1, LEFT_PINS, "left lane reset");
-  always @(negedge dut.lane_rst_right) reset_ended(2, RIGHT_PINS, "right lane reset");
+  always @(negedge (|dut.lane_rst_left))  reset_ended(1, LEFT_PINS, "left lane reset");
+  always @(negedge (|dut.lane_rst_right)) reset_ended(2, RIGHT_PINS, "right lane reset");
   always @(negedge dut.core_rst)       reset_ended(3, FWD_PINS, "core reset");
 
   always @(released)
