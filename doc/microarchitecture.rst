@@ -1617,7 +1617,13 @@ which a serial BCH divider on each ``tx_bits`` line forms while the message
 goes out and then shifts out, leaving itself at zero for the next codeword.
 Parity bit 0 of codewords 4 to 7 is computed from the payload instead,
 because a boundary placed afresh restarts the position at cycle 14, after
-the divider has been cleared.
+the divider has been cleared. The message bit of each line is picked a cycle
+ahead, from the position before it, and registered, so the 14-way pick and
+the divider's feedback no longer share one lane cycle. That is exact because
+the payload is loaded only as the position moves to cycle 0, whose bit is
+the header, and a new boundary moves it to cycle 14, which has no message
+bit. A simulation check compares the registered bit with the pick from the
+position itself in every cycle.
 
 ==================  ===  ======  ============================================
 Port                Dir  Width   Meaning

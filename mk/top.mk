@@ -19,6 +19,7 @@ check-cmd_path:
 	iverilog -g2012 -o $(BUILD)/top/cmd_path_tb $(CMD_PATH_SOURCES)
 	vvp -n $(BUILD)/top/cmd_path_tb | tee $(BUILD)/top/cmd_path.log | tail -3
 	grep -q '^PASS' $(BUILD)/top/cmd_path.log
+	! grep -q 'picked ahead' $(BUILD)/top/cmd_path.log
 	if vvp -n $(BUILD)/top/cmd_path_tb +plant > $(BUILD)/top/cmd_path_plant.log 2>&1; then \
 		echo "planted line fault was not caught"; exit 1; fi
 	grep -q 'ERROR frame' $(BUILD)/top/cmd_path_plant.log
@@ -31,6 +32,14 @@ check-cmd_path:
 		echo "planted sampling guard fault was not caught"; exit 1; fi
 	grep -q 'ERROR sample' $(BUILD)/top/cmd_path_early.log
 	@echo "planted sampling guard fault caught"
+	sed 's/message_bit <= !(rst || replace) && next_bit;/message_bit <= next_bit;/' rtl/decoder/cmd_serializer.sv \
+		> $(BUILD)/top/cmd_serializer_ahead.sv
+	! cmp -s rtl/decoder/cmd_serializer.sv $(BUILD)/top/cmd_serializer_ahead.sv
+	iverilog -g2012 -o $(BUILD)/top/cmd_path_ahead_tb \
+		$(subst rtl/decoder/cmd_serializer.sv,$(BUILD)/top/cmd_serializer_ahead.sv,$(CMD_PATH_SOURCES))
+	vvp -n $(BUILD)/top/cmd_path_ahead_tb > $(BUILD)/top/cmd_path_ahead.log 2>&1 || true
+	grep -q 'picked ahead' $(BUILD)/top/cmd_path_ahead.log
+	@echo "planted message pick without the boundary guard caught"
 
 # Out-of-context timing of the command path, four seeds side by side, at a
 # third above each unit's clock

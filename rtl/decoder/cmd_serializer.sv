@@ -127,13 +127,36 @@ module cmd_serializer
 
         assign payload_parity = bch_remainder({HEADER[i], sending[6*i +: 6], 8'h00});
 
-        always_comb begin
-            message_bit = position[0] && HEADER[i];
+        // Message bit, picked a cycle ahead
+        //
+        // The bit for the next position is picked from the current one, so
+        // the wide AND-OR has a cycle of its own ahead of the encoder. This
+        // holds because sending is loaded only as the position moves to 0,
+        // whose bit is the header, and a new boundary moves the position to
+        // CENTRE, which carries no message bit.
+        always_ff @(posedge sclk) begin
+            logic next_bit;
+            next_bit = position[CYCLES-1] && HEADER[i];
             for (int n = 1; n < 7; n++)
-                message_bit = message_bit || (position[n] && sending[6*i + 6 - n]);
+                next_bit = next_bit || (position[n-1] && sending[6*i + 6 - n]);
             for (int n = 15; n < 22; n++)
-                message_bit = message_bit || (position[n] && sending[24 + 7*i + 21 - n]);
+                next_bit = next_bit || (position[n-1] && sending[24 + 7*i + 21 - n]);
+            message_bit <= !(rst || replace) && next_bit;
         end
+
+`ifndef SYNTHESIS
+        // The bit picked ahead must equal the pick from the position itself
+        always @(posedge sclk) begin
+            logic direct;
+            direct = position[0] && HEADER[i];
+            for (int n = 1; n < 7; n++)
+                direct = direct || (position[n] && sending[6*i + 6 - n]);
+            for (int n = 15; n < 22; n++)
+                direct = direct || (position[n] && sending[24 + 7*i + 21 - n]);
+            if (!rst && direct !== message_bit)
+                $error("cmd_serializer: message bit %0d picked ahead differs from the position", i);
+        end
+`endif
 
         assign pick[i]  = message_bit || (parity_phase && remainder[7]) ||
                           (position[14] && payload_parity[0]);
