@@ -1079,13 +1079,15 @@ How the merger applies the rules
 
 The candidate comes from a tree of pairwise compares on the 33-bit keys
 ``{tag, gap}``, two levels a cycle: 14 heads to 4 and 4 to 1 on each side,
-then one compare across into ``candidate_q``. Each side stage registers its
-own copy of ``candidate_q`` a cycle later, so the candidate may be a few
-cycles old when it is used. Every lane compares its head key with its side
-stage's copy, one 33-bit subtraction a lane whose zero flag gives a match (a
-fragment) or the record to take in (a gap record) and whose sign gives a
-head below the candidate, and its watermark with the stage's copy of the
-candidate's tag.
+then one compare across into ``candidate_q``. In each group the first
+level's compares are made a cycle ahead on the lane ports (see Side stages),
+so only the second level subtracts in the cycle of ``group_q``. Each side
+stage registers its own copy of ``candidate_q`` a cycle later, so the
+candidate may be a few cycles old when it is used. Every lane compares its
+head key with its side stage's copy, one 33-bit subtraction a lane whose
+zero flag gives a match (a fragment) or the record to take in (a gap record)
+and whose sign gives a head below the candidate, and its watermark with the
+stage's copy of the candidate's tag.
 The gap registers are checked one lane a cycle (see below). An action is
 taken only when rule 3 holds on every lane and no lane shows a head below
 the candidate, which makes the candidate the true lowest head at that moment
@@ -1267,9 +1269,10 @@ in which the lane input registers hold a head.
 =====  ===============================================  ======================================
 Stage  Registers                                        Contents
 =====  ===============================================  ======================================
-S0     ``in_valid``, ``in_gap``, ``in_tag``,             lane ports
-       ``in_watermark``, ``in_hits``, ``in_single``,
-       ``in_word`` (each lane)
+S0     ``in_valid``, ``in_gap``, ``in_tag``,            lane ports, and the first-level
+       ``in_watermark``, ``in_hits``, ``in_single``,    compares of the head keys
+       ``in_word`` (each lane); ``pair_precedes``
+       (each lane pair)
 S1     ``group_q`` (each group)                         lowest key of the group's leaves
 S2     ``side_q`` (each side)                           lowest key of the four groups
 S3     ``candidate_q``, ``rejoin_check`` (central)      lowest key of the two sides
@@ -1404,7 +1407,8 @@ Inside a stage every tree group of lanes has a generate block of its own,
 ``g_group[k]``. The groups are those of the first tree level, that is lanes
 0 to 3, 4 to 7, 8 to 11, and 12 and 13 on the left side, and lanes 14 to 17
 and so on on the right. A group block contains the input registers and tree
-leaves of its lanes, its ``group_q`` register, the lane compares against
+leaves of its lanes, the registered compares of its lane pairs, its
+``group_q`` register, the lane compares against
 the stage's copies together with the flag registers they load, and the
 group's share of every AND-OR select (header word, hit word, gap end bits
 and ``lower_any``). The top of the stage keeps the second tree level
@@ -1423,6 +1427,35 @@ stage top       all 14      all 14       ``side_q``, candidate and operand copie
                                          four-way ORs, ``stage1_word``,
                                          ``side_word``, ``side_valid``
 ==============  ==========  ===========  ==================================================
+
+The first tree level of a group is split across the input registers. The
+keys of each lane pair (lanes 0 and 1 and lanes 2 and 3 of a four-lane
+group, lanes 12 and 13 of the two-lane group) are compared on the lane
+ports, ``head_tag`` and ``head_is_gap``, and the result is registered as one
+bit a pair, ``pair_precedes``. ``in_tag`` and ``in_gap`` are loaded from the
+same ports every cycle with no enable, so the bit always belongs to the keys
+in the input registers. The first level then selects on that bit and on the
+leaves' valid bits, which are still formed in the cycle of use from
+``forcing``, ``taking``, ``refresh`` and ``in_valid``, and only the second
+level subtracts on the way into ``group_q``. The result is exactly that of
+``lower_of`` on the registered keys, including its tie rule (with equal keys
+the second lane of the pair is taken). The number of subtractions is
+unchanged. ``in_tag`` now reaches the tree's one remaining subtraction
+through a select, and one compare and its select leave the path into
+``group_q``, which ran from ``in_tag`` through two compares and their
+selects and was the core clock's worst in the routed trials (14.51 ns
+against 12.5 ns). The moved compare sits at the end of the buffer's head
+path instead, which starts at the buffer's word FIFO in distributed RAM and
+goes through ``head_is_gap`` and the tag multiplexer, so its slack in a
+routed design still has to be seen.
+
+Each pair bit is checked against the registered keys in every cycle by an
+assertion under ``ifndef SYNTHESIS``. ``check-core_merger`` builds a copy of
+the side stage whose pair compares take the registered keys, so that every
+bit lags its keys by a cycle, and that copy must stop on the assertion in
+the order scenario. A Yosys ``equiv_simple -seq 3`` run proved the stage
+equal at its ports and registers to the one that compared after the input
+registers. Its script is not in the repository.
 
 A group's registers have the names of the port bits they drive, so their
 cells sit under ``core.merge.g_side[s].lanes.g_group[k].`` in the netlist

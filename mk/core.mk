@@ -25,6 +25,15 @@ define core_verilate
 	ln -sfn $$(basename $$dir) $(CORE_BUILD)/$(1)
 endef
 
+# A copy of the side stage changed by one sed script, with its testbench
+define merger_side_plant
+	mkdir -p $(MERGER_PLANT_DIR)
+	sed $(2) rtl/core/merger_side.sv > $(MERGER_PLANT_DIR)/merger_side_$(1).sv
+	! cmp -s rtl/core/merger_side.sv $(MERGER_PLANT_DIR)/merger_side_$(1).sv
+	$(call core_verilate,merger_tb_$(1),$(filter-out rtl/core/merger_side.sv,$(MERGER_RTL)) \
+		$(MERGER_PLANT_DIR)/merger_side_$(1).sv $(MERGER_TB),merger)
+endef
+
 .PHONY: core-merger-tb
 core-merger-tb:
 	mkdir -p $(CORE_BUILD)
@@ -77,6 +86,18 @@ core-merger-request-plant:
 	$(call core_verilate,merger_tb_request_depth,$(filter-out rtl/core/merger.sv,$(MERGER_RTL)) \
 		$(MERGER_PLANT_DIR)/merger_request_depth.sv $(MERGER_TB),merger)
 
+# The first-level pair compares are registered from the lane ports, beside
+# the keys, and an assertion in the side stage checks each bit against its
+# registered keys every cycle. A copy that compares the registered keys, so
+# that every bit lags its keys by a cycle, must stop on it in the order
+# scenario. Without the assertion that copy passes the scenario, because the
+# lane compares hold every action until the candidate is the lowest head.
+MERGER_PAIR_LATE := 's/head_key\[i\] = {head_tag\[32\*i +: 32\], head_is_gap\[i\]};/head_key[i] = {in_tag[i], in_gap[i]};/'
+
+.PHONY: core-merger-pair-plant
+core-merger-pair-plant:
+	$(call merger_side_plant,pair_late,$(MERGER_PAIR_LATE))
+
 # Copies of the hit requester with one fault each, given as plant:scenario.
 # The sent stage is not relabelled when the lane ahead becomes current, the
 # parked word leaves in the cycle the current lane finishes, the request
@@ -117,7 +138,8 @@ core-merger-hit-plants:
 # which shows that the record checker looks at the bytes, and so must each
 # planted copy on its scenario.
 CHECKS += core_merger
-check-core_merger: core-merger-tb core-merger-plants core-merger-request-plant core-merger-hit-plants
+check-core_merger: core-merger-tb core-merger-plants core-merger-request-plant core-merger-pair-plant \
+                   core-merger-hit-plants
 	set -e; for run in $(MERGER_RUNS); do \
 		$(CORE_BUILD)/merger_tb/merger_tb $$run > $(CORE_BUILD)/merger_$$run.log 2>&1 || \
 			{ tail -20 $(CORE_BUILD)/merger_$$run.log; exit 1; }; \
@@ -138,6 +160,10 @@ check-core_merger: core-merger-tb core-merger-plants core-merger-request-plant c
 		echo "full request queue was not caught"; exit 1; fi
 	grep -q 'push into a full queue of 2 entries' $(MERGER_PLANT_DIR)/request_depth.log
 	@echo "full request queue caught"
+	if $(CORE_BUILD)/merger_tb_pair_late/merger_tb_pair_late order > $(MERGER_PLANT_DIR)/pair_late.log 2>&1; then \
+		echo "late pair compare was not caught"; exit 1; fi
+	grep -q 'pair_precedes\[[0-9]\] differs from the keys of lanes' $(MERGER_PLANT_DIR)/pair_late.log
+	@echo "late pair compare caught"
 	set -e; for pair in $(MERGER_HIT_PLANTS); do \
 		plant=$${pair%%:*}; run=$${pair#*:}; \
 		if $(CORE_BUILD)/merger_tb_$$plant/merger_tb_$$plant $$run > $(MERGER_PLANT_DIR)/$$plant.log 2>&1; then \
@@ -194,14 +220,11 @@ check-core_merger_burst_single_hit: core-merger-tb
 # checker.
 MERGER_EVERY_GAP_CASE := tests/cases/merger_every_lane_gap.txt
 
+MERGER_GAP_OUTSIDE := 's/in_valid\[i\] && !refresh\[i\], in_tag/in_valid[i] \&\& !in_gap[i] \&\& !refresh[i], in_tag/'
+
 CHECKS += core_merger_every_lane_gap
 check-core_merger_every_lane_gap: core-merger-tb
-	mkdir -p $(MERGER_PLANT_DIR)
-	sed 's/in_valid\[i\] && !refresh\[i\], in_tag/in_valid[i] \&\& !in_gap[i] \&\& !refresh[i], in_tag/' \
-		rtl/core/merger_side.sv > $(MERGER_PLANT_DIR)/merger_side_gap_outside.sv
-	! cmp -s rtl/core/merger_side.sv $(MERGER_PLANT_DIR)/merger_side_gap_outside.sv
-	$(call core_verilate,merger_tb_gap_outside,$(filter-out rtl/core/merger_side.sv,$(MERGER_RTL)) \
-		$(MERGER_PLANT_DIR)/merger_side_gap_outside.sv $(MERGER_TB),merger)
+	$(call merger_side_plant,gap_outside,$(MERGER_GAP_OUTSIDE))
 	$(CORE_BUILD)/merger_tb_gap_outside/merger_tb_gap_outside case $(MERGER_EVERY_GAP_CASE) \
 		> $(MERGER_PLANT_DIR)/every_lane_gap_outside.log 2>&1; \
 		test $$? -eq 1 || { tail -20 $(MERGER_PLANT_DIR)/every_lane_gap_outside.log; exit 1; }

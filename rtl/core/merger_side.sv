@@ -79,12 +79,18 @@ module merger_side #(
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
-  function automatic logic [33:0] lower_of(input logic [33:0] a, input logic [33:0] b);
+  // a_precedes is strict, so equal keys give b
+  function automatic logic [33:0] lower_by(input logic [33:0] a, input logic [33:0] b,
+                                           input logic a_precedes);
     if (!a[33])
       return b;
     if (!b[33])
       return a;
-    return key_precedes(a[32:0], b[32:0]) ? a : b;
+    return a_precedes ? a : b;
+  endfunction
+
+  function automatic logic [33:0] lower_of(input logic [33:0] a, input logic [33:0] b);
+    return lower_by(a, b, key_precedes(a[32:0], b[32:0]));
   endfunction
 
   function automatic logic [33:0] lowest_of_four(input logic [33:0] a, input logic [33:0] b,
@@ -179,8 +185,25 @@ module merger_side #(
     // record is taken in after every fragment at A and before every one
     // above it. While a record is taken in, only its lane is let into the
     // tree for one cycle, so that the tree delivers A three cycles later.
+    //
+    // Each pair of leaves is compared a cycle early on the lane ports and
+    // the result registered beside in_tag, which loads from the same ports
+    // every cycle. The pair select then needs only that bit and the valid
+    // bits, which keeps one subtraction off the path into group_q.
+    localparam int PAIRS = (LAST - FIRST + 1) / 2;
+
+    logic [LAST:FIRST][32:0] head_key;
+    logic [PAIRS-1:0]        pair_precedes;
     logic [LAST:FIRST][33:0] leaf;
     logic [33:0]             group_q;
+
+    always_comb
+      for (int i = FIRST; i <= LAST; i++)
+        head_key[i] = {head_tag[32*i +: 32], head_is_gap[i]};
+
+    always_ff @(posedge clk)
+      for (int p = 0; p < PAIRS; p++)
+        pair_precedes[p] <= key_precedes(head_key[FIRST + 2*p], head_key[FIRST + 2*p + 1]);
 
     always_comb
       for (int i = FIRST; i <= LAST; i++)
@@ -188,11 +211,26 @@ module merger_side #(
 
     if (LAST - FIRST == 3) begin : g_four
       always_ff @(posedge clk)
-        group_q <= lowest_of_four(leaf[FIRST], leaf[FIRST + 1], leaf[FIRST + 2], leaf[FIRST + 3]);
+        group_q <= lower_of(lower_by(leaf[FIRST], leaf[FIRST + 1], pair_precedes[0]),
+                            lower_by(leaf[FIRST + 2], leaf[FIRST + 3], pair_precedes[1]));
     end else begin : g_two
       always_ff @(posedge clk)
-        group_q <= lower_of(leaf[FIRST], leaf[FIRST + 1]);
+        group_q <= lower_by(leaf[FIRST], leaf[FIRST + 1], pair_precedes[0]);
     end
+
+`ifndef SYNTHESIS
+    // Pair bits against the registered keys, from the second cycle
+    /* verilator lint_off PROCASSINIT */ logic pair_loaded = 1'b0; /* verilator lint_on PROCASSINIT */
+
+    always @(posedge clk) begin
+      pair_loaded <= 1'b1;
+      for (int p = 0; p < PAIRS; p++)
+        if (pair_loaded && pair_precedes[p] !=
+            key_precedes(leaf[FIRST + 2*p][32:0], leaf[FIRST + 2*p + 1][32:0]))
+          $error("merger_side: pair_precedes[%0d] differs from the keys of lanes %0d and %0d",
+                 p, FIRST + 2*p, FIRST + 2*p + 1);
+    end
+`endif
 
     // Lane comparisons
     //
