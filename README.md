@@ -250,12 +250,17 @@ Misses, failing checks, parts not built and weaknesses, in one list.
 22. Since `836711d` the merger's hit request crosses the die in two
     registers and each buffer moves its hits into an output register on
     its own, so the requester's decision is no longer a full-design worst
-    path. Out of context the merger's worst path is now the side stages'
+    path. Out of context the merger's worst path was then the side stages'
     candidate tree (`in_tag` through two levels of `lower_of` into
     `group_q`), at 111.6 to 115.6 MHz against 107, and the same path is
-    the core clock's worst on two routed trials. A pick from six parallel
-    compares made it one subtraction deep (115.6 to 124.3 MHz alone) but
-    no placement with it routed (`e90ffad`, reverted,
+    the core clock's worst on two routed trials. Since `a5507ec` the first
+    level's compares are registered from the lane ports, so one subtraction
+    is left on it, and the merger alone meets 113.1 to 116.2 MHz, limited by
+    `group_q` into `side_q` and `forcing` into `group_q`
+    (`runs/ooc-core.md`). The moved compare now ends the buffer's head
+    path, and the change has not been routed in the full design. A pick
+    from six parallel compares made it one subtraction deep (115.6 to
+    124.3 MHz alone) but no placement with it routed (`e90ffad`, reverted,
     `runs/pnr-11-closure-trials.md`). With one candidate copy a side stage,
     the path from the copies to the compares of a side's four groups
     crosses the four bands of its half in one cycle.

@@ -302,3 +302,65 @@ Out of context there are no bands, so these runs cannot show the cross-band
 path they were made for. The full-design runs are in
 `pnr-07-closure-attempts.md`. Seeds 3 and 4 were not run, and `eebcc7b` is
 not merged.
+
+## First-level pair compares registered (`a5507ec`)
+
+On the routed trials of `pnr-11-closure-trials.md` and on release 05 seed 1
+the core clock's worst path ran from a group's `in_tag` through both
+compares of `lowest_of_four` and their selects into `group_q` (12.71 to
+14.51 ns against 12.5, with 3.60 ns of logic in the 14.51 ns of release 05),
+and out of context it limited three of the four seeds. `in_tag` drove the first-level compare, the first-level
+select and the lane compare against `candidate_copy`. In `a5507ec` each
+group compares the keys of its lane pairs on `head_tag` and `head_is_gap`
+and registers one bit a pair (`pair_precedes`) beside `in_tag`, which loads
+from the same ports every cycle. The first level selects on that bit and
+the leaves' valid bits, so one subtraction is left in front of `group_q`.
+
+`make ooc-merger` on `9827cbb` and on `a5507ec`, seeds 1 to 4. LUT4 to FF
+are from `stat` after `synth_ecp5 -abc9` of the merger alone, as in the
+`ooc-merger` rule.
+
+| Commit | LUT4 | CCU2C | PFUMX | L6MUX21 | FF | TRELLIS_COMB | Fmax, seeds 1 to 4 (MHz) | Limiting path |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| `9827cbb` | 6,645 | 1,692 | 897 | 12 | 5,398 | 11,185 | 115.4, 111.6, 115.6, 115.0 | `in_tag` into `group_q` (seeds 2 to 4, 8.65 to 8.96 ns, 3.87 to 4.05 ns logic), `match` into `first_single` (seed 1) |
+| `a5507ec` | 6,480 | 1,692 | 723 | 7 | 5,412 | 11,020 | 116.2, 115.2, 115.5, 113.1 | `group_q` into `side_q` (seeds 1 and 4, 8.60 and 8.84 ns), `match` into `first_single` (seed 2), `forcing` into `group_q` (seed 3, 8.66 ns, 2.88 ns logic) |
+
+```
+merger-seed1: clk 116.2 MHz against 107 MHz, met; DP16KD 1, TRELLIS_COMB 11020, TRELLIS_FF 5412, TRELLIS_RAMW 113
+merger-seed2: clk 115.2 MHz against 107 MHz, met; DP16KD 1, TRELLIS_COMB 11020, TRELLIS_FF 5412, TRELLIS_RAMW 113
+merger-seed3: clk 115.5 MHz against 107 MHz, met; DP16KD 1, TRELLIS_COMB 11020, TRELLIS_FF 5412, TRELLIS_RAMW 113
+merger-seed4: clk 113.1 MHz against 107 MHz, met; DP16KD 1, TRELLIS_COMB 11020, TRELLIS_FF 5412, TRELLIS_RAMW 113
+```
+
+The 14 new flip-flops are
+`core.merge.g_side[s].lanes.g_group[k].pair_precedes_TRELLIS_FF_Q*` in the
+synthesized full design, so the floorplan puts them in their group's band,
+and every group keeps its CCU2C (183 in a four-lane group, 90 in the
+two-lane group). The full design of `make check` on `a5507ec` packs into
+58,846 logic cells and 42,403 flip-flops, against 58,718 and 42,389 on
+release 05 (`7331b3b`), with 40,159 LUT4 and 4,745 CCU2C after synthesis
+against 40,015 and 4,751. The groups have 29 LUT4 fewer and the 14
+flip-flops more. Most of the LUT4 change lies outside them (the central
+merger, the register block), where no RTL changed, so we take it for `abc9`
+working on the whole flattened design.
+
+The merger testbench gives the same figures as before (7.01 cycles an event
+in `rate`, 7.21 cycles and 4.00 bytes a cycle in `burst`, 7.23 cycles and
+3.99 bytes a cycle in `burst_single_hit`), and every merger check passes. A
+Yosys `equiv_simple -seq 3` run of `merger_side` against its version on
+`9827cbb` proved all 2,693 `$equiv` cells. The same run left 132 cells
+unproven with a pair bit a cycle late and 100 with the tie rule turned
+round. Its script is not in the repository. The new assertion stops the
+copy with the late pair bit in the order scenario, which that copy passes
+with the assertion left out.
+
+The comparator now ends the buffer's head path, which starts at the word
+FIFO in distributed RAM and runs through `head_is_gap` and the tag
+multiplexer. That path is not timed here, as the merger's ports have no
+constraints out of context. Two fragment buffers with the pair compare
+behind them, placed alone (a wrapper that is not in the repository), met
+167.4 and 175.9 MHz on seeds 1 and 2, limited inside the buffer, so the pair
+compare's path was shorter there. On release 05 seed 3 the same
+`head_is_gap` net took 9.07 ns to the buffer's own `tag_upper` enable, so
+the routed slack of the new path has still to be seen. No routed run was
+made.
