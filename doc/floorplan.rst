@@ -113,3 +113,23 @@ The script matches cells by their hierarchical names. Yosys names most
 cells after the nets they drive, so nearly every cell of a lane carries the
 lane's prefix. Cells that Yosys names anonymously are not constrained and
 follow their neighbours.
+
+Block RAM output registers
+--------------------------
+
+Yosys maps every inferred RAM to a DP16KD without its output register, and
+such a RAM's data leaves 4.26 ns after the clock, which with the hop to the
+register behind it took most of a system clock cycle wherever the RAM was
+placed away from its logic. With ``REGMODE`` set to ``OUTREG`` the data
+leaves 0.72 ns after the clock. After synthesis, ``flow/bram_outreg.py``
+therefore moves the fabric register that the RTL puts behind a read port
+into the RAM itself, when every output bit in use drives exactly one
+flip-flop on the port's clock and nothing else, with no set or reset and
+one enable for all of them, which then drives ``OCE``. The cycle behaviour
+does not change. Ports of 36 bits are left alone. ``bram_outreg.log`` in
+the synthesis folder lists every port it converted or kept, with the
+reason. ``check-bram-outreg`` runs a small design before and after the step
+under the same random stimulus and compares the traces, and a copy of the
+step that ignores the register's clock is caught. The netlist smoke test
+runs on the converted netlist with the output register in its block RAM
+model.

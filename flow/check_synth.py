@@ -50,6 +50,13 @@ def reset_copies(cells):
     return []
 
 
+def outreg_summary(log_text):
+    for line in log_text.splitlines():
+        if re.match(r"^\d+ read ports converted to the output register$", line):
+            return line, []
+    return None, ["bram_outreg.log has no summary line"]
+
+
 def utilization(counts):
     lines = []
     luts = counts.get("LUT4", 0) + 2 * counts.get("CCU2C", 0)
@@ -74,13 +81,20 @@ def main():
         log_text = (args.synth_dir / "synth.log").read_text(errors="replace")
         counts = cell_counts(json.loads((args.synth_dir / "stat.json").read_text()))
         cells = json.loads((args.synth_dir / "daq_top.json").read_text())["modules"]["daq_top"]["cells"]
+        outreg_log = (args.synth_dir / "bram_outreg.log").read_text()
     except (OSError, ValueError, KeyError) as error:
         print(f"FAIL cannot read the synthesis result: {error}")
         return 1
 
-    found = problems(log_text, counts) + reset_copies(cells)
+    summary, outreg_problems = outreg_summary(outreg_log)
+    # stat.json counts the flip-flops before the output register step
+    moved = sum(int(match.group(1)) for match in re.finditer(r": (\d+) registers, enable", outreg_log))
+    counts["TRELLIS_FF"] = counts.get("TRELLIS_FF", 0) - moved
+    found = problems(log_text, counts) + reset_copies(cells) + outreg_problems
     for line in utilization(counts):
         print(line)
+    if summary:
+        print(summary)
     for problem in found:
         print(f"FAIL {problem}")
 
@@ -88,6 +102,7 @@ def main():
         planted = [
             ("unmapped $mul", problems(log_text, {**counts, "$mul": 1})),
             ("error line", problems(log_text + "\nERROR: planted\n", counts)),
+            ("output register step without a summary", outreg_summary(outreg_log.replace("read ports", "ports"))[1]),
             ("merged reset copies", reset_copies({name: cell for name, cell in cells.items()
                                                   if "g_copy[1]" not in name})),
         ]

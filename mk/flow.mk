@@ -21,7 +21,7 @@ SIM_PHY      := $(sort $(wildcard tb/phy_sim/*.sv))
 # fresh checkout with new file dates redoes nothing and a changed file redoes
 # everything after it.
 SYNTH_OPTIONS := -abc9
-SYNTH_KEY := $(shell { cat $(RTL_SOURCES); echo $(SYNTH_OPTIONS); yosys -V; } 2>/dev/null | sha1sum | cut -c1-12)
+SYNTH_KEY := $(shell { cat $(RTL_SOURCES) flow/bram_outreg.py; echo $(SYNTH_OPTIONS); yosys -V; } 2>/dev/null | sha1sum | cut -c1-12)
 SYNTH_DIR := $(FLOW_DIR)/synth-$(SYNTH_KEY)
 SEED      ?= $(FLOW_SEED)
 # router1 took over 20 minutes for the first 50,000 of 285,000 arcs of the
@@ -54,7 +54,9 @@ check-lint:
 
 # Synthesis
 # check-synth and check-pack may start it at once, so the run holds a lock
-# and the second caller finds the result in place.
+# and the second caller finds the result in place. The registers that the
+# RTL puts behind block RAM read ports then move into the RAMs' output
+# registers, and stat.json counts the netlist before that step.
 $(SYNTH_DIR)/daq_top.json:
 	mkdir -p $(SYNTH_DIR)
 	printf '%s\n' \
@@ -62,7 +64,9 @@ $(SYNTH_DIR)/daq_top.json:
 		"synth_ecp5 -top daq_top $(SYNTH_OPTIONS) -json $@.part" \
 		"tee -q -o $(SYNTH_DIR)/stat.json stat -json" > $(SYNTH_DIR)/synth.ys
 	flock $(SYNTH_DIR)/lock sh -c 'test -f $@ || { \
-		TMPDIR=/tmp yosys -q -l $(SYNTH_DIR)/synth.log -s $(SYNTH_DIR)/synth.ys && mv $@.part $@; }'
+		TMPDIR=/tmp yosys -q -l $(SYNTH_DIR)/synth.log -s $(SYNTH_DIR)/synth.ys && \
+		$(PYTHON) flow/bram_outreg.py $@.part $@.outreg > $(SYNTH_DIR)/bram_outreg.log && \
+		rm $@.part && mv $@.outreg $@; }'
 
 synth: $(SYNTH_DIR)/daq_top.json
 	$(PYTHON) flow/check_synth.py $(SYNTH_DIR)
@@ -167,3 +171,39 @@ $(SIZE_DIR)/stat.json:
 
 size-table: $(SIZE_DIR)/stat.json
 	$(PYTHON) flow/size_table.py $< > $(SIZE_DIR)/size.md; status=$$?; cat $(SIZE_DIR)/size.md; exit $$status
+
+# Block RAM output registers
+# The test design has two read ports that flow/bram_outreg.py must convert
+# and three that it must keep. Its netlist before and after the step runs
+# under the same random stimulus, with the netlist simulation's block RAM
+# model, and the traces must match. A copy of the step that ignores the
+# register's clock converts a third port and must change the trace.
+CHECKS += bram-outreg
+OUTREG_DIR   := $(FLOW_DIR)/bram_outreg
+OUTREG_CASES := tests/cases/bram_outreg
+OUTREG_SIM    = $(YOSYS_DATDIR)/ecp5/common_sim.vh $(YOSYS_DATDIR)/ecp5/ccu2c_sim.vh tb/gate/dp16kd.sv \
+                $(OUTREG_CASES)/rams_tb.v
+
+check-bram-outreg:
+	mkdir -p $(OUTREG_DIR)
+	yosys -q -p "read_verilog $(OUTREG_CASES)/rams.v; synth_ecp5 -top rams -json $(OUTREG_DIR)/rams.json"
+	$(PYTHON) flow/bram_outreg.py --top rams $(OUTREG_DIR)/rams.json $(OUTREG_DIR)/converted.json \
+		| tee $(OUTREG_DIR)/converted.log
+	grep -q '^2 read ports converted' $(OUTREG_DIR)/converted.log
+	grep -q '^outreg  plain' $(OUTREG_DIR)/converted.log
+	grep -q '^outreg  enabled' $(OUTREG_DIR)/converted.log
+	sed 's/if ports\["CLK"\]\[0\] != clock or /if /' flow/bram_outreg.py > $(OUTREG_DIR)/any_clock.py
+	! cmp -s flow/bram_outreg.py $(OUTREG_DIR)/any_clock.py
+	$(PYTHON) $(OUTREG_DIR)/any_clock.py --top rams $(OUTREG_DIR)/rams.json $(OUTREG_DIR)/planted.json \
+		> $(OUTREG_DIR)/planted.log
+	grep -q '^3 read ports converted' $(OUTREG_DIR)/planted.log
+	for netlist in rams converted planted; do \
+		yosys -q -p "read_json $(OUTREG_DIR)/$$netlist.json; write_verilog -noattr $(OUTREG_DIR)/$$netlist.v" && \
+		iverilog -g2012 -I$(YOSYS_DATDIR)/ecp5 -o $(OUTREG_DIR)/$$netlist.vvp $(OUTREG_DIR)/$$netlist.v $(OUTREG_SIM) && \
+		vvp -n $(OUTREG_DIR)/$$netlist.vvp > $(OUTREG_DIR)/$$netlist.trace || exit 1; \
+	done
+	test $$(grep -c '^[0-9]' $(OUTREG_DIR)/rams.trace) -eq 3000
+	cmp $(OUTREG_DIR)/rams.trace $(OUTREG_DIR)/converted.trace
+	@echo "converted netlist matches the original over 3000 cycles"
+	! cmp -s $(OUTREG_DIR)/rams.trace $(OUTREG_DIR)/planted.trace
+	@echo "planted conversion of a register on another clock caught"

@@ -3,9 +3,11 @@
 // Yosys installs DP16KD as a blackbox only, so the block RAM is modelled here
 // from the port behaviour that its memory library describes: 18,432 bits
 // seen as 9-, 18- or 36-bit words with the lowest address in the low bits,
-// byte enables on the low address pins of the 18- and 36-bit ports, no
-// output register, and an output latch that the port's asynchronous reset
-// clears. Any other configuration stops the simulation.
+// byte enables on the low address pins of the 18- and 36-bit ports, and an
+// output latch that the port's asynchronous reset clears. A 9- or 18-bit
+// port can also have the output register that flow/bram_outreg.py sets,
+// loaded from the latch on the port's clock while OCE is high and cleared
+// with the latch. Any other configuration stops the simulation.
 
 module DP16KD (
     input  DIA17, DIA16, DIA15, DIA14, DIA13, DIA12, DIA11, DIA10, DIA9, DIA8, DIA7, DIA6, DIA5, DIA4, DIA3, DIA2, DIA1, DIA0,
@@ -66,17 +68,22 @@ module DP16KD (
   wire [13:0] ada = {ADA13, ADA12, ADA11, ADA10, ADA9, ADA8, ADA7, ADA6, ADA5, ADA4, ADA3, ADA2, ADA1, ADA0};
   wire [13:0] adb = {ADB13, ADB12, ADB11, ADB10, ADB9, ADB8, ADB7, ADB6, ADB5, ADB4, ADB3, ADB2, ADB1, ADB0};
 
-  logic [17:0] a_out;
+  logic [17:0] a_out, a_reg;
   logic [35:0] b_out;
+  logic [17:0] b_reg;
   assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} =
-      wide ? b_out[17:0] : a_out;
+      wide ? b_out[17:0] : REGMODE_A == "OUTREG" ? a_reg : a_out;
   assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} =
-      wide ? b_out[35:18] : b_out[17:0];
+      wide ? b_out[35:18] : REGMODE_B == "OUTREG" ? b_reg : b_out[17:0];
 
   // Supported configurations
 
   function automatic bit width_ok(input int width);
     return width == 9 || width == 18 || width == 36;
+  endfunction
+
+  function automatic bit regmode_ok(input string mode);
+    return mode == "NOREG" || mode == "OUTREG";
   endfunction
 
   function automatic bit mode_ok(input string mode);
@@ -85,7 +92,8 @@ module DP16KD (
 
   initial begin
     if (!width_ok(DATA_WIDTH_A) || !width_ok(DATA_WIDTH_B) || (DATA_WIDTH_A == 36) != (DATA_WIDTH_B == 36) ||
-        REGMODE_A != "NOREG" || REGMODE_B != "NOREG" || CSDECODE_A != "0b000" || CSDECODE_B != "0b000" ||
+        !regmode_ok(REGMODE_A) || !regmode_ok(REGMODE_B) || (wide && (REGMODE_A != "NOREG" || REGMODE_B != "NOREG")) ||
+        CSDECODE_A != "0b000" || CSDECODE_B != "0b000" ||
         !mode_ok(WRITEMODE_A) || !mode_ok(WRITEMODE_B) || INIT_DATA != "STATIC" ||
         RESETMODE != "ASYNC")
       $fatal(1, "%m: DP16KD configuration not modelled (widths %0d/%0d, %s/%s, %s/%s, %s)", DATA_WIDTH_A,
@@ -118,6 +126,8 @@ module DP16KD (
     end
     a_out = '0;
     b_out = '0;
+    a_reg = '0;
+    b_reg = '0;
   end
 
   // Word position and byte enables of one port
@@ -236,5 +246,19 @@ module DP16KD (
       end
     end
   end
+
+  // Output registers
+
+  always @(posedge clka or posedge RSTA)
+    if (RSTA)
+      a_reg <= '0;
+    else if (OCEA)
+      a_reg <= a_out;
+
+  always @(posedge clkb or posedge RSTB)
+    if (RSTB)
+      b_reg <= '0;
+    else if (OCEB)
+      b_reg <= b_out[17:0];
 
 endmodule
