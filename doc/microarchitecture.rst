@@ -1774,7 +1774,11 @@ is sent and both ports run at line rate. A datagram goes to whichever port has
 a free slot, alternating when both have one. It is handed over when it holds
 365 entries, or when ``FLUSH_US`` microseconds have passed since it took its
 first entry (or since the last hand-over, if entries were already waiting)
-and the FIFO has nothing more for it.
+and the FIFO has nothing more for it. The flush timer counts the ticks of a
+free-running microsecond prescaler, so the hand-over comes 2 to 126 cycles
+more than ``FLUSH_US`` microseconds after the timer starts. Its restart is
+registered, which keeps the hand-over decision off the timer's reset, so
+the timer starts a cycle after the first entry or the hand-over.
 
 The packetizer follows the record lengths. When ``rd_writer_reset`` comes
 with a record open, it hands over the datagram in progress and starts a new

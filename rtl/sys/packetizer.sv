@@ -70,6 +70,7 @@ module packetizer
   // Flush timer
   logic [6:0]  prescale;
   logic [15:0] age;
+  logic        age_clear;
 
   logic        record_open;
   logic        count_full, count_last, count_step;
@@ -269,18 +270,23 @@ module packetizer
     end
   end
 
-  // Flush timer in microseconds, restarted by each hand-over. The compare
-  // is registered, and a stale expiry right after a hand-over is harmless
-  // because the next datagram opens three cycles later at the earliest.
+  // Flush timer in microseconds, restarted by each hand-over. The restart
+  // is registered, which keeps close and rd_ready off the reset of the age
+  // flops, so the timer starts a cycle after the hand-over or the first
+  // read. The compare is registered too. The expiry is stale for two cycles
+  // after a hand-over, which is harmless because the next datagram opens
+  // three cycles later at the earliest.
   always_ff @(posedge clk) begin
     if (rst) begin
-      prescale <= '0;
-      age      <= '0;
-      expired  <= 1'b0;
+      prescale  <= '0;
+      age       <= '0;
+      age_clear <= 1'b0;
+      expired   <= 1'b0;
     end else begin
-      expired  <= age > flush_us;
-      prescale <= prescale == 7'(CYCLES_PER_US - 1) ? 7'd0 : prescale + 7'd1;
-      if (close || (!open && !rd_ready))
+      expired   <= age > flush_us;
+      age_clear <= close || (!open && !rd_ready);
+      prescale  <= prescale == 7'(CYCLES_PER_US - 1) ? 7'd0 : prescale + 7'd1;
+      if (age_clear)
         age <= '0;
       else if (prescale == '0 && age != '1)
         age <= age + 16'd1;

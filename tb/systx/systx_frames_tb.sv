@@ -300,6 +300,40 @@ module systx_frames_tb;
     end
   end
 
+  // ------------------------------------------------------------ flush time
+
+  // A datagram closed on its flush timer goes 2 to 126 cycles more than
+  // flush_us microseconds after the timer starts, or later only in the
+  // first cycle after an entry was waiting or arriving. The timer starts two
+  // cycles after a hand-over or after a cycle with nothing open and nothing
+  // waiting, and in the first cycle after a system reset.
+  int unsigned sys_cycle = 0;
+  int unsigned timer_start = 0;
+  bit          flush_held = 1'b0;
+  int unsigned flush_closes = 0;
+  int unsigned flush_least = '1;
+  int unsigned flush_most = 0;
+
+  always @(posedge sys_clk) begin
+    sys_cycle++;
+    if (!sys_rst && packer.close && !packer.count_full && !packer.abort_ready) begin
+      int unsigned waited;
+      waited = sys_cycle - timer_start;
+      flush_closes++;
+      if (waited < flush_least)
+        flush_least = waited;
+      if (waited > flush_most && !flush_held)
+        flush_most = waited;
+      if (waited < 125 * flush_us + 2 || (waited > 125 * flush_us + 126 && !flush_held))
+        fail($sformatf("flush after %0d cycles of the timer", waited));
+    end
+    flush_held = rd_ready || packer.arriving || packer.abort_write;
+    if (sys_rst)
+      timer_start = sys_cycle + 1;
+    else if (packer.close || (!packer.open && !rd_ready))
+      timer_start = sys_cycle + 2;
+  end
+
   // ------------------------------------------------------------ frame capture
 
   typedef struct {
@@ -579,6 +613,8 @@ module systx_frames_tb;
     for (int p = 0; p < 2; p++)
       if (reply_lengths[p].size() != 0)
         fail($sformatf("port %0d: %0d reply frames never sent", p, reply_lengths[p].size()));
+    $display("flush: %0d datagrams closed on the timer, %0d to %0d cycles after its start when not held",
+             flush_closes, flush_least, flush_most);
     for (int p = 0; p < 2; p++) begin
       $display("port %0d: %0d frames, %0d datagrams, wire busy %0d of %0d saturated cycles",
                p, frames_sent[p], datagrams_sent[p], saturated_busy[p], saturated_cycles[p]);
