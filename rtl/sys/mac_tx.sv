@@ -60,6 +60,7 @@ module mac_tx
   (* no_rw_check *)
   logic [31:0] payload_ram [1024];
   logic [31:0] payload_q;
+  logic [31:0] payload_stage;
   logic [31:0] payload_word;
   logic        fill_slot, send_slot;
   logic [1:0]  slot_full;
@@ -97,9 +98,10 @@ module mac_tx
   assign datagram_room = !rst && !slot_full[fill_slot];
   assign reply_ready   = phase == REPLY;
 
-  // Staging RAM. A word is read two cycles before its first byte is needed
-  // and copied into a fabric flop, which keeps the block RAM output delay off
-  // the byte multiplexer.
+  // Staging RAM. A word is read three cycles before its first byte is
+  // needed and passes two fabric flops, so the block RAM's output delay and
+  // the hop from its row, which can be far from the port, each have a cycle
+  // of their own.
   //
   // The packetizer writes only a free slot and the sequencer reads only a
   // full one, so a read never meets a write to the same word, and the two
@@ -111,7 +113,8 @@ module mac_tx
   always_ff @(posedge clk) begin
     if (payload_read)
       payload_q <= payload_ram[{send_slot, word_index}];
-    payload_word <= payload_q;
+    payload_stage <= payload_q;
+    payload_word  <= payload_stage;
   end
 
   // Slot hand-over and release
@@ -168,7 +171,7 @@ module mac_tx
           2'd2:    byte_out = payload_word[15:8];
           default: byte_out = payload_word[7:0];
         endcase
-        payload_read = byte_lane == 2'd2;
+        payload_read = byte_lane == 2'd1;
         slot_release = payload_left == 11'd1;
       end
       REPLY:
@@ -373,7 +376,7 @@ module mac_tx
       byte_lane  <= 2'd0;
     end else if (phase == PAYLOAD) begin
       byte_lane <= byte_lane + 2'd1;
-      if (byte_lane == 2'd2)
+      if (byte_lane == 2'd1)
         word_index <= word_index + 9'd1;
     end
   end
