@@ -1943,23 +1943,42 @@ a cycle, which keeps ``reply_valid`` high from the first byte the MAC takes
 to ``reply_last``.
 
 Most of the responder's logic is arranged so that no system clock path
-starts at the frame buffer's block RAM output, with its 4.26 ns clock to
-output, and ends in wide logic. The head bytes are stored on a 48-bit
-one-hot position rather than by decoding a byte index. The operation fields
-are loaded on strobes decoded a cycle ahead, so the frame buffer output goes
-straight to the flops' data inputs, and the operation address bytes are
-taken a cycle later from the registered frame byte. Without that, synthesis
-folded the address flops into ``sys_regs``' constant decode tables as a
-synchronous read and put the table lookup right behind the block RAM. The
-address is used only well after the fetch ends. The IPv4 checksum word is
-picked a step ahead, the UDP length sums and the fixed UDP fields are
-checked in the cycle before they are used, and the reply FIFO's room is
-compared for both values of the pop, which arrives late through the MACs'
-``reply_ready``. The ARP and IPv4 target compares use ``own_ip_late``, a
-register of the selected port's ``SRC_IP``. The port is chosen when the
-frame is taken and the address changes only through the responder's own
-accesses, so the copy is up to date long before the compare. None of these
-registers adds a cycle to the responder's sequence.
+starts at a block RAM output, with its 4.26 ns clock to output, and ends in
+logic. The placer can put the frame buffer and the reply store rows away
+from the responder's logic, so both RAMs are read from registered addresses
+(``frame_read_address``, ``store_read_address``) and their outputs go only
+to a fabric stage (``late_frame_q``, ``late_store_q``). The address logic,
+the hop out to the RAM, and the RAM's clock to output with the hop back then
+have a cycle each. A RAM is never read in a cycle it is written, so its
+write and read ports are in separate processes under ``no_rw_check``, which
+keeps Yosys's collision logic off the RAM output. A reply byte is pushed
+into the reply FIFO three cycles after it is issued, one more than with the
+RAMs read directly, so a reply frame starts a cycle later. Its bytes are
+unchanged, and with three bytes in flight the FIFO's margin of four entries
+lets it fill up to its sixteenth entry. A simulation assertion stops on a
+push into a full FIFO.
+
+The eight bytes of an operation are read two cycles ahead of the FETCH
+steps, the first operation's from CLASSIFY on and a later one's from STORE
+step 6, and the address register counts through them. The operation fields
+are loaded from ``late_frame_q`` on strobes decoded a cycle ahead, byte
+``k`` at FETCH step ``k + 1``. The address is used only well after the fetch
+ends, and ``sys_regs`` looks at it only with ``access_valid``. Synthesis
+folds the address flops into ``sys_regs``' constant decode tables as a
+synchronous read, so loaded from the RAM output directly they would put the
+table lookup right behind the block RAM.
+
+The head bytes are stored on a 48-bit one-hot position rather than by
+decoding a byte index. The IPv4 checksum word is picked a step ahead, the
+UDP length sums and the fixed UDP fields are checked in the cycle before
+they are used, and the reply FIFO's room is compared for both values of
+the pop, which arrives late through the MACs' ``reply_ready``. The ARP and
+IPv4 target compares use ``own_ip_late``, a register of the selected port's
+``SRC_IP``. The port is chosen when the frame is taken and the address
+changes only through the responder's own accesses, so the copy is up to
+date long before the compare. Apart from the reply's extra cycle, none of
+these registers adds a cycle to the responder's sequence, and an operation
+still takes 17 cycles besides its access.
 
 =====================  ===  ======  =========================================
 Port                   Dir  Width   Meaning

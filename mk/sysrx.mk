@@ -96,7 +96,8 @@ check-sysrx_fifo:
 	@echo "receive FIFO passes, corrupted byte and planted fault caught"
 
 # Frames through both MACs into the responder. A copy of the MAC that
-# ignores the FCS must fail.
+# ignores the FCS must fail, and a responder whose reply FIFO margin is one
+# entry short must stop on its full FIFO assertion.
 CHECKS += sysrx_rx_path
 check-sysrx_rx_path:
 	$(call sysrx_build,rx_path_tb,rx_path_tb,$(SYSRX_RX_PATH))
@@ -108,7 +109,14 @@ check-sysrx_rx_path:
 	if $(SYSRX_BUILD)/rx_path_planted_tb/tb > $(SYSRX_BUILD)/rx_path_planted.log 2>&1; then \
 		echo "planted FCS fault was not caught"; exit 1; fi
 	grep -q '^FAIL' $(SYSRX_BUILD)/rx_path_planted.log
-	@echo "receive path passes, planted FCS fault caught"
+	sed 's/(FIFO_DEPTH - 3)$$/(FIFO_DEPTH - 2)/; s/(FIFO_DEPTH - 4);/(FIFO_DEPTH - 3);/' \
+		rtl/sys/net_responder.sv > $(SYSRX_BUILD)/net_responder_planted.sv
+	test $$(diff rtl/sys/net_responder.sv $(SYSRX_BUILD)/net_responder_planted.sv | grep -c '^>') = 2
+	$(call sysrx_build,rx_path_margin_tb,rx_path_tb,$(subst rtl/sys/net_responder.sv,$(SYSRX_BUILD)/net_responder_planted.sv,$(SYSRX_RX_PATH)))
+	if $(SYSRX_BUILD)/rx_path_margin_tb/tb > $(SYSRX_BUILD)/rx_path_margin.log 2>&1; then \
+		echo "planted reply FIFO margin was not caught"; exit 1; fi
+	grep -q 'push into a full reply FIFO' $(SYSRX_BUILD)/rx_path_margin.log
+	@echo "receive path passes, planted FCS fault and reply FIFO margin caught"
 
 # The same traffic through sys_top with the real transmit MACs, whose frames
 # are checked for preamble and FCS. One corrupted reply byte must fail.

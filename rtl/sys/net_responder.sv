@@ -81,26 +81,41 @@ module net_responder
         own_ip_late <= own_ip;
 
     // frame buffer and reply store
+    //
+    // Both are read from registered addresses, and their outputs go only to
+    // the fabric stages late_frame_q and late_store_q. The placer can put
+    // the RAMs rows away from the rest of the responder, so the address
+    // logic, the hop out to the RAM, and the RAM's 4.26 ns clock to output
+    // with the hop back each have a cycle of their own.
+    //
+    // The frame buffer is written only in RECEIVE and the store only in the
+    // cycle after a STORE step, and neither is read then, so each port has a
+    // process of its own and synthesis adds no collision logic to the RAM
+    // output.
+    (* no_rw_check *)
     logic [7:0]  frame_buffer [2048];
+    (* no_rw_check *)
     logic [7:0]  reply_store [512];
     logic        frame_write, frame_read, store_write, store_read, issue;
     logic [10:0] frame_write_address, frame_read_address;
     logic [8:0]  store_write_address, store_read_address;
     logic [7:0]  frame_write_data, store_write_data, frame_q, store_q;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge clk)
         if (frame_write)
             frame_buffer[frame_write_address] <= frame_write_data;
+
+    always_ff @(posedge clk)
         if (frame_read)
             frame_q <= frame_buffer[frame_read_address];
-    end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge clk)
         if (store_write)
             reply_store[store_write_address] <= store_write_data;
+
+    always_ff @(posedge clk)
         if (store_read)
             store_q <= reply_store[store_read_address];
-    end
 
     // receive
     logic [7:0]  head [HEAD_BYTES];
@@ -243,8 +258,16 @@ module net_responder
     logic [3:0]  step;
     logic [7:0]  reply_count;
 
-    assign frame_read = (state == FETCH && step < 4'd8) || (state == SEND && issue);
-    assign store_read = state == SEND && issue;
+    // The eight bytes of an operation are read into late_frame_q one a
+    // cycle from FETCH step 1 on, so the read addresses run two cycles ahead
+    // of the steps. Those of operation 0 start in CLASSIFY, which always
+    // comes two cycles before FETCH, and those of a later operation at
+    // STORE step 6. The bytes lie one after the other in the frame, so the
+    // address register counts them up from the first.
+    logic fetch_ahead;
+
+    assign fetch_ahead = state == CLASSIFY || state == DECIDE
+                      || (state == FETCH && step < 4'd6) || (state == STORE && step >= 4'd6);
 
     // reply sizes, set as PREPARE starts
     logic [15:0] reply_ip_length, reply_udp_length;
@@ -278,31 +301,45 @@ module net_responder
                  stage_force_status;
     logic [7:0]  stage_byte;
 
-    // The block RAM outputs are registered once more before the byte
-    // multiplexer, because their clock-to-output alone takes 4.3 ns.
+    // A byte issued in cycle c has its RAM address registered for c + 1,
+    // the RAM output in c + 2 and the fabric stage in c + 3, when it is
+    // pushed. Its other fields wait in held_* and late_* to meet it.
+    logic        held_valid, held_last, held_from_frame, held_from_store, held_force_status,
+                 held_port;
+    logic [7:0]  held_byte;
     logic        late_valid, late_last, late_from_frame, late_from_store, late_force_status,
                  late_port;
     logic [7:0]  late_byte, late_frame_q, late_store_q;
 
     always_ff @(posedge clk) begin
-        late_valid        <= stage_valid;
-        late_last         <= stage_last;
-        late_from_frame   <= stage_from_frame;
-        late_from_store   <= stage_from_store;
-        late_force_status <= stage_force_status;
-        late_port         <= port;
-        late_byte         <= stage_byte;
+        held_valid        <= stage_valid;
+        held_last         <= stage_last;
+        held_from_frame   <= stage_from_frame;
+        held_from_store   <= stage_from_store;
+        held_force_status <= stage_force_status;
+        held_port         <= port;
+        held_byte         <= stage_byte;
+
+        late_valid        <= held_valid;
+        late_last         <= held_last;
+        late_from_frame   <= held_from_frame;
+        late_from_store   <= held_from_store;
+        late_force_status <= held_force_status;
+        late_port         <= held_port;
+        late_byte         <= held_byte;
         late_frame_q      <= frame_q;
         late_store_q      <= store_q;
-        if (rst)
+        if (rst) begin
+            held_valid <= 1'b0;
             late_valid <= 1'b0;
+        end
     end
+
     logic        fifo_room, last_operation;
     logic [8:0]  payload_offset;
 
-    assign issue              = state == SEND && fifo_room;
-    assign payload_offset     = 9'(send_index - 12'd48);
-    assign store_read_address = payload_offset;
+    assign issue          = state == SEND && fifo_room;
+    assign payload_offset = 9'(send_index - 12'd48);
 
     // Reply header
     //
@@ -411,9 +448,19 @@ module net_responder
         end
     end
 
-    assign frame_read_address = state == FETCH
-                              ? 11'(12'd48 + {2'd0, operation_index, 3'd0} + {9'd0, step[2:0]})
-                              : copy_hot != '0 ? {5'd0, copy_address} : send_index[10:0];
+    // Read addresses
+    always_ff @(posedge clk) begin
+        frame_read <= fetch_ahead || issue;
+        if (state == CLASSIFY)
+            frame_read_address <= 11'd48;
+        else if (fetch_ahead)
+            frame_read_address <= frame_read_address + 11'd1;
+        else if (state == SEND)
+            frame_read_address <= copy_hot != '0 ? {5'd0, copy_address} : send_index[10:0];
+
+        store_read         <= issue;
+        store_read_address <= payload_offset;
+    end
 
     // output FIFO, tagged with the port
     logic [9:0] fifo [FIFO_DEPTH];
@@ -437,6 +484,12 @@ module net_responder
             fifo[fifo_write_pointer] <= {late_port, late_last, stage_out};
     end
 
+`ifndef SYNTHESIS
+    always @(posedge clk)
+        if (!rst && fifo_push && !fifo_pop && fifo_count == 5'(FIFO_DEPTH))
+            $error("net_responder: push into a full reply FIFO");
+`endif
+
     assign reply_data  = fifo[fifo_read_pointer][7:0];
     assign reply_last  = fifo[fifo_read_pointer][8];
     assign reply_valid = fifo_count == 5'd0 ? 2'b00
@@ -450,8 +503,9 @@ module net_responder
         fifo_count <= fifo_count + {4'd0, fifo_push} - {4'd0, fifo_pop};
 
         // Room is judged a cycle late, which the margin of four entries
-        // covers: two bytes in flight and one more issued. It is compared
-        // for both values of fifo_pop, which comes late through the MACs.
+        // covers: three bytes in flight and one more issued, so the FIFO
+        // can fill up to its last entry. It is compared for both values of
+        // fifo_pop, which comes late through the MACs.
         fifo_room  <= fifo_pop ? fifo_level <= 5'(FIFO_DEPTH - 3)
                                : fifo_level <= 5'(FIFO_DEPTH - 4);
         if (rst) begin
@@ -654,12 +708,8 @@ module net_responder
         end
     end
 
-    // Operation fields from the frame buffer, byte k at step k + 1 of FETCH,
-    // byte 1 being reserved. The load strobes are decoded a cycle ahead, so
-    // the block RAM output, which comes late in the cycle, goes straight to
-    // the flops. The address bytes are taken a cycle later from late_frame_q
-    // because synthesis folds the address flops into the register block's
-    // decode tables, which would otherwise hang behind the block RAM output.
+    // Operation fields from late_frame_q, byte k at step k + 1 of FETCH,
+    // byte 1 being reserved. The load strobes are decoded a cycle ahead.
     /* verilator lint_off UNUSEDSIGNAL */
     logic [7:0] fetch_load;
     /* verilator lint_on UNUSEDSIGNAL */
@@ -669,19 +719,19 @@ module net_responder
             fetch_load[k] <= !rst && state == FETCH && step == 4'(k);
 
         if (fetch_load[0])
-            operation <= frame_q;
-        if (fetch_load[3])
+            operation <= late_frame_q;
+        if (fetch_load[2])
             operation_address[15:8] <= late_frame_q;
-        if (fetch_load[4])
+        if (fetch_load[3])
             operation_address[7:0] <= late_frame_q;
         if (fetch_load[4])
-            operation_data[31:24] <= frame_q;
+            operation_data[31:24] <= late_frame_q;
         if (fetch_load[5])
-            operation_data[23:16] <= frame_q;
+            operation_data[23:16] <= late_frame_q;
         if (fetch_load[6])
-            operation_data[15:8] <= frame_q;
+            operation_data[15:8] <= late_frame_q;
         if (fetch_load[7])
-            operation_data[7:0] <= frame_q;
+            operation_data[7:0] <= late_frame_q;
         if (state == ACCESS && access_done)
             operation_data <= access_rdata;
     end
