@@ -116,7 +116,12 @@ for each box of seven receivers and its command output, and the floorplan
 places each copy in its box. Both copies of a side take the second flop on
 the same edge and assert with the request, so they never differ. Before the
 copies, the one flop of a side was the worst lane clock path on several
-placements, with 4.4 to 4.7 ns on the reset net alone.
+placements, with 4.4 to 4.7 ns on the reset net alone. Each receiver then
+registers its box's copy once more, because the copy's spread over seven
+receivers still took 4.6 ns on a trial placement. That copy is synchronous,
+so after a clock stop a receiver enters reset one edge after its box. The
+lane clocks stop only with the reference, and the core is then in reset as
+well, so nothing takes in what the receiver does on that edge.
 
 ==================  ===============  ===========================================
 Reset               Clock            Requested by

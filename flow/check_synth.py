@@ -42,12 +42,22 @@ RESET_COPY = re.compile(r"^sequencer\.(left|right)_sync\.g_copy\[(\d)\]\.last_TR
 RESET_COPIES = 4
 
 
+# and every receiver registers its box's copy once more
+RECEIVER_COPY = re.compile(r"^g_lane\[(\d+)\]\.receiver\.reset_TRELLIS_FF_Q$")
+LANES = 28
+
+
 def reset_copies(cells):
+    found = []
     copies = {match.groups() for name, cell in cells.items()
               if cell.get("type") == "TRELLIS_FF" and (match := RESET_COPY.match(name))}
     if len(copies) != RESET_COPIES:
-        return [f"{len(copies)} lane reset copies instead of {RESET_COPIES}"]
-    return []
+        found.append(f"{len(copies)} lane reset copies instead of {RESET_COPIES}")
+    lanes = {match.group(1) for name, cell in cells.items()
+             if cell.get("type") == "TRELLIS_FF" and (match := RECEIVER_COPY.match(name))}
+    if len(lanes) != LANES:
+        found.append(f"{len(lanes)} receiver reset copies instead of {LANES}")
+    return found
 
 
 def outreg_summary(log_text):
@@ -105,6 +115,8 @@ def main():
             ("output register step without a summary", outreg_summary(outreg_log.replace("read ports", "ports"))[1]),
             ("merged reset copies", reset_copies({name: cell for name, cell in cells.items()
                                                   if "g_copy[1]" not in name})),
+            ("merged receiver reset copies", reset_copies({name: cell for name, cell in cells.items()
+                                                           if not name.startswith("g_lane[1")})),
         ]
         for title, result in planted:
             if result:

@@ -77,6 +77,20 @@ module lane_rx
     return {value[4], value[3:0] - 4'd1};
   endfunction
 
+  // Reset copy
+  //
+  // Each receiver registers its box's copy of the lane reset once more, so
+  // the reset's spread over the box's seven receivers has a cycle of its
+  // own. keep stops Yosys from merging the copies back into one. The copy
+  // is synchronous, so after the lane clock stops and returns the receiver
+  // enters reset one edge after its box. The clock stops only with the
+  // reference, and the core is then in reset as well.
+  logic reset;
+
+  (* keep *)
+  always_ff @(posedge clk)
+    reset <= rst;
+
   // Enable
   logic enable_meta;
   logic enable_sync;
@@ -87,7 +101,7 @@ module lane_rx
   end
 
   logic idle;
-  assign idle = rst || !enable_sync;
+  assign idle = reset || !enable_sync;
 
   // Probe interval
   //
@@ -116,7 +130,7 @@ module lane_rx
   logic [4:0] beat_next;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset) begin
       beat      <= '0;
       beat_next <= 5'd1;
     end else begin
@@ -668,7 +682,7 @@ module lane_rx
   assign lock_lost = !idle && loss_now;
 
   always_ff @(posedge clk) begin
-    if (rst)
+    if (reset)
       loss_count <= '0;
     else if (lock_lost)
       loss_count <= loss_count + 8'd1;
@@ -725,7 +739,7 @@ module lane_rx
   end
 
   always_ff @(posedge clk) begin
-    write_on     <= !rst && (half_start || (write_on && write_column != 2'd3));
+    write_on     <= !reset && (half_start || (write_on && write_column != 2'd3));
     write_column <= column_ahead;
     if (half_start)
       write_upper <= at_slip_beat;
