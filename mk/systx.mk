@@ -96,6 +96,9 @@ check-systx-frames:
 	$(SYSTX_MUTANT) $(SYSTX_BUILD)/frames/no_hunt rtl/sys/packetizer.sv \
 		's/assign word_in      = arriving \&\& .*/assign word_in      = arriving;/' systx_frames_tb \
 		-- $(SYSTX_FRAME_SRC) -- +seed=4 +records=1500 +resets=4 +sys_resets=4 +rate_check=0
+	$(SYSTX_MUTANT) $(SYSTX_BUILD)/frames/read_ahead rtl/sys/mac_tx.sv \
+		's/(phase == PREAMBLE \&\& count == 6.d6)/(phase == PREAMBLE \&\& count == 6'"'"'d5)/' systx_frames_tb \
+		-- $(SYSTX_FRAME_SRC) -- +records=300 +resets=0 +rate_check=0
 	$(SYSTX_MUTANT) $(SYSTX_BUILD)/frames/early_flush rtl/sys/packetizer.sv \
 		's/expired   <= age > flush_us;/expired   <= age >= flush_us;/' systx_frames_tb \
 		-- $(SYSTX_FRAME_SRC) -- +records=300 +resets=0 +rate_check=0

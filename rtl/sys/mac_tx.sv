@@ -81,6 +81,7 @@ module mac_tx
   logic [16:0] ip_sum;
 
   logic       payload_read;
+  logic       read_due;
   logic       slot_release;
   logic [7:0] byte_out;
   logic       byte_valid;
@@ -110,12 +111,28 @@ module mac_tx
     if (payload_we)
       payload_ram[{fill_slot, payload_addr}] <= payload_data;
 
+  // The read enable is decided a cycle ahead and registered, because the
+  // RAM's enable pin is as far from the sequencer as its data. A word is
+  // read at the last preamble byte and at the second byte of every payload
+  // word, and a payload word that follows byte 0 is always still payload
+  // unless the content ends there.
+  always_ff @(posedge clk)
+    payload_read <= !rst && ((phase == PREAMBLE && count == 6'd6) ||
+                             (phase == PAYLOAD && byte_lane == 2'd0 && payload_left != 11'd1));
+
   always_ff @(posedge clk) begin
     if (payload_read)
       payload_q <= payload_ram[{send_slot, word_index}];
     payload_stage <= payload_q;
     payload_word  <= payload_stage;
   end
+
+`ifndef SYNTHESIS
+  // The enable decided ahead must match the sequencer's byte in every cycle
+  always @(posedge clk)
+    if (!rst && payload_read !== read_due)
+      $error("mac_tx: payload read decided ahead differs from the sequencer");
+`endif
 
   // Slot hand-over and release
   always_ff @(posedge clk) begin
@@ -149,7 +166,7 @@ module mac_tx
     byte_valid   = 1'b1;
     byte_in_crc  = 1'b1;
     byte_is_fcs  = 1'b0;
-    payload_read = 1'b0;
+    read_due     = 1'b0;
     slot_release = 1'b0;
     frame_done   = 1'b0;
     case (phase)
@@ -160,7 +177,7 @@ module mac_tx
       PREAMBLE: begin
         byte_out     = count == 6'd7 ? SFD_BYTE : PREAMBLE_BYTE;
         byte_in_crc  = 1'b0;
-        payload_read = count == 6'd7;
+        read_due     = count == 6'd7;
       end
       HEADER:
         byte_out = header_byte;
@@ -171,7 +188,7 @@ module mac_tx
           2'd2:    byte_out = payload_word[15:8];
           default: byte_out = payload_word[7:0];
         endcase
-        payload_read = byte_lane == 2'd1;
+        read_due     = byte_lane == 2'd1;
         slot_release = payload_left == 11'd1;
       end
       REPLY:

@@ -1,6 +1,6 @@
 #!/bin/sh
 # Build a testbench on a copy of one RTL file with a planted fault and
-# succeed only if the testbench reports the fault.
+# succeed only if the testbench or an assertion in the RTL reports the fault.
 # Usage: run_mutant.sh BUILD_DIR RTL_FILE SED_EXPRESSION TOP -- SOURCES... -- RUN_ARGS...
 set -eu
 
@@ -35,7 +35,7 @@ if grep -q '^PASS' "$build/run.log"; then
   echo "planted fault not caught: $expression"
   exit 1
 fi
-if ! grep -q '^FAIL' "$build/run.log"; then
+if ! grep -q -e '^FAIL' -e 'Assertion failed' "$build/run.log"; then
   echo "testbench ended without a verdict, see $build/run.log"
   exit 1
 fi
