@@ -906,6 +906,16 @@ word passes the front. These outputs are combinational from the FIFO's read,
 so the merger's input registers take them one distributed RAM read and one
 LUT after the FIFO's read pointer.
 
+The buffer's own logic (the head load, the pop, the stream end, the tag
+base and gap start enables) does not use these outputs. It decodes the
+front word's kind and sub-kind from a second 4 x 4 distributed RAM that
+holds bits ``[47:44]`` of every FIFO entry, read through a second read
+pointer that always equals the first. The merger's side stage sits in
+another region, and a decode shared with ``head_is_gap`` would make the
+local enables wait for the route to it. The second pointer carries
+``keep``, and synthesis gives each RAM's read address flip-flops of its
+own, so ``head_is_gap`` and the local decode have separate drivers.
+
 A pop removes the head from the FIFO. After a fragment's pop the hits are
 streamed through the output register until a word that is not a hit
 reaches the front. The close rewrite
@@ -932,12 +942,14 @@ Entry 3 of the fetch row                            36               no
 Positions covered by it                             2                yes
 Entry 3 read in the last cycle                      1                no
 FIFO write and read pointers                        6                yes
+Kind copy read pointer                              2                yes
 ``words_held``                                      11               yes
 ``head_valid``, hit stream flag                     2                yes
 Hit output register, valid and word                 1 + 48           valid only
 Upper tag half                                      16               yes
 Gap start                                           32               no
 Word FIFO, 4 x 48                                   distributed RAM  none
+Kind copy, 4 x 4                                    distributed RAM  none
 Memory, four 2048 x 9                               block RAM        none
 ==================================================  ===============  ==========
 

@@ -240,6 +240,36 @@ module frag_buffer
       fifo_word[fifo_write[1:0]] <= assembled;
   end
 
+  // Front kind for the reader's own logic
+  //
+  // The reader decodes the front word's kind and sub-kind from a copy of
+  // the FIFO's top four bits, read through a pointer of its own. The head
+  // ports go to the merger's side stage in another region, and with one
+  // shared decode the local enables waited for that route. kind_read always
+  // equals fifo_read[1:0], and keep guards it against being merged back.
+  logic [3:0] fifo_kind [FIFO_DEPTH];
+  logic [1:0] kind_read;
+  logic [3:0] front_top;
+
+  (* keep *)
+  always_ff @(posedge clk)
+    if (rst)
+      kind_read <= '0;
+    else if (release_word)
+      kind_read <= kind_read + 2'd1;
+
+  always_ff @(posedge clk)
+    if (stage_valid)
+      fifo_kind[fifo_write[1:0]] <= assembled[47:44];
+
+  assign front_top = fifo_kind[kind_read];
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!rst && kind_read != fifo_read[1:0])
+      $error("frag_buffer: kind pointer %0d apart from read pointer %0d", kind_read, fifo_read[1:0]);
+`endif
+
   // Head and hit stream
   //
   // A fragment header or the end of a gap record stays at the front while it
@@ -263,8 +293,8 @@ module frag_buffer
   logic        stream_hit;
   logic        hit_room;
 
-  assign front_kind    = front[47:46];
-  assign front_control = front[45:44];
+  assign front_kind    = front_top[3:2];
+  assign front_control = front_top[1:0];
   assign front_head    = front_kind == KIND_HEADER || front_kind == KIND_CONTROL && front_control == CONTROL_GAP_END;
   assign stream_end    = front_valid && front_kind != KIND_HIT;
   assign head_free     = !head_valid && (!streaming || stream_end);
@@ -273,7 +303,7 @@ module frag_buffer
   assign stream_hit    = front_valid && front_kind == KIND_HIT && streaming;
   assign hit_room      = !hit_valid || hit_ready;
   assign head_word     = front;
-  assign head_is_gap   = front_kind == KIND_CONTROL;
+  assign head_is_gap   = front[47:46] == KIND_CONTROL;
   assign head_tag      = head_is_gap ? gap_start : {tag_upper, front[45:30]};
   assign head_gap_end  = front[31:0];
   assign head_hits     = head_is_gap ? 8'd0 : front[29:22];
@@ -303,7 +333,7 @@ module frag_buffer
     end else begin
       if (pop) begin
         head_valid <= 1'b0;
-        streaming  <= !head_is_gap;
+        streaming  <= front_kind != KIND_CONTROL;
       end else begin
         if (load_head)
           head_valid <= 1'b1;
