@@ -17,10 +17,10 @@ regions:
 ==========================  ============  ========  ============================================
 Region                      Columns       Rows      Contents
 ==========================  ============  ========  ============================================
-``left_low``                1 to 30       4 to 44   receivers of lanes 0 to 6, command output 0
-``left_high``               1 to 30       45 to 84  receivers of lanes 7 to 13, command output 1
-``right_low``               96 to 125     4 to 44   receivers of lanes 14 to 20, command output 2
-``right_high``              96 to 125     45 to 84  receivers of lanes 21 to 27, command output 3
+``left_low``                1 to 35       4 to 44   receivers of lanes 0 to 6, command output 0
+``left_high``               1 to 35       45 to 84  receivers of lanes 7 to 13, command output 1
+``right_low``               91 to 125     4 to 44   receivers of lanes 14 to 20, command output 2
+``right_high``              91 to 125     45 to 84  receivers of lanes 21 to 27, command output 3
 ``band_left_R``             1 to 62       R-5, R+5  buffers and merger group of the left lanes of row R
 ``band_right_R``            64 to 125     R-5, R+5  buffers and merger group of the right lanes of row R
 ``half_left``               1 to 62       1 to 94   rest of the merger's side stage of lanes 0 to 13
@@ -32,6 +32,18 @@ Region                      Columns       Rows      Contents
                                                     event FIFO, with the clock monitor, the
                                                     system reset and both RGMII ports
 ==========================  ============  ========  ============================================
+
+The lane boxes are 35 columns deep and overlap the event FIFO's and the
+system side's boxes by five columns. With boxes of 30 columns the static
+placer's strict legaliser never finished on many seeds: on the netlist of
+``7a728a8`` it stalled on all four seeds, with 35 columns all four
+legalised, and 40 columns legalised as well but left router2 unable to
+converge on three seeds of four, because the deeper right boxes crowd the
+bands and the splitter engine's rows. With only the pad boxes as regions
+seed 2 still stalled, and with no region at all it legalised, so the pad
+boxes' density is what stops the legaliser
+(``runs/pnr-12-boxes-and-ram-registers.md``). Each box also holds the copy
+of its side's lane reset that drives its receivers.
 
 The lanes of a side go to the bands by the merger's tree groups, in lane
 order: lanes 0 to 3 to row 22, 4 to 7 to row 46, 8 to 11 to row 70 and 12

@@ -10,9 +10,12 @@ RAM_ROWS = (22, 46, 70, 82)
 
 # Each group of seven lanes has its pads in rows 14 to 32 or 53 to 71 of its
 # edge, with one command output beside them (rows 35 and 74). The group's
-# receivers and its command serializer are kept in a box 30 columns deep
+# receivers and its command serializer are kept in a box 35 columns deep
 # beside those rows, so the lane clock paths from the I/O cells stay short.
-DEPTH = 30
+# With boxes 30 columns deep the static placer's strict legaliser ran
+# without end on most seeds (all four of one netlist), and at 40 columns
+# router2 did not converge on three seeds of four.
+DEPTH = 35
 REGIONS = {
     "left_low": (1, 4, DEPTH, 44),
     "left_high": (1, 45, DEPTH, 84),
@@ -20,8 +23,12 @@ REGIONS = {
     "right_high": (WIDTH - 1 - DEPTH, 45, WIDTH - 2, 84),
     "half_left": (1, 1, MIDDLE - 1, HEIGHT - 2),
     "half_right": (MIDDLE + 1, 1, WIDTH - 2, HEIGHT - 2),
-    "events": (DEPTH + 1, 14, WIDTH - 2 - DEPTH, 75),
 }
+
+# The event FIFO's and the system side's boxes keep the columns between
+# boxes of 30 columns, so they overlap the lane boxes by five columns.
+INNER = 30
+REGIONS["events"] = (INNER + 1, 14, WIDTH - 2 - INNER, 75)
 
 # The event FIFO's box reaches down to the third block RAM row, because the
 # bands of the first two rows leave its 32 block RAMs too few sites there.
@@ -30,7 +37,7 @@ REGIONS = {
 # row 0. Its logic is kept in the columns between the lane boxes from the top
 # edge down to the first block RAM row. The box overlaps the top of the event
 # FIFO's box, so the FIFO's read side meets the packetizer at the boundary.
-REGIONS["system"] = (DEPTH + 1, 1, WIDTH - 2 - DEPTH, RAM_ROWS[0] - 1)
+REGIONS["system"] = (INNER + 1, 1, WIDTH - 2 - INNER, RAM_ROWS[0] - 1)
 
 # Each group of four lanes of a side (lanes 12 and 13 make the last) lives
 # in a band of 11 rows around one block RAM row of its half: the lanes'
