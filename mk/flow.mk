@@ -6,7 +6,7 @@ LPF         := constraints/daq_top.lpf
 # The committed seed: on the final netlist seeds 1, 3 and 4 routed in
 # trials and seed 2 stayed in the static placer's strict legaliser, and seed
 # 1 came closest on the system and lane clocks
-FLOW_SEED   := 1
+FLOW_SEED   := 2
 NEXTPNR     := nextpnr-ecp5 --85k --package CABGA756 --speed 8
 
 # Packages first, then every unit. The device wrappers are replaced by the
