@@ -1016,14 +1016,19 @@ Port                Dir  Width   Meaning
                                  earlier
 ==================  ===  ======  =============================================
 
-``clear`` and a reset empty the pre-counters at once and mark every lane's
-RAM counts fresh. A fresh lane reads as zero, and its counts restart from
-zero at its next event, so in both kinds a pulse in the cycle of the clear
-counts after it. The next round writes each counter with only the pulses
-that came after. A read in that round may still show the value from before
-the clear. ``core_regs`` drives ``read_address`` from the bus address, which
-holds from ``req`` to the answer, and takes ``read_data`` in time for its
-answer.
+Each half registers ``rst || clear`` in a flop of its own (``flush``),
+which the placer puts with the half, so neither the central reset nor the
+clear strobe drives the pre-counters directly. In the cycle after a clear
+or reset the flush empties the pre-counters and marks every lane's RAM
+counts fresh. A fresh lane reads as zero, and its counts restart from zero
+at its next event. In both kinds a pulse in the cycle after the clear
+therefore counts after it, and a pulse in the clear's own cycle is dropped
+with the counts from before. After a reset, the pulses from the first cycle
+out of reset are counted. The next round writes each counter with only the
+pulses that came after. A read in that round may still show the value from
+before the clear. ``core_regs`` drives ``read_address`` from the bus
+address, which holds from ``req`` to the answer, and takes ``read_data`` in
+time for its answer.
 
 Merger and event builder (``rtl/core``, core clock)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

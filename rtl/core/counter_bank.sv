@@ -62,10 +62,6 @@ module counter_bank (
     return count;
   endfunction
 
-  logic flush;
-
-  assign flush = rst || clear;
-
   // Register read address within a side
   logic       read_right;
   logic [6:0] read_entry;
@@ -76,6 +72,20 @@ module counter_bank (
   logic [31:0] side_read [2];
 
   for (genvar s = 0; s < 2; s++) begin : half
+
+    // Flush of the pre-counters and counts
+    //
+    // A reset or clear reaches the half through a flop of its own, placed
+    // with the half, so the central reset and the clear strobe get a whole
+    // cycle to reach it and no longer drive every pre-counter directly. The
+    // half therefore acts on them one cycle late, and a pulse in the cycle
+    // of a clear counts before it. Keep stops Yosys from merging the two
+    // halves' flops.
+    logic flush;
+
+    (* keep *)
+    always_ff @(posedge clk)
+      flush <= rst || clear;
 
     // Scan position
     logic [3:0]      scan_lane;
@@ -141,7 +151,7 @@ module counter_bank (
         assign pulse = lane_counts[KINDS*(SIDE*s + i) + K];
         assign take  = scan_select[i] && kind_select[K];
 
-        // A clear empties the pre-counter as a visit does, and a pulse in
+        // A flush empties the pre-counter as a visit does, and a pulse in
         // that cycle counts after it
         always_ff @(posedge clk) begin
           if (take || flush)
@@ -210,9 +220,9 @@ module counter_bank (
     //
     // Each lane's five 4-bit counts wrap and are never emptied. One copy is
     // read for the event's update and one by the scanner, and a third keeps
-    // the value each counter had at its last visit. A clear or reset marks
-    // every lane fresh. A fresh lane reads as zero, and its counts restart
-    // from zero at its next event, so that a pulse in the cycle of a clear
+    // the value each counter had at its last visit. A flush marks every
+    // lane fresh. A fresh lane reads as zero, and its counts restart from
+    // zero at its next event, so that a pulse in the cycle of the flush
     // counts after it.
     localparam int RAM_WIDTH = RAM_KINDS * RAM_BITS;
 

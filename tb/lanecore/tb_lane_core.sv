@@ -62,11 +62,15 @@ module tb_lane_core;
       lane_counts[8*15 + 2 +: 5] = counts[4:0];
   end
 
+  // A pulse in the cycle after a reset or clear counts after it, as in the
+  // bank, which registers both
+  logic stress_flush;
+
   always_ff @(posedge clk) begin
     stress_phase <= stress_phase == 19 ? 0 : stress_phase + 1;
     stress_lane  <= stress_phase < 8 ? 2'b11 : 2'd0;
-    // a pulse in the cycle of a reset or clear counts after it, as in the bank
-    if (rst || counters_clear) begin
+    stress_flush <= rst || counters_clear;
+    if (stress_flush) begin
       stress_pulses[0] <= int'(stress_lane[0]);
       stress_pulses[1] <= int'(stress_lane[1]);
     end else begin
