@@ -708,6 +708,17 @@ the state back. A lane is taken again only after that write-back and after
 its script has finished, so no event sees a stale state or an uncounted
 buffer word.
 
+The pick is registered twice, as the one-hot ``grant`` and as the lane
+number ``pick``, which addresses the stage 1 reads. ``pick`` is reset with
+``grant``, so synthesis builds its lane encoder in the flip-flops' data path
+rather than partly on their LSR. A taken lane learns from ``grant`` and its
+own catch flags whether it gives up its lock change or its word, so the
+take strobes back to the 14 lanes do not pass the 14-to-1 multiplexers on
+``pick``. At the take, the compare of the kept crossing bits with
+``bx_count`` is plain logic rather than a carry chain, and both choices of
+the relock reference are formed ahead of it, so that one 2-to-1 follows the
+compare.
+
 The decision is loaded into the lane's script, which issues the close
 rewrite and publish, the gap record and its publish, the tag base, the
 append, and the last close and publish, in that order and one a cycle, and

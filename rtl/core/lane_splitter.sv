@@ -325,7 +325,9 @@ module side_splitter
   // its buffer words are all counted when it is decided. The ready lanes,
   // the pick and the round-robin mask are each registered to keep the pick
   // to one carry chain a cycle, and the lane picked in the cycle before is
-  // left out because its ready bit is then a cycle old.
+  // left out because its ready bit is then a cycle old. pick is reset with
+  // the rest, because without a reset Yosys moved part of the lane encoder
+  // onto the flops' LSR, a route of its own after the pick logic.
   logic [LANES-1:0] candidates;
 
   always_ff @(posedge clk)
@@ -351,16 +353,23 @@ module side_splitter
       take          <= 1'b0;
       grant         <= '0;
       priority_mask <= '1;
+      pick          <= '0;
     end else begin
       take  <= candidates != '0;
       grant <= chosen;
       if (grant != '0)
         priority_mask <= above;
+      pick <= chosen_lane;
     end
-    pick <= chosen_lane;
   end
 
-  assign take_lock  = lock_full[pick] && (!word_full[pick] || lock_first[pick]);
+  // A taken lane's own catch flags tell whether it gives up its lock
+  // change or its word. The lane is the one set in grant, so each lane
+  // decides from grant and its own flags, and pick stays off those paths.
+  logic [LANES-1:0] lane_takes_lock;
+
+  assign lane_takes_lock = lock_full & (~word_full | lock_first);
+  assign take_lock       = lock_full[pick] && (!word_full[pick] || lock_first[pick]);
   assign take_event = take_lock ? (lock_state[pick] ? EVENT_LOCKED : EVENT_LOST)
                                 : (caught_marked[pick] ? EVENT_MARKED : EVENT_WORD);
 
@@ -430,9 +439,11 @@ module side_splitter
   // The upper bits of the arrival crossing are the present ones, less one
   // when the kept low bits are above the present low bits. Both choices
   // are formed ahead of the compare, so the decrement stays out of the
-  // picked lane's path.
+  // picked lane's path. The compare is written out bit by bit, because
+  // Yosys maps a subtraction to a carry chain with three LUTs behind it.
   logic [CROSSING_BITS-1:0] pick_crossing;
   logic [31:CROSSING_BITS]  crossing_before;
+  (* keep *)
   logic                     crossing_wrapped;
   logic [31:0]              arrival;
 
@@ -443,15 +454,33 @@ module side_splitter
   logic [31:0]              pick_age;
   logic [31:0]              reference_now;
   logic [31:0]              reference_before;
+  logic                     reference_fresh;
   logic [31:0]              s1_reference;
+
+  // Both choices of the reference are kept as wires of their own, so that
+  // only a 2-to-1 on crossing_wrapped follows the compare
+  (* keep *)
+  logic [31:0]              reference_wrapped;
+  (* keep *)
+  logic [31:0]              reference_present;
 
   assign pick_crossing    = caught_crossing[CROSSING_BITS*pick +: CROSSING_BITS];
   assign crossing_before  = bx_count[31:CROSSING_BITS] - 1'b1;
-  assign crossing_wrapped = pick_crossing > bx_count[CROSSING_BITS-1:0];
   assign arrival          = {crossing_wrapped ? crossing_before : bx_count[31:CROSSING_BITS], pick_crossing};
   assign pick_age         = age_ram[pick];
   assign reference_now    = {bx_count[31:CROSSING_BITS] + pick_age[31:CROSSING_BITS], pick_age[CROSSING_BITS-1:0]};
   assign reference_before = {crossing_before + pick_age[31:CROSSING_BITS], pick_age[CROSSING_BITS-1:0]};
+
+  always_comb begin
+    crossing_wrapped = 1'b0;
+    for (int b = 0; b < CROSSING_BITS; b++)
+      crossing_wrapped = pick_crossing[b] && !bx_count[b] ||
+                         pick_crossing[b] == bx_count[b] && crossing_wrapped;
+  end
+
+  assign reference_fresh   = !state_valid[pick] || !flags_ram[pick][EVER_UP_F];
+  assign reference_wrapped = reference_fresh ? {crossing_before, pick_crossing} : reference_before;
+  assign reference_present = reference_fresh ? {bx_count[31:CROSSING_BITS], pick_crossing} : reference_now;
 
   // The whole caught word is registered once, for the decision and for the
   // port's word RAM
@@ -459,8 +488,7 @@ module side_splitter
     s1_valid     <= take && !rst;
     s1_held      <= words_held[11*pick +: 11];
     s1_bx        <= arrival;
-    s1_reference <= !state_valid[pick] || !flags_ram[pick][EVER_UP_F] ? arrival :
-                    crossing_wrapped ? reference_before : reference_now;
+    s1_reference <= crossing_wrapped ? reference_wrapped : reference_present;
     s1_lane      <= pick;
     s1_event     <= take_event;
     s1_word      <= caught_word[48*pick +: 48];
@@ -1161,7 +1189,7 @@ module side_splitter
       .word_full(word_full[i]), .caught_word(caught_word[48*i +: 48]), .caught_marked(caught_marked[i]),
       .caught_crossing(caught_crossing[CROSSING_BITS*i +: CROSSING_BITS]), .lock_full(lock_full[i]),
       .lock_state(lock_state[i]), .lock_first(lock_first[i]),
-      .take_word(grant[i] && !take_lock), .take_lock(grant[i] && take_lock),
+      .take_word(grant[i] && !lane_takes_lock[i]), .take_lock(grant[i] && lane_takes_lock[i]),
       .load(s5_valid && s5_lane == LANE_BITS'(i)), .load_first(s5_first),
       .load_rest(s5_steps[STEPS-1:1] & ~s5_first[STEPS-1:1]),
       .load_pulses(s5_pulses),
