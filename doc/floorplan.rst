@@ -143,5 +143,5 @@ the synthesis folder lists every port it converted or kept, with the
 reason. ``check-bram-outreg`` runs a small design before and after the step
 under the same random stimulus and compares the traces, and a copy of the
 step that ignores the register's clock is caught. The netlist smoke test
-runs on the converted netlist with the output register in its block RAM
-model.
+makes its own synthesis, which keeps the nets its probes reach, and runs
+the same step on it, with the output register in its block RAM model.

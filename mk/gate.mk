@@ -29,9 +29,10 @@ tools-gate:
 # The device wrappers are kept as blackboxes, and the nets that the probes
 # and the testbench reach are kept, so that the testbench's behavioural
 # wrappers and probes attach to the netlist. Everything else is synth_ecp5
-# with the flow's options.
+# with the flow's options, followed by the flow's block RAM output register
+# step.
 GATE_KEEP_REFS := $(PYTHON) tb/gate/netlist_refs.py keep tb/top/tb_top.sv rtl/top/daq_top.sv
-GATE_SYNTH_KEY := $(shell { cat $(GATE_RTL) $(GATE_WRAPPERS) tb/gate/wrapper_stubs.py tb/gate/gate_probes.py; \
+GATE_SYNTH_KEY := $(shell { cat $(GATE_RTL) $(GATE_WRAPPERS) tb/gate/wrapper_stubs.py tb/gate/gate_probes.py flow/bram_outreg.py; \
                     $(GATE_KEEP_REFS); echo $(SYNTH_OPTIONS); yosys -V; } 2>/dev/null | sha1sum | cut -c1-12)
 GATE_SYNTH_DIR := $(GATE_DIR)/synth-$(GATE_SYNTH_KEY)
 GATE_NETLIST   := $(GATE_SYNTH_DIR)/daq_top_gate.v
@@ -44,8 +45,12 @@ $(GATE_NETLIST): | tools-gate
 	  $(GATE_KEEP_REFS); \
 	  echo "synth_ecp5 -top daq_top $(SYNTH_OPTIONS)"; \
 	  echo "tee -q -o $(GATE_SYNTH_DIR)/stat.txt stat"; \
-	  echo "write_verilog -noattr $@.part"; } > $(GATE_SYNTH_DIR)/synth.ys
+	  echo "write_json $(GATE_SYNTH_DIR)/daq_top_gate.json"; } > $(GATE_SYNTH_DIR)/synth.ys
 	TMPDIR=/tmp yosys -q -l $(GATE_SYNTH_DIR)/synth.log -s $(GATE_SYNTH_DIR)/synth.ys
+	$(PYTHON) flow/bram_outreg.py $(GATE_SYNTH_DIR)/daq_top_gate.json $(GATE_SYNTH_DIR)/daq_top_outreg.json \
+		> $(GATE_SYNTH_DIR)/bram_outreg.log
+	tail -1 $(GATE_SYNTH_DIR)/bram_outreg.log
+	yosys -q -p "read_json $(GATE_SYNTH_DIR)/daq_top_outreg.json; write_verilog -noattr $@.part"
 	mv $@.part $@
 
 gate-netlist: $(GATE_NETLIST)

@@ -6,11 +6,13 @@ module gate_top;
   gate_probes probes ();
 
   // Planted fault: bit 0 of port 0's transmit data stuck at zero. The
-  // net is the one the MAC's register drives into the RGMII cells, and
-  // its name stands for that net in the netlist, not for an alias.
+  // net is the one the MAC's register drives into the RGMII cells. After
+  // the netlist passes through JSON for the block RAM output register
+  // step, that net carries the top level's name and the MAC's name is
+  // only an alias, which a force would not reach.
   initial
     if ($test$plusargs("plant_stuck"))
-      force bench.dut.\system.g_transmit[0].mac.tx_data [0] = 1'b0;
+      force bench.dut.tx_data0[0] = 1'b0;
 
   // Event datagrams per port, counted at the pins by UDP destination port
   localparam int DEST_PORT_BYTE = 8 + 14 + 20 + 2;
