@@ -53,18 +53,19 @@ to a folder elsewhere; every stage is keyed on the content of its inputs.
 
 ## Status
 
-The figures below come from the release run `make release` on `7331b3b`
-from a clean checkout into an empty build folder (`runs/release-05.md`),
-unless a row names another run. `7331b3b` holds the final RTL, with the
-hit request in two registers and the buffers' hit output registers
-(`836711d`), the hand-overs' own slot phase (`da1100c`), the MAC's
-descriptor copy and the receive FIFO's read stage (`72e815e`), and the
-floorplan of `e165236`; its netlist is that of trial v4 in
-`runs/pnr-11-closure-trials.md`. The commits after it change the
-documents and the run records. `.ci/run` on a clean export of `7331b3b`
-with an empty HOME: 62 passed, 0 failed, exit status 0, in about 15
-minutes beside the release run, and on `247a4e8`, which adds the run
-record and this status: the same, in 5 minutes.
+The figures below come from the release run `make release` on `65bcf45`
+from a clean checkout into an empty build folder (`runs/release-06.md`),
+unless a row names another run. `65bcf45` has the lane reset copies for
+each box and each receiver, the command serializer's bit picked a cycle
+ahead, the merger's registered pair compares, the block RAM output
+register step, the system path fixes, the buffer's own head decode and the
+counter bank's registered flush, lane boxes 35 columns deep and the
+committed seed 2; its netlist is that of trial O in
+`runs/pnr-12-boxes-and-ram-registers.md`. After it, `13a1af2` changes the
+splitter engine's pick (the lane core alone then meets 117.1 to 125.6 MHz
+on four seeds), which no release run or full-design route has measured
+(known issue 33), and the netlist smoke test's synthesis gains the output
+register step (known issue 10).
 
 | Requirement | State | Figure and run |
 | --- | --- | --- |
@@ -72,64 +73,64 @@ record and this status: the same, in 5 minutes.
 | Bit-exact model, every error pattern of weight up to two exhaustively | met | `check-model-code` (650,753 checks) |
 | RTL decoder matches the model bit for bit, weight three included | met | `check-unit-decoder` (every message with every pattern of weight up to 3), `check-lanecore-decoder` (the image's shared decoder pair against it) |
 | Self-checking top-level testbench against the model, in CI | met | `check-top-short`: 28 lanes, errors, drift, lane drop, core reset, reference loss; `check-top-resets`: a lane side, a receive port and the system reset alone, ARP and echo on both ports |
-| CI lints, synthesizes the whole design and packs it | met | `make check` in the release run: 62 passed, 0 failed, no known failure; `.ci/run` as above |
+| CI lints, synthesizes the whole design and packs it | met | `make check` in the release run: 63 passed, 0 failed, no known failure; `.ci/run` as above |
 | Planted faults caught by CI, one in the constraints | met | `check-faults`, four rows of `tests/faults.csv` |
 | Sustained rate: 1.34 Gb/s in, about 1.7 Gb/s out | met | sustained run: 1.338 Gb/s of hit data in (band 1.277 to 1.411), 0.804 and 0.800 Gb/s out on ports 0 and 1 and 1.604 Gb/s together on the wire, with event headers and UDP framing (band 1.542 to 1.715), no busy |
-| Burst of 500 us at full occupancy absorbed without busy | met, thin margin | highest lane at the end of the burst 1,456 / 1,374 / 1,172 words at 2.8 / 4 / 14 words an event against busy at 1,480; single-hit 2.8-word events at 7.23 core cycles against the 7.69 needed (`check-core_merger_burst_single_hit`) |
+| Burst of 500 us at full occupancy absorbed without busy | met, thin margin | highest lane at the end of the burst 1,454 / 1,373 / 1,172 words at 2.8 / 4 / 14 words an event against busy at 1,480; single-hit 2.8-word events at 7.23 core cycles against the 7.69 needed (`check-core_merger_burst_single_hit`) |
 | Busy before any overflow | met | overload run: busy 5,716 us after the first fragment (5,702 expected), no overflow word, headers up to 1,190 us old, all 132,874 events matching |
-| Stall time-out while busy is asserted | met | stall run: lane 9 timed out 1,007.2 us after its stall, with busy asserted |
-| Lost data marked: relock, uncorrectable headers, gap records in any order | met | relock run: lane 9 missing from 1,409 events; gap records against the specification's rule in `check-core_merger_gap_order`, `check-core_merger_gap_key_order` and `check-top-short` |
-| Relock within 100 us | met | every lane locked again 14.5 to 24.8 us after a lane reset in the four long reset runs; 13.6 to 15.6 us in `check-lane-relocks` |
+| Stall time-out while busy is asserted | met | stall run: lane 9 timed out 1,006.2 us after its stall, with busy asserted |
+| Lost data marked: relock, uncorrectable headers, gap records in any order | met | relock run: lane 9 missing from 1,227 events; gap records against the specification's rule in `check-core_merger_gap_order`, `check-core_merger_gap_key_order` and `check-top-short` |
+| Relock within 100 us | met | every lane locked again 14.3 to 22.8 us after a lane reset in the four long reset runs; 13.6 to 15.6 us in `check-lane-relocks` |
 | Each reset alone in mid-traffic, with an access in the first cycle after it | met in simulation | `check-top-resets` and four long reset runs in `sim-top-full`: each lane side, both sides, each receive port and the system reset in design traffic, each followed by an access in its first cycle; every lane-event pair of an outage marked missing, the datagram sequence restarting at 0 after a system reset, only the frame in progress lost at a receive reset; only the core reset and the lane reset of both sides can be asserted alone on the board (known issue 15) |
-| Forwarded clocks at a fixed phase to the reference on both sides | met by structure | `check-fwd-clock` on the synthesized netlist; routed delay 0.250 ns on each side and no skew between them on seeds 1, 3 and 4 of `7331b3b`, with nextpnr's clock trees at zero delay (known issue 9) |
-| Every unit timed alone at a third above its clock | not met for the lane core on one seed of four and for the system side timed whole | lane receiver 201.6 to 205.6 MHz against 160; hand-over 222.5 to 231.2, lane core 106.1 to 125.9 (missed on seed 1, item 32), counter bank 120.2 to 125.0, merger 111.6 to 115.6, core registers 201.7 to 207.7 and command encoder 153.3 to 168.3 against 107; command serializer 227.9 to 266.3 against 160; system units 169.0 to 226.0 against 167. The system side timed whole misses 167 MHz on three seeds (139.0 to 150.8 MHz), on `sys_regs`' counter serve path (`runs/synth-06-size-reduction.md`) |
-| Testbench covers 90% of the RTL's lines | met | 95.1% (3,131 of 3,291 lines) |
-| Smoke test of the synthesized netlist | met | `gate-smoke`: sustained scenario on the netlist, 5,883 events and 2,058,699 checks, 199 and 198 datagrams at the pins of the two ports; short scenario 400 events and 13 / 13 datagrams; every timestamped line equal to the RTL run; a planted stuck-at bit caught |
-| Four-state run: no unknown control output after reset | met | `xprop-top`: 150 us after the last reset, 21,610 system clock cycles and 85,131 pin changes with no unknown value; a planted control register without reset is caught |
-| Size | above the estimate | 58,718 of 83,640 logic cells (70.2%), 42,389 flip-flops (50.7%), 193 of 208 block RAMs in `check-pack`, against the requirements' estimate of 50,600 LUTs; 63,121 on `00363db` (`runs/synth-06-size-reduction.md` for each unit) |
-| Every clock met with real I/O, hold too, on the committed seed and one other | not met | routed on the committed seed 1: lane clocks 123.8 / 107.9 MHz against 120, core 68.9 against 80, system 114.9 against 125, RGMII receive 159.1 / 156.3 against 125, no hold violation; seed 3: 90.8 / 127.7, 63.5, 97.8; seed 4: 106.5 / 108.7, 72.7, 98.7, both with no hold violation; seed 2 stayed in the static placer's strict legaliser for the 80-minute limit (`runs/release-05.md`). Best trial figures on other placements: core 78.7, system 118.3 MHz (`runs/pnr-11-closure-trials.md`) |
+| Forwarded clocks at a fixed phase to the reference on both sides | met by structure | `check-fwd-clock` on the synthesized netlist; routed delay 0.250 ns on each side and no skew between them on seeds 1 to 4 of `65bcf45`, with nextpnr's clock trees at zero delay (known issue 9) |
+| Every unit timed alone at a third above its clock | not met for the system side timed whole | lane receiver 206.8 to 222.3 MHz against 160; hand-over 222.5 to 231.2, lane core 115.3 to 122.9, counter bank 119.9 to 123.0, merger 113.1 to 116.2, core registers 201.7 to 207.7 and command encoder 153.3 to 168.3 against 107; command serializer 247.8 to 262.1 against 160; system units 170.2 to 226.0 against 167. The system side timed whole misses 167 MHz on three seeds (142.2 to 155.9 MHz), on `sys_regs`' counter serve path (`runs/synth-06-size-reduction.md`) |
+| Testbench covers 90% of the RTL's lines | met | 95.2% (3,202 of 3,363 lines) |
+| Smoke test of the synthesized netlist | met | `gate-smoke`: sustained scenario on the netlist, 5,883 events and 2,058,821 checks, 199 and 198 datagrams at the pins of the two ports; short scenario 394 events and 14 / 13 datagrams; every timestamped line equal to the RTL run; a planted stuck-at bit caught |
+| Four-state run: no unknown control output after reset | met | `xprop-top`: 150 us after the last reset, 21,610 system clock cycles and 85,132 pin changes with no unknown value; a planted control register without reset is caught |
+| Size | above the estimate | 59,106 of 83,640 logic cells (70.7%), 42,270 flip-flops (50.5%), 193 of 208 block RAMs in `check-pack`, against the requirements' estimate of 50,600 LUTs; 63,121 on `00363db` (`runs/synth-06-size-reduction.md` for each unit) |
+| Every clock met with real I/O, hold too, on the committed seed and one other | not met | every seed places and routes, with no hold violation; committed seed 2: lane clocks 130.9 / 131.8 MHz against 120, core 76.6 against 80, system 120.0 against 125, RGMII receive 163.0 / 156.2 against 125; seed 1: 130.1 / 135.3, 71.9, 113.5; seed 3: 117.3 / 123.2, 70.9, 112.8; seed 4: 120.6 / 136.0, 73.8, 110.5 (`runs/release-06.md`). Best trial figures on other netlists: core 82.4 MHz (met) and system 124.2 MHz, on different placements (`runs/pnr-12-boxes-and-ram-registers.md`) |
 | Bitstream | not made | `release-bitstream` packs only a seed that meets timing, and no seed does; the last bitstream was packed on `24afe4d` |
-| Release 1.0 | not tagged | the final design routes on seeds 1, 3 and 4 but misses the core and system clocks, so there is no bitstream to release |
+| Release 1.0 | not tagged | the final design routes on all four seeds but misses the core and system clocks, so there is no bitstream to release |
 
 ## Known issues
 
 Misses, failing checks, parts not built and weaknesses, in one list.
 
-1. No fabric clock meets its target on every routed seed, and the core and
-   system clocks miss on all. On the committed seed 1 of `7331b3b`
-   (`runs/release-05.md`) the left lane clock meets 120 MHz (123.8), the
-   right reaches 107.9, the core clock 68.9 MHz against 80 and the system
-   clock 114.9 against 125. Seeds 3 and 4 reach 90.8 / 127.7, 63.5 and
-   97.8, and 106.5 / 108.7, 72.7 and 98.7. The best routed figures of the
-   trials, on other floorplans and placements, are 78.7 MHz on the core
-   clock and 118.3 MHz on the system clock
-   (`runs/pnr-11-closure-trials.md`). Each clock has had three or more
-   attempts on its own cause, recorded in the run records:
+1. The core and system clocks miss on every seed, and the left lane clock
+   on one. On the committed seed 2 of `65bcf45` (`runs/release-06.md`) both
+   lane clocks meet 120 MHz (130.9 / 131.8), the core clock reaches 76.6
+   MHz against 80 and the system clock 120.0 against 125. Seeds 1, 3 and 4
+   reach 130.1 / 135.3, 71.9 and 113.5; 117.3 / 123.2, 70.9 and 112.8; and
+   120.6 / 136.0, 73.8 and 110.5. On the netlist before the receivers'
+   reset copies, the staging RAM read ahead, the buffer's head decode and
+   the counter flush, one trial met the core clock (82.4 MHz, seed 4) and
+   another reached 79.8 MHz core and 124.2 MHz system with both lane clocks
+   met (seed 2), but no placement met both
+   (`runs/pnr-12-boxes-and-ram-registers.md`). Each clock has had three or
+   more attempts on its own cause, recorded in the run records:
 
    | Clock | Attempts | Best figure and limit |
    | --- | --- | --- |
-   | lane, 120 MHz | receivers boxed beside their pads (`pnr-05-floorplan.md`), the sweep path registered (`pnr-07-closure-attempts.md`), the receiver reduced by 72 logic cells, 207.7 to 217.4 MHz alone (`synth-06-size-reduction.md`), a lane reset copy in each receiver (`pnr-11-closure-trials.md`, not routed, not released) | met on seed 3 of `e165236` (123.0 / 125.0 MHz) and on trial v4w seed 1 (128.4 / 122.3); on the release the right side of seed 1 reaches 107.9 MHz inside lane 18's receiver (`steps_left` into `miss_count`'s reset, 9.27 ns), the left of seed 3 90.8 MHz in a command serializer's bit pick into its parity remainder (11.01 ns, 6.53 on one net), and seed 4 on the lane reset's spread (9.20 ns, 4.68 on `lane_rst_right`) |
-   | core, 80 MHz | a second watermark compare (`pnr-06-routed.md`), each merger group's own operand copies and a central operand bus (`pnr-07-closure-attempts.md`), one copy a side stage (`synth-06-size-reduction.md`), the hit request in two registers with the buffers' hit output registers and each hand-over's own slot phase, and a four-way pick from parallel compares (reverted) (`pnr-11-closure-trials.md`) | 78.7 MHz on trial v4w seed 1 (12.71 ns against 12.5); on the release 72.7 MHz on seed 4. The worst paths are now the side stages' candidate tree (`in_tag` through two levels of `lower_of` into `group_q`, 12.71 to 14.51 ns), a buffer's head into its tag register (15.75 ns on seed 3, 9.07 ns on one congested net) and a splitter's pick (13.75 ns on seed 4) |
-   | system, 125 MHz | early write decode (`pnr-06-routed.md`), registered write decode, reset copies and a system box (`pnr-07-closure-attempts.md`), the packetizer's read strobe and the responder's and MACs' paths (`synth-06-size-reduction.md`), the MAC's descriptor copy and the receive FIFO's read stage, the system RAMs kept in rows 22 and 46 (`pnr-11-closure-trials.md`) | 118.3 MHz on trial v4wsr seed 4; on the release 114.9 MHz on seed 1 (the packetizer's close into its flush timer's reset, 8.70 ns), 97.8 and 98.7 on seeds 3 and 4 on the responder's frame buffer in row 70 (10.23 and 10.13 ns, item 30) |
+   | lane, 120 MHz | receivers boxed beside their pads (`pnr-05-floorplan.md`), the sweep path registered (`pnr-07-closure-attempts.md`), the receiver reduced by 72 logic cells (`synth-06-size-reduction.md`), the lane reset copied for each box and each receiver, the command serializer's bit picked ahead, boxes 35 columns deep (`pnr-12-boxes-and-ram-registers.md`) | met on seeds 1, 2 and 4 of the release; seed 3's left side reaches 117.3 MHz inside lane 12's receiver (`remainder` into `probe_fail`'s enable, 8.52 ns, 7.41 of it routing) |
+   | core, 80 MHz | a second watermark compare (`pnr-06-routed.md`), each merger group's own operand copies and a central operand bus (`pnr-07-closure-attempts.md`), one copy a side stage (`synth-06-size-reduction.md`), the hit request in two registers, each hand-over's own slot phase, a four-way pick (reverted) (`pnr-11-closure-trials.md`), the registered pair compares, the buffer's own head decode and the counter bank's registered flush (`pnr-12-boxes-and-ram-registers.md`) | 82.4 MHz on trial N35 seed 4; on the release 76.6 MHz on seed 2. The worst paths move with every placement and are long nets in the congested middle of the die: the splitter engine's stage 5 and pick (13.91 and 14.11 ns), the merger's side-valid bookkeeping (13.05 ns), the unregistered gap end bits from a buffer into the merger (13.54 ns, 6.63 on one net) and a buffer's head through the new pair compare (17.01 ns on a trial, 9.38 on one net) |
+   | system, 125 MHz | early write decode (`pnr-06-routed.md`), registered write decode, reset copies and a system box (`pnr-07-closure-attempts.md`), the packetizer's read strobe and the responder's and MACs' paths (`synth-06-size-reduction.md`), the MAC's descriptor copy, the receive FIFO's read stage, the system RAMs in rows 22 and 46 (`pnr-11-closure-trials.md`), every system block RAM with its output register, the flush timer's registered restart, the staging RAM read ahead and the responder's registered RAM reads (`pnr-12-boxes-and-ram-registers.md`) | 124.2 MHz on trial N35 seed 2; on the release 120.0 MHz on seed 2, on the MAC's 54-way header byte pick (8.34 ns, 4.41 on one `header_hot` bit); the receive FIFO's read enable into its RAM (8.86 and 9.05 ns) and the MAC's CRC carry (8.81 ns) on the other seeds |
 
-   The merger meets 107 MHz alone on four seeds (111.6 to 115.6 MHz), and
+   The merger meets 107 MHz alone on four seeds (113.1 to 116.2 MHz), and
    its `head_pop` is one LUT after its decision registers into all 28
    buffers, which only a full-design route can time.
-2. Place and route finishes on three of the four release seeds. In the
-   release run on `7331b3b` seeds 1, 3 and 4 route and seed 2 stays in the
-   static placer's strict legaliser until the 80-minute limit
-   (`runs/release-05.md`). Which seed places and routes changes with every
-   netlist: across the trials of `runs/pnr-11-closure-trials.md` the
-   legaliser stalled on 23 of 42 runs and router2 did not converge on 12
-   of the 19 placements, and on none of seven placements of the netlists
-   with the four-way pick. The legaliser never gives up: a region without
-   room for its cells makes it run without end, and some netlists, seeds
-   and floorplans stall it for reasons not found
-   (`runs/pnr-08-legaliser-and-routability.md`). The image fills 70.2% of
-   the logic cells, at the static placer's 70% target, and 193 of the 208
+2. Every seed of the release places and routes. With lane boxes 30
+   columns deep the static placer's strict legaliser ran without end on
+   many seeds (23 of 42 trial runs in `runs/pnr-11-closure-trials.md`, and
+   all four seeds of one netlist), because the boxes were too full: with
+   only the pad boxes as regions it still stalled, and with no region it
+   finished. At 35 columns it finished on every seed tried (4 netlists, 22
+   runs), and at 40 columns router2 no longer converged on three of four
+   seeds (`runs/pnr-12-boxes-and-ram-registers.md`). Which cell the
+   legaliser could not place was not found. The image fills 70.7% of the
+   logic cells, above the static placer's 70% target, and 193 of the 208
    block RAMs, so the floorplan has little room to move.
 3. The image is above the requirements' size estimate of 50,600 LUTs
-   (58,718 logic cells on `7331b3b`, 70.2% of the device; 63,121 on
+   (59,106 logic cells on `65bcf45`, 70.7% of the device; 63,121 on
    `00363db`). By unit (`make size-table` on `aed2cea`,
    `runs/synth-06-size-reduction.md`): the lane receivers take 14,438
    logic cells against 12,600, the splitters and buffers 16,334 against
@@ -177,15 +178,15 @@ Misses, failing checks, parts not built and weaknesses, in one list.
    the PHYs add the RGMII receive clock delay, and the PLL phase settings.
    Pin timing is a hand-worked budget in `doc/clocks_resets.rst` with its
    assumed figures marked. nextpnr does analyse hold (`check-pnr-hold`),
-   and the routed logs of seeds 1, 3 and 4 of `7331b3b` have no hold
+   and the routed logs of seeds 1 to 4 of `65bcf45` have no hold
    violation, but it models
    the global and edge clock trees at zero delay and times no path on the
    240 MHz edge clocks, so hold from clock skew and the gearboxes' edge
    clock side are covered only by the budget. The bitstream was never
    loaded into a device.
 9. The forwarded clocks are checked in the netlist (`check-fwd-clock`) and
-   by their routed delays, 0.250 ns on each side with no skew on seeds 1,
-   3 and 4 of `7331b3b`, against a bound of 0.5 ns derived in
+   by their routed delays, 0.250 ns on each side with no skew on seeds 1
+   to 4 of `65bcf45`, against a bound of 0.5 ns derived in
    `doc/clocks_resets.rst`. Because the clock trees count as zero delay,
    the real skew rests on the budget's assumed figures.
 10. The netlist smoke test simulates everything but the five device
@@ -193,7 +194,10 @@ Misses, failing checks, parts not built and weaknesses, in one list.
     and in two states. Its netlist keeps the nets the testbench probes (171
     LUT4 and 168 flip-flops more), so it is not bit for bit the netlist that
     is placed. The reset scenarios are not run on it, and its DP16KD model
-    is the project's own. In the four-state run the lanes never lock, so the
+    is the project's own. Its synthesis runs the block RAM output register
+    step, which the release run's smoke test on `65bcf45` did not; the same
+    test with the step passed on the files of `65bcf45`
+    (`runs/release-06.md`). In the four-state run the lanes never lock, so the
     event path is checked idle only. Three registers that feed crossings
     without a reset have initial values, which the four-state run needs.
 11. CI runs seed 1 of the short scenario; `make sim-top-full` runs 14 seeds.
@@ -250,17 +254,15 @@ Misses, failing checks, parts not built and weaknesses, in one list.
 22. Since `836711d` the merger's hit request crosses the die in two
     registers and each buffer moves its hits into an output register on
     its own, so the requester's decision is no longer a full-design worst
-    path. Out of context the merger's worst path was then the side stages'
-    candidate tree (`in_tag` through two levels of `lower_of` into
-    `group_q`), at 111.6 to 115.6 MHz against 107, and the same path is
-    the core clock's worst on two routed trials. Since `a5507ec` the first
-    level's compares are registered from the lane ports, so one subtraction
-    is left on it, and the merger alone meets 113.1 to 116.2 MHz, limited by
+    path. Since `a5507ec` the candidate tree's first-level compares are
+    registered from the lane ports, so one subtraction is left before
+    `group_q`, and the merger alone meets 113.1 to 116.2 MHz, limited by
     `group_q` into `side_q` and `forcing` into `group_q`
-    (`runs/ooc-core.md`). The moved compare now ends the buffer's head
-    path, and the change has not been routed in the full design. A pick
-    from six parallel compares made it one subtraction deep (115.6 to
-    124.3 MHz alone) but no placement with it routed (`e90ffad`, reverted,
+    (`runs/ooc-core.md`). The moved compare ends the buffer's head path,
+    which reached 17.01 ns on one trial placement with 9.38 ns on
+    `head_is_gap` (`runs/pnr-12-boxes-and-ram-registers.md`). A pick from
+    six parallel compares made the tree one subtraction deep but no
+    placement with it routed (`e90ffad`, reverted,
     `runs/pnr-11-closure-trials.md`). With one candidate copy a side stage,
     the path from the copies to the compares of a side's four groups
     crosses the four bands of its half in one cycle.
@@ -281,8 +283,8 @@ Misses, failing checks, parts not built and weaknesses, in one list.
     changes behaviour and was not made.
 25. The command path is 1,761 logic cells against the estimate's 800.
     Its crossing now carries the encoder's 52 scrambler flip-flops; in the
-    routed full design the core-to-lane pairs' largest delays are 2.35 to
-    3.24 ns on the routed seeds of `7331b3b`, against 16.7 ns. The serializer's
+    routed full design the core-to-lane pairs' largest delays are 3.29 to
+    4.01 ns on the seeds of `65bcf45`, against 16.7 ns. The serializer's
     serial parity was compared with the old parallel parity over 1,241,577
     cycles in a bench outside the repository; inside it,
     `check-cmd_path` checks the frames on the line.
@@ -302,36 +304,44 @@ Misses, failing checks, parts not built and weaknesses, in one list.
     both units at once.
 
 29. nextpnr reports only the largest routed delay of each clock pair. On
-    seeds 3 and 4 of `7331b3b` the core-to-system pair's is 7.06 and 7.10
-    ns, on the LED synchronizer `all_locked_sync`, which the clock and
-    reset plan leaves without a bound; the pair's holding-register paths
-    are no longer than that, so within their 8 ns. On seed 2 of `e165236`
-    the same pair reached 8.02 ns, and its holding-register paths were not
-    read against their bound on that seed (`runs/release-04.md`).
+    the seeds of `65bcf45` the core-to-system pair's is 6.39 to 6.53 ns
+    against 8 ns, and the right lane clock to system pair's 7.36 ns on the
+    LED synchronizer `all_locked_sync`, which the clock and reset plan
+    leaves without a bound. On seed 2 of `e165236` the core-to-system pair
+    reached 8.02 ns on that synchronizer, and its holding-register paths
+    were not read against their bound on that seed (`runs/release-04.md`).
 
-30. The system side's fabric stages after its block RAMs cannot sit
-    between the RAM and its reader: the floorplan keeps every system flop,
-    the new stages included, in the system box (rows 1 to 21), while the
-    placer may put the RAMs in rows 70 and 82. A RAM there still has its
-    4.3 ns clock-to-output and a 4.5 ns hop in one cycle, and the RAM's
-    address and clock enable the same hop the other way (the responder's
-    frame buffer, 9.42 to 10.23 ns on trials). Keeping the system RAMs in
-    rows 22 and 46 removed these paths (118.3 MHz on one trial) but
-    routed on fewer seeds (`runs/pnr-11-closure-trials.md`), so the
-    committed floorplan does not do it.
-31. Two fixes that were tried are not in the release: each lane receiver
-    registering its side's lane reset once more (the lane reset's spread
-    was the worst lane path on three trial placements, 4.4 to 4.7 ns on
-    `lane_rst`), and the staging RAM read a cycle earlier through a second
-    flop with a registered timer restart in the packetizer. The netlists
-    with them did not route on seeds 1 to 4, so the release keeps the
-    netlist that did; their effect on a routed placement was not measured.
-32. The lane core alone (a side's splitter engine, fragment buffers,
-    hand-overs and decoders) misses 107 MHz on seed 1 of four at 106.1 MHz
-    (125.9, 115.8 and 111.5 on the others) in the release run on
-    `7331b3b`, on the splitter's arrival pick into `s1_reference` (9.43
-    ns, 7.01 of it routing). The splitter did not change; before the
-    buffers' hit output registers the unit met 113.1 to 123.0 MHz.
+30. The floorplan keeps every system flop in the system box (rows 1 to
+    21), while the placer may put the system block RAMs in rows 70 and 82.
+    Since `7a728a8` every system RAM's read port has its output register
+    (0.72 ns clock to output instead of 4.26), which removed the RAM
+    outputs from the worst paths, but a RAM's address, clock enable and
+    output enable still make the hop from the box in one cycle (the receive
+    FIFO's read enable, 8.86 and 9.05 ns on seeds 3 and 4 of `65bcf45`).
+31. The block RAM output register step (`flow/bram_outreg.py`) changes
+    the netlist after synthesis. Its test design is compared before and
+    after the step under random stimulus (`check-bram-outreg`). The
+    release's netlist smoke test ran on a netlist without the step, because
+    that flow made its own synthesis; it now runs the step too and passes
+    with it (known issue 10). No core RAM qualifies, because their outputs
+    feed logic directly.
+32. The counter bank now acts on a clear one cycle after the strobe, while
+    `most_words_held` and the merger still act on the strobe itself. The
+    interface gives no exact cycle for a clear, and the lane-core bench
+    allows 64 pulses of slack, so it could not see a one-cycle shift either
+    way.
+33. `13a1af2`, after the release, rewrites the splitter engine's pick (a
+    plain data path instead of a reset through LSR, lanes taking their
+    events from `grant`, a shorter arrival compare), shown equal to the old
+    engine by Yosys `equiv_induct` at four lanes only, with the new reset
+    argued. The lane core alone then meets 117.1 to 125.6 MHz. The release's
+    figures do not include it. In trials of the full design with it
+    (netlist P in `runs/pnr-12-boxes-and-ram-registers.md`) seeds 1, 2 and
+    4 routed at 52.5 to 75.1 MHz core and 95.7 to 105.1 MHz system, no
+    better than the release, and the `ready` to `pick` path keeps its
+    eight logic levels. On one of them the event FIFO's `fetch`, which
+    drives the read enable of all 32 bank RAMs, was the system clock's
+    worst path (10.45 ns).
 
 ## Layout
 

@@ -76,6 +76,10 @@ qualifies, because their outputs feed logic directly.
 | O | | 35 | 4 | routed | 120.6 / 136.0 | 73.8 | 110.5 | no violation |
 | O | | 35 | 5 | routed | 134.8 / **117.5** | 58.8 | 114.6 | no violation |
 | O | | 35 | 6 | routed | 120.7 / **117.6** | 67.3 | 99.9 | no violation |
+| P | `81e1035`: O and the splitter engine's pick of `13a1af2` | 35 | 1 | routed | 120.7 / 124.7 | 52.5 | 95.7 | no violation |
+| P | | 35 | 2 | routed | 126.1 / 127.2 | 75.1 | 105.1 | no violation |
+| P | | 35 | 3 | 3,530 overused at 129, stopped | | | | |
+| P | | 35 | 4 | routed | 125.0 / 138.7 | 73.1 | 103.8 | no violation |
 
 Every seed of netlist O placed and routed, the first netlist since the
 floorplan of `e165236` to do so, and the lane clocks were met on seeds 1,
@@ -91,6 +95,12 @@ FIFO's read enable into its RAM (seed 4, 9.05 ns). Seed 2 is the committed
 seed (`65bcf45`).
 
 ![Trial O seed 2: placed cells per tile, darker for more](pnr-12-placed-O-seed2.png)
+
+Netlist P, after the release, is no better: its seed 1 has the core
+clock's worst path through the merger's `refresh` into the pair compares
+with 7.16 ns on one net (19.06 ns), and the system clock's through the
+event FIFO's `fetch`, which drives the read enable of all 32 bank RAMs
+(10.45 ns, 8.15 ns on that net).
 
 Worst paths of N35, from the critical path reports of the routed logs:
 
