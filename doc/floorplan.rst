@@ -103,16 +103,14 @@ their half, where the bands leave 28 sites, and the engine's logic follows
 them. This lowered router2's lowest congestion by about a third in trials
 (``runs/pnr-08-legaliser-and-routability.md``).
 
-The final netlist (``7331b3b``) routes with this floorplan on seeds 1, 3
-and 4, and seed 2 stays in the static placer's strict legaliser
-(``runs/release-05.md``). The legaliser never gives up on a cell, so a
-region without room for its cells, or some netlists and seeds for reasons
-not found, keep it busy without end. Two variants were tried on the final
-netlist (``runs/pnr-11-closure-trials.md``). Bands of 13 rows gave the best
-core clock of any trial (78.7 MHz on seed 1), and the system side's block
-RAMs kept in rows 22 and 46 removed the system clock's RAM paths (118.3
-MHz on seed 4), but each routed on fewer of seeds 1 to 4, so neither is
-committed.
+The release netlist (``65bcf45``) places and routes with this floorplan on
+all four seeds (``runs/release-06.md``). On the netlist of ``7331b3b``, with
+boxes 30 columns deep, two variants were tried
+(``runs/pnr-11-closure-trials.md``). Bands of 13 rows gave a better core
+clock (78.7 MHz on seed 1), and the system side's block RAMs kept in rows
+22 and 46 removed the system clock's RAM paths (118.3 MHz on seed 4), but
+each routed on fewer of seeds 1 to 4, so neither is committed. The RAM
+paths have since gone with the RAMs' output registers.
 
 The splitter engines' logic, the hand-overs, decoder pairs, central merger,
 counters and registers are left to the placer. With the splitter engines,

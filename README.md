@@ -65,7 +65,9 @@ committed seed 2; its netlist is that of trial O in
 splitter engine's pick (the lane core alone then meets 117.1 to 125.6 MHz
 on four seeds), which no release run or full-design route has measured
 (known issue 33), and the netlist smoke test's synthesis gains the output
-register step (known issue 10).
+register step (known issue 10). `.ci/run` on a clean export of `92f5366`
+with an empty HOME: 63 passed, 0 failed, exit status 0, in 12 minutes. The
+commit after it changes only this paragraph and `doc/floorplan.rst`.
 
 | Requirement | State | Figure and run |
 | --- | --- | --- |
@@ -169,7 +171,7 @@ Misses, failing checks, parts not built and weaknesses, in one list.
    `check-lane-realign` relocks from beat 2 at 52 offsets of another shift
    and beat and fails on the receiver without the clear. The full-size
    simulations and coverage in the status table were run with this
-   change (`runs/release-05.md`).
+   change (`runs/release-06.md`).
 7. The pin table was made from the architecture's pin plan against the
    device database. The board's own netlist was not available, so the
    assignment must be compared with it before the image is used.
