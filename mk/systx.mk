@@ -153,3 +153,36 @@ ooc-systx:
 				|| echo "not routed"; \
 		done; \
 	done
+
+# The event FIFO out of context as the full flow builds it, outside CI: make
+# ooc-events. Block RAM read ports take their output registers after
+# synthesis, and every cell is held in a box the size of the floorplan's
+# event FIFO box, so the 32 block RAMs spread over its RAM rows as in the
+# design, and rd_avail is left out as sys_top leaves it open. Nothing else
+# competes for the box here.
+EVENTS_OOC   := $(SYSTX_BUILD)/ooc-events
+EVENTS_SEEDS ?= 1 2
+
+.PHONY: ooc-events
+
+ooc-events:
+	mkdir -p $(EVENTS_OOC)
+	printf 'create_clock -period 9.346 -name wr_clk [get_ports wr_clk]\ncreate_clock -period 5.988 -name rd_clk [get_ports rd_clk]\n' \
+		> $(EVENTS_OOC)/event_fifo.sdc
+	printf 'ctx.createRectangularRegion("events", 31, 14, 95, 75)\nfor name, cell in ctx.cells:\n    ctx.constrainCellToRegion(name, "events")\n' \
+		> $(EVENTS_OOC)/box.py
+	TMPDIR=/tmp yosys -q -l $(EVENTS_OOC)/synth.log -p "read_slang rtl/sys/event_fifo.sv; \
+		delete -output event_fifo/w:rd_avail; synth_ecp5 -top event_fifo -abc9 -json $(EVENTS_OOC)/synth.json"
+	$(PYTHON) flow/bram_outreg.py --top event_fifo $(EVENTS_OOC)/synth.json $(EVENTS_OOC)/event_fifo.json \
+		> $(EVENTS_OOC)/bram_outreg.log
+	tail -1 $(EVENTS_OOC)/bram_outreg.log
+	for seed in $(EVENTS_SEEDS); do \
+		RAM_PIN_DELAYS=$(EVENTS_OOC)/seed$$seed.ram.txt $(SYSTX_PNR) --router router2 --json $(EVENTS_OOC)/event_fifo.json --sdc $(EVENTS_OOC)/event_fifo.sdc \
+			--pre-place $(EVENTS_OOC)/box.py --seed $$seed --post-route flow/ram_pin_delays.py \
+			-l $(EVENTS_OOC)/seed$$seed.log > /dev/null 2>&1 & \
+	done; wait
+	for seed in $(EVENTS_SEEDS); do \
+		echo "event_fifo seed $$seed"; \
+		sed -n '/Routing complete/,$$p' $(EVENTS_OOC)/seed$$seed.log | grep "Max frequency" || echo "not routed"; \
+		cat $(EVENTS_OOC)/seed$$seed.ram.txt || echo "no block RAM delays"; \
+	done
