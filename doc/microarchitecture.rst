@@ -1732,9 +1732,41 @@ Port                   Dir  Width   Meaning
 ``rd_writer_reset``    out  1       pulse, the write side was reset
 =====================  ===  ======  ============================================
 
-The read side prefetches into a four-entry queue through a block RAM, a
-flop after each 2,048-entry bank and the bank multiplexer, so ``rd_avail``
-rises about four cycles after a commit arrives. ``rd_writer_reset`` pulses
+The read side prefetches into a six-entry queue through five stages, so
+``rd_avail`` rises about six cycles after a commit arrives:
+
+=====  ==================================================================
+Cycle  Stage
+=====  ==================================================================
+1      ``fetch`` decides from flops whether the next entry is published and
+       fits in the queue
+2      each 2,048-entry bank reads with its own copy of ``fetch`` and of
+       the low fetch pointer bits
+3      block RAM read register
+4      flop after each bank, which the output register step moves into the
+       RAM
+5      one register per group of four banks, each 9-bit slice with its own
+       copy of the bank select
+6      the 2-to-1 group multiplexer writes the queue
+=====  ==================================================================
+
+The copies keep the fetch decision and the reset off the enable and
+address pins of the 32 RAMs, which are spread over the FIFO's floorplan
+box, and the group registers stop any RAM output from crossing that box in
+one cycle. On a routed trial ``fetch`` alone took 8.15 ns of a 10.45 ns
+path into the RAMs' ``CEB`` (``runs/pnr-12-boxes-and-ram-registers.md``).
+The fetch limit counts the entries in those stages and in the queue, and
+the queue is one entry deeper than the pipeline, so back-to-back reads
+still run without a gap. Simulation assertions check that every bank's
+copy equals the previous cycle's ``fetch`` and fetch pointer, and that the
+queue never takes an entry while full. The two extra stages delay
+``rd_avail`` and ``rd_ready`` after a commit by two cycles against the
+earlier four-entry queue. Nothing else changes at the ports.
+
+``fetch_more``, the flag that the fetch pointer is behind the published
+pointer, is stepped from three compares of flops, one for each way that a
+new publish and a fetch can move the two pointers, so the publish decision
+only drives the last multiplexer. ``rd_writer_reset`` pulses
 once every entry committed before the writer reset has been read, and
 ``rd_avail`` is zero in that cycle, so the next entry read is the first one
 written after the reset. Two writer resets with nothing committed between

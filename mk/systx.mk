@@ -25,9 +25,11 @@ check-systx-ethpkg:
 	$(SYSTX_MUTANT) $(SYSTX_BUILD)/ethpkg/polynomial rtl/pkg/eth_pkg.sv \
 		's/32.hEDB8_8320/32'"'"'hEDB8_8321/' eth_pkg_tb -- rtl/pkg/eth_pkg.sv tb/systx/eth_pkg_tb.sv --
 
-# Event FIFO at several clock ratios and once at full size, then three planted
+# Event FIFO at several clock ratios and once at full size, then five planted
 # faults: the writer restarting at pointer 0, the reader taking new commits
-# before it has reported the writer reset, and rd_ready left up in a reset.
+# before it has reported the writer reset, rd_ready left up in a reset, the
+# banks' address copies taken from the next fetch position, and a fetch
+# limit one entry above the read queue.
 check-systx-fifo:
 	mkdir -p $(SYSTX_BUILD)/fifo
 	$(SYSTX_VERILATOR) --top-module event_fifo_tb -Mdir $(SYSTX_BUILD)/fifo/obj \
@@ -53,6 +55,13 @@ check-systx-fifo:
 	$(SYSTX_MUTANT) $(SYSTX_BUILD)/fifo/ready_in_reset rtl/sys/event_fifo.sv \
 		's/= readable \&\& !rd_rst;/= readable;/' event_fifo_tb \
 		-- $(SYSTX_FIFO_SRC) -- +entries=50000
+	$(SYSTX_MUTANT) $(SYSTX_BUILD)/fifo/address_copy rtl/sys/event_fifo.sv \
+		's/bank_address\[b\] <= fetch_ptr\[BW-1:0\];/bank_address[b] <= fetch_step[BW-1:0];/' event_fifo_tb \
+		-- $(SYSTX_FIFO_SRC) -- +entries=50000
+	$(SYSTX_MUTANT) $(SYSTX_BUILD)/fifo/queue_limit rtl/sys/event_fifo.sv \
+		's/occupancy < 3.(QUEUE);/occupancy <= 3'"'"'(QUEUE);/' event_fifo_tb \
+		-- $(SYSTX_FIFO_SRC) -- +entries=50000
+
 
 # Packetizer and both MACs behind the event FIFO, every frame parsed back and
 # the records reassembled, with writer resets and then with system resets.

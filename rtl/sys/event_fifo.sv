@@ -20,7 +20,7 @@
 //                                          after the toggle    period at 80 MHz)
 //   read_seen            wr_clk   rd_clk   two flops           none (toggle)
 //   block RAM contents   wr_clk   rd_clk   write precedes the  none, an entry is read
-//                                          publish             at least three rd_clk
+//                                          publish             at least four rd_clk
 //                                                              cycles after its write
 //
 // A held value is launched on the same edge as its toggle and does not change
@@ -50,7 +50,7 @@ module event_fifo #(
   localparam int BW    = $clog2(BANK);
   localparam int BANKS = DEPTH / BANK;
   localparam int SW    = BANKS > 1 ? $clog2(BANKS) : 1;
-  localparam int QUEUE = 4;
+  localparam int QUEUE = 6;
 
   // Crossing registers. They are never reset: each holds a genuine pointer
   // from power-up on, which is what lets one side restart from the other's
@@ -153,9 +153,18 @@ module event_fifo #(
 
   // ----------------------------------------------------------------- memory
 
+  // Banks are selected in groups of four, each group through a register of
+  // its own, so no bank output crosses the whole FIFO in one cycle.
+  localparam int GROUP_BANKS = BANKS < 4 ? BANKS : 4;
+  localparam int GROUPS      = BANKS / GROUP_BANKS;
+
   logic [AW:0]                fetch_ptr;
   logic                       fetch;
+  logic [BANKS-1:0]           bank_fetch;
+  logic [BANKS-1:0][BW-1:0]   bank_address;
   logic [BANKS-1:0][35:0]     bank_data;
+  logic [GROUPS-1:0][35:0]    group_data;
+  logic [SW-1:0]              stage1_bank;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     logic [35:0] ram [BANK];
@@ -166,15 +175,41 @@ module event_fifo #(
       if (write_valid && (write_addr >> BW) == b)
         ram[write_addr[BW-1:0]] <= write_data;
 
+    // Each bank reads a cycle after the fetch decision, from its own copy of
+    // the enable and the address, so those nets and the reset stay off the
+    // RAM pins.
+    (* keep *) always_ff @(posedge rd_clk) begin
+      bank_fetch[b]   <= fetch;
+      bank_address[b] <= fetch_ptr[BW-1:0];
+    end
+
     // The flop after each bank keeps the block RAM output delay out of the
-    // bank multiplexer's path.
+    // group multiplexer's path.
     always_ff @(posedge rd_clk) begin
-      if (fetch)
-        ram_q <= ram[fetch_ptr[BW-1:0]];
+      if (bank_fetch[b])
+        ram_q <= ram[bank_address[b]];
       held <= ram_q;
     end
 
     assign bank_data[b] = held;
+  end
+
+  // Each 9-bit slice of a group, one block RAM wide, takes its select from
+  // a flop of its own.
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    for (genvar k = 0; k < 4; k++) begin : g_slice
+      logic [SW-1:0]                 member;
+      logic [GROUP_BANKS-1:0][8:0]   slice;
+
+      (* keep *) always_ff @(posedge rd_clk) member <= stage1_bank;
+
+      for (genvar m = 0; m < GROUP_BANKS; m++) begin : g_member
+        assign slice[m] = bank_data[g * GROUP_BANKS + m][9*k +: 9];
+      end
+
+      always_ff @(posedge rd_clk)
+        group_data[g][9*k +: 9] <= slice[int'(member) % GROUP_BANKS];
+    end
   end
 
   // ----------------------------------------------------------------- read side
@@ -190,10 +225,10 @@ module event_fifo #(
   logic                   fetch_more;
   logic                   readable;
   logic                   boundary_pending;
-  logic                   stage1_valid, stage2_valid;
-  logic [SW-1:0]          stage1_bank, stage2_bank;
+  logic                   read_valid, stage1_valid, stage2_valid, stage3_valid;
+  logic [SW-1:0]          read_bank, stage2_bank, stage3_bank;
   logic [QUEUE-1:0][35:0] queue;
-  logic [1:0]             queue_head, queue_tail;
+  logic [2:0]             queue_head, queue_tail;
   logic [2:0]             queue_count;
   logic [2:0]             occupancy;
   logic [AW:0]            avail_count;
@@ -213,13 +248,26 @@ module event_fifo #(
   assign rd_avail         = rd_rst ? '0 : avail_count;
   assign rd_ready         = readable && !rd_rst;
   assign pop              = rd_en && readable && !rd_rst;
-  assign fetch            = !rd_rst && fetch_more && !occupancy[2];
+  assign fetch            = !rd_rst && fetch_more && occupancy < 3'(QUEUE);
   assign boundary_reached = boundary_pending && read_ptr == avail_ptr;
   assign publish_take     = publish_arrive[1] != publish_seen && !boundary_pending;
   assign avail_next       = publish_take ? publish_value : avail_ptr;
   assign unread_stay      = avail_next - read_ptr;
   assign unread_pop       = avail_next + ~read_ptr;
-  assign queue_stay       = queue_count + {2'b0, stage2_valid};
+  assign queue_stay       = queue_count + {2'b0, stage3_valid};
+
+  // The fetch pointer is behind the published pointer. Each way the two can
+  // move has its own compare of flops, so publish_take only drives the last
+  // multiplexer.
+  logic fetch_more_next;
+
+  always_comb
+    case ({publish_take, fetch})
+      2'b00:   fetch_more_next = fetch_more;
+      2'b01:   fetch_more_next = avail_ptr != fetch_step;
+      2'b10:   fetch_more_next = publish_value != fetch_ptr;
+      default: fetch_more_next = publish_value != fetch_step;
+    endcase
 
   // Committed pointer from the write side. A restart notice stops further
   // captures until the reader has passed the point where the writer was cut.
@@ -244,7 +292,7 @@ module event_fifo #(
     end
   end
 
-  // Prefetch pipeline: block RAM, bank flop, multiplexer into the queue
+  // Prefetch pipeline: bank copies, block RAM, bank flop, group flop, queue
   always_ff @(posedge rd_clk) begin
     if (rd_rst) begin
       read_ptr     <= avail_next;
@@ -253,8 +301,10 @@ module event_fifo #(
       fetch_step   <= avail_next + 1'b1;
       fetch_more   <= 1'b0;
       readable     <= 1'b0;
+      read_valid   <= 1'b0;
       stage1_valid <= 1'b0;
       stage2_valid <= 1'b0;
+      stage3_valid <= 1'b0;
       queue_head   <= '0;
       queue_tail   <= '0;
       queue_count  <= '0;
@@ -269,15 +319,17 @@ module event_fifo #(
         fetch_ptr  <= fetch_step;
         fetch_step <= fetch_step + 1'b1;
       end
-      fetch_more   <= avail_next != (fetch ? fetch_step : fetch_ptr);
-      stage1_valid <= fetch;
+      fetch_more   <= fetch_more_next;
+      read_valid   <= fetch;
+      stage1_valid <= read_valid;
       stage2_valid <= stage1_valid;
+      stage3_valid <= stage2_valid;
       queue_count  <= queue_stay - {2'b0, pop};
       occupancy    <= occupancy + {2'b0, fetch} - {2'b0, pop};
-      if (stage2_valid)
-        queue_tail <= queue_tail + 2'd1;
+      if (stage3_valid)
+        queue_tail <= queue_tail == 3'(QUEUE - 1) ? 3'd0 : queue_tail + 3'd1;
       if (pop)
-        queue_head <= queue_head + 2'd1;
+        queue_head <= queue_head == 3'(QUEUE - 1) ? 3'd0 : queue_head + 3'd1;
       readable <= pop ? queue_stay != 3'd1 : queue_stay != 3'd0;
       if (pop)
         avail_count <= queue_stay == 3'd1 ? '0 : unread_pop;
@@ -287,13 +339,33 @@ module event_fifo #(
   end
 
   always_ff @(posedge rd_clk) begin
-    stage1_bank <= SW'(fetch_ptr[AW-1:0] >> BW);
+    read_bank   <= SW'(fetch_ptr[AW-1:0] >> BW);
+    stage1_bank <= read_bank;
     stage2_bank <= stage1_bank;
-    if (stage2_valid)
-      queue[queue_tail] <= bank_data[stage2_bank];
+    stage3_bank <= stage2_bank;
+    if (stage3_valid)
+      queue[queue_tail] <= group_data[int'(stage3_bank) / GROUP_BANKS];
     if (pop)
       rd_data <= queue[queue_head];
   end
+
+`ifndef SYNTHESIS
+  // Every bank reads what the fetch of the cycle before chose, and the queue
+  // never takes more entries than it holds
+  logic          fetch_last;
+  logic [BW-1:0] address_last;
+
+  always @(posedge rd_clk) begin
+    fetch_last     <= fetch;
+    address_last   <= fetch_ptr[BW-1:0];
+    if (!rd_rst) begin
+      if (bank_fetch != {BANKS{fetch_last}} || bank_address != {BANKS{address_last}})
+        $error("event_fifo: a bank's read copy differs from the fetch a cycle before");
+      if (stage3_valid && !pop && queue_count == 3'(QUEUE))
+        $error("event_fifo: entry into a full read queue");
+    end
+  end
+`endif
 
   // Read pointer back to the write side
   always_ff @(posedge rd_clk) begin
