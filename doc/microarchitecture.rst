@@ -1891,7 +1891,13 @@ The read strobe ``rd_en`` goes from the packetizer into about 70 flip-flop
 enables of the event FIFO, so its inputs are kept in flops. It is formed
 from ``rd_ready``, the port room and the entry limit, which is held in two
 flags (``count_full``, ``count_last``) stepped with the entry count rather
-than compared with it. ``record_open`` is a flop stepped with the record
+than compared with it. The port room is registered as well (``room``),
+because ``datagram_room`` comes from each port's reset and slot flags far
+away at the MAC. A port only loses room through a hand-over to it, so
+``room`` masks the port in the cycle of its ``datagram_valid``, and the
+packetizer takes a newly freed slot one cycle later than the MAC reports
+it. A simulation assertion checks that no payload word goes to a port
+without room. ``record_open`` is a flop stepped with the record
 parser. ``close`` is left out of ``rd_en``, because with an entry ready, reads
 enabled and no abort under way it can only rise on a full datagram, when
 the entry limit already stops the read.

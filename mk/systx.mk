@@ -62,14 +62,14 @@ check-systx-fifo:
 		's/occupancy < 3.(QUEUE);/occupancy <= 3'"'"'(QUEUE);/' event_fifo_tb \
 		-- $(SYSTX_FIFO_SRC) -- +entries=50000
 
-
 # Packetizer and both MACs behind the event FIFO, every frame parsed back and
 # the records reassembled, with writer resets and then with system resets.
-# Each hand-over on the flush timer is timed. Six planted faults follow, in
+# Each hand-over on the flush timer is timed. Planted faults follow, in
 # short runs that pass unchanged: IPv4 checksum not inverted, record offset
 # off by two bytes, a short inter-frame gap, an abort record without its
 # abort flag, a packetizer that does not skip to a record start after its
-# reset, and a flush timer that expires a microsecond early.
+# reset, a staging RAM read a byte early, a flush timer that expires a
+# microsecond early, and a port room flag that ignores the hand-over.
 check-systx-frames:
 	mkdir -p $(SYSTX_BUILD)/frames
 	$(SYSTX_VERILATOR) --top-module systx_frames_tb -Mdir $(SYSTX_BUILD)/frames/obj \
@@ -80,7 +80,7 @@ check-systx-frames:
 		grep -E '^(systx_frames_tb|port|flush)' $(SYSTX_BUILD)/frames/run.log; \
 		grep -q '^PASS' $(SYSTX_BUILD)/frames/run.log || { cat $(SYSTX_BUILD)/frames/run.log; exit 1; }; \
 	done
-	$(SYSTX_BUILD)/frames/obj/systx_frames_tb +seed=4 +records=1500 +resets=4 +sys_resets=4 \
+	$(SYSTX_BUILD)/frames/obj/systx_frames_tb +seed=4 +records=1500 +resets=4 +sys_resets=8 \
 		+rate_check=0 > $(SYSTX_BUILD)/frames/run.log 2>&1
 	grep -E '^systx_frames_tb' $(SYSTX_BUILD)/frames/run.log
 	grep -q '^PASS' $(SYSTX_BUILD)/frames/run.log
@@ -104,13 +104,16 @@ check-systx-frames:
 		-- $(SYSTX_FRAME_SRC) -- +seed=5 +records=1500 +resets=12 +rate_check=0
 	$(SYSTX_MUTANT) $(SYSTX_BUILD)/frames/no_hunt rtl/sys/packetizer.sv \
 		's/assign word_in      = arriving \&\& .*/assign word_in      = arriving;/' systx_frames_tb \
-		-- $(SYSTX_FRAME_SRC) -- +seed=4 +records=1500 +resets=4 +sys_resets=4 +rate_check=0
+		-- $(SYSTX_FRAME_SRC) -- +seed=4 +records=1500 +resets=4 +sys_resets=8 +rate_check=0
 	$(SYSTX_MUTANT) $(SYSTX_BUILD)/frames/read_ahead rtl/sys/mac_tx.sv \
 		's/(phase == PREAMBLE \&\& count == 6.d6)/(phase == PREAMBLE \&\& count == 6'"'"'d5)/' systx_frames_tb \
 		-- $(SYSTX_FRAME_SRC) -- +records=300 +resets=0 +rate_check=0
 	$(SYSTX_MUTANT) $(SYSTX_BUILD)/frames/early_flush rtl/sys/packetizer.sv \
 		's/expired   <= age > flush_us;/expired   <= age >= flush_us;/' systx_frames_tb \
 		-- $(SYSTX_FRAME_SRC) -- +records=300 +resets=0 +rate_check=0
+	$(SYSTX_MUTANT) $(SYSTX_BUILD)/frames/stale_room rtl/sys/packetizer.sv \
+		's/port_room \& ~datagram_valid;/port_room;/' systx_frames_tb \
+		-- $(SYSTX_FRAME_SRC) -- +seed=1 +records=1500 +resets=12
 
 # Four-state run under Icarus: no unknown control output after reset. A MAC
 # whose phase register is left out of reset must fail it.

@@ -79,6 +79,7 @@ module packetizer
   logic        start_here;
   logic        start_second;
   logic        below_limit, below_limit_next;
+  logic [1:0]  room;
   logic        any_room;
   logic        choose_port;
   logic        expired;
@@ -94,9 +95,11 @@ module packetizer
   // entry just read only drives the last multiplexer before rd_en.
   assign below_limit      = !count_full;
   assign below_limit_next = !count_full && !count_last;
-  // Room is stale in the cycle a hand-over is on its way to a port
-  assign any_room     = port_room != 2'b00 && datagram_valid == 2'b00;
-  assign choose_port  = port_room == 2'b11 ? !last_port : port_room[1];
+  // Room is taken from flops, so the ports' resets and slot flags stay off
+  // rd_en. A port's room is only lost by a hand-over to it, so the port
+  // handed over is masked until its own flag has followed.
+  assign any_room     = room != 2'b00 && datagram_valid == 2'b00;
+  assign choose_port  = room == 2'b11 ? !last_port : room[1];
 
   // Abort handling waits until the last entry read has been parsed
   assign abort_ready  = abort_pending && !arriving && abort_step == 2'd0;
@@ -124,6 +127,9 @@ module packetizer
   // below. They step along with count rather than compare count_next.
   assign count_step = word_in || abort_write;
   assign count_next = close ? 9'd0 : count + 9'(count_step);
+
+  always_ff @(posedge clk)
+    room <= rst ? 2'b00 : port_room & ~datagram_valid;
 
   // Entry reads and datagram fill
   always_ff @(posedge clk) begin
@@ -183,6 +189,13 @@ module packetizer
       end
     end
   end
+
+`ifndef SYNTHESIS
+  // A payload word only goes to a port that still has its slot free
+  always @(posedge clk)
+    if (!rst && (payload_we & ~port_room) != 2'b00)
+      $error("packetizer: payload written to a port without room");
+`endif
 
   // Offset of the first record start, and the descriptor
   always_ff @(posedge clk) begin
