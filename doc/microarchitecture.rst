@@ -706,7 +706,10 @@ of lock is handled before it. A five-stage pipeline reads the lane's tag
 state from distributed RAM, decides the whole event in one pass and writes
 the state back. A lane is taken again only after that write-back and after
 its script has finished, so no event sees a stale state or an uncounted
-buffer word.
+buffer word. The decision works out only which of four values becomes the
+new watermark (the old watermark, the fragment's tag, the value, or the
+value less one for a header), and one 4-to-1 on each bit follows it,
+because the decision's choices settle late in stage 4.
 
 The pick is registered twice, as the one-hot ``grant`` and as the lane
 number ``pick``, which addresses the stage 1 reads. ``pick`` is reset with

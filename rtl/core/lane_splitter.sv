@@ -674,6 +674,7 @@ module side_splitter
 
   logic [FLAG_BITS-1:0] next_flags;
   logic [31:0]          next_watermark;
+  logic [1:0]           watermark_source;
   logic [31:0]          next_tag;
   logic [15:0]          next_upper;
   logic [7:0]           next_announced;
@@ -689,9 +690,11 @@ module side_splitter
   logic                 take_header;
   logic [4:0]           closed_flags;
 
+  localparam logic [1:0] KEEP_WATERMARK = 2'd0, FROM_TAG = 2'd1, FROM_CANDIDATE = 2'd2, FROM_VALUE = 2'd3;
+
   always @* begin
     next_flags          = s4_flags;
-    next_watermark      = s4_watermark;
+    watermark_source    = KEEP_WATERMARK;
     next_tag            = s4_tag;
     next_upper          = s4_upper;
     next_announced      = announced;
@@ -759,7 +762,7 @@ module side_splitter
                 steps[STEP_LAST_PUB]   = 1'b1;
                 next_flags[OPEN_F]     = 1'b0;
                 if (s4_tag_above)
-                  next_watermark = s4_tag;
+                  watermark_source = FROM_TAG;
               end
             end
 
@@ -813,9 +816,9 @@ module side_splitter
               end
 
               if (after_close)
-                next_watermark = s4_tag;
+                watermark_source = FROM_TAG;
               if (gap_done && raise)
-                next_watermark = s4_candidate;
+                watermark_source = FROM_CANDIDATE;
 
               // A header that does not fit is dropped and starts an outage
               // at T - 1, so the lane is missing from its event.
@@ -833,7 +836,7 @@ module side_splitter
                   next_flags[DROP_OVERFLOW_F] = 1'b1;
                   next_drop_remaining         = hits;
                   next_tag                    = s4_value;
-                  next_watermark              = s4_candidate;
+                  watermark_source            = FROM_CANDIDATE;
                   next_flags[GAP_PENDING_F]   = 1'b1;
                 end else begin
                   if (s4_need_tag_base) begin
@@ -848,12 +851,12 @@ module side_splitter
                   next_status         = s4_line_status;
                   next_received       = '0;
                   next_fragment_flags = '0;
-                  next_watermark      = s4_candidate;
+                  watermark_source    = FROM_CANDIDATE;
                   if (hits == 8'd0) begin
                     steps[STEP_LAST_CLOSE] = 1'b1;
                     steps[STEP_LAST_PUB]   = 1'b1;
                     next_flags[OPEN_F]     = 1'b0;
-                    next_watermark         = s4_value;
+                    watermark_source       = FROM_VALUE;
                   end
                 end
               end
@@ -871,13 +874,24 @@ module side_splitter
         next_flags[OPEN_F] = 1'b0;
       if (s4_event != EVENT_WORD || kind == KIND_HIT)
         if (s4_tag_above)
-          next_watermark = s4_tag;
+          watermark_source = FROM_TAG;
     end
 
     if (kind != KIND_IDLE && kind != KIND_HEADER || s4_event != EVENT_WORD)
       closed_flags = next_fragment_flags;
     close_fields = close_flags_only ? {received, closed_flags} : {next_received, next_fragment_flags};
   end
+
+  // The decision picks only where the watermark comes from. Its choices
+  // settle late, and written as assignments inside the decision they
+  // became four LUT levels on every bit after them.
+  always_comb
+    case (watermark_source)
+      FROM_TAG:       next_watermark = s4_tag;
+      FROM_CANDIDATE: next_watermark = s4_candidate;
+      FROM_VALUE:     next_watermark = s4_value;
+      default:        next_watermark = s4_watermark;
+    endcase
 
   // Stage 5: write-back and script load
   logic                 s5_valid;
