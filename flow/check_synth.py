@@ -47,7 +47,12 @@ RECEIVER_COPY = re.compile(r"^g_lane\[(\d+)\]\.receiver\.reset_TRELLIS_FF_Q$")
 LANES = 28
 
 
-def reset_copies(cells):
+# Each side's splitter engine counts crossings in a copy of bx_count of its own
+BX_COPY = re.compile(r"^core\.g_side\[(\d)\]\.bx_copy_TRELLIS_FF_Q(_\d+)?$")
+BX_COPY_FLOPS = 2 * 32
+
+
+def kept_copies(cells):
     found = []
     copies = {match.groups() for name, cell in cells.items()
               if cell.get("type") == "TRELLIS_FF" and (match := RESET_COPY.match(name))}
@@ -57,6 +62,10 @@ def reset_copies(cells):
              if cell.get("type") == "TRELLIS_FF" and (match := RECEIVER_COPY.match(name))}
     if len(lanes) != LANES:
         found.append(f"{len(lanes)} receiver reset copies instead of {LANES}")
+    crossing = [name for name, cell in cells.items()
+                if cell.get("type") == "TRELLIS_FF" and BX_COPY.match(name)]
+    if len(crossing) != BX_COPY_FLOPS:
+        found.append(f"{len(crossing)} crossing counter copy flip-flops instead of {BX_COPY_FLOPS}")
     return found
 
 
@@ -100,7 +109,7 @@ def main():
     # stat.json counts the flip-flops before the output register step
     moved = sum(int(match.group(1)) for match in re.finditer(r": (\d+) registers, enable", outreg_log))
     counts["TRELLIS_FF"] = counts.get("TRELLIS_FF", 0) - moved
-    found = problems(log_text, counts) + reset_copies(cells) + outreg_problems
+    found = problems(log_text, counts) + kept_copies(cells) + outreg_problems
     for line in utilization(counts):
         print(line)
     if summary:
@@ -113,10 +122,12 @@ def main():
             ("unmapped $mul", problems(log_text, {**counts, "$mul": 1})),
             ("error line", problems(log_text + "\nERROR: planted\n", counts)),
             ("output register step without a summary", outreg_summary(outreg_log.replace("read ports", "ports"))[1]),
-            ("merged reset copies", reset_copies({name: cell for name, cell in cells.items()
+            ("merged reset copies", kept_copies({name: cell for name, cell in cells.items()
                                                   if "g_copy[1]" not in name})),
-            ("merged receiver reset copies", reset_copies({name: cell for name, cell in cells.items()
+            ("merged receiver reset copies", kept_copies({name: cell for name, cell in cells.items()
                                                            if not name.startswith("g_lane[1")})),
+            ("merged crossing counter copies", kept_copies({name: cell for name, cell in cells.items()
+                                                             if not name.startswith("core.g_side[1].bx_copy")})),
         ]
         for title, result in planted:
             if result:

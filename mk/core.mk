@@ -325,7 +325,8 @@ check-core_regs:
 	done
 
 # Lane status read through core_top on both sides; a copy of core_top whose
-# sides take each other's lane select must fail
+# sides take each other's lane select must fail, and so must one whose side
+# crossing counters advance on the wrong phase
 CORE_TOP_READ := $(CORE_BUILD)/top_read
 
 CHECKS += core_top_read
@@ -346,6 +347,9 @@ check-core_top_read:
 	$(CORE_TOP_READ)/planted/tb > $(CORE_TOP_READ)/planted-run.log 2>&1 || true
 	grep -q '^FAIL core_top_read' $(CORE_TOP_READ)/planted-run.log
 	@echo "planted side swap caught"
+	tb/systx/run_mutant.sh $(CORE_TOP_READ)/bx-copy rtl/core/core_top.sv 's/else if (slot_phase\[0\])$$/else if (slot_phase[1])/' \
+		core_top_read_tb -- $(CORE_TOP_RTL) tb/core/core_top_read_tb.sv --
+	grep -q 'crossing count .* apart from bx_count' $(CORE_TOP_READ)/bx-copy/run.log
 
 CHECKS += core_lint
 check-core_lint:

@@ -205,12 +205,40 @@ module core_top (
   for (genvar s = 0; s < 2; s++) begin : g_side
     localparam int FIRST = 14 * s;
 
+    // Crossing counter copy
+    //
+    // The splitter counts crossings with a counter of its own, reset and
+    // advanced together with the central one, so that the count does not
+    // cross the die from the centre into both engines. keep stops Yosys
+    // from merging the two copies.
+    logic [31:0] bx_copy;
+
+    (* keep *)
+    always_ff @(posedge core_clk)
+      if (core_rst)
+        bx_copy <= '0;
+      else if (slot_phase[0])
+        bx_copy <= bx_copy + 32'd1;
+
+`ifndef SYNTHESIS
+    /* verilator lint_off PROCASSINIT */
+    logic reset_seen = 1'b0;
+    /* verilator lint_on PROCASSINIT */
+
+    always @(posedge core_clk) begin
+      if (core_rst)
+        reset_seen <= 1'b1;
+      if (reset_seen && bx_copy != bx_count)
+        $error("core_top: side %0d crossing count %0d apart from bx_count %0d", s, bx_copy, bx_count);
+    end
+`endif
+
     side_splitter #(.LANES(14), .FIRST_LANE(5'(FIRST))) splitter (
       .clk(core_clk), .rst(core_rst),
       .word_valid(lane_word_valid[FIRST +: 14]),
       .word(lane_word[48*FIRST +: 48*14]),
       .word_marked(lane_word_marked[FIRST +: 14]),
-      .locked(locked[FIRST +: 14]), .bx_count, .epoch_open,
+      .locked(locked[FIRST +: 14]), .bx_count(bx_copy), .epoch_open,
       .request_valid(lane_request_valid[FIRST +: 14]),
       .request_op(lane_request_op[2*FIRST +: 2*14]),
       .request_word(lane_request_word[48*FIRST +: 48*14]),
