@@ -537,3 +537,81 @@ block RAMs and 63 flip-flops. It meets 107 MHz on every seed, with 2.1 to
 and counter bank did not change and were not rerun. The block RAMs rely on
 a lane never being read in the cycle it is written, which the side and lane
 testbenches exercise in RTL simulation only.
+
+## Registered head ports and the watermark source (6fd6ae3, c0a78cc)
+
+Two of the core clock's worst paths on the routed trials of the release
+netlist ran through the lane core. On seed 4 a buffer's head ports came
+straight from the word FIFO's distributed RAM read and crossed 6.6 ns of
+routing to the merger's side stage (13.54 ns into `gap_end_top`). On seed 1
+the splitter's decision settled late, and its choice of the new watermark
+then fanned out over 4.26 ns and four more LUT levels on every watermark bit
+(13.91 ns into `s5_watermark`):
+
+```
+seed 1 core  13.91 ns  splitter s4_bundle -> s4_fits_gap -> (4.26 ns) next_watermark -> s5_watermark
+seed 4 core  13.54 ns  buffer release_word -> (6.63 ns) head_gap_end -> merger gap_end_pick -> gap_end_top
+```
+
+The decision now sets only a 2-bit watermark source, and one 4-to-1 on each
+bit follows it. The buffer loads the head word, tag, gap flag and hit count
+into registers in the cycle that sets `head_valid`, so every head port
+leaves the buffer from a flip-flop, and it registers its front valid flag
+from the FIFO's next level instead of sharing the pointer decode with
+`drained`.
+
+`lane_core` out of context with the commands of `make ooc-lanecore` typed by
+hand for the lane core only (`--placer static --freq 107`, seeds 1 to 4):
+
+| Version | Fmax, seeds 1 to 4 (MHz) | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW | DP16KD |
+| --- | --- | --- | --- | --- | --- |
+| `457b420` | 119.2, 125.5, 122.0, 117.1 | 8,569 | 6,108 | 209 | 70 |
+| `6fd6ae3`, watermark source | 120.2, 117.1, 118.9, 115.0 | 8,539 | 6,108 | 209 | 70 |
+| head registers alone, on the splitter of `457b420` (not committed) | 109.4, 122.5, **100.2**, 116.9 | 8,484 | 7,368 | 209 | 70 |
+| `c0a78cc`, watermark source and head registers | 123.2, 113.8, 118.6, 123.8 | 8,402 | 7,368 | 209 | 70 |
+
+The head registers alone missed 107 MHz on seed 3, on the splitter's
+decision into its field RAM with 7.77 ns of routing. With the watermark
+source the same seed meets it:
+
+```
+head registers alone, seed 3:
+Info:   clk-to-q  0.40  0.40 Source splitter.s4_tag_above_TRELLIS_FF_Q.Q
+Info:      setup  0.18  9.98 Source splitter.g_port[0].field_ram.0.0.DIA8
+Info: 2.21 ns logic, 7.77 ns routing
+ERROR: Max frequency for clock 'clk': 100.22 MHz (FAIL at 107.00 MHz)
+c0a78cc, seed 3:
+Info:   clk-to-q  0.40  0.40 Source splitter.s4_bundle_TRELLIS_FF_Q_22.Q
+Info:      setup  0.18  8.43 Source splitter.g_port[0].field_ram.0.0.DIA13
+Info: 2.21 ns logic, 6.22 ns routing
+Info: Max frequency for clock 'clk': 118.61 MHz (PASS at 107.00 MHz)
+```
+
+Every seed of every row is limited by the splitter (its decision into the
+field RAM, a port RAM's clock to output into the port's word register, a
+lane's script step into the port owner, or stage 1 into the unwrapped
+value), except seed 2 with the head registers alone, which is limited by a
+buffer's kind pointer into `words_held` (8.17 ns). The engine's pick
+(`grant` through `chosen` into `pick`), a worst path before the pick
+rewrite, is not the worst path on any of these runs. Out of context the head
+ports end at the unit's outputs and the crossing count comes in at its
+inputs, so neither the merger route nor the count's route is timed here.
+The 14 buffers gain 1,260 flip-flops and lose 85 LUTs; in the image the
+merger leaves `head_word[47:32]` and `head_hits` unused.
+
+While `head_valid` is low the head ports now keep the last head instead of
+showing the word passing the FIFO front. To see whether the merger looks at
+them then, we ran `make check-top-short` on a copy of `d981aa9` (not
+committed) whose head registers load random values in every cycle with
+`head_valid` low and in the cycle after each pop. It passed with the same
+figures as the unchanged design:
+
+```
+[   570.800 us] events compared 394, lost at core resets 3, lost at system resets 0, aborts 1, core resets 3
+232660 passed, 0 failed
+PASS
+```
+
+Not run: the full design was not placed or routed with these changes, so
+the routed gain on the four paths named above is not known. The decoder
+pair and the counter bank did not change and were not rerun.
