@@ -1984,7 +1984,15 @@ flag. Its write side takes the ``out_*`` bytes of ``mac_rx`` as ``wr_data``,
 ``rd_last`` in the system clock, a byte being taken when ``rd_ready`` is
 also high, and offers nothing while its reset is high. The RAM output
 passes a fabric stage before the output register, because the RAM can be
-placed in a row far from the reader. A good frame is committed at its last byte, and a bad or refused frame
+placed in a row far from the reader. The RAM's read enable and the stage
+enable, which becomes the RAM's output register enable after synthesis, are
+each one LUT of flops and ``rd_ready``. For this the reader keeps two flags
+decided a cycle ahead, ``rd_more`` for a read pointer below the commit and
+``rd_full`` for all three read slots full, and an assertion checks each of
+them every cycle. A commit taken from the writer always lies ahead of the
+read pointer, so it sets ``rd_more`` at once. The read reset is kept off
+both enables, because every register that they steer is reset or unused
+while it is high. A good frame is committed at its last byte, and a bad or refused frame
 is dropped by rewinding to the last commit. Both pointers cross with a
 holding register and a toggle and follow the crossing rules above. A receive
 reset drops only the frame in progress, a system reset drops the frames not

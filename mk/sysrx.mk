@@ -31,6 +31,11 @@ define sysrx_run
 	grep -q '^PASS' $(SYSRX_BUILD)/$(2).log
 endef
 
+# Plants one line with run_mutant.sh, which succeeds only if the testbench
+# or an assertion in the RTL reports the fault. Arguments: folder,
+# testbench, RTL file, sed expression.
+sysrx_mutant = tb/systx/run_mutant.sh $(1) $(3) $(4) $(2) -- $(3) tb/sysrx/$(2).sv --
+
 # Every unit lints clean alone, and the subset is also read by Icarus and
 # by Yosys. A copy of the FIFO with a narrowed pointer must fail lint.
 CHECKS += sysrx_lint
@@ -75,7 +80,9 @@ check-sysrx_bridge:
 
 # Random frames through the receive FIFO at three clock ratios with write and
 # read resets. A corrupted byte in the reader and a copy of the FIFO that
-# keeps the bytes of a frame cut by a write reset must both fail.
+# keeps the bytes of a frame cut by a write reset must both fail, and so must
+# a wrong next value of each read-side flag decided ahead (rd_more, rd_full),
+# on the FIFO's own assertions.
 CHECKS += sysrx_fifo
 check-sysrx_fifo:
 	$(call sysrx_build,rx_fifo_tb,rx_fifo_tb,rtl/sys/rx_fifo.sv tb/sysrx/rx_fifo_tb.sv)
@@ -93,7 +100,11 @@ check-sysrx_fifo:
 	if $(SYSRX_BUILD)/rx_fifo_planted_tb/tb > $(SYSRX_BUILD)/rx_fifo_planted.log 2>&1; then \
 		echo "planted FIFO fault was not caught"; exit 1; fi
 	grep -q '^FAIL' $(SYSRX_BUILD)/rx_fifo_planted.log
-	@echo "receive FIFO passes, corrupted byte and planted fault caught"
+	$(call sysrx_mutant,$(SYSRX_BUILD)/planted/more_early,rx_fifo_tb,rtl/sys/rx_fifo.sv,\
+		's/rd_more <= rd_ptr + 1.b1 != rd_commit_view;/rd_more <= rd_ptr != rd_commit_view;/')
+	$(call sysrx_mutant,$(SYSRX_BUILD)/planted/full_early,rx_fifo_tb,rtl/sys/rx_fifo.sv,\
+		's/(rd_take || output_valid \&\& !rd_pop);/(rd_take || output_valid);/')
+	@echo "receive FIFO passes, corrupted byte and three planted faults caught"
 
 # Frames through both MACs into the responder. A copy of the MAC that
 # ignores the FCS must fail, and a responder whose reply FIFO margin is one

@@ -109,10 +109,11 @@ module rx_fifo #(
     // read side
     /* verilator lint_off PROCASSINIT */
     pointer_t   rd_ptr = '0;
+    logic       rd_more = 1'b0;
     /* verilator lint_on PROCASSINIT */
     logic [8:0] ram_q, stage_q;
-    logic       ram_q_valid, stage_valid, output_valid;
-    logic       rd_take, stage_take, rd_fetch, rd_pop;
+    logic       ram_q_valid, stage_valid, output_valid, rd_full;
+    logic       rd_take, stage_take, rd_fetch, rd_pop, commit_take;
 
     // The output is gated with the reset, so nothing is offered even in the
     // first cycle of a read side reset.
@@ -122,11 +123,17 @@ module rx_fifo #(
     // RAM's clock-to-output (4.26 ns) leaves little of the cycle, and the
     // block can be placed far from the reader, so we give that hop a cycle
     // of its own.
-    assign rd_pop     = rd_valid && rd_ready;
-    assign rd_take    = stage_valid && (!output_valid || rd_pop);
-    assign stage_take = ram_q_valid && (!stage_valid || rd_take);
-    assign rd_fetch   = !rd_rst && !rd_peer_rst_sync[1] && rd_ptr != rd_commit_view
-                     && (!ram_q_valid || stage_take);
+    //
+    // The RAM's read enable (rd_fetch) and the stage enable, which becomes
+    // the RAM's output register enable after synthesis, are one LUT of flops
+    // and rd_ready each. rd_more and rd_full are decided a cycle ahead for
+    // that. The read reset is left out of both, because every register they
+    // steer is reset or ignored while it is high.
+    assign rd_pop      = rd_valid && rd_ready;
+    assign rd_take     = stage_valid && (!output_valid || rd_pop);
+    assign stage_take  = ram_q_valid && (!stage_valid || !output_valid || rd_ready);
+    assign rd_fetch    = rd_more && !rd_peer_rst_sync[1] && (!rd_full || rd_ready);
+    assign commit_take = rd_commit_toggle_sync[1] != commit_seen;
 
     always_ff @(posedge rd_clk) begin
         if (rd_fetch)
@@ -158,9 +165,22 @@ module rx_fifo #(
         end else if (rd_pop) begin
             output_valid <= 1'b0;
         end
+        rd_full <= (rd_fetch || ram_q_valid && !stage_take) &&
+                   (stage_take || stage_valid && !rd_take) &&
+                   (rd_take || output_valid && !rd_pop);
+
+        // A commit taken from the writer always lies ahead of the read
+        // pointer, even one just reset, because the writer publishes only a
+        // new value and stays within DEPTH of the read pointer it has seen.
+        if (commit_take)
+            rd_more <= 1'b1;
+        else if (rd_rst)
+            rd_more <= 1'b0;
+        else if (rd_fetch)
+            rd_more <= rd_ptr + 1'b1 != rd_commit_view;
 
         // take the commit
-        if (rd_commit_toggle_sync[1] != commit_seen) begin
+        if (commit_take) begin
             rd_commit_view <= commit_value;
             commit_seen    <= rd_commit_toggle_sync[1];
         end
@@ -172,11 +192,22 @@ module rx_fifo #(
         end
 
         if (rd_rst) begin
-            rd_ptr      <= rd_commit_view;
+            rd_ptr       <= rd_commit_view;
             ram_q_valid  <= 1'b0;
             stage_valid  <= 1'b0;
             output_valid <= 1'b0;
+            rd_full      <= 1'b0;
         end
     end
+
+`ifndef SYNTHESIS
+    // The flags decided ahead must match the pointers and slots they stand for
+    always @(posedge rd_clk) begin
+        if (rd_more !== (rd_ptr != rd_commit_view))
+            $error("rx_fifo: rd_more differs from the pointer compare");
+        if (!rd_rst && rd_full !== (ram_q_valid && stage_valid && output_valid))
+            $error("rx_fifo: rd_full differs from the slot flags");
+    end
+`endif
 
 endmodule
