@@ -1920,6 +1920,12 @@ A reply frame is started only at a frame boundary and ahead of any staged
 datagram. Once its first byte is taken, ``reply_valid`` must stay high until
 ``reply_last``, because the MAC cannot pause the wire in mid-frame.
 
+The content of a data frame ends when the payload count reaches one, and
+padding follows while the frame holds fewer than 59 bytes. ``mac_tx`` keeps
+both compares in flags that step with their counts (``payload_last`` and
+``pad_due``), so no count compare sits in front of the sequencer, and an
+assertion checks each flag against its count every cycle.
+
 ``mac_tx`` sums the IPv4 header checksum one 16-bit word at a time during
 the preamble. The word to add next is picked a byte ahead into a register,
 so the selection does not sit in front of the adder. The descriptor of the

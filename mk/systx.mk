@@ -56,11 +56,13 @@ check-systx-fifo:
 
 # Packetizer and both MACs behind the event FIFO, every frame parsed back and
 # the records reassembled, with writer resets and then with system resets.
-# Each hand-over on the flush timer is timed. Six planted faults follow, in
+# Each hand-over on the flush timer is timed. Nine planted faults follow, in
 # short runs that pass unchanged: IPv4 checksum not inverted, record offset
 # off by two bytes, a short inter-frame gap, an abort record without its
 # abort flag, a packetizer that does not skip to a record start after its
-# reset, and a flush timer that expires a microsecond early.
+# reset, a staging RAM read decided a byte early, a flush timer that expires
+# a microsecond early, and a wrong next value of each of the MAC's flags
+# payload_last and pad_due, which its own assertions must report.
 check-systx-frames:
 	mkdir -p $(SYSTX_BUILD)/frames
 	$(SYSTX_VERILATOR) --top-module systx_frames_tb -Mdir $(SYSTX_BUILD)/frames/obj \
@@ -101,6 +103,12 @@ check-systx-frames:
 		-- $(SYSTX_FRAME_SRC) -- +records=300 +resets=0 +rate_check=0
 	$(SYSTX_MUTANT) $(SYSTX_BUILD)/frames/early_flush rtl/sys/packetizer.sv \
 		's/expired   <= age > flush_us;/expired   <= age >= flush_us;/' systx_frames_tb \
+		-- $(SYSTX_FRAME_SRC) -- +records=300 +resets=0 +rate_check=0
+	$(SYSTX_MUTANT) $(SYSTX_BUILD)/frames/last_early rtl/sys/mac_tx.sv \
+		's/payload_last <= payload_left == 11.d2;/payload_last <= payload_left == 11'"'"'d3;/' systx_frames_tb \
+		-- $(SYSTX_FRAME_SRC) -- +records=300 +resets=0 +rate_check=0
+	$(SYSTX_MUTANT) $(SYSTX_BUILD)/frames/pad_late rtl/sys/mac_tx.sv \
+		's/frame_bytes != 7.(MIN_FRAME_BYTES - 2)/frame_bytes != 7'"'"'(MIN_FRAME_BYTES - 1)/' systx_frames_tb \
 		-- $(SYSTX_FRAME_SRC) -- +records=300 +resets=0 +rate_check=0
 
 # Four-state run under Icarus: no unknown control output after reset. A MAC

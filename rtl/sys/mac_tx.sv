@@ -79,6 +79,8 @@ module mac_tx
   logic [7:0]  header_byte;
   logic [31:0] crc;
   logic [16:0] ip_sum;
+  logic        payload_last;
+  logic        pad_due;
 
   logic       payload_read;
   logic       read_due;
@@ -118,7 +120,7 @@ module mac_tx
   // unless the content ends there.
   always_ff @(posedge clk)
     payload_read <= !rst && ((phase == PREAMBLE && count == 6'd6) ||
-                             (phase == PAYLOAD && byte_lane == 2'd0 && payload_left != 11'd1));
+                             (phase == PAYLOAD && byte_lane == 2'd0 && !payload_last));
 
   always_ff @(posedge clk) begin
     if (payload_read)
@@ -127,12 +129,6 @@ module mac_tx
     payload_word  <= payload_stage;
   end
 
-`ifndef SYNTHESIS
-  // The enable decided ahead must match the sequencer's byte in every cycle
-  always @(posedge clk)
-    if (!rst && payload_read !== read_due)
-      $error("mac_tx: payload read decided ahead differs from the sequencer");
-`endif
 
   // Slot hand-over and release
   always_ff @(posedge clk) begin
@@ -189,7 +185,7 @@ module mac_tx
           default: byte_out = payload_word[7:0];
         endcase
         read_due     = byte_lane == 2'd1;
-        slot_release = payload_left == 11'd1;
+        slot_release = payload_last;
       end
       REPLY:
         byte_out = reply_data;
@@ -211,11 +207,9 @@ module mac_tx
   // The content ends either at the last payload byte or at reply_last. A
   // frame shorter than the minimum continues with padding.
   logic content_end;
-  logic needs_pad;
 
-  assign content_end = (phase == PAYLOAD && payload_left == 11'd1) ||
+  assign content_end = (phase == PAYLOAD && payload_last) ||
                        (phase == REPLY && reply_valid && reply_last);
-  assign needs_pad   = frame_bytes < 7'(MIN_FRAME_BYTES - 1);
 
   // Frame sequencer
   always_ff @(posedge clk) begin
@@ -249,14 +243,14 @@ module mac_tx
             phase <= PAYLOAD;
         PAYLOAD, REPLY:
           if (content_end) begin
-            if (needs_pad)
+            if (pad_due)
               phase <= PAD;
             else
               phase <= FCS;
             count <= '0;
           end
         PAD:
-          if (!needs_pad) begin
+          if (!pad_due) begin
             phase <= FCS;
             count <= '0;
           end
@@ -318,10 +312,12 @@ module mac_tx
   always_ff @(posedge clk) begin
     if (phase == IDLE) begin
       payload_left <= length_next;
+      payload_last <= length_next == 11'd1;
       ip_length    <= length_next + 11'(IP_BYTES);
       udp_length   <= length_next + 11'(UDP_BYTES);
     end else if (phase == PAYLOAD) begin
       payload_left <= payload_left - 11'd1;
+      payload_last <= payload_left == 11'd2;
     end
   end
 
@@ -420,10 +416,15 @@ module mac_tx
     else if (stage_in_crc)
       crc <= crc32_byte(crc, stage_byte);
 
-    if (phase == PREAMBLE)
+    // pad_due stands for frame_bytes < MIN_FRAME_BYTES - 1, decided as the
+    // count steps, so the compare stays out of the sequencer
+    if (phase == PREAMBLE) begin
       frame_bytes <= '0;
-    else if (byte_in_crc && frame_bytes != 7'h7F)
+      pad_due     <= 1'b1;
+    end else if (byte_in_crc && frame_bytes != 7'h7F) begin
       frame_bytes <= frame_bytes + 7'd1;
+      pad_due     <= pad_due && frame_bytes != 7'(MIN_FRAME_BYTES - 2);
+    end
   end
 
   // Counters
@@ -447,5 +448,19 @@ module mac_tx
         datagrams_sent <= datagrams_next[31:0];
     end
   end
+
+`ifndef SYNTHESIS
+  // Every decision made ahead must match what it stands for in every cycle
+  always @(posedge clk)
+    if (!rst) begin
+      if (payload_read !== read_due)
+        $error("mac_tx: payload read decided ahead differs from the sequencer");
+      if (phase != IDLE && payload_last !== (payload_left == 11'd1))
+        $error("mac_tx: payload_last differs from the payload count");
+      if (phase != IDLE && phase != PREAMBLE &&
+          pad_due !== (frame_bytes < 7'(MIN_FRAME_BYTES - 1)))
+        $error("mac_tx: pad_due differs from the frame byte count");
+    end
+`endif
 
 endmodule
