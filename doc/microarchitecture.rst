@@ -1926,12 +1926,22 @@ both compares in flags that step with their counts (``payload_last`` and
 ``pad_due``), so no count compare sits in front of the sequencer, and an
 assertion checks each flag against its count every cycle.
 
-``mac_tx`` sums the IPv4 header checksum one 16-bit word at a time during
-the preamble. The word to add next is picked a byte ahead into a register,
-so the selection does not sit in front of the adder. The descriptor of the
-slot being sent is copied into frame registers while the MAC is idle,
-together with the addresses, so the header byte select reads only
-registers.
+``mac_tx`` has no header byte select. While the MAC is idle, all 54 header
+bytes are loaded into a ring of byte registers from the address inputs and
+the descriptor of the slot being sent, and the ring turns one byte a cycle
+from then on. The preamble and SFD always take eight cycles, so every
+header byte reaches the ring's output slot exactly when it is due. The ring
+is loaded seven slots back for this, and byte 0 is in the output slot at the
+SFD. Against the frame registers and the one-hot byte select that it
+replaces, the ring costs about 125 flip-flops and 90 logic cells more in
+each port.
+
+The IPv4 header checksum is summed one 16-bit word at a time during the
+preamble. Each word is read from the two ring slots that its bytes hold in
+that cycle and is picked a byte ahead into a register, so the selection
+does not sit in front of the adder. The sum is final in the cycle of header
+byte 1, and at the end of that cycle it is written into the two slots that
+the checksum bytes hold next.
 
 Receive path and responder (``rtl/sys``, receive and system clocks)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -57,7 +57,7 @@ check-systx-fifo:
 # Packetizer and both MACs behind the event FIFO, every frame parsed back and
 # the records reassembled, with writer resets and then with system resets.
 # Each hand-over on the flush timer is timed. Nine planted faults follow, in
-# short runs that pass unchanged: IPv4 checksum not inverted, record offset
+# short runs that pass unchanged: IPv4 checksum high byte not inverted, record offset
 # off by two bytes, a short inter-frame gap, an abort record without its
 # abort flag, a packetizer that does not skip to a record start after its
 # reset, a staging RAM read decided a byte early, a flush timer that expires
@@ -84,7 +84,7 @@ check-systx-frames:
 		> $(SYSTX_BUILD)/frames/short.log 2>&1
 	grep -q '^PASS' $(SYSTX_BUILD)/frames/short.log
 	$(SYSTX_MUTANT) $(SYSTX_BUILD)/frames/checksum rtl/sys/mac_tx.sv \
-		's/IP_PROTOCOL_UDP, ~ip_sum/IP_PROTOCOL_UDP, ip_sum/' systx_frames_tb \
+		's/<= ~ip_sum\[15:8\];/<= ip_sum[15:8];/' systx_frames_tb \
 		-- $(SYSTX_FRAME_SRC) -- +records=300 +resets=0 +rate_check=0
 	$(SYSTX_MUTANT) $(SYSTX_BUILD)/frames/offset rtl/sys/packetizer.sv \
 		's/{5.d0, count, start_second, 1.b0}/{5'"'"'d0, count, 1'"'"'b0, 1'"'"'b0}/' systx_frames_tb \

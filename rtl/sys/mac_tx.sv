@@ -5,9 +5,9 @@
 // frame boundary, reply frames first: the MAC sends preamble and SFD, then
 // either the Ethernet, IPv4, UDP and datagram headers followed by the staged
 // payload, or the reply frame as it streams in, then padding, FCS and the
-// inter-frame gap. The header is read byte by byte from constants and from
-// the addresses and slot descriptor taken as the frame starts, and the IPv4
-// checksum is summed one word a cycle during the preamble.
+// inter-frame gap. The header is loaded as the frame starts into a ring of
+// byte registers that turns once a cycle, and the IPv4 checksum is summed one
+// word a cycle during the preamble and written into the ring.
 module mac_tx
   import eth_pkg::*;
 #(
@@ -266,60 +266,81 @@ module mac_tx
     end
   end
 
-  // Addresses, taken as each frame starts
-  logic [47:0] frame_dst_mac;
-  logic [47:0] frame_src_mac;
-  logic [31:0] frame_src_ip;
-  logic [31:0] frame_dst_ip;
-  logic [15:0] frame_dst_port;
-
-  always_ff @(posedge clk)
-    if (phase == IDLE) begin
-      frame_dst_mac  <= dst_mac;
-      frame_src_mac  <= src_mac;
-      frame_src_ip   <= src_ip;
-      frame_dst_ip   <= dst_ip;
-      frame_dst_port <= dst_port;
-    end
-
-  // Descriptor of the slot being sent
-  //
-  // We copy it into frame registers while idle, as with the addresses, which
-  // keeps the slot arrays behind send_slot off the header byte path. A data
-  // frame leaves IDLE only once its slot is full, and the descriptor is
-  // written at the same edge as the full flag, so the copy is current when
-  // the frame starts.
+  // Descriptor of the slot being sent. A data frame leaves IDLE only once
+  // its slot is full, and the descriptor is written at the same edge as the
+  // full flag, so it is current when the frame starts.
   logic [10:0] length_next;
-  logic [10:0] frame_length;
-  logic [15:0] frame_offset;
-  logic        frame_restart;
-  logic [31:0] frame_sequence;
-  logic [15:0] sequence_low;
-  logic [10:0] ip_length, udp_length;
 
-  assign length_next  = slot_length[send_slot];
-  assign sequence_low = frame_sequence[15:0];
+  assign length_next = slot_length[send_slot];
 
-  always_ff @(posedge clk)
-    if (phase == IDLE) begin
-      frame_length   <= length_next;
-      frame_offset   <= slot_offset[send_slot];
-      frame_restart  <= slot_restart[send_slot];
-      frame_sequence <= slot_sequence[send_slot];
-    end
-
-  // A payload of at most 1,460 bytes keeps both lengths within 11 bits
   always_ff @(posedge clk) begin
     if (phase == IDLE) begin
       payload_left <= length_next;
       payload_last <= length_next == 11'd1;
-      ip_length    <= length_next + 11'(IP_BYTES);
-      udp_length   <= length_next + 11'(UDP_BYTES);
     end else if (phase == PAYLOAD) begin
       payload_left <= payload_left - 11'd1;
       payload_last <= payload_left == 11'd2;
     end
   end
+
+  // Header register
+  //
+  // The whole header is loaded into a ring of byte slots while the MAC is
+  // idle, from the address inputs and the descriptor, and the ring turns one
+  // slot a cycle from then on. The preamble has a fixed length, so every
+  // byte passes slot 0 exactly when it is due and no byte select is needed.
+  // The ring is loaded turned back by PREAMBLE_BYTES, because byte 0 is
+  // taken at the SFD. During the preamble the checksum words are read from
+  // the slots their bytes sit in at that cycle.
+  //
+  // A payload of at most 1,460 bytes keeps both lengths within 11 bits.
+  localparam int IP_LENGTH_BYTE = ETH_HEADER_BYTES + 2;
+  localparam int SEQUENCE_BYTE  = ETH_HEADER_BYTES + 4;
+  localparam int CHECKSUM_BYTE  = ETH_HEADER_BYTES + 10;
+  localparam int SRC_IP_BYTE    = ETH_HEADER_BYTES + 12;
+  localparam int DST_IP_BYTE    = ETH_HEADER_BYTES + 16;
+
+  logic [HEADER_BYTES*8-1:0] header_image;
+  logic [HEADER_BYTES*8-1:0] header_load;
+  logic [HEADER_BYTES*8-1:0] header_slot;
+
+  // Slot that holds a header byte at a cycle of the frame, counted from the
+  // first preamble byte
+  function automatic int slot_of(input int index, input int cycle);
+    return (index + PREAMBLE_BYTES - cycle + HEADER_BYTES) % HEADER_BYTES;
+  endfunction
+
+  function automatic logic [15:0] word_at(input logic [HEADER_BYTES*8-1:0] slots,
+                                          input int index, input int cycle);
+    return {slots[8*slot_of(index, cycle) +: 8], slots[8*slot_of(index + 1, cycle) +: 8]};
+  endfunction
+
+  assign header_image = {dst_mac, src_mac, ETHERTYPE_IPV4,
+                         16'h4500, 5'd0, length_next + 11'(IP_BYTES),
+                         slot_sequence[send_slot][15:0], 16'h4000,
+                         IP_TTL, IP_PROTOCOL_UDP, 16'h0000, src_ip, dst_ip,
+                         UDP_PORT_EVENT, dst_port, 5'd0, length_next + 11'(UDP_BYTES), 16'h0000,
+                         DATAGRAM_MAGIC, DATAGRAM_VERSION, PORT, 7'd0, slot_restart[send_slot],
+                         slot_sequence[send_slot], slot_offset[send_slot], 5'd0, length_next};
+
+  always_comb
+    for (int i = 0; i < HEADER_BYTES; i++)
+      header_load[8*slot_of(i, 0) +: 8] = header_image[8*(HEADER_BYTES - 1 - i) +: 8];
+
+  // The checksum is final in the cycle of header byte 1. At the end of that
+  // cycle it is written into the two slots its bytes hold in the next one.
+  localparam int CHECKSUM_CYCLE = PREAMBLE_BYTES + 3;
+
+  always_ff @(posedge clk)
+    if (phase == IDLE) begin
+      header_slot <= header_load;
+    end else begin
+      header_slot <= {header_slot[7:0], header_slot[HEADER_BYTES*8-1:8]};
+      if (phase == HEADER && count == 6'd1) begin
+        header_slot[8*slot_of(CHECKSUM_BYTE, CHECKSUM_CYCLE) +: 8]     <= ~ip_sum[15:8];
+        header_slot[8*slot_of(CHECKSUM_BYTE + 1, CHECKSUM_CYCLE) +: 8] <= ~ip_sum[7:0];
+      end
+    end
 
   // IPv4 checksum, one word a cycle while the preamble goes out
   //
@@ -329,14 +350,17 @@ module mac_tx
   // The word added at preamble byte n is picked at byte n - 1, which keeps
   // the selection out of the adder's path.
   logic [15:0] ip_word;
+  logic [10:0] ip_length;
+
+  assign ip_length = 11'(word_at(header_slot, IP_LENGTH_BYTE, 0));
 
   always_ff @(posedge clk)
     case (count[2:0])
-      3'd0:    ip_word <= sequence_low;
-      3'd1:    ip_word <= frame_src_ip[31:16];
-      3'd2:    ip_word <= frame_src_ip[15:0];
-      3'd3:    ip_word <= frame_dst_ip[31:16];
-      3'd4:    ip_word <= frame_dst_ip[15:0];
+      3'd0:    ip_word <= word_at(header_slot, SEQUENCE_BYTE, 0);
+      3'd1:    ip_word <= word_at(header_slot, SRC_IP_BYTE, 1);
+      3'd2:    ip_word <= word_at(header_slot, SRC_IP_BYTE + 2, 2);
+      3'd3:    ip_word <= word_at(header_slot, DST_IP_BYTE, 3);
+      3'd4:    ip_word <= word_at(header_slot, DST_IP_BYTE + 2, 4);
       3'd5:    ip_word <= IP_CONSTANT_SUM[15:0];
       default: ip_word <= 16'h0000;
     endcase
@@ -347,39 +371,8 @@ module mac_tx
     else if (phase == PREAMBLE || phase == HEADER && count == 6'd0)
       ip_sum <= {1'b0, ip_sum[15:0]} + {1'b0, ip_word} + {16'd0, ip_sum[16]};
 
-  // Header bytes, each looked up a cycle before it goes out
-  //
-  // The byte is picked by a one-hot position that moves along with the
-  // header. An AND-OR on it maps to about half the LUTs of a
-  // multiplexer on the binary count.
-  logic [HEADER_BYTES*8-1:0] header;
-  logic [HEADER_BYTES-1:0]   header_hot;
-  logic [7:0]                header_pick;
-
-  assign header = {frame_dst_mac, frame_src_mac, ETHERTYPE_IPV4,
-                   16'h4500, 5'd0, ip_length, sequence_low, 16'h4000,
-                   IP_TTL, IP_PROTOCOL_UDP, ~ip_sum[15:0], frame_src_ip, frame_dst_ip,
-                   UDP_PORT_EVENT, frame_dst_port, 5'd0, udp_length, 16'h0000,
-                   DATAGRAM_MAGIC, DATAGRAM_VERSION, PORT, 7'd0, frame_restart,
-                   frame_sequence, frame_offset, 5'd0, frame_length};
-
-  always_ff @(posedge clk) begin
-    if (phase == HEADER)
-      header_hot <= header_hot << 1;
-    else if (phase == PREAMBLE && count == 6'd7)
-      header_hot <= HEADER_BYTES'(2);
-    else
-      header_hot <= HEADER_BYTES'(1);
-  end
-
-  always_comb begin
-    header_pick = 8'h00;
-    for (int i = 0; i < HEADER_BYTES; i++)
-      header_pick = header_pick | (header[8*(HEADER_BYTES - 1 - i) +: 8] & {8{header_hot[i]}});
-  end
-
   always_ff @(posedge clk)
-    header_byte <= header_pick;
+    header_byte <= header_slot[7:0];
 
   // Payload bytes, most significant first
   always_ff @(posedge clk) begin
