@@ -129,7 +129,6 @@ module mac_tx
     payload_word  <= payload_stage;
   end
 
-
   // Slot hand-over and release
   always_ff @(posedge clk) begin
     if (rst) begin

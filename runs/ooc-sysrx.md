@@ -169,3 +169,53 @@ output or answer. Its planted faults (a strobe on the wrong word, the pick
 without the held-back slot, a page read from the wrong half) were caught.
 Seed 3 of `1ca3936` and seed 4 of every step were not run, and hold is not
 in the report.
+
+## Receive FIFO read enables (`28ee82b`)
+
+On the routed full design the receive FIFO's RAM enables were among the
+system clock's worst paths: 8.86 ns from `g_receive[0].read_rst` through the
+output flags and `stage_take` into the RAM's OCEB, and 9.05 and 8.22 ns from
+`read_rst` and `rd_commit_view` through `ram_q_valid` and `rd_fetch` into
+CEB, with 2.6 to 3.9 ns of it in the last net into the RAM. The read side
+now keeps two flags decided a cycle ahead, `rd_more` (read pointer below the
+commit) and `rd_full` (all three read slots full), and the read reset no
+longer reaches either enable. Each enable is one LUT of flops and
+`rd_ready`.
+
+Out of context the plain `rx_fifo` is limited by the RAM's clock to output
+(4.26 ns) before and after, so we also placed and routed it with
+`flow/bram_outreg.py` applied, by hand with the same nextpnr command as
+`make ooc-sysrx`. In that netlist the longest chain of logic cells into
+CEB was 5 before the change and into OCEB 2, and it is 1 into each after
+it. `sys_top` is from `make ooc-sysrx` and includes the MAC changes
+in its last row.
+
+| Version | `rx_fifo` rd_clk (MHz) | With output register (MHz) | Logic cells | FFs | `sys_top` sys_clk (MHz) |
+| --- | --- | --- | --- | --- | --- |
+| `457b420` | 199.5, 197.7, 202.1 | 244.0, 271.2, 285.6 | 235 | 123 | 142.2, 155.9, 144.9 |
+| `28ee82b` | 198.9, 197.0, 195.7 | 219.1, 212.9, 202.0 | 179 | 125 | 149.7, 157.7, 159.0 |
+| `49041dc` | (same FIFO) | (same FIFO) | 179 | 125 | 144.9, 146.3, 146.9 |
+
+Figures are seeds 1 to 3 at 167 MHz. With the output register the FIFO's
+worst path moved from the commit compare into `rd_ptr`'s enable (4.10 ns on
+seed 1) to the read pointer's incrementer and compare into `rd_more` (4.56
+ns on seed 1, 4.95 ns on seed 3), a fabric path that ends in a flop next to
+the others and not at the RAM.
+
+```
+step1 seed1: Source rd_ptr_TRELLIS_FF_Q_1.Q ... Sink rd_more_TRELLIS_FF_Q.M  1.72 ns logic, 2.84 ns routing
+sys_top.seed2.log: ERROR: Max frequency for clock  'sys_clk': 146.28 MHz (FAIL at 167.00 MHz)
+```
+
+The whole system side still misses 167 MHz on every seed, on paths outside
+the FIFO (the register block's counter pick into `read_amount`, the
+responder's reply FIFO into the MAC's `count`, the responder's header
+select). It moves by several MHz from one netlist to the next with the
+placement. After `flow/bram_outreg.py` the `sys_top` netlist converts the
+same 40 read ports as before, both receive FIFOs among them. A lockstep
+testbench kept outside the repository ran the FIFO of `457b420` and of
+`28ee82b` side by side for 400,000 read cycles at three writer clocks with
+random resets and ready patterns and found no difference at the ports, and
+it reported a planted wrong stage enable. The full design was not placed
+and routed, so the routed delays into CEB and OCEB are not known yet. Seed 4
+and hold were not run.

@@ -77,3 +77,44 @@ side lost 6 MHz on seed 1 (131.9 to 126.0 MHz), still 19 MHz above the
 target. Together with the receive units these pass alone, but the whole
 system side does not (`ooc-sysrx.md`), on the packetizer's read strobe into
 the FIFO. Seed 4 and hold were not run.
+
+## MAC content flags and header ring (`d264f44`, `49041dc`)
+
+Two of the routed full design's worst system paths were in `mac_tx`. The
+54-way header byte pick took 8.34 to 9.52 ns from one `header_hot` flop
+through three LUT levels into `header_byte`, 4.4 to 6.0 ns of it the first
+net. The minimum-length compare of `frame_bytes` took its carry chain into
+the sequencer's `count` (8.81 ns). The two content-end compares are now the
+flags `payload_last` and `pad_due`, which step with their counts
+(`d264f44`). The header is loaded into a ring of byte registers while the
+MAC is idle and turns one slot a cycle, so no byte select is left
+(`49041dc`).
+
+Plain `make ooc-systx` is limited by the staging RAM's clock to output
+(4.26 ns) on every version, so we also placed and routed `mac_tx` with
+`flow/bram_outreg.py` applied, by hand with the same nextpnr command.
+Figures are seeds 1 to 3 at 167 MHz, and cells are from the plain run.
+
+| Version | `make ooc-systx` (MHz) | With output register (MHz) | Logic cells | FFs |
+| --- | --- | --- | --- | --- |
+| `457b420` | 196.5, 193.8, 195.9 | 240.7, 244.5, 229.3 | 780 | 581 |
+| `d264f44` | 194.1, 196.9, 194.3 | 229.8, 233.1, 224.2 | 752 | 583 |
+| `49041dc` | 194.4, 193.8, 197.0 | 242.8, 244.5, 245.3 | 841 | 708 |
+
+```
+457b420 seed 3, output register: Source header_hot_TRELLIS_FF_Q_15.Q ... Sink header_byte_TRELLIS_FF_Q_7.M  1.13 ns logic, 3.23 ns routing
+49041dc seed 3, output register: Source datagrams_sent_TRELLIS_FF_Q_6.Q ... Sink datagrams_sent_TRELLIS_FF_Q_7.CE  2.10 ns logic, 1.98 ns routing
+```
+
+With the output register the header path was the worst on seed 3 of the
+first two versions and is gone in the third. What limits the ring version
+on every seed is the sent counters' saturating carry into their enables,
+which was there before. The flags bring no gain out of context, where the
+compare was never the worst path. The ring costs about 125 flip-flops and
+90 logic cells a port. A lockstep testbench kept outside the repository ran
+each new `mac_tx` beside the one of `457b420` inside `systx_frames_tb`
+(seeds 1 and 4 for `d264f44`, and 1, 4 and 5 for `49041dc`, with writer
+and system resets and reply frames) and found
+no difference in any output in any cycle. It reported a planted short
+inter-frame gap. The full design was not placed and routed, so the routed
+effect on the two paths is not known yet. Seed 4 and hold were not run.
