@@ -111,7 +111,10 @@ first two versions and is gone in the third. What limits the ring version
 on every seed is the sent counters' saturating carry into their enables,
 which was there before. The flags bring no gain out of context, where the
 compare was never the worst path. The ring costs about 125 flip-flops and
-90 logic cells a port. A lockstep testbench kept outside the repository ran
+90 logic cells a port. `make synth` of the whole design gives 50,035 LUT4
+(carry cells counted as two) and 42,532 flip-flops on `49041dc`, against
+49,708 and 42,270 on `457b420`, and `flow/bram_outreg.py` converts 40 read
+ports on both. A lockstep testbench kept outside the repository ran
 each new `mac_tx` beside the one of `457b420` inside `systx_frames_tb`
 (seeds 1 and 4 for `d264f44`, and 1, 4 and 5 for `49041dc`, with writer
 and system resets and reply frames) and found
