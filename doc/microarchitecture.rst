@@ -1988,12 +1988,28 @@ A reply frame is started only at a frame boundary and ahead of any staged
 datagram. Once its first byte is taken, ``reply_valid`` must stay high until
 ``reply_last``, because the MAC cannot pause the wire in mid-frame.
 
-``mac_tx`` sums the IPv4 header checksum one 16-bit word at a time during
-the preamble. The word to add next is picked a byte ahead into a register,
-so the selection does not sit in front of the adder. The descriptor of the
-slot being sent is copied into frame registers while the MAC is idle,
-together with the addresses, so the header byte select reads only
-registers.
+The content of a data frame ends when the payload count reaches one, and
+padding follows while the frame holds fewer than 59 bytes. ``mac_tx`` keeps
+both compares in flags that step with their counts (``payload_last`` and
+``pad_due``), so no count compare sits in front of the sequencer, and an
+assertion checks each flag against its count every cycle.
+
+``mac_tx`` has no header byte select. While the MAC is idle, all 54 header
+bytes are loaded into a ring of byte registers from the address inputs and
+the descriptor of the slot being sent, and the ring turns one byte a cycle
+from then on. The preamble and SFD always take eight cycles, so every
+header byte reaches the ring's output slot exactly when it is due. The ring
+is loaded seven slots back for this, and byte 0 is in the output slot at the
+SFD. Against the frame registers and the one-hot byte select that it
+replaces, the ring costs about 125 flip-flops and 90 logic cells more in
+each port.
+
+The IPv4 header checksum is summed one 16-bit word at a time during the
+preamble. Each word is read from the two ring slots that its bytes hold in
+that cycle and is picked a byte ahead into a register, so the selection
+does not sit in front of the adder. The sum is final in the cycle of header
+byte 1, and at the end of that cycle it is written into the two slots that
+the checksum bytes hold next.
 
 Receive path and responder (``rtl/sys``, receive and system clocks)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2052,7 +2068,15 @@ flag. Its write side takes the ``out_*`` bytes of ``mac_rx`` as ``wr_data``,
 ``rd_last`` in the system clock, a byte being taken when ``rd_ready`` is
 also high, and offers nothing while its reset is high. The RAM output
 passes a fabric stage before the output register, because the RAM can be
-placed in a row far from the reader. A good frame is committed at its last byte, and a bad or refused frame
+placed in a row far from the reader. The RAM's read enable and the stage
+enable, which becomes the RAM's output register enable after synthesis, are
+each one LUT of flops and ``rd_ready``. For this the reader keeps two flags
+decided a cycle ahead, ``rd_more`` for a read pointer below the commit and
+``rd_full`` for all three read slots full, and an assertion checks each of
+them every cycle. A commit taken from the writer always lies ahead of the
+read pointer, so it sets ``rd_more`` at once. The read reset is kept off
+both enables, because every register that they steer is reset or unused
+while it is high. A good frame is committed at its last byte, and a bad or refused frame
 is dropped by rewinding to the last commit. Both pointers cross with a
 holding register and a toggle and follow the crossing rules above. A receive
 reset drops only the frame in progress, a system reset drops the frames not

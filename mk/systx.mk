@@ -65,11 +65,13 @@ check-systx-fifo:
 # Packetizer and both MACs behind the event FIFO, every frame parsed back and
 # the records reassembled, with writer resets and then with system resets.
 # Each hand-over on the flush timer is timed. Planted faults follow, in
-# short runs that pass unchanged: IPv4 checksum not inverted, record offset
-# off by two bytes, a short inter-frame gap, an abort record without its
-# abort flag, a packetizer that does not skip to a record start after its
-# reset, a staging RAM read a byte early, a flush timer that expires a
-# microsecond early, and a port room flag that ignores the hand-over.
+# short runs that pass unchanged: IPv4 checksum high byte not inverted,
+# record offset off by two bytes, a short inter-frame gap, an abort record
+# without its abort flag, a packetizer that does not skip to a record start
+# after its reset, a staging RAM read decided a byte early, a flush timer
+# that expires a microsecond early, a port room flag that ignores the
+# hand-over, and a wrong next value of each of the MAC's flags payload_last
+# and pad_due, which its own assertions must report.
 check-systx-frames:
 	mkdir -p $(SYSTX_BUILD)/frames
 	$(SYSTX_VERILATOR) --top-module systx_frames_tb -Mdir $(SYSTX_BUILD)/frames/obj \
@@ -91,7 +93,7 @@ check-systx-frames:
 		> $(SYSTX_BUILD)/frames/short.log 2>&1
 	grep -q '^PASS' $(SYSTX_BUILD)/frames/short.log
 	$(SYSTX_MUTANT) $(SYSTX_BUILD)/frames/checksum rtl/sys/mac_tx.sv \
-		's/IP_PROTOCOL_UDP, ~ip_sum/IP_PROTOCOL_UDP, ip_sum/' systx_frames_tb \
+		's/<= ~ip_sum\[15:8\];/<= ip_sum[15:8];/' systx_frames_tb \
 		-- $(SYSTX_FRAME_SRC) -- +records=300 +resets=0 +rate_check=0
 	$(SYSTX_MUTANT) $(SYSTX_BUILD)/frames/offset rtl/sys/packetizer.sv \
 		's/{5.d0, count, start_second, 1.b0}/{5'"'"'d0, count, 1'"'"'b0, 1'"'"'b0}/' systx_frames_tb \
@@ -114,6 +116,12 @@ check-systx-frames:
 	$(SYSTX_MUTANT) $(SYSTX_BUILD)/frames/stale_room rtl/sys/packetizer.sv \
 		's/port_room \& ~datagram_valid;/port_room;/' systx_frames_tb \
 		-- $(SYSTX_FRAME_SRC) -- +seed=1 +records=1500 +resets=12
+	$(SYSTX_MUTANT) $(SYSTX_BUILD)/frames/last_early rtl/sys/mac_tx.sv \
+		's/payload_last <= payload_left == 11.d2;/payload_last <= payload_left == 11'"'"'d3;/' systx_frames_tb \
+		-- $(SYSTX_FRAME_SRC) -- +records=300 +resets=0 +rate_check=0
+	$(SYSTX_MUTANT) $(SYSTX_BUILD)/frames/pad_late rtl/sys/mac_tx.sv \
+		's/frame_bytes != 7.(MIN_FRAME_BYTES - 2)/frame_bytes != 7'"'"'(MIN_FRAME_BYTES - 1)/' systx_frames_tb \
+		-- $(SYSTX_FRAME_SRC) -- +records=300 +resets=0 +rate_check=0
 
 # Four-state run under Icarus: no unknown control output after reset. A MAC
 # whose phase register is left out of reset must fail it.
