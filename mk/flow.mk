@@ -27,7 +27,7 @@ SEED      ?= $(FLOW_SEED)
 # router1 took over 20 minutes for the first 50,000 of 285,000 arcs of the
 # full design, so the full design is routed with router2
 PNR_OPTIONS := --placer static --router router2
-PNR_SCRIPTS := flow/floorplan.py flow/pnr_clock_delays.py
+PNR_SCRIPTS := flow/floorplan.py flow/pnr_post_route.py flow/pnr_clock_delays.py flow/pnr_net_delays.py
 PNR_KEY   := $(shell { cat $(LPF) $(PNR_SCRIPTS); echo $(PNR_OPTIONS); nextpnr-ecp5 --version; } 2>/dev/null | sha1sum | cut -c1-12)
 PNR_DIR   := $(FLOW_DIR)/pnr-$(SYNTH_KEY)-$(PNR_KEY)-seed$(SEED)
 
@@ -132,7 +132,7 @@ pnr-hold-cases: $(PNR_HOLD_DIR)/hold-8.log $(PNR_HOLD_DIR)/hold-0.log
 # report, routed clock delays and configuration, so the report is made from
 # them and fails the target. Only a run that meets timing is packed.
 PNR_COMMAND = $(NEXTPNR) --json $(SYNTH_DIR)/daq_top.json --lpf $(LPF) $(PNR_OPTIONS) --seed $(SEED) \
-	--pre-place flow/floorplan.py --post-route flow/pnr_clock_delays.py \
+	--pre-place flow/floorplan.py --post-route flow/pnr_post_route.py \
 	--report $(PNR_DIR)/report.json --placed-svg $(PNR_DIR)/placed.svg \
 	--textcfg $(PNR_DIR)/daq_top.config.part --log $(PNR_DIR)/pnr.log
 
@@ -143,9 +143,9 @@ PNR_TIME_LIMIT ?= 80m
 
 $(PNR_DIR)/daq_top.config: $(SYNTH_DIR)/daq_top.json
 	mkdir -p $(PNR_DIR)
-	rm -f $(PNR_DIR)/report.json $(PNR_DIR)/clock_delays.json $(PNR_DIR)/daq_top.bit $(PNR_DIR)/failed
+	rm -f $(PNR_DIR)/report.json $(PNR_DIR)/clock_delays.json $(PNR_DIR)/net_delays.json $(PNR_DIR)/daq_top.bit $(PNR_DIR)/failed
 	echo '$(PNR_COMMAND)' > $(PNR_DIR)/pnr.command
-	PNR_CLOCK_DELAYS=$(PNR_DIR)/clock_delays.json timeout $(PNR_TIME_LIMIT) $(PNR_COMMAND) > /dev/null 2>&1; \
+	PNR_CLOCK_DELAYS=$(PNR_DIR)/clock_delays.json PNR_NET_DELAYS=$(PNR_DIR)/net_delays.json timeout $(PNR_TIME_LIMIT) $(PNR_COMMAND) > /dev/null 2>&1; \
 		echo $$? > $(PNR_DIR)/pnr.status
 	test -f $(PNR_DIR)/daq_top.config.part && mv $(PNR_DIR)/daq_top.config.part $@ || touch $(PNR_DIR)/failed
 
@@ -153,8 +153,38 @@ pnr: synth $(PNR_DIR)/daq_top.config
 	test ! -f $(PNR_DIR)/placed.svg || $(PYTHON) flow/svg_to_png.py $(PNR_DIR)/placed.svg $(PNR_DIR)/placed.png
 	if [ "$$(cat $(PNR_DIR)/pnr.status)" = 0 ]; then \
 		ecppack --compress $(PNR_DIR)/daq_top.config $(PNR_DIR)/daq_top.bit; fi
+	if [ -f $(PNR_DIR)/daq_top.config ]; then \
+		$(PYTHON) flow/endpoint_slack.py $(PNR_DIR)/net_delays.json --report $(PNR_DIR)/report.json \
+			--margin 0.5 > $(PNR_DIR)/endpoints.md || exit 1; fi
 	$(PYTHON) flow/pnr_report.py $(PNR_DIR) > $(PNR_DIR)/run-draft.md; \
 		status=$$?; cat $(PNR_DIR)/run-draft.md; exit $$status
+
+# Endpoint slack from the routed net delays
+# The small case has one core clock path that misses by 0.76 ns, a block
+# RAM with an output register, and a LUT that feeds itself. A dump with a
+# delay that is not a number must be refused, and a copy of the script with
+# no LUT delay must give another worst path.
+CHECKS += endpoint-slack
+SLACK_DIR   := $(FLOW_DIR)/endpoint_slack
+SLACK_CASES := tests/cases/endpoint_slack
+
+check-endpoint-slack:
+	mkdir -p $(SLACK_DIR)
+	$(PYTHON) flow/endpoint_slack.py $(SLACK_CASES)/small.json --margin 1 > $(SLACK_DIR)/small.md
+	cat $(SLACK_DIR)/small.md
+	grep -qx '| core_clk | 12.500 | 2 | 1 | 1 | 13.26 | not reported |' $(SLACK_DIR)/small.md
+	grep -qx '| sys_clk | 8.000 | 3 | 0 | 0 | 6.72 | not reported |' $(SLACK_DIR)/small.md
+	grep -qx '  13.26 ns to ff_b.DI' $(SLACK_DIR)/small.md
+	grep -qx 'Cells of other types, not timed here: EHXPLLL 1' $(SLACK_DIR)/small.md
+	sed 's/^ *7.5$$/ "late"/' $(SLACK_CASES)/small.json > $(SLACK_DIR)/malformed.json
+	! cmp -s $(SLACK_CASES)/small.json $(SLACK_DIR)/malformed.json
+	if $(PYTHON) flow/endpoint_slack.py $(SLACK_DIR)/malformed.json > /dev/null 2>&1; then \
+		echo "malformed dump was accepted"; exit 1; fi
+	sed 's/("D", "F"): 0.18/("D", "F"): 0.18, ("C", "F"): 0.0/' flow/endpoint_slack.py > $(SLACK_DIR)/planted.py
+	$(PYTHON) $(SLACK_DIR)/planted.py $(SLACK_CASES)/small.json --margin 1 > $(SLACK_DIR)/planted.md
+	if grep -qx '  13.26 ns to ff_b.DI' $(SLACK_DIR)/planted.md; then \
+		echo "planted LUT delay was not caught"; exit 1; fi
+	@echo "endpoint slack matches the small case, malformed dump refused, planted LUT delay caught"
 
 # Size of every unit from a synthesis that keeps the hierarchy, outside CI
 SIZE_DIR := $(FLOW_DIR)/size-$(SYNTH_KEY)
