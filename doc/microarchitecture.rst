@@ -1686,6 +1686,17 @@ the header, and a new boundary moves it to cycle 14, which has no message
 bit. A simulation check compares the registered bit with the pick from the
 position itself in every cycle.
 
+The decision to place the boundary afresh (``replace``) restarts the
+position, the dividers and the message bits, so it is a flip-flop too. It
+is taken a cycle ahead from the toggle one synchronizer stage earlier and
+from the guard window moved back by one position. The message picks and the
+cycle 14 parity read their own copy of the 14 position bits they use
+(``pick_upper`` for positions 29 and 0 to 5, ``pick_lower`` for 14 to 20),
+which leaves the ring and the boundary logic with short nets. Both groups
+of flip-flops carry ``keep``, because Yosys merges flip-flops with the same
+inputs otherwise. A second simulation check compares ``replace`` with the
+decision taken from the position itself.
+
 ==================  ===  ======  ============================================
 Port                Dir  Width   Meaning
 ==================  ===  ======  ============================================

@@ -9,17 +9,29 @@ pins:
 check-pins:
 	$(PYTHON) scripts/pins.py check
 
-# Command path testbench, clean, with a planted line fault, and with the
-# serializer's early guard narrowed so that it samples a frame about to change
+# Command path testbench, clean, with a planted line fault, with the
+# serializer's early guard narrowed so that it samples a frame about to change,
+# and with wrong terms in the boundary decided ahead and in the position copy
 CHECKS += cmd_path
 CMD_PATH_SOURCES := rtl/pkg/frame_pkg.sv rtl/decoder/cmd_encoder.sv rtl/decoder/cmd_serializer.sv tb/top_dev/cmd_path_tb.sv
+
+# A planted serializer fault must leave its simulation message in the log
+define cmd_path_plant
+	sed '$(2)' rtl/decoder/cmd_serializer.sv > $(BUILD)/top/cmd_serializer_$(1).sv
+	! cmp -s rtl/decoder/cmd_serializer.sv $(BUILD)/top/cmd_serializer_$(1).sv
+	iverilog -g2012 -o $(BUILD)/top/cmd_path_$(1)_tb \
+		$(subst rtl/decoder/cmd_serializer.sv,$(BUILD)/top/cmd_serializer_$(1).sv,$(CMD_PATH_SOURCES))
+	vvp -n $(BUILD)/top/cmd_path_$(1)_tb > $(BUILD)/top/cmd_path_$(1).log 2>&1 || true
+	grep -q '$(3)' $(BUILD)/top/cmd_path_$(1).log
+	@echo "planted $(4) caught"
+endef
 
 check-cmd_path:
 	mkdir -p $(BUILD)/top
 	iverilog -g2012 -o $(BUILD)/top/cmd_path_tb $(CMD_PATH_SOURCES)
 	vvp -n $(BUILD)/top/cmd_path_tb | tee $(BUILD)/top/cmd_path.log | tail -3
 	grep -q '^PASS' $(BUILD)/top/cmd_path.log
-	! grep -q 'picked ahead' $(BUILD)/top/cmd_path.log
+	! grep -q -e 'picked ahead' -e 'decided ahead' $(BUILD)/top/cmd_path.log
 	if vvp -n $(BUILD)/top/cmd_path_tb +plant > $(BUILD)/top/cmd_path_plant.log 2>&1; then \
 		echo "planted line fault was not caught"; exit 1; fi
 	grep -q 'ERROR frame' $(BUILD)/top/cmd_path_plant.log
@@ -32,14 +44,9 @@ check-cmd_path:
 		echo "planted sampling guard fault was not caught"; exit 1; fi
 	grep -q 'ERROR sample' $(BUILD)/top/cmd_path_early.log
 	@echo "planted sampling guard fault caught"
-	sed 's/message_bit <= !(rst || replace) && next_bit;/message_bit <= next_bit;/' rtl/decoder/cmd_serializer.sv \
-		> $(BUILD)/top/cmd_serializer_ahead.sv
-	! cmp -s rtl/decoder/cmd_serializer.sv $(BUILD)/top/cmd_serializer_ahead.sv
-	iverilog -g2012 -o $(BUILD)/top/cmd_path_ahead_tb \
-		$(subst rtl/decoder/cmd_serializer.sv,$(BUILD)/top/cmd_serializer_ahead.sv,$(CMD_PATH_SOURCES))
-	vvp -n $(BUILD)/top/cmd_path_ahead_tb > $(BUILD)/top/cmd_path_ahead.log 2>&1 || true
-	grep -q 'picked ahead' $(BUILD)/top/cmd_path_ahead.log
-	@echo "planted message pick without the boundary guard caught"
+	$(call cmd_path_plant,ahead,s/message_bit <= !(rst || replace) && next_bit;/message_bit <= next_bit;/,picked ahead,message pick without the boundary guard)
+	$(call cmd_path_plant,decided,s/|| position\[CYCLES-1\]$$/|| position[CYCLES-2]/,decided ahead,boundary decision with an unshifted window)
+	$(call cmd_path_plant,copy,s/pick_lower <= position\[19:13\];/pick_lower <= position[20:14];/,picked ahead,position copy a cycle ahead)
 
 # Out-of-context timing of the command path, four seeds side by side, at a
 # third above each unit's clock

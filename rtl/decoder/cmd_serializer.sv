@@ -27,11 +27,13 @@ module cmd_serializer
     // Toggle synchronizer
     logic [2:0] toggle_sync;
     logic       arrived;
+    logic       arriving;
 
     always_ff @(posedge sclk)
         toggle_sync <= {toggle_sync[1:0], frame_toggle};
 
-    assign arrived = toggle_sync[2] ^ toggle_sync[1];
+    assign arrived  = toggle_sync[2] ^ toggle_sync[1];
+    assign arriving = toggle_sync[1] ^ toggle_sync[0];
 
     // Frame position
     //
@@ -49,21 +51,57 @@ module cmd_serializer
     // toggle and the sample and 37 ns before the encoder's next slot.
     logic [CYCLES-1:0] position;
     logic              aligned;
-    logic              off_centre;
     logic              replace;
     logic              boundary;
     logic              pending;
 
-    assign off_centre = position[CYCLES-1 -: GUARD + 1] != '0 || position[EARLY-1:0] != '0;
-    assign replace    = arrived && (!aligned || off_centre);
-
     // A reset or a new boundary sets the position to CENTRE through the
     // flops' own set and reset, and it rotates otherwise.
+    (* keep *)
     always_ff @(posedge sclk)
         if (rst || replace)
             position <= CYCLES'(1) << CENTRE;
         else
             position <= {position[CYCLES-2:0], position[CYCLES-1]};
+
+    // New boundary, decided a cycle ahead
+    //
+    // replace restarts the position, its copy and the four encoders, so it
+    // leaves a flop. It is taken from the toggle one stage earlier and from
+    // the guard window moved back by one position, which is where the
+    // rotation puts it. After a reset or a new boundary the position is
+    // CENTRE, outside the window.
+    always_ff @(posedge sclk)
+        replace <= arriving && (rst || !replace && (!aligned || position[CYCLES-1]
+                   || position[CYCLES-2 -: GUARD + 1] != '0 || position[EARLY-2:0] != '0));
+
+`ifndef SYNTHESIS
+    // The decision taken ahead must equal the one from the position itself
+    always @(posedge sclk)
+        if (!rst && replace !== (arrived && (!aligned || position[CYCLES-1 -: GUARD + 1] != '0
+                                                     || position[EARLY-1:0] != '0)))
+            $error("cmd_serializer: boundary decided ahead differs from the position");
+`endif
+
+    // Copy of the position for the codewords
+    //
+    // The message picks and the cycle-14 parity read their own copy of the
+    // position bits they use, so the ring and the boundary logic keep short
+    // nets of their own. pick_upper copies positions 29 and 0 to 5 and
+    // pick_lower positions 14 to 20. Yosys merges the copy back into the
+    // ring unless both blocks carry keep.
+    logic [6:0] pick_upper;
+    logic [6:0] pick_lower;
+
+    (* keep *)
+    always_ff @(posedge sclk)
+        if (rst || replace) begin
+            pick_upper <= '0;
+            pick_lower <= 7'd1;
+        end else begin
+            pick_upper <= {position[4:0], position[CYCLES-1 -: 2]};
+            pick_lower <= position[19:13];
+        end
 
     // boundary is set in the cycle that the position is LAST
     always_ff @(posedge sclk) begin
@@ -136,11 +174,11 @@ module cmd_serializer
         // CENTRE, which carries no message bit.
         always_ff @(posedge sclk) begin
             logic next_bit;
-            next_bit = position[CYCLES-1] && HEADER[i];
+            next_bit = pick_upper[0] && HEADER[i];
             for (int n = 1; n < 7; n++)
-                next_bit = next_bit || (position[n-1] && sending[6*i + 6 - n]);
+                next_bit = next_bit || (pick_upper[n] && sending[6*i + 6 - n]);
             for (int n = 15; n < 22; n++)
-                next_bit = next_bit || (position[n-1] && sending[24 + 7*i + 21 - n]);
+                next_bit = next_bit || (pick_lower[n-15] && sending[24 + 7*i + 21 - n]);
             message_bit <= !(rst || replace) && next_bit;
         end
 
@@ -159,8 +197,8 @@ module cmd_serializer
 `endif
 
         assign pick[i]  = message_bit || (parity_phase && remainder[7]) ||
-                          (position[14] && payload_parity[0]);
-        assign feedback = (message_bit ^ remainder[7]) && !parity_phase && !position[14];
+                          (pick_lower[0] && payload_parity[0]);
+        assign feedback = (message_bit ^ remainder[7]) && !parity_phase && !pick_lower[0];
 
         always_ff @(posedge sclk)
             if (rst || replace)
