@@ -380,6 +380,24 @@ from the state, because each state makes only one kind of request, and only
 and the steps still to go. It takes ``step_count`` in the request cycle and
 ``steps_left`` otherwise.
 
+Every control event waits for the delay line to stand still, so
+``move_idle`` (no request pending and no step left) is a flip-flop, loaded
+from the next values of ``step_request`` and ``steps_left``. The zero test
+of each codeword's remainder is registered in the same way in
+``codeword_clean``, from the divider's inputs, so the probe verdict and the
+frame's damage flag start from flip-flops placed by the dividers. The
+counters that only TRACK reads (the verified reach of each side, the passed
+probes and the gap count) are held at their start values while the lane is
+in SEARCH or JUMP, and the probe side is held at up in SEARCH. Every way
+into TRACK passes through one of those states, so TRACK starts with the
+same values as when ``lock_now`` and ``slip_now`` cleared them. The receiver
+also reads lock (TRACK or JUMP) and the jump's frame damage (JUMP) from the
+state, and the ``locked`` flip-flop only drives the core. Before these
+changes Yosys put the lock, slip and probe decisions onto synchronous
+resets behind nets of up to 3 ns in the pad boxes, and those were the worst
+lane paths of the routed runs that missed. The lane testbench compares each
+registered term with the one it replaced on every cycle.
+
 A beat is coded as ``{half, beat within the half}``, 0 to 14 and 16 to 30.
 The beat half a frame from the lock beat, where the upper half starts and a
 slip is applied, is then the lock beat with its top bit inverted, so

@@ -9,9 +9,9 @@ LANE_TB_STALE := $(LANE_BUILD)/stale/lane_tb
 LANE_LINT  := verilator --lint-only -Wall tb/lane/lint.vlt
 LANE_CELLS  = $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
-CHECKS += lane-lint lane-rotations lane-restarts lane-relocks lane-realign lane-drift lane-invert lane-probes lane-tracking lane-store lane-path lane-size
+CHECKS += lane-lint lane-rotations lane-restarts lane-relocks lane-realign lane-drift lane-invert lane-probes lane-tracking lane-store lane-path lane-size lane-ahead
 
-.PHONY: lane-bench lane-ooc $(addprefix check-,lane-lint lane-rotations lane-restarts lane-relocks lane-realign lane-drift lane-invert lane-probes lane-tracking lane-store lane-path lane-size)
+.PHONY: lane-bench lane-ooc $(addprefix check-,lane-lint lane-rotations lane-restarts lane-relocks lane-realign lane-drift lane-invert lane-probes lane-tracking lane-store lane-path lane-size lane-ahead)
 
 # A planted fault must make the command exit with 1, the testbench's code
 # for a failed check
@@ -40,7 +40,7 @@ lane-bench:
 	cmp -s rtl/lane/lane_rx.sv $(LANE_BUILD)/lane_rx_two_banks.sv && { echo "FAIL  two-bank build not planted"; exit 1; } || true
 	flock $(LANE_BUILD)/bench.lock env LANE_RX=$(abspath $(LANE_BUILD)/lane_rx_two_banks.sv) \
 	  tb/lane/build_bench.sh $(LANE_BUILD)/two-banks
-	sed 's/if (idle || !locked && !lock_now) begin/if (idle) begin/' \
+	sed 's/if (idle || !lock_held && !lock_now) begin/if (idle) begin/' \
 	  rtl/lane/lane_rx.sv > $(LANE_BUILD)/lane_rx_stale.sv
 	cmp -s rtl/lane/lane_rx.sv $(LANE_BUILD)/lane_rx_stale.sv && { echo "FAIL  stale build not planted"; exit 1; } || true
 	flock $(LANE_BUILD)/bench.lock env LANE_RX=$(abspath $(LANE_BUILD)/lane_rx_stale.sv) \
@@ -101,6 +101,33 @@ check-lane-tracking: lane-bench
 check-lane-store: lane-bench
 	$(call lane_planted,$(LANE_TB_TWO_BANKS) relocks,store)
 	grep -q 'frame store was written' $(LANE_BUILD)/planted-store.log
+
+# Decisions that the receiver takes a cycle ahead, or holds in its state, are
+# compared by the testbench with the terms they replaced. Each gets a wrong
+# term planted in turn, run on a scenario that reaches it: move_idle from
+# the next step count, the codeword check from the divider's next value, the
+# internal lock and the jump damage from the state, and the clears of the
+# verified reach, the passed probes and the probe side held outside TRACK.
+define lane_ahead
+	sed '$(3)' rtl/lane/lane_rx.sv > $(LANE_BUILD)/ahead/$(1).sv
+	cmp -s rtl/lane/lane_rx.sv $(LANE_BUILD)/ahead/$(1).sv && { echo "FAIL  $(1) fault not planted"; exit 1; } || true
+	flock $(LANE_BUILD)/bench.lock env LANE_RX=$(abspath $(LANE_BUILD)/ahead/$(1).sv) tb/lane/build_bench.sh $(LANE_BUILD)/ahead/$(1)
+	$(call lane_planted,$(LANE_BUILD)/ahead/$(1)/lane_tb $(2),ahead-$(1))
+	grep -q 'taken ahead' $(LANE_BUILD)/planted-ahead-$(1).log
+endef
+
+check-lane-ahead: lane-bench
+	@mkdir -p $(LANE_BUILD)/ahead
+	$(LANE_TB) relocks
+	$(LANE_TB) drift
+	$(LANE_TB) probes
+	$(call lane_ahead,idle,drift,s/(steps_now == 7.d1 \&\& !delay_move)/(steps_now == 7'"'"'d1)/)
+	$(call lane_ahead,clean,probes,s/{remainder\[8\*i +: 7\]/{remainder[8*i + 1 +: 7]/)
+	$(call lane_ahead,held,drift,s/assign lock_held *= state != SEARCH;/assign lock_held = state == TRACK;/)
+	$(call lane_ahead,verified,drift,s/if (idle || state != TRACK) begin/if (idle || state == SEARCH) begin/)
+	$(call lane_ahead,passes,relocks,s/if (idle || state != TRACK || nudge_now)/if (idle || nudge_now)/)
+	$(call lane_ahead,side,relocks,s/if (idle || state == SEARCH)$$/if (idle)/)
+	$(call lane_ahead,jump,drift,s/assign damage_hold = state == JUMP;/assign damage_hold = state == JUMP \&\& !move_idle;/)
 
 # The lane path of the top-level testbench with the real decoder, on the
 # seed that showed five unmarked wrong words from probes with neither line

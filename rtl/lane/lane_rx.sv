@@ -267,6 +267,7 @@ module lane_rx
   logic [1:0]   lock_shift;
   logic [3:0]   aligned;
   logic [119:0] gather;
+  logic         lock_held;
   logic         capture;
   logic         header_good;
 
@@ -285,7 +286,7 @@ module lane_rx
   always_ff @(posedge clk)
     at_lock_beat <= beat_next == lock_beat;
 
-  assign capture     = locked && at_lock_beat;
+  assign capture     = lock_held && at_lock_beat;
   assign header_good = gather[119:116] == HEADER;
 
   // Delay line steps
@@ -295,10 +296,15 @@ module lane_rx
   // falling edge of MOVE, where the cell samples it. A new request may
   // arrive during the last pulse of the previous one, which turns the delay
   // round after two cycles at the far tap.
+  //
+  // move_idle (no request and no step left) is registered from the next
+  // values of step_request and steps_left, because every control event
+  // waits for it.
   logic [6:0] tap;
   logic [6:0] steps_left;
   logic       step_up;
   logic       step_request;
+  logic       step_request_next;
   logic [6:0] step_count;
   logic       step_request_up;
   logic       move_idle;
@@ -308,12 +314,13 @@ module lane_rx
   logic [6:0] steps_now;
 
   assign steps_now = step_request ? step_count : steps_left;
-  assign move_idle = !step_request && steps_left == 7'd0;
   assign pulse     = !delay_move && steps_now != 7'd0;
   assign pulse_up  = step_request ? step_request_up : step_up;
 
   always_ff @(posedge clk) begin
     delay_load <= idle;
+    move_idle  <= !step_request_next
+                  && (idle || steps_now == 7'd0 || (steps_now == 7'd1 && !delay_move));
     if (idle) begin
       tap        <= 7'(TAP_START);
       steps_left <= '0;
@@ -389,6 +396,12 @@ module lane_rx
   logic [4:0]   slip_beat;
   logic         header_counted;
 
+  // The lane is locked in TRACK and JUMP, and frames are damaged in JUMP.
+  // The receiver reads both from the state, so the locked flop drives only
+  // its long net to the core.
+  assign lock_held   = state != SEARCH;
+  assign damage_hold = state == JUMP;
+
   // With a gap of one frame gap_count stays at zero, and gap_over is made
   // constant so that synthesis can drop the count
   assign gap_over       = GAP_FRAMES == 1 || gap_count == 2'(GAP_FRAMES - 1);
@@ -403,7 +416,13 @@ module lane_rx
   // codeword MSB first and hold a zero remainder after a clean half. The
   // upper half starts on the capture beat and the lower half 15 beats
   // later, and each result is read on the first beat of the next half.
+  //
+  // Each codeword's zero test is registered from the divider's inputs, so
+  // that half_clean leaves flops next to the dividers. The next remainder
+  // is zero when the shifted remainder equals the generator term that the
+  // step adds.
   logic [31:0] remainder;
+  logic [3:0]  codeword_clean;
   logic        half_start;
   logic        half_clean;
 
@@ -412,11 +431,14 @@ module lane_rx
   endfunction
 
   assign half_start = at_lock_beat || at_slip_beat;
-  assign half_clean = remainder == '0;
+  assign half_clean = &codeword_clean;
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 4; i++)
+    for (int i = 0; i < 4; i++) begin
       remainder[8*i +: 8] <= divide_step(half_start ? 8'h00 : remainder[8*i +: 8], aligned[i]);
+      codeword_clean[i]   <= half_start ? !aligned[i]
+                             : {remainder[8*i +: 7], aligned[i]} == (remainder[8*i + 7] ? GENERATOR[7:0] : 8'h00);
+    end
   end
 
   // Halves sampled off the centre tap
@@ -510,8 +532,10 @@ module lane_rx
   // Each state makes only one kind of request, so its size and direction are
   // decoded from the state alone, and only step_request waits for the event.
   // They are read only while step_request is set.
+  assign step_request_next = !idle && (homing || hunt_now || jump_now || probe_now || back_now || nudge_now);
+
   always_ff @(posedge clk) begin
-    step_request <= !idle && (homing || hunt_now || jump_now || probe_now || back_now || nudge_now);
+    step_request <= step_request_next;
     if (homing) begin
       step_count      <= 7'(TAP_HOME - TAP_START);
       step_request_up <= 1'b1;
@@ -572,13 +596,18 @@ module lane_rx
   // search_count, which then stays at zero until the lane searches again.
   // A passing side is verified as far as it reached. A failing side pushes
   // the centre towards the other side, whose verified reach is then spent.
+  //
+  // The probe counters are held at their start values while the lane is out
+  // of TRACK, which keeps the lock and slip decisions off their resets. They
+  // are read only in TRACK, and every way into TRACK passes through SEARCH
+  // or JUMP, so each TRACK spell starts from those values.
   always_ff @(posedge clk) begin
     if (idle || search_tick && (sweep_candidate || search_count == SEARCH_LAST))
       search_count <= '0;
     else if (search_tick)
       search_count <= search_step(search_count);
 
-    if (idle || lock_now || slip_now || verdict_now)
+    if (idle || state != TRACK || verdict_now)
       gap_count <= '0;
     else if (gap_tick && !gap_over)
       gap_count <= gap_count + 2'd1;
@@ -589,7 +618,7 @@ module lane_rx
     // ones centre it again.
     probe_due <= !idle && (probe_toggle_sync[2] != probe_toggle_sync[1] || (probe_due && !probe_now));
 
-    if (idle || lock_now || slip_now || nudge_now)
+    if (idle || state != TRACK || nudge_now)
       probe_passes <= '0;
     else if (verdict_now && !settled)
       probe_passes <= probe_passes + 2'd1;
@@ -599,12 +628,12 @@ module lane_rx
     else if (state == TRACK && probe_state != PROBE_GAP && half_start && half_failed)
       probe_fail <= 1'b1;
 
-    if (idle || lock_now)
+    if (idle || state == SEARCH)
       probe_up <= 1'b1;
     else if (verdict_now)
       probe_up <= !probe_up;
 
-    if (idle || lock_now || slip_now) begin
+    if (idle || state != TRACK) begin
       verified_up   <= '0;
       verified_down <= '0;
     end else if (nudge_now) begin
@@ -631,7 +660,7 @@ module lane_rx
   // skip on it, and the first frame would then be gathered partly under the
   // old shift.
   always_ff @(posedge clk) begin
-    if (idle || !locked && !lock_now) begin
+    if (idle || !lock_held && !lock_now) begin
       lock_beat  <= '0;
       lock_shift <= '0;
     end else if (lock_now) begin
@@ -652,7 +681,6 @@ module lane_rx
     if (idle || lock_now) begin
       skip          <= lock_now;
       first_pending <= lock_now;
-      damage_hold   <= 1'b0;
       damage_tail   <= 1'b0;
     end else begin
       if (capture) begin
@@ -661,12 +689,8 @@ module lane_rx
         if (!skip)
           first_pending <= 1'b0;
       end
-      if (jump_now)
-        damage_hold <= 1'b1;
-      if (slip_now) begin
-        damage_hold <= 1'b0;
+      if (slip_now)
         damage_tail <= 1'b1;
-      end
     end
 
     if (idle || lock_now || loss_now || header_counted && header_good)
@@ -802,8 +826,8 @@ module lane_rx
   end
 
   always_ff @(posedge clk) begin
-    status <= {loss_count ^ (loss_count >> 1), 5'd0, state_code, delay_cflag, tap, locked,
-               locked ? {lock_number, lock_shift} : 7'd0};
+    status <= {loss_count ^ (loss_count >> 1), 5'd0, state_code, delay_cflag, tap, lock_held,
+               lock_held ? {lock_number, lock_shift} : 7'd0};
   end
 
 endmodule

@@ -267,6 +267,8 @@ public:
     {
         if (top_->store_overrun)
             fail("a bank of the frame store was written within 54 lane cycles of its toggle");
+        if (top_->early_mismatch)
+            fail("a decision of the receiver taken a cycle ahead differs from its direct term");
     }
 
     double now_us() const { return double(unit_) * BIT_PS * 1e-6; }

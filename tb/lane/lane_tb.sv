@@ -30,7 +30,8 @@ module lane_tb #(
   input  logic [4:0]   fb_bits,
   input  logic         fb_bad,
   output logic [15:0]  slot_status,
-  output logic         store_overrun
+  output logic         store_overrun,
+  output logic         early_mismatch
 );
 
   logic [3:0]   read_address;
@@ -162,6 +163,54 @@ module lane_tb #(
       since_toggle[receiver.write_bank] <= '0;
     if (receiver.write_on && since_toggle[receiver.write_bank] < 7'd54)
       store_overrun <= 1'b1;
+  end
+
+  // Decisions registered ahead
+  //
+  // Each must equal the term it replaced, from the first cycle after the
+  // receiver's first reset. The probe counters must start every TRACK spell
+  // from zero, and the probe side from up after a lock. While the lane is
+  // locked, damage_hold must follow the flop it replaced, which was set by
+  // a jump and cleared by the slip. The state codes are repeated here
+  // because Verilator cannot reach the receiver's enum items through the
+  // hierarchy in a parameterized build.
+  localparam logic [1:0] SEARCH = 2'd0;
+  localparam logic [1:0] TRACK  = 2'd1;
+
+  logic       reset_seen;
+  logic       state_was_track;
+  logic       state_was_search;
+  logic       jump_damage;
+  logic [4:0] early_fault;
+
+  initial begin
+    reset_seen     = 1'b0;
+    early_mismatch = 1'b0;
+  end
+
+  always_comb begin
+    early_fault[0] = receiver.move_idle != (!receiver.step_request && receiver.steps_left == 7'd0);
+    early_fault[1] = receiver.half_clean != (receiver.remainder == '0);
+    early_fault[2] = receiver.lock_held != receiver.locked;
+    early_fault[3] = receiver.state == TRACK && !state_was_track
+                     && (receiver.verified_up != '0 || receiver.verified_down != '0
+                         || receiver.probe_passes != '0 || receiver.gap_count != '0
+                         || state_was_search && !receiver.probe_up);
+    early_fault[4] = receiver.lock_held && receiver.damage_hold != jump_damage;
+  end
+
+  always_ff @(posedge lane_clk) begin
+    reset_seen       <= reset_seen || receiver.reset;
+    state_was_track  <= receiver.state == TRACK;
+    state_was_search <= receiver.state == SEARCH;
+    if (receiver.idle || receiver.lock_now || receiver.slip_now)
+      jump_damage <= 1'b0;
+    else if (receiver.jump_now)
+      jump_damage <= 1'b1;
+    if (reset_seen && early_fault != '0 && !early_mismatch) begin
+      $display("FAIL  lane_rx decision taken ahead differs from its direct term (%b)", early_fault);
+      early_mismatch <= 1'b1;
+    end
   end
 
 endmodule
