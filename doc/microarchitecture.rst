@@ -389,10 +389,14 @@ frame's damage flag start from flip-flops placed by the dividers. The
 counters that only TRACK reads (the verified reach of each side, the passed
 probes and the gap count) are held at their start values while the lane is
 in SEARCH or JUMP, and the probe side is held at up in SEARCH. Every way
-into TRACK passes through one of those states, so TRACK starts with the
-same values as when ``lock_now`` and ``slip_now`` cleared them. The receiver
-also reads lock (TRACK or JUMP) and the jump's frame damage (JUMP) from the
-state, and the ``locked`` flip-flop only drives the core. Before these
+into TRACK passes through one of those states, so each TRACK spell starts
+from those values without waiting for the lock or slip decision. In the
+same way ``skip`` and ``first_pending`` are held set in SEARCH. The slip's
+damage flag and the miss count need no clear at lock at all, because idle
+and a loss of lock both leave them at zero and SEARCH has neither a capture
+nor a slip. The receiver also reads lock (TRACK or JUMP) and the jump's
+frame damage (JUMP) from the state, and the ``locked`` flip-flop only
+drives the core. Before these
 changes Yosys put the lock, slip and probe decisions onto synchronous
 resets behind nets of up to 3 ns in the pad boxes, and those were the worst
 lane paths of the routed runs that missed. The lane testbench compares each

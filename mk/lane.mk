@@ -105,9 +105,10 @@ check-lane-store: lane-bench
 # Decisions that the receiver takes a cycle ahead, or holds in its state, are
 # compared by the testbench with the terms they replaced. Each gets a wrong
 # term planted in turn, run on a scenario that reaches it: move_idle from
-# the next step count, the codeword check from the divider's next value, the
-# internal lock and the jump damage from the state, and the clears of the
-# verified reach, the passed probes and the probe side held outside TRACK.
+# the next step count, the codeword check from the divider's inputs, the
+# internal lock and the jump damage from the state, the clears of the
+# verified reach, the passed probes and the probe side held outside TRACK,
+# and the frame marks held in SEARCH.
 define lane_ahead
 	sed '$(3)' rtl/lane/lane_rx.sv > $(LANE_BUILD)/ahead/$(1).sv
 	cmp -s rtl/lane/lane_rx.sv $(LANE_BUILD)/ahead/$(1).sv && { echo "FAIL  $(1) fault not planted"; exit 1; } || true
@@ -128,6 +129,7 @@ check-lane-ahead: lane-bench
 	$(call lane_ahead,passes,relocks,s/if (idle || state != TRACK || nudge_now)/if (idle || nudge_now)/)
 	$(call lane_ahead,side,relocks,s/if (idle || state == SEARCH)$$/if (idle)/)
 	$(call lane_ahead,jump,drift,s/assign damage_hold = state == JUMP;/assign damage_hold = state == JUMP \&\& !move_idle;/)
+	$(call lane_ahead,marks,relocks,s/if (idle || state == SEARCH) begin/if (idle) begin/)
 
 # The lane path of the top-level testbench with the real decoder, on the
 # seed that showed five unmarked wrong words from probes with neither line

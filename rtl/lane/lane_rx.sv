@@ -677,23 +677,30 @@ module lane_rx
 
   // Frame marks and loss of lock, after LOSS_FRAMES captured frames in a row
   // without the header. Frames taken around a jump are not counted.
+  //
+  // Like the probe counters, skip and first_pending are held set in SEARCH
+  // rather than set by lock_now, since nothing reads them before a capture.
+  // damage_tail and miss_count need no clear at lock, because every way
+  // into SEARCH (idle, or a loss on a capture) leaves them at zero and
+  // SEARCH has no capture and no slip.
   always_ff @(posedge clk) begin
-    if (idle || lock_now) begin
-      skip          <= lock_now;
-      first_pending <= lock_now;
-      damage_tail   <= 1'b0;
-    end else begin
-      if (capture) begin
-        skip        <= 1'b0;
-        damage_tail <= 1'b0;
-        if (!skip)
-          first_pending <= 1'b0;
-      end
-      if (slip_now)
-        damage_tail <= 1'b1;
+    if (idle || state == SEARCH) begin
+      skip          <= 1'b1;
+      first_pending <= 1'b1;
+    end else if (capture) begin
+      skip <= 1'b0;
+      if (!skip)
+        first_pending <= 1'b0;
     end
 
-    if (idle || lock_now || loss_now || header_counted && header_good)
+    if (idle)
+      damage_tail <= 1'b0;
+    else if (slip_now)
+      damage_tail <= 1'b1;
+    else if (capture)
+      damage_tail <= 1'b0;
+
+    if (idle || loss_now || header_counted && header_good)
       miss_count <= '0;
     else if (header_counted)
       miss_count <= miss_count + 2'd1;

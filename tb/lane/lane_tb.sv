@@ -169,9 +169,10 @@ module lane_tb #(
   //
   // Each must equal the term it replaced, from the first cycle after the
   // receiver's first reset. The probe counters must start every TRACK spell
-  // from zero, and the probe side from up after a lock. While the lane is
-  // locked, damage_hold must follow the flop it replaced, which was set by
-  // a jump and cleared by the slip. The state codes are repeated here
+  // from zero. After a lock the probe side must be up, the frame marks set
+  // for the skipped first capture and the miss count clear. While the lane
+  // is locked, damage_hold must follow the flop it replaced, which was set
+  // by a jump and cleared by the slip. The state codes are repeated here
   // because Verilator cannot reach the receiver's enum items through the
   // hierarchy in a parameterized build.
   localparam logic [1:0] SEARCH = 2'd0;
@@ -195,7 +196,9 @@ module lane_tb #(
     early_fault[3] = receiver.state == TRACK && !state_was_track
                      && (receiver.verified_up != '0 || receiver.verified_down != '0
                          || receiver.probe_passes != '0 || receiver.gap_count != '0
-                         || state_was_search && !receiver.probe_up);
+                         || state_was_search && (!receiver.probe_up || !receiver.skip
+                             || !receiver.first_pending || receiver.damage_tail
+                             || receiver.miss_count != '0));
     early_fault[4] = receiver.lock_held && receiver.damage_hold != jump_damage;
   end
 
