@@ -380,6 +380,28 @@ from the state, because each state makes only one kind of request, and only
 and the steps still to go. It takes ``step_count`` in the request cycle and
 ``steps_left`` otherwise.
 
+Every control event waits for the delay line to stand still, so
+``move_idle`` (no request pending and no step left) is a flip-flop, loaded
+from the next values of ``step_request`` and ``steps_left``. The zero test
+of each codeword's remainder is registered in the same way in
+``codeword_clean``, from the divider's inputs, so the probe verdict and the
+frame's damage flag start from flip-flops placed by the dividers. The
+counters that only TRACK reads (the verified reach of each side, the passed
+probes and the gap count) are held at their start values while the lane is
+in SEARCH or JUMP, and the probe side is held at up in SEARCH. Every way
+into TRACK passes through one of those states, so each TRACK spell starts
+from those values without waiting for the lock or slip decision. In the
+same way ``skip`` and ``first_pending`` are held set in SEARCH. The slip's
+damage flag and the miss count need no clear at lock at all, because idle
+and a loss of lock both leave them at zero and SEARCH has neither a capture
+nor a slip. The receiver also reads lock (TRACK or JUMP) and the jump's
+frame damage (JUMP) from the state, and the ``locked`` flip-flop only
+drives the core. Before these
+changes Yosys put the lock, slip and probe decisions onto synchronous
+resets behind nets of up to 3 ns in the pad boxes, and those were the worst
+lane paths of the routed runs that missed. The lane testbench compares each
+registered term with the one it replaced on every cycle.
+
 A beat is coded as ``{half, beat within the half}``, 0 to 14 and 16 to 30.
 The beat half a frame from the lock beat, where the upper half starts and a
 slip is applied, is then the lock beat with its top bit inverted, so
@@ -1715,6 +1737,17 @@ the payload is loaded only as the position moves to cycle 0, whose bit is
 the header, and a new boundary moves it to cycle 14, which has no message
 bit. A simulation check compares the registered bit with the pick from the
 position itself in every cycle.
+
+The decision to place the boundary afresh (``replace``) restarts the
+position, the dividers and the message bits, so it is a flip-flop too. It
+is taken a cycle ahead from the toggle one synchronizer stage earlier and
+from the guard window moved back by one position. The message picks and the
+cycle 14 parity read their own copy of the 14 position bits they use
+(``pick_upper`` for positions 29 and 0 to 5, ``pick_lower`` for 14 to 20),
+which leaves the ring and the boundary logic with short nets. Both groups
+of flip-flops carry ``keep``, because Yosys merges flip-flops with the same
+inputs otherwise. A second simulation check compares ``replace`` with the
+decision taken from the position itself.
 
 ==================  ===  ======  ============================================
 Port                Dir  Width   Meaning
