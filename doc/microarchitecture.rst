@@ -1254,6 +1254,19 @@ a 6-byte word a cycle (0.66 measured with fragments of 255 hits). The
 buffer's reader delivers more than that behind its writer, so the packer
 sets the limit.
 
+The packer decides whether it may write from a registered flag
+(``can_write``), because the event FIFO holds ``wr_free`` at zero through
+the core reset, and that path from the reset synchronizer into the write
+decision was a core clock worst path (14.87 ns on a routed trial). A write
+needs two free entries, one for the write in flight and one for its own. A
+cycle ahead the flag therefore asks for ``wr_free - wr_en >= 2``. Entries
+freed in the meantime are seen a cycle later than before, so when the FIFO
+is full the packer can write one cycle later than it did with the direct
+compare. In the merger testbench that made the three runs with a full FIFO
+(``long_record``, ``hit_backlog``, ``late_one_hit``) one to three cycles
+longer, and every other scenario is unchanged cycle for cycle. A simulation
+check stops on any write that the direct compare would have refused.
+
 The 128-entry fragment queue between the issue stage and the assembly is a
 DP16KD whose output register is the front of the queue, so an entry shows
 two cycles after its push. The other queues stay in distributed RAM. A hit

@@ -98,6 +98,25 @@ MERGER_PAIR_LATE := 's/head_key\[i\] = {head_tag\[32\*i +: 32\], head_is_gap\[i\
 core-merger-pair-plant:
 	$(call merger_side_plant,pair_late,$(MERGER_PAIR_LATE))
 
+# A copy of one merger source changed by one sed script, with its testbench
+define merger_plant
+	mkdir -p $(MERGER_PLANT_DIR)
+	sed $(3) $(2) > $(MERGER_PLANT_DIR)/$(1).sv
+	! cmp -s $(2) $(MERGER_PLANT_DIR)/$(1).sv
+	$(call core_verilate,merger_tb_$(1),$(filter-out $(2),$(MERGER_RTL)) \
+		$(MERGER_PLANT_DIR)/$(1).sv $(MERGER_TB),merger)
+endef
+
+# Registers that take a value a cycle early or late, each with an assertion,
+# and a copy that breaks each one, given as plant:scenario:message. The
+# packer's room flag forgets the write in flight.
+MERGER_ROOM_IN_FLIGHT := "s/(wr_free\[0\] || !wr_en)/1'b1/"
+MERGER_CYCLE_PLANTS   := room_in_flight:long_record:write.emitted.with.wr_free
+
+.PHONY: core-merger-cycle-plants
+core-merger-cycle-plants:
+	$(call merger_plant,room_in_flight,rtl/core/event_packer.sv,$(MERGER_ROOM_IN_FLIGHT))
+
 # Copies of the hit requester with one fault each, given as plant:scenario.
 # The sent stage is not relabelled when the lane ahead becomes current, the
 # parked word leaves in the cycle the current lane finishes, the request
@@ -139,7 +158,7 @@ core-merger-hit-plants:
 # planted copy on its scenario.
 CHECKS += core_merger
 check-core_merger: core-merger-tb core-merger-plants core-merger-request-plant core-merger-pair-plant \
-                   core-merger-hit-plants
+                   core-merger-hit-plants core-merger-cycle-plants
 	set -e; for run in $(MERGER_RUNS); do \
 		$(CORE_BUILD)/merger_tb/merger_tb $$run > $(CORE_BUILD)/merger_$$run.log 2>&1 || \
 			{ tail -20 $(CORE_BUILD)/merger_$$run.log; exit 1; }; \
@@ -172,6 +191,13 @@ check-core_merger: core-merger-tb core-merger-plants core-merger-request-plant c
 		echo "planted $$plant fault caught by $$run"; \
 	done
 	grep -q 'push into a full queue of 8 entries' $(MERGER_PLANT_DIR)/credit.log
+	set -e; for plant in $(MERGER_CYCLE_PLANTS); do \
+		name=$${plant%%:*}; rest=$${plant#*:}; run=$${rest%%:*}; message=$${rest#*:}; \
+		if $(CORE_BUILD)/merger_tb_$$name/merger_tb_$$name $$run > $(MERGER_PLANT_DIR)/$$name.log 2>&1; then \
+			echo "planted $$name fault was not caught by $$run"; exit 1; fi; \
+		grep -q "Assertion failed.*$$message" $(MERGER_PLANT_DIR)/$$name.log; \
+		echo "planted $$name fault caught by $$run"; \
+	done
 
 # Gap records of one lane against fragments of other lanes hidden behind
 # their own lane's gap record. A run with every missing mask cleared must

@@ -27,9 +27,15 @@ module event_packer #(
   localparam int CHUNK_ENTRIES = 365;
   localparam int FILL_CYCLES   = 64;
 
-  // wr_free already counts every write up to the previous cycle
+  // Room for a write is registered, because the event FIFO forces wr_free
+  // to zero under the core reset and that net crossed the die into the
+  // write decision. wr_free counts every write up to the previous cycle, so
+  // a cycle ahead it must also leave room for the write in flight (wr_en).
+  // Entries freed in between are seen a cycle late.
   logic can_write;
-  assign can_write = wr_free >= FREE_BITS'(2);
+
+  always_ff @(posedge clk)
+    can_write <= wr_free[FREE_BITS-1:2] != '0 || (wr_free[1] && (wr_free[0] || !wr_en));
 
   logic        half;
   logic        full;
@@ -112,5 +118,11 @@ module event_packer #(
 
   always_ff @(posedge clk)
     wr_data <= entry;
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!rst && emit && wr_free < FREE_BITS'(2))
+      $error("event_packer: write emitted with wr_free %0d", wr_free);
+`endif
 
 endmodule
