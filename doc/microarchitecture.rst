@@ -1378,9 +1378,10 @@ The hits are fetched in event order through the hit word select of the side
 stages, one lane asked a cycle. A request crosses the die in two
 registers, ``hit_ask`` in the central merger and ``hit_ready`` in the side
 stage's group beside the lane's buffer, so neither register's input
-travels further than half the die. A transfer shows at the side stage's
-output register a cycle after ``hit_ready``, three cycles after the
-request was formed, and the requester keeps a flag for each of the three
+travels further than half the die. A transfer shows a cycle after
+``hit_ready``, with its word in the side stage's ``side_word`` and its flag
+in the central ``side_valid``, three cycles after the request was formed,
+and the requester keeps a flag for each of the three
 requests in flight that says which lane it went to. The lanes of every
 action with hits wait a cycle in the serve queue, which carries the
 action's lowest lane and its one-hit flag as well, so the request never
@@ -1395,7 +1396,12 @@ still on its way, and a lane of a one-hit fragment shows its next head, or
 decision.
 
 A lane is finished when its transfers match its hit count. Counts above one
-come from the issue stage through the request queue. A lane with exactly
+come from the issue stage through the request queue. Only a one-hit lane
+can finish on the transfer of the same cycle, so ``lane_done`` is written as
+the part known from registers (``done_before``) or a one-hit lane's
+transfer, and ``ahead_taken`` (the lane ahead's hit has come) is neither
+reset nor held while lanes move, because it is read only as the lane ahead
+becomes current and is cleared whenever a new lane ahead is asked. A lane with exactly
 one hit needs no count, because the decision registers a one-hit flag next
 to the has-hits flag (``seen_single`` from the side stages, taken from the
 head like ``seen_hits``), and only counts above one enter the request
@@ -1466,7 +1472,7 @@ Block           Left lanes  Right lanes  Contents
 ``g_group[3]``  12 and 13   26 and 27    as ``g_group[0]``, with a two-input ``group_q``
 stage top       all 14      all 14       ``side_q``, candidate and operand copies,
                                          four-way ORs, ``stage1_word``,
-                                         ``side_word``, ``side_valid``
+                                         ``side_word``
 ==============  ==========  ===========  ==================================================
 
 The first tree level of a group is split across the input registers. The
@@ -1522,16 +1528,21 @@ every lane's front word in one place. With the shares kept, 795 cells a side
 were left outside the groups before and 331 after, and the whole design
 still packs into 62,070 logic cells.
 
-Every output is a register except two. ``lower_any`` is the OR of the 14
+Every output is a register except three. ``lower_any`` is the OR of the 14
 lanes' registered flags, because the decision only asks whether any head is
-below the candidate. ``gap_end_pick`` is taken from the lane port in the
-cycle of the decision. The registers, their contents and the pipeline
-depths are those of the merger built as one block, and the two behave the
-same cycle for cycle. A sequential equivalence run in Yosys showed this,
-though its scripts are not in the repository, and the merger testbench
-gives the same logs for both. Putting the groups in blocks of their own
-changed no port, register or pipeline depth, and a second sequential
-equivalence run against the stage without groups passed as well.
+below the candidate. ``side_hit`` is the OR of the 14 lanes' transfers
+(``hit_valid`` and ``hit_ready``), which the central merger registers as
+``side_valid`` beside the requester. That register sat at the top of the
+stage until the routed trials showed its hop to the centre ahead of the
+requester's lane-done logic (13.05 ns from ``side_valid`` into
+``ahead_taken``). ``gap_end_pick`` is taken from the lane port in the cycle
+of the decision. When the stage was first split from the merger built as
+one block, a sequential equivalence run in Yosys showed the two equal cycle
+for cycle, though its scripts are not in the repository, and the merger
+testbench gives the same logs for both. Putting the groups in blocks of
+their own changed no port, register or pipeline depth, and a second
+sequential equivalence run against the stage without groups passed as
+well.
 
 ===============================  ===  =======  ==============================================
 Port                             Dir  Width    Meaning
@@ -1580,7 +1591,8 @@ Port                             Dir  Width    Meaning
 ``gap_end_pick``                 out  7        ``gap_end_bits`` of the lane in ``gap_lane``
 ``stage1_word``                  out  25       header word register of the lane in
                                                ``stage0_pick``
-``side_valid``, ``side_word``    out  1, 46    hit taken from the lane in ``hit_ready``
+``side_hit``                     out  1        a lane transfers a hit, not registered
+``side_word``                    out  46       hit taken from the lane in ``hit_ready``
 ===============================  ===  =======  ==============================================
 
 The third level of the candidate tree (``candidate_q``), the candidate

@@ -113,7 +113,7 @@ module merger #(
   logic [27:0]      seen_known;
   logic [1:0][6:0]  side_gap_end;
   logic [1:0][24:0] stage1_word;
-  logic [1:0]       side_valid;
+  logic [1:0]       side_hit;
   logic [1:0][45:0] side_word;
 
   // Lane state
@@ -185,7 +185,7 @@ module merger #(
       .seen_hits(seen_hits[SIDE*s +: SIDE]), .seen_single(seen_single[SIDE*s +: SIDE]),
       .seen_known(seen_known[SIDE*s +: SIDE]),
       .gap_end_pick(side_gap_end[s]), .stage1_word(stage1_word[s]),
-      .side_valid(side_valid[s]), .side_word(side_word[s])
+      .side_hit(side_hit[s]), .side_word(side_word[s])
     );
   end
 
@@ -834,13 +834,28 @@ module merger #(
   assign rest           = next_source & ~next_lane;
   assign rest_first     = lowest(rest);
 
-  // Transfers, told apart by the lane of their request
+  // Transfers, told apart by the lane of their request. Each side's flag
+  // is registered here, beside the requester, rather than in the side
+  // stage, so its hop from the side ends at a flip-flop.
+  logic [1:0] side_valid;
+  logic       done_before;
+  logic       single_asked;
+
+  always_ff @(posedge clk)
+    if (rst)
+      side_valid <= '0;
+    else
+      side_valid <= side_hit;
+
   assign took         = side_valid[0] || side_valid[1];
   assign took_current = took && asked_current;
   assign took_ahead   = took && ahead && asked_ahead;
 
-  assign lane_done   = serving && (serve_single ? taken != '0 || took_current :
-                                                  count_known && taken == count);
+  // A transfer in this cycle can only finish a one-hit lane, so took is
+  // kept out of everything but the last term
+  assign done_before  = serving && (serve_single ? taken != '0 : count_known && taken == count);
+  assign single_asked = serving && serve_single && asked_current;
+  assign lane_done    = done_before || (single_asked && took);
   assign moving      = lane_done || !serving;
   assign request_pop = serving && !serve_single && !count_known && request_waiting;
   assign credit      = 5'(hit_level) + 5'(asking) + 5'(asked_before) + 5'(asked_earlier) +
@@ -913,9 +928,6 @@ module merger #(
           ahead_pick    <= next_lane;
           ahead_single  <= next_single;
           ahead_discard <= next_discard;
-          ahead_taken   <= 1'b0;
-        end else if (took_ahead) begin
-          ahead_taken <= 1'b1;
         end
       end
 
@@ -935,6 +947,15 @@ module merger #(
       hit_ask       <= ask;
     end
   end
+
+  // ahead_taken is read only as the lane ahead becomes current, and go_ahead
+  // clears it before the next lane ahead, so it needs neither moving nor
+  // the reset
+  always_ff @(posedge clk)
+    if (go_ahead)
+      ahead_taken <= 1'b0;
+    else if (took_ahead)
+      ahead_taken <= 1'b1;
 
   // Parked word of the lane ahead. A word of the lane ahead never comes
   // in the cycle the current lane finishes, because the one-hit lane's

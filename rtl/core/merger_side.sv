@@ -9,10 +9,11 @@
 // g_group[k], so that its part can be placed by name next to that group's
 // block RAM row. Its lanes compare against the stage's registered copies of
 // the candidate, the watermark operand and the rejoin state, which sit at
-// the top with the side-wide ORs and the tree's last level. Only registered
-// lane flags and a few registered buses go on to the central merger. The
-// gap end bits are the one exception and leave unregistered, as they are
-// taken from the port in the cycle of the decision.
+// the top with the side-wide ORs and the tree's last level. Only lane flags
+// and a few buses go on to the central merger, all from registers except
+// two. The gap end bits are taken from the port in the cycle of the
+// decision, and the centre registers the hit transfer flag beside its
+// requester.
 module merger_side #(
   localparam int LANES = 14
 ) (
@@ -60,7 +61,7 @@ module merger_side #(
   output logic [LANES-1:0]      seen_known,
   output logic [6:0]            gap_end_pick,
   output logic [24:0]           stage1_word,
-  output logic                  side_valid,
+  output logic                  side_hit,
   output logic [45:0]           side_word
 );
 
@@ -357,12 +358,11 @@ module merger_side #(
   always_ff @(posedge clk)
     stage1_word <= stage0_choice;
 
-  always_ff @(posedge clk) begin
-    if (rst)
-      side_valid <= 1'b0;
-    else
-      side_valid <= |(hit_valid & hit_ready);
+  // The transfer flag is registered in the central merger, beside the
+  // requester that it drives
+  assign side_hit = |(hit_valid & hit_ready);
+
+  always_ff @(posedge clk)
     side_word <= side_pick;
-  end
 
 endmodule
