@@ -1330,13 +1330,15 @@ S6     ``close_ready``, ``gap_ready``,                  reduced flags and lane p
        ``drop_waiting``, ``drop_pick``, ``gap_lane``,   ``do_close``, ``do_gap`` and
        ``chosen_*``, ``allowed``                        ``do_drop`` are ``allowed`` and the
                                                         ready flag, ``head_pop`` one LUT on
-S7     ``refresh``, ``gap_pop``, ``word_held``,         the action's effects
-       ``pending``, ``closed_next``, ``hush``,
-       ``closed_last``, ``gap_hold``
+S7     ``refresh_copy``, ``forcing_copy``,              the action's effects
+       ``taking_copy`` (each group); ``gap_pop``,
+       ``word_held``, ``pending``, ``closed_next``,
+       ``hush``, ``closed_last``, ``gap_hold``,
+       ``forcing``, ``taking`` (central)
 =====  ===============================================  ======================================
 
 With a close in cycle ``d`` the popped lanes leave the tree leaves at
-``d + 1`` (``refresh``), the next candidate reaches ``candidate_q`` at
+``d + 1`` (``refresh_copy``), the next candidate reaches ``candidate_q`` at
 ``d + 4`` and the side stages' copies at ``d + 5``, the lane flags follow at
 ``d + 6`` and the next close can come at ``d + 7``. The loop is therefore
 seven cycles when the next event shares no lane with this one, which is
@@ -1346,9 +1348,9 @@ previous event adds the time its buffer takes to show the next head.
 The candidate in S4 was formed from heads four cycles older than the lane
 side of each compare. A head that has appeared since shows as ``lower`` and
 blocks every action, and a lane whose head is being replaced is masked by
-``refresh`` and shows ``seen_known`` low. ``hush`` and the registered
+``refresh_copy`` and shows ``seen_known`` low. ``hush`` and the registered
 ``allowed`` keep two cycles free of actions after each action and rejoin,
-so the flags of the next decision were compared after ``refresh`` masked
+so the flags of the next decision were compared after ``refresh_copy`` masked
 the popped lanes. The closed tag stays the candidate for a few cycles more,
 and ``seen_late`` keeps it from being closed again. After a take-in,
 ``gap_hold`` keeps actions off until the flags come from a candidate formed
@@ -1367,9 +1369,10 @@ more. The copies are identical flip-flops of one input, which Yosys's
 in an ``always_ff`` of its own under ``(* keep *)``, which ``read_slang``
 puts on the flip-flop cell. ``check-core_merger_copies`` synthesizes the
 merger and counts the flip-flops of every copy (66 in ``candidate_copy``, 64
-in ``operand_copy``, 2 each in ``hold_copy`` and ``close_copy``, and 34 and
-1 in the central ``candidate_compared`` and ``hold_compared``). Its planted
-side stage without the ``keep`` lines must fail the count.
+in ``operand_copy``, 2 each in ``hold_copy`` and ``close_copy``, 34 and 1 in
+the central ``candidate_compared`` and ``hold_compared``, and in the groups
+8 in ``forcing_copy`` and 28 each in ``taking_copy`` and ``refresh_copy``).
+Its planted side stage without the ``keep`` lines must fail the count.
 
 Hit requests
 ^^^^^^^^^^^^
@@ -1455,18 +1458,19 @@ Inside a stage every tree group of lanes has a generate block of its own,
 0 to 3, 4 to 7, 8 to 11, and 12 and 13 on the left side, and lanes 14 to 17
 and so on on the right. A group block contains the input registers and tree
 leaves of its lanes, the registered compares of its lane pairs, its
-``group_q`` register, the lane compares against
-the stage's copies together with the flag registers they load, and the
-group's share of every AND-OR select (header word, hit word, gap end bits
-and ``lower_any``). The top of the stage keeps the second tree level
-(``side_q``), the copies, the four-way ORs of the group shares and the
-output registers.
+``group_q`` register, its own copies of the central pop and take-in state,
+the lane compares against the stage's copies together with the flag
+registers they load, and the group's share of every AND-OR select (header
+word, hit word, gap end bits and ``lower_any``). The top of the stage keeps
+the second tree level (``side_q``), the operand copies, the four-way ORs of
+the group shares and the output registers.
 
 ==============  ==========  ===========  ==================================================
 Block           Left lanes  Right lanes  Contents
 ==============  ==========  ===========  ==================================================
-``g_group[0]``  0 to 3      14 to 17     input registers, leaves, ``group_q``, lane
-                                         compares and flag registers, partial selects
+``g_group[0]``  0 to 3      14 to 17     input registers, leaves, ``group_q``, pop and
+                                         take-in copies, lane compares and flag
+                                         registers, partial selects
 ``g_group[1]``  4 to 7      18 to 21     as ``g_group[0]``
 ``g_group[2]``  8 to 11     22 to 25     as ``g_group[0]``
 ``g_group[3]``  12 and 13   26 and 27    as ``g_group[0]``, with a two-input ``group_q``
@@ -1483,7 +1487,7 @@ bit a pair, ``pair_precedes``. ``in_tag`` and ``in_gap`` are loaded from the
 same ports every cycle with no enable, so the bit always belongs to the keys
 in the input registers. The first level then selects on that bit and on the
 leaves' valid bits, which are still formed in the cycle of use from
-``forcing``, ``taking``, ``refresh`` and ``in_valid``, and only the second
+``forcing_copy``, ``taking_copy``, ``refresh_copy`` and ``in_valid``, and only the second
 level subtracts on the way into ``group_q``. The result is exactly that of
 ``lower_of`` on the registered keys, including its tie rule (with equal keys
 the second lane of the pair is taken). The number of subtractions is
@@ -1544,6 +1548,22 @@ their own changed no port, register or pipeline depth, and a second
 sequential equivalence run against the stage without groups passed as
 well.
 
+Each group keeps its own copies of three central registers, ``refresh``
+(a pop is passing the lane's input registers), ``forcing`` (a gap record is
+being taken in) and ``taking`` (the record's lane). The leaves' valid bits
+and the lane compares read them in the cycle of ``group_q`` and of the lane
+flags. Fed from the central flops, these nets reached all four bands of
+each side in that cycle, and in the routed trials ``refresh`` and
+``forcing`` took 4.9 to 7.2 ns of paths of up to 19.06 ns into ``group_q``.
+The copies load the values that the centre loads into its own registers
+(``refresh_next``, ``forcing_next`` and ``gap_lane``), so the long nets now
+end at flip-flops in the bands and the copies equal the central registers
+in every cycle. Nothing central reads ``refresh``, so synthesis keeps only
+its copies. In simulation the central registers stay, and a check compares
+every copy with them in every cycle. ``check-core_merger`` builds a side
+stage whose ``taking_copy`` loads a cycle late, which must stop on that
+check.
+
 ===============================  ===  =======  ==============================================
 Port                             Dir  Width    Meaning
 ===============================  ===  =======  ==============================================
@@ -1559,11 +1579,14 @@ Port                             Dir  Width    Meaning
 ``hit_ask``                      in   14       the merger's registered hit request
 ``hit_ready``                    out  14       ``hit_ask`` registered again in the lane's
                                                group, also the hit word select
-``refresh``, ``word_held``       in   14       lane state from the centre
-``taking``                       in   14       lane of the gap record being taken in
-``gap_lane``                     in   14       one-hot select of ``gap_end_pick``
+``refresh_next``                 in   14       loaded into ``refresh_copy``
+``word_held``                    in   14       the lane's header word register is frozen
+``gap_lane``                     in   14       one-hot select of ``gap_end_pick``, loaded
+                                               into ``taking_copy``
 ``stage0_pick``                  in   14       one-hot select of ``stage1_word``
-``forcing``                      in   1        only the lanes in ``taking`` enter the tree
+``forcing_next``                 in   1        loaded into ``forcing_copy``, under which
+                                               only the lanes in ``taking_copy`` enter
+                                               the tree
 ``rejoin_check``                 in   1        the stage's watermark operand copy takes
                                                ``closed_next``
 ``closed_next``                  in   32       last closed tag plus one
@@ -1597,7 +1620,8 @@ Port                             Dir  Width    Meaning
 
 The third level of the candidate tree (``candidate_q``), the candidate
 checks, the gap RAMs and their scan, the decision, the lane state
-(``refresh``, ``word_held``, ``pending``), the stall timers, the issue
+(``word_held``, ``pending``, and ``forcing`` and ``taking`` beside the
+groups' copies), the stall timers, the issue
 stage's pick and its final 2-to-1, the hit requester, the queues, the record
 assembly and the packer stay in ``merger``. Each of them compares the two
 sides, reduces over all 28 lanes in one cycle (``&lane_ready``, the

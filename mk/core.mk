@@ -109,12 +109,16 @@ endef
 
 # Registers that take a value a cycle early or late, each with an assertion,
 # and a copy that breaks each one, given as plant:scenario:message. The
-# packer's room flag forgets the write in flight.
+# groups' taking copy loads a cycle late, and the packer's room flag forgets
+# the write in flight.
+MERGER_TAKING_LATE    := 's/if (forcing_next)$$/if (forcing_copy)/'
 MERGER_ROOM_IN_FLIGHT := "s/(wr_free\[0\] || !wr_en)/1'b1/"
-MERGER_CYCLE_PLANTS   := room_in_flight:long_record:write.emitted.with.wr_free
+MERGER_CYCLE_PLANTS   := taking_late:gaps_and_down:taking.copy.of.lanes \
+                         room_in_flight:long_record:write.emitted.with.wr_free
 
 .PHONY: core-merger-cycle-plants
 core-merger-cycle-plants:
+	$(call merger_plant,taking_late,rtl/core/merger_side.sv,$(MERGER_TAKING_LATE))
 	$(call merger_plant,room_in_flight,rtl/core/event_packer.sv,$(MERGER_ROOM_IN_FLIGHT))
 
 # Copies of the hit requester with one fault each, given as plant:scenario.
@@ -246,7 +250,7 @@ check-core_merger_burst_single_hit: core-merger-tb
 # checker.
 MERGER_EVERY_GAP_CASE := tests/cases/merger_every_lane_gap.txt
 
-MERGER_GAP_OUTSIDE := 's/in_valid\[i\] && !refresh\[i\], in_tag/in_valid[i] \&\& !in_gap[i] \&\& !refresh[i], in_tag/'
+MERGER_GAP_OUTSIDE := 's/in_valid\[i\] && !refresh_copy\[i\], in_tag/in_valid[i] \&\& !in_gap[i] \&\& !refresh_copy[i], in_tag/'
 
 CHECKS += core_merger_every_lane_gap
 check-core_merger_every_lane_gap: core-merger-tb
@@ -265,18 +269,20 @@ check-core_merger_every_lane_gap: core-merger-tb
 	tail -2 $(CORE_BUILD)/every_lane_gap.log
 
 # The side stages' operand copies must survive synthesis as flip-flops of
-# their own, one of each a side, besides the central copy. A copy of the side
-# stage without keep on the copies' flip-flops must fail, because Yosys then
-# merges the two sides' copies.
+# their own, one of each a side, besides the central copy, and so must the
+# groups' copies of forcing, taking and refresh, one a group or a lane. A
+# copy of the side stage without keep on the copies' flip-flops must fail,
+# because Yosys then merges the two sides' copies.
 MERGER_COPIES_DIR := $(CORE_BUILD)/copies
 MERGER_COPY_COUNT  = $(foreach pair,candidate_copy:66 operand_copy:64 hold_copy:2 close_copy:2 \
-                       candidate_compared:34 hold_compared:1,select -assert-count $(lastword $(subst :, ,$(pair))) \
+                       candidate_compared:34 hold_compared:1 forcing_copy:8 taking_copy:28 refresh_copy:28, \
+                       select -assert-count $(lastword $(subst :, ,$(pair))) \
                        w:*$(firstword $(subst :, ,$(pair)))* %ci1:+TRELLIS_FF[Q] t:TRELLIS_FF %i;)
 
 CHECKS += core_merger_copies
 check-core_merger_copies:
 	mkdir -p $(MERGER_COPIES_DIR)
-	sed '/^  (\* keep \*)$$/d' rtl/core/merger_side.sv > $(MERGER_COPIES_DIR)/merger_side.sv
+	sed '/^ *(\* keep \*)$$/d' rtl/core/merger_side.sv > $(MERGER_COPIES_DIR)/merger_side.sv
 	! cmp -s rtl/core/merger_side.sv $(MERGER_COPIES_DIR)/merger_side.sv
 	if TMPDIR=/tmp yosys -q -l $(MERGER_COPIES_DIR)/planted.log -p "read_slang \
 		$(filter-out rtl/core/merger_side.sv,$(MERGER_RTL)) $(MERGER_COPIES_DIR)/merger_side.sv --top merger; \

@@ -117,7 +117,8 @@ module merger #(
   logic [1:0][45:0] side_word;
 
   // Lane state
-  logic [27:0] refresh;
+  logic [27:0] refresh_next;
+  logic        forcing_next;
   logic [27:0] word_held;
   logic [27:0] pending;
   logic [27:0] gap_valid;
@@ -174,8 +175,8 @@ module merger #(
       .watermark(watermark[32*SIDE*s +: 32*SIDE]), .lane_up(lane_up[SIDE*s +: SIDE]),
       .drained(drained[SIDE*s +: SIDE]), .hit_valid(hit_valid[SIDE*s +: SIDE]),
       .hit_word(hit_fields), .hit_ask(hit_ask[SIDE*s +: SIDE]), .hit_ready(hit_ready[SIDE*s +: SIDE]),
-      .refresh(refresh[SIDE*s +: SIDE]), .word_held(word_held[SIDE*s +: SIDE]), .forcing,
-      .taking(taking[SIDE*s +: SIDE]), .candidate(candidate_q[32:0]), .rejoin_check, .closed_next,
+      .refresh_next(refresh_next[SIDE*s +: SIDE]), .word_held(word_held[SIDE*s +: SIDE]),
+      .forcing_next, .candidate(candidate_q[32:0]), .rejoin_check, .closed_next,
       .closed_any, .do_close, .gap_lane(gap_lane[SIDE*s +: SIDE]),
       .stage0_pick(stage0_pick[SIDE*s +: SIDE]),
       .side_q(side_q[s]), .in_up(in_up[SIDE*s +: SIDE]),
@@ -270,6 +271,10 @@ module merger #(
     if (do_gap)
       taking <= gap_lane;
   end
+
+  // The side stages' groups keep their own forcing, taking and refresh,
+  // loaded from these
+  assign forcing_next = !rst && do_gap;
 
   // The forced leaf reaches candidate_q three cycles after forcing
   assign gap_write = take_stage[2];
@@ -402,6 +407,37 @@ module merger #(
   // times it, not the merger out of context.
   assign head_pop = ({28{allowed}} & (({28{close_ready}} & chosen_match) | drop_pick)) | gap_pop;
 
+  // A lane leaves the tree leaves for the cycle after its pop
+  assign refresh_next = {28{!rst}} & (popped | head_pop);
+
+`ifndef SYNTHESIS
+  // Group copies against the central registers that they replace
+  logic [27:0] refresh;
+
+  always_ff @(posedge clk)
+    if (rst)
+      refresh <= '0;
+    else
+      refresh <= popped | head_pop;
+
+  for (genvar s = 0; s < 2; s++) begin : g_copy_check
+    for (genvar k = 0; k < 4; k++) begin : g_group_check
+      localparam int FIRST = SIDE*s + 4*k;
+      localparam int LAST  = k < 3 ? FIRST + 3 : SIDE*s + SIDE - 1;
+
+      always @(posedge clk)
+        if (!rst) begin
+          if (g_side[s].lanes.g_group[k].refresh_copy != refresh[LAST:FIRST])
+            $error("merger: refresh copy of lanes %0d to %0d differs", FIRST, LAST);
+          if (g_side[s].lanes.g_group[k].forcing_copy != forcing)
+            $error("merger: forcing copy of lanes %0d to %0d differs", FIRST, LAST);
+          if (forcing && g_side[s].lanes.g_group[k].taking_copy != taking[LAST:FIRST])
+            $error("merger: taking copy of lanes %0d to %0d differs", FIRST, LAST);
+        end
+    end
+  end
+`endif
+
   logic [27:0] issue_read;
   logic [27:0] request_done;
 
@@ -421,7 +457,6 @@ module merger #(
   always_ff @(posedge clk) begin
     if (rst) begin
       gap_pop      <= '0;
-      refresh      <= '0;
       word_held    <= '0;
       pending      <= '0;
       closed_any   <= 1'b0;
@@ -430,7 +465,6 @@ module merger #(
       hush         <= 1'b1;
     end else begin
       gap_pop      <= {28{do_gap}} & gap_lane;
-      refresh      <= popped | head_pop;
       word_held    <= (word_held & ~issue_read) | (popped & ~({28{do_gap}} & gap_lane));
       pending      <= (pending & ~request_done) |
                       (popped & chosen_hits & ~({28{do_gap}} & gap_lane));

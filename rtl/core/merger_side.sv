@@ -9,7 +9,8 @@
 // g_group[k], so that its part can be placed by name next to that group's
 // block RAM row. Its lanes compare against the stage's registered copies of
 // the candidate, the watermark operand and the rejoin state, which sit at
-// the top with the side-wide ORs and the tree's last level. Only lane flags
+// the top with the side-wide ORs and the tree's last level, and each group
+// keeps its own copies of the central pop and take-in state. Only lane flags
 // and a few buses go on to the central merger, all from registers except
 // two. The gap end bits are taken from the port in the cycle of the
 // decision, and the centre registers the hit transfer flag beside its
@@ -34,10 +35,9 @@ module merger_side #(
   output logic [LANES-1:0]      hit_ready,
 
   // From the central merger
-  input  logic [LANES-1:0]      refresh,
+  input  logic [LANES-1:0]      refresh_next,
   input  logic [LANES-1:0]      word_held,
-  input  logic                  forcing,
-  input  logic [LANES-1:0]      taking,
+  input  logic                  forcing_next,
   input  logic [32:0]           candidate,
   input  logic                  rejoin_check,
   input  logic [31:0]           closed_next,
@@ -180,6 +180,25 @@ module merger_side #(
       end
     end
 
+    // Pop and take-in state
+    //
+    // Each group registers refresh, forcing and taking itself, from the
+    // values that the central merger loads into its own registers, so the
+    // leaves and lane compares read them inside the band. Fed from the
+    // central flops, these nets crossed to all four bands in the cycle of
+    // group_q. keep stops Yosys from merging the eight forcing copies.
+    logic [LAST:FIRST] refresh_copy;
+    logic              forcing_copy;
+    logic [LAST:FIRST] taking_copy;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      refresh_copy <= refresh_next[LAST:FIRST];
+      forcing_copy <= forcing_next;
+      if (forcing_next)
+        taking_copy <= gap_lane[LAST:FIRST];
+    end
+
     // Candidate tree, first level
     //
     // Gap records enter the tree as well, with the key {A, 1}, so that a
@@ -208,7 +227,7 @@ module merger_side #(
 
     always_comb
       for (int i = FIRST; i <= LAST; i++)
-        leaf[i] = {forcing ? taking[i] : in_valid[i] && !refresh[i], in_tag[i], in_gap[i]};
+        leaf[i] = {forcing_copy ? taking_copy[i] : in_valid[i] && !refresh_copy[i], in_tag[i], in_gap[i]};
 
     if (LAST - FIRST == 3) begin : g_four
       always_ff @(posedge clk)
@@ -257,8 +276,8 @@ module merger_side #(
       for (int i = FIRST; i <= LAST; i++) begin
         key_offset[i]      = {in_tag[i], in_gap[i]} - candidate_copy;
         watermark_above[i] = !precedes(in_watermark[i], operand_copy);
-        fragment_head[i]   = in_valid[i] && !in_gap[i] && !refresh[i];
-        gap_head[i]        = in_valid[i] && in_gap[i] && !refresh[i];
+        fragment_head[i]   = in_valid[i] && !in_gap[i] && !refresh_copy[i];
+        gap_head[i]        = in_valid[i] && in_gap[i] && !refresh_copy[i];
       end
 
     always_ff @(posedge clk) begin
@@ -275,7 +294,7 @@ module merger_side #(
         seen_hits[i]   <= in_hits[i];
         seen_single[i] <= in_single[i];
       end
-      seen_known <= (in_valid | in_drained) & ~refresh[LAST:FIRST];
+      seen_known <= (in_valid | in_drained) & ~refresh_copy;
     end
 
     // Hit requests, second register
