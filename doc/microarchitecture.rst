@@ -1197,8 +1197,12 @@ register of its own for each lane. For one cycle after the decision only the
 record's lane is let into the candidate tree, which delivers ``A`` three
 cycles later. ``B`` is in the lane's header word register, except bits
 ``[31:30]`` and ``[21:17]``, so the issue stage skips one cycle and reads
-that register for the record's lane instead, and the seven missing bits are
-taken from ``head_gap_end`` in the cycle of the decision. No action is taken
+that register for the record's lane instead. The seven missing bits are
+registered from ``head_gap_end`` in the record's group (``gap_end_part``) in
+the cycle of the decision, while the record is still at head, and reach
+``gap_end_top`` a cycle later, two cycles before the row is written. A
+simulation check compares every gap end row written with ``head_gap_end``
+as the port showed it at the decision. No action is taken
 for seven cycles after a take-in, while the tree and the side stages' copies
 still show the forced key. The gap start RAM is not written for a lane whose
 register is still in force. A record is not taken in while its lane's header
@@ -1461,9 +1465,10 @@ leaves of its lanes, the registered compares of its lane pairs, its
 ``group_q`` register, its own copies of the central pop and take-in state,
 the lane compares against the stage's copies together with the flag
 registers they load, and the group's share of every AND-OR select (header
-word, hit word, gap end bits and ``lower_any``). The top of the stage keeps
-the second tree level (``side_q``), the operand copies, the four-way ORs of
-the group shares and the output registers.
+word, hit word, gap end bits and ``lower_any``), with the gap end share
+registered. The top of the stage keeps the second tree level (``side_q``),
+the operand copies, the four-way ORs of the group shares and the output
+registers.
 
 ==============  ==========  ===========  ==================================================
 Block           Left lanes  Right lanes  Contents
@@ -1539,8 +1544,8 @@ below the candidate. ``side_hit`` is the OR of the 14 lanes' transfers
 ``side_valid`` beside the requester. That register sat at the top of the
 stage until the routed trials showed its hop to the centre ahead of the
 requester's lane-done logic (13.05 ns from ``side_valid`` into
-``ahead_taken``). ``gap_end_pick`` is taken from the lane port in the cycle
-of the decision. When the stage was first split from the merger built as
+``ahead_taken``). ``gap_end_pick`` is the OR of the groups' registered gap
+end bits. When the stage was first split from the merger built as
 one block, a sequential equivalence run in Yosys showed the two equal cycle
 for cycle, though its scripts are not in the repository, and the merger
 testbench gives the same logs for both. Putting the groups in blocks of
@@ -1611,7 +1616,8 @@ Port                             Dir  Width    Meaning
                                                still passing the input registers
 ``in_up``                        out  14       ``lane_up``, registered
 ``watermark_moved``              out  14       the watermark's low 16 bits changed
-``gap_end_pick``                 out  7        ``gap_end_bits`` of the lane in ``gap_lane``
+``gap_end_pick``                 out  7        ``gap_end_bits`` of the lane in ``gap_lane``,
+                                               registered in the groups
 ``stage1_word``                  out  25       header word register of the lane in
                                                ``stage0_pick``
 ``side_hit``                     out  1        a lane transfers a hit, not registered

@@ -45,9 +45,11 @@ core-merger-tb:
 # record its lane holds, a close allowed on gap
 # flags scanned for an earlier candidate, and a gap record taken in while its
 # lane's header register still holds the previous header. The first plant
-# is in the side stage, the others in the central merger.
+# is in the side stage, the others in the central merger. The last one
+# writes a wrong gap end, which the check of the gap end row stops before
+# the record compare sees it.
 MERGER_PLANT_DIR := $(CORE_BUILD)/plant
-MERGER_PLANTS    := stale_count stale_gap gaps_and_down gap_behind_wide
+MERGER_PLANTS    := stale_count stale_gap gaps_and_down
 
 .PHONY: core-merger-plants
 core-merger-plants:
@@ -109,16 +111,20 @@ endef
 
 # Registers that take a value a cycle early or late, each with an assertion,
 # and a copy that breaks each one, given as plant:scenario:message. The
-# groups' taking copy loads a cycle late, and the packer's room flag forgets
-# the write in flight.
+# groups' taking copy loads a cycle late, the gap end register (gap_end_top)
+# loads two cycles after the decision instead of one, and the packer's room
+# flag forgets the write in flight.
 MERGER_TAKING_LATE    := 's/if (forcing_next)$$/if (forcing_copy)/'
+MERGER_GAP_END_LATE   := 's/^    if (forcing)$$/    if (take_stage[1])/'
 MERGER_ROOM_IN_FLIGHT := "s/(wr_free\[0\] || !wr_en)/1'b1/"
 MERGER_CYCLE_PLANTS   := taking_late:gaps_and_down:taking.copy.of.lanes \
+                         gap_end_late:gaps_and_down:gap.end.[0-9a-f]*.written.for.lane \
                          room_in_flight:long_record:write.emitted.with.wr_free
 
 .PHONY: core-merger-cycle-plants
 core-merger-cycle-plants:
 	$(call merger_plant,taking_late,rtl/core/merger_side.sv,$(MERGER_TAKING_LATE))
+	$(call merger_plant,gap_end_late,rtl/core/merger.sv,$(MERGER_GAP_END_LATE))
 	$(call merger_plant,room_in_flight,rtl/core/event_packer.sv,$(MERGER_ROOM_IN_FLIGHT))
 
 # Copies of the hit requester with one fault each, given as plant:scenario.
@@ -178,6 +184,11 @@ check-core_merger: core-merger-tb core-merger-plants core-merger-request-plant c
 		grep -q "^FAIL $$plant" $(MERGER_PLANT_DIR)/$$plant.log; \
 		echo "planted $$plant fault caught"; \
 	done
+	if $(CORE_BUILD)/merger_tb_gap_behind_wide/merger_tb_gap_behind_wide gap_behind_wide \
+		> $(MERGER_PLANT_DIR)/gap_behind_wide.log 2>&1; then \
+		echo "planted gap_behind_wide fault was not caught"; exit 1; fi
+	grep -q 'Assertion failed.*gap end [0-9a-f]* written for lane' $(MERGER_PLANT_DIR)/gap_behind_wide.log
+	@echo "planted gap_behind_wide fault caught"
 	if $(CORE_BUILD)/merger_tb_request_depth/merger_tb_request_depth order \
 		> $(MERGER_PLANT_DIR)/request_depth.log 2>&1; then \
 		echo "full request queue was not caught"; exit 1; fi

@@ -250,12 +250,13 @@ module merger #(
   logic [6:0]  gap_end_pick;
 
   // Of B, bits [29:22] and [16:0] are in the lane's header word register and
-  // are read through the issue stage. The other seven are taken from the
-  // port in the cycle of the decision, while the record is still at head.
+  // are read through the issue stage. The other seven are registered from
+  // the port in the side stages' groups in the cycle of the decision, while
+  // the record is still at head, and arrive here a cycle later.
   assign gap_end_pick = side_gap_end[0] | side_gap_end[1];
 
   always_ff @(posedge clk)
-    if (do_gap)
+    if (forcing)
       gap_end_top <= gap_end_pick;
 
   always_ff @(posedge clk) begin
@@ -685,10 +686,27 @@ module merger #(
     stage2_lane    <= stage1_lane;
   end
 
+  logic [31:0] gap_end_write;
+
+  assign gap_end_write = {gap_end_top[6:5], stage1_word[stage1_right][24:17],
+                          gap_end_top[4:0], stage1_word[stage1_right][16:0]};
+
   always_ff @(posedge clk)
     if (take_stage[1])
-      gap_end_ram[index_of(taking)] <= {gap_end_top[6:5], stage1_word[stage1_right][24:17],
-                                        gap_end_top[4:0], stage1_word[stage1_right][16:0]};
+      gap_end_ram[index_of(taking)] <= gap_end_write;
+
+`ifndef SYNTHESIS
+  // B as the port showed it at the decision, against the row written
+  logic [31:0] gap_end_seen;
+
+  always @(posedge clk) begin
+    if (do_gap)
+      gap_end_seen <= head_gap_end[32*index_of(gap_lane) +: 32];
+    if (!rst && take_stage[1] && gap_end_write != gap_end_seen)
+      $error("merger: gap end %08x written for lane %0d, %08x at the decision",
+             gap_end_write, index_of(taking), gap_end_seen);
+  end
+`endif
 
   // Event header fields, summed over the header words. An event holds at
   // most 28 fragments of 256 words, so its length fits in 13 bits.

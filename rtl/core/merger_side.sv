@@ -12,9 +12,7 @@
 // the top with the side-wide ORs and the tree's last level, and each group
 // keeps its own copies of the central pop and take-in state. Only lane flags
 // and a few buses go on to the central merger, all from registers except
-// two. The gap end bits are taken from the port in the cycle of the
-// decision, and the centre registers the hit transfer flag beside its
-// requester.
+// the hit transfer flag, which the centre registers beside its requester.
 module merger_side #(
   localparam int LANES = 14
 ) (
@@ -317,21 +315,28 @@ module merger_side #(
     // 14-to-1 on an index. The hit word is selected by hit_ready, so that no
     // select line drives more than one lane's 46 inputs.
     logic        lower_part;
-    logic [6:0]  gap_end_part;
+    logic [6:0]  gap_end_choice;
     (* keep *) logic [24:0] header_part;
     (* keep *) logic [45:0] hit_part;
 
     always_comb begin
-      lower_part   = lower != '0;
-      gap_end_part = '0;
-      header_part  = '0;
-      hit_part     = '0;
+      lower_part     = lower != '0;
+      gap_end_choice = '0;
+      header_part    = '0;
+      hit_part       = '0;
       for (int i = FIRST; i <= LAST; i++) begin
-        gap_end_part = gap_end_part | (gap_end_bits[7*i +: 7] & {7{gap_lane[i]}});
-        header_part  = header_part | (in_word[i] & {25{stage0_pick[i]}});
-        hit_part     = hit_part | (hit_word[46*i +: 46] & {46{hit_ready[i]}});
+        gap_end_choice = gap_end_choice | (gap_end_bits[7*i +: 7] & {7{gap_lane[i]}});
+        header_part    = header_part | (in_word[i] & {25{stage0_pick[i]}});
+        hit_part       = hit_part | (hit_word[46*i +: 46] & {46{hit_ready[i]}});
       end
     end
+
+    // The gap end bits of gap_lane are registered beside the buffers, and
+    // the central merger takes them a cycle after the decision
+    logic [6:0] gap_end_part;
+
+    always_ff @(posedge clk)
+      gap_end_part <= gap_end_choice;
   end
 
   // Candidate tree, second level
