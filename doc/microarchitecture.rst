@@ -1188,9 +1188,21 @@ with the candidate and keeps two flags for the lane (``C`` inside the gap,
 ``C`` past ``B``). The scan starts over whenever the candidate changes or a
 register is written or cleared, and a tag closes only once the scan has
 covered every lane with a gap for the candidate being closed. With ``g``
-lanes in a gap a close therefore waits up to ``g + 2`` cycles beyond the
+lanes in a gap a close therefore waits up to ``g + 3`` cycles beyond the
 usual pipeline. No gap is in force in normal running, so the event rate is
 unchanged.
+
+A lane is picked in one cycle, its rows are read into registers
+(``gap_start_row`` and ``gap_end_row``) in the next, and they are compared
+in the cycle after (``scan_comparing``), so the compare starts at a
+flip-flop and not behind the RAM read. The routed trials had a core clock
+worst path of 12.53 ns from ``scan_address`` through the RAM and the compare
+into ``inside_gap``. The rows are read from the same contents as before, and
+each lane's flags come a cycle later, so while a gap is in force a close
+can come a cycle later than it did. A simulation check compares the flags
+of every lane in a gap with its rows whenever a scan is complete outside a
+take-in, and ``check-core_merger`` builds a copy whose ``gaps_ready``
+ignores the compare in flight, which must stop on it.
 
 Taking a record in needs its ``A`` and ``B`` in the RAMs, and neither has a
 register of its own for each lane. For one cycle after the decision only the

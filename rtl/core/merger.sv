@@ -228,8 +228,8 @@ module merger #(
   // a register changes, and a tag is only closed once the scan has covered
   // every lane with a gap for the candidate in hand. Gaps are rare, so the
   // extra cycles only matter while one is in force.
-  logic [31:0] gap_start_ram [32];
-  logic [31:0] gap_end_ram [32];
+  (* ram_style = "distributed" *) logic [31:0] gap_start_ram [32];
+  (* ram_style = "distributed" *) logic [31:0] gap_end_ram [32];
   logic [31:0] gap_start_row;
   logic [31:0] gap_end_row;
   logic [6:0]  gap_end_top;
@@ -287,37 +287,62 @@ module merger #(
     if (gap_write && (gap_valid & taking) == '0)
       gap_start_ram[index_of(taking)] <= candidate_q[32:1];
 
-  // A lane is picked in one cycle and its row read and compared in the next
+  // A lane is picked in one cycle, its rows are read into registers in the
+  // next and compared in the cycle after, so the compare starts at a
+  // flip-flop instead of behind the RAM read
+  logic [4:0] compare_address;
+  logic       scan_comparing;
+
   assign scan_pick = lowest(scan_left);
-  assign gap_start_row = gap_start_ram[scan_address];
-  assign gap_end_row   = gap_end_ram[scan_address];
+
+  always_ff @(posedge clk) begin
+    gap_start_row <= gap_start_ram[scan_address];
+    gap_end_row   <= gap_end_ram[scan_address];
+  end
 
   assign gap_valid_next = (gap_valid & ~({28{do_close}} & chosen_gap_passed)) |
                           ({28{gap_write}} & taking);
   assign scan_restart   = gap_write || do_close || scan_candidate != seen_candidate;
   assign gaps_ready     = gap_valid == '0 ||
-                          (scan_left == '0 && !scan_reading && scan_candidate == seen_candidate);
+                          (!scan_reading && !scan_comparing &&
+                           scan_left == '0 && scan_candidate == seen_candidate);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      gap_valid    <= '0;
-      scan_left    <= '0;
-      scan_reading <= 1'b0;
+      gap_valid      <= '0;
+      scan_left      <= '0;
+      scan_reading   <= 1'b0;
+      scan_comparing <= 1'b0;
     end else begin
-      gap_valid    <= gap_valid_next;
-      scan_left    <= scan_restart ? gap_valid_next : scan_left & ~scan_pick;
-      scan_reading <= !scan_restart && scan_left != '0;
+      gap_valid      <= gap_valid_next;
+      scan_left      <= scan_restart ? gap_valid_next : scan_left & ~scan_pick;
+      scan_reading   <= !scan_restart && scan_left != '0;
+      scan_comparing <= !scan_restart && scan_reading;
     end
-    scan_address <= index_of(scan_pick);
+    scan_address    <= index_of(scan_pick);
+    compare_address <= scan_address;
     if (scan_restart)
       scan_candidate <= seen_candidate;
     for (int i = 0; i < LANES; i++)
-      if (scan_reading && scan_address == 5'(i)) begin
+      if (scan_comparing && compare_address == 5'(i)) begin
         gap_passed[i] <= precedes(gap_end_row, scan_candidate);
         inside_gap[i] <= precedes(gap_start_row, scan_candidate) &&
                          !precedes(gap_end_row, scan_candidate);
       end
   end
+
+`ifndef SYNTHESIS
+  // Once a scan is complete, outside a take-in, the flags of every lane in
+  // a gap must match its rows as they are now
+  always @(posedge clk)
+    if (!rst && gaps_ready && gap_hold == '0)
+      for (int i = 0; i < LANES; i++)
+        if (gap_valid[i] &&
+            (gap_passed[i] != precedes(gap_end_ram[i], scan_candidate) ||
+             inside_gap[i] != (precedes(gap_start_ram[i], scan_candidate) &&
+                               !precedes(gap_end_ram[i], scan_candidate))))
+          $error("merger: gap flags of lane %0d do not match its rows", i);
+`endif
 
   // Decision
   //
