@@ -364,3 +364,68 @@ compare's path was shorter there. On release 05 seed 3 the same
 `head_is_gap` net took 9.07 ns to the buffer's own `tag_upper` enable, so
 the routed slack of the new path has still to be seen. No routed run was
 made.
+
+## Registered copies, transfer flag, gap end and gap scan (`5bd689f` to `0214d0a`)
+
+The core clock missed 80 MHz on every seed of release 06, and the merger's
+share of the worst routed paths was five paths from a central flop or a
+lane buffer across the die into logic. `refresh` and `forcing` fed the tree
+leaves of all eight groups (up to 19.06 ns into `group_q`), the side
+stage's `side_valid` reached the requester's lane-done logic (13.05 ns into
+the `ahead_taken` LSR), a buffer's head bit crossed to the centre into
+`gap_end_top` (13.54 ns, 6.63 ns on one net), the gap scan compared behind
+its LUT RAM read (12.53 ns), and `core_rst` reached the packer's write
+decision through the event FIFO's `wr_free` (14.87 ns, 6.16 ns on the reset
+net).
+
+We registered each of them nearer its sinks. The groups keep copies of
+`refresh`, `forcing` and `taking` loaded from the central next values
+(`8d43a29`), the transfer flag is registered in the centre (`f91f9f7`), the
+gap end bits are registered in the groups and loaded a cycle later
+(`dbfad73`), the scan reads its rows into registers and compares a cycle
+later (`0214d0a`), and the packer's room flag is registered with the write
+in flight counted (`5bd689f`). The last two change timing, each with a
+simulation check and a planted fault in `check-core_merger`. Every other
+merger scenario gives the same port trace as on `457b420`.
+
+`make ooc-merger` at 107 MHz, seeds 1 to 4, on each commit:
+
+| Commit | Change | Fmax, seeds 1 to 4 (MHz) | TRELLIS_COMB | FF | Limiting path |
+| --- | --- | --- | --- | --- | --- |
+| `457b420` | none | 116.2, 115.2, 115.5, 113.1 | 11,020 | 5,412 | `group_q` into `side_q` (seeds 1, 4), `match` into `first_single` (2), `forcing` into `group_q` (3) |
+| `5bd689f` | packer room registered | 114.3, 116.8, 115.5, 115.7 | 11,004 | 5,413 | `match` into `first_single` (1), `group_q` into `side_q` (2, 3), `taken` into the serve queue count (4) |
+| `f91f9f7` | transfer flag central | 114.5, 115.7, 114.1, 115.6 | 10,968 | 5,413 | `match` into `drop_hits` and `first_single` (1, 3), `forcing` into `group_q` (2), `issue_mask` into `stage0_last` (4) |
+| `8d43a29` | group copies | 112.4, 115.7, 115.9, 116.4 | 11,037 | 5,449 | `group_q` into `side_q` (all) |
+| `dbfad73` | gap end registered | 108.8, 106.9, 109.9, 111.9 | 10,941 | 5,505 | `group_q` into `side_q` (all), 4.11 to 4.16 ns logic |
+| `0214d0a` | gap rows registered | 110.0, 109.9, 113.3, 112.2 | 10,933 | 5,575 | `group_q` into `side_q` (all) |
+
+```
+merger-seed1: clk 110.0 MHz against 107 MHz, met; DP16KD 1, TRELLIS_COMB 10933, TRELLIS_FF 5575, TRELLIS_RAMW 113
+merger-seed2: clk 109.9 MHz against 107 MHz, met; DP16KD 1, TRELLIS_COMB 10933, TRELLIS_FF 5575, TRELLIS_RAMW 113
+merger-seed3: clk 113.3 MHz against 107 MHz, met; DP16KD 1, TRELLIS_COMB 10933, TRELLIS_FF 5575, TRELLIS_RAMW 113
+merger-seed4: clk 112.2 MHz against 107 MHz, met; DP16KD 1, TRELLIS_COMB 10933, TRELLIS_FF 5575, TRELLIS_RAMW 113
+```
+
+Out of context there are no bands, so none of the five paths limits the
+merger here. `forcing` into `group_q`, which limited seed 3 before, is gone
+after `8d43a29`. From `dbfad73` on every seed is limited by the side
+stage's second tree level, whose RTL did not change. Its logic grew from
+3.88 to 3.99 ns to 3.94 to 4.16 ns, and its endpoint moved from the
+flip-flop's M input to DI, so we take it for a different mapping of the same
+logic by `abc9`. The merger still meets 107 MHz on all four seeds, with
+2.7% to spare on the worst seed instead of 5.7%.
+
+A first version of the scan fix read the rows with the pick's lane number
+before its register, which kept the scan's timing. Its pick, a 28-bit
+lowest-bit carry chain and the lane encoder, then drove the RAM address and
+limited three seeds (113.0, 111.9, 114.1 and 107.4 MHz, from `scan_left`
+into `gap_start_row`), so it was replaced by the extra stage before it was
+committed. That version also made Yosys take `scan_address` for a state
+machine with 28 inputs, and `fsm_extract` ran for 40 minutes writing a 2 GB
+log before it was stopped.
+
+No routed run of the full design was made with these commits, so their
+effect on the five routed paths has still to be seen. The group copies and
+the registered gap end bits rely on the floorplan placing every cell under
+`core.merge.g_side[s].lanes.g_group[k].` in its band, which was not checked
+in a synthesized full design.
