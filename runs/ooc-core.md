@@ -424,8 +424,10 @@ committed. That version also made Yosys take `scan_address` for a state
 machine with 28 inputs, and `fsm_extract` ran for 40 minutes writing a 2 GB
 log before it was stopped.
 
-No routed run of the full design was made with these commits, so their
-effect on the five routed paths has still to be seen. The group copies and
-the registered gap end bits rely on the floorplan placing every cell under
-`core.merge.g_side[s].lanes.g_group[k].` in its band, which was not checked
-in a synthesized full design.
+In the full design synthesized by `make check-synth` on `0214d0a` every new
+flip-flop of the groups carries its group's prefix, which the floorplan
+places in the band: 8 of `forcing_copy`, 28 each of `taking_copy` and
+`refresh_copy`, and 7 of `gap_end_part` in each of the eight groups, while
+`side_valid` and the row registers sit under `core.merge.`. No routed run
+of the full design was made with these commits, so their effect on the
+five routed paths has still to be seen.
