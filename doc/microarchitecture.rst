@@ -1240,17 +1240,33 @@ with the candidate and keeps two flags for the lane (``C`` inside the gap,
 ``C`` past ``B``). The scan starts over whenever the candidate changes or a
 register is written or cleared, and a tag closes only once the scan has
 covered every lane with a gap for the candidate being closed. With ``g``
-lanes in a gap a close therefore waits up to ``g + 2`` cycles beyond the
+lanes in a gap a close therefore waits up to ``g + 3`` cycles beyond the
 usual pipeline. No gap is in force in normal running, so the event rate is
 unchanged.
+
+A lane is picked in one cycle, its rows are read into registers
+(``gap_start_row`` and ``gap_end_row``) in the next, and they are compared
+in the cycle after (``scan_comparing``), so the compare starts at a
+flip-flop and not behind the RAM read. The routed trials had a core clock
+worst path of 12.53 ns from ``scan_address`` through the RAM and the compare
+into ``inside_gap``. The rows are read from the same contents as before, and
+each lane's flags come a cycle later, so while a gap is in force a close
+can come a cycle later than it did. A simulation check compares the flags
+of every lane in a gap with its rows whenever a scan is complete outside a
+take-in, and ``check-core_merger`` builds a copy whose ``gaps_ready``
+ignores the compare in flight, which must stop on it.
 
 Taking a record in needs its ``A`` and ``B`` in the RAMs, and neither has a
 register of its own for each lane. For one cycle after the decision only the
 record's lane is let into the candidate tree, which delivers ``A`` three
 cycles later. ``B`` is in the lane's header word register, except bits
 ``[31:30]`` and ``[21:17]``, so the issue stage skips one cycle and reads
-that register for the record's lane instead, and the seven missing bits are
-taken from ``head_gap_end`` in the cycle of the decision. No action is taken
+that register for the record's lane instead. The seven missing bits are
+registered from ``head_gap_end`` in the record's group (``gap_end_part``) in
+the cycle of the decision, while the record is still at head, and reach
+``gap_end_top`` a cycle later, two cycles before the row is written. A
+simulation check compares every gap end row written with ``head_gap_end``
+as the port showed it at the decision. No action is taken
 for seven cycles after a take-in, while the tree and the side stages' copies
 still show the forced key. The gap start RAM is not written for a lane whose
 register is still in force. A record is not taken in while its lane's header
@@ -1305,6 +1321,19 @@ The packer writes at most one entry a cycle, so a lane drains at most 2/3 of
 a 6-byte word a cycle (0.66 measured with fragments of 255 hits). The
 buffer's reader delivers more than that behind its writer, so the packer
 sets the limit.
+
+The packer decides whether it may write from a registered flag
+(``can_write``), because the event FIFO holds ``wr_free`` at zero through
+the core reset, and that path from the reset synchronizer into the write
+decision was a core clock worst path (14.87 ns on a routed trial). A write
+needs two free entries, one for the write in flight and one for its own. A
+cycle ahead the flag therefore asks for ``wr_free - wr_en >= 2``. Entries
+freed in the meantime are seen a cycle later than before, so when the FIFO
+is full the packer can write one cycle later than it did with the direct
+compare. In the merger testbench that made the three runs with a full FIFO
+(``long_record``, ``hit_backlog``, ``late_one_hit``) one to three cycles
+longer, and every other scenario is unchanged cycle for cycle. A simulation
+check stops on any write that the direct compare would have refused.
 
 The 128-entry fragment queue between the issue stage and the assembly is a
 DP16KD whose output register is the front of the queue, so an entry shows
@@ -1369,13 +1398,15 @@ S6     ``close_ready``, ``gap_ready``,                  reduced flags and lane p
        ``drop_waiting``, ``drop_pick``, ``gap_lane``,   ``do_close``, ``do_gap`` and
        ``chosen_*``, ``allowed``                        ``do_drop`` are ``allowed`` and the
                                                         ready flag, ``head_pop`` one LUT on
-S7     ``refresh``, ``gap_pop``, ``word_held``,         the action's effects
-       ``pending``, ``closed_next``, ``hush``,
-       ``closed_last``, ``gap_hold``
+S7     ``refresh_copy``, ``forcing_copy``,              the action's effects
+       ``taking_copy`` (each group); ``gap_pop``,
+       ``word_held``, ``pending``, ``closed_next``,
+       ``hush``, ``closed_last``, ``gap_hold``,
+       ``forcing``, ``taking`` (central)
 =====  ===============================================  ======================================
 
 With a close in cycle ``d`` the popped lanes leave the tree leaves at
-``d + 1`` (``refresh``), the next candidate reaches ``candidate_q`` at
+``d + 1`` (``refresh_copy``), the next candidate reaches ``candidate_q`` at
 ``d + 4`` and the side stages' copies at ``d + 5``, the lane flags follow at
 ``d + 6`` and the next close can come at ``d + 7``. The loop is therefore
 seven cycles when the next event shares no lane with this one, which is
@@ -1385,9 +1416,9 @@ previous event adds the time its buffer takes to show the next head.
 The candidate in S4 was formed from heads four cycles older than the lane
 side of each compare. A head that has appeared since shows as ``lower`` and
 blocks every action, and a lane whose head is being replaced is masked by
-``refresh`` and shows ``seen_known`` low. ``hush`` and the registered
+``refresh_copy`` and shows ``seen_known`` low. ``hush`` and the registered
 ``allowed`` keep two cycles free of actions after each action and rejoin,
-so the flags of the next decision were compared after ``refresh`` masked
+so the flags of the next decision were compared after ``refresh_copy`` masked
 the popped lanes. The closed tag stays the candidate for a few cycles more,
 and ``seen_late`` keeps it from being closed again. After a take-in,
 ``gap_hold`` keeps actions off until the flags come from a candidate formed
@@ -1406,9 +1437,10 @@ more. The copies are identical flip-flops of one input, which Yosys's
 in an ``always_ff`` of its own under ``(* keep *)``, which ``read_slang``
 puts on the flip-flop cell. ``check-core_merger_copies`` synthesizes the
 merger and counts the flip-flops of every copy (66 in ``candidate_copy``, 64
-in ``operand_copy``, 2 each in ``hold_copy`` and ``close_copy``, and 34 and
-1 in the central ``candidate_compared`` and ``hold_compared``). Its planted
-side stage without the ``keep`` lines must fail the count.
+in ``operand_copy``, 2 each in ``hold_copy`` and ``close_copy``, 34 and 1 in
+the central ``candidate_compared`` and ``hold_compared``, and in the groups
+8 in ``forcing_copy`` and 28 each in ``taking_copy`` and ``refresh_copy``).
+Its planted side stage without the ``keep`` lines must fail the count.
 
 Hit requests
 ^^^^^^^^^^^^
@@ -1417,9 +1449,10 @@ The hits are fetched in event order through the hit word select of the side
 stages, one lane asked a cycle. A request crosses the die in two
 registers, ``hit_ask`` in the central merger and ``hit_ready`` in the side
 stage's group beside the lane's buffer, so neither register's input
-travels further than half the die. A transfer shows at the side stage's
-output register a cycle after ``hit_ready``, three cycles after the
-request was formed, and the requester keeps a flag for each of the three
+travels further than half the die. A transfer shows a cycle after
+``hit_ready``, with its word in the side stage's ``side_word`` and its flag
+in the central ``side_valid``, three cycles after the request was formed,
+and the requester keeps a flag for each of the three
 requests in flight that says which lane it went to. The lanes of every
 action with hits wait a cycle in the serve queue, which carries the
 action's lowest lane and its one-hit flag as well, so the request never
@@ -1434,7 +1467,12 @@ still on its way, and a lane of a one-hit fragment shows its next head, or
 decision.
 
 A lane is finished when its transfers match its hit count. Counts above one
-come from the issue stage through the request queue. A lane with exactly
+come from the issue stage through the request queue. Only a one-hit lane
+can finish on the transfer of the same cycle, so ``lane_done`` is written as
+the part known from registers (``done_before``) or a one-hit lane's
+transfer, and ``ahead_taken`` (the lane ahead's hit has come) is neither
+reset nor held while lanes move, because it is read only as the lane ahead
+becomes current and is cleared whenever a new lane ahead is asked. A lane with exactly
 one hit needs no count, because the decision registers a one-hit flag next
 to the has-hits flag (``seen_single`` from the side stages, taken from the
 head like ``seen_hits``), and only counts above one enter the request
@@ -1488,24 +1526,26 @@ Inside a stage every tree group of lanes has a generate block of its own,
 0 to 3, 4 to 7, 8 to 11, and 12 and 13 on the left side, and lanes 14 to 17
 and so on on the right. A group block contains the input registers and tree
 leaves of its lanes, the registered compares of its lane pairs, its
-``group_q`` register, the lane compares against
-the stage's copies together with the flag registers they load, and the
-group's share of every AND-OR select (header word, hit word, gap end bits
-and ``lower_any``). The top of the stage keeps the second tree level
-(``side_q``), the copies, the four-way ORs of the group shares and the
-output registers.
+``group_q`` register, its own copies of the central pop and take-in state,
+the lane compares against the stage's copies together with the flag
+registers they load, and the group's share of every AND-OR select (header
+word, hit word, gap end bits and ``lower_any``), with the gap end share
+registered. The top of the stage keeps the second tree level (``side_q``),
+the operand copies, the four-way ORs of the group shares and the output
+registers.
 
 ==============  ==========  ===========  ==================================================
 Block           Left lanes  Right lanes  Contents
 ==============  ==========  ===========  ==================================================
-``g_group[0]``  0 to 3      14 to 17     input registers, leaves, ``group_q``, lane
-                                         compares and flag registers, partial selects
+``g_group[0]``  0 to 3      14 to 17     input registers, leaves, ``group_q``, pop and
+                                         take-in copies, lane compares and flag
+                                         registers, partial selects
 ``g_group[1]``  4 to 7      18 to 21     as ``g_group[0]``
 ``g_group[2]``  8 to 11     22 to 25     as ``g_group[0]``
 ``g_group[3]``  12 and 13   26 and 27    as ``g_group[0]``, with a two-input ``group_q``
 stage top       all 14      all 14       ``side_q``, candidate and operand copies,
                                          four-way ORs, ``stage1_word``,
-                                         ``side_word``, ``side_valid``
+                                         ``side_word``
 ==============  ==========  ===========  ==================================================
 
 The first tree level of a group is split across the input registers. The
@@ -1516,7 +1556,7 @@ bit a pair, ``pair_precedes``. ``in_tag`` and ``in_gap`` are loaded from the
 same ports every cycle with no enable, so the bit always belongs to the keys
 in the input registers. The first level then selects on that bit and on the
 leaves' valid bits, which are still formed in the cycle of use from
-``forcing``, ``taking``, ``refresh`` and ``in_valid``, and only the second
+``forcing_copy``, ``taking_copy``, ``refresh_copy`` and ``in_valid``, and only the second
 level subtracts on the way into ``group_q``. The result is exactly that of
 ``lower_of`` on the registered keys, including its tie rule (with equal keys
 the second lane of the pair is taken). The number of subtractions is
@@ -1561,16 +1601,37 @@ every lane's front word in one place. With the shares kept, 795 cells a side
 were left outside the groups before and 331 after, and the whole design
 still packs into 62,070 logic cells.
 
-Every output is a register except two. ``lower_any`` is the OR of the 14
+Every output is a register except three. ``lower_any`` is the OR of the 14
 lanes' registered flags, because the decision only asks whether any head is
-below the candidate. ``gap_end_pick`` is taken from the lane port in the
-cycle of the decision. The registers, their contents and the pipeline
-depths are those of the merger built as one block, and the two behave the
-same cycle for cycle. A sequential equivalence run in Yosys showed this,
-though its scripts are not in the repository, and the merger testbench
-gives the same logs for both. Putting the groups in blocks of their own
-changed no port, register or pipeline depth, and a second sequential
-equivalence run against the stage without groups passed as well.
+below the candidate. ``side_hit`` is the OR of the 14 lanes' transfers
+(``hit_valid`` and ``hit_ready``), which the central merger registers as
+``side_valid`` beside the requester. That register sat at the top of the
+stage until the routed trials showed its hop to the centre ahead of the
+requester's lane-done logic (13.05 ns from ``side_valid`` into
+``ahead_taken``). ``gap_end_pick`` is the OR of the groups' registered gap
+end bits. When the stage was first split from the merger built as
+one block, a sequential equivalence run in Yosys showed the two equal cycle
+for cycle, though its scripts are not in the repository, and the merger
+testbench gives the same logs for both. Putting the groups in blocks of
+their own changed no port, register or pipeline depth, and a second
+sequential equivalence run against the stage without groups passed as
+well.
+
+Each group keeps its own copies of three central registers, ``refresh``
+(a pop is passing the lane's input registers), ``forcing`` (a gap record is
+being taken in) and ``taking`` (the record's lane). The leaves' valid bits
+and the lane compares read them in the cycle of ``group_q`` and of the lane
+flags. Fed from the central flops, these nets reached all four bands of
+each side in that cycle, and in the routed trials ``refresh`` and
+``forcing`` took 4.9 to 7.2 ns of paths of up to 19.06 ns into ``group_q``.
+The copies load the values that the centre loads into its own registers
+(``refresh_next``, ``forcing_next`` and ``gap_lane``), so the long nets now
+end at flip-flops in the bands and the copies equal the central registers
+in every cycle. Nothing central reads ``refresh``, so synthesis keeps only
+its copies. In simulation the central registers stay, and a check compares
+every copy with them in every cycle. ``check-core_merger`` builds a side
+stage whose ``taking_copy`` loads a cycle late, which must stop on that
+check.
 
 ===============================  ===  =======  ==============================================
 Port                             Dir  Width    Meaning
@@ -1587,11 +1648,14 @@ Port                             Dir  Width    Meaning
 ``hit_ask``                      in   14       the merger's registered hit request
 ``hit_ready``                    out  14       ``hit_ask`` registered again in the lane's
                                                group, also the hit word select
-``refresh``, ``word_held``       in   14       lane state from the centre
-``taking``                       in   14       lane of the gap record being taken in
-``gap_lane``                     in   14       one-hot select of ``gap_end_pick``
+``refresh_next``                 in   14       loaded into ``refresh_copy``
+``word_held``                    in   14       the lane's header word register is frozen
+``gap_lane``                     in   14       one-hot select of ``gap_end_pick``, loaded
+                                               into ``taking_copy``
 ``stage0_pick``                  in   14       one-hot select of ``stage1_word``
-``forcing``                      in   1        only the lanes in ``taking`` enter the tree
+``forcing_next``                 in   1        loaded into ``forcing_copy``, under which
+                                               only the lanes in ``taking_copy`` enter
+                                               the tree
 ``rejoin_check``                 in   1        the stage's watermark operand copy takes
                                                ``closed_next``
 ``closed_next``                  in   32       last closed tag plus one
@@ -1616,15 +1680,18 @@ Port                             Dir  Width    Meaning
                                                still passing the input registers
 ``in_up``                        out  14       ``lane_up``, registered
 ``watermark_moved``              out  14       the watermark's low 16 bits changed
-``gap_end_pick``                 out  7        ``gap_end_bits`` of the lane in ``gap_lane``
+``gap_end_pick``                 out  7        ``gap_end_bits`` of the lane in ``gap_lane``,
+                                               registered in the groups
 ``stage1_word``                  out  25       header word register of the lane in
                                                ``stage0_pick``
-``side_valid``, ``side_word``    out  1, 46    hit taken from the lane in ``hit_ready``
+``side_hit``                     out  1        a lane transfers a hit, not registered
+``side_word``                    out  46       hit taken from the lane in ``hit_ready``
 ===============================  ===  =======  ==============================================
 
 The third level of the candidate tree (``candidate_q``), the candidate
 checks, the gap RAMs and their scan, the decision, the lane state
-(``refresh``, ``word_held``, ``pending``), the stall timers, the issue
+(``word_held``, ``pending``, and ``forcing`` and ``taking`` beside the
+groups' copies), the stall timers, the issue
 stage's pick and its final 2-to-1, the hit requester, the queues, the record
 assembly and the packer stay in ``merger``. Each of them compares the two
 sides, reduces over all 28 lanes in one cycle (``&lane_ready``, the

@@ -45,9 +45,11 @@ core-merger-tb:
 # record its lane holds, a close allowed on gap
 # flags scanned for an earlier candidate, and a gap record taken in while its
 # lane's header register still holds the previous header. The first plant
-# is in the side stage, the others in the central merger.
+# is in the side stage, the others in the central merger. The last one
+# writes a wrong gap end, which the check of the gap end row stops before
+# the record compare sees it.
 MERGER_PLANT_DIR := $(CORE_BUILD)/plant
-MERGER_PLANTS    := stale_count stale_gap gaps_and_down gap_behind_wide
+MERGER_PLANTS    := stale_count stale_gap gaps_and_down
 
 .PHONY: core-merger-plants
 core-merger-plants:
@@ -98,6 +100,37 @@ MERGER_PAIR_LATE := 's/head_key\[i\] = {head_tag\[32\*i +: 32\], head_is_gap\[i\
 core-merger-pair-plant:
 	$(call merger_side_plant,pair_late,$(MERGER_PAIR_LATE))
 
+# A copy of one merger source changed by one sed script, with its testbench
+define merger_plant
+	mkdir -p $(MERGER_PLANT_DIR)
+	sed $(3) $(2) > $(MERGER_PLANT_DIR)/$(1).sv
+	! cmp -s $(2) $(MERGER_PLANT_DIR)/$(1).sv
+	$(call core_verilate,merger_tb_$(1),$(filter-out $(2),$(MERGER_RTL)) \
+		$(MERGER_PLANT_DIR)/$(1).sv $(MERGER_TB),merger)
+endef
+
+# Registers that take a value a cycle early or late, each with an assertion,
+# and a copy that breaks each one, given as plant:scenario:message. The
+# groups' taking copy loads a cycle late, the gap end register (gap_end_top)
+# loads two cycles after the decision instead of one, the scan reports a
+# complete scan with a compare still in flight, and the packer's room flag
+# forgets the write in flight.
+MERGER_TAKING_LATE       := 's/if (forcing_next)$$/if (forcing_copy)/'
+MERGER_GAP_END_LATE      := 's/^    if (forcing)$$/    if (take_stage[1])/'
+MERGER_COMPARE_IN_FLIGHT := 's/ \&\& !scan_comparing \&\&$$/ \&\&/'
+MERGER_ROOM_IN_FLIGHT    := "s/(wr_free\[0\] || !wr_en)/1'b1/"
+MERGER_CYCLE_PLANTS      := taking_late:gaps_and_down:taking.copy.of.lanes \
+                            gap_end_late:gaps_and_down:gap.end.[0-9a-f]*.written.for.lane \
+                            compare_in_flight:gaps_and_down:gap.flags.of.lane \
+                            room_in_flight:long_record:write.emitted.with.wr_free
+
+.PHONY: core-merger-cycle-plants
+core-merger-cycle-plants:
+	$(call merger_plant,taking_late,rtl/core/merger_side.sv,$(MERGER_TAKING_LATE))
+	$(call merger_plant,gap_end_late,rtl/core/merger.sv,$(MERGER_GAP_END_LATE))
+	$(call merger_plant,compare_in_flight,rtl/core/merger.sv,$(MERGER_COMPARE_IN_FLIGHT))
+	$(call merger_plant,room_in_flight,rtl/core/event_packer.sv,$(MERGER_ROOM_IN_FLIGHT))
+
 # Copies of the hit requester with one fault each, given as plant:scenario.
 # The sent stage is not relabelled when the lane ahead becomes current, the
 # parked word leaves in the cycle the current lane finishes, the request
@@ -139,7 +172,7 @@ core-merger-hit-plants:
 # planted copy on its scenario.
 CHECKS += core_merger
 check-core_merger: core-merger-tb core-merger-plants core-merger-request-plant core-merger-pair-plant \
-                   core-merger-hit-plants
+                   core-merger-hit-plants core-merger-cycle-plants
 	set -e; for run in $(MERGER_RUNS); do \
 		$(CORE_BUILD)/merger_tb/merger_tb $$run > $(CORE_BUILD)/merger_$$run.log 2>&1 || \
 			{ tail -20 $(CORE_BUILD)/merger_$$run.log; exit 1; }; \
@@ -155,6 +188,11 @@ check-core_merger: core-merger-tb core-merger-plants core-merger-request-plant c
 		grep -q "^FAIL $$plant" $(MERGER_PLANT_DIR)/$$plant.log; \
 		echo "planted $$plant fault caught"; \
 	done
+	if $(CORE_BUILD)/merger_tb_gap_behind_wide/merger_tb_gap_behind_wide gap_behind_wide \
+		> $(MERGER_PLANT_DIR)/gap_behind_wide.log 2>&1; then \
+		echo "planted gap_behind_wide fault was not caught"; exit 1; fi
+	grep -q 'Assertion failed.*gap end [0-9a-f]* written for lane' $(MERGER_PLANT_DIR)/gap_behind_wide.log
+	@echo "planted gap_behind_wide fault caught"
 	if $(CORE_BUILD)/merger_tb_request_depth/merger_tb_request_depth order \
 		> $(MERGER_PLANT_DIR)/request_depth.log 2>&1; then \
 		echo "full request queue was not caught"; exit 1; fi
@@ -172,6 +210,13 @@ check-core_merger: core-merger-tb core-merger-plants core-merger-request-plant c
 		echo "planted $$plant fault caught by $$run"; \
 	done
 	grep -q 'push into a full queue of 8 entries' $(MERGER_PLANT_DIR)/credit.log
+	set -e; for plant in $(MERGER_CYCLE_PLANTS); do \
+		name=$${plant%%:*}; rest=$${plant#*:}; run=$${rest%%:*}; message=$${rest#*:}; \
+		if $(CORE_BUILD)/merger_tb_$$name/merger_tb_$$name $$run > $(MERGER_PLANT_DIR)/$$name.log 2>&1; then \
+			echo "planted $$name fault was not caught by $$run"; exit 1; fi; \
+		grep -q "Assertion failed.*$$message" $(MERGER_PLANT_DIR)/$$name.log; \
+		echo "planted $$name fault caught by $$run"; \
+	done
 
 # Gap records of one lane against fragments of other lanes hidden behind
 # their own lane's gap record. A run with every missing mask cleared must
@@ -220,7 +265,7 @@ check-core_merger_burst_single_hit: core-merger-tb
 # checker.
 MERGER_EVERY_GAP_CASE := tests/cases/merger_every_lane_gap.txt
 
-MERGER_GAP_OUTSIDE := 's/in_valid\[i\] && !refresh\[i\], in_tag/in_valid[i] \&\& !in_gap[i] \&\& !refresh[i], in_tag/'
+MERGER_GAP_OUTSIDE := 's/in_valid\[i\] && !refresh_copy\[i\], in_tag/in_valid[i] \&\& !in_gap[i] \&\& !refresh_copy[i], in_tag/'
 
 CHECKS += core_merger_every_lane_gap
 check-core_merger_every_lane_gap: core-merger-tb
@@ -239,18 +284,20 @@ check-core_merger_every_lane_gap: core-merger-tb
 	tail -2 $(CORE_BUILD)/every_lane_gap.log
 
 # The side stages' operand copies must survive synthesis as flip-flops of
-# their own, one of each a side, besides the central copy. A copy of the side
-# stage without keep on the copies' flip-flops must fail, because Yosys then
-# merges the two sides' copies.
+# their own, one of each a side, besides the central copy, and so must the
+# groups' copies of forcing, taking and refresh, one a group or a lane. A
+# copy of the side stage without keep on the copies' flip-flops must fail,
+# because Yosys then merges the two sides' copies.
 MERGER_COPIES_DIR := $(CORE_BUILD)/copies
 MERGER_COPY_COUNT  = $(foreach pair,candidate_copy:66 operand_copy:64 hold_copy:2 close_copy:2 \
-                       candidate_compared:34 hold_compared:1,select -assert-count $(lastword $(subst :, ,$(pair))) \
+                       candidate_compared:34 hold_compared:1 forcing_copy:8 taking_copy:28 refresh_copy:28, \
+                       select -assert-count $(lastword $(subst :, ,$(pair))) \
                        w:*$(firstword $(subst :, ,$(pair)))* %ci1:+TRELLIS_FF[Q] t:TRELLIS_FF %i;)
 
 CHECKS += core_merger_copies
 check-core_merger_copies:
 	mkdir -p $(MERGER_COPIES_DIR)
-	sed '/^  (\* keep \*)$$/d' rtl/core/merger_side.sv > $(MERGER_COPIES_DIR)/merger_side.sv
+	sed '/^ *(\* keep \*)$$/d' rtl/core/merger_side.sv > $(MERGER_COPIES_DIR)/merger_side.sv
 	! cmp -s rtl/core/merger_side.sv $(MERGER_COPIES_DIR)/merger_side.sv
 	if TMPDIR=/tmp yosys -q -l $(MERGER_COPIES_DIR)/planted.log -p "read_slang \
 		$(filter-out rtl/core/merger_side.sv,$(MERGER_RTL)) $(MERGER_COPIES_DIR)/merger_side.sv --top merger; \

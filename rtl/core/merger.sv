@@ -113,11 +113,12 @@ module merger #(
   logic [27:0]      seen_known;
   logic [1:0][6:0]  side_gap_end;
   logic [1:0][24:0] stage1_word;
-  logic [1:0]       side_valid;
+  logic [1:0]       side_hit;
   logic [1:0][45:0] side_word;
 
   // Lane state
-  logic [27:0] refresh;
+  logic [27:0] refresh_next;
+  logic        forcing_next;
   logic [27:0] word_held;
   logic [27:0] pending;
   logic [27:0] gap_valid;
@@ -174,8 +175,8 @@ module merger #(
       .watermark(watermark[32*SIDE*s +: 32*SIDE]), .lane_up(lane_up[SIDE*s +: SIDE]),
       .drained(drained[SIDE*s +: SIDE]), .hit_valid(hit_valid[SIDE*s +: SIDE]),
       .hit_word(hit_fields), .hit_ask(hit_ask[SIDE*s +: SIDE]), .hit_ready(hit_ready[SIDE*s +: SIDE]),
-      .refresh(refresh[SIDE*s +: SIDE]), .word_held(word_held[SIDE*s +: SIDE]), .forcing,
-      .taking(taking[SIDE*s +: SIDE]), .candidate(candidate_q[32:0]), .rejoin_check, .closed_next,
+      .refresh_next(refresh_next[SIDE*s +: SIDE]), .word_held(word_held[SIDE*s +: SIDE]),
+      .forcing_next, .candidate(candidate_q[32:0]), .rejoin_check, .closed_next,
       .closed_any, .do_close, .gap_lane(gap_lane[SIDE*s +: SIDE]),
       .stage0_pick(stage0_pick[SIDE*s +: SIDE]),
       .side_q(side_q[s]), .in_up(in_up[SIDE*s +: SIDE]),
@@ -185,7 +186,7 @@ module merger #(
       .seen_hits(seen_hits[SIDE*s +: SIDE]), .seen_single(seen_single[SIDE*s +: SIDE]),
       .seen_known(seen_known[SIDE*s +: SIDE]),
       .gap_end_pick(side_gap_end[s]), .stage1_word(stage1_word[s]),
-      .side_valid(side_valid[s]), .side_word(side_word[s])
+      .side_hit(side_hit[s]), .side_word(side_word[s])
     );
   end
 
@@ -227,8 +228,8 @@ module merger #(
   // a register changes, and a tag is only closed once the scan has covered
   // every lane with a gap for the candidate in hand. Gaps are rare, so the
   // extra cycles only matter while one is in force.
-  logic [31:0] gap_start_ram [32];
-  logic [31:0] gap_end_ram [32];
+  (* ram_style = "distributed" *) logic [31:0] gap_start_ram [32];
+  (* ram_style = "distributed" *) logic [31:0] gap_end_ram [32];
   logic [31:0] gap_start_row;
   logic [31:0] gap_end_row;
   logic [6:0]  gap_end_top;
@@ -249,12 +250,13 @@ module merger #(
   logic [6:0]  gap_end_pick;
 
   // Of B, bits [29:22] and [16:0] are in the lane's header word register and
-  // are read through the issue stage. The other seven are taken from the
-  // port in the cycle of the decision, while the record is still at head.
+  // are read through the issue stage. The other seven are registered from
+  // the port in the side stages' groups in the cycle of the decision, while
+  // the record is still at head, and arrive here a cycle later.
   assign gap_end_pick = side_gap_end[0] | side_gap_end[1];
 
   always_ff @(posedge clk)
-    if (do_gap)
+    if (forcing)
       gap_end_top <= gap_end_pick;
 
   always_ff @(posedge clk) begin
@@ -271,6 +273,10 @@ module merger #(
       taking <= gap_lane;
   end
 
+  // The side stages' groups keep their own forcing, taking and refresh,
+  // loaded from these
+  assign forcing_next = !rst && do_gap;
+
   // The forced leaf reaches candidate_q three cycles after forcing
   assign gap_write = take_stage[2];
 
@@ -281,37 +287,62 @@ module merger #(
     if (gap_write && (gap_valid & taking) == '0)
       gap_start_ram[index_of(taking)] <= candidate_q[32:1];
 
-  // A lane is picked in one cycle and its row read and compared in the next
+  // A lane is picked in one cycle, its rows are read into registers in the
+  // next and compared in the cycle after, so the compare starts at a
+  // flip-flop instead of behind the RAM read
+  logic [4:0] compare_address;
+  logic       scan_comparing;
+
   assign scan_pick = lowest(scan_left);
-  assign gap_start_row = gap_start_ram[scan_address];
-  assign gap_end_row   = gap_end_ram[scan_address];
+
+  always_ff @(posedge clk) begin
+    gap_start_row <= gap_start_ram[scan_address];
+    gap_end_row   <= gap_end_ram[scan_address];
+  end
 
   assign gap_valid_next = (gap_valid & ~({28{do_close}} & chosen_gap_passed)) |
                           ({28{gap_write}} & taking);
   assign scan_restart   = gap_write || do_close || scan_candidate != seen_candidate;
   assign gaps_ready     = gap_valid == '0 ||
-                          (scan_left == '0 && !scan_reading && scan_candidate == seen_candidate);
+                          (!scan_reading && !scan_comparing &&
+                           scan_left == '0 && scan_candidate == seen_candidate);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      gap_valid    <= '0;
-      scan_left    <= '0;
-      scan_reading <= 1'b0;
+      gap_valid      <= '0;
+      scan_left      <= '0;
+      scan_reading   <= 1'b0;
+      scan_comparing <= 1'b0;
     end else begin
-      gap_valid    <= gap_valid_next;
-      scan_left    <= scan_restart ? gap_valid_next : scan_left & ~scan_pick;
-      scan_reading <= !scan_restart && scan_left != '0;
+      gap_valid      <= gap_valid_next;
+      scan_left      <= scan_restart ? gap_valid_next : scan_left & ~scan_pick;
+      scan_reading   <= !scan_restart && scan_left != '0;
+      scan_comparing <= !scan_restart && scan_reading;
     end
-    scan_address <= index_of(scan_pick);
+    scan_address    <= index_of(scan_pick);
+    compare_address <= scan_address;
     if (scan_restart)
       scan_candidate <= seen_candidate;
     for (int i = 0; i < LANES; i++)
-      if (scan_reading && scan_address == 5'(i)) begin
+      if (scan_comparing && compare_address == 5'(i)) begin
         gap_passed[i] <= precedes(gap_end_row, scan_candidate);
         inside_gap[i] <= precedes(gap_start_row, scan_candidate) &&
                          !precedes(gap_end_row, scan_candidate);
       end
   end
+
+`ifndef SYNTHESIS
+  // Once a scan is complete, outside a take-in, the flags of every lane in
+  // a gap must match its rows as they are now
+  always @(posedge clk)
+    if (!rst && gaps_ready && gap_hold == '0)
+      for (int i = 0; i < LANES; i++)
+        if (gap_valid[i] &&
+            (gap_passed[i] != precedes(gap_end_ram[i], scan_candidate) ||
+             inside_gap[i] != (precedes(gap_start_ram[i], scan_candidate) &&
+                               !precedes(gap_end_ram[i], scan_candidate))))
+          $error("merger: gap flags of lane %0d do not match its rows", i);
+`endif
 
   // Decision
   //
@@ -402,6 +433,37 @@ module merger #(
   // times it, not the merger out of context.
   assign head_pop = ({28{allowed}} & (({28{close_ready}} & chosen_match) | drop_pick)) | gap_pop;
 
+  // A lane leaves the tree leaves for the cycle after its pop
+  assign refresh_next = {28{!rst}} & (popped | head_pop);
+
+`ifndef SYNTHESIS
+  // Group copies against the central registers that they replace
+  logic [27:0] refresh;
+
+  always_ff @(posedge clk)
+    if (rst)
+      refresh <= '0;
+    else
+      refresh <= popped | head_pop;
+
+  for (genvar s = 0; s < 2; s++) begin : g_copy_check
+    for (genvar k = 0; k < 4; k++) begin : g_group_check
+      localparam int FIRST = SIDE*s + 4*k;
+      localparam int LAST  = k < 3 ? FIRST + 3 : SIDE*s + SIDE - 1;
+
+      always @(posedge clk)
+        if (!rst) begin
+          if (g_side[s].lanes.g_group[k].refresh_copy != refresh[LAST:FIRST])
+            $error("merger: refresh copy of lanes %0d to %0d differs", FIRST, LAST);
+          if (g_side[s].lanes.g_group[k].forcing_copy != forcing)
+            $error("merger: forcing copy of lanes %0d to %0d differs", FIRST, LAST);
+          if (forcing && g_side[s].lanes.g_group[k].taking_copy != taking[LAST:FIRST])
+            $error("merger: taking copy of lanes %0d to %0d differs", FIRST, LAST);
+        end
+    end
+  end
+`endif
+
   logic [27:0] issue_read;
   logic [27:0] request_done;
 
@@ -421,7 +483,6 @@ module merger #(
   always_ff @(posedge clk) begin
     if (rst) begin
       gap_pop      <= '0;
-      refresh      <= '0;
       word_held    <= '0;
       pending      <= '0;
       closed_any   <= 1'b0;
@@ -430,7 +491,6 @@ module merger #(
       hush         <= 1'b1;
     end else begin
       gap_pop      <= {28{do_gap}} & gap_lane;
-      refresh      <= popped | head_pop;
       word_held    <= (word_held & ~issue_read) | (popped & ~({28{do_gap}} & gap_lane));
       pending      <= (pending & ~request_done) |
                       (popped & chosen_hits & ~({28{do_gap}} & gap_lane));
@@ -651,10 +711,27 @@ module merger #(
     stage2_lane    <= stage1_lane;
   end
 
+  logic [31:0] gap_end_write;
+
+  assign gap_end_write = {gap_end_top[6:5], stage1_word[stage1_right][24:17],
+                          gap_end_top[4:0], stage1_word[stage1_right][16:0]};
+
   always_ff @(posedge clk)
     if (take_stage[1])
-      gap_end_ram[index_of(taking)] <= {gap_end_top[6:5], stage1_word[stage1_right][24:17],
-                                        gap_end_top[4:0], stage1_word[stage1_right][16:0]};
+      gap_end_ram[index_of(taking)] <= gap_end_write;
+
+`ifndef SYNTHESIS
+  // B as the port showed it at the decision, against the row written
+  logic [31:0] gap_end_seen;
+
+  always @(posedge clk) begin
+    if (do_gap)
+      gap_end_seen <= head_gap_end[32*index_of(gap_lane) +: 32];
+    if (!rst && take_stage[1] && gap_end_write != gap_end_seen)
+      $error("merger: gap end %08x written for lane %0d, %08x at the decision",
+             gap_end_write, index_of(taking), gap_end_seen);
+  end
+`endif
 
   // Event header fields, summed over the header words. An event holds at
   // most 28 fragments of 256 words, so its length fits in 13 bits.
@@ -834,13 +911,28 @@ module merger #(
   assign rest           = next_source & ~next_lane;
   assign rest_first     = lowest(rest);
 
-  // Transfers, told apart by the lane of their request
+  // Transfers, told apart by the lane of their request. Each side's flag
+  // is registered here, beside the requester, rather than in the side
+  // stage, so its hop from the side ends at a flip-flop.
+  logic [1:0] side_valid;
+  logic       done_before;
+  logic       single_asked;
+
+  always_ff @(posedge clk)
+    if (rst)
+      side_valid <= '0;
+    else
+      side_valid <= side_hit;
+
   assign took         = side_valid[0] || side_valid[1];
   assign took_current = took && asked_current;
   assign took_ahead   = took && ahead && asked_ahead;
 
-  assign lane_done   = serving && (serve_single ? taken != '0 || took_current :
-                                                  count_known && taken == count);
+  // A transfer in this cycle can only finish a one-hit lane, so took is
+  // kept out of everything but the last term
+  assign done_before  = serving && (serve_single ? taken != '0 : count_known && taken == count);
+  assign single_asked = serving && serve_single && asked_current;
+  assign lane_done    = done_before || (single_asked && took);
   assign moving      = lane_done || !serving;
   assign request_pop = serving && !serve_single && !count_known && request_waiting;
   assign credit      = 5'(hit_level) + 5'(asking) + 5'(asked_before) + 5'(asked_earlier) +
@@ -913,9 +1005,6 @@ module merger #(
           ahead_pick    <= next_lane;
           ahead_single  <= next_single;
           ahead_discard <= next_discard;
-          ahead_taken   <= 1'b0;
-        end else if (took_ahead) begin
-          ahead_taken <= 1'b1;
         end
       end
 
@@ -935,6 +1024,15 @@ module merger #(
       hit_ask       <= ask;
     end
   end
+
+  // ahead_taken is read only as the lane ahead becomes current, and go_ahead
+  // clears it before the next lane ahead, so it needs neither moving nor
+  // the reset
+  always_ff @(posedge clk)
+    if (go_ahead)
+      ahead_taken <= 1'b0;
+    else if (took_ahead)
+      ahead_taken <= 1'b1;
 
   // Parked word of the lane ahead. A word of the lane ahead never comes
   // in the cycle the current lane finishes, because the one-hit lane's

@@ -9,10 +9,10 @@
 // g_group[k], so that its part can be placed by name next to that group's
 // block RAM row. Its lanes compare against the stage's registered copies of
 // the candidate, the watermark operand and the rejoin state, which sit at
-// the top with the side-wide ORs and the tree's last level. Only registered
-// lane flags and a few registered buses go on to the central merger. The
-// gap end bits are the one exception and leave unregistered, as they are
-// taken from the port in the cycle of the decision.
+// the top with the side-wide ORs and the tree's last level, and each group
+// keeps its own copies of the central pop and take-in state. Only lane flags
+// and a few buses go on to the central merger, all from registers except
+// the hit transfer flag, which the centre registers beside its requester.
 module merger_side #(
   localparam int LANES = 14
 ) (
@@ -33,10 +33,9 @@ module merger_side #(
   output logic [LANES-1:0]      hit_ready,
 
   // From the central merger
-  input  logic [LANES-1:0]      refresh,
+  input  logic [LANES-1:0]      refresh_next,
   input  logic [LANES-1:0]      word_held,
-  input  logic                  forcing,
-  input  logic [LANES-1:0]      taking,
+  input  logic                  forcing_next,
   input  logic [32:0]           candidate,
   input  logic                  rejoin_check,
   input  logic [31:0]           closed_next,
@@ -60,7 +59,7 @@ module merger_side #(
   output logic [LANES-1:0]      seen_known,
   output logic [6:0]            gap_end_pick,
   output logic [24:0]           stage1_word,
-  output logic                  side_valid,
+  output logic                  side_hit,
   output logic [45:0]           side_word
 );
 
@@ -179,6 +178,25 @@ module merger_side #(
       end
     end
 
+    // Pop and take-in state
+    //
+    // Each group registers refresh, forcing and taking itself, from the
+    // values that the central merger loads into its own registers, so the
+    // leaves and lane compares read them inside the band. Fed from the
+    // central flops, these nets crossed to all four bands in the cycle of
+    // group_q. keep stops Yosys from merging the eight forcing copies.
+    logic [LAST:FIRST] refresh_copy;
+    logic              forcing_copy;
+    logic [LAST:FIRST] taking_copy;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      refresh_copy <= refresh_next[LAST:FIRST];
+      forcing_copy <= forcing_next;
+      if (forcing_next)
+        taking_copy <= gap_lane[LAST:FIRST];
+    end
+
     // Candidate tree, first level
     //
     // Gap records enter the tree as well, with the key {A, 1}, so that a
@@ -207,7 +225,7 @@ module merger_side #(
 
     always_comb
       for (int i = FIRST; i <= LAST; i++)
-        leaf[i] = {forcing ? taking[i] : in_valid[i] && !refresh[i], in_tag[i], in_gap[i]};
+        leaf[i] = {forcing_copy ? taking_copy[i] : in_valid[i] && !refresh_copy[i], in_tag[i], in_gap[i]};
 
     if (LAST - FIRST == 3) begin : g_four
       always_ff @(posedge clk)
@@ -256,8 +274,8 @@ module merger_side #(
       for (int i = FIRST; i <= LAST; i++) begin
         key_offset[i]      = {in_tag[i], in_gap[i]} - candidate_copy;
         watermark_above[i] = !precedes(in_watermark[i], operand_copy);
-        fragment_head[i]   = in_valid[i] && !in_gap[i] && !refresh[i];
-        gap_head[i]        = in_valid[i] && in_gap[i] && !refresh[i];
+        fragment_head[i]   = in_valid[i] && !in_gap[i] && !refresh_copy[i];
+        gap_head[i]        = in_valid[i] && in_gap[i] && !refresh_copy[i];
       end
 
     always_ff @(posedge clk) begin
@@ -274,7 +292,7 @@ module merger_side #(
         seen_hits[i]   <= in_hits[i];
         seen_single[i] <= in_single[i];
       end
-      seen_known <= (in_valid | in_drained) & ~refresh[LAST:FIRST];
+      seen_known <= (in_valid | in_drained) & ~refresh_copy;
     end
 
     // Hit requests, second register
@@ -297,21 +315,28 @@ module merger_side #(
     // 14-to-1 on an index. The hit word is selected by hit_ready, so that no
     // select line drives more than one lane's 46 inputs.
     logic        lower_part;
-    logic [6:0]  gap_end_part;
+    logic [6:0]  gap_end_choice;
     (* keep *) logic [24:0] header_part;
     (* keep *) logic [45:0] hit_part;
 
     always_comb begin
-      lower_part   = lower != '0;
-      gap_end_part = '0;
-      header_part  = '0;
-      hit_part     = '0;
+      lower_part     = lower != '0;
+      gap_end_choice = '0;
+      header_part    = '0;
+      hit_part       = '0;
       for (int i = FIRST; i <= LAST; i++) begin
-        gap_end_part = gap_end_part | (gap_end_bits[7*i +: 7] & {7{gap_lane[i]}});
-        header_part  = header_part | (in_word[i] & {25{stage0_pick[i]}});
-        hit_part     = hit_part | (hit_word[46*i +: 46] & {46{hit_ready[i]}});
+        gap_end_choice = gap_end_choice | (gap_end_bits[7*i +: 7] & {7{gap_lane[i]}});
+        header_part    = header_part | (in_word[i] & {25{stage0_pick[i]}});
+        hit_part       = hit_part | (hit_word[46*i +: 46] & {46{hit_ready[i]}});
       end
     end
+
+    // The gap end bits of gap_lane are registered beside the buffers, and
+    // the central merger takes them a cycle after the decision
+    logic [6:0] gap_end_part;
+
+    always_ff @(posedge clk)
+      gap_end_part <= gap_end_choice;
   end
 
   // Candidate tree, second level
@@ -357,12 +382,11 @@ module merger_side #(
   always_ff @(posedge clk)
     stage1_word <= stage0_choice;
 
-  always_ff @(posedge clk) begin
-    if (rst)
-      side_valid <= 1'b0;
-    else
-      side_valid <= |(hit_valid & hit_ready);
+  // The transfer flag is registered in the central merger, beside the
+  // requester that it drives
+  assign side_hit = |(hit_valid & hit_ready);
+
+  always_ff @(posedge clk)
     side_word <= side_pick;
-  end
 
 endmodule
