@@ -940,42 +940,26 @@ entries 0, 1 and 2. If only position 0 was published when entry 3 was read,
 the register covers one position, and entry 3 is read again before the word
 at position 1.
 
-A fragment header, or the end word of a gap record, stays at the front of
-the FIFO while it is the head. ``head_valid`` is a register, set in the
-cycle after the word reaches the front with the previous fragment's hits all
-streamed. In that same cycle the head registers load from the front.
-``head_word`` takes the front word (and ``head_gap_end`` is its low 32
-bits), ``head_is_gap`` its kind, ``head_hits`` its hit count or zero, and
-``head_tag`` its tag field under the last tag base, or the start of the gap
-record, which is kept in a register when its control word passes the front.
-Every head port is therefore a flip-flop output, and the route to the
-merger's side stage in the other region starts at a register instead of
-behind a distributed RAM read.
-
-Nothing at the front changes while the head is valid, because the head
-leaves only at its pop and the tag base and gap start move only with a
-control word at the front. The head ports therefore show exactly the values
-that the front would give in every cycle with ``head_valid`` set, which a
-simulation assertion in the buffer checks. While ``head_valid`` is low they
-keep the last head, where the front would show whatever word is passing.
-In the merger every use of these ports is qualified by ``head_valid`` of
-the cycle they were sampled in, registered alongside them (the pair
-compares, the key compares, the header word register and the gap end
-select), so the difference is not seen there.
+The head is read straight from the front of the FIFO. A fragment header, or
+the end word of a gap record, stays at the front while it is the head, and
+``head_valid`` is a register, set in the cycle after the word reaches the
+front with the previous fragment's hits all streamed. ``head_word``
+and ``head_gap_end`` are the front word, ``head_is_gap`` is its
+kind, and ``head_tag`` is the front's tag field under the last tag base, or
+the start of the gap record, which is kept in a register when its control
+word passes the front. These outputs are combinational from the FIFO's read,
+so the merger's input registers take them one distributed RAM read and one
+LUT after the FIFO's read pointer.
 
 The buffer's own logic (the head load, the pop, the stream end, the tag
-base and gap start enables) decodes the front word's kind and sub-kind from
-a second 4 x 4 distributed RAM that holds bits ``[47:44]`` of every FIFO
-entry, read through a second read pointer that always equals the first. The
-second pointer carries ``keep``, and synthesis gives each RAM's read address
-flip-flops of its own, so the local decode does not share a driver with the
-head registers' 90 inputs.
-
-The FIFO's front valid flag is a register too, loaded from the level that
-the FIFO will have in the next cycle. Decoded from the pointers, it shared
-its logic with ``drained``, which goes to the merger, and the placer moved
-that logic away from the tag base and gap start enables that it gates.
-A simulation assertion checks that the flag equals a nonzero level.
+base and gap start enables) does not use these outputs. It decodes the
+front word's kind and sub-kind from a second 4 x 4 distributed RAM that
+holds bits ``[47:44]`` of every FIFO entry, read through a second read
+pointer that always equals the first. The merger's side stage sits in
+another region, and a decode shared with ``head_is_gap`` would make the
+local enables wait for the route to it. The second pointer carries
+``keep``, and synthesis gives each RAM's read address flip-flops of its
+own, so ``head_is_gap`` and the local decode have separate drivers.
 
 A pop removes the head from the FIFO. After a fragment's pop the hits are
 streamed through the output register until a word that is not a hit
@@ -1003,14 +987,12 @@ Entry 3 of the fetch row                            36               no
 Positions covered by it                             2                yes
 Entry 3 read in the last cycle                      1                no
 FIFO write and read pointers                        6                yes
-FIFO front valid                                    1                yes
 Kind copy read pointer                              2                yes
 ``words_held``                                      11               yes
 ``head_valid``, hit stream flag                     2                yes
 Hit output register, valid and word                 1 + 48           valid only
 Upper tag half                                      16               yes
 Gap start                                           32               no
-Head word, tag, gap flag and hit count              48 + 32 + 1 + 8  no
 Word FIFO, 4 x 48                                   distributed RAM  none
 Kind copy, 4 x 4                                    distributed RAM  none
 Memory, four 2048 x 9                               block RAM        none

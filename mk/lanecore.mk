@@ -159,12 +159,6 @@ lanecore-core-tb:
 	$(call lanecore_verilate,tb_side_marked,tb_side_core,$(LANECORE_PKG) $(LANECORE_BUILD)/mutant-marked/lane_splitter.sv rtl/core/frag_buffer.sv \
 		tb/lanecore/ref_lane_splitter.sv tb/lanecore/tb_side_core.sv)
 
-# Planted faults in the buffer's registered copies, each caught by its own
-# assertion in the buffer
-LANECORE_MUTANT  := tb/systx/run_mutant.sh
-LANECORE_CORE_TB := $(LANECORE_PKG) rtl/core/lane_splitter.sv rtl/core/frag_buffer.sv rtl/core/counter_bank.sv \
-                    tb/lanecore/tb_lane_core.sv
-
 CHECKS += lanecore-core
 check-lanecore-core: lanecore-core-tb
 	set -e; for seed in 1 2 3 4; do \
@@ -208,13 +202,7 @@ check-lanecore-core: lanecore-core-tb
 	if $(LANECORE_BUILD)/tb_side_marked/tb_side_marked > $(LANECORE_BUILD)/side-marked.log 2>&1; then \
 		echo "engine leaving out marked frames after a loss not caught"; exit 1; fi
 	grep -q 'pulses of kind 2' $(LANECORE_BUILD)/side-marked.log
-	$(LANECORE_MUTANT) $(LANECORE_BUILD)/head-tag rtl/core/frag_buffer.sv 's/{tag_upper, front\[45:30\]};/{tag_upper, front[46:31]};/' \
-		tb_lane_core -- $(LANECORE_CORE_TB) --
-	grep -q 'head registers apart from the front word' $(LANECORE_BUILD)/head-tag/run.log
-	$(LANECORE_MUTANT) $(LANECORE_BUILD)/front-valid rtl/core/frag_buffer.sv 's/ && !release_word;$$/;/' \
-		tb_lane_core -- $(LANECORE_CORE_TB) --
-	grep -q 'front_valid 1 with 0 words' $(LANECORE_BUILD)/front-valid/run.log
-	@echo "corrupted header, corrupted per-lane word, corrupted arrival crossing, early watermark, write during read, narrow pre-counter, old counts after a clear, engine pulses of two lanes at once, values above bx_count, unsigned compares, marked frames left out after a loss, a wrong head register and a wrong front valid flag caught"
+	@echo "corrupted header, corrupted per-lane word, corrupted arrival crossing, early watermark, write during read, narrow pre-counter, old counts after a clear, engine pulses of two lanes at once, values above bx_count, unsigned compares and marked frames left out after a loss caught"
 
 # Synthesis maps the buffer to four true dual-port block RAMs of 2048 x 9,
 # one a write group, the syndrome table to one with the table's contents,
@@ -223,23 +211,14 @@ check-lanecore-core: lanecore-core-tb
 # script words, fields and status of both ports and the lanes' fragment
 # fields.
 # The decoder's report checked as the buffer's, and the table checked
-# against a corrupted entry, must fail. Every bit of the buffer's head ports
-# must come straight from a flip-flop (90 of them, with head_gap_end taken
-# from head_word), and a copy that drives head_gap_end from the word FIFO
-# must fail that check.
+# against a corrupted entry, must fail.
 LANECORE_SYNTH = TMPDIR=/tmp yosys -q -l $(2) -p "read_slang $(1) --top $(3); synth_ecp5 -top $(3) -abc9 $(4); tee -q -o $(2).stat stat"
 LANECORE_BRAM  := $(LANECORE_BUILD)/bram
-LANECORE_HEAD_FLOPS := ; select -assert-none o:head_* %ci1 o:head_* %d t:TRELLIS_FF %d; \
-	select -assert-count 90 o:head_* %ci1 t:TRELLIS_FF %i
 
 CHECKS += lanecore-bram
 check-lanecore-bram:
 	mkdir -p $(LANECORE_BRAM)
-	$(call LANECORE_SYNTH,$(LANECORE_PKG) rtl/core/frag_buffer.sv,$(LANECORE_BRAM)/buffer.log,frag_buffer,$(LANECORE_HEAD_FLOPS))
-	$(call lanecore_mutate,rtl/core/frag_buffer.sv,= head_word\[31:0\];,= front[31:0];,$(LANECORE_BRAM)/head/frag_buffer.sv)
-	if $(call LANECORE_SYNTH,$(LANECORE_PKG) $(LANECORE_BRAM)/head/frag_buffer.sv,$(LANECORE_BRAM)/head.log,frag_buffer,$(LANECORE_HEAD_FLOPS)) \
-		> /dev/null 2>&1; then echo "head port driven from the word FIFO not caught"; exit 1; fi
-	grep -q 'Assertion failed: selection is not empty' $(LANECORE_BRAM)/head.log
+	$(call LANECORE_SYNTH,$(LANECORE_PKG) rtl/core/frag_buffer.sv,$(LANECORE_BRAM)/buffer.log,frag_buffer)
 	$(call LANECORE_SYNTH,$(LANECORE_PKG) $(LANECORE_DECODER),$(LANECORE_BRAM)/decoder.log,lane_decoder)
 	$(call LANECORE_SYNTH,-G SHARED_TABLE=1 $(LANECORE_PKG) $(LANECORE_DECODER),$(LANECORE_BRAM)/shared.log,lane_decoder)
 	$(call LANECORE_SYNTH,$(LANECORE_PKG) $(LANECORE_DECODER),$(LANECORE_BRAM)/table.log,syndrome_table,-json $(LANECORE_BRAM)/table.json)
@@ -262,7 +241,7 @@ check-lanecore-bram:
 		echo "report without block RAM not caught"; exit 1; fi
 	if $(PYTHON) tb/lanecore/check_rom.py $(LANECORE_BRAM)/table.json --corrupt 7; then \
 		echo "wrong table entry not caught"; exit 1; fi
-	@echo "report without block RAM, wrong table entry and head port off a flip-flop caught"
+	@echo "report without block RAM and wrong table entry caught"
 
 # Out-of-context place and route at 107 MHz, four seeds side by side: a
 # decoder pair on its shared table, one side's splitter engine with its 14

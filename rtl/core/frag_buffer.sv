@@ -221,9 +221,10 @@ module frag_buffer
   logic [47:0] front;
   logic        front_valid;
 
-  assign fifo_level = fifo_write - fifo_read;
-  assign fetch_room = fifo_level + 3'(stage_valid) < 3'(FIFO_DEPTH);
-  assign front      = fifo_word[fifo_read[1:0]];
+  assign fifo_level  = fifo_write - fifo_read;
+  assign fetch_room  = fifo_level + 3'(stage_valid) < 3'(FIFO_DEPTH);
+  assign front       = fifo_word[fifo_read[1:0]];
+  assign front_valid = fifo_level != '0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -239,30 +240,13 @@ module frag_buffer
       fifo_word[fifo_write[1:0]] <= assembled;
   end
 
-  // Front valid flag
-  //
-  // front_valid is registered from the next FIFO level instead of decoded
-  // from the pointers, because the level decode is shared with drained and
-  // was placed toward the merger, far from the local enables it gates.
-  always_ff @(posedge clk)
-    if (rst)
-      front_valid <= 1'b0;
-    else
-      front_valid <= stage_valid || fifo_level > 3'd1 || fifo_level == 3'd1 && !release_word;
-
-`ifndef SYNTHESIS
-  always @(posedge clk)
-    if (!rst && front_valid != (fifo_level != '0))
-      $error("frag_buffer: front_valid %0d with %0d words in the FIFO", front_valid, fifo_level);
-`endif
-
   // Front kind for the reader's own logic
   //
   // The reader decodes the front word's kind and sub-kind from a copy of
-  // the FIFO's top four bits, read through a pointer of its own, so that
-  // the local enables do not share a driver with the head registers' inputs.
-  // kind_read always equals fifo_read[1:0], and keep guards it against
-  // being merged back.
+  // the FIFO's top four bits, read through a pointer of its own. The head
+  // ports go to the merger's side stage in another region, and with one
+  // shared decode the local enables waited for that route. kind_read always
+  // equals fifo_read[1:0], and keep guards it against being merged back.
   logic [3:0] fifo_kind [FIFO_DEPTH];
   logic [1:0] kind_read;
   logic [3:0] front_top;
@@ -295,12 +279,6 @@ module frag_buffer
   // through an output register, which takes it without waiting for the
   // merger's request, so the next head can load while the merger's request
   // for the last hit is still crossing the die.
-  //
-  // The head ports come from registers loaded with head_valid, because the
-  // merger's side stage is in another region and the distributed RAM read
-  // left no time for that route. While head_valid is set they show exactly
-  // what the front shows, as the front stays put until the pop. While it is
-  // clear they hold the last head instead of the front word.
   logic [15:0] tag_upper;
   logic [31:0] gap_start;
   logic        streaming;
@@ -314,7 +292,6 @@ module frag_buffer
   logic        taken;
   logic        stream_hit;
   logic        hit_room;
-  logic        front_is_gap;
 
   assign front_kind    = front_top[3:2];
   assign front_control = front_top[1:0];
@@ -325,8 +302,11 @@ module frag_buffer
   assign pop           = head_valid && head_pop;
   assign stream_hit    = front_valid && front_kind == KIND_HIT && streaming;
   assign hit_room      = !hit_valid || hit_ready;
-  assign front_is_gap  = front[47:46] == KIND_CONTROL;
-  assign head_gap_end  = head_word[31:0];
+  assign head_word     = front;
+  assign head_is_gap   = front[47:46] == KIND_CONTROL;
+  assign head_tag      = head_is_gap ? gap_start : {tag_upper, front[45:30]};
+  assign head_gap_end  = front[31:0];
+  assign head_hits     = head_is_gap ? 8'd0 : front[29:22];
 
   // Control words other than a gap end are taken at once. A hit with no
   // fragment to stream, or an idle word, is never stored and would be
@@ -369,24 +349,6 @@ module frag_buffer
   always_ff @(posedge clk)
     if (front_valid && front_kind == KIND_CONTROL && front_control == CONTROL_GAP_START)
       gap_start <= front[31:0];
-
-  // Head registers
-  always_ff @(posedge clk)
-    if (load_head) begin
-      head_word   <= front;
-      head_is_gap <= front_is_gap;
-      head_tag    <= front_is_gap ? gap_start : {tag_upper, front[45:30]};
-      head_hits   <= front_is_gap ? 8'd0 : front[29:22];
-    end
-
-`ifndef SYNTHESIS
-  always @(posedge clk)
-    if (!rst && head_valid &&
-        {head_word, head_is_gap, head_tag, head_hits} !=
-        {front, front_is_gap, front_is_gap ? gap_start : {tag_upper, front[45:30]},
-         front_is_gap ? 8'd0 : front[29:22]})
-      $error("frag_buffer: head registers apart from the front word %h", front);
-`endif
 
   // Hit output register
   always_ff @(posedge clk) begin
