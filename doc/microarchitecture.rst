@@ -2035,17 +2035,44 @@ folds the address flops into ``sys_regs``' constant decode tables as a
 synchronous read, so loaded from the RAM output directly they would put the
 table lookup right behind the block RAM.
 
+A byte taken from the receive FIFO is first registered (``rx_byte``,
+``byte_valid``) and stored, summed and counted a cycle later. The FIFO's
+``rx_valid`` then reaches only those flops and the state, instead of the
+enables of the head bytes, the sums and the index. The state DRAIN between
+RECEIVE and FINISH stores the last byte, so the classification and every
+answer (reply, counter pulse or register access) start one cycle later than
+with the bytes stored on arrival. The FIFO sees the same ``rx_ready``. The
+byte position terms that enable the sums, the high byte and the operation
+checks are decided for the next index as each byte is stored
+(``high_due``, ``ip_word_due``, ``icmp_word_due``, ``operation_due``), and
+``ip_end`` is loaded on ``head_hot[17]``, so no index compare sits in front
+of those enables. ``ip_end`` is loaded at byte 17 and only used from byte 34
+on, so the terms never see it change. A simulation assertion compares the
+terms with the index compares on every stored byte.
+
 The head bytes are stored on a 48-bit one-hot position rather than by
 decoding a byte index. The IPv4 checksum word is picked a step ahead, the
 UDP length sums and the fixed UDP fields are checked in the cycle before
 they are used, and the reply FIFO's room is compared for both values of
-the pop, which arrives late through the MACs' ``reply_ready``. The ARP and
-IPv4 target compares use ``own_ip_late``, a register of the selected port's
-``SRC_IP``. The port is chosen when the frame is taken and the address
-changes only through the responder's own accesses, so the copy is up to
-date long before the compare. Apart from the reply's extra cycle, none of
-these registers adds a cycle to the responder's sequence, and an operation
-still takes 17 cycles besides its access.
+the pop, which arrives late through the MACs' ``reply_ready``. The selected
+port's ``SRC_MAC``, ``SRC_IP`` and ``REG_PORT`` are registered (``own_mac``,
+``own_ip``, ``own_reg_port``), which keeps the port select off the address
+compares and the reply bytes. The port is chosen when the frame is taken and
+the addresses change only through the responder's own accesses, so the
+copies are up to date long before FINISH first uses them.
+
+The replay match is compared in four 16-bit parts in SUMS, and the parts are
+combined in FOLD, because CLASSIFY is the first state to use it. The start
+of execution, which clears ``stored_valid`` and ``operation_index``, is
+decided in CLASSIFY into ``operations_start`` for the DECIDE cycle, so those
+enables no longer come from the decode of the classification flops. In the
+same way ``store_done`` is set at STORE step 6 of the last operation and
+loads the stored reply's key at step 7. Simulation assertions compare both
+flags with the terms they replace in every cycle, and another compares the
+split replay match with the whole compare in CLASSIFY. Apart from the
+reply's extra cycle and DRAIN, none of these registers adds a cycle to the
+responder's sequence, and an operation still takes 17 cycles besides its
+access.
 
 =====================  ===  ======  =========================================
 Port                   Dir  Width   Meaning

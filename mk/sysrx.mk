@@ -31,6 +31,19 @@ define sysrx_run
 	grep -q '^PASS' $(SYSRX_BUILD)/$(2).log
 endef
 
+# Builds a testbench on a copy of one RTL file with a planted fault, which
+# must stop with the given message. Arguments: name, RTL file, sed
+# expression, sources, message, extra options.
+define sysrx_plant
+	mkdir -p $(SYSRX_BUILD)/planted
+	sed $(3) $(2) > $(SYSRX_BUILD)/planted/$(1).sv
+	test $$(diff $(2) $(SYSRX_BUILD)/planted/$(1).sv | grep -c '^>') = 1
+	$(call sysrx_build,$(1)_tb,rx_path_tb,$(subst $(2),$(SYSRX_BUILD)/planted/$(1).sv,$(4)),$(6))
+	if $(SYSRX_BUILD)/$(1)_tb/tb > $(SYSRX_BUILD)/$(1).log 2>&1; then \
+		echo "planted $(1) was not caught"; exit 1; fi
+	grep -q $(5) $(SYSRX_BUILD)/$(1).log
+endef
+
 # Every unit lints clean alone, and the subset is also read by Icarus and
 # by Yosys. A copy of the FIFO with a narrowed pointer must fail lint.
 CHECKS += sysrx_lint
@@ -97,7 +110,11 @@ check-sysrx_fifo:
 
 # Frames through both MACs into the responder. A copy of the MAC that
 # ignores the FCS must fail, and a responder whose reply FIFO margin is one
-# entry short must stop on its full FIFO assertion.
+# entry short must stop on its full FIFO assertion. Flags decided a cycle
+# ahead are planted with a wrong term and must stop on the assertion that
+# compares them with the terms they replace: the responder's IPv4 sum
+# enable two bytes short, its start of execution without the malformed
+# operation term, and its end of the operation loop a step early.
 CHECKS += sysrx_rx_path
 check-sysrx_rx_path:
 	$(call sysrx_build,rx_path_tb,rx_path_tb,$(SYSRX_RX_PATH))
@@ -116,7 +133,13 @@ check-sysrx_rx_path:
 	if $(SYSRX_BUILD)/rx_path_margin_tb/tb > $(SYSRX_BUILD)/rx_path_margin.log 2>&1; then \
 		echo "planted reply FIFO margin was not caught"; exit 1; fi
 	grep -q 'push into a full reply FIFO' $(SYSRX_BUILD)/rx_path_margin.log
-	@echo "receive path passes, planted FCS fault and reply FIFO margin caught"
+	$(call sysrx_plant,byte_terms,rtl/sys/net_responder.sv,\
+		's/index <= 12.d32;/index <= 12'"'"'d30;/',$(SYSRX_RX_PATH),'byte position terms differ',)
+	$(call sysrx_plant,operations_start,rtl/sys/net_responder.sv,\
+		's/ \&\& !operations_bad \&\& !replay;/ \&\& !replay;/',$(SYSRX_RX_PATH),'operations_start differs',)
+	$(call sysrx_plant,store_done,rtl/sys/net_responder.sv,\
+		's/step == 4.d6 \&\& last_operation;/step == 4'"'"'d5 \&\& last_operation;/',$(SYSRX_RX_PATH),'store_done differs',)
+	@echo "receive path passes, planted FCS fault, reply FIFO margin and early flags caught"
 
 # The same traffic through sys_top with the real transmit MACs, whose frames
 # are checked for preamble and FCS. One corrupted reply byte must fail.

@@ -50,7 +50,7 @@ module net_responder
     localparam int FIFO_DEPTH = 16;
 
     typedef enum logic [3:0] {
-        IDLE, RECEIVE, FINISH, SUMS, FOLD, CLASSIFY, DECIDE, FETCH, ACCESS, STORE, PREPARE, SEND
+        IDLE, RECEIVE, DRAIN, FINISH, SUMS, FOLD, CLASSIFY, DECIDE, FETCH, ACCESS, STORE, PREPARE, SEND
     } state_t;
     typedef enum logic [1:0] {KIND_ARP, KIND_ECHO, KIND_REGISTER} kind_t;
     typedef enum logic [1:0] {
@@ -62,23 +62,20 @@ module net_responder
     payload_t payload;
     logic     port;
 
-    // own addresses of the selected port
+    // Own addresses of the selected port
+    // They are registered, which keeps the port select off the compares and
+    // the reply bytes. The port is chosen in IDLE and an address changes only
+    // through an access of this responder, so both have held still for many
+    // cycles by the time FINISH first uses them.
     logic [47:0] own_mac;
     logic [31:0] own_ip;
     logic [15:0] own_reg_port;
 
-    assign own_mac      = src_mac[48*port +: 48];
-    assign own_ip       = src_ip[32*port +: 32];
-    assign own_reg_port = reg_port[16*port +: 16];
-
-    // The address compares of SUMS use own_ip a cycle late, which keeps the
-    // port selection off their path. The port is chosen in IDLE, and the
-    // address can only change through an access of this responder, so both
-    // have held still for many cycles by the time SUMS is reached.
-    logic [31:0] own_ip_late;
-
-    always_ff @(posedge clk)
-        own_ip_late <= own_ip;
+    always_ff @(posedge clk) begin
+        own_mac      <= src_mac[48*port +: 48];
+        own_ip       <= src_ip[32*port +: 32];
+        own_reg_port <= reg_port[16*port +: 16];
+    end
 
     // frame buffer and reply store
     //
@@ -122,7 +119,7 @@ module net_responder
     logic [HEAD_BYTES-1:0] head_hot;
     logic [11:0] index;
     logic [7:0]  rx_byte;
-    logic        rx_take, rx_end;
+    logic        rx_take, rx_end, byte_valid;
     logic [7:0]  word_high;
     logic [19:0] ip_sum;
     logic [31:0] icmp_sum;
@@ -130,51 +127,73 @@ module net_responder
 
     logic [15:0] ip_length, udp_length;
     logic [7:0]  operation_count;
-    logic [11:0] ip_end, operation_offset;
+    logic [11:0] ip_end, next_index, next_offset;
 
-    assign rx_byte   = rx_data[8*port +: 8];
     assign rx_take   = state == RECEIVE && rx_valid[port];
     assign rx_end    = rx_take && rx_last[port];
     assign rx_ready  = state == RECEIVE ? (port ? 2'b10 : 2'b01) : 2'b00;
 
+    // A taken byte is stored a cycle later from these flops, so the FIFO's
+    // valid reaches only them and the state, and the head, sum and index
+    // enables start at byte_valid. DRAIN stores the last byte.
+    always_ff @(posedge clk) begin
+        byte_valid <= rx_take && !rst;
+        rx_byte    <= rx_data[8*port +: 8];
+    end
+
     assign ip_length        = {head[16], head[17]};
     assign udp_length       = {head[38], head[39]};
     assign operation_count  = head[46];
-    assign operation_offset = index - 12'd48;
+    assign next_index       = index + 1'b1;
+    assign next_offset      = index - 12'd47;
 
-    assign frame_write         = rx_take && !index[11];
+    assign frame_write         = byte_valid && !index[11];
     assign frame_write_address = index[10:0];
     assign frame_write_data    = rx_byte;
 
+    // Byte position terms
+    // Each is decided for the next index as a byte is stored, so the sum and
+    // check enables come from a flop and byte_valid instead of the index
+    // compares. The fixed bounds are written on index, one below those of
+    // the next index, to keep the incrementer out of their compares. ip_end
+    // is loaded at byte 17 and only used from byte 34 on. head_hot marks the
+    // head byte at index, and bit 17 stands for index 17.
+    logic high_due, ip_word_due, icmp_word_due, operation_due;
+
     always_ff @(posedge clk) begin
-        // head_hot marks the head byte at index, so a byte is stored without
-        // an index compare behind rx_take
-        if (rx_take) begin
-            index    <= index + 1'b1;
+        if (byte_valid) begin
+            index    <= next_index;
             head_hot <= head_hot << 1;
             for (int i = 0; i < HEAD_BYTES; i++)
                 if (head_hot[i])
                     head[i] <= rx_byte;
 
+            high_due      <= index[0] && (index < 12'd33 || next_index < ip_end);
+            ip_word_due   <= !index[0] && index >= 12'd14 && index <= 12'd32;
+            icmp_word_due <= !index[0] && index >= 12'd38 && next_index < ip_end;
+            operation_due <= index >= 12'd47 && next_offset < {1'b0, operation_count, 3'd0};
+
             // end of the IP packet, from the total length field
-            if (index == 12'd17)
+            if (head_hot[17])
                 ip_end <= 12'd14 + {head[16][3:0], rx_byte};
 
             // IPv4 header sum, bytes 14 to 33
-            if (!index[0] && (index < 12'd34 || index < ip_end))
+            if (high_due)
                 word_high <= rx_byte;
-            if (index[0] && index >= 12'd15 && index <= 12'd33)
+            if (ip_word_due)
                 ip_sum <= ip_sum + {4'd0, word_high, rx_byte};
 
             // ICMP sum without the type, code and checksum words
-            if (index[0] && index >= 12'd39 && index < ip_end)
+            if (icmp_word_due)
                 icmp_sum <= icmp_sum + {16'd0, word_high, rx_byte};
 
-            // operation fields, checked before any operation runs
-            if (index >= 12'd48 && operation_offset < {1'b0, operation_count, 3'd0}) begin
-                if (operation_offset[2:0] == 3'd0 && rx_byte != 8'd1 && rx_byte != 8'd2)
+            // Operation fields, checked before any operation runs. The low
+            // index bits give the byte within an operation, since 48 is a
+            // multiple of 8.
+            if (operation_due) begin
+                if (index[2:0] == 3'd0 && rx_byte != 8'd1 && rx_byte != 8'd2)
                     operations_bad <= 1'b1;
-                if (operation_offset[2:0] == 3'd1 && rx_byte != 8'd0)
+                if (index[2:0] == 3'd1 && rx_byte != 8'd0)
                     operations_bad <= 1'b1;
             end
         end
@@ -182,11 +201,31 @@ module net_responder
             ip_end         <= '0;
             index          <= '0;
             head_hot       <= HEAD_BYTES'(1);
+            high_due       <= 1'b1;
+            ip_word_due    <= 1'b0;
+            icmp_word_due  <= 1'b0;
+            operation_due  <= 1'b0;
             ip_sum         <= '0;
             icmp_sum       <= '0;
             operations_bad <= 1'b0;
         end
     end
+
+`ifndef SYNTHESIS
+    logic [11:0] operation_offset;
+
+    assign operation_offset = index - 12'd48;
+
+    always @(posedge clk)
+        if (!rst && byte_valid
+                 && {high_due, ip_word_due, icmp_word_due, operation_due, head_hot[17]} !==
+                    {!index[0] && (index < 12'd34 || index < ip_end),
+                     index[0] && index >= 12'd15 && index <= 12'd33,
+                     index[0] && index >= 12'd39 && index < ip_end,
+                     index >= 12'd48 && operation_offset < {1'b0, operation_count, 3'd0},
+                     index == 12'd17})
+            $error("net_responder: byte position terms differ from the index compares");
+`endif
 
     // classification
     logic        arp_ok, ipv4_ok, echo_ok, register_ok, header_ok, replay;
@@ -206,6 +245,7 @@ module net_responder
     // there.
     logic arp_shape, arp_target, ip_shape, ip_target, ip_complete, icmp_shape,
           udp_shape, header_shape, replay_match;
+    logic [3:0] replay_parts;
     logic [15:0] udp_ip_length, request_length;
     logic        udp_fields;
 
@@ -222,12 +262,12 @@ module net_responder
                          && {head[14], head[15], head[16], head[17]} == 32'h0001_0800
                          && {head[18], head[19], head[20], head[21]} == 32'h0604_0001
                          && index >= 12'd42;
-            arp_target   <= {head[38], head[39], head[40], head[41]} == own_ip_late;
+            arp_target   <= {head[38], head[39], head[40], head[41]} == own_ip;
             ip_shape     <= {head[12], head[13]} == ETHERTYPE_IPV4
                          && head[14] == 8'h45
                          && ({head[20], head[21]} & 16'h3FFF) == 16'h0000
                          && ip_length >= 16'd28 && ip_length <= 16'd1500;
-            ip_target    <= {head[30], head[31], head[32], head[33]} == own_ip_late;
+            ip_target    <= {head[30], head[31], head[32], head[33]} == own_ip;
             ip_complete  <= index >= ip_end;
             icmp_shape   <= head[23] == IP_PROTOCOL_ICMP && head[34] == 8'd8 && head[35] == 8'd0;
             udp_shape    <= udp_fields
@@ -235,12 +275,27 @@ module net_responder
             header_shape <= operation_count >= 8'd1 && operation_count <= 8'd64
                          && head[47] == 8'd0
                          && udp_length == request_length;
-            replay_match <= stored_valid
-                         && stored_sequence == {head[44], head[45]}
-                         && stored_source_ip == {head[26], head[27], head[28], head[29]}
-                         && stored_source_port == {head[34], head[35]};
+            replay_parts <= {stored_sequence == {head[44], head[45]},
+                             stored_source_ip[31:16] == {head[26], head[27]},
+                             stored_source_ip[15:0] == {head[28], head[29]},
+                             stored_source_port == {head[34], head[35]}};
         end
+
+        // The replay compare is split over SUMS and FOLD, since CLASSIFY is
+        // the first to use it.
+        if (state == FOLD)
+            replay_match <= stored_valid && replay_parts == 4'b1111;
     end
+
+`ifndef SYNTHESIS
+    always @(posedge clk)
+        if (!rst && state == CLASSIFY
+                 && replay_match !== (stored_valid
+                                      && stored_sequence == {head[44], head[45]}
+                                      && stored_source_ip == {head[26], head[27], head[28], head[29]}
+                                      && stored_source_port == {head[34], head[35]}))
+            $error("net_responder: split replay compare differs from the whole compare");
+`endif
 
     assign arp_ok      = arp_shape && arp_target;
     assign ipv4_ok     = ip_shape && ip_target && ip_complete && ip_sum_folded == 16'hFFFF;
@@ -248,6 +303,23 @@ module net_responder
     assign register_ok = ipv4_ok && udp_shape;
     assign header_ok   = header_shape;
     assign replay      = replay_match;
+
+    // Start of execution, decided in CLASSIFY for the DECIDE cycle
+    // It clears stored_valid and operation_index, whose enables would
+    // otherwise hang off the decode of the classification flops.
+    logic operations_start;
+
+    always_ff @(posedge clk)
+        operations_start <= !rst && state == CLASSIFY
+                         && !arp_ok && !echo_ok && register_ok && header_ok
+                         && !operations_bad && !replay;
+
+`ifndef SYNTHESIS
+    always @(posedge clk)
+        if (!rst && operations_start !== (state == DECIDE && !is_arp && !is_echo && is_register
+                                          && header_good && !operations_bad && !is_replay))
+            $error("net_responder: operations_start differs from the DECIDE terms");
+`endif
 
     // execution
     logic [7:0]  operation;
@@ -340,6 +412,19 @@ module net_responder
 
     assign issue          = state == SEND && fifo_room;
     assign payload_offset = 9'(send_index - 12'd48);
+
+    // End of the last operation, decided at STORE step 6 for step 7, where
+    // the stored reply's key is loaded. last_operation holds from ACCESS on.
+    logic store_done;
+
+    always_ff @(posedge clk)
+        store_done <= !rst && state == STORE && step == 4'd6 && last_operation;
+
+`ifndef SYNTHESIS
+    always @(posedge clk)
+        if (!rst && store_done !== (state == STORE && step == 4'd7 && last_operation))
+            $error("net_responder: store_done differs from the last STORE step");
+`endif
 
     // Reply header
     //
@@ -535,7 +620,10 @@ module net_responder
 
             RECEIVE:
                 if (rx_end)
-                    state <= FINISH;
+                    state <= DRAIN;
+
+            DRAIN:
+                state <= FINISH;
 
             // fold the sums, adding an odd last ICMP byte
             FINISH: begin
@@ -586,11 +674,9 @@ module net_responder
                         payload     <= PAYLOAD_STORED;
                         reply_count <= stored_count;
                     end else begin
-                        payload         <= PAYLOAD_STORED;
-                        reply_count     <= operation_count;
-                        stored_valid    <= 1'b0;
-                        operation_index <= '0;
-                        state           <= FETCH;
+                        payload     <= PAYLOAD_STORED;
+                        reply_count <= operation_count;
+                        state       <= FETCH;
                     end
                 end else begin
                     state <= IDLE;
@@ -632,14 +718,8 @@ module net_responder
                     step            <= '0;
                     operation_index <= operation_index + 1'b1;
                     state           <= FETCH;
-                    if (last_operation) begin
-                        stored_valid       <= 1'b1;
-                        stored_sequence    <= {head[44], head[45]};
-                        stored_source_ip   <= {head[26], head[27], head[28], head[29]};
-                        stored_source_port <= {head[34], head[35]};
-                        stored_count       <= operation_count;
-                        state              <= PREPARE;
-                    end
+                    if (last_operation)
+                        state <= PREPARE;
                 end
             end
 
@@ -698,6 +778,19 @@ module net_responder
             default:
                 state <= IDLE;
         endcase
+
+        if (operations_start) begin
+            stored_valid    <= 1'b0;
+            operation_index <= '0;
+        end
+
+        if (store_done) begin
+            stored_valid       <= 1'b1;
+            stored_sequence    <= {head[44], head[45]};
+            stored_source_ip   <= {head[26], head[27], head[28], head[29]};
+            stored_source_port <= {head[34], head[35]};
+            stored_count       <= operation_count;
+        end
 
         if (rst) begin
             state        <= IDLE;
