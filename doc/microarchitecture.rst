@@ -2120,6 +2120,11 @@ One MDIO master (MDC at ``sys_clk`` / 64, 1.95 MHz) serves both PHYs, so
 both ports' MDIO registers reach the same master and the PHY address in the
 command picks the PHY.
 
+The first read stage picks each page's half with its own kept copy of the
+access's word and port bits (``system_select``, ``port_select``,
+``port_page``), so no single flop drives all of the multiplexers spread over
+the system and port views.
+
 ``reg_bridge`` follows the crossing rules above. Its system half refuses an
 access at once (status 2) while ``core_in_reset`` from the sequencer or the
 synchronized ``core_rst`` is high. Its time-out is 2,048 system cycles

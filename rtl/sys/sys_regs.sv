@@ -225,8 +225,8 @@ module sys_regs #(
     // flops, so each register's clock enable comes straight from its own
     // strobe flop. The read picks its word over two cycles, so the answer
     // leaves in the third cycle.
-    logic        local_write, local_bad, local_system, local_port, local_counter;
-    logic [3:0]  local_word, counter_address;
+    logic        local_write, local_bad, local_system, local_half, local_counter;
+    logic [3:0]  counter_address;
     logic [31:0] write_data;
 
     logic        write_scratch, write_control, write_dest_mac_high, write_dest_mac_low,
@@ -307,15 +307,41 @@ module sys_regs #(
     logic [31:0] system_half [2], port_half [2], counter_value;
     logic        local_finish;
 
+    logic taking_access, taking_local;
+
+    assign taking_access = access_valid && !access_done && !local_active && !local_finish
+                        && !bridge_valid;
+    assign taking_local  = taking_access && !is_core;
+
+    // Selects of the first read stage, one copy for each half
+    // The copies are kept so that each drives a quarter of the multiplexers,
+    // which are spread over the system and port views.
+    logic [1:0][2:0] system_select, port_select;
+    logic [1:0]      port_page;
+
+    for (genvar h = 0; h < 2; h++) begin : select_copy
+        (* keep *)
+        always_ff @(posedge clk)
+            if (taking_local)
+                system_select[h] <= access_word[2:0];
+
+        (* keep *)
+        always_ff @(posedge clk)
+            if (taking_local) begin
+                port_select[h] <= access_word[2:0];
+                port_page[h]   <= access_port;
+            end
+    end
+
     assign counter_read = counter_memory[counter_address];
     assign read_value   = local_counter ? counter_value
-                        : local_system ? system_half[local_word[3]]
-                        : port_half[local_word[3]];
+                        : local_system ? system_half[local_half]
+                        : port_half[local_half];
 
     always_ff @(posedge clk) begin
         for (int h = 0; h < 2; h++) begin
-            system_half[h] <= system_view[{1'(h), local_word[2:0]}];
-            port_half[h]   <= port_view[local_port][{1'(h), local_word[2:0]}];
+            system_half[h] <= system_view[{1'(h), system_select[h]}];
+            port_half[h]   <= port_view[port_page[h]][{1'(h), port_select[h]}];
         end
         counter_value <= counter_read;
     end
@@ -341,7 +367,7 @@ module sys_regs #(
         write_reg_port      <= 2'b00;
         write_phy_reset     <= 2'b00;
 
-        if (access_valid && !access_done && !local_active && !local_finish && !bridge_valid) begin
+        if (taking_access) begin
             if (is_core) begin
                 bridge_valid   <= 1'b1;
                 bridge_write   <= access_write;
@@ -352,8 +378,7 @@ module sys_regs #(
                 local_write     <= access_write;
                 local_bad       <= !known || (access_write && read_only);
                 local_system    <= is_system;
-                local_port      <= access_port;
-                local_word      <= access_word;
+                local_half      <= access_word[3];
                 local_counter   <= !is_system && access_word >= 4'd6 && access_word <= 4'd11;
                 counter_address <= {access_port, 3'(access_word - 4'd6)};
                 write_data      <= access_wdata;
