@@ -2123,7 +2123,9 @@ command picks the PHY.
 The first read stage picks each page's half with its own kept copy of the
 access's word and port bits (``system_select``, ``port_select``,
 ``port_page``), so no single flop drives all of the multiplexers spread over
-the system and port views.
+the system and port views. The MDIO master's shift register steps on
+``bit_step``, which is set a cycle ahead for the cycle in which the divider
+is 0. A simulation assertion compares it with the divider in every cycle.
 
 ``reg_bridge`` follows the crossing rules above. Its system half refuses an
 access at once (status 2) while ``core_in_reset`` from the sequencer or the

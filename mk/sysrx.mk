@@ -114,7 +114,8 @@ check-sysrx_fifo:
 # ahead are planted with a wrong term and must stop on the assertion that
 # compares them with the terms they replace: the responder's IPv4 sum
 # enable two bytes short, its start of execution without the malformed
-# operation term, and its end of the operation loop a step early.
+# operation term, its end of the operation loop a step early, and the MDIO
+# bit step a divider count early.
 CHECKS += sysrx_rx_path
 check-sysrx_rx_path:
 	$(call sysrx_build,rx_path_tb,rx_path_tb,$(SYSRX_RX_PATH))
@@ -139,6 +140,9 @@ check-sysrx_rx_path:
 		's/ \&\& !operations_bad \&\& !replay;/ \&\& !replay;/',$(SYSRX_RX_PATH),'operations_start differs',)
 	$(call sysrx_plant,store_done,rtl/sys/net_responder.sv,\
 		's/step == 4.d6 \&\& last_operation;/step == 4'"'"'d5 \&\& last_operation;/',$(SYSRX_RX_PATH),'store_done differs',)
+	$(call sysrx_plant,bit_step,rtl/sys/mdio_master.sv,\
+		's/bit_step <= busy ? divider == .1 : start;/bit_step <= busy ? divider == '"'"'0 : start;/',\
+		$(SYSRX_RX_PATH),'bit_step differs',)
 	@echo "receive path passes, planted FCS fault, reply FIFO margin and early flags caught"
 
 # The same traffic through sys_top with the real transmit MACs, whose frames

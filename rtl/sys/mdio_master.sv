@@ -32,8 +32,14 @@ module mdio_master #(
     logic        reading;
     logic [1:0]  mdio_sync;
 
+    // bit_step marks the cycles with divider at 0 while busy, decided a
+    // cycle ahead, so the divider compare stays off the shift enable
+    logic        bit_step;
+
     always_ff @(posedge clk) begin
         mdio_sync <= {mdio_sync[0], mdio_in};
+
+        bit_step <= busy ? divider == '1 : start;
 
         if (!busy) begin
             divider <= '0;
@@ -50,7 +56,7 @@ module mdio_master #(
             divider <= divider + 1'b1;
 
             // falling edge, next bit out
-            if (divider == '0) begin
+            if (bit_step) begin
                 mdc       <= 1'b0;
                 mdio_out  <= shift[63];
                 mdio_oe   <= !(reading && bit_count >= 7'd46);
@@ -72,6 +78,7 @@ module mdio_master #(
 
         if (rst) begin
             busy      <= 1'b0;
+            bit_step  <= 1'b0;
             mdc       <= 1'b0;
             mdio_oe   <= 1'b0;
             mdio_out  <= 1'b1;
@@ -79,5 +86,11 @@ module mdio_master #(
             rdata     <= '0;
         end
     end
+
+`ifndef SYNTHESIS
+    always @(posedge clk)
+        if (!rst && bit_step !== (busy && divider == '0))
+            $error("mdio_master: bit_step differs from the divider");
+`endif
 
 endmodule
