@@ -97,9 +97,10 @@ Reference monitor
 clock and counts its rising edges. The reference is declared missing after
 128 system cycles (1.02 us) without an edge and present again after 64
 edges without such a gap (12.8 us). ``REF_FREQ`` is the edge count of each
-1 ms window times 8, so 40,000 for a nominal reference. We watch the raw
-reference rather than PLL lock, because a PLL can keep running for a while
-after its input stops.
+1 ms window times 8, so 40,000 for a nominal reference. The last cycle of
+a window is flagged a cycle ahead in a flop of its own, which clears the
+window and loads ``REF_FREQ``. We watch the raw reference rather than PLL
+lock, because a PLL can keep running for a while after its input stops.
 
 Resets
 ------

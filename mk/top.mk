@@ -64,7 +64,9 @@ ooc-cmd:
 	$(call ooc_unit,cmd_serializer,rtl/pkg/frame_pkg.sv rtl/decoder/cmd_serializer.sv,160)
 
 # Reset sequencer and clock monitor, clean and with the divider released
-# before the edge clock stops
+# before the edge clock stops. A monitor whose window flag is decided a
+# count late must stop on its assertion, in a Verilator build because
+# Icarus goes on after an error.
 CHECKS += reset_seq
 RESET_SEQ_SOURCES := rtl/top/reset_sync.sv rtl/top/clock_monitor.sv tb/top_dev/reset_seq_tb.sv
 
@@ -73,6 +75,7 @@ check-reset_seq:
 	iverilog -g2012 -o $(BUILD)/top/reset_seq_tb rtl/top/reset_sequencer.sv $(RESET_SEQ_SOURCES)
 	vvp -n $(BUILD)/top/reset_seq_tb | tee $(BUILD)/top/reset_seq.log | tail -3
 	grep -q '^PASS' $(BUILD)/top/reset_seq.log
+	! grep -q '^ERROR' $(BUILD)/top/reset_seq.log
 	sed 's/state == HOLD || state == WAIT_LOCK || state == STOP;/state == HOLD || state == WAIT_LOCK;/' \
 		rtl/top/reset_sequencer.sv > $(BUILD)/top/reset_sequencer_planted.sv
 	! cmp -s rtl/top/reset_sequencer.sv $(BUILD)/top/reset_sequencer_planted.sv
@@ -81,3 +84,7 @@ check-reset_seq:
 		echo "planted start-up order fault was not caught"; exit 1; fi
 	grep -q 'divider released while the edge clock runs' $(BUILD)/top/reset_seq_planted.log
 	@echo "planted start-up order fault caught"
+	tb/systx/run_mutant.sh $(BUILD)/top/window_last rtl/top/clock_monitor.sv \
+		's/window_last  <= window_count == NEXT_TO_LAST;/window_last  <= window_count == LAST_COUNT;/' \
+		reset_seq_tb -- rtl/top/reset_sequencer.sv $(RESET_SEQ_SOURCES) --
+	grep -q 'window_last differs' $(BUILD)/top/window_last/run.log

@@ -59,22 +59,38 @@ module clock_monitor #(
     end
 
     // Frequency over 1 ms
-    logic [$clog2(WINDOW)-1:0] window_count;
+    // The window's last cycle is flagged a cycle ahead, so the count compare
+    // drives one flop instead of the clears and the ref_freq enable.
+    localparam int COUNT_BITS = $clog2(WINDOW);
+    localparam logic [COUNT_BITS-1:0] LAST_COUNT   = COUNT_BITS'(WINDOW - 1);
+    localparam logic [COUNT_BITS-1:0] NEXT_TO_LAST = COUNT_BITS'(WINDOW - 2);
+
+    logic [COUNT_BITS-1:0]     window_count;
     logic [28:0]               edges;
+    logic                      window_last;
 
     always_ff @(posedge sys_clk) begin
         if (sys_rst) begin
             window_count <= '0;
+            window_last  <= 1'b0;
             edges        <= '0;
             ref_freq     <= '0;
-        end else if (window_count == WINDOW[$bits(window_count)-1:0] - 1'b1) begin
+        end else if (window_last) begin
             window_count <= '0;
+            window_last  <= 1'b0;
             edges        <= {28'd0, edge_seen};
             ref_freq     <= {edges, 3'b000};
         end else begin
             window_count <= window_count + 1'b1;
+            window_last  <= window_count == NEXT_TO_LAST;
             edges        <= edges + {28'd0, edge_seen};
         end
     end
+
+`ifndef SYNTHESIS
+    always @(posedge sys_clk)
+        if (!sys_rst && window_last !== (window_count == LAST_COUNT))
+            $error("clock_monitor: window_last differs from the window count");
+`endif
 
 endmodule
