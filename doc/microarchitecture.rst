@@ -2143,6 +2143,9 @@ side and the core register bus in the core clock, each port's byte-wide
 transmit side in the system clock and receive side in its ``rx_clk``, the
 MDIO pins (``mdio_out``, ``mdio_oe``, ``mdio_in``), ``phy_reset_n`` and
 ``phy_int_n``, and ``link_activity`` for the LED, stretched to 34 ms.
+``link_activity`` comes from a flop that is set with the stretch timer and
+cleared a cycle ahead as the timer reaches 0, so the timer's zero compare
+drives only that flop and not the timer's enable.
 
 Register protocol
 ~~~~~~~~~~~~~~~~~

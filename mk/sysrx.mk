@@ -146,7 +146,8 @@ check-sysrx_rx_path:
 	@echo "receive path passes, planted FCS fault, reply FIFO margin and early flags caught"
 
 # The same traffic through sys_top with the real transmit MACs, whose frames
-# are checked for preamble and FCS. One corrupted reply byte must fail.
+# are checked for preamble and FCS. One corrupted reply byte must fail, and
+# so must an activity flag that is not set with its timer.
 CHECKS += sysrx_top
 check-sysrx_top:
 	$(call sysrx_build,top_tb,rx_path_tb,$(SYSRX_TOP),-DSYSTEM_TOP)
@@ -154,7 +155,9 @@ check-sysrx_top:
 	if $(SYSRX_BUILD)/top_tb/tb +plant=reply_byte > $(SYSRX_BUILD)/top_plant.log 2>&1; then \
 		echo "corrupted reply byte was not caught"; exit 1; fi
 	grep -q '^FAIL FCS' $(SYSRX_BUILD)/top_plant.log
-	@echo "system top passes, corrupted reply caught"
+	$(call sysrx_plant,activity_on,rtl/sys/sys_top.sv,\
+		's/activity_on    <= 1.b1;/activity_on    <= 1'"'"'b0;/',$(SYSRX_TOP),'activity_on differs',-DSYSTEM_TOP)
+	@echo "system top passes, corrupted reply and planted activity flag caught"
 
 # Out-of-context timing of each unit and of the whole system side, outside
 # CI: make ooc-sysrx. Clocks are constrained a third above their rate

@@ -262,20 +262,34 @@ module sys_top (
     assign tx_err0  = 1'b0;
     assign tx_err1  = 1'b0;
 
-    // activity light, stretched to about 30 ms
+    // Activity light, stretched to about 30 ms
+    // activity_on follows activity_timer != 0 from a flop, decided a cycle
+    // ahead, so the zero compare no longer drives the timer's enable.
     logic [21:0] activity_timer;
     logic [1:0]  frame_seen_last;
+    logic        activity_on;
 
     always_ff @(posedge sys_clk) begin
         frame_seen_last <= fifo_valid & fifo_last & fifo_ready;
-        if (tx_en != 2'b00 || frame_seen_last != 2'b00)
+        if (tx_en != 2'b00 || frame_seen_last != 2'b00) begin
             activity_timer <= '1;
-        else if (activity_timer != '0)
+            activity_on    <= 1'b1;
+        end else if (activity_on) begin
             activity_timer <= activity_timer - 1'b1;
-        if (activity_rst)
+            activity_on    <= activity_timer != 22'd1;
+        end
+        if (activity_rst) begin
             activity_timer <= '0;
+            activity_on    <= 1'b0;
+        end
     end
 
-    assign link_activity = activity_timer != '0;
+`ifndef SYNTHESIS
+    always @(posedge sys_clk)
+        if (!activity_rst && activity_on !== (activity_timer != '0))
+            $error("sys_top: activity_on differs from the activity timer");
+`endif
+
+    assign link_activity = activity_on;
 
 endmodule
