@@ -169,3 +169,74 @@ output or answer. Its planted faults (a strobe on the wrong word, the pick
 without the held-back slot, a page read from the wrong half) were caught.
 Seed 3 of `1ca3936` and seed 4 of every step were not run, and hold is not
 in the report.
+
+## System clock enables decided a cycle ahead (`a2e31e0` to `63f9340`)
+
+A static timing pass over two routed runs of the full design, which is not
+part of this record, had listed system clock endpoints within 0.8 ns of the
+8.0 ns period in four places. In the responder the enables of `ip_sum`,
+`icmp_sum`, `ip_end` and the head bytes hung off the receive FIFO's valid
+in the same cycle, `stored_valid` and `operation_index` took their enables
+from the decode of the classification flops, the replay match was one
+64-bit compare, and `port` fanned out to the byte and address
+multiplexers. In `sys_regs` one `local_word` flop drove every read
+multiplexer and the MDIO shift enable came through the divider compare. The
+clock monitor's window compare drove two resets and the `ref_freq` enable,
+and the activity timer's zero compare drove its own enable.
+
+Each enable or clear now comes from a flop decided a cycle earlier, or
+from a copy of a small flop, and a simulation assertion compares every
+early flag with the term it replaces. The responder stores each received
+byte a cycle after it is taken, so its answers start one cycle later. The
+microarchitecture note describes each change.
+
+`make ooc-sysrx` on `457b420` and on `63f9340`, seeds 1 to 3, system and
+receive clocks at 167 MHz. `mac_rx`, `rx_fifo` and `reg_bridge` are
+unchanged and gave the same figures.
+
+| Unit | Clock | Before (MHz) | After (MHz) | Logic cells | FFs |
+| --- | --- | --- | --- | --- | --- |
+| `net_responder` | `clk` | 180.0, 175.2, 178.9 | 191.2, 191.2, 187.0 | 1,748 to 1,791 | 1,044 to 1,128 |
+| `sys_regs` with `mdio_master` | `clk` | 180.9, 170.2, 171.4 | 168.2, 172.5, 176.4 | 1,147 to 1,171 | 893 to 904 |
+| `sys_top` | `sys_clk` | 142.2, 155.9, 144.9 | 152.4, 154.0, 136.9 | 6,393 to 6,390 | 4,869 to 4,965 |
+| `clock_monitor` (run by hand) | `sys_clk` | 263.2, 219.2, 231.0 | 293.9, 281.9, 281.5 | 154 to 152 | 126 to 127 |
+
+The whole system side still misses 167 MHz, now on every seed through the
+port counter pick in `sys_regs` (`pending` into `read_amount`, 6.49 to
+7.31 ns), which none of these changes touches:
+
+```
+sys_top.seed3.log: ERROR: Max frequency for clock  'sys_clk': 136.87 MHz (FAIL at 167.00 MHz)
+net_responder.seed2.log: Info: Max frequency for clock 'clk': 191.24 MHz (PASS at 167.00 MHz)
+```
+
+The latest routed arrival at each endpoint, from nextpnr's detailed net
+timings of `sys_top` on seeds 1 and 2 (`--detailed-timing-report`, the same
+placements as above), shows the paths themselves. Arrivals are in ns from
+the clock edge, the worst over the endpoints named.
+
+| Endpoint | Before, seeds 1 and 2 | After, seeds 1 and 2 |
+| --- | --- | --- |
+| `responder.ip_sum` CE | 5.08, 4.99 | 2.28, 2.71 |
+| `responder.icmp_sum` CE | 4.71, 4.89 | 2.66, 3.04 |
+| `responder.ip_end` CE | 4.95, 5.10 | 2.58, 2.96 |
+| `responder.head` CE | 5.19, 4.92 | 3.07, 3.09 |
+| `responder.stored_valid` CE | 5.15, 4.81 | 2.28, 1.65 |
+| `responder.operation_index` CE | 5.13, 4.08 | 3.57, 4.03 |
+| replay compare (`replay_match`, then `replay_parts`) | 5.14, 5.32 | 3.60, 3.82 |
+| `responder.stage_byte` D | 5.75, 5.50 | 5.21, 5.23 |
+| `responder.udp_fields` D | 4.64, 5.09 | 4.30, 4.35 |
+| `registers.system_half` D | 4.51, 4.39 | 3.62, 3.96 |
+| `registers.port_half` M | 4.91, 4.88 | 3.07, 2.75 |
+| `registers.mdio.shift` CE | 4.20, 5.03 | 3.34, 3.26 |
+| `activity_timer` CE | 4.33, 4.36 | 3.98, 3.63 |
+
+The new flags' own inputs arrive at 4.97 and 4.70 ns (`operations_start`),
+4.53 and 3.87 ns (`activity_on`) and 2.73 and 2.54 ns (`bit_step`). Alone,
+the clock monitor's `ref_freq` enable moved from 3.18, 3.61 and 3.26 ns to
+1.19, 1.32 and 1.15 ns on seeds 1 to 3.
+
+The full design was not placed and routed with these changes, so the
+figures the static pass listed were not measured again. Seed 3 of `sys_top`
+was not run with the detailed report, no seed 4 was run, and hold is not in
+the report.
