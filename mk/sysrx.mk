@@ -36,6 +36,19 @@ endef
 # testbench, RTL file, sed expression.
 sysrx_mutant = tb/systx/run_mutant.sh $(1) $(3) $(4) $(2) -- $(3) tb/sysrx/$(2).sv --
 
+# Builds a testbench on a copy of one RTL file with a planted fault, which
+# must stop with the given message. Arguments: name, RTL file, sed
+# expression, sources, message, extra options.
+define sysrx_plant
+	mkdir -p $(SYSRX_BUILD)/planted
+	sed $(3) $(2) > $(SYSRX_BUILD)/planted/$(1).sv
+	test $$(diff $(2) $(SYSRX_BUILD)/planted/$(1).sv | grep -c '^>') = 1
+	$(call sysrx_build,$(1)_tb,rx_path_tb,$(subst $(2),$(SYSRX_BUILD)/planted/$(1).sv,$(4)),$(6))
+	if $(SYSRX_BUILD)/$(1)_tb/tb > $(SYSRX_BUILD)/$(1).log 2>&1; then \
+		echo "planted $(1) was not caught"; exit 1; fi
+	grep -q $(5) $(SYSRX_BUILD)/$(1).log
+endef
+
 # Every unit lints clean alone, and the subset is also read by Icarus and
 # by Yosys. A copy of the FIFO with a narrowed pointer must fail lint.
 CHECKS += sysrx_lint
@@ -108,7 +121,12 @@ check-sysrx_fifo:
 
 # Frames through both MACs into the responder. A copy of the MAC that
 # ignores the FCS must fail, and a responder whose reply FIFO margin is one
-# entry short must stop on its full FIFO assertion.
+# entry short must stop on its full FIFO assertion. Flags decided a cycle
+# ahead are planted with a wrong term and must stop on the assertion that
+# compares them with the terms they replace: the responder's IPv4 sum
+# enable two bytes short, its start of execution without the malformed
+# operation term, its end of the operation loop a step early, and the MDIO
+# bit step a divider count early.
 CHECKS += sysrx_rx_path
 check-sysrx_rx_path:
 	$(call sysrx_build,rx_path_tb,rx_path_tb,$(SYSRX_RX_PATH))
@@ -127,10 +145,20 @@ check-sysrx_rx_path:
 	if $(SYSRX_BUILD)/rx_path_margin_tb/tb > $(SYSRX_BUILD)/rx_path_margin.log 2>&1; then \
 		echo "planted reply FIFO margin was not caught"; exit 1; fi
 	grep -q 'push into a full reply FIFO' $(SYSRX_BUILD)/rx_path_margin.log
-	@echo "receive path passes, planted FCS fault and reply FIFO margin caught"
+	$(call sysrx_plant,byte_terms,rtl/sys/net_responder.sv,\
+		's/index <= 12.d32;/index <= 12'"'"'d30;/',$(SYSRX_RX_PATH),'byte position terms differ',)
+	$(call sysrx_plant,operations_start,rtl/sys/net_responder.sv,\
+		's/ \&\& !operations_bad \&\& !replay;/ \&\& !replay;/',$(SYSRX_RX_PATH),'operations_start differs',)
+	$(call sysrx_plant,store_done,rtl/sys/net_responder.sv,\
+		's/step == 4.d6 \&\& last_operation;/step == 4'"'"'d5 \&\& last_operation;/',$(SYSRX_RX_PATH),'store_done differs',)
+	$(call sysrx_plant,bit_step,rtl/sys/mdio_master.sv,\
+		's/bit_step <= busy ? divider == .1 : start;/bit_step <= busy ? divider == '"'"'0 : start;/',\
+		$(SYSRX_RX_PATH),'bit_step differs',)
+	@echo "receive path passes, planted FCS fault, reply FIFO margin and early flags caught"
 
 # The same traffic through sys_top with the real transmit MACs, whose frames
-# are checked for preamble and FCS. One corrupted reply byte must fail.
+# are checked for preamble and FCS. One corrupted reply byte must fail, and
+# so must an activity flag that is not set with its timer.
 CHECKS += sysrx_top
 check-sysrx_top:
 	$(call sysrx_build,top_tb,rx_path_tb,$(SYSRX_TOP),-DSYSTEM_TOP)
@@ -138,7 +166,9 @@ check-sysrx_top:
 	if $(SYSRX_BUILD)/top_tb/tb +plant=reply_byte > $(SYSRX_BUILD)/top_plant.log 2>&1; then \
 		echo "corrupted reply byte was not caught"; exit 1; fi
 	grep -q '^FAIL FCS' $(SYSRX_BUILD)/top_plant.log
-	@echo "system top passes, corrupted reply caught"
+	$(call sysrx_plant,activity_on,rtl/sys/sys_top.sv,\
+		's/activity_on    <= 1.b1;/activity_on    <= 1'"'"'b0;/',$(SYSRX_TOP),'activity_on differs',-DSYSTEM_TOP)
+	@echo "system top passes, corrupted reply and planted activity flag caught"
 
 # Out-of-context timing of each unit and of the whole system side, outside
 # CI: make ooc-sysrx. Clocks are constrained a third above their rate
