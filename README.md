@@ -65,9 +65,15 @@ committed seed 2; its netlist is that of trial O in
 splitter engine's pick (the lane core alone then meets 117.1 to 125.6 MHz
 on four seeds), which no release run or full-design route has measured
 (known issue 33), and the netlist smoke test's synthesis gains the output
-register step (known issue 10). `.ci/run` on a clean export of `92f5366`
-with an empty HOME: 63 passed, 0 failed, exit status 0, in 12 minutes. The
-commit after it changes only this paragraph and `doc/floorplan.rst`.
+register step (known issue 10). The commits from `ffa03d5` to `af816b2`
+add the endpoint slack report and the timing fixes made from it in the
+event FIFO, the MACs, the receive FIFOs, the responder and registers, the
+merger, the splitter and the lane receivers (`runs/pnr-13-endpoint-slack.md`).
+No release run was made on them, so the rows below that come from
+`release-06.md` do not describe `af816b2`; its own trials are in known
+issues 1 and 2. `.ci/run` on a clean export of `af816b2` with an empty
+HOME: 65 passed, 0 failed, exit status 0. The commit after it adds only
+that run record and changes this file.
 
 | Requirement | State | Figure and run |
 | --- | --- | --- |
@@ -90,7 +96,7 @@ commit after it changes only this paragraph and `doc/floorplan.rst`.
 | Smoke test of the synthesized netlist | met | `gate-smoke`: sustained scenario on the netlist, 5,883 events and 2,058,821 checks, 199 and 198 datagrams at the pins of the two ports; short scenario 394 events and 14 / 13 datagrams; every timestamped line equal to the RTL run; a planted stuck-at bit caught |
 | Four-state run: no unknown control output after reset | met | `xprop-top`: 150 us after the last reset, 21,610 system clock cycles and 85,132 pin changes with no unknown value; a planted control register without reset is caught |
 | Size | above the estimate | 59,106 of 83,640 logic cells (70.7%), 42,270 flip-flops (50.5%), 193 of 208 block RAMs in `check-pack`, against the requirements' estimate of 50,600 LUTs; 63,121 on `00363db` (`runs/synth-06-size-reduction.md` for each unit) |
-| Every clock met with real I/O, hold too, on the committed seed and one other | not met | every seed places and routes, with no hold violation; committed seed 2: lane clocks 130.9 / 131.8 MHz against 120, core 76.6 against 80, system 120.0 against 125, RGMII receive 163.0 / 156.2 against 125; seed 1: 130.1 / 135.3, 71.9, 113.5; seed 3: 117.3 / 123.2, 70.9, 112.8; seed 4: 120.6 / 136.0, 73.8, 110.5 (`runs/release-06.md`). Best trial figures on other netlists: core 82.4 MHz (met) and system 124.2 MHz, on different placements (`runs/pnr-12-boxes-and-ram-registers.md`) |
+| Every clock met with real I/O, hold too, on the committed seed and one other | not met | every seed places and routes, with no hold violation; committed seed 2: lane clocks 130.9 / 131.8 MHz against 120, core 76.6 against 80, system 120.0 against 125, RGMII receive 163.0 / 156.2 against 125; seed 1: 130.1 / 135.3, 71.9, 113.5; seed 3: 117.3 / 123.2, 70.9, 112.8; seed 4: 120.6 / 136.0, 73.8, 110.5 (`runs/release-06.md`). Best trial figures on other netlists: core 82.4 MHz (met) and system 124.2 MHz, on different placements (`runs/pnr-12-boxes-and-ram-registers.md`); on the netlist of `c6c380e` without the buffer's head registers, seed 2 met core (81.9) and system (129.0) with the lane clocks at 115.4 / 118.9; `af816b2` routed on no seed tried (`runs/pnr-13-endpoint-slack.md`) |
 | Bitstream | not made | `release-bitstream` packs only a seed that meets timing, and no seed does; the last bitstream was packed on `24afe4d` |
 | Release 1.0 | not tagged | the final design routes on all four seeds but misses the core and system clocks, so there is no bitstream to release |
 
@@ -117,10 +123,32 @@ Misses, failing checks, parts not built and weaknesses, in one list.
    | core, 80 MHz | a second watermark compare (`pnr-06-routed.md`), each merger group's own operand copies and a central operand bus (`pnr-07-closure-attempts.md`), one copy a side stage (`synth-06-size-reduction.md`), the hit request in two registers, each hand-over's own slot phase, a four-way pick (reverted) (`pnr-11-closure-trials.md`), the registered pair compares, the buffer's own head decode and the counter bank's registered flush (`pnr-12-boxes-and-ram-registers.md`) | 82.4 MHz on trial N35 seed 4; on the release 76.6 MHz on seed 2. The worst paths move with every placement and are long nets in the congested middle of the die: the splitter engine's stage 5 and pick (13.91 and 14.11 ns), the merger's side-valid bookkeeping (13.05 ns), the unregistered gap end bits from a buffer into the merger (13.54 ns, 6.63 on one net) and a buffer's head through the new pair compare (17.01 ns on a trial, 9.38 on one net) |
    | system, 125 MHz | early write decode (`pnr-06-routed.md`), registered write decode, reset copies and a system box (`pnr-07-closure-attempts.md`), the packetizer's read strobe and the responder's and MACs' paths (`synth-06-size-reduction.md`), the MAC's descriptor copy, the receive FIFO's read stage, the system RAMs in rows 22 and 46 (`pnr-11-closure-trials.md`), every system block RAM with its output register, the flush timer's registered restart, the staging RAM read ahead and the responder's registered RAM reads (`pnr-12-boxes-and-ram-registers.md`) | 124.2 MHz on trial N35 seed 2; on the release 120.0 MHz on seed 2, on the MAC's 54-way header byte pick (8.34 ns, 4.41 on one `header_hot` bit); the receive FIFO's read enable into its RAM (8.86 and 9.05 ns) and the MAC's CRC carry (8.81 ns) on the other seeds |
 
-   The merger meets 107 MHz alone on four seeds (113.1 to 116.2 MHz), and
+   After the release, `flow/endpoint_slack.py` lists every failing
+   endpoint of a routed run, and the fixes made from its lists
+   (`runs/pnr-13-endpoint-slack.md`) gave the first placement with the
+   core and system clocks both met: 81.9 and 129.0 MHz on seed 2 of the
+   netlist of `c6c380e` without the buffer's head registers, where the
+   lane clocks miss by 0.33 and 0.08 ns on two long nets inside their pad
+   boxes. With the merger's fixes added (`800e084`) seeds 1 and 2 meet both
+   lane clocks but reach only 71.0 / 68.0 MHz core and 106.9 / 113.9 MHz
+   system, limited by the central core reset into the hand-overs (9.04 ns
+   on one net), the splitter's status RAM into a lane's watermark (10.61
+   ns) and the register bridge's answer multiplexers (9.36 ns). None of
+   these is addressed yet.
+
+   The merger meets 107 MHz alone on four seeds (109.9 to 113.3 MHz since
+   its group copies; 113.1 to 116.2 MHz before), and
    its `head_pop` is one LUT after its decision registers into all 28
    buffers, which only a full-design route can time.
-2. Every seed of the release places and routes. With lane boxes 30
+2. The final RTL does not route. On `af816b2` router2 diverged on all four
+   seeds tried, and on `800e084` on seeds 3 and 4 (overused wires falling
+   to a few hundred and rising again, runs stopped after 100 minutes); the
+   fragment buffer's head registers made every seed diverge and were
+   reverted (`runs/pnr-13-endpoint-slack.md`). The hot spot of the last
+   netlist is the left half between rows 44 and 68, where the decoder
+   pairs' engines, the watermark bus and the splitter's status words meet
+   the upper left pad box. The release run (`runs/release-06.md`) was
+   made before these changes, and on it every seed placed and routed. With lane boxes 30
    columns deep the static placer's strict legaliser ran without end on
    many seeds (23 of 42 trial runs in `runs/pnr-11-closure-trials.md`, and
    all four seeds of one netlist), because the boxes were too full: with
@@ -344,6 +372,21 @@ Misses, failing checks, parts not built and weaknesses, in one list.
     eight logic levels. On one of them the event FIFO's `fetch`, which
     drives the read enable of all 32 bank RAMs, was the system clock's
     worst path (10.45 ns).
+34. Weaknesses of the changes after `ffa03d5`, found while making them: the
+    receive FIFO's `rd_more` flag relies on a commit being ahead of the
+    read pointer and within the depth, which simulation assertions check
+    and no proof covers; the responder's split replay compare has an
+    assertion but no planted fault; with its 2:3 clock ratio the
+    `check-cmd_path` bench never starts a command at serializer positions
+    8, 11, 14, 17, 18 or 21; Yosys merges two equal flops when only one of
+    them carries `keep`, so every copy must carry it; the planted synthesis
+    of `check-core_merger_copies` has no time-out; the responder answers
+    every frame one cycle later than before, and a freed MAC slot is taken
+    a cycle later by the packetizer. `flow/endpoint_slack.py` missed a
+    9.36 ns path through the register bridge that nextpnr reported (it gave
+    7.74 ns) and takes 4.26 ns for every unregistered block RAM read, where
+    nextpnr gave 4.10 ns on one port; it does not time I/O registers, the
+    PLLs or the clock trees.
 
 ## Layout
 
