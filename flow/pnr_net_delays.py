@@ -14,15 +14,17 @@ for name, cell in ctx.cells:
             entry[port] = cell.ports[port].net.name
     if entry["type"] == "DP16KD":
         for side in "AB":
-            entry["REGMODE_" + side] = str(cell.params.get("REGMODE_" + side, "NOREG"))
+            key = "REGMODE_" + side
+            entry[key] = str(cell.params[key]) if key in cell.params else "NOREG"
     cells[name] = entry
 
 nets = []
 for name, net in ctx.nets:
     if net.driver.cell is None:
         continue
-    sinks = [[user.cell.name, user.port, ctx.getDelayNS(ctx.getNetinfoRouteDelay(net, user))]
-             for user in net.users]
+    sinks = []
+    for user in net.users:
+        sinks.append([user.cell.name, user.port, ctx.getDelayNS(ctx.getNetinfoRouteDelay(net, user))])
     nets.append([name, net.driver.cell.name, net.driver.port, sinks])
 
 with open(output_path, "w") as handle:

@@ -186,6 +186,32 @@ check-endpoint-slack:
 		echo "planted LUT delay was not caught"; exit 1; fi
 	@echo "endpoint slack matches the small case, malformed dump refused, planted LUT delay caught"
 
+# The post-route scripts of make pnr on a small routed design with a block
+# RAM. Their dump must give the same worst path as nextpnr, and a copy that
+# calls a method the nextpnr cell parameters lack must fail the run.
+CHECKS += pnr-net-delays
+NET_DELAYS_DIR := $(FLOW_DIR)/net_delays
+NET_DELAYS_RUN = $(NEXTPNR) --json $(NET_DELAYS_DIR)/ram_top.json --lpf $(SLACK_CASES)/ram_top.lpf $(PNR_OPTIONS) --seed 1
+
+check-pnr-net-delays:
+	mkdir -p $(NET_DELAYS_DIR)
+	yosys -q -p "read_verilog $(SLACK_CASES)/ram_top.v; synth_ecp5 -top ram_top -json $(NET_DELAYS_DIR)/ram_top.json"
+	PNR_CLOCK_DELAYS=$(NET_DELAYS_DIR)/clock_delays.json PNR_NET_DELAYS=$(NET_DELAYS_DIR)/net_delays.json \
+		$(NET_DELAYS_RUN) --post-route flow/pnr_post_route.py --report $(NET_DELAYS_DIR)/report.json \
+		--log $(NET_DELAYS_DIR)/pnr.log > /dev/null 2>&1
+	$(PYTHON) flow/endpoint_slack.py $(NET_DELAYS_DIR)/net_delays.json --report $(NET_DELAYS_DIR)/report.json \
+		--margin 6 --paths 1 > $(NET_DELAYS_DIR)/endpoints.md
+	cat $(NET_DELAYS_DIR)/endpoints.md
+	grep -q '"type": "DP16KD".*"REGMODE_B": "NOREG"' $(NET_DELAYS_DIR)/net_delays.json
+	grep -Eq '^\| sys_clk \| 8.000 \| [0-9]+ \| 0 \| [0-9]+ \| ([0-9.]+) \| \1 \|$$' $(NET_DELAYS_DIR)/endpoints.md
+	sed 's/str(cell.params\[key\]) if key in cell.params else "NOREG"/str(cell.params.get(key, "NOREG"))/' \
+		flow/pnr_net_delays.py > $(NET_DELAYS_DIR)/planted_net_delays.py
+	! cmp -s flow/pnr_net_delays.py $(NET_DELAYS_DIR)/planted_net_delays.py
+	echo 'exec(open("$(NET_DELAYS_DIR)/planted_net_delays.py").read())' > $(NET_DELAYS_DIR)/planted_post_route.py
+	if PNR_NET_DELAYS=$(NET_DELAYS_DIR)/planted.json $(NET_DELAYS_RUN) --post-route $(NET_DELAYS_DIR)/planted_post_route.py \
+		--log $(NET_DELAYS_DIR)/planted.log > /dev/null 2>&1; then echo "planted script error was not caught"; exit 1; fi
+	@echo "post-route dump matches nextpnr's worst path, planted script error caught"
+
 # Size of every unit from a synthesis that keeps the hierarchy, outside CI
 SIZE_DIR := $(FLOW_DIR)/size-$(SYNTH_KEY)
 
