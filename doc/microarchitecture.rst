@@ -1378,8 +1378,9 @@ S5     ``match``, ``lower``, ``gap_blocked``,           S0's current heads compa
        ``seen_late``, ``watermark_stale`` (central)
 S6     ``close_ready``, ``gap_ready``,                  reduced flags and lane picks.
        ``drop_waiting``, ``drop_pick``, ``gap_lane``,   ``do_close``, ``do_gap`` and
-       ``chosen_*``, ``allowed``                        ``do_drop`` are ``allowed`` and the
-                                                        ready flag, ``head_pop`` one LUT on
+       ``chosen_*``, ``allowed`` (central);             ``do_drop`` are ``allowed`` and the
+       ``first_lane``, ``first_any``,                   ready flag, ``head_pop`` one LUT on
+       ``first_single`` (each side)
 S7     ``refresh_copy``, ``forcing_copy``,              the action's effects
        ``taking_copy`` (each group); ``gap_pop``,
        ``word_held``, ``pending``, ``closed_next``,
@@ -1441,6 +1442,20 @@ action's lowest lane and its one-hit flag as well, so the request never
 depends on the decision of the same cycle and the lane search is out of
 the request's path.
 
+A close's lowest lane with hits is searched in the side stages, not in the
+centre. Each side stage registers, from its ``match`` and ``seen_hits``
+registers, the number of its lowest matched lane with hits
+(``first_lane``), whether it has one (``first_any``) and that lane's
+one-hit flag (``first_single``). These load in the same cycle as the
+decision registers, and the centre decodes them into ``chosen_first`` in
+the cycle of the close, taking side 1 only when side 0 has no such lane.
+The 28-bit search used to sit behind the match bits' trip from the bands
+to the centre, which takes most of a cycle in the full design. A drop's
+lane is still searched in the centre, because it excludes the lanes that
+are ``pending``, which only the centre holds. A simulation check compares
+the decoded lane, its one-hit flag and ``close_hits`` with the full search
+in every cycle.
+
 The request latency stays out of the merger's loop because each buffer
 moves its hits into an output register without waiting for the request.
 The next head can therefore load while the request for the last hit is
@@ -1498,7 +1513,7 @@ candidate tree, its copies of the candidate and the watermark operand, the
 tag and watermark compares of every lane, and the 14-to-1 selects of the
 header word and the hit word. Both selects are AND-OR trees on one-hot
 picks. What leaves the stage is one bit a lane for each flag and a few
-buses, 240 wires a side, where the lane ports bring about 150 wires a lane.
+buses, 246 wires a side, where the lane ports bring about 150 wires a lane.
 In the netlist the cells of a stage carry the prefix
 ``core.merge.g_side[s].lanes.``, so a floorplan can place each stage beside
 its side's fragment buffers by name.
@@ -1513,8 +1528,8 @@ the lane compares against the stage's copies together with the flag
 registers they load, and the group's share of every AND-OR select (header
 word, hit word, gap end bits and ``lower_any``), with the gap end share
 registered. The top of the stage keeps the second tree level (``side_q``),
-the operand copies, the four-way ORs of the group shares and the output
-registers.
+the operand copies, the four-way ORs of the group shares, the first lane
+with hits and the output registers.
 
 ==============  ==========  ===========  ==================================================
 Block           Left lanes  Right lanes  Contents
@@ -1526,7 +1541,8 @@ Block           Left lanes  Right lanes  Contents
 ``g_group[2]``  8 to 11     22 to 25     as ``g_group[0]``
 ``g_group[3]``  12 and 13   26 and 27    as ``g_group[0]``, with a two-input ``group_q``
 stage top       all 14      all 14       ``side_q``, candidate and operand copies,
-                                         four-way ORs, ``stage1_word``,
+                                         four-way ORs, first lane with hits,
+                                         ``stage1_word``,
                                          ``side_word``
 ==============  ==========  ===========  ==================================================
 

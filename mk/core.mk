@@ -114,15 +114,18 @@ endef
 # groups' taking copy loads a cycle late, the gap end register (gap_end_top)
 # loads two cycles after the decision instead of one, the scan reports a
 # complete scan with a compare still in flight, and the packer's room flag
-# forgets the write in flight.
+# forgets the write in flight. The side stages' first lane with hits is
+# searched over every matched lane, hits or not.
 MERGER_TAKING_LATE       := 's/if (forcing_next)$$/if (forcing_copy)/'
 MERGER_GAP_END_LATE      := 's/^    if (forcing)$$/    if (take_stage[1])/'
 MERGER_COMPARE_IN_FLIGHT := 's/ \&\& !scan_comparing \&\&$$/ \&\&/'
 MERGER_ROOM_IN_FLIGHT    := "s/(wr_free\[0\] || !wr_en)/1'b1/"
+MERGER_FIRST_ANY_LANE    := 's/assign hit_match = match & seen_hits;/assign hit_match = match;/'
 MERGER_CYCLE_PLANTS      := taking_late:gaps_and_down:taking.copy.of.lanes \
                             gap_end_late:gaps_and_down:gap.end.[0-9a-f]*.written.for.lane \
                             compare_in_flight:gaps_and_down:gap.flags.of.lane \
-                            room_in_flight:long_record:write.emitted.with.wr_free
+                            room_in_flight:long_record:write.emitted.with.wr_free \
+                            first_any_lane:order:first.lane.with.hits
 
 .PHONY: core-merger-cycle-plants
 core-merger-cycle-plants:
@@ -130,6 +133,7 @@ core-merger-cycle-plants:
 	$(call merger_plant,gap_end_late,rtl/core/merger.sv,$(MERGER_GAP_END_LATE))
 	$(call merger_plant,compare_in_flight,rtl/core/merger.sv,$(MERGER_COMPARE_IN_FLIGHT))
 	$(call merger_plant,room_in_flight,rtl/core/event_packer.sv,$(MERGER_ROOM_IN_FLIGHT))
+	$(call merger_plant,first_any_lane,rtl/core/merger_side.sv,$(MERGER_FIRST_ANY_LANE))
 
 # Copies of the hit requester with one fault each, given as plant:scenario.
 # The sent stage is not relabelled when the lane ahead becomes current, the

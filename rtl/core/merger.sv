@@ -111,6 +111,9 @@ module merger #(
   logic [27:0]      seen_hits;
   logic [27:0]      seen_single;
   logic [27:0]      seen_known;
+  logic [1:0][3:0]  side_first_lane;
+  logic [1:0]       side_first_any;
+  logic [1:0]       side_first_single;
   logic [1:0][6:0]  side_gap_end;
   logic [1:0][24:0] stage1_word;
   logic [1:0]       side_hit;
@@ -185,6 +188,8 @@ module merger #(
       .watermark_reached(watermark_reached[SIDE*s +: SIDE]), .past_last(past_last[SIDE*s +: SIDE]),
       .seen_hits(seen_hits[SIDE*s +: SIDE]), .seen_single(seen_single[SIDE*s +: SIDE]),
       .seen_known(seen_known[SIDE*s +: SIDE]),
+      .first_lane(side_first_lane[s]), .first_any(side_first_any[s]),
+      .first_single(side_first_single[s]),
       .gap_end_pick(side_gap_end[s]), .stage1_word(stage1_word[s]),
       .side_hit(side_hit[s]), .side_word(side_word[s])
     );
@@ -404,15 +409,40 @@ module merger #(
     chosen_missing    <= ~in_up & ~watermark_reached | gap_valid & inside_gap;
     chosen_gap_passed <= gap_valid & gap_passed;
     chosen_hits       <= seen_hits;
-    chosen_first      <= lowest(match & seen_hits);
-    first_single      <= (lowest(match & seen_hits) & seen_single) != '0;
     drop_single       <= (drop_lane_next & seen_single) != '0;
-    close_hits        <= (match & seen_hits) != '0;
     drop_hits         <= (drop_lane_next & seen_hits) != '0;
     chosen_single     <= seen_single;
     chosen_candidate  <= seen_candidate;
     allowed           <= enable && queues_ready && quiet_next;
   end
+
+  // The first lane with hits comes from the side stages' registers, which
+  // load in the same cycle as the decision registers. A lane number of side
+  // 1 is taken only when side 0 has none, and without any the value is
+  // never used.
+  always_comb
+    for (int i = 0; i < SIDE; i++) begin
+      chosen_first[i]        = side_first_any[0] && side_first_lane[0] == 4'(i);
+      chosen_first[SIDE + i] = !side_first_any[0] && side_first_lane[1] == 4'(i);
+    end
+
+  assign first_single = side_first_any[0] ? side_first_single[0] : side_first_single[1];
+  assign close_hits   = side_first_any != '0;
+
+`ifndef SYNTHESIS
+  // The side stages' first lane against the search over all 28 lanes
+  logic [27:0] first_reference;
+  logic        single_reference;
+
+  always @(posedge clk) begin
+    first_reference  <= lowest(match & seen_hits);
+    single_reference <= (lowest(match & seen_hits) & seen_single) != '0;
+    if (!rst && (close_hits != (first_reference != '0) ||
+                 close_hits && (chosen_first != first_reference || first_single != single_reference)))
+      $error("merger: first lane with hits %07x, one-hit %0d, from the sides, %07x, %0d from the match",
+             chosen_first, first_single, first_reference, single_reference);
+  end
+`endif
 
   assign do_close = allowed && close_ready;
   assign do_gap   = allowed && gap_ready;

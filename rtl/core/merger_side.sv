@@ -3,8 +3,9 @@
 // This holds everything of the merger that is per lane and wide, so that it
 // can be placed beside its 14 fragment buffers: the input registers, the
 // first two levels of the candidate tree, the lane comparisons against the
-// candidate, the one-hot selects of the header words and the hit words, and
-// the second register of the hit requests.
+// candidate, the first matched lane with hits, the one-hot selects of the
+// header words and the hit words, and the second register of the hit
+// requests.
 // Each tree group of lanes (0-3, 4-7, 8-11, 12-13) has its own block
 // g_group[k], so that its part can be placed by name next to that group's
 // block RAM row. Its lanes compare against the stage's registered copies of
@@ -57,6 +58,9 @@ module merger_side #(
   output logic [LANES-1:0]      seen_hits,
   output logic [LANES-1:0]      seen_single,
   output logic [LANES-1:0]      seen_known,
+  output logic [3:0]            first_lane,
+  output logic                  first_any,
+  output logic                  first_single,
   output logic [6:0]            gap_end_pick,
   output logic [24:0]           stage1_word,
   output logic                  side_hit,
@@ -381,6 +385,32 @@ module merger_side #(
 
   always_ff @(posedge clk)
     stage1_word <= stage0_choice;
+
+  // First lane with hits
+  //
+  // The lowest matched lane with hits and its one-hit flag are registered
+  // here, a cycle after the flags, and leave as a lane number. The centre
+  // decodes them in the cycle of the close, where it used to search all 28
+  // match bits after their trip from the bands.
+  logic [LANES-1:0] hit_match;
+  logic [LANES-1:0] hit_first;
+  logic [3:0]       hit_first_lane;
+
+  assign hit_match = match & seen_hits;
+  assign hit_first = hit_match & (~hit_match + 14'd1);
+
+  always_comb begin
+    hit_first_lane = '0;
+    for (int i = 0; i < LANES; i++)
+      if (hit_first[i])
+        hit_first_lane = hit_first_lane | 4'(i);
+  end
+
+  always_ff @(posedge clk) begin
+    first_lane   <= hit_first_lane;
+    first_any    <= hit_match != '0;
+    first_single <= (hit_first & seen_single) != '0;
+  end
 
   // The transfer flag is registered in the central merger, beside the
   // requester that it drives
