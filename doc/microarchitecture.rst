@@ -1482,6 +1482,19 @@ whose hits are all taken are harmless, because a lane's stream holds only
 the hits of its last pop. The parked word counts against the hit FIFO
 credit.
 
+The credit allows a request while the hits in the FIFO, the three
+requests in flight and the parked word add up to at most 6. The credit
+and ``done_before`` both started paths through the request logic into
+the enables of ``serve_mask`` and ``mask_first``, whose nets cross much of
+the centre, so each is a register decided a cycle ahead. ``credit`` is
+loaded with the same sum formed from the next values of its terms (the
+FIFO level after this cycle's push and pop, the next ``asking`` and the
+next parked flag). ``done_before`` is loaded with the compare of the next
+``taken`` against the next count, which is the count of the request queue's
+front when it is popped in this cycle, or with the lane ahead's
+``ahead_taken`` when that lane becomes current. Simulation checks compare
+each register with its expression on the current values in every cycle.
+
 For example, event 200 has lanes 6 and 7 with one hit each and closes in
 cycle ``D``. Both lanes are popped in ``D`` and move their hits into their
 output registers in ``D + 1``. The requester forms lane 6's request in

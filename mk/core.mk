@@ -115,17 +115,23 @@ endef
 # loads two cycles after the decision instead of one, the scan reports a
 # complete scan with a compare still in flight, and the packer's room flag
 # forgets the write in flight. The side stages' first lane with hits is
-# searched over every matched lane, hits or not.
+# searched over every matched lane, hits or not. The credit register is
+# summed with the parked word of the cycle before, and done_before takes a
+# lane ahead as done whether its hit has come or not.
 MERGER_TAKING_LATE       := 's/if (forcing_next)$$/if (forcing_copy)/'
 MERGER_GAP_END_LATE      := 's/^    if (forcing)$$/    if (take_stage[1])/'
 MERGER_COMPARE_IN_FLIGHT := 's/ \&\& !scan_comparing \&\&$$/ \&\&/'
 MERGER_ROOM_IN_FLIGHT    := "s/(wr_free\[0\] || !wr_en)/1'b1/"
 MERGER_FIRST_ANY_LANE    := 's/assign hit_match = match & seen_hits;/assign hit_match = match;/'
+MERGER_CREDIT_LATE       := "s/5'(parked_next);$$/5'(parked_valid);/"
+MERGER_DONE_UNTAKEN      := 's/moving ? ahead \&\& ahead_single \&\& ahead_taken :/moving ? ahead \&\& ahead_single :/'
 MERGER_CYCLE_PLANTS      := taking_late:gaps_and_down:taking.copy.of.lanes \
                             gap_end_late:gaps_and_down:gap.end.[0-9a-f]*.written.for.lane \
                             compare_in_flight:gaps_and_down:gap.flags.of.lane \
                             room_in_flight:long_record:write.emitted.with.wr_free \
-                            first_any_lane:order:first.lane.with.hits
+                            first_any_lane:order:first.lane.with.hits \
+                            credit_late:one_hit_ahead:credit.register \
+                            done_untaken:one_hit_ahead:done_before.register
 
 .PHONY: core-merger-cycle-plants
 core-merger-cycle-plants:
@@ -134,13 +140,16 @@ core-merger-cycle-plants:
 	$(call merger_plant,compare_in_flight,rtl/core/merger.sv,$(MERGER_COMPARE_IN_FLIGHT))
 	$(call merger_plant,room_in_flight,rtl/core/event_packer.sv,$(MERGER_ROOM_IN_FLIGHT))
 	$(call merger_plant,first_any_lane,rtl/core/merger_side.sv,$(MERGER_FIRST_ANY_LANE))
+	$(call merger_plant,credit_late,rtl/core/merger.sv,$(MERGER_CREDIT_LATE))
+	$(call merger_plant,done_untaken,rtl/core/merger.sv,$(MERGER_DONE_UNTAKEN))
 
 # Copies of the hit requester with one fault each, given as plant:scenario.
 # The sent stage is not relabelled when the lane ahead becomes current, the
 # parked word leaves in the cycle the current lane finishes, the request
 # stays on the last lane while nothing waits, and a drop's serve entry takes
 # the lowest lane of the match instead of the dropped lane. The credit plant
-# leaves out the two older requests in flight and must overfill the hit FIFO.
+# leaves out the two older requests in flight, both from the registered sum
+# and from the sum that checks it, and must overfill the hit FIFO.
 MERGER_HIT_PLANTS := relabel:one_hit_ahead unpark:one_hit_ahead held:one_hit_ahead \
                      drop_first:late_one_hit credit:hit_backlog
 
@@ -155,7 +164,9 @@ core-merger-hit-plants:
 		rtl/core/merger.sv > $(MERGER_PLANT_DIR)/merger_held.sv
 	sed 's/serve_lanes & (chosen_first | {28{do_drop}})/serve_lanes \& chosen_first/' \
 		rtl/core/merger.sv > $(MERGER_PLANT_DIR)/merger_drop_first.sv
-	sed "s/ + 5'(asked_before) + 5'(asked_earlier) +/ +/" rtl/core/merger.sv > $(MERGER_PLANT_DIR)/merger_credit.sv
+	sed -e "s/ + 5'(asked_before) + 5'(asked_earlier) +/ +/" -e "s/ + 5'(asking) + 5'(asked_before) +$$/ +/" \
+		rtl/core/merger.sv > $(MERGER_PLANT_DIR)/merger_credit.sv
+	test $$(diff rtl/core/merger.sv $(MERGER_PLANT_DIR)/merger_credit.sv | grep -c '^>') -eq 2
 	for plant in relabel unpark held drop_first credit; do \
 		if cmp -s rtl/core/merger.sv $(MERGER_PLANT_DIR)/merger_$$plant.sv; then \
 			echo "plant $$plant left the merger unchanged"; exit 1; fi; \

@@ -912,6 +912,10 @@ module merger #(
   logic        asked_before;
   logic        asked_earlier;
   logic        credit;
+  logic        credit_next;
+  logic [4:0]  credit_held;
+  logic        asking_next;
+  logic        parked_next;
   logic        hit_pop;
   logic [45:0] hit_front;
   logic        hit_waiting;
@@ -959,14 +963,21 @@ module merger #(
   assign took_ahead   = took && ahead && asked_ahead;
 
   // A transfer in this cycle can only finish a one-hit lane, so took is
-  // kept out of everything but the last term
-  assign done_before  = serving && (serve_single ? taken != '0 : count_known && taken == count);
+  // kept out of everything but the last term. The rest (done_before) is
+  // decided a cycle ahead from the next taken, count and lane, because its
+  // count compare started the path into the serve mask enables.
+  logic [7:0] taken_next;
+  logic       done_next;
+
+  assign taken_next = taken + 8'(took_current);
+  assign done_next  = moving ? ahead && ahead_single && ahead_taken :
+                      serve_single ? taken_next != '0 :
+                      count_known ? taken_next == count : request_pop && taken_next == request_front;
+
   assign single_asked = serving && serve_single && asked_current;
   assign lane_done    = done_before || (single_asked && took);
   assign moving      = lane_done || !serving;
   assign request_pop = serving && !serve_single && !count_known && request_waiting;
-  assign credit      = 5'(hit_level) + 5'(asking) + 5'(asked_before) + 5'(asked_earlier) +
-                       5'(parked_valid) <= 5'(HIT_DEPTH - 2);
   assign go_ahead    = serving && serve_single && !lane_done && !ahead &&
                        hit_current && next_available && credit;
   assign next_take   = go_ahead || (moving && !ahead && next_available);
@@ -1002,6 +1013,8 @@ module merger #(
       asked_current <= 1'b0;
       asked_ahead   <= 1'b0;
       hit_ask       <= '0;
+      credit        <= 1'b1;
+      done_before   <= 1'b0;
     end else begin
       if (next_take) begin
         serve_mask <= rest;
@@ -1048,7 +1061,9 @@ module merger #(
       asked_current <= moving ? ahead && sent_ahead : sent_current;
       asked_ahead   <= !moving && sent_ahead;
 
-      asking        <= credit && (!moving || ahead || next_available);
+      asking        <= asking_next;
+      credit        <= credit_next;
+      done_before   <= done_next;
       asked_before  <= asking;
       asked_earlier <= asked_before;
       hit_ask       <= ask;
@@ -1076,7 +1091,7 @@ module merger #(
     if (rst)
       parked_valid <= 1'b0;
     else
-      parked_valid <= (parked_valid && !unpark) || (took_ahead && !ahead_discard);
+      parked_valid <= parked_next;
     if (took_ahead)
       parked_word <= side_valid[1] ? side_word[1] : side_word[0];
   end
@@ -1085,6 +1100,31 @@ module merger #(
     .clk, .rst, .push(hit_push), .push_data(hit_in), .pop(hit_pop),
     .front(hit_front), .front_valid(hit_waiting), .count(hit_level)
   );
+
+  // Hit FIFO credit
+  //
+  // The hits in the FIFO, the three requests in flight and the parked word
+  // must leave room for one more. The sum is formed from the next values
+  // and registered, because credit starts the request's path into the
+  // serve mask enables. The newest request, which comes last, only picks
+  // one of two compares.
+  assign asking_next = credit && (!moving || ahead || next_available);
+  assign parked_next = (parked_valid && !unpark) || (took_ahead && !ahead_discard);
+  assign credit_held = 5'(hit_level) + 5'(hit_push) - 5'(hit_pop) + 5'(asking) + 5'(asked_before) +
+                       5'(parked_next);
+  assign credit_next = asking_next ? credit_held <= 5'(HIT_DEPTH - 3) : credit_held <= 5'(HIT_DEPTH - 2);
+
+`ifndef SYNTHESIS
+  // Registers decided a cycle ahead against their expressions
+  always @(posedge clk)
+    if (!rst) begin
+      if (credit != (5'(hit_level) + 5'(asking) + 5'(asked_before) + 5'(asked_earlier) +
+                     5'(parked_valid) <= 5'(HIT_DEPTH - 2)))
+        $error("merger: credit register %0d differs from its sum", credit);
+      if (done_before != (serving && (serve_single ? taken != '0 : count_known && taken == count)))
+        $error("merger: done_before register %0d differs from the count compare", done_before);
+    end
+`endif
 
   // Record assembly
   typedef enum logic [2:0] {
