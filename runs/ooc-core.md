@@ -431,3 +431,81 @@ places in the band: 8 of `forcing_copy`, 28 each of `taking_copy` and
 `side_valid` and the row registers sit under `core.merge.`. No routed run
 of the full design was made with these commits, so their effect on the
 five routed paths has still to be seen.
+
+## Request decisions a cycle ahead and the first lane in the sides (`fd64fc6`, `ca47514`)
+
+The endpoint list of trial T seed 1 (`800e084`, see
+`pnr-13-endpoint-slack.md`) had three merger endpoints above 12 ns on the
+core clock. The enables of `serve_mask` and
+`mask_first` were reached from `asking` through the credit sum and
+`next_take`, the latter a net of 2.13 ns to 56 flip-flops:
+
+```
+  12.60 ns to core.merge.mask_first_TRELLIS_FF_Q_25.CE
+     0.00  core.merge.asking_TRELLIS_FF_Q.Q
+     2.37  core.merge.asking
+     2.98  core.merge.ask_LUT4_Z_10_D[1]
+     2.13  core.merge.mask_first_TRELLIS_FF_Q_CE
+  12.25 ns to core.merge.drop_hits_TRELLIS_FF_Q.DI
+     4.85  core.merge.match[0]
+  12.06 ns to core.merge.first_single_TRELLIS_FF_Q.DI
+     5.02  core.merge.match[0]
+```
+
+The match bits cross from the bands to the centre and then feed the
+28-bit lowest-lane searches of `chosen_first`, `first_single`,
+`drop_pick`, `drop_hits` and `drop_single`.
+
+We moved the close's search into the side stages (`fd64fc6`). Each side
+registers the number of its lowest matched lane with hits, an any flag and
+that lane's one-hit flag in the cycle in which the centre loads its
+decision registers, and the centre decodes them in the cycle of the close.
+The drop's search stays central, because it masks the `pending` lanes,
+which only the centre holds, and a copy in the sides would need a new
+14-bit bus a side. Then `credit` and `done_before`, whose count compare
+starts the worst path into the enables out of context, became registers
+loaded with their expressions on the next values (`ca47514`). `next_take`
+itself cannot be decided a cycle ahead, because it depends on the
+transfer flags, which are registered beside the requester from the side
+stages' unregistered OR.
+
+A third listed path, 12.21 ns from `core.merge.refresh` bit 18 into a
+group's `group_q`, comes from trial Rh seed 2, whose netlist `c6c380e`
+predates the group copies of `8d43a29`. The full design synthesized for
+trial U has no flip-flop named `core.merge.refresh`, and every group has
+its own `refresh_copy`, so no bit escaped the copies and nothing was
+changed for it.
+
+`make ooc-merger` at 107 MHz, seeds 1 to 4:
+
+| Commit | Change | Fmax, seeds 1 to 4 (MHz) | TRELLIS_COMB | FF | Limiting path |
+| --- | --- | --- | --- | --- | --- |
+| `039e6cf` | none | 110.0, 109.9, 113.3, 112.2 | 10,933 | 5,575 | `group_q` into `side_q` (all) |
+| `fd64fc6` | first lane in the sides | 115.0, 109.3, 113.5, 118.1 | 11,042 | 5,577 | not recorded |
+| `ca47514` | credit and `done_before` ahead | 115.8, 116.8, 113.2, 114.8 | 11,088 | 5,583 | `group_q` into `side_q` (1, 2, 4), `issue_mask` into `stage0_last` (3) |
+
+The `fd64fc6` row comes from the same yosys and nextpnr commands run by
+hand, with a dump of every routed net delay after routing. From these
+dumps the delays of `flow/endpoint_slack.py` give the latest arrival at
+each endpoint against 9.35 ns (seeds 1 to 4). The last column was taken
+on the logic of `ca47514` before its two registers were moved into the
+requester's reset block, which changed the mapping but not the logic.
+
+| Endpoint | `039e6cf` (ns) | `ca47514` logic (ns) |
+| --- | --- | --- |
+| `mask_first` CE | 8.29, 7.91, 7.07, 7.14 | 5.57, 5.47, 6.88, 6.70 |
+| `serve_mask` CE | 7.22, 7.41, 6.73, 6.83 | 5.38, 4.87, 5.83, 6.17 |
+| `first_single` (central, then side stage) | 7.71, 8.31, 8.08, 7.69 | 6.91, 7.32, 7.51, 7.26 |
+| `drop_hits` | 7.49, 7.78, 7.89, 8.03 | 8.16, 8.46, 7.96, 8.13 |
+| `credit` D (new) | | 7.22, 7.54, 6.68, 8.04 |
+
+Every merger scenario and the three merger case files give the same port
+trace (`MERGER_TRACE`) as on `039e6cf`, cycle for cycle.
+
+Not checked: no routed run of the full design was made, so the effect on
+the three routed paths, and the new side stage logic's trip from the bands
+in the full design, are still to be seen. `drop_hits` keeps its central
+search. `flow/pnr_net_delays.py` stops under nextpnr 0.11.1 here on the
+merger alone (`net.users` gives an iterator that Python cannot loop over,
+and a DP16KD's parameters have no `get`), so the dumps above were written
+by a patched copy outside the repository.
