@@ -111,6 +111,9 @@ module merger #(
   logic [27:0]      seen_hits;
   logic [27:0]      seen_single;
   logic [27:0]      seen_known;
+  logic [1:0][3:0]  side_first_lane;
+  logic [1:0]       side_first_any;
+  logic [1:0]       side_first_single;
   logic [1:0][6:0]  side_gap_end;
   logic [1:0][24:0] stage1_word;
   logic [1:0]       side_hit;
@@ -185,6 +188,8 @@ module merger #(
       .watermark_reached(watermark_reached[SIDE*s +: SIDE]), .past_last(past_last[SIDE*s +: SIDE]),
       .seen_hits(seen_hits[SIDE*s +: SIDE]), .seen_single(seen_single[SIDE*s +: SIDE]),
       .seen_known(seen_known[SIDE*s +: SIDE]),
+      .first_lane(side_first_lane[s]), .first_any(side_first_any[s]),
+      .first_single(side_first_single[s]),
       .gap_end_pick(side_gap_end[s]), .stage1_word(stage1_word[s]),
       .side_hit(side_hit[s]), .side_word(side_word[s])
     );
@@ -404,15 +409,40 @@ module merger #(
     chosen_missing    <= ~in_up & ~watermark_reached | gap_valid & inside_gap;
     chosen_gap_passed <= gap_valid & gap_passed;
     chosen_hits       <= seen_hits;
-    chosen_first      <= lowest(match & seen_hits);
-    first_single      <= (lowest(match & seen_hits) & seen_single) != '0;
     drop_single       <= (drop_lane_next & seen_single) != '0;
-    close_hits        <= (match & seen_hits) != '0;
     drop_hits         <= (drop_lane_next & seen_hits) != '0;
     chosen_single     <= seen_single;
     chosen_candidate  <= seen_candidate;
     allowed           <= enable && queues_ready && quiet_next;
   end
+
+  // The first lane with hits comes from the side stages' registers, which
+  // load in the same cycle as the decision registers. A lane number of side
+  // 1 is taken only when side 0 has none, and without any the value is
+  // never used.
+  always_comb
+    for (int i = 0; i < SIDE; i++) begin
+      chosen_first[i]        = side_first_any[0] && side_first_lane[0] == 4'(i);
+      chosen_first[SIDE + i] = !side_first_any[0] && side_first_lane[1] == 4'(i);
+    end
+
+  assign first_single = side_first_any[0] ? side_first_single[0] : side_first_single[1];
+  assign close_hits   = side_first_any != '0;
+
+`ifndef SYNTHESIS
+  // The side stages' first lane against the search over all 28 lanes
+  logic [27:0] first_reference;
+  logic        single_reference;
+
+  always @(posedge clk) begin
+    first_reference  <= lowest(match & seen_hits);
+    single_reference <= (lowest(match & seen_hits) & seen_single) != '0;
+    if (!rst && (close_hits != (first_reference != '0) ||
+                 close_hits && (chosen_first != first_reference || first_single != single_reference)))
+      $error("merger: first lane with hits %07x, one-hit %0d, from the sides, %07x, %0d from the match",
+             chosen_first, first_single, first_reference, single_reference);
+  end
+`endif
 
   assign do_close = allowed && close_ready;
   assign do_gap   = allowed && gap_ready;
@@ -882,6 +912,10 @@ module merger #(
   logic        asked_before;
   logic        asked_earlier;
   logic        credit;
+  logic        credit_next;
+  logic [4:0]  credit_held;
+  logic        asking_next;
+  logic        parked_next;
   logic        hit_pop;
   logic [45:0] hit_front;
   logic        hit_waiting;
@@ -929,14 +963,21 @@ module merger #(
   assign took_ahead   = took && ahead && asked_ahead;
 
   // A transfer in this cycle can only finish a one-hit lane, so took is
-  // kept out of everything but the last term
-  assign done_before  = serving && (serve_single ? taken != '0 : count_known && taken == count);
+  // kept out of everything but the last term. The rest (done_before) is
+  // decided a cycle ahead from the next taken, count and lane, because its
+  // count compare started the path into the serve mask enables.
+  logic [7:0] taken_next;
+  logic       done_next;
+
+  assign taken_next = taken + 8'(took_current);
+  assign done_next  = moving ? ahead && ahead_single && ahead_taken :
+                      serve_single ? taken_next != '0 :
+                      count_known ? taken_next == count : request_pop && taken_next == request_front;
+
   assign single_asked = serving && serve_single && asked_current;
   assign lane_done    = done_before || (single_asked && took);
   assign moving      = lane_done || !serving;
   assign request_pop = serving && !serve_single && !count_known && request_waiting;
-  assign credit      = 5'(hit_level) + 5'(asking) + 5'(asked_before) + 5'(asked_earlier) +
-                       5'(parked_valid) <= 5'(HIT_DEPTH - 2);
   assign go_ahead    = serving && serve_single && !lane_done && !ahead &&
                        hit_current && next_available && credit;
   assign next_take   = go_ahead || (moving && !ahead && next_available);
@@ -972,6 +1013,8 @@ module merger #(
       asked_current <= 1'b0;
       asked_ahead   <= 1'b0;
       hit_ask       <= '0;
+      credit        <= 1'b1;
+      done_before   <= 1'b0;
     end else begin
       if (next_take) begin
         serve_mask <= rest;
@@ -1018,7 +1061,9 @@ module merger #(
       asked_current <= moving ? ahead && sent_ahead : sent_current;
       asked_ahead   <= !moving && sent_ahead;
 
-      asking        <= credit && (!moving || ahead || next_available);
+      asking        <= asking_next;
+      credit        <= credit_next;
+      done_before   <= done_next;
       asked_before  <= asking;
       asked_earlier <= asked_before;
       hit_ask       <= ask;
@@ -1046,7 +1091,7 @@ module merger #(
     if (rst)
       parked_valid <= 1'b0;
     else
-      parked_valid <= (parked_valid && !unpark) || (took_ahead && !ahead_discard);
+      parked_valid <= parked_next;
     if (took_ahead)
       parked_word <= side_valid[1] ? side_word[1] : side_word[0];
   end
@@ -1055,6 +1100,31 @@ module merger #(
     .clk, .rst, .push(hit_push), .push_data(hit_in), .pop(hit_pop),
     .front(hit_front), .front_valid(hit_waiting), .count(hit_level)
   );
+
+  // Hit FIFO credit
+  //
+  // The hits in the FIFO, the three requests in flight and the parked word
+  // must leave room for one more. The sum is formed from the next values
+  // and registered, because credit starts the request's path into the
+  // serve mask enables. The newest request, which comes last, only picks
+  // one of two compares.
+  assign asking_next = credit && (!moving || ahead || next_available);
+  assign parked_next = (parked_valid && !unpark) || (took_ahead && !ahead_discard);
+  assign credit_held = 5'(hit_level) + 5'(hit_push) - 5'(hit_pop) + 5'(asking) + 5'(asked_before) +
+                       5'(parked_next);
+  assign credit_next = asking_next ? credit_held <= 5'(HIT_DEPTH - 3) : credit_held <= 5'(HIT_DEPTH - 2);
+
+`ifndef SYNTHESIS
+  // Registers decided a cycle ahead against their expressions
+  always @(posedge clk)
+    if (!rst) begin
+      if (credit != (5'(hit_level) + 5'(asking) + 5'(asked_before) + 5'(asked_earlier) +
+                     5'(parked_valid) <= 5'(HIT_DEPTH - 2)))
+        $error("merger: credit register %0d differs from its sum", credit);
+      if (done_before != (serving && (serve_single ? taken != '0 : count_known && taken == count)))
+        $error("merger: done_before register %0d differs from the count compare", done_before);
+    end
+`endif
 
   // Record assembly
   typedef enum logic [2:0] {
