@@ -2014,6 +2014,17 @@ parser. ``close`` is left out of ``rd_en``, because with an entry ready, reads
 enabled and no abort under way it can only rise on a full datagram, when
 the entry limit already stops the read.
 
+The packetizer's own part of ``rd_en`` (no abort pending or being written,
+and the entry limit or the port room) is decided a cycle ahead from the next
+values of those flops. It is held in two flops, ``permit_word`` for the case
+that the entry just read is taken and ``permit_idle`` for the case that it
+is not, so ``rd_en`` is left with ``rd_ready``, ``readout_enable``,
+``rd_writer_reset``, the reset and a multiplexer on ``word_in``. The
+abort flags and the entry limit flags no longer sit in front of the FIFO's
+enables. Simulation assertions compare both flops with the terms they
+replace in every cycle outside reset, so ``rd_en`` is the same as before
+in every cycle.
+
 ``packetizer`` ports:
 
 =====================  ===  ======  =========================================

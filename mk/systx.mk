@@ -70,8 +70,9 @@ check-systx-fifo:
 # without its abort flag, a packetizer that does not skip to a record start
 # after its reset, a staging RAM read decided a byte early, a flush timer
 # that expires a microsecond early, a port room flag that ignores the
-# hand-over, and a wrong next value of each of the MAC's flags payload_last
-# and pad_due, which its own assertions must report.
+# hand-over, a wrong next value of each of the MAC's flags payload_last
+# and pad_due, and of the packetizer's read terms permit_word and
+# permit_idle, which their own assertions must report.
 check-systx-frames:
 	mkdir -p $(SYSTX_BUILD)/frames
 	$(SYSTX_VERILATOR) --top-module systx_frames_tb -Mdir $(SYSTX_BUILD)/frames/obj \
@@ -122,6 +123,14 @@ check-systx-frames:
 	$(SYSTX_MUTANT) $(SYSTX_BUILD)/frames/pad_late rtl/sys/mac_tx.sv \
 		's/frame_bytes != 7.(MIN_FRAME_BYTES - 2)/frame_bytes != 7'"'"'(MIN_FRAME_BYTES - 1)/' systx_frames_tb \
 		-- $(SYSTX_FRAME_SRC) -- +records=300 +resets=0 +rate_check=0
+	$(SYSTX_MUTANT) $(SYSTX_BUILD)/frames/permit_word rtl/sys/packetizer.sv \
+		's/!full_next \&\& !last_next;/!full_next;/' systx_frames_tb \
+		-- $(SYSTX_FRAME_SRC) -- +records=300 +resets=0 +rate_check=0
+	grep -q 'permit_word differs' $(SYSTX_BUILD)/frames/permit_word/run.log
+	$(SYSTX_MUTANT) $(SYSTX_BUILD)/frames/permit_idle rtl/sys/packetizer.sv \
+		's/(open_next ? !full_next : any_room_next);/(open_next ? !full_next : any_room);/' systx_frames_tb \
+		-- $(SYSTX_FRAME_SRC) -- +seed=1 +records=1500 +resets=12
+	grep -q 'permit_idle differs' $(SYSTX_BUILD)/frames/permit_idle/run.log
 
 # Four-state run under Icarus: no unknown control output after reset. A MAC
 # whose phase register is left out of reset must fail it.

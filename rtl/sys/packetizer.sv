@@ -112,9 +112,13 @@ module packetizer
 
   // close is left out of rd_en. With an entry ready and no abort under way
   // it can only rise on a full datagram, which below_limit already stops.
+  // The packetizer's own terms are decided a cycle ahead into two flops,
+  // one for each value of word_in, so only the ready flags, the entry just
+  // read and inputs from flops are left in front of the FIFO's enables.
+  logic permit_word, permit_idle;
+
   assign rd_en = !rst && rd_ready && readout_enable && !rd_writer_reset &&
-                 !abort_pending && !abort_write &&
-                 (word_in ? below_limit_next : open ? below_limit : any_room);
+                 (word_in ? permit_word : permit_idle);
 
   always_comb
     case (abort_step)
@@ -130,6 +134,38 @@ module packetizer
 
   always_ff @(posedge clk)
     room <= rst ? 2'b00 : port_room & ~datagram_valid;
+
+  // Read terms for the next cycle
+  logic abort_pending_next, abort_write_next, open_next, full_next, last_next, any_room_next;
+
+  assign abort_pending_next = (abort_pending || rd_writer_reset) && !(abort_ready && !record_open) &&
+                              !(abort_write && abort_step == 2'd3);
+  assign abort_write_next   = (abort_ready && record_open && !open && any_room) ||
+                              (abort_write && abort_step != 2'd3);
+  assign open_next          = !close && (open || count_step);
+  assign full_next          = !close && (count_step ? count_last : count_full);
+  assign last_next          = !close && (count_step ? count == 9'(MAX_PAYLOAD_ENTRIES - 2) : count_last);
+  assign any_room_next      = !close && (port_room & ~datagram_valid) != 2'b00;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      permit_word <= 1'b1;
+      permit_idle <= 1'b0;
+    end else begin
+      permit_word <= !abort_pending_next && !abort_write_next && !full_next && !last_next;
+      permit_idle <= !abort_pending_next && !abort_write_next &&
+                     (open_next ? !full_next : any_room_next);
+    end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!rst) begin
+      if (permit_word !== (!abort_pending && !abort_write && below_limit_next))
+        $error("packetizer: permit_word differs from the read terms");
+      if (permit_idle !== (!abort_pending && !abort_write && (open ? below_limit : any_room)))
+        $error("packetizer: permit_idle differs from the read terms");
+    end
+`endif
 
   // Entry reads and datagram fill
   always_ff @(posedge clk) begin
