@@ -2312,6 +2312,16 @@ the system and port views. The MDIO master's shift register steps on
 ``bit_step``, which is set a cycle ahead for the cycle in which the divider
 is 0. A simulation assertion compares it with the divider in every cycle.
 
+The port counters are kept in a 16-word memory with one adder. Each counter
+has a 2-bit pending count, and each cycle the lowest slot with a pending
+count, other than the slot being read, is served. The slot number and the
+count go to ``read_slot`` and ``read_amount`` through a tree of pairs, each
+keeping its lower half when that half has a slot to serve. The one-hot
+``serve_hot``, a carry chain, only clears the served count and loads
+``read_hot``. Slots 6, 7, 14 and 15 have no counter and are left out of the
+pick. Simulation assertions compare the tree with the one-hot pick in every
+cycle and check that those four slots never hold a count.
+
 ``reg_bridge`` follows the crossing rules above. Its system half refuses an
 access at once (status 2) while ``core_in_reset`` from the sequencer or the
 synchronized ``core_rst`` is high. Its time-out is 2,048 system cycles

@@ -106,13 +106,21 @@ module sys_regs #(
     // counters. Events of one counter come at least 64 cycles apart, so a
     // pending count never saturates.
     //
+    // Slots 6, 7, 14 and 15 have no counter, so their pending counts stay
+    // zero and they are left out of the pick.
+    //
     // The slot being read is left out of the pick. Its sum is written at the
     // end of the next cycle, so a second pick of the same slot must not read
     // the memory before then.
+    localparam logic [15:0] SLOTS_USED = 16'h3F3F;
+
     logic [31:0] counter_memory [16];
     logic [1:0]  counter_step [16];
     logic [1:0]  pending [16];
     logic [15:0] eligible, serve_hot, read_hot;
+    logic        pick_valid [16];
+    logic [3:0]  pick_slot [16];
+    logic [1:0]  pick_amount [16];
     logic [3:0]  serve_slot, clear_slot;
     logic [1:0]  serve_amount;
     logic        clearing;
@@ -134,17 +142,53 @@ module sys_regs #(
             counter_step[8*p + 5] = {1'b0, register_request[p]};
         end
 
-        // lowest eligible slot as a one-hot, then its number and count
+        // lowest eligible slot as a one-hot, for the pending counts
         for (int i = 0; i < 16; i++)
-            eligible[i] = pending[i] != 2'd0 && !read_hot[i];
-        serve_hot    = eligible & (~eligible + 16'd1);
-        serve_slot   = 4'd0;
-        serve_amount = 2'd0;
+            eligible[i] = SLOTS_USED[i] && pending[i] != 2'd0 && !read_hot[i];
+        serve_hot = eligible & (~eligible + 16'd1);
+
+        // Its number and count
+        // They are picked by a tree of pairs, each keeping its lower half
+        // when that has an eligible slot. This keeps the carry chain of
+        // serve_hot and the wide OR behind it off read_slot and read_amount.
         for (int i = 0; i < 16; i++) begin
-            serve_slot   = serve_slot | (4'(i) & {4{serve_hot[i]}});
-            serve_amount = serve_amount | (pending[i] & {2{serve_hot[i]}});
+            pick_valid[i]  = eligible[i];
+            pick_slot[i]   = eligible[i] ? 4'(i) : 4'd0;
+            pick_amount[i] = eligible[i] ? pending[i] : 2'd0;
+        end
+        for (int span = 1; span < 16; span *= 2)
+            for (int i = 0; i < 16; i += 2 * span)
+                if (!pick_valid[i]) begin
+                    pick_valid[i]  = pick_valid[i + span];
+                    pick_slot[i]   = pick_slot[i + span];
+                    pick_amount[i] = pick_amount[i + span];
+                end
+        serve_slot   = pick_slot[0];
+        serve_amount = pick_amount[0];
+    end
+
+`ifndef SYNTHESIS
+    logic [3:0] hot_slot;
+    logic [1:0] hot_amount;
+
+    always_comb begin
+        hot_slot   = 4'd0;
+        hot_amount = 2'd0;
+        for (int i = 0; i < 16; i++) begin
+            hot_slot   = hot_slot | (4'(i) & {4{serve_hot[i]}});
+            hot_amount = hot_amount | (pending[i] & {2{serve_hot[i]}});
         end
     end
+
+    always @(posedge clk)
+        if (!rst) begin
+            if ({serve_slot, serve_amount} !== {hot_slot, hot_amount})
+                $error("sys_regs: serve pick differs from the one-hot pick");
+            for (int i = 0; i < 16; i++)
+                if (!SLOTS_USED[i] && pending[i] != 2'd0)
+                    $error("sys_regs: pending count in unused slot %0d", i);
+        end
+`endif
 
     assign add_sum = {1'b0, add_value} + {31'd0, add_amount};
 
