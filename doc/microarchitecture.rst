@@ -2244,7 +2244,11 @@ port's ``SRC_MAC``, ``SRC_IP`` and ``REG_PORT`` are registered (``own_mac``,
 ``own_ip``, ``own_reg_port``), which keeps the port select off the address
 compares and the reply bytes. The port is chosen when the frame is taken and
 the addresses change only through the responder's own accesses, so the
-copies are up to date long before FINISH first uses them.
+copies are up to date long before FINISH first uses them. Their 96
+multiplexers take the select from ``address_port``, a kept flop that steps
+exactly as ``port`` does, so ``port`` drives only the receive side, the
+state and the reply's port tag. A simulation assertion checks that the two
+are equal in every cycle.
 
 The replay match is compared in four 16-bit parts in SUMS, and the parts are
 combined in FOLD, because CLASSIFY is the first state to use it. The start

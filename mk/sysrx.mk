@@ -126,9 +126,10 @@ check-sysrx_fifo:
 # compares them with the terms they replace: the responder's IPv4 sum
 # enable two bytes short, its start of execution without the malformed
 # operation term, its end of the operation loop a step early, and the MDIO
-# bit step a divider count early. The register block's counter pick whose
-# tree stops a level short must stop on the assertion that compares it with
-# the one-hot pick.
+# bit step a divider count early. The responder's copy of its port select
+# stepped outside IDLE, and the register block's counter pick whose tree
+# stops a level short, must stop on the assertions that compare them with
+# port and with the one-hot pick.
 CHECKS += sysrx_rx_path
 check-sysrx_rx_path:
 	$(call sysrx_build,rx_path_tb,rx_path_tb,$(SYSRX_RX_PATH))
@@ -156,10 +157,13 @@ check-sysrx_rx_path:
 	$(call sysrx_plant,bit_step,rtl/sys/mdio_master.sv,\
 		's/bit_step <= busy ? divider == .1 : start;/bit_step <= busy ? divider == '"'"'0 : start;/',\
 		$(SYSRX_RX_PATH),'bit_step differs',)
+	$(call sysrx_plant,address_port,rtl/sys/net_responder.sv,\
+		's/else if (state == IDLE \&\& rx_valid\[!address_port\])/else if (rx_valid[!address_port])/',\
+		$(SYSRX_RX_PATH),'address_port differs',)
 	$(call sysrx_plant,serve_pick,rtl/sys/sys_regs.sv,\
 		's/for (int span = 1; span < 16; span \*= 2)/for (int span = 1; span < 8; span *= 2)/',\
 		$(SYSRX_RX_PATH),'serve pick differs',)
-	@echo "receive path passes, planted FCS fault, reply FIFO margin, early flags and counter pick caught"
+	@echo "receive path passes, planted FCS fault, reply FIFO margin, early flags and copies caught"
 
 # The same traffic through sys_top with the real transmit MACs, whose frames
 # are checked for preamble and FCS. One corrupted reply byte must fail, and

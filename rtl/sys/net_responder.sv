@@ -66,16 +66,31 @@ module net_responder
     // They are registered, which keeps the port select off the compares and
     // the reply bytes. The port is chosen in IDLE and an address changes only
     // through an access of this responder, so both have held still for many
-    // cycles by the time FINISH first uses them.
+    // cycles by the time FINISH first uses them. Their 96 multiplexers take
+    // the select from address_port, a kept copy of port that steps exactly
+    // as port does, so port itself only drives the receive side and state.
     logic [47:0] own_mac;
     logic [31:0] own_ip;
     logic [15:0] own_reg_port;
+    logic        address_port;
+
+    (* keep *) always_ff @(posedge clk)
+        if (rst)
+            address_port <= 1'b0;
+        else if (state == IDLE && rx_valid[!address_port])
+            address_port <= !address_port;
 
     always_ff @(posedge clk) begin
-        own_mac      <= src_mac[48*port +: 48];
-        own_ip       <= src_ip[32*port +: 32];
-        own_reg_port <= reg_port[16*port +: 16];
+        own_mac      <= src_mac[48*address_port +: 48];
+        own_ip       <= src_ip[32*address_port +: 32];
+        own_reg_port <= reg_port[16*address_port +: 16];
     end
+
+`ifndef SYNTHESIS
+    always @(posedge clk)
+        if (!rst && address_port !== port)
+            $error("net_responder: address_port differs from port");
+`endif
 
     // frame buffer and reply store
     //
