@@ -290,3 +290,63 @@ The full design was not placed and routed with these changes, so the
 figures the static pass listed were not measured again. Seed 3 of `sys_top`
 was not run with the detailed report, no seed 4 was run, and hold is not in
 the report.
+
+## Counter pick, event FIFO read terms and port select copy (`bfba5d9` to `3c820b6`)
+
+Before these changes the whole system side missed 167 MHz out of context on
+every seed, and on every seed its worst path was the port counter pick in
+`sys_regs`: a pending count through the carry chain of `serve_hot` and the
+16-way OR behind it into `read_amount` (6.45, 7.38 and 6.74 ns on seeds 1
+to 3). The same path, the event FIFO's read enable and the responder's port
+select had also come up in routed runs of the full design.
+
+We made three changes. `read_slot` and `read_amount` now come from a tree of
+pairs, each keeping its lower half when that half has a slot to serve, and
+`serve_hot` only clears the served count and loads `read_hot`. The
+packetizer decides its own part of `rd_en` a cycle ahead into
+`permit_word` and `permit_idle` (`ooc-systx.md`). The responder's own
+address registers take their select from `address_port`, a kept copy of
+`port`, which leaves `port` with about 18 loads instead of 114. Each new
+term has a simulation assertion against the term it replaces, and a wrong
+term planted in each is caught by its check.
+
+`make ooc-sysrx SYSRX_OOC_UNITS="net_responder sys_regs sys_top"` on
+`3c820b6`, against the full `make ooc-sysrx` on `039e6cf`, seeds 1 to 3,
+system and receive clocks at 167 MHz. `mac_rx`, `rx_fifo` and `reg_bridge`
+are unchanged. The sources run differed from `3c820b6` only in the reset
+guard of one simulation assertion, which synthesis does not read. Logic
+cells are nextpnr's `TRELLIS_COMB`.
+
+| Unit | Clock | Before (MHz) | After (MHz) | Logic cells | FFs |
+| --- | --- | --- | --- | --- | --- |
+| `net_responder` | `clk` | 191.2, 191.2, 187.0 | 190.6, 189.7, 175.5 | 1,853 after | 1,129 after |
+| `sys_regs` with `mdio_master` | `clk` | 168.2, 172.5, 176.4 | 200.4, 207.0, 210.1 | 1,171 to 1,223 | 904 |
+| `sys_top` | `sys_clk` | 155.1, 135.6, 148.4 | 171.4, 178.0, 163.5 | 6,632 to 6,656 | 5,483 to 5,486 |
+| `sys_top` | `core_clk` | 138.2, 141.3, 136.7 | 130.6, 127.8, 131.9 | | |
+
+```
+before sys_top.seed2.log: ERROR: Max frequency for clock  'sys_clk': 135.61 MHz (FAIL at 167.00 MHz)
+after  sys_top.seed2.log: Info: Max frequency for clock  'sys_clk': 178.00 MHz (PASS at 167.00 MHz)
+after  sys_regs.seed1.log: Info: Max frequency for clock 'clk': 200.40 MHz (PASS at 167.00 MHz)
+```
+
+The system clock now meets 167 MHz on seeds 1 and 2 and misses on seed 3
+by 0.13 ns. The seed 3 path runs from `readout_enable`, which is CONTROL
+bit 0 in `sys_regs`, through `close` into `permit_word` (1.29 ns logic,
+4.82 ns routing, with 1.44 ns on the `readout_enable` net). On seed 1 the
+worst path is in the responder (`head` into `udp_shape`, 5.84 ns) and on
+seed 2 it is the counter pick into the next pending count (5.62 ns). The
+responder alone is limited before and after by the ICMP checksum fold and
+the operation position term, never by the port select, so its seed 3
+figure moved with the placement. The core clock figures are the bridge's
+core half, which did not change.
+
+We also tried a kept copy of CONTROL bit 0 for `readout_enable`, to move
+it beside the packetizer. With it `sys_top` gave 165.8, 155.1 and 159.8
+MHz, worse on every seed, with the worst paths elsewhere (responder
+`head` into `udp_shape`, `is_arp_reply` into `stage_from_frame`, the
+packetizer's `remaining`). It was dropped and is not in the history.
+
+Not run: seed 4, hold, the detailed per-endpoint net timings of earlier
+records, and place and route of the full design, so the routed paths that
+led to these changes have no new routed figure.

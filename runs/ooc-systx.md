@@ -121,3 +121,20 @@ and system resets and reply frames) and found
 no difference in any output in any cycle. It reported a planted short
 inter-frame gap. The full design was not placed and routed, so the routed
 effect on the two paths is not known yet. Seed 4 and hold were not run.
+
+## Packetizer read terms decided ahead (`bfba5d9`)
+
+The packetizer's part of `rd_en` (no abort pending or being written, and
+the entry limit or the port room) now comes from two flops decided a cycle
+ahead, one for each value of `word_in`. `make ooc-systx BUILD=<build>
+OOC_JOBS=1` on `3c820b6` against `039e6cf`, seeds 1 to 3. The event FIFO and
+`mac_tx` are unchanged and gave the same figures.
+
+| Unit | Before (MHz) | After (MHz) | Logic cells | FFs |
+| --- | --- | --- | --- | --- |
+| `packetizer` | 196.7, 194.1, 184.6 | 198.3, 187.5, 199.6 | 540 to 556 | 281 to 283 |
+| `event_fifo` read side | 183.9, 195.2, 182.4 | 183.9, 195.2, 182.4 | (same) | (same) |
+
+Here each unit is placed and routed alone, so the read strobe's path into
+the FIFO is not timed, and `sys_top` (`ooc-sysrx.md`) gives the
+effect on the path itself. Seed 4 and hold were not run.
