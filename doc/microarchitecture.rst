@@ -2043,6 +2043,17 @@ parser. ``close`` is left out of ``rd_en``, because with an entry ready, reads
 enabled and no abort under way it can only rise on a full datagram, when
 the entry limit already stops the read.
 
+The packetizer's own part of ``rd_en`` (no abort pending or being written,
+and the entry limit or the port room) is decided a cycle ahead from the next
+values of those flops. It is held in two flops, ``permit_word`` for the case
+that the entry just read is taken and ``permit_idle`` for the case that it
+is not, so ``rd_en`` is left with ``rd_ready``, ``readout_enable``,
+``rd_writer_reset``, the reset and a multiplexer on ``word_in``. The
+abort flags and the entry limit flags no longer sit in front of the FIFO's
+enables. Simulation assertions compare both flops with the terms they
+replace in every cycle outside reset, so ``rd_en`` is the same as before
+in every cycle.
+
 ``packetizer`` ports:
 
 =====================  ===  ======  =========================================
@@ -2262,7 +2273,11 @@ port's ``SRC_MAC``, ``SRC_IP`` and ``REG_PORT`` are registered (``own_mac``,
 ``own_ip``, ``own_reg_port``), which keeps the port select off the address
 compares and the reply bytes. The port is chosen when the frame is taken and
 the addresses change only through the responder's own accesses, so the
-copies are up to date long before FINISH first uses them.
+copies are up to date long before FINISH first uses them. Their 96
+multiplexers take the select from ``address_port``, a kept flop that steps
+exactly as ``port`` does, so ``port`` drives only the receive side, the
+state and the reply's port tag. A simulation assertion checks that the two
+are equal in every cycle.
 
 The replay match is compared in four 16-bit parts in SUMS, and the parts are
 combined in FOLD, because CLASSIFY is the first state to use it. The start
@@ -2329,6 +2344,16 @@ access's word and port bits (``system_select``, ``port_select``,
 the system and port views. The MDIO master's shift register steps on
 ``bit_step``, which is set a cycle ahead for the cycle in which the divider
 is 0. A simulation assertion compares it with the divider in every cycle.
+
+The port counters are kept in a 16-word memory with one adder. Each counter
+has a 2-bit pending count, and each cycle the lowest slot with a pending
+count, other than the slot being read, is served. The slot number and the
+count go to ``read_slot`` and ``read_amount`` through a tree of pairs, each
+keeping its lower half when that half has a slot to serve. The one-hot
+``serve_hot``, a carry chain, only clears the served count and loads
+``read_hot``. Slots 6, 7, 14 and 15 have no counter and are left out of the
+pick. Simulation assertions compare the tree with the one-hot pick in every
+cycle and check that those four slots never hold a count.
 
 ``reg_bridge`` follows the crossing rules above. Its system half refuses an
 access at once (status 2) while ``core_in_reset`` from the sequencer or the
