@@ -11,7 +11,9 @@ check-pins:
 
 # Command path testbench, clean, with a planted line fault, with the
 # serializer's early guard narrowed so that it samples a frame about to change,
-# and with wrong terms in the boundary decided ahead and in the position copy
+# and with wrong terms in the boundary decided ahead and in the position
+# copies. The codewords' copies are also checked against the position by the
+# testbench itself, in a Verilator build of a planted copy.
 CHECKS += cmd_path
 CMD_PATH_SOURCES := rtl/pkg/frame_pkg.sv rtl/decoder/cmd_encoder.sv rtl/decoder/cmd_serializer.sv tb/top_dev/cmd_path_tb.sv
 
@@ -31,7 +33,7 @@ check-cmd_path:
 	iverilog -g2012 -o $(BUILD)/top/cmd_path_tb $(CMD_PATH_SOURCES)
 	vvp -n $(BUILD)/top/cmd_path_tb | tee $(BUILD)/top/cmd_path.log | tail -3
 	grep -q '^PASS' $(BUILD)/top/cmd_path.log
-	! grep -q -e 'picked ahead' -e 'decided ahead' $(BUILD)/top/cmd_path.log
+	! grep -q -e 'picked ahead' -e 'decided ahead' -e 'position copy' $(BUILD)/top/cmd_path.log
 	if vvp -n $(BUILD)/top/cmd_path_tb +plant > $(BUILD)/top/cmd_path_plant.log 2>&1; then \
 		echo "planted line fault was not caught"; exit 1; fi
 	grep -q 'ERROR frame' $(BUILD)/top/cmd_path_plant.log
@@ -47,6 +49,10 @@ check-cmd_path:
 	$(call cmd_path_plant,ahead,s/message_bit <= !(rst || replace) && next_bit;/message_bit <= next_bit;/,picked ahead,message pick without the boundary guard)
 	$(call cmd_path_plant,decided,s/|| position\[CYCLES-1\]$$/|| position[CYCLES-2]/,decided ahead,boundary decision with an unshifted window)
 	$(call cmd_path_plant,copy,s/pick_lower <= position\[19:13\];/pick_lower <= position[20:14];/,picked ahead,position copy a cycle ahead)
+	tb/systx/run_mutant.sh $(BUILD)/top/copy_upper rtl/decoder/cmd_serializer.sv \
+		's/pick_upper <= {position\[4:0\], /pick_upper <= {position[5:1], /' \
+		cmd_path_tb -- $(CMD_PATH_SOURCES) --
+	grep -q 'position copy of codeword' $(BUILD)/top/copy_upper/run.log
 
 # Out-of-context timing of the command path, four seeds side by side, at a
 # third above each unit's clock

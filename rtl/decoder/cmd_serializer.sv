@@ -83,26 +83,6 @@ module cmd_serializer
             $error("cmd_serializer: boundary decided ahead differs from the position");
 `endif
 
-    // Copy of the position for the codewords
-    //
-    // The message picks and the cycle-14 parity read their own copy of the
-    // position bits they use, so the ring and the boundary logic keep short
-    // nets of their own. pick_upper copies positions 29 and 0 to 5 and
-    // pick_lower positions 14 to 20. Yosys merges the copy back into the
-    // ring unless both blocks carry keep.
-    logic [6:0] pick_upper;
-    logic [6:0] pick_lower;
-
-    (* keep *)
-    always_ff @(posedge sclk)
-        if (rst || replace) begin
-            pick_upper <= '0;
-            pick_lower <= 7'd1;
-        end else begin
-            pick_upper <= {position[4:0], position[CYCLES-1 -: 2]};
-            pick_lower <= position[19:13];
-        end
-
     // boundary is set in the cycle that the position is LAST
     always_ff @(posedge sclk) begin
         if (rst) begin
@@ -164,6 +144,26 @@ module cmd_serializer
         logic       feedback;
 
         assign payload_parity = bch_remainder({HEADER[i], sending[6*i +: 6], 8'h00});
+
+        // Own copy of the position
+        //
+        // Each codeword reads its own copy of the 14 position bits it uses,
+        // so no copy flop has sinks in more than one codeword and the ring
+        // and boundary logic keep short nets. pick_upper copies positions 29
+        // and 0 to 5 and pick_lower positions 14 to 20. Yosys merges the
+        // copies with each other and with the ring unless they carry keep.
+        logic [6:0] pick_upper;
+        logic [6:0] pick_lower;
+
+        (* keep *)
+        always_ff @(posedge sclk)
+            if (rst || replace) begin
+                pick_upper <= '0;
+                pick_lower <= 7'd1;
+            end else begin
+                pick_upper <= {position[4:0], position[CYCLES-1 -: 2]};
+                pick_lower <= position[19:13];
+            end
 
         // Message bit, picked a cycle ahead
         //

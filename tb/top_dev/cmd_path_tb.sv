@@ -202,6 +202,18 @@ module cmd_path_tb;
             sampled_at = $realtime;
         end
 
+    // Position copies of the codewords
+    //
+    // Every codeword's own copy must equal the position bits it stands for,
+    // pick_upper positions 29 and 0 to 5 and pick_lower positions 14 to 20.
+    for (genvar i = 0; i < 4; i++) begin : g_copy
+        always @(posedge sclk)
+            if (!lane_rst && (serializer.g_codeword[i].pick_upper
+                              !== {serializer.position[5:0], serializer.position[29]}
+                              || serializer.g_codeword[i].pick_lower !== serializer.position[20:14]))
+                $error("position copy of codeword %0d differs from the position", i);
+    end
+
     // Slots that the encoder built with busy set
     always @(posedge core_clk)
         if (!core_rst && slot_phase == 5'd0 && busy)
