@@ -369,13 +369,19 @@ due or not.
 
 The sweep takes one more cycle than the header test. The four offsets of a
 beat are reduced to "any" and "several" for the qualify and the rival flags
-and registered, with the first qualifying offset and the candidate flag,
-before they are added to the sweep totals (``sweep_qualified``,
-``sweep_rivals``), and ``sweep_done`` follows a cycle later. Without that
-stage Yosys mapped the whole tally onto the synchronous reset of
-``sweep_rivals``, six LUT levels from the line inputs, which was the worst
-lane path after routing. The delay request's size and direction are decoded
-from the state, because each state makes only one kind of request, and only
+and registered, with the candidate flag, before they are added to the sweep
+totals (``sweep_qualified``, ``sweep_rivals``), and ``sweep_done`` follows a
+cycle later. Without that stage Yosys mapped the whole tally onto the
+synchronous reset of ``sweep_rivals``, six LUT levels from the line inputs,
+which was the worst lane path after routing. The first qualifying offset of
+a beat (``beat_offset``) is encoded after that register, from the four
+registered qualify flags and the registered beat, so it holds what a register
+after the encoder would hold. With the priority encoded ahead of the
+register, Yosys made the qualify terms synchronous clears of the offset
+flops, so a lane path ran from the run memory's read register through the
+qualify LUT and a long net into their LSR pins. The lane testbench compares
+``beat_offset`` in every cycle with the offset registered ahead of the
+encoder. The delay request's size and direction are decoded from the state, because each state makes only one kind of request, and only
 ``step_request`` waits for the event. One decrement serves both the request
 and the steps still to go. It takes ``step_count`` in the request cycle and
 ``steps_left`` otherwise.
@@ -1790,13 +1796,16 @@ position itself in every cycle.
 The decision to place the boundary afresh (``replace``) restarts the
 position, the dividers and the message bits, so it is a flip-flop too. It
 is taken a cycle ahead from the toggle one synchronizer stage earlier and
-from the guard window moved back by one position. The message picks and the
-cycle 14 parity read their own copy of the 14 position bits they use
-(``pick_upper`` for positions 29 and 0 to 5, ``pick_lower`` for 14 to 20),
-which leaves the ring and the boundary logic with short nets. Both groups
-of flip-flops carry ``keep``, because Yosys merges flip-flops with the same
-inputs otherwise. A second simulation check compares ``replace`` with the
-decision taken from the position itself.
+from the guard window moved back by one position. Each codeword's message
+pick and cycle 14 parity read that codeword's own copy of the 14 position
+bits they use (``pick_upper`` for positions 29 and 0 to 5, ``pick_lower``
+for 14 to 20), which leaves the ring and the boundary logic with short nets.
+With one copy shared by the four codewords, a copy flop drove sinks in every
+codeword and its net was the longest part of a failing lane path. The
+copies carry ``keep``, because Yosys merges flip-flops with the same inputs
+otherwise. A second simulation check compares ``replace`` with the decision
+taken from the position itself, and the command path testbench compares
+every copy with the position bits it stands for.
 
 ==================  ===  ======  ============================================
 Port                Dir  Width   Meaning

@@ -108,7 +108,8 @@ check-lane-store: lane-bench
 # the next step count, the codeword check from the divider's inputs, the
 # internal lock and the jump damage from the state, the clears of the
 # verified reach, the passed probes and the probe side held outside TRACK,
-# and the frame marks held in SEARCH.
+# the frame marks held in SEARCH, and the beat offset encoded behind its
+# register.
 define lane_ahead
 	sed '$(3)' rtl/lane/lane_rx.sv > $(LANE_BUILD)/ahead/$(1).sv
 	cmp -s rtl/lane/lane_rx.sv $(LANE_BUILD)/ahead/$(1).sv && { echo "FAIL  $(1) fault not planted"; exit 1; } || true
@@ -130,6 +131,7 @@ check-lane-ahead: lane-bench
 	$(call lane_ahead,side,relocks,s/if (idle || state == SEARCH)$$/if (idle)/)
 	$(call lane_ahead,jump,drift,s/assign damage_hold = state == JUMP;/assign damage_hold = state == JUMP \&\& !move_idle;/)
 	$(call lane_ahead,marks,relocks,s/if (idle || state == SEARCH) begin/if (idle) begin/)
+	$(call lane_ahead,offset,relocks,s/offset_qualify\[0\] ? /offset_qualify[3] ? /)
 
 # The lane path of the top-level testbench with the real decoder, on the
 # seed that showed five unmarked wrong words from probes with neither line

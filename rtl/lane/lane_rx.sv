@@ -209,6 +209,11 @@ module lane_rx
   // read never reach the totals' flops in the same cycle. Without that stage
   // Yosys put the whole tally onto the synchronous reset of `sweep_rivals`,
   // which missed the lane clock inside the receivers' pad boxes.
+  //
+  // The offset of the first qualifying position is encoded behind its
+  // register, from the registered qualify bits. Encoded ahead of it, Yosys
+  // turned the priority into synchronous clears that took qualify through a
+  // long net to the flops' LSR pins.
   logic       beat_first;
   logic       beat_qualified_any;
   logic       beat_qualified_several;
@@ -216,6 +221,8 @@ module lane_rx
   logic       beat_rival_several;
   logic       beat_candidate;
   logic [6:0] beat_offset;
+  logic [4:0] offset_beat;
+  logic [3:0] offset_qualify;
   logic       beat_last_valid;
 
   function automatic logic several(input logic [3:0] seen);
@@ -230,16 +237,15 @@ module lane_rx
     beat_rival_any         <= |rival;
     beat_rival_several     <= several(rival);
     beat_candidate         <= |candidate;
-    if (qualify[0])
-      beat_offset <= {beat, 2'd0};
-    else if (qualify[1])
-      beat_offset <= {beat, 2'd1};
-    else if (qualify[2])
-      beat_offset <= {beat, 2'd2};
-    else
-      beat_offset <= {beat, 2'd3};
-    beat_last_valid <= runs_valid && beat == LAST_BEAT;
+    offset_beat            <= beat;
+    offset_qualify         <= qualify;
+    beat_last_valid        <= runs_valid && beat == LAST_BEAT;
   end
+
+  assign beat_offset[6:2] = offset_beat;
+  assign beat_offset[1:0] = offset_qualify[0] ? 2'd0
+                          : offset_qualify[1] ? 2'd1
+                          : offset_qualify[2] ? 2'd2 : 2'd3;
 
   logic [1:0] sweep_qualified;
   logic [1:0] sweep_rivals;

@@ -174,7 +174,8 @@ module lane_tb #(
   // is locked, damage_hold must follow the flop it replaced, which was set
   // by a jump and cleared by the slip. The state codes are repeated here
   // because Verilator cannot reach the receiver's enum items through the
-  // hierarchy in a parameterized build.
+  // hierarchy in a parameterized build. The beat offset is encoded behind its
+  // register and must equal the offset registered from qualify.
   localparam logic [1:0] SEARCH = 2'd0;
   localparam logic [1:0] TRACK  = 2'd1;
 
@@ -182,7 +183,8 @@ module lane_tb #(
   logic       state_was_track;
   logic       state_was_search;
   logic       jump_damage;
-  logic [4:0] early_fault;
+  logic [6:0] offset_direct;
+  logic [5:0] early_fault;
 
   initial begin
     reset_seen     = 1'b0;
@@ -200,6 +202,7 @@ module lane_tb #(
                              || !receiver.first_pending || receiver.damage_tail
                              || receiver.miss_count != '0));
     early_fault[4] = receiver.lock_held && receiver.damage_hold != jump_damage;
+    early_fault[5] = receiver.beat_offset != offset_direct;
   end
 
   always_ff @(posedge lane_clk) begin
@@ -210,6 +213,14 @@ module lane_tb #(
       jump_damage <= 1'b0;
     else if (receiver.jump_now)
       jump_damage <= 1'b1;
+    if (receiver.qualify[0])
+      offset_direct <= {receiver.beat, 2'd0};
+    else if (receiver.qualify[1])
+      offset_direct <= {receiver.beat, 2'd1};
+    else if (receiver.qualify[2])
+      offset_direct <= {receiver.beat, 2'd2};
+    else
+      offset_direct <= {receiver.beat, 2'd3};
     if (reset_seen && early_fault != '0 && !early_mismatch) begin
       $display("FAIL  lane_rx decision taken ahead differs from its direct term (%b)", early_fault);
       early_mismatch <= 1'b1;
