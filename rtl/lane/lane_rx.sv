@@ -222,7 +222,7 @@ module lane_rx
   logic       beat_candidate;
   logic [6:0] beat_offset;
   logic [4:0] offset_beat;
-  logic [3:0] offset_qualify;
+  logic [2:0] offset_qualify;
   logic       beat_last_valid;
 
   function automatic logic several(input logic [3:0] seen);
@@ -238,7 +238,7 @@ module lane_rx
     beat_rival_several     <= several(rival);
     beat_candidate         <= |candidate;
     offset_beat            <= beat;
-    offset_qualify         <= qualify;
+    offset_qualify         <= qualify[2:0];
     beat_last_valid        <= runs_valid && beat == LAST_BEAT;
   end
 
