@@ -779,12 +779,23 @@ row in the cycle it is written, and the RAMs carry ``no_rw_check``.
 
 The status step has a read port of its own. The lowest lane of the port at
 its status step leaves it, its row is read from a registered lane number,
-and its ``watermark`` and ``lane_up`` are loaded in the cycle after the
-read. They are therefore loaded at least three cycles after the lane's last
-request was issued and one cycle after that request reached the buffer, so
-the watermark still moves after the close publish is taken. The side
-testbench fails if a watermark is loaded while a request of its lane is in
-either request register.
+the row is copied into a register beside the RAM in the cycle after the
+read, and the lane's ``watermark`` and ``lane_up`` are loaded from that
+copy. The RAM's 4.3 ns clock-to-output then drives only the copy, and the
+copy's bus to the seven lanes of the port starts from a flip-flop. The
+watermark and ``lane_up`` are therefore loaded at least four cycles after
+the lane's last request was issued and two cycles after that request
+reached the buffer, so the watermark still moves after the close publish
+is taken. The side testbench fails if a watermark is loaded while a request
+of its lane is in either request register, and also if a load carries
+anything but the watermark and ``lane_up`` of the lane's last write-back.
+
+The copy makes the watermark and ``lane_up`` reach the merger and the lane
+registers one core cycle later than the read alone did. Both only ever
+lag the lane's own state, so a later load can delay when the merger closes
+a tag, by 12.5 ns, but can never let it close a tag early. The load also
+comes before the lane's next write-back can rewrite its status row, since
+that needs a take and all five pipeline stages after the status step.
 
 The close rewrite writes groups 1 to 3 of the header's entry (bits
 ``[35:9]``), so it carries the open header's bits ``[35:30]`` and ``[11:9]``

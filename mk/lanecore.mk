@@ -133,7 +133,8 @@ check-lanecore-handover: lanecore-handover-tb
 # counts after a clear, engine pulses from two lanes of a side in one cycle,
 # a corrupted word of the per-lane side, a corrupted expected arrival
 # crossing, an engine that loads a watermark while the lane's last request
-# is still in the request stage, a splitter that takes values above
+# is still in the request stage, one that loads it from the status copy a
+# cycle early, a splitter that takes values above
 # bx_count, one that compares tags unsigned and one that counts marked
 # frames only while its lock is up must all fail.
 .PHONY: lanecore-core-tb
@@ -176,6 +177,11 @@ check-lanecore-core: lanecore-core-tb
 	if $(LANECORE_BUILD)/tb_side_early/tb_side_early > $(LANECORE_BUILD)/side-early.log 2>&1; then \
 		echo "watermark loaded ahead of its request not caught"; exit 1; fi
 	grep -q 'watermark loaded with a request still in the request stage' $(LANECORE_BUILD)/side-early.log
+	tb/systx/run_mutant.sh $(LANECORE_BUILD)/status-copy rtl/core/lane_splitter.sv \
+		's/status_owner   <= status_fetched;/status_owner   <= status_reading;/' tb_side_core -- \
+		$(LANECORE_PKG) rtl/core/lane_splitter.sv rtl/core/frag_buffer.sv tb/lanecore/ref_lane_splitter.sv \
+		tb/lanecore/tb_side_core.sv --
+	grep -q 'status loaded as up' $(LANECORE_BUILD)/status-copy/run.log
 	if $(LANECORE_BUILD)/tb_core/tb_core +plant=1 > $(LANECORE_BUILD)/core-plant.log 2>&1; then \
 		echo "corrupted expected header not caught"; exit 1; fi
 	grep -q 'FAIL lane_core' $(LANECORE_BUILD)/core-plant.log
@@ -202,7 +208,7 @@ check-lanecore-core: lanecore-core-tb
 	if $(LANECORE_BUILD)/tb_side_marked/tb_side_marked > $(LANECORE_BUILD)/side-marked.log 2>&1; then \
 		echo "engine leaving out marked frames after a loss not caught"; exit 1; fi
 	grep -q 'pulses of kind 2' $(LANECORE_BUILD)/side-marked.log
-	@echo "corrupted header, corrupted per-lane word, corrupted arrival crossing, early watermark, write during read, narrow pre-counter, old counts after a clear, engine pulses of two lanes at once, values above bx_count, unsigned compares and marked frames left out after a loss caught"
+	@echo "corrupted header, corrupted per-lane word, corrupted arrival crossing, early watermark, early status copy, write during read, narrow pre-counter, old counts after a clear, engine pulses of two lanes at once, values above bx_count, unsigned compares and marked frames left out after a loss caught"
 
 # Synthesis maps the buffer to four true dual-port block RAMs of 2048 x 9,
 # one a write group, the syndrome table to one with the table's contents,
@@ -242,6 +248,25 @@ check-lanecore-bram:
 	if $(PYTHON) tb/lanecore/check_rom.py $(LANECORE_BRAM)/table.json --corrupt 7; then \
 		echo "wrong table entry not caught"; exit 1; fi
 	@echo "report without block RAM and wrong table entry caught"
+
+# Each status port's registered copy of its RAM row must survive synthesis
+# as 33 flip-flops of its own. A copy of the engine whose lanes take the RAM
+# output again must fail.
+LANECORE_COPIES     := $(LANECORE_BUILD)/copies
+LANECORE_COPY_COUNT := select -assert-count 66 w:*status_copy* w:*status_word* %u %ci1:+TRELLIS_FF[Q] t:TRELLIS_FF %i
+
+CHECKS += lanecore-copies
+check-lanecore-copies:
+	$(call lanecore_mutate,rtl/core/lane_splitter.sv,= status_copy;,= status_data;,$(LANECORE_COPIES)/lane_splitter.sv)
+	if TMPDIR=/tmp yosys -q -l $(LANECORE_COPIES)/planted.log -p "read_slang $(LANECORE_PKG) \
+		$(LANECORE_COPIES)/lane_splitter.sv --top side_splitter; synth_ecp5 -top side_splitter -abc9; \
+		$(LANECORE_COPY_COUNT)" > /dev/null 2>&1; then \
+		echo "engine without the status copy not caught"; exit 1; fi
+	grep -q 'Assertion failed: selection contains' $(LANECORE_COPIES)/planted.log
+	@echo "engine without the status copy caught"
+	TMPDIR=/tmp yosys -q -l $(LANECORE_COPIES)/splitter.log -p "read_slang $(LANECORE_PKG) rtl/core/lane_splitter.sv \
+		--top side_splitter; synth_ecp5 -top side_splitter -abc9; $(LANECORE_COPY_COUNT)" > /dev/null
+	@echo "status copies kept"
 
 # Out-of-context place and route at 107 MHz, four seeds side by side: a
 # decoder pair on its shared table, one side's splitter engine with its 14

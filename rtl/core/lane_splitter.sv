@@ -1031,14 +1031,20 @@ module side_splitter
     //
     // The lowest lane at its status step leaves it, its row of the port's
     // block RAM, written when its script was loaded, is read in the next
-    // cycle, and its watermark and lane_up are loaded in the cycle after.
+    // cycle, copied into a register beside the RAM in the cycle after, and
+    // its watermark and lane_up are loaded from the copy. The copy keeps the
+    // RAM's slow output on one near load instead of the watermark flops of
+    // seven lanes, at the cost of one cycle before the load.
     logic [LANES-1:0]     status_waiting;
     logic [LANES-1:0]     status_winner;
     logic [LANE_BITS-1:0] status_winner_lane;
     logic [LANES-1:0]     status_reading;
+    logic [LANES-1:0]     status_fetched;
     logic [LANES-1:0]     status_owner;
     logic [LANE_BITS-1:0] status_lane;
     logic [32:0]          status_data;
+    (* keep *)
+    logic [32:0]          status_copy;
     (* ram_style = "block", no_rw_check *)
     logic [32:0]          status_ram [LANES];
 
@@ -1055,18 +1061,21 @@ module side_splitter
     always_ff @(posedge clk) begin
       if (rst) begin
         status_reading <= '0;
+        status_fetched <= '0;
         status_owner   <= '0;
       end else begin
         status_reading <= status_winner;
-        status_owner   <= status_reading;
+        status_fetched <= status_reading;
+        status_owner   <= status_fetched;
       end
       status_lane <= status_winner_lane;
       if (s5_valid && MEMBERS[s5_lane])
         status_ram[s5_lane] <= {s5_up, s5_watermark};
       status_data <= status_ram[status_lane];
+      status_copy <= status_data;
     end
 
-    assign status_word[33*p +: 33]         = status_data;
+    assign status_word[33*p +: 33]         = status_copy;
     assign status_winners[LANES*p +: LANES] = status_winner;
     assign status_owners[LANES*p +: LANES]  = status_owner;
 
@@ -1167,10 +1176,10 @@ module side_splitter
   // Requests reach the buffers two cycles after the script issues them, in
   // step with the port's registered word. The buffer takes every request
   // outside reset, so the stages never hold one back. A lane's watermark
-  // and lane_up are loaded at least three cycles after its last request is
-  // issued (its status step, the status port's read and its RAM's read
-  // register), so they still change only after that request has reached
-  // the buffer.
+  // and lane_up are loaded at least four cycles after its last request is
+  // issued (its status step, the status port's read, its RAM's read
+  // register and the copy), so they still change only after that request
+  // has reached the buffer.
   logic [LANES-1:0]   issue_valid;
   logic [2*LANES-1:0] issue_op;
   logic [LANES-1:0]   staged_valid;

@@ -182,6 +182,26 @@ module tb_side_core;
       end
   end
 
+  // Status copy
+  //
+  // The port loads a lane's watermark and lane_up from a registered copy of
+  // its status RAM row, a cycle after the read. Each load must carry exactly
+  // what the lane's last write-back decided, and must come before the
+  // lane's next write-back.
+  logic [32:0] decided [LANES];
+  logic [LANES-1:0] loading_status = '0;
+
+  for (genvar i = 0; i < LANES; i++) begin : g_status
+    always_ff @(posedge clk) begin
+      loading_status[i] <= !rst && engine.status_load[i];
+      if (engine.s5_valid && engine.s5_lane == 4'(i))
+        decided[i] <= {engine.s5_up, engine.s5_watermark};
+      if (loading_status[i] && {lane_up[0][i], watermark[0][32*i +: 32]} !== decided[i])
+        fail($sformatf("lane %0d: status loaded as up %b watermark %h, decided up %b watermark %h", i,
+                       lane_up[0][i], watermark[0][32*i +: 32], decided[i][32], decided[i][31:0]));
+    end
+  end
+
   // A lane keeps only the low bits of its word's crossing, and the crossing
   // that the engine rebuilds at the take must be the one of the arrival
   logic [31:0] arrival [LANES];
