@@ -1953,8 +1953,13 @@ a one-cycle strobe, and the other inputs hold until ``ack`` or ``err``.
 
 A lane register read chooses its lane in two registered stages. A
 ``side_read`` under each ``g_side`` of ``core_top`` AND-ORs the fields of
-its own 14 lanes on the one-hot lane select from ``core_regs``, and
-``core_regs`` ORs the two 101-bit results. Only 202 bits instead of 2,828
+its own 14 lanes on a one-hot lane select, and ``core_regs`` ORs the two
+101-bit results. Each ``side_read`` decodes its select from ``addr[9:5]``
+into flip-flops of its own at ``req``, in the cycle in which ``core_regs``
+decodes its other selects. A single select decoded centrally had to cross
+the die into all 101 AND-ORs of a side. The address holds from ``req``
+until the answer, so the long route is now taken by the address into the
+select's flip-flops. Only 202 bits instead of 2,828
 then reach the register block in the middle of the die, which was one of
 the congested groups of the first full place and route. The extra stage
 makes every read in the lane block answer five core cycles after ``req``

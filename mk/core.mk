@@ -309,6 +309,25 @@ check-core_merger_copies:
 		synth_ecp5 -top merger -abc9; $(MERGER_COPY_COUNT)" > /dev/null
 	@echo "every operand copy kept"
 
+# Each side_read must decode its lane select into 14 flip-flops of its own.
+# A copy whose select never loads must fail.
+READ_SELECT_DIR   := $(CORE_BUILD)/read_select
+READ_SELECT_COUNT := select -assert-count 14 w:*lane_hot* %ci1:+TRELLIS_FF[Q] t:TRELLIS_FF %i
+
+CHECKS += core_read_select
+check-core_read_select:
+	mkdir -p $(READ_SELECT_DIR)
+	sed 's/^    if (req)$$/    if (1'"'"'b0)/' rtl/core/side_read.sv > $(READ_SELECT_DIR)/side_read.sv
+	! cmp -s rtl/core/side_read.sv $(READ_SELECT_DIR)/side_read.sv
+	if TMPDIR=/tmp yosys -q -l $(READ_SELECT_DIR)/planted.log -p "read_slang $(READ_SELECT_DIR)/side_read.sv \
+		--top side_read; synth_ecp5 -top side_read -abc9; $(READ_SELECT_COUNT)" > /dev/null 2>&1; then \
+		echo "side_read without its select flip-flops not caught"; exit 1; fi
+	grep -q 'Assertion failed: selection contains' $(READ_SELECT_DIR)/planted.log
+	@echo "side_read without its select flip-flops caught"
+	TMPDIR=/tmp yosys -q -l $(READ_SELECT_DIR)/side_read.log -p "read_slang rtl/core/side_read.sv --top side_read; \
+		synth_ecp5 -top side_read -abc9; $(READ_SELECT_COUNT)" > /dev/null
+	@echo "lane select flip-flops kept"
+
 # Decoder marking across a core reset, and a copy with the reset value of
 # the previous-frame flag put back to zero, which must fail
 DECODER_RESET_DIR := $(CORE_BUILD)/decoder_reset
@@ -379,7 +398,7 @@ CORE_TOP_READ := $(CORE_BUILD)/top_read
 CHECKS += core_top_read
 check-core_top_read:
 	mkdir -p $(CORE_TOP_READ)
-	sed 's/\.lane_hot(lane_hot\[FIRST +: 14\])/.lane_hot(lane_hot[14 - FIRST +: 14])/' rtl/core/core_top.sv \
+	sed "s/\.FIRST_LANE(5'(FIRST))) read (/.FIRST_LANE(5'(14 - FIRST))) read (/" rtl/core/core_top.sv \
 		> $(CORE_TOP_READ)/core_top.sv
 	! cmp -s rtl/core/core_top.sv $(CORE_TOP_READ)/core_top.sv
 	verilator --binary --timing -Wno-fatal -O1 -j 3 --top-module core_top_read_tb -Mdir $(CORE_TOP_READ)/good \

@@ -1,12 +1,12 @@
 // Core registers
 //
 // Every access answers four cycles after req, and a read in the lane block
-// five. A lane read selects the lane first, in side_read beside each side
-// and then between the two sides here, then the register offset or the
-// block (core, command, lane or counter bank), each stage registered. The
-// eight counting lane registers are read from the counter bank, which
-// answers two cycles after its address. An address outside the map answers
-// err.
+// five. A lane read selects the lane first, in side_read beside each side on
+// a select of its own and then between the two sides here, then the register
+// offset or the block (core, command, lane or counter bank), each stage
+// registered. The eight counting lane registers are read from the counter
+// bank, which answers two cycles after its address. An address outside the
+// map answers err.
 module core_regs #(
   localparam int FIELD_BITS = 1 + 22 + 8 + 32 + 11 + 11 + 16
 ) (
@@ -49,7 +49,6 @@ module core_regs #(
   // Lanes
   output logic [27:0]       lane_enable,
   output logic              probe_toggle,
-  output logic [27:0]       lane_hot,
   input  logic [2*FIELD_BITS-1:0] side_chosen,
 
   // Counter bank
@@ -66,8 +65,8 @@ module core_regs #(
   //
   // addr, we and wdata hold from req until the answer, so they are used as
   // they stand. The read multiplexers are AND-ORs on one-hot selects decoded
-  // here into flops, which synthesis maps at about half the size of a
-  // multiplexer on the binary address.
+  // into flops (the lane select in side_read), which synthesis maps at about
+  // half the size of a multiplexer on the binary address.
   logic        access;
   logic [14:0] core_hot;
   logic [3:0]  pair_hot;
@@ -77,8 +76,6 @@ module core_regs #(
   always_ff @(posedge clk) begin
     access <= req && !rst;
     if (req) begin
-      for (int i = 0; i < LANES; i++)
-        lane_hot[i] <= addr[9:5] == 5'(i);
       for (int r = 0; r < 15; r++)
         core_hot[r] <= addr[15:4] == 12'h100 && addr[3:0] == 4'(r);
       for (int c = 0; c < 4; c++)

@@ -136,7 +136,6 @@ module core_top (
   logic [27:0]       lane_request_ready;
   logic [28*6-1:0]   splitter_counts;
   logic [27:0]       timed_out;
-  logic [27:0]       lane_hot;
   logic [2*101-1:0]  side_chosen;
 
   for (genvar i = 0; i < LANES; i++) begin : g_lane
@@ -252,9 +251,8 @@ module core_top (
       .most_words_held(most_words_held[11*FIRST +: 11*14])
     );
 
-    side_read #(.LANES(14)) read (
-      .clk(core_clk),
-      .lane_hot(lane_hot[FIRST +: 14]),
+    side_read #(.LANES(14), .FIRST_LANE(5'(FIRST))) read (
+      .clk(core_clk), .req, .lane(addr[9:5]),
       .lane_enable(lane_enable[FIRST +: 14]),
       .lane_status(status[32*FIRST +: 32*14]),
       .lane_timed_out(timed_out[FIRST +: 14]),
@@ -377,7 +375,7 @@ module core_top (
     .last_tag, .events, .late_drops, .stall_timeouts,
     .merger_enable, .counters_clear, .stall_limit,
     .cmd_write, .cmd_addr, .cmd_wdata, .cmd_rdata,
-    .lane_enable, .probe_toggle, .lane_hot, .side_chosen,
+    .lane_enable, .probe_toggle, .side_chosen,
     .counter_address, .counter_data
   );
 

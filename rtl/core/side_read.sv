@@ -1,14 +1,16 @@
 // First stage of the lane register read, placed beside one side's lanes
 //
-// The register fields of the side's lanes are AND-ORed on the one-hot lane
-// select from core_regs and registered, so only one lane's fields travel on
-// to core_regs. The result is zero when the lane is on the other side.
+// The register fields of the side's lanes are AND-ORed on a one-hot lane
+// select and registered, so only one lane's fields travel on to core_regs.
+// The result is zero when the lane is on the other side.
 module side_read #(
-  parameter  int LANES      = 14,
-  localparam int FIELD_BITS = 1 + 22 + 8 + 32 + 11 + 11 + 16
+  parameter  int         LANES      = 14,
+  parameter  logic [4:0] FIRST_LANE = 5'd0,
+  localparam int         FIELD_BITS = 1 + 22 + 8 + 32 + 11 + 11 + 16
 ) (
   input  logic                  clk,
-  input  logic [LANES-1:0]      lane_hot,
+  input  logic                  req,
+  input  logic [4:0]            lane,
   input  logic [LANES-1:0]      lane_enable,
   input  logic [LANES*32-1:0]   lane_status,
   input  logic [LANES-1:0]      lane_timed_out,
@@ -20,6 +22,20 @@ module side_read #(
   input  logic [LANES*16-1:0]   slot_status,
   output logic [FIELD_BITS-1:0] chosen
 );
+
+  // Lane select
+  //
+  // Each side decodes its own select from the bus address in the cycle of
+  // req, as core_regs decodes its other selects. A central select had to
+  // cross the die into every AND-OR of the side, while the address holds
+  // from req to the answer, so the long route now ends at these flops.
+  (* keep *)
+  logic [LANES-1:0] lane_hot;
+
+  always_ff @(posedge clk)
+    if (req)
+      for (int i = 0; i < LANES; i++)
+        lane_hot[i] <= lane == FIRST_LANE + 5'(i);
 
   // Field packing, unpacked again in core_regs
   logic [LANES-1:0][FIELD_BITS-1:0] lane_fields;
