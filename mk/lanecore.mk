@@ -250,10 +250,11 @@ check-lanecore-bram:
 	@echo "report without block RAM and wrong table entry caught"
 
 # Each status port's registered copy of its RAM row must survive synthesis
-# as 33 flip-flops of its own. A copy of the engine whose lanes take the RAM
-# output again must fail.
+# and drive the lanes' loads. The copies carry keep, so they survive even
+# unused, and the count is of the cells their outputs load. A copy of the
+# engine whose lanes take the RAM output again must fail.
 LANECORE_COPIES     := $(LANECORE_BUILD)/copies
-LANECORE_COPY_COUNT := select -assert-count 66 w:*status_copy* w:*status_word* %u %ci1:+TRELLIS_FF[Q] t:TRELLIS_FF %i
+LANECORE_COPY_COUNT := select -assert-min 64 w:*status_copy* %ci1:+TRELLIS_FF[Q] t:TRELLIS_FF %i %x:+TRELLIS_FF[Q] w:* %i %co1 t:LUT4 t:TRELLIS_FF t:CCU2C t:PFUMX %u %u %u %i
 
 CHECKS += lanecore-copies
 check-lanecore-copies:

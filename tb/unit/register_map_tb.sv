@@ -47,7 +47,7 @@ module register_map_tb;
   logic [1:0]  cmd_addr;
   logic [31:0] cmd_wdata;
   logic [4*32-1:0] cmd_rdata;
-  logic [27:0] lane_enable, lane_hot;
+  logic [27:0] lane_enable;
   logic [2*FIELD_BITS-1:0] side_chosen;
 
   bx_counter crossings (.clk, .rst, .bx_count, .slot_phase, .epoch);
@@ -59,7 +59,7 @@ module register_map_tb;
     .last_tag(32'd0), .events(32'd0), .late_drops(32'd0), .stall_timeouts(32'd0),
     .merger_enable(), .counters_clear(), .stall_limit(),
     .cmd_write, .cmd_addr, .cmd_wdata, .cmd_rdata,
-    .lane_enable, .lane_hot, .side_chosen,
+    .lane_enable, .side_chosen,
     .counter_address(), .counter_data(32'd0)
   );
 
@@ -72,8 +72,8 @@ module register_map_tb;
   end
 
   for (genvar s = 0; s < 2; s++) begin : g_side
-    side_read #(.LANES(14)) read (
-      .clk, .lane_hot(lane_hot[14*s +: 14]), .lane_enable(lane_enable[14*s +: 14]),
+    side_read #(.LANES(14), .FIRST_LANE(5'(14 * s))) read (
+      .clk, .req, .lane(addr[9:5]), .lane_enable(lane_enable[14*s +: 14]),
       .lane_status('0), .lane_timed_out('0), .lane_busy('0), .lane_up('0),
       .watermark('0), .words_held('0), .most_words_held('0), .slot_status('0),
       .chosen(side_chosen[FIELD_BITS*s +: FIELD_BITS])
