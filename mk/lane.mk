@@ -131,7 +131,7 @@ check-lane-ahead: lane-bench
 	$(call lane_ahead,side,relocks,s/if (idle || state == SEARCH)$$/if (idle)/)
 	$(call lane_ahead,jump,drift,s/assign damage_hold = state == JUMP;/assign damage_hold = state == JUMP \&\& !move_idle;/)
 	$(call lane_ahead,marks,relocks,s/if (idle || state == SEARCH) begin/if (idle) begin/)
-	$(call lane_ahead,offset,relocks,s/offset_qualify\[0\] ? /offset_qualify[3] ? /)
+	$(call lane_ahead,offset,relocks,s/offset_qualify\[0\] ? /offset_qualify[2] ? /)
 
 # The lane path of the top-level testbench with the real decoder, on the
 # seed that showed five unmarked wrong words from probes with neither line
