@@ -3,9 +3,8 @@
 FLOW_DIR    := $(BUILD)/flow
 ECP5_CELLS  := $(shell yosys-config --datdir 2>/dev/null)/ecp5/cells_bb.v
 LPF         := constraints/daq_top.lpf
-# The committed seed: on the final netlist seeds 1, 3 and 4 routed in
-# trials and seed 2 stayed in the static placer's strict legaliser, and seed
-# 1 came closest on the system and lane clocks
+# The committed seed: seed 2 gave the only placement that met the core and
+# system clocks together (runs/pnr-13-endpoint-slack.md)
 FLOW_SEED   := 2
 NEXTPNR     := nextpnr-ecp5 --85k --package CABGA756 --speed 8
 
