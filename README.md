@@ -53,27 +53,18 @@ to a folder elsewhere; every stage is keyed on the content of its inputs.
 
 ## Status
 
-The figures below come from the release run `make release` on `65bcf45`
-from a clean checkout into an empty build folder (`runs/release-06.md`),
-unless a row names another run. `65bcf45` has the lane reset copies for
-each box and each receiver, the command serializer's bit picked a cycle
-ahead, the merger's registered pair compares, the block RAM output
-register step, the system path fixes, the buffer's own head decode and the
-counter bank's registered flush, lane boxes 35 columns deep and the
-committed seed 2; its netlist is that of trial O in
-`runs/pnr-12-boxes-and-ram-registers.md`. After it, `13a1af2` changes the
-splitter engine's pick (the lane core alone then meets 117.1 to 125.6 MHz
-on four seeds), which no release run or full-design route has measured
-(known issue 33), and the netlist smoke test's synthesis gains the output
-register step (known issue 10). The commits from `ffa03d5` to `af816b2`
-add the endpoint slack report and the timing fixes made from it in the
-event FIFO, the MACs, the receive FIFOs, the responder and registers, the
-merger, the splitter and the lane receivers (`runs/pnr-13-endpoint-slack.md`).
-No release run was made on them, so the rows below that come from
-`release-06.md` do not describe `af816b2`; its own trials are in known
-issues 1 and 2. `.ci/run` on a clean export of `af816b2` with an empty
-HOME: 65 passed, 0 failed, exit status 0. The commit after it adds only
-that run record and changes this file.
+The figures below come from the release run `make release` on `ae5d9f3`
+from a clean checkout into an empty build folder (`runs/release-07.md`),
+unless a row names another run. `ae5d9f3` is the final RTL: the endpoint
+slack report and the timing fixes made from its lists
+(`runs/pnr-13-endpoint-slack.md`, `runs/pnr-14-final-netlist.md`). Every
+simulation, coverage, smoke, four-state and unit timing step of that run
+passed, but router2 diverged on all four seeds, so no clock of the final
+netlist has a routed figure. The routed figures below come from the
+release run on `65bcf45` (`runs/release-06.md`), whose netlist predates
+these fixes and routed on every seed. `.ci/run` on a clean export of
+`ae5d9f3` with an empty HOME: 68 passed, 0 failed, exit status 0. The commit after it adds only
+the run records and changes this file.
 
 | Requirement | State | Figure and run |
 | --- | --- | --- |
@@ -81,7 +72,7 @@ that run record and changes this file.
 | Bit-exact model, every error pattern of weight up to two exhaustively | met | `check-model-code` (650,753 checks) |
 | RTL decoder matches the model bit for bit, weight three included | met | `check-unit-decoder` (every message with every pattern of weight up to 3), `check-lanecore-decoder` (the image's shared decoder pair against it) |
 | Self-checking top-level testbench against the model, in CI | met | `check-top-short`: 28 lanes, errors, drift, lane drop, core reset, reference loss; `check-top-resets`: a lane side, a receive port and the system reset alone, ARP and echo on both ports |
-| CI lints, synthesizes the whole design and packs it | met | `make check` in the release run: 63 passed, 0 failed, no known failure; `.ci/run` as above |
+| CI lints, synthesizes the whole design and packs it | met | `make check` in the release run: 68 passed, 0 failed, no known failure; `.ci/run` as above |
 | Planted faults caught by CI, one in the constraints | met | `check-faults`, four rows of `tests/faults.csv` |
 | Sustained rate: 1.34 Gb/s in, about 1.7 Gb/s out | met | sustained run: 1.338 Gb/s of hit data in (band 1.277 to 1.411), 0.804 and 0.800 Gb/s out on ports 0 and 1 and 1.604 Gb/s together on the wire, with event headers and UDP framing (band 1.542 to 1.715), no busy |
 | Burst of 500 us at full occupancy absorbed without busy | met, thin margin | highest lane at the end of the burst 1,454 / 1,373 / 1,172 words at 2.8 / 4 / 14 words an event against busy at 1,480; single-hit 2.8-word events at 7.23 core cycles against the 7.69 needed (`check-core_merger_burst_single_hit`) |
@@ -91,14 +82,14 @@ that run record and changes this file.
 | Relock within 100 us | met | every lane locked again 14.3 to 22.8 us after a lane reset in the four long reset runs; 13.6 to 15.6 us in `check-lane-relocks` |
 | Each reset alone in mid-traffic, with an access in the first cycle after it | met in simulation | `check-top-resets` and four long reset runs in `sim-top-full`: each lane side, both sides, each receive port and the system reset in design traffic, each followed by an access in its first cycle; every lane-event pair of an outage marked missing, the datagram sequence restarting at 0 after a system reset, only the frame in progress lost at a receive reset; only the core reset and the lane reset of both sides can be asserted alone on the board (known issue 15) |
 | Forwarded clocks at a fixed phase to the reference on both sides | met by structure | `check-fwd-clock` on the synthesized netlist; routed delay 0.250 ns on each side and no skew between them on seeds 1 to 4 of `65bcf45`, with nextpnr's clock trees at zero delay (known issue 9) |
-| Every unit timed alone at a third above its clock | not met for the system side timed whole | lane receiver 206.8 to 222.3 MHz against 160; hand-over 222.5 to 231.2, lane core 115.3 to 122.9, counter bank 119.9 to 123.0, merger 113.1 to 116.2, core registers 201.7 to 207.7 and command encoder 153.3 to 168.3 against 107; command serializer 247.8 to 262.1 against 160; system units 170.2 to 226.0 against 167. The system side timed whole misses 167 MHz on three seeds (142.2 to 155.9 MHz), on `sys_regs`' counter serve path (`runs/synth-06-size-reduction.md`) |
-| Testbench covers 90% of the RTL's lines | met | 95.2% (3,202 of 3,363 lines) |
-| Smoke test of the synthesized netlist | met | `gate-smoke`: sustained scenario on the netlist, 5,883 events and 2,058,821 checks, 199 and 198 datagrams at the pins of the two ports; short scenario 394 events and 14 / 13 datagrams; every timestamped line equal to the RTL run; a planted stuck-at bit caught |
-| Four-state run: no unknown control output after reset | met | `xprop-top`: 150 us after the last reset, 21,610 system clock cycles and 85,132 pin changes with no unknown value; a planted control register without reset is caught |
-| Size | above the estimate | 59,106 of 83,640 logic cells (70.7%), 42,270 flip-flops (50.5%), 193 of 208 block RAMs in `check-pack`, against the requirements' estimate of 50,600 LUTs; 63,121 on `00363db` (`runs/synth-06-size-reduction.md` for each unit) |
-| Every clock met with real I/O, hold too, on the committed seed and one other | not met | every seed places and routes, with no hold violation; committed seed 2: lane clocks 130.9 / 131.8 MHz against 120, core 76.6 against 80, system 120.0 against 125, RGMII receive 163.0 / 156.2 against 125; seed 1: 130.1 / 135.3, 71.9, 113.5; seed 3: 117.3 / 123.2, 70.9, 112.8; seed 4: 120.6 / 136.0, 73.8, 110.5 (`runs/release-06.md`). Best trial figures on other netlists: core 82.4 MHz (met) and system 124.2 MHz, on different placements (`runs/pnr-12-boxes-and-ram-registers.md`); on the netlist of `c6c380e` without the buffer's head registers, seed 2 met core (81.9) and system (129.0) with the lane clocks at 115.4 / 118.9; `af816b2` routed on no seed tried (`runs/pnr-13-endpoint-slack.md`) |
+| Every unit timed alone at a third above its clock | not met for the system side timed whole on one seed | lane receiver 182.8 to 208.3 MHz against 160; hand-over 222.5 to 231.2, lane core 112.0 to 123.7, counter bank 119.9 to 123.0, merger 113.2 to 116.8, core registers 198.5 to 209.7 and command encoder 153.3 to 168.3 against 107; command serializer 287.9 to 316.2 against 160; system units 175.5 to 240.6 against 167. The system side timed whole meets 167 MHz on seeds 1 and 2 (171.4, 178.0) and misses on seed 3 (163.5 MHz) on the packetizer's `readout_enable` from the system registers |
+| Testbench covers 90% of the RTL's lines | met | 95.5% (3,432 of 3,592 lines) |
+| Smoke test of the synthesized netlist | met | `gate-smoke`: sustained scenario on the netlist, 5,883 events and 2,058,821 checks, 199 and 198 datagrams at the pins of the two ports; short scenario 385 events compared and 14 / 14 datagrams; every timestamped line equal to the RTL run; a planted stuck-at bit caught |
+| Four-state run: no unknown control output after reset | met | `xprop-top`: 150 us after the last reset, 21,610 system clock cycles and 85,127 pin changes with no unknown value; a planted control register without reset is caught |
+| Size | above the estimate | 59,551 of 83,640 logic cells (71.2%), 43,699 flip-flops (52.2%), 193 of 208 block RAMs in `check-pack`, against the requirements' estimate of 50,600 LUTs; 63,121 on `00363db` (`runs/synth-06-size-reduction.md` for each unit) |
+| Every clock met with real I/O, hold too, on the committed seed and one other | not met | the final netlist routes on no seed: router2 diverged on seeds 1 to 4 of the release and on every trial seed (`runs/release-07.md`, `runs/pnr-14-final-netlist.md`). On `65bcf45`, before the last fixes, every seed routed with no hold violation; committed seed 2: lane clocks 130.9 / 131.8 MHz against 120, core 76.6 against 80, system 120.0 against 125, RGMII receive 163.0 / 156.2 against 125; seed 1: 130.1 / 135.3, 71.9, 113.5; seed 3: 117.3 / 123.2, 70.9, 112.8; seed 4: 120.6 / 136.0, 73.8, 110.5 (`runs/release-06.md`). Best trial figures on other netlists: core 82.4 MHz (met) and system 124.2 MHz, on different placements (`runs/pnr-12-boxes-and-ram-registers.md`); on the netlist of `c6c380e` without the buffer's head registers, seed 2 met core (81.9) and system (129.0) with the lane clocks at 115.4 / 118.9 (`runs/pnr-13-endpoint-slack.md`) |
 | Bitstream | not made | `release-bitstream` packs only a seed that meets timing, and no seed does; the last bitstream was packed on `24afe4d` |
-| Release 1.0 | not tagged | the final design routes on all four seeds but misses the core and system clocks, so there is no bitstream to release |
+| Release 1.0 | not tagged | the final design routes on no seed, and the last netlist that routed missed the core and system clocks on every seed, so there is no bitstream to release |
 
 ## Known issues
 
@@ -133,21 +124,32 @@ Misses, failing checks, parts not built and weaknesses, in one list.
    lane clocks but reach only 71.0 / 68.0 MHz core and 106.9 / 113.9 MHz
    system, limited by the central core reset into the hand-overs (9.04 ns
    on one net), the splitter's status RAM into a lane's watermark (10.61
-   ns) and the register bridge's answer multiplexers (9.36 ns). None of
-   these is addressed yet.
+   ns) and the register bridge's answer multiplexers (9.36 ns). The final
+   RTL gives the core reset a copy for each group of its loads, registers
+   the status word beside its RAM, gives each side its own lane select and
+   adds the merger, system, serializer and receiver fixes of
+   `runs/pnr-14-final-netlist.md`, but it routes on no seed (item 2), so
+   none of these fixes has a routed figure.
 
    The merger meets 107 MHz alone on four seeds (109.9 to 113.3 MHz since
    its group copies; 113.1 to 116.2 MHz before), and
    its `head_pop` is one LUT after its decision registers into all 28
    buffers, which only a full-design route can time.
-2. The final RTL does not route. On `af816b2` router2 diverged on all four
-   seeds tried, and on `800e084` on seeds 3 and 4 (overused wires falling
-   to a few hundred and rising again, runs stopped after 100 minutes); the
-   fragment buffer's head registers made every seed diverge and were
-   reverted (`runs/pnr-13-endpoint-slack.md`). The hot spot of the last
-   netlist is the left half between rows 44 and 68, where the decoder
-   pairs' engines, the watermark bus and the splitter's status words meet
-   the upper left pad box. The release run (`runs/release-06.md`) was
+2. The final RTL does not route. On `ae5d9f3` router2 diverged on seeds 1
+   to 4 of the release run (`runs/release-07.md`) and on seeds 5 to 7 of
+   the trials, and seed 8 stayed in the static placer's strict legaliser;
+   with `--router2-alt-weights` it did not diverge but was still at 934 to
+   2,493 overused wires after about 50 minutes, and keeping each decoder
+   pair in its lanes' pad box made it worse
+   (`runs/pnr-14-final-netlist.md`). The last netlist that routed is
+   `800e084` (seeds 1 and 2 of four); from there the system side's fixes
+   of `af816b2` raised the overuse at router2's 26th iteration about
+   tenfold on every seed, and neither half of that change alone explained
+   it. The hot spot of every netlist since is the left half between
+   columns 16 and 40 and rows 40 to 68, where the merger's side stage
+   groups, the buffers' assembled words, the side read's lane fields, the
+   watermark bus and the decoder engines cross on the second block RAM
+   row's band. The release run on `65bcf45` (`runs/release-06.md`) was
    made before these changes, and on it every seed placed and routed. With lane boxes 30
    columns deep the static placer's strict legaliser ran without end on
    many seeds (23 of 42 trial runs in `runs/pnr-11-closure-trials.md`, and
@@ -156,12 +158,12 @@ Misses, failing checks, parts not built and weaknesses, in one list.
    finished. At 35 columns it finished on every seed tried (4 netlists, 22
    runs), and at 40 columns router2 no longer converged on three of four
    seeds (`runs/pnr-12-boxes-and-ram-registers.md`). Which cell the
-   legaliser could not place was not found. The image fills 70.7% of the
+   legaliser could not place was not found. The image fills 71.2% of the
    logic cells, above the static placer's 70% target, and 193 of the 208
    block RAMs, so the floorplan has little room to move.
 3. The image is above the requirements' size estimate of 50,600 LUTs
-   (59,106 logic cells on `65bcf45`, 70.7% of the device; 63,121 on
-   `00363db`). By unit (`make size-table` on `aed2cea`,
+   (59,551 logic cells on `ae5d9f3`, 71.2% of the device; 59,106 on
+   `65bcf45`; 63,121 on `00363db`). By unit (`make size-table` on `aed2cea`,
    `runs/synth-06-size-reduction.md`): the lane receivers take 14,438
    logic cells against 12,600, the splitters and buffers 16,334 against
    7,000 (583 a lane against 250), the merger 11,877 against 4,000, the
@@ -225,9 +227,8 @@ Misses, failing checks, parts not built and weaknesses, in one list.
     LUT4 and 168 flip-flops more), so it is not bit for bit the netlist that
     is placed. The reset scenarios are not run on it, and its DP16KD model
     is the project's own. Its synthesis runs the block RAM output register
-    step, which the release run's smoke test on `65bcf45` did not; the same
-    test with the step passed on the files of `65bcf45`
-    (`runs/release-06.md`). In the four-state run the lanes never lock, so the
+    step, as the placed netlist's does (`runs/release-07.md`). In the
+    four-state run the lanes never lock, so the
     event path is checked idle only. Three registers that feed crossings
     without a reset have initial values, which the four-state run needs.
 11. CI runs seed 1 of the short scenario; `make sim-top-full` runs 14 seeds.
@@ -364,8 +365,9 @@ Misses, failing checks, parts not built and weaknesses, in one list.
     plain data path instead of a reset through LSR, lanes taking their
     events from `grant`, a shorter arrival compare), shown equal to the old
     engine by Yosys `equiv_induct` at four lanes only, with the new reset
-    argued. The lane core alone then meets 117.1 to 125.6 MHz. The release's
-    figures do not include it. In trials of the full design with it
+    argued. The lane core alone then met 117.1 to 125.6 MHz (112.0 to 123.7
+    MHz on `ae5d9f3`, with the status copy). The routed figures of
+    `runs/release-06.md` do not include it. In trials of the full design with it
     (netlist P in `runs/pnr-12-boxes-and-ram-registers.md`) seeds 1, 2 and
     4 routed at 52.5 to 75.1 MHz core and 95.7 to 105.1 MHz system, no
     better than the release, and the `ready` to `pick` path keeps its
@@ -386,7 +388,28 @@ Misses, failing checks, parts not built and weaknesses, in one list.
     9.36 ns path through the register bridge that nextpnr reported (it gave
     7.74 ns) and takes 4.26 ns for every unregistered block RAM read, where
     nextpnr gave 4.10 ns on one port; it does not time I/O registers, the
-    PLLs or the clock trees.
+    PLLs or the clock trees. Until `f29c7ee` the post-route dump of `make
+    pnr` failed on every block RAM (nextpnr's parameter map has no `get`),
+    so the endpoint lists of `runs/pnr-13-endpoint-slack.md` came from a
+    trial copy of the script that differed only there;
+    `check-pnr-net-delays` now runs the flow's own scripts on a small
+    routed design.
+35. Weaknesses of the changes after `039e6cf`, found while making them:
+    the status copy makes the watermark and lane up flags reach the merger
+    a cycle later, which was argued safe from the watermark's rules and
+    passes the unit and top-level testbenches but has had no separate
+    design review; `keep` on the status copies and the side read's select
+    does not guard against merging, because they are not duplicates, so
+    their checks count the copies' loads and planted removals instead; the
+    merger's drop search still runs from the bands' match bits through a
+    central search (7.9 to 8.8 ns out of context); the merger's side stages
+    and the splitters share one core reset copy each (690 and 995 loads);
+    the asynchronous reset request now reaches 78 flops, and its arrival
+    within two core cycles has no routed figure; the command serializer's
+    position copies share one LUT a position bit across the four copies;
+    the lane receiver's state and probe resets map to five to seven LUT
+    levels depending on Yosys's ordering, and the receiver alone fell from
+    206.8 to 222.3 MHz to 182.8 to 208.3 MHz on it, still above 160.
 
 ## Layout
 
