@@ -63,7 +63,7 @@ passed, but router2 diverged on all four seeds, so no clock of the final
 netlist has a routed figure. The routed figures below come from the
 release run on `65bcf45` (`runs/release-06.md`), whose netlist predates
 these fixes and routed on every seed. `.ci/run` on a clean export of
-`ae5d9f3` with an empty HOME: 68 passed, 0 failed, exit status 0. The commit after it adds only
+`ae5d9f3` with an empty HOME: 68 passed, 0 failed, exit status 0. The commits after it add only
 the run records and changes this file.
 
 | Requirement | State | Figure and run |
@@ -131,8 +131,8 @@ Misses, failing checks, parts not built and weaknesses, in one list.
    `runs/pnr-14-final-netlist.md`, but it routes on no seed (item 2), so
    none of these fixes has a routed figure.
 
-   The merger meets 107 MHz alone on four seeds (109.9 to 113.3 MHz since
-   its group copies; 113.1 to 116.2 MHz before), and
+   The merger meets 107 MHz alone on four seeds (113.2 to 116.8 MHz on
+   `ae5d9f3`, `runs/release-07.md`), and
    its `head_pop` is one LUT after its decision registers into all 28
    buffers, which only a full-design route can time.
 2. The final RTL does not route. On `ae5d9f3` router2 diverged on seeds 1
