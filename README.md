@@ -62,9 +62,11 @@ simulation, coverage, smoke, four-state and unit timing step of that run
 passed, but router2 diverged on all four seeds, so no clock of the final
 netlist has a routed figure. The routed figures below come from the
 release run on `65bcf45` (`runs/release-06.md`), whose netlist predates
-these fixes and routed on every seed. `.ci/run` on a clean export of
-`ae5d9f3` with an empty HOME: 68 passed, 0 failed, exit status 0. The commits after it add only
-the run records and changes this file.
+these fixes and routed on every seed. Trials of variants of the final
+netlist, made to find why it does not route, are in
+`runs/pnr-15-routability.md`; none of them routed. `.ci/run` on a clean
+export of `689b7cc` with an empty HOME: 68 passed, 0 failed, exit status
+0. The commits after it add only run records and text in this file.
 
 | Requirement | State | Figure and run |
 | --- | --- | --- |
@@ -87,7 +89,7 @@ the run records and changes this file.
 | Smoke test of the synthesized netlist | met | `gate-smoke`: sustained scenario on the netlist, 5,883 events and 2,058,821 checks, 199 and 198 datagrams at the pins of the two ports; short scenario 385 events compared and 14 / 14 datagrams; every timestamped line equal to the RTL run; a planted stuck-at bit caught |
 | Four-state run: no unknown control output after reset | met | `xprop-top`: 150 us after the last reset, 21,610 system clock cycles and 85,127 pin changes with no unknown value; a planted control register without reset is caught |
 | Size | above the estimate | 59,551 of 83,640 logic cells (71.2%), 43,699 flip-flops (52.2%), 193 of 208 block RAMs in `check-pack`, against the requirements' estimate of 50,600 LUTs; 63,121 on `00363db` (`runs/synth-06-size-reduction.md` for each unit) |
-| Every clock met with real I/O, hold too, on the committed seed and one other | not met | the final netlist routes on no seed: router2 diverged on seeds 1 to 4 of the release and on every trial seed (`runs/release-07.md`, `runs/pnr-14-final-netlist.md`). On `65bcf45`, before the last fixes, every seed routed with no hold violation; committed seed 2: lane clocks 130.9 / 131.8 MHz against 120, core 76.6 against 80, system 120.0 against 125, RGMII receive 163.0 / 156.2 against 125; seed 1: 130.1 / 135.3, 71.9, 113.5; seed 3: 117.3 / 123.2, 70.9, 112.8; seed 4: 120.6 / 136.0, 73.8, 110.5 (`runs/release-06.md`). Best trial figures on other netlists: core 82.4 MHz (met) and system 124.2 MHz, on different placements (`runs/pnr-12-boxes-and-ram-registers.md`); on the netlist of `c6c380e` without the buffer's head registers, seed 2 met core (81.9) and system (129.0) with the lane clocks at 115.4 / 118.9 (`runs/pnr-13-endpoint-slack.md`) |
+| Every clock met with real I/O, hold too, on the committed seed and one other | not met | the final netlist routes on no seed: router2 diverged on seeds 1 to 4 of the release and on every trial seed (`runs/release-07.md`, `runs/pnr-14-final-netlist.md`), and on every variant tried since: without the core reset copies, with two narrower lane register reads, without wide LUTs, with fewer floorplan rules and with other router options (`runs/pnr-15-routability.md`). On `65bcf45`, before the last fixes, every seed routed with no hold violation; committed seed 2: lane clocks 130.9 / 131.8 MHz against 120, core 76.6 against 80, system 120.0 against 125, RGMII receive 163.0 / 156.2 against 125; seed 1: 130.1 / 135.3, 71.9, 113.5; seed 3: 117.3 / 123.2, 70.9, 112.8; seed 4: 120.6 / 136.0, 73.8, 110.5 (`runs/release-06.md`). Best trial figures on other netlists: core 82.4 MHz (met) and system 124.2 MHz, on different placements (`runs/pnr-12-boxes-and-ram-registers.md`); on the netlist of `c6c380e` without the buffer's head registers, seed 2 met core (81.9) and system (129.0) with the lane clocks at 115.4 / 118.9 (`runs/pnr-13-endpoint-slack.md`) |
 | Bitstream | not made | `release-bitstream` packs only a seed that meets timing, and no seed does; the last bitstream was packed on `24afe4d` |
 | Release 1.0 | not tagged | the final design routes on no seed, and the last netlist that routed missed the core and system clocks on every seed, so there is no bitstream to release |
 
@@ -161,6 +163,30 @@ Misses, failing checks, parts not built and weaknesses, in one list.
    legaliser could not place was not found. The image fills 71.2% of the
    logic cells, above the static placer's 70% target, and 193 of the 208
    block RAMs, so the floorplan has little room to move.
+
+   The trials of `runs/pnr-15-routability.md` looked for the cause on
+   variants of the final RTL (`a4f37b7`, `689b7cc`), and none of them
+   routed either. The static
+   placer's final wire length separated the placements that routed (518.6k
+   and 522.2k on `800e084`) from those that did not (522.5k and more).
+   Of the last changes, only the core reset's 76 copies raised it, by 12k
+   to 25k; without them (netlist A) the placements came to 525.6k to
+   540.3k and router2 still turned back up on all four seeds, from 644 to
+   1,105 overused wires at iterations 30 to 33. Router2's congestion maps
+   on A put 48% of the overuse in columns 24 to 39 and rows 40 to 63, led
+   by the side read's lane choice (11.6%) and the watermark bus (10.2%),
+   which both end in the side read's 101-bit AND-OR of each side's 14
+   lanes. A lane register read that registers a 32-bit word beside every
+   lane left the static placer's strict legaliser without progress on all
+   four seeds, with and without wide LUT clusters; one that forms the word
+   unregistered on per-lane selects legalised, but router2's overuse at its
+   16th iteration was about five times A's, with or without the reset
+   copies.
+   Synthesis with `-nowidelut`, fewer floorplan rules, the heap placer with
+   a density cap, router2 without timing weights or with its alternate
+   weights made routing worse or did not finish. A core reset carried on a
+   global clock network cannot be used: with the image's eight clocks,
+   nextpnr 0.11.1 leaves such a net unrouted without a message.
 3. The image is above the requirements' size estimate of 50,600 LUTs
    (59,551 logic cells on `ae5d9f3`, 71.2% of the device; 59,106 on
    `65bcf45`; 63,121 on `00363db`). By unit (`make size-table` on `aed2cea`,
