@@ -1,5 +1,10 @@
 # Routed delay of every net sink, with cell types and clocks, run by nextpnr
 # after routing for flow/endpoint_slack.py
+#
+# A net with sinks but no routed wire fails the run. nextpnr 0.11.1 leaves
+# a net driven by a DCCA without wires, and exits with status 0, when no
+# global that may drive fabric pins is free, and its timing then gives
+# every sink a delay of 0 (runs/pnr-15-routability.md).
 
 import json
 import os
@@ -19,6 +24,7 @@ for name, cell in ctx.cells:
     cells[name] = entry
 
 nets = []
+unrouted = []
 for name, net in ctx.nets:
     if net.driver.cell is None:
         continue
@@ -26,6 +32,16 @@ for name, net in ctx.nets:
     for user in net.users:
         sinks.append([user.cell.name, user.port, ctx.getDelayNS(ctx.getNetinfoRouteDelay(net, user))])
     nets.append([name, net.driver.cell.name, net.driver.port, sinks])
+    # The wire map's iterator has no __iter__, so it is walked in a plain loop
+    routed = False
+    for _ in net.wires:
+        routed = True
+        break
+    if sinks and not routed:
+        unrouted.append(name)
 
 with open(output_path, "w") as handle:
-    json.dump({"cells": cells, "nets": nets}, handle)
+    json.dump({"cells": cells, "nets": nets, "unrouted": unrouted}, handle)
+
+if unrouted:
+    raise RuntimeError("%d nets with sinks have no routed wire: %s" % (len(unrouted), ", ".join(unrouted[:10])))

@@ -187,10 +187,15 @@ check-endpoint-slack:
 
 # The post-route scripts of make pnr on a small routed design with a block
 # RAM. Their dump must give the same worst path as nextpnr, and a copy that
-# calls a method the nextpnr cell parameters lack must fail the run.
+# calls a method the nextpnr cell parameters lack must fail the run. A net
+# with sinks and no routed wire must fail it too.
 CHECKS += pnr-net-delays
 NET_DELAYS_DIR := $(FLOW_DIR)/net_delays
 NET_DELAYS_RUN = $(NEXTPNR) --json $(NET_DELAYS_DIR)/ram_top.json --lpf $(SLACK_CASES)/ram_top.lpf $(PNR_OPTIONS) --seed 1
+# A reset through a DCCA beside one clock and beside eight; the test design
+# leaves its data pins unplaced, which only it is allowed to do
+UNROUTED_CASE := tests/cases/unrouted/global_reset
+UNROUTED_RUN = $(NEXTPNR) --lpf $(UNROUTED_CASE).lpf --lpf-allow-unconstrained $(PNR_OPTIONS) --seed 1
 
 check-pnr-net-delays:
 	mkdir -p $(NET_DELAYS_DIR)
@@ -210,6 +215,18 @@ check-pnr-net-delays:
 	if PNR_NET_DELAYS=$(NET_DELAYS_DIR)/planted.json $(NET_DELAYS_RUN) --post-route $(NET_DELAYS_DIR)/planted_post_route.py \
 		--log $(NET_DELAYS_DIR)/planted.log > /dev/null 2>&1; then echo "planted script error was not caught"; exit 1; fi
 	@echo "post-route dump matches nextpnr's worst path, planted script error caught"
+	yosys -q -p "read_verilog -DONE_CLOCK $(UNROUTED_CASE).v; synth_ecp5 -top global_reset -json $(NET_DELAYS_DIR)/one_clock.json"
+	PNR_CLOCK_DELAYS=$(NET_DELAYS_DIR)/one_clock_clocks.json PNR_NET_DELAYS=$(NET_DELAYS_DIR)/one_clock.json.delays \
+		$(UNROUTED_RUN) --json $(NET_DELAYS_DIR)/one_clock.json --post-route flow/pnr_post_route.py \
+		--log $(NET_DELAYS_DIR)/one_clock.log > /dev/null 2>&1
+	grep -q '"unrouted": \[\]' $(NET_DELAYS_DIR)/one_clock.json.delays
+	yosys -q -p "read_verilog $(UNROUTED_CASE).v; synth_ecp5 -top global_reset -json $(NET_DELAYS_DIR)/eight_clocks.json"
+	if PNR_CLOCK_DELAYS=$(NET_DELAYS_DIR)/eight_clocks_clocks.json PNR_NET_DELAYS=$(NET_DELAYS_DIR)/eight_clocks.json.delays \
+		$(UNROUTED_RUN) --json $(NET_DELAYS_DIR)/eight_clocks.json --post-route flow/pnr_post_route.py \
+		--log $(NET_DELAYS_DIR)/eight_clocks.log > $(NET_DELAYS_DIR)/eight_clocks.out 2>&1; then \
+		echo "reset left without wires was not caught"; exit 1; fi
+	grep -q 'nets with sinks have no routed wire: rst_global' $(NET_DELAYS_DIR)/eight_clocks.out
+	@echo "reset on a global routed with one clock, left without wires with eight and caught"
 
 # Size of every unit from a synthesis that keeps the hierarchy, outside CI
 SIZE_DIR := $(FLOW_DIR)/size-$(SYNTH_KEY)

@@ -186,7 +186,10 @@ Misses, failing checks, parts not built and weaknesses, in one list.
    a density cap, router2 without timing weights or with its alternate
    weights made routing worse or did not finish. A core reset carried on a
    global clock network cannot be used: with the image's eight clocks,
-   nextpnr 0.11.1 leaves such a net unrouted without a message.
+   nextpnr 0.11.1 leaves such a net unrouted without a message. The
+   post-route script now fails a run with a net that has sinks and no
+   routed wire; it has run on two small test designs only, not on a routed
+   full design.
 3. The image is above the requirements' size estimate of 50,600 LUTs
    (59,551 logic cells on `ae5d9f3`, 71.2% of the device; 59,106 on
    `65bcf45`; 63,121 on `00363db`). By unit (`make size-table` on `aed2cea`,

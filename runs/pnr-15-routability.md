@@ -189,7 +189,13 @@ by iteration 288.
   source read (`ecp5/globals.cc` of the YosysHQ repository, a version not
   matched to 0.11.1), a global that drives fabric pins may only take one
   of globals 0 to 7, and a clock net takes the lowest free global. The
-  image therefore does not use it.
+  image therefore does not use it. Because the timing report and the
+  post-route dump gave every sink of the unrouted net a delay of 0, the
+  post-route script `flow/pnr_net_delays.py` now fails a run in which a
+  net with sinks has no routed wire, and `check-pnr-net-delays` runs the
+  test design both ways (`tests/cases/unrouted/global_reset.v`): routed
+  with one clock, caught with eight. The check has not yet run on a
+  routed full design, since none routed.
 
 ## Placement and log excerpts
 
