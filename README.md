@@ -65,8 +65,8 @@ release run on `65bcf45` (`runs/release-06.md`), whose netlist predates
 these fixes and routed on every seed. Trials of variants of the final
 netlist, made to find why it does not route, are in
 `runs/pnr-15-routability.md`; none of them routed. `.ci/run` on a clean
-export of `689b7cc` with an empty HOME: 68 passed, 0 failed, exit status
-0. The commits after it add only run records and text in this file.
+export of `1e5368a` with an empty HOME: 68 passed, 0 failed, exit status
+0, in 30 minutes. The commits after it change only this file.
 
 | Requirement | State | Figure and run |
 | --- | --- | --- |
