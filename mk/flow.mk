@@ -26,7 +26,8 @@ SEED      ?= $(FLOW_SEED)
 # router1 took over 20 minutes for the first 50,000 of 285,000 arcs of the
 # full design, so the full design is routed with router2
 PNR_OPTIONS := --placer static --router router2
-PNR_SCRIPTS := flow/floorplan.py flow/pnr_post_route.py flow/pnr_clock_delays.py flow/pnr_net_delays.py
+PNR_SCRIPTS := flow/floorplan.py flow/pnr_post_route.py flow/pnr_clock_delays.py flow/pnr_net_delays.py \
+	flow/pnr_settings.py
 PNR_KEY   := $(shell { cat $(LPF) $(PNR_SCRIPTS); echo $(PNR_OPTIONS); nextpnr-ecp5 --version; } 2>/dev/null | sha1sum | cut -c1-12)
 PNR_DIR   := $(FLOW_DIR)/pnr-$(SYNTH_KEY)-$(PNR_KEY)-seed$(SEED)
 
@@ -130,7 +131,9 @@ pnr-hold-cases: $(PNR_HOLD_DIR)/hold-8.log $(PNR_HOLD_DIR)/hold-0.log
 # A run that misses timing fails nextpnr but still writes its log, timing
 # report, routed clock delays and configuration, so the report is made from
 # them and fails the target. Only a run that meets timing is packed.
-PNR_COMMAND = $(NEXTPNR) --json $(SYNTH_DIR)/daq_top.json --lpf $(LPF) $(PNR_OPTIONS) --seed $(SEED) \
+# nextpnr reads the netlist with router2's settings added
+# (flow/pnr_settings.py).
+PNR_COMMAND = $(NEXTPNR) --json $(PNR_DIR)/daq_top.json --lpf $(LPF) $(PNR_OPTIONS) --seed $(SEED) \
 	--pre-place flow/floorplan.py --post-route flow/pnr_post_route.py \
 	--report $(PNR_DIR)/report.json --placed-svg $(PNR_DIR)/placed.svg \
 	--textcfg $(PNR_DIR)/daq_top.config.part --log $(PNR_DIR)/pnr.log
@@ -144,8 +147,10 @@ $(PNR_DIR)/daq_top.config: $(SYNTH_DIR)/daq_top.json
 	mkdir -p $(PNR_DIR)
 	rm -f $(PNR_DIR)/report.json $(PNR_DIR)/clock_delays.json $(PNR_DIR)/net_delays.json $(PNR_DIR)/daq_top.bit $(PNR_DIR)/failed
 	echo '$(PNR_COMMAND)' > $(PNR_DIR)/pnr.command
+	$(PYTHON) flow/pnr_settings.py $(SYNTH_DIR)/daq_top.json $(PNR_DIR)/daq_top.json
 	PNR_CLOCK_DELAYS=$(PNR_DIR)/clock_delays.json PNR_NET_DELAYS=$(PNR_DIR)/net_delays.json timeout $(PNR_TIME_LIMIT) $(PNR_COMMAND) > /dev/null 2>&1; \
 		echo $$? > $(PNR_DIR)/pnr.status
+	rm -f $(PNR_DIR)/daq_top.json
 	test -f $(PNR_DIR)/daq_top.config.part && mv $(PNR_DIR)/daq_top.config.part $@ || touch $(PNR_DIR)/failed
 
 pnr: synth $(PNR_DIR)/daq_top.config
@@ -227,6 +232,32 @@ check-pnr-net-delays:
 		echo "reset left without wires was not caught"; exit 1; fi
 	grep -q 'nets with sinks have no routed wire: rst_global' $(NET_DELAYS_DIR)/eight_clocks.out
 	@echo "reset on a global routed with one clock, left without wires with eight and caught"
+
+# router2's settings reach nextpnr: the test design's netlist with them
+# added is packed and written back by nextpnr, whose copy must hold them,
+# and the copy written from the netlist without them must fail the same
+# test. A netlist without a top module is refused.
+CHECKS += pnr-settings
+SETTINGS_DIR := $(FLOW_DIR)/pnr_settings
+
+check-pnr-settings:
+	mkdir -p $(SETTINGS_DIR)
+	yosys -q -p "read_verilog -DONE_CLOCK $(UNROUTED_CASE).v; synth_ecp5 -top global_reset -json $(SETTINGS_DIR)/plain.json"
+	$(PYTHON) flow/pnr_settings.py $(SETTINGS_DIR)/plain.json $(SETTINGS_DIR)/with.json
+	$(NEXTPNR) --lpf $(UNROUTED_CASE).lpf --lpf-allow-unconstrained --json $(SETTINGS_DIR)/with.json \
+		--pack-only --write $(SETTINGS_DIR)/with_packed.json --log $(SETTINGS_DIR)/with.log > /dev/null 2>&1
+	$(PYTHON) flow/pnr_settings.py --check $(SETTINGS_DIR)/with_packed.json
+	$(NEXTPNR) --lpf $(UNROUTED_CASE).lpf --lpf-allow-unconstrained --json $(SETTINGS_DIR)/plain.json \
+		--pack-only --write $(SETTINGS_DIR)/plain_packed.json --log $(SETTINGS_DIR)/plain.log > /dev/null 2>&1
+	if $(PYTHON) flow/pnr_settings.py --check $(SETTINGS_DIR)/plain_packed.json; then \
+		echo "netlist without the settings was not caught"; exit 1; fi
+	$(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+		[m.get("attributes", {}).pop("top", None) for m in d["modules"].values()]; \
+		json.dump(d, open(sys.argv[2], "w"))' $(SETTINGS_DIR)/plain.json $(SETTINGS_DIR)/no_top.json
+	if $(PYTHON) flow/pnr_settings.py $(SETTINGS_DIR)/no_top.json $(SETTINGS_DIR)/no_top_out.json 2> $(SETTINGS_DIR)/no_top.err; then \
+		echo "netlist without a top module was not refused"; exit 1; fi
+	grep -q 'expected one top module, found 0' $(SETTINGS_DIR)/no_top.err
+	@echo "router2 settings held by nextpnr, netlist without them caught, netlist without a top refused"
 
 # Size of every unit from a synthesis that keeps the hierarchy, outside CI
 SIZE_DIR := $(FLOW_DIR)/size-$(SYNTH_KEY)
