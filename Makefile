@@ -2,7 +2,8 @@
 
 BUILD  ?= build
 PYTHON ?= python3
-JOBS   ?= 6
+# One job a core, at most 12 (a Verilator build takes up to a few GB)
+JOBS   ?= $(shell n=$$(nproc 2>/dev/null || echo 6); echo $$(( n < 12 ? n : 12 )))
 
 CHECKS :=
 

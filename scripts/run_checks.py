@@ -10,6 +10,12 @@ import time
 
 KNOWN_FAILURES = pathlib.Path(__file__).resolve().parent.parent / "tests" / "known_failures.txt"
 
+# The longest checks start first, so that none of them starts late behind
+# the short ones: the synthesis (check-fwd-clock and check-pack wait for
+# it), the four-state run and the longest Verilator and Icarus builds.
+# Every other check keeps its place in the list.
+LONG_CHECKS = ("synth", "xprop-top-short", "sysrx_rx_path", "lanecore-core", "systx-frames", "core_merger")
+
 
 def load_known_failures():
     known = {}
@@ -56,9 +62,11 @@ def main():
         print("0 passed, 1 failed")
         return 1
 
+    order = [name for name in LONG_CHECKS if name in args.checks]
+    order += [name for name in args.checks if name not in order]
     passed, failed, expected = [], [], []
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        futures = [pool.submit(run_one, name, build) for name in args.checks]
+        futures = [pool.submit(run_one, name, build) for name in order]
         for future in concurrent.futures.as_completed(futures):
             name, code, seconds, log = future.result()
             if code == 0 and name in known:
