@@ -124,41 +124,6 @@ so after a clock stop a receiver enters reset one edge after its box. The
 lane clocks stop only with the reference, and the core is then in reset as
 well, so nothing takes in what the receiver does on that edge.
 
-The core reset goes to every unit of the core clock, from the hand-overs at
-the die edges to the merger in the middle. As one flop its net took 8.5 to
-9 ns on routed trials, and the hand-overs' enables behind it were the worst
-core clock path on several seeds. Its synchronizer therefore keeps the third
-flop 76 times, one copy for each group of nearby loads, and ``daq_top``
-hands each group its own copy:
-
-==========  =====================  ==============================================  ==============
-Copies      Signal                 Loads                                           Placed
-==========  =====================  ==============================================  ==============
-0 to 27     ``buffer_rst``         fragment buffer of each lane                    lane's band
-28 to 55    ``handover_rst``       hand-over of each lane                          by the placer
-56 to 69    ``decoder_rst``        decoder pair                                    by the placer
-70, 71      ``splitter_rst``       splitter engine and crossing counter copy of    by the placer
-                                   each side
-72          ``merger_rst``         merger with both side stages                    by the placer
-73          ``command_rst``        the four command encoders                       by the placer
-74          ``core_rst``           crossing counter, counter bank, registers and   by the placer
-                                   ``core_top``'s own flops
-75          ``system_core_rst``    event FIFO write side, register bridge          event FIFO box
-==========  =====================  ==============================================  ==============
-
-Every copy takes the second flop on the same edge, so each unit leaves reset
-on the same edge as it did with one flop, and its behaviour is unchanged
-cycle for cycle. The request falls asynchronously at every copy, and a copy
-that sees it late still releases with the others, because the second flop
-stays asserted for two core cycles after the first flop sees the request
-fall. The single flop's net across the die took 9.04 ns on a routed trial,
-well inside those 25 ns.
-``check-synth`` fails unless the netlist holds all 76 copies, and the
-sequencer's testbench checks on every core clock edge that three copies
-never differ. The merger's side stages share the merger's copy because the
-merger has one reset input, and the counter bank's per-lane counters, which
-the placer spreads over the width of the die, share the central one.
-
 ==================  ===============  ===========================================
 Reset               Clock            Requested by
 ==================  ===============  ===========================================

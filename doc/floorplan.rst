@@ -21,16 +21,13 @@ Region                      Columns       Rows      Contents
 ``left_high``               1 to 35       45 to 84  receivers of lanes 7 to 13, command output 1
 ``right_low``               91 to 125     4 to 44   receivers of lanes 14 to 20, command output 2
 ``right_high``              91 to 125     45 to 84  receivers of lanes 21 to 27, command output 3
-``band_left_R``             1 to 62       R-5, R+5  buffers and their core reset copies,
-                                                    merger group, left lanes of row R
-``band_right_R``            64 to 125     R-5, R+5  buffers and their core reset copies,
-                                                    merger group, right lanes of row R
+``band_left_R``             1 to 62       R-5, R+5  buffers and merger group of the left lanes of row R
+``band_right_R``            64 to 125     R-5, R+5  buffers and merger group of the right lanes of row R
 ``half_left``               1 to 62       1 to 94   rest of the merger's side stage of lanes 0 to 13
 ``half_right``              64 to 125     1 to 94   rest of the merger's side stage of lanes 14 to 27
 ``engine_left``             1 to 62       65 to 87  block RAMs of the left splitter engine
 ``engine_right``            64 to 125     65 to 87  block RAMs of the right splitter engine
-``events``                  31 to 95      14 to 75  event FIFO, both clock sides, and the system
-                                                    side's core reset copy
+``events``                  31 to 95      14 to 75  event FIFO, both clock sides
 ``system``                  31 to 95      1 to 21   logic cells of the system side but the
                                                     event FIFO, with the clock monitor, the
                                                     system reset and both RGMII ports
@@ -116,15 +113,7 @@ each routed on fewer of seeds 1 to 4, so neither is committed. The RAM
 paths have since gone with the RAMs' output registers.
 
 The splitter engines' logic, the hand-overs, decoder pairs, central merger,
-counters and registers are left to the placer, and so are their copies of
-the core reset. Each fragment buffer's copy goes to the buffer's band, and
-the system side's copy to the event FIFO's box, which holds the FIFO's
-write side and overlaps the register bridge's rows in the ``system`` box.
-The hand-overs have no box of their own. On trial T (seed 1 of
-``runs/pnr-13-endpoint-slack.md``) they sat in the pad boxes' columns but
-not always in their rows: the hand-overs of lanes 21 and 22 lay in rows 37
-to 48, partly below ``right_high`` (rows 45 to 84), so a rule that held
-their copies in the pad boxes could pull a copy away from its loads. With the splitter engines,
+counters and registers are left to the placer. With the splitter engines,
 hand-overs and decoder pairs also kept in their halves, the static placer's
 refinement had not finished after 20 minutes, and narrower boxes for those
 units beside the pads kept its strict legaliser busy for more than 25

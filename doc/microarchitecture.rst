@@ -915,9 +915,9 @@ dropped without being counted, because they may carry tags from before the
 epoch's BX sync. Lock changes are followed all the same.
 
 Each side's engine gets ``bx_count`` from a counter of its own in
-``core_top``, which is reset by the side's copy of the core reset
-(``splitter_rst``) and advances on the same ``slot_phase[0]`` as the
-central one, so the two always hold the same value. The central count feeds the command encoders, the registers and
+``core_top``, which is reset by ``core_rst`` and advances on the same
+``slot_phase[0]`` as the central one, so the two always hold the same
+value. The central count feeds the command encoders, the registers and
 ``epoch_open`` only, and no bit of it has to reach both sides of the die
 in one cycle. The copies carry ``keep``, synthesis must show 32 flip-flops
 for each, and a simulation assertion compares them with ``bx_count`` in

@@ -42,12 +42,6 @@ RESET_COPY = re.compile(r"^sequencer\.(left|right)_sync\.g_copy\[(\d)\]\.last_TR
 RESET_COPIES = 4
 
 
-# The core reset's last flop is kept once for each group of its loads, in
-# daq_top's order
-CORE_RESET_COPY = re.compile(r"^sequencer\.core_sync\.g_copy\[(\d+)\]\.last_TRELLIS_FF_Q$")
-CORE_RESET_COPIES = 76
-
-
 # and every receiver registers its box's copy once more
 RECEIVER_COPY = re.compile(r"^g_lane\[(\d+)\]\.receiver\.reset_TRELLIS_FF_Q$")
 LANES = 28
@@ -64,10 +58,6 @@ def kept_copies(cells):
               if cell.get("type") == "TRELLIS_FF" and (match := RESET_COPY.match(name))}
     if len(copies) != RESET_COPIES:
         found.append(f"{len(copies)} lane reset copies instead of {RESET_COPIES}")
-    core_copies = {match.group(1) for name, cell in cells.items()
-                   if cell.get("type") == "TRELLIS_FF" and (match := CORE_RESET_COPY.match(name))}
-    if len(core_copies) != CORE_RESET_COPIES:
-        found.append(f"{len(core_copies)} core reset copies instead of {CORE_RESET_COPIES}")
     lanes = {match.group(1) for name, cell in cells.items()
              if cell.get("type") == "TRELLIS_FF" and (match := RECEIVER_COPY.match(name))}
     if len(lanes) != LANES:
@@ -133,9 +123,7 @@ def main():
             ("error line", problems(log_text + "\nERROR: planted\n", counts)),
             ("output register step without a summary", outreg_summary(outreg_log.replace("read ports", "ports"))[1]),
             ("merged reset copies", kept_copies({name: cell for name, cell in cells.items()
-                                                  if "g_copy[1]" not in name or "core_sync" in name})),
-            ("merged core reset copies", kept_copies({name: cell for name, cell in cells.items()
-                                                       if "core_sync.g_copy[40]" not in name})),
+                                                  if "g_copy[1]" not in name})),
             ("merged receiver reset copies", kept_copies({name: cell for name, cell in cells.items()
                                                            if not name.startswith("g_lane[1")})),
             ("merged crossing counter copies", kept_copies({name: cell for name, cell in cells.items()

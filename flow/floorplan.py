@@ -6,7 +6,6 @@ import re
 WIDTH = 127
 HEIGHT = 96
 MIDDLE = 63
-LANES = 28
 RAM_ROWS = (22, 46, 70, 82)
 
 # Each group of seven lanes has its pads in rows 14 to 32 or 53 to 71 of its
@@ -87,22 +86,6 @@ def group_band(side_index, group):
     return lane_band(14 * side_index + 4 * group)
 
 
-# The core reset's copies in daq_top's order: the 28 fragment buffers' first
-# and the system side's last. The buffers' copies go to their bands, and the
-# system side's to the event FIFO's box, which holds the FIFO's write side
-# and overlaps the register bridge's rows. The others drive logic that has
-# no region and are left to the placer.
-CORE_RESET_COPIES = 76
-
-
-def core_reset_region(copy):
-    if copy < LANES:
-        return lane_band(copy)
-    if copy == CORE_RESET_COPIES - 1:
-        return "events"
-    return None
-
-
 # Cells by hierarchical name. Each copy of a side's lane reset goes to the
 # box of the seven receivers and the command output that it drives. The
 # event FIFO is kept in one box under the system side, because its 32 block
@@ -118,7 +101,6 @@ RULES = [
      lambda s: "engine_" + side(14 * s)),
     (re.compile(r"^sequencer\.left_sync\.g_copy\[(\d)\]\."), lambda k: command_group(k)),
     (re.compile(r"^sequencer\.right_sync\.g_copy\[(\d)\]\."), lambda k: command_group(2 + k)),
-    (re.compile(r"^sequencer\.core_sync\.g_copy\[(\d+)\]\."), core_reset_region),
     (re.compile(r"^g_lane\[(\d+)\]\.receiver\."), lane_group),
     (re.compile(r"^g_cmd\[(\d+)\]\."), command_group),
     (re.compile(r"^core\.g_lane\[(\d+)\]\.buffer\."), lane_band),
@@ -140,7 +122,7 @@ for cell_name, cell in ctx.cells:
         match = pattern.match(cell_name)
         if match:
             name = region(*(int(group or 0) for group in match.groups()))
-            if name is None or (name == "system" and str(cell.type) not in SYSTEM_CELLS):
+            if name == "system" and str(cell.type) not in SYSTEM_CELLS:
                 break
             ctx.constrainCellToRegion(cell_name, name)
             placed[name] += 1

@@ -17,15 +17,7 @@
 //                 synchronizer in lane_rx
 module core_top (
   input  logic              core_clk,
-
-  // Core reset, one copy for each group of nearby loads
   input  logic              core_rst,
-  input  logic [27:0]       handover_rst,
-  input  logic [27:0]       buffer_rst,
-  input  logic [13:0]       decoder_rst,
-  input  logic [1:0]        splitter_rst,
-  input  logic              merger_rst,
-  input  logic              command_rst,
 
   // Lane receivers
   input  logic [28*2-1:0]   lane_frame_bank,
@@ -161,7 +153,7 @@ module core_top (
 
     /* verilator lint_off PINCONNECTEMPTY */
     lane_handover handover (
-      .clk(core_clk), .rst(handover_rst[i]), .slot_rst, .slot_phase,
+      .clk(core_clk), .rst(core_rst), .slot_rst, .slot_phase,
       .lane_frame_bank(lane_frame_bank[2*i +: 2]),
       .lane_frame_toggle(lane_frame_toggle[i]),
       .lane_frame_first(lane_frame_first[i]),
@@ -189,7 +181,7 @@ module core_top (
 
     // The merger takes the hit count from the header word
     frag_buffer buffer (
-      .clk(core_clk), .rst(buffer_rst[i]),
+      .clk(core_clk), .rst(core_rst),
       .request_valid, .request_op, .request_word, .request_ready,
       .words_held(words_held[11*i +: 11]),
       .head_valid(head_valid[i]),
@@ -222,7 +214,7 @@ module core_top (
 
     (* keep *)
     always_ff @(posedge core_clk)
-      if (splitter_rst[s])
+      if (core_rst)
         bx_copy <= '0;
       else if (slot_phase[0])
         bx_copy <= bx_copy + 32'd1;
@@ -233,7 +225,7 @@ module core_top (
     /* verilator lint_on PROCASSINIT */
 
     always @(posedge core_clk) begin
-      if (splitter_rst[s])
+      if (core_rst)
         reset_seen <= 1'b1;
       if (reset_seen && bx_copy != bx_count)
         $error("core_top: side %0d crossing count %0d apart from bx_count %0d", s, bx_copy, bx_count);
@@ -241,7 +233,7 @@ module core_top (
 `endif
 
     side_splitter #(.LANES(14), .FIRST_LANE(5'(FIRST))) splitter (
-      .clk(core_clk), .rst(splitter_rst[s]),
+      .clk(core_clk), .rst(core_rst),
       .word_valid(lane_word_valid[FIRST +: 14]),
       .word(lane_word[48*FIRST +: 48*14]),
       .word_marked(lane_word_marked[FIRST +: 14]),
@@ -280,7 +272,7 @@ module core_top (
   for (genvar p = 0; p < LANES / 2; p++) begin : g_pair
     /* verilator lint_off PINCONNECTEMPTY */
     decoder_pair decoder (
-      .clk(core_clk), .rst(decoder_rst[p]),
+      .clk(core_clk), .rst(core_rst),
       .frame_valid(decoder_frame_valid[2*p +: 2]),
       .frame_bank(decoder_frame_bank[4*p +: 4]),
       .frame_first(decoder_frame_first[2*p +: 2]),
@@ -347,7 +339,7 @@ module core_top (
   logic        fifo_short;
 
   merger #(.FREE_BITS(15)) merge (
-    .clk(core_clk), .rst(merger_rst),
+    .clk(core_clk), .rst(core_rst),
     .head_valid, .head_is_gap, .head_tag, .head_gap_end, .head_word, .head_pop,
     .hit_valid, .hit_word, .hit_ready,
     .watermark, .lane_up, .drained,
@@ -365,7 +357,7 @@ module core_top (
 
   for (genvar c = 0; c < 4; c++) begin : g_command
     cmd_encoder encoder (
-      .core_clk, .core_rst(command_rst),
+      .core_clk, .core_rst,
       .bx_count(bx_count[15:0]), .slot_phase, .busy,
       .reg_write(cmd_write[c]), .reg_addr(cmd_addr), .reg_wdata(cmd_wdata),
       .reg_rdata(cmd_rdata[32*c +: 32]),

@@ -53,7 +53,7 @@ module daq_top
     );
 
     // Resets and clock monitor
-    logic sys_rst;
+    logic sys_rst, core_rst;
     logic [1:0] lane_rst_left, lane_rst_right;
     logic rx_clk0, rx_clk1, rx_rst0, rx_rst1;
     logic ref_present;
@@ -76,28 +76,14 @@ module daq_top
         .ref_present, .ref_freq, .ref_losses
     );
 
-    // Core reset copies
-    //
-    // The core reset leaves its synchronizer as one flop for each group of
-    // nearby loads. The floorplan places the buffers' copies (0 to 27) and
-    // the system side's copy (75) by their index.
-    logic [75:0] core_copies;
-    logic [27:0] buffer_rst, handover_rst;
-    logic [13:0] decoder_rst;
-    logic [1:0]  splitter_rst;
-    logic        merger_rst, command_rst, core_rst, system_core_rst;
-
-    assign {system_core_rst, core_rst, command_rst, merger_rst,
-            splitter_rst, decoder_rst, handover_rst, buffer_rst} = core_copies;
-
-    reset_sequencer #(.CORE_COPIES($bits(core_copies))) sequencer (
+    reset_sequencer sequencer (
         .sys_clk, .sys_locked, .ref_locked, .ref_present,
         .soft_core_reset, .soft_lane_reset,
         .sys_rst, .ref_pll_reset,
         .eclk_stop_left, .eclk_stop_right,
         .div_reset_left, .div_reset_right,
         .core_in_reset, .lanes_in_reset,
-        .core_clk, .core_rst(core_copies),
+        .core_clk, .core_rst,
         .lane_clk_left, .lane_rst_left,
         .lane_clk_right, .lane_rst_right,
         .rx_clk0, .rx_rst0,
@@ -191,7 +177,6 @@ module daq_top
 
     core_top core (
         .core_clk, .core_rst,
-        .handover_rst, .buffer_rst, .decoder_rst, .splitter_rst, .merger_rst, .command_rst,
         .lane_frame_bank, .lane_frame_toggle, .lane_frame_first, .lane_frame_damaged,
         .lane_read_address, .lane_read_codewords,
         .lane_locked, .lane_status, .lane_enable, .probe_toggle,
@@ -212,7 +197,7 @@ module daq_top
 
     sys_top system (
         .sys_clk, .sys_rst,
-        .core_clk, .core_rst(system_core_rst),
+        .core_clk, .core_rst,
         .ref_present, .ref_locked, .sys_locked,
         .core_in_reset, .lanes_in_reset,
         .ref_freq, .ref_losses,

@@ -24,8 +24,7 @@
 module reset_sequencer #(
     parameter int POR_CYCLES  = 256,
     parameter int LOCK_CYCLES = 1024,
-    parameter int STEP_CYCLES = 16,
-    parameter int CORE_COPIES = 1
+    parameter int STEP_CYCLES = 16
 ) (
     input  logic sys_clk,
     input  logic sys_locked,
@@ -44,7 +43,7 @@ module reset_sequencer #(
     output logic lanes_in_reset,
 
     input  logic core_clk,
-    output logic [CORE_COPIES-1:0] core_rst,
+    output logic core_rst,
     input  logic lane_clk_left,
     output logic [1:0] lane_rst_left,
     input  logic lane_clk_right,
@@ -170,7 +169,7 @@ module reset_sequencer #(
     // Domain resets
     // The requests are separate flops from the status copies, because they
     // assert the synchronizers asynchronously.
-    reset_sync #(.COPIES(CORE_COPIES)) core_sync (.clk(core_clk), .request(core_request), .rst(core_rst));
+    reset_sync core_sync  (.clk(core_clk),       .request(core_request),   .rst(core_rst));
     reset_sync #(.COPIES(2)) left_sync  (.clk(lane_clk_left),  .request(lane_request), .rst(lane_rst_left));
     reset_sync #(.COPIES(2)) right_sync (.clk(lane_clk_right), .request(lane_request), .rst(lane_rst_right));
     reset_sync rx0_sync   (.clk(rx_clk0),        .request(por_pending),    .rst(rx_rst0));

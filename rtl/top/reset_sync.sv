@@ -27,11 +27,7 @@ module reset_sync #(
     // A domain whose reset goes to distant groups of logic takes one copy of
     // the last flop for each group, so the spread to each group starts from
     // a flop placed beside it. The copies are kept, because Yosys merges
-    // flops with equal inputs. A copy far from the chain may see the request
-    // fall later than the chain does and still releases on the same edge as
-    // the others, because chain[1] stays asserted for two edges after the
-    // chain sees the request fall. The request must reach every copy within
-    // those two cycles.
+    // flops with equal inputs.
     for (genvar k = 0; k < COPIES; k++) begin : g_copy
         /* verilator lint_off PROCASSINIT */
         logic last = 1'b1;

@@ -16,8 +16,6 @@ module core_top_read_tb;
   /* verilator lint_off PINCONNECTEMPTY */
   core_top dut (
     .core_clk(clk), .core_rst(rst),
-    .handover_rst({28{rst}}), .buffer_rst({28{rst}}), .decoder_rst({14{rst}}), .splitter_rst({2{rst}}),
-    .merger_rst(rst), .command_rst(rst),
     .lane_frame_bank('0), .lane_frame_toggle('0), .lane_frame_first('0), .lane_frame_damaged('0),
     .lane_read_address(), .lane_read_codewords('0),
     .lane_locked('0), .lane_status, .lane_enable(),

@@ -44,8 +44,7 @@ module reset_seq_tb;
     assign lane_clk_right = lane_free & !div_reset_right;
 
     // Devices under test
-    logic sys_rst, rx_rst0, rx_rst1;
-    logic [2:0] core_rst;
+    logic sys_rst, core_rst, rx_rst0, rx_rst1;
     logic [1:0] lane_rst_left, lane_rst_right;
     logic core_in_reset, lanes_in_reset;
     logic soft_core_reset = 1'b0, soft_lane_reset = 1'b0;
@@ -57,7 +56,7 @@ module reset_seq_tb;
         .ref_present, .ref_freq, .ref_losses
     );
 
-    reset_sequencer #(.POR_CYCLES(64), .LOCK_CYCLES(256), .CORE_COPIES(3)) sequencer (
+    reset_sequencer #(.POR_CYCLES(64), .LOCK_CYCLES(256)) sequencer (
         .sys_clk, .sys_locked, .ref_locked, .ref_present,
         .soft_core_reset, .soft_lane_reset,
         .sys_rst, .ref_pll_reset,
@@ -106,13 +105,6 @@ module reset_seq_tb;
         last_lanes <= lanes_in_reset;
     end
 
-    // Core reset copies, which must never differ
-    always @(posedge core_free)
-        if (core_rst != 3'b000 && core_rst != 3'b111) begin
-            $display("ERROR %t: core reset copies differ, %b", $time, core_rst);
-            errors++;
-        end
-
     task automatic expect_state(input string what, input bit condition);
         if (!condition) begin
             $display("ERROR %t: %s", $time, what);
@@ -132,7 +124,7 @@ module reset_seq_tb;
         ref_running = 1'b0;
         #3_000;
         expect_state("reference missing", !ref_present);
-        expect_state("lanes and core held", lanes_in_reset && core_in_reset && lane_rst_left == 2'b11 && lane_rst_right == 2'b11 && core_rst == 3'b111);
+        expect_state("lanes and core held", lanes_in_reset && core_in_reset && lane_rst_left == 2'b11 && lane_rst_right == 2'b11 && core_rst);
         #20_000;
         ref_running = 1'b1;
         #200_000;
@@ -142,7 +134,7 @@ module reset_seq_tb;
 
         soft_core_reset = 1'b1;
         #1_000;
-        expect_state("soft core reset alone", core_rst == 3'b111 && lane_rst_left == 2'b00 && !sys_rst);
+        expect_state("soft core reset alone", core_rst && lane_rst_left == 2'b00 && !sys_rst);
         soft_core_reset = 1'b0;
         soft_lane_reset = 1'b1;
         #1_000;
