@@ -1,6 +1,7 @@
 # Release: every full-size result rebuilt from committed files, outside CI
 
-RELEASE_SEEDS := 1 2 3 4
+# Seeds 1 to 3 and the committed seed
+RELEASE_SEEDS := 1 2 3 $(FLOW_SEED)
 RELEASE_DIR   := $(BUILD)/release
 SEED_DIRS     := $(foreach seed,$(RELEASE_SEEDS),$(FLOW_DIR)/pnr-$(SYNTH_KEY)-$(PNR_KEY)-seed$(seed))
 SEEDS_RECORD  := $(FLOW_DIR)/pnr-seeds-$(SYNTH_KEY)-$(PNR_KEY).md
