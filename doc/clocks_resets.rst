@@ -124,6 +124,17 @@ so after a clock stop a receiver enters reset one edge after its box. The
 lane clocks stop only with the reference, and the core is then in reset as
 well, so nothing takes in what the receiver does on that edge.
 
+The core reset leaves its synchronizer as one flop and goes to every unit
+of the core clock, 7,855 loads from the hand-overs at the die edges to the
+merger in the middle. On the routed placements of
+``runs/pnr-16-router-margin.md`` its net reaches 8.23 ns (seed 8) and
+10.16 ns (seed 6), and on seed 6 it starts the worst core clock paths into
+the splitters, hand-overs and buffers. A kept copy of the synchronizer's
+last flop for each group of nearby loads (76 copies) shortened the net, but
+it raised the placement's wire length by 12k to 25k, and no seed of that
+netlist routed (``runs/pnr-15-routability.md``, trial W of
+``runs/pnr-16-router-margin.md``), so the copies were taken out again.
+
 ==================  ===============  ===========================================
 Reset               Clock            Requested by
 ==================  ===============  ===========================================
