@@ -332,7 +332,7 @@ READ_SELECT_COUNT := select -assert-count 14 w:*lane_hot* %ci1:+TRELLIS_FF[Q] t:
 CHECKS += core_read_select
 check-core_read_select:
 	mkdir -p $(READ_SELECT_DIR)
-	sed 's/^    if (req)$$/    if (1'"'"'b0)/' rtl/core/side_read.sv > $(READ_SELECT_DIR)/side_read.sv
+	sed 's/^    if (req) begin$$/    if (1'"'"'b0) begin/' rtl/core/side_read.sv > $(READ_SELECT_DIR)/side_read.sv
 	! cmp -s rtl/core/side_read.sv $(READ_SELECT_DIR)/side_read.sv
 	if TMPDIR=/tmp yosys -q -l $(READ_SELECT_DIR)/planted.log -p "read_slang $(READ_SELECT_DIR)/side_read.sv \
 		--top side_read; synth_ecp5 -top side_read -abc9; $(READ_SELECT_COUNT)" > /dev/null 2>&1; then \
@@ -365,8 +365,9 @@ check-core_decoder_reset:
 
 # Register map read back over every lane of both sides; a changed source
 # must fail, and so must a copy whose side stage takes the mirrored lane, one
-# whose final stage reads side 0 twice and one that answers a lane read at
-# the time of the other reads, and one whose probe interval is a frame too long
+# whose side stage takes the field of offset 9 for offset 10, one whose
+# final stage reads side 0 twice and one that answers a lane read at the
+# time of the other reads, and one whose probe interval is a frame too long
 CORE_REGS_RTL   := rtl/core/core_regs.sv rtl/core/side_read.sv
 CORE_REGS_PLANT := $(CORE_BUILD)/core_regs_plant
 
@@ -384,7 +385,11 @@ check-core_regs:
 	! cmp -s rtl/core/side_read.sv $(CORE_REGS_PLANT)/side_read.sv
 	iverilog -g2012 -o $(CORE_REGS_PLANT)/mirror rtl/core/core_regs.sv $(CORE_REGS_PLANT)/side_read.sv \
 		tb/core/core_regs_tb.sv
-	sed 's/side_chosen\[FIELD_BITS +: FIELD_BITS\]/side_chosen[0 +: FIELD_BITS]/' rtl/core/core_regs.sv \
+	sed "s/offset == 4'd10,/offset == 4'd9,/" rtl/core/side_read.sv > $(CORE_REGS_PLANT)/side_read_field.sv
+	! cmp -s rtl/core/side_read.sv $(CORE_REGS_PLANT)/side_read_field.sv
+	iverilog -g2012 -o $(CORE_REGS_PLANT)/field rtl/core/core_regs.sv $(CORE_REGS_PLANT)/side_read_field.sv \
+		tb/core/core_regs_tb.sv
+	sed 's/side_word\[32 +: 32\]/side_word[0 +: 32]/' rtl/core/core_regs.sv \
 		> $(CORE_REGS_PLANT)/core_regs_side.sv
 	! cmp -s rtl/core/core_regs.sv $(CORE_REGS_PLANT)/core_regs_side.sv
 	iverilog -g2012 -o $(CORE_REGS_PLANT)/side $(CORE_REGS_PLANT)/core_regs_side.sv rtl/core/side_read.sv \
@@ -399,7 +404,7 @@ check-core_regs:
 	! cmp -s rtl/core/core_regs.sv $(CORE_REGS_PLANT)/core_regs_probe.sv
 	iverilog -g2012 -o $(CORE_REGS_PLANT)/probe $(CORE_REGS_PLANT)/core_regs_probe.sv rtl/core/side_read.sv \
 		tb/core/core_regs_tb.sv
-	set -e; for plant in mirror side early probe; do \
+	set -e; for plant in mirror field side early probe; do \
 		vvp -n $(CORE_REGS_PLANT)/$$plant > $(CORE_REGS_PLANT)/$$plant.log 2>&1; \
 		grep -q '^FAIL core_regs' $(CORE_REGS_PLANT)/$$plant.log; \
 		echo "planted $$plant fault caught"; \

@@ -1,15 +1,13 @@
 // Core registers
 //
 // Every access answers four cycles after req, and a read in the lane block
-// five. A lane read selects the lane first, in side_read beside each side on
-// a select of its own and then between the two sides here, then the register
-// offset or the block (core, command, lane or counter bank), each stage
-// registered. The eight counting lane registers are read from the counter
+// five. A lane read selects the lane and then the register offset in
+// side_read beside each side, on selects of its own, then between the two
+// sides and the block (core, command, lane or counter bank) here, each
+// stage registered. The eight counting lane registers are read from the counter
 // bank, which answers two cycles after its address. An address outside the
 // map answers err.
-module core_regs #(
-  localparam int FIELD_BITS = 1 + 22 + 8 + 32 + 11 + 11 + 16
-) (
+module core_regs (
   input  logic              clk,
   input  logic              rst,
   input  logic              config_rst,
@@ -49,7 +47,7 @@ module core_regs #(
   // Lanes
   output logic [27:0]       lane_enable,
   output logic              probe_toggle,
-  input  logic [2*FIELD_BITS-1:0] side_chosen,
+  input  logic [2*32-1:0]   side_word,
 
   // Counter bank
   output logic [7:0]        counter_address,
@@ -70,7 +68,6 @@ module core_regs #(
   logic        access;
   logic [14:0] core_hot;
   logic [3:0]  pair_hot;
-  logic [6:0]  field_hot;
   logic        lane_read;
 
   always_ff @(posedge clk) begin
@@ -80,8 +77,6 @@ module core_regs #(
         core_hot[r] <= addr[15:4] == 12'h100 && addr[3:0] == 4'(r);
       for (int c = 0; c < 4; c++)
         pair_hot[c] <= addr[15:6] == 10'b0001_0001_00 && addr[5:4] == 2'(c);
-      field_hot <= {addr[3:0] == 4'd14, addr[3:0] == 4'd12, addr[3:0] == 4'd11, addr[3:0] == 4'd10,
-                    addr[3:0] == 4'd2, addr[3:0] == 4'd1, addr[3:0] == 4'd0};
       lane_read <= addr[15:10] == 6'b001000;
     end
   end
@@ -227,53 +222,14 @@ module core_regs #(
 
   // Lane read
   //
-  // The lane is chosen before the register offset, so that every source bit
-  // enters the multiplexer once rather than once per lane register. Each
-  // side_read chooses among its own side's lanes, so only the two side
-  // results come here, and the side that does not hold the lane gives zero.
-  logic [FIELD_BITS-1:0] lane_chosen;
+  // Each side_read chooses the lane among its own side's lanes and then the
+  // register offset, so only the two sides' 32-bit values come here, and
+  // the side that does not hold the lane gives zero.
+  logic [31:0] choice;
+  logic [31:0] picked;
 
-  always_ff @(posedge clk)
-    lane_chosen <= side_chosen[0 +: FIELD_BITS] | side_chosen[FIELD_BITS +: FIELD_BITS];
-
-  logic                  enable_bit;
-  logic [3:0]            status_high;
-  logic [6:0]            status_middle;
-  logic [6:0]            status_low;
-  logic [3:0]            status_flags;
-  logic [7:0]            lock_losses;
-  logic [31:0]           watermark_one;
-  logic [10:0]           held_one;
-  logic [10:0]           most_held_one;
-  logic [15:0]           slot_one;
-
-  assign {enable_bit, status_high, status_middle, status_low, status_flags, lock_losses,
-          watermark_one, held_one, most_held_one, slot_one} = lane_chosen;
-
-  function automatic logic [7:0] from_gray(input logic [7:0] code);
-    logic [7:0] binary;
-    binary = code;
-    for (int b = 6; b >= 0; b--)
-      binary[b] = binary[b+1] ^ code[b];
-    return binary;
-  endfunction
-
-  // Register offset, or the core or command value read a cycle earlier
-  logic [6:0][31:0] lane_source;
-  logic [31:0]      choice;
-  logic [31:0]      picked;
-
-  assign lane_source = {{16'd0, slot_one}, {21'd0, most_held_one}, {21'd0, held_one},
-                        watermark_one, {24'd0, from_gray(lock_losses)},
-                        {5'd0, status_high[3:1], status_high[0], status_middle, 1'b0,
-                         status_low, 4'd0, status_flags},
-                        {31'd0, enable_bit}};
-
-  always_comb begin
-    choice = lane_read ? '0 : block_read;
-    for (int f = 0; f < 7; f++)
-      choice = choice | (lane_source[f] & {32{lane_read && field_hot[f]}});
-  end
+  always_comb
+    choice = lane_read ? side_word[0 +: 32] | side_word[32 +: 32] : block_read;
 
   always_ff @(posedge clk)
     picked <= choice;

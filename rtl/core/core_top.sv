@@ -136,7 +136,7 @@ module core_top (
   logic [27:0]       lane_request_ready;
   logic [28*6-1:0]   splitter_counts;
   logic [27:0]       timed_out;
-  logic [2*101-1:0]  side_chosen;
+  logic [2*32-1:0]   side_word;
 
   for (genvar i = 0; i < LANES; i++) begin : g_lane
     logic         frame_valid;
@@ -252,7 +252,7 @@ module core_top (
     );
 
     side_read #(.LANES(14), .FIRST_LANE(5'(FIRST))) read (
-      .clk(core_clk), .req, .lane(addr[9:5]),
+      .clk(core_clk), .req, .lane(addr[9:5]), .offset(addr[3:0]),
       .lane_enable(lane_enable[FIRST +: 14]),
       .lane_status(status[32*FIRST +: 32*14]),
       .lane_timed_out(timed_out[FIRST +: 14]),
@@ -262,7 +262,7 @@ module core_top (
       .words_held(words_held[11*FIRST +: 11*14]),
       .most_words_held(most_words_held[11*FIRST +: 11*14]),
       .slot_status(slot_status[16*FIRST +: 16*14]),
-      .chosen(side_chosen[101*s +: 101])
+      .word(side_word[32*s +: 32])
     );
   end
 
@@ -375,7 +375,7 @@ module core_top (
     .last_tag, .events, .late_drops, .stall_timeouts,
     .merger_enable, .counters_clear, .stall_limit,
     .cmd_write, .cmd_addr, .cmd_wdata, .cmd_rdata,
-    .lane_enable, .probe_toggle, .side_chosen,
+    .lane_enable, .probe_toggle, .side_word,
     .counter_address, .counter_data
   );
 

@@ -26,7 +26,7 @@ module core_regs_tb;
   logic [28*32-1:0]  lane_status, watermark;
   logic [28*11-1:0]  words_held, most_words_held;
   logic [28*16-1:0]  slot_status;
-  logic [2*101-1:0]  side_chosen;
+  logic [2*32-1:0]   side_word;
   logic [7:0]        counter_address;
   logic [31:0]       counter_data;
   logic [31:0]       counter_next;
@@ -38,7 +38,7 @@ module core_regs_tb;
     .last_tag(32'd77), .events(32'd1000), .late_drops(32'd3), .stall_timeouts(32'd2),
     .merger_enable, .counters_clear, .stall_limit,
     .cmd_write, .cmd_addr, .cmd_wdata, .cmd_rdata,
-    .lane_enable, .probe_toggle, .side_chosen,
+    .lane_enable, .probe_toggle, .side_word,
     .counter_address, .counter_data
   );
 
@@ -47,7 +47,7 @@ module core_regs_tb;
     localparam int FIRST = 14 * s;
 
     side_read #(.LANES(14), .FIRST_LANE(5'(FIRST))) read (
-      .clk, .req, .lane(addr[9:5]),
+      .clk, .req, .lane(addr[9:5]), .offset(addr[3:0]),
       .lane_enable(lane_enable[FIRST +: 14]),
       .lane_status(lane_status[32*FIRST +: 32*14]),
       .lane_timed_out(lane_timed_out[FIRST +: 14]),
@@ -57,7 +57,7 @@ module core_regs_tb;
       .words_held(words_held[11*FIRST +: 11*14]),
       .most_words_held(most_words_held[11*FIRST +: 11*14]),
       .slot_status(slot_status[16*FIRST +: 16*14]),
-      .chosen(side_chosen[101*s +: 101])
+      .word(side_word[32*s +: 32])
     );
   end
 

@@ -81,7 +81,7 @@ module lane_tb #(
     .lane_busy('0), .lane_up('0), .lane_timed_out('0), .last_tag('0), .events('0),
     .late_drops('0), .stall_timeouts('0), .merger_enable(), .counters_clear(), .stall_limit(),
     .cmd_write(), .cmd_addr(), .cmd_wdata(), .cmd_rdata('0),
-    .lane_enable(), .probe_toggle, .side_chosen('0),
+    .lane_enable(), .probe_toggle, .side_word('0),
     .counter_address(), .counter_data('0)
   );
   /* verilator lint_on PINCONNECTEMPTY */

@@ -33,7 +33,6 @@ module register_map_tb;
   );
 
   // Core block, command encoders and the lane read stage
-  localparam int FIELD_BITS = 101;
 
   logic        req = 1'b0, we = 1'b0;
   logic [15:0] addr = '0;
@@ -48,7 +47,7 @@ module register_map_tb;
   logic [31:0] cmd_wdata;
   logic [4*32-1:0] cmd_rdata;
   logic [27:0] lane_enable;
-  logic [2*FIELD_BITS-1:0] side_chosen;
+  logic [2*32-1:0] side_word;
 
   bx_counter crossings (.clk, .rst, .bx_count, .slot_phase, .epoch);
 
@@ -59,7 +58,7 @@ module register_map_tb;
     .last_tag(32'd0), .events(32'd0), .late_drops(32'd0), .stall_timeouts(32'd0),
     .merger_enable(), .counters_clear(), .stall_limit(),
     .cmd_write, .cmd_addr, .cmd_wdata, .cmd_rdata,
-    .lane_enable, .side_chosen,
+    .lane_enable, .side_word,
     .counter_address(), .counter_data(32'd0)
   );
 
@@ -73,10 +72,10 @@ module register_map_tb;
 
   for (genvar s = 0; s < 2; s++) begin : g_side
     side_read #(.LANES(14), .FIRST_LANE(5'(14 * s))) read (
-      .clk, .req, .lane(addr[9:5]), .lane_enable(lane_enable[14*s +: 14]),
+      .clk, .req, .lane(addr[9:5]), .offset(addr[3:0]), .lane_enable(lane_enable[14*s +: 14]),
       .lane_status('0), .lane_timed_out('0), .lane_busy('0), .lane_up('0),
       .watermark('0), .words_held('0), .most_words_held('0), .slot_status('0),
-      .chosen(side_chosen[FIELD_BITS*s +: FIELD_BITS])
+      .word(side_word[32*s +: 32])
     );
   end
   /* verilator lint_on PINCONNECTEMPTY */
