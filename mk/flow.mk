@@ -3,8 +3,8 @@
 FLOW_DIR    := $(BUILD)/flow
 ECP5_CELLS  := $(shell yosys-config --datdir 2>/dev/null)/ecp5/cells_bb.v
 LPF         := constraints/daq_top.lpf
-# The committed seed: of seeds 1 to 12 of this netlist, router2 finished on
-# 6 and 8, and seed 8 met every clock but the core clock
+# The committed seed: of seeds 1, 2, 4, 6, 8 and 12 of this netlist,
+# router2 finished on 1, 2 and 8, and seed 8 met every clock
 # (runs/pnr-16-router-margin.md)
 FLOW_SEED   := 8
 NEXTPNR     := nextpnr-ecp5 --85k --package CABGA756 --speed 8

@@ -48,25 +48,30 @@ to a folder elsewhere; every stage is keyed on the content of its inputs.
 | `make gate-smoke` | the synthesized netlist with the device cell models under the sustained and short scenarios |
 | `make xprop-top` | a four-state Icarus run of the whole design, checking that no control pin is unknown after reset |
 | `make size-table` | logic cells and flip-flops of every unit from a synthesis that keeps the hierarchy, beside the requirements' estimates |
-| `make pnr` | synthesis, place and route and `ecppack` of the full design on the committed seed (2); `SEED=n` for another. A run is stopped after 80 minutes (`PNR_TIME_LIMIT`) |
-| `make release` | from a clean checkout into an empty build folder: every result above, the out-of-context unit runs and place and route on seeds 1 to 4, with a summary in `build/release/summary.md` |
+| `make pnr` | synthesis, place and route and `ecppack` of the full design on the committed seed (8); `SEED=n` for another. A run is stopped after 80 minutes (`PNR_TIME_LIMIT`) |
+| `make release` | from a clean checkout into an empty build folder: every result above, the out-of-context unit runs and place and route on seeds 1 to 3 and the committed seed, with a summary in `build/release/summary.md` |
 
 ## Status
 
-The figures below come from the release run `make release` on `ae5d9f3`
-from a clean checkout into an empty build folder (`runs/release-07.md`),
-unless a row names another run. `ae5d9f3` is the final RTL: the endpoint
-slack report and the timing fixes made from its lists
-(`runs/pnr-13-endpoint-slack.md`, `runs/pnr-14-final-netlist.md`). Every
-simulation, coverage, smoke, four-state and unit timing step of that run
-passed, but router2 diverged on all four seeds, so no clock of the final
-netlist has a routed figure. The routed figures below come from the
-release run on `65bcf45` (`runs/release-06.md`), whose netlist predates
-these fixes and routed on every seed. Trials of variants of the final
-netlist, made to find why it does not route, are in
-`runs/pnr-15-routability.md`; none of them routed. `.ci/run` on a clean
-export of `1e5368a` with an empty HOME: 68 passed, 0 failed, exit status
-0, in 30 minutes. The commits after it change only this file.
+The simulation, coverage, smoke, four-state and unit timing figures below
+come from the release run `make release` on `ae5d9f3` from a clean checkout
+into an empty build folder (`runs/release-07.md`), unless a row names
+another run. Since then the core reset's 76 copies have been taken out
+again, each side's lane register read picks the register offset and sends
+32 bits instead of 101 (`3d2b150`), router2 searches with a margin of 8
+tiles around each net, and the committed seed is 8
+(`runs/pnr-16-router-margin.md`). With these the final RTL routed on seeds
+1, 2 and 8 of six tried, and on seed 8 every clock meets its target, the
+first placement of the final RTL to do so. The routed figures below come
+from those trials, made with nextpnr on the flow's command line, unless a
+row names another run.
+On a clean export of `3d2b150` into a new build folder: `make check` 69
+passed, 0 failed; `make sim-top-full` passed every run, with the planted
+rate fault caught and the figures of `runs/release-07.md` unchanged
+(1.338 Gb/s in, 0.804 and 0.800 Gb/s out, 1,454 / 1,373 / 1,172 words at
+the end of the bursts); `make coverage` 95.5% (3,434 of 3,594 lines).
+`make gate-smoke` and `make xprop-top` on `3d2b150` had not finished when this was written; the smoke and four-state rows below are from `ae5d9f3`.
+`.ci/run` on this commit had not finished when this was written.
 
 | Requirement | State | Figure and run |
 | --- | --- | --- |
@@ -74,7 +79,7 @@ export of `1e5368a` with an empty HOME: 68 passed, 0 failed, exit status
 | Bit-exact model, every error pattern of weight up to two exhaustively | met | `check-model-code` (650,753 checks) |
 | RTL decoder matches the model bit for bit, weight three included | met | `check-unit-decoder` (every message with every pattern of weight up to 3), `check-lanecore-decoder` (the image's shared decoder pair against it) |
 | Self-checking top-level testbench against the model, in CI | met | `check-top-short`: 28 lanes, errors, drift, lane drop, core reset, reference loss; `check-top-resets`: a lane side, a receive port and the system reset alone, ARP and echo on both ports |
-| CI lints, synthesizes the whole design and packs it | met | `make check` in the release run: 68 passed, 0 failed, no known failure; `.ci/run` as above |
+| CI lints, synthesizes the whole design and packs it | met | `make check` on `3d2b150`: 69 passed, 0 failed, no known failure; `.ci/run` as above |
 | Planted faults caught by CI, one in the constraints | met | `check-faults`, four rows of `tests/faults.csv` |
 | Sustained rate: 1.34 Gb/s in, about 1.7 Gb/s out | met | sustained run: 1.338 Gb/s of hit data in (band 1.277 to 1.411), 0.804 and 0.800 Gb/s out on ports 0 and 1 and 1.604 Gb/s together on the wire, with event headers and UDP framing (band 1.542 to 1.715), no busy |
 | Burst of 500 us at full occupancy absorbed without busy | met, thin margin | highest lane at the end of the burst 1,454 / 1,373 / 1,172 words at 2.8 / 4 / 14 words an event against busy at 1,480; single-hit 2.8-word events at 7.23 core cycles against the 7.69 needed (`check-core_merger_burst_single_hit`) |
@@ -85,20 +90,34 @@ export of `1e5368a` with an empty HOME: 68 passed, 0 failed, exit status
 | Each reset alone in mid-traffic, with an access in the first cycle after it | met in simulation | `check-top-resets` and four long reset runs in `sim-top-full`: each lane side, both sides, each receive port and the system reset in design traffic, each followed by an access in its first cycle; every lane-event pair of an outage marked missing, the datagram sequence restarting at 0 after a system reset, only the frame in progress lost at a receive reset; only the core reset and the lane reset of both sides can be asserted alone on the board (known issue 15) |
 | Forwarded clocks at a fixed phase to the reference on both sides | met by structure | `check-fwd-clock` on the synthesized netlist; routed delay 0.250 ns on each side and no skew between them on seeds 1 to 4 of `65bcf45`, with nextpnr's clock trees at zero delay (known issue 9) |
 | Every unit timed alone at a third above its clock | not met for the system side timed whole on one seed | lane receiver 182.8 to 208.3 MHz against 160; hand-over 222.5 to 231.2, lane core 112.0 to 123.7, counter bank 119.9 to 123.0, merger 113.2 to 116.8, core registers 198.5 to 209.7 and command encoder 153.3 to 168.3 against 107; command serializer 287.9 to 316.2 against 160; system units 175.5 to 240.6 against 167. The system side timed whole meets 167 MHz on seeds 1 and 2 (171.4, 178.0) and misses on seed 3 (163.5 MHz) on the packetizer's `readout_enable` from the system registers |
-| Testbench covers 90% of the RTL's lines | met | 95.5% (3,432 of 3,592 lines) |
+| Testbench covers 90% of the RTL's lines | met | 95.5% (3,434 of 3,594 lines) on `3d2b150` |
 | Smoke test of the synthesized netlist | met | `gate-smoke`: sustained scenario on the netlist, 5,883 events and 2,058,821 checks, 199 and 198 datagrams at the pins of the two ports; short scenario 385 events compared and 14 / 14 datagrams; every timestamped line equal to the RTL run; a planted stuck-at bit caught |
 | Four-state run: no unknown control output after reset | met | `xprop-top`: 150 us after the last reset, 21,610 system clock cycles and 85,127 pin changes with no unknown value; a planted control register without reset is caught |
-| Size | above the estimate | 59,551 of 83,640 logic cells (71.2%), 43,699 flip-flops (52.2%), 193 of 208 block RAMs in `check-pack`, against the requirements' estimate of 50,600 LUTs; 63,121 on `00363db` (`runs/synth-06-size-reduction.md` for each unit) |
-| Every clock met with real I/O, hold too, on the committed seed and one other | not met | the final netlist routes on no seed: router2 diverged on seeds 1 to 4 of the release and on every trial seed (`runs/release-07.md`, `runs/pnr-14-final-netlist.md`), and on every variant tried since: without the core reset copies, with two narrower lane register reads, without wide LUTs, with fewer floorplan rules and with other router options (`runs/pnr-15-routability.md`). On `65bcf45`, before the last fixes, every seed routed with no hold violation; committed seed 2: lane clocks 130.9 / 131.8 MHz against 120, core 76.6 against 80, system 120.0 against 125, RGMII receive 163.0 / 156.2 against 125; seed 1: 130.1 / 135.3, 71.9, 113.5; seed 3: 117.3 / 123.2, 70.9, 112.8; seed 4: 120.6 / 136.0, 73.8, 110.5 (`runs/release-06.md`). Best trial figures on other netlists: core 82.4 MHz (met) and system 124.2 MHz, on different placements (`runs/pnr-12-boxes-and-ram-registers.md`); on the netlist of `c6c380e` without the buffer's head registers, seed 2 met core (81.9) and system (129.0) with the lane clocks at 115.4 / 118.9 (`runs/pnr-13-endpoint-slack.md`) |
+| Size | above the estimate | 59,478 of 83,640 logic cells (71.1%), 43,587 flip-flops (52.1%), 193 of 208 block RAMs in `check-pack` on `3d2b150` (59,551 and 43,699 on `ae5d9f3` with the core reset copies), against the requirements' estimate of 50,600 LUTs; 63,121 on `00363db` (`runs/synth-06-size-reduction.md` for each unit) |
+| Every clock met with real I/O, hold too, on the committed seed and one other | met on the committed seed only | seed 8 of `3d2b150` (`runs/pnr-16-router-margin.md`): lane clocks 125.3 / 141.9 MHz against 120, core 81.1 against 80, system 130.9 against 125, RGMII receive 145.9 / 160.3 against 125, no hold violation, every bounded clock pair within its bound, forwarded clocks 0.250 ns with no skew. Seeds 1 and 2 route with no hold violation but miss the core clock (66.6 and 74.3 MHz, on seed 2 the single core reset net, 9.18 to 9.28 ns alone); seed 1 also misses the right lane clock (109.6) and the system clock (124.5); seeds 4, 6 and 12 did not route. Before: the netlist with the core reset copies (`ae5d9f3`) routed on no seed (`runs/release-07.md`, `runs/pnr-14-final-netlist.md`, `runs/pnr-15-routability.md`); without them and without the narrower read seeds 6 and 8 of twelve routed, with the core clock at 75.4 and 68.8 MHz (`runs/pnr-16-router-margin.md`) |
 | Bitstream | not made | `release-bitstream` packs only a seed that meets timing, and no seed does; the last bitstream was packed on `24afe4d` |
-| Release 1.0 | not tagged | the final design routes on no seed, and the last netlist that routed missed the core and system clocks on every seed, so there is no bitstream to release |
+| Release 1.0 | not tagged | every clock meets on the committed seed, but `make release`, which places seeds 1 to 3 and the committed seed from a clean checkout, has not been run on this RTL, and seeds 1 and 2 miss the core clock |
 
 ## Known issues
 
 Misses, failing checks, parts not built and weaknesses, in one list.
 
-1. The core and system clocks miss on every seed, and the left lane clock
-   on one. On the committed seed 2 of `65bcf45` (`runs/release-06.md`) both
+1. Every clock meets on the committed seed 8 only. Of the other seeds of
+   the final RTL that routed (`runs/pnr-16-router-margin.md`), seed 2
+   reaches 74.3 MHz core, limited by the single core reset net (9.18 to
+   9.28 ns on the net alone) into the hand-overs' phase enables and the
+   splitters' port owners, with the counter bank's `taken` (12.65 ns) and
+   the merger's side stage `side_q` (12.28 ns) behind it; seed 1 reaches
+   66.6 MHz core on the splitters' script steps and port owners and the
+   decoder engines' lane fields, 109.6 MHz on the right lane clock (the
+   right lane reset copy into a command serializer, 9.12 ns) and 124.5 MHz
+   system (the event FIFO's reset into the datagram counter, 8.03 ns). On
+   seed 8 the core clock has 0.17 ns of slack and three endpoints within
+   0.5 ns of the period, so a small change of the netlist can lose it.
+   None of these paths has had a fix yet. The history below is of earlier
+   netlists.
+
+   On the committed seed 2 of `65bcf45` (`runs/release-06.md`) both
    lane clocks meet 120 MHz (130.9 / 131.8), the core clock reaches 76.6
    MHz against 80 and the system clock 120.0 against 125. Seeds 1, 3 and 4
    reach 130.1 / 135.3, 71.9 and 113.5; 117.3 / 123.2, 70.9 and 112.8; and
@@ -137,7 +156,19 @@ Misses, failing checks, parts not built and weaknesses, in one list.
    `ae5d9f3`, `runs/release-07.md`), and
    its `head_pop` is one LUT after its decision registers into all 28
    buffers, which only a full-design route can time.
-2. The final RTL does not route. On `ae5d9f3` router2 diverged on seeds 1
+2. The final RTL routes on half the seeds tried. With the core reset's
+   copies taken out, the narrower lane register read and router2's search
+   margin at 8 tiles (`runs/pnr-16-router-margin.md`) it routed on seeds
+   1, 2 and 8 of seeds 1, 2, 4, 6, 8 and 12; seeds 4, 6 and 12 diverged.
+   Without the narrower read it routed on seeds 6 and 8 of 1 to 12. The
+   margin lowered router2's overuse at its 26th iteration on every seed of
+   every netlist tried, but the netlist with the copies still routed on
+   none of four seeds with it. The static placer's wire length no longer
+   separates the outcomes: 525.6k to 537.0k routed, 524.2k to 534.4k did
+   not. The rest of this item is the history of the netlist with the
+   copies.
+
+   The final RTL of `ae5d9f3` did not route. There router2 diverged on seeds 1
    to 4 of the release run (`runs/release-07.md`) and on seeds 5 to 7 of
    the trials, and seed 8 stayed in the static placer's strict legaliser;
    with `--router2-alt-weights` it did not diverge but was still at 934 to
@@ -191,7 +222,7 @@ Misses, failing checks, parts not built and weaknesses, in one list.
    routed wire; it has run on two small test designs only, not on a routed
    full design.
 3. The image is above the requirements' size estimate of 50,600 LUTs
-   (59,551 logic cells on `ae5d9f3`, 71.2% of the device; 59,106 on
+   (59,478 logic cells on `3d2b150`, 71.1% of the device; 59,551 on `ae5d9f3`; 59,106 on
    `65bcf45`; 63,121 on `00363db`). By unit (`make size-table` on `aed2cea`,
    `runs/synth-06-size-reduction.md`): the lane receivers take 14,438
    logic cells against 12,600, the splitters and buffers 16,334 against
@@ -370,6 +401,12 @@ Misses, failing checks, parts not built and weaknesses, in one list.
     leaves without a bound. On seed 2 of `e165236` the core-to-system pair
     reached 8.02 ns on that synchronizer, and its holding-register paths
     were not read against their bound on that seed (`runs/release-04.md`).
+    On seed 8 of `4cde5c6`, the netlist before the narrower lane read
+    (`make pnr`, `runs/pnr-16-router-margin.md`), it is 8.26 ns on the same
+    synchronizer, from lane 20's enable flop, so `make pnr` failed on the
+    pair as well as on the core clock; the holding-register paths of that
+    pair were not read against their 8 ns bound there either. On the
+    committed seed 8 of `3d2b150` the pair's largest delay is 6.70 ns.
 
 30. The floorplan keeps every system flop in the system box (rows 1 to
     21), while the placer may put the system block RAMs in rows 70 and 82.
@@ -431,10 +468,9 @@ Misses, failing checks, parts not built and weaknesses, in one list.
     does not guard against merging, because they are not duplicates, so
     their checks count the copies' loads and planted removals instead; the
     merger's drop search still runs from the bands' match bits through a
-    central search (7.9 to 8.8 ns out of context); the merger's side stages
-    and the splitters share one core reset copy each (690 and 995 loads);
-    the asynchronous reset request now reaches 78 flops, and its arrival
-    within two core cycles has no routed figure; the command serializer's
+    central search (7.9 to 8.8 ns out of context); the core reset copies of
+    this change have since been taken out again
+    (`runs/pnr-16-router-margin.md`); the command serializer's
     position copies share one LUT a position bit across the four copies;
     the lane receiver's state and probe resets map to five to seven LUT
     levels depending on Yosys's ordering, and the receiver alone fell from

@@ -1,4 +1,4 @@
-# Router2's search margin, and the netlist without the core reset copies routed
+# Router2's search margin, the core reset without copies and a narrower lane read: every clock met on seed 8
 
 The final RTL with the core reset copies (`689b7cc`, trial W of
 `pnr-15-routability.md`) and without them (netlist A there, `689b7cc` with
@@ -126,6 +126,96 @@ buffers) and a buffer's `head_valid` into its `words_held` enables (13.26
 ns). The core reset net has 7,855 sinks; its routed delay reaches 10.16 ns
 on seed 6 and 8.23 ns on seed 8.
 
+## The flow on seed 8 of A
+
+`make pnr` (seed 8, `PNR_TIME_LIMIT=150m`) on a clean export of `4cde5c6`,
+with the synthesis copied from the trials' build (the same synthesis key,
+`ac684e411f68`), placed and routed exactly as trial Am8 seed 8: the same
+wire length at every refinement step, 0 overused wires at iteration 198,
+the same clock figures. The target fails, as it must, and packs no
+bitstream:
+
+```
+make pnr, seed 8 (run-draft.md)
+| core_clk | `$glbnet$core_clk` | 80.0 | 68.8 (missed) | -2.03 |
+| lane_clk_left | `$glbnet$lane_clk_left` | 120.0 | 127.3 | 0.48 |
+| lane_clk_right | `$glbnet$lane_clk_right` | 120.0 | 134.3 | 0.89 |
+| rx_clk0 | `$glbnet$rgmii0_rxc$TRELLIS_IO_IN` | 125.0 | 153.2 | 1.47 |
+| rx_clk1 | `$glbnet$rgmii1_rxc$TRELLIS_IO_IN` | 125.0 | 131.9 | 0.42 |
+| sys_clk | `$glbnet$sys_clk` | 125.0 | 134.9 | 0.59 |
+Hold: no violation in the report after routing.
+Forwarded clock skew, right minus left: 0.000 ns against 0.5 ns for the routed share.
+| core_clk | sys_clk | 8.26 | 7.15 | 3.36 on `lane_enable[20]` | `g_lane[20].receiver.enable_TRELLIS_FF_Q` | `all_locked_sync_TRELLIS_FF_Q_1` |
+Result: FAILED, nextpnr exited with status 1; core_clk at 68.8 MHz against 80.0; core_clk to sys_clk at 8.26 ns above its 8.0 ns bound
+```
+
+The core-to-system pair's largest routed delay, the only figure nextpnr
+gives for a clock pair, is on the LED synchronizer `all_locked_sync`
+(8.26 ns from lane 20's enable flop), which the clock and reset plan leaves
+without a bound; the report compares the pair's largest delay with the
+bound of the pair's holding-register crossings and so fails the run on it.
+Those holding-register paths were not read against their bound on this
+seed.
+
+## The narrower lane register read (AN)
+
+`3d2b150` lets each side's `side_read` pick the register offset after the
+lane and send 32 bits to `core_regs` instead of the lane's 101 field bits,
+in the same five cycles: on W's placement the two sides' 202 `side_chosen`
+nets had 7.7k of wire length, 38 tiles each. Netlist AN is A with this
+change (synthesis `06b90ff65697`), placed and routed with the margin on
+seeds 1, 2, 4, 6, 8 and 12:
+
+| Seed | Wire length after placement | Overused wires at iteration 16 / 26 / 50 | Result |
+| --- | --- | --- | --- |
+| 1 | 525,888 | 1139 / 287 / 54 | **routed**, 0 at iteration 155, router2 20.1 minutes |
+| 2 | 527,355 | 903 / 164 / 26 | **routed**, 0 at iteration 88, router2 14.6 minutes |
+| 4 | 532,348 | 1749 / 690 / 2675 | 634 at 28, 3993 at 56, stopped |
+| 6 | 534,433 | 1751 / 861 / 5048 | 860 at 29, 5345 at 51, stopped |
+| 8 | 536,970 | 1260 / 314 / 38 | **routed**, 0 at iteration 133, router2 20.4 minutes |
+| 12 | 524,196 | 1957 / 1178 / - | 1143 at 24, 2014 at 36, stopped |
+
+| Clock (target MHz) | Seed 1 | Seed 2 | Seed 8 |
+| --- | --- | --- | --- |
+| lane, left (120) | 133.80 | 126.36 | 125.25 |
+| lane, right (120) | **109.59**, 2 failing endpoints | 138.27 | 141.86 |
+| core (80) | **66.64**, 87 failing endpoints | **74.27**, 24 failing endpoints | 81.12 |
+| system (125) | **124.49**, 7 failing endpoints | 134.63 | 130.91 |
+| RGMII receive 0 / 1 (125) | 182.15 / 168.44 | 160.28 / 161.21 | 145.86 / 160.28 |
+
+Seed 8 meets every clock: nextpnr ends with no error, and the endpoint
+list has no failing endpoint (core clock worst 12.33 ns against 12.5, three
+within 0.5 ns; system clock 7.64 ns against 8). `flow/pnr_report.py` on
+the trial's folder finds no hold violation, the forwarded clocks at 0.250
+ns on each side with no skew, and every clock pair with a bound within it
+(core to system 6.70 ns against 8); it fails the folder only because a
+trial packs no bitstream. `flow/pnr_report.py --hold` finds no hold
+violation in the logs of seeds 1 and 2 either.
+
+```
+AN seed 8, nextpnr log and endpoint list
+Info:     iter=133 wires=1277839 overused=0 overuse=0 archfail=0
+Info: Max frequency for clock                 '$glbnet$core_clk': 81.12 MHz (PASS at 80.00 MHz)
+Info: Max frequency for clock                  '$glbnet$sys_clk': 130.91 MHz (PASS at 125.00 MHz)
+| lane_clk_left | 8.332 | 9665 | 0 | 2 | 7.98 | 7.98 |
+| lane_clk_right | 8.332 | 9665 | 0 | 0 | 6.98 | 7.05 |
+| core_clk | 12.500 | 61059 | 0 | 3 | 12.33 | 12.33 |
+| sys_clk | 8.000 | 9976 | 0 | 1 | 7.64 | 7.64 |
+| rgmii0_rxc | 8.000 | 338 | 0 | 0 | 6.86 | 6.86 |
+| rgmii1_rxc | 8.000 | 338 | 0 | 0 | 6.24 | 6.24 |
+1 warning, 0 errors
+```
+
+On seed 2 the failing core clock endpoints are the single core
+reset net again (9.18 to 9.28 ns on the net alone) into the hand-overs'
+phase enables and the splitters' port owners, with the counter bank's
+`taken` (12.65 ns) and the merger's side stage `side_q` (12.28 ns) behind
+them. On seed 1 the splitter's per-lane script steps (13.85 ns), the
+decoder engines' lane fields (12.79 ns) and the splitters' port owners
+(15.01 ns) fail the core clock, the right side's lane reset copy into a
+command serializer's position (9.12 ns) the right lane clock, and the
+event FIFO's reset into the datagram counter (8.03 ns) the system clock.
+
 ## Floorplan and placer variants on W
 
 | Variant | Seeds | Wire length after placement |
@@ -157,7 +247,11 @@ more wire than elsewhere.
 
 The margin of 8 tiles is now part of the flow (`flow/pnr_settings.py`,
 `check-pnr-settings`), the core reset copies and their floorplan rules are
-reverted, and the committed seed is 8. The netlist that routes is A; the
-core clock misses on both routed seeds and the system clock on one.
+reverted, the lane register read is the narrower one, and the committed
+seed is 8, the first placement of the final RTL on which every clock
+meets its target. Seeds 1 and 2 route too but miss the core clock (66.6
+and 74.3 MHz), seed 1 also the right lane clock and the system clock;
+seeds 4, 6 and 12 did not route. The core clock's worst endpoints on seed
+2 are the single core reset net's.
 
-![Am8 seed 8: placed cells per tile, darker for more](pnr-16-router-margin.png)
+![AN seed 8: placed cells per tile, darker for more](pnr-16-router-margin.png)
