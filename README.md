@@ -71,7 +71,7 @@ rate fault caught and the figures of `runs/release-07.md` unchanged
 (1.338 Gb/s in, 0.804 and 0.800 Gb/s out, 1,454 / 1,373 / 1,172 words at
 the end of the bursts); `make coverage` 95.5% (3,434 of 3,594 lines).
 `make gate-smoke` and `make xprop-top` on `3d2b150` had not finished when this was written; the smoke and four-state rows below are from `ae5d9f3`.
-`.ci/run` on this commit had not finished when this was written.
+`.ci/run` on a clean export of `317262f` with an empty HOME: 69 passed, 0 failed, exit status 0, in 22 minutes, with a netlist smoke test, a four-state run and a place and route running beside it. The commits after it change only this file and the run record.
 
 | Requirement | State | Figure and run |
 | --- | --- | --- |
@@ -475,6 +475,18 @@ Misses, failing checks, parts not built and weaknesses, in one list.
     the lane receiver's state and probe resets map to five to seven LUT
     levels depending on Yosys's ordering, and the receiver alone fell from
     206.8 to 222.3 MHz to 182.8 to 208.3 MHz on it, still above 160.
+36. Weaknesses of the changes after `d8da89e`, found while making them:
+    the narrower lane register read (`3d2b150`) moves the register offset's
+    pick from `core_regs` into each `side_read`, which now decodes the
+    offset itself; it passes `check-core_regs` (with a planted wrong
+    offset), `check-register_map`, `check-core_top_read` and the top-level
+    testbenches but has had no separate design review. The routed figures
+    of seeds 1, 2 and 8 come from trials that ran nextpnr with the flow's
+    command line and settings, not from `make pnr`; on the netlist before
+    that change `make pnr` reproduced a trial's placement and figures
+    exactly. Router2's margin of 8 tiles was chosen from the first trials
+    and not compared with other values on a full run; margins of 8 and 16
+    behaved alike on a placement routed without timing.
 
 ## Layout
 
