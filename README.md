@@ -63,14 +63,15 @@ tiles around each net, and the committed seed is 8
 (`runs/pnr-16-router-margin.md`). With these the final RTL routed on seeds
 1, 2 and 8 of six tried, and on seed 8 every clock meets its target, the
 first placement of the final RTL to do so. The routed figures below come
-from those trials, made with nextpnr on the flow's command line, unless a
-row names another run.
-On a clean export of `3d2b150` into a new build folder: `make check` 69
-passed, 0 failed; `make sim-top-full` passed every run, with the planted
+from those trials, made with nextpnr on the flow's command line, and from
+`make pnr` on seed 8, unless a row names another run.
+On a clean export, into a new build folder, of a commit with `3d2b150`'s
+RTL, flow, constraints and tests (it lacks only the run record and one
+paragraph of the clock and reset plan): `make check` 69 passed, 0 failed; `make sim-top-full` passed every run, with the planted
 rate fault caught and the figures of `runs/release-07.md` unchanged
 (1.338 Gb/s in, 0.804 and 0.800 Gb/s out, 1,454 / 1,373 / 1,172 words at
 the end of the bursts); `make coverage` 95.5% (3,434 of 3,594 lines).
-`make gate-smoke` and `make xprop-top` on `3d2b150` had not finished when this was written; the smoke and four-state rows below are from `ae5d9f3`.
+`make gate-smoke` and `make xprop-top` passed there (the rows below), and `make pnr` on seed 8 ran there too.
 `.ci/run` on a clean export of `317262f` with an empty HOME: 69 passed, 0 failed, exit status 0, in 22 minutes, with a netlist smoke test, a four-state run and a place and route running beside it. The commits after it change only this file and the run record.
 
 | Requirement | State | Figure and run |
@@ -91,11 +92,11 @@ the end of the bursts); `make coverage` 95.5% (3,434 of 3,594 lines).
 | Forwarded clocks at a fixed phase to the reference on both sides | met by structure | `check-fwd-clock` on the synthesized netlist; routed delay 0.250 ns on each side and no skew between them on seeds 1 to 4 of `65bcf45`, with nextpnr's clock trees at zero delay (known issue 9) |
 | Every unit timed alone at a third above its clock | not met for the system side timed whole on one seed | lane receiver 182.8 to 208.3 MHz against 160; hand-over 222.5 to 231.2, lane core 112.0 to 123.7, counter bank 119.9 to 123.0, merger 113.2 to 116.8, core registers 198.5 to 209.7 and command encoder 153.3 to 168.3 against 107; command serializer 287.9 to 316.2 against 160; system units 175.5 to 240.6 against 167. The system side timed whole meets 167 MHz on seeds 1 and 2 (171.4, 178.0) and misses on seed 3 (163.5 MHz) on the packetizer's `readout_enable` from the system registers |
 | Testbench covers 90% of the RTL's lines | met | 95.5% (3,434 of 3,594 lines) on `3d2b150` |
-| Smoke test of the synthesized netlist | met | `gate-smoke`: sustained scenario on the netlist, 5,883 events and 2,058,821 checks, 199 and 198 datagrams at the pins of the two ports; short scenario 385 events compared and 14 / 14 datagrams; every timestamped line equal to the RTL run; a planted stuck-at bit caught |
-| Four-state run: no unknown control output after reset | met | `xprop-top`: 150 us after the last reset, 21,610 system clock cycles and 85,127 pin changes with no unknown value; a planted control register without reset is caught |
+| Smoke test of the synthesized netlist | met | `gate-smoke` on `3d2b150`: sustained scenario on the netlist, 5,883 events and 2,058,732 checks, 199 and 198 datagrams at the pins of the two ports; short scenario 385 events compared and 14 / 14 datagrams; every timestamped line equal to the RTL run's (73 and 93 lines); a planted stuck-at bit caught |
+| Four-state run: no unknown control output after reset | met | `xprop-top` on `3d2b150`: 150 us after the last reset, 21,610 system clock cycles and 85,127 pin changes with no unknown value; a planted control register without reset is caught |
 | Size | above the estimate | 59,478 of 83,640 logic cells (71.1%), 43,587 flip-flops (52.1%), 193 of 208 block RAMs in `check-pack` on `3d2b150` (59,551 and 43,699 on `ae5d9f3` with the core reset copies), against the requirements' estimate of 50,600 LUTs; 63,121 on `00363db` (`runs/synth-06-size-reduction.md` for each unit) |
-| Every clock met with real I/O, hold too, on the committed seed and one other | met on the committed seed only | seed 8 of `3d2b150` (`runs/pnr-16-router-margin.md`): lane clocks 125.3 / 141.9 MHz against 120, core 81.1 against 80, system 130.9 against 125, RGMII receive 145.9 / 160.3 against 125, no hold violation, every bounded clock pair within its bound, forwarded clocks 0.250 ns with no skew. Seeds 1 and 2 route with no hold violation but miss the core clock (66.6 and 74.3 MHz, on seed 2 the single core reset net, 9.18 to 9.28 ns alone); seed 1 also misses the right lane clock (109.6) and the system clock (124.5); seeds 4, 6 and 12 did not route. Before: the netlist with the core reset copies (`ae5d9f3`) routed on no seed (`runs/release-07.md`, `runs/pnr-14-final-netlist.md`, `runs/pnr-15-routability.md`); without them and without the narrower read seeds 6 and 8 of twelve routed, with the core clock at 75.4 and 68.8 MHz (`runs/pnr-16-router-margin.md`) |
-| Bitstream | not made | `release-bitstream` packs only a seed that meets timing, and no seed does; the last bitstream was packed on `24afe4d` |
+| Every clock met with real I/O, hold too, on the committed seed and one other | met on the committed seed only | seed 8 of `3d2b150` (`runs/pnr-16-router-margin.md`): lane clocks 125.3 / 141.9 MHz against 120, core 81.1 against 80, system 130.9 against 125, RGMII receive 145.9 / 160.3 against 125, no hold violation, every bounded clock pair within its bound, forwarded clocks 0.250 ns with no skew; `make pnr` on seed 8 reproduced these figures, met every check of its report and packed the bitstream. Seeds 1 and 2 route with no hold violation but miss the core clock (66.6 and 74.3 MHz, on seed 2 the single core reset net, 9.18 to 9.28 ns alone); seed 1 also misses the right lane clock (109.6) and the system clock (124.5); seeds 4, 6 and 12 did not route. Before: the netlist with the core reset copies (`ae5d9f3`) routed on no seed (`runs/release-07.md`, `runs/pnr-14-final-netlist.md`, `runs/pnr-15-routability.md`); without them and without the narrower read seeds 6 and 8 of twelve routed, with the core clock at 75.4 and 68.8 MHz (`runs/pnr-16-router-margin.md`) |
+| Bitstream | made by `make pnr`, not by a release run | `make pnr` on the committed seed 8, on a clean export of `3d2b150`'s RTL, flow and constraints into an empty build folder: every check of the report met, `daq_top.bit` packed (1,777,062 bytes) (`runs/pnr-16-router-margin.md`); not loaded on a board |
 | Release 1.0 | not tagged | every clock meets on the committed seed, but `make release`, which places seeds 1 to 3 and the committed seed from a clean checkout, has not been run on this RTL, and seeds 1 and 2 miss the core clock |
 
 ## Known issues
@@ -481,10 +482,10 @@ Misses, failing checks, parts not built and weaknesses, in one list.
     offset itself; it passes `check-core_regs` (with a planted wrong
     offset), `check-register_map`, `check-core_top_read` and the top-level
     testbenches but has had no separate design review. The routed figures
-    of seeds 1, 2 and 8 come from trials that ran nextpnr with the flow's
-    command line and settings, not from `make pnr`; on the netlist before
-    that change `make pnr` reproduced a trial's placement and figures
-    exactly. Router2's margin of 8 tiles was chosen from the first trials
+    of seeds 1 and 2 come from trials that ran nextpnr with the flow's
+    command line and settings, not from `make pnr`; on seed 8, and on seed
+    8 of the netlist before that change, `make pnr` reproduced the trial's
+    placement and figures exactly. Router2's margin of 8 tiles was chosen from the first trials
     and not compared with other values on a full run; margins of 8 and 16
     behaved alike on a placement routed without timing.
 

@@ -206,6 +206,28 @@ Info: Max frequency for clock                  '$glbnet$sys_clk': 130.91 MHz (PA
 1 warning, 0 errors
 ```
 
+`make pnr` on the committed seed 8 (`PNR_TIME_LIMIT=150m`), on a clean
+export of a commit whose RTL, flow, constraints and tests are those of
+`3d2b150`, into an empty build folder, placed and routed exactly as the
+trial (the same wire length at each refinement step, 0 overused wires at
+iteration 133 with the same wire count), met every check of the report
+and packed the bitstream:
+
+```
+make pnr, seed 8 (run-draft.md)
+| core_clk | `$glbnet$core_clk` | 80.0 | 81.1 | 0.17 |
+| lane_clk_left | `$glbnet$lane_clk_left` | 120.0 | 125.2 | 0.35 |
+| lane_clk_right | `$glbnet$lane_clk_right` | 120.0 | 141.9 | 1.28 |
+| rx_clk0 | `$glbnet$rgmii0_rxc$TRELLIS_IO_IN` | 125.0 | 145.9 | 1.14 |
+| rx_clk1 | `$glbnet$rgmii1_rxc$TRELLIS_IO_IN` | 125.0 | 160.3 | 1.76 |
+| sys_clk | `$glbnet$sys_clk` | 125.0 | 130.9 | 0.36 |
+Hold: no violation in the report after routing.
+Forwarded clock skew, right minus left: 0.000 ns against 0.5 ns for the routed share.
+| core_clk | sys_clk | 6.70 | 8.0 |
+Bitstream `daq_top.bit` packed, 1777062 bytes.
+Result: every check met
+```
+
 On seed 2 the failing core clock endpoints are the single core
 reset net again (9.18 to 9.28 ns on the net alone) into the hand-overs'
 phase enables and the splitters' port owners, with the counter bank's
