@@ -487,7 +487,9 @@ Misses, failing checks, parts not built and weaknesses, in one list.
     8 of the netlist before that change, `make pnr` reproduced the trial's
     placement and figures exactly. Router2's margin of 8 tiles was chosen from the first trials
     and not compared with other values on a full run; margins of 8 and 16
-    behaved alike on a placement routed without timing.
+    behaved alike on a placement routed without timing. The out-of-context
+    unit runs (`ooc-core-regs` among them) and `make release` have not been
+    run since `ae5d9f3`.
 
 ## Layout
 
