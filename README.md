@@ -95,7 +95,7 @@ the end of the bursts); `make coverage` 95.5% (3,434 of 3,594 lines).
 | Smoke test of the synthesized netlist | met | `gate-smoke` on `3d2b150`: sustained scenario on the netlist, 5,883 events and 2,058,732 checks, 199 and 198 datagrams at the pins of the two ports; short scenario 385 events compared and 14 / 14 datagrams; every timestamped line equal to the RTL run's (73 and 93 lines); a planted stuck-at bit caught |
 | Four-state run: no unknown control output after reset | met | `xprop-top` on `3d2b150`: 150 us after the last reset, 21,610 system clock cycles and 85,127 pin changes with no unknown value; a planted control register without reset is caught |
 | Size | above the estimate | 59,478 of 83,640 logic cells (71.1%), 43,587 flip-flops (52.1%), 193 of 208 block RAMs in `check-pack` on `3d2b150` (59,551 and 43,699 on `ae5d9f3` with the core reset copies), against the requirements' estimate of 50,600 LUTs; 63,121 on `00363db` (`runs/synth-06-size-reduction.md` for each unit) |
-| Every clock met with real I/O, hold too, on the committed seed and one other | met on the committed seed only | seed 8 of `3d2b150` (`runs/pnr-16-router-margin.md`): lane clocks 125.3 / 141.9 MHz against 120, core 81.1 against 80, system 130.9 against 125, RGMII receive 145.9 / 160.3 against 125, no hold violation, every bounded clock pair within its bound, forwarded clocks 0.250 ns with no skew; `make pnr` on seed 8 reproduced these figures, met every check of its report and packed the bitstream. Seeds 1 and 2 route with no hold violation but miss the core clock (66.6 and 74.3 MHz, on seed 2 the single core reset net, 9.18 to 9.28 ns alone); seed 1 also misses the right lane clock (109.6) and the system clock (124.5); seeds 4, 6 and 12 did not route. Before: the netlist with the core reset copies (`ae5d9f3`) routed on no seed (`runs/release-07.md`, `runs/pnr-14-final-netlist.md`, `runs/pnr-15-routability.md`); without them and without the narrower read seeds 6 and 8 of twelve routed, with the core clock at 75.4 and 68.8 MHz (`runs/pnr-16-router-margin.md`) |
+| Every clock met with real I/O, hold too, on the committed seed and one other | met on the committed seed only | seed 8 of `3d2b150` (`runs/pnr-16-router-margin.md`): lane clocks 125.3 / 141.9 MHz against 120, core 81.1 against 80, system 130.9 against 125, RGMII receive 145.9 / 160.3 against 125, no hold violation, every bounded clock pair within its bound, forwarded clocks 0.250 ns with no skew; `make pnr` on seed 8 reproduced these figures, met every check of its report and packed the bitstream. Seeds 1 and 2 route with no hold violation but miss the core clock (66.6 and 74.3 MHz, on seed 2 the single core reset net, 9.18 to 9.28 ns alone); seed 1 also misses the right lane clock (109.6) and the system clock (124.5); seeds 4, 6 and 12 did not route, and seed 3 was not tried on this RTL. Before: the netlist with the core reset copies (`ae5d9f3`) routed on no seed (`runs/release-07.md`, `runs/pnr-14-final-netlist.md`, `runs/pnr-15-routability.md`); without them and without the narrower read seeds 6 and 8 of twelve routed, with the core clock at 75.4 and 68.8 MHz (`runs/pnr-16-router-margin.md`) |
 | Bitstream | made by `make pnr`, not by a release run | `make pnr` on the committed seed 8, on a clean export of `3d2b150`'s RTL, flow and constraints into an empty build folder: every check of the report met, `daq_top.bit` packed (1,777,062 bytes) (`runs/pnr-16-router-margin.md`); not loaded on a board |
 | Release 1.0 | not tagged | every clock meets on the committed seed, but `make release`, which places seeds 1 to 3 and the committed seed from a clean checkout, has not been run on this RTL, and seeds 1 and 2 miss the core clock |
 
