@@ -72,7 +72,7 @@ rate fault caught and the figures of `runs/release-07.md` unchanged
 (1.338 Gb/s in, 0.804 and 0.800 Gb/s out, 1,454 / 1,373 / 1,172 words at
 the end of the bursts); `make coverage` 95.5% (3,434 of 3,594 lines).
 `make gate-smoke` and `make xprop-top` passed there (the rows below), and `make pnr` on seed 8 ran there too.
-`.ci/run` on a clean export of `317262f` with an empty HOME: 69 passed, 0 failed, exit status 0, in 22 minutes, with a netlist smoke test, a four-state run and a place and route running beside it. The commits after it change only this file and the run record.
+`.ci/run` on a clean export of `160e042` with an empty HOME: 69 passed, 0 failed, exit status 0, in 18 minutes with nothing else running (on `317262f`: the same, in 22 minutes beside a netlist smoke test, a four-state run and a place and route). The commits after `160e042` change only this file.
 
 | Requirement | State | Figure and run |
 | --- | --- | --- |
