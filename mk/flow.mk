@@ -141,8 +141,10 @@ PNR_COMMAND = $(NEXTPNR) --json $(PNR_DIR)/daq_top.json --lpf $(LPF) $(PNR_OPTIO
 
 # The static placer's legaliser and router2 can both run on without end on a
 # congested placement, so a run is stopped after this long and counts as
-# failed
-PNR_TIME_LIMIT ?= 80m
+# failed. `make pnr` on the committed seed ran for 61 minutes beside other
+# runs (runs/pnr-16-router-margin.md, by its files' times), and the release
+# places four seeds beside its simulations, so the limit leaves twice that.
+PNR_TIME_LIMIT ?= 120m
 
 $(PNR_DIR)/daq_top.config: $(SYNTH_DIR)/daq_top.json
 	mkdir -p $(PNR_DIR)

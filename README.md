@@ -48,7 +48,7 @@ to a folder elsewhere; every stage is keyed on the content of its inputs.
 | `make gate-smoke` | the synthesized netlist with the device cell models under the sustained and short scenarios |
 | `make xprop-top` | a four-state Icarus run of the whole design, checking that no control pin is unknown after reset |
 | `make size-table` | logic cells and flip-flops of every unit from a synthesis that keeps the hierarchy, beside the requirements' estimates |
-| `make pnr` | synthesis, place and route and `ecppack` of the full design on the committed seed (8); `SEED=n` for another. A run is stopped after 80 minutes (`PNR_TIME_LIMIT`) |
+| `make pnr` | synthesis, place and route and `ecppack` of the full design on the committed seed (8); `SEED=n` for another. A run is stopped after 120 minutes (`PNR_TIME_LIMIT`) |
 | `make release` | from a clean checkout into an empty build folder: every result above, the out-of-context unit runs and place and route on seeds 1 to 3 and the committed seed, with a summary in `build/release/summary.md` |
 
 ## Status
