@@ -53,25 +53,15 @@ to a folder elsewhere; every stage is keyed on the content of its inputs.
 
 ## Status
 
-The simulation, coverage, smoke, four-state and unit timing figures below
-come from the release run `make release` on `ae5d9f3` from a clean checkout
-into an empty build folder (`runs/release-07.md`), unless a row names
-another run. Since then the core reset's 76 copies have been taken out
-again, each side's lane register read picks the register offset and sends
-32 bits instead of 101 (`3d2b150`), router2 searches with a margin of 8
-tiles around each net, and the committed seed is 8
-(`runs/pnr-16-router-margin.md`). With these the final RTL routed on seeds
-1, 2 and 8 of six tried, and on seed 8 every clock meets its target, the
-first placement of the final RTL to do so. The routed figures below come
-from those trials, made with nextpnr on the flow's command line, and from
-`make pnr` on seed 8, unless a row names another run.
-On a clean export, into a new build folder, of a commit with `3d2b150`'s
-RTL, flow, constraints and tests (it lacks only the run record and one
-paragraph of the clock and reset plan): `make check` 69 passed, 0 failed; `make sim-top-full` passed every run, with the planted
-rate fault caught and the figures of `runs/release-07.md` unchanged
-(1.338 Gb/s in, 0.804 and 0.800 Gb/s out, 1,454 / 1,373 / 1,172 words at
-the end of the bursts); `make coverage` 95.5% (3,434 of 3,594 lines).
-`make gate-smoke` and `make xprop-top` passed there (the rows below), and `make pnr` on seed 8 ran there too.
+The figures below come from the release run `make release` on `031ad70`
+from a clean checkout into an empty build folder (`runs/release-08.md`),
+unless a row names another run. `031ad70` has the final RTL: the narrower
+lane register read of `3d2b150`, one core reset flop, router2's search
+margin of 8 tiles and the committed seed 8 (`runs/pnr-16-router-margin.md`).
+Every simulation, coverage, netlist smoke, four-state and unit timing step
+passed, and the committed seed 8 met every clock and packed the bitstream;
+the release still fails its place and route step, because seeds 1 and 2
+miss the core clock and seed 3 does not route (known issue 1).
 `.ci/run` on a clean export of `160e042` with an empty HOME: 69 passed, 0 failed, exit status 0, in 18 minutes with nothing else running (on `317262f`: the same, in 22 minutes beside a netlist smoke test, a four-state run and a place and route). The commits after `160e042` change only this file.
 
 | Requirement | State | Figure and run |
@@ -80,7 +70,7 @@ the end of the bursts); `make coverage` 95.5% (3,434 of 3,594 lines).
 | Bit-exact model, every error pattern of weight up to two exhaustively | met | `check-model-code` (650,753 checks) |
 | RTL decoder matches the model bit for bit, weight three included | met | `check-unit-decoder` (every message with every pattern of weight up to 3), `check-lanecore-decoder` (the image's shared decoder pair against it) |
 | Self-checking top-level testbench against the model, in CI | met | `check-top-short`: 28 lanes, errors, drift, lane drop, core reset, reference loss; `check-top-resets`: a lane side, a receive port and the system reset alone, ARP and echo on both ports |
-| CI lints, synthesizes the whole design and packs it | met | `make check` on `3d2b150`: 69 passed, 0 failed, no known failure; `.ci/run` as above |
+| CI lints, synthesizes the whole design and packs it | met | `make check` in the release run on `031ad70`: 69 passed, 0 failed, no known failure; `.ci/run` as above |
 | Planted faults caught by CI, one in the constraints | met | `check-faults`, four rows of `tests/faults.csv` |
 | Sustained rate: 1.34 Gb/s in, about 1.7 Gb/s out | met | sustained run: 1.338 Gb/s of hit data in (band 1.277 to 1.411), 0.804 and 0.800 Gb/s out on ports 0 and 1 and 1.604 Gb/s together on the wire, with event headers and UDP framing (band 1.542 to 1.715), no busy |
 | Burst of 500 us at full occupancy absorbed without busy | met, thin margin | highest lane at the end of the burst 1,454 / 1,373 / 1,172 words at 2.8 / 4 / 14 words an event against busy at 1,480; single-hit 2.8-word events at 7.23 core cycles against the 7.69 needed (`check-core_merger_burst_single_hit`) |
@@ -90,14 +80,14 @@ the end of the bursts); `make coverage` 95.5% (3,434 of 3,594 lines).
 | Relock within 100 us | met | every lane locked again 14.3 to 22.8 us after a lane reset in the four long reset runs; 13.6 to 15.6 us in `check-lane-relocks` |
 | Each reset alone in mid-traffic, with an access in the first cycle after it | met in simulation | `check-top-resets` and four long reset runs in `sim-top-full`: each lane side, both sides, each receive port and the system reset in design traffic, each followed by an access in its first cycle; every lane-event pair of an outage marked missing, the datagram sequence restarting at 0 after a system reset, only the frame in progress lost at a receive reset; only the core reset and the lane reset of both sides can be asserted alone on the board (known issue 15) |
 | Forwarded clocks at a fixed phase to the reference on both sides | met by structure | `check-fwd-clock` on the synthesized netlist; routed delay 0.250 ns on each side and no skew between them on seeds 1 to 4 of `65bcf45`, with nextpnr's clock trees at zero delay (known issue 9) |
-| Every unit timed alone at a third above its clock | not met for the system side timed whole on one seed | lane receiver 182.8 to 208.3 MHz against 160; hand-over 222.5 to 231.2, lane core 112.0 to 123.7, counter bank 119.9 to 123.0, merger 113.2 to 116.8, core registers 198.5 to 209.7 and command encoder 153.3 to 168.3 against 107; command serializer 287.9 to 316.2 against 160; system units 175.5 to 240.6 against 167. The system side timed whole meets 167 MHz on seeds 1 and 2 (171.4, 178.0) and misses on seed 3 (163.5 MHz) on the packetizer's `readout_enable` from the system registers |
-| Testbench covers 90% of the RTL's lines | met | 95.5% (3,434 of 3,594 lines) on `3d2b150` |
-| Smoke test of the synthesized netlist | met | `gate-smoke` on `3d2b150`: sustained scenario on the netlist, 5,883 events and 2,058,732 checks, 199 and 198 datagrams at the pins of the two ports; short scenario 385 events compared and 14 / 14 datagrams; every timestamped line equal to the RTL run's (73 and 93 lines); a planted stuck-at bit caught |
-| Four-state run: no unknown control output after reset | met | `xprop-top` on `3d2b150`: 150 us after the last reset, 21,610 system clock cycles and 85,127 pin changes with no unknown value; a planted control register without reset is caught |
-| Size | above the estimate | 59,478 of 83,640 logic cells (71.1%), 43,587 flip-flops (52.1%), 193 of 208 block RAMs in `check-pack` on `3d2b150` (59,551 and 43,699 on `ae5d9f3` with the core reset copies), against the requirements' estimate of 50,600 LUTs; 63,121 on `00363db` (`runs/synth-06-size-reduction.md` for each unit) |
-| Every clock met with real I/O, hold too, on the committed seed and one other | met on the committed seed only | seed 8 of `3d2b150` (`runs/pnr-16-router-margin.md`): lane clocks 125.3 / 141.9 MHz against 120, core 81.1 against 80, system 130.9 against 125, RGMII receive 145.9 / 160.3 against 125, no hold violation, every bounded clock pair within its bound, forwarded clocks 0.250 ns with no skew; `make pnr` on seed 8 reproduced these figures, met every check of its report and packed the bitstream. Seeds 1 and 2 route with no hold violation but miss the core clock (66.6 and 74.3 MHz, on seed 2 the single core reset net, 9.18 to 9.28 ns alone); seed 1 also misses the right lane clock (109.6) and the system clock (124.5); seeds 4, 6 and 12 did not route, and seed 3 was not tried on this RTL. Before: the netlist with the core reset copies (`ae5d9f3`) routed on no seed (`runs/release-07.md`, `runs/pnr-14-final-netlist.md`, `runs/pnr-15-routability.md`); without them and without the narrower read seeds 6 and 8 of twelve routed, with the core clock at 75.4 and 68.8 MHz (`runs/pnr-16-router-margin.md`) |
-| Bitstream | made by `make pnr`, not by a release run | `make pnr` on the committed seed 8, on a clean export of `3d2b150`'s RTL, flow and constraints into an empty build folder: every check of the report met, `daq_top.bit` packed (1,777,062 bytes) (`runs/pnr-16-router-margin.md`); not loaded on a board |
-| Release 1.0 | not tagged | every clock meets on the committed seed, but `make release`, which places seeds 1 to 3 and the committed seed from a clean checkout, has not been run on this RTL, and seeds 1 and 2 miss the core clock |
+| Every unit timed alone at a third above its clock | not met for the system side timed whole on one seed | lane receiver 182.8 to 208.3 MHz against 160; hand-over 222.5 to 231.2, lane core 112.0 to 123.7, counter bank 119.9 to 123.0, merger 113.2 to 116.8, core registers 199.5 to 213.9 and command encoder 153.3 to 168.3 against 107; command serializer 287.9 to 316.2 against 160; system units 175.5 to 240.6 against 167. The system side timed whole meets 167 MHz on seeds 1 and 2 (171.4, 178.0) and misses on seed 3 (163.5 MHz) on the packetizer's `readout_enable` from the system registers |
+| Testbench covers 90% of the RTL's lines | met | 95.5% (3,434 of 3,594 lines) in the release run on `031ad70` |
+| Smoke test of the synthesized netlist | met | `gate-smoke` in the release run on `031ad70`: sustained scenario on the netlist, 5,883 events and 2,058,732 checks, 199 and 198 datagrams at the pins of the two ports; short scenario 385 events compared and 14 / 14 datagrams; every timestamped line equal to the RTL run's (73 and 93 lines); a planted stuck-at bit caught |
+| Four-state run: no unknown control output after reset | met | `xprop-top` in the release run on `031ad70`: 150 us after the last reset, 21,610 system clock cycles and 85,127 pin changes with no unknown value; a planted control register without reset is caught |
+| Size | above the estimate | 59,478 of 83,640 logic cells (71.1%), 43,587 flip-flops (52.1%), 193 of 208 block RAMs in `check-pack` on `3d2b150` and in the release run on `031ad70` (59,551 and 43,699 on `ae5d9f3` with the core reset copies), against the requirements' estimate of 50,600 LUTs; 63,121 on `00363db` (`runs/synth-06-size-reduction.md` for each unit) |
+| Every clock met with real I/O, hold too, on the committed seed and one other | met on the committed seed only | release run on `031ad70` (`runs/release-08.md`), seed 8: lane clocks 125.2 / 141.9 MHz against 120, core 81.1 against 80, system 130.9 against 125, RGMII receive 145.9 / 160.3 against 125, no hold violation, every bounded clock pair within its bound, forwarded clocks 0.250 ns with no skew, bitstream packed. Seeds 1 and 2 route with no hold violation but miss the core clock (66.6 and 74.3 MHz, on seed 2 the single core reset net, 9.18 to 9.28 ns alone); seed 1 also misses the right lane clock (109.6) and the system clock (124.5); seed 3 does not route (router2 diverged, stopped at 120 minutes). Attempts on the core reset net: 76 copies with floorplan rules (`ae5d9f3`, routed on no seed, `runs/release-07.md`, `runs/pnr-15-routability.md`), one flop with router2's margin and the narrower read (seeds 1, 2 and 8 of six route, `runs/pnr-16-router-margin.md`), twelve copies without floorplan rules (no seed of five routed, `runs/release-08.md`) |
+| Bitstream | made by the release run | `release-bitstream` on `031ad70`: seed 8, every check of the report met, `daq_top.bit` 1,777,062 bytes, SHA-256 `e696babe28420b5b5fccd19778bc3a797126735105b041425f112159e8d07ba5` (`runs/release-08.md`); not loaded on a board |
+| Release 1.0 | run, with one target not met | `make release` on `031ad70` (`runs/release-08.md`): every step passed but `pnr-seeds`, which needs one of seeds 1 to 3 to meet every clock beside the committed seed; seeds 1 and 2 miss the core clock and seed 3 does not route (known issue 1) |
 
 ## Known issues
 
@@ -115,8 +105,15 @@ Misses, failing checks, parts not built and weaknesses, in one list.
    system (the event FIFO's reset into the datagram counter, 8.03 ns). On
    seed 8 the core clock has 0.17 ns of slack and three endpoints within
    0.5 ns of the period, so a small change of the netlist can lose it.
-   None of these paths has had a fix yet. The history below is of earlier
-   netlists.
+   The release run on `031ad70` (`runs/release-08.md`) placed and routed
+   seeds 1, 2 and 8 exactly as these trials, and seed 3 did not route.
+   Twelve copies of the core reset's last flop, one for each group of its
+   loads and without floorplan rules, made every placement of five seeds
+   15k to 28k longer and router2 diverged on all of them
+   (`runs/release-08.md`), as it had with 76 copies; the cause of that
+   loss was not found. The core clock on a second seed therefore stays
+   missed after three attempts on its cause, the core reset net. The
+   history below is of earlier netlists.
 
    On the committed seed 2 of `65bcf45` (`runs/release-06.md`) both
    lane clocks meet 120 MHz (130.9 / 131.8), the core clock reaches 76.6
@@ -160,7 +157,8 @@ Misses, failing checks, parts not built and weaknesses, in one list.
 2. The final RTL routes on half the seeds tried. With the core reset's
    copies taken out, the narrower lane register read and router2's search
    margin at 8 tiles (`runs/pnr-16-router-margin.md`) it routed on seeds
-   1, 2 and 8 of seeds 1, 2, 4, 6, 8 and 12; seeds 4, 6 and 12 diverged.
+   1, 2 and 8 of seeds 1, 2, 4, 6, 8 and 12; seeds 4, 6 and 12 diverged,
+   and so did seed 3 in the release run (`runs/release-08.md`).
    Without the narrower read it routed on seeds 6 and 8 of 1 to 12. The
    margin lowered router2's overuse at its 26th iteration on every seed of
    every netlist tried, but the netlist with the copies still routed on
@@ -487,9 +485,7 @@ Misses, failing checks, parts not built and weaknesses, in one list.
     8 of the netlist before that change, `make pnr` reproduced the trial's
     placement and figures exactly. Router2's margin of 8 tiles was chosen from the first trials
     and not compared with other values on a full run; margins of 8 and 16
-    behaved alike on a placement routed without timing. The out-of-context
-    unit runs (`ooc-core-regs` among them) and `make release` have not been
-    run since `ae5d9f3`.
+    behaved alike on a placement routed without timing.
 
 ## Layout
 
