@@ -158,3 +158,34 @@ well (`pnr-15-routability.md`). Why twelve flops lengthen the placement
 this much was not found: the static placer weighs every net but those of
 global buffers, so each copy's net pulls its loads together, but whether
 that or the slices' shared reset inputs cause the loss was not measured.
+
+## The core reset off the hand-overs' enables (trial)
+
+On seeds 1 and 2 the core reset reaches the hand-overs' slot decision
+registers through their enables, because `lane_handover` gates each
+arrival with the reset (`arrival = !rst && ...`). A trial netlist took the
+reset out of that gate: `pending` and `due`, which must not start during a
+reset, are reset with priority, and a decision taken during a reset, at
+the held phase 0, is a stale decision like one kept from before the reset,
+which the window check replaces at the first arrival outside it. The
+hand-over, lane core and top-level checks passed on it
+(`check-lanecore-handover`, `check-lanecore-core`, `check-top-short`,
+`check-top-resets`, `check-top-lane-reset`, `check-top-lanes`). Placed and
+routed with the flow's command line on seeds 1 to 10 beside this release,
+it routed on seeds 1 and 5; seeds 2, 3, 4 and 6 to 10 diverged (seed 8's
+overuse was 1,900 / 1,437 at iterations 16 / 26, against 1,260 / 314
+without the change):
+
+| Clock (target MHz) | Seed 1 | Seed 5 |
+| --- | --- | --- |
+| lane, left (120) | **110.1**, `g_cmd[1]` serializer, 5.95 ns on one net | 135.4 |
+| lane, right (120) | **118.9**, right lane reset copy into `g_cmd[3]` | **106.4** |
+| core (80) | **73.8**, one failing endpoint: a buffer's RAM address, 7.81 ns on one net | **79.0**, five failing endpoints, buffers' `words_held` from the merger's close (12.65 ns) |
+| system (125) | 126.9 | 146.4 |
+| RGMII receive 0 / 1 (125) | 160.7 / 166.6 | 143.7 / 178.3 |
+
+The core reset no longer starts a failing core clock path on either seed,
+and the core clock fails on one and five endpoints instead of 87 and 24,
+but the lane clocks now miss on long single nets of the command
+serializers, and the committed seed 8 no longer routes. The change was not
+kept.
