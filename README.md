@@ -111,8 +111,13 @@ Misses, failing checks, parts not built and weaknesses, in one list.
    loads and without floorplan rules, made every placement of five seeds
    15k to 28k longer and router2 diverged on all of them
    (`runs/release-08.md`), as it had with 76 copies; the cause of that
-   loss was not found. The core clock on a second seed therefore stays
-   missed after three attempts on its cause, the core reset net. The
+   loss was not found. Taking the core reset out of the hand-overs'
+   arrival gate, so that it reaches only reset pins there, left one and
+   five failing core clock endpoints on the seeds that routed (1 and 5 of
+   ten; 73.8 and 79.0 MHz), none of them on the reset, but the lane clocks
+   missed on both and seed 8 no longer routed (`runs/release-08.md`), so
+   it was not kept. The core clock on a second seed therefore stays
+   missed after these attempts on its cause, the core reset net. The
    history below is of earlier netlists.
 
    On the committed seed 2 of `65bcf45` (`runs/release-06.md`) both
