@@ -62,7 +62,7 @@ Every simulation, coverage, netlist smoke, four-state and unit timing step
 passed, and the committed seed 8 met every clock and packed the bitstream;
 the release still fails its place and route step, because seeds 1 and 2
 miss the core clock and seed 3 does not route (known issue 1).
-`.ci/run` on a clean export of `160e042` with an empty HOME: 69 passed, 0 failed, exit status 0, in 18 minutes with nothing else running (on `317262f`: the same, in 22 minutes beside a netlist smoke test, a four-state run and a place and route). The commits after `160e042` change only this file.
+`.ci/run` on a clean export of `b4028d9` with an empty HOME: 69 passed, 0 failed, exit status 0, in 26 minutes beside ten place and route trials (on `160e042`: the same, in 18 minutes with nothing else running). The commits after `031ad70` change only this file and `runs/`, so the tag `v1.0` marks a commit whose RTL, flow, constraints and tests are those of the release run.
 
 | Requirement | State | Figure and run |
 | --- | --- | --- |
@@ -87,7 +87,7 @@ miss the core clock and seed 3 does not route (known issue 1).
 | Size | above the estimate | 59,478 of 83,640 logic cells (71.1%), 43,587 flip-flops (52.1%), 193 of 208 block RAMs in `check-pack` on `3d2b150` and in the release run on `031ad70` (59,551 and 43,699 on `ae5d9f3` with the core reset copies), against the requirements' estimate of 50,600 LUTs; 63,121 on `00363db` (`runs/synth-06-size-reduction.md` for each unit) |
 | Every clock met with real I/O, hold too, on the committed seed and one other | met on the committed seed only | release run on `031ad70` (`runs/release-08.md`), seed 8: lane clocks 125.2 / 141.9 MHz against 120, core 81.1 against 80, system 130.9 against 125, RGMII receive 145.9 / 160.3 against 125, no hold violation, every bounded clock pair within its bound, forwarded clocks 0.250 ns with no skew, bitstream packed. Seeds 1 and 2 route with no hold violation but miss the core clock (66.6 and 74.3 MHz, on seed 2 the single core reset net, 9.18 to 9.28 ns alone); seed 1 also misses the right lane clock (109.6) and the system clock (124.5); seed 3 does not route (router2 diverged, stopped at 120 minutes). Attempts on the core reset net: 76 copies with floorplan rules (`ae5d9f3`, routed on no seed, `runs/release-07.md`, `runs/pnr-15-routability.md`), one flop with router2's margin and the narrower read (seeds 1, 2 and 8 of six route, `runs/pnr-16-router-margin.md`), twelve copies without floorplan rules (no seed of five routed, `runs/release-08.md`) |
 | Bitstream | made by the release run | `release-bitstream` on `031ad70`: seed 8, every check of the report met, `daq_top.bit` 1,777,062 bytes, SHA-256 `e696babe28420b5b5fccd19778bc3a797126735105b041425f112159e8d07ba5` (`runs/release-08.md`); not loaded on a board |
-| Release 1.0 | run, with one target not met | `make release` on `031ad70` (`runs/release-08.md`): every step passed but `pnr-seeds`, which needs one of seeds 1 to 3 to meet every clock beside the committed seed; seeds 1 and 2 miss the core clock and seed 3 does not route (known issue 1) |
+| Release 1.0 | tagged `v1.0`, with one target not met | `make release` on `031ad70` (`runs/release-08.md`): every step passed but `pnr-seeds`, which needs one of seeds 1 to 3 to meet every clock beside the committed seed; seeds 1 and 2 miss the core clock and seed 3 does not route (known issue 1). The tag is on the commit that adds this record, whose files differ from `031ad70` only in this file and `runs/` |
 
 ## Known issues
 
