@@ -484,11 +484,9 @@ Misses, failing checks, parts not built and weaknesses, in one list.
     pick from `core_regs` into each `side_read`, which now decodes the
     offset itself; it passes `check-core_regs` (with a planted wrong
     offset), `check-register_map`, `check-core_top_read` and the top-level
-    testbenches but has had no separate design review. The routed figures
-    of seeds 1 and 2 come from trials that ran nextpnr with the flow's
-    command line and settings, not from `make pnr`; on seed 8, and on seed
-    8 of the netlist before that change, `make pnr` reproduced the trial's
-    placement and figures exactly. Router2's margin of 8 tiles was chosen from the first trials
+    testbenches but has had no separate design review. The release run on
+    `031ad70` placed and routed seeds 1, 2, 3 and 8 exactly as the trials
+    of the same seeds (`runs/release-08.md`). Router2's margin of 8 tiles was chosen from the first trials
     and not compared with other values on a full run; margins of 8 and 16
     behaved alike on a placement routed without timing.
 
