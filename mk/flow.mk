@@ -25,8 +25,11 @@ SYNTH_KEY := $(shell { cat $(RTL_SOURCES) flow/bram_outreg.py; echo $(SYNTH_OPTI
 SYNTH_DIR := $(FLOW_DIR)/synth-$(SYNTH_KEY)
 SEED      ?= $(FLOW_SEED)
 # router1 took over 20 minutes for the first 50,000 of 285,000 arcs of the
-# full design, so the full design is routed with router2
-PNR_OPTIONS := --placer static --router router2
+# full design, so the full design is routed with router2. --tmg-ripup makes
+# router2 route every arc whose setup slack has failed as fully critical; on
+# the committed netlist it left seed 8's routing as it was and brought seed
+# 2's core clock from 74.3 to 85.4 MHz (runs/pnr-17-timing-ripup.md).
+PNR_OPTIONS := --placer static --router router2 --tmg-ripup
 PNR_SCRIPTS := flow/floorplan.py flow/pnr_post_route.py flow/pnr_clock_delays.py flow/pnr_net_delays.py \
 	flow/pnr_settings.py
 PNR_KEY   := $(shell { cat $(LPF) $(PNR_SCRIPTS); echo $(PNR_OPTIONS); nextpnr-ecp5 --version; } 2>/dev/null | sha1sum | cut -c1-12)
