@@ -125,11 +125,17 @@ lane clocks stop only with the reference, and the core is then in reset as
 well, so nothing takes in what the receiver does on that edge.
 
 The core reset leaves its synchronizer as one flop and goes to every unit
-of the core clock, 7,855 loads from the hand-overs at the die edges to the
-merger in the middle. On the routed placements of
+of the core clock, 7,856 loads in the final netlist from the hand-overs at
+the die edges to the merger in the middle. On the routed placements of
 ``runs/pnr-16-router-margin.md`` its net reaches 8.23 ns (seed 8) and
-10.16 ns (seed 6), and on seed 6 it starts the worst core clock paths into
-the splitters, hand-overs and buffers. A kept copy of the synchronizer's
+10.16 ns (seed 6) on an earlier netlist, and on seed 6 it starts the worst
+core clock paths into the splitters, hand-overs and buffers. On the final
+netlist its farthest load is 12.11, 10.21 and 10.57 ns from the
+synchronizer on seeds 1, 2 and 8 (``runs/release-08.md``). The flow routes
+with router2's timing-driven rip-up, which reroutes arcs that fail their
+setup slack; on seed 2 it brought the farthest load to 9.31 ns and the core
+clock from 74.3 to 85.3 MHz, and seed 8 routed as before
+(``runs/pnr-17-timing-ripup.md``). A kept copy of the synchronizer's
 last flop for each group of nearby loads (76 copies) shortened the net, but
 it raised the placement's wire length by 12k to 25k, and no seed of that
 netlist routed (``runs/pnr-15-routability.md``, trial W of

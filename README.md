@@ -53,16 +53,18 @@ to a folder elsewhere; every stage is keyed on the content of its inputs.
 
 ## Status
 
-The figures below come from the release run `make release` on `031ad70`
-from a clean checkout into an empty build folder (`runs/release-08.md`),
-unless a row names another run. `031ad70` has the final RTL: the narrower
+The figures below come from the release run `make release` on `2d15c11`
+from a clean checkout into an empty build folder (`runs/release-09.md`),
+unless a row names another run. `2d15c11` has the final RTL: the narrower
 lane register read of `3d2b150`, one core reset flop, router2's search
-margin of 8 tiles and the committed seed 8 (`runs/pnr-16-router-margin.md`).
-Every simulation, coverage, netlist smoke, four-state and unit timing step
-passed, and the committed seed 8 met every clock and packed the bitstream;
-the release still fails its place and route step, because seeds 1 and 2
-miss the core clock and seed 3 does not route (known issue 1).
-`.ci/run` on a clean export of `b4028d9` with an empty HOME: 69 passed, 0 failed, exit status 0, in 26 minutes beside ten place and route trials (on `160e042`: the same, in 18 minutes with nothing else running). The commits after `031ad70` change only this file and `runs/`, so the tag `v1.0` marks a commit whose RTL, flow, constraints and tests are those of the release run.
+margin of 8 tiles and the committed seed 8 (`runs/pnr-16-router-margin.md`),
+and routes with router2's timing-driven rip-up
+(`runs/pnr-17-timing-ripup.md`). Every step passed: every simulation,
+coverage, netlist smoke, four-state and unit timing step, and place and
+route, where the committed seed 8 and seed 2 met every clock and every
+check of the report and seed 8 packed the bitstream. Seeds 1 and 3 did not
+route within the time limit (known issue 1).
+`.ci/run` on a clean export of `df8c6e9` (`2d15c11` with the run record `runs/pnr-17-timing-ripup.md`) with an empty HOME: 69 passed, 0 failed, exit status 0, in 20 minutes. The commits after `2d15c11` change only this file, `runs/` and `doc/clocks_resets.rst`, so the tag `v1.1` marks a commit whose RTL, flow, constraints and tests are those of the release run.
 
 | Requirement | State | Figure and run |
 | --- | --- | --- |
@@ -70,7 +72,7 @@ miss the core clock and seed 3 does not route (known issue 1).
 | Bit-exact model, every error pattern of weight up to two exhaustively | met | `check-model-code` (650,753 checks) |
 | RTL decoder matches the model bit for bit, weight three included | met | `check-unit-decoder` (every message with every pattern of weight up to 3), `check-lanecore-decoder` (the image's shared decoder pair against it) |
 | Self-checking top-level testbench against the model, in CI | met | `check-top-short`: 28 lanes, errors, drift, lane drop, core reset, reference loss; `check-top-resets`: a lane side, a receive port and the system reset alone, ARP and echo on both ports |
-| CI lints, synthesizes the whole design and packs it | met | `make check` in the release run on `031ad70`: 69 passed, 0 failed, no known failure; `.ci/run` as above |
+| CI lints, synthesizes the whole design and packs it | met | `make check` in the release run on `2d15c11`: 69 passed, 0 failed, no known failure; `.ci/run` as above |
 | Planted faults caught by CI, one in the constraints | met | `check-faults`, four rows of `tests/faults.csv` |
 | Sustained rate: 1.34 Gb/s in, about 1.7 Gb/s out | met | sustained run: 1.338 Gb/s of hit data in (band 1.277 to 1.411), 0.804 and 0.800 Gb/s out on ports 0 and 1 and 1.604 Gb/s together on the wire, with event headers and UDP framing (band 1.542 to 1.715), no busy |
 | Burst of 500 us at full occupancy absorbed without busy | met, thin margin | highest lane at the end of the burst 1,454 / 1,373 / 1,172 words at 2.8 / 4 / 14 words an event against busy at 1,480; single-hit 2.8-word events at 7.23 core cycles against the 7.69 needed (`check-core_merger_burst_single_hit`) |
@@ -81,43 +83,47 @@ miss the core clock and seed 3 does not route (known issue 1).
 | Each reset alone in mid-traffic, with an access in the first cycle after it | met in simulation | `check-top-resets` and four long reset runs in `sim-top-full`: each lane side, both sides, each receive port and the system reset in design traffic, each followed by an access in its first cycle; every lane-event pair of an outage marked missing, the datagram sequence restarting at 0 after a system reset, only the frame in progress lost at a receive reset; only the core reset and the lane reset of both sides can be asserted alone on the board (known issue 15) |
 | Forwarded clocks at a fixed phase to the reference on both sides | met by structure | `check-fwd-clock` on the synthesized netlist; routed delay 0.250 ns on each side and no skew between them on seeds 1 to 4 of `65bcf45`, with nextpnr's clock trees at zero delay (known issue 9) |
 | Every unit timed alone at a third above its clock | not met for the system side timed whole on one seed | lane receiver 182.8 to 208.3 MHz against 160; hand-over 222.5 to 231.2, lane core 112.0 to 123.7, counter bank 119.9 to 123.0, merger 113.2 to 116.8, core registers 199.5 to 213.9 and command encoder 153.3 to 168.3 against 107; command serializer 287.9 to 316.2 against 160; system units 175.5 to 240.6 against 167. The system side timed whole meets 167 MHz on seeds 1 and 2 (171.4, 178.0) and misses on seed 3 (163.5 MHz) on the packetizer's `readout_enable` from the system registers |
-| Testbench covers 90% of the RTL's lines | met | 95.5% (3,434 of 3,594 lines) in the release run on `031ad70` |
-| Smoke test of the synthesized netlist | met | `gate-smoke` in the release run on `031ad70`: sustained scenario on the netlist, 5,883 events and 2,058,732 checks, 199 and 198 datagrams at the pins of the two ports; short scenario 385 events compared and 14 / 14 datagrams; every timestamped line equal to the RTL run's (73 and 93 lines); a planted stuck-at bit caught |
-| Four-state run: no unknown control output after reset | met | `xprop-top` in the release run on `031ad70`: 150 us after the last reset, 21,610 system clock cycles and 85,127 pin changes with no unknown value; a planted control register without reset is caught |
-| Size | above the estimate | 59,478 of 83,640 logic cells (71.1%), 43,587 flip-flops (52.1%), 193 of 208 block RAMs in `check-pack` on `3d2b150` and in the release run on `031ad70` (59,551 and 43,699 on `ae5d9f3` with the core reset copies), against the requirements' estimate of 50,600 LUTs; 63,121 on `00363db` (`runs/synth-06-size-reduction.md` for each unit) |
-| Every clock met with real I/O, hold too, on the committed seed and one other | met on the committed seed only | release run on `031ad70` (`runs/release-08.md`), seed 8: lane clocks 125.2 / 141.9 MHz against 120, core 81.1 against 80, system 130.9 against 125, RGMII receive 145.9 / 160.3 against 125, no hold violation, every bounded clock pair within its bound, forwarded clocks 0.250 ns with no skew, bitstream packed. Seeds 1 and 2 route with no hold violation but miss the core clock (66.6 and 74.3 MHz, on seed 2 the single core reset net, 9.18 to 9.28 ns alone); seed 1 also misses the right lane clock (109.6) and the system clock (124.5); seed 3 does not route (router2 diverged, stopped at 120 minutes). Attempts on the core reset net: 76 copies with floorplan rules (`ae5d9f3`, routed on no seed, `runs/release-07.md`, `runs/pnr-15-routability.md`), one flop with router2's margin and the narrower read (seeds 1, 2 and 8 of six route, `runs/pnr-16-router-margin.md`), twelve copies without floorplan rules (no seed of five routed, `runs/release-08.md`) |
-| Bitstream | made by the release run | `release-bitstream` on `031ad70`: seed 8, every check of the report met, `daq_top.bit` 1,777,062 bytes, SHA-256 `e696babe28420b5b5fccd19778bc3a797126735105b041425f112159e8d07ba5` (`runs/release-08.md`); not loaded on a board |
-| Release 1.0 | tagged `v1.0`, with one target not met | `make release` on `031ad70` (`runs/release-08.md`): every step passed but `pnr-seeds`, which needs one of seeds 1 to 3 to meet every clock beside the committed seed; seeds 1 and 2 miss the core clock and seed 3 does not route (known issue 1). The tag is on the commit that adds this record, whose files differ from `031ad70` only in this file and `runs/` |
+| Testbench covers 90% of the RTL's lines | met | 95.5% (3,434 of 3,594 lines) in the release run on `2d15c11` |
+| Smoke test of the synthesized netlist | met | `gate-smoke` in the release run on `2d15c11`: sustained scenario on the netlist, 5,883 events and 2,058,732 checks, 199 and 198 datagrams at the pins of the two ports; short scenario 385 events compared and 14 / 14 datagrams; every timestamped line equal to the RTL run's (73 and 93 lines); a planted stuck-at bit caught |
+| Four-state run: no unknown control output after reset | met | `xprop-top` in the release run on `2d15c11`: 150 us after the last reset, 21,610 system clock cycles and 85,127 pin changes with no unknown value; a planted control register without reset is caught |
+| Size | above the estimate | 59,478 of 83,640 logic cells (71.1%), 43,587 flip-flops (52.1%), 193 of 208 block RAMs in `check-pack` on `3d2b150` and in the release runs on `031ad70` and `2d15c11` (59,551 and 43,699 on `ae5d9f3` with the core reset copies), against the requirements' estimate of 50,600 LUTs; 63,121 on `00363db` (`runs/synth-06-size-reduction.md` for each unit) |
+| Every clock met with real I/O, hold too, on the committed seed and one other | met on seeds 8 and 2 | release run on `2d15c11` (`runs/release-09.md`). Seed 8 (committed): lane clocks 125.2 / 141.9 MHz against 120, core 81.1 against 80, system 130.9 against 125, RGMII receive 145.9 / 160.3 against 125. Seed 2: lane clocks 129.2 / 128.6, core 85.3, system 142.7, RGMII receive 159.6 / 167.7. On both: no hold violation, every bounded clock pair within its bound, forwarded clocks 0.250 ns with no skew, no failing endpoint. Seeds 1 and 3 do not route within the 120-minute limit, and neither do seeds 5, 7, 9 and 10 in trials (known issues 1 and 2). Without the timing-driven rip-up (`runs/release-08.md`) seed 2 missed the core clock at 74.3 MHz, on the single core reset net |
+| Bitstream | made by the release run | `release-bitstream` on `2d15c11`: seed 8, every check of the report met, `daq_top.bit` 1,777,062 bytes, SHA-256 `e696babe28420b5b5fccd19778bc3a797126735105b041425f112159e8d07ba5`, bit for bit that of `release-08.md` (`runs/release-09.md`); not loaded on a board |
+| Release | tagged `v1.1`, every step passed | `make release` on `2d15c11` (`runs/release-09.md`): every step passed, with seeds 8 and 2 meeting every clock. The tag is on the commit that adds this record; the commits after `2d15c11` change only this file and `runs/`. `v1.0` stays on `8c63750`, the release of `031ad70` (`runs/release-08.md`), which met every clock on the committed seed only |
 
 ## Known issues
 
 Misses, failing checks, parts not built and weaknesses, in one list.
 
-1. Every clock meets on the committed seed 8 only. Of the other seeds of
-   the final RTL that routed (`runs/pnr-16-router-margin.md`), seed 2
-   reaches 74.3 MHz core, limited by the single core reset net (9.18 to
-   9.28 ns on the net alone) into the hand-overs' phase enables and the
-   splitters' port owners, with the counter bank's `taken` (12.65 ns) and
-   the merger's side stage `side_q` (12.28 ns) behind it; seed 1 reaches
-   66.6 MHz core on the splitters' script steps and port owners and the
-   decoder engines' lane fields, 109.6 MHz on the right lane clock (the
-   right lane reset copy into a command serializer, 9.12 ns) and 124.5 MHz
-   system (the event FIFO's reset into the datagram counter, 8.03 ns). On
-   seed 8 the core clock has 0.17 ns of slack and three endpoints within
-   0.5 ns of the period, so a small change of the netlist can lose it.
-   The release run on `031ad70` (`runs/release-08.md`) placed and routed
-   seeds 1, 2 and 8 exactly as these trials, and seed 3 did not route.
-   Twelve copies of the core reset's last flop, one for each group of its
-   loads and without floorplan rules, made every placement of five seeds
-   15k to 28k longer and router2 diverged on all of them
-   (`runs/release-08.md`), as it had with 76 copies; the cause of that
-   loss was not found. Taking the core reset out of the hand-overs'
-   arrival gate, so that it reaches only reset pins there, left one and
-   five failing core clock endpoints on the seeds that routed (1 and 5 of
-   ten; 73.8 and 79.0 MHz), none of them on the reset, but the lane clocks
-   missed on both and seed 8 no longer routed (`runs/release-08.md`), so
-   it was not kept. The core clock on a second seed therefore stays
-   missed after these attempts on its cause, the core reset net. The
+1. Every clock meets on two seeds of the final design, 8 (committed) and
+   2, and on no other seed tried. In the release run on `2d15c11`
+   (`runs/release-09.md`) seeds 1 and 3 did not route within the
+   120-minute limit, and trials of seeds 5, 7, 9 and 10 with the same
+   options did not route either. With router2's timing-driven rip-up a
+   placement that cannot meet timing no longer ends with a routed report:
+   router2 keeps the nets of failing arcs in its queue until the limit
+   stops it, so seeds 1 and 3 now give no clock figures. Without the
+   option (`runs/release-08.md`) seed 1 routed at 66.6 MHz core (the
+   splitters' script steps and port owners, the decoder engines' lane
+   fields), 109.6 MHz on the right lane clock (the right lane reset copy
+   into a command serializer, 9.12 ns) and 124.5 MHz system, and seed 2 at
+   74.3 MHz core, limited by the single core reset net (9.18 to 9.28 ns on
+   the net alone) into the hand-overs' phase enables and the splitters'
+   port owners. The rip-up brought seed 2's largest core reset delay from
+   10.21 to 9.31 ns and its core clock to 85.3 MHz, with no failing
+   endpoint and none within 0.5 ns of its period
+   (`runs/pnr-17-timing-ripup.md`). On seed 8 the core clock has 0.17 ns
+   of slack and three endpoints within 0.5 ns of the period, so a small
+   change of the netlist can lose it. Attempts on the core reset net
+   before the rip-up: 76 copies with floorplan rules (routed on no seed,
+   `runs/release-07.md`, `runs/pnr-15-routability.md`), one flop with
+   router2's margin (`runs/pnr-16-router-margin.md`), twelve copies
+   without floorplan rules (no seed of five routed) and the hand-overs'
+   arrivals without the reset gate (routed on seeds 1 and 5 of ten, lane
+   clocks missed, `runs/release-08.md`). A netlist with the decoder's
+   state taps without reset as well, 1,370 fewer core reset loads, was
+   placed and stopped in its first router iterations
+   (`runs/pnr-17-timing-ripup.md`). The
    history below is of earlier netlists.
 
    On the committed seed 2 of `65bcf45` (`runs/release-06.md`) both
@@ -159,11 +165,15 @@ Misses, failing checks, parts not built and weaknesses, in one list.
    `ae5d9f3`, `runs/release-07.md`), and
    its `head_pop` is one LUT after its decision registers into all 28
    buffers, which only a full-design route can time.
-2. The final RTL routes on half the seeds tried. With the core reset's
-   copies taken out, the narrower lane register read and router2's search
-   margin at 8 tiles (`runs/pnr-16-router-margin.md`) it routed on seeds
-   1, 2 and 8 of seeds 1, 2, 4, 6, 8 and 12; seeds 4, 6 and 12 diverged,
-   and so did seed 3 in the release run (`runs/release-08.md`).
+2. The final design routes on few seeds. With router2's timing-driven
+   rip-up it routed on seeds 2 and 8 of seeds 1, 2, 3, 5, 7, 8, 9 and 10
+   (`runs/release-09.md`); on the others router2's overuse turned back up
+   with the failing arcs it kept rerouting. Without the rip-up, with the
+   core reset's copies taken out, the narrower lane register read and
+   router2's search margin at 8 tiles (`runs/pnr-16-router-margin.md`), it
+   routed on seeds 1, 2 and 8 of seeds 1, 2, 4, 6, 8 and 12; seeds 4, 6
+   and 12 diverged, and so did seed 3 in the release run
+   (`runs/release-08.md`).
    Without the narrower read it routed on seeds 6 and 8 of 1 to 12. The
    margin lowered router2's overuse at its 26th iteration on every seed of
    every netlist tried, but the netlist with the copies still routed on
@@ -486,9 +496,21 @@ Misses, failing checks, parts not built and weaknesses, in one list.
     offset), `check-register_map`, `check-core_top_read` and the top-level
     testbenches but has had no separate design review. The release run on
     `031ad70` placed and routed seeds 1, 2, 3 and 8 exactly as the trials
-    of the same seeds (`runs/release-08.md`). Router2's margin of 8 tiles was chosen from the first trials
+    of the same seeds (`runs/release-08.md`), and the one on `2d15c11`
+    seeds 2 and 8, and seed 1 as far as its trial ran, exactly as the
+    trials with the same options (`runs/release-09.md`). Router2's margin of 8 tiles was chosen from the first trials
     and not compared with other values on a full run; margins of 8 and 16
     behaved alike on a placement routed without timing.
+    Router2's timing-driven rip-up (`2d15c11`) was tried on the committed
+    netlist only, on seeds 1, 2, 3, 5, 7, 8, 9 and 10
+    (`runs/pnr-17-timing-ripup.md`, `runs/release-09.md`); how it was
+    changed between the nextpnr source read for it and the 0.11.1 release
+    that runs it was not checked. With it a run that cannot meet timing
+    ends only at the time limit, so a failing seed costs the full 120
+    minutes and leaves no routed report to diagnose it from. The small
+    place and route checks (`check-pnr-hold`, `check-pnr-net-delays`) use
+    the same options and passed, but none of their designs fails setup
+    timing, so none shows how the option ends on such a design.
 
 ## Layout
 
