@@ -89,7 +89,7 @@ route within the time limit (known issue 1).
 | Size | above the estimate | 59,478 of 83,640 logic cells (71.1%), 43,587 flip-flops (52.1%), 193 of 208 block RAMs in `check-pack` on `3d2b150` and in the release runs on `031ad70` and `2d15c11` (59,551 and 43,699 on `ae5d9f3` with the core reset copies), against the requirements' estimate of 50,600 LUTs; 63,121 on `00363db` (`runs/synth-06-size-reduction.md` for each unit) |
 | Every clock met with real I/O, hold too, on the committed seed and one other | met on seeds 8 and 2 | release run on `2d15c11` (`runs/release-09.md`). Seed 8 (committed): lane clocks 125.2 / 141.9 MHz against 120, core 81.1 against 80, system 130.9 against 125, RGMII receive 145.9 / 160.3 against 125. Seed 2: lane clocks 129.2 / 128.6, core 85.3, system 142.7, RGMII receive 159.6 / 167.7. On both: no hold violation, every bounded clock pair within its bound, forwarded clocks 0.250 ns with no skew, no failing endpoint. Seeds 1 and 3 do not route within the 120-minute limit, and neither do seeds 5, 7, 9 and 10 in trials (known issues 1 and 2). Without the timing-driven rip-up (`runs/release-08.md`) seed 2 missed the core clock at 74.3 MHz, on the single core reset net |
 | Bitstream | made by the release run | `release-bitstream` on `2d15c11`: seed 8, every check of the report met, `daq_top.bit` 1,777,062 bytes, SHA-256 `e696babe28420b5b5fccd19778bc3a797126735105b041425f112159e8d07ba5`, bit for bit that of `release-08.md` (`runs/release-09.md`); not loaded on a board |
-| Release | tagged `v1.1`, every step passed | `make release` on `2d15c11` (`runs/release-09.md`): every step passed, with seeds 8 and 2 meeting every clock. The tag is on the commit that adds this record; the commits after `2d15c11` change only this file and `runs/`. `v1.0` stays on `8c63750`, the release of `031ad70` (`runs/release-08.md`), which met every clock on the committed seed only |
+| Release | tagged `v1.1`, every step passed | `make release` on `2d15c11` (`runs/release-09.md`): every step passed, with seeds 8 and 2 meeting every clock. The tag is on the commit that brings this table up to that record; the commits after `2d15c11` change only this file, `runs/` and `doc/clocks_resets.rst`. `v1.0` stays on `8c63750`, the release of `031ad70` (`runs/release-08.md`), which met every clock on the committed seed only |
 
 ## Known issues
 
