@@ -199,9 +199,12 @@ Status  Meaning                     Given when
                                     defined
 2       refused                     a core register while the core is in
                                     reset, or an access that a core reset cut
-                                    off; nothing ran and the data is zero
+                                    off; nothing ran; a read returns zero
+                                    and a write echoes its data
 3       time-out                    the core did not answer within 2,048
-                                    system cycles (16.4 us); the data is zero
+                                    system cycles (16.4 us); the access may
+                                    have run in the core; a read returns zero
+                                    and a write echoes its data
 4       malformed                   as above
 ======  ==========================  ============================================
 
