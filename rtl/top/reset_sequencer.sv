@@ -55,23 +55,34 @@ module reset_sequencer #(
 );
 
     // Power-on reset
-    // These registers start from their configuration values, because nothing
-    // can reset them before the system clock runs.
+    // The configuration values are the reset values, so configuration and a
+    // loss of lock start the count alike.
     /* verilator lint_off PROCASSINIT */
     logic [$clog2(POR_CYCLES+1)-1:0] por_count = '0;
     logic [1:0] sys_locked_sync = 2'b00;
     logic       por_pending = 1'b1;
     /* verilator lint_on PROCASSINIT */
 
-    always_ff @(posedge sys_clk) begin
-        sys_locked_sync <= {sys_locked_sync[0], sys_locked};
-        if (!sys_locked_sync[1]) begin
-            por_count   <= '0;
-            por_pending <= 1'b1;
-        end else if (por_count != POR_CYCLES[$bits(por_count)-1:0]) begin
-            por_count   <= por_count + 1'b1;
+    // Loss of lock clears the synchronizer and sets the request at once,
+    // because the system clock can stop with the oscillator, and then no
+    // edge would see the loss. On the first edge after the release only the
+    // first synchronizer flop can change, and the second one covers its
+    // metastability, so the release has no recovery time to meet.
+    always_ff @(posedge sys_clk or negedge sys_locked) begin
+        if (!sys_locked) begin
+            sys_locked_sync <= 2'b00;
+            por_count       <= '0;
+            por_pending     <= 1'b1;
         end else begin
-            por_pending <= 1'b0;
+            sys_locked_sync <= {sys_locked_sync[0], 1'b1};
+            if (!sys_locked_sync[1]) begin
+                por_count   <= '0;
+                por_pending <= 1'b1;
+            end else if (por_count != POR_CYCLES[$bits(por_count)-1:0]) begin
+                por_count   <= por_count + 1'b1;
+            end else begin
+                por_pending <= 1'b0;
+            end
         end
     end
 
