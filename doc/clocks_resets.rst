@@ -162,6 +162,17 @@ reset and the lane reset of both sides can be requested alone, through
 ``CONTROL``. What each reset does is given in the specification's Resets
 section.
 
+The system PLL's outputs are undefined while it is unlocked and can stop
+with the oscillator, so the loss of lock must not wait for a system clock
+edge. The loss clears the two flops that take ``sys_locked`` into the system
+clock and sets the power-on request asynchronously, which asserts
+``sys_rst`` at once. When the clock returns, ``sys_rst`` stays asserted
+until 256 cycles after the lock has passed the two flops, as at power-on.
+The sequencer, ``ref_pll_reset`` and the core and lane requests take
+``sys_rst`` on the first edges, so they follow whether the clock stopped or
+ran on. Only the first of the two flops can change on the first edge after
+the lock returns, so the asynchronous release has no recovery time to meet.
+
 The event FIFO's two sides see only their own resets. A reset of the read
 side moves its read pointer to the last published commit, dropping every
 committed entry not yet read, and returns the new pointer through the read
@@ -238,7 +249,12 @@ receive event toggles      receive, system  two flops              none
 status levels              any, system      two flops              none
 reference heartbeat        reference,       three flops, edge      none
                            system           count
-PLL lock                   PLL, system      two flops              none
+reference PLL lock         PLL, system      two flops              none
+system PLL lock            PLL, system      two flops, cleared     none
+                                            with the power-on
+                                            request set
+                                            asynchronously on the
+                                            loss
 reset requests             system, every    asynchronous assert,   none
                            domain           three-flop release
 LED sources                lane and core,   two flops              none
