@@ -249,9 +249,9 @@ receive event toggles      receive, system  two flops              none
 status levels              any, system      two flops              none
 reference heartbeat        reference,       three flops, edge      none
                            system           count
-reference PLL lock         PLL, system      two flops              none
-system PLL lock            PLL, system      two flops, cleared     none
-                                            with the power-on
+PLL lock                   PLL, system      two flops              none
+system PLL lock to the     PLL, system      two flops, cleared     none
+power-on reset                              with the power-on
                                             request set
                                             asynchronously on the
                                             loss
