@@ -1353,6 +1353,172 @@ void resets_scenario()
     figures("resets");
 }
 
+// Oscillator stop and return. The system PLL's outputs stop with the
+// oscillator, so the system side sees no clock at all until it returns. The
+// image must then start as at power-on: PHY resets low, system registers at
+// their defaults, the core restarted into a new epoch and every lane trained
+// again. The planted fault keeps the oscillator running.
+constexpr uint16_t REG_EPOCH = 0x100C;
+constexpr double OSCILLATOR_STOP_US = 20;
+constexpr double OSCILLATOR_RESET_LIMIT_US = 10;
+constexpr uint64_t OSCILLATOR_PERIOD_PS = 40001;
+constexpr uint64_t OSCILLATOR_LOW_PS = 20001;
+constexpr uint32_t SCRATCH_WRITTEN = 0xA5A5A5A5;
+constexpr uint32_t DEST_PORT_WRITTEN = 50123;
+constexpr uint32_t DEST_PORT_DEFAULT = 50000;
+
+bool oscillator_stop_pending = false;
+uint64_t oscillator_phase_ps = 0;
+uint64_t oscillator_stopped_ps = 0;
+uint64_t oscillator_returned_ps = 0;
+uint32_t epoch_before_stop = 0;
+int phy_reset_level = 0;
+uint64_t phy_reset_fall_ps[PORTS] = {};
+uint64_t phy_reset_rise_ps[PORTS] = {};
+
+void kept_caught(bool passed, const char *what)
+{
+    if (!passed && planted("oscillator-kept"))
+        note("planted fault caught: oscillator-kept by the %s check", what);
+}
+
+void oscillator_loss()
+{
+    request("system registers written", 0,
+            [] {
+                return ops({{2, REG_SCRATCH, SCRATCH_WRITTEN}, {2, REG_DEST_PORT, DEST_PORT_WRITTEN},
+                            {1, REG_SCRATCH, 0}, {1, REG_DEST_PORT, 0}, {1, REG_EPOCH, 0}});
+            },
+            [](const std::vector<RegisterResult> &r) {
+                if (!check(r.size() == 5 && all_done(r), "SCRATCH and DEST_PORT written"))
+                    return true;
+                check(r[2].data == SCRATCH_WRITTEN && r[3].data == DEST_PORT_WRITTEN,
+                      "SCRATCH and DEST_PORT read back as written (%08x, %u)", r[2].data, r[3].data);
+                epoch_before_stop = r[4].data;
+                return true;
+            });
+
+    // The stop starts at the end of the cycle in progress, and the
+    // oscillator returns at a phase unrelated to its old edges
+    act("oscillator stops", [] {
+        std::mt19937_64 rng(option_number("seed", 1) + 11);
+        oscillator_phase_ps = rng() % OSCILLATOR_PERIOD_PS;
+        system_reset_begin();
+        if (planted("oscillator-kept")) {
+            oscillator_stopped_ps = now_ps();
+            oscillator_returned_ps = now_ps() + us(OSCILLATOR_STOP_US) + oscillator_phase_ps;
+        } else {
+            oscillator_stop_pending = true;
+        }
+    });
+    add("oscillator returns", us(OSCILLATOR_STOP_US + 1),
+        [] { return oscillator_returned_ps != 0 && now_ps() >= oscillator_returned_ps; });
+    act("oscillator back", [] {
+        note("oscillator %s from %.3f us to %.3f us", planted("oscillator-kept") ? "kept running" : "low",
+             double(oscillator_stopped_ps) / PS_PER_US, double(oscillator_returned_ps) / PS_PER_US);
+    });
+
+    // PHY resets low for the system reset, which must follow within a few
+    // microseconds. They hold their level while the oscillator is missing.
+    wait_until("system reset after the return", [] { return oscillator_returned_ps + us(OSCILLATOR_RESET_LIMIT_US); },
+               OSCILLATOR_RESET_LIMIT_US + 1);
+    act("PHY resets after the return", [] {
+        for (int port = 0; port < PORTS; port++) {
+            uint64_t fall = phy_reset_fall_ps[port];
+            bool low = fall >= oscillator_returned_ps && fall <= oscillator_returned_ps + us(OSCILLATOR_RESET_LIMIT_US);
+            kept_caught(check(low, "port %d: phy_reset_n falls within %.0f us of the oscillator's return at %.3f us "
+                                   "(last fall at %.3f us)",
+                              port, OSCILLATOR_RESET_LIMIT_US, double(oscillator_returned_ps) / PS_PER_US,
+                              double(fall) / PS_PER_US),
+                        "PHY reset");
+            if (!low)
+                continue;
+            uint64_t rise = phy_reset_rise_ps[port];
+            check(rise > fall && (phy_reset_level >> port & 1), "port %d: phy_reset_n high again after the system reset",
+                  port);
+            note("figures oscillator: port %d phy_reset_n low from %.3f to %.3f us after the return", port,
+                 double(fall - oscillator_returned_ps) / PS_PER_US, double(rise - oscillator_returned_ps) / PS_PER_US);
+        }
+        system_reset_end();
+    });
+
+    // System registers back at their defaults, readout off
+    request("system registers after the return", 0,
+            [] { return ops({{1, REG_ID, 0}, {1, REG_SCRATCH, 0}, {1, REG_DEST_PORT, 0}, {1, REG_CONTROL, 0}}); },
+            [](const std::vector<RegisterResult> &r) {
+                if (r.empty() || r[0].status != 0)
+                    return false;
+                if (!check(r.size() == 4 && all_done(r), "system registers read after the return"))
+                    return true;
+                check(r[0].data == 0x4D444151, "ID after the return (%08x)", r[0].data);
+                kept_caught(check(r[1].data == 0, "SCRATCH is back to 0 (%08x)", r[1].data), "register");
+                kept_caught(check(r[2].data == DEST_PORT_DEFAULT, "DEST_PORT is back to %u (%u)", DEST_PORT_DEFAULT,
+                                  r[2].data),
+                            "register");
+                kept_caught(check(r[3].data == 0, "CONTROL is back to 0, readout off (%08x)", r[3].data), "register");
+                return true;
+            },
+            200, 10);
+    request("destination after the return", 1,
+            [] {
+                return ops({{2, REG_DEST_MAC_HI, 0x0200}, {2, REG_DEST_MAC_LO, 0x00000100}, {2, REG_DEST_IP, 0x0A000001},
+                            {2, REG_DEST_PORT, DEST_PORT_DEFAULT}, {2, REG_CONTROL, CONTROL_ENABLE}});
+            },
+            [](const std::vector<RegisterResult> &r) { return check(all_done(r), "destination written again"); });
+
+    // Core and lanes restarted: one more core reset release, every lane
+    // lost lock after the return and locked again, and the hybrids take the
+    // new epoch's BX sync
+    core_setup("after the return");
+    SyncCounts before = count_syncs("after the return");
+    wait_lanes_up("after the return", 200);
+    request("epoch after the return", 0, [] { return ops({{1, REG_EPOCH, 0}}); },
+            [](const std::vector<RegisterResult> &r) {
+                if (!check(r.size() == 1 && all_done(r), "EPOCH read after the return"))
+                    return true;
+                uint32_t expected = (epoch_before_stop + 1) & 0xF;
+                kept_caught(check(r[0].data == expected, "EPOCH moves from %u to %u, one core reset (%u)",
+                                  epoch_before_stop, expected, r[0].data),
+                            "core reset");
+                return true;
+            });
+    act("lanes relocked after the return", [] {
+        double latest = 0;
+        uint32_t relocked = 0;
+        for (int lane = 0; lane < LANES; lane++) {
+            if (lock_lost_ps[lane] < oscillator_returned_ps || lock_gained_ps[lane] <= lock_lost_ps[lane])
+                continue;
+            relocked |= 1u << lane;
+            latest = std::max(latest, double(lock_gained_ps[lane] - oscillator_returned_ps) / PS_PER_US);
+        }
+        kept_caught(check(relocked == ALL_LANES, "every lane lost lock after the return and locked again (%07x)",
+                          relocked),
+                    "lane lock");
+        if (relocked == ALL_LANES)
+            note("figures oscillator: every lane locked again by %.1f us after the return", latest);
+    });
+    merger_on("after the return");
+    epoch_synchronized("after the return", before);
+}
+
+void oscillator_scenario()
+{
+    configure();
+    core_setup("at start");
+    wait_lanes_up("at start", 400);
+    merger_on("at start");
+    bx_sync("at start");
+
+    oscillator_loss();
+
+    act("design traffic", [] { lanes_design(50, 125, 3); });
+    wait_for(40);
+    progress("after the return");
+    traffic_stops();
+    drained("oscillator", [] { return traffic_stop_ps; }, 0, 1000);
+    figures("oscillator");
+}
+
 void full_scenario(const std::string &name)
 {
     configure();
@@ -1509,6 +1675,8 @@ extern "C" void tb_start()
         short_scenario();
     else if (scenario == "resets")
         resets_scenario();
+    else if (scenario == "oscillator")
+        oscillator_scenario();
     else if (lane_path_only)
         lanes_scenario();
     else
@@ -1524,6 +1692,32 @@ extern "C" void tb_bridge_first_request(long long at, int cycles)
 }
 
 extern "C" int tb_ref_running() { return reference_running ? 1 : 0; }
+
+// Called as the oscillator pad has been low for half a cycle; returns how
+// much longer to hold it low
+extern "C" long long tb_osc_hold(long long at)
+{
+    set_now(uint64_t(at));
+    if (!oscillator_stop_pending)
+        return 0;
+    oscillator_stop_pending = false;
+    oscillator_stopped_ps = uint64_t(at) - OSCILLATOR_LOW_PS;
+    oscillator_returned_ps = oscillator_stopped_ps + us(OSCILLATOR_STOP_US) + oscillator_phase_ps;
+    return (long long)(oscillator_returned_ps - uint64_t(at));
+}
+
+extern "C" void tb_phy_reset(long long at, int level)
+{
+    set_now(uint64_t(at));
+    for (int port = 0; port < PORTS; port++) {
+        bool was = phy_reset_level >> port & 1, is = level >> port & 1;
+        if (was && !is)
+            phy_reset_fall_ps[port] = uint64_t(at);
+        if (!was && is)
+            phy_reset_rise_ps[port] = uint64_t(at);
+    }
+    phy_reset_level = level;
+}
 
 extern "C" int tb_reset_request() { return forced; }
 

@@ -6,6 +6,7 @@ module tb_top;
   import "DPI-C" function int  tb_tick(input longint at);
   import "DPI-C" function int  tb_finish();
   import "DPI-C" function int  tb_ref_running();
+  import "DPI-C" function longint tb_osc_hold(input longint at);
   import "DPI-C" function void tb_fwd_edge(input int side, input longint at);
   import "DPI-C" function void tb_fwd_watch(input longint at);
   import "DPI-C" function void tb_cmd_bind(input int pad, input int handle);
@@ -119,10 +120,15 @@ module tb_top;
     end
   end
 
+  // The scenario may hold the oscillator low for a while after a cycle
   initial begin
+    longint hold;
     osc_clk_pad = 1'b0;
     #10_000;
     forever begin
+      hold = tb_osc_hold(longint'($time));
+      if (hold > 0)
+        #(hold);
       osc_clk_pad = 1'b1;
       #20_000;
       osc_clk_pad = 1'b0;
@@ -135,6 +141,11 @@ module tb_top;
   import "DPI-C" function void tb_lane_locked(input longint at, input int locked);
 
   always @(dut.lane_locked) tb_lane_locked(longint'($time), int'(dut.lane_locked));
+
+  // PHY resets at the pins, for the oscillator check
+  import "DPI-C" function void tb_phy_reset(input longint at, input int level);
+
+  always @(phy_reset_n) tb_phy_reset(longint'($time), int'(phy_reset_n));
 `endif
 
   // Forwarded clocks drive the hybrids
