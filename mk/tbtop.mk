@@ -120,6 +120,26 @@ check-top-lane-reset: $(TBTOP_BIN)
 	tail -5 $(TBTOP_DIR)/lane-reset.log
 	grep -q '^PASS$$' $(TBTOP_DIR)/lane-reset.log && grep -q '^exit 0$$' $(TBTOP_DIR)/lane-reset.log
 
+# Oscillator stopped for 20 us and restarted at another phase: the image
+# must start as at power-on. The planted run keeps the oscillator running,
+# and each of the PHY reset, register, core reset and lane lock checks must
+# catch it.
+TBTOP_OSCILLATOR := +scenario=oscillator +seed=1
+
+CHECKS += top-oscillator
+
+check-top-oscillator: $(TBTOP_BIN)
+	$(call tbtop_run,$(TBTOP_OSCILLATOR),300,oscillator)
+	tail -5 $(TBTOP_DIR)/oscillator.log
+	grep -q '^PASS$$' $(TBTOP_DIR)/oscillator.log && grep -q '^exit 0$$' $(TBTOP_DIR)/oscillator.log
+	$(call tbtop_run,$(TBTOP_OSCILLATOR) +plant=oscillator-kept,300,plant-oscillator)
+	grep -q '^FAIL$$' $(TBTOP_DIR)/plant-oscillator.log && ! grep -q '^exit 0$$' $(TBTOP_DIR)/plant-oscillator.log
+	for what in "PHY reset" register "core reset" "lane lock"; do \
+	  grep -q "planted fault caught: oscillator-kept by the $$what check" $(TBTOP_DIR)/plant-oscillator.log \
+	    || { echo "planted oscillator-kept fault missed by the $$what check"; exit 1; }; \
+	  echo "planted oscillator-kept fault caught by the $$what check"; \
+	done
+
 # Release runs, outside CI: the full-length scenarios and the short one on
 # fourteen seeds, each with its figures
 .PHONY: coverage
