@@ -112,34 +112,43 @@ module cmd_encoder
     // Scrambler
     // The state holds still from one cycle before the toggle until the next
     // slot starts, so the serializer samples it without a copy of its own.
+    // The state and the toggle are never reset, because the serializer is
+    // not reached by the core reset. Clearing the state could change a frame
+    // still to be sampled, and clearing the toggle could announce one. The
+    // reset only stops both, and the first frame after it is scrambled from
+    // a zero state instead.
+    /* verilator lint_off PROCASSINIT */
+    initial begin
+        scrambled    = '0;
+        frame_toggle = 1'b0;
+    end
+    /* verilator lint_on PROCASSINIT */
     logic scrambled_valid;
 
-    always_ff @(posedge core_clk) begin
-        if (core_rst) begin
-            scrambled       <= '0;
+    always_ff @(posedge core_clk)
+        if (!core_rst && slot_start)
+            scrambled <= scramble_payload({slow_bits, data_field}, sync_armed ? '0 : scrambled);
+
+    always_ff @(posedge core_clk)
+        if (core_rst)
             scrambled_valid <= 1'b0;
-        end else begin
+        else
             scrambled_valid <= slot_start;
-            if (slot_start)
-                scrambled <= scramble_payload({slow_bits, data_field}, scrambled);
-        end
-    end
+
+    always_ff @(posedge core_clk)
+        if (!core_rst && scrambled_valid)
+            frame_toggle <= !frame_toggle;
 
     // The frame count saturates on the carry out of its increment
     logic [32:0] frames_next;
 
     assign frames_next = {1'b0, frames_sent} + 33'd1;
 
-    always_ff @(posedge core_clk) begin
-        if (core_rst) begin
-            frame_toggle <= 1'b0;
-            frames_sent  <= '0;
-        end else if (scrambled_valid) begin
-            frame_toggle <= !frame_toggle;
-            if (!frames_next[32])
-                frames_sent <= frames_next[31:0];
-        end
-    end
+    always_ff @(posedge core_clk)
+        if (core_rst)
+            frames_sent <= '0;
+        else if (scrambled_valid && !frames_next[32])
+            frames_sent <= frames_next[31:0];
 
     // Register read
     always_comb begin
