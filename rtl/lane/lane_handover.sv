@@ -246,24 +246,33 @@ module lane_handover (
     end
 
   // Decoder feedback, toggle one cycle after the data
+  //
+  // The toggle and the bits it announces are never reset, because the lane
+  // side is not reached by the core reset. The reset only stops them.
+  /* verilator lint_off PROCASSINIT */
+  initial begin
+    lane_fb_toggle = 1'b0;
+    lane_fb_bits   = '0;
+    lane_fb_bad    = 1'b0;
+  end
+  /* verilator lint_on PROCASSINIT */
   logic fb_due;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      fb_due         <= 1'b0;
-      lane_fb_toggle <= 1'b0;
-      lane_fb_bits   <= '0;
-      lane_fb_bad    <= 1'b0;
-    end else begin
+  always_ff @(posedge clk)
+    if (rst)
+      fb_due <= 1'b0;
+    else
       fb_due <= fb_valid;
-      if (fb_valid) begin
-        lane_fb_bits <= fb_bits;
-        lane_fb_bad  <= fb_bad;
-      end
-      if (fb_due)
-        lane_fb_toggle <= !lane_fb_toggle;
+
+  always_ff @(posedge clk)
+    if (!rst && fb_valid) begin
+      lane_fb_bits <= fb_bits;
+      lane_fb_bad  <= fb_bad;
     end
-  end
+
+  always_ff @(posedge clk)
+    if (!rst && fb_due)
+      lane_fb_toggle <= !lane_fb_toggle;
 
   // Status: [4:0] last arrival phase, [9:5] decided arrival phase,
   // [14:10] release phase, [15] decided
