@@ -177,6 +177,14 @@ reset has reached them. On the device every flip-flop starts at zero, but a
 four-state simulation without the initial values carries an unknown through
 those crossings to the RGMII, MDIO and command pins (``make xprop-top``).
 
+The command frames and the decoder feedback cross from the core into the
+lane clocks, which the core reset does not reach. Their toggles and the
+holding registers they announce (``cmd_encoder.scrambled`` and
+``frame_toggle``, ``lane_handover.lane_fb_*``) are therefore never reset.
+They start from their configuration value, and the core reset only stops
+them, so it never makes a toggle edge or changes a value still to be
+sampled.
+
 The probe interval register and its timer in ``core_regs`` are reset by the
 configuration reset only (``slot_rst`` of ``core_top``), like the lanes'
 slot decisions, so a core reset leaves the lanes' probe cadence running.
@@ -251,7 +259,7 @@ boundary, which the guard keeps at least five lane cycles later. The payload
 is taken from scrambler flops that change a core cycle before the toggle,
 which adds 12.5 ns to that. The next frame comes at least 37 ns after the
 sample. The command path testbench releases the core at 60 lane phases and
-measures at least 62 ns between a change of the frame and its sample, and
+measures at least 74 ns between a change of the frame and its sample, and
 46 ns from the sample to the next change.
 
 The probe toggle flips at the end of each probe interval, so it holds for

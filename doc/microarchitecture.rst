@@ -491,6 +491,11 @@ registered at the release from the hold registers, so a waiting frame
 released in the cycle a new frame arrives at the release phase keeps its own
 bank and flags, and the decoder still sees every frame.
 
+``lane_fb_toggle``, ``lane_fb_bits`` and ``lane_fb_bad`` are not reset, for
+the same reason as the command encoder's outputs. The lane side is not
+reached by the core reset, so the reset only stops them and never makes a
+toggle edge or changes the feedback of a toggle still being synchronized.
+
 ``check-lanecore-handover`` runs two hand-overs on one decoder pair at every
 lane and partner arrival phase, at the first decision and after a core
 reset, and requires every frame announced after the reset at the pair, no
@@ -1791,9 +1796,9 @@ serializer's frame boundary, one frame on the line and one frame of decoding
 in the hybrid, so no frame reaches a hybrid after its target has passed. A
 command written less than 40 or more than 32,767 crossings ahead is never
 sent, and its pending bit clears in the next frame. Writing code 0 cancels a
-pending command. The scrambler state starts at zero after a core reset, and
-the first frame slot after a core reset schedules a BX sync for crossing
-``SYNC_CROSSING`` = 2,048, which starts the new epoch's tags on every hybrid.
+pending command. The first frame after a core reset is scrambled from a zero
+state, and its slot schedules a BX sync for crossing ``SYNC_CROSSING`` =
+2,048, which starts the new epoch's tags on every hybrid.
 A shorter lead would end before the hybrids' command receivers had relocked
 after the zero frames sent during the reset (32 frames, 8 us).
 
@@ -1803,6 +1808,15 @@ and the BCH parity are added by the serializer. The state is written at the
 start of the slot and the toggle flips one core cycle later, so
 ``scrambled`` stands still from one cycle before its toggle to the start of
 the next slot.
+
+Neither ``scrambled`` nor ``frame_toggle`` is reset, because the serializer
+is not reached by the core reset. A reset that cleared the toggle would make
+an edge whenever the toggle was 1, and the serializer would send the cleared
+payload as a frame with a valid header. A reset that cleared the payload
+could do the same to a frame announced just before it. The core reset only
+stops both registers, so the last frame announced before it goes out as
+built and zero frames follow until the first frame after the release. Both
+start from zero at configuration.
 
 ``cmd_serializer`` (lane clock of its side, one per command pair) samples the
 payload at the frame boundary that follows its toggle and sends the frame

@@ -13,8 +13,8 @@
 //   core_rst  reference missing, sequence not finished, or CONTROL bit 1. The
 //             merger, decoders, splitters and the core side of every crossing
 //             start empty. The system side drops partial data and writes an
-//             abort record for an open event. The command encoders restart
-//             their scramblers from zero and schedule a BX sync.
+//             abort record for an open event. The command encoders stop,
+//             then scramble their first frame from zero and schedule a BX sync.
 //   lane_rst  reference missing, sequence not finished, or CONTROL bit 2. Every
 //             lane of that side loses lock and trains again. The command
 //             serializers send nothing until the next frame from the core.
