@@ -54,6 +54,28 @@ check-cmd_path:
 		cmd_path_tb -- $(CMD_PATH_SOURCES) --
 	grep -q 'position copy of codeword' $(BUILD)/top/copy_upper/run.log
 
+# Command pair across 40 core resets at every phase of the frame slot, clean,
+# with a header frame placed on the line during one reset and with the first
+# frame after one release scrambled from a wrong state
+CHECKS += cmd_reset
+CMD_RESET_SOURCES := rtl/pkg/frame_pkg.sv rtl/core/bx_counter.sv rtl/decoder/cmd_encoder.sv \
+	rtl/decoder/cmd_serializer.sv tb/top_dev/cmd_reset_tb.sv
+
+check-cmd_reset:
+	mkdir -p $(BUILD)/top
+	iverilog -g2012 -o $(BUILD)/top/cmd_reset_tb $(CMD_RESET_SOURCES)
+	vvp -n $(BUILD)/top/cmd_reset_tb | tee $(BUILD)/top/cmd_reset.log | tail -4
+	grep -q '^PASS' $(BUILD)/top/cmd_reset.log
+	! grep -q '^ERROR' $(BUILD)/top/cmd_reset.log
+	for plant in window first; do \
+		if vvp -n $(BUILD)/top/cmd_reset_tb +plant=$$plant > $(BUILD)/top/cmd_reset_$$plant.log 2>&1; then \
+			echo "planted $$plant fault was not caught"; exit 1; fi; \
+	done
+	grep -q 'frame with a header during the core reset' $(BUILD)/top/cmd_reset_window.log
+	@echo "planted header frame during a reset caught"
+	grep -q "first frame after the release is not the encoder's first frame" $(BUILD)/top/cmd_reset_first.log
+	@echo "planted first frame from a wrong scrambler state caught"
+
 # Out-of-context timing of the command path, four seeds side by side, at a
 # third above each unit's clock
 OOC_DIR   := $(BUILD)/top/ooc
