@@ -61,8 +61,10 @@ Port               In reset and after                     Clock missing
                    core reset and until the encoder's
                    first frame, zero frames (no header),
                    which a hybrid sees as a lost command
-                   link. The first frames after a core
-                   reset carry BX sync for crossing
+                   link. A frame that the encoder built
+                   before the reset still goes out. From
+                   the second frame after a core reset
+                   on, frames carry BX sync for crossing
                    2,048.
 ``fwd_clk_pad``    No reset, runs whenever the reference  Stops when the sequencer resets the
                    PLL runs.                              reference PLL, about 1 us after the
