@@ -18,6 +18,7 @@ module frag_buffer
   input  logic [47:0] request_word,
   output logic        request_ready,
   output logic [10:0] words_held,
+  output logic [10:0] words_queued,
 
   // Merger side
   output logic        head_valid,
@@ -93,7 +94,7 @@ module frag_buffer
   // that group are written again from previous_high. An append at position 0
   // or 1 also writes part of the next position's old word, which has been
   // read by then, because the splitter appends only with at most 1,534 words
-  // held.
+  // queued.
   logic [35:0] high_data;
   logic [3:0]  high_groups;
 
@@ -364,13 +365,21 @@ module frag_buffer
 
   // Word accounting
   //
-  // The head counts as taken when it is loaded, not when it is popped, and
-  // drained leaves it out, as for a head held outside the FIFO.
+  // words_held counts a word until it leaves the FIFO, so the head is
+  // counted until its pop. words_queued and drained leave a loaded head
+  // out, as for a head held outside the FIFO. The head's entry has already
+  // been read from the block RAM, so the splitter's room checks use
+  // words_queued.
   always_ff @(posedge clk)
-    if (rst)
-      words_held <= '0;
-    else if (append != taken)
-      words_held <= words_held + {{10{!append}}, 1'b1};
+    if (rst) begin
+      words_held   <= '0;
+      words_queued <= '0;
+    end else begin
+      if (append != release_word)
+        words_held <= words_held + {{10{!append}}, 1'b1};
+      if (append != taken)
+        words_queued <= words_queued + {{10{!append}}, 1'b1};
+    end
 
   assign drained = !unfetched && !stage_valid && fifo_level == {2'd0, head_valid};
 

@@ -29,6 +29,7 @@ module ref_lane_splitter
   output logic [47:0] request_word,
   input  logic        request_ready,
   input  logic [10:0] words_held,
+  input  logic [10:0] words_queued,
 
   // Merger
   output logic [31:0] watermark,
@@ -44,9 +45,10 @@ module ref_lane_splitter
   localparam logic [10:0] BUSY_SET   = 11'd1480;
   localparam logic [10:0] BUSY_CLEAR = 11'd1400;
 
-  // Space checks against 1,536 words. A word written at group position 0
-  // or 1 also needs the next old word read, so one word needs two free, and
-  // three more are kept back for a gap record.
+  // Space checks against 1,536 words, made on the buffer's words_queued.
+  // A word written at group position 0 or 1 also needs the next old word
+  // read, so one word needs two free, and three more are kept back for a
+  // gap record.
   localparam logic [10:0] ROOM_GAP    = 11'd1533;
   localparam logic [10:0] ROOM_WORD   = 11'd1532;
   localparam logic [10:0] ROOM_HEADER = 11'd1531;
@@ -202,7 +204,7 @@ module ref_lane_splitter
   logic        room_header;
 
   assign need_tag_base = !last_upper_valid || last_upper != value[31:16];
-  assign room_header   = words_held <= (need_tag_base ? ROOM_HEADER : ROOM_WORD);
+  assign room_header   = words_queued <= (need_tag_base ? ROOM_HEADER : ROOM_WORD);
 
   // Every watermark move is a raise to a fragment's tag at its close, or to
   // the value of the word in hand (T - 1 for a header, which is also B of
@@ -331,7 +333,7 @@ module ref_lane_splitter
                       dropping       <= drop_remaining != 8'd1;
                     end else if (!open) begin
                       count_format <= 1'b1;
-                    end else if (words_held > ROOM_WORD) begin
+                    end else if (words_queued > ROOM_WORD) begin
                       // the fragment ends at the first hit that does not fit
                       count_overflow        <= 1'b1;
                       drop_remaining        <= announced - received - 8'd1;
@@ -419,8 +421,8 @@ module ref_lane_splitter
         VALUE_CHECK:
           if (!lane_up || gap_pending) begin
             if (gap_pending && raise) begin
-              if (is_header ? words_held <= (need_tag_base ? ROOM_HEADER : ROOM_WORD) - 11'd2
-                            : words_held <= ROOM_GAP) begin
+              if (is_header ? words_queued <= (need_tag_base ? ROOM_HEADER : ROOM_WORD) - 11'd2
+                            : words_queued <= ROOM_GAP) begin
                 state <= GAP_START;
               end else begin
                 count_overflow    <= is_header;

@@ -20,6 +20,7 @@ module tb_lane_core;
   logic [1:0]  request_op;
   logic [47:0] request_word;
   logic [10:0] words_held;
+  logic [10:0] words_queued;
   logic [31:0] watermark;
   logic        lane_up, busy;
   logic        counters_clear = 1'b0;
@@ -433,8 +434,8 @@ module tb_lane_core;
         fail($sformatf("busy %b at %0d words held", busy, words_held));
       // a word written at group position 0 or 1 also overwrites part of the
       // next old word, which must have been read
-      if (buffer.append && words_held > 11'd1534)
-        fail($sformatf("append with %0d words held", words_held));
+      if (buffer.append && words_queued > 11'd1534)
+        fail($sformatf("append with %0d words queued", words_queued));
     end
   end
 

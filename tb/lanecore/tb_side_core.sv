@@ -33,6 +33,7 @@ module tb_side_core;
   logic [2*LANES-1:0]  request_op [2];
   logic [48*LANES-1:0] request_word [2];
   logic [11*LANES-1:0] words_held [2];
+  logic [11*LANES-1:0] words_queued [2];
   logic [32*LANES-1:0] watermark [2];
   logic [LANES-1:0]    lane_up [2];
   logic [LANES-1:0]    busy [2];
@@ -50,7 +51,8 @@ module tb_side_core;
   side_splitter #(.LANES(LANES)) engine (
     .clk, .rst, .word_valid, .word, .word_marked, .locked, .bx_count, .epoch_open(1'b1),
     .request_valid(request_valid[0]), .request_op(request_op[0]), .request_word(request_word[0]),
-    .request_ready(request_ready[0]), .words_held(words_held[0]), .watermark(watermark[0]),
+    .request_ready(request_ready[0]), .words_held(words_held[0]), .words_queued(words_queued[0]),
+    .watermark(watermark[0]),
     .lane_up(lane_up[0]), .busy(busy[0]), .counts(counts[0]), .counters_clear,
     .most_words_held(most_words_held[0])
   );
@@ -61,7 +63,8 @@ module tb_side_core;
       .locked(locked[i]), .bx_count, .epoch_open(1'b1),
       .request_valid(request_valid[1][i]), .request_op(request_op[1][2*i +: 2]),
       .request_word(request_word[1][48*i +: 48]), .request_ready(request_ready[1][i]),
-      .words_held(words_held[1][11*i +: 11]), .watermark(watermark[1][32*i +: 32]),
+      .words_held(words_held[1][11*i +: 11]), .words_queued(words_queued[1][11*i +: 11]),
+      .watermark(watermark[1][32*i +: 32]),
       .lane_up(lane_up[1][i]), .busy(busy[1][i]), .counts(counts[1][6*i +: 6]), .counters_clear,
       .most_words_held(most_words_held[1][11*i +: 11])
     );
@@ -74,7 +77,7 @@ module tb_side_core;
         .clk, .rst,
         .request_valid(request_valid[s][i]), .request_op(request_op[s][2*i +: 2]),
         .request_word(request_word[s][48*i +: 48]), .request_ready(request_ready[s][i]),
-        .words_held(words_held[s][11*i +: 11]),
+        .words_held(words_held[s][11*i +: 11]), .words_queued(words_queued[s][11*i +: 11]),
         .head_valid(head_valid[s][i]), .head_is_gap(head_is_gap[s][i]), .head_tag(head_tag[s][32*i +: 32]),
         .head_gap_end(head_gap_end[s][32*i +: 32]), .head_word(head_word[s][48*i +: 48]),
         .head_hits(), .head_pop(head_pop[s][i]),
@@ -129,6 +132,19 @@ module tb_side_core;
       end
     end
   end
+
+  // Deepest level of every buffer. A head counts until its pop, and the
+  // two sides' mergers pop at random, so each side's most_words_held is
+  // checked against its own buffers rather than against the other side.
+  logic [10:0] deepest [2][LANES];
+
+  always_ff @(posedge clk)
+    for (int s = 0; s < 2; s++)
+      for (int i = 0; i < LANES; i++)
+        if (rst)
+          deepest[s][i] <= '0;
+        else if (words_held[s][11*i +: 11] > deepest[s][i])
+          deepest[s][i] <= words_held[s][11*i +: 11];
 
   for (genvar i = 0; i < LANES; i++) begin : g_compare
     initial begin
@@ -332,9 +348,13 @@ module tb_side_core;
     wait (lanes_checked == LANES);
     for (int i = 0; i < LANES; i++) begin
       if (watermark[0][32*i +: 32] !== watermark[1][32*i +: 32] || lane_up[0][i] !== lane_up[1][i] ||
-          busy[0][i] !== busy[1][i] || most_words_held[0][11*i +: 11] !== most_words_held[1][11*i +: 11])
+          busy[0][i] !== busy[1][i])
         fail($sformatf("lane %0d: watermark %h up %b, per-lane %h up %b", i, watermark[0][32*i +: 32],
                        lane_up[0][i], watermark[1][32*i +: 32], lane_up[1][i]));
+      for (int s = 0; s < 2; s++)
+        if (most_words_held[s][11*i +: 11] !== deepest[s][i])
+          fail($sformatf("lane %0d side %0d: most_words_held %0d, deepest level %0d", i, s,
+                         most_words_held[s][11*i +: 11], deepest[s][i]));
       for (int k = 0; k < 6; k++)
         if (pulses[0][i][k] != pulses[1][i][k])
           fail($sformatf("lane %0d: %0d pulses of kind %0d, per-lane %0d", i, pulses[0][i][k], k + 2,
