@@ -163,10 +163,14 @@ lanecore-core-tb:
 CHECKS += lanecore-core
 check-lanecore-core: lanecore-core-tb
 	set -e; for seed in 1 2 3 4; do \
-		$(LANECORE_BUILD)/tb_core/tb_core +verilator+seed+$$seed | grep -v '^- ' | tail -2; \
+		$(LANECORE_BUILD)/tb_core/tb_core +verilator+seed+$$seed > $(LANECORE_BUILD)/core-seed$$seed.log 2>&1 || \
+			{ grep -v '^- ' $(LANECORE_BUILD)/core-seed$$seed.log | tail -20; exit 1; }; \
+		grep -v '^- ' $(LANECORE_BUILD)/core-seed$$seed.log | tail -2; \
 	done
 	set -e; for seed in 1 2 3 4; do \
-		$(LANECORE_BUILD)/tb_side/tb_side +verilator+seed+$$seed | grep -v '^- ' | tail -1; \
+		$(LANECORE_BUILD)/tb_side/tb_side +verilator+seed+$$seed > $(LANECORE_BUILD)/side-seed$$seed.log 2>&1 || \
+			{ grep -v '^- ' $(LANECORE_BUILD)/side-seed$$seed.log | tail -20; exit 1; }; \
+		grep -v '^- ' $(LANECORE_BUILD)/side-seed$$seed.log | tail -1; \
 	done
 	if $(LANECORE_BUILD)/tb_side/tb_side +plant=1 > $(LANECORE_BUILD)/side-plant.log 2>&1; then \
 		echo "corrupted per-lane word not caught"; exit 1; fi
