@@ -858,7 +858,9 @@ Port               Dir  Width   Meaning
                                 ``[35:9]`` are written)
 ``request_ready``  in   1       the buffer takes the request when both are
                                 high
-``words_held``     in   11      stored words not yet taken by the reader
+``words_held``     in   11      stored words, the head included until its
+                                pop
+``words_queued``   in   11      ``words_held`` without a loaded head
 =================  ===  ======  ==============================================
 
 The buffer takes every request at once (``request_ready`` is high outside
@@ -886,13 +888,15 @@ the next position's word, and a word at position 1 or 2 is written together
 with the top bits of the word before it (``[47:45]`` or ``[47:42]``), which
 the buffer keeps for that purpose. The old word at the next position must
 have been read first, so the buffer takes an append only with at most 1,534
-words held. The splitter keeps three more in reserve for a gap record, so
-fragment data stops at 1,533 words and the headroom above the busy level is
-53 words (13 us at 4 words/us) rather than 56.
+words queued. The splitter keeps three more in reserve for a gap record, so
+fragment data stops at 1,533 words queued, or 1,534 held with a head loaded,
+and the headroom above the busy level is 54 words (13.5 us at 4 words/us)
+rather than 56.
 
 Besides the merger port, each lane of ``side_splitter`` has these ports
 (lane ``i`` of the engine in bit ``i``, or in the ``i``-th field of a wider
-port), and ``frag_buffer`` has the request ports above and ``words_held``.
+port), and ``frag_buffer`` has the request ports above, ``words_held`` and
+``words_queued``.
 
 =======================  ===  ======  ========================================
 Port                     Dir  Width   Meaning
@@ -986,11 +990,13 @@ this ends the stream after exactly ``head_word[29:22]`` hits, and the lane
 test fails on a hit offered after the count. A hit with no fragment to
 stream is never stored and would be dropped.
 
-``words_held`` counts a header or gap end as taken when it becomes the head,
-not when it is popped, and ``drained`` leaves the head out. Both therefore
-behave as they would with the head held in a register of its own. A hit in
-the output register is no longer counted either, so ``words_held`` and
-busy can be one word low for a few cycles.
+``words_held`` counts a word until it leaves the FIFO, so the head is
+counted until its pop, and it drives busy, ``MOST_WORDS_HELD`` and
+``WORDS_HELD``. ``words_queued`` and ``drained`` leave a loaded head out, as
+they would with the head held in a register of its own. The head's entry
+has already been read from the block RAM, so the splitter's room checks use
+``words_queued``. A hit in the output register is no longer counted, so
+``words_held`` and busy can be one word low for a few cycles.
 
 ==================================================  ===============  ==========
 Register or memory                                  Bits             Reset
@@ -1005,7 +1011,7 @@ Positions covered by it                             2                yes
 Entry 3 read in the last cycle                      1                no
 FIFO write and read pointers                        6                yes
 Kind copy read pointer                              2                yes
-``words_held``                                      11               yes
+``words_held``, ``words_queued``                    22               yes
 ``head_valid``, hit stream flag                     2                yes
 Hit output register, valid and word                 1 + 48           valid only
 Upper tag half                                      16               yes
