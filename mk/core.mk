@@ -437,6 +437,39 @@ check-core_top_read:
 		core_top_read_tb -- $(CORE_TOP_RTL) tb/core/core_top_read_tb.sv --
 	grep -q 'crossing count .* apart from bx_count' $(CORE_TOP_READ)/bx-copy/run.log
 
+# One lane's buffer level read over the register bus with the merger
+# stopped. WORDS_HELD and MOST_WORDS_HELD must count every word held, the
+# fragment at the head too, and LANE_BUSY must rise with the 1,480th word
+# and fall at 1,400. A copy of the splitter whose levels are a word high
+# must fail at both, and so must a run expecting 100 words too many.
+WORDS_HELD_DIR := $(CORE_BUILD)/words_held
+WORDS_HELD_SRC := $(CORE_TOP_RTL) tb/core/words_held_tb.sv
+
+CHECKS += core_words_held
+check-core_words_held:
+	mkdir -p $(WORDS_HELD_DIR)
+	sed -e "s/BUSY_SET   = 11'd1480;/BUSY_SET   = 11'd1481;/" -e "s/BUSY_CLEAR = 11'd1400;/BUSY_CLEAR = 11'd1401;/" \
+		rtl/core/lane_splitter.sv > $(WORDS_HELD_DIR)/lane_splitter.sv
+	grep -q "BUSY_SET   = 11'd1481;" $(WORDS_HELD_DIR)/lane_splitter.sv
+	grep -q "BUSY_CLEAR = 11'd1401;" $(WORDS_HELD_DIR)/lane_splitter.sv
+	verilator --binary --timing -Wno-fatal -O1 -j 3 --top-module words_held_tb -Mdir $(WORDS_HELD_DIR)/good \
+		$(WORDS_HELD_SRC) -o tb > $(WORDS_HELD_DIR)/good.log 2>&1 || { tail -30 $(WORDS_HELD_DIR)/good.log; exit 1; }
+	verilator --binary --timing -Wno-fatal -O1 -j 3 --top-module words_held_tb -Mdir $(WORDS_HELD_DIR)/planted \
+		$(subst rtl/core/lane_splitter.sv,$(WORDS_HELD_DIR)/lane_splitter.sv,$(WORDS_HELD_SRC)) -o tb \
+		> $(WORDS_HELD_DIR)/planted.log 2>&1 || { tail -30 $(WORDS_HELD_DIR)/planted.log; exit 1; }
+	timeout 300 $(WORDS_HELD_DIR)/planted/tb > $(WORDS_HELD_DIR)/planted-run.log 2>&1 || true
+	grep -q '^FAIL words_held' $(WORDS_HELD_DIR)/planted-run.log
+	grep -q 'LANE_BUSY bit 19 reads 0 with 1480 words held' $(WORDS_HELD_DIR)/planted-run.log
+	grep -q 'LANE_BUSY bit 19 reads 0 with 1401 words held' $(WORDS_HELD_DIR)/planted-run.log
+	@echo "busy levels a word high caught"
+	timeout 300 $(WORDS_HELD_DIR)/good/tb +plant=1 > $(WORDS_HELD_DIR)/plant-run.log 2>&1 || true
+	grep -q '^FAIL words_held' $(WORDS_HELD_DIR)/plant-run.log
+	grep -q 'WORDS_HELD reads [0-9]* with 104 words held' $(WORDS_HELD_DIR)/plant-run.log
+	@echo "wrong expected WORDS_HELD caught"
+	timeout 300 $(WORDS_HELD_DIR)/good/tb > $(WORDS_HELD_DIR)/run.log 2>&1 || true
+	grep '^ERROR\|^PASS\|^FAIL' $(WORDS_HELD_DIR)/run.log | tail -12
+	grep -q '^PASS words_held' $(WORDS_HELD_DIR)/run.log
+
 CHECKS += core_lint
 check-core_lint:
 	verilator --lint-only -Wall --top-module merger $(MERGER_RTL)
