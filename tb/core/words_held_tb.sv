@@ -189,8 +189,8 @@ module words_held_tb;
       fail($sformatf("WORDS_HELD stays at %0d, expected %0d", held, words));
   endtask
 
-  // Events built since the counters were cleared, then time for the last
-  // one's hits to leave the buffer
+  // EVENTS reaching a count, then time for the last event's hits to leave
+  // the buffer
   task automatic wait_events(input int count);
     logic [31:0] built;
     int          polls;
