@@ -670,8 +670,8 @@ Port               Dir  Width   Meaning
 ``drained``        out  1       nothing closed is waiting behind the head
 =================  ===  ======  ==============================================
 
-The words held count every stored word, control words included. Capacity is
-1,536 words.
+The words held count every stored word, control words included. The buffer
+has entries for 1,536 words, of which the splitter fills 1,534 (below).
 
 Each hit of the popped fragment moves from the word FIFO into an output
 register whenever that register is empty or being taken, whatever
@@ -895,8 +895,7 @@ the buffer keeps for that purpose. The old word at the next position must
 have been read first, so the buffer takes an append only with at most 1,534
 words queued. The splitter keeps three more in reserve for a gap record, so
 fragment data stops at 1,533 words queued, or 1,534 held with a head loaded,
-and the headroom above the busy level is 54 words (13.5 us at 4 words/us)
-rather than 56.
+and the headroom above the busy level is 54 words (13.5 us at 4 words/us).
 
 Besides the merger port, each lane of ``side_splitter`` has these ports
 (lane ``i`` of the engine in bit ``i``, or in the ``i``-th field of a wider

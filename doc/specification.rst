@@ -325,8 +325,10 @@ Fragment buffering
 
 The splitter parses one word a frame. A header opens a fragment, which is
 written into the lane's 2048 x 36 fragment buffer as it arrives. Three
-48-bit words are packed into four 36-bit entries, so a buffer holds 1,536
-words. The fragment closes when its announced hit count has arrived. It
+48-bit words are packed into four 36-bit entries, so a buffer has entries
+for 1,536 words. The splitter fills 1,534 of them, because a word written at
+row position 0 or 1 needs the next old word read first and room is kept for
+a gap record. The fragment closes when its announced hit count has arrived. It
 closes early, as truncated, when a header comes first, when an idle word
 says its tag is complete, when a marked frame interrupts it, or when the
 lane loses lock. Any other idle word inside a fragment is a pause, because a
@@ -820,12 +822,12 @@ every 40 cycles.
 Busy loop
 ~~~~~~~~~
 
-The headroom above the busy level is 56 words (1,536 - 1,480), which covers
-14 us at 4 words/us. The concentrator's share of the loop is under 2 us:
+The headroom above the busy level is 54 words (1,534 - 1,480), which covers
+13.5 us at 4 words/us. The concentrator's share of the loop is under 2 us:
 up to one frame until busy enters a command frame, one frame of
 serialization, and about two frames of receive pipeline for words already
 on their way. The hybrid's share is assumed to be at most 4 us. The loop is
-about 6 us against 14 us of headroom.
+about 6 us against 13.5 us of headroom.
 
 Register map
 ------------
