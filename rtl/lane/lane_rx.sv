@@ -9,8 +9,9 @@
 // the core clock, and announced with a toggle. The sampling point is kept in
 // the eye by probing either side of it, once a probe interval that the core
 // sets, and back to back after a failed probe. Every half frame sampled
-// during a probe is checked codeword by codeword here. A bad codeword fails
-// the probe and sends its frame to the decoder flagged as damaged.
+// during a probe is checked codeword by codeword here, and by the header
+// that starts or follows it. A bad codeword or header fails the probe and
+// sends its frame to the decoder flagged as damaged.
 module lane_rx
   import frame_pkg::HEADER, frame_pkg::GENERATOR;
 #(
@@ -456,20 +457,34 @@ module lane_rx
   // The decoder would correct most of these errors, but a probe that
   // strays into the edge of the eye can put three or more wrong bits into
   // one codeword, which the decoder may turn into a wrong word unmarked.
+  //
+  // Past the edge the bits arrive one place early or late. A half taken
+  // wholly one place off still holds valid codewords, because the bits of
+  // its four codewords lie side by side and the code is cyclic. The header
+  // on the lock beat then sits one place off, so it fails the upper half
+  // after it, held in header_wrong until the slip beat, and the lower half
+  // before it, which a shift reaching past the frame's end leaves off too.
   logic       away;
   logic [7:0] away_history;
   logic       half_away;
   logic       half_failed;
   logic       upper_failed;
+  logic       header_missing;
+  logic       header_wrong;
 
-  assign away        = state == TRACK && (probe_state == PROBE_OUT || probe_state == PROBE_BACK);
-  assign half_failed = half_away && !half_clean;
+  assign away           = state == TRACK && (probe_state == PROBE_OUT || probe_state == PROBE_BACK);
+  assign header_missing = at_lock_beat && aligned != HEADER;
+  assign half_failed    = half_away && (!half_clean || header_wrong || header_missing);
 
   always_ff @(posedge clk) begin
     away_history <= {away_history[6:0], away};
     half_away    <= (!half_start && half_away) || (|away_history);
     if (at_slip_beat)
       upper_failed <= half_failed;
+    if (at_lock_beat)
+      header_wrong <= header_missing;
+    else if (at_slip_beat)
+      header_wrong <= 1'b0;
   end
 
   // Slow-moving terms, registered off the control paths. Outside a probe the
