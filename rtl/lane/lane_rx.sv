@@ -302,11 +302,12 @@ module lane_rx
   // the rising edge of a pulse, so it is stable for a full cycle before the
   // falling edge of MOVE, where the cell samples it. A new request may
   // arrive during the last pulse of the previous one, which turns the delay
-  // round after two cycles at the far tap.
+  // round after two or more cycles at the far tap.
   //
   // move_idle (no request and no step left) is registered from the next
   // values of step_request and steps_left, because every control event
-  // waits for it.
+  // waits for it. A pulse held back by step_hold is still owed, so it keeps
+  // move_idle low.
   logic [6:0] tap;
   logic [6:0] steps_left;
   logic       step_up;
@@ -317,17 +318,18 @@ module lane_rx
   logic       move_idle;
   logic       pulse;
   logic       pulse_up;
+  logic       step_hold;
 
   logic [6:0] steps_now;
 
   assign steps_now = step_request ? step_count : steps_left;
-  assign pulse     = !delay_move && steps_now != 7'd0;
+  assign pulse     = !delay_move && !step_hold && steps_now != 7'd0;
   assign pulse_up  = step_request ? step_request_up : step_up;
 
   always_ff @(posedge clk) begin
     delay_load <= idle;
     move_idle  <= !step_request_next
-                  && (idle || steps_now == 7'd0 || (steps_now == 7'd1 && !delay_move));
+                  && (idle || steps_now == 7'd0 || (steps_now == 7'd1 && !delay_move) && !step_hold);
     if (idle) begin
       tap        <= 7'(TAP_START);
       steps_left <= '0;
@@ -546,6 +548,47 @@ module lane_rx
     nudge_now   = verdict_now && probe_result;
     slip_now    = state == JUMP && move_idle && at_slip_beat;
     loss_now    = header_counted && !header_good && miss_count == 2'(LOSS_FRAMES - 1);
+  end
+
+  // Probe steps kept clear of the mid-frame boundary
+  //
+  // A shift that starts at the slip beat behind a correct upper half and
+  // ends on the frame's last beat passes every check. So we hold back the
+  // outward steps of a probe from the third beat after the lock beat up to
+  // the slip beat. A step reaches `aligned` 3 to 9 cycles after its pulse
+  // is decided, so a probe then crosses the edge at least four beats from
+  // the slip beat, and the half that mixes the two taps passes with a wrong
+  // word at a chance of about 2^-16 at most. Two cases remain, and each
+  // passes only if the shift also ends on the frame's last beat. On a
+  // jittered edge the lower half passes one place off only if every sample
+  // of the tap held over the slip beat took its own bit before it and the
+  // neighbour after it, at most 4^-n for n samples each side whose
+  // neighbours differ. And drift can carry the edge across the held tap,
+  // at 7.5 ps/us in about one hold of 30 that falls on the edge tap.
+  //
+  // Steps back towards the centre, and any step at the frame start, need no
+  // hold, because a shift that ends anywhere or starts at the frame start
+  // leaves a wrong header or a mixed half in the frame concerned. Once a
+  // header taken on the way out is missing the probe is past the edge, and
+  // the rest of its steps go unheld, so a failing probe stays past the edge
+  // for at most one hold longer. The state terms lag by a cycle, which
+  // delays only the first step of a return.
+  logic [1:0] lock_beat_since;
+  logic       beat_window;
+  logic       beat_window_next;
+  logic       probe_past;
+
+  assign beat_window_next = !at_slip_beat && (beat_window || lock_beat_since[1]);
+
+  always_ff @(posedge clk) begin
+    lock_beat_since <= {lock_beat_since[0], at_lock_beat};
+    beat_window     <= beat_window_next;
+    if (probe_state != PROBE_OUT)
+      probe_past <= 1'b0;
+    else if (header_missing)
+      probe_past <= 1'b1;
+    step_hold <= beat_window_next
+                 && (probe_now || state == TRACK && probe_state == PROBE_OUT && !probe_past);
   end
 
   // Delay requests
