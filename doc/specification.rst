@@ -213,14 +213,28 @@ A bit lasts 2,083 ps and a delay tap is 25 ps, so the 128-tap delay line
 spans about one and a half bit periods. While searching, the receiver moves
 the delay by half a bit whenever no offset has looked promising for 24
 frames. After lock it tracks the eye by probing. It moves the sampling point
-up to 24 taps (600 ps) to one side, holds it there for two cycles and
-returns, and checks every codeword of the half frames sampled meanwhile
-against the code. A bad codeword fails the probe, moves the centre away from
+up to 24 taps (600 ps) to one side, holds it there for at least two cycles
+and returns, and checks every codeword of the half frames sampled meanwhile
+against the code, as well as the header that starts or follows each of those
+halves. A bad codeword or header fails the probe, moves the centre away from
 that side, and flags its frame to the decoder as damaged, so the decoder
 marks it. Any pattern of up to four wrong bits in a codeword is caught,
 because the code's minimum distance is 5. The decoder's corrected-bit
 feedback is not used for tracking, because frames sampled at the centre
 cannot be told apart from probed ones by the time it arrives.
+
+A probe that passes the edge of the eye takes the bits one place early or
+late. The code is cyclic and the four codewords of a half lie side by side,
+so a half taken wholly one place off still holds valid codewords, and only
+the header shows the shift. A shift that starts exactly in the middle of a
+frame and ends with it would leave both headers in place. The receiver
+therefore makes no outward probe step in the 13 lane cycles that end at the
+middle of a frame, so a probe crosses the edge at least four lane cycles (16
+bits) from the middle, and the half that mixes both taps passes the check
+with a wrong word at a probability of about 2^-16 at most. Jitter on the
+edge, or drift that carries the edge across the sampling point while a probe
+waits, can still start a shift in the middle of a frame, but that frame then
+passes only if the shift also ends exactly with it.
 
 Probes alternate between the two sides. After lock, after a slip and after a
 failed probe they follow each other without a pause until a probe on each
