@@ -202,3 +202,26 @@ Over 28 lanes that is 224 LUT4 and 280 flip-flops more. The registered
 outputs took the hold registers' fan-out off the decoder's paths, which is
 why the unit alone got faster. Seeds 3 and 4 and the full design's timing
 were not run for this change.
+
+## Probe header checks and held steps (`a5fc900`, `476f41d`)
+
+`a5fc900` fails a probed half whose neighbouring header is not 1010, and
+`476f41d` holds a probe's outward delay steps in the 13 lane cycles up to
+the middle of each frame. `make lane-ooc LANE_OOC_UNITS=lane_rx` at 160 MHz,
+seeds 1 to 3 and then 4, on `9624ee3` and on `476f41d`:
+
+| Commit | Seed 1 | Seed 2 | Seed 3 | Seed 4 | LUT4 | CCU2C | PFUMX | FF | TRELLIS_COMB |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| `9624ee3` | 182.8 | 193.4 | 208.3 | 200.0 | 335 | 15 | 32 | 385 | 491 |
+| `476f41d` | 205.7 | 217.6 | 200.8 | 209.5 | 350 | 15 | 34 | 391 | 506 |
+
+    lane_rx_3.log:Info: Max frequency for clock 'clk': 200.76 MHz (PASS at 160.00 MHz)   (476f41d)
+    Info:      setup  0.00  4.98 Source step_request_TRELLIS_FF_Q.DI
+
+The worst paths on `476f41d` end at `step_request`, `state` and
+`miss_count` (4.60 to 4.98 ns), those on `9624ee3` at the resets of `state`
+and `probe_state` (4.80 to 5.47 ns). Both are paths of the control state
+that were there before, and none of the new terms (`header_missing`,
+`step_hold`, `probe_past`) lies on a reported critical path. The spread
+between seeds is larger than the change. `check-lane-size` gives 380 LUT equivalents against
+the budget of 450. The hand-over was not rerun, because it did not change.
