@@ -107,6 +107,12 @@ public:
     // Scrambled payload of every frame sent, NO_FRAME for a dead line
     std::vector<unsigned long long> sent;
 
+    // Codewords and data word of every frame sent, zero for a dead line
+    struct Frame {
+        unsigned long long cw_hi, cw_lo, word;
+    };
+    std::vector<Frame> frames;
+
 private:
     void extend()
     {
@@ -133,7 +139,7 @@ private:
         crossing_ += 10;
 
         if (live) {
-            unsigned long long word, clean_hi = line_hi, clean_lo = line_lo, error_hi, error_lo;
+            unsigned long long word = 0, clean_hi = line_hi, clean_lo = line_lo, error_hi, error_lo;
             unsigned slow_control;
             if (!own)
                 mda_hybrid_last(hybrid_, &word, &slow_control, &clean_hi, &clean_lo, &error_hi, &error_lo);
@@ -142,12 +148,14 @@ private:
             int uncorrectable;
             mda_deinterleave(clean_hi, clean_lo, &cw_hi, &cw_lo);
             sent.push_back(scrambled_of(cw_hi, cw_lo, &header, &bits, &uncorrectable));
+            frames.push_back({cw_hi, cw_lo, word});
             if (waiting_return_) {
                 first_live_bit_ = (long long)bits_.size();
                 waiting_return_ = false;
             }
         } else {
             sent.push_back(NO_FRAME);
+            frames.push_back({0, 0, 0});
         }
 
         frame_phase_ = modulo((long long)bits_.size(), FRAME_BITS);
@@ -176,13 +184,17 @@ private:
 };
 
 // DELAYF and IDDRX2F. A bit is taken correctly when the sampling instant is
-// more than 150 ps from either edge of the bit, otherwise at random.
+// more than 150 ps from either edge of the bit, otherwise at random. With
+// jitter_ps set the line is clean instead, apart from edges that move
+// uniformly within jitter_ps peak to peak, and a sample taken past an edge
+// holds the bit on the other side of it.
 class InputModel {
 public:
     InputModel(Line &line, bool invert, unsigned long long seed) : line_(line), invert_(invert), random_(seed) {}
 
     double phase_ps = 0.0;
     double drift_ps_per_cycle = 0.0;
+    double jitter_ps = -1.0;
     int tap = 0;
 
     unsigned sample(long long cycle)
@@ -192,9 +204,21 @@ public:
             double at = double(4 * cycle + i) * BIT_PS - tap * TAP_PS - phase_ps;
             long long index = (long long)std::floor(at / BIT_PS);
             double within = at - double(index) * BIT_PS;
-            int bit = line_.bit(index);
-            if (within <= EDGE_PS || within >= BIT_PS - EDGE_PS)
-                bit = int(random_() & 1);
+            int bit;
+            if (jitter_ps < 0.0) {
+                bit = line_.bit(index);
+                if (within <= EDGE_PS || within >= BIT_PS - EDGE_PS)
+                    bit = int(random_() & 1);
+            } else {
+                double edge = 0.0;
+                if (within < jitter_ps / 2 || within > BIT_PS - jitter_ps / 2)
+                    edge = (double(random_() >> 11) * 0x1p-53 - 0.5) * jitter_ps;
+                if (within < edge)
+                    index--;
+                else if (within - BIT_PS >= edge)
+                    index++;
+                bit = line_.bit(index);
+            }
             value |= unsigned(bit ^ int(invert_)) << (3 - i);
         }
         phase_ps += drift_ps_per_cycle;
@@ -226,12 +250,11 @@ public:
 
     bool cflag() const { return (tap == TAPS - 1 && !moved_down_) || (tap == 0 && moved_down_); }
 
+    // Bit n of the capture holds line bit n + shift()
+    long long shift() const { return (long long)std::floor((-tap * TAP_PS - phase_ps) / BIT_PS); }
+
     // Line position (mod 120) at which frame[119] is sampled
-    int header_position() const
-    {
-        long long shift = (long long)std::floor((-tap * TAP_PS - phase_ps) / BIT_PS);
-        return modulo(line_.frame_phase() - shift, FRAME_BITS);
-    }
+    int header_position() const { return modulo(line_.frame_phase() - shift(), FRAME_BITS); }
 
     // Place the middle of the eye at this tap
     void centre_at(double tap_position) { phase_ps = BIT_PS / 2 - tap_position * TAP_PS; }
