@@ -316,6 +316,19 @@ public:
     long long inexact_frames = 0, accepted_inexact = 0, unmarked_first = 0;
     void expect_loss() { frames_since_lock_ = -1; }
 
+    // Word check against the line, in place of the sequence check. Every
+    // frame delivered after the first unflagged one found once among those
+    // sent must follow the line one to one, and every unflagged frame must
+    // equal the frame sent, codeword for codeword. corrupt_at adds a
+    // codeword to codeword 0 of the unflagged frame with that count before
+    // it is compared, which leaves a frame that the decoder accepts with a
+    // wrong word.
+    bool word_check = false;
+    long long delivered = 0, compared = 0, wrong_frames = 0, wrong_accepted = 0, corrupt_at = -1;
+
+    // Probes whose sampling point reached a neighbouring bit of the line
+    int edge_crossings = 0;
+
     // Core reset of at least this many cycles, ending so that slot_phase
     // restarts shifted by this many cycles from before. Frames held in the
     // core are lost, so the sequence check starts again.
@@ -399,6 +412,15 @@ private:
             (input_.tap > jump_from_ ? jumps_up_ : jumps_down_)++;
         was_locked_ = locked;
         last_state_ = state;
+
+        long long shift = input_.shift();
+        if (!top_->probing) {
+            centre_shift_ = shift;
+            crossed_ = false;
+        } else if (shift != centre_shift_ && !crossed_) {
+            crossed_ = true;
+            edge_crossings++;
+        }
     }
 
     // Status is registered, so the offset is read a cycle after the lock
@@ -474,6 +496,11 @@ private:
             std::printf("%9.2f us  frame bits %u uncorrectable %d damaged %d tap %d\n", now_us(), bits,
                         uncorrectable, int(top_->frame_damaged), input_.tap);
 
+        if (word_check) {
+            compare_sent(cw_hi, cw_lo);
+            return;
+        }
+
         if (exact_frames && frames_since_lock_ >= 0 && top_->locked)
             check_exact(bits, uncorrectable, header);
 
@@ -534,6 +561,142 @@ private:
              header, accepted ? ", accepted by the decoder" : "");
     }
 
+    void compare_sent(unsigned long long cw_hi, unsigned long long cw_lo)
+    {
+        const auto &sent = line_.frames;
+        bool flagged = top_->frame_damaged;
+        bool corrupted = !flagged && compared == corrupt_at;
+        if (corrupted)
+            cw_lo ^= mda_bch_encode(1);
+
+        if (!word_synced_) {
+            if (flagged)
+                return;
+            size_t first = sent.size() > 400 ? sent.size() - 400 : 0, matches = 0;
+            for (size_t i = first; i < sent.size(); i++) {
+                if (sent[i].cw_hi == cw_hi && sent[i].cw_lo == cw_lo) {
+                    next_sent_ = i;
+                    matches++;
+                }
+            }
+            if (matches == 0)
+                fail("at %.2f us a frame matches nothing sent", now_us());
+            if (matches != 1)
+                return;
+            word_synced_ = true;
+        }
+
+        delivered++;
+        if (next_sent_ >= sent.size()) {
+            fail("at %.2f us frame %zu arrived before it was sent", now_us(), next_sent_);
+            word_synced_ = false;
+            return;
+        }
+        size_t index = next_sent_++;
+        if (flagged) {
+            lane_marked++;
+            return;
+        }
+        compared++;
+        if (sent[index].cw_hi == cw_hi && sent[index].cw_lo == cw_lo) {
+            good++;
+            return;
+        }
+
+        for (size_t i = index > 4 ? index - 4 : 0; i <= index + 4 && i < sent.size(); i++) {
+            if (sent[i].cw_hi == cw_hi && sent[i].cw_lo == cw_lo) {
+                fail("at %.2f us frame %zu arrived in place of frame %zu", now_us(), i, index);
+                next_sent_ = i + 1;
+                return;
+            }
+        }
+
+        unsigned header, bits;
+        int uncorrectable;
+        unsigned long long scrambled = scrambled_of(cw_hi, cw_lo, &header, &bits, &uncorrectable);
+        bool accepted = uncorrectable == 0 && header == MDA_HEADER;
+        wrong_frames++;
+        if (accepted)
+            wrong_accepted++;
+        if (wrong_frames > 10 && !corrupted)
+            return;
+
+        // The word as the decoder takes it, descrambled against the frame
+        // sent before, and each half of the line frame against the line
+        unsigned long long previous = index > 0 ? line_.sent[index - 1] : 0;
+        unsigned long long word = mda_descramble(scrambled, previous) & 0xFFFFFFFFFFFFull;
+        unsigned long long line_hi, line_lo;
+        mda_interleave(cw_hi, cw_lo, &line_hi, &line_lo);
+        std::string differ;
+        for (int k = 0; k < 8; k++) {
+            if (codeword(cw_hi, cw_lo, k) != codeword(sent[index].cw_hi, sent[index].cw_lo, k))
+                differ += (differ.empty() ? "" : ",") + std::to_string(k);
+        }
+        fail("at %.2f us frame %zu arrived unflagged as %014llx%016llx, sent %014llx%016llx: codewords %s "
+             "differ, upper half %s, lower half %s; %s by the decoder (%u bits corrected), word %012llx, "
+             "sent %012llx%s", now_us(), index, cw_hi, cw_lo, sent[index].cw_hi, sent[index].cw_lo, differ.c_str(),
+             half_shape(index, line_hi, line_lo, 60).c_str(), half_shape(index, line_hi, line_lo, 0).c_str(),
+             accepted ? "accepted" : "rejected", bits, word, sent[index].word,
+             corrupted ? " (corrupted by the testbench)" : "");
+    }
+
+    static unsigned codeword(unsigned long long hi, unsigned long long lo, int k)
+    {
+        int at = 15 * k;
+        unsigned long long value = at >= 64 ? hi >> (at - 64) : at > 49 ? lo >> at | hi << (64 - at) : lo >> at;
+        return unsigned(value & 0x7FFF);
+    }
+
+    // Line bit b of sent frame index, reaching into the frames either side
+    int sent_line_bit(size_t index, int b)
+    {
+        if (b >= FRAME_BITS) {
+            if (index == 0)
+                return -1;
+            index--;
+            b -= FRAME_BITS;
+        } else if (b < 0) {
+            if (index + 1 >= line_.frames.size())
+                return -1;
+            index++;
+            b += FRAME_BITS;
+        }
+        const auto &frame = line_.frames[index];
+        unsigned long long line_hi, line_lo;
+        mda_interleave(frame.cw_hi, frame.cw_lo, &line_hi, &line_lo);
+        return b >= 64 ? int((line_hi >> (b - 64)) & 1) : int((line_lo >> b) & 1);
+    }
+
+    // Half frame [low + 59 : low] of a delivered line frame against the
+    // line: as sent, one bit late or early, either of them from or up to a
+    // bit of the half (counted in line order from 0), or other
+    std::string half_shape(size_t index, unsigned long long line_hi, unsigned long long line_lo, int low)
+    {
+        auto agree = [&](int shift, bool from_top) {
+            int count = 0;
+            for (; count < 60; count++) {
+                int b = from_top ? low + 59 - count : low + count;
+                int bit = b >= 64 ? int((line_hi >> (b - 64)) & 1) : int((line_lo >> b) & 1);
+                if (bit != sent_line_bit(index, b + shift))
+                    break;
+            }
+            return count;
+        };
+        if (agree(0, true) == 60)
+            return "as sent";
+        for (int shift : {1, -1}) {
+            std::string name = shift > 0 ? "one bit late" : "one bit early";
+            int shifted_top = agree(shift, true), shifted_bottom = agree(shift, false);
+            if (shifted_top == 60)
+                return name;
+            if (agree(0, true) + shifted_bottom >= 60)
+                return name + " from bit " + std::to_string(60 - shifted_bottom);
+            if (shifted_top + agree(0, false) >= 60)
+                return name + " up to bit " + std::to_string(shifted_top - 1);
+        }
+        return "other";
+    }
+
     Line &line_;
     InputModel &input_;
     std::unique_ptr<Vlane_tb> top_;
@@ -551,6 +714,9 @@ private:
     int locks_ = 0, losses_ = 0, jumps_up_ = 0, jumps_down_ = 0;
     long long frames_since_lock_ = -1;
     double lock_time_us_ = 0.0;
+    bool word_synced_ = false;
+    long long centre_shift_ = 0;
+    bool crossed_ = false;
 };
 
 struct Options {
@@ -563,6 +729,7 @@ struct Options {
     unsigned errors = 0;
     long interval = -1;
     double max_loss = -1.0;
+    double jitter = 0.0;
 };
 
 // Lock from reset at every rotation of the frame against the capture
@@ -888,6 +1055,95 @@ void tracking(const Options &options)
         fail("%.2e of the frames lost to tracking, more than %.2e", loss, options.max_loss);
 }
 
+// The line model must hand over the bit on the far side of an edge once the
+// sampling point has passed it, as the input cells do. Each tap added takes
+// the sample 25 ps earlier on the line, from 31% into the bit.
+bool line_model_shifts(unsigned long long seed)
+{
+    Line line(0, seed);
+    InputModel input(line, false, seed);
+    input.jitter_ps = 0.0;
+    const double start = 0.31 * BIT_PS;
+    int wrong = 0, telling = 0;
+    for (int tap = 0; tap < TAPS; tap++) {
+        input.tap = 0;
+        input.place(0.31);
+        input.tap = tap;
+        int back = 0;
+        for (double edge = start; edge < tap * TAP_PS; edge += BIT_PS)
+            back++;
+        for (long long cycle = 100; cycle < 132; cycle++) {
+            unsigned value = input.sample(cycle);
+            for (int i = 0; i < 4; i++) {
+                long long index = 4 * cycle + i;
+                int bit = int(value >> (3 - i) & 1);
+                wrong += bit != line.bit(index - back);
+                telling += back > 0 && line.bit(index) != line.bit(index - back);
+            }
+        }
+    }
+    if (wrong > 0)
+        fail("the line model took %d bits from the wrong side of an edge", wrong);
+    if (telling == 0)
+        fail("the line model check met no edge between unequal bits");
+    return wrong == 0 && telling > 0;
+}
+
+// Probes across the edge of the eye on a clean line, or with edge jitter.
+// The eye drifts at the given rate, one way for half the frames and back
+// for the other half, so the lane makes one-bit jumps and its probes cross
+// each edge in turn. A probe that crosses at a half boundary samples the
+// later half one bit late, which can leave every codeword valid.
+void edge(const Options &options)
+{
+    if (!line_model_shifts(options.seed))
+        return;
+
+    Line line(17, options.seed);
+    InputModel input(line, options.invert, options.seed + 8000);
+    input.jitter_ps = options.jitter;
+    input.centre_at(HOME_TAP);
+    Bench bench(line, input);
+    bench.word_check = true;
+    bench.probe_interval = options.interval >= 0 ? unsigned(options.interval) : interval_for(options.rate);
+    if (!bench.wait_lock(60.0)) {
+        fail("no first lock");
+        return;
+    }
+    bench.run_us(20.0);
+
+    long long delivered = bench.delivered, good = bench.good, flagged = bench.lane_marked;
+    int crossings = bench.edge_crossings;
+    if (options.bad)
+        bench.corrupt_at = bench.compared + 1000;
+    input.drift_ps_per_cycle = options.rate / CYCLES_PER_US;
+    bench.run_us(double(options.frames) / 8.0);
+    input.drift_ps_per_cycle = -options.rate / CYCLES_PER_US;
+    bench.run_us(double(options.frames) / 8.0);
+    delivered = bench.delivered - delivered;
+    good = bench.good - good;
+    flagged = bench.lane_marked - flagged;
+    crossings = bench.edge_crossings - crossings;
+
+    std::printf("edge: %.1f ps/us, interval %u frames, %.0f ps jitter: %lld frames, %lld delivered, %lld good, "
+                "%lld flagged (%.2e lost), %lld wrong unflagged (%lld accepted by the decoder), %d jumps up, "
+                "%d down, %d probes across the edge, %d losses\n",
+                options.rate, bench.probe_interval, options.jitter, options.frames, delivered, good, flagged,
+                double(flagged) / double(std::max(delivered, 1ll)), bench.wrong_frames, bench.wrong_accepted,
+                bench.jumps_up(), bench.jumps_down(), crossings, bench.losses());
+    if (bench.wrong_frames > 0)
+        fail("%lld unflagged frames differ from those sent, %lld of them accepted by the decoder",
+             bench.wrong_frames, bench.wrong_accepted);
+    if (bench.losses() > 0)
+        fail("%d lock losses", bench.losses());
+    if (delivered + 2 < options.frames)
+        fail("%lld frames delivered of %lld", delivered, options.frames);
+    if (bench.jumps_up() == 0 || bench.jumps_down() == 0)
+        fail("the delay line end was not crossed in both directions");
+    if (crossings < 10)
+        fail("only %d probes crossed the edge of the eye, so the test shows nothing", crossings);
+}
+
 int main(int argc, char **argv)
 {
     Verilated::commandArgs(argc, argv);
@@ -911,6 +1167,8 @@ int main(int argc, char **argv)
             options.interval = std::strtol(argv[i] + 11, nullptr, 0);
         else if (!std::strncmp(argv[i], "--max-loss=", 11))
             options.max_loss = std::strtod(argv[i] + 11, nullptr);
+        else if (!std::strncmp(argv[i], "--jitter=", 9))
+            options.jitter = std::strtod(argv[i] + 9, nullptr);
         else if (argv[i][0] != '+')
             options.scenario = argv[i];
     }
@@ -929,9 +1187,12 @@ int main(int argc, char **argv)
         probes(options);
     else if (options.scenario == "tracking")
         tracking(options);
+    else if (options.scenario == "edge")
+        edge(options);
     else {
-        std::fprintf(stderr, "usage: lane_tb rotations|restarts|relocks|drift|realign|probes|tracking [--invert] [--bad] [--seed=N]\n"
-                     "       tracking: [--rate=PS_PER_US] [--frames=N] [--errors=PPM] [--interval=FRAMES] [--max-loss=X]\n");
+        std::fprintf(stderr, "usage: lane_tb rotations|restarts|relocks|drift|realign|probes|tracking|edge [--invert] [--bad] [--seed=N]\n"
+                     "       tracking: [--rate=PS_PER_US] [--frames=N] [--errors=PPM] [--interval=FRAMES] [--max-loss=X]\n"
+                     "       edge: [--rate=PS_PER_US] [--frames=N] [--interval=FRAMES] [--jitter=PS]\n");
         return 2;
     }
 

@@ -31,7 +31,8 @@ module lane_tb #(
   input  logic         fb_bad,
   output logic [15:0]  slot_status,
   output logic         store_overrun,
-  output logic         early_mismatch
+  output logic         early_mismatch,
+  output logic         probing
 );
 
   logic [3:0]   read_address;
@@ -68,6 +69,9 @@ module lane_tb #(
     .probe_toggle  (probe_toggle),
     .status        (status)
   );
+
+  // Sampling point off the centre for a probe
+  assign probing = receiver.away;
 
   // Probe interval register and timer of the core, written over its bus
   logic probe_toggle;
