@@ -9,9 +9,9 @@ LANE_TB_STALE := $(LANE_BUILD)/stale/lane_tb
 LANE_LINT  := verilator --lint-only -Wall tb/lane/lint.vlt
 LANE_CELLS  = $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
-CHECKS += lane-lint lane-rotations lane-restarts lane-relocks lane-realign lane-drift lane-invert lane-probes lane-tracking lane-store lane-path lane-size lane-ahead
+CHECKS += lane-lint lane-rotations lane-restarts lane-relocks lane-realign lane-drift lane-invert lane-probes lane-edge lane-tracking lane-store lane-path lane-size lane-ahead
 
-.PHONY: lane-bench lane-ooc $(addprefix check-,lane-lint lane-rotations lane-restarts lane-relocks lane-realign lane-drift lane-invert lane-probes lane-tracking lane-store lane-path lane-size lane-ahead)
+.PHONY: lane-bench lane-ooc $(addprefix check-,lane-lint lane-rotations lane-restarts lane-relocks lane-realign lane-drift lane-invert lane-probes lane-edge lane-tracking lane-store lane-path lane-size lane-ahead)
 
 # A planted fault must make the command exit with 1, the testbench's code
 # for a failed check
@@ -83,6 +83,22 @@ check-lane-invert: lane-bench
 check-lane-probes: lane-bench
 	$(LANE_TB) probes
 	$(call lane_planted,$(LANE_TB_UNCHECKED) probes,probes)
+
+# Probes crossing the edge of the eye on a clean line and with 20 ps of edge
+# jitter, at 7.5 ps/us with an interval of 53 frames and 30 ps/us with 13,
+# over 200,000 frames each. Every frame that the lane does not flag must be
+# the frame sent, codeword for codeword. The planted case adds a codeword to
+# one unflagged frame, which the decoder would accept with a wrong word.
+LANE_EDGE_SLOW := --rate=7.5 --interval=53 --frames=200000
+LANE_EDGE_FAST := --rate=30 --interval=13 --frames=200000
+
+check-lane-edge: lane-bench
+	$(LANE_TB) edge $(LANE_EDGE_SLOW)
+	$(LANE_TB) edge $(LANE_EDGE_FAST)
+	$(LANE_TB) edge $(LANE_EDGE_SLOW) --jitter=20
+	$(LANE_TB) edge $(LANE_EDGE_FAST) --jitter=20
+	$(call lane_planted,$(LANE_TB) edge $(LANE_EDGE_SLOW) --bad,edge)
+	grep -q 'corrupted by the testbench' $(LANE_BUILD)/planted-edge.log
 
 # Frames lost to tracking at the default probe interval over 400,000 frames:
 # at most 1 in 100,000 with no drift and 1,000 errors per million codewords,
