@@ -351,7 +351,14 @@ may correct to a wrong codeword without marking it. So ``lane_rx`` divides
 every codeword of every half frame by g(x) as it arrives, and a half sampled
 during a probe that holds a nonzero remainder fails the probe and flags its
 frame as damaged. Up to four wrong bits in a codeword always leave a
-nonzero remainder, because the code's minimum distance is 5. A failed probe
+nonzero remainder, because the code's minimum distance is 5. A half taken
+wholly one bit off still holds valid codewords, so the header beat on the
+lock beat is compared as well, and a wrong header fails both the probed
+upper half it starts and the probed lower half it ends. Outward probe steps
+are held back (``step_hold``) in the 13 cycles that end at the slip beat,
+so that a probe never crosses the edge right at the middle of a frame, until
+a wrong header shows that the probe is already past the edge. ``move_idle``
+stays low while a held step is still owed. A failed probe
 moves the sampling point 12 taps away when the other side has passed a
 probe that far, and one tap otherwise. The decoder feedback is still
 returned, but ``lane_rx`` judges its probes by this check alone, because the

@@ -622,9 +622,10 @@ crossing and is repeated in every frame while the target is more than 40
 crossings (1 us) ahead, so a hybrid acts at exactly that crossing even if it
 misses a frame. Ahead is the signed 16-bit difference from
 ``bx_count[15:0]``. A command 40 crossings or less ahead, or behind, at its
-slot is dropped without a frame and clears its pending bit. The frame's own crossing in the low bits changes every
-frame, so the bits around the header keep changing and a hybrid's receiver
-sees the header at one offset only, as R6 requires on the lanes. The
+slot is dropped without a frame and clears its pending bit. The frame's own
+crossing in the low bits changes every frame, so the bits around the header
+keep changing and a hybrid's receiver sees the header at one offset only, as
+R6 requires on the lanes. The
 slow-control bits carry a 32-bit word from the ``SLOW_WORD`` register, MSB
 first, four bits a frame over eight frames, and are zero otherwise.
 
