@@ -4,7 +4,7 @@ Design review
 The plan was reviewed against the requirements before design work started,
 by working concrete cases through it and recomputing its budgets. A second
 pass over the plan added S1 to S6. The faults found later in the design and
-its testbenches, by cases that fail on the earlier RTL, are I1 to I9. Each
+its testbenches, by cases that fail on the earlier RTL, are I1 to I13. Each
 row gives the case that broke the plan or the design, its severity, the fix
 now in the design, and the test or run that shows the fix, or open where
 none exists yet.
@@ -325,6 +325,57 @@ Data integrity
        shift and beat, every unflagged frame after a relock must arrive as
        sent; it fails on the receiver without the clear (the planted build
        of the check, and 113f442 before the fix)
+   * - I10
+     - High
+     - A probe whose sampling point passes the eye's edge takes the bits one
+       place off. With a clean line the shift can start exactly at the
+       middle of a frame, and a half taken wholly one place off holds valid
+       codewords, because the code is cyclic and the four codewords of a
+       half lie side by side. The frame went to the decoder unflagged and
+       its hits were wrong.
+     - The header beat is checked next to every probed half, and outward
+       probe steps are held back in the 13 lane cycles before the middle of
+       a frame until the probe is past the edge (a5fc900, 476f41d).
+     - ``check-lane-edge``: clean and 20 ps jittered edges, 7.5 ps/us with
+       ``PROBE_INTERVAL`` 53 and 30 ps/us with 13, every unflagged frame
+       compared with the frame sent; 13 to 94 wrong unflagged frames in
+       200,000 on the receiver of 9624ee3, none after the fix
+   * - I11
+     - High
+     - A core reset cleared the command encoder's scrambled payload and
+       frame toggle. The lane-clock serializer is not reset by it, so the
+       toggle edge made by the reset, or a toggle still in flight, sent a
+       frame with a header and a cleared payload, which a hybrid decodes
+       into a random command.
+     - The payload and the toggle are never reset, the reset only stops
+       them, and the first frame after it is scrambled from a zero state.
+       The hand-over's decoder feedback toggle follows the same rule
+       (ceec9a5, 856df7b).
+     - ``check-cmd_reset``: 40 core resets at every slot phase, every frame
+       decoded; 32 of 40 resets sent a frame with a header on 9624ee3, none
+       after the fix
+   * - I12
+     - Low
+     - ``WORDS_HELD`` left out the fragment at the buffer's head, so it read
+       0 with one word held and busy rose with the 1,481st word.
+     - The buffer counts the head until the merger pops it, and the
+       splitter's room checks use a second count without the loaded head
+       (45127ea).
+     - ``check-core_words_held``: ``WORDS_HELD`` 1 to 7 with one-word
+       fragments, busy from the 1,480th word and released at 1,400, read
+       through the register bus; 41 errors on 9624ee3
+   * - I13
+     - Medium
+     - The power-on reset saw a loss of system PLL lock only through flops
+       on the system clock, which stops with the oscillator in the
+       project's clocking model. After the oscillator stopped and returned,
+       ``phy_reset_n`` stayed high and the registers kept their values.
+     - A loss of lock clears the lock synchronizer and sets the power-on
+       request asynchronously; the release stays synchronous (5b8f03e).
+     - ``check-top-oscillator``: oscillator held low for 20 us, then
+       ``phy_reset_n``, ``SCRATCH``, ``DEST_PORT``, ``CONTROL``, a new epoch
+       and every lane relocking checked at the pins and through the
+       registers; fails on 9624ee3
 
 Merger closing rule
 -------------------
