@@ -872,7 +872,7 @@ Port               Dir  Width   Meaning
                                 high
 ``words_held``     in   11      stored words, the head included until its
                                 pop
-``words_queued``   in   11      ``words_held`` without a loaded head
+``head_counted``   in   1       a loaded head is still in ``words_held``
 =================  ===  ======  ==============================================
 
 The buffer takes every request at once (``request_ready`` is high outside
@@ -907,7 +907,7 @@ and the headroom above the busy level is 54 words (13.5 us at 4 words/us).
 Besides the merger port, each lane of ``side_splitter`` has these ports
 (lane ``i`` of the engine in bit ``i``, or in the ``i``-th field of a wider
 port), and ``frag_buffer`` has the request ports above, ``words_held`` and
-``words_queued``.
+``head_counted``.
 
 =======================  ===  ======  ========================================
 Port                     Dir  Width   Meaning
@@ -1003,10 +1003,12 @@ stream is never stored and would be dropped.
 
 ``words_held`` counts a word until it leaves the FIFO, so the head is
 counted until its pop, and it drives busy, ``MOST_WORDS_HELD`` and
-``WORDS_HELD``. ``words_queued`` and ``drained`` leave a loaded head out, as
-they would with the head held in a register of its own. The head's entry
-has already been read from the block RAM, so the splitter's room checks use
-``words_queued``. A hit in the output register is no longer counted, so
+``WORDS_HELD``. The words queued (``words_held`` less ``head_counted``) and
+``drained`` leave a loaded head out, as they would with the head held in a
+register of its own. The head's entry has already been read from the block
+RAM, so the splitter's room checks are made on the words queued. The
+engine compares ``words_held`` with a bound one higher while
+``head_counted`` is set, so only one 11-bit count a lane travels to it. A hit in the output register is no longer counted, so
 ``words_held`` and busy can be one word low for a few cycles.
 
 ==================================================  ===============  ==========
@@ -1022,7 +1024,7 @@ Positions covered by it                             2                yes
 Entry 3 read in the last cycle                      1                no
 FIFO write and read pointers                        6                yes
 Kind copy read pointer                              2                yes
-``words_held``, ``words_queued``                    22               yes
+``words_held``, ``head_counted``                    12               yes
 ``head_valid``, hit stream flag                     2                yes
 Hit output register, valid and word                 1 + 48           valid only
 Upper tag half                                      16               yes

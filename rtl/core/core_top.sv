@@ -125,7 +125,7 @@ module core_top (
   logic [14*8-1:0]   table_syndrome;
   logic [14*10-1:0]  table_entry;
   logic [28*11-1:0]  words_held;
-  logic [28*11-1:0]  words_queued;
+  logic [27:0]       head_counted;
   logic [28*11-1:0]  most_words_held;
   logic [28*16-1:0]  slot_status;
   logic [27:0]       lane_word_valid;
@@ -185,7 +185,7 @@ module core_top (
       .clk(core_clk), .rst(core_rst),
       .request_valid, .request_op, .request_word, .request_ready,
       .words_held(words_held[11*i +: 11]),
-      .words_queued(words_queued[11*i +: 11]),
+      .head_counted(head_counted[i]),
       .head_valid(head_valid[i]),
       .head_is_gap(head_is_gap[i]),
       .head_tag(head_tag[32*i +: 32]),
@@ -245,7 +245,7 @@ module core_top (
       .request_word(lane_request_word[48*FIRST +: 48*14]),
       .request_ready(lane_request_ready[FIRST +: 14]),
       .words_held(words_held[11*FIRST +: 11*14]),
-      .words_queued(words_queued[11*FIRST +: 11*14]),
+      .head_counted(head_counted[FIRST +: 14]),
       .watermark(watermark[32*FIRST +: 32*14]),
       .lane_up(lane_up[FIRST +: 14]),
       .busy(lane_busy[FIRST +: 14]),

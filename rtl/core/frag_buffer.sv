@@ -18,7 +18,7 @@ module frag_buffer
   input  logic [47:0] request_word,
   output logic        request_ready,
   output logic [10:0] words_held,
-  output logic [10:0] words_queued,
+  output logic        head_counted,
 
   // Merger side
   output logic        head_valid,
@@ -290,7 +290,6 @@ module frag_buffer
   logic        front_head;
   logic        load_head;
   logic        pop;
-  logic        taken;
   logic        stream_hit;
   logic        hit_room;
 
@@ -324,7 +323,6 @@ module frag_buffer
     end
   end
 
-  assign taken = release_word && !front_head || load_head;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -366,19 +364,18 @@ module frag_buffer
   // Word accounting
   //
   // words_held counts a word until it leaves the FIFO, so the head is
-  // counted until its pop. words_queued and drained leave a loaded head
-  // out, as for a head held outside the FIFO. The head's entry has already
-  // been read from the block RAM, so the splitter's room checks use
-  // words_queued.
+  // counted until its pop. head_counted marks a loaded head that is still
+  // counted. Its entry has already been read from the block RAM, so the
+  // splitter's room checks leave it out, and so does drained.
   always_ff @(posedge clk)
     if (rst) begin
       words_held   <= '0;
-      words_queued <= '0;
+      head_counted <= 1'b0;
     end else begin
       if (append != release_word)
         words_held <= words_held + {{10{!append}}, 1'b1};
-      if (append != taken)
-        words_queued <= words_queued + {{10{!append}}, 1'b1};
+      if (load_head != (release_word && front_head))
+        head_counted <= load_head;
     end
 
   assign drained = !unfetched && !stage_valid && fifo_level == {2'd0, head_valid};

@@ -241,7 +241,7 @@ module side_splitter
   output logic [48*LANES-1:0] request_word,
   input  logic [LANES-1:0]    request_ready,
   input  logic [11*LANES-1:0] words_held,
-  input  logic [11*LANES-1:0] words_queued,
+  input  logic [LANES-1:0]    head_counted,
 
   // Merger
   output logic [32*LANES-1:0] watermark,
@@ -266,13 +266,18 @@ module side_splitter
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // Space checks against 1,536 words, made on the buffer's words_queued.
-  // A word written at group position 0 or 1 also needs the next old word
-  // read, so one word needs two free, and three more are kept back for a
-  // gap record.
+  // Space checks against 1,536 words, on the words held less a loaded head
+  // that is still counted. A word written at group position 0 or 1 also
+  // needs the next old word read, so one word needs two free, and three
+  // more are kept back for a gap record.
   localparam logic [10:0] ROOM_GAP    = 11'd1533;
   localparam logic [10:0] ROOM_WORD   = 11'd1532;
   localparam logic [10:0] ROOM_HEADER = 11'd1531;
+
+  // Words queued are the words held less a loaded head
+  function automatic logic queued_within(input logic [10:0] held, input logic head, input logic [10:0] bound);
+    return head ? held <= bound + 11'd1 : held <= bound;
+  endfunction
 
   localparam logic [1:0] EVENT_WORD   = 2'd0;
   localparam logic [1:0] EVENT_MARKED = 2'd1;
@@ -430,7 +435,8 @@ module side_splitter
   logic [TAG_AT-1:0]      s1_fragment;
   logic [15:0]            s1_header_tag;
   logic [15:0]            s1_idle_value;
-  logic [10:0]            s1_queued;
+  logic [10:0]            s1_held;
+  logic                   s1_head;
   logic [31:0]            s1_bx;
   logic [FLAG_BITS-1:0]   s1_flags;
   logic [31:0]            s1_watermark;
@@ -488,7 +494,8 @@ module side_splitter
   // port's word RAM
   always_ff @(posedge clk) begin
     s1_valid     <= take && !rst;
-    s1_queued    <= words_queued[11*pick +: 11];
+    s1_held      <= words_held[11*pick +: 11];
+    s1_head      <= head_counted[pick];
     s1_bx        <= arrival;
     s1_reference <= crossing_wrapped ? reference_wrapped : reference_present;
     s1_lane      <= pick;
@@ -562,9 +569,10 @@ module side_splitter
     s2_bundle <= s1_bundle;
     s2_bx     <= s1_bx;
     value     <= unwrapped;
-    s2_room   <= {s1_queued > ROOM_WORD, s1_queued <= ROOM_GAP,
-                  s1_queued <= ROOM_WORD - 11'd2, s1_queued <= ROOM_HEADER - 11'd2,
-                  s1_queued <= ROOM_WORD, s1_queued <= ROOM_HEADER,
+    s2_room   <= {!queued_within(s1_held, s1_head, ROOM_WORD), queued_within(s1_held, s1_head, ROOM_GAP),
+                  queued_within(s1_held, s1_head, ROOM_WORD - 11'd2),
+                  queued_within(s1_held, s1_head, ROOM_HEADER - 11'd2),
+                  queued_within(s1_held, s1_head, ROOM_WORD), queued_within(s1_held, s1_head, ROOM_HEADER),
                   precedes(s1_watermark, s1_tag), s1_announced - s1_received};
   end
 

@@ -36,7 +36,7 @@ module ooc_lane_core
   logic [LANES-1:0]    request_ready;
   logic [2*LANES-1:0]  request_op;
   logic [48*LANES-1:0] request_word;
-  logic [11*LANES-1:0] words_queued;
+  logic [LANES-1:0]    head_counted;
 
   side_splitter #(.LANES(LANES)) splitter (.*);
 
@@ -45,7 +45,7 @@ module ooc_lane_core
       .clk, .rst,
       .request_valid(request_valid[i]), .request_op(request_op[2*i +: 2]),
       .request_word(request_word[48*i +: 48]), .request_ready(request_ready[i]),
-      .words_held(words_held[11*i +: 11]), .words_queued(words_queued[11*i +: 11]),
+      .words_held(words_held[11*i +: 11]), .head_counted(head_counted[i]),
       .head_valid(head_valid[i]), .head_is_gap(head_is_gap[i]), .head_tag(head_tag[32*i +: 32]),
       .head_gap_end(head_gap_end[32*i +: 32]), .head_word(head_word[48*i +: 48]),
       .head_hits(head_hits[8*i +: 8]), .head_pop(head_pop[i]),

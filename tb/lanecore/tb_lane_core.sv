@@ -20,7 +20,10 @@ module tb_lane_core;
   logic [1:0]  request_op;
   logic [47:0] request_word;
   logic [10:0] words_held;
+  logic        head_counted;
   logic [10:0] words_queued;
+
+  assign words_queued = words_held - 11'(head_counted);
   logic [31:0] watermark;
   logic        lane_up, busy;
   logic        counters_clear = 1'b0;

@@ -33,7 +33,8 @@ module tb_side_core;
   logic [2*LANES-1:0]  request_op [2];
   logic [48*LANES-1:0] request_word [2];
   logic [11*LANES-1:0] words_held [2];
-  logic [11*LANES-1:0] words_queued [2];
+  logic [LANES-1:0]    head_counted [2];
+  logic [11*LANES-1:0] reference_queued;
   logic [32*LANES-1:0] watermark [2];
   logic [LANES-1:0]    lane_up [2];
   logic [LANES-1:0]    busy [2];
@@ -51,19 +52,21 @@ module tb_side_core;
   side_splitter #(.LANES(LANES)) engine (
     .clk, .rst, .word_valid, .word, .word_marked, .locked, .bx_count, .epoch_open(1'b1),
     .request_valid(request_valid[0]), .request_op(request_op[0]), .request_word(request_word[0]),
-    .request_ready(request_ready[0]), .words_held(words_held[0]), .words_queued(words_queued[0]),
+    .request_ready(request_ready[0]), .words_held(words_held[0]), .head_counted(head_counted[0]),
     .watermark(watermark[0]),
     .lane_up(lane_up[0]), .busy(busy[0]), .counts(counts[0]), .counters_clear,
     .most_words_held(most_words_held[0])
   );
 
   for (genvar i = 0; i < LANES; i++) begin : g_reference
+    assign reference_queued[11*i +: 11] = words_held[1][11*i +: 11] - 11'(head_counted[1][i]);
+
     ref_lane_splitter #(.LANE(5'(i))) splitter (
       .clk, .rst, .word_valid(word_valid[i]), .word(word[48*i +: 48]), .word_marked(word_marked[i]),
       .locked(locked[i]), .bx_count, .epoch_open(1'b1),
       .request_valid(request_valid[1][i]), .request_op(request_op[1][2*i +: 2]),
       .request_word(request_word[1][48*i +: 48]), .request_ready(request_ready[1][i]),
-      .words_held(words_held[1][11*i +: 11]), .words_queued(words_queued[1][11*i +: 11]),
+      .words_held(words_held[1][11*i +: 11]), .words_queued(reference_queued[11*i +: 11]),
       .watermark(watermark[1][32*i +: 32]),
       .lane_up(lane_up[1][i]), .busy(busy[1][i]), .counts(counts[1][6*i +: 6]), .counters_clear,
       .most_words_held(most_words_held[1][11*i +: 11])
@@ -77,7 +80,7 @@ module tb_side_core;
         .clk, .rst,
         .request_valid(request_valid[s][i]), .request_op(request_op[s][2*i +: 2]),
         .request_word(request_word[s][48*i +: 48]), .request_ready(request_ready[s][i]),
-        .words_held(words_held[s][11*i +: 11]), .words_queued(words_queued[s][11*i +: 11]),
+        .words_held(words_held[s][11*i +: 11]), .head_counted(head_counted[s][i]),
         .head_valid(head_valid[s][i]), .head_is_gap(head_is_gap[s][i]), .head_tag(head_tag[s][32*i +: 32]),
         .head_gap_end(head_gap_end[s][32*i +: 32]), .head_word(head_word[s][48*i +: 48]),
         .head_hits(), .head_pop(head_pop[s][i]),

@@ -47,7 +47,7 @@ module frag_unit
   logic [1:0]  request_op;
   logic [47:0] request_word;
   logic        request_ready;
-  logic [10:0] words_queued;
+  logic        head_counted;
 
   // Coverage only: the cycle a close rewrite is taken
   assign close_write = request_valid && request_ready && request_op == BUFFER_REWRITE;
