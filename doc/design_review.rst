@@ -359,8 +359,8 @@ Data integrity
      - ``WORDS_HELD`` left out the fragment at the buffer's head, so it read
        0 with one word held and busy rose with the 1,481st word.
      - The buffer counts the head until the merger pops it, and the
-       splitter's room checks use a second count without the loaded head
-       (45127ea).
+       splitter's room checks leave a loaded head out by a head bit that
+       travels with the count (45127ea, b554585).
      - ``check-core_words_held``: ``WORDS_HELD`` 1 to 7 with one-word
        fragments, busy from the 1,480th word and released at 1,400, read
        through the register bus; 41 errors on 9624ee3
