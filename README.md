@@ -53,49 +53,67 @@ to a folder elsewhere; every stage is keyed on the content of its inputs.
 
 ## Status
 
-The figures below come from the release run `make release` on `2d15c11`
-from a clean checkout into an empty build folder (`runs/release-09.md`),
-unless a row names another run. `2d15c11` has the final RTL: the narrower
-lane register read of `3d2b150`, one core reset flop, router2's search
-margin of 8 tiles and the committed seed 8 (`runs/pnr-16-router-margin.md`),
-and routes with router2's timing-driven rip-up
-(`runs/pnr-17-timing-ripup.md`). Every step passed: every simulation,
-coverage, netlist smoke, four-state and unit timing step, and place and
-route, where the committed seed 8 and seed 2 met every clock and every
-check of the report and seed 8 packed the bitstream. Seeds 1 and 3 did not
-route within the time limit (known issue 1).
-`.ci/run` on a clean export of `df8c6e9` (`2d15c11` with the run record `runs/pnr-17-timing-ripup.md`) with an empty HOME: 69 passed, 0 failed, exit status 0, in 20 minutes. The commits after `2d15c11` change only this file, `runs/` and `doc/clocks_resets.rst`, so the tag `v1.1` marks a commit whose RTL, flow, constraints and tests are those of the release run.
+The figures below come from the release run `make release` on `e5220f8`
+from a clean checkout into an empty build folder (`runs/release-10.md`),
+unless a row names another run. `e5220f8` mends four faults found in the
+RTL of `2d15c11` (findings I10 to I13 in `doc/design_review.rst`): a probe
+past the eye's edge could deliver a wrong word unflagged, a core reset
+could send a command frame with a cleared payload, `WORDS_HELD` left out
+the buffer's head, and an oscillator stop gave no system reset. Every
+simulation, coverage, netlist smoke, four-state and unit timing step
+passed. Place and route did not: seed 2 routed and missed the core clock
+by 0.16 ns, and seeds 1, 3 and 8 did not route (known issue 1), so there
+is no bitstream of this RTL. `v1.1` (`2d15c11`) is the last release that
+met every clock, and it has the four faults.
+`.ci/run` on a clean export of `e5220f8` with an empty HOME: 73 passed, 0 failed, exit status 0, in 12 minutes. The commits after `e5220f8` change only this file and `runs/`.
 
 | Requirement | State | Figure and run |
 | --- | --- | --- |
 | Full size: 28 lanes, both ports, every pin | met | 105 user pins in `constraints/pins.csv`, checked against the device database by `check-pins` |
 | Bit-exact model, every error pattern of weight up to two exhaustively | met | `check-model-code` (650,753 checks) |
 | RTL decoder matches the model bit for bit, weight three included | met | `check-unit-decoder` (every message with every pattern of weight up to 3), `check-lanecore-decoder` (the image's shared decoder pair against it) |
-| Self-checking top-level testbench against the model, in CI | met | `check-top-short`: 28 lanes, errors, drift, lane drop, core reset, reference loss; `check-top-resets`: a lane side, a receive port and the system reset alone, ARP and echo on both ports |
-| CI lints, synthesizes the whole design and packs it | met | `make check` in the release run on `2d15c11`: 69 passed, 0 failed, no known failure; `.ci/run` as above |
+| Self-checking top-level testbench against the model, in CI | met | `check-top-short`: 28 lanes, errors, drift, lane drop, core reset, reference loss; `check-top-resets`: a lane side, a receive port and the system reset alone, ARP and echo on both ports; `check-top-oscillator`: the oscillator stopped for 20 us and restarted |
+| CI lints, synthesizes the whole design and packs it | met | `make check` in the release run on `e5220f8`: 73 passed, 0 failed, no known failure; `.ci/run` as above |
 | Planted faults caught by CI, one in the constraints | met | `check-faults`, four rows of `tests/faults.csv` |
 | Sustained rate: 1.34 Gb/s in, about 1.7 Gb/s out | met | sustained run: 1.338 Gb/s of hit data in (band 1.277 to 1.411), 0.804 and 0.800 Gb/s out on ports 0 and 1 and 1.604 Gb/s together on the wire, with event headers and UDP framing (band 1.542 to 1.715), no busy |
-| Burst of 500 us at full occupancy absorbed without busy | met, thin margin | highest lane at the end of the burst 1,454 / 1,373 / 1,172 words at 2.8 / 4 / 14 words an event against busy at 1,480; single-hit 2.8-word events at 7.23 core cycles against the 7.69 needed (`check-core_merger_burst_single_hit`) |
-| Busy before any overflow | met | overload run: busy 5,716 us after the first fragment (5,702 expected), no overflow word, headers up to 1,190 us old, all 132,874 events matching |
-| Stall time-out while busy is asserted | met | stall run: lane 9 timed out 1,006.2 us after its stall, with busy asserted |
-| Lost data marked: relock, uncorrectable headers, gap records in any order | met | relock run: lane 9 missing from 1,227 events; gap records against the specification's rule in `check-core_merger_gap_order`, `check-core_merger_gap_key_order` and `check-top-short` |
-| Relock within 100 us | met | every lane locked again 14.3 to 22.8 us after a lane reset in the four long reset runs; 13.6 to 15.6 us in `check-lane-relocks` |
+| Burst of 500 us at full occupancy absorbed without busy | met, thin margin | highest lane at the end of the burst 1,455 / 1,374 / 1,173 words at 2.8 / 4 / 14 words an event against busy at 1,480, one word more than on `2d15c11` because `WORDS_HELD` now counts the buffer's head; single-hit 2.8-word events at 7.23 core cycles against the 7.69 needed (`check-core_merger_burst_single_hit`) |
+| Busy before any overflow | met | overload run: busy 5,715 us after the first fragment (5,702 expected), no overflow word, headers up to 1,192 us old, all 132,874 events matching |
+| Stall time-out while busy is asserted | met | stall run: lane 9 timed out 1,006.7 us after its stall, with busy asserted |
+| Lost data marked: relock, uncorrectable headers, gap records in any order | met | relock run: lane 9 missing from 1,188 events; gap records against the specification's rule in `check-core_merger_gap_order`, `check-core_merger_gap_key_order` and `check-top-short`; frames sampled by a probe past the eye's edge flagged (`check-lane-edge`: no unflagged wrong frame in 200,000 at 7.5 ps/us and 30 ps/us, clean and 20 ps jittered edges) |
+| Relock within 100 us | met | every lane locked again 14.8 to 25.6 us after a lane reset in the four long reset runs; 13.6 to 15.6 us in `check-lane-relocks` |
 | Each reset alone in mid-traffic, with an access in the first cycle after it | met in simulation | `check-top-resets` and four long reset runs in `sim-top-full`: each lane side, both sides, each receive port and the system reset in design traffic, each followed by an access in its first cycle; every lane-event pair of an outage marked missing, the datagram sequence restarting at 0 after a system reset, only the frame in progress lost at a receive reset; only the core reset and the lane reset of both sides can be asserted alone on the board (known issue 15) |
 | Forwarded clocks at a fixed phase to the reference on both sides | met by structure | `check-fwd-clock` on the synthesized netlist; routed delay 0.250 ns on each side and no skew between them on seeds 1 to 4 of `65bcf45`, with nextpnr's clock trees at zero delay (known issue 9) |
-| Every unit timed alone at a third above its clock | not met for the system side timed whole on one seed | lane receiver 182.8 to 208.3 MHz against 160; hand-over 222.5 to 231.2, lane core 112.0 to 123.7, counter bank 119.9 to 123.0, merger 113.2 to 116.8, core registers 199.5 to 213.9 and command encoder 153.3 to 168.3 against 107; command serializer 287.9 to 316.2 against 160; system units 175.5 to 240.6 against 167. The system side timed whole meets 167 MHz on seeds 1 and 2 (171.4, 178.0) and misses on seed 3 (163.5 MHz) on the packetizer's `readout_enable` from the system registers |
-| Testbench covers 90% of the RTL's lines | met | 95.5% (3,434 of 3,594 lines) in the release run on `2d15c11` |
-| Smoke test of the synthesized netlist | met | `gate-smoke` in the release run on `2d15c11`: sustained scenario on the netlist, 5,883 events and 2,058,732 checks, 199 and 198 datagrams at the pins of the two ports; short scenario 385 events compared and 14 / 14 datagrams; every timestamped line equal to the RTL run's (73 and 93 lines); a planted stuck-at bit caught |
-| Four-state run: no unknown control output after reset | met | `xprop-top` in the release run on `2d15c11`: 150 us after the last reset, 21,610 system clock cycles and 85,127 pin changes with no unknown value; a planted control register without reset is caught |
-| Size | above the estimate | 59,478 of 83,640 logic cells (71.1%), 43,587 flip-flops (52.1%), 193 of 208 block RAMs in `check-pack` on `3d2b150` and in the release runs on `031ad70` and `2d15c11` (59,551 and 43,699 on `ae5d9f3` with the core reset copies), against the requirements' estimate of 50,600 LUTs; 63,121 on `00363db` (`runs/synth-06-size-reduction.md` for each unit) |
-| Every clock met with real I/O, hold too, on the committed seed and one other | met on seeds 8 and 2 | release run on `2d15c11` (`runs/release-09.md`). Seed 8 (committed): lane clocks 125.2 / 141.9 MHz against 120, core 81.1 against 80, system 130.9 against 125, RGMII receive 145.9 / 160.3 against 125. Seed 2: lane clocks 129.2 / 128.6, core 85.3, system 142.7, RGMII receive 159.6 / 167.7. On both: no hold violation, every bounded clock pair within its bound, forwarded clocks 0.250 ns with no skew, no failing endpoint. Seeds 1 and 3 do not route within the 120-minute limit, and neither do seeds 5, 7, 9 and 10 in trials (known issues 1 and 2). Without the timing-driven rip-up (`runs/release-08.md`) seed 2 missed the core clock at 74.3 MHz, on the single core reset net |
-| Bitstream | made by the release run | `release-bitstream` on `2d15c11`: seed 8, every check of the report met, `daq_top.bit` 1,777,062 bytes, SHA-256 `e696babe28420b5b5fccd19778bc3a797126735105b041425f112159e8d07ba5`, bit for bit that of `release-08.md` (`runs/release-09.md`); not loaded on a board |
-| Release | tagged `v1.1`, every step passed | `make release` on `2d15c11` (`runs/release-09.md`): every step passed, with seeds 8 and 2 meeting every clock. The tag is on the commit that brings this table up to that record; the commits after `2d15c11` change only this file, `runs/` and `doc/clocks_resets.rst`. `v1.0` stays on `8c63750`, the release of `031ad70` (`runs/release-08.md`), which met every clock on the committed seed only |
+| Every unit timed alone at a third above its clock | not met for the system side timed whole on one seed | lane receiver 200.8 to 217.6 MHz against 160; hand-over 208.9 to 233.6, lane core 116.1 to 126.8, counter bank 119.9 to 123.0, merger 113.2 to 116.8, core registers 199.5 to 213.9 and command encoder 162.8 to 169.9 against 107; command serializer 287.9 to 316.2 against 160; system units 175.5 to 240.6 against 167. The system side timed whole meets 167 MHz on seeds 1 and 2 (171.4, 178.0) and misses on seed 3 (163.5 MHz) on the packetizer's `readout_enable` from the system registers |
+| Testbench covers 90% of the RTL's lines | met | 95.5% (3,461 of 3,624 lines) in the release run on `e5220f8` |
+| Smoke test of the synthesized netlist | met | `gate-smoke` in the release run on `e5220f8`: sustained scenario on the netlist, 5,883 events and 2,058,663 checks, 199 and 198 datagrams at the pins of the two ports; short scenario 390 events compared and 13 / 13 datagrams; every timestamped line equal to the RTL run's (73 and 91 lines); a planted stuck-at bit caught |
+| Four-state run: no unknown control output after reset | met | `xprop-top` in the release run on `e5220f8`: 150 us after the last reset, 21,610 system clock cycles and 85,127 pin changes with no unknown value; a planted control register without reset is caught |
+| Size | above the estimate | 59,852 of 83,640 logic cells (71.6%), 43,785 flip-flops (52.3%), 193 of 208 block RAMs in `check-pack` in the release run on `e5220f8` (59,478 and 43,587 on `2d15c11`, before the mends of I10 to I13; 60,556 and 44,063 on `c44e713`, with two word counts a buffer), against the requirements' estimate of 50,600 LUTs; 63,121 on `00363db` (`runs/synth-06-size-reduction.md` for each unit) |
+| Every clock met with real I/O, hold too, on the committed seed and one other | not met on the current RTL | release run on `e5220f8` (`runs/release-10.md`): seed 2 routes, with no hold violation, and misses the core clock (79.0 MHz against 80, on the merger's drop search), the right lane clock (119.2 against 120) and the core-to-system bound (9.41 ns against 8, on the lock LED's synchronizer); seeds 1, 3 and 8 do not route, and neither do seeds 4 to 7 and 9 to 12 in trials. On `c44e713` no seed of 1 to 14 routed. Before the mends, `2d15c11` met every clock on seeds 8 and 2 (`runs/release-09.md`: core 81.1 and 85.3 MHz) (known issues 1 and 2) |
+| Bitstream | none of the current RTL | no placement of `e5220f8` met every clock, so `release-bitstream` failed. The last bitstream is that of `v1.1` (`2d15c11`, seed 8, SHA-256 `e696babe28420b5b5fccd19778bc3a797126735105b041425f112159e8d07ba5`, `runs/release-09.md`), whose RTL has the faults of I10 to I13; not loaded on a board |
+| Release | not made on the current RTL | `make release` on `e5220f8` (`runs/release-10.md`): every step passed but `pnr-seeds` and `release-bitstream`. `v1.1` stays on the release of `2d15c11` (`runs/release-09.md`) and `v1.0` on that of `031ad70` (`runs/release-08.md`) |
 
 ## Known issues
 
 Misses, failing checks, parts not built and weaknesses, in one list.
 
-1. Every clock meets on two seeds of the final design, 8 (committed) and
+1. No placement of the current RTL meets every clock. In the release run
+   on `e5220f8` (`runs/release-10.md`) seed 2 routed with no hold
+   violation and missed three checks: the core clock at 79.0 MHz (one
+   failing endpoint, the merger's drop search at 12.67 ns, and 22 within
+   0.5 ns, the buffers' `words_held` at 12.40 ns, which now counts down on
+   the merger's pop), the right lane clock at 119.2 MHz (lane 25's
+   `sweep_qualified` into `sweep_offset`'s reset, 8.28 ns, 5.12 of it on
+   one net) and the core-to-system bound, which the lock LED's
+   synchronizer sets at 9.41 ns (item 29). Seeds 1, 3 and 8 did not route,
+   and trials of seeds 4 to 7 and 9 to 12 did not either. The netlist
+   before the buffer's head bit (`c44e713`) routed on none of seeds 1 to
+   14, with or without the timing-driven rip-up. So the committed seed 8
+   gives no bitstream of this RTL, and the release target of the
+   committed seed and one other of seeds 1 to 3 is not met. The paragraphs
+   below are of `2d15c11`, the RTL of `v1.1`, before the mends of I10 to
+   I13.
+
+   On `2d15c11` every clock meets on two seeds, 8 (committed) and
    2, and on no other seed tried. In the release run on `2d15c11`
    (`runs/release-09.md`) seeds 1 and 3 did not route within the
    120-minute limit, and trials of seeds 5, 7, 9 and 10 with the same
@@ -165,7 +183,12 @@ Misses, failing checks, parts not built and weaknesses, in one list.
    `ae5d9f3`, `runs/release-07.md`), and
    its `head_pop` is one LUT after its decision registers into all 28
    buffers, which only a full-design route can time.
-2. The final design routes on few seeds. With router2's timing-driven
+2. The design routes on few seeds. The current RTL (`e5220f8`) routed on
+   one seed of twelve tried (`runs/release-10.md`), and its placements
+   came out 1,800 to 16,500 wire units longer than those of `2d15c11`. With
+   the second 11-bit word count that each buffer first sent to its
+   splitter engine (`c44e713`) none of fourteen seeds routed; the head bit
+   that replaced it cut 704 logic cells. On `2d15c11`, with router2's timing-driven
    rip-up it routed on seeds 2 and 8 of seeds 1, 2, 3, 5, 7, 8, 9 and 10
    (`runs/release-09.md`); on the others router2's overuse turned back up
    with the failing arcs it kept rerouting. Without the rip-up, with the
@@ -329,8 +352,10 @@ Misses, failing checks, parts not built and weaknesses, in one list.
     and one side's lane reset have no control of their own. The top-level
     testbench forces them. A system reset drops the event FIFO's committed
     entries not yet read (26 to 46 events in the reset runs). Whether the
-    system PLL's output stops or runs on when it loses lock was not
-    simulated.
+    system PLL's output stops or runs on when it loses lock is not known.
+    `check-top-oscillator` simulates the case in which it stops; the case in
+    which it runs on was run only in a bench of the sequencer alone, which
+    is not kept.
 16. `phy_reset_n` is low for about 2 us after power-up, where PHYs commonly
     ask for 10 ms; the host can hold a PHY in reset with `PHY_CONTROL`. On a
     reference loss the PLL is reset one cycle before the core reset request,
@@ -421,6 +446,9 @@ Misses, failing checks, parts not built and weaknesses, in one list.
     pair as well as on the core clock; the holding-register paths of that
     pair were not read against their 8 ns bound there either. On the
     committed seed 8 of `3d2b150` the pair's largest delay is 6.70 ns.
+    On seed 2 of `e5220f8` it is 9.41 ns on the same synchronizer, from
+    lane 20's enable flop, and `make pnr` fails on the pair
+    (`runs/release-10.md`).
 
 30. The floorplan keeps every system flop in the system box (rows 1 to
     21), while the placer may put the system block RAMs in rows 70 and 82.
@@ -511,6 +539,38 @@ Misses, failing checks, parts not built and weaknesses, in one list.
     place and route checks (`check-pnr-hold`, `check-pnr-net-delays`) use
     the same options and passed, but none of their designs fails setup
     timing, so none shows how the option ends on such a design.
+37. Weaknesses of the changes after `9624ee3`, found while making them.
+    The probe's held outward steps keep a probe from crossing the eye's
+    edge within four lane cycles of the middle of a frame, but a shift can
+    still start there in two ways: on a jittered edge, when every sample
+    of the tap held over the middle falls the right way (at most 4^-n for
+    n samples each side), and when drift carries the edge across the held
+    tap (about one hold in 30 on the edge tap at 7.5 ps/us). Either frame
+    passes unflagged only if the shift also ends exactly with it. The hold
+    assumes that a delay step reaches the capture within 9 lane cycles,
+    which is the receiver's own allowance and not a hardware figure, and no
+    testbench assertion checks the hold window. `check-lane-edge` runs seed
+    1 only and sets no limit on the frames lost to flags (1.8% at
+    7.5 ps/us with `PROBE_INTERVAL` 53, 7.0% at 30 ps/us with 13, against
+    1.6% and 6.2% before); `check-lane-tracking` and `check-lane-probes`
+    hold the loss at the specification's rates. The top-level bench's line
+    model still samples random bits within 150 ps of every edge, so only
+    the lane bench has a clean edge. `check-cmd_reset` runs one command
+    pair at the unit level with 12 and 8 ns clocks, not `daq_top` with
+    four pairs and `CONTROL` writes, and the hand-over's decoder feedback
+    toggle, which has no load, is not tested. A lane reset still flips
+    `lane_rx`'s frame toggle, on purpose, and the frame it announces is
+    flagged; `core_regs`'s probe toggle can change on the configuration
+    reset, which costs at most one extra probe. Any low pulse on the
+    system PLL's lock, however short, now gives a full system reset. While
+    the oscillator is stopped the reference side runs on and is reset by
+    the first system clock edges after the return; `PROBE_INTERVAL` and the
+    hand-overs' slot decisions, which only configuration sets, keep their
+    values. The case of the system PLL's outputs running on while unlocked
+    was run only in a bench of the sequencer alone. Each buffer's
+    `words_held` now counts down on the merger's pop, which reaches it
+    from across the die, and the splitter engine's room checks compare it
+    with one of two bounds picked by the head bit.
 
 ## Layout
 
