@@ -265,7 +265,8 @@ power-on reset                              with the power-on
                                             loss
 reset requests             system, every    asynchronous assert,   none
                            domain           three-flop release
-LED sources                core, system     two flops              none
+LED sources                lane and core,   two flops              none
+                           system
 =========================  ===============  =====================  ===============
 
 The command frame bound is seven lane cycles. The serializer sees the toggle
