@@ -65,7 +65,7 @@ passed. Place and route did not: seed 2 routed and missed the core clock
 by 0.16 ns, and seeds 1, 3 and 8 did not route (known issue 1), so there
 is no bitstream of this RTL. `v1.1` (`2d15c11`) is the last release that
 met every clock, and it has the four faults.
-`.ci/run` on a clean export of `e5220f8` with an empty HOME: 73 passed, 0 failed, exit status 0, in 12 minutes. The commits after `e5220f8` change only this file and `runs/`.
+`.ci/run` on a clean export of `e5220f8` with an empty HOME: 73 passed, 0 failed, exit status 0, in 12 minutes. The commits after `e5220f8` change only this file and `runs/`, apart from `9669bfb`, which was merged and reverted (`runs/release-10.md`), so the RTL, flow and tests are those of the release run.
 
 | Requirement | State | Figure and run |
 | --- | --- | --- |
@@ -107,7 +107,11 @@ Misses, failing checks, parts not built and weaknesses, in one list.
    synchronizer sets at 9.41 ns (item 29). Seeds 1, 3 and 8 did not route,
    and trials of seeds 4 to 7 and 9 to 12 did not either. The netlist
    before the buffer's head bit (`c44e713`) routed on none of seeds 1 to
-   14, with or without the timing-driven rip-up. So the committed seed 8
+   14, with or without the timing-driven rip-up. A change that registered
+   the lock LED's source in the core clock and counted a buffer's release
+   a cycle late (`9669bfb`) left the static placer's strict legaliser
+   without progress on all fourteen seeds tried, and was reverted. So the
+   committed seed 8
    gives no bitstream of this RTL, and the release target of the
    committed seed and one other of seeds 1 to 3 is not met. The paragraphs
    below are of `2d15c11`, the RTL of `v1.1`, before the mends of I10 to

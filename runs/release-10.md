@@ -179,9 +179,25 @@ turned up after 691 (iteration 34), 166, 671, 883, 801 and 974 overused
 wires and were stopped. Seeds 10 and 12 came down to 166 and 117
 (iterations 57 and 49), turned up to 1,275 and 1,934 and were stopped.
 
+## The lock LED flop and the late-counted release (9669bfb, reverted)
+
+`9669bfb` registered the lock LED's AND of the lanes' synchronized lock
+bits in the core clock, so that the system side's synchronizer takes one
+core flop, and counted a buffer's release a cycle late, off the merger's
+pop. `check-lanecore-core`, `check-core_words_held`,
+`check-unit-frag-buffer`, `check-core_merger`, `check-core_top_read`,
+`check-top-short`, `check-xprop-top-short` and the lint checks passed on
+it. Its netlist (synthesis `6bf94cd9c1a8`, 64,644 cells to legalise
+against 64,638 on `b554585`) left the static placer's strict legaliser
+without progress on all fourteen seeds tried, ten trials and the four
+seeds of a release run started on the merge: each log ended in
+`Strict legalising 64644 cells...` for 20 to 30 minutes, where the
+netlists above passed that step within minutes. The runs were stopped and
+the change reverted, so the RTL is again that of `e5220f8`.
+
 ## What was not done
 
 No placement of the mended RTL met every clock, so there is no bitstream
-of it. The lock LED's synchronizer, the buffers' `words_held` on the
-merger's pop and the receiver's sweep reset were not changed, and no
-further netlist was tried.
+of it. Why the legaliser stalls on `9669bfb` was not found, and no other
+change for the lock LED's synchronizer, the buffers' `words_held` on the
+merger's pop or the receiver's sweep reset was tried.
