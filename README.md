@@ -107,13 +107,13 @@ Misses, failing checks, parts not built and weaknesses, in one list.
    synchronizer sets at 9.41 ns (item 29). Seeds 1, 3 and 8 did not route,
    and trials of seeds 4 to 7 and 9 to 12 did not either. The netlist
    before the buffer's head bit (`c44e713`) routed on none of seeds 1 to
-   14, with or without the timing-driven rip-up. A change that registered
-   the lock LED's source in the core clock and counted a buffer's release
-   a cycle late (`9669bfb`) left the static placer's strict legaliser
-   without progress on all fourteen seeds tried, and was reverted. So the
-   committed seed 8
-   gives no bitstream of this RTL, and the release target of the
-   committed seed and one other of seeds 1 to 3 is not met. The paragraphs
+   14 with the timing-driven rip-up, nor on seeds 1 to 8 without it. A
+   change that registered the lock LED's source in the core clock and
+   counted a buffer's release a cycle late (`9669bfb`) left the static
+   placer's strict legaliser without progress on all fourteen seeds tried,
+   and was reverted. So the committed seed 8 gives no bitstream of this
+   RTL, and the release target of the committed seed and one other of
+   seeds 1 to 3 is not met. The paragraphs
    below are of `2d15c11`, the RTL of `v1.1`, before the mends of I10 to
    I13.
 
