@@ -111,7 +111,7 @@ Misses, failing checks, parts not built and weaknesses, in one list.
    change that registered the lock LED's source in the core clock and
    counted a buffer's release a cycle late (`9669bfb`) left the static
    placer's strict legaliser without progress on all fourteen seeds tried,
-   and was reverted. So the committed seed 8 gives no bitstream of this
+   and was reverted; the lock LED flop alone stalled it on nine seeds too. So the committed seed 8 gives no bitstream of this
    RTL, and the release target of the committed seed and one other of
    seeds 1 to 3 is not met. The paragraphs
    below are of `2d15c11`, the RTL of `v1.1`, before the mends of I10 to

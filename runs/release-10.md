@@ -195,9 +195,15 @@ seeds of a release run started on the merge: each log ended in
 netlists above passed that step within minutes. The runs were stopped and
 the change reverted, so the RTL is again that of `e5220f8`.
 
+The lock LED flop alone, without the late-counted release (synthesis
+`040cb44e5b4d`, 64,613 cells to legalise), stalled the same way: seeds 1,
+2, 3, 4, 5, 8, 9, 10 and 12 sat in the strict legaliser for 19 minutes on
+an otherwise idle machine and were stopped. That change was never on
+main.
+
 ## What was not done
 
 No placement of the mended RTL met every clock, so there is no bitstream
-of it. Why the legaliser stalls on `9669bfb` was not found, and no other
+of it. Why the legaliser stalls with the lock LED flop was not found, and no other
 change for the lock LED's synchronizer, the buffers' `words_held` on the
 merger's pop or the receiver's sweep reset was tried.
