@@ -122,7 +122,27 @@ minutes.
 The script matches cells by their hierarchical names. Yosys names most
 cells after the nets they drive, so nearly every cell of a lane carries the
 lane's prefix. Cells that Yosys names anonymously are not constrained and
-follow their neighbours.
+follow their neighbours. Some LUTs are named after a net they read
+instead, so a LUT of a splitter engine can carry a buffer's name.
+
+nextpnr places some cells only together, as one cluster: a LUT with the
+flip-flop it feeds through ``DI``, the two LUTs of a wide function (``F1``,
+``FXA``, ``FXB``), a carry chain (``FCI``) and a LUT RAM's write port with
+its read LUTs (``WD``, ``WAD``). A cluster whose cells
+carry rules of two regions is left to the placer whole. In the netlist
+that registers the lock LED's source in the core (synthesis
+``040cb44e5b4d``) one wide function of a splitter engine joined a LUT named
+after lane 14's buffer with one named after lane 20's, rules of the bands
+of rows 22 and 46, which have no tile in common. Such a cluster fits
+nowhere, and the static placer's strict legaliser then searched without
+end: on nine seeds of that netlist it had not finished after 19 minutes
+(``runs/release-10.md``). With the script that leaves such clusters to
+the placer, the same netlist legalised on seed 2 within minutes
+(``runs/pnr-18-clusters-and-congestion.md``). ``check-floorplan`` runs the
+script on a small stand-in netlist with a cluster across two bands, one
+across a lane box and a band, and pairs that keep their region, and it
+catches a copy that keeps the rules inside clusters and one that takes a
+LUT RAM's clock for a cluster link.
 
 Block RAM output registers
 --------------------------

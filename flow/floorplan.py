@@ -116,16 +116,85 @@ RULES = [
 # placer's strict legaliser had not finished after 20 minutes on seed 4.
 SYSTEM_CELLS = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
 
-placed = {name: 0 for name in REGIONS}
-for cell_name, cell in ctx.cells:
+# Cells that nextpnr places as one cluster must share one region. The packer
+# joins a LUT to the flip-flop it feeds through DI, two LUTs into a wide
+# function through F1, FXA and FXB, a carry chain through FCI, and a
+# distributed RAM's write port to its read LUTs through WD and WAD (their
+# WRE and WCK come from general nets, which join nothing). The rules above
+# go by name, and Yosys names some LUTs after an input
+# net, so a LUT of the splitter engine can carry a buffer's name. Two such
+# LUTs of different lanes' bands in one wide function made a cluster that
+# fits in no region, and the static placer's strict legaliser then searched
+# without end. Every cluster whose cells the rules would put in more than
+# one region is left to the placer whole.
+CLUSTER_PORTS = ("DI", "F1", "FXA", "FXB", "FCI", "WD", "WAD0", "WAD1", "WAD2", "WAD3")
+
+
+def region_of_cell(cell_name, cell_type):
     for pattern, region in RULES:
         match = pattern.match(cell_name)
         if match:
             name = region(*(int(group or 0) for group in match.groups()))
-            if name == "system" and str(cell.type) not in SYSTEM_CELLS:
-                break
-            ctx.constrainCellToRegion(cell_name, name)
-            placed[name] += 1
-            break
+            if name == "system" and cell_type not in SYSTEM_CELLS:
+                return None
+            return name
+    return None
 
-print("floorplan: " + ", ".join("%s %d cells" % item for item in sorted(placed.items()) if item[1]))
+
+def cluster_links(cells):
+    """Pairs of cell names joined by a dedicated path, from (name, cell) pairs."""
+    for cell_name, cell in cells:
+        for entry in cell.ports:
+            if str(entry.first) not in CLUSTER_PORTS:
+                continue
+            net = entry.second.net
+            if net is None or net.driver.cell is None:
+                continue
+            yield cell_name, str(net.driver.cell.name)
+
+
+def assign_regions(cells):
+    """Region of every constrained cell, and the cells released from a rule."""
+    # nextpnr's cell map iterator cannot be iterated again, which a list
+    # comprehension does, so the cells are copied in a plain loop
+    listed = []
+    for name, cell in cells:
+        listed.append((str(name), cell))
+    cells = listed
+    wanted = {}
+    for cell_name, cell in cells:
+        name = region_of_cell(cell_name, str(cell.type))
+        if name is not None:
+            wanted[cell_name] = name
+    parent = {}
+
+    def root(cell_name):
+        parent.setdefault(cell_name, cell_name)
+        while parent[cell_name] != cell_name:
+            parent[cell_name] = parent[parent[cell_name]]
+            cell_name = parent[cell_name]
+        return cell_name
+
+    for a, b in cluster_links(cells):
+        parent[root(a)] = root(b)
+    regions_of_cluster = {}
+    for cell_name, name in wanted.items():
+        if cell_name in parent:
+            regions_of_cluster.setdefault(root(cell_name), set()).add(name)
+    released = [cell_name for cell_name in wanted
+                if cell_name in parent and len(regions_of_cluster[root(cell_name)]) > 1]
+    for cell_name in released:
+        del wanted[cell_name]
+    return wanted, released
+
+
+wanted, released = assign_regions(ctx.cells)
+placed = {name: 0 for name in REGIONS}
+for cell_name, name in sorted(wanted.items()):
+    ctx.constrainCellToRegion(cell_name, name)
+    placed[name] += 1
+
+print("floorplan: " + ", ".join("%s %d cells" % item for item in sorted(placed.items()) if item[1]) +
+      "; %d cells of clusters across regions left to the placer" % len(released))
+for cell_name in sorted(released):
+    print("floorplan: left to the placer: " + cell_name)

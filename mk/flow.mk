@@ -169,6 +169,24 @@ pnr: synth $(PNR_DIR)/daq_top.config
 	$(PYTHON) flow/pnr_report.py $(PNR_DIR) > $(PNR_DIR)/run-draft.md; \
 		status=$$?; cat $(PNR_DIR)/run-draft.md; exit $$status
 
+# Floorplan regions on a small stand-in netlist. A copy of the script that
+# keeps every rule's region inside clusters, and one that takes a LUT RAM's
+# clock for a cluster link, must fail the check.
+CHECKS += floorplan
+FLOORPLAN_DIR := $(FLOW_DIR)/floorplan
+
+check-floorplan:
+	mkdir -p $(FLOORPLAN_DIR)
+	sed 's/len(regions_of_cluster\[root(cell_name)\]) > 1/False/' flow/floorplan.py > $(FLOORPLAN_DIR)/split.py
+	sed 's/"WAD2", "WAD3")/"WAD2", "WAD3", "WCK")/' flow/floorplan.py > $(FLOORPLAN_DIR)/clock.py
+	for planted in split clock; do \
+		! cmp -s flow/floorplan.py $(FLOORPLAN_DIR)/$$planted.py || exit 1; \
+		if $(PYTHON) flow/check_floorplan.py --floorplan $(FLOORPLAN_DIR)/$$planted.py > $(FLOORPLAN_DIR)/$$planted.log; then \
+			echo "planted floorplan $$planted was not caught"; exit 1; fi; \
+		grep "FAILED" $(FLOORPLAN_DIR)/$$planted.log || exit 1; \
+	done
+	$(PYTHON) flow/check_floorplan.py
+
 # Endpoint slack from the routed net delays
 # The small case has one core clock path that misses by 0.76 ns, a block
 # RAM with an output register, and a LUT that feeds itself. A dump with a
