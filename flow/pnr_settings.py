@@ -12,6 +12,18 @@ a box of 3 tiles more finds no way round the congested tiles. A margin of
 8 tiles lowered router2's overuse at its 26th iteration on every seed
 placed with it (runs/pnr-16-router-margin.md).
 
+router2 multiplies the cost of a wire shared by several nets by a weight
+that starts at 0.5 and grows by currCongWeightMult every iteration, 2 by
+default, against a history cost that grows by one for each iteration in
+which the wire was overused. With the factor of 2 the sharing weight
+passes 10^8 by iteration 30, and from then on the history hardly counts:
+most runs of the full design reached their lowest overuse between
+iterations 29 and 54 and then rose by thousands of wires. With 1.3, the
+default of VPR 8.1's router, the same placements of b554585 came lower on
+all four seeds tried, and seed 8, stuck at 27 overused wires with the
+factor of 2, routed; seeds 1, 3 and 4 still rose again
+(runs/pnr-18-clusters-and-congestion.md).
+
     pnr_settings.py IN OUT      write IN with the settings added to OUT
     pnr_settings.py --check J   J was written by nextpnr (--write): fail
                                 unless it holds every setting below
@@ -22,6 +34,7 @@ import sys
 SETTINGS = {
     "router2/bbMargin/x": "8",
     "router2/bbMargin/y": "8",
+    "router2/currCongWeightMult": "1.3",
 }
 
 
