@@ -265,8 +265,7 @@ power-on reset                              with the power-on
                                             loss
 reset requests             system, every    asynchronous assert,   none
                            domain           three-flop release
-LED sources                lane and core,   two flops              none
-                           system
+LED sources                core, system     two flops              none
 =========================  ===============  =====================  ===============
 
 The command frame bound is seven lane cycles. The serializer sees the toggle

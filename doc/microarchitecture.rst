@@ -1009,7 +1009,11 @@ register of its own. The head's entry has already been read from the block
 RAM, so the splitter's room checks are made on the words queued. The
 engine compares ``words_held`` with a bound one higher while
 ``head_counted`` is set, so only one 11-bit count a lane travels to it. A hit in the output register is no longer counted, so
-``words_held`` and busy can be one word low for a few cycles.
+``words_held`` and busy can be one word low for a few cycles. A word is
+counted out a cycle after it leaves the FIFO, from a register of the
+release and one of a released head, because a head leaves on the merger's
+pop from across the die. ``words_held`` and ``head_counted`` are then one
+high for that cycle, which can only hold a word back.
 
 ==================================================  ===============  ==========
 Register or memory                                  Bits             Reset
@@ -1025,6 +1029,7 @@ Entry 3 read in the last cycle                      1                no
 FIFO write and read pointers                        6                yes
 Kind copy read pointer                              2                yes
 ``words_held``, ``head_counted``                    12               yes
+Release and released head, a cycle late             2                yes
 ``head_valid``, hit stream flag                     2                yes
 Hit output register, valid and word                 1 + 48           valid only
 Upper tag half                                      16               yes
@@ -1414,9 +1419,10 @@ S5     ``match``, ``lower``, ``gap_blocked``,           S0's current heads compa
        ``seen_late``, ``watermark_stale`` (central)
 S6     ``close_ready``, ``gap_ready``,                  reduced flags and lane picks.
        ``drop_waiting``, ``drop_pick``, ``gap_lane``,   ``do_close``, ``do_gap`` and
-       ``chosen_*``, ``allowed`` (central);             ``do_drop`` are ``allowed`` and the
-       ``first_lane``, ``first_any``,                   ready flag, ``head_pop`` one LUT on
-       ``first_single`` (each side)
+       ``chosen_*``, ``drop_side_hits``,                ``do_drop`` are ``allowed`` and the
+       ``drop_side_single``, ``drop_low``,              ready flag, ``head_pop`` one LUT on.
+       ``allowed`` (central); ``first_lane``,           A drop's hit flags are kept for each
+       ``first_any``, ``first_single`` (each side)      side and picked after the registers
 S7     ``refresh_copy``, ``forcing_copy``,              the action's effects
        ``taking_copy`` (each group); ``gap_pop``,
        ``word_held``, ``pending``, ``closed_next``,

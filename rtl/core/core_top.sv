@@ -38,6 +38,7 @@ module core_top (
   output logic [4*52-1:0]   cmd_frame,
   output logic [3:0]        cmd_toggle,
   output logic              busy,
+  output logic              lanes_locked,
 
   // Event FIFO write side
   output logic              fifo_wr_en,
@@ -98,6 +99,10 @@ module core_top (
     status_meta <= lane_status;
     status      <= status_meta;
   end
+
+  // Lock LED source, one flop for the system side's synchronizer
+  always_ff @(posedge core_clk)
+    lanes_locked <= &(locked | ~lane_enable);
 
   // Lane paths
   logic              counters_clear;

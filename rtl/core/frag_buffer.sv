@@ -367,14 +367,25 @@ module frag_buffer
   // counted until its pop. head_counted marks a loaded head that is still
   // counted. Its entry has already been read from the block RAM, so the
   // splitter's room checks leave it out, and so does drained.
+  //
+  // A release is counted a cycle late, because it follows the merger's pop
+  // from across the die. The count is then a word high for a cycle, which
+  // only holds a word back.
+  logic released;
+  logic released_head;
+
   always_ff @(posedge clk)
     if (rst) begin
-      words_held   <= '0;
-      head_counted <= 1'b0;
+      released      <= 1'b0;
+      released_head <= 1'b0;
+      words_held    <= '0;
+      head_counted  <= 1'b0;
     end else begin
-      if (append != release_word)
+      released      <= release_word;
+      released_head <= release_word && front_head;
+      if (append != released)
         words_held <= words_held + {{10{!append}}, 1'b1};
-      if (load_head != (release_word && front_head))
+      if (load_head != released_head)
         head_counted <= load_head;
     end
 

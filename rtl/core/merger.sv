@@ -371,6 +371,9 @@ module merger #(
   logic        first_single;
   logic        drop_single;
   logic        drop_hits;
+  logic [1:0]  drop_side_single;
+  logic [1:0]  drop_side_hits;
+  logic        drop_low;
   logic [27:0] chosen_single;
   logic        close_ready;
   logic        gap_ready;
@@ -409,12 +412,21 @@ module merger #(
     chosen_missing    <= ~in_up & ~watermark_reached | gap_valid & inside_gap;
     chosen_gap_passed <= gap_valid & gap_passed;
     chosen_hits       <= seen_hits;
-    drop_single       <= (drop_lane_next & seen_single) != '0;
-    drop_hits         <= (drop_lane_next & seen_hits) != '0;
+    drop_low          <= drop_ready[SIDE-1:0] != '0;
+    drop_side_single  <= {(lowest_side(drop_ready[LANES-1:SIDE]) & seen_single[LANES-1:SIDE]) != '0,
+                          (lowest_side(drop_ready[SIDE-1:0]) & seen_single[SIDE-1:0]) != '0};
+    drop_side_hits    <= {(lowest_side(drop_ready[LANES-1:SIDE]) & seen_hits[LANES-1:SIDE]) != '0,
+                          (lowest_side(drop_ready[SIDE-1:0]) & seen_hits[SIDE-1:0]) != '0};
     chosen_single     <= seen_single;
     chosen_candidate  <= seen_candidate;
     allowed           <= enable && queues_ready && quiet_next;
   end
+
+  // The dropped lane's flags are registered for each side, and the side is
+  // picked after the registers, as drop_lane_next picks it: side 1 only when
+  // side 0 has no lane ready to drop.
+  assign drop_single = drop_low ? drop_side_single[0] : drop_side_single[1];
+  assign drop_hits   = drop_low ? drop_side_hits[0] : drop_side_hits[1];
 
   // The first lane with hits comes from the side stages' registers, which
   // load in the same cycle as the decision registers. A lane number of side

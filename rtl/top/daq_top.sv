@@ -168,6 +168,7 @@ module daq_top
 
     // Core
     logic        busy;
+    logic        lanes_locked;
     logic        fifo_wr_en, fifo_wr_commit;
     logic [35:0] fifo_wr_data;
     logic [14:0] fifo_wr_free;
@@ -182,7 +183,7 @@ module daq_top
         .lane_locked, .lane_status, .lane_enable, .probe_toggle,
         .lane_fb_toggle, .lane_fb_bits, .lane_fb_bad,
         .cmd_frame, .cmd_toggle,
-        .busy,
+        .busy, .lanes_locked,
         .fifo_wr_en, .fifo_wr_data, .fifo_wr_commit, .fifo_wr_free,
         .req(core_req), .we(core_we), .addr(core_addr), .wdata(core_wdata),
         .ack(core_ack), .err(core_err), .rdata(core_rdata)
@@ -236,12 +237,12 @@ module daq_top
     );
 
     // Status LEDs
-    // Lane lock and busy come from faster domains and only drive LEDs, so a
-    // two-flop synchronizer is all they need.
+    // Lane lock and busy come from single core flops and only drive LEDs, so
+    // a two-flop synchronizer is all they need.
     logic [1:0] all_locked_sync, busy_sync;
 
     always_ff @(posedge sys_clk) begin
-        all_locked_sync <= {all_locked_sync[0], &(lane_locked | ~lane_enable)};
+        all_locked_sync <= {all_locked_sync[0], lanes_locked};
         busy_sync       <= {busy_sync[0], busy};
         led             <= {busy_sync[1], link_activity, all_locked_sync[1], ref_present};
     end
