@@ -79,9 +79,10 @@ check-top-short: $(TBTOP_BIN)
 	$(call tbtop_run,+scenario=short +seed=1 +plant=event,900,plant-event)
 	grep -q 'planted fault caught' $(TBTOP_DIR)/plant-event.log && grep -q '^FAIL$$' $(TBTOP_DIR)/plant-event.log \
 	  && ! grep -q '^exit 0$$' $(TBTOP_DIR)/plant-event.log && echo "planted event fault caught"
-	$(call tbtop_run,+scenario=short +seed=1 +plant=gap,900,plant-gap)
-	grep -q 'planted fault caught' $(TBTOP_DIR)/plant-gap.log && grep -q '^FAIL$$' $(TBTOP_DIR)/plant-gap.log \
-	  && ! grep -q '^exit 0$$' $(TBTOP_DIR)/plant-gap.log && echo "planted gap mark fault caught"
+	$(call tbtop_run,+scenario=short +seed=1 +plant=gap$(TBTOP_COMMA)led,900,plant-gap-led)
+	grep -q '^FAIL$$' $(TBTOP_DIR)/plant-gap-led.log && ! grep -q '^exit 0$$' $(TBTOP_DIR)/plant-gap-led.log
+	grep -q 'planted fault caught: gap record' $(TBTOP_DIR)/plant-gap-led.log && echo "planted gap mark fault caught"
+	grep -q 'planted fault caught: led$$' $(TBTOP_DIR)/plant-gap-led.log && echo "planted lock LED fault caught"
 
 # Each reset alone in design traffic, with ARP and echo on both ports: a lane
 # side, a receive port and the system domain forced alone, and both lane

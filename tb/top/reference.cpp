@@ -294,7 +294,7 @@ void take_gap(int lane)
 // gap records, whatever order the merger took them in
 void check_gap_marks(const Record &r)
 {
-    static bool plant = option("plant", "") == "gap";
+    static bool plant = planted("gap");
     for (int lane = 0; lane < LANES; lane++) {
         auto &gaps = written_gaps[lane];
         for (const auto &gap : gaps) {

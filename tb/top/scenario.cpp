@@ -21,6 +21,7 @@ namespace {
 Tally counts;
 uint64_t current_ps = 0;
 bool reference_running = true;
+uint64_t reference_returned_ps = 0;
 
 // Register map
 constexpr uint16_t REG_ID = 0x0000;
@@ -314,7 +315,10 @@ void reference_loss(double microseconds)
 {
     act("reference stops", [] { reference_running = false; });
     wait_for(microseconds);
-    act("reference returns", [] { reference_running = true; });
+    act("reference returns", [] {
+        reference_running = true;
+        reference_returned_ps = now_ps();
+    });
 }
 
 // The counter bank may lag a count by one scan round (2.9 us)
@@ -1556,6 +1560,111 @@ void lanes_scenario()
     wait_for(double(option_number("run_us", 150)));
 }
 
+// Lock LED. led[1] must show whether every enabled lane is locked, within
+// LED_SETTLE_US of each change of the receivers' lock. The bench never clears
+// LANE_CONTROL bit 0, so every lane stays enabled, and an empty set would
+// count as all locked.
+constexpr double LED_SETTLE_US = 2;
+constexpr double LED_QUIET_US = 25;
+constexpr uint32_t ENABLED_LANES = ALL_LANES;
+
+struct LedWindow {
+    int expected = -1;
+    uint64_t start_ps = 0;
+    uint64_t wrong_ps = 0;
+    int wrong_level = 0;
+    bool wrong = false;
+};
+
+LedWindow led_window;
+int led_pin = -1;
+uint64_t led_accounted_ps = 0;
+uint64_t led_compared[2] = {};
+uint64_t led_mismatches = 0;
+bool clock_was_missing = false;
+bool lanes_reset_seen = true;
+
+// The LEDs hold their levels while a clock is missing, and the lock view
+// goes stale with the lane clocks until the lanes come out of reset. So
+// nothing is compared from the loss of the reference or oscillator until
+// LED_QUIET_US after its return and until every lane has been seen unlocked.
+bool clocks_quiet(uint64_t at)
+{
+    bool missing = !reference_running || oscillator_stop_pending ||
+                   (oscillator_stopped_ps != 0 && at >= oscillator_stopped_ps && at < oscillator_returned_ps);
+    if (missing && !clock_was_missing)
+        lanes_reset_seen = false;
+    clock_was_missing = missing;
+    if (locked_lanes == 0)
+        lanes_reset_seen = true;
+
+    uint64_t returned = std::max(reference_returned_ps, oscillator_returned_ps);
+    return missing || at < returned + us(LED_QUIET_US) || !lanes_reset_seen;
+}
+
+int led_expected(uint64_t at)
+{
+    if (clocks_quiet(at))
+        return -1;
+    return (locked_lanes & ENABLED_LANES) == ENABLED_LANES ? 1 : 0;
+}
+
+// The planted fault leaves lane 9 out of the LED, as if its lock were not wired
+int led_seen()
+{
+    if (planted("led") && (locked_lanes | 1u << 9) == ALL_LANES)
+        return 1;
+    return led_pin;
+}
+
+void led_close(uint64_t at)
+{
+    LedWindow &w = led_window;
+    if (w.expected < 0 || at <= w.start_ps + us(LED_SETTLE_US))
+        return;
+    led_compared[w.expected]++;
+    note("led[1] compared at %d from %.3f us to %.3f us", w.expected, double(w.start_ps + us(LED_SETTLE_US)) / PS_PER_US,
+         double(at) / PS_PER_US);
+    if (w.wrong)
+        led_mismatches++;
+    caught(check(!w.wrong, "led[1] is %d at %.3f us in the window from %.3f us to %.3f us, where the lanes give %d",
+                 w.wrong_level, double(w.wrong_ps) / PS_PER_US, double(w.start_ps) / PS_PER_US,
+                 double(at) / PS_PER_US, w.expected),
+           "led");
+}
+
+// Called before and after every change of the LED, the lock view or the
+// clocks: the level held since the last call is compared, then the window
+// is renewed if the expected level has moved
+void led_update(uint64_t at)
+{
+    LedWindow &w = led_window;
+    uint64_t from = std::max(led_accounted_ps, w.start_ps + us(LED_SETTLE_US));
+    int level = led_seen();
+    if (w.expected >= 0 && at > from && level != w.expected && !w.wrong) {
+        w.wrong = true;
+        w.wrong_ps = from;
+        w.wrong_level = level;
+    }
+    led_accounted_ps = at;
+
+    int expected = led_expected(at);
+    if (expected != w.expected) {
+        led_close(at);
+        led_window = LedWindow{expected, at};
+    }
+}
+
+void led_finish()
+{
+    led_update(now_ps());
+    led_close(now_ps());
+    note("led[1] check: %llu windows at 1 and %llu at 0 compared, %llu mismatches",
+         (unsigned long long)led_compared[1], (unsigned long long)led_compared[0],
+         (unsigned long long)led_mismatches);
+    check(led_compared[1] > 0 && led_compared[0] > 0, "led[1] was compared in windows at both levels");
+}
+
 bool lane_path_only = false;
 
 void finish_run()
@@ -1567,6 +1676,7 @@ void finish_run()
     }
     host_finish();
     reference_finish(!timed_out);
+    led_finish();
     check(events_checked() > 0, "events were compared (%llu)", (unsigned long long)events_checked());
 }
 
@@ -1731,7 +1841,17 @@ extern "C" void tb_lane_locked(long long at, int locked)
         if (!(locked_lanes >> lane & 1) && (now_locked >> lane & 1))
             lock_gained_ps[lane] = uint64_t(at);
     }
+    led_update(uint64_t(at));
     locked_lanes = now_locked;
+    led_update(uint64_t(at));
+}
+
+extern "C" void tb_led_locked(long long at, int level)
+{
+    set_now(uint64_t(at));
+    led_update(uint64_t(at));
+    led_pin = level;
+    led_update(uint64_t(at));
 }
 
 // Returns 1 when the run is over
@@ -1740,6 +1860,8 @@ extern "C" int tb_tick(long long at)
     set_now(uint64_t(at));
     registers_outstanding();
     reference_tick();
+    if (!lane_path_only)
+        led_update(uint64_t(at));
     if (finished)
         return 1;
     static bool stop_after_fail = flag("stop_after_fail");

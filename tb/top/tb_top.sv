@@ -146,6 +146,13 @@ module tb_top;
   import "DPI-C" function void tb_phy_reset(input longint at, input int level);
 
   always @(phy_reset_n) tb_phy_reset(longint'($time), int'(phy_reset_n));
+
+  // Lock LED, for its check against the lane lock above
+  import "DPI-C" function void tb_led_locked(input longint at, input int level);
+
+  initial #1 tb_led_locked(longint'($time), int'(led[1]));
+
+  always @(led[1]) tb_led_locked(longint'($time), int'(led[1]));
 `endif
 
   // Forwarded clocks drive the hybrids
