@@ -792,9 +792,9 @@ w      Drained per lane   Left per lane   Held by FIFO,      Held by lane
 =====  =================  ==============  =================  ==============
 
 The burst is absorbed for every event shape without busy, with 36 words to
-spare at ``w`` = 2.8. The top-level testbench measures 1,456, 1,374 and
-1,172 words (``runs/sim-03-release-set.md``), a little above the table
-because the merger spends a few cycles an event on its own bookkeeping.
+spare at ``w`` = 2.8. The top-level testbench measures 1,455, 1,374 and
+1,173 words (``runs/release-11.md``), a little above the table because the
+merger spends a few cycles an event on its own bookkeeping.
 
 The plan assumed a merger that fills the FIFO without limit and 4.5 bytes an
 entry, so that 8,192 entries would hold the backlog. Both assumptions fail

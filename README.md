@@ -48,32 +48,32 @@ to a folder elsewhere; every stage is keyed on the content of its inputs.
 | `make gate-smoke` | the synthesized netlist with the device cell models under the sustained and short scenarios |
 | `make xprop-top` | a four-state Icarus run of the whole design, checking that no control pin is unknown after reset |
 | `make size-table` | logic cells and flip-flops of every unit from a synthesis that keeps the hierarchy, beside the requirements' estimates |
-| `make pnr` | synthesis, place and route and `ecppack` of the full design on the committed seed (8); `SEED=n` for another. A run is stopped after 120 minutes (`PNR_TIME_LIMIT`) |
+| `make pnr` | synthesis, place and route and `ecppack` of the full design on the committed seed (11); `SEED=n` for another. A run is stopped after 120 minutes (`PNR_TIME_LIMIT`) |
 | `make release` | from a clean checkout into an empty build folder: every result above, the out-of-context unit runs and place and route on seeds 1 to 3 and the committed seed, with a summary in `build/release/summary.md` |
 
 ## Status
 
-The figures below come from the release run `make release` on `e5220f8`
-from a clean checkout into an empty build folder (`runs/release-10.md`),
-unless a row names another run. `e5220f8` mends four faults found in the
-RTL of `2d15c11` (findings I10 to I13 in `doc/design_review.rst`): a probe
-past the eye's edge could deliver a wrong word unflagged, a core reset
-could send a command frame with a cleared payload, `WORDS_HELD` left out
-the buffer's head, and an oscillator stop gave no system reset. Every
-simulation, coverage, netlist smoke, four-state and unit timing step
-passed. Place and route did not: seed 2 routed and missed the core clock
-by 0.16 ns, and seeds 1, 3 and 8 did not route (known issue 1), so there
-is no bitstream of this RTL. `v1.1` (`2d15c11`) is the last release that
-met every clock, and it has the four faults.
-`.ci/run` on a clean export of `e5220f8` with an empty HOME: 73 passed, 0 failed, exit status 0, in 12 minutes. The commits after `e5220f8` change only this file and `runs/`, apart from `9669bfb`, which was merged and reverted (`runs/release-10.md`), so the RTL, flow and tests are those of the release run.
+The figures below come from the release run `make release` on `6b83558`
+from a clean checkout into an empty build folder (`runs/release-11.md`),
+unless a row names another run. Every step passed: the committed seed 11
+and seed 2 meet every clock with no hold violation, and the bitstream
+packs. `6b83558` has the mends of findings I10 to I13 of
+`doc/design_review.rst` (a probe past the eye's edge, a command frame at a
+core reset, `WORDS_HELD` and the buffer's head, the system reset after an
+oscillator stop), three timing changes, a floorplan rule that keeps the
+static placer's legaliser from stalling, and router2's slower growth of
+its sharing weight (`runs/pnr-18-clusters-and-congestion.md`). The commits
+after `6b83558` add the lock LED's check to the top-level testbench
+(`62d9713`) and change this file and `runs/`; the RTL, constraints and
+flow are those of the release run. The tag `v1.2` is on the last of them.
 
 | Requirement | State | Figure and run |
 | --- | --- | --- |
 | Full size: 28 lanes, both ports, every pin | met | 105 user pins in `constraints/pins.csv`, checked against the device database by `check-pins` |
 | Bit-exact model, every error pattern of weight up to two exhaustively | met | `check-model-code` (650,753 checks) |
 | RTL decoder matches the model bit for bit, weight three included | met | `check-unit-decoder` (every message with every pattern of weight up to 3), `check-lanecore-decoder` (the image's shared decoder pair against it) |
-| Self-checking top-level testbench against the model, in CI | met | `check-top-short`: 28 lanes, errors, drift, lane drop, core reset, reference loss; `check-top-resets`: a lane side, a receive port and the system reset alone, ARP and echo on both ports; `check-top-oscillator`: the oscillator stopped for 20 us and restarted |
-| CI lints, synthesizes the whole design and packs it | met | `make check` in the release run on `e5220f8`: 73 passed, 0 failed, no known failure; `.ci/run` as above |
+| Self-checking top-level testbench against the model, in CI | met | `check-top-short`: 28 lanes, errors, drift, lane drop, core reset, reference loss, and the lock LED (`led[1]`) against the receivers' lock; `check-top-resets`: a lane side, a receive port and the system reset alone, ARP and echo on both ports; `check-top-oscillator`: the oscillator stopped for 20 us and restarted |
+| CI lints, synthesizes the whole design and packs it | met | `make check` in the release run on `6b83558`: 74 passed, 0 failed, no known failure; `.ci/run` as above |
 | Planted faults caught by CI, one in the constraints | met | `check-faults`, four rows of `tests/faults.csv` |
 | Sustained rate: 1.34 Gb/s in, about 1.7 Gb/s out | met | sustained run: 1.338 Gb/s of hit data in (band 1.277 to 1.411), 0.804 and 0.800 Gb/s out on ports 0 and 1 and 1.604 Gb/s together on the wire, with event headers and UDP framing (band 1.542 to 1.715), no busy |
 | Burst of 500 us at full occupancy absorbed without busy | met, thin margin | highest lane at the end of the burst 1,455 / 1,374 / 1,173 words at 2.8 / 4 / 14 words an event against busy at 1,480, one word more than on `2d15c11` because `WORDS_HELD` now counts the buffer's head; single-hit 2.8-word events at 7.23 core cycles against the 7.69 needed (`check-core_merger_burst_single_hit`) |
@@ -83,188 +83,49 @@ met every clock, and it has the four faults.
 | Relock within 100 us | met | every lane locked again 14.8 to 25.6 us after a lane reset in the four long reset runs; 13.6 to 15.6 us in `check-lane-relocks` |
 | Each reset alone in mid-traffic, with an access in the first cycle after it | met in simulation | `check-top-resets` and four long reset runs in `sim-top-full`: each lane side, both sides, each receive port and the system reset in design traffic, each followed by an access in its first cycle; every lane-event pair of an outage marked missing, the datagram sequence restarting at 0 after a system reset, only the frame in progress lost at a receive reset; only the core reset and the lane reset of both sides can be asserted alone on the board (known issue 15) |
 | Forwarded clocks at a fixed phase to the reference on both sides | met by structure | `check-fwd-clock` on the synthesized netlist; routed delay 0.250 ns on each side and no skew between them on seeds 1 to 4 of `65bcf45`, with nextpnr's clock trees at zero delay (known issue 9) |
-| Every unit timed alone at a third above its clock | not met for the system side timed whole on one seed | lane receiver 200.8 to 217.6 MHz against 160; hand-over 208.9 to 233.6, lane core 116.1 to 126.8, counter bank 119.9 to 123.0, merger 113.2 to 116.8, core registers 199.5 to 213.9 and command encoder 162.8 to 169.9 against 107; command serializer 287.9 to 316.2 against 160; system units 175.5 to 240.6 against 167. The system side timed whole meets 167 MHz on seeds 1 and 2 (171.4, 178.0) and misses on seed 3 (163.5 MHz) on the packetizer's `readout_enable` from the system registers |
-| Testbench covers 90% of the RTL's lines | met | 95.5% (3,461 of 3,624 lines) in the release run on `e5220f8` |
-| Smoke test of the synthesized netlist | met | `gate-smoke` in the release run on `e5220f8`: sustained scenario on the netlist, 5,883 events and 2,058,663 checks, 199 and 198 datagrams at the pins of the two ports; short scenario 390 events compared and 13 / 13 datagrams; every timestamped line equal to the RTL run's (73 and 91 lines); a planted stuck-at bit caught |
-| Four-state run: no unknown control output after reset | met | `xprop-top` in the release run on `e5220f8`: 150 us after the last reset, 21,610 system clock cycles and 85,127 pin changes with no unknown value; a planted control register without reset is caught |
-| Size | above the estimate | 59,852 of 83,640 logic cells (71.6%), 43,785 flip-flops (52.3%), 193 of 208 block RAMs in `check-pack` in the release run on `e5220f8` (59,478 and 43,587 on `2d15c11`, before the mends of I10 to I13; 60,556 and 44,063 on `c44e713`, with two word counts a buffer), against the requirements' estimate of 50,600 LUTs; 63,121 on `00363db` (`runs/synth-06-size-reduction.md` for each unit) |
-| Every clock met with real I/O, hold too, on the committed seed and one other | not met on the current RTL | release run on `e5220f8` (`runs/release-10.md`): seed 2 routes, with no hold violation, and misses the core clock (79.0 MHz against 80, on the merger's drop search), the right lane clock (119.2 against 120) and the core-to-system bound (9.41 ns against 8, on the lock LED's synchronizer); seeds 1, 3 and 8 do not route, and neither do seeds 4 to 7 and 9 to 12 in trials. On `c44e713` no seed of 1 to 14 routed. Before the mends, `2d15c11` met every clock on seeds 8 and 2 (`runs/release-09.md`: core 81.1 and 85.3 MHz) (known issues 1 and 2) |
-| Bitstream | none of the current RTL | no placement of `e5220f8` met every clock, so `release-bitstream` failed. The last bitstream is that of `v1.1` (`2d15c11`, seed 8, SHA-256 `e696babe28420b5b5fccd19778bc3a797126735105b041425f112159e8d07ba5`, `runs/release-09.md`), whose RTL has the faults of I10 to I13; not loaded on a board |
-| Release | not made on the current RTL | `make release` on `e5220f8` (`runs/release-10.md`): every step passed but `pnr-seeds` and `release-bitstream`. `v1.1` stays on the release of `2d15c11` (`runs/release-09.md`) and `v1.0` on that of `031ad70` (`runs/release-08.md`) |
+| Every unit timed alone at a third above its clock | not met for the system side timed whole on one seed | lane receiver 200.8 to 217.6 MHz against 160; hand-over 208.9 to 233.6, lane core 112.4 to 125.4, counter bank 119.9 to 123.0, merger 116.2 to 120.0, core registers 199.5 to 213.9 and command encoder 162.8 to 169.9 against 107; command serializer 287.9 to 316.2 against 160; system units 175.5 to 240.6 against 167. The system side timed whole meets 167 MHz on seeds 1 and 2 (171.4, 178.0) and misses on seed 3 (163.5 MHz) on the packetizer's `readout_enable` from the system registers |
+| Testbench covers 90% of the RTL's lines | met | 95.5% (3,472 of 3,635 lines) in the release run on `6b83558` |
+| Smoke test of the synthesized netlist | met | `gate-smoke` in the release run on `6b83558`: sustained scenario on the netlist, 5,883 events and 2,058,663 checks, 199 and 198 datagrams at the pins of the two ports; short scenario 390 events compared and 13 / 13 datagrams; every timestamped line equal to the RTL run's (73 and 91 lines); a planted stuck-at bit caught. The netlist smoke test did not run the lock LED check of `62d9713` |
+| Four-state run: no unknown control output after reset | met | `xprop-top` in the release run on `6b83558`: 150 us after the last reset, 21,610 system clock cycles and 85,127 pin changes with no unknown value; a planted control register without reset is caught |
+| Size | above the estimate | 60,080 of 83,640 logic cells (71.8%), 43,845 flip-flops (52.4%), 193 of 208 block RAMs in `check-pack` in the release run on `6b83558` (59,852 and 43,785 on `e5220f8`, before the timing changes), against the requirements' estimate of 50,600 LUTs; 63,121 on `00363db` (`runs/synth-06-size-reduction.md` for each unit) |
+| Every clock met with real I/O, hold too, on the committed seed and one other | met | release run on `6b83558` (`runs/release-11.md`): seed 11 (committed) lanes 123.7 / 125.0, core 80.5, system 126.5, RGMII receive 142.2 / 139.3 MHz; seed 2 lanes 136.7 / 123.4, core 85.1, system 135.3, RGMII receive 158.8 / 147.5 MHz; on both no hold violation, the forwarded clocks at 0.250 ns with no skew, every bounded crossing within its bound (core to system 5.36 and 6.20 ns against 8). Seeds 1 and 3 do not route. Seed 11's core and system slack is 0.07 and 0.09 ns (known issues 1 and 2) |
+| Bitstream | packed | seed 11 of the release run on `6b83558`, SHA-256 `475f7e31b1ddc0f40e558eb366385c450054d58a4541740a3f60f644e8647024` (`runs/release-11.md`); not loaded on a board |
+| Release | made | `make release` on `6b83558` (`runs/release-11.md`): every step passed; tag `v1.2`. `v1.1` is on the release of `2d15c11` (`runs/release-09.md`), which has the faults of I10 to I13, and `v1.0` on that of `031ad70` (`runs/release-08.md`) |
 
 ## Known issues
 
 Misses, failing checks, parts not built and weaknesses, in one list.
 
-1. No placement of the current RTL meets every clock. In the release run
-   on `e5220f8` (`runs/release-10.md`) seed 2 routed with no hold
-   violation and missed three checks: the core clock at 79.0 MHz (one
-   failing endpoint, the merger's drop search at 12.67 ns, and 22 within
-   0.5 ns, the buffers' `words_held` at 12.40 ns, which now counts down on
-   the merger's pop), the right lane clock at 119.2 MHz (lane 25's
-   `sweep_qualified` into `sweep_offset`'s reset, 8.28 ns, 5.12 of it on
-   one net) and the core-to-system bound, which the lock LED's
-   synchronizer sets at 9.41 ns (item 29). Seeds 1, 3 and 8 did not route,
-   and trials of seeds 4 to 7 and 9 to 12 did not either. The netlist
-   before the buffer's head bit (`c44e713`) routed on none of seeds 1 to
-   14 with the timing-driven rip-up, nor on seeds 1 to 8 without it. A
-   change that registered the lock LED's source in the core clock and
-   counted a buffer's release a cycle late (`9669bfb`) left the static
-   placer's strict legaliser without progress on all fourteen seeds tried,
-   and was reverted; the lock LED flop alone stalled it on nine seeds too. So the committed seed 8 gives no bitstream of this
-   RTL, and the release target of the committed seed and one other of
-   seeds 1 to 3 is not met. The paragraphs
-   below are of `2d15c11`, the RTL of `v1.1`, before the mends of I10 to
-   I13.
-
-   On `2d15c11` every clock meets on two seeds, 8 (committed) and
-   2, and on no other seed tried. In the release run on `2d15c11`
-   (`runs/release-09.md`) seeds 1 and 3 did not route within the
-   120-minute limit, and trials of seeds 5, 7, 9 and 10 with the same
-   options did not route either. With router2's timing-driven rip-up a
-   placement that cannot meet timing no longer ends with a routed report:
-   router2 keeps the nets of failing arcs in its queue until the limit
-   stops it, so seeds 1 and 3 now give no clock figures. Without the
-   option (`runs/release-08.md`) seed 1 routed at 66.6 MHz core (the
-   splitters' script steps and port owners, the decoder engines' lane
-   fields), 109.6 MHz on the right lane clock (the right lane reset copy
-   into a command serializer, 9.12 ns) and 124.5 MHz system, and seed 2 at
-   74.3 MHz core, limited by the single core reset net (9.18 to 9.28 ns on
-   the net alone) into the hand-overs' phase enables and the splitters'
-   port owners. The rip-up brought seed 2's largest core reset delay from
-   10.21 to 9.31 ns and its core clock to 85.3 MHz, with no failing
-   endpoint and none within 0.5 ns of its period
-   (`runs/pnr-17-timing-ripup.md`). On seed 8 the core clock has 0.17 ns
-   of slack and three endpoints within 0.5 ns of the period, so a small
-   change of the netlist can lose it. Attempts on the core reset net
-   before the rip-up: 76 copies with floorplan rules (routed on no seed,
-   `runs/release-07.md`, `runs/pnr-15-routability.md`), one flop with
-   router2's margin (`runs/pnr-16-router-margin.md`), twelve copies
-   without floorplan rules (no seed of five routed) and the hand-overs'
-   arrivals without the reset gate (routed on seeds 1 and 5 of ten, lane
-   clocks missed, `runs/release-08.md`). A netlist with the decoder's
-   state taps without reset as well, 1,370 fewer core reset loads, was
-   placed and stopped in its first router iterations
-   (`runs/pnr-17-timing-ripup.md`). The
-   history below is of earlier netlists.
-
-   On the committed seed 2 of `65bcf45` (`runs/release-06.md`) both
-   lane clocks meet 120 MHz (130.9 / 131.8), the core clock reaches 76.6
-   MHz against 80 and the system clock 120.0 against 125. Seeds 1, 3 and 4
-   reach 130.1 / 135.3, 71.9 and 113.5; 117.3 / 123.2, 70.9 and 112.8; and
-   120.6 / 136.0, 73.8 and 110.5. On the netlist before the receivers'
-   reset copies, the staging RAM read ahead, the buffer's head decode and
-   the counter flush, one trial met the core clock (82.4 MHz, seed 4) and
-   another reached 79.8 MHz core and 124.2 MHz system with both lane clocks
-   met (seed 2), but no placement met both
-   (`runs/pnr-12-boxes-and-ram-registers.md`). Each clock has had three or
-   more attempts on its own cause, recorded in the run records:
-
-   | Clock | Attempts | Best figure and limit |
-   | --- | --- | --- |
-   | lane, 120 MHz | receivers boxed beside their pads (`pnr-05-floorplan.md`), the sweep path registered (`pnr-07-closure-attempts.md`), the receiver reduced by 72 logic cells (`synth-06-size-reduction.md`), the lane reset copied for each box and each receiver, the command serializer's bit picked ahead, boxes 35 columns deep (`pnr-12-boxes-and-ram-registers.md`) | met on seeds 1, 2 and 4 of the release; seed 3's left side reaches 117.3 MHz inside lane 12's receiver (`remainder` into `probe_fail`'s enable, 8.52 ns, 7.41 of it routing) |
-   | core, 80 MHz | a second watermark compare (`pnr-06-routed.md`), each merger group's own operand copies and a central operand bus (`pnr-07-closure-attempts.md`), one copy a side stage (`synth-06-size-reduction.md`), the hit request in two registers, each hand-over's own slot phase, a four-way pick (reverted) (`pnr-11-closure-trials.md`), the registered pair compares, the buffer's own head decode and the counter bank's registered flush (`pnr-12-boxes-and-ram-registers.md`) | 82.4 MHz on trial N35 seed 4; on the release 76.6 MHz on seed 2. The worst paths move with every placement and are long nets in the congested middle of the die: the splitter engine's stage 5 and pick (13.91 and 14.11 ns), the merger's side-valid bookkeeping (13.05 ns), the unregistered gap end bits from a buffer into the merger (13.54 ns, 6.63 on one net) and a buffer's head through the new pair compare (17.01 ns on a trial, 9.38 on one net) |
-   | system, 125 MHz | early write decode (`pnr-06-routed.md`), registered write decode, reset copies and a system box (`pnr-07-closure-attempts.md`), the packetizer's read strobe and the responder's and MACs' paths (`synth-06-size-reduction.md`), the MAC's descriptor copy, the receive FIFO's read stage, the system RAMs in rows 22 and 46 (`pnr-11-closure-trials.md`), every system block RAM with its output register, the flush timer's registered restart, the staging RAM read ahead and the responder's registered RAM reads (`pnr-12-boxes-and-ram-registers.md`) | 124.2 MHz on trial N35 seed 2; on the release 120.0 MHz on seed 2, on the MAC's 54-way header byte pick (8.34 ns, 4.41 on one `header_hot` bit); the receive FIFO's read enable into its RAM (8.86 and 9.05 ns) and the MAC's CRC carry (8.81 ns) on the other seeds |
-
-   After the release, `flow/endpoint_slack.py` lists every failing
-   endpoint of a routed run, and the fixes made from its lists
-   (`runs/pnr-13-endpoint-slack.md`) gave the first placement with the
-   core and system clocks both met: 81.9 and 129.0 MHz on seed 2 of the
-   netlist of `c6c380e` without the buffer's head registers, where the
-   lane clocks miss by 0.33 and 0.08 ns on two long nets inside their pad
-   boxes. With the merger's fixes added (`800e084`) seeds 1 and 2 meet both
-   lane clocks but reach only 71.0 / 68.0 MHz core and 106.9 / 113.9 MHz
-   system, limited by the central core reset into the hand-overs (9.04 ns
-   on one net), the splitter's status RAM into a lane's watermark (10.61
-   ns) and the register bridge's answer multiplexers (9.36 ns). The final
-   RTL gives the core reset a copy for each group of its loads, registers
-   the status word beside its RAM, gives each side its own lane select and
-   adds the merger, system, serializer and receiver fixes of
-   `runs/pnr-14-final-netlist.md`, but it routes on no seed (item 2), so
-   none of these fixes has a routed figure.
-
-   The merger meets 107 MHz alone on four seeds (113.2 to 116.8 MHz on
-   `ae5d9f3`, `runs/release-07.md`), and
-   its `head_pop` is one LUT after its decision registers into all 28
-   buffers, which only a full-design route can time.
-2. The design routes on few seeds. The current RTL (`e5220f8`) routed on
-   one seed of twelve tried (`runs/release-10.md`), and its placements
-   came out 1,800 to 16,500 wire units longer than those of `2d15c11`. With
-   the second 11-bit word count that each buffer first sent to its
-   splitter engine (`c44e713`) none of fourteen seeds routed; the head bit
-   that replaced it cut 704 logic cells. On `2d15c11`, with router2's timing-driven
-   rip-up it routed on seeds 2 and 8 of seeds 1, 2, 3, 5, 7, 8, 9 and 10
-   (`runs/release-09.md`); on the others router2's overuse turned back up
-   with the failing arcs it kept rerouting. Without the rip-up, with the
-   core reset's copies taken out, the narrower lane register read and
-   router2's search margin at 8 tiles (`runs/pnr-16-router-margin.md`), it
-   routed on seeds 1, 2 and 8 of seeds 1, 2, 4, 6, 8 and 12; seeds 4, 6
-   and 12 diverged, and so did seed 3 in the release run
-   (`runs/release-08.md`).
-   Without the narrower read it routed on seeds 6 and 8 of 1 to 12. The
-   margin lowered router2's overuse at its 26th iteration on every seed of
-   every netlist tried, but the netlist with the copies still routed on
-   none of four seeds with it. The static placer's wire length no longer
-   separates the outcomes: 525.6k to 537.0k routed, 524.2k to 534.4k did
-   not. The rest of this item is the history of the netlist with the
-   copies.
-
-   The final RTL of `ae5d9f3` did not route. There router2 diverged on seeds 1
-   to 4 of the release run (`runs/release-07.md`) and on seeds 5 to 7 of
-   the trials, and seed 8 stayed in the static placer's strict legaliser;
-   with `--router2-alt-weights` it did not diverge but was still at 934 to
-   2,493 overused wires after about 50 minutes, and keeping each decoder
-   pair in its lanes' pad box made it worse
-   (`runs/pnr-14-final-netlist.md`). The last netlist that routed is
-   `800e084` (seeds 1 and 2 of four); from there the system side's fixes
-   of `af816b2` raised the overuse at router2's 26th iteration about
-   tenfold on every seed, and neither half of that change alone explained
-   it. The hot spot of every netlist since is the left half between
-   columns 16 and 40 and rows 40 to 68, where the merger's side stage
-   groups, the buffers' assembled words, the side read's lane fields, the
-   watermark bus and the decoder engines cross on the second block RAM
-   row's band. The release run on `65bcf45` (`runs/release-06.md`) was
-   made before these changes, and on it every seed placed and routed. With lane boxes 30
-   columns deep the static placer's strict legaliser ran without end on
-   many seeds (23 of 42 trial runs in `runs/pnr-11-closure-trials.md`, and
-   all four seeds of one netlist), because the boxes were too full: with
-   only the pad boxes as regions it still stalled, and with no region it
-   finished. At 35 columns it finished on every seed tried (4 netlists, 22
-   runs), and at 40 columns router2 no longer converged on three of four
-   seeds (`runs/pnr-12-boxes-and-ram-registers.md`). Which cell the
-   legaliser could not place was not found. The image fills 71.2% of the
-   logic cells, above the static placer's 70% target, and 193 of the 208
-   block RAMs, so the floorplan has little room to move.
-
-   The trials of `runs/pnr-15-routability.md` looked for the cause on
-   variants of the final RTL (`a4f37b7`, `689b7cc`), and none of them
-   routed either. The static
-   placer's final wire length separated the placements that routed (518.6k
-   and 522.2k on `800e084`) from those that did not (522.5k and more).
-   Of the last changes, only the core reset's 76 copies raised it, by 12k
-   to 25k; without them (netlist A) the placements came to 525.6k to
-   540.3k and router2 still turned back up on all four seeds, from 644 to
-   1,105 overused wires at iterations 30 to 33. Router2's congestion maps
-   on A put 48% of the overuse in columns 24 to 39 and rows 40 to 63, led
-   by the side read's lane choice (11.6%) and the watermark bus (10.2%),
-   which both end in the side read's 101-bit AND-OR of each side's 14
-   lanes. A lane register read that registers a 32-bit word beside every
-   lane left the static placer's strict legaliser without progress on all
-   four seeds, with and without wide LUT clusters; one that forms the word
-   unregistered on per-lane selects legalised, but router2's overuse at its
-   16th iteration was about five times A's, with or without the reset
-   copies.
-   Synthesis with `-nowidelut`, fewer floorplan rules, the heap placer with
-   a density cap, router2 without timing weights or with its alternate
-   weights made routing worse or did not finish. A core reset carried on a
-   global clock network cannot be used: with the image's eight clocks,
-   nextpnr 0.11.1 leaves such a net unrouted without a message. The
-   post-route script now fails a run with a net that has sinks and no
-   routed wire; it has run on two small test designs only, not on a routed
-   full design.
+1. Every clock meets on two seeds of the twelve tried, with little
+   margin on the committed one. In the release run on `6b83558`
+   (`runs/release-11.md`) the committed seed 11 reaches 80.5 MHz core and
+   126.5 MHz system, 0.07 and 0.09 ns of slack, with 15 core endpoints
+   within 0.5 ns of the period (a block RAM of a buffer into its word
+   FIFO, 12.43 ns with 8.10 on one net), so a small change of the netlist
+   can lose it. Seed 2 reaches 85.1 MHz core and 123.4 MHz on the right
+   lane clock, 0.23 ns of slack (a receiver's run memory read, 8.10 ns
+   with 5.80 on one net). The earlier netlists' figures and the attempts
+   made on each clock are in the run records from
+   `runs/pnr-05-floorplan.md` to `runs/pnr-18-clusters-and-congestion.md`.
+2. The design routes on few seeds. Of seeds 1 to 12 of `4458e9b` router2
+   finished on seeds 2 and 11 only. On eight others its overuse reached its
+   lowest at iterations 31 to 54 and rose again, seed 9 came down to 6
+   overused wires and rose to 120, and seed 5 stayed in the static
+   placer's strict legaliser for 20 minutes, for a reason not found
+   (`runs/pnr-18-clusters-and-congestion.md`). A seed that does not route
+   runs until the 120-minute limit, because router2's timing-driven
+   rip-up keeps rerouting its failing arcs (item 36). The image fills
+   71.8% of the logic cells, above the static placer's 70% target, and 193
+   of the 208 block RAMs, so the floorplan has little room to move. The
+   left half between columns 16 and 40 and rows 40 to 68, where the
+   merger's side stage groups, the buffers, the side read and the splitter
+   engine meet, has held most of router2's overuse on every netlist since
+   `800e084` (`runs/pnr-15-routability.md`). router2's sharing weight now
+   grows by a factor of 1.3 an iteration instead of 2, which brought the
+   lowest overuse down on all four placements compared (item 38).
 3. The image is above the requirements' size estimate of 50,600 LUTs
-   (59,478 logic cells on `3d2b150`, 71.1% of the device; 59,551 on `ae5d9f3`; 59,106 on
-   `65bcf45`; 63,121 on `00363db`). By unit (`make size-table` on `aed2cea`,
+   (60,080 logic cells on `4458e9b`, 71.8% of the device; 59,852 on
+   `e5220f8`; 59,478 on `3d2b150`; 63,121 on `00363db`). By unit (`make size-table` on `aed2cea`,
    `runs/synth-06-size-reduction.md`): the lane receivers take 14,438
    logic cells against 12,600, the splitters and buffers 16,334 against
    7,000 (583 a lane against 250), the merger 11,877 against 4,000, the
@@ -272,8 +133,8 @@ Misses, failing checks, parts not built and weaknesses, in one list.
    command path 1,761 against 800, the MACs and FIFOs 5,233 against 4,800,
    and the decoders 5,616 against 19,600. 15 block RAMs are left.
 4. The burst margin at 2.8 words an event is thin: at the end of the
-   header-only burst the highest lane holds 1,456 words against busy at
-   1,480. The event FIFO's write port takes one 4-byte entry a core cycle,
+   header-only burst the highest lane holds 1,455 words against busy at
+   1,480 (`runs/release-11.md`). The event FIFO's write port takes one 4-byte entry a core cycle,
    and the merger needs 7.23 core cycles an event of single-hit fragments
    against the 7.69 that keeps the burst under busy
    (`check-core_merger_burst_single_hit` on `836711d`), with the
@@ -437,21 +298,14 @@ Misses, failing checks, parts not built and weaknesses, in one list.
     `make size-table` counts them. `make lane-ooc` starts every seed of
     both units at once.
 
-29. nextpnr reports only the largest routed delay of each clock pair. On
-    the seeds of `65bcf45` the core-to-system pair's is 6.39 to 6.53 ns
-    against 8 ns, and the right lane clock to system pair's 7.36 ns on the
-    LED synchronizer `all_locked_sync`, which the clock and reset plan
-    leaves without a bound. On seed 2 of `e165236` the core-to-system pair
-    reached 8.02 ns on that synchronizer, and its holding-register paths
-    were not read against their bound on that seed (`runs/release-04.md`).
-    On seed 8 of `4cde5c6`, the netlist before the narrower lane read
-    (`make pnr`, `runs/pnr-16-router-margin.md`), it is 8.26 ns on the same
-    synchronizer, from lane 20's enable flop, so `make pnr` failed on the
-    pair as well as on the core clock; the holding-register paths of that
-    pair were not read against their 8 ns bound there either. On the
-    committed seed 8 of `3d2b150` the pair's largest delay is 6.70 ns.
-    On seed 2 of `e5220f8` it is 9.41 ns on the same synchronizer, from
-    lane 20's enable flop, and `make pnr` fails on the pair
+29. nextpnr reports only the largest routed delay of each clock pair, so
+    the report compares each pair's largest delay with its bound and does
+    not read the holding-register paths below it one by one. Since
+    `4458e9b` the lock LED's synchronizer takes one core flop, and the
+    core-to-system pair's largest delay is on the register bridge's answer
+    paths: 5.36 ns on seed 11 and 6.20 ns on seed 2 against 8 ns
+    (`runs/release-11.md`). Before it, the LED's AND of 28 lane lock flops
+    and 28 enables set that pair's delay, 9.41 ns on seed 2 of `e5220f8`
     (`runs/release-10.md`).
 
 30. The floorplan keeps every system flop in the system box (rows 1 to
@@ -571,10 +425,33 @@ Misses, failing checks, parts not built and weaknesses, in one list.
     the first system clock edges after the return; `PROBE_INTERVAL` and the
     hand-overs' slot decisions, which only configuration sets, keep their
     values. The case of the system PLL's outputs running on while unlocked
-    was run only in a bench of the sequencer alone. Each buffer's
-    `words_held` now counts down on the merger's pop, which reaches it
-    from across the die, and the splitter engine's room checks compare it
-    with one of two bounds picked by the head bit.
+    was run only in a bench of the sequencer alone. The splitter engine's
+    room checks compare each buffer's `words_held` with one of two bounds
+    picked by the head bit.
+38. Weaknesses of the changes after `0b786b5`, found while making them.
+    The floorplan leaves a cluster to the placer when its cells carry rules
+    of two regions, for the links it knows (`DI`, `F1`, `FXA`, `FXB`,
+    `FCI`, `WD`, `WAD`), taken from the ports of the packed netlist and not
+    from nextpnr's own cluster list, which its Python interface does not
+    show. It frees 6 to 10 cells on the netlists tried. Seed 5 of
+    `4458e9b` still stayed in the strict legaliser, for a reason not
+    found. router2's factor of 1.3 was chosen from four seeds of one
+    netlist (`b554585`) against 2 and 1.5, with the floorplan before the
+    cluster rule; no other value and none of router2's other weights were
+    tried. A buffer now counts a word out a cycle after it leaves, so
+    `words_held` and busy are one word high for that cycle. The drop search's flags are picked by side
+    after their registers, equal to the old pick by the merger's own rule
+    and checked by the merger's benches, not by a proof. The lock LED
+    follows a lane's lock through the core's synchronizer, two core cycles
+    and two system cycles later than before. `check-top-short` compares
+    `led[1]` with the receivers' lock flops, so it checks how the LED
+    combines and carries lock, not lock detection, and the bench never
+    disables a lane, so the enable term of the LED is not exercised. It
+    allows 2 us after each change and compares nothing within 25 us of a
+    clock's return; during the system reset it expects `led[1]` to follow
+    the lock, which the interface does not state. The sustained, burst and
+    long reset runs with the check were run outside the release run on
+    `6b83558`, with no mismatch; the netlist smoke test has not run it.
 
 ## Layout
 
