@@ -60,12 +60,14 @@ and seed 2 meet every clock with no hold violation, and the bitstream
 packs. `6b83558` has the mends of findings I10 to I13 of
 `doc/design_review.rst` (a probe past the eye's edge, a command frame at a
 core reset, `WORDS_HELD` and the buffer's head, the system reset after an
-oscillator stop), three timing changes, a floorplan rule that keeps the
-static placer's legaliser from stalling, and router2's slower growth of
-its sharing weight (`runs/pnr-18-clusters-and-congestion.md`). The commits
-after `6b83558` add the lock LED's check to the top-level testbench
-(`62d9713`) and change this file and `runs/`; the RTL, constraints and
-flow are those of the release run. The tag `v1.2` is on the last of them.
+oscillator stop), three timing changes, a floorplan rule that leaves a
+cluster of cells with rules of two regions to the placer, and router2's
+slower growth of its sharing weight
+(`runs/pnr-18-clusters-and-congestion.md`). The commits after `6b83558`
+add the lock LED's check to the top-level testbench (`62d9713`) and change
+this file, `runs/` and the specification's burst figures; the RTL,
+constraints and flow are those of the release run. The tag `v1.2` is on
+the last of them.
 
 | Requirement | State | Figure and run |
 | --- | --- | --- |
