@@ -68,6 +68,9 @@ add the lock LED's check to the top-level testbench (`62d9713`) and change
 this file, `runs/` and the specification's burst figures; the RTL,
 constraints and flow are those of the release run. The tag `v1.2` is on
 the last of them.
+`.ci/run` on a clean export of `6c58673` with an empty HOME: 74 passed, 0
+failed, exit status 0, in 10 minutes. The commit after it changes only
+this line.
 
 | Requirement | State | Figure and run |
 | --- | --- | --- |
@@ -75,7 +78,7 @@ the last of them.
 | Bit-exact model, every error pattern of weight up to two exhaustively | met | `check-model-code` (650,753 checks) |
 | RTL decoder matches the model bit for bit, weight three included | met | `check-unit-decoder` (every message with every pattern of weight up to 3), `check-lanecore-decoder` (the image's shared decoder pair against it) |
 | Self-checking top-level testbench against the model, in CI | met | `check-top-short`: 28 lanes, errors, drift, lane drop, core reset, reference loss, and the lock LED (`led[1]`) against the receivers' lock; `check-top-resets`: a lane side, a receive port and the system reset alone, ARP and echo on both ports; `check-top-oscillator`: the oscillator stopped for 20 us and restarted |
-| CI lints, synthesizes the whole design and packs it | met | `make check` in the release run on `6b83558`: 74 passed, 0 failed, no known failure; `.ci/run` as above |
+| CI lints, synthesizes the whole design and packs it | met | `make check` in the release run on `6b83558`: 74 passed, 0 failed, no known failure; `.ci/run` on `6c58673` as above |
 | Planted faults caught by CI, one in the constraints | met | `check-faults`, four rows of `tests/faults.csv` |
 | Sustained rate: 1.34 Gb/s in, about 1.7 Gb/s out | met | sustained run: 1.338 Gb/s of hit data in (band 1.277 to 1.411), 0.804 and 0.800 Gb/s out on ports 0 and 1 and 1.604 Gb/s together on the wire, with event headers and UDP framing (band 1.542 to 1.715), no busy |
 | Burst of 500 us at full occupancy absorbed without busy | met, thin margin | highest lane at the end of the burst 1,455 / 1,374 / 1,173 words at 2.8 / 4 / 14 words an event against busy at 1,480, one word more than on `2d15c11` because `WORDS_HELD` now counts the buffer's head; single-hit 2.8-word events at 7.23 core cycles against the 7.69 needed (`check-core_merger_burst_single_hit`) |
