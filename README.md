@@ -69,8 +69,8 @@ this file, `runs/` and the specification's burst figures; the RTL,
 constraints and flow are those of the release run. The tag `v1.2` is on
 the last of them.
 `.ci/run` on a clean export of `6c58673` with an empty HOME: 74 passed, 0
-failed, exit status 0, in 10 minutes. The commit after it changes only
-this line.
+failed, exit status 0, in 10 minutes. The commits after it change only
+this file and `runs/release-11.md`.
 
 | Requirement | State | Figure and run |
 | --- | --- | --- |
@@ -90,7 +90,7 @@ this line.
 | Forwarded clocks at a fixed phase to the reference on both sides | met by structure | `check-fwd-clock` on the synthesized netlist; routed delay 0.250 ns on each side and no skew between them on seeds 1 to 4 of `65bcf45`, with nextpnr's clock trees at zero delay (known issue 9) |
 | Every unit timed alone at a third above its clock | not met for the system side timed whole on one seed | lane receiver 200.8 to 217.6 MHz against 160; hand-over 208.9 to 233.6, lane core 112.4 to 125.4, counter bank 119.9 to 123.0, merger 116.2 to 120.0, core registers 199.5 to 213.9 and command encoder 162.8 to 169.9 against 107; command serializer 287.9 to 316.2 against 160; system units 175.5 to 240.6 against 167. The system side timed whole meets 167 MHz on seeds 1 and 2 (171.4, 178.0) and misses on seed 3 (163.5 MHz) on the packetizer's `readout_enable` from the system registers |
 | Testbench covers 90% of the RTL's lines | met | 95.5% (3,472 of 3,635 lines) in the release run on `6b83558` |
-| Smoke test of the synthesized netlist | met | `gate-smoke` in the release run on `6b83558`: sustained scenario on the netlist, 5,883 events and 2,058,663 checks, 199 and 198 datagrams at the pins of the two ports; short scenario 390 events compared and 13 / 13 datagrams; every timestamped line equal to the RTL run's (73 and 91 lines); a planted stuck-at bit caught. The netlist smoke test did not run the lock LED check of `62d9713` |
+| Smoke test of the synthesized netlist | met | `gate-smoke` in the release run on `6b83558`: sustained scenario on the netlist, 5,883 events and 2,058,663 checks, 199 and 198 datagrams at the pins of the two ports; short scenario 390 events compared and 13 / 13 datagrams; every timestamped line equal to the RTL run's (73 and 91 lines); a planted stuck-at bit caught. `make gate-smoke` on `6c58673`, with the lock LED check of `62d9713`: passed, `led[1]` compared in 1 and 1 windows (sustained) and 3 and 3 (short) with no mismatch |
 | Four-state run: no unknown control output after reset | met | `xprop-top` in the release run on `6b83558`: 150 us after the last reset, 21,610 system clock cycles and 85,127 pin changes with no unknown value; a planted control register without reset is caught |
 | Size | above the estimate | 60,080 of 83,640 logic cells (71.8%), 43,845 flip-flops (52.4%), 193 of 208 block RAMs in `check-pack` in the release run on `6b83558` (59,852 and 43,785 on `e5220f8`, before the timing changes), against the requirements' estimate of 50,600 LUTs; 63,121 on `00363db` (`runs/synth-06-size-reduction.md` for each unit) |
 | Every clock met with real I/O, hold too, on the committed seed and one other | met | release run on `6b83558` (`runs/release-11.md`): seed 11 (committed) lanes 123.7 / 125.0, core 80.5, system 126.5, RGMII receive 142.2 / 139.3 MHz; seed 2 lanes 136.7 / 123.4, core 85.1, system 135.3, RGMII receive 158.8 / 147.5 MHz; on both no hold violation, the forwarded clocks at 0.250 ns with no skew, every bounded crossing within its bound (core to system 5.36 and 6.20 ns against 8). Seeds 1 and 3 do not route. Seed 11's core and system slack is 0.07 and 0.09 ns (known issues 1 and 2) |
@@ -455,8 +455,8 @@ Misses, failing checks, parts not built and weaknesses, in one list.
     allows 2 us after each change and compares nothing within 25 us of a
     clock's return; during the system reset it expects `led[1]` to follow
     the lock, which the interface does not state. The sustained, burst and
-    long reset runs with the check were run outside the release run on
-    `6b83558`, with no mismatch; the netlist smoke test has not run it.
+    long reset runs and the netlist smoke test ran the check after the
+    release run on `6b83558`, with no mismatch.
 
 ## Layout
 

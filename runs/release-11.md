@@ -82,6 +82,15 @@ whole still misses 167 MHz on its seed 3, as in every release since
 
 The lock LED's check in the top-level testbench (`62d9713`) came after
 this run, so the release's simulations and netlist smoke test did not
-run it.
+run it. `make gate-smoke` on `6c58673`, which has it, passed in a fresh
+clone:
+
+```
+sustained: led[1] check: 1 windows at 1 and 1 at 0 compared, 0 mismatches
+sustained: 2058666 passed, 0 failed; 76 lines equal to the RTL run's
+short: led[1] check: 3 windows at 1 and 3 at 0 compared, 0 mismatches
+short: 231547 passed, 0 failed; 98 lines equal to the RTL run's
+planted stuck-at fault caught
+```
 
 ![Seed 11 of 6b83558: placed cells per tile, darker for more](release-11-placed-seed11.png)
