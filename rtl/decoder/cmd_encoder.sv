@@ -1,11 +1,12 @@
 // Command frame encoder of one command pair
 //
 // At the start of every frame slot the encoder takes busy, the pending fast
-// command and the next slow-control nibble and scrambles the payload. The
-// scrambler state is the encoder's output, and a toggle one cycle later
-// tells the serializer in the lane clock that a new payload stands. The
-// serializer adds the header and the BCH parity as it sends. A fast command is repeated in every frame until its
-// target crossing is less than CMD_LEAD crossings ahead. The first slot after
+// command and the next slow-control nibble and scrambles the payload from a
+// zero state. A toggle one cycle later tells the serializer in the lane
+// clock that a new payload stands. The serializer adds the previous line
+// frame's share of the scrambler, the header and the BCH parity as it sends.
+// A fast command is repeated in every frame until its target crossing is
+// less than CMD_LEAD crossings ahead. The first slot after
 // a core reset schedules a BX sync for crossing SYNC_CROSSING, so the hybrids
 // follow the new epoch's bx_count without the host.
 
@@ -110,13 +111,15 @@ module cmd_encoder
     end
 
     // Scrambler
-    // The state holds still from one cycle before the toggle until the next
-    // slot starts, so the serializer samples it without a copy of its own.
-    // The state and the toggle are never reset, because the serializer is
-    // not reached by the core reset. Clearing the state could change a frame
-    // still to be sampled, and clearing the toggle could announce one. The
-    // reset only stops both, and the first frame after it is scrambled from
-    // a zero state instead.
+    //
+    // Only the serializer knows which frame the line carried last, so the
+    // payload is scrambled here from a zero state and the serializer adds the
+    // share of the previous frame's bits. The output holds still from one
+    // cycle before the toggle until the next slot starts, so the serializer
+    // samples it without a copy of its own. It and the toggle are never
+    // reset, because the serializer is not reached by the core reset.
+    // Clearing the output could change a frame still to be sampled, and
+    // clearing the toggle could announce one, so the reset only stops both.
     /* verilator lint_off PROCASSINIT */
     initial begin
         scrambled    = '0;
@@ -127,7 +130,7 @@ module cmd_encoder
 
     always_ff @(posedge core_clk)
         if (!core_rst && slot_start)
-            scrambled <= scramble_payload({slow_bits, data_field}, sync_armed ? '0 : scrambled);
+            scrambled <= scramble_payload({slow_bits, data_field}, '0);
 
     always_ff @(posedge core_clk)
         if (core_rst)

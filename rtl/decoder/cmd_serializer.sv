@@ -1,12 +1,13 @@
 // Command frame serializer of one command pair
 //
-// The encoder's scrambled payload is sampled at the frame boundary that
-// follows its toggle and sent four bits a lane cycle in the interleaved
-// order, one bit of each of four codewords. The message bits come from the
-// sampled payload and the header, and four serial BCH encoders append each
-// codeword's parity. The boundary is placed half a frame after the first
-// toggle following reset and then runs freely, because the core and lane
-// clocks share one PLL. A slot without a new frame is sent as zeros.
+// The encoder's payload, scrambled from a zero state, is sampled at the
+// frame boundary that follows its toggle, completed with the previous line
+// frame's share of the scrambler and sent four bits a lane cycle in the
+// interleaved order, one bit of each of four codewords. The message bits come
+// from the scrambled payload and the header, and four serial BCH encoders
+// append each codeword's parity. The boundary is placed half a frame after
+// the first toggle following reset and then runs freely, because the core
+// and lane clocks share one PLL. A slot without a new frame is sent as zeros.
 
 module cmd_serializer
     import frame_pkg::*;
@@ -101,12 +102,21 @@ module cmd_serializer
     end
 
     // Payload being sent, or zeros when no frame came for this slot
+    //
+    // A hybrid descrambles each frame against the one before it on the line,
+    // which is a zero frame after a reset or an empty slot. The encoder
+    // cannot see either, so the line state's share is added here. It is
+    // registered during the slot, and at the boundary only an XOR is left.
     logic [51:0] sending;
     logic        blank;
+    logic [51:0] line_share;
+
+    always_ff @(posedge sclk)
+        line_share <= blank ? '0 : scramble_payload('0, sending);
 
     always_ff @(posedge sclk)
         if (boundary && pending)
-            sending <= scrambled;
+            sending <= scrambled ^ line_share;
 
     always_ff @(posedge sclk) begin
         if (rst)
