@@ -365,8 +365,8 @@ module core_top (
 
   for (genvar c = 0; c < 4; c++) begin : g_command
     cmd_encoder encoder (
-      .core_clk, .core_rst,
-      .bx_count(bx_count[15:0]), .slot_phase, .busy,
+      .core_clk, .core_rst, .slot_rst,
+      .bx_count(bx_count[15:0]), .busy,
       .reg_write(cmd_write[c]), .reg_addr(cmd_addr), .reg_wdata(cmd_wdata),
       .reg_rdata(cmd_rdata[32*c +: 32]),
       .scrambled(cmd_frame[52*c +: 52]),

@@ -5,8 +5,9 @@
 // zero state. A toggle one cycle later tells the serializer in the lane
 // clock that a new payload stands. The serializer adds the previous line
 // frame's share of the scrambler, the header and the BCH parity as it sends.
-// A fast command is repeated in every frame until its target crossing is
-// less than CMD_LEAD crossings ahead. The first slot after
+// The slots are counted here and kept through core resets, so a reset never
+// moves the frames on the line. A fast command is repeated in every frame
+// until its target crossing is less than CMD_LEAD crossings ahead. The first slot after
 // a core reset schedules a BX sync for crossing SYNC_CROSSING, so the hybrids
 // follow the new epoch's bx_count without the host.
 
@@ -18,8 +19,8 @@ module cmd_encoder
 ) (
     input  logic         core_clk,
     input  logic         core_rst,
+    input  logic         slot_rst,
     input  logic [15:0]  bx_count,
-    input  logic [4:0]   slot_phase,
     input  logic         busy,
 
     input  logic         reg_write,
@@ -56,12 +57,29 @@ module cmd_encoder
     assign lead      = fast_target - bx_count;
     assign in_window = !lead[15] && (lead[14:6] != '0 || lead[5:0] > 6'(CMD_LEAD));
 
+    // Frame slots
+    //
+    // The slot count is cleared by the configuration reset only. Were it to
+    // restart with the core, a reset shorter than a slot would change the
+    // payload before the serializer had sampled it, and a new slot grid
+    // makes the serializer place its boundary afresh, which cuts the frame
+    // on the line. The first frame after a release therefore carries a
+    // crossing from 0 to 9.
+    logic [4:0] slot_count;
+    logic       slot_start;
+
+    always_ff @(posedge core_clk)
+        if (slot_rst)
+            slot_count <= '0;
+        else
+            slot_count <= slot_count == 5'd19 ? 5'd0 : slot_count + 5'd1;
+
+    assign slot_start = slot_count == 5'd0;
+
     // Frame contents
-    logic        slot_start;
     logic [47:0] data_field;
     logic [3:0]  slow_bits;
 
-    assign slot_start = slot_phase == 5'd0;
     assign slow_bits  = slow_pending ? slow_word[4*(7 - slow_nibble) +: 4] : 4'd0;
     // The frame's own crossing fills the low bits, so that an idle command
     // stream still changes every frame around the header and a receiver sees

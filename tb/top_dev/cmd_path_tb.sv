@@ -12,6 +12,7 @@ module cmd_path_tb;
     always #4.0 sclk = !sclk;
 
     logic core_rst = 1'b1;
+    logic slot_rst = 1'b1;
     logic lane_rst = 1'b1;
     logic [31:0] bx_count = '0;
     logic [4:0]  slot_phase = '0;
@@ -25,7 +26,7 @@ module cmd_path_tb;
     logic [3:0]   tx_bits;
 
     cmd_encoder encoder (
-        .core_clk, .core_rst, .bx_count(bx_count[15:0]), .slot_phase, .busy,
+        .core_clk, .core_rst, .slot_rst, .bx_count(bx_count[15:0]), .busy,
         .reg_write, .reg_addr, .reg_wdata, .reg_rdata, .scrambled, .frame_toggle
     );
 
@@ -233,6 +234,7 @@ module cmd_path_tb;
         plant = $test$plusargs("plant");
         repeat (10) @(posedge core_clk);
         core_rst <= 1'b0;
+        slot_rst <= 1'b0;
         repeat (7) @(posedge sclk);
         lane_rst <= 1'b0;
 
@@ -262,15 +264,18 @@ module cmd_path_tb;
             $display("ERROR %0d empty frames after start", zero_frames);
             errors++;
         end
-        // Core resets released at every lane phase, so the toggle arrives at
-        // every position of the serializer's frame
+        // The encoder's slots restarted at every lane phase, so the toggle
+        // arrives at every position of the serializer's frame. Only the
+        // configuration reset moves them in the design.
         sweeping = 1;
         for (int phase = 0; phase < 60; phase++) begin
             core_rst <= 1'b1;
+            slot_rst <= 1'b1;
             repeat (25) @(posedge core_clk);
             repeat (phase) @(posedge sclk);
             @(posedge core_clk);
             core_rst <= 1'b0;
+            slot_rst <= 1'b0;
             repeat (120) @(posedge core_clk);
         end
         if (margin_errors != 0)

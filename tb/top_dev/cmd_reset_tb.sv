@@ -15,6 +15,7 @@ module cmd_reset_tb;
     always #4.0 sclk = !sclk;
 
     logic        core_rst = 1'b1;
+    logic        slot_rst = 1'b1;
     logic        lane_rst = 1'b1;
     logic [31:0] bx_count;
     logic [4:0]  slot_phase;
@@ -27,7 +28,7 @@ module cmd_reset_tb;
     bx_counter time_base (.clk(core_clk), .rst(core_rst), .bx_count, .slot_phase, .epoch);
 
     cmd_encoder encoder (
-        .core_clk, .core_rst, .bx_count(bx_count[15:0]), .slot_phase, .busy(1'b0),
+        .core_clk, .core_rst, .slot_rst, .bx_count(bx_count[15:0]), .busy(1'b0),
         .reg_write(1'b0), .reg_addr(2'd0), .reg_wdata(32'd0), .reg_rdata, .scrambled, .frame_toggle
     );
 
@@ -230,6 +231,7 @@ module cmd_reset_tb;
         lane_rst <= 1'b0;
         repeat (10) @(posedge core_clk);
         core_rst    <= 1'b0;
+        slot_rst    <= 1'b0;
         released_at = $realtime;
         repeat (170) @(posedge core_clk);
 

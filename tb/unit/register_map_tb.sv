@@ -64,7 +64,7 @@ module register_map_tb;
 
   for (genvar c = 0; c < 4; c++) begin : g_command
     cmd_encoder encoder (
-      .core_clk(clk), .core_rst(rst), .bx_count(bx_count[15:0]), .slot_phase, .busy(1'b0),
+      .core_clk(clk), .core_rst(rst), .slot_rst(rst), .bx_count(bx_count[15:0]), .busy(1'b0),
       .reg_write(cmd_write[c]), .reg_addr(cmd_addr), .reg_wdata(cmd_wdata),
       .reg_rdata(cmd_rdata[32*c +: 32]), .scrambled(), .frame_toggle()
     );
