@@ -194,7 +194,8 @@ holding registers they announce (``cmd_encoder.scrambled`` and
 ``frame_toggle``, ``lane_handover.lane_fb_*``) are therefore never reset.
 They start from their configuration value, and the core reset only stops
 them, so it never makes a toggle edge or changes a value still to be
-sampled.
+sampled. The command encoders' slot counts are cleared by the configuration
+reset only, so a core reset also never shortens the time a payload holds.
 
 The probe interval register and its timer in ``core_regs`` are reset by the
 configuration reset only (``slot_rst`` of ``core_top``), like the lanes'
@@ -273,7 +274,7 @@ two lane cycles after it flips and samples the frame at the next frame
 boundary, which the guard keeps at least five lane cycles later. The payload
 is taken from scrambler flops that change a core cycle before the toggle,
 which adds 12.5 ns to that. The next frame comes at least 37 ns after the
-sample. The command path testbench releases the core at 60 lane phases and
+sample. The command path testbench restarts the encoder's slots at 60 lane phases and
 measures at least 74 ns between a change of the frame and its sample, and
 46 ns from the sample to the next change.
 

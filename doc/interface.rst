@@ -57,15 +57,23 @@ Port               In reset and after                     Clock missing
                    After it, each enabled lane searches,  without the reference they are held in
                    locks and trains within 100 us.        reset. A lane without a signal stays
                                                           unlocked and is down in the merger.
-``cmd_pad``        Low during a lane reset. During a      Stops with the reference PLL.
-                   core reset and until the encoder's
-                   first frame, zero frames (no header),
-                   which a hybrid sees as a lost command
-                   link. A frame that the encoder built
-                   before the reset still goes out. From
-                   the second frame after a core reset
-                   on, frames carry BX sync for crossing
-                   2,048.
+``cmd_pad``        Low during a lane reset. A core reset  Stops with the reference PLL.
+                   stops the frames but not their slots.
+                   A slot that the reset leaves without
+                   a frame is sent as a zero frame (no
+                   header), which a hybrid sees as a
+                   lost command link, and a frame that
+                   the encoder built before the reset
+                   still goes out. Every frame is
+                   scrambled against the frame before it
+                   on the line, a zero frame included,
+                   so the first frame after a core or
+                   lane reset decodes whether or not
+                   zero frames came before it. The first
+                   frame after a core reset carries a
+                   crossing from 0 to 9, and from the
+                   second frame on, frames carry BX sync
+                   for crossing 2,048.
 ``fwd_clk_pad``    No reset, runs whenever the reference  Stops when the sequencer resets the
                    PLL runs.                              reference PLL, about 1 us after the
                                                           reference stops.

@@ -117,7 +117,9 @@ and ``slot_phase[4:0]``, which counts 0 to 19 and wraps when ``bx_count`` mod
 crossings. Because 2^32 is not a multiple of 10, this alignment holds until
 ``bx_count`` first wraps, after 107 s. ``slot_phase`` then keeps running, so
 that no frame slot is ever cut short, and phase 0 falls 6 crossings later
-in the count after every wrap.
+in the count after every wrap. The command encoders count slots of their
+own, which only the configuration reset restarts, so their slots keep one
+phase to the line while ``slot_phase`` restarts with every core reset.
 
 ``core_regs`` also counts frames of 20 core cycles up to ``PROBE_INTERVAL``
 and flips ``probe_toggle`` at the end of each count. The toggle goes to all
@@ -1781,8 +1783,10 @@ synchronized hybrid's tags follow ``bx_count[15:0]``. Lanes 0 to 6 are served
 by command pair 0, 7 to 13 by 1, 14 to 20 by 2 and 21 to 27 by 3. Busy is the
 OR of the 28 lane busy levels and goes to all four pairs.
 
-``cmd_encoder`` (core clock, one per command pair) builds a frame when
-``slot_phase`` is 0, so one frame leaves every 20 core cycles. It is placed in
+``cmd_encoder`` (core clock, one per command pair) builds a frame at the
+start of each of its slots, so one frame leaves every 20 core cycles. It
+counts the slots itself, and only the configuration reset (``slot_rst``)
+restarts the count, so the slots run on through core resets. It is placed in
 ``core_top``, which decodes the pair's registers at ``0x1100 + 0x10c`` onto
 its register port and brings ``scrambled`` and ``frame_toggle`` of all four
 pairs out to ``daq_top`` (``cmd_frame[4*52-1:0]``, pair ``c`` in bits
@@ -1793,16 +1797,16 @@ Port                Dir  Width   Meaning
 ==================  ===  ======  ============================================
 ``core_clk``        in   1
 ``core_rst``        in   1
+``slot_rst``        in   1       configuration reset of the slot count
 ``bx_count``        in   16      ``bx_count[15:0]``
-``slot_phase``      in   5
 ``busy``            in   1       OR of the 28 lane busy levels
 ``reg_write``       in   1       one-cycle write strobe
 ``reg_addr``        in   2       register offset, 0 to 3
 ``reg_wdata``       in   32
 ``reg_rdata``       out  32      register at ``reg_addr``, without a flop
-``scrambled``       out  52      scrambled payload ``scr[51:0]``, stable
-                                 from a cycle before its toggle to the
-                                 next slot
+``scrambled``       out  52      payload scrambled from the all-zero
+                                 state, stable from a cycle before its
+                                 toggle to the next slot
 ``frame_toggle``    out  1       flips once per frame, after
                                  ``scrambled``
 ==================  ===  ======  ============================================
@@ -1816,18 +1820,21 @@ serializer's frame boundary, one frame on the line and one frame of decoding
 in the hybrid, so no frame reaches a hybrid after its target has passed. A
 command written less than 40 or more than 32,767 crossings ahead is never
 sent, and its pending bit clears in the next frame. Writing code 0 cancels a
-pending command. The first frame after a core reset is scrambled from a zero
-state, and its slot schedules a BX sync for crossing ``SYNC_CROSSING`` =
-2,048, which starts the new epoch's tags on every hybrid.
+pending command. The slot of the first frame after a core reset schedules a
+BX sync for crossing ``SYNC_CROSSING`` = 2,048, which starts the new epoch's
+tags on every hybrid.
 A shorter lead would end before the hybrids' command receivers had relocked
 after the zero frames sent during the reset (32 frames, 8 us).
 
-The encoder's scrambler state is the frame's scrambled payload, and it
-leaves the encoder as ``scrambled`` without a flop of its own. The header
-and the BCH parity are added by the serializer. The state is written at the
-start of the slot and the toggle flips one core cycle later, so
-``scrambled`` stands still from one cycle before its toggle to the start of
-the next slot.
+A hybrid descrambles each frame against the frame before it on the line.
+Only the serializer knows which frame that was, because a lane reset or a
+slot without a frame puts zeros on the line that the encoder never sees. So
+the encoder scrambles the payload from the all-zero state, and the
+serializer adds the previous line frame's share. The scrambler is linear,
+so the two parts simply add. The payload leaves the encoder as
+``scrambled`` without a flop of its own. It is written at the start of the
+slot and the toggle flips one core cycle later, so ``scrambled`` stands
+still from one cycle before its toggle to the start of the next slot.
 
 Neither ``scrambled`` nor ``frame_toggle`` is reset, because the serializer
 is not reached by the core reset. A reset that cleared the toggle would make
@@ -1835,21 +1842,35 @@ an edge whenever the toggle was 1, and the serializer would send the cleared
 payload as a frame with a valid header. A reset that cleared the payload
 could do the same to a frame announced just before it. The core reset only
 stops both registers, so the last frame announced before it goes out as
-built and zero frames follow until the first frame after the release. Both
-start from zero at configuration.
+built, and every slot that the reset leaves without a frame goes out as a
+zero frame. Both start from zero at configuration.
+
+The slot count is kept through core resets for the same reason. If it
+restarted at the release, a reset shorter than a slot would let the first
+frame after it overwrite ``scrambled`` before the serializer had sampled
+the last one, without a toggle to announce it. The new slot grid would
+also move the toggle into the serializer's guard window at some phases,
+and the boundary placed afresh would cut the frame on the line. Because
+``bx_count`` restarts at the release, the first frame after a core reset
+carries a crossing from 0 to 9.
 
 ``cmd_serializer`` (lane clock of its side, one per command pair) samples the
-payload at the frame boundary that follows its toggle and sends the frame
-four bits a lane cycle, ``tx_bits[3]`` first, 30 cycles a frame. Its frame
+payload at the frame boundary that follows its toggle, adds the previous
+line frame's share of the scrambler and sends the frame four bits a lane
+cycle, ``tx_bits[3]`` first, 30 cycles a frame. The share is
+``scramble_payload(0, sending)`` of the frame on the line, or zero while that
+is a zero frame, and it is registered during the slot, so the load at the
+boundary gains only an XOR. Its frame
 boundary is placed half a frame after the first toggle that follows a lane
 reset and then runs freely, because the core and lane clocks come from one
 PLL. Because the payload is sampled at the boundary rather than on arrival,
 the boundary has to stay clear of the next change of the payload. If a
 toggle is ever seen less than 8 cycles after the boundary or within 4 cycles
 before it, the boundary is placed afresh. In steady state the toggle is seen
-13 cycles after the boundary. A frame slot with no new frame (core in reset)
-is sent as zeros, which a hybrid sees as a lost command link, as it does
-when the reference is lost.
+13 cycles after the boundary. Since the encoder's slots are kept through
+core resets, only a lane reset places the boundary afresh in the design. A
+frame slot with no new frame (core in reset) is sent as zeros, which a
+hybrid sees as a lost command link, as it does when the reference is lost.
 
 Each lane cycle carries one bit of four codewords, ``tx_bits[i]`` carrying
 codeword ``4 + i`` in cycles 0 to 14 and codeword ``i`` in cycles 15 to 29,
@@ -1886,7 +1907,8 @@ Port                Dir  Width   Meaning
 ==================  ===  ======  ============================================
 ``sclk``            in   1       lane clock of its side
 ``rst``             in   1       lane reset of its side
-``scrambled``       in   52      from ``cmd_encoder``
+``scrambled``       in   52      from ``cmd_encoder``, scrambled from
+                                 the all-zero state
 ``frame_toggle``    in   1
 ``tx_bits``         out  4       to ``cmd_phy``
 ==================  ===  ======  ============================================

@@ -629,8 +629,16 @@ R6 requires on the lanes. The
 slow-control bits carry a 32-bit word from the ``SLOW_WORD`` register, MSB
 first, four bits a frame over eight frames, and are zero otherwise.
 
-``bx_count`` starts from zero whenever the core leaves reset, and the
-hybrids' tag counters have then lost their reference. Each command encoder
+The frames leave in fixed slots of 250 ns. A core reset stops the frames but
+keeps the slots, so it never moves the frames on the line, and a slot that
+it leaves without a frame is sent as a zero frame. Each frame is scrambled
+against the frame before it on the line, which is the all-zero state after a
+zero frame, so a hybrid descrambles every frame that follows a good frame or
+a zero frame, however short a core or lane reset was.
+
+``bx_count`` starts from zero whenever the core leaves reset, so the first
+frame after a release carries a crossing from 0 to 9, and the hybrids' tag
+counters have then lost their reference. Each command encoder
 therefore sends BX sync for crossing 2,048 (51.2 us after the release) by
 itself at the start of every epoch, and the splitters take no word from any
 lane until ``bx_count`` has passed crossing 2,304. A word sent before the sync
