@@ -4,7 +4,7 @@ Design review
 The plan was reviewed against the requirements before design work started,
 by working concrete cases through it and recomputing its budgets. A second
 pass over the plan added S1 to S6. The faults found later in the design and
-its testbenches, by cases that fail on the earlier RTL, are I1 to I13. Each
+its testbenches, by cases that fail on the earlier RTL, are I1 to I14. Each
 row gives the case that broke the plan or the design, its severity, the fix
 now in the design, and the test or run that shows the fix, or open where
 none exists yet.
@@ -347,10 +347,9 @@ Data integrity
        toggle edge made by the reset, or a toggle still in flight, sent a
        frame with a header and a cleared payload, which a hybrid decodes
        into a random command.
-     - The payload and the toggle are never reset, the reset only stops
-       them, and the first frame after it is scrambled from a zero state.
-       The hand-over's decoder feedback toggle follows the same rule
-       (ceec9a5, 856df7b).
+     - The payload and the toggle are never reset, and the reset only stops
+       them. The hand-over's decoder feedback toggle follows the same rule
+       (ceec9a5, 856df7b). The scrambler state after a reset is I14.
      - ``check-cmd_reset``: 40 core resets at every slot phase, every frame
        decoded; 32 of 40 resets sent a frame with a header on 9624ee3, none
        after the fix
@@ -376,6 +375,25 @@ Data integrity
        ``phy_reset_n``, ``SCRATCH``, ``DEST_PORT``, ``CONTROL``, a new epoch
        and every lane relocking checked at the pins and through the
        registers; fails on 9624ee3
+   * - I14
+     - High
+     - A core reset shorter than a frame slot left no slot without a frame,
+       yet the encoder's first frame after it was scrambled from the zero
+       state, and after a lane reset the line carried zero frames while the
+       next frame was scrambled against one that never went out. A hybrid
+       decoded such a frame into random busy and fast commands (code 7 for
+       crossing 50,293, for example). The slot grid also restarted at the
+       release, so a short reset could overwrite the held payload before
+       its sample or move the serializer's boundary and cut a frame.
+     - The encoder scrambles from the zero state and the serializer adds
+       the share of the frame the line carried last, zero after a zero
+       frame. The encoder counts its own slots, cleared by the
+       configuration reset only (fd5c5e5, 85a4845).
+     - ``check-cmd_restart``: 830 core resets of 1 to 40 cycles at every
+       slot phase and 60 lane resets of 1 to 60 lane cycles at every frame
+       phase, every frame decoded against the one before it on the line;
+       6,671 errors on 2473444, 1,188 of them frames with busy, a fast
+       command or slow bits the encoder did not build, none after the fix
 
 Merger closing rule
 -------------------

@@ -62,9 +62,11 @@ Port               In reset and after                     Clock missing
                    A slot that the reset leaves without
                    a frame is sent as a zero frame (no
                    header), which a hybrid sees as a
-                   lost command link, and a frame that
-                   the encoder built before the reset
-                   still goes out. Every frame is
+                   lost command link. A frame whose slot
+                   began two or more core cycles before
+                   the reset still goes out, and one
+                   whose slot began a cycle before it is
+                   sent as a zero frame. Every frame is
                    scrambled against the frame before it
                    on the line, a zero frame included,
                    so the first frame after a core or

@@ -1843,7 +1843,9 @@ payload as a frame with a valid header. A reset that cleared the payload
 could do the same to a frame announced just before it. The core reset only
 stops both registers, so the last frame announced before it goes out as
 built, and every slot that the reset leaves without a frame goes out as a
-zero frame. Both start from zero at configuration.
+zero frame. A reset that starts in the cycle between a frame's build and
+its toggle stops the toggle, so that slot also goes out as a zero frame.
+Both start from zero at configuration.
 
 The slot count is kept through core resets for the same reason. If it
 restarted at the release, a reset shorter than a slot would let the first

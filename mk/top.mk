@@ -76,6 +76,36 @@ check-cmd_reset:
 	grep -q "first frame after the release is not the encoder's first frame" $(BUILD)/top/cmd_reset_first.log
 	@echo "planted first frame from a wrong scrambler state caught"
 
+# Command pair across core resets of 1 to 40 cycles at every slot phase and
+# lane resets of 1 to 60 cycles at every frame phase, clean, and with four
+# planted faults: the first frame after one short reset scrambled from a
+# wrong state, the encoder's slots restarted at every core release, the
+# frame built before one reset blanked on the line, and a header on the
+# line during a lane reset. The planted runs stop after a part of the sweep.
+CHECKS += cmd_restart
+CMD_RESTART_SOURCES := rtl/pkg/frame_pkg.sv rtl/core/bx_counter.sv rtl/decoder/cmd_encoder.sv \
+	rtl/decoder/cmd_serializer.sv tb/top_dev/cmd_restart_tb.sv
+
+check-cmd_restart:
+	mkdir -p $(BUILD)/top
+	iverilog -g2012 -o $(BUILD)/top/cmd_restart_tb $(CMD_RESTART_SOURCES)
+	vvp -n $(BUILD)/top/cmd_restart_tb | tee $(BUILD)/top/cmd_restart.log | tail -9
+	grep -q '^PASS' $(BUILD)/top/cmd_restart.log
+	! grep -q '^ERROR' $(BUILD)/top/cmd_restart.log
+	for plant in state slots tail lane; do \
+		if vvp -n $(BUILD)/top/cmd_restart_tb +plant=$$plant > $(BUILD)/top/cmd_restart_$$plant.log 2>&1; then \
+			echo "planted $$plant fault was not caught"; exit 1; fi; \
+	done
+	grep -q 'first frame after the release decodes to content the encoder did not build' \
+		$(BUILD)/top/cmd_restart_state.log
+	@echo "planted wrong scrambler state of the first frame after a release caught"
+	grep -q 'frame boundary moved' $(BUILD)/top/cmd_restart_slots.log
+	@echo "planted slot restart at every core release caught"
+	grep -q 'frame built before the core reset did not go out' $(BUILD)/top/cmd_restart_tail.log
+	@echo "planted lost frame before a core reset caught"
+	grep -q 'line not low during a lane reset' $(BUILD)/top/cmd_restart_lane.log
+	@echo "planted header during a lane reset caught"
+
 # Out-of-context timing of the command path, four seeds side by side, at a
 # third above each unit's clock
 OOC_DIR   := $(BUILD)/top/ooc

@@ -40,11 +40,13 @@ module cmd_reset_tb;
 
     // Sweep
     //
-    // Reset i lands at slot phase i mod 20, in both toggle states over the
-    // sweep, and is released at slot phase 7i mod 20 of the slot grid it
-    // interrupted. The first frame of an epoch carries crossing 0 and either
-    // no fast command or the BX sync for SYNC_CROSSING, and every later frame
-    // carries the sync because no epoch lasts long enough to reach it.
+    // Reset i lands at phase i mod 20 of the encoder's slots, in both toggle
+    // states over the sweep, and is released at phase 7i mod 20. The slots
+    // restart only with slot_rst, so these phases hold through the resets.
+    // The first frame of an epoch carries bx_count at the start of its slot,
+    // which is 0 to 9, and either no fast command or the BX sync for
+    // SYNC_CROSSING. Every later frame carries the sync because no epoch
+    // lasts long enough to reach it.
     localparam int RESETS        = 40;
     localparam int SYNC_CROSSING = 2048;
     localparam int PLANT_RESET   = 5;
@@ -62,6 +64,25 @@ module cmd_reset_tb;
     int          tail_frames = 0;
     int          first_frames = 0;
     string       plant;
+
+    // Encoder slots and the crossing at the first slot after a release
+    logic [4:0]  encoder_phase = '0;
+    logic [15:0] first_crossing = '0;
+    bit          first_slot_seen = 0;
+
+    always @(posedge core_clk)
+        if (slot_rst)
+            encoder_phase <= '0;
+        else
+            encoder_phase <= encoder_phase == 5'd19 ? 5'd0 : encoder_phase + 5'd1;
+
+    always @(posedge core_clk)
+        if (core_rst) begin
+            first_slot_seen <= 0;
+        end else if (!slot_rst && encoder_phase == 5'd0 && !first_slot_seen) begin
+            first_crossing  <= bx_count[15:0];
+            first_slot_seen <= 1;
+        end
 
     // Line receiver
     //
@@ -141,8 +162,8 @@ module cmd_reset_tb;
         stamp           = payload[15:0];
         well_formed     = parity_ok && header == HEADER && payload[51:16]
                           == {4'd0, 1'b0, 1'b1, 4'd1, 16'(SYNC_CROSSING), 10'd0};
-        first_form      = parity_ok && header == HEADER && stamp == 16'd0
-                          && (well_formed || payload[51:16] == '0);
+        first_form      = parity_ok && header == HEADER && stamp <= 16'd9 && first_slot_seen
+                          && stamp == first_crossing && (well_formed || payload[51:16] == '0);
         follows         = have_previous && stamp == last_stamp + 16'd10;
 
         if (!in_window || start < asserted_at) begin
@@ -176,7 +197,8 @@ module cmd_reset_tb;
     //
     // window places a frame with a cleared payload on the line 1 us into one
     // reset. first scrambles the first frame after that reset's release from
-    // a wrong state, by a mask on the payload until the encoder's second slot.
+    // a wrong state, by a mask on the payload through the encoder's first
+    // slot after the release.
     logic [119:0] planted_frame = '0;
     int           planted_nibbles = 0;
     bit           planted = 0;
@@ -242,7 +264,7 @@ module cmd_reset_tb;
 
             // Toggle state at the landing alternates between the halves of the sweep
             repeat (20 * ((i / 20) % 2)) @(posedge core_clk);
-            do @(posedge core_clk); while (slot_phase != 5'(phase));
+            do @(posedge core_clk); while (encoder_phase != 5'(phase));
 
             if (in_window) begin
                 $display("ERROR reset %0d: no frame after the release", reset_index);
@@ -261,11 +283,13 @@ module cmd_reset_tb;
             repeat (hold) @(posedge core_clk);
             core_rst    <= 1'b0;
             released_at = $realtime;
-            if (plant == "first" && i == PLANT_RESET)
+            if (plant == "first" && i == PLANT_RESET) begin
+                wait (first_slot_seen);
                 first_mask <= scramble_payload('0, 52'h5_a5a5_a5a5_a5a5);
-            repeat (21) @(posedge core_clk);
-            first_mask <= '0;
-            repeat (149) @(posedge core_clk);
+                repeat (19) @(negedge core_clk);
+                first_mask <= '0;
+            end
+            repeat (170) @(posedge core_clk);
         end
         if (in_window) begin
             $display("ERROR reset %0d: no frame after the release", reset_index);
