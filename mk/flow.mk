@@ -4,9 +4,8 @@ FLOW_DIR    := $(BUILD)/flow
 ECP5_CELLS  := $(shell yosys-config --datdir 2>/dev/null)/ecp5/cells_bb.v
 LPF         := constraints/daq_top.lpf
 # The committed seed: of seeds 1 to 12 of this netlist, router2 finished
-# on 2 and 11, and both met every clock; seed 2 is one of the release's
-# seeds 1 to 3 (runs/pnr-18-clusters-and-congestion.md)
-FLOW_SEED   := 11
+# on 7 and 12, and both met every clock (runs/pnr-19-command-slots.md)
+FLOW_SEED   := 12
 NEXTPNR     := nextpnr-ecp5 --85k --package CABGA756 --speed 8
 
 # Packages first, then every unit. The device wrappers are replaced by the
