@@ -62,11 +62,9 @@ Port               In reset and after                     Clock missing
                    A slot that the reset leaves without
                    a frame is sent as a zero frame (no
                    header), which a hybrid sees as a
-                   lost command link. A frame whose slot
-                   began two or more core cycles before
-                   the reset still goes out, and one
-                   whose slot began a cycle before it is
-                   sent as a zero frame. Every frame is
+                   lost command link, and a frame that
+                   the encoder built before the reset
+                   still goes out. Every frame is
                    scrambled against the frame before it
                    on the line, a zero frame included,
                    so the first frame after a core or
@@ -75,7 +73,8 @@ Port               In reset and after                     Clock missing
                    frame after a core reset carries a
                    crossing from 0 to 9, and from the
                    second frame on, frames carry BX sync
-                   for crossing 2,048.
+                   for crossing 2,048 unless
+                   ``FAST_CMD`` was written.
 ``fwd_clk_pad``    No reset, runs whenever the reference  Stops when the sequencer resets the
                    PLL runs.                              reference PLL, about 1 us after the
                                                           reference stops.
@@ -329,7 +328,8 @@ The outcome where two requests can meet on one register or resource:
        are counted, and a read in that round may still show the value from
        before the clear.
    * - ``FAST_CMD`` is written while a fast command is pending on that pair,
-       including the BX sync sent at the start of an epoch
+       including the BX sync sent at the start of an epoch, or after a core
+       reset before the epoch's first frame
      - The write replaces the pending command, the automatic BX sync
        included. A write with code 0 cancels it.
    * - ``SLOW_WORD`` is written while a word is still being sent

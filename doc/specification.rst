@@ -644,8 +644,9 @@ itself at the start of every epoch, and the splitters take no word from any
 lane until ``bx_count`` has passed crossing 2,304. A word sent before the sync
 is at most a few frames old by then, so the first watermark a lane delivers
 carries a synchronized tag. The host can send BX sync again at any time
-through ``FAST_CMD``. A hybrid is assumed to discard packets it formed
-before a BX sync.
+through ``FAST_CMD``, and a write after the release replaces the automatic
+one as it replaces any pending command. A hybrid is assumed to discard
+packets it formed before a BX sync.
 
 The 40 MHz clock forwarded on each side is taken from the reference PLL's
 40 MHz output, which is also the PLL's feedback, through an ODDRX1F outside
