@@ -388,12 +388,18 @@ Data integrity
      - The encoder scrambles from the zero state and the serializer adds
        the share of the frame the line carried last, zero after a zero
        frame. The encoder counts its own slots, cleared by the
-       configuration reset only (fd5c5e5, 85a4845).
-     - ``check-cmd_restart``: 830 core resets of 1 to 40 cycles at every
-       slot phase and 60 lane resets of 1 to 60 lane cycles at every frame
-       phase, every frame decoded against the one before it on the line;
-       6,671 errors on 2473444, 1,188 of them frames with busy, a fast
-       command or slow bits the encoder did not build, none after the fix
+       configuration reset only, announces every frame built before a
+       reset, and a ``FAST_CMD`` write before the epoch's first slot
+       disarms the automatic BX sync (fd5c5e5, 85a4845, 73b9451).
+     - ``check-cmd_restart``: 1,270 core resets of 1 to 40 cycles at every
+       slot phase, 440 of them followed by a ``FAST_CMD`` write 0 to 21
+       cycles after the release, and 60 lane resets of 1 to 60 lane cycles
+       at every frame phase, every frame decoded against the one before it
+       on the line. On 2473444 the test without the ``FAST_CMD`` section
+       gave 6,671 errors, 1,188 of them frames with busy, a fast command or
+       slow bits the encoder did not build; the encoder of 85a4845 gives
+       364 (a frame built the cycle before a reset not sent, the automatic
+       BX sync over a written command); none after the fix
 
 Merger closing rule
 -------------------

@@ -76,12 +76,16 @@ check-cmd_reset:
 	grep -q "first frame after the release is not the encoder's first frame" $(BUILD)/top/cmd_reset_first.log
 	@echo "planted first frame from a wrong scrambler state caught"
 
-# Command pair across core resets of 1 to 40 cycles at every slot phase and
-# lane resets of 1 to 60 cycles at every frame phase, clean, and with four
-# planted faults: the first frame after one short reset scrambled from a
-# wrong state, the encoder's slots restarted at every core release, the
-# frame built before one reset blanked on the line, and a header on the
-# line during a lane reset. The planted runs stop after a part of the sweep.
+# Command pair across core resets of 1 to 40 cycles at every slot phase,
+# lane resets of 1 to 60 cycles at every frame phase and a FAST_CMD write 0
+# to 21 cycles after a release, with the epoch's first slot start 0 to 19
+# cycles after it. It runs clean and with five planted faults: the first
+# frame after one short reset scrambled from a wrong state, the encoder's
+# slots restarted at every core release, the frames built before two resets
+# blanked on the line (one of them built in the cycle before the
+# assertion), a header on the line during a lane reset, and a BX sync for
+# crossing 2,048 written at the first slot start behind an earlier FAST_CMD
+# write. The planted runs stop after a part of the sweep.
 CHECKS += cmd_restart
 CMD_RESTART_SOURCES := rtl/pkg/frame_pkg.sv rtl/core/bx_counter.sv rtl/decoder/cmd_encoder.sv \
 	rtl/decoder/cmd_serializer.sv tb/top_dev/cmd_restart_tb.sv
@@ -89,10 +93,10 @@ CMD_RESTART_SOURCES := rtl/pkg/frame_pkg.sv rtl/core/bx_counter.sv rtl/decoder/c
 check-cmd_restart:
 	mkdir -p $(BUILD)/top
 	iverilog -g2012 -o $(BUILD)/top/cmd_restart_tb $(CMD_RESTART_SOURCES)
-	vvp -n $(BUILD)/top/cmd_restart_tb | tee $(BUILD)/top/cmd_restart.log | tail -9
+	vvp -n $(BUILD)/top/cmd_restart_tb | tee $(BUILD)/top/cmd_restart.log | tail -10
 	grep -q '^PASS' $(BUILD)/top/cmd_restart.log
 	! grep -q '^ERROR' $(BUILD)/top/cmd_restart.log
-	for plant in state slots tail lane; do \
+	for plant in state slots tail lane sync; do \
 		if vvp -n $(BUILD)/top/cmd_restart_tb +plant=$$plant > $(BUILD)/top/cmd_restart_$$plant.log 2>&1; then \
 			echo "planted $$plant fault was not caught"; exit 1; fi; \
 	done
@@ -102,9 +106,12 @@ check-cmd_restart:
 	grep -q 'frame boundary moved' $(BUILD)/top/cmd_restart_slots.log
 	@echo "planted slot restart at every core release caught"
 	grep -q 'frame built before the core reset did not go out' $(BUILD)/top/cmd_restart_tail.log
+	grep -q ' 1 from slots starting one cycle before an assertion' $(BUILD)/top/cmd_restart_tail.log
 	@echo "planted lost frame before a core reset caught"
 	grep -q 'line not low during a lane reset' $(BUILD)/top/cmd_restart_lane.log
 	@echo "planted header during a lane reset caught"
+	grep -q 'automatic BX sync sent after FAST_CMD' $(BUILD)/top/cmd_restart_sync.log
+	@echo "planted BX sync over a FAST_CMD written after the release caught"
 
 # Out-of-context timing of the command path, four seeds side by side, at a
 # third above each unit's clock

@@ -66,14 +66,18 @@ module cmd_restart_tb;
     localparam int E_IN_RESET  = 9;
     localparam int E_SWEEP     = 10;
     localparam int E_OTHER     = 11;
-    localparam int KINDS       = 12;
+    localparam int E_SYNC_OVER = 12;
+    localparam int E_CMD_LOST  = 13;
+    localparam int KINDS       = 14;
 
     string kind_names [KINDS] = '{
         "content the encoder did not build", "first frame crossing outside 0 to 9",
         "crossing step", "header with bad codewords", "zero frame outside a reset's slots",
         "frame built before a core reset not sent", "frame boundary moved",
         "no header at the frame boundary", "line not low during a lane reset",
-        "header frame in a slot left without a frame", "sweep incomplete", "other"};
+        "header frame in a slot left without a frame", "sweep incomplete", "other",
+        "automatic BX sync after a FAST_CMD write following the release",
+        "FAST_CMD written after the release missing from a frame"};
     int    kind_count [KINDS];
     int    errors = 0;
     string plant;
@@ -85,9 +89,12 @@ module cmd_restart_tb;
     localparam int S_SIXTHS = 3;
     localparam int S_LANE   = 4;
     localparam int S_LONG   = 5;
+    localparam int S_WRITE  = 6;
+    localparam int SECTIONS = 7;
     int section = S_START;
 
-    string section_names [6] = '{"start-up", "sweep", "run", "sixths", "lane sweep", "long epoch"};
+    string section_names [SECTIONS] = '{"start-up", "sweep", "run", "sixths", "lane sweep", "long epoch",
+                                        "write after release"};
 
     // Reset context for the messages
     string  last_reset = "start-up";
@@ -108,18 +115,31 @@ module cmd_restart_tb;
     int          edge_index = -1;
     longint      first_edge_ns = 0;
     int          releases = 0;
+    int          release_edge = 0;
     bit          rst_before = 1'b1;
 
-    int          write_edge  [MAX_WRITES];
-    int          write_epoch [MAX_WRITES];
-    logic [31:0] write_data  [MAX_WRITES];
+    int          write_edge   [MAX_WRITES];
+    int          write_epoch  [MAX_WRITES];
+    int          write_offset [MAX_WRITES];
+    int          write_first  [MAX_WRITES];
+    logic [31:0] write_data   [MAX_WRITES];
     int          writes = 0;
     int          last_fast = -1;
     int          last_slow = -1;
+    bit          write_hidden = 0;
+
+    // FAST_CMD writes 0 to 21 cycles after a release, by offset and by the
+    // distance from the release to the epoch's first slot start
+    localparam int RELEASE_SPAN = 22;
+    int release_landed [RELEASE_SPAN][SLOT_CYCLES];
+    int release_frames [RELEASE_SPAN][SLOT_CYCLES];
 
     // The state and tail plants act at one reset of the sweep, the tail
-    // plant blanking the line for the frame built before it
+    // plant blanking the line for the frame built before it. The tail plant
+    // also blanks the frame before reset PLANT_TAIL, which is asserted one
+    // cycle after its slot start.
     localparam int PLANT_RESET = 43;
+    localparam int PLANT_TAIL  = 56;
     longint        tail_start_ns = -1;
 
     // Core reset landings
@@ -127,7 +147,7 @@ module cmd_restart_tb;
     int assert_edge = 0;
     int assert_section = 0;
     int sweep_landed [41][SLOT_CYCLES];
-    int sixth_landed [6][6];
+    int sixth_landed [SECTIONS][6];
     int run_pulses = 0;
     int short_resets = 0;
 
@@ -152,7 +172,8 @@ module cmd_restart_tb;
                 $fatal(1, "core edge record full");
 
             if (!rst_before && core_rst) begin
-                if (plant == "tail" && section == S_SWEEP && core_resets == PLANT_RESET)
+                if (plant == "tail" && section == S_SWEEP
+                    && (core_resets == PLANT_RESET || core_resets == PLANT_TAIL))
                     tail_start_ns = first_edge_ns + offset_ns
                                     + longint'(SLOT_NS) * (edge_index / SLOT_CYCLES);
                 assert_edge    = edge_index;
@@ -166,6 +187,7 @@ module cmd_restart_tb;
             end
             if (rst_before && !core_rst) begin
                 releases++;
+                release_edge = edge_index;
                 if (releases > 1) begin
                     int length;
                     int phase;
@@ -193,14 +215,18 @@ module cmd_restart_tb;
             fast_at[edge_index]  = last_fast;
             slow_at[edge_index]  = last_slow;
 
-            if (reg_write && !core_rst && reg_addr <= 2'd1) begin
-                write_edge[writes]  = edge_index;
-                write_epoch[writes] = releases;
-                write_data[writes]  = reg_wdata;
+            if (reg_write && !core_rst && reg_addr <= 2'd1 && !write_hidden) begin
+                write_edge[writes]   = edge_index;
+                write_epoch[writes]  = releases;
+                write_offset[writes] = edge_index - release_edge;
+                write_first[writes]  = (SLOT_CYCLES - release_edge % SLOT_CYCLES) % SLOT_CYCLES;
+                write_data[writes]   = reg_wdata;
                 if (reg_addr == 2'd0)
                     last_fast = writes;
                 else
                     last_slow = writes;
+                if (reg_addr == 2'd0 && section == S_WRITE && write_offset[writes] < RELEASE_SPAN)
+                    release_landed[write_offset[writes]][write_first[writes]]++;
                 writes++;
             end
         end
@@ -208,7 +234,7 @@ module cmd_restart_tb;
 
     // Expected frame of a slot
     bit          exp_built;
-    bit          exp_drop_ok;
+    bit          exp_tail;
     bit          exp_first;
     bit          exp_busy_either;
     bit          exp_fast_either;
@@ -228,7 +254,7 @@ module cmd_restart_tb;
 
         n = SLOT_CYCLES * slot;
         exp_built   = !rst_at[n];
-        exp_drop_ok = exp_built && rst_at[n + 1];
+        exp_tail    = exp_built && rst_at[n + 1];
         exp_epoch   = epoch_at[n];
         exp_first   = slot == 0 || epoch_at[n - SLOT_CYCLES] != exp_epoch;
 
@@ -380,6 +406,10 @@ module cmd_restart_tb;
         bit           first;
         string        fields;
         string        which;
+        int           w;
+        bit           release_write;
+        logic [20:0]  command;
+        string        landing;
 
         frames++;
         if ($isunknown(frame)) begin
@@ -449,8 +479,10 @@ module cmd_restart_tb;
                 lane_zero_frames++;
             end else if (!exp_built) begin
                 reset_zero_frames++;
-            end else if (exp_drop_ok) begin
+            end else if (exp_tail) begin
                 dropped++;
+                report(E_NOT_SENT, "frame built before the core reset did not go out", start_ns, slot,
+                       0, 0, 0, 0, 1);
             end else begin
                 bit reset_after;
                 reset_after = 0;
@@ -504,15 +536,42 @@ module cmd_restart_tb;
             report(E_IN_RESET, "frame with a header in a slot that the core reset left without a frame",
                    start_ns, slot, 1, header, parity_ok, payload, 1);
 
+        // FAST_CMD written after the release, in every frame built after the write
+        w             = fast_at[n];
+        release_write = exp_built && w >= 0 && write_epoch[w] == exp_epoch && write_offset[w] < RELEASE_SPAN;
+        if (release_write) begin
+            release_frames[write_offset[w]][write_first[w]]++;
+            command = exp_fast ? {1'b1, exp_code, exp_target} : 21'd0;
+            if (write_offset[w] < write_first[w])
+                landing = $sformatf("%0d cycles before the epoch's first slot start",
+                                    write_first[w] - write_offset[w]);
+            else if (write_offset[w] == write_first[w])
+                landing = "at the epoch's first slot start";
+            else
+                landing = $sformatf("%0d cycles after the epoch's first slot start",
+                                    write_offset[w] - write_first[w]);
+            if (payload[46:26] != command && !(exp_fast_either && payload[46:26] == '0)) begin
+                if (payload[46] && payload[45:42] == 4'd1 && payload[41:26] == 16'(SYNC_CROSSING))
+                    report(E_SYNC_OVER, $sformatf("automatic BX sync sent after FAST_CMD code %0d written %0d cycles after the release, %s",
+                                                  exp_code, write_offset[w], landing),
+                           start_ns, slot, 1, header, parity_ok, payload, 1);
+                else
+                    report(E_CMD_LOST, $sformatf("FAST_CMD code %0d written %0d cycles after the release, %s, missing from the frame",
+                                                 exp_code, write_offset[w], landing),
+                           start_ns, slot, 1, header, parity_ok, payload, 1);
+            end
+        end
+
         first = exp_epoch != last_epoch;
         fields = "";
         if (payload[47] != exp_busy && !exp_busy_either)
             fields = {fields, " busy"};
         if (exp_busy_either)
             busy_either_frames++;
-        if ((payload[46] != exp_fast && !exp_fast_either)
-            || (payload[46] && (payload[45:42] != exp_code || payload[41:26] != exp_target)
-                && !(exp_fast_either && payload[45:42] == 4'd1 && payload[41:26] == 16'(SYNC_CROSSING))))
+        if (!release_write
+            && ((payload[46] != exp_fast && !exp_fast_either)
+                || (payload[46] && (payload[45:42] != exp_code || payload[41:26] != exp_target)
+                    && !(exp_fast_either && payload[45:42] == 4'd1 && payload[41:26] == 16'(SYNC_CROSSING)))))
             fields = {fields, " fast"};
         if (crossing != exp_crossing)
             fields = {fields, " crossing"};
@@ -669,6 +728,27 @@ module cmd_restart_tb;
 
     int command_choice = 0;
 
+    // FAST_CMD with its strobe at one given core edge
+    task automatic write_fast_at(input int at_edge, input logic [31:0] value, input bit hidden);
+        while (edge_index + 1 < at_edge)
+            @(negedge core_clk);
+        if (edge_index + 1 != at_edge)
+            $fatal(1, "FAST_CMD write planned for core edge %0d, now past it", at_edge);
+        write_hidden = hidden;
+        reg_write    = 1'b1;
+        reg_addr     = 2'd0;
+        reg_wdata    = value;
+        @(negedge core_clk);
+        reg_write    = 1'b0;
+        write_hidden = 1'b0;
+    endtask
+
+    // The sync plant adds an unrecorded write of BX sync for crossing 2,048
+    // at the first slot start after one early write. The pair then sends
+    // what an encoder that arms the sync over the written command would.
+    localparam int PLANT_WRITE = 5;
+    int release_zero_codes = 0;
+
     task automatic write_commands();
         logic [15:0] now;
         now = bx_count[15:0];
@@ -699,6 +779,12 @@ module cmd_restart_tb;
         int phase;
         int chosen;
         int swept;
+        int release_resets;
+        int sixth_total [6];
+        int release_before;
+        int release_at_start;
+        int release_after;
+        int release_checked;
 
         if (!$value$plusargs("plant=%s", plant))
             plant = "";
@@ -718,7 +804,7 @@ module cmd_restart_tb;
             $fatal(1, "no frame after the start-up");
 
         // Every length at every slot phase, lengths 1 to 40 cycles
-        if (plant != "lane") begin
+        if (plant != "lane" && plant != "sync") begin
             section = S_SWEEP;
             for (int i = 0; i < sweep_resets; i++) begin
                 int length;
@@ -784,6 +870,37 @@ module cmd_restart_tb;
             end
         end
 
+        // FAST_CMD 0 to 21 cycles after a release, with the epoch's first slot
+        // start 0 to 19 cycles after the release
+        if (plant == "" || plant == "sync") begin
+            section = S_WRITE;
+            for (int i = 0; i < (plant == "" ? RELEASE_SPAN * SLOT_CYCLES : 2 * SLOT_CYCLES); i++) begin
+                int          offset;
+                int          first;
+                int          length;
+                int          release_at;
+                logic [3:0]  code;
+                logic [15:0] target;
+
+                offset = i / SLOT_CYCLES;
+                first  = (7 * i) % SLOT_CYCLES;
+                length = 1 + i % 9;
+                code   = 4'd3 - 4'(i % 4);
+                target = 16'd200 + 16'($unsigned($random(seed)) % 30000);
+                if (code == 4'd1 && target == 16'(SYNC_CROSSING))
+                    target++;
+                if (code == 4'd0)
+                    release_zero_codes++;
+
+                core_reset(length, (2 * SLOT_CYCLES - first - length) % SLOT_CYCLES);
+                release_at = edge_index + 1;
+                write_fast_at(release_at + offset, {12'd0, code, target}, 0);
+                if (plant == "sync" && i == PLANT_WRITE)
+                    write_fast_at(release_at + first, {12'd0, 4'd1, 16'(SYNC_CROSSING)}, 1);
+                wait_slots(2, 0);
+            end
+        end
+
         // One epoch long enough for the BX sync to fall due
         if (plant == "") begin
             section = S_LONG;
@@ -821,6 +938,14 @@ module cmd_restart_tb;
             if (first_frames != releases)
                 report(E_SWEEP, $sformatf("%0d first frames after %0d core releases", first_frames, releases),
                        -1, -1, 0, 0, 0, 0, 0);
+            for (int k = 0; k < RELEASE_SPAN; k++)
+                for (int f = 0; f < SLOT_CYCLES; f++)
+                    if (release_landed[k][f] != 1)
+                        report(E_SWEEP, $sformatf("%0d FAST_CMD writes %0d cycles after a release whose first slot start is %0d cycles after it, 1 planned",
+                                                  release_landed[k][f], k, f), -1, -1, 0, 0, 0, 0, 0);
+                    else if (release_frames[k][f] == 0)
+                        report(E_SWEEP, $sformatf("no frame checked after the FAST_CMD write %0d cycles after a release whose first slot start is %0d cycles after it",
+                                                  k, f), -1, -1, 0, 0, 0, 0, 0);
             if (fast_frames == 0 || sync_frames == 0 || slow_frames == 0 || busy_either_frames == 0)
                 report(E_SWEEP, "frames without a written command, BX sync, slow word or busy change",
                        -1, -1, 0, 0, 0, 0, 0);
@@ -831,15 +956,34 @@ module cmd_restart_tb;
         swept = 0;
         foreach (sweep_landed[length, p])
             swept += sweep_landed[length][p];
-        $display("%0d core resets (%0d in the sweep of 40 lengths at 20 phases, %0d in the run, %0d by sixth), %0d lane resets",
-                 core_resets, swept, run_pulses, short_resets, lane_resets);
+        release_resets = 0;
+        for (int s = 0; s < 6; s++)
+            release_resets += sixth_landed[S_WRITE][s];
+        $display("%0d core resets (%0d in the sweep of 40 lengths at 20 phases, %0d in the run, %0d by sixth, %0d before a FAST_CMD write), %0d lane resets",
+                 core_resets, swept, run_pulses, short_resets, release_resets, lane_resets);
+        foreach (sixth_total[s]) begin
+            sixth_total[s] = 0;
+            for (int section_index = 0; section_index < SECTIONS; section_index++)
+                sixth_total[s] += sixth_landed[section_index][s];
+        end
         $display("core resets landing %0d %0d %0d %0d %0d %0d times in the sixths of the line's frame slot",
-                 sixth_landed[S_SWEEP][0] + sixth_landed[S_RUN][0] + sixth_landed[S_SIXTHS][0] + sixth_landed[S_LONG][0],
-                 sixth_landed[S_SWEEP][1] + sixth_landed[S_RUN][1] + sixth_landed[S_SIXTHS][1] + sixth_landed[S_LONG][1],
-                 sixth_landed[S_SWEEP][2] + sixth_landed[S_RUN][2] + sixth_landed[S_SIXTHS][2] + sixth_landed[S_LONG][2],
-                 sixth_landed[S_SWEEP][3] + sixth_landed[S_RUN][3] + sixth_landed[S_SIXTHS][3] + sixth_landed[S_LONG][3],
-                 sixth_landed[S_SWEEP][4] + sixth_landed[S_RUN][4] + sixth_landed[S_SIXTHS][4] + sixth_landed[S_LONG][4],
-                 sixth_landed[S_SWEEP][5] + sixth_landed[S_RUN][5] + sixth_landed[S_SIXTHS][5] + sixth_landed[S_LONG][5]);
+                 sixth_total[0], sixth_total[1], sixth_total[2], sixth_total[3], sixth_total[4], sixth_total[5]);
+        release_before = 0;
+        release_at_start = 0;
+        release_after = 0;
+        release_checked = 0;
+        foreach (release_landed[k, f]) begin
+            if (k < f)
+                release_before += release_landed[k][f];
+            else if (k == f)
+                release_at_start += release_landed[k][f];
+            else
+                release_after += release_landed[k][f];
+            release_checked += release_frames[k][f];
+        end
+        $display("%0d FAST_CMD writes 0 to 21 cycles after a release (%0d before the epoch's first slot start, %0d at it, %0d after it, %0d with code 0), %0d frames built after them",
+                 release_before + release_at_start + release_after, release_before, release_at_start, release_after,
+                 release_zero_codes, release_checked);
         $display("%0d frames: %0d with a header, %0d zero, %0d cut by a lane reset",
                  frames, header_frames, zero_frames, cut_frames);
         $display("zero frames: %0d in core reset slots, %0d around lane resets, %0d from slots starting one cycle before an assertion",
