@@ -142,12 +142,14 @@ module cmd_encoder
     // Clearing the output could change a frame still to be sampled, and
     // clearing the toggle could announce one, so the reset only stops both.
     /* verilator lint_off PROCASSINIT */
+    logic scrambled_valid;
+
     initial begin
-        scrambled    = '0;
-        frame_toggle = 1'b0;
+        scrambled       = '0;
+        frame_toggle    = 1'b0;
+        scrambled_valid = 1'b0;
     end
     /* verilator lint_on PROCASSINIT */
-    logic scrambled_valid;
 
     always_ff @(posedge core_clk)
         if (!core_rst && slot_start)
