@@ -388,9 +388,11 @@ Data integrity
      - The encoder scrambles from the zero state and the serializer adds
        the share of the frame the line carried last, zero after a zero
        frame. The encoder counts its own slots, cleared by the
-       configuration reset only, announces every frame built before a
-       reset, and a ``FAST_CMD`` write before the epoch's first slot
-       disarms the automatic BX sync (fd5c5e5, 85a4845, 73b9451).
+       configuration reset only (fd5c5e5, 85a4845). Announcing every frame
+       built before a reset and letting a ``FAST_CMD`` write before the
+       epoch's first slot disarm the automatic BX sync (73b9451, fcdfa70)
+       were taken out again, because that netlist met every clock on one
+       seed of 39, so both cases stay open.
      - ``check-cmd_restart``: 1,270 core resets of 1 to 40 cycles at every
        slot phase, 440 of them followed by a ``FAST_CMD`` write 0 to 21
        cycles after the release, and 60 lane resets of 1 to 60 lane cycles
@@ -399,7 +401,8 @@ Data integrity
        gave 6,671 errors, 1,188 of them frames with busy, a fast command or
        slow bits the encoder did not build; the encoder of 85a4845 gives
        364 (a frame built the cycle before a reset not sent, the automatic
-       BX sync over a written command); none after the fix
+       BX sync over a written command), and so does the image, which has
+       that encoder; 73b9451 with fcdfa70 gives none
 
 Merger closing rule
 -------------------

@@ -1822,7 +1822,9 @@ command written less than 40 or more than 32,767 crossings ahead is never
 sent, and its pending bit clears in the next frame. Writing code 0 cancels a
 pending command. The slot of the first frame after a core reset schedules a
 BX sync for crossing ``SYNC_CROSSING`` = 2,048, which starts the new epoch's
-tags on every hybrid, unless ``FAST_CMD`` was written after the release.
+tags on every hybrid. A ``FAST_CMD`` write after the release and before
+that slot, up to 19 core cycles, is overwritten by the BX sync, where the
+interface has the write replace it (README, known issues).
 A shorter lead would end before the hybrids' command receivers had relocked
 after the zero frames sent during the reset (32 frames, 8 us).
 
@@ -1843,9 +1845,10 @@ payload as a frame with a valid header. A reset that cleared the payload
 could do the same to a frame announced just before it. The core reset only
 stops both registers, so the last frame announced before it goes out as
 built, and every slot that the reset leaves without a frame goes out as a
-zero frame. A frame built in the cycle before the reset is still
-announced, because the toggle follows every build. Both start from zero at
-configuration.
+zero frame. The toggle of a frame is stopped as well when the reset starts
+in the cycle after the frame was built, so that slot also goes out as a
+zero frame, which the interface does not allow (README, known issues).
+Both start from zero at configuration.
 
 The slot count is kept through core resets for the same reason. If it
 restarted at the release, a reset shorter than a slot would let the first
