@@ -114,8 +114,11 @@ module cmd_encoder
                 end
             end
 
-            // A write in a slot start cycle wins, and its frame follows in the next slot.
+            // A write in a slot start cycle wins, and its frame follows in the
+            // next slot. A write before the epoch's first slot replaces the
+            // BX sync that the slot would arm.
             if (reg_write && reg_addr == REG_FAST_CMD) begin
+                sync_armed   <= 1'b0;
                 fast_pending <= reg_wdata[19:16] != 4'd0;
                 fast_code    <= reg_wdata[19:16];
                 fast_target  <= reg_wdata[15:0];
@@ -139,25 +142,25 @@ module cmd_encoder
     // Clearing the output could change a frame still to be sampled, and
     // clearing the toggle could announce one, so the reset only stops both.
     /* verilator lint_off PROCASSINIT */
+    logic scrambled_valid;
+
     initial begin
-        scrambled    = '0;
-        frame_toggle = 1'b0;
+        scrambled       = '0;
+        frame_toggle    = 1'b0;
+        scrambled_valid = 1'b0;
     end
     /* verilator lint_on PROCASSINIT */
-    logic scrambled_valid;
 
     always_ff @(posedge core_clk)
         if (!core_rst && slot_start)
             scrambled <= scramble_payload({slow_bits, data_field}, '0);
 
+    // A frame built in the cycle before a reset is still announced
     always_ff @(posedge core_clk)
-        if (core_rst)
-            scrambled_valid <= 1'b0;
-        else
-            scrambled_valid <= slot_start;
+        scrambled_valid <= !core_rst && slot_start;
 
     always_ff @(posedge core_clk)
-        if (!core_rst && scrambled_valid)
+        if (scrambled_valid)
             frame_toggle <= !frame_toggle;
 
     // The frame count saturates on the carry out of its increment

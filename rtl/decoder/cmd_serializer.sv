@@ -8,15 +8,19 @@
 // append each codeword's parity. The boundary is placed half a frame after
 // the first toggle following reset and then runs freely, because the core
 // and lane clocks share one PLL. A slot without a new frame is sent as zeros.
+// A lane reset (stop) lets the frame in progress finish and then holds the
+// line low until it is released, because a frame cut short by zeros can
+// still decode as a good frame.
 
 module cmd_serializer
     import frame_pkg::*;
 (
     input  logic        sclk,
-    input  logic        rst,
+    input  logic        stop,
     input  logic [51:0] scrambled,
     input  logic        frame_toggle,
-    output logic [3:0]  tx_bits
+    output logic [3:0]  tx_bits,
+    output logic        phy_rst
 );
 
     localparam int CYCLES = 30;
@@ -36,6 +40,41 @@ module cmd_serializer
     assign arrived  = toggle_sync[2] ^ toggle_sync[1];
     assign arriving = toggle_sync[1] ^ toggle_sync[0];
 
+    // Lane reset at the end of the frame
+    //
+    // stop is taken at the next boundary, or at once while the line is low,
+    // and a stop shorter than the rest of the frame is kept until then. The
+    // reset starts set from configuration, because stop does too and nothing
+    // else would set it before the first frame.
+    /* verilator lint_off PROCASSINIT */
+    logic reset    = 1'b1;
+    logic blank    = 1'b1;
+    logic stopping = 1'b0;
+    /* verilator lint_on PROCASSINIT */
+    logic boundary;
+
+    always_ff @(posedge sclk) begin
+        if (reset) begin
+            stopping <= 1'b0;
+            reset    <= stop;
+        end else begin
+            stopping <= stopping || stop;
+            reset    <= (stopping || stop) && (boundary || blank);
+        end
+    end
+
+    // Pad reset, two cycles behind, so the frame's last nibble has left the
+    // ODDRX2F. It is held through a clock restart, because the sequencer
+    // stops the lane clocks only after every pair has ended its frame.
+    /* verilator lint_off PROCASSINIT */
+    logic [1:0] phy_hold = 2'b11;
+    /* verilator lint_on PROCASSINIT */
+
+    always_ff @(posedge sclk)
+        phy_hold <= {phy_hold[0], reset};
+
+    assign phy_rst = phy_hold[1];
+
     // Frame position
     //
     // The position in the frame is one-hot, so the nibble to send is picked
@@ -53,14 +92,13 @@ module cmd_serializer
     logic [CYCLES-1:0] position;
     logic              aligned;
     logic              replace;
-    logic              boundary;
     logic              pending;
 
     // A reset or a new boundary sets the position to CENTRE through the
     // flops' own set and reset, and it rotates otherwise.
     (* keep *)
     always_ff @(posedge sclk)
-        if (rst || replace)
+        if (reset || replace)
             position <= CYCLES'(1) << CENTRE;
         else
             position <= {position[CYCLES-2:0], position[CYCLES-1]};
@@ -73,20 +111,20 @@ module cmd_serializer
     // rotation puts it. After a reset or a new boundary the position is
     // CENTRE, outside the window.
     always_ff @(posedge sclk)
-        replace <= arriving && (rst || !replace && (!aligned || position[CYCLES-1]
+        replace <= arriving && (reset || !replace && (!aligned || position[CYCLES-1]
                    || position[CYCLES-2 -: GUARD + 1] != '0 || position[EARLY-2:0] != '0));
 
 `ifndef SYNTHESIS
     // The decision taken ahead must equal the one from the position itself
     always @(posedge sclk)
-        if (!rst && replace !== (arrived && (!aligned || position[CYCLES-1 -: GUARD + 1] != '0
+        if (!reset && replace !== (arrived && (!aligned || position[CYCLES-1 -: GUARD + 1] != '0
                                                      || position[EARLY-1:0] != '0)))
             $error("cmd_serializer: boundary decided ahead differs from the position");
 `endif
 
     // boundary is set in the cycle that the position is LAST
     always_ff @(posedge sclk) begin
-        if (rst) begin
+        if (reset) begin
             aligned  <= 1'b0;
             boundary <= 1'b0;
             pending  <= 1'b0;
@@ -108,7 +146,6 @@ module cmd_serializer
     // cannot see either, so the line state's share is added here. It is
     // registered during the slot, and at the boundary only an XOR is left.
     logic [51:0] sending;
-    logic        blank;
     logic [51:0] line_share;
 
     always_ff @(posedge sclk)
@@ -119,7 +156,7 @@ module cmd_serializer
             sending <= scrambled ^ line_share;
 
     always_ff @(posedge sclk) begin
-        if (rst)
+        if (reset)
             blank <= 1'b1;
         else if (boundary)
             blank <= !pending;
@@ -130,7 +167,7 @@ module cmd_serializer
     logic parity_phase;
 
     always_ff @(posedge sclk)
-        if (rst || replace)
+        if (reset || replace)
             parity_phase <= 1'b0;
         else
             parity_phase <= position[6] || position[21] ||
@@ -167,7 +204,7 @@ module cmd_serializer
 
         (* keep *)
         always_ff @(posedge sclk)
-            if (rst || replace) begin
+            if (reset || replace) begin
                 pick_upper <= '0;
                 pick_lower <= 7'd1;
             end else begin
@@ -189,7 +226,7 @@ module cmd_serializer
                 next_bit = next_bit || (pick_upper[n] && sending[6*i + 6 - n]);
             for (int n = 15; n < 22; n++)
                 next_bit = next_bit || (pick_lower[n-15] && sending[24 + 7*i + 21 - n]);
-            message_bit <= !(rst || replace) && next_bit;
+            message_bit <= !(reset || replace) && next_bit;
         end
 
 `ifndef SYNTHESIS
@@ -201,7 +238,7 @@ module cmd_serializer
                 direct = direct || (position[n] && sending[6*i + 6 - n]);
             for (int n = 15; n < 22; n++)
                 direct = direct || (position[n] && sending[24 + 7*i + 21 - n]);
-            if (!rst && direct !== message_bit)
+            if (!reset && direct !== message_bit)
                 $error("cmd_serializer: message bit %0d picked ahead differs from the position", i);
         end
 `endif
@@ -211,7 +248,7 @@ module cmd_serializer
         assign feedback = (message_bit ^ remainder[7]) && !parity_phase && !pick_lower[0];
 
         always_ff @(posedge sclk)
-            if (rst || replace)
+            if (reset || replace)
                 remainder <= '0;
             else
                 remainder <= {remainder[6:0], 1'b0} ^ (feedback ? GENERATOR[7:0] : 8'h00);
@@ -219,7 +256,7 @@ module cmd_serializer
 
     // Output, one cycle behind the position
     always_ff @(posedge sclk)
-        if (rst || blank)
+        if (reset || blank)
             tx_bits <= '0;
         else
             tx_bits <= pick;

@@ -145,21 +145,21 @@ module daq_top
     for (genvar c = 0; c < 4; c++) begin : g_cmd
         localparam bit LEFT = c < 2;
 
-        logic       eclk, sclk, rst;
+        logic       eclk, sclk, stop, phy_rst;
         logic [3:0] tx_bits;
 
         assign eclk = LEFT ? eclk_left : eclk_right;
         assign sclk = LEFT ? lane_clk_left : lane_clk_right;
-        assign rst  = LEFT ? lane_rst_left[c % 2] : lane_rst_right[c % 2];
+        assign stop = LEFT ? lane_rst_left[c % 2] : lane_rst_right[c % 2];
 
         cmd_serializer serializer (
-            .sclk, .rst,
+            .sclk, .stop,
             .scrambled(cmd_frame[52*c +: 52]),
             .frame_toggle(cmd_toggle[c]),
-            .tx_bits
+            .tx_bits, .phy_rst
         );
 
-        cmd_phy phy (.pad(cmd_pad[c]), .eclk, .sclk, .rst, .tx_bits);
+        cmd_phy phy (.pad(cmd_pad[c]), .eclk, .sclk, .rst(phy_rst), .tx_bits);
     end
 
     // Forwarded clocks

@@ -6,6 +6,9 @@
 // (divider held in reset through PLL lock, edge clock stopped, divider
 // released, edge clock restarted) and releases the lane and core resets. When
 // the reference is lost it returns to the start and repeats the sequence.
+// It first holds the core and lane resets for DRAIN_CYCLES with the lane
+// clocks still running, so that every command pair ends its frame before the
+// clocks stop.
 //
 // What a reset of one domain alone does:
 //   sys_rst   only at power-on or when the system PLL loses lock. It restarts
@@ -17,14 +20,16 @@
 //             then scramble their first frame from zero and schedule a BX sync.
 //   lane_rst  reference missing, sequence not finished, or CONTROL bit 2. Every
 //             lane of that side loses lock and trains again. The command
-//             serializers send nothing until the next frame from the core.
+//             serializers end the frame on the line and then send nothing
+//             until the next frame from the core after the release.
 //   rx_rst    follows sys_rst. The receive front end of that port drops the
 //             frame in progress.
 
 module reset_sequencer #(
     parameter int POR_CYCLES  = 256,
     parameter int LOCK_CYCLES = 1024,
-    parameter int STEP_CYCLES = 16
+    parameter int STEP_CYCLES = 16,
+    parameter int DRAIN_CYCLES = 64
 ) (
     input  logic sys_clk,
     input  logic sys_locked,
@@ -95,14 +100,14 @@ module reset_sequencer #(
         STOP,
         RELEASE_DIVIDER,
         START,
-        RUN
+        RUN,
+        DRAIN
     } state_t;
 
-    state_t state;
-
-    // Requests and held clocks start asserted from configuration, so nothing
-    // runs out of reset before the system clock starts.
+    // The state, requests and held clocks start from configuration, so
+    // nothing runs out of reset before the system clock starts.
     /* verilator lint_off PROCASSINIT */
+    state_t state = HOLD;
     logic core_request = 1'b1;
     logic lane_request = 1'b1;
     initial begin
@@ -119,15 +124,28 @@ module reset_sequencer #(
     logic [$clog2(LOCK_CYCLES+1)-1:0] wait_count;
     logic step_done;
     logic lock_done;
+    logic drain_done;
+    logic leaving;
 
     assign step_done = wait_count == STEP_CYCLES[$bits(wait_count)-1:0];
     assign lock_done = wait_count == LOCK_CYCLES[$bits(wait_count)-1:0];
+    assign drain_done = wait_count == DRAIN_CYCLES[$bits(wait_count)-1:0] - 1'b1;
+    assign leaving = sys_rst || !ref_present || !ref_locked_sync[1];
 
     always_ff @(posedge sys_clk)
         ref_locked_sync <= {ref_locked_sync[0], ref_locked};
 
     always_ff @(posedge sys_clk) begin
-        if (sys_rst) begin
+        if (state == RUN && leaving) begin
+            state      <= DRAIN;
+            wait_count <= '0;
+        end else if (state == DRAIN) begin
+            wait_count <= wait_count + 1'b1;
+            if (drain_done) begin
+                state      <= HOLD;
+                wait_count <= '0;
+            end
+        end else if (sys_rst) begin
             state      <= HOLD;
             wait_count <= '0;
         end else if (!ref_present || (state != HOLD && state != WAIT_LOCK && !ref_locked_sync[1])) begin
@@ -166,15 +184,15 @@ module reset_sequencer #(
     end
 
     always_ff @(posedge sys_clk) begin
-        ref_pll_reset   <= sys_rst || !ref_present;
-        eclk_stop_left  <= state == STOP || state == RELEASE_DIVIDER;
-        eclk_stop_right <= state == STOP || state == RELEASE_DIVIDER;
-        div_reset_left  <= state == HOLD || state == WAIT_LOCK || state == STOP;
-        div_reset_right <= state == HOLD || state == WAIT_LOCK || state == STOP;
-        core_request    <= state != RUN || soft_core_reset;
-        lane_request    <= state != RUN || soft_lane_reset;
-        core_in_reset   <= state != RUN || soft_core_reset;
-        lanes_in_reset  <= state != RUN || soft_lane_reset;
+        ref_pll_reset    <= (sys_rst || !ref_present) && state != RUN && state != DRAIN;
+        eclk_stop_left   <= state == STOP || state == RELEASE_DIVIDER;
+        eclk_stop_right  <= state == STOP || state == RELEASE_DIVIDER;
+        div_reset_left   <= state == HOLD || state == WAIT_LOCK || state == STOP;
+        div_reset_right  <= state == HOLD || state == WAIT_LOCK || state == STOP;
+        core_request     <= state != RUN || soft_core_reset;
+        lane_request     <= state != RUN || soft_lane_reset;
+        core_in_reset    <= state != RUN || soft_core_reset;
+        lanes_in_reset   <= state != RUN || soft_lane_reset;
     end
 
     // Domain resets
