@@ -31,7 +31,7 @@ module cmd_path_tb;
     );
 
     cmd_serializer serializer (
-        .sclk, .rst(lane_rst), .scrambled, .frame_toggle, .tx_bits
+        .sclk, .stop(lane_rst), .scrambled, .frame_toggle, .tx_bits, .phy_rst()
     );
 
     // Core time base

@@ -35,7 +35,7 @@ module cmd_reset_tb;
     logic [51:0] first_mask = '0;
 
     cmd_serializer serializer (
-        .sclk, .rst(lane_rst), .scrambled(scrambled ^ first_mask), .frame_toggle, .tx_bits
+        .sclk, .stop(lane_rst), .scrambled(scrambled ^ first_mask), .frame_toggle, .tx_bits, .phy_rst()
     );
 
     // Sweep

@@ -1,9 +1,8 @@
-// Command pair across core and lane resets of every length and phase
+// Command pair across core resets, lane resets and lane clock restarts
 
 `timescale 1ns / 1ps
 
 module cmd_restart_tb;
-    import frame_pkg::*;
 
     // Clocks in the 2:3 ratio of core and lane clock
     localparam int CORE_PERIOD   = 12;
@@ -13,17 +12,37 @@ module cmd_restart_tb;
     localparam int SLOT_NS       = SLOT_CYCLES * CORE_PERIOD;
     localparam int SYNC_CROSSING = 2048;
     localparam int CMD_LEAD      = 40;
-    localparam int MAX_EDGES     = 1 << 18;
-    localparam int MAX_WRITES    = 1024;
+    localparam int MAX_EDGES     = 1 << 19;
+    localparam int MAX_WRITES    = 4096;
+
+    // Lane cycles from the end of a lane reset to the first nibble of the
+    // next frame: the next toggle, its synchronizer and half a frame fit in
+    // two frames.
+    localparam int RESUME_LIMIT = 2 * FRAME_CYCLES;
+
+    // The reset sequencer's drain of 64 system cycles (512 ns) holds stop
+    // for at least 61 lane cycles with the clock running, and its START step
+    // runs the clock about 16 lane cycles before the release. A frame and
+    // the two-cycle pad delay take 32.
+    localparam int DRAIN_LANE_CYCLES = 61;
+    localparam int START_LANE_CYCLES = 16;
+    localparam int SHORT_DRAIN       = 20;
 
     logic core_clk = 1'b0;
     logic sclk = 1'b0;
     always #6 core_clk = !core_clk;
     always #4 sclk = !sclk;
 
+    // The lane clock stops during a clock restart. The gate changes only
+    // while sclk is low.
+    logic lane_clock_on = 1'b1;
+    logic lane_clk;
+    assign lane_clk = sclk && lane_clock_on;
+
     logic        config_rst = 1'b1;
     logic        core_rst = 1'b1;
-    logic        lane_rst = 1'b1;
+    logic        lane_stop = 1'b1;
+    logic        phy_rst;
     logic        slot_rst;
     logic        busy = 1'b0;
     logic        reg_write = 1'b0;
@@ -49,15 +68,27 @@ module cmd_restart_tb;
         .reg_write, .reg_addr, .reg_wdata, .reg_rdata, .scrambled, .frame_toggle
     );
 
+`ifdef OLD_SERIALIZER
+    // Serializer without stop, which takes the lane reset on rst and shares
+    // it with the pad
     cmd_serializer serializer (
-        .sclk, .rst(lane_rst), .scrambled(scrambled ^ scrambled_mask), .frame_toggle, .tx_bits
+        .sclk(lane_clk), .rst(lane_stop), .scrambled(scrambled ^ scrambled_mask),
+        .frame_toggle, .tx_bits
     );
+
+    assign phy_rst = lane_stop;
+`else
+    cmd_serializer serializer (
+        .sclk(lane_clk), .stop(lane_stop), .scrambled(scrambled ^ scrambled_mask),
+        .frame_toggle, .tx_bits, .phy_rst
+    );
+`endif
 
     // Error kinds
     localparam int E_CONTENT   = 0;
     localparam int E_FIRST     = 1;
     localparam int E_STEP      = 2;
-    localparam int E_CODEWORDS = 3;
+    localparam int E_CUT       = 3;
     localparam int E_ZERO      = 4;
     localparam int E_NOT_SENT  = 5;
     localparam int E_MOVED     = 6;
@@ -68,38 +99,218 @@ module cmd_restart_tb;
     localparam int E_OTHER     = 11;
     localparam int E_SYNC_OVER = 12;
     localparam int E_CMD_LOST  = 13;
-    localparam int KINDS       = 14;
+    localparam int E_HYBRID    = 14;
+    localparam int E_RESUME    = 15;
+    localparam int E_READBACK  = 16;
+    localparam int E_MODEL     = 17;
+    localparam int E_PHY_EARLY = 18;
+    localparam int E_PHY       = 19;
+    localparam int E_PHY_CLOCK = 20;
+    localparam int KINDS       = 21;
 
     string kind_names [KINDS] = '{
         "content the encoder did not build", "first frame crossing outside 0 to 9",
-        "crossing step", "header with bad codewords", "zero frame outside a reset's slots",
+        "crossing step", "frame cut short or damaged on the line", "zero frame outside a reset's slots",
         "frame built before a core reset not sent", "frame boundary moved",
-        "no header at the frame boundary", "line not low during a lane reset",
+        "no header at the frame boundary", "line not low after the frame in progress at a lane reset",
         "header frame in a slot left without a frame", "sweep incomplete", "other",
         "automatic BX sync after a FAST_CMD write following the release",
-        "FAST_CMD written after the release missing from a frame"};
+        "FAST_CMD written after the release missing from a frame",
+        "good frame with a payload the encoder did not build lately", "no frame after the end of a lane reset",
+        "FAST_CMD written after the release reads back wrong", "frame model disagrees with the specification",
+        "phy_rst asserted while a nibble of the frame in progress may still be in the ODDRX2F",
+        "phy_rst not asserted from two lane cycles after the frame in progress to two after the release",
+        "lane clock stopped with phy_rst low"};
     int    kind_count [KINDS];
     int    errors = 0;
     string plant;
+    bit    quick = 0;
 
     // Stimulus sections
-    localparam int S_START  = 0;
-    localparam int S_SWEEP  = 1;
-    localparam int S_RUN    = 2;
-    localparam int S_SIXTHS = 3;
-    localparam int S_LANE   = 4;
-    localparam int S_LONG   = 5;
-    localparam int S_WRITE  = 6;
-    localparam int SECTIONS = 7;
+    localparam int S_START   = 0;
+    localparam int S_SWEEP   = 1;
+    localparam int S_RUN     = 2;
+    localparam int S_SIXTHS  = 3;
+    localparam int S_LANE    = 4;
+    localparam int S_LONG    = 5;
+    localparam int S_WRITE   = 6;
+    localparam int S_STOPS   = 7;
+    localparam int S_SLOW    = 8;
+    localparam int S_FAST    = 9;
+    localparam int S_BACK    = 10;
+    localparam int S_EMPTY   = 11;
+    localparam int S_BOTH    = 12;
+    localparam int S_RESTART = 13;
+    localparam int S_HELD    = 14;
+    localparam int SECTIONS  = 15;
     int section = S_START;
 
     string section_names [SECTIONS] = '{"start-up", "sweep", "run", "sixths", "lane sweep", "long epoch",
-                                        "write after release"};
+                                        "write after release", "long lane resets", "slow word",
+                                        "fast command pending", "back to back", "empty slots",
+                                        "with a core reset", "clock restart", "written command epoch"};
 
     // Reset context for the messages
     string  last_reset = "start-up";
     longint last_assert_ns = 0;
     longint last_release_ns = 0;
+
+    // Line frame model
+    //
+    // This follows the frame format of the specification rather than the
+    // RTL's package: bit j of codeword k at frame bit 60 (k / 4) + 4 j +
+    // k mod 4, message in bits 14 to 8, header bit i as the message MSB of
+    // codeword 4 + i, and a bounded-distance decoder that corrects every
+    // pattern of up to two errors.
+    localparam logic [8:0] GENERATOR_POLY = 9'b1_1101_0001;
+    localparam logic [3:0] HEADER_NIBBLE  = 4'b1010;
+
+    typedef struct packed {
+        logic        zero;
+        logic        correctable;
+        logic [3:0]  header;
+        logic [51:0] scrambled;
+        logic [3:0]  corrected;
+        logic [4:0]  flips;
+        logic [3:0]  nonzero_syndromes;
+    } window_t;
+
+    logic [14:0] fix_pattern [256];
+    bit          fix_valid [256];
+
+    function automatic logic [14:0] codeword_at(input logic [119:0] frame, input int k);
+        logic [14:0] word;
+        for (int j = 0; j < 15; j++)
+            word[j] = frame[60 * (k / 4) + 4 * j + k % 4];
+        return word;
+    endfunction
+
+    function automatic logic [7:0] syndrome_of(input logic [14:0] word);
+        logic [14:0] rest;
+        rest = word;
+        for (int d = 14; d >= 8; d--)
+            if (rest[d])
+                rest = rest ^ (15'(GENERATOR_POLY) << (d - 8));
+        return rest[7:0];
+    endfunction
+
+    function automatic window_t decode_window(input logic [119:0] frame);
+        window_t     result;
+        logic [14:0] word;
+        logic [7:0]  syndrome;
+        logic [55:0] messages;
+        logic [3:0]  header;
+        logic [51:0] scrambled;
+        result             = '0;
+        result.zero        = frame == '0;
+        result.correctable = 1'b1;
+        for (int k = 0; k < 8; k++) begin
+            word     = codeword_at(frame, k);
+            syndrome = syndrome_of(word);
+            if (syndrome != 8'h00)
+                result.nonzero_syndromes++;
+            if (!fix_valid[syndrome]) begin
+                result.correctable = 1'b0;
+            end else if (fix_pattern[syndrome] != '0) begin
+                result.corrected++;
+                result.flips += 5'($countones(fix_pattern[syndrome]));
+                word = word ^ fix_pattern[syndrome];
+            end
+            messages[7*k +: 7] = word[14:8];
+        end
+        for (int k = 0; k < 4; k++) begin
+            header[k]                = messages[7*(k + 4) + 6];
+            scrambled[6*k +: 6]      = messages[7*(k + 4) +: 6];
+            scrambled[24 + 7*k +: 7] = messages[7*k +: 7];
+        end
+        result.header    = header;
+        result.scrambled = scrambled;
+        return result;
+    endfunction
+
+    // Serial bit n = 13t + i of a block is bit i of frame t
+    function automatic logic [51:0] descramble(input logic [51:0] current, input logic [51:0] previous);
+        logic [25:0] serial;
+        logic [51:0] payload;
+        for (int b = 0; b < 4; b++) begin
+            serial = {current[13*b +: 13], previous[13*b +: 13]};
+            for (int i = 0; i < 13; i++)
+                payload[13*b + i] = serial[13 + i] ^ serial[5 + i] ^ serial[2 + i] ^ serial[1 + i] ^ serial[i];
+        end
+        return payload;
+    endfunction
+
+    // Correction table and model checks
+    //
+    // The model must decode the specification's example frame (zero payload,
+    // zero state) and agree with the frame package on random frames, with up
+    // to two errors in every codeword.
+    int model_checks = 0;
+
+    task automatic model_error(input string what);
+        kind_count[E_MODEL]++;
+        errors++;
+        $display("ERROR in the frame model: %s", what);
+    endtask
+
+    initial begin
+        logic [14:0] pattern;
+        logic [7:0]  syndrome;
+        logic [51:0] value;
+        logic [51:0] state;
+        logic [119:0] frame;
+        window_t     result;
+        int          entries;
+        int          model_seed;
+
+        // Patterns of weight 0, 1 and 2, one per correctable syndrome
+        entries = 0;
+        for (int a = -1; a < 15; a++)
+            for (int b = a; b < 15; b++) begin
+                if (a < 0 && b >= 0)
+                    continue;
+                pattern = '0;
+                if (a >= 0)
+                    pattern[a] = 1'b1;
+                if (b > a)
+                    pattern[b] = 1'b1;
+                syndrome = syndrome_of(pattern);
+                if (fix_valid[syndrome])
+                    model_error($sformatf("patterns %b and %b share syndrome %h", fix_pattern[syndrome], pattern, syndrome));
+                fix_valid[syndrome]   = 1;
+                fix_pattern[syndrome] = pattern;
+                entries++;
+            end
+        if (entries != 121)
+            model_error($sformatf("%0d correctable syndromes, 121 expected", entries));
+
+        result = decode_window({60'hA00_0000_AAA0_A000, 60'h0});
+        if (!result.correctable || result.corrected != 0 || result.header != HEADER_NIBBLE || result.scrambled != '0)
+            model_error("the example frame of a zero payload does not decode");
+
+        model_seed = 97;
+        for (int n = 0; n < 200; n++) begin
+            value = {$random(model_seed), $random(model_seed)};
+            state = {$random(model_seed), $random(model_seed)};
+            frame = frame_pkg::build_frame(value);
+            for (int k = 0; k < 8; k++) begin
+                int first;
+                int second;
+                first  = $unsigned($random(model_seed)) % 15;
+                second = $unsigned($random(model_seed)) % 15;
+                if (n % 3 != 0)
+                    frame[60 * (k / 4) + 4 * first + k % 4] ^= 1'b1;
+                if (n % 3 == 2 && second != first)
+                    frame[60 * (k / 4) + 4 * second + k % 4] ^= 1'b1;
+            end
+            result = decode_window(frame);
+            if (!result.correctable || result.header != HEADER_NIBBLE || result.scrambled != value)
+                model_error($sformatf("frame %0d with up to two errors a codeword does not decode", n));
+            if (descramble(value, state) != frame_pkg::descramble_payload(value, state))
+                model_error($sformatf("descrambler differs from the frame package on frame %0d", n));
+            model_checks++;
+        end
+    end
 
     // Core side
     //
@@ -128,11 +339,25 @@ module cmd_restart_tb;
     int          last_slow = -1;
     bit          write_hidden = 0;
 
+    // Payloads the encoder announced most recently
+    localparam int BUILT_KEPT = 64;
+    logic [51:0] built_payload [BUILT_KEPT];
+    logic        toggle_before = 1'b0;
+    int          built_frames = 0;
+
+    function automatic bit recently_built(input logic [51:0] payload);
+        for (int i = 0; i < BUILT_KEPT && i < built_frames; i++)
+            if (built_payload[(built_frames - 1 - i) % BUILT_KEPT] == payload)
+                return 1;
+        return 0;
+    endfunction
+
     // FAST_CMD writes 0 to 21 cycles after a release, by offset and by the
     // distance from the release to the epoch's first slot start
     localparam int RELEASE_SPAN = 22;
     int release_landed [RELEASE_SPAN][SLOT_CYCLES];
     int release_frames [RELEASE_SPAN][SLOT_CYCLES];
+    int readbacks = 0;
 
     // The state and tail plants act at one reset of the sweep, the tail
     // plant blanking the line for the frame built before it. The tail plant
@@ -170,6 +395,12 @@ module cmd_restart_tb;
                 first_edge_ns = $time;
             if (edge_index >= MAX_EDGES - 64)
                 $fatal(1, "core edge record full");
+
+            if (frame_toggle !== toggle_before) begin
+                built_payload[built_frames % BUILT_KEPT] = descramble(scrambled, '0);
+                built_frames++;
+            end
+            toggle_before = frame_toggle;
 
             if (!rst_before && core_rst) begin
                 if (plant == "tail" && section == S_SWEEP
@@ -216,6 +447,8 @@ module cmd_restart_tb;
             slow_at[edge_index]  = last_slow;
 
             if (reg_write && !core_rst && reg_addr <= 2'd1 && !write_hidden) begin
+                if (writes >= MAX_WRITES)
+                    $fatal(1, "register write record full");
                 write_edge[writes]   = edge_index;
                 write_epoch[writes]  = releases;
                 write_offset[writes] = edge_index - release_edge;
@@ -294,6 +527,15 @@ module cmd_restart_tb;
     endtask
 
     // Messages
+    //
+    // choose() takes an if, because Icarus returns an empty string from a
+    // ternary of strings.
+    function automatic string choose(input bit condition, input string when_true, input string when_false);
+        if (condition)
+            return when_true;
+        return when_false;
+    endfunction
+
     task automatic report(input int kind, input string what, input longint start_ns, input int slot,
                           input bit decoded, input logic [3:0] header, input bit parity_ok,
                           input logic [51:0] payload, input bit expected);
@@ -334,28 +576,29 @@ module cmd_restart_tb;
     // Line receiver
     //
     // Like a hybrid, the receiver follows the frame grid, zero frames
-    // included. It searches afresh only after a lane reset or a frame
-    // without a header: a frame starts at the first nonzero nibble after a
-    // quiet line, or wherever a header and eight valid codewords are seen.
-    // Every frame is decoded against the 120 bits before it on the line.
+    // included. It places the grid afresh at the first nonzero nibble after
+    // the line has gone low for a lane reset, and searches for a header and
+    // eight valid codewords after a frame without a header. Every frame on
+    // the grid must be a whole frame or a zero frame, and is decoded against
+    // the 120 bits before it on the line.
     logic [239:0] history = '0;
-    bit   [59:0]  quiet = '0;
     longint       lane_cycle = -1;
-    bit           lane_rst_seen = 1'b1;
     bit           locked = 0;
     longint       grid = 0;
-    bit           silent = 1;
-    int           zero_run = 0;
-    bit           lane_zone = 1;
+    bit           relearn_pending = 1;
     bit           relearn = 0;
-    bit           loud_reported = 0;
+    longint       old_grid = -1;
+    longint       old_grid_until = -1;
+    bit           lane_zone = 0;
+    longint       lane_zone_start = 0;
+    int           steady_frames = 0;
+    bit           unknown_reported = 0;
 
     int frames = 0;
     int zero_frames = 0;
     int reset_zero_frames = 0;
     int lane_zero_frames = 0;
     int dropped = 0;
-    int cut_frames = 0;
     int header_frames = 0;
     int unchecked_frames = 0;
     int first_frames = 0;
@@ -365,36 +608,100 @@ module cmd_restart_tb;
     int sync_frames = 0;
     int slow_frames = 0;
     int grid_moves = 0;
+    int long_write_sync_frames = 0;
+    int long_write_frames = 0;
 
     int          last_epoch = 0;
     int          last_slot = -1;
     bit          have_crossing = 0;
     logic [15:0] last_crossing = '0;
 
-    // Lane reset landings
+    // Lane reset being checked
+    //
+    // onset is the first lane edge that samples stop, stop_release the first
+    // that samples its release. The frame holding the nibble after the onset
+    // goes out whole, and the line is low from the nibble after that frame,
+    // or from the second nibble after the onset on a line already low, until
+    // the release. The configuration counts as a stop from before the first
+    // edge, whose first nibble may still be unknown.
     int     lane_resets = 0;
-    longint lane_assert_cycle = 0;
-    int     lane_phase = -1;
-    int     lane_length_landed [61];
-    int     lane_phase_landed [FRAME_CYCLES];
+    bit     stop_before = 1'b1;
+    longint onset = -1;
+    longint stop_release = -1;
+    int     onset_phase = -1;
+    bit     onset_in_frame = 0;
+    longint frame_end = -1;
+    longint low_from = 1;
+    bit     low_reported = 0;
+    int     low_checked = 0;
+    bit     check_resume = 0;
+    bit     awaiting_resume = 0;
+    longint resume_from = 0;
+    int     resume_min = 1 << 30;
+    int     resume_max = 0;
+    int     resumes = 0;
+    int     frames_in_progress = 0;
+    int     frames_finished = 0;
+    int     low_onsets = 0;
+    int     lane_landed [61][FRAME_CYCLES];
+    int     section_stops [SECTIONS];
+    int     section_in_frame [SECTIONS];
 
-    function automatic bit good_frame(input logic [119:0] frame);
-        logic [119:0] codewords;
-        logic [55:0]  messages;
-        codewords = deinterleave(frame);
-        for (int k = 0; k < 8; k++) begin
-            messages[7*k +: 7] = codewords[15*k + 8 +: 7];
-            if (bch_remainder(codewords[15*k +: 15]) != 8'h00)
-                return 0;
-        end
-        return unmap_header(messages) == HEADER;
+    // Pad reset expected
+    //
+    // The serializer's own reset is set by the edge that presents the last
+    // nibble of the frame in progress (frame_end - 1), or by the onset on a
+    // low line, and cleared by the first edge from frame_end that samples
+    // stop low. phy_rst follows it two lane cycles later, so it is sampled
+    // high from frame_end + 2 to the later of frame_end and the release,
+    // plus 2. A stop that comes before the last window has closed keeps that
+    // window as well. Configuration is a window from the first edge.
+    longint phy_from = 0;
+    longint phy_last_from = -1;
+    longint phy_last_until = -1;
+    bit     phy_reported = 0;
+    logic   phy_before = 1'b1;
+    longint phy_high_since = 0;
+    longint phy_last_expected = -1;
+    int     phy_high_checked = 0;
+    int     phy_low_checked = 0;
+    int     phy_windows = 0;
+    int     phy_joined = 0;
+    int     phy_shortest = 1 << 30;
+    int     clock_stops = 0;
+    int     clock_stop_checked = 0;
+    bit     clock_stop_reported = 0;
+    int     restart_first_frames = 0;
+    int     restart_margin = 1 << 30;
+
+    // Hybrid's decode of the windows on the grid and on a grid just left
+    int hybrid_windows = 0;
+    int hybrid_old_windows = 0;
+    int hybrid_zero = 0;
+    int hybrid_marked = 0;
+    int hybrid_good = 0;
+    int hybrid_after_zero = 0;
+    int hybrid_corrected = 0;
+    int hybrid_near_reset = 0;
+
+    function automatic bit exact_frame(input logic [119:0] frame);
+        window_t result;
+        result = decode_window(frame);
+        return result.correctable && result.corrected == 0 && result.header == HEADER_NIBBLE;
+    endfunction
+
+    function automatic int trailing_zero_nibbles(input logic [119:0] frame);
+        int count;
+        count = 0;
+        while (count < FRAME_CYCLES && frame[4 * count +: 4] == 4'd0)
+            count++;
+        return count;
     endfunction
 
     task automatic check_frame(input logic [119:0] frame, input logic [119:0] preceding,
-                               input bit [29:0] quiet_frame, input longint start_ns);
-        logic [119:0] codewords;
-        logic [55:0]  messages;
-        logic [51:0]  frame_scrambled;
+                               input longint start_ns, input longint start_cycle);
+        window_t      current;
+        window_t      earlier;
         logic [51:0]  state;
         logic [51:0]  payload;
         logic [3:0]   header;
@@ -417,25 +724,17 @@ module cmd_restart_tb;
             return;
         end
 
-        codewords = deinterleave(frame);
-        parity_ok = 1;
-        for (int k = 0; k < 8; k++) begin
-            messages[7*k +: 7] = codewords[15*k + 8 +: 7];
-            if (bch_remainder(codewords[15*k +: 15]) != 8'h00)
-                parity_ok = 0;
-        end
-        header          = unmap_header(messages);
-        frame_scrambled = unmap_scrambled(messages);
-        if (preceding == '0)
-            state = '0;
-        else
-            state = unmap_scrambled(messages_of(preceding));
-        payload  = descramble_payload(frame_scrambled, state);
+        current   = decode_window(frame);
+        earlier   = decode_window(preceding);
+        parity_ok = current.correctable && current.corrected == 0;
+        header    = frame[119:116];
+        state     = preceding == '0 ? '0 : earlier.scrambled;
+        payload  = descramble(current.scrambled, state);
         crossing = payload[15:0];
 
         // Frame slot, learnt from the first frame's crossing
         if (!offset_known) begin
-            if (header != HEADER || !parity_ok || preceding != '0) begin
+            if (header != HEADER_NIBBLE || !parity_ok || preceding != '0) begin
                 report(E_OTHER, "first frame on the line is not a frame after a zero frame", start_ns,
                        -1, 1, header, parity_ok, payload, 0);
                 locked = 0;
@@ -458,7 +757,6 @@ module cmd_restart_tb;
                 report(E_MOVED, $sformatf("frame boundary moved by %0d ns", relative - longint'(SLOT_NS) * slot),
                        start_ns, slot, 1, header, parity_ok, payload, 0);
             offset_ns = start_ns - first_edge_ns - longint'(SLOT_NS) * slot;
-            grid_moves++;
         end
         relearn = 0;
         slot    = int'((start_ns - first_edge_ns - offset_ns) / SLOT_NS);
@@ -475,10 +773,13 @@ module cmd_restart_tb;
         // Zero frame
         if (frame == '0) begin
             zero_frames++;
-            if (lane_zone || quiet_frame != '0) begin
+            if (lane_zone && start_cycle >= lane_zone_start) begin
                 lane_zero_frames++;
             end else if (!exp_built) begin
                 reset_zero_frames++;
+            end else if (onset >= 0 && onset + 1 >= start_cycle && onset + 1 < start_cycle + FRAME_CYCLES) begin
+                report(E_CUT, "frame in progress at the lane reset's onset replaced by zeros", start_ns, slot,
+                       0, 0, 0, 0, 1);
             end else if (exp_tail) begin
                 dropped++;
                 report(E_NOT_SENT, "frame built before the core reset did not go out", start_ns, slot,
@@ -498,33 +799,32 @@ module cmd_restart_tb;
             return;
         end
 
-        // Frame cut by a lane reset, its nibbles during the reset checked one by one
-        if (quiet_frame != '0) begin
-            cut_frames++;
-            return;
-        end
-
-        if (header != HEADER) begin
+        if (header != HEADER_NIBBLE) begin
             report(E_NO_HEADER, "nonzero frame without a header at the frame boundary", start_ns, slot,
                    1, header, parity_ok, payload, 1);
             locked = 0;
             return;
         end
-        header_frames++;
-        if (lane_zone) begin
-            lane_zone = 0;
-            lane_first_frames++;
-        end
         if (!parity_ok) begin
-            report(E_CODEWORDS, "frame with a header and bad codewords", start_ns, slot,
-                   1, header, parity_ok, payload, 1);
+            report(E_CUT, $sformatf("frame cut short or damaged: %0d of 8 codewords with a nonzero syndrome, last %0d nibbles zero, %s by a hybrid",
+                                    current.nonzero_syndromes, trailing_zero_nibbles(frame),
+                                    choose(current.correctable, "decodable", "marked")),
+                   start_ns, slot, 1, header, parity_ok, payload, 1);
             have_crossing = 0;
             last_slot     = slot;
             return;
         end
+        header_frames++;
+        steady_frames++;
+        if (lane_zone) begin
+            lane_zone = 0;
+            lane_first_frames++;
+            if (section == S_RESTART)
+                restart_first_frames++;
+        end
 
-        // Only a frame after a good frame or a zero frame must decode
-        if (preceding != '0 && !good_frame(preceding)) begin
+        // Only a frame after a whole frame or a zero frame must decode
+        if (preceding != '0 && !exact_frame(preceding)) begin
             unchecked_frames++;
             have_crossing = 0;
             last_slot     = slot;
@@ -603,6 +903,11 @@ module cmd_restart_tb;
             fast_frames++;
         if (payload[51:48] != 4'd0)
             slow_frames++;
+        if (section == S_HELD) begin
+            long_write_frames++;
+            if (payload[46] && payload[45:42] == 4'd1)
+                long_write_sync_frames++;
+        end
 
         last_epoch    = exp_epoch;
         last_slot     = slot;
@@ -610,85 +915,286 @@ module cmd_restart_tb;
         have_crossing = 1;
     endtask
 
-    function automatic logic [55:0] messages_of(input logic [119:0] frame);
-        logic [119:0] codewords;
-        logic [55:0]  messages;
-        codewords = deinterleave(frame);
-        for (int k = 0; k < 8; k++)
-            messages[7*k +: 7] = codewords[15*k + 8 +: 7];
-        return messages;
-    endfunction
+    // A hybrid takes a frame as good when every codeword is within two
+    // errors of a codeword, the corrected header is 1010 and the frame
+    // before it was such a frame or a zero frame. Every good frame must
+    // descramble to one of the last 64 payloads the encoder built.
+    task automatic hybrid_check(input bit on_old_grid);
+        window_t     current;
+        window_t     preceding;
+        logic [51:0] payload;
+        longint      start;
 
-    // Planted line faults
+        current   = decode_window(history[119:0]);
+        preceding = decode_window(history[239:120]);
+        start     = lane_cycle - (FRAME_CYCLES - 1);
+        hybrid_windows++;
+        if (on_old_grid)
+            hybrid_old_windows++;
+        if (onset >= 0 && start - onset < 6 * FRAME_CYCLES)
+            hybrid_near_reset++;
+        if (current.zero) begin
+            hybrid_zero++;
+            return;
+        end
+        if (!current.correctable || current.header != HEADER_NIBBLE
+            || !(preceding.zero || (preceding.correctable && preceding.header == HEADER_NIBBLE))) begin
+            hybrid_marked++;
+            return;
+        end
+        hybrid_good++;
+        if (preceding.zero)
+            hybrid_after_zero++;
+        if (current.corrected != 0)
+            hybrid_corrected++;
+        payload = descramble(current.scrambled, preceding.zero ? '0 : preceding.scrambled);
+        if (!recently_built(payload)) begin
+            kind_count[E_HYBRID]++;
+            errors++;
+            $display("ERROR after %s: good frame decodes to a payload the encoder did not build lately",
+                     last_reset);
+            $display("      window on the %s grid from lane cycle %0d (%0d ns), %0d lane cycles from the last lane reset's onset, frame before it %s",
+                     choose(on_old_grid, "old", "frame"), start, $time - 29 * LANE_PERIOD, start - onset,
+                     choose(preceding.zero, "zero", "good"));
+            $display("      %0d codewords corrected (%0d bits), last %0d nibbles zero, busy %b, fast %b code %0d target %0d, crossing %0d, slow %h, reserved %h",
+                     current.corrected, current.flips, trailing_zero_nibbles(history[119:0]),
+                     payload[47], payload[46], payload[45:42], payload[41:26], payload[15:0],
+                     payload[51:48], payload[25:16]);
+        end
+    endtask
+
+    // Planted line fault
     localparam int PLANT_LANE = 3;
 
     always @(posedge sclk) begin
         logic [3:0] bits;
-        bit         during;
+        bit         stop_now;
+        longint     frame_start;
+        longint     low_until;
+        longint     phy_until;
+        bit         phy_expected;
 
         bits = tx_bits;
         if (tail_start_ns >= 0 && $time >= tail_start_ns && $time < tail_start_ns + SLOT_NS)
             bits = 4'd0;
-
         lane_cycle++;
-        during        = lane_rst_seen;
-        lane_rst_seen = lane_rst;
-        if (plant == "lane" && during && lane_resets == PLANT_LANE + 1
-            && lane_cycle == lane_assert_cycle + 3)
-            bits = bits | HEADER;
-        history = {history[235:0], bits};
-        quiet   = {quiet[58:0], during};
+        if (plant == "lane" && lane_resets == PLANT_LANE + 1 && lane_cycle == low_from)
+            bits = bits | HEADER_NIBBLE;
+        history  = {history[235:0], bits};
+        stop_now = lane_stop;
 
-        if (during && bits != 4'd0 && !loud_reported) begin
-            report(E_LANE_LINE, $sformatf("line not low during a lane reset, nibble %b %0d cycles into it",
-                                          bits, lane_cycle - lane_assert_cycle), -1, -1, 0, 0, 0, 0, 0);
-            loud_reported = 1;
+        // The serializer's reset starts set, so its first edge clears the
+        // output, and phy_rst covers the nibble before it.
+        if ($isunknown(bits) && lane_cycle > 0 && !unknown_reported) begin
+            report(E_OTHER, $sformatf("unknown bits on the line at lane cycle %0d", lane_cycle),
+                   -1, -1, 0, 0, 0, 0, 0);
+            unknown_reported = 1;
         end
 
-        // Lane reset edges, as the serializer samples them
-        if (lane_rst && !during) begin
-            lane_resets++;
-            lane_assert_cycle = lane_cycle;
-            lane_phase        = locked ? int'((lane_cycle + 1 - grid) % FRAME_CYCLES) : -1;
-            lane_zone         = 1;
-            loud_reported     = 0;
-            last_reset        = $sformatf("lane reset %0d (%s, frame phase %0d)",
-                                          lane_resets, section_names[section], lane_phase);
-            last_assert_ns    = $time;
-            last_release_ns   = -1;
-        end
-        if (!lane_rst && during && lane_resets > 0) begin
-            int length;
-            length          = int'(lane_cycle - lane_assert_cycle);
-            last_reset      = $sformatf("lane reset %0d (%s, %0d lane cycles, frame phase %0d)",
-                                        lane_resets, section_names[section], length, lane_phase);
-            last_release_ns = $time;
-            if (section == S_LANE && length <= 60 && lane_phase >= 0) begin
-                lane_length_landed[length]++;
-                lane_phase_landed[lane_phase]++;
+        // Frame grid, placed afresh by the first nibble after a lane reset
+        if (relearn_pending && bits != 4'd0) begin
+            if (locked && (lane_cycle - grid) % FRAME_CYCLES != 0) begin
+                old_grid       = grid;
+                old_grid_until = lane_cycle + 4 * FRAME_CYCLES;
+                grid_moves++;
             end
-            locked  = 0;
-            relearn = 1;
+            locked          = 1;
+            grid            = lane_cycle;
+            relearn_pending = 0;
+            relearn         = 1;
         end
-
-        // Frame grid and search
         if (locked) begin
             if ((lane_cycle - grid) % FRAME_CYCLES == FRAME_CYCLES - 1)
-                check_frame(history[119:0], history[239:120], quiet[29:0], $time - 29 * LANE_PERIOD);
-        end else if (bits != 4'd0 && !during && (silent || zero_run >= FRAME_CYCLES)) begin
-            locked = 1;
-            grid   = lane_cycle;
-        end else if (history[119:116] == HEADER && good_frame(history[119:0])) begin
+                check_frame(history[119:0], history[239:120], $time - 29 * LANE_PERIOD, lane_cycle - 29);
+        end else if (!relearn_pending && history[119:116] == HEADER_NIBBLE && exact_frame(history[119:0])) begin
             locked = 1;
             grid   = lane_cycle - (FRAME_CYCLES - 1);
-            check_frame(history[119:0], history[239:120], quiet[29:0], $time - 29 * LANE_PERIOD);
+            check_frame(history[119:0], history[239:120], $time - 29 * LANE_PERIOD, lane_cycle - 29);
         end
 
-        if (during)
-            silent = 1;
-        else if (bits != 4'd0)
-            silent = 0;
-        zero_run = bits == 4'd0 ? zero_run + 1 : 0;
+        // Line low from the end of that frame until the release
+        if (low_from >= 0 && lane_cycle >= low_from) begin
+            low_until = stop_release < 0 ? lane_cycle : (stop_release + 1 > low_from ? stop_release + 1 : low_from);
+            if (lane_cycle == low_from) begin
+                if (!lane_zone) begin
+                    lane_zone       = 1;
+                    lane_zone_start = low_from;
+                end
+                relearn_pending = 1;
+            end
+            if (lane_cycle <= low_until) begin
+                low_checked++;
+                if (bits !== 4'd0 && !low_reported) begin
+                    if (lane_resets == 0)
+                        report(E_LANE_LINE, $sformatf("line not low from configuration to the release of stop, nibble %b at lane cycle %0d, release %s",
+                                                      bits, lane_cycle,
+                                                      choose(stop_release < 0, "not yet",
+                                                             $sformatf("at lane cycle %0d", stop_release))),
+                               -1, -1, 0, 0, 0, 0, 0);
+                    else
+                        report(E_LANE_LINE, $sformatf("line not low after the frame in progress at a lane reset, nibble %b %0d lane cycles after the onset, %0d after the frame's end, release %s",
+                                                      bits, lane_cycle - onset, lane_cycle - frame_end,
+                                                      choose(stop_release < 0, "not yet",
+                                                             $sformatf("%0d lane cycles after the onset", stop_release - onset))),
+                               -1, -1, 0, 0, 0, 0, 0);
+                    low_reported = 1;
+                end
+            end
+            if (stop_release >= 0 && lane_cycle == low_until) begin
+                awaiting_resume = check_resume;
+                resume_from     = lane_cycle;
+            end
+        end
+
+        // Frame in progress at the onset, known once the nibble after it is out
+        if (onset >= 0 && lane_cycle == onset + 1) begin
+            frame_start    = lane_cycle;
+            onset_phase    = -1;
+            onset_in_frame = 0;
+            if (locked) begin
+                onset_phase    = int'((lane_cycle - grid) % FRAME_CYCLES);
+                frame_start    = lane_cycle - onset_phase;
+                onset_in_frame = history[4 * int'(lane_cycle - frame_start) +: 4] != 4'd0;
+            end
+            frame_end = onset_in_frame ? frame_start + FRAME_CYCLES - 1 : lane_cycle;
+            low_from  = frame_end + 1;
+            phy_from  = frame_end + 2;
+            if (onset_in_frame) begin
+                frames_in_progress++;
+                section_in_frame[section]++;
+            end else begin
+                low_onsets++;
+            end
+            last_reset = $sformatf("lane reset %0d (%s, frame phase %0d, %s)", lane_resets,
+                                   section_names[section], onset_phase,
+                                   choose(onset_in_frame, "frame in progress", "line low"));
+        end
+        if (onset_in_frame && lane_cycle == frame_end && lane_cycle > onset && exact_frame(history[119:0]))
+            frames_finished++;
+
+        // Lane reset edges, as the serializer samples them
+        if (stop_now && !stop_before) begin
+            if (phy_from >= 0 && stop_release >= 0) begin
+                phy_last_from  = phy_from;
+                phy_last_until = (frame_end > stop_release ? frame_end : stop_release) + 2;
+                if (lane_cycle <= phy_last_until)
+                    phy_joined++;
+            end
+            phy_from        = -1;
+            phy_reported    = 0;
+            lane_resets++;
+            onset           = lane_cycle;
+            stop_release    = -1;
+            low_from        = -1;
+            low_reported    = 0;
+            awaiting_resume = 0;
+            steady_frames   = 0;
+            section_stops[section]++;
+            last_reset      = $sformatf("lane reset %0d (%s)", lane_resets, section_names[section]);
+            last_assert_ns  = $time;
+            last_release_ns = -1;
+        end
+        if (!stop_now && stop_before && lane_resets == 0)
+            stop_release = lane_cycle;
+        if (!stop_now && stop_before && lane_resets > 0) begin
+            int length;
+            stop_release    = lane_cycle;
+            length          = int'(lane_cycle - onset);
+            last_reset      = $sformatf("lane reset %0d (%s, %0d lane cycles, frame phase %0d, %s)",
+                                        lane_resets, section_names[section], length, onset_phase,
+                                        choose(onset_in_frame, "frame in progress", "line low"));
+            last_release_ns = $time;
+            if (section == S_LANE && length <= 60 && onset_in_frame && onset_phase >= 0)
+                lane_landed[length][onset_phase]++;
+        end
+        stop_before = stop_now;
+
+        // Pad reset against the serializer's own reset, two cycles later
+        phy_until    = stop_release < 0 ? lane_cycle : (frame_end > stop_release ? frame_end : stop_release) + 2;
+        phy_expected = (phy_from >= 0 && lane_cycle >= phy_from && lane_cycle <= phy_until)
+                       || (lane_cycle >= phy_last_from && lane_cycle <= phy_last_until);
+        if (phy_expected)
+            phy_high_checked++;
+        else
+            phy_low_checked++;
+        if (phy_from >= 0 && stop_release >= 0 && lane_cycle == phy_until) begin
+            phy_windows++;
+            if (phy_until - phy_from + 1 < phy_shortest)
+                phy_shortest = int'(phy_until - phy_from + 1);
+        end
+        if (phy_rst === 1'b1 && phy_before !== 1'b1)
+            phy_high_since = lane_cycle;
+        if (phy_rst !== phy_expected && !phy_reported) begin
+            phy_reported = 1;
+            if (phy_rst === 1'b1 && phy_last_expected >= 0 && phy_high_since <= phy_last_expected)
+                report(E_PHY, $sformatf("phy_rst still high at lane cycle %0d, %0d lane cycles after its release was due, stop %s",
+                                        lane_cycle, lane_cycle - phy_last_expected,
+                                        choose(stop_release < 0, "asserted again",
+                                               $sformatf("released %0d lane cycles before", lane_cycle - stop_release))),
+                       -1, -1, 0, 0, 0, 0, 0);
+            else if (phy_rst === 1'b1 && lane_resets > 0 && onset >= 0 && (phy_from < 0 || lane_cycle < phy_from))
+                report(E_PHY_EARLY, $sformatf("phy_rst asserted %0d lane cycles after the onset, %s",
+                                              lane_cycle - onset,
+                                              choose(phy_from < 0, "before the frame in progress is known",
+                                                     choose(!onset_in_frame, "on a low line, three expected",
+                                                            choose(lane_cycle <= frame_end,
+                                                                   $sformatf("%0d before the last nibble of the frame in progress",
+                                                                             frame_end - lane_cycle),
+                                                                   $sformatf("%0d after the last nibble of the frame in progress, two expected",
+                                                                             lane_cycle - frame_end))))),
+                       -1, -1, 0, 0, 0, 0, 0);
+            else if (phy_rst === 1'b1)
+                report(E_PHY_EARLY, $sformatf("phy_rst asserted at lane cycle %0d outside a lane reset", lane_cycle),
+                       -1, -1, 0, 0, 0, 0, 0);
+            else
+                report(E_PHY, $sformatf("phy_rst %b at lane cycle %0d, %s, stop %s",
+                                        phy_rst, lane_cycle,
+                                        choose(lane_resets == 0, "configuration",
+                                               $sformatf("%0d lane cycles after the frame in progress ended", lane_cycle - frame_end)),
+                                        choose(stop_release < 0, "asserted",
+                                               $sformatf("released %0d lane cycles before", lane_cycle - stop_release))),
+                       -1, -1, 0, 0, 0, 0, 0);
+        end
+        if (phy_expected)
+            phy_last_expected = lane_cycle;
+        phy_before = phy_rst;
+
+        // The lane clock stops only with the pad in reset
+        if (!lane_clock_on) begin
+            clock_stop_checked++;
+            if (phy_rst !== 1'b1 && !clock_stop_reported) begin
+                report(E_PHY_CLOCK, $sformatf("lane clock stopped with phy_rst %b, %0d lane cycles after the onset, %s",
+                                              phy_rst, lane_cycle - onset,
+                                              choose(lane_cycle <= frame_end,
+                                                     $sformatf("%0d before the frame in progress ends", frame_end - lane_cycle),
+                                                     $sformatf("%0d after the frame in progress ended", lane_cycle - frame_end))),
+                       -1, -1, 0, 0, 0, 0, 0);
+                clock_stop_reported = 1;
+            end
+        end
+
+        // Next frame after the end of the lane reset
+        if (awaiting_resume && lane_cycle > resume_from) begin
+            if (bits != 4'd0) begin
+                resumes++;
+                if (lane_cycle - resume_from < resume_min)
+                    resume_min = int'(lane_cycle - resume_from);
+                if (lane_cycle - resume_from > resume_max)
+                    resume_max = int'(lane_cycle - resume_from);
+                awaiting_resume = 0;
+            end else if (lane_cycle - resume_from > RESUME_LIMIT) begin
+                report(E_RESUME, $sformatf("no frame within %0d lane cycles after the end of a lane reset",
+                                           RESUME_LIMIT), -1, -1, 0, 0, 0, 0, 0);
+                awaiting_resume = 0;
+            end
+        end
+
+        // Hybrid decode on the grid and on a grid just left
+        if (locked && lane_cycle >= 2 * FRAME_CYCLES && (lane_cycle - grid) % FRAME_CYCLES == FRAME_CYCLES - 1)
+            hybrid_check(0);
+        if (old_grid >= 0 && lane_cycle <= old_grid_until && (lane_cycle - old_grid) % FRAME_CYCLES == FRAME_CYCLES - 1
+            && (!locked || (lane_cycle - grid) % FRAME_CYCLES != FRAME_CYCLES - 1))
+            hybrid_check(1);
     end
 
     // Stimulus
@@ -709,11 +1215,26 @@ module cmd_restart_tb;
         core_rst = 1'b0;
     endtask
 
+    // Two whole frames on the line since the last lane reset
+    localparam int STEADY_LIMIT = 200 * FRAME_CYCLES;
+
+    task automatic wait_steady();
+        int waited;
+        waited = 0;
+        while (lane_zone || steady_frames < 2 || !locked || relearn_pending) begin
+            @(negedge sclk);
+            if (++waited > STEADY_LIMIT)
+                $fatal(1, "no two whole frames on the line %0d lane cycles after %s", STEADY_LIMIT, last_reset);
+        end
+    endtask
+
+    // Lane reset whose onset edge samples stop with the given nibble of the
+    // frame next on the line
     task automatic lane_reset(input int length, input int phase);
         do @(negedge sclk); while (!locked || (lane_cycle + 2 - grid) % FRAME_CYCLES != phase);
-        lane_rst = 1'b1;
+        lane_stop = 1'b1;
         repeat (length) @(negedge sclk);
-        lane_rst = 1'b0;
+        lane_stop = 1'b0;
     endtask
 
     // Register writes land in the middle of a slot
@@ -763,6 +1284,28 @@ module cmd_restart_tb;
         write_register(2'd1, $random(seed));
     endtask
 
+    // Clock restart as the reset sequencer makes it: stop and the core
+    // reset for the drain with the lane clock running, the lane clock stopped
+    // for gap_ns, then running again with stop held, and the release. The
+    // drain plant stops the clock SHORT_DRAIN lane cycles after the onset.
+    task automatic clock_restart(input int phase, input int drain, input int gap_ns, input int start);
+        do @(negedge sclk); while (!locked || (lane_cycle + 2 - grid) % FRAME_CYCLES != phase);
+        lane_stop = 1'b1;
+        core_rst  = 1'b1;
+        repeat (plant == "drain" ? SHORT_DRAIN : drain) @(negedge sclk);
+        clock_stops++;
+        clock_stop_reported = 0;
+        if (phy_from >= 0 && lane_cycle - phy_from + 1 < restart_margin)
+            restart_margin = int'(lane_cycle - phy_from + 1);
+        lane_clock_on       = 1'b0;
+        repeat (gap_ns / LANE_PERIOD) @(negedge sclk);
+        lane_clock_on = 1'b1;
+        repeat (start) @(negedge sclk);
+        lane_stop = 1'b0;
+        @(negedge core_clk);
+        core_rst = 1'b0;
+    endtask
+
     // Busy changes now and then
     initial begin
         int busy_seed;
@@ -776,6 +1319,7 @@ module cmd_restart_tb;
 
     initial begin
         int sweep_resets;
+        int lane_sweep;
         int phase;
         int chosen;
         int swept;
@@ -785,17 +1329,27 @@ module cmd_restart_tb;
         int release_at_start;
         int release_after;
         int release_checked;
+        int lane_swept;
+        bit full;
 
         if (!$value$plusargs("plant=%s", plant))
             plant = "";
+        quick       = $test$plusargs("quick");
+        full        = plant == "" && !quick;
         plant_slots = plant == "slots";
         foreach (kind_count[k])
             kind_count[k] = 0;
-        sweep_resets = plant == "" ? 800 : 60;
+        sweep_resets = full ? 800 : (quick ? 20 : 60);
+        lane_sweep   = full ? 60 * FRAME_CYCLES : (quick ? FRAME_CYCLES : (plant == "cut" ? 150 : (plant == "phy" ? 30 : PLANT_LANE + 2)));
 
-        // Start-up
+        // Start-up, with stop asserted from configuration, and one lane
+        // reset before the first frame
         repeat (7) @(negedge sclk);
-        lane_rst = 1'b0;
+        lane_stop = 1'b0;
+        repeat (3) @(negedge sclk);
+        lane_stop = 1'b1;
+        repeat (12) @(negedge sclk);
+        lane_stop = 1'b0;
         repeat (10) @(negedge core_clk);
         core_rst   = 1'b0;
         config_rst = 1'b0;
@@ -804,7 +1358,7 @@ module cmd_restart_tb;
             $fatal(1, "no frame after the start-up");
 
         // Every length at every slot phase, lengths 1 to 40 cycles
-        if (plant != "lane" && plant != "sync") begin
+        if (full || quick || plant == "state" || plant == "slots" || plant == "tail") begin
             section = S_SWEEP;
             for (int i = 0; i < sweep_resets; i++) begin
                 int length;
@@ -813,7 +1367,7 @@ module cmd_restart_tb;
                 if (plant == "state" && i == PLANT_RESET) begin
                     core_reset(3, 11);
                     do @(negedge core_clk); while (edge_index % SLOT_CYCLES != 0);
-                    scrambled_mask = scramble_payload(52'h0_8000_0000_0003, '0);
+                    scrambled_mask = 52'h0_8000_0000_0003;
                     repeat (SLOT_CYCLES - 1) @(negedge core_clk);
                     scrambled_mask = '0;
                 end else begin
@@ -833,7 +1387,7 @@ module cmd_restart_tb;
             end
         end
 
-        if (plant == "") begin
+        if (full) begin
             // A run of pulses such as CONTROL = 0x3 then 0x1 makes
             section = S_RUN;
             for (int i = 0; i < 17; i++) begin
@@ -855,32 +1409,126 @@ module cmd_restart_tb;
             end
         end
 
-        // Lane resets of 1 to 60 lane cycles, twice at every phase of the frame
-        if (plant == "" || plant == "lane") begin
-            section = S_LANE;
-            for (int i = 0; i < (plant == "" ? 60 : PLANT_LANE + 2); i++) begin
-                lane_reset(i + 1, (11 * i) % FRAME_CYCLES);
-                if (i % 10 == 5) begin
-                    wait_slots(2, 0);
+        // Lane resets of 1 to 60 lane cycles at every nibble of the frame in
+        // progress, each length once at every phase
+        if (full || quick || plant == "lane" || plant == "cut" || plant == "phy") begin
+            section      = S_LANE;
+            check_resume = 1;
+            for (int i = 0; i < lane_sweep; i++) begin
+                int length;
+                length = quick ? 1 + (13 * i) % 60 : i / FRAME_CYCLES + 1;
+                phase  = (7 * (i % FRAME_CYCLES) + 11 * length) % FRAME_CYCLES;
+                if (quick)
+                    phase = i;
+                wait_steady();
+                wait_slots(0, 20);
+                lane_reset(length, phase);
+                if (i % 50 == 25 && !quick) begin
+                    wait_steady();
                     write_commands();
-                    wait_slots(4, 20);
-                end else begin
-                    wait_slots(5, 20);
                 end
+            end
+            wait_steady();
+        end
+
+        if (full || quick) begin
+            // Lane resets of 2 to 8 us
+            section = S_STOPS;
+            for (int i = 0; i < (quick ? 1 : 7); i++) begin
+                wait_steady();
+                lane_reset(250 + 125 * i, (5 * i + 2) % FRAME_CYCLES);
+            end
+
+            // In the middle of a slow word
+            section = S_SLOW;
+            for (int i = 0; i < (quick ? 1 : 6); i++) begin
+                wait_steady();
+                write_register(2'd1, $random(seed));
+                wait_slots(2 + i % 3, 0);
+                lane_reset(3 + 23 * i, (13 * i + 4) % FRAME_CYCLES);
+            end
+
+            // With a fast command pending across the reset
+            section = S_FAST;
+            for (int i = 0; i < (quick ? 1 : 6); i++) begin
+                wait_steady();
+                write_register(2'd0, {12'd0, 4'd3 - 4'(i % 3), bx_count[15:0] + 16'd600});
+                wait_slots(1 + i % 2, 0);
+                lane_reset(7 + 31 * i, (17 * i + 9) % FRAME_CYCLES);
+            end
+            wait_steady();
+            write_register(2'd0, {12'd0, 4'd0, 16'd0});
+
+            // A second lane reset 1 to 45 lane cycles after the first one
+            // ends, before and after the next frame starts
+            section      = S_BACK;
+            check_resume = 0;
+            for (int i = 0; i < (quick ? 3 : 45); i++) begin
+                int delay;
+                delay = quick ? 10 + 15 * i : i + 1;
+                wait_steady();
+                lane_reset(40, (7 * i) % FRAME_CYCLES);
+                repeat (delay) @(negedge sclk);
+                lane_stop = 1'b1;
+                repeat (1 + i % 8) @(negedge sclk);
+                lane_stop = 1'b0;
+            end
+
+            // On a line low for a core reset
+            section = S_EMPTY;
+            for (int i = 0; i < (quick ? 2 : 10); i++) begin
+                wait_steady();
+                do @(negedge core_clk); while ((edge_index + 1) % SLOT_CYCLES != (3 * i) % SLOT_CYCLES);
+                core_rst = 1'b1;
+                repeat (60 + 4 * i) @(negedge sclk);
+                lane_stop = 1'b1;
+                repeat (3 + 4 * i) @(negedge sclk);
+                lane_stop = 1'b0;
+                repeat (30) @(negedge core_clk);
+                core_rst = 1'b0;
+            end
+
+            // Together with a core reset, as CONTROL = 0x6 makes them
+            section = S_BOTH;
+            for (int i = 0; i < (quick ? 1 : 6); i++) begin
+                wait_steady();
+                do @(negedge sclk); while ((lane_cycle + 2 - grid) % FRAME_CYCLES != (11 * i + 3) % FRAME_CYCLES);
+                lane_stop = 1'b1;
+                core_rst  = 1'b1;
+                repeat (12 + 15 * i) @(negedge sclk);
+                lane_stop = 1'b0;
+                repeat (i % 3) @(negedge core_clk);
+                core_rst = 1'b0;
             end
         end
 
+        // Lane clock restarts of 1 to 3 us, the first with the whole frame
+        // still to go at the onset
+        if (full || quick || plant == "phy" || plant == "drain") begin
+            wait_steady();
+            section      = S_RESTART;
+            check_resume = 0;
+            for (int i = 0; i < (full ? 8 : 2); i++) begin
+                wait_steady();
+                clock_restart(quick ? 17 * i : (4 * i) % FRAME_CYCLES, DRAIN_LANE_CYCLES + (i % 4 == 3 ? 3 : 0),
+                              1000 + (2000 * i) / 7, START_LANE_CYCLES + i % 4);
+            end
+            wait_steady();
+        end
+
         // FAST_CMD 0 to 21 cycles after a release, with the epoch's first slot
-        // start 0 to 19 cycles after the release
-        if (plant == "" || plant == "sync") begin
+        // start 0 to 19 cycles after it
+        if (full || quick || plant == "sync") begin
             section = S_WRITE;
-            for (int i = 0; i < (plant == "" ? RELEASE_SPAN * SLOT_CYCLES : 2 * SLOT_CYCLES); i++) begin
+            for (int i = 0; i < (full ? RELEASE_SPAN * SLOT_CYCLES : (quick ? 20 : 2 * SLOT_CYCLES)); i++) begin
                 int          offset;
                 int          first;
                 int          length;
                 int          release_at;
+                int          read_at;
                 logic [3:0]  code;
                 logic [15:0] target;
+                logic [31:0] expected;
 
                 offset = i / SLOT_CYCLES;
                 first  = (7 * i) % SLOT_CYCLES;
@@ -897,20 +1545,42 @@ module cmd_restart_tb;
                 write_fast_at(release_at + offset, {12'd0, code, target}, 0);
                 if (plant == "sync" && i == PLANT_WRITE)
                     write_fast_at(release_at + first, {12'd0, 4'd1, 16'(SYNC_CROSSING)}, 1);
+
+                // Read back after the write and the epoch's first slot start
+                read_at = release_at + (offset > first ? offset : first) + 2;
+                while (edge_index < read_at)
+                    @(negedge core_clk);
+                reg_addr = 2'd0;
+                #1;
+                expected = {code != 4'd0, 11'd0, code, target};
+                readbacks++;
+                if (reg_rdata !== expected) begin
+                    kind_count[E_READBACK]++;
+                    errors++;
+                    $display("ERROR after %s: FAST_CMD written %0d cycles after the release reads back %h, %h written (first slot start %0d cycles after the release)",
+                             last_reset, offset, reg_rdata, expected, first);
+                end
                 wait_slots(2, 0);
             end
         end
 
-        // One epoch long enough for the BX sync to fall due
-        if (plant == "") begin
+        // One epoch long enough for the BX sync to fall due, and one in which
+        // a write before the first slot start holds it off
+        if (full) begin
             section = S_LONG;
             core_reset(9, 4);
             wait_slots(215, 0);
+
+            section = S_HELD;
+            core_reset(9, 4);
+            write_fast_at(edge_index + 3, {12'd0, 4'd3, 16'd100}, 0);
+            wait_slots(215, 0);
+            section = S_LONG;
         end
         wait_slots(6, 0);
 
         // Sweep coverage
-        if (plant == "") begin
+        if (full) begin
             for (int length = 1; length <= 40; length++)
                 for (int p = 0; p < SLOT_CYCLES; p++)
                     if (sweep_landed[length][p] != 1)
@@ -928,13 +1598,27 @@ module cmd_restart_tb;
             if (short_resets != 12)
                 report(E_SWEEP, $sformatf("%0d short resets by sixth, 12 planned", short_resets), -1, -1, 0, 0, 0, 0, 0);
             for (int length = 1; length <= 60; length++)
-                if (lane_length_landed[length] != 1)
-                    report(E_SWEEP, $sformatf("%0d lane resets of %0d cycles, 1 planned",
-                                              lane_length_landed[length], length), -1, -1, 0, 0, 0, 0, 0);
-            for (int p = 0; p < FRAME_CYCLES; p++)
-                if (lane_phase_landed[p] != 2)
-                    report(E_SWEEP, $sformatf("%0d lane resets landed at frame phase %0d, 2 planned",
-                                              lane_phase_landed[p], p), -1, -1, 0, 0, 0, 0, 0);
+                for (int p = 0; p < FRAME_CYCLES; p++)
+                    if (lane_landed[length][p] != 1)
+                        report(E_SWEEP, $sformatf("%0d lane resets of %0d lane cycles at frame phase %0d with a frame in progress, 1 planned",
+                                                  lane_landed[length][p], length, p), -1, -1, 0, 0, 0, 0, 0);
+            if (section_in_frame[S_EMPTY] != 0 || section_stops[S_EMPTY] != 10)
+                report(E_SWEEP, $sformatf("%0d of %0d lane resets during a core reset found a frame in progress, 10 on a low line planned",
+                                          section_in_frame[S_EMPTY], section_stops[S_EMPTY]), -1, -1, 0, 0, 0, 0, 0);
+            if (section_stops[S_BACK] != 90 || section_in_frame[S_BACK] <= 45 || section_in_frame[S_BACK] >= 90)
+                report(E_SWEEP, $sformatf("%0d back-to-back lane resets, %0d with a frame in progress, 90 planned, both kinds among the second ones",
+                                          section_stops[S_BACK], section_in_frame[S_BACK]), -1, -1, 0, 0, 0, 0, 0);
+            if (section_stops[S_RESTART] != 8 || section_in_frame[S_RESTART] != 8 || clock_stops != 8
+                || restart_first_frames != 8)
+                report(E_SWEEP, $sformatf("%0d clock restarts, %0d with a frame in progress, %0d clock stops, %0d first frames after them, 8 planned",
+                                          section_stops[S_RESTART], section_in_frame[S_RESTART], clock_stops,
+                                          restart_first_frames), -1, -1, 0, 0, 0, 0, 0);
+            if (phy_windows + phy_joined != lane_resets + 1 || clock_stop_checked < 8 * 125)
+                report(E_SWEEP, $sformatf("%0d phy_rst windows closed and %0d joined by the next lane reset after configuration and %0d lane resets, %0d lane cycles checked with the clock stopped",
+                                          phy_windows, phy_joined, lane_resets, clock_stop_checked), -1, -1, 0, 0, 0, 0, 0);
+            if (frames_finished != frames_in_progress)
+                report(E_SWEEP, $sformatf("%0d of %0d frames in progress at a lane reset went out whole",
+                                          frames_finished, frames_in_progress), -1, -1, 0, 0, 0, 0, 0);
             if (first_frames != releases)
                 report(E_SWEEP, $sformatf("%0d first frames after %0d core releases", first_frames, releases),
                        -1, -1, 0, 0, 0, 0, 0);
@@ -946,9 +1630,19 @@ module cmd_restart_tb;
                     else if (release_frames[k][f] == 0)
                         report(E_SWEEP, $sformatf("no frame checked after the FAST_CMD write %0d cycles after a release whose first slot start is %0d cycles after it",
                                                   k, f), -1, -1, 0, 0, 0, 0, 0);
+            if (long_write_frames < 200 || long_write_sync_frames != 0)
+                report(E_SWEEP, $sformatf("%0d frames in the epoch whose FAST_CMD write came before its first slot, %0d of them with BX sync",
+                                          long_write_frames, long_write_sync_frames), -1, -1, 0, 0, 0, 0, 0);
             if (fast_frames == 0 || sync_frames == 0 || slow_frames == 0 || busy_either_frames == 0)
                 report(E_SWEEP, "frames without a written command, BX sync, slow word or busy change",
                        -1, -1, 0, 0, 0, 0, 0);
+            if (hybrid_good < frames / 2 || hybrid_after_zero == 0)
+                report(E_SWEEP, $sformatf("%0d good frames decoded by the hybrid's rule, %0d after a zero frame",
+                                          hybrid_good, hybrid_after_zero), -1, -1, 0, 0, 0, 0, 0);
+            if (model_checks != 200)
+                report(E_SWEEP, $sformatf("%0d frame model checks, 200 planned", model_checks), -1, -1, 0, 0, 0, 0, 0);
+        end else if (quick) begin
+            $display("short run: coverage of the sweeps not checked");
         end else begin
             $display("sweep cut short for the planted %s fault", plant);
         end
@@ -956,11 +1650,14 @@ module cmd_restart_tb;
         swept = 0;
         foreach (sweep_landed[length, p])
             swept += sweep_landed[length][p];
+        lane_swept = 0;
+        foreach (lane_landed[length, p])
+            lane_swept += lane_landed[length][p];
         release_resets = 0;
         for (int s = 0; s < 6; s++)
             release_resets += sixth_landed[S_WRITE][s];
-        $display("%0d core resets (%0d in the sweep of 40 lengths at 20 phases, %0d in the run, %0d by sixth, %0d before a FAST_CMD write), %0d lane resets",
-                 core_resets, swept, run_pulses, short_resets, release_resets, lane_resets);
+        $display("%0d core resets (%0d in the sweep of 40 lengths at 20 phases, %0d in the run, %0d by sixth, %0d before a FAST_CMD write)",
+                 core_resets, swept, run_pulses, short_resets, release_resets);
         foreach (sixth_total[s]) begin
             sixth_total[s] = 0;
             for (int section_index = 0; section_index < SECTIONS; section_index++)
@@ -968,6 +1665,16 @@ module cmd_restart_tb;
         end
         $display("core resets landing %0d %0d %0d %0d %0d %0d times in the sixths of the line's frame slot",
                  sixth_total[0], sixth_total[1], sixth_total[2], sixth_total[3], sixth_total[4], sixth_total[5]);
+        $display("%0d lane resets: %0d in the sweep of 60 lengths at 30 frame phases, %0d of 2 to 8 us, %0d in a slow word, %0d with a fast command pending, %0d back to back, %0d during a core reset, %0d with a core reset, %0d with a clock restart",
+                 lane_resets, lane_swept, section_stops[S_STOPS], section_stops[S_SLOW], section_stops[S_FAST],
+                 section_stops[S_BACK], section_stops[S_EMPTY], section_stops[S_BOTH], section_stops[S_RESTART]);
+        $display("lane resets: %0d with a frame in progress, %0d of those frames out whole, %0d on a low line; %0d lane cycles checked low up to the releases",
+                 frames_in_progress, frames_finished, low_onsets, low_checked);
+        $display("first nibble after the end of a lane reset: %0d to %0d lane cycles after it, %0d checked",
+                 resumes > 0 ? resume_min : 0, resume_max, resumes);
+        $display("phy_rst: %0d lane cycles checked high and %0d low, %0d windows closed and %0d joined by the next lane reset, the shortest %0d lane cycles; %0d clock stops with %0d lane cycles checked and phy_rst high for %0d lane cycles at least before them, %0d first frames after a clock restart",
+                 phy_high_checked, phy_low_checked, phy_windows, phy_joined, phy_windows > 0 ? phy_shortest : 0, clock_stops,
+                 clock_stop_checked, clock_stops > 0 ? restart_margin : 0, restart_first_frames);
         release_before = 0;
         release_at_start = 0;
         release_after = 0;
@@ -981,17 +1688,23 @@ module cmd_restart_tb;
                 release_after += release_landed[k][f];
             release_checked += release_frames[k][f];
         end
-        $display("%0d FAST_CMD writes 0 to 21 cycles after a release (%0d before the epoch's first slot start, %0d at it, %0d after it, %0d with code 0), %0d frames built after them",
+        $display("%0d FAST_CMD writes 0 to 21 cycles after a release (%0d before the epoch's first slot start, %0d at it, %0d after it, %0d with code 0), %0d read back, %0d frames built after them",
                  release_before + release_at_start + release_after, release_before, release_at_start, release_after,
-                 release_zero_codes, release_checked);
-        $display("%0d frames: %0d with a header, %0d zero, %0d cut by a lane reset",
-                 frames, header_frames, zero_frames, cut_frames);
+                 release_zero_codes, readbacks, release_checked);
+        $display("%0d frames in the epoch with FAST_CMD written before its first slot, %0d with BX sync",
+                 long_write_frames, long_write_sync_frames);
+        $display("%0d frames on the grid: %0d with a header, %0d zero; %0d payloads built",
+                 frames, header_frames, zero_frames, built_frames);
         $display("zero frames: %0d in core reset slots, %0d around lane resets, %0d from slots starting one cycle before an assertion",
                  reset_zero_frames, lane_zero_frames, dropped);
-        $display("%0d first frames after %0d core releases, %0d after the start-up and %0d lane resets, %0d after a cut frame not checked, %0d grid moves",
-                 first_frames, releases, lane_first_frames, lane_resets, unchecked_frames, grid_moves);
+        $display("%0d first frames after %0d core releases, %0d after the start-up and lane resets, %0d after a damaged frame not checked, %0d grid moves",
+                 first_frames, releases, lane_first_frames, unchecked_frames, grid_moves);
+        $display("hybrid decode of %0d windows (%0d on a grid just left, %0d within six frames of a lane reset): %0d good, %0d of them after a zero frame, %0d with corrections, %0d zero, %0d marked",
+                 hybrid_windows, hybrid_old_windows, hybrid_near_reset, hybrid_good, hybrid_after_zero,
+                 hybrid_corrected, hybrid_zero, hybrid_marked);
         $display("%0d frames with a written command, %0d with the BX sync, %0d with slow bits, %0d within two cycles of a busy change, %0d writes",
                  fast_frames, sync_frames, slow_frames, busy_either_frames, writes);
+        $display("not tested: the ODDRX2F of cmd_phy and its own latency; stop asserted asynchronously to the lane clock; clock restarts with the core clock stopped; windows off the frame grid, which carries only whole frames and zeros");
         for (int k = 0; k < KINDS; k++)
             if (kind_count[k] != 0)
                 $display("%0d errors: %s", kind_count[k], kind_names[k]);

@@ -4,6 +4,14 @@
 
 module reset_seq_tb;
 
+    localparam int DRAIN_CYCLES = 64;
+    localparam int STEP_CYCLES  = 16;
+    localparam int FRAME_CYCLES = 30;
+
+    // System cycles from a lost lock to the resets: two synchronizer flops,
+    // the state and the request flops, and one cycle of the test's PLL model
+    localparam int CAUSE_LIMIT = 6;
+
     // Clocks
     logic sys_clk = 1'b0;
     logic ref_clk = 1'b0;
@@ -23,6 +31,7 @@ module reset_seq_tb;
     // Behavioural PLL lock and dividers
     logic sys_locked = 1'b0;
     logic ref_locked = 1'b0;
+    bit   lock_drop = 1'b0;
     logic ref_pll_reset;
     logic eclk_stop_left, eclk_stop_right, div_reset_left, div_reset_right;
     time  ref_last = 0;
@@ -33,10 +42,10 @@ module reset_seq_tb;
         ref_last = $time;
 
     always @(posedge sys_clk) begin
-        if (ref_pll_reset || $time - ref_last > 100)
+        if (ref_pll_reset || lock_drop || $time - ref_last > 100)
             ref_locked <= 1'b0;
         else if ($time - ref_last < 100 && !ref_locked)
-            ref_locked <= #2000 !ref_pll_reset && ($time - ref_last < 100);
+            ref_locked <= #2000 !ref_pll_reset && !lock_drop && ($time - ref_last < 100);
     end
 
     logic lane_clk_left, lane_clk_right;
@@ -105,6 +114,10 @@ module reset_seq_tb;
         last_lanes <= lanes_in_reset;
     end
 
+    function automatic bit clocks_stopped();
+        return ref_pll_reset || div_reset_left || div_reset_right || eclk_stop_left || eclk_stop_right;
+    endfunction
+
     task automatic expect_state(input string what, input bit condition);
         if (!condition) begin
             $display("ERROR %t: %s", $time, what);
@@ -112,19 +125,117 @@ module reset_seq_tb;
         end
     endtask
 
+    // Drain
+    //
+    // A drain starts at the edge that shows the lane and core resets
+    // requested after RUN without a soft reset, and ends at the edge that
+    // shows a clock held. Throughout it the lane and core resets must be
+    // asserted and the lane clocks must run, long enough for a command pair
+    // to take the stop and end its frame.
+    bit     running = 1'b0;
+    bit     draining = 1'b0;
+    bit     ever_ran = 1'b0;
+    int     drain_count = 0;
+    int     drains = 0;
+    int     drain_lane_edges = 0;
+    int     drain_lane_min = 1 << 30;
+    bit     drain_reported = 1'b0;
+    time    cause_time = 0;
+    int     cause_cycles = -1;
+    int     cause_max = 0;
+    int     config_clock_run = 0;
+    int     config_clock_max = 0;
+
+    always @(posedge sys_clk) begin
+        bit resets_held;
+        bit clocks_held;
+        resets_held = lanes_in_reset && core_in_reset && lane_rst_left == 2'b11 && lane_rst_right == 2'b11
+                      && core_rst;
+        clocks_held = clocks_stopped();
+
+        // Before the first RUN no stretch with the resets held and the
+        // clocks running outlasts START
+        if (!ever_ran) begin
+            config_clock_run = lanes_in_reset && !clocks_held ? config_clock_run + 1 : 0;
+            if (config_clock_run > config_clock_max)
+                config_clock_max = config_clock_run;
+        end
+
+        if (draining) begin
+            drain_count++;
+            if (drain_count > 2 && !resets_held && !drain_reported) begin
+                $display("ERROR %t: lane or core reset not asserted %0d cycles into the drain", $time, drain_count);
+                errors++;
+                drain_reported = 1'b1;
+            end
+            if (clocks_held) begin
+                draining = 1'b0;
+                if (drain_count != DRAIN_CYCLES + 1) begin
+                    $display("ERROR %t: drain ended after %0d system cycles, %0d expected (ref_pll_reset %b, div_reset %b, eclk_stop %b)",
+                             $time, drain_count - 1, DRAIN_CYCLES, ref_pll_reset, div_reset_left, eclk_stop_left);
+                    errors++;
+                end
+                if (drain_lane_edges < FRAME_CYCLES + 2) begin
+                    $display("ERROR %t: %0d lane clock edges in the drain, a frame and the stop's sampling need %0d",
+                             $time, drain_lane_edges, FRAME_CYCLES + 2);
+                    errors++;
+                end
+                if (drain_lane_edges < drain_lane_min)
+                    drain_lane_min = drain_lane_edges;
+            end
+        end else if (running && lanes_in_reset && core_in_reset && !soft_lane_reset && !soft_core_reset) begin
+            draining         = 1'b1;
+            drain_count      = 1;
+            drains++;
+            drain_lane_edges = 0;
+            drain_reported   = 1'b0;
+            cause_cycles     = int'(($time - cause_time) / 8);
+            if (cause_cycles > cause_max)
+                cause_max = cause_cycles;
+            if (cause_cycles > CAUSE_LIMIT) begin
+                $display("ERROR %t: lane and core resets %0d system cycles after the cause, %0d at most",
+                         $time, cause_cycles, CAUSE_LIMIT);
+                errors++;
+            end
+            if (clocks_held) begin
+                $display("ERROR %t: drain ended after 0 system cycles, %0d expected (ref_pll_reset %b, div_reset %b, eclk_stop %b)",
+                         $time, DRAIN_CYCLES, ref_pll_reset, div_reset_left, eclk_stop_left);
+                errors++;
+                draining = 1'b0;
+            end
+        end
+
+        if (!lanes_in_reset && !core_in_reset) begin
+            running  = 1'b1;
+            ever_ran = 1'b1;
+        end else if (!soft_lane_reset && !soft_core_reset) begin
+            running = 1'b0;
+        end
+    end
+
+    always @(posedge lane_free)
+        if (draining && !div_reset_left && lane_rst_left == 2'b11)
+            drain_lane_edges++;
+
     // Scenario
     initial begin
         #200_000;
         expect_state("running after power-up", !lanes_in_reset && !core_in_reset && lane_rst_left == 2'b00 && !core_rst);
         expect_state("system out of reset", !sys_rst && !rx_rst0);
+        expect_state($sformatf("no drain at configuration, resets held with the clocks running for %0d cycles at most",
+                               config_clock_max), config_clock_max <= STEP_CYCLES + 2 && drains == 0);
 
         #1_000_000;
         expect_state($sformatf("reference frequency %0d", ref_freq), ref_freq >= 39_990 && ref_freq <= 40_010);
 
+        // Reference loss while running
+        cause_time  = $time + 100;
         ref_running = 1'b0;
         #3_000;
         expect_state("reference missing", !ref_present);
         expect_state("lanes and core held", lanes_in_reset && core_in_reset && lane_rst_left == 2'b11 && lane_rst_right == 2'b11 && core_rst);
+        expect_state("reference PLL held after the drain", ref_pll_reset && div_reset_left && div_reset_right);
+        expect_state($sformatf("one drain, %0d", drains), drains == 1);
         #20_000;
         ref_running = 1'b1;
         #200_000;
@@ -132,18 +243,45 @@ module reset_seq_tb;
         expect_state($sformatf("one loss counted, %0d", ref_losses), ref_losses == 1);
         expect_state($sformatf("two starts, %0d", starts), starts == 2);
 
+        // Soft resets alone
         soft_core_reset = 1'b1;
         #1_000;
-        expect_state("soft core reset alone", core_rst && lane_rst_left == 2'b00 && !sys_rst);
+        expect_state("soft core reset alone", core_rst && lane_rst_left == 2'b00 && !sys_rst && !clocks_stopped());
         soft_core_reset = 1'b0;
         soft_lane_reset = 1'b1;
         #1_000;
-        expect_state("soft lane reset alone", lane_rst_left == 2'b11 && lane_rst_right == 2'b11 && !core_rst);
+        expect_state("soft lane reset alone", lane_rst_left == 2'b11 && lane_rst_right == 2'b11 && !core_rst
+                                              && !clocks_stopped());
         soft_lane_reset = 1'b0;
         #1_000;
         expect_state("released again", lane_rst_left == 2'b00 && !core_rst);
 
-        $display("%0d starts, %0d reference losses, %0d errors", starts, ref_losses, errors);
+        // Reference PLL lock lost with the reference present
+        cause_time = $time + 8;
+        lock_drop  = 1'b1;
+        #2_000;
+        expect_state($sformatf("drain after the lock loss, %0d drains", drains), drains == 2 && div_reset_left
+                     && !ref_pll_reset);
+        lock_drop = 1'b0;
+        #50_000;
+        expect_state("running after the lock returned", !lanes_in_reset && !core_rst && lane_rst_right == 2'b00);
+
+        // System PLL lock lost while running
+        cause_time = $time;
+        sys_locked = 1'b0;
+        #400;
+        sys_locked = 1'b1;
+        #2_000;
+        expect_state($sformatf("drain after the system reset, %0d drains", drains), drains == 3 && div_reset_left);
+        #200_000;
+        expect_state("running after the system reset", !lanes_in_reset && !core_rst && lane_rst_left == 2'b00);
+        expect_state($sformatf("five starts, one of them the end of the soft lane reset, %0d", starts), starts == 5);
+
+        $display("%0d starts, %0d reference losses, %0d drains of %0d lane clock edges at least, lane and core resets %0d system cycles after the cause at most",
+                 starts, ref_losses, drains, drain_lane_min, cause_max);
+        $display("resets held with the clocks running for %0d system cycles at most before the first start",
+                 config_clock_max);
+        $display("%0d errors", errors);
         if (errors != 0)
             $fatal(1, "FAIL");
         $display("PASS");
