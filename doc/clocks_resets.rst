@@ -76,18 +76,23 @@ State                Outputs                                Leaves after
                      divider reset
 ``WAIT_LOCK``        divider reset                          1,024 cycles of
                                                             unbroken lock
-``STOP``             edge clock stopped, divider reset      16 cycles
-``RELEASE_DIVIDER``  edge clock stopped                     16 cycles
-``START``            nothing held                           16 cycles
+``STOP``             edge clock stopped, divider reset      17 cycles
+``RELEASE_DIVIDER``  edge clock stopped                     17 cycles
+``START``            nothing held                           17 cycles
 ``RUN``              lane and core resets released          reference loss
+``DRAIN``            lane and core resets, clocks running   64 cycles
 ===================  =====================================  ===============
 
 The sequencer counts on the system clock (8 ns), so the lanes and core leave
 reset about 21 us after the reference appears, plus the PLL's own lock time:
 12.8 us to declare the reference present, 8.2 us of unbroken lock and
-0.4 us for the three steps. Loss of the reference or of
-PLL lock in any later state returns it to ``HOLD``, which asserts the lane and
-core resets at once. A system reset returns it to ``HOLD`` from any state.
+0.4 us for the three steps. Loss of the reference or of PLL lock, or a
+system reset, sends it from ``RUN`` to ``DRAIN``, which asserts the lane and
+core resets at once but keeps the reference PLL and the edge clocks running
+for 64 cycles (512 ns). That covers the lane reset's synchronizer and the
+rest of a command frame (30 lane cycles, 250 ns), so each command pair ends
+its frame before the clocks stop. ``DRAIN`` then leads to ``HOLD``. In the
+states before ``RUN`` such a loss returns the sequencer to ``HOLD`` at once.
 
 Reference monitor
 ~~~~~~~~~~~~~~~~~
@@ -124,6 +129,13 @@ so after a clock stop a receiver enters reset one edge after its box. The
 lane clocks stop only with the reference, and the core is then in reset as
 well, so nothing takes in what the receiver does on that edge.
 
+A command serializer takes its box's copy as a request to stop rather than
+as a reset. It ends the frame it is sending, then resets itself and holds
+its pair low until the copy is released, and it resets its ODDRX2F two lane
+cycles after itself. When the sequencer restarts the clocks, ``DRAIN`` has
+already put every serializer and ODDRX2F in reset, and they stay there
+until ``RUN``.
+
 The core reset leaves its synchronizer as one flop and goes to every unit
 of the core clock, 7,856 loads in the final netlist from the hand-overs at
 the die edges to the merger in the middle. On the routed placements of
@@ -154,7 +166,8 @@ Reset               Clock            Requested by
 ==================  ===============  ===========================================
 
 A system reset is never confined to the system clock. ``sys_rst`` sends the
-sequencer to ``HOLD``, and ``ref_pll_reset`` follows ``sys_rst``, so every
+sequencer to ``HOLD`` (through ``DRAIN`` from ``RUN``), and ``ref_pll_reset``
+follows ``sys_rst`` from ``HOLD`` on, so every
 system reset also resets the reference PLL, the core and both lane sides,
 which then restart as at power-on, about 21 us after the reset plus the
 PLL's lock time. ``rx_rst0/1`` come from the same request. Only the core

@@ -4,7 +4,7 @@ Design review
 The plan was reviewed against the requirements before design work started,
 by working concrete cases through it and recomputing its budgets. A second
 pass over the plan added S1 to S6. The faults found later in the design and
-its testbenches, by cases that fail on the earlier RTL, are I1 to I14. Each
+its testbenches, by cases that fail on the earlier RTL, are I1 to I15. Each
 row gives the case that broke the plan or the design, its severity, the fix
 now in the design, and the test or run that shows the fix, or open where
 none exists yet.
@@ -388,11 +388,8 @@ Data integrity
      - The encoder scrambles from the zero state and the serializer adds
        the share of the frame the line carried last, zero after a zero
        frame. The encoder counts its own slots, cleared by the
-       configuration reset only (fd5c5e5, 85a4845). Announcing every frame
-       built before a reset and letting a ``FAST_CMD`` write before the
-       epoch's first slot disarm the automatic BX sync (73b9451, fcdfa70)
-       were taken out again, because that netlist met every clock on one
-       seed of 39, so both cases stay open.
+       configuration reset only (fd5c5e5, 85a4845). The two narrower
+       cases the test also found are I15.
      - ``check-cmd_restart``: 1,270 core resets of 1 to 40 cycles at every
        slot phase, 440 of them followed by a ``FAST_CMD`` write 0 to 21
        cycles after the release, and 60 lane resets of 1 to 60 lane cycles
@@ -401,8 +398,35 @@ Data integrity
        gave 6,671 errors, 1,188 of them frames with busy, a fast command or
        slow bits the encoder did not build; the encoder of 85a4845 gives
        364 (a frame built the cycle before a reset not sent, the automatic
-       BX sync over a written command), and so does the image, which has
-       that encoder; 73b9451 with fcdfa70 gives none
+       BX sync over a written command)
+   * - I15
+     - High
+     - A lane reset cleared the command serializer and its ODDRX2F at
+       once, so the rest of the frame in progress went out as zeros. The
+       header survives, and codewords 0 to 3 become the all-zero codeword
+       or a word within two errors of one, so many cut frames decode as
+       good frames with random busy, fast command and crossing bits (code
+       2 for crossing 63,205 after a one-cycle lane reset, for example).
+       A ``FAST_CMD`` written between a core reset's release and the
+       epoch's first slot was overwritten by the automatic BX sync, and a
+       frame built in the cycle before a core reset was never announced.
+     - The serializer takes the lane reset at its next frame boundary and
+       then holds the line low until the reset ends, and it resets its
+       ODDRX2F two cycles after itself. The sequencer's ``DRAIN`` state
+       keeps the lane clocks running for 512 ns after it asserts the lane
+       resets, so the frame also ends before a clock restart. A
+       ``FAST_CMD`` write disarms the automatic BX sync, and the toggle
+       flag of a built frame is not cleared by the core reset.
+     - ``check-cmd_restart``: 1,800 lane resets of every length from 1 to
+       60 lane cycles at every lane cycle of the frame, long ones, clock
+       restarts, and the core resets with ``FAST_CMD`` writes above, every
+       frame decoded by a receiver that corrects two errors a codeword;
+       5,547 errors on 92984ee (1,657 frames cut short, 634 good frames
+       with content the encoder did not build, 591 automatic BX syncs
+       over a written command, 64 frames built before a core reset not
+       sent), none after the fix.
+       ``check-reset_seq``: ``DRAIN`` of 64 cycles with the clocks running
+       on reference loss, lock loss and a system reset
 
 Merger closing rule
 -------------------

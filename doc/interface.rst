@@ -57,7 +57,9 @@ Port               In reset and after                     Clock missing
                    After it, each enabled lane searches,  without the reference they are held in
                    locks and trains within 100 us.        reset. A lane without a signal stays
                                                           unlocked and is down in the merger.
-``cmd_pad``        Low during a lane reset. A core reset  Stops with the reference PLL.
+``cmd_pad``        A lane reset lets the frame on the     Ends its frame and goes low, and stops
+                   line end and then holds the pair low   when the reference PLL is reset 512 ns
+                   until the reset ends. A core reset     after the lane reset.
                    stops the frames but not their slots.
                    A slot that the reset leaves without
                    a frame is sent as a zero frame (no
@@ -76,7 +78,7 @@ Port               In reset and after                     Clock missing
                    for crossing 2,048 unless
                    ``FAST_CMD`` was written.
 ``fwd_clk_pad``    No reset, runs whenever the reference  Stops when the sequencer resets the
-                   PLL runs.                              reference PLL, about 1 us after the
+                   PLL runs.                              reference PLL, about 1.5 us after the
                                                           reference stops.
 ``rgmii*_txc``     No reset, runs whenever the system     Stops with the oscillator.
                    PLL runs.

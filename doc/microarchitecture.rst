@@ -1822,9 +1822,8 @@ command written less than 40 or more than 32,767 crossings ahead is never
 sent, and its pending bit clears in the next frame. Writing code 0 cancels a
 pending command. The slot of the first frame after a core reset schedules a
 BX sync for crossing ``SYNC_CROSSING`` = 2,048, which starts the new epoch's
-tags on every hybrid. A ``FAST_CMD`` write after the release and before
-that slot, up to 19 core cycles, is overwritten by the BX sync, where the
-interface has the write replace it (README, known issues).
+tags on every hybrid. A ``FAST_CMD`` write disarms it, so a write made
+between the release and that slot, up to 19 core cycles later, stands.
 A shorter lead would end before the hybrids' command receivers had relocked
 after the zero frames sent during the reset (32 frames, 8 us).
 
@@ -1845,10 +1844,9 @@ payload as a frame with a valid header. A reset that cleared the payload
 could do the same to a frame announced just before it. The core reset only
 stops both registers, so the last frame announced before it goes out as
 built, and every slot that the reset leaves without a frame goes out as a
-zero frame. The toggle of a frame is stopped as well when the reset starts
-in the cycle after the frame was built, so that slot also goes out as a
-zero frame, which the interface does not allow (README, known issues).
-Both start from zero at configuration.
+zero frame. The flag that flips the toggle a cycle after the slot start
+is not cleared by the reset either, so a frame built in the cycle before the
+reset is still announced. All three start from zero at configuration.
 
 The slot count is kept through core resets for the same reason. If it
 restarted at the release, a reset shorter than a slot would let the first
@@ -1876,6 +1874,21 @@ before it, the boundary is placed afresh. In steady state the toggle is seen
 core resets, only a lane reset places the boundary afresh in the design. A
 frame slot with no new frame (core in reset) is sent as zeros, which a
 hybrid sees as a lost command link, as it does when the reference is lost.
+
+A lane reset (``stop``) must not cut the frame on the line. With its tail
+replaced by zeros a frame keeps its header, and codewords 0 to 3 become the
+all-zero codeword or a word within two errors of one, so in about a quarter
+of the phases every codeword still decodes and a hybrid takes the frame as
+good, with random content in its upper blocks. So the serializer takes
+``stop`` at its next boundary, or at once while it sends zeros, and then
+resets itself and holds the line low until ``stop`` falls. A ``stop``
+shorter than the rest of the frame is kept in ``stopping`` until the
+boundary. The reset is a flip-flop (``reset``), so a reset taken at the
+boundary lets the frame's last nibble out and stops the next header. After
+it the serializer starts as after any reset, with a zero line share. The
+ODDRX2F's reset (``phy_rst``) follows ``reset`` two lane cycles later, when
+the last nibble has left the cell. ``reset``, ``blank`` and ``phy_rst``
+start set from configuration, because the lane reset does too.
 
 Each lane cycle carries one bit of four codewords, ``tx_bits[i]`` carrying
 codeword ``4 + i`` in cycles 0 to 14 and codeword ``i`` in cycles 15 to 29,
@@ -1911,11 +1924,12 @@ every copy with the position bits it stands for.
 Port                Dir  Width   Meaning
 ==================  ===  ======  ============================================
 ``sclk``            in   1       lane clock of its side
-``rst``             in   1       lane reset of its side
+``stop``            in   1       lane reset of its side
 ``scrambled``       in   52      from ``cmd_encoder``, scrambled from
                                  the all-zero state
 ``frame_toggle``    in   1
 ``tx_bits``         out  4       to ``cmd_phy``
+``phy_rst``         out  1       reset of the ODDRX2F in ``cmd_phy``
 ==================  ===  ======  ============================================
 
 Event FIFO (``rtl/sys``, core to system clock)

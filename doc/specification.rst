@@ -636,6 +636,14 @@ against the frame before it on the line, which is the all-zero state after a
 zero frame, so a hybrid descrambles every frame that follows a good frame or
 a zero frame, however short a core or lane reset was.
 
+A lane reset never cuts a frame. A frame whose tail is replaced by zeros
+keeps its header, and each of its codewords can still lie within two errors
+of a codeword, so a hybrid could take it as good and descramble random
+content from it. Each pair therefore ends the frame it is sending before it
+goes low, and the sequencer keeps the lane clocks running for 512 ns after
+it asserts the lane resets on a loss of the reference, so the frame ends
+there too.
+
 ``bx_count`` starts from zero whenever the core leaves reset, so the first
 frame after a release carries a crossing from 0 to 9, and the hybrids' tag
 counters have then lost their reference. Each command encoder
@@ -695,7 +703,9 @@ lane (a side)  ``CONTROL`` bit 2    The lane receivers restart their search
                (both sides), the    and training. Their lanes go down in the
                sequencer            core, which marks them missing and writes
                                     gap records at relock. The slot choice is
-                                    kept.
+                                    kept. Each command pair ends the frame
+                                    it is sending and then stays low until
+                                    the reset ends.
 core           ``CONTROL`` bit 1,   Decoders, splitters, buffers, merger and
                the sequencer        command encoders restart empty. The event
                                     FIFO's system side drops anything
