@@ -3,9 +3,9 @@
 FLOW_DIR    := $(BUILD)/flow
 ECP5_CELLS  := $(shell yosys-config --datdir 2>/dev/null)/ecp5/cells_bb.v
 LPF         := constraints/daq_top.lpf
-# The committed seed: of seeds 1 to 12 of this netlist, router2 finished
-# on 7 and 12, and both met every clock (runs/pnr-19-command-slots.md)
-FLOW_SEED   := 12
+# The committed seed: of seeds 1 to 43 of this netlist, router2 finished on
+# 41 only, and it met every clock (runs/pnr-20-lane-reset-drain.md)
+FLOW_SEED   := 41
 NEXTPNR     := nextpnr-ecp5 --85k --package CABGA756 --speed 8
 
 # Packages first, then every unit. The device wrappers are replaced by the

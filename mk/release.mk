@@ -1,9 +1,10 @@
 # Release: every full-size result rebuilt from committed files, outside CI
 
-# Three other seeds and the committed seed. Seeds 1 to 3 do not route on
-# this netlist, and seed 7 takes the place of seed 3 because it routed in
-# the trials (runs/pnr-19-command-slots.md).
-RELEASE_SEEDS := 1 2 7 $(FLOW_SEED)
+# Three other seeds and the committed seed. Of seeds 1 to 43 of this
+# netlist only 41 routes, so the other seeds are 44 to 46, the next ones
+# placed in the trials and taken before any of them had routed
+# (runs/pnr-20-lane-reset-drain.md).
+RELEASE_SEEDS := 44 45 46 $(FLOW_SEED)
 RELEASE_DIR   := $(BUILD)/release
 SEED_DIRS     := $(foreach seed,$(RELEASE_SEEDS),$(FLOW_DIR)/pnr-$(SYNTH_KEY)-$(PNR_KEY)-seed$(seed))
 SEEDS_RECORD  := $(FLOW_DIR)/pnr-seeds-$(SYNTH_KEY)-$(PNR_KEY).md
