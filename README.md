@@ -48,28 +48,31 @@ to a folder elsewhere; every stage is keyed on the content of its inputs.
 | `make gate-smoke` | the synthesized netlist with the device cell models under the sustained and short scenarios |
 | `make xprop-top` | a four-state Icarus run of the whole design, checking that no control pin is unknown after reset |
 | `make size-table` | logic cells and flip-flops of every unit from a synthesis that keeps the hierarchy, beside the requirements' estimates |
-| `make pnr` | synthesis, place and route and `ecppack` of the full design on the committed seed (12); `SEED=n` for another. A run is stopped after 120 minutes (`PNR_TIME_LIMIT`) |
-| `make release` | from a clean checkout into an empty build folder: every result above, the out-of-context unit runs and place and route on seeds 1, 2 and 7 and the committed seed, with a summary in `build/release/summary.md` |
+| `make pnr` | synthesis, place and route and `ecppack` of the full design on the committed seed (41); `SEED=n` for another. A run is stopped after 120 minutes (`PNR_TIME_LIMIT`) |
+| `make release` | from a clean checkout into an empty build folder: every result above, the out-of-context unit runs and place and route on seeds 44, 45 and 46 and the committed seed, with a summary in `build/release/summary.md` |
 
 ## Status
 
-The figures below come from the release run `make release` on `97c8750`
-from a clean checkout into an empty build folder (`runs/release-12.md`),
-unless a row names another run. Every step passed: the committed seed 12
-and seed 7 meet every clock with no hold violation, and the bitstream
-packs. `97c8750` has the mend of finding I14 of `doc/design_review.rst`:
-every command frame is scrambled against the frame before it on the line,
-and the command encoders keep their frame slots through core resets
-(`runs/pnr-19-command-slots.md`). Its new check of the command pair across
-short resets, `check-cmd_restart`, is a listed known failure for two
-narrower cases of the encoder that the image leaves open (known issue 40).
-Seeds 1 to 3 do not route on this netlist, so the release's other seeds are
-1, 2 and 7, seed 7 chosen because it routed in the trials (known issue 2).
-The commits after `97c8750` change only this file and `runs/`. The tag
-`v1.3` is on the last of them.
-`.ci/run` on a clean export of `9ca95e3` with an empty HOME: 74 passed, 0
-failed, one listed known failure (`cmd_restart`), exit status 0, in 8
-minutes. The commits after it change only this file.
+The figures below come from the release run `make release` on `b9d405b`
+from a clean checkout into an empty build folder (`runs/release-13.md`),
+unless a row names another run. `b9d405b` mends finding I15 of
+`doc/design_review.rst`: a command pair ends the frame on the line at a
+lane reset instead of cutting it, a `FAST_CMD` written right after a core
+reset stands, and a frame built in the cycle before a core reset goes out.
+`check-cmd_restart` fails on `92984ee` with 5,547 errors and passes on the
+new RTL, and no check is listed as a known failure. Every release step
+passed but one: the committed seed 41 meets every clock with no hold
+violation and the bitstream packs, but seeds 44, 45 and 46 did not route,
+so the requirement of a second seed is not met (known issues 1 and 2).
+Seed 41 was the only one of 43 seeds of this netlist that routed
+(`runs/pnr-20-lane-reset-drain.md`). The commits after `b9d405b` change
+only this file and `runs/`. `v1.3` stays on the last release in which two
+seeds met every clock (`97c8750`, `runs/release-12.md`), whose command
+pairs have the faults of I15.
+`.ci/run` on a clean export of `4c876f1` with an empty HOME: 75 passed, 0
+failed, exit status 0, in 15 minutes beside place and route runs. The
+commits after it change only the committed and release seeds, this file
+and `runs/`.
 
 | Requirement | State | Figure and run |
 | --- | --- | --- |
@@ -77,7 +80,7 @@ minutes. The commits after it change only this file.
 | Bit-exact model, every error pattern of weight up to two exhaustively | met | `check-model-code` (650,753 checks) |
 | RTL decoder matches the model bit for bit, weight three included | met | `check-unit-decoder` (every message with every pattern of weight up to 3), `check-lanecore-decoder` (the image's shared decoder pair against it) |
 | Self-checking top-level testbench against the model, in CI | met | `check-top-short`: 28 lanes, errors, drift, lane drop, core reset, reference loss, and the lock LED (`led[1]`) against the receivers' lock; `check-top-resets`: a lane side, a receive port and the system reset alone, ARP and echo on both ports; `check-top-oscillator`: the oscillator stopped for 20 us and restarted |
-| CI lints, synthesizes the whole design and packs it | met | `make check` in the release run on `97c8750`: 74 passed, 0 failed, one listed known failure (`cmd_restart`, known issue 40); `.ci/run` as above |
+| CI lints, synthesizes the whole design and packs it | met | `make check` in the release run on `b9d405b`: 75 passed, 0 failed, no known failure; `.ci/run` as above |
 | Planted faults caught by CI, one in the constraints | met | `check-faults`, four rows of `tests/faults.csv` |
 | Sustained rate: 1.34 Gb/s in, about 1.7 Gb/s out | met | sustained run: 1.338 Gb/s of hit data in (band 1.277 to 1.411), 0.804 and 0.800 Gb/s out on ports 0 and 1 and 1.604 Gb/s together on the wire, with event headers and UDP framing (band 1.542 to 1.715), no busy |
 | Burst of 500 us at full occupancy absorbed without busy | met, thin margin | highest lane at the end of the burst 1,455 / 1,374 / 1,173 words at 2.8 / 4 / 14 words an event against busy at 1,480, one word more than on `2d15c11` because `WORDS_HELD` now counts the buffer's head; single-hit 2.8-word events at 7.23 core cycles against the 7.69 needed (`check-core_merger_burst_single_hit`) |
@@ -85,55 +88,56 @@ minutes. The commits after it change only this file.
 | Stall time-out while busy is asserted | met | stall run: lane 9 timed out 1,006.6 us after its stall, with busy asserted |
 | Lost data marked: relock, uncorrectable headers, gap records in any order | met | relock run: lane 9 missing from 1,188 events; gap records against the specification's rule in `check-core_merger_gap_order`, `check-core_merger_gap_key_order` and `check-top-short`; frames sampled by a probe past the eye's edge flagged (`check-lane-edge`: no unflagged wrong frame in 200,000 at 7.5 ps/us and 30 ps/us, clean and 20 ps jittered edges) |
 | Relock within 100 us | met | every lane locked again 14.8 to 25.6 us after a lane reset in the four long reset runs; 13.6 to 15.6 us in `check-lane-relocks` |
-| Each reset alone in mid-traffic, with an access in the first cycle after it | met in simulation | `check-top-resets` and four long reset runs in `sim-top-full`: each lane side, both sides, each receive port and the system reset in design traffic, each followed by an access in its first cycle; every lane-event pair of an outage marked missing, the datagram sequence restarting at 0 after a system reset, only the frame in progress lost at a receive reset; every command frame after a core reset of 1 to 40 core cycles or a lane reset of 1 to 60 lane cycles, at every phase, decoding against the frame before it on the line (`check-cmd_restart`, a listed known failure for two narrower cases, known issue 40); only the core reset and the lane reset of both sides can be asserted alone on the board (known issue 15) |
+| Each reset alone in mid-traffic, with an access in the first cycle after it | met in simulation | `check-top-resets` and four long reset runs in `sim-top-full`: each lane side, both sides, each receive port and the system reset in design traffic, each followed by an access in its first cycle; every lane-event pair of an outage marked missing, the datagram sequence restarting at 0 after a system reset, only the frame in progress lost at a receive reset; on the current RTL, 1,295 core resets of 1 to 40 core cycles at every slot phase, 440 of them followed by a `FAST_CMD` write 0 to 21 cycles after the release, 1,934 lane resets (every length from 1 to 60 lane cycles at every lane cycle of the frame, long, back to back, with core resets and as clock restarts), every frame decoded as a hybrid's receiver decodes it, correcting two errors a codeword: no cut frame and no good frame with content the encoder did not build (`check-cmd_restart`); only the core reset and the lane reset of both sides can be asserted alone on the board (known issue 15) |
 | Forwarded clocks at a fixed phase to the reference on both sides | met by structure | `check-fwd-clock` on the synthesized netlist; routed delay 0.250 ns on each side and no skew between them on seeds 1 to 4 of `65bcf45`, with nextpnr's clock trees at zero delay (known issue 9) |
-| Every unit timed alone at a third above its clock | not met for the system side timed whole on one seed | lane receiver 200.8 to 217.6 MHz against 160; hand-over 208.9 to 233.6, lane core 112.4 to 125.4, counter bank 119.9 to 123.0, merger 116.2 to 120.0, core registers 199.5 to 213.9 and command encoder 174.6 to 195.6 against 107; command serializer 280.0 to 307.3 against 160 (`ooc-cmd` in the release run on `97c8750`); system units 175.5 to 240.6 against 167. The system side timed whole meets 167 MHz on seeds 1 and 2 (171.4, 178.0) and misses on seed 3 (163.5 MHz) on the packetizer's `readout_enable` from the system registers |
-| Testbench covers 90% of the RTL's lines | met | 95.5% (3,477 of 3,641 lines) in the release run on `97c8750` |
-| Smoke test of the synthesized netlist | met | `gate-smoke` in the release run on `97c8750`: sustained scenario on the netlist, 5,883 events and 2,058,666 checks, 199 and 198 datagrams at the pins of the two ports; short scenario 413 events compared and 14 / 14 datagrams; every timestamped line equal to the RTL run's (76 and 99 lines); `led[1]` compared in 1 and 1 windows (sustained) and 3 and 3 (short) with no mismatch; a planted stuck-at bit caught |
-| Four-state run: no unknown control output after reset | met | `xprop-top` in the release run on `97c8750`: 150 us after the last reset, 21,610 system clock cycles and 85,143 pin changes with no unknown value; a planted control register without reset is caught |
-| Size | above the estimate | 60,021 of 83,640 logic cells (71.8%), 44,043 flip-flops (52.7%), 193 of 208 block RAMs in `check-pack` in the release run on `97c8750` (60,080 and 43,845 on `6b83558`, before the command pair's line share and slot count), against the requirements' estimate of 50,600 LUTs; 63,121 on `00363db` (`runs/synth-06-size-reduction.md` for each unit) |
-| Every clock met with real I/O, hold too, on the committed seed and one other | met | release run on `97c8750` (`runs/release-12.md`): seed 12 (committed) lanes 129.3 / 128.0, core 84.9, system 136.1, RGMII receive 143.9 / 138.4 MHz; seed 7 lanes 122.7 / 134.9, core 81.3, system 137.8, RGMII receive 158.6 / 162.8 MHz; on both no hold violation, the forwarded clocks with no skew, every bounded crossing within its bound (core to lanes 2.37 to 3.65 ns against 16.7, core to system 5.27 and 5.51 ns against 8). Seeds 1 and 2 do not route, and seed 7 was put among the release's seeds because it routed in the trials (known issues 1 and 2) |
-| Bitstream | packed | seed 12 of the release run on `97c8750`, SHA-256 `52be5d7fac8856600be6a34d2aef36fc6089637cd5c79163133b4697bc7aeba5` (`runs/release-12.md`); not loaded on a board |
-| Release | made | `make release` on `97c8750` (`runs/release-12.md`): every step passed; tag `v1.3`. `v1.2` is on the release of `6b83558` (`runs/release-11.md`), which has the fault of I14, `v1.1` on that of `2d15c11` (`runs/release-09.md`), which has the faults of I10 to I14, and `v1.0` on that of `031ad70` (`runs/release-08.md`) |
+| Every unit timed alone at a third above its clock | not met for the system side timed whole on one seed | lane receiver 200.8 to 217.6 MHz against 160; hand-over 208.9 to 233.6, lane core 112.4 to 125.4, counter bank 119.9 to 123.0, merger 116.2 to 120.0, core registers 199.5 to 213.9 and command encoder 169.4 to 185.2 against 107; command serializer 286.3 to 297.2 against 160 (the out-of-context steps of the release run on `b9d405b`); system units 175.5 to 240.6 against 167. The system side timed whole meets 167 MHz on seeds 1 and 2 (171.4, 178.0) and misses on seed 3 (163.5 MHz) on the packetizer's `readout_enable` from the system registers |
+| Testbench covers 90% of the RTL's lines | met | 95.5% (3,499 of 3,663 lines) in the release run on `b9d405b` |
+| Smoke test of the synthesized netlist | met | `gate-smoke` in the release run on `b9d405b`: sustained scenario on the netlist, 5,883 events and 2,058,666 checks, 199 and 198 datagrams at the pins of the two ports; short scenario 413 events compared and 14 / 14 datagrams; every timestamped line equal to the RTL run's (76 and 99 lines); `led[1]` compared in 1 and 1 windows (sustained) and 3 and 3 (short) with no mismatch; a planted stuck-at bit caught |
+| Four-state run: no unknown control output after reset | met | `xprop-top` in the release run on `b9d405b`: 150 us after the last reset, 21,610 system clock cycles and 85,143 pin changes with no unknown value; a planted control register without reset is caught |
+| Size | above the estimate | 60,038 of 83,640 logic cells (71.8%), 44,059 flip-flops (52.7%), 193 of 208 block RAMs in the release run on `b9d405b` (60,021 and 44,043 on `97c8750`, before the command pair's lane reset rule and `DRAIN`), against the requirements' estimate of 50,600 LUTs |
+| Every clock met with real I/O, hold too, on the committed seed and one other | met on the committed seed only | release run on `b9d405b` (`runs/release-13.md`): seed 41 (committed) lanes 131.4 / 131.3, core 81.7, system 140.5, RGMII receive 169.5 / 154.4 MHz, no hold violation, the forwarded clocks with no skew, every bounded crossing within its bound (core to lanes 3.14 and 2.66 ns against 16.7, core to system 6.17 ns against 8); seeds 44, 45 and 46 did not route (known issues 1 and 2). On `97c8750` seeds 12 and 7 met every clock (`runs/release-12.md`) |
+| Bitstream | packed | seed 41 of the release run on `b9d405b`, SHA-256 `d895da0e600e3a0120b8d25066a61c9dba3d684e4c36092a290102ab3e1e45c9` (`runs/release-13.md`); not loaded on a board |
+| Release | made, one step failed | `make release` on `b9d405b` (`runs/release-13.md`): every step passed but `pnr-seeds` (no second seed); not tagged. `v1.3` is on the release of `97c8750` (`runs/release-12.md`), which has the faults of I15, `v1.2` on that of `6b83558` (`runs/release-11.md`), which has the fault of I14 as well, `v1.1` on that of `2d15c11` (`runs/release-09.md`), which has the faults of I10 to I15, and `v1.0` on that of `031ad70` (`runs/release-08.md`) |
 
 ## Known issues
 
 Misses, failing checks, parts not built and weaknesses, in one list.
 
-1. Every clock meets on two seeds of the twelve tried on the image's
-   netlist (`614f5b5757ed`), and on one of 39 of the netlist with the
-   encoder's two further cases mended (`runs/pnr-19-command-slots.md`). In
-   the release run on `97c8750` (`runs/release-12.md`) the committed seed
-   12 reaches 84.9 MHz core, 128.0 MHz on the right lane clock and 136.1
-   MHz system, 0.52 ns of slack at worst, with no endpoint within 0.5 ns of
-   its period. Seed 7 reaches 81.3 MHz core (0.20 ns) and 122.7 MHz on the
-   left lane clock (0.18 ns), with nine core endpoints within 0.5 ns, the
-   worst a hand-over's `release_phase` enable with 8.61 ns on `core_rst`.
-   The earlier netlists' figures and the attempts made on each clock are
-   in the run records from `runs/pnr-05-floorplan.md` to
-   `runs/pnr-19-command-slots.md`.
+1. Every clock meets on one seed of the current netlist (`0b35e3c1212d`):
+   seed 41, the only one of its 43 seeds tried that routed
+   (`runs/pnr-20-lane-reset-drain.md`). The release run on `b9d405b`
+   (`runs/release-13.md`) therefore fails its requirement of a second seed:
+   seeds 44, 45 and 46 did not route. Seed 41 reaches 81.7 MHz core (0.26
+   ns of slack, one endpoint within 0.5 ns: the left splitter engine's
+   `s1_head`, 12.24 ns with 6.55 ns on one buffer's head bit), 131.4 and
+   131.3 MHz on the lane clocks and 140.5 MHz system. The release on
+   `97c8750` (`runs/release-12.md`, tag `v1.3`) met every clock on seeds 12
+   and 7, with the command pair faults of I15. The earlier netlists'
+   figures and the attempts made on each clock are in the run records from
+   `runs/pnr-05-floorplan.md` to `runs/pnr-20-lane-reset-drain.md`.
 2. The design routes on few seeds. Of seeds 1 to 12 of `85a4845` router2
-   finished on seeds 7 and 12 only; eight others reached their lowest
-   overuse at iterations 33 to 60 and rose again, seed 11 came down to 11
-   overused wires and rose, and seed 2 stayed in the static placer's strict
-   legaliser, as seed 5 of `4458e9b` did and six of the 39 seeds of
-   `73b9451` did, for a reason not found. Seeds 1 to 3 do not route, so
-   the release's other seeds are 1, 2 and 7, and seed 7 was chosen because
-   it routed in the trials: the release shows two seeds that meet every
-   clock, not that one of three seeds taken at random would. A seed that
-   does not route runs until the 120-minute limit, because router2's
-   timing-driven rip-up keeps rerouting its failing arcs (item 36). The
-   image fills 71.8% of the logic cells, above the static placer's 70%
-   target, and 193 of the 208 block RAMs, so the floorplan has little room
-   to move. The left half between columns 16 and 40 and rows 40 to 68,
-   where the merger's side stage groups, the buffers, the side read and the
-   splitter engine meet, has held most of router2's overuse on every
-   netlist since `800e084` (`runs/pnr-15-routability.md`). router2's
-   sharing weight grows by a factor of 1.3 an iteration instead of 2,
-   which brought the lowest overuse down on all four placements compared
-   (item 38).
+   finished on seeds 7 and 12, on one of 39 of `73b9451`, on one of 43 of
+   the current netlist and on none of 34 of the two netlists of the same
+   RTL before it. The failing runs reach their lowest overuse at iterations
+   23 to 61 and rise again; 15 of the 77 seeds of the current RTL's
+   netlists stayed in the static placer's strict legaliser, for a reason
+   not found. Tiny RTL changes give Yosys a different mapping of unrelated
+   logic, so every netlist is a new draw, and the mean overuse at router2's
+   20th iteration ranged from 1,565 to 2,538 over the last five netlists. A
+   seed that does not route runs until the 120-minute limit, because
+   router2's timing-driven rip-up keeps rerouting its failing arcs (item
+   36). The image fills 71.8% of the logic cells, above the static placer's
+   70% target, and 193 of the 208 block RAMs, so the floorplan has little
+   room to move. The overuse sits beside the upper left lane box (rows 56 to
+   79, columns 16 to 55), where the band of block RAM row 70, the left
+   splitter engine's block RAMs and the receivers of lanes 7 to 13 meet, as
+   on every netlist since `800e084` (`runs/pnr-15-routability.md`). A
+   router2 margin of 12 tiles and sharing factors of 1.1 and 1.05 did not
+   help, and no floorplan change was tried for that spot. The release's
+   other seeds 44 to 46 were taken before any of them had routed.
 3. The image is above the requirements' size estimate of 50,600 LUTs
-   (60,021 logic cells on `97c8750`, 71.8% of the device; 60,080 on
+   (60,038 logic cells on `b9d405b`, 71.8% of the device; 60,021 on
+   `97c8750`; 60,080 on
    `4458e9b`; 59,852 on
    `e5220f8`; 59,478 on `3d2b150`; 63,121 on `00363db`). By unit (`make size-table` on `aed2cea`,
    `runs/synth-06-size-reduction.md`): the lane receivers take 14,438
@@ -471,29 +475,32 @@ Misses, failing checks, parts not built and weaknesses, in one list.
     carries a crossing from 0 to 9. In the design only a lane reset now
     places a serializer's boundary afresh, so the serializer's guard
     window is exercised by `check-cmd_path` restarting the encoder's slots
-    through `slot_rst`, which in the design only configuration does. A lane
-    reset shorter than a frame leaves part of the cut frame on the line
-    before the next frame, which is neither a good frame nor a zero frame,
-    and `check-cmd_restart` does not check the frame after it (4 such
-    frames). `check-cmd_restart` runs one command pair at the unit level
+    through `slot_rst`, which in the design only configuration does.
+    `check-cmd_restart` runs one command pair at the unit level
     with 12 and 8 ns clocks, not `daq_top` with four pairs and `CONTROL`
     writes. The serializer's line share adds about 120 LUTs and 94
     flip-flops a pair out of context. The command frame crossing now passes
     an XOR into `sending`; the core-to-lane pairs' largest routed delays
     include it.
-40. `check-cmd_restart` is a listed known failure. The command encoder
-    leaves a frame unannounced when a core reset starts in the cycle after
-    the frame's slot begins, so that slot goes out as a zero frame where the
-    interface says a frame built before the reset still goes out (63 frames
-    in the test's 1,270 core resets). And the automatic BX sync of a new epoch is
-    armed at the epoch's first slot, up to 19 core cycles after the
-    release, so it overwrites a `FAST_CMD` written in between, where the
-    interface has the write replace it (190 of the test's 440 writes). No
-    sent frame decodes to content the encoder did not build. Both cases
-    were mended in `73b9451` and `fcdfa70`, but that netlist met every
-    clock on one seed of 39 (`runs/pnr-19-command-slots.md`), so the image
-    keeps the encoder of `85a4845`. A host that waits 1 us after releasing
-    the core before writing `FAST_CMD` is not affected.
+40. Weaknesses of the changes after `92984ee`, found while making them.
+    A lane reset now waits for the end of the frame in progress, up to
+    250 ns, before its pair goes low, and a reset shorter than that still
+    holds the pair low for at least one lane cycle and places the frame
+    boundary afresh. The serializer samples the lane reset, which asserts
+    asynchronously, straight into its `stopping` and `reset` flops, as
+    every lane-clock flop samples it; a capture that resolves late at a
+    boundary could reset part of the serializer in the first cycle of a
+    frame. The ODDRX2F's reset still pulses with the edge clock running at
+    every lane reset, as before this change, and its effect on the cell's
+    gearing is not modelled. `DRAIN` counts 64 system cycles, which is 512
+    ns only at the nominal system clock; after a loss of the system PLL's
+    lock that clock is undefined, and when the reference stops, the
+    reference PLL runs on without its input for those 512 ns, so the frame
+    ends at whatever rate the PLL then gives. `check-cmd_restart` models
+    a clock restart by stopping the lane clock with the core clock
+    running; the ODDRX2F and `daq_top`'s wiring of `stop` and `phy_rst`
+    are not in that bench, and the top-level testbench does not decode the
+    command pads.
 
 ## Layout
 

@@ -1,13 +1,15 @@
-# Command pairs that end their frame: trials of three netlists and of router2's sharing weight
+# Command pairs that end their frame: one seed of 43 routes, trials of router2's settings
 
 `72507eb` lets each command serializer end the frame in progress at a lane
 reset, adds the sequencer's `DRAIN` state and takes the two encoder cases
 of `fcdfa70` back in (design review I15). Its netlists were placed and
 routed with the flow's command line (`--placer static --router router2
 --tmg-ripup`, router2's margin of 8 tiles and sharing factor of 1.3),
-side by side on 15 cores, from 22:45 UTC on 2026-12-25. Runs whose
-overuse at iteration 26 was above 1,000 were stopped by hand: in the 50
-trials of `pnr-19-command-slots.md` no such run came below 400.
+side by side on 15 cores, from 22:45 UTC on 2026-12-25. Runs were stopped
+by hand once their overuse had risen well past its lowest point, or when
+it was above 1,000 at iteration 26: in the 50 trials of
+`pnr-19-command-slots.md` no such run came below 400. Runs still in the
+static placer's strict legaliser after about 15 minutes were stopped too.
 
 ## A separate clock-restart reset (synthesis `d2b155cc3a6f`)
 
@@ -38,7 +40,7 @@ lane cycles later, and `DRAIN` puts both in reset before the clocks stop.
 | `dd78b205e076` (`fcdfa70`, `pnr-19`) | 39 | 6 | 1,813 (1,257 to 2,398) | 0 on seed 32 | 1 |
 | `d2b155cc3a6f` (with `lane_phy_rst`) | 20 | 6 | 2,538 (2,077 to 3,167) | 886 | 0 |
 | `803731a786f5` (without it) | 14 | 5 | 2,211 (1,708 to 2,744) | 691 | 0 |
-| `0b35e3c1212d` (and the sequencer's state starting in `HOLD`) | 14 | 2 | 2,116 (1,643 to 2,596) | 277 | 0 |
+| `0b35e3c1212d` (and the sequencer's state starting in `HOLD`) | 43 | 4 | 2,033 (1,359 to 2,681) | 0 on seed 41 | 1 (seed 41) |
 
 The last change gives the sequencer's state an initial value for the
 four-state run, yet Yosys's mapping of unrelated logic (the counter bank's
@@ -46,6 +48,36 @@ LUTs, for example) differs between `803731a786f5` and `0b35e3c1212d`, so
 every netlist is a new draw for the placer. The failing runs reach their
 lowest overuse at iterations 26 to 61 and rise again, as in every trial
 since `pnr-14`.
+
+## Seed 41
+
+Seed 41 of `0b35e3c1212d` placed to a wire length of 546,569, had 2,672 /
+804 / 154 overused wires at iterations 16 / 26 / 50, and router2 finished
+at iteration 169 after 1,010 s. `flow/pnr_report.py` found every check
+met, and the bitstream packed:
+
+| Clock (target MHz) | Seed 41 |
+| --- | --- |
+| lane, left / right (120) | 131.4 / 131.3 |
+| core (80) | 81.7 |
+| system (125) | 140.5 |
+| RGMII receive 0 / 1 (125) | 169.5 / 154.4 |
+| core to lanes (bound 16.7 ns) | 3.14 / 2.66 ns |
+| core to system (bound 8 ns) | 6.17 ns |
+
+```
+| core_clk | 12.500 | 61045 | 0 | 1 | 12.24 | 12.24 |
+  12.24 ns to core.g_side[0].splitter.s1_head_TRELLIS_FF_Q.DI
+     6.55  core.g_lane[1].buffer.head_counted_LUT4_C_Z[1]
+```
+
+The worst core path, and the only endpoint within 0.5 ns of its period,
+runs from the left splitter engine's pick through two buffers' head bits
+into `s1_head`. The command frame crossing is `cmd_frame[82]` into
+`g_cmd[1].serializer.sending`, 3.14 ns against 16.7. Seed 41 is the
+committed seed. Seeds 44 to 49 were being placed when it finished; 44 to
+46 were stopped and made the release's other seeds, before any of them had
+routed, and 47 to 49 were stopped to give the release the cores.
 
 ## router2's sharing weight
 
@@ -97,4 +129,6 @@ the same spot as in `pnr-15-routability.md`.
 ## Not done
 
 The cause of the legaliser stalls was not looked for. No floorplan change
-was tried for the spot above.
+was tried for the spot above. The run records the trials' own figures;
+the release run (`release-13.md`) places seed 41 again from a fresh
+clone.
