@@ -317,8 +317,8 @@ Misses, failing checks, parts not built and weaknesses, in one list.
     not read the holding-register paths below it one by one. Since
     `4458e9b` the lock LED's synchronizer takes one core flop, and the
     core-to-system pair's largest delay is on the register bridge's answer
-    paths: 5.27 ns on seed 12 and 5.51 ns on seed 7 against 8 ns
-    (`runs/release-12.md`). Before it, the LED's AND of 28 lane lock flops
+    paths: 6.17 ns on seed 41 against 8 ns (`runs/release-13.md`; 5.27
+    and 5.51 ns on seeds 12 and 7 of `97c8750`). Before it, the LED's AND of 28 lane lock flops
     and 28 enables set that pair's delay, 9.41 ns on seed 2 of `e5220f8`
     (`runs/release-10.md`).
 
