@@ -69,10 +69,9 @@ Seed 41 was the only one of 43 seeds of this netlist that routed
 only this file and `runs/`. `v1.3` stays on the last release in which two
 seeds met every clock (`97c8750`, `runs/release-12.md`), whose command
 pairs have the faults of I15.
-`.ci/run` on a clean export of `4c876f1` with an empty HOME: 75 passed, 0
+`.ci/run` on a clean export of `bedab96` with an empty HOME: 75 passed, 0
 failed, exit status 0, in 15 minutes beside place and route runs. The
-commits after it change only the committed and release seeds, this file
-and `runs/`.
+commits after it change only this file.
 
 | Requirement | State | Figure and run |
 | --- | --- | --- |
