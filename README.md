@@ -64,7 +64,7 @@ new RTL, and no check is listed as a known failure. Every release step
 passed but one: the committed seed 41 meets every clock with no hold
 violation and the bitstream packs, but seeds 44, 45 and 46 did not route,
 so the requirement of a second seed is not met (known issues 1 and 2).
-Seed 41 was the only one of 43 seeds of this netlist that routed
+Seed 41 was the only one of 58 seeds of this netlist that routed
 (`runs/pnr-20-lane-reset-drain.md`). The commits after `b9d405b` change
 only this file and `runs/`. `v1.3` stays on the last release in which two
 seeds met every clock (`97c8750`, `runs/release-12.md`), whose command
@@ -103,7 +103,7 @@ commits after it change only this file.
 Misses, failing checks, parts not built and weaknesses, in one list.
 
 1. Every clock meets on one seed of the current netlist (`0b35e3c1212d`):
-   seed 41, the only one of its 43 seeds tried that routed
+   seed 41, the only one of its 58 seeds tried that routed
    (`runs/pnr-20-lane-reset-drain.md`). The release run on `b9d405b`
    (`runs/release-13.md`) therefore fails its requirement of a second seed:
    seeds 44, 45 and 46 did not route. Seed 41 reaches 81.7 MHz core (0.26
@@ -115,12 +115,13 @@ Misses, failing checks, parts not built and weaknesses, in one list.
    figures and the attempts made on each clock are in the run records from
    `runs/pnr-05-floorplan.md` to `runs/pnr-20-lane-reset-drain.md`.
 2. The design routes on few seeds. Of seeds 1 to 12 of `85a4845` router2
-   finished on seeds 7 and 12, on one of 39 of `73b9451`, on one of 43 of
-   the current netlist and on none of 34 of the two netlists of the same
-   RTL before it. The failing runs reach their lowest overuse at iterations
-   23 to 61 and rise again; 15 of the 77 seeds of the current RTL's
-   netlists stayed in the static placer's strict legaliser, for a reason
-   not found. Tiny RTL changes give Yosys a different mapping of unrelated
+   finished on seeds 7 and 12, on one of 39 of `73b9451`, on one of 58 of
+   the current netlist (seeds 1 to 46 and 50 to 61) and on none of 34 of
+   the two netlists of the same RTL before it. The failing runs reach their
+   lowest overuse at iterations 23 to 61 and rise again, and seed 58 came
+   down to 9 overused wires and stayed between 17 and 42 for 190
+   iterations; 16 of the 92 seeds of the current RTL's netlists stayed in
+   the static placer's strict legaliser, for a reason not found. Tiny RTL changes give Yosys a different mapping of unrelated
    logic, so every netlist is a new draw, and the mean overuse at router2's
    20th iteration ranged from 1,565 to 2,538 over the last five netlists. A
    seed that does not route runs until the 120-minute limit, because

@@ -77,7 +77,11 @@ into `s1_head`. The command frame crossing is `cmd_frame[82]` into
 `g_cmd[1].serializer.sending`, 3.14 ns against 16.7. Seed 41 is the
 committed seed. Seeds 44 to 49 were being placed when it finished; 44 to
 46 were stopped and made the release's other seeds, before any of them had
-routed, and 47 to 49 were stopped to give the release the cores.
+routed, and 47 to 49 were stopped to give the release the cores. After
+the release, seeds 50 to 61 were tried as well, and none routed: seed 58
+came down to 9 overused wires at iteration 205, stayed between 17 and 42
+until iteration 391 and was stopped there, and seed 50 stayed in the strict
+legaliser.
 
 ## router2's sharing weight
 
