@@ -71,7 +71,7 @@ seeds met every clock (`97c8750`, `runs/release-12.md`), whose command
 pairs have the faults of I15.
 `.ci/run` on a clean export of `bedab96` with an empty HOME: 75 passed, 0
 failed, exit status 0, in 15 minutes beside place and route runs. The
-commits after it change only this file.
+commits after it change only this file and `runs/pnr-20-lane-reset-drain.md`.
 
 | Requirement | State | Figure and run |
 | --- | --- | --- |
